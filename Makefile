@@ -8,7 +8,7 @@ SOURCES = $(shell sh flow/sources.sh)
 SEEDS ?= 1 2 3 4
 GRADE ?= 8
 
-.PHONY: ci lint model-tests tables pins tb-units tb-link tb-ctrl tb-sdram tb-core tb-search tb-top-smoke ooc-lane ooc-store ooc-search \
+.PHONY: ci lint model-tests tables pins tb-units tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells tb-top-smoke ooc-lane ooc-store ooc-search \
         synth pack mutants model pnr tb-top-all results
 
 # continuous integration
@@ -30,7 +30,7 @@ pins:
 	bash tb/pins/run.sh
 
 # unit testbenches
-tb-units: tb-link tb-ctrl tb-sdram tb-core tb-search
+tb-units: tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells
 
 tb-link:
 	$(MAKE) -C tb/link all
@@ -46,6 +46,11 @@ tb-core:
 
 tb-search:
 	$(MAKE) -C tb/search test
+
+# the hand-mapped cells of the search path, and a planted fault in each
+tb-search-cells:
+	BUILD=$(abspath $(BUILD)) sh tb/netlist/search_cells.sh
+	BUILD=$(abspath $(BUILD)) sh tb/netlist/search_cells.sh --plant
 
 # top level
 tb-top-smoke:

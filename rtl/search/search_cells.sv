@@ -28,4 +28,21 @@ module L6MUX21 (
   output logic Z
 );
 endmodule
+
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter GSR    = "ENABLED",
+  parameter CEMUX  = "1",
+  parameter CLKMUX = "CLK",
+  parameter LSRMUX = "LSR",
+  parameter SRMODE = "LSR_OVER_CE",
+  parameter REGSET = "RESET"
+) (
+  input  logic CLK,
+  input  logic LSR,
+  input  logic CE,
+  input  logic DI,
+  output logic Q
+);
+endmodule
 `endif

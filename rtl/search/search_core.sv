@@ -40,8 +40,8 @@ module search_core
   logic [136:0] internal_word;
   logic [31:0]  bank_write_next;
   logic [31:0]  bank_write_enable;
-  logic [8:0]   bank_write_row;
-  logic [136:0] bank_write_word;
+  logic [8:0]   bank_write_row [GROUPS];
+  logic [136:0] bank_write_word [GROUPS];
   logic         table_write_enable;
   slot_t        table_write_slot;
   logic [136:0] table_write_word;
@@ -200,8 +200,10 @@ module search_core
   table_stage_t start_lookup;
   step_t        start_step;
   logic [13:0]  start_origin;
+  logic [13:0]  start_base;
   logic         start_finished;
   table_stage_t launch_lookup;
+  logic [13:0]  launch_base;
   step_t        launch_step;
   target_t      launch_target;
   logic         launch_finished;
@@ -211,9 +213,11 @@ module search_core
     start_step     <= plan_step(table_result.position, table_result.height - 4'd6,
                                 table_result.height > 4'd5, table_result.size);
     start_origin   <= descriptor[table_result.dict].base + table_result.position - 14'd1;
+    start_base     <= descriptor[table_result.dict].base;
     start_finished <= table_result.done || table_result.height <= 4'd5;
 
     launch_lookup   <= start_lookup;
+    launch_base     <= start_base;
     launch_step     <= start_step;
     launch_finished <= start_finished || !start_step.valid;
     launch_target   <= plan_address(start_step, start_origin, block_mapping);
@@ -273,7 +277,8 @@ module search_core
 
   typedef struct packed {
     logic [8:0]   tag;
-    logic [1:0]   dict;
+    logic [13:0]  base;
+    logic [13:0]  size;
     logic [127:0] value;
     logic [13:0]  position;
     logic [3:0]   exponent;
@@ -287,7 +292,7 @@ module search_core
 
   always_ff @(posedge clk) begin
     dispatch_valid <= rst ? '0 : dispatch_choice;
-    dispatch       <= '{launch_lookup.tag, launch_lookup.dict, launch_lookup.value,
+    dispatch       <= '{launch_lookup.tag, launch_base, launch_lookup.size, launch_lookup.value,
                         launch_lookup.position, launch_step.exponent, launch_target.probe,
                         launch_target.bank, launch_target.row};
   end
@@ -343,11 +348,11 @@ module search_core
     search_lane lane (
       .clk,
       .rst,
-      .descriptor,
       .block_mapping,
       .dispatch_valid  (dispatch_valid[l]),
       .dispatch_tag    (dispatch.tag),
-      .dispatch_dict   (dispatch.dict),
+      .dispatch_base   (dispatch.base),
+      .dispatch_size   (dispatch.size),
       .dispatch_value  (dispatch.value),
       .dispatch_position (dispatch.position),
       .dispatch_exponent (dispatch.exponent),

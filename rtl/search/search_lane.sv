@@ -3,12 +3,12 @@ module search_lane
 (
   input  logic          clk,
   input  logic          rst,
-  input  descriptor_t   descriptor,
   input  logic          block_mapping,
 
   input  logic          dispatch_valid,
   input  logic [8:0]    dispatch_tag,
-  input  logic [1:0]    dispatch_dict,
+  input  logic [13:0]   dispatch_base,
+  input  logic [13:0]   dispatch_size,
   input  logic [127:0]  dispatch_value,
   input  logic [13:0]   dispatch_position,
   input  logic [3:0]    dispatch_exponent,
@@ -75,6 +75,12 @@ module search_lane
     logic        uncorrectable;
   } result_t;
 
+  // base and size of the lookup's dictionary, which come with the dispatch
+  typedef struct packed {
+    logic [13:0] base;
+    logic [13:0] size;
+  } extent_t;
+
   typedef struct packed {
     logic       valid;
     logic       scrub;
@@ -90,7 +96,7 @@ module search_lane
   (* syn_ramstyle = "block_ram", no_rw_check *)
   logic [127:0]          values [CONTEXTS];
   logic [8:0]            tags [CONTEXTS];
-  logic [1:0]            dicts [CONTEXTS];
+  extent_t               extents [CONTEXTS];
   address_t              dispatch_addresses [CONTEXTS];
   address_t              decided_addresses [CONTEXTS];
   search_t               dispatch_searches [CONTEXTS];
@@ -188,27 +194,30 @@ module search_lane
   end
 
   // return path: the store registers the word on the bus of this lane's port in each group,
-  // and the lane takes the bus of the group it addressed; the group is held in several copies
-  // so that no one register drives all 137 muxes
+  // and the lane takes the bus of the group it addressed; the group is held in one copy for the
+  // bits of each EBR of the word, so that no one register drives all 137 muxes
   flight_t      returned;
-  (* keep *)
-  logic [1:0]   returned_group [SELECT_COPIES];
+  logic [1:0]   returned_group [SLICES];
   flight_t      gathered;
   logic [136:0] word_next;
   logic [136:0] word;
 
+  search_copies #(.WIDTH(2), .COPIES(SLICES)) group_copies (
+    .clk,
+    .d   (reading_bank[4:3]),
+    .q   (returned_group)
+  );
+
   for (genvar i = 0; i < 137; i++) begin : bits
     search_mux4 mux (
       .data   ({bus_word[3][i], bus_word[2][i], bus_word[1][i], bus_word[0][i]}),
-      .select (returned_group[i * SELECT_COPIES / 137]),
+      .select (returned_group[i / SLICE_BITS]),
       .out    (word_next[i])
     );
   end
 
   always_ff @(posedge clk) begin
     returned       <= reading;
-    for (int k = 0; k < SELECT_COPIES; k++)
-      returned_group[k] <= reading_bank[4:3];
     gathered       <= returned;
     word           <= word_next;
     if (rst) begin
@@ -223,15 +232,24 @@ module search_lane
   syndrome_t    check;
 
   search_t    checking_search;
-  logic [1:0] checking_dict;
+  extent_t    checking_extent;
+
+  // the syndrome is summed from one part for the bits of each EBR, each kept apart so that it can
+  // be placed beside those bits
+  (* keep *)
+  syndrome_t check_part [SLICES];
+
+  always_comb
+    for (int k = 0; k < SLICES; k++)
+      check_part[k] = slice_syndrome(word, k);
 
   always_ff @(posedge clk) begin
     checking        <= gathered;
     checking_word   <= word;
-    check           <= syndrome_of(word);
+    check           <= syndrome_t'(check_part[0] ^ check_part[1] ^ check_part[2] ^ check_part[3]);
     checking_search <= decided_last[gathered.number] ? decided_searches[gathered.number]
                                                      : dispatch_searches[gathered.number];
-    checking_dict   <= dicts[gathered.number];
+    checking_extent <= extents[gathered.number];
     if (rst)
       checking.valid <= 1'b0;
   end
@@ -246,11 +264,18 @@ module search_lane
   step_t        step_greater;
   step_t        step_less;
   logic [13:0]  origin;
+  decoded_t     fixed_next;
+
+  search_correct corrector (
+    .word  (checking_word),
+    .check,
+    .fixed (fixed_next)
+  );
 
   always_ff @(posedge clk) begin
     fixing       <= checking;
     fixing_word  <= checking_word;
-    fixed        <= correct(checking_word, check);
+    fixed        <= fixed_next;
     fixed_check  <= checking_word[136:128];
     if (check.parity)
       for (int i = 0; i < 8; i++)
@@ -261,20 +286,20 @@ module search_lane
     value          <= values[checking.number];
     current        <= checking_search;
     step_greater   <= step_right(checking_search.probe, checking_search.exponent - 4'd1,
-                                 checking_search.exponent != 0, descriptor[checking_dict].size);
+                                 checking_search.exponent != 0, checking_extent.size);
     // the exponent of a probe is already within the remaining size at its position, so the
     // step to the left is the next smaller exponent and needs no plan of its own
     step_less      <= '{checking_search.exponent != 0, checking_search.exponent - 4'd1,
                         checking_search.position};
-    origin         <= descriptor[checking_dict].base + checking_search.probe;
+    origin         <= checking_extent.base + checking_search.probe;
     if (rst)
       fixing.valid <= 1'b0;
   end
 
   // compare in pieces, address the next probe, hand scrub reads back
   flight_t    ordering;
-  logic [7:0] piece_greater;
-  logic [7:0] piece_equal;
+  logic [PIECES-1:0] piece_greater;
+  logic [PIECES-1:0] piece_equal;
   logic       ordering_uncorrectable;
   search_t    ordering_search;
   step_t      next_greater;
@@ -286,10 +311,6 @@ module search_lane
     ordering               <= fixing;
     ordering_uncorrectable <= fixed.uncorrectable;
     ordering_search        <= current;
-    for (int c = 0; c < 8; c++) begin
-      piece_greater[c] <= value[16*c +: 16] > fixed.data[16*c +: 16];
-      piece_equal[c]   <= value[16*c +: 16] == fixed.data[16*c +: 16];
-    end
     next_greater   <= step_greater;
     next_less      <= step_less;
     target_greater <= plan_right(step_greater, current.probe, origin, block_mapping);
@@ -309,6 +330,21 @@ module search_lane
     end
   end
 
+  for (genvar c = 0; c < PIECES; c++) begin : pieces
+    localparam int LOW   = piece_low(c);
+    localparam int WIDTH = piece_width(c);
+    logic greater;
+    logic equal;
+
+    always_ff @(posedge clk) begin
+      greater <= value[LOW +: WIDTH] > fixed.data[LOW +: WIDTH];
+      equal   <= value[LOW +: WIDTH] == fixed.data[LOW +: WIDTH];
+    end
+
+    assign piece_greater[c] = greater;
+    assign piece_equal[c]   = equal;
+  end
+
   // decision
   logic greater;
   logic equal;
@@ -317,7 +353,7 @@ module search_lane
     logic higher_equal;
     greater      = 1'b0;
     higher_equal = 1'b1;
-    for (int c = 7; c >= 0; c--) begin
+    for (int c = PIECES - 1; c >= 0; c--) begin
       if (higher_equal && piece_greater[c])
         greater = 1'b1;
       higher_equal &= piece_equal[c];
@@ -367,6 +403,11 @@ module search_lane
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
+    if (!rst && syndrome_t'(check_part[0] ^ check_part[1] ^ check_part[2] ^ check_part[3])
+                != syndrome_of(word))
+      $error("syndrome parts do not add up to the syndrome");
+
+  always_ff @(posedge clk)
     if (!rst)
       for (int c = 0; c < CONTEXTS; c++)
         if (ready_set[c] != (state[c] == READY))
@@ -376,15 +417,15 @@ module search_lane
   always_ff @(posedge clk)
     if (!rst && checking.valid && !checking.scrub
         && plan_step(checking_search.probe + 14'd1, checking_search.exponent - 4'd1,
-                     checking_search.exponent != 0, descriptor[checking_dict].size)
+                     checking_search.exponent != 0, checking_extent.size)
            != step_right(checking_search.probe, checking_search.exponent - 4'd1,
-                         checking_search.exponent != 0, descriptor[checking_dict].size))
+                         checking_search.exponent != 0, checking_extent.size))
       $error("context %0d: right step differs from its plan", checking.number);
 
   step_t left_plan;
 
   assign left_plan = plan_step(checking_search.position, checking_search.exponent - 4'd1,
-                               checking_search.exponent != 0, descriptor[checking_dict].size);
+                               checking_search.exponent != 0, checking_extent.size);
 
   always_ff @(posedge clk)
     if (!rst && checking.valid && !checking.scrub
@@ -402,7 +443,7 @@ module search_lane
     if (dispatch_valid) begin
       values[free_pick]             <= dispatch_value;
       tags[free_pick]               <= dispatch_tag;
-      dicts[free_pick]              <= dispatch_dict;
+      extents[free_pick]            <= '{dispatch_base, dispatch_size};
       dispatch_addresses[free_pick] <= '{dispatch_bank, dispatch_row};
       dispatch_searches[free_pick]  <= '{dispatch_position, dispatch_exponent, dispatch_probe};
     end

@@ -10,8 +10,13 @@ package search_pkg;
   // lanes that share one return bus in each group of banks, and the number of such buses
   localparam int SHARE         = 3;
   localparam int PORTS         = LANES / SHARE;
-  // registers that hold each return bus select, so that each drives about 35 of its 137 muxes
-  localparam int SELECT_COPIES = 4;
+  // a bank word lies in four EBRs of 36 bits, one slice each; the selects of the return muxes are
+  // held in one register for each half slice on a bus and for each slice in a lane, so that the
+  // muxes of one slice can be placed by its EBRs
+  localparam int SLICES            = 4;
+  localparam int SLICE_BITS        = 36;
+  localparam int BUS_SELECT_BITS   = SLICE_BITS / 2;
+  localparam int BUS_SELECT_COPIES = 2 * SLICES;
 
   // syndrome and overall parity of a stored 137-bit word
   typedef struct packed {
@@ -49,29 +54,32 @@ package search_pkg;
     return {secded_check(data), data};
   endfunction
 
-  // unsigned compare split into 16-bit pieces so that no carry chain runs the full width
-  typedef struct packed {
-    logic greater;
-    logic equal;
-  } order_t;
+  // the lanes compare in pieces that stay within one EBR of the word, so that each piece can be
+  // placed beside the EBRs of its bits: two of 18 bits in each of the first three EBRs and two of
+  // 10 bits in the last, whose other bits are check bits
+  localparam int PIECES = 8;
 
-  function automatic order_t compare(input logic [127:0] value, input logic [127:0] entry);
-    order_t     result;
-    logic [7:0] greater;
-    logic [7:0] equal;
-    logic       higher_equal;
-    for (int c = 0; c < 8; c++) begin
-      greater[c] = value[16*c +: 16] > entry[16*c +: 16];
-      equal[c]   = value[16*c +: 16] == entry[16*c +: 16];
-    end
-    result.greater = 1'b0;
-    result.equal   = &equal;
-    higher_equal   = 1'b1;
-    for (int c = 7; c >= 0; c--) begin
-      if (higher_equal && greater[c])
-        result.greater = 1'b1;
-      higher_equal &= equal[c];
-    end
+  function automatic int piece_low(input int piece);
+    return piece < 6 ? 18 * piece : 108 + 10 * (piece - 6);
+  endfunction
+
+  function automatic int piece_width(input int piece);
+    return piece < 6 ? 18 : 10;
+  endfunction
+
+  // the part of the syndrome and parity that the bits of one EBR of the word contribute; the four
+  // parts add up to syndrome_of
+  function automatic syndrome_t slice_syndrome(input logic [136:0] word, input int slice);
+    syndrome_t result;
+    result = '0;
+    for (int i = SLICE_BITS * slice; i < SLICE_BITS * (slice + 1) && i < 137; i++)
+      if (word[i]) begin
+        if (i < ENTRY_BITS)
+          result.syndrome ^= data_position(i);
+        else if (i < 136)
+          result.syndrome[i - ENTRY_BITS] ^= 1'b1;
+        result.parity ^= 1'b1;
+      end
     return result;
   endfunction
 

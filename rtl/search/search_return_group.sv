@@ -3,7 +3,7 @@ module search_return_group
 (
   input  logic         clk,
   input  logic [136:0] bank_word [GROUP_BANKS],
-  input  logic [2:0]   select [PORTS][SELECT_COPIES],
+  input  logic [2:0]   select [PORTS][BUS_SELECT_COPIES],
   output logic [136:0] bus_word [PORTS]
 );
 
@@ -15,7 +15,7 @@ module search_return_group
       search_mux8 mux (
         .data   ({bank_word[7][i], bank_word[6][i], bank_word[5][i], bank_word[4][i],
                   bank_word[3][i], bank_word[2][i], bank_word[1][i], bank_word[0][i]}),
-        .select (select[p][i * SELECT_COPIES / 137]),
+        .select (select[p][i / BUS_SELECT_BITS]),
         .out    (chosen[i])
       );
     end

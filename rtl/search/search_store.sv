@@ -13,8 +13,8 @@ module search_store
 
   input  logic [BANKS-1:0] write_next,
   input  logic [BANKS-1:0] write_enable,
-  input  logic [8:0]   write_row,
-  input  logic [136:0] write_word,
+  input  logic [8:0]   write_row [GROUPS],
+  input  logic [136:0] write_word [GROUPS],
 
   output logic [136:0] bus_word [GROUPS][PORTS]
 );
@@ -68,11 +68,10 @@ module search_store
 
   // the bus of each group and port carries the bank that the port's winner in that group
   // addressed; the choice is made with the grant and used two cycles later, with the bank's word
-  // the select that drives the 137 muxes of a bus is held in SELECT_COPIES registers
+  // the select of a bus is held in one register for the muxes of the bits of each EBR
   logic [2:0] bus_choice [GROUPS][PORTS];
   logic [2:0] bus_select_next [GROUPS][PORTS];
-  (* keep *)
-  logic [2:0] bus_select [GROUPS][PORTS][SELECT_COPIES];
+  logic [2:0] bus_select [GROUPS][PORTS][BUS_SELECT_COPIES];
   logic [LANES-1:0] port_won;
 
   always_comb
@@ -84,12 +83,17 @@ module search_store
             bus_choice[g][p] = request_bank[p*SHARE + k][2:0];
       end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     bus_select_next <= bus_choice;
-    for (int g = 0; g < GROUPS; g++)
-      for (int p = 0; p < PORTS; p++)
-        for (int c = 0; c < SELECT_COPIES; c++)
-          bus_select[g][p][c] <= bus_select_next[g][p];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : selects
+    for (genvar p = 0; p < PORTS; p++) begin : ports
+      search_copies #(.WIDTH(3), .COPIES(BUS_SELECT_COPIES)) copies (
+        .clk,
+        .d   (bus_select_next[g][p]),
+        .q   (bus_select[g][p])
+      );
+    end
   end
 
   logic [4:0] granted_bank [LANES];
@@ -127,8 +131,8 @@ module search_store
       .grant        (bank_grant[b]),
       .grant_next   (bank_next[b]),
       .write_enable (write_enable[b]),
-      .write_row,
-      .write_word,
+      .write_row    (write_row[b / GROUP_BANKS]),
+      .write_word   (write_word[b / GROUP_BANKS]),
       .read_enable  (bank_read[b]),
       .read_word    (read_word[b])
     );

@@ -76,13 +76,32 @@ module search_table
     );
   end
 
-  always_comb begin
-    inject_valid = |level_inject_valid;
-    inject_word  = '0;
-    for (int l = 0; l < 5; l++)
-      if (level_inject_valid[l])
-        inject_word = level_inject_word[l];
+  // a copy read for error injection is passed from level to level in a register chain, so that
+  // no level's word has to reach one far mux; the scrubber waits for the word, and has one read
+  // outstanding at most
+  logic         chain_valid [0:4];
+  logic [136:0] chain_word [0:4];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 5; l++) begin
+      chain_valid[l] <= (l > 0 && chain_valid[l-1]) || level_inject_valid[l];
+      chain_word[l]  <= (l > 0 && chain_valid[l-1] ? chain_word[l-1] : '0)
+                        | (level_inject_valid[l] ? level_inject_word[l] : '0);
+    end
+    if (rst)
+      for (int l = 0; l < 5; l++)
+        chain_valid[l] <= 1'b0;
   end
+
+  assign inject_valid = chain_valid[4];
+  assign inject_word  = chain_word[4];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && $countones({level_inject_valid, chain_valid[0], chain_valid[1], chain_valid[2],
+                            chain_valid[3], chain_valid[4]}) > 1)
+      $error("two copies read for injection at once");
+`endif
 
   // events
   always_ff @(posedge clk) begin

@@ -160,10 +160,17 @@ module search_table_level
   // correction
   probe_t   fix_stage;
   decoded_t fixed;
+  decoded_t fixed_next;
+
+  search_correct corrector (
+    .word  (check_word),
+    .check,
+    .fixed (fixed_next)
+  );
 
   always_ff @(posedge clk) begin
     fix_stage <= check_stage;
-    fixed     <= correct(check_word, check);
+    fixed     <= fixed_next;
     if (rst) begin
       fix_stage.lookup.valid  <= 1'b0;
       fix_stage.lookup.inject <= 1'b0;

@@ -20,8 +20,8 @@ module search_write
 
   output logic [31:0]   bank_write_next,
   output logic [31:0]   bank_write_enable,
-  output logic [8:0]    bank_write_row,
-  output logic [136:0]  bank_write_word,
+  output logic [8:0]    bank_write_row [GROUPS],
+  output logic [136:0]  bank_write_word [GROUPS],
 
   output logic          table_write_enable,
   output slot_t         table_write_slot,
@@ -138,10 +138,22 @@ module search_write
       bank_write_next <= '0;
   end
 
+  // the row and word are held in one register for each group of banks, so that each drives the
+  // EBRs of one group alone
+  search_copies #(.WIDTH(9), .COPIES(GROUPS)) row_copies (
+    .clk,
+    .d   (row_of(mapped.address, block_mapping)),
+    .q   (bank_write_row)
+  );
+
+  search_copies #(.WIDTH(137), .COPIES(GROUPS)) word_copies (
+    .clk,
+    .d   (mapped.word),
+    .q   (bank_write_word)
+  );
+
   always_ff @(posedge clk) begin
     bank_write_enable <= bank_write_next;
-    bank_write_row    <= row_of(mapped.address, block_mapping);
-    bank_write_word   <= mapped.word;
 
     table_write_slot   <= slot;
     table_write_word   <= mapped.word;

@@ -109,7 +109,7 @@ planted: $(BUILD)/core/Vsearch_core_tb $(MODEL_VECTORS)/uniform/lookups.hex
 	for fault in lane table; do \
 	  rm -rf $(PLANTED)/$$fault && mkdir -p $(PLANTED)/$$fault && cp $(RTL) $(PLANTED)/$$fault/ || exit 1; \
 	done
-	sed -i 's/fixed        <= correct(checking_word, check);/fixed <= {checking_word[127:0], 2'"'"'b0};/' \
+	sed -i 's/fixed        <= fixed_next;/fixed <= {checking_word[127:0], 2'"'"'b0};/' \
 	  $(PLANTED)/lane/search_lane.sv
 	sed -i 's/end else if (&piece_equal) begin/end else if (1'"'"'b0) begin/' $(PLANTED)/table/search_table_level.sv
 	cmp -s $(PLANTED)/lane/search_lane.sv $(ROOT)/rtl/search/search_lane.sv && exit 1 || true
@@ -158,7 +158,7 @@ POINTER_LATE  := -e 's/if (port_win\[p\*SHARE + k\] && bank_next\[request_bank\[
 POINTER_STAY  := "s/'((k + 1) % SHARE);/'(k);/"
 URGENT_PORT   := "s/(p == 0 \&\& j == 0 \&\& request_urgent$$/(1'b0/"
 URGENT_BANK   := "s/      .urgent       (request_urgent \&\& request_bank\[0\] == 5'(b)),/      .urgent       (1'b0),/"
-BUS_TIMING    := 's/          bus_select\[g\]\[p\]\[c\] <= bus_select_next\[g\]\[p\];/          bus_select[g][p][c] <= bus_choice[g][p];/'
+BUS_TIMING    := 's/        \.d   (bus_select_next\[g\]\[p\]),/        .d   (bus_choice[g][p]),/'
 WRITE_SLOT    := "s/    .blocked (write_next),/    .blocked (1'b0),/"
 BANK_ONEHOT   := "s/               : pool & (~pool + REQUESTERS'(1));/               : pool;/"
 BANK_FIXED    := "s/    else if (|grant)/    else if (1'b0)/"

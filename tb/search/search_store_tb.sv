@@ -20,7 +20,7 @@ module search_store_tb;
   logic [136:0]     write_word = '0;
   logic [136:0]     bus_word [GROUPS][PORTS];
 
-  search_store dut (.*);
+  search_store dut (.*, .write_row('{GROUPS{write_row}}), .write_word('{GROUPS{write_word}}));
 
   // failures by check, the first few of each printed
   longint cycle = 0;
