@@ -14,33 +14,42 @@ netlist=${NETLIST:-build/synth/skn_top.json}
 out=${OUT:-build/pnr/grade$grade-seed$seed}
 mkdir -p $out
 
-digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router $floorplan ${FLOORPLAN_STEPS:-}; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh \
+digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router $floorplan ${FLOORPLAN_LAYOUT:-} ${NEXTPNR_OPTIONS:-}; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh flow/placement_units.py \
   tb/pins/dump_crossings.py tb/pins/check_crossings.py flow/report.py) | sha256sum | cut -d' ' -f1)
 if [ -f $out/skn_top.bit ] && [ "$(cat $out/inputs.sha256 2>/dev/null)" = "$digest" ]; then
   echo "place and route inputs unchanged, $out kept"
   cat $out/summary.txt
-  exit 0
+  exit $(cat $out/status)
 fi
-rm -f $out/inputs.sha256
+rm -f $out/inputs.sha256 $out/status $out/skn_top.bit $out/skn_top.config $out/report.json $out/routed.json $out/crossings.json
 
 heatmap=""
 [ "$router" = router2 ] && heatmap="--router2-heatmap $out/heat"
 
 start=$(date +%s)
-CROSSINGS_JSON=$out/crossings.json nextpnr-ecp5 --85k --package CABGA554 --speed $grade \
+CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out/placement_units.txt nextpnr-ecp5 --85k --package CABGA554 --speed $grade \
   --json $netlist --lpf constraints/skn.lpf --placer $placer --router $router --seed $seed ${floorplan:+--pre-place $floorplan} \
   --report $out/report.json --write $out/routed.json --textcfg $out/skn_top.config \
-  --placed-svg $out/placed.svg $heatmap --post-route tb/pins/dump_crossings.py --log $out/nextpnr.log --quiet || status=$?
+  --placed-svg $out/placed.svg $heatmap ${NEXTPNR_OPTIONS:-} --pre-route flow/placement_units.py --post-route tb/pins/dump_crossings.py \
+  --log $out/nextpnr.log --quiet || status=$?
 echo "nextpnr: seed $seed grade $grade, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee $out/summary.txt
 python3 flow/placement_png.py $out/placed.svg $out/placed.png 640
-[ -z "$status" ] || exit $status
+
+# a missed clock ends nextpnr with an error once it has routed and written every output, so the
+# report and the bitstream are still made, and the run still fails
+if [ -n "$status" ]; then
+  errors=$(grep -c "^ERROR" $out/nextpnr.log || true)
+  missed=$(grep -c "^ERROR: Max frequency for clock" $out/nextpnr.log || true)
+  [ "$errors" -gt 0 ] && [ "$errors" = "$missed" ] && [ -f $out/skn_top.config ] || exit $status
+  echo "nextpnr: routed, with a clock below its target" | tee -a $out/summary.txt
+fi
 
 python3 flow/report.py $out/report.json > $out/timing.txt || status=$?
 python3 tb/pins/check_crossings.py --crossings $out/crossings.json --report $out/report.json --expect 20 \
   > $out/crossings.txt || status=${status:-$?}
 cat $out/timing.txt $out/crossings.txt | tee -a $out/summary.txt
-[ -z "$status" ] || exit $status
 ecppack --compress $out/skn_top.config $out/skn_top.bit
+echo ${status:-0} > $out/status
 echo $digest > $out/inputs.sha256
-exit
+exit ${status:-0}
 }
