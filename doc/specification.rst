@@ -314,8 +314,11 @@ Dictionary store
 The store holds 16,384 entries in 32 banks of 512. A bank is four EBRs configured as 512 x 36
 pseudo-dual-port, giving one read port for probes and scrub reads and one write port for loads,
 scrub write-back and injection. A RAM word holds the 137-bit code word of the interface document,
-section "SECDED code", and 7 zero bits. Entry 0 of an image is its descriptor, and the descriptor
-registers and the top table are filled from the load's writes.
+section "SECDED code", and 7 zero bits. EBR k of a bank holds bits 36k to 36k + 35 of the word, its
+slice k, and the lanes' values and the return path are sliced the same way (section "Floorplan").
+Entry 0 of an image is its descriptor, and the descriptor registers and the top table are filled
+from the load's writes. The write port holds the row and word of a bank write in one register for
+each group of banks, so that each register drives the 32 EBRs of one group.
 
 A write to a bank takes that bank's read slot in its cycle, so a read never meets a write to the
 same RAM word. Block RAMs in general give invalid read data for such a collision, and the ECP5
@@ -354,7 +357,9 @@ lookup per cycle and takes 15 cycles.
 A level corrects single-bit errors and flags double-bit errors exactly like a bank read. A copy
 whose bank word the scrubber read as uncorrectable is marked and reads as uncorrectable until the
 next load. The scrubber refreshes a copy from its bank word when that word is clean or corrected.
-Error injection can target a copy (``INJECT_ADDR`` bit 15).
+Error injection can target a copy (``INJECT_ADDR`` bit 15). The copy read for an injection is
+passed from level to level through a register chain to the scrubber, which waits for it and has one
+such read outstanding at most (an assertion checks this).
 
 The five decoders are the table's added cost. One decoder built from the package's
 ``secded_decode`` with registered outputs came to 466 LUT4, 137 PFUMX and 26 L6MUX21 in a
@@ -420,6 +425,17 @@ A scrub read that has been forced (section "Errors and scrubbing") is urgent: it
 the port stage and at its bank, and only a write to the bank can hold it back. Without this a read
 that is offered only in some cycles can lose to the round robins for ever, which the pipeline model
 found.
+
+A lane takes the base and size of its lookup's dictionary with the dispatch and keeps them with
+the context, so the descriptor registers do not reach the lanes. A lane corrects a word with the
+syndrome decoded once into two one-hot nibbles, each data bit then costing one LUT4 placed by hand
+(``search_correct``), and compares the corrected entry with the value in eight pieces that stay
+within one slice (two of 18 bits in each of slices 0 to 2, two of 10 bits in slice 3). The
+syndrome is summed from one part for each slice. The select of each return bus is held in one
+register for each half slice, and each lane's group select in one register for each slice, so that
+the muxes of a slice can sit by their EBRs. These copies are built from flop cells
+(``search_copies``), because synthesis merges registers that share their input even when they
+carry a keep attribute.
 
 A lane that loses at either level replays. Two lanes of one port are never granted banks of one group in one cycle, so one bus never
 carries two words. A pointer that moves on every conflict instead of every grant lets the period
@@ -689,31 +705,35 @@ status frame reaching it, which is listed as a limit.
 Resources
 ---------
 
-The whole design was synthesized by ``make synth`` (Yosys ``synth_ecp5``) at commits 95675e9 and
-28388de, and ``flow/units.py`` split the mapped cells by unit. The table sets the LUT4 of each unit
+The whole design was synthesized by ``make synth`` (Yosys ``synth_ecp5``) at commits 95675e9,
+28388de and b3039c4, and ``flow/units.py`` split the mapped cells by unit. The table sets the LUT4 of each unit
 against the requirements' table and the plan's estimate. CCU2C carry cells and LUT RAM are not in
 the LUT4 column. The column "4af5677" is the first whole-design synthesis, with a full 32:1 return
 path for each lane.
 
-===================================================  ============  ==========  ========  ========  ========  ====  ========
-Unit                                                 Requirements  Plan        4af5677   95675e9   28388de   EBR   Plan EBR
-===================================================  ============  ==========  ========  ========  ========  ====  ========
-Link receiver                                        3,000         3,000       3,196     3,190     3,170     8     4
-Link transmitter                                     1,800         1,800       1,819     1,843     1,840     2     2
-Row parser, reorder buffer, key packer, admission    9,800         9,800       6,731     6,608     6,579     8     14
-Top table                                                          3,800 to    2,841     3,721     3,699     8     8
+===================================================  ============  ==========  ========  ========  ========  ========  ====  ========
+Unit                                                 Requirements  Plan        4af5677   95675e9   28388de   b3039c4   EBR   Plan EBR
+===================================================  ============  ==========  ========  ========  ========  ========  ====  ========
+Link receiver                                        3,000         3,000       3,196     3,190     3,170     3,182     8     4
+Link transmitter                                     1,800         1,800       1,819     1,843     1,840     1,848     2     2
+Row parser, reorder buffer, key packer, admission    9,800         9,800       6,731     6,608     6,579     6,835     8     14
+Top table                                                          3,800 to    2,841     3,721     3,699     3,457     8     8
                                                                    4,500
-Search lanes (12)                                    19,200        10,800      25,003    26,433    22,571    48    0
-Search dispatch, result port and events                                        2,995     452       485       0
-Banks, arbiters and return path                      15,300        31,500      30,542    10,904    12,499    128   128
-Write port, scrubber and search FIFO                                           787       735       765       0
-Control and counters                                 2,000         2,000       1,739     1,883     1,740     1     2
-SDRAM controller and loader                          2,200         2,200       1,441     1,401     1,413     2     4
-Top level, clocks and resets                                                   432       228       153       0
-Total                                                53,300        65,600      77,526    57,398    54,914    205   162
-===================================================  ============  ==========  ========  ========  ========  ====  ========
+Search lanes (12)                                    19,200        10,800      25,003    26,433    22,571    21,999    48    0
+Search dispatch, result port and events                                        2,995     452       485       842       0
+Banks, arbiters and return path                      15,300        31,500      30,542    10,904    12,499    11,965    128   128
+Write port, scrubber and search FIFO                                           787       735       765       1,040     0
+Control and counters                                 2,000         2,000       1,739     1,883     1,740     1,668     1     2
+SDRAM controller and loader                          2,200         2,200       1,441     1,401     1,413     1,415     2     4
+Top level, clocks and resets                                                   432       228       153       141       0
+Total                                                53,300        65,600      77,526    57,398    54,914    54,392    205   162
+===================================================  ============  ==========  ========  ========  ========  ========  ====  ========
 
-The device has 83,640 LUTs and 208 EBRs. At 28388de nextpnr counts the netlist before packing as
+The device has 83,640 LUTs and 208 EBRs. At b3039c4 nextpnr counts 65,950 LUTs before packing
+(54,392 logic, 6,368 in carry chains, 3,460 LUT RAM and 1,730 for LUT RAM writes) and packing gives
+68,116 logic cells, 81%, with 38,755 flops: the LUT4 saved in the lanes went into the LUT RAM that
+now holds each context's dictionary base and size, and the register copies add 1,673 flops. At
+28388de nextpnr counts the netlist before packing as
 66,054 LUTs, 78% of the device: 54,914 logic LUTs, 6,382 in carry chains and 4,758 for LUT RAM, and
 packing gives 68,228 logic cells, 81%. At 95675e9 the same counts were 69,058 LUTs and 71,368 logic
 cells (85%), and at 4af5677 92,252 LUTs and 94,810 logic cells, 113%, which could not be placed.
@@ -745,7 +765,12 @@ exponent already fits within the dictionary, so only the step to the right is pl
 in the lane compare both steps with the general plan in every simulation. A round-robin context
 choice instead of the age order saved the 260 LUT4 of the age order but took the steady one-bank
 rows over 4 us from 77 to 1,210 at the top level, so the age order is kept. SECDED trees placed by
-hand as LUT4 cells came out no smaller than abc's mapping and were not kept.
+hand as LUT4 cells came out no smaller than abc's mapping and were not kept. The correction alone,
+placed by hand as a decode of the syndrome's two nibbles and one LUT4 a data bit
+(``search_correct``), took a lane synthesized alone from 2,149 to 1,998 LUT4. The kept syndrome
+parts and the slice-aligned pieces added about 90, and carrying the dictionary's base and size
+with the dispatch saved about 150, so a lane alone came to 1,945 LUT4 and 38 LUT RAMs (from 32) at
+b3039c4, and the twelve lanes of the whole design to 21,999 LUT4.
 
 The return path matched its estimate at 4af5677 (27,996 LUT4 for both mux stages in the
 out-of-context run). The buyer's table has no line for a return path, which the ECP5 builds from
@@ -757,11 +782,21 @@ Floorplan
 ---------
 
 The EBR rows of the LFE5U-85F lie at rows 22, 46, 70 and 82, 52 EBRs each. Before placement,
-``flow/floorplan.py`` binds the four EBRs of every bank: the eight banks of group 0 take the outer
-sixteen EBRs of the left halves of rows 22 and 46, group 1 the right halves of the same rows, and
-groups 2 and 3 the left and right halves of rows 70 and 82. Each group's return muxes then gather
-from one quadrant. The middle EBRs of every row, 80 in all, are left to the placer for the lanes'
-values and the other units' 29 EBRs. Everything else is placed freely.
+``flow/floorplan.py`` binds the 128 bank EBRs and the 48 lane-value EBRs by slice: EBR row k holds
+slice k of every bank and of every lane's values. The 8:1 bus muxes, the buses, the lanes' 4:1
+muxes, the write word and the compare pieces of one slice then need only that row, and what crosses
+between rows is each lane's chosen word, its syndrome parts and its compare results. Along a row the
+eight banks of a group sit side by side, so that each bank spans the four rows in one column.
+``FLOORPLAN_LAYOUT`` sets where the lanes' columns go:
+
+* ``block`` (the default): each group is followed by the three lanes of the port with the same
+  number and two free EBRs.
+* ``centre``: groups 0 and 1 on the left, the twelve lanes in the middle, groups 2 and 3 on the
+  right, and eight free EBRs a row in the middle and at the right end, which shortens the buses.
+
+The 29 EBRs of the other units are left to the placer. Everything else is placed freely. Region
+constraints for the return muxes were tried and dropped: the static placer's strict legaliser did
+not finish and the HeAP placer could not place a lane's mux cell (``runs/2026-12-22-full-pnr-4.md``).
 
 Grade 7
 -------

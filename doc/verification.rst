@@ -123,9 +123,10 @@ Unit testbenches
        shorten steps at the end of a dictionary): results, errors, scrubbing, single-bank traffic
        with every scrub read forced, end-of-dictionary lookups, resets in traffic and in a load, no
        two lanes of a port reading one group in a cycle, no forced scrub read losing its bank, the
-       lanes' ready flags against their states and both next steps against the general plan, with
-       14 planted faults.
-     - passes at 28388de, ``planted`` catches all 14
+       lanes' ready flags against their states, both next steps against the general plan, the
+       syndrome parts against the whole syndrome and one injection read at a time in the top
+       table, with 14 planted faults.
+     - passes at b3039c4 with the same lookup counts as at 7332985, ``planted`` catches all 14
    * - ``tb/search`` store (``make -C tb/search store``, ``store-planted``)
      - The banks, port stage, bank arbiters and return buses alone against the testbench's own
        model of the rules of section "Lanes and arbiter" of the specification: every grant
@@ -134,7 +135,15 @@ Unit testbenches
        (``one_bank`` 11 cycles, ``one_group`` 2, ``busy_mate`` and ``pointer_loss`` per lane).
        The pointers' reset values and some timing were taken from the RTL.
      - passes at b35ce98 on seeds 1 and 2 (218,040 cycles, about 1.9M lane checks each), and at
-       28388de on seed 1; ``store-planted`` catches all 14 faults at 28388de
+       28388de and b3039c4 on seed 1; ``store-planted`` catches all 14 faults at b3039c4
+   * - ``tb/netlist/search_cells.sh`` (``make tb-search-cells``)
+     - The hand-mapped correction and the 4:1 and 8:1 muxes of the search path in their synthesis
+       branch, on the in-house LUT4, PFUMX and L6MUX21 models, against a reference written from the
+       SECDED section of the interface document: every clean word and single-bit error of 64
+       words, all double-bit errors of two words, random double and triple errors, all 512
+       syndrome values, and every select and data bit of the muxes, 98,428 checks, with five
+       planted faults. Verilator only, because Icarus 13 stops at the packages.
+     - passes at b3039c4 and catches all five faults
    * - Bank port races and pipeline cases
      - A write taking the read slot of its bank, the injection and scrub races of the interface
        document's table, and the pipeline cases of ``tests/cases/protocol`` replayed on the RTL.

@@ -16,7 +16,7 @@ for name, cell in ctx.cells:
     match = pattern.match(name)
     if match:
         unit = "search." + match.group(1)
-    elif name.startswith("core."):
+    elif name.startswith("core.") and name.count(".") >= 2:
         unit = "core." + name.split(".")[1]
     else:
         unit = name.split(".")[0] if "." in name else "top level"

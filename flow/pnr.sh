@@ -21,18 +21,27 @@ if [ -f $out/skn_top.bit ] && [ "$(cat $out/inputs.sha256 2>/dev/null)" = "$dige
   cat $out/summary.txt
   exit $(cat $out/status)
 fi
-rm -f $out/inputs.sha256 $out/status $out/skn_top.bit $out/skn_top.config $out/report.json $out/routed.json $out/crossings.json
+rm -f $out/inputs.sha256 $out/status $out/skn_top.bit $out/skn_top.config $out/report.json $out/routed.json $out/crossings.json \
+  $out/placed.json
 
 heatmap=""
 [ "$router" = router2 ] && heatmap="--router2-heatmap $out/heat"
 
+# placement and routing are two nextpnr runs, so that a placement can be routed again with other
+# router settings from placed.json
 start=$(date +%s)
-CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out/placement_units.txt nextpnr-ecp5 --85k --package CABGA554 --speed $grade \
-  --json $netlist --lpf constraints/skn.lpf --placer $placer --router $router --seed $seed ${floorplan:+--pre-place $floorplan} \
-  --report $out/report.json --write $out/routed.json --textcfg $out/skn_top.config \
-  --placed-svg $out/placed.svg $heatmap ${NEXTPNR_OPTIONS:-} --pre-route flow/placement_units.py --post-route tb/pins/dump_crossings.py \
-  --log $out/nextpnr.log --quiet || status=$?
-echo "nextpnr: seed $seed grade $grade, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee $out/summary.txt
+nextpnr-ecp5 --85k --package CABGA554 --speed $grade --json $netlist --lpf constraints/skn.lpf \
+  --placer $placer --router $router --seed $seed ${floorplan:+--pre-place $floorplan} ${NEXTPNR_OPTIONS:-} \
+  --no-route --write $out/placed.json --placed-svg $out/placed.svg --log $out/place.log --quiet || status=$?
+echo "nextpnr placement: seed $seed grade $grade, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee $out/summary.txt
+[ -z "$status" ] || exit $status
+
+start=$(date +%s)
+CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out/placement_units.txt nextpnr-ecp5 --85k --package CABGA554 \
+  --speed $grade --json $out/placed.json --lpf constraints/skn.lpf --no-pack --no-place --router $router \
+  --report $out/report.json --write $out/routed.json --textcfg $out/skn_top.config $heatmap ${NEXTPNR_OPTIONS:-} \
+  --pre-route flow/placement_units.py --post-route tb/pins/dump_crossings.py --log $out/nextpnr.log --quiet || status=$?
+echo "nextpnr routing: $router, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee -a $out/summary.txt
 python3 flow/placement_png.py $out/placed.svg $out/placed.png 640
 
 # a missed clock ends nextpnr with an error once it has routed and written every output, so the

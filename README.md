@@ -34,7 +34,7 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it. It
 | `make lint` | Verilator lint of every RTL file through the top level, warnings fatal |
 | `make model-tests` | The model tests |
 | `make pins` | Checks that the LPF and the pin table match their generator, then places a pin-check design on the real balls and checks every clock crossing in it |
-| `make tb-units` | The unit testbenches of the link, control, SDRAM, core and search units |
+| `make tb-units` | The unit testbenches of the link, control, SDRAM, core and search units, and the hand-mapped search cells with five planted faults |
 | `make tb-top-smoke` | The top-level testbench on short traffic at the pins, every key checked against the model |
 | `make pack` | Synthesis of the whole design (`synth_ecp5`) and nextpnr packing for the device |
 | `make mutants` | Applies each planted fault of `tests/cases/mutants.tsv` to a copy of the tree and fails unless its check catches it |
@@ -42,8 +42,9 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it. It
 Outside continuous integration: `make model` runs the Murphi models, `make tb-top-all` every
 top-level scenario, `make ooc-lane` and `make ooc-store` place and route one lane or the store
 alone out of context, `make netlist-smoke` runs the smoke scenario on the synthesized netlist,
-`make fourstate` a short four-state run in Icarus, `make pnr` places and routes the whole design on four seeds (the banks'
-block RAMs first bound by `flow/floorplan.py`), and `make results` rebuilds every result from
+`make fourstate` a short four-state run in Icarus, `make pnr` places and routes the whole design on four seeds (the EBRs of
+the banks and lanes first bound by slice by `flow/floorplan.py`, then placement and routing in two
+nextpnr runs), and `make results` rebuilds every result from
 committed files. Synthesis and place and route are redone only when the content of their inputs
 changes. Tools used: Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Python 3.11
 with pytest, and rumur for `make model`. The build folder is `build/`.
@@ -60,36 +61,39 @@ no clock of the whole design is timed and no bitstream exists.
 | Bit-exact model and its tests | met | 282 model tests pass (continuous integration at 806a2a1) |
 | Protocol models | run, outside CI | link models as at e96bdd2; the pipeline model of the shared return path passes (1,177,303 states, release bound 27, scrub bound 11 at its size) and its five failing variants fail as expected (`doc/protocol_models.rst`, run on the RTL of b35ce98) |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`) |
-| Continuous integration | passes | `.ci/run` on a clean clone of d390673: 1,897 s, every step and all four planted faults caught; later commits change documents and run records only |
-| Top-level testbench | 19 of 20 scenarios pass | `RTL_FROM=28388de RUNS=5 tb/top/run.sh all`, with the same figures as at b35ce98 and f1ea23e: every scenario but `one_bank_change` passes (item 3 of the known issues) |
-| 16M rows/s with uniform keys | met in simulation, thin margin | `full_rate`: 17.10M rows/s over 35,949 rows, worst row 3.971 us; `credits_rate` 16.76M rows/s at the 1.2 us turnaround (28388de) |
+| Continuous integration | passes | `.ci/run` on a clean clone of a4ade98: 1,706 s, every step (the hand-mapped search cells and their five planted faults included) and all four planted faults of the table caught; later commits change documents, run records and the place-and-route script only |
+| Top-level testbench | 19 of 20 scenarios pass | `RUNS=4 tb/top/run.sh all` on the tree of b3039c4, with the same figures as at b35ce98, f1ea23e and 28388de: every scenario but `one_bank_change` passes (item 3 of the known issues) |
+| 16M rows/s with uniform keys | met in simulation, thin margin | `full_rate`: 17.10M rows/s over 35,949 rows, worst row 3.971 us; `credits_rate` 16.76M rows/s at the 1.2 us turnaround (28388de and b3039c4) |
 | 4 us bound | met for uniform keys and the single-bank run, missed for the steady XOR one-bank stream | 192 of 1,885 rows over 4 us, worst 4.599 us (b35ce98 to 28388de, runs/2026-12-21-admission-window-2.md) |
 | Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to the end of the load (tb/top `switch` at b35ce98), load of 256 KB in 537.5 us (tb/sdram) |
 | Relock within 100 us with the forwarded clock running | met in simulation | first resent row keyed 3.0 us after the link returns (tb/top `link_drop` at b35ce98) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (tb/top `errors`, `scrub`, tb/search) |
-| Fit in the LFE5U-85F | met after placement | 54,914 LUT4, 68,228 logic cells (81%) and 205 of 208 EBRs at 28388de, placed on seeds 1 to 4 (runs/2026-12-21-full-pnr-3.md) |
-| Routing and timing of the whole design, grade 8 | missed | with the banks bound by group to the four quadrants router2 stops at 35,000 to 40,000 overused wires, 28,000 to 38,000 with its alternate weights (78,000 without); clock estimates after placement 36 to 90 MHz against 50 to 125 MHz targets (runs/2026-12-21-full-pnr-3.md) |
-| Search loop at 120 MHz out of context, grade 8 | missed | one lane alone routes at 90.5 and 93.3 MHz and the store alone at 72.2 and 69.3 MHz (28388de, runs/2026-12-21-lane-ooc.md); the whole search core was last placed at 36 to 42 MHz (runs/2026-12-21-search-ooc-3.md) |
+| Fit in the LFE5U-85F | met after placement | 54,392 LUT4, 68,116 logic cells (81%), 38,755 flops and 205 of 208 EBRs at b3039c4, placed on several seeds (runs/2026-12-22-full-pnr-4.md) |
+| Routing and timing of the whole design, grade 8 | missed | with the EBRs bound by slice router2 stops at 24,000 to 28,000 overused wires and at 19,115 with its alternate weights (35,000 to 40,000 with the banks bound by quadrant, 78,000 without a floorplan), and router1 at 31,908 of 315,844 arcs; core clock estimated at 41.8 to 50.9 MHz after placement against 90 (runs/2026-12-22-full-pnr-4.md) |
+| Search loop at 120 MHz out of context, grade 8 | missed | one lane alone routes at 100.0 and 103.4 MHz (b3039c4, runs/2026-12-22-full-pnr-4.md), the store alone at 72.2 and 69.3 MHz (28388de, runs/2026-12-21-lane-ooc.md); the whole search core was last placed at 36 to 42 MHz (runs/2026-12-21-search-ooc-3.md) |
 | Grade 7 release | not reached | one grade-7 run of f1ea23e stops routing like the grade-8 runs (44,541 overused wires after six iterations, runs/2026-12-21-full-pnr-3.md) |
 | 90% line coverage | met from `smoke` | 93.3% of 1,424 RTL lines from `smoke` alone (`COVERAGE=1 tb/top/run.sh smoke` at 4708deb) |
 | Netlist smoke run, four-state run | met, outside CI | `make netlist-smoke`: the top-level `smoke` scenario passes on the synthesized netlists of the RTL of b35ce98 (tree of f0861aa) and of 28388de (tree of 03a4228), with the same figures as the RTL run, using in-house models of every mapped cell, each checked against its own testbench and a planted fault; with the block RAM model planted with swapped output halves the run fails 17 checks; the Verilator builds took 28 and 85 minutes and 3.8 to 3.9 GB. `make fourstate`: no unknown on any output port or listed control line over 5 us after reset in Icarus, on the elaborated design of the same two trees; a planted uninitialised `flash_cs_n` is caught (item 10 of the known issues) |
 
 ## Known issues
 
-1. The design does not route. At 81% of the logic cells, with the banks' EBRs bound by group to
-   the four quadrants (`flow/floorplan.py`), router2 stops falling at 35,000 to 40,000 overused
-   wires on every seed, and at 28,000 to 38,000 with its alternate weights, against about 78,000
-   without the floorplan; router1 is far slower (runs/2026-12-21-full-pnr-3.md). The congestion sits in the middle of the die. The
-   lanes, 22,571 LUT4 against a plan of 10,800, are the largest unit, and their cells are spread
-   and interleaved; region constraints that would hold each lane together stall the static
-   placer's legaliser. The next steps are smaller lanes and compact lane placement.
-2. No routed timing for any clock. After placement the core clock is estimated at 46 to 49 MHz
-   against 90, the word clocks at 57 to 76 MHz against 85.7, the sdram clock at 69 to 90 MHz
-   against 125 and the ctrl clock at 36 to 40 MHz against 50 (28388de), although the control unit
-   alone places at 71.8 MHz. Alone, a lane routes at 90.5 to 93.3 MHz, its issue stage (oldest
-   ready context, LUT RAM read) the worst path, and the store at 69 to 72 MHz, its port stage
-   into the bank arbiters the worst path (runs/2026-12-21-lane-ooc.md); both need a loop
-   restructure to reach 120 MHz alone.
+1. The design does not route. At 81% of the logic cells (about 84% of the LUT positions with the
+   LUT RAM write cells), with the EBRs of the banks and lanes bound by slice (`flow/floorplan.py`),
+   router2 stops falling at 24,000 to 28,000 overused wires and at 19,115 with its alternate
+   weights, and router1 stops with 31,908 of 315,844 arcs open (b3039c4,
+   runs/2026-12-22-full-pnr-4.md). Three floorplans have now been tried: none, banks by quadrant
+   (35,000 to 40,000) and EBRs by slice. The lanes, 21,999 LUT4 against a plan of 10,800, are the
+   largest unit; each spreads over about 35 by 60 tiles and overlaps its neighbours, the 32 bank
+   ports sit in one cluster, and the top table lies on two groups' muxes. Region constraints stop
+   both placers. The next steps are anchors bound before placement and fewer LUT RAMs in the
+   lanes.
+2. No routed timing for any clock. After placement the core clock is estimated at 41.8 to 50.9
+   MHz against 90, rx at 71.0 to 85.2 and tx at 45.6 to 65.1 MHz against 85.7, the sdram clock at
+   58.1 to 66.2 MHz against 125 and the ctrl clock at 51.3 to 65.4 MHz against 50 (b3039c4).
+   Alone, a lane routes at 100.0 to 103.4 MHz (b3039c4), its issue stage (oldest ready context,
+   LUT RAM read) the worst path, and the store at 69 to 72 MHz (28388de), its port stage into the
+   bank arbiters the worst path (runs/2026-12-21-lane-ooc.md and runs/2026-12-22-full-pnr-4.md);
+   both need a loop restructure to reach 120 MHz alone.
 3. The 4 us bound is missed by the steady XOR one-bank stream: 192 of 1,885 rows over 4 us, worst
    4.599 us, at the 3,100 ns completion window (b35ce98). The shared return path made it worse
    (32 rows over with the full path at 4af5677). No window meets both this bound and 16M rows/s at
@@ -123,8 +127,8 @@ no clock of the whole design is timed and no bitstream exists.
     two-state, the testbench's probes of the internal handshakes, the row drain in an rx reset and
     the admission count do not exist, so the checks built on them read as failing, not passing,
     and are not made; only `smoke` runs on the netlist.
-11. Units over their LUT or RAM budgets: lanes (item 1), link receiver 3,170 LUT4 and 8 EBRs
-    (3,000 and 4), top table 3,699 LUT4 with its decoders (28388de). The context values in block RAM take
+11. Units over their LUT or RAM budgets: lanes (item 1), link receiver 3,182 LUT4 and 8 EBRs
+    (3,000 and 4), top table 3,457 LUT4 with its decoders (b3039c4). The context values in block RAM take
     the EBRs to 205 of 208, which leaves three.
 12. The shared return path costs lookups more replays: 15,369 against 5,690 with the full path in
     the search-core testbench on uniform keys, at about the same 0.916 lookups per cycle.
