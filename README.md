@@ -69,9 +69,9 @@ no clock of the whole design is timed and no bitstream exists.
 | Relock within 100 us with the forwarded clock running | met in simulation | first resent row keyed 3.0 us after the link returns (tb/top `link_drop` at b35ce98) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (tb/top `errors`, `scrub`, tb/search) |
 | Fit in the LFE5U-85F | met after placement | 54,392 LUT4, 68,116 logic cells (81%), 38,755 flops and 205 of 208 EBRs at b3039c4, placed on several seeds (runs/2026-12-22-full-pnr-4.md) |
-| Routing and timing of the whole design, grade 8 | missed | with the EBRs bound by slice router2 stops at 24,000 to 28,000 overused wires and at 19,115 with its alternate weights (35,000 to 40,000 with the banks bound by quadrant, 78,000 without a floorplan), and router1 at 31,908 of 315,844 arcs; core clock estimated at 41.8 to 50.9 MHz after placement against 90 (runs/2026-12-22-full-pnr-4.md) |
+| Routing and timing of the whole design, grade 8 | missed | with the EBRs bound by slice router2 stops at 24,000 to 28,000 overused wires and at 19,115 with its alternate weights (35,000 to 40,000 with the banks bound by quadrant, 78,000 without a floorplan), and router1 at 20,785 of 315,844 arcs open; core clock estimated at 41.8 to 50.9 MHz after placement against 90 (runs/2026-12-22-full-pnr-4.md) |
 | Search loop at 120 MHz out of context, grade 8 | missed | one lane alone routes at 100.0 and 103.4 MHz (b3039c4, runs/2026-12-22-full-pnr-4.md), the store alone at 72.2 and 69.3 MHz (28388de, runs/2026-12-21-lane-ooc.md); the whole search core was last placed at 36 to 42 MHz (runs/2026-12-21-search-ooc-3.md) |
-| Grade 7 release | not reached | one grade-7 run of f1ea23e stops routing like the grade-8 runs (44,541 overused wires after six iterations, runs/2026-12-21-full-pnr-3.md) |
+| Grade 7 release | not reached | one grade-7 run of b3039c4 stops routing like the grade-8 runs (least 24,436 overused wires after eight iterations, runs/2026-12-22-full-pnr-4.md) |
 | 90% line coverage | met from `smoke` | 93.3% of 1,424 RTL lines from `smoke` alone (`COVERAGE=1 tb/top/run.sh smoke` at 4708deb) |
 | Netlist smoke run, four-state run | met, outside CI | `make netlist-smoke`: the top-level `smoke` scenario passes on the synthesized netlists of the RTL of b35ce98 (tree of f0861aa) and of 28388de (tree of 03a4228), with the same figures as the RTL run, using in-house models of every mapped cell, each checked against its own testbench and a planted fault; with the block RAM model planted with swapped output halves the run fails 17 checks; the Verilator builds took 28 and 85 minutes and 3.8 to 3.9 GB. `make fourstate`: no unknown on any output port or listed control line over 5 us after reset in Icarus, on the elaborated design of the same two trees; a planted uninitialised `flash_cs_n` is caught (item 10 of the known issues) |
 
@@ -80,7 +80,7 @@ no clock of the whole design is timed and no bitstream exists.
 1. The design does not route. At 81% of the logic cells (about 84% of the LUT positions with the
    LUT RAM write cells), with the EBRs of the banks and lanes bound by slice (`flow/floorplan.py`),
    router2 stops falling at 24,000 to 28,000 overused wires and at 19,115 with its alternate
-   weights, and router1 stops with 31,908 of 315,844 arcs open (b3039c4,
+   weights, and router1 stalls at 21,000 to 23,000 of 315,844 arcs open (b3039c4,
    runs/2026-12-22-full-pnr-4.md). Three floorplans have now been tried: none, banks by quadrant
    (35,000 to 40,000) and EBRs by slice. The lanes, 21,999 LUT4 against a plan of 10,800, are the
    largest unit; each spreads over about 35 by 60 tiles and overlaps its neighbours, the 32 bank
@@ -112,7 +112,8 @@ no clock of the whole design is timed and no bitstream exists.
    fabric flops on the 180 degree clock, not in the I/O registers that the timing budget assumes.
 8. The IDDR71B bit order of the simulation model (Q0 first) and the static DELAYF setting (no eye
    training) are assumptions that no hardware has checked.
-9. Grade 7: one run (f1ea23e, seed 1) placed and stopped routing like the grade-8 runs. The 7:1
+9. Grade 7: one run each of f1ea23e and b3039c4 (seed 1) placed and stopped routing like the
+   grade-8 runs; the grade-7 build with a slower core PLL setting has not been made. The 7:1
    gearing limit at grade 7 is recalled, not confirmed, as 620 Mb/s, 3% above the link's rate.
 10. The four-state run uses the design as Yosys elaborates it before mapping, because Icarus 13
     does not read the RTL (`inside`, unpacked arrays initialised with a default, a string

@@ -1,4 +1,4 @@
-# Whole design, fourth place and route: EBRs by slice, grade 8
+# Whole design, fourth place and route: EBRs by slice, grade 8 and 7
 
 Three netlists, each from `sh flow/synth.sh`, placed by `nextpnr-ecp5 --85k --package CABGA554
 --speed 8 --placer static` with no allow-fail or allow-unconstrained option, several runs side by
@@ -28,9 +28,11 @@ map showed (48 select nets for 16 buses of three bits); b3039c4 builds them from
 
 ## Result
 
-No run routed with router2. The slice floorplan took the overuse after four iterations from
-44,000 to 46,000 (third record) to 34,000 to 40,000 and the least overuse reached from 35,000 to
-40,000 to 24,000 to 28,000 with the default weights, and to 19,115 with the alternate weights.
+No run routed. The slice floorplan took the overuse after four iterations from 44,000 to 46,000
+(third record) to 34,000 to 40,000, and the least overuse reached from 35,000 to 40,000 to 24,000
+to 28,000 with the default weights and to 19,115 with the alternate weights. One grade-7 run of
+b3039c4 (the grade-8 netlist and constraints, core at 90 MHz) behaved like grade 8. There is again
+no routed timing, no path report and no bitstream, and every clock is recorded as missed.
 
 Overused wires after router2 iterations:
 
@@ -51,7 +53,8 @@ Overused wires after router2 iterations:
 | j-centre-alt | b3039c4 | centre | 2 | `--router2-alt-weights` | 64,319 51,675 44,510 39,702 | 29,993 at 9 | stopped |
 | j-spread-1 | b3039c4 | spread | 1 | | 108,311 69,299 48,595 38,237 | 28,444 at 8 | 29,230 at 9 |
 | j-spread-2 | b3039c4 | spread | 2 | | 108,909 69,603 48,725 37,387 | 27,612 at 8 | 28,186 at 9 |
-| j-block-alt | b3039c4 | block | 1 | `--router2-alt-weights` | 65,068 53,123 44,753 40,367 | 21,894 at 29 | falling 1% an iteration |
+| j-block-alt | b3039c4 | block | 1 | `--router2-alt-weights` | 65,068 53,123 44,753 40,367 | 19,753 at 69 | 19,950 at 73, stopped |
+| j-grade7 | b3039c4 | centre | 1 | `--speed 7` | 107,117 69,001 47,791 35,644 | 24,436 at 8 | 25,932 at 10, stopped |
 
 The first slice layout ("rows") put each group's lanes between its first and last four banks, and
 "spread" (tried from a copy of the script, not committed) put one lane of the port after banks 1,
@@ -68,11 +71,11 @@ after 10,001 attempts.
 Router1 was run on two saved placements of b3039c4 (placed with `--no-route --write placed.json`,
 then routed by a second nextpnr run with `--no-pack --no-place --router router1`). It routed far
 further than in the third record, where 271,195 of its arcs were still open after 18 minutes, but
-it stopped too:
+it stalled too, at 21,000 to 23,000 open arcs for the last 40 minutes of a two-hour run:
 
 | Placement | Arcs | Open after 600 s | 1,200 s | 2,400 s | Least open | Then |
 |---|---|---|---|---|---|---|
-| j-centre-1 | 315,844 | 165,491 | 88,062 | 50,704 | 31,908 after 2,948 s | 32,000 and 25 to 120 s a batch of 1,000 arcs at 3,500 s |
+| j-centre-1 | 315,844 | 165,491 | 88,062 | 50,704 | 20,785 after 6,799 s | 30,859 at 3,600 s, 22,404 at 4,800 s, 23,094 at 6,000 s, 21,099 at 7,022 s, stopped |
 | j-block-2 | 315,720 | 254,194 | 212,809 | | 212,809 after 1,074 s | no progress, 160 to 200 s a batch; stopped |
 
 Router1 does not repeat itself on this design. The same centre placement (the same wirelength
@@ -122,4 +125,5 @@ free middle columns. The worst congestion of the router2 runs sits there, at x 1
   positions, a lane.
 * Timing follows routing. The estimates after placement, before routing, were 41.8 to 50.9 MHz
   for the core clock (90), 71.0 to 85.2 for rx (85.7), 45.6 to 65.1 for tx (85.7), 51.3 to 65.4
-  for ctrl (50) and 58.1 to 66.2 for sdram (125) on the runs of the two newer netlists.
+  for ctrl (50) and 58.1 to 66.2 for sdram (125) on the grade-8 runs of the two newer netlists,
+  and 35.5, 67.7, 56.5, 50.7 and 44.6 MHz on the grade-7 run.
