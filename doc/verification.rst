@@ -174,7 +174,8 @@ scenarios accept ``+plant=NAME``, which plants a fault that one of its checks mu
 The last column gives the result of the full regression at commit b35ce98 (``RTL_FROM=b35ce98
 RUNS=6 tb/top/run.sh all``), which takes the RTL and simulation models of that commit and the
 testbench of the working tree, whose top-level testbench was that commit's. Every scenario
-ran, 19 passed and ``one_bank_change`` failed.
+ran, 19 passed and ``one_bank_change`` failed. The same 19 passed with the same rate and latency
+figures on the RTL of 28388de and on the tree of b3039c4 (``RUNS=4 tb/top/run.sh all``).
 
 .. list-table::
    :header-rows: 1
