@@ -73,7 +73,7 @@ no clock of the whole design is timed and no bitstream exists.
 | Search loop at 120 MHz out of context, grade 8 | missed | one lane alone routes at 100.0 and 103.4 MHz (b3039c4, runs/2026-12-22-full-pnr-4.md), the store alone at 72.2 and 69.3 MHz (28388de, runs/2026-12-21-lane-ooc.md); the whole search core was last placed at 36 to 42 MHz (runs/2026-12-21-search-ooc-3.md) |
 | Grade 7 release | not reached | one grade-7 run of b3039c4 stops routing like the grade-8 runs (least 24,436 overused wires after eight iterations, runs/2026-12-22-full-pnr-4.md) |
 | 90% line coverage | met from `smoke` | 93.3% of 1,424 RTL lines from `smoke` alone (`COVERAGE=1 tb/top/run.sh smoke` at 4708deb) |
-| Netlist smoke run, four-state run | met, outside CI | `make netlist-smoke`: the top-level `smoke` scenario passes on the synthesized netlists of the RTL of b35ce98 (tree of f0861aa) and of 28388de (tree of 03a4228), with the same figures as the RTL run, using in-house models of every mapped cell, each checked against its own testbench and a planted fault; with the block RAM model planted with swapped output halves the run fails 17 checks; the Verilator builds took 28 and 85 minutes and 3.8 to 3.9 GB. `make fourstate`: no unknown on any output port or listed control line over 5 us after reset in Icarus, on the elaborated design of the same two trees; a planted uninitialised `flash_cs_n` is caught (item 10 of the known issues). Neither has been run on the netlist of b3039c4, whose hand-placed correction and flop copies are checked alone by `make tb-search-cells` |
+| Netlist smoke run, four-state run | met, outside CI | `make netlist-smoke`: the top-level `smoke` scenario passes on the synthesized netlists of the RTL of b35ce98 (tree of f0861aa) and of 28388de (tree of 03a4228), with the same figures as the RTL run, using in-house models of every mapped cell, each checked against its own testbench and a planted fault; with the block RAM model planted with swapped output halves the run fails 17 checks; the Verilator builds took 28 and 85 minutes and 3.8 to 3.9 GB. `make fourstate`: no unknown on any output port or listed control line over 5 us after reset in Icarus, on the elaborated design of the same two trees; a planted uninitialised `flash_cs_n` is caught (item 10 of the known issues). The four-state run passes on the tree of b3039c4 too (410 s, and its plant caught). The netlist smoke run has not been made on the netlist of b3039c4, whose hand-placed correction and flop copies are checked alone by `make tb-search-cells` |
 
 ## Known issues
 
