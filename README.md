@@ -61,7 +61,7 @@ no clock of the whole design is timed and no bitstream exists.
 | Bit-exact model and its tests | met | 282 model tests pass (continuous integration at 806a2a1) |
 | Protocol models | run, outside CI | link models as at e96bdd2; the pipeline model of the shared return path passes (1,177,303 states, release bound 27, scrub bound 11 at its size) and its five failing variants fail as expected (`doc/protocol_models.rst`, run on the RTL of b35ce98) |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`) |
-| Continuous integration | passes | `.ci/run` on a clean clone of a4ade98: 1,706 s, every step (the hand-mapped search cells and their five planted faults included) and all four planted faults of the table caught; later commits change documents, run records and the place-and-route script only |
+| Continuous integration | passes | `.ci/run` on a clean clone of 13dd2ba: 1,571 s, every step (the hand-mapped search cells and their five planted faults included) and all four planted faults of the table caught (a4ade98: 1,706 s); later commits change documents only |
 | Top-level testbench | 19 of 20 scenarios pass | `RUNS=4 tb/top/run.sh all` on the tree of b3039c4, with the same figures as at b35ce98, f1ea23e and 28388de: every scenario but `one_bank_change` passes (item 3 of the known issues) |
 | 16M rows/s with uniform keys | met in simulation, thin margin | `full_rate`: 17.10M rows/s over 35,949 rows, worst row 3.971 us; `credits_rate` 16.76M rows/s at the 1.2 us turnaround (28388de and b3039c4) |
 | 4 us bound | met for uniform keys and the single-bank run, missed for the steady XOR one-bank stream | 192 of 1,885 rows over 4 us, worst 4.599 us (b35ce98 to 28388de, runs/2026-12-21-admission-window-2.md) |
