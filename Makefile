@@ -39,7 +39,7 @@ tb-ctrl:
 	$(MAKE) -C tb/ctrl run
 
 tb-sdram:
-	$(MAKE) -C tb/sdram run
+	$(MAKE) -C tb/sdram run model
 
 tb-core:
 	sh tb/core/run_tests.sh

@@ -348,22 +348,38 @@ error.
        asynchronous set could not share a pair's set/reset with an address flop, and the data pins'
        input flops needed a second clock in cells that hold the output flops.
      - high
-     - Every SDRAM pin process is kept as written, the mask flops are kept apart, the pin flops are
-       reset through their data input, and read data is captured in fabric flops on the 180 degree
-       pin clock (commits 03dbb2c, 2d83294, 9960a9d and 4af5677).
-     - A packing run of the SDRAM domain on the real pins, ``make pack`` for the whole design.
-     - The SDRAM domain packs at 9960a9d (commit message), and ``make pack`` of the whole design
-       runs to its end at 4af5677 with no packing error. The fabric capture has no timing budget
-       yet (specification, section "Open limits").
+     - Every SDRAM pin process is kept as written, the mask flops are kept apart, and the pin flops
+       are reset through their data input (commits 03dbb2c, 2d83294 and 9960a9d). Read data, taken
+       in fabric flops on the 180 degree pin clock at 4af5677, is now taken by the data pins' input
+       registers on CLKOP, the clock of their output registers, so each cell has one clock.
+     - ``make pins`` at grades 8 and 7. Its pin-check design drives the SDRAM pins from the
+       controller, and ``check_pins`` fails unless every command, address and mask pin has its
+       output register and every data pin both registers in its I/O cell on the sdram PLL's CLKOP.
+       ``make pack`` for the whole design.
+     - On the tree of the read timing fix ``check_pins`` finds 55 output and 32 input registers in
+       their I/O cells at both grades. It reports 32 problems with the capture on the falling edge
+       and 32 with the capture flops not marked ``syn_useioff``. ``make pack`` of the whole design
+       ran to its end at 4af5677 with the fabric capture and has not been repeated. The grade-7
+       read setup margin stays open (specification, section "Open limits").
    * - 35
-     - The SDRAM model applies the CAS latency one cycle late against the data sheet, where read data
-       is valid tAC after edge n + CL - 1 and held until tOH after edge n + CL. The controller's read
-       delay was set to match the model, so on a real part every read would be taken one word late.
+     - The SDRAM model applied the CAS latency one cycle late against the data sheet, where read
+       data is valid tAC after edge n + CL - 1 and held until tOH after edge n + CL. The controller's
+       read delay was set to match the model, so on a real part every read would have been taken
+       one word late.
      - high
-     - None yet. The model and the controller's ``READ_DELAY`` must be corrected together.
-     - A test of the SDRAM model against the data sheet's read timing: not yet written. ``make -C
-       tb/sdram run`` cannot see the error while model and controller agree.
-     - Open.
+     - The model drives each word only inside the data sheet's window and leaves the bus unknown
+       outside it. The controller derives ``READ_DELAY`` from ``CAS_LATENCY`` (three cycles to the
+       pin register, CL, one cycle of round trip and the ``read_data`` register, still 8). The SDRAM
+       and top-level testbenches delay the SDRAM pins and the read data by board delays (external
+       timing budgets, section "Read capture").
+     - ``make -C tb/sdram model`` (``tb_sdram_model``, the read window against the data sheet),
+       ``make -C tb/sdram run`` at the slow and fast board corners, ``mutants`` (``capture_early``
+       and ``capture_late``), tb/top ``smoke`` and ``switch``.
+     - Closed in simulation on the tree of the read timing fix. ``tb_sdram_model`` passes 134
+       checks and fails 82 of them on the former model, 79 on a model one cycle early and 12 on one
+       with tAC 4.0 ns. ``tb_sdram`` passes 20,042 checks at each corner, both plants are caught,
+       and ``smoke`` and ``switch`` pass. Setup and hold at the input registers rest on the hand
+       budget only.
    * - 36
      - One key packer taking a row every 4 cycles, which replaced the four packers, could not keep up
        above 4.55 core cycles a key, so ``full_rate`` failed on latency.

@@ -185,29 +185,36 @@ Pin check
 ``tb/pins/run.sh`` synthesizes ``tb/pins/skn_pins_top.sv``, a design with exactly the top-level
 ports of the card, all four PLLs at their real settings, both ECLKSYNCB and CLKDIVF pairs, an
 IDDR71B with DELAYF on every receive lane, an ODDR71B on every transmit lane and on the forwarded
-clock, ODDRX1F for both SDRAM clocks, I/O-cell registers on every other SDRAM pin, tristate SDRAM
-data, clock crossings through the blocks of ``rtl/common``, and USRMCLK for the flash. It then runs::
+clock, ODDRX1F for both SDRAM clocks, the SDRAM controller itself on the other SDRAM pins with
+tristate data, clock crossings through the blocks of ``rtl/common``, and USRMCLK for the flash. It
+then runs::
 
-   yosys -p "read_slang <yosys>/ecp5/cells_bb.v tb/pins/skn_pins_top.sv --top skn_pins_top; synth_ecp5 ..."
+   yosys -p "read_slang <yosys>/ecp5/cells_bb.v ... rtl/sdram/sdram_controller.sv tb/pins/skn_pins_top.sv --top skn_pins_top; synth_ecp5 ..."
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/skn.lpf --placer static --seed 1 ...
    python3 tb/pins/check_pins.py ...
 
 The check fails unless every port bit has a ``LOCATE`` and an ``IO_TYPE`` and sits on the PIO of
 its ball, every PLL is on its corner, the nextpnr log holds no warning or error, and every clock
-that nextpnr reports runs on a constraint taken from the LPF or derived from it. It was seen to
-fail on three altered copies of the LPF: one ``LOCATE`` removed (nextpnr stops with "IO
-'sdram_a[3]' is unconstrained in LPF"), an unknown ``IO_TYPE`` (nextpnr aborts while setting the
-bank voltage), and the oscillator's ``FREQUENCY`` removed (four clocks fall back to nextpnr's
-12 MHz default and the check reports each).
+that nextpnr reports runs on a constraint taken from the LPF or derived from it. It also fails
+unless every SDRAM command, address and mask pin has its output register in its I/O cell and every
+data pin both its output and its input register, all on the sdram PLL's CLKOP without inversion
+(CKE is tied high and has no register). It was seen to fail on three altered copies of the LPF:
+one ``LOCATE`` removed (nextpnr stops with "IO 'sdram_a[3]' is unconstrained in LPF"), an unknown
+``IO_TYPE`` (nextpnr aborts while setting the bank voltage), and the oscillator's ``FREQUENCY``
+removed (four clocks fall back to nextpnr's 12 MHz default and the check reports each). The I/O
+register check was seen to fail with 32 problems, one for each data pin, both with the
+controller's read capture flops on the falling edge and with them not marked ``syn_useioff``.
 
 In the run of ``tb/pins/run.sh`` on the committed LPF (seed 1, static placer), all 89 port bits
-were placed on their balls with no warning, and every clock met its constraint in that small
-design. The smallest margin was the sdram clock at 229.2 MHz against 125 MHz. With
-``GRADE=7`` (nextpnr ``--speed 7``) the same design and LPF also passed every check, the sdram
-clock reaching 201.3 MHz. These
-Fmax figures only show that the clock network is constrained and routable. They say nothing about
-the full design. The same run also checks the design's clock crossings, as described in the clock
-and reset plan, section "Clock crossings".
+were placed on their balls with no warning, the 55 output and 32 input registers of the SDRAM
+pins were in their I/O cells on CLKOP, and every clock met its constraint in that small design.
+The smallest margin was the sdram clock at 158.4 MHz against 125 MHz. With ``GRADE=7`` (nextpnr
+``--speed 7``) the same design and LPF also passed every check, the sdram clock reaching
+134.7 MHz. With SDRAM pin flops of its own in place of the controller, the pin-check design had
+reached 229.2 MHz at grade 8 and 201.3 MHz at grade 7. These Fmax figures only show that the clock
+network is constrained and routable. They say nothing about the full design. The same run also
+checks the design's clock crossings, as described in the clock and reset plan, section "Clock
+crossings".
 
 Bank and port tables
 --------------------

@@ -858,15 +858,11 @@ Open limits
 * The 4 us bound after a sudden fall in service rate under XOR mapping (section "XOR mapping and
   the open limit"). No admission cap both carries uniform keys at 16M rows/s and bounds the worst
   XOR stream at 4 us, and the last row can take up to 13.1 us at 90 MHz and 16.5 us at 70 MHz.
-* SDRAM read timing. The SDRAM model applies the CAS latency one cycle late against the data
-  sheet's definition, where read data is valid tAC after edge n + CL - 1 and held until tOH after
-  edge n + CL. The controller's read delay (``READ_DELAY``) was set to match the model, so on a
-  real part every read would be taken one word late. Both must be corrected together, and the
-  SDRAM testbench cannot find the error while they agree.
-* SDRAM read capture. The timing budget assumes read data taken by input registers in the I/O
-  cells. As built (commit 4af5677) the data pins' I/O cells hold the output flops on the sdram
-  clock, and a cell has one clock, so read data is captured in fabric flops on the 180 degree pin
-  clock. The budget for that path has not been made.
+* SDRAM read capture at grade 7. The read data is taken in the data pins' I/O cells on the fourth
+  sdram clock edge after the READ leaves, with 1.0 ns of setup margin at grade 8 from assumed I/O
+  figures and about 0.3 ns at grade 7 from an assumed scaling of them (external timing budgets,
+  section "SDRAM"). The later capture clock that the budget gives for grade 7 cannot share the
+  data pins' I/O cells with the write data on the sdram clock, and it is not built.
 * The stopped-clock relock of section "Relock", which rests on the rx PLL lock time of 15 ms, a
   recalled figure that has not been checked against the data sheet.
 * The IDDR71B simulation model takes Q0 as the earliest of the seven bits, and the receiver's lane

@@ -87,14 +87,12 @@ SDRAM
 -----
 
 Both SDRAMs run at 125 MHz (8 ns) from CLKOP of the sdram PLL. Commands, addresses, masks and
-write data leave through output registers in their I/O cells on the rising edge of CLKOP. Each
-device's clock pin is driven by an ODDRX1F clocked by CLKOS, which runs 180 degrees (4 ns) after
-CLKOP, so the SDRAM samples in the middle of each command and write-data bit. The budget below
-takes read data in input registers in the I/O cells on CLKOP, four cycles after the READ command
-leaves (CAS latency 3 plus one cycle for the round trip). This is not what is built: the data pins'
-I/O cells hold the write-data flops on CLKOP, a cell has one clock, and the read data is taken in
-fabric flops on CLKOS instead, one cycle later than the data sheet's reading of CAS latency would
-place it (the specification lists this as open). The budget for that capture is not yet written.
+write data leave through output registers in their I/O cells on the rising edge of CLKOP. Read data
+is taken by the input registers of the data pins' I/O cells on the rising edge of CLKOP as well, so
+the input and output register of a data pin share the cell's one clock net. Each device's clock pin
+is driven by an ODDRX1F clocked by CLKOS, which runs 180 degrees (4 ns) after CLKOP, so the SDRAM
+samples in the middle of each command and write-data bit. CKE is held high by a constant, so
+synthesis ties its pin high and it has no register and no timing.
 
 The SDRAM figures are those of a typical 256 Mbit x16 part at speed grade -6A or -7E (Micron
 256Mb x4, x8, x16 SDRAM data sheet, table "Electrical Characteristics and Recommended AC Operating
@@ -152,7 +150,12 @@ At grade 7 the I/O cells are slower. If tCO grows by a fifth (2.4 to 4.2 ns, *as
 setup margin falls to about 0.3 ns and the hold margin grows to about 1.9 ns. The fix is to take
 the read data with a third PLL output 45 degrees (1 ns) after CLKOP (CLKOS2 with the CPHASE of
 CLKOP and FPHASE 4, half a VCO cycle later), which restores about 1.3 ns of setup and leaves 0.9 ns of hold, and to pass it
-into the sdram domain through one more register, since the two clocks are 1 ns apart.
+into the sdram domain through one more register, since the two clocks are 1 ns apart. Note that
+the data pins' input and output registers share their I/O cell's clock net, which the cell can
+invert for either register but not replace. A CLKOS2 capture in the I/O cell therefore moves the
+write data to CLKOS2 as well, which takes 1 ns from the 1.8 ns write setup margin at the SDRAM, or
+else the capture leaves the I/O cell and its pad timing is no longer fixed silicon. Neither is
+built.
 
 The data bus turns around with one idle cycle in each direction. After a write the FPGA releases
 DQ before the SDRAM drives it (tLZ 1.0 ns min after the clock), and after a read the SDRAM releases
@@ -160,11 +163,50 @@ DQ within tHZ (5.4 ns max) before the FPGA drives it again. The data enable flop
 fabric, because nextpnr-ecp5 0.11.1 did not pack a tristate flop into a PIOB cell of the top edge
 in the pin-check run, and a full idle cycle makes their timing uncritical.
 
-Every SDRAM output and input flop must sit in its I/O cell for the figures above to hold. In the
-pin-check run every one of them did (58 top-edge I/O cells: 32 data pins with an input and an
-output register, 24 command, address and mask pins, and the 2 clock ODDRX1F). A flop marked
-``syn_useioff`` is packed only if nothing else shares it: yosys merges flops that have the same
-input, and the merged flop then fails to pack into several I/O cells.
+Every SDRAM output and input flop must sit in its I/O cell for the figures above to hold. The
+pin-check design drives the SDRAM pins from the SDRAM controller itself, and ``tb/pins/run.sh``
+fails unless every command, address and mask pin has its output register in its I/O cell and every
+data pin both its output and its input register, all clocked by the sdram PLL's CLKOP without
+inversion. In its runs at grade 8 and grade 7 (nextpnr-ecp5 0.11.1, seed 1) the 55 output and 32
+input registers were in their I/O cells, and both clock pins were ODDRX1F on CLKOS. The check was
+seen to fail on all 32 data pins with the capture flops on the falling clock edge (nextpnr packs
+them with the input clock inverted) and with the capture flops not marked ``syn_useioff``. A flop
+marked ``syn_useioff`` is packed only if nothing else shares it: yosys merges flops that have the
+same input, and the merged flop then fails to pack into several I/O cells.
+
+Read capture
+~~~~~~~~~~~~
+
+The data sheet defines CAS latency at the SDRAM's own clock. With a READ registered at edge n, the
+first word is valid from tAC after edge n + CL - 1 until tOH after edge n + CL, so a flop on that
+clock takes it at edge n + CL. Referred to CLKOP with no board delay, that window runs from 25.4 to
+31.0 ns and holds no CLKOP edge. The round trip (the pin clock's tCO and its flight, and the flight
+of the data back) moves it onto the CLKOP edge at 32 ns, the fourth after the READ leaves its
+register. The capture therefore needs a round trip of more than 1.0 ns plus the input register's
+hold and less than 6.6 ns less its setup. The table above gives 2.5 to 4.6 ns.
+
+``READ_DELAY`` is the number of cycles from the one in which the controller issues a READ to the
+one in which the first word is in ``read_data``. The controller derives it from ``CAS_LATENCY``:
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+Command register to the pin register               3
+CAS latency                                        3
+Round trip, up to the fourth CLKOP edge            1
+``read_data`` register after the input register    1
+``READ_DELAY``                                     8
+=================================================  ======
+
+The SDRAM model drives each word only inside the data sheet's window, with tAC and tOH as delays,
+and leaves the bus unknown outside it, so a capture on a neighbouring edge takes an unknown value
+or another word. The SDRAM and top-level testbenches delay every FPGA output, the pin clocks
+included, by one tCO and one flight, and the read data by one flight. ``make -C tb/sdram run``
+runs the slow corner (4.0 ns out and 0.5 ns back) and the fast corner (2.3 and 0.3 ns), and the
+top-level testbench the slow corner. Simulated flops have no setup or hold time, so the SDRAM
+testbench passes for any round trip inside the 1.0 to 6.6 ns above. It passed at 1.1 and 6.5 ns and
+failed at 1.0 and 6.7 ns, and it fails with ``READ_DELAY`` one cycle short or long (the planted
+faults ``capture_early`` and ``capture_late`` of ``tb/sdram/mutants.sh``).
 
 SPI flash
 ---------
@@ -206,6 +248,6 @@ What was and was not run
 ------------------------
 
 The balls, I/O standards, I/O cell packing and clock routing behind these budgets were checked by
-``tb/pins/run.sh`` (nextpnr-ecp5 0.11.1, grade 8). No figure in this document was measured on a
+``tb/pins/run.sh`` (nextpnr-ecp5 0.11.1, grade 8 and 7). No figure in this document was measured on a
 board or computed by a timing tool: the arithmetic is by hand from the figures in the tables, and
 nextpnr has no way to time a path to a pin. The grade-7 I/O figures are an *assumed* scaling.

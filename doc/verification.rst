@@ -112,10 +112,21 @@ Unit testbenches
    * - ``tb/sdram`` (``make -C tb/sdram run``, ``mutants``)
      - SDRAM controller, upload buffer and loader against the SDRAM model with timing assertions:
        loads, refused and aborted switches, the load abort marker, a switch during an upload, the
-       upload rate of a full image, planted faults. The SDRAM model shares the controller's
-       reading of the CAS latency, so this bench cannot find the read timing error of the
-       specification's open limits.
-     - exists
+       upload rate of a full image, planted faults. The SDRAM outputs reach the models one
+       clock-to-pad time and one flight after their clock edge and the read data returns one
+       flight later, at the slow corner of the external timing budgets (4.0 ns out, 0.5 ns back)
+       and at the fast one (2.3 and 0.3 ns).
+     - passes on the tree of the read timing fix (20,042 checks at each corner). ``mutants``
+       catches all 12 faults, ``capture_early`` and ``capture_late`` (``READ_DELAY`` one short and
+       one long) among them. A sweep of the round trip passed at 1.1 and 6.5 ns and failed at 0,
+       1.0 and 6.7 ns, against 1.0 to 6.6 ns by hand
+   * - ``tb/sdram`` model (``make -C tb/sdram model``)
+     - The SDRAM model alone against the data sheet: each read word on the bus from tAC after edge
+       n + CL - 1 until tOH after edge n + CL and never outside it, at CL 3 and 2, back-to-back
+       bursts, the read mask, bursts cut short by a precharge or a burst terminate, and eleven of
+       the model's timing and sequence assertions made to fire. Not part of ``make tb-units``.
+     - passes on the tree of the read timing fix (134 checks). Fails 82 of them on the former
+       model, 79 on a model one cycle early and 12 on one with tAC 4.0 ns
    * - ``tb/search`` (``make -C tb/search test``, ``planted``)
      - The top table with an image loaded through the write port, and the whole search core on
        the model's lookups in the cases ``uniform``, ``full``, ``single_bank``, ``edge``,
@@ -151,8 +162,12 @@ Unit testbenches
    * - ``tb/pins`` (``make pins``)
      - Pin-check design through synthesis and place-and-route: every port on its ball and
        standard, every PLL on its corner, every clock constrained, every crossing against its
-       synchronizer and bound.
-     - exists
+       synchronizer and bound. The SDRAM pins are driven by the SDRAM controller, and every
+       command, address and mask pin must have its output register and every data pin both
+       registers in its I/O cell on the sdram PLL's CLKOP.
+     - passes at grades 8 and 7 on the tree of the read timing fix (55 output and 32 input
+       registers), and fails with 32 problems when the capture flops are on the falling edge or
+       not marked ``syn_useioff``
 
 Top-level scenarios
 -------------------
@@ -163,7 +178,9 @@ acknowledges and checks key frames, retransmits, and measures each row's latency
 word carrying its first byte to the transmit word ending its key frame. Every scenario checks every
 key byte for byte against the model, that no row is lost, and that every register request is
 answered, and fails on damaged frames or stray words from the card on a clean link. The rx, tx and
-core clocks drift against each other in every scenario.
+core clocks drift against each other in every scenario. The SDRAM pins reach the SDRAM models
+4.0 ns after their clock edge and the read data returns 0.5 ns later, the slow corner of the
+external timing budgets.
 
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the twenty
 below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit. ``make ci``
@@ -176,6 +193,9 @@ RUNS=6 tb/top/run.sh all``), which takes the RTL and simulation models of that c
 testbench of the working tree, whose top-level testbench was that commit's. Every scenario
 ran, 19 passed and ``one_bank_change`` failed. The same 19 passed with the same rate and latency
 figures on the RTL of 28388de and on the tree of b3039c4 (``RUNS=4 tb/top/run.sh all``).
+Those runs had no board delays on the SDRAM pins. On the tree of the read timing fix, with the
+delays, ``smoke`` and ``switch`` pass, the switch taking 539.8 us as before. The other scenarios
+have not been run on it.
 
 .. list-table::
    :header-rows: 1
@@ -312,9 +332,6 @@ These checks are not yet written at the top level:
      - Reset and 5 us of idle clocks in Icarus with four-state values, with no unknown value on
        any control output or port after reset (``make fourstate``). It runs on the design as Yosys
        elaborates it before mapping, because Icarus 13 does not read the RTL.
-   * - SDRAM read timing
-     - The SDRAM model's read data against the data sheet's definition of CAS latency, which the
-       model now misses by a cycle (specification, section "Open limits").
 
 Protocol models
 ---------------
@@ -434,7 +451,9 @@ A release is made for grade 8 and for grade 7 separately, from a clean checkout.
      - exists, run on the pin-check design only
    * - Interface timing
      - Each external interface meets its budget with its assumed figures marked.
-     - exists, but the SDRAM read capture as built (fabric flops) has no budget
+     - exists, by hand from *assumed* I/O figures. The SDRAM read capture in the data pins' I/O
+       cells has 1.0 ns of setup margin at grade 8 and about 0.3 ns at grade 7, and the later
+       capture clock for grade 7 is not built
    * - Line coverage
      - The top-level testbench covers at least 90% of the RTL lines (``COVERAGE=1 tb/top/run.sh``).
      - 96.1% of 1,271 lines over the scenarios and 92.8% from ``smoke`` alone at 7e8a792, not

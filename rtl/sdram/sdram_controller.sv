@@ -12,10 +12,9 @@ module sdram_controller #(
   parameter int T_WR  = 2,
   parameter int T_MRD = 2,
   parameter int CAS_LATENCY = 3,
-  parameter int READ_DELAY = 8
+  parameter int READ_DELAY = 3 + CAS_LATENCY + 1 + 1  // pin stages, CL, round trip, read_data
 ) (
   input  logic        clk,
-  input  logic        capture_clk,
   input  logic        rst,
   output logic        initialized,
 
@@ -375,7 +374,7 @@ module sdram_controller #(
   (* syn_useioff *) logic [1:0]  ba_q;
   (* syn_useioff *) logic [12:0] a_q;
   (* syn_useioff *) logic [3:0]  dqm_q;
-  (* syn_useioff *) logic [31:0] dq_q;
+  (* syn_useioff *) logic [31:0] dq_q, dq_in_q;
 
   // Pin flops that share an input would be merged by yosys into one flop that no I/O cell can
   // take, so every pin process is kept as written. The reset goes through the data input, because
@@ -400,6 +399,13 @@ module sdram_controller #(
     dq_q <= write_data;
   end
 
+  // read capture
+  // The input flop shares the data pin's I/O cell and its one clock with the write data flop, so it
+  // has neither enable nor reset.
+  (* keep *)
+  always_ff @(posedge clk)
+    dq_in_q <= sdram_dq_in;
+
   assign sdram_cke = cke_q;
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = {cs_q, ras_q, cas_q, we_q};
   assign sdram_ba = ba_q;
@@ -407,20 +413,16 @@ module sdram_controller #(
   assign sdram_dqm = dqm_q;
   assign sdram_dq_out = dq_q;
 
-  // read capture
-  // Read data is captured on the pin clock, which is the one edge inside the data eye, and then
-  // moved half a cycle later into the sdram clock. The capture flops stay in the fabric, because
-  // the data pins' output flops hold the I/O cells and a cell has one clock.
+  // read data
+  // READ_DELAY counts from the cycle that issues a READ to the first word in read_data. The word
+  // reaches the input flop on the fourth edge after the READ leaves its pin flop, CL plus one
+  // cycle for the pin clock's delay and the flight back.
   localparam int EXPECTED = READ_DELAY + BURST;
 
-  logic [31:0] captured;
   logic [EXPECTED-1:0] read_expected;
 
-  always_ff @(posedge capture_clk)
-    captured <= sdram_dq_in;
-
   always_ff @(posedge clk)
-    read_data <= captured;
+    read_data <= dq_in_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

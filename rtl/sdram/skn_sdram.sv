@@ -1,6 +1,5 @@
 module skn_sdram #(
-  parameter int POWER_UP = 25000,
-  parameter int READ_DELAY = 8
+  parameter int POWER_UP = 25000
 ) (
   input  logic         clk,
   input  logic         clk_shifted,
@@ -98,8 +97,8 @@ module skn_sdram #(
   logic [8:0]  write_column;
   logic [31:0] write_word;
 
-  sdram_controller #(.POWER_UP(POWER_UP), .READ_DELAY(READ_DELAY)) controller (
-    .clk, .capture_clk(clk_shifted), .rst, .initialized,
+  sdram_controller #(.POWER_UP(POWER_UP)) controller (
+    .clk, .rst, .initialized,
     .page_valid, .page_ready, .page_write, .page_address, .page_bursts, .page_done,
     .read_allow, .read_burst, .read_valid, .read_data,
     .write_fetch, .write_column, .write_data(write_word), .write_mask,

@@ -69,9 +69,9 @@ module sdram_model #(
   realtime clock_period = 8.0;
   realtime clock_edge = 0;
 
-  // read beats waiting for the bus, by output cycle
+  // read beats waiting for the bus, by the edge at which each is valid
   bit [23:0] scheduled_address [int];
-  logic [1:0] dqm_history [3];
+  logic [1:0] dqm_history [2];
 
   // write burst in progress
   bit      write_active = 0;
@@ -237,7 +237,7 @@ module sdram_model #(
               fail($sformatf("precharge of bank %0d during its auto precharge", b));
             close_bank(b);
           end
-        // a precharge ends a read burst of its bank after CL - 1 more beats
+        // the last beat of a read burst cut short by a precharge is valid at edge CL - 1 after it
         cancel_reads_from(cycle + cas_latency, a[10] ? 4'hF : 4'(1 << ba));
       end
 
@@ -285,7 +285,7 @@ module sdram_model #(
 
       COMMAND_TERMINATE: begin
         end_write();
-        cancel_reads_from(cycle + cas_latency - 1);
+        cancel_reads_from(cycle + cas_latency);
       end
 
       default: ;
@@ -308,20 +308,22 @@ module sdram_model #(
       if (open[b] && now_ns() - activated[b] > T_RAS_MAX)
         fail($sformatf("bank %0d open longer than tRAS max", b));
 
-    // read data, with the two-cycle DQM latency
-    dqm_history[2] = dqm_history[1];
+    // read data
+    // A beat valid at edge k + 1 is driven from tAC after edge k until tOH after edge k + 1, so
+    // with READ at edge n the first word is taken at edge n + CL. DQM masks the beat valid two
+    // edges after it is registered.
     dqm_history[1] = dqm_history[0];
     dqm_history[0] = dqm;
-    if (scheduled_address.exists(cycle)) begin
-      automatic bit [23:0] key = scheduled_address[cycle];
+    if (scheduled_address.exists(cycle + 1)) begin
+      automatic bit [23:0] key = scheduled_address[cycle + 1];
       automatic logic [15:0] value = memory.exists(key) ? memory[key] : 16'h0;
-      scheduled_address.delete(cycle);
-      drive(value, dqm_history[2] != 2'b11);
+      drive(value, dqm_history[1] != 2'b11);
     end else
       drive(16'hxxxx, 1'b0);
+    scheduled_address.delete(cycle);
   end
 
-  // output changes tAC after the edge; the old value is held for tOH, then unknown until tAC
+  // the old value is held for tOH, then unknown until tAC
   task automatic drive(input logic [15:0] value, input logic enable);
     fork
       begin

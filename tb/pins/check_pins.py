@@ -19,6 +19,13 @@ SET_CLOCK = re.compile(r"constraining clock net '([^']+)' to ([0-9.]+) MHz")
 DERIVED = re.compile(r"Derived frequency constraint of ([0-9.]+) MHz for net (\S+)")
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 
+# SDRAM pins whose flops must sit in their I/O cells, clocked by the sdram PLL's CLKOP
+IO_REGISTERS = {
+    "sdram_cs_n": "out", "sdram_ras_n": "out", "sdram_cas_n": "out", "sdram_we_n": "out",
+    "sdram_ba": "out", "sdram_a": "out", "sdram_dqm": "out", "sdram_dq": "in and out",
+}
+IO_CLOCK = ("sdram_pll", "CLKOP")
+
 
 def read_lpf(path):
     sites, buffers, clocks = {}, {}, {}
@@ -82,6 +89,41 @@ def main():
         if name not in bits:
             errors.append(f"LPF names {name}, which is not a port")
 
+    # sdram pin flops in their I/O cells
+    driver = {}
+    for name, cell in cells.items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell["connections"].get(port, []):
+                    driver[bit] = (name, port)
+    io_clock = cells.get(IO_CLOCK[0], {}).get("connections", {}).get(IO_CLOCK[1], [None])[0]
+    packed = {"in": 0, "out": 0}
+    for bit in bits:
+        wanted = IO_REGISTERS.get(bit.split("[")[0])
+        if wanted is None:
+            continue
+        logic = cells.get(f"{bit}$tr_io$IOL")
+        if logic is None:
+            errors.append(f"{bit} has no I/O logic cell, so its flops are in the fabric")
+            continue
+        parameters, connections = logic["parameters"], logic["connections"]
+        for side, mode, port, clock_mux in (("out", "OUTREG.OUTREGMODE", "TXDATA0", "CLKOMUX"),
+                                            ("in", "FF.INREGMODE", "INFF", "CLKIMUX")):
+            if side not in wanted:
+                continue
+            if parameters.get(mode) != "FF" or not connections.get(port):
+                errors.append(f"{bit}: no {side}put register in its I/O cell")
+            elif parameters.get(clock_mux) != "CLK":
+                errors.append(f"{bit}: {side}put register on the inverted clock ({clock_mux} {parameters.get(clock_mux)})")
+            else:
+                packed[side] += 1
+        clock = connections.get("CLK", [None])[0]
+        source = driver.get(clock)
+        if source and cells[source[0]]["type"] == "DCCA":
+            clock = cells[source[0]]["connections"]["CLKI"][0]
+        if clock is None or clock != io_clock:
+            errors.append(f"{bit}: I/O cell clocked by {source}, not {IO_CLOCK[0]}.{IO_CLOCK[1]}")
+
     # pll corners
     for name, site in PLL_SITES.items():
         placed = cells.get(name, {}).get("attributes", {}).get("NEXTPNR_BEL")
@@ -115,6 +157,8 @@ def main():
         print("\n".join(errors), file=sys.stderr)
         print(f"check_pins: {len(errors)} problems", file=sys.stderr)
         return 1
+    print(f"check_pins: {packed['out']} output and {packed['in']} input registers of the SDRAM pins in "
+          f"their I/O cells on {IO_CLOCK[0]}.{IO_CLOCK[1]}")
     print(f"check_pins: {len(bits)} port bits on their balls, {len(final)} clocks constrained and met")
     return 0
 

@@ -2,16 +2,17 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-out=build/pins
+out=${BUILD:-build}/pins
 mkdir -p $out
 iodb=/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 cells=$(cd "$(dirname "$(command -v yosys)")/../share/yosys/ecp5" && pwd)/cells_bb.v
 lpf=${LPF:-constraints/skn.lpf}
-common="rtl/common/skn_sync.sv rtl/common/skn_reset_sync.sv rtl/common/skn_async_fifo.sv rtl/common/skn_handshake.sv"
+sources="rtl/common/skn_sync.sv rtl/common/skn_reset_sync.sv rtl/common/skn_async_fifo.sv rtl/common/skn_handshake.sv"
+sources="$sources rtl/sdram/sdram_controller.sv"
 
 python3 scripts/pinplan.py --check
 
-yosys -q -l $out/yosys.log -p "read_slang $cells $common tb/pins/skn_pins_top.sv --top skn_pins_top; synth_ecp5 -top skn_pins_top -json $out/skn_pins_top.json"
+yosys -q -l $out/yosys.log -p "read_slang $cells $sources tb/pins/skn_pins_top.sv --top skn_pins_top; synth_ecp5 -top skn_pins_top -json $out/skn_pins_top.json"
 
 CROSSINGS_JSON=$out/crossings.json nextpnr-ecp5 --85k --package CABGA554 --speed ${GRADE:-8} --json $out/skn_pins_top.json --lpf $lpf \
   --placer static --seed 1 --write $out/routed.json --textcfg $out/skn_pins_top.config \

@@ -134,41 +134,39 @@ module skn_pins_top (
     );
   end
 
-  // sdram pins
+  // sdram pins, from the controller itself so that its pin flops are the ones placed
+  logic sdram_reset, sdram_read_valid, sdram_write_fetch;
+  logic [8:0] sdram_write_column;
+  logic [31:0] sdram_read_data, sdram_dq_out, sdram_dq_in;
+  logic sdram_dq_oe;
   logic [23:0] sdram_count;
+  logic [31:0] sdram_fold;
 
   for (genvar device = 0; device < 2; device++) begin : sdram_clock
     ODDRX1F forward (.SCLK(sdram_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk[device]));
   end
 
-  // Every SDRAM output and input flop sits in its I/O cell so that its pad timing is fixed
-  // silicon. The data enable stays in the fabric, because nextpnr-ecp5 0.11.1 would not pack a
-  // tristate flop into a PIOB cell on the top edge.
-  (* syn_useioff *) logic sdram_cke_q, sdram_cs_q, sdram_ras_q, sdram_cas_q, sdram_we_q;
-  (* syn_useioff *) logic [1:0] sdram_ba_q;
-  (* syn_useioff *) logic [12:0] sdram_a_q;
-  (* syn_useioff *) logic [3:0] sdram_dqm_q;
-  (* syn_useioff *) logic [31:0] sdram_dq_q, sdram_read;
-  logic sdram_drive;
+  skn_reset_sync sdram_reset_sync (.clk(sdram_pll_clk), .source(~sdram_lock), .rst(sdram_reset));
+
+  sdram_controller sdram (
+    .clk(sdram_pll_clk), .rst(sdram_reset), .initialized(),
+    .page_valid(sdram_count[3]), .page_ready(), .page_write(sdram_count[4]),
+    .page_address(sdram_count[18:4] ^ sdram_fold[14:0]), .page_bursts(sdram_count[11:5]),
+    .page_done(), .read_allow(sdram_count[2]), .read_burst(), .read_valid(sdram_read_valid),
+    .read_data(sdram_read_data), .write_fetch(sdram_write_fetch), .write_column(sdram_write_column),
+    .write_data(sdram_fold), .write_mask(sdram_count[6]),
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
+    .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
+  );
 
   always_ff @(posedge sdram_pll_clk) begin
     sdram_count <= sdram_count + 1'b1;
-    {sdram_cke_q, sdram_cs_q, sdram_ras_q, sdram_cas_q, sdram_we_q} <= sdram_count[23:19];
-    sdram_ba_q <= sdram_count[18:17];
-    sdram_a_q <= sdram_count[12:0] ^ sdram_read[12:0];
-    sdram_dqm_q <= sdram_count[16:13];
-    sdram_dq_q <= {sdram_count[7:0], sdram_read[31:8]};
-    sdram_drive <= sdram_count[8];
-    sdram_read <= sdram_dq;
+    if (sdram_read_valid || sdram_write_fetch)
+      sdram_fold <= {sdram_fold[30:0], sdram_fold[31]} ^ sdram_read_data ^ 32'(sdram_write_column);
   end
 
-  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} =
-    {sdram_cke_q, sdram_cs_q, sdram_ras_q, sdram_cas_q, sdram_we_q};
-  assign sdram_ba = sdram_ba_q;
-  assign sdram_a = sdram_a_q;
-  assign sdram_dqm = sdram_dqm_q;
-
-  assign sdram_dq = sdram_drive ? sdram_dq_q : 'z;
+  assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 'z;
+  assign sdram_dq_in = sdram_dq;
 
   // core activity
   logic [31:0] core_count;

@@ -25,9 +25,13 @@ sim: $(BUILD)/tb_sdram/Vtb_sdram
 
 vectors: $(VECTORS)/full/image.hex
 
+# the slow and the fast board corner of the timing budget
 run: $(BUILD)/tb_sdram/Vtb_sdram $(VECTORS)/full/image.hex
 	$(BUILD)/tb_sdram/Vtb_sdram +vectors=$(VECTORS) +verilator+seed+1 | tee $(BUILD)/tb_sdram.log
 	grep -q '^PASS' $(BUILD)/tb_sdram.log
+	$(BUILD)/tb_sdram/Vtb_sdram +vectors=$(VECTORS) +verilator+seed+1 +out_delay=2.3 +back_delay=0.3 \
+	  | tee $(BUILD)/tb_sdram_fast.log
+	grep -q '^PASS' $(BUILD)/tb_sdram_fast.log
 
 synth:
 	mkdir -p $(BUILD)
@@ -42,7 +46,7 @@ model: $(BUILD)/tb_sdram_model/Vtb_sdram_model
 	grep -q '^PASS' $(BUILD)/tb_sdram_model.log
 
 mutants: $(VECTORS)/full/image.hex
-	./mutants.sh
+	BUILD=$(BUILD) ./mutants.sh
 
 clean:
 	rm -rf $(BUILD)

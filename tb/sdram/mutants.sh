@@ -1,8 +1,8 @@
 #!/bin/sh
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/sdram/mutants
-vectors=$root/build/sdram/vectors
+build=${BUILD:-$root/build/sdram}/mutants
+vectors=${BUILD:-$root/build/sdram}/vectors
 status=0
 
 plant() {
@@ -42,7 +42,8 @@ EOF
 
 # every planted fault must make tb_sdram fail, and a fault whose line is gone counts as a failure
 plant trcd_short sdram_controller.sv "parameter int T_RCD = 3," "parameter int T_RCD = 2,"
-plant capture_early skn_sdram.sv "parameter int READ_DELAY = 8" "parameter int READ_DELAY = 7"
+plant capture_early sdram_controller.sv "parameter int READ_DELAY = 3 + CAS_LATENCY + 1 + 1" "parameter int READ_DELAY = 3 + CAS_LATENCY + 1"
+plant capture_late sdram_controller.sv "parameter int READ_DELAY = 3 + CAS_LATENCY + 1 + 1" "parameter int READ_DELAY = 3 + CAS_LATENCY + 1 + 2"
 plant refresh_slow sdram_controller.sv "parameter int REFRESH_INTERVAL = 950," "parameter int REFRESH_INTERVAL = 1020,"
 plant refuse_never sdram_loader.sv "if (descriptor[32*d + 16 +: 14] > limit[d])" "if (descriptor[32*d + 16 +: 14] > 14'h3FFF)"
 plant mask_off sdram_upload.sv "read_missing <= !write_received[write_column[8:2]];" "read_missing <= 1'b0;"

@@ -77,24 +77,71 @@ module tb_sdram;
   always @(posedge core_clk)
     config_ack <= config_request && (config_ack || core_empty);
 
+  // board delays in ns
+  // Every output, the pin clocks included, reaches the devices one I/O clock-to-pad time plus a
+  // flight after its CLKOP or CLKOS edge, and read data comes back one flight later. The default
+  // is the slow corner of the timing budget.
+  realtime out_delay = 4.0;
+  realtime back_delay = 0.5;
+
+  wire  [57:0] pins_out = {sdram_clock, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                           sdram_ba, sdram_a, sdram_dqm, sdram_dq_oe ? sdram_dq_out : {2{16'hBEEF}}};
+  logic [57:0] at_device = '1;
+  logic [1:0]  device_clock, device_ba;
+  logic        device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n;
+  logic [12:0] device_a;
+  logic [3:0]  device_dqm;
+  logic [31:0] device_dq;
+
+  // transport delays, so that the pin clocks keep every edge
+  task automatic to_devices(input logic [57:0] value);
+    fork
+      begin
+        #(out_delay);
+        at_device = value;
+      end
+    join_none
+  endtask
+
+  always @(pins_out)
+    to_devices(pins_out);
+
+  assign {device_clock, device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba,
+          device_a, device_dqm, device_dq} = at_device;
+
   // two x16 devices on one command bus
   logic [15:0] device_out [2];
   logic        device_oe [2];
+  logic [15:0] pad_out [2];
+  logic        pad_oe [2] = '{1'b0, 1'b0};
 
   for (genvar d = 0; d < 2; d++) begin : device
     sdram_model #(.NAME($sformatf("sdram%0d", d))) model (
-      .clk(sdram_clock[d]), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-      .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
-      .dqm(sdram_dqm[2*d +: 2]), .dq_in(sdram_dq_oe ? sdram_dq_out[16*d +: 16] : 16'hBEEF),
+      .clk(device_clock[d]), .cke(device_cke), .cs_n(device_cs_n), .ras_n(device_ras_n),
+      .cas_n(device_cas_n), .we_n(device_we_n), .ba(device_ba), .a(device_a),
+      .dqm(device_dqm[2*d +: 2]), .dq_in(device_dq[16*d +: 16]),
       .dq_out(device_out[d]), .dq_oe(device_oe[d])
     );
+
+    task automatic to_pads(input logic [15:0] value, input logic enable);
+      fork
+        begin
+          #(back_delay);
+          pad_out[d] = value;
+          pad_oe[d]  = enable;
+        end
+      join_none
+    endtask
+
+    always @(device_out[d], device_oe[d])
+      to_pads(device_out[d], device_oe[d]);
   end
 
   // an undriven bus reads as a marker, so a late or early capture shows up as a mismatch
-  assign sdram_dq_in = {device_oe[1] ? device_out[1] : 16'hDEAD, device_oe[0] ? device_out[0] : 16'hDEAD};
+  assign sdram_dq_in = {pad_oe[1] ? pad_out[1] : 16'hDEAD, pad_oe[0] ? pad_out[0] : 16'hDEAD};
 
   always @(posedge clk)
-    if (sdram_dq_oe && (device_oe[0] || device_oe[1])) begin
+    if (sdram_dq_oe && (pad_oe[0] || pad_oe[1])) begin
       $display("ERROR: bus contention at %0t", $time);
       errors++;
     end
@@ -426,6 +473,9 @@ module tb_sdram;
 
     if (!$value$plusargs("vectors=%s", vectors))
       vectors = "vectors";
+    void'($value$plusargs("out_delay=%f", out_delay));
+    void'($value$plusargs("back_delay=%f", back_delay));
+    $display("board: outputs %0.2f ns after their clock edge, read data %0.2f ns back", out_delay, back_delay);
     $readmemh({vectors, "/uniform/image.hex"}, image_uniform);
     $readmemh({vectors, "/full/image.hex"}, image_full);
     expect_true("uniform image read", image_uniform[0] == 128'h0fff2ffe0fff1fff0fff10000fff0001);

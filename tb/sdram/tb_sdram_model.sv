@@ -59,18 +59,73 @@ module tb_sdram_model;
     end
   endtask
 
-  // a read burst, each beat sampled just after the edge that follows it, inside tOH
+  // With READ registered at edge n, the word of beat j is valid from tAC after edge n + CL - 1 + j
+  // until tOH after edge n + CL + j, so it is taken at edge n + CL + j. The figures are the data
+  // sheet's for CL 3 (Micron 256Mb SDRAM data sheet, -6A and -7E, tAC at most and tOH at least).
+  localparam realtime T_AC = 5.4;
+  localparam realtime T_OH = 3.0;
+  localparam realtime PERIOD = 8.0;
+
+  // the bus as a flop on the SDRAM clock takes it, at the edge itself
+  function automatic logic [15:0] bus();
+    return dq_oe === 1'b1 ? dq_out : 16'hDEAD;
+  endfunction
+
+  // data of the next edges, one command each
+  task automatic take(input int edges, output logic [15:0] taken [$], input int stop_after = 0);
+    taken.delete();
+    for (int k = 1; k <= edges; k++) begin
+      issue(stop_after != 0 && k == stop_after ? TERMINATE : NOP);
+      @(posedge clk);
+      taken.push_back(bus());
+    end
+  endtask
+
+  // a read burst, beat j taken at edge n + CL + j; the edges just before and after it see no data
   task automatic read_burst(input logic [1:0] bank, input logic [8:0] column, input int latency,
                             input int length, output logic [15:0] words [$], input int stop_after = 0);
-    words.delete();
+    logic [15:0] taken [$];
     issue(READ, bank, {4'b0000, column});
-    for (int i = 0; i < latency + length; i++) begin
-      issue(stop_after != 0 && i == stop_after ? TERMINATE : NOP);
-      @(posedge clk);
-      #1;
-      if (i >= latency)
-        words.push_back(dq_oe ? dq_out : 16'hDEAD);
-    end
+    take(latency + length, taken, stop_after);
+    words = taken[latency - 1 : latency + length - 2];
+    if (latency > 1)
+      expect_equal($sformatf("bus at edge n + %0d, before the first word", latency - 1),
+                   taken[latency - 2], 16'hDEAD);
+    expect_equal($sformatf("bus at edge n + %0d, after the last word", latency + length),
+                 taken[latency + length - 1], 16'hDEAD);
+  endtask
+
+  // every word inside its window, and unknown or undriven just outside it, so that a capture on
+  // the wrong edge cannot see it
+  task automatic read_window(input logic [1:0] bank, input logic [8:0] column, input int latency,
+                             input int length, input logic [15:0] wanted [$]);
+    realtime read_edge;
+    issue(READ, bank, {4'b0000, column});
+    @(posedge clk);
+    read_edge = $realtime;
+    fork
+      idle(latency + length + 1);
+      for (int j = 0; j < length; j++) begin
+        realtime valid_from = read_edge + (latency - 1 + j) * PERIOD + T_AC;
+        realtime valid_until = read_edge + (latency + j) * PERIOD + T_OH;
+        #(valid_from - 0.05 - $realtime);
+        checks++;
+        if (bus() === wanted[j]) begin
+          $display("ERROR: word %0d on the bus before tAC", j);
+          errors++;
+        end
+        #0.1;
+        expect_equal($sformatf("word %0d just after tAC", j), bus(), wanted[j]);
+        #(valid_until - 0.05 - $realtime);
+        expect_equal($sformatf("word %0d just before tOH", j), bus(), wanted[j]);
+        #0.1;
+        checks++;
+        if (bus() === wanted[j]) begin
+          $display("ERROR: word %0d still on the bus after tOH", j);
+          errors++;
+        end
+      end
+    join
   endtask
 
   task automatic expect_violation(input string what, input int seen_errors);
@@ -108,6 +163,21 @@ module tb_sdram_model;
     read_burst(2'd1, 9'd13, 3, 8, words);
     for (int i = 0; i < 8; i++)
       expect_equal($sformatf("cl3 bl8 wrapped word %0d", i), words[i], 16'h1000 + 16'((5 + i) % 8));
+    for (int i = 0; i < 8; i++)
+      words[i] = 16'h1000 + 16'(i);
+    read_window(2'd1, 9'd8, 3, 8, words);
+
+    $display("read bursts back to back");
+    issue(READ, 2'd1, 13'd8);
+    issue(READ, 2'd1, 13'd12);
+    begin
+      logic [15:0] taken [$];
+      take(11, taken);
+      expect_equal("first burst cut after one word", taken[1], 16'h1000);
+      for (int i = 0; i < 8; i++)
+        expect_equal($sformatf("second burst word %0d", i), taken[2 + i], 16'h1000 + 16'((4 + i) % 8));
+      expect_equal("bus after the second burst", taken[10], 16'hDEAD);
+    end
 
     $display("write mask");
     issue(WRITE, 2'd1, 13'd8);
@@ -123,6 +193,7 @@ module tb_sdram_model;
     expect_equal("masked low byte", words[0], 16'hAB00);
     expect_equal("masked beat", words[1], 16'h1001);
 
+    // DQM registered at edge n + 2 masks the word taken at edge n + 4, the second of the burst
     $display("read mask, two cycles of latency");
     issue(READ, 2'd1, 13'd8);
     begin
@@ -131,12 +202,24 @@ module tb_sdram_model;
         issue(NOP);
         dqm = i == 1 ? 2'b11 : 2'b00;
         @(posedge clk);
-        #1;
-        seen.push_back(dq_oe ? dq_out : 16'hDEAD);
+        seen.push_back(bus());
       end
-      expect_equal("read beat before the mask", seen[3], 16'hAB00);
-      expect_equal("masked read beat", seen[4], 16'hDEAD);
-      expect_equal("read beat after the mask", seen[5], 16'h1002);
+      expect_equal("read beat before the mask", seen[2], 16'hAB00);
+      expect_equal("masked read beat", seen[3], 16'hDEAD);
+      expect_equal("read beat after the mask", seen[4], 16'h1002);
+    end
+
+    // a precharge at edge n + 2 leaves the words of edges n + 3 and n + 4
+    $display("read burst cut short by a precharge");
+    issue(READ, 2'd1, 13'd8);
+    issue(NOP);
+    issue(PRECHARGE, 2'd1, 13'd0);
+    begin
+      logic [15:0] taken [$];
+      take(4, taken);
+      expect_equal("word 0 before the precharge", taken[0], 16'hAB00);
+      expect_equal("word 1 before the precharge", taken[1], 16'h1001);
+      expect_equal("no word 2 after the precharge", taken[2], 16'hDEAD);
     end
 
     $display("bursts of 4 at CAS latency 2, and bursts of 1 and 2");
@@ -149,6 +232,7 @@ module tb_sdram_model;
     read_burst(2'd2, 9'd102, 2, 4, words);
     for (int i = 0; i < 4; i++)
       expect_equal($sformatf("cl2 bl4 word %0d", i), words[i], 16'h2000 + 16'((2 + i) % 4));
+    read_window(2'd2, 9'd102, 2, 4, words);
     issue(PRECHARGE, 2'd2, 13'd0);
     idle(3);
     set_mode(2, 3'd0);
@@ -173,9 +257,11 @@ module tb_sdram_model;
     idle(2);
     write_burst(2'd3, 9'd500, 20, 16'h3000);
     issue(TERMINATE);
+    // burst terminate at edge n + 17 leaves the last word at edge n + 19
     read_burst(2'd3, 9'd500, 3, 20, words, 17);
     for (int i = 0; i < 17; i++)
       expect_equal($sformatf("full page word %0d", i), words[i], 16'h3000 + 16'(i));
+    expect_equal("no word after burst terminate", words[17], 16'hDEAD);
     expect_equal("column 511 wraps to 0", model.peek(3, 8191, 3), 16'h3000 + 16'd15);
     issue(PRECHARGE, 2'd3, 13'd0);
     idle(3);

@@ -48,18 +48,66 @@ module tb_top #(
   assign domain_reset = {dut.rst_ctrl, dut.rst_sdram, dut.rst_core, dut.rst_tx, dut.rst_rx};
   assign rx_pll_locked = dut.rx_pll_locked;
 
+  // board delays, the slow corner of the SDRAM timing budget
+  // Every output, the pin clocks included, reaches the devices one I/O clock-to-pad time plus a
+  // flight after its clock edge, and read data comes back one flight later. The SDRAM read capture
+  // depends on them, as the data sheet window lies between two sdram clock edges at the pads
+  // without them.
+  localparam realtime SDRAM_OUT_DELAY  = 4.0ns;
+  localparam realtime SDRAM_BACK_DELAY = 0.5ns;
+
+  wire  [57:0] sdram_pins = {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                             sdram_ba, sdram_a, sdram_dqm, sdram_dq};
+  logic [57:0] sdram_at_device = '1;
+  logic [1:0]  device_clock, device_ba;
+  logic        device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n;
+  logic [12:0] device_a;
+  logic [3:0]  device_dqm;
+  logic [31:0] device_dq;
+
+  task automatic to_devices(input logic [57:0] value);
+    fork
+      begin
+        #(SDRAM_OUT_DELAY);
+        sdram_at_device = value;
+      end
+    join_none
+  endtask
+
+  always @(sdram_pins)
+    to_devices(sdram_pins);
+
+  assign {device_clock, device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba,
+          device_a, device_dqm, device_dq} = sdram_at_device;
+
   // two x16 devices, bits 31:16 on device 1
   logic [15:0] device_out [2];
   logic        device_oe [2];
+  logic [15:0] pad_out [2];
+  logic        pad_oe [2] = '{1'b0, 1'b0};
 
   for (genvar d = 0; d < 2; d++) begin : device
     sdram_model #(.NAME(d == 0 ? "sdram0" : "sdram1"), .T_POWER_UP(SDRAM_MODEL_POWER_UP)) memory (
-      .clk(sdram_clk[d]), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-      .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
-      .dqm(sdram_dqm[2*d +: 2]), .dq_in(sdram_dq[16*d +: 16]),
+      .clk(device_clock[d]), .cke(device_cke), .cs_n(device_cs_n), .ras_n(device_ras_n),
+      .cas_n(device_cas_n), .we_n(device_we_n), .ba(device_ba), .a(device_a),
+      .dqm(device_dqm[2*d +: 2]), .dq_in(device_dq[16*d +: 16]),
       .dq_out(device_out[d]), .dq_oe(device_oe[d])
     );
-    assign sdram_dq[16*d +: 16] = device_oe[d] ? device_out[d] : 'z;
+
+    task automatic to_pads(input logic [15:0] value, input logic enable);
+      fork
+        begin
+          #(SDRAM_BACK_DELAY);
+          pad_out[d] = value;
+          pad_oe[d]  = enable;
+        end
+      join_none
+    endtask
+
+    always @(device_out[d], device_oe[d])
+      to_pads(device_out[d], device_oe[d]);
+
+    assign sdram_dq[16*d +: 16] = pad_oe[d] ? pad_out[d] : 'z;
   end
 
   assign sdram_errors = device[0].memory.errors + device[1].memory.errors;

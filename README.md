@@ -106,10 +106,13 @@ no clock of the whole design is timed and no bitstream exists.
    can recall credits already granted.
 6. A stopped forwarded clock relocks only after the rx PLL's lock time. The data sheet figure was
    not found and 15 ms is assumed, far beyond 100 us; the simulations use a 20 us PLL model.
-7. SDRAM reads: the SDRAM model drives the first word of a read one cycle later than the data
-   sheet's definition of CAS latency, and the controller's read delay was set against the model,
-   so against a real part the controller would take each burst one cycle late. The capture is in
-   fabric flops on the 180 degree clock, not in the I/O registers that the timing budget assumes.
+7. SDRAM reads are taken in the input registers of the data pins' I/O cells on the fourth sdram
+   clock edge after the READ leaves (CAS latency 3 and one cycle of round trip), against an SDRAM
+   model that follows the data sheet's read window. The capture holds only for a board round trip
+   between 1.0 and 6.6 ns (2.5 to 4.6 ns from assumed I/O and board figures). At grade 7 its setup
+   margin falls to about 0.3 ns on an assumed scaling, and the later capture clock that the timing
+   budget gives for grade 7 cannot share the data pins' I/O cells with the write data, so it is not
+   built. No I/O figure has been checked on hardware.
 8. The IDDR71B bit order of the simulation model (Q0 first) and the static DELAYF setting (no eye
    training) are assumptions that no hardware has checked.
 9. Grade 7: one run each of f1ea23e and b3039c4 (seed 1) placed and stopped routing like the
