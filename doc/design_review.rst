@@ -356,7 +356,7 @@ error.
        controller, and ``check_pins`` fails unless every command, address and mask pin has its
        output register and every data pin both registers in its I/O cell on the sdram PLL's CLKOP.
        ``make pack`` for the whole design.
-     - On the tree of the read timing fix ``check_pins`` finds 55 output and 32 input registers in
+     - At 6722202 ``check_pins`` finds 55 output and 32 input registers in
        their I/O cells at both grades. It reports 32 problems with the capture on the falling edge
        and 32 with the capture flops not marked ``syn_useioff``. ``make pack`` of the whole design
        ran to its end at 4af5677 with the fabric capture and has not been repeated. The grade-7
@@ -375,7 +375,7 @@ error.
      - ``make -C tb/sdram model`` (``tb_sdram_model``, the read window against the data sheet),
        ``make -C tb/sdram run`` at the slow and fast board corners, ``mutants`` (``capture_early``
        and ``capture_late``), tb/top ``smoke`` and ``switch``.
-     - Closed in simulation on the tree of the read timing fix. ``tb_sdram_model`` passes 134
+     - Closed in simulation at 6722202. ``tb_sdram_model`` passes 134
        checks and fails 82 of them on the former model, 79 on a model one cycle early and 12 on one
        with tAC 4.0 ns. ``tb_sdram`` passes 20,042 checks at each corner, both plants are caught,
        and ``smoke`` and ``switch`` pass. Setup and hold at the input registers rest on the hand

@@ -116,7 +116,7 @@ Unit testbenches
        clock-to-pad time and one flight after their clock edge and the read data returns one
        flight later, at the slow corner of the external timing budgets (4.0 ns out, 0.5 ns back)
        and at the fast one (2.3 and 0.3 ns).
-     - passes on the tree of the read timing fix (20,042 checks at each corner). ``mutants``
+     - passes at 6722202 (20,042 checks at each corner). ``mutants``
        catches all 12 faults, ``capture_early`` and ``capture_late`` (``READ_DELAY`` one short and
        one long) among them. A sweep of the round trip passed at 1.1 and 6.5 ns and failed at 0,
        1.0 and 6.7 ns, against 1.0 to 6.6 ns by hand
@@ -125,7 +125,7 @@ Unit testbenches
        n + CL - 1 until tOH after edge n + CL and never outside it, at CL 3 and 2, back-to-back
        bursts, the read mask, bursts cut short by a precharge or a burst terminate, and eleven of
        the model's timing and sequence assertions made to fire. Not part of ``make tb-units``.
-     - passes on the tree of the read timing fix (134 checks). Fails 82 of them on the former
+     - passes at 6722202 (134 checks). Fails 82 of them on the former
        model, 79 on a model one cycle early and 12 on one with tAC 4.0 ns
    * - ``tb/search`` (``make -C tb/search test``, ``planted``)
      - The top table with an image loaded through the write port, and the whole search core on
@@ -165,7 +165,7 @@ Unit testbenches
        synchronizer and bound. The SDRAM pins are driven by the SDRAM controller, and every
        command, address and mask pin must have its output register and every data pin both
        registers in its I/O cell on the sdram PLL's CLKOP.
-     - passes at grades 8 and 7 on the tree of the read timing fix (55 output and 32 input
+     - passes at grades 8 and 7 at 6722202 (55 output and 32 input
        registers), and fails with 32 problems when the capture flops are on the falling edge or
        not marked ``syn_useioff``
 
@@ -193,7 +193,7 @@ RUNS=6 tb/top/run.sh all``), which takes the RTL and simulation models of that c
 testbench of the working tree, whose top-level testbench was that commit's. Every scenario
 ran, 19 passed and ``one_bank_change`` failed. The same 19 passed with the same rate and latency
 figures on the RTL of 28388de and on the tree of b3039c4 (``RUNS=4 tb/top/run.sh all``).
-Those runs had no board delays on the SDRAM pins. On the tree of the read timing fix, with the
+Those runs had no board delays on the SDRAM pins. At 6722202, with the
 delays, ``smoke`` and ``switch`` pass, the switch taking 539.8 us as before. The other scenarios
 have not been run on it.
 
