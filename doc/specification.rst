@@ -118,8 +118,8 @@ Step                                               90 MHz core  70 MHz core  As 
 Rest of the row frame, CRC check and parser queue  0.47 us      0.47 us      One more rx word, for the
 (40 receive words)                                                           register after the deskew
 Receive pipeline, commit and crossing              0.10 us      0.10 us
-Parser and top table (8 + 15 cycles)               0.26 us      0.33 us      Top table 27 stages and 2
-                                                                             cycles of hand-off, 29 in all.
+Parser and top table (8 + 15 cycles)               0.26 us      0.33 us      Top table 19 stages and 2
+                                                                             cycles of hand-off, 21 in all.
                                                                              Parser stages not recounted.
 Up to 9 bank probes at a 9-cycle loop, with        1.09 us      1.40 us      Loop of 9 cycles as planned
 queueing and replays (98 cycles)
@@ -229,7 +229,7 @@ are chains of q probes, L rows that meet in the card finish within
 where D_rx(L) is the receive time of a frame of min(L, 8) rows plus 0.10 us and D_tx(L) is the
 transmit share with key frames of min(L, 8) records. The middle term takes the bank to be busy on
 the older rows' reads before the last row's chain of probes runs. Its constants 23 and 20 are the
-planned cycle counts. As built the top table takes 14 cycles more and the packer 15 fewer, and the
+planned cycle counts. As built the top table takes 6 cycles more and the packer 15 fewer, and the
 parser has not been recounted, so the formula and the table below remain estimates.
 
 Cap under block mapping
@@ -351,15 +351,19 @@ Every lookup passes the same upper levels, so without the top table the root ent
 hottest addresses in the store. For each dictionary the 31 entries of levels 0 to 4 are copied at
 load time with their 9 check bits, 124 copies in all. Levels 0 to 2 (28 copies) sit in LUT RAM and
 levels 3 and 4 in 8 EBRs. Each level has its own read port, SECDED decoder and 128-bit comparator,
-and takes three pipeline stages (read, correct, compare and next index), so the table accepts one
-lookup per cycle and takes 15 cycles.
+so the table accepts one lookup per cycle. A level in LUT RAM takes three pipeline stages: the
+asynchronous read and the syndrome, the correction, and the compare with the next index. A level in
+EBR takes two more, the EBR's output register and one after it, because the EBR output is slow. The
+table takes 19 stages, against the 15 that the plan counted.
 
 A level corrects single-bit errors and flags double-bit errors exactly like a bank read. A copy
 whose bank word the scrubber read as uncorrectable is marked and reads as uncorrectable until the
 next load. The scrubber refreshes a copy from its bank word when that word is clean or corrected.
-Error injection can target a copy (``INJECT_ADDR`` bit 15). The copy read for an injection is
-passed from level to level through a register chain to the scrubber, which waits for it and has one
-such read outstanding at most (an assertion checks this).
+Error injection can target a copy (``INJECT_ADDR`` bit 15). The copy read for an injection
+travels in the lookup that read it: from the correction stage of its level on, its 128 data bits
+take the place of the lookup's value and its 9 check bits that of the lookup's tag, and it leaves the
+table with that lookup for the scrubber, which waits for it. The scrubber has one such read
+outstanding at most, and an assertion checks that no two lookups in the table carry one.
 
 The five decoders are the table's added cost. One decoder built from the package's
 ``secded_decode`` with registered outputs came to 466 LUT4, 137 PFUMX and 26 L6MUX21 in a

@@ -51,8 +51,6 @@ module search_table
   end
 
   // levels 0 to 2 in distributed RAM, 3 and 4 in EBR
-  logic [4:0]   level_inject_valid;
-  logic [136:0] level_inject_word [0:4];
   logic [4:0]   level_corrected;
   logic [4:0]   level_uncorrectable;
 
@@ -69,37 +67,20 @@ module search_table
       .mark_enable   (mark_enable && write_slot.level == 3'(l)),
       .mark_value,
       .marks_clear,
-      .inject_valid  (level_inject_valid[l]),
-      .inject_word   (level_inject_word[l]),
       .corrected     (level_corrected[l]),
       .uncorrectable (level_uncorrectable[l])
     );
   end
 
-  // a copy read for error injection is passed from level to level in a register chain, so that
-  // no level's word has to reach one far mux; the scrubber waits for the word, and has one read
-  // outstanding at most
-  logic         chain_valid [0:4];
-  logic [136:0] chain_word [0:4];
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 5; l++) begin
-      chain_valid[l] <= (l > 0 && chain_valid[l-1]) || level_inject_valid[l];
-      chain_word[l]  <= (l > 0 && chain_valid[l-1] ? chain_word[l-1] : '0)
-                        | (level_inject_valid[l] ? level_inject_word[l] : '0);
-    end
-    if (rst)
-      for (int l = 0; l < 5; l++)
-        chain_valid[l] <= 1'b0;
-  end
-
-  assign inject_valid = chain_valid[4];
-  assign inject_word  = chain_word[4];
+  // the copy read for error injection comes out in the value and tag of its stage; the scrubber
+  // waits for it, and has one read outstanding at most
+  assign inject_valid = stage[5].inject;
+  assign inject_word  = {stage[5].tag, stage[5].value};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && $countones({level_inject_valid, chain_valid[0], chain_valid[1], chain_valid[2],
-                            chain_valid[3], chain_valid[4]}) > 1)
+    if (!rst && $countones({stage[0].inject, stage[1].inject, stage[2].inject, stage[3].inject,
+                            stage[4].inject, stage[5].inject}) > 1)
       $error("two copies read for injection at once");
 `endif
 

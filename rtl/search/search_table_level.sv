@@ -17,8 +17,6 @@ module search_table_level
   input  logic         mark_value,
   input  logic         marks_clear,
 
-  output logic         inject_valid,
-  output logic [136:0] inject_word,
   output logic         corrected,
   output logic         uncorrectable
 );
@@ -73,18 +71,15 @@ module search_table_level
 
     assign raw_word = stored[136:0];
   end else begin : distributed_copies
+    // read without a register, so that the read and the syndrome share one stage
     (* ram_style = "distributed" *)
     logic [136:0] copies [0:DEPTH-1];
-    logic [136:0] stored;
 
     always_ff @(posedge clk)
       if (write_enable)
         copies[slot_address(write_dict, write_index)] <= write_word;
 
-    always_ff @(posedge clk)
-      stored <= copies[read_address];
-
-    assign raw_word = stored;
+    assign raw_word = copies[read_address];
   end
 
   // marks of copies whose source was uncorrectable
@@ -101,32 +96,34 @@ module search_table_level
       marks[mark_address] <= mark_value;
 
   // read
-  probe_t read_stage;
+  probe_t read_next;
 
-  always_ff @(posedge clk) begin
-    read_stage.lookup  <= in_stage;
-    read_stage.active  <= active;
-    read_stage.beyond  <= probe >= in_stage.size;
-    read_stage.marked  <= marks[read_address];
-    read_stage.capture <= in_stage.inject && in_stage.inject_level == 3'(LEVEL);
-    read_stage.probe   <= probe;
-    if (rst) begin
-      read_stage.lookup.valid  <= 1'b0;
-      read_stage.lookup.inject <= 1'b0;
-      read_stage.active        <= 1'b0;
-      read_stage.capture       <= 1'b0;
-    end
+  always_comb begin
+    read_next.lookup  = in_stage;
+    read_next.active  = active;
+    read_next.beyond  = probe >= in_stage.size;
+    read_next.marked  = marks[read_address];
+    read_next.capture = in_stage.inject && in_stage.inject_level == 3'(LEVEL);
+    read_next.probe   = probe;
   end
 
-  // the block copies get a second register because the EBR output is slow
+  // the block copies take two registers, the EBR's own and one more because the EBR output is
+  // slow
   probe_t       word_stage;
   logic [136:0] word;
 
   if (BLOCK) begin : block_register
+    probe_t read_stage;
+
     always_ff @(posedge clk) begin
+      read_stage <= read_next;
       word_stage <= read_stage;
       word       <= raw_word;
       if (rst) begin
+        read_stage.lookup.valid  <= 1'b0;
+        read_stage.lookup.inject <= 1'b0;
+        read_stage.active        <= 1'b0;
+        read_stage.capture       <= 1'b0;
         word_stage.lookup.valid  <= 1'b0;
         word_stage.lookup.inject <= 1'b0;
         word_stage.active        <= 1'b0;
@@ -134,12 +131,9 @@ module search_table_level
       end
     end
   end else begin : no_register
-    assign word_stage = read_stage;
+    assign word_stage = read_next;
     assign word       = raw_word;
   end
-
-  assign inject_valid = word_stage.capture;
-  assign inject_word  = word;
 
   // syndrome
   probe_t       check_stage;
@@ -154,6 +148,7 @@ module search_table_level
       check_stage.lookup.valid  <= 1'b0;
       check_stage.lookup.inject <= 1'b0;
       check_stage.active        <= 1'b0;
+      check_stage.capture       <= 1'b0;
     end
   end
 
@@ -168,9 +163,15 @@ module search_table_level
     .fixed (fixed_next)
   );
 
+  // a copy read for error injection takes the place of the value, the check bits that of the tag,
+  // and leaves the table with the lookup stage
   always_ff @(posedge clk) begin
     fix_stage <= check_stage;
     fixed     <= fixed_next;
+    if (check_stage.capture) begin
+      fix_stage.lookup.value <= check_word[127:0];
+      fix_stage.lookup.tag   <= check_word[136:128];
+    end
     if (rst) begin
       fix_stage.lookup.valid  <= 1'b0;
       fix_stage.lookup.inject <= 1'b0;
@@ -178,34 +179,18 @@ module search_table_level
     end
   end
 
-  // compare in pieces
-  probe_t     order_stage;
+  // compare in pieces and decide
   logic [7:0] piece_greater;
   logic [7:0] piece_equal;
-  logic       order_corrected;
-  logic       order_uncorrectable;
-
-  always_ff @(posedge clk) begin
-    order_stage         <= fix_stage;
-    order_corrected     <= fixed.corrected;
-    order_uncorrectable <= fixed.uncorrectable;
-    for (int c = 0; c < 8; c++) begin
-      piece_greater[c] <= fix_stage.lookup.value[16*c +: 16] > fixed.data[16*c +: 16];
-      piece_equal[c]   <= fix_stage.lookup.value[16*c +: 16] == fixed.data[16*c +: 16];
-    end
-    if (rst) begin
-      order_stage.lookup.valid  <= 1'b0;
-      order_stage.lookup.inject <= 1'b0;
-      order_stage.active        <= 1'b0;
-    end
-  end
-
-  // decision
-  logic greater;
-  logic higher_equal;
-  logic checked;
+  logic       greater;
+  logic       higher_equal;
+  logic       checked;
 
   always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      piece_greater[c] = fix_stage.lookup.value[16*c +: 16] > fixed.data[16*c +: 16];
+      piece_equal[c]   = fix_stage.lookup.value[16*c +: 16] == fixed.data[16*c +: 16];
+    end
     greater      = 1'b0;
     higher_equal = 1'b1;
     for (int c = 7; c >= 0; c--) begin
@@ -215,32 +200,32 @@ module search_table_level
     end
   end
 
-  assign checked = order_stage.active && !order_stage.beyond;
+  assign checked = fix_stage.active && !fix_stage.beyond;
 
   always_ff @(posedge clk) begin
-    out_stage <= order_stage.lookup;
-    if (order_stage.lookup.valid && !order_stage.lookup.done) begin
-      if (!order_stage.active)
+    out_stage <= fix_stage.lookup;
+    if (fix_stage.lookup.valid && !fix_stage.lookup.done) begin
+      if (!fix_stage.active)
         out_stage.done <= 1'b1;
-      else if (order_stage.beyond)
-        out_stage.path <= {order_stage.lookup.path[2:0], 1'b0};
-      else if (order_uncorrectable || order_stage.marked) begin
+      else if (fix_stage.beyond)
+        out_stage.path <= {fix_stage.lookup.path[2:0], 1'b0};
+      else if (fixed.uncorrectable || fix_stage.marked) begin
         out_stage.done          <= 1'b1;
         out_stage.uncorrectable <= 1'b1;
       end else if (&piece_equal) begin
         out_stage.done     <= 1'b1;
         out_stage.found    <= 1'b1;
-        out_stage.position <= order_stage.probe;
+        out_stage.position <= fix_stage.probe;
       end else if (greater) begin
-        out_stage.position <= order_stage.probe + 14'd1;
-        out_stage.path     <= {order_stage.lookup.path[2:0], 1'b1};
+        out_stage.position <= fix_stage.probe + 14'd1;
+        out_stage.path     <= {fix_stage.lookup.path[2:0], 1'b1};
       end else
-        out_stage.path <= {order_stage.lookup.path[2:0], 1'b0};
-      if (order_stage.active && 4'(LEVEL) + 4'd1 >= order_stage.lookup.height)
+        out_stage.path <= {fix_stage.lookup.path[2:0], 1'b0};
+      if (fix_stage.active && 4'(LEVEL) + 4'd1 >= fix_stage.lookup.height)
         out_stage.done <= 1'b1;
     end
-    corrected     <= checked && order_corrected && !order_stage.marked;
-    uncorrectable <= checked && (order_uncorrectable || order_stage.marked);
+    corrected     <= checked && fixed.corrected && !fix_stage.marked;
+    uncorrectable <= checked && (fixed.uncorrectable || fix_stage.marked);
     if (rst) begin
       out_stage.valid  <= 1'b0;
       out_stage.inject <= 1'b0;
