@@ -5,16 +5,21 @@
 # every lane's values, so the 8:1 bus muxes, the buses, the lanes' 4:1 muxes and the write word
 # of one slice stay within one row, and only the 137 bits of each lane's chosen word, its
 # syndrome parts and compare results cross between rows. Along each row the 8 banks of a group
-# sit side by side. FLOORPLAN_LAYOUT chooses where the lanes go: "block" puts the three lanes of
-# each port after the group with the same number, "centre" puts all twelve in the middle of the
-# row between groups 0 and 1 on the left and 2 and 3 on the right, which shortens the buses.
+# sit side by side. FLOORPLAN_LAYOUT chooses where the lanes go: "block" puts three lanes after
+# each group, "centre" puts all twelve in the middle of the row between groups 0 and 1 on the left
+# and 2 and 3 on the right, which shortens the buses.
+# "edges" keeps the twelve lanes together in the middle and leaves four free columns at each
+# edge for every other block RAM: the receiver's FIFOs and the reorder buffer on the left, beside
+# the link pins and the packers, the top table's two block levels on the right, one in row 0 and
+# one in row 2, so that the table spreads over half the height instead of landing on the groups'
+# muxes.
 
 import os
 import re
 
 GROUPS = 4
 GROUP_BANKS = 8
-SHARE = 3
+LANES = 12
 SLICES = 4
 
 rows = {}
@@ -41,7 +46,7 @@ def cells_matching(pattern, count):
 
 banks = cells_matching(r"core\.search\.store\.banks\[(\d+)\]\.port\.bank\.memory\.0\.(\d+)",
                        GROUPS * GROUP_BANKS * SLICES)
-lanes = cells_matching(r"core\.search\.lanes\[(\d+)\]\.lane\.values\.0\.(\d+)", GROUPS * SHARE * SLICES)
+lanes = cells_matching(r"core\.search\.lanes\[(\d+)\]\.lane\.values\.0\.(\d+)", LANES * SLICES)
 
 
 def group_columns(group):
@@ -52,13 +57,16 @@ def lane_columns(first, count):
     return [(lanes, lane) for lane in range(first, first + count)]
 
 
-style = os.environ.get("FLOORPLAN_LAYOUT", "block")
+style = os.environ.get("FLOORPLAN_LAYOUT", "edges")
 layout = []
 if style == "block":
     for group in range(GROUPS):
-        layout += group_columns(group) + lane_columns(group * SHARE, SHARE) + [None] * 2
+        layout += group_columns(group) + lane_columns(group * LANES // GROUPS, LANES // GROUPS) + [None] * 2
+elif style == "edges":
+    layout = [None] * 4 + group_columns(0) + group_columns(1) + lane_columns(0, LANES) \
+        + group_columns(2) + group_columns(3) + [None] * 4
 elif style == "centre":
-    half = GROUPS * SHARE // 2
+    half = LANES // 2
     layout = group_columns(0) + group_columns(1) + lane_columns(0, half) + [None] * 4 \
         + lane_columns(half, half) + group_columns(2) + group_columns(3) + [None] * 4
 else:
@@ -77,6 +85,43 @@ for row, y in enumerate(row_list):
             raise SystemExit(f"floorplan: {bel} is taken")
         ctx.bindBel(bel, memories[(index, row)], STRENGTH_USER)
         placed += 1
+
+# every other block RAM at the free edge columns, so that no memory of one unit is split between
+# the two edges: (cell, row, column)
+table_rows = [int(row) for row in os.environ.get("FLOORPLAN_TABLE_ROWS", "0,2").split(",")]
+table = "core.search.top_table.levels[{}].level.block_copies.copies.0.{}"
+edge_memories = {"edges": []}
+for index in range(4):
+    edge_memories["edges"] += [
+        (f"receiver.upload_fifo.single.memory.0.{index}", 0, index),
+        (f"receiver.row_fifo.single.memory.0.{index}", 1, index),
+        (f"core.reorder.records.0.{index}", 2, index),
+        (table.format(3, index), table_rows[0], 48 + index),
+        (table.format(4, index), table_rows[1], 48 + index),
+    ]
+edge_memories["edges"] += [
+    ("core.reorder.records.0.4", 3, 0),
+    ("core.reorder.results.0.0", 3, 1),
+    ("core.reorder.results.0.1", 3, 2),
+    ("core.admission_unit.history.0.0", 3, 3),
+    ("transmitter.replay_ram.0.0", 1, 48),
+    ("transmitter.replay_ram.0.1", 1, 49),
+    ("memory.upload.buffer.0.0", 1, 50),
+    ("memory.upload.buffer.0.1", 1, 51),
+    ("control.counters.totals.0.0", 3, 48),
+]
+by_name = {}
+for name, cell in ctx.cells:
+    by_name[str(name)] = cell
+for name, row, column in edge_memories.get(style, []):
+    cell = by_name.get(name)
+    if cell is None or cell.type != "DP16KD":
+        raise SystemExit(f"floorplan: no EBR {name}")
+    x, bel = sorted(rows[row_list[row]], key=lambda item: item[0])[column]
+    if layout[column] is not None or not ctx.checkBelAvail(bel):
+        raise SystemExit(f"floorplan: {bel} is not free for {name}")
+    ctx.bindBel(bel, cell, STRENGTH_USER)
+    placed += 1
 
 print(f"floorplan: {placed} EBRs of banks and lanes placed by slice in rows {row_list}, layout {style}")
 

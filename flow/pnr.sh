@@ -11,10 +11,12 @@ placer=${PLACER:-static}
 router=${ROUTER:-router2}
 floorplan=${FLOORPLAN-flow/floorplan.py}
 netlist=${NETLIST:-build/synth/skn_top.json}
+# router2's alternate weights reached the least overuse on this design
+route_options=${ROUTE_OPTIONS---router2-alt-weights}
 out=${OUT:-build/pnr/grade$grade-seed$seed}
 mkdir -p $out
 
-digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router $floorplan ${FLOORPLAN_LAYOUT:-} ${NEXTPNR_OPTIONS:-}; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh flow/placement_units.py \
+digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router $floorplan ${FLOORPLAN_LAYOUT:-} ${FLOORPLAN_TABLE_ROWS:-} ${NEXTPNR_OPTIONS:-} $route_options; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh flow/placement_units.py \
   tb/pins/dump_crossings.py tb/pins/check_crossings.py flow/report.py) | sha256sum | cut -d' ' -f1)
 if [ -f $out/skn_top.bit ] && [ "$(cat $out/inputs.sha256 2>/dev/null)" = "$digest" ]; then
   echo "place and route inputs unchanged, $out kept"
@@ -39,7 +41,7 @@ echo "nextpnr placement: seed $seed grade $grade, $(( $(date +%s) - start )) s, 
 start=$(date +%s)
 CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out/placement_units.txt nextpnr-ecp5 --85k --package CABGA554 \
   --speed $grade --json $out/placed.json --lpf constraints/skn.lpf --no-pack --no-place --router $router \
-  --report $out/report.json --write $out/routed.json --textcfg $out/skn_top.config $heatmap ${NEXTPNR_OPTIONS:-} \
+  --report $out/report.json --write $out/routed.json --textcfg $out/skn_top.config $heatmap ${NEXTPNR_OPTIONS:-} $route_options \
   --pre-route flow/placement_units.py --post-route tb/pins/dump_crossings.py --log $out/nextpnr.log --quiet || status=$?
 echo "nextpnr routing: $router, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee -a $out/summary.txt
 python3 flow/placement_png.py $out/placed.svg $out/placed.png 640

@@ -10,7 +10,9 @@ cells=$(cd "$(dirname "$(command -v yosys)")/../share/yosys/ecp5" && pwd)/cells_
 sources=$(sh flow/sources.sh | tr '\n' ' ')
 
 # a stage is redone when the content of its inputs changes, not their dates
-digest=$( (yosys -V; cat flow/synth.sh flow/units.py $sources) | sha256sum | cut -d' ' -f1)
+# SYNTH_OPTIONS adds options to synth_ecp5, for runs outside continuous integration
+options=${SYNTH_OPTIONS:-}
+digest=$( (yosys -V; echo $options; cat flow/synth.sh flow/units.py $sources) | sha256sum | cut -d' ' -f1)
 if [ -f $out/skn_top.json ] && [ -f $out/units.txt ] && [ "$(cat $out/inputs.sha256 2>/dev/null)" = "$digest" ]; then
   echo "synthesis inputs unchanged, $out/skn_top.json kept"
   cat $out/units.txt
@@ -18,7 +20,7 @@ if [ -f $out/skn_top.json ] && [ -f $out/units.txt ] && [ "$(cat $out/inputs.sha
 fi
 rm -f $out/inputs.sha256
 
-yosys -q -l $out/yosys.log -p "read_slang $cells $sources --top skn_top; synth_ecp5 -top skn_top -json $out/skn_top.json; tee -q -o $out/stat.txt stat"
+yosys -q -l $out/yosys.log -p "read_slang $cells $sources --top skn_top; synth_ecp5 -top skn_top $options -json $out/skn_top.json; tee -q -o $out/stat.txt stat"
 
 python3 flow/units.py $out/skn_top.json | tee $out/units.txt
 echo $digest > $out/inputs.sha256
