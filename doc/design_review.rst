@@ -40,7 +40,8 @@ error.
      - ``tests/test_admission.py`` (``test_window_table``, ``test_limit_table``), ``tb/core`` with
        ``+idle_check``, tb/top ``credits_rate`` (cold start, then the turnaround swept over 0.7 to
        1.2 us).
-     - ``credits_rate`` passes at b35ce98 (16.76M rows/s or more, worst 3.728 us).
+     - ``credits_rate`` passes at b35ce98 (16.76M rows/s or more, worst 3.728 us) and at 8a9221f
+       (17.07M rows/s or more, worst 3.570 us).
    * - 2
      - The 32:1 bank-to-lane return path costs about 17 LUT4s a bit, about 26,000 LUTs for 12
        lanes of 128 bits. With 32 SECDED decoders, lanes and banks came to about 50,000 LUTs
@@ -82,7 +83,8 @@ error.
        link retrains, and that case meets 100 us.
      - ``make -C tb/link drop`` and ``stop``, tb/top ``link_drop`` (100 us checked with the clock
        running, the stopped-clock time reported).
-     - ``link_drop`` passes at b35ce98 (first resent row keyed 3.0 us after the corruption). The
+     - ``link_drop`` passes at b35ce98 (first resent row keyed 3.0 us after the corruption) and at
+       8a9221f (relocked 0.848 us and first resent row keyed 2.881 us after it). The
        stopped-clock case stays open (specification, section "Open limits").
    * - 6
      - The top table had no resources. Five levels at one lookup a cycle need five read ports and
@@ -244,7 +246,8 @@ error.
      - low
      - The budget is recomputed in the specification, section "Latency".
      - tb/top ``full_rate`` (worst latency reported).
-     - ``full_rate`` passes at b35ce98 (17.10M rows/s, worst 3.971 us).
+     - ``full_rate`` passes at b35ce98 (17.10M rows/s, worst 3.971 us) and at 8a9221f (17.12M
+       rows/s, worst 3.673 us).
    * - 23
      - While a load holds the SDRAM for 0.55 ms, upload frames fill the upload FIFO, and a frame that
        cannot be stored would be acknowledged and lost.
@@ -389,7 +392,8 @@ error.
        release (commit 9b37000).
      - tb/top ``full_rate`` and ``credits_rate``, ``tb/core`` with ``+stage_report=1``.
      - ``full_rate`` passed at 9b37000 (17.11M rows/s, worst 3.841 us). At b35ce98, with the shared
-       return path and the 3,100 ns window, it passes at 17.10M rows/s, worst 3.971 us.
+       return path and the 3,100 ns window, it passes at 17.10M rows/s, worst 3.971 us, and at
+       8a9221f, with the top table 8 cycles shorter, at 17.12M rows/s, worst 3.673 us.
    * - 37
      - Under the XOR hash a stream that puts the most reads into one bank runs over 4 us in steady
        state, because the admission rule bounds the mean time in the card and not its spread: 442 of
@@ -400,7 +404,8 @@ error.
        is now 3,100 ns (commit 4708deb). Not closed. The next step is to shorten the card's own
        latency.
      - tb/top ``one_bank_change``, ``runs/2026-12-21-admission-window.md`` and ``-2.md``.
-     - ``one_bank_change`` fails at b35ce98 (192 of 1,885 steady rows over 4 us, worst 4.599 us).
+     - ``one_bank_change`` fails at b35ce98 (192 of 1,885 steady rows over 4 us, worst 4.599 us)
+       and at 8a9221f (193 of 1,890, worst 4.620 us).
    * - 38
      - ``SCHEMA_COMMIT`` writes of a refused schema were answered with status 0x02, against the
        interface's rule that the result is read back.

@@ -110,7 +110,7 @@ with every mapping. The latency register (counter 0x428) measures only the part 
 the row's first read from the row FIFO to its key's release.
 
 The budget was set before the RTL was written. The last column gives the RTL as built (commit
-49d9fe8) where it differs from the budget.
+49d9fe8, the top table at 8a9221f) where it differs from the budget.
 
 =================================================  ===========  ===========  =============================
 Step                                               90 MHz core  70 MHz core  As built
@@ -710,30 +710,35 @@ Resources
 ---------
 
 The whole design was synthesized by ``make synth`` (Yosys ``synth_ecp5``) at commits 95675e9,
-28388de and b3039c4, and ``flow/units.py`` split the mapped cells by unit. The table sets the LUT4 of each unit
+28388de, b3039c4 and 8a9221f, and ``flow/units.py`` split the mapped cells by unit. The table sets the LUT4 of each unit
 against the requirements' table and the plan's estimate. CCU2C carry cells and LUT RAM are not in
 the LUT4 column. The column "4af5677" is the first whole-design synthesis, with a full 32:1 return
 path for each lane.
 
-===================================================  ============  ==========  ========  ========  ========  ========  ====  ========
-Unit                                                 Requirements  Plan        4af5677   95675e9   28388de   b3039c4   EBR   Plan EBR
-===================================================  ============  ==========  ========  ========  ========  ========  ====  ========
-Link receiver                                        3,000         3,000       3,196     3,190     3,170     3,182     8     4
-Link transmitter                                     1,800         1,800       1,819     1,843     1,840     1,848     2     2
-Row parser, reorder buffer, key packer, admission    9,800         9,800       6,731     6,608     6,579     6,835     8     14
-Top table                                                          3,800 to    2,841     3,721     3,699     3,457     8     8
+===================================================  ============  ==========  ========  ========  ========  ========  ========  ====  ========
+Unit                                                 Requirements  Plan        4af5677   95675e9   28388de   b3039c4   8a9221f   EBR   Plan EBR
+===================================================  ============  ==========  ========  ========  ========  ========  ========  ====  ========
+Link receiver                                        3,000         3,000       3,196     3,190     3,170     3,182     3,179     8     4
+Link transmitter                                     1,800         1,800       1,819     1,843     1,840     1,848     1,848     2     2
+Row parser, reorder buffer, key packer, admission    9,800         9,800       6,731     6,608     6,579     6,835     6,566     8     14
+Top table                                                          3,800 to    2,841     3,721     3,699     3,457     3,529     8     8
                                                                    4,500
-Search lanes (12)                                    19,200        10,800      25,003    26,433    22,571    21,999    48    0
-Search dispatch, result port and events                                        2,995     452       485       842       0
-Banks, arbiters and return path                      15,300        31,500      30,542    10,904    12,499    11,965    128   128
-Write port, scrubber and search FIFO                                           787       735       765       1,040     0
-Control and counters                                 2,000         2,000       1,739     1,883     1,740     1,668     1     2
-SDRAM controller and loader                          2,200         2,200       1,441     1,401     1,413     1,415     2     4
-Top level, clocks and resets                                                   432       228       153       141       0
-Total                                                53,300        65,600      77,526    57,398    54,914    54,392    205   162
-===================================================  ============  ==========  ========  ========  ========  ========  ====  ========
+Search lanes (12)                                    19,200        10,800      25,003    26,433    22,571    21,999    22,123    48    0
+Search dispatch, result port and events                                        2,995     452       485       842       489       0
+Banks, arbiters and return path                      15,300        31,500      30,542    10,904    12,499    11,965    12,322    128   128
+Write port, scrubber and search FIFO                                           787       735       765       1,040     1,009     0
+Control and counters                                 2,000         2,000       1,739     1,883     1,740     1,668     1,937     1     2
+SDRAM controller and loader                          2,200         2,200       1,441     1,401     1,413     1,415     1,427     2     4
+Top level, clocks and resets                                                   432       228       153       141       166       0
+Total                                                53,300        65,600      77,526    57,398    54,914    54,392    54,595    205   162
+===================================================  ============  ==========  ========  ========  ========  ========  ========  ====  ========
 
-The device has 83,640 LUTs and 208 EBRs. At b3039c4 nextpnr counts 65,950 LUTs before packing
+The device has 83,640 LUTs and 208 EBRs. At 8a9221f nextpnr counts 66,163 LUTs before packing
+(54,595 logic, 6,378 in carry chains, 3,460 LUT RAM and 1,730 for LUT RAM writes) and packing gives
+68,333 logic cells, 81%, with 36,009 flops: the shorter top table took out about 2,700 flops. The
+same tree synthesized with ``-nowidelut`` (``SYNTH_OPTIONS=-nowidelut``), where the wide-function
+muxes of synthesis become LUT4 and only the hand-mapped muxes keep theirs, gives 53,641 LUT4 and
+67,387 logic cells, 80%. At b3039c4 nextpnr counts 65,950 LUTs before packing
 (54,392 logic, 6,368 in carry chains, 3,460 LUT RAM and 1,730 for LUT RAM writes) and packing gives
 68,116 logic cells, 81%, with 38,755 flops: the LUT4 saved in the lanes went into the LUT RAM that
 now holds each context's dictionary base and size, and the register copies add 1,673 flops. At

@@ -137,7 +137,8 @@ Unit testbenches
        lanes' ready flags against their states, both next steps against the general plan, the
        syndrome parts against the whole syndrome and one injection read at a time in the top
        table, with 14 planted faults.
-     - passes at b3039c4 with the same lookup counts as at 7332985, ``planted`` catches all 14
+     - passes at b3039c4 with the same lookup counts as at 7332985, and at 8a9221f, with the
+       top table of 19 stages; ``planted`` catches all 14 at both
    * - ``tb/search`` store (``make -C tb/search store``, ``store-planted``)
      - The banks, port stage, bank arbiters and return buses alone against the testbench's own
        model of the rules of section "Lanes and arbiter" of the specification: every grant
@@ -146,7 +147,7 @@ Unit testbenches
        (``one_bank`` 11 cycles, ``one_group`` 2, ``busy_mate`` and ``pointer_loss`` per lane).
        The pointers' reset values and some timing were taken from the RTL.
      - passes at b35ce98 on seeds 1 and 2 (218,040 cycles, about 1.9M lane checks each), and at
-       28388de and b3039c4 on seed 1; ``store-planted`` catches all 14 faults at b3039c4
+       28388de, b3039c4 and 8a9221f on seed 1; ``store-planted`` catches all 14 faults at b3039c4
    * - ``tb/netlist/search_cells.sh`` (``make tb-search-cells``)
      - The hand-mapped correction and the 4:1 and 8:1 muxes of the search path in their synthesis
        branch, on the in-house LUT4, PFUMX and L6MUX21 models, against a reference written from the
@@ -193,9 +194,9 @@ RUNS=6 tb/top/run.sh all``), which takes the RTL and simulation models of that c
 testbench of the working tree, whose top-level testbench was that commit's. Every scenario
 ran, 19 passed and ``one_bank_change`` failed. The same 19 passed with the same rate and latency
 figures on the RTL of 28388de and on the tree of b3039c4 (``RUNS=4 tb/top/run.sh all``).
-Those runs had no board delays on the SDRAM pins. At 6722202, with the
-delays, ``smoke`` and ``switch`` pass, the switch taking 539.8 us as before. The other scenarios
-have not been run on it.
+Those runs had no board delays on the SDRAM pins. At 8a9221f, with the delays of 6722202 and the
+top table of 19 stages, the whole regression ran again (``RUNS=4 tb/top/run.sh all``): the same
+19 passed and ``one_bank_change`` failed, with the figures of the last column.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +238,7 @@ have not been run on it.
        ``LINK_RTT`` set from it.
      - 8 credits granted to the empty card, 16M rows/s or more at every point, every latency
        within 4 us. The time to reach 16M rows/s and the largest C are reported.
-     - pass (16.76M rows/s or more, worst 3.728 us)
+     - pass (17.07M rows/s or more, worst 3.570 us at 8a9221f; 16.76M and 3.728 us at b35ce98)
    * - ``slow_host_burst``
      - A host at 10M rows/s for 50 us, then a burst at the link's full rate.
      - C never exceeds 112 and every latency is within 4 us.
@@ -246,7 +247,7 @@ have not been run on it.
      - The "uniform" case, 36,000 rows, the host offering more than 16M rows/s.
      - 16M rows/s or more after the first 10 us and every latency within 4 us. Rate and worst
        latency reported.
-     - pass (17.10M rows/s, worst 3.971 us)
+     - pass (17.12M rows/s, worst 3.673 us at 8a9221f; 17.10M and 3.971 us at b35ce98)
    * - ``link_drop``
      - The receive lanes corrupted for 20 us with the forwarded clock running, then the clock
        stopped for 10 us.
@@ -257,7 +258,7 @@ have not been run on it.
      - The "single_bank" case (block mapping, one 511-entry dictionary on one bank) with
        ``ADMISSION_CAP`` 12, and a ctrl reset in mid-run.
      - Every row keyed with block mapping kept and within 4 us. Rate reported.
-     - pass (4.19M rows/s)
+     - pass (4.14M rows/s at 8a9221f, 4.19M at b35ce98)
    * - ``bank_change``
      - Block mapping with ``ADMISSION_CAP`` 12, rows ending in the top table, then rows running
        every bank level.
@@ -267,7 +268,7 @@ have not been run on it.
      - Uniform keys under XOR mapping, then rows that put the most reads into one bank.
      - No row lost, rows up to 10 us after the change within the transient bound of 13.1 us, and
        rows sent later within 4 us.
-     - fails (192 of 1,885 rows over 4 us)
+     - fails (193 of 1,890 rows over 4 us, worst 4.620 us, at 8a9221f; 192 of 1,885 at b35ce98)
    * - ``switch``
      - An upload of image 1 during traffic on image 0, a switch to it, traffic, then a switch to an
        image with a full dictionary over the declared size.
