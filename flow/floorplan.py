@@ -62,9 +62,12 @@ layout = []
 if style == "block":
     for group in range(GROUPS):
         layout += group_columns(group) + lane_columns(group * LANES // GROUPS, LANES // GROUPS) + [None] * 2
-elif style == "edges":
+elif style in ("edges", "sides"):
     layout = [None] * 4 + group_columns(0) + group_columns(1) + lane_columns(0, LANES) \
         + group_columns(2) + group_columns(3) + [None] * 4
+elif style == "right":
+    layout = [None] * 3 + group_columns(0) + group_columns(1) + lane_columns(0, LANES) \
+        + group_columns(2) + group_columns(3) + [None] * 5
 elif style == "centre":
     half = LANES // 2
     layout = group_columns(0) + group_columns(1) + lane_columns(0, half) + [None] * 4 \
@@ -110,6 +113,66 @@ edge_memories["edges"] += [
     ("memory.upload.buffer.0.1", 1, 51),
     ("control.counters.totals.0.0", 3, 48),
 ]
+# "sides" puts each memory on the side of the pins it serves: the top table beside the parser and
+# the receiver on the left, the reorder buffer and the admission history beside the packers and
+# the transmitter's pins on the right, and the light upload FIFO in the crowded bottom rows
+# the row FIFO takes the one of the upper three rows that the table leaves free
+fifo_row = [row for row in (0, 1, 2) if row not in table_rows][0]
+edge_memories["sides"] = []
+for index in range(4):
+    edge_memories["sides"] += [
+        (table.format(3, index), table_rows[0], index),
+        (f"receiver.row_fifo.single.memory.0.{index}", fifo_row, index),
+        (table.format(4, index), table_rows[1], index),
+        (f"receiver.upload_fifo.single.memory.0.{index}", 3, index),
+        (f"core.reorder.records.0.{index}", 2, 48 + index),
+    ]
+edge_memories["sides"] += [
+    ("memory.upload.buffer.0.0", 0, 48),
+    ("memory.upload.buffer.0.1", 0, 49),
+    ("control.counters.totals.0.0", 0, 50),
+    ("transmitter.replay_ram.0.0", 1, 48),
+    ("transmitter.replay_ram.0.1", 1, 49),
+    ("core.reorder.records.0.4", 3, 48),
+    ("core.reorder.results.0.0", 3, 49),
+    ("core.reorder.results.0.1", 3, 50),
+    ("core.admission_unit.history.0.0", 3, 51),
+]
+# "right" moves the banks and lanes one column to the left, so that the top table, the reorder
+# buffer, the admission history and the replay RAM fit in five columns on the right, and only the
+# receiver's FIFOs, the upload buffer and the counters stay on the left, beside the receiver and
+# the parser
+edge_memories["right"] = [
+    ("receiver.upload_fifo.single.memory.0.0", 0, 0),
+    ("receiver.upload_fifo.single.memory.0.1", 0, 1),
+    ("receiver.upload_fifo.single.memory.0.2", 0, 2),
+    ("receiver.upload_fifo.single.memory.0.3", 1, 0),
+    ("receiver.row_fifo.single.memory.0.0", 1, 1),
+    ("receiver.row_fifo.single.memory.0.1", 1, 2),
+    ("receiver.row_fifo.single.memory.0.2", 2, 0),
+    ("receiver.row_fifo.single.memory.0.3", 2, 1),
+    ("memory.upload.buffer.0.0", 2, 2),
+    ("memory.upload.buffer.0.1", 3, 0),
+    ("control.counters.totals.0.0", 3, 1),
+]
+for index in range(4):
+    edge_memories["right"] += [
+        (table.format(3, index), table_rows[0], 47 + index),
+        (table.format(4, index), table_rows[1], 47 + index),
+    ]
+other_rows = [row for row in range(4) if row not in table_rows]
+edge_memories["right"] += [
+    ("core.reorder.records.0.0", other_rows[0], 47),
+    ("core.reorder.records.0.1", other_rows[0], 48),
+    ("core.reorder.records.0.2", other_rows[0], 49),
+    ("core.reorder.records.0.3", other_rows[0], 50),
+    ("core.reorder.records.0.4", other_rows[1], 47),
+    ("core.reorder.results.0.0", other_rows[1], 48),
+    ("core.reorder.results.0.1", other_rows[1], 49),
+    ("core.admission_unit.history.0.0", other_rows[1], 50),
+    ("transmitter.replay_ram.0.0", other_rows[0], 51),
+    ("transmitter.replay_ram.0.1", other_rows[1], 51),
+]
 by_name = {}
 for name, cell in ctx.cells:
     by_name[str(name)] = cell
@@ -123,5 +186,5 @@ for name, row, column in edge_memories.get(style, []):
     ctx.bindBel(bel, cell, STRENGTH_USER)
     placed += 1
 
-print(f"floorplan: {placed} EBRs of banks and lanes placed by slice in rows {row_list}, layout {style}")
+print(f"floorplan: {placed} EBRs bound, the banks and lanes by slice in rows {row_list}, layout {style}")
 

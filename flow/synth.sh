@@ -10,8 +10,10 @@ cells=$(cd "$(dirname "$(command -v yosys)")/../share/yosys/ecp5" && pwd)/cells_
 sources=$(sh flow/sources.sh | tr '\n' ' ')
 
 # a stage is redone when the content of its inputs changes, not their dates
-# SYNTH_OPTIONS adds options to synth_ecp5, for runs outside continuous integration
-options=${SYNTH_OPTIONS:-}
+# options of synth_ecp5: -nowidelut unless SYNTH_OPTIONS says otherwise (set it empty for the wide
+# function muxes); without the muxes that synthesis infers, router2 ended with 10 to 15% fewer
+# overused wires on every placement compared
+options=${SYNTH_OPTIONS--nowidelut}
 digest=$( (yosys -V; echo $options; cat flow/synth.sh flow/units.py $sources) | sha256sum | cut -d' ' -f1)
 if [ -f $out/skn_top.json ] && [ -f $out/units.txt ] && [ "$(cat $out/inputs.sha256 2>/dev/null)" = "$digest" ]; then
   echo "synthesis inputs unchanged, $out/skn_top.json kept"
