@@ -16,7 +16,7 @@ route_options=${ROUTE_OPTIONS---router2-alt-weights}
 out=${OUT:-build/pnr/grade$grade-seed$seed}
 mkdir -p $out
 
-digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router $floorplan ${FLOORPLAN_LAYOUT:-} ${FLOORPLAN_TABLE_ROWS:-} ${NEXTPNR_OPTIONS:-} $route_options; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh flow/placement_units.py \
+digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router ${PLACED:-} ${PLACED_JSON:-} $floorplan ${FLOORPLAN_LAYOUT:-} ${FLOORPLAN_TABLE_ROWS:-} ${NEXTPNR_OPTIONS:-} $route_options; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh flow/set_router.py flow/route_clocks.py flow/placement_units.py \
   tb/pins/dump_crossings.py tb/pins/check_crossings.py flow/report.py) | sha256sum | cut -d' ' -f1)
 if [ -f $out/skn_top.bit ] && [ "$(cat $out/inputs.sha256 2>/dev/null)" = "$digest" ]; then
   echo "place and route inputs unchanged, $out kept"
@@ -32,17 +32,26 @@ heatmap=""
 # placement and routing are two nextpnr runs, so that a placement can be routed again with other
 # router settings from placed.json
 start=$(date +%s)
+if [ -n "${PLACED:-}" ]; then
+  # a saved placement routed again: its settings name the router that it was placed for, and they
+  # override the command line, so they are rewritten to this run's router
+  # PLACED_JSON=routed.json takes a routed design, which routes no arc again and is timed anew
+  python3 flow/set_router.py $PLACED/${PLACED_JSON:-placed.json} $out/placed.json $router
+  cp $PLACED/placed.svg $PLACED/place.log $out/
+  echo "nextpnr placement: taken from $PLACED, router set to $router" | tee $out/summary.txt
+else
 nextpnr-ecp5 --85k --package CABGA554 --speed $grade --json $netlist --lpf constraints/skn.lpf \
   --placer $placer --router $router --seed $seed ${floorplan:+--pre-place $floorplan} ${NEXTPNR_OPTIONS:-} \
   --no-route --write $out/placed.json --placed-svg $out/placed.svg --log $out/place.log --quiet || status=$?
 echo "nextpnr placement: seed $seed grade $grade, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee $out/summary.txt
 [ -z "$status" ] || exit $status
+fi
 
 start=$(date +%s)
-CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out/placement_units.txt nextpnr-ecp5 --85k --package CABGA554 \
+PLACE_LOG=$out/place.log CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out/placement_units.txt nextpnr-ecp5 --85k --package CABGA554 \
   --speed $grade --json $out/placed.json --lpf constraints/skn.lpf --no-pack --no-place --router $router \
   --report $out/report.json --write $out/routed.json --textcfg $out/skn_top.config $heatmap ${NEXTPNR_OPTIONS:-} $route_options \
-  --pre-route flow/placement_units.py --post-route tb/pins/dump_crossings.py --log $out/nextpnr.log --quiet || status=$?
+  --pre-route flow/route_clocks.py --pre-route flow/placement_units.py --post-route tb/pins/dump_crossings.py --log $out/nextpnr.log --quiet || status=$?
 echo "nextpnr routing: $router, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee -a $out/summary.txt
 python3 flow/placement_png.py $out/placed.svg $out/placed.png 640
 
