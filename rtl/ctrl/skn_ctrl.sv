@@ -305,10 +305,17 @@ module skn_ctrl
             response_status <= STATUS_ADDRESS;
             response_value  <= '0;
           end else if (is_read && counter_slot[6]) begin
-            query_index   <= counter_slot[5:0];
-            query_request <= !query_request;
-            query_timer   <= '0;
-            state         <= QUERY;
+            // a query that timed out is still outstanding, and its index must hold until the
+            // core answers
+            if (query_done_synced != query_request) begin
+              response_status <= STATUS_REFUSED;
+              response_value  <= '0;
+            end else begin
+              query_index   <= counter_slot[5:0];
+              query_request <= !query_request;
+              query_timer   <= '0;
+              state         <= QUERY;
+            end
           end else if (is_write) begin
             case (address)
               16'h0008: reset_pending <= data[4:0];

@@ -534,6 +534,8 @@ module tb_ctrl;
     begin
       logic [31:0] value;
       read_register(16'h0400, value, 8'h02);
+      read_register(16'h0404, value, 8'h02);
+      expect_equal("refused counter read data", value, 32'd0);
     end
     core_clock_run = 1'b1;
     repeat (50) @(posedge core_clk);

@@ -108,6 +108,28 @@ module tb_fifo #(
     end
   end
 
+  // the read side only ever sees a commit point: every value that the write side's commit pointer
+  // has taken is remembered, and the pointer that reaches the read side must be one of them
+  bit commit_points [int unsigned];
+  int foreign_points = 0, seen_points = 0;
+  logic [4:0] seen_before = '0;
+
+  initial commit_points[0] = 1'b1;
+
+  always @(posedge write_clk)
+    commit_points[fifo.commit_pointer] = 1'b1;
+
+  always @(posedge read_clk) begin
+    if (!commit_points.exists(fifo.commit_pointer_synced)) begin
+      if (foreign_points < 5) $display("%t read side sees %0d, not a commit point", $realtime,
+                                       fifo.commit_pointer_synced);
+      foreign_points++;
+    end
+    if (fifo.commit_pointer_synced != seen_before)
+      seen_points++;
+    seen_before = fifo.commit_pointer_synced;
+  end
+
   // resets of each side alone, and committed words still readable after a write-side reset
   initial begin
     #100000 write_reset = 1'b0;
@@ -125,7 +147,9 @@ module tb_fifo #(
     #2000000;
     $display("reads %0d commits %0d rewinds %0d writes refused in a read reset %0d when full %0d errors %0d",
              reads, commits, rewinds, refused_in_reset, refused_full, errors);
-    if (errors != 0 || reads < 1000 || refused_in_reset == 0 || refused_full == 0)
+    $display("commit points seen on the read side %0d, other pointers %0d", seen_points, foreign_points);
+    if (errors != 0 || reads < 1000 || refused_in_reset == 0 || refused_full == 0 || foreign_points != 0
+        || seen_points < 200)
       $display("RESULT FAIL");
     else
       $display("RESULT PASS");
