@@ -5,14 +5,14 @@
 # every lane's values, so the 8:1 bus muxes, the buses, the lanes' 4:1 muxes and the write word
 # of one slice stay within one row, and only the 137 bits of each lane's chosen word, its
 # syndrome parts and compare results cross between rows. Along each row the 8 banks of a group
-# sit side by side. FLOORPLAN_LAYOUT chooses where the lanes go: "block" puts three lanes after
-# each group, "centre" puts all twelve in the middle of the row between groups 0 and 1 on the left
-# and 2 and 3 on the right, which shortens the buses.
-# "edges" keeps the twelve lanes together in the middle and leaves four free columns at each
-# edge for every other block RAM: the receiver's FIFOs and the reorder buffer on the left, beside
-# the link pins and the packers, the top table's two block levels on the right, one in row 0 and
-# one in row 2, so that the table spreads over half the height instead of landing on the groups'
-# muxes.
+# sit side by side. FLOORPLAN_LAYOUT chooses where the lanes and the other memories go. The
+# default, "sides", keeps the twelve lanes together between groups 1 and 2, leaves four free
+# columns at each edge, and binds every other EBR beside the pins that it serves: the top table's
+# two block levels (rows 0 and 1, FLOORPLAN_TABLE_ROWS) and the receiver's FIFOs on the left, the
+# reorder buffer, the admission history and the replay RAM on the right. "edges" has the same
+# columns with the table on the right, "right" moves the banks and lanes one column left to fit
+# the table on the right too, "block" puts three lanes after each group, and "centre" splits the
+# lanes in two halves in the middle.
 
 import os
 import re
@@ -57,7 +57,7 @@ def lane_columns(first, count):
     return [(lanes, lane) for lane in range(first, first + count)]
 
 
-style = os.environ.get("FLOORPLAN_LAYOUT", "edges")
+style = os.environ.get("FLOORPLAN_LAYOUT", "sides")
 layout = []
 if style == "block":
     for group in range(GROUPS):
@@ -91,7 +91,7 @@ for row, y in enumerate(row_list):
 
 # every other block RAM at the free edge columns, so that no memory of one unit is split between
 # the two edges: (cell, row, column)
-table_rows = [int(row) for row in os.environ.get("FLOORPLAN_TABLE_ROWS", "0,2").split(",")]
+table_rows = [int(row) for row in os.environ.get("FLOORPLAN_TABLE_ROWS", "0,1").split(",")]
 table = "core.search.top_table.levels[{}].level.block_copies.copies.0.{}"
 edge_memories = {"edges": []}
 for index in range(4):

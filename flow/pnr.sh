@@ -8,11 +8,14 @@ cd "$(dirname "$0")/.."
 grade=${GRADE:-8}
 seed=${SEED:-1}
 placer=${PLACER:-static}
-router=${ROUTER:-router2}
+# router1 routed every placement that it was given, router2 stopped converging on all of them
+router=${ROUTER:-router1}
 floorplan=${FLOORPLAN-flow/floorplan.py}
 netlist=${NETLIST:-build/synth/skn_top.json}
 # router2's alternate weights reached the least overuse on this design
-route_options=${ROUTE_OPTIONS---router2-alt-weights}
+route_options=""
+[ "$router" = router2 ] && route_options=--router2-alt-weights
+route_options=${ROUTE_OPTIONS-$route_options}
 out=${OUT:-build/pnr/grade$grade-seed$seed}
 mkdir -p $out
 
