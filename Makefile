@@ -28,6 +28,7 @@ tables:
 pins:
 	$(PYTHON) scripts/pinplan.py --check
 	bash tb/pins/run.sh
+	BUILD=$(abspath $(BUILD)) sh tb/pins/check_cases.sh
 
 # unit testbenches
 tb-units: tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells

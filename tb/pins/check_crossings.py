@@ -6,9 +6,74 @@ import sys
 from collections import defaultdict
 
 SYNC_STAGE = re.compile(r"^(.*?)stage\[0\]")
-HANDSHAKE_DATA = re.compile(r"^(.*?)destination_data")
-FIFO_READ = re.compile(r"^(.*?)read_data")
+OWN_SYNC = re.compile(r"^(.*)\.(commit_pointer_sync|write_pointer_sync|read_pointer_sync|request_sync|acknowledge_sync)"
+                      r"\.stage\[0\]")
+HANDSHAKE_HELD = re.compile(r"^(.*)\.held(_TRELLIS_FF_Q(_\d+)?)?$")
+FIFO_MEMORY = re.compile(r"^(single\.memory|banked\.bank\[\d+\]\.cells|memory)\.")
 MEMORIES = {"DP16KD", "TRELLIS_COMB"}
+
+
+def synchronizer_owners(records):
+    """FIFOs and handshakes named by their own synchronizers, each with its (from, to) clock pair."""
+    roles = defaultdict(dict)
+    for record in records:
+        match = OWN_SYNC.match(record["destination"])
+        if match and record["direct"]:
+            roles[match.group(1)][match.group(2)] = (record["source_clock"], record["destination_clock"])
+
+    fifos, handshakes = {}, {}
+    for name, seen in roles.items():
+        request = seen.get("request_sync")
+        if request and seen.get("acknowledge_sync") == request[::-1]:
+            handshakes[name] = request
+
+    for name, seen in roles.items():
+        forward = seen.get("commit_pointer_sync") or seen.get("write_pointer_sync")
+        if forward and seen.get("read_pointer_sync") == forward[::-1]:
+            fifos[name] = forward
+    return fifos, handshakes
+
+
+def memory_owner(cell, fifos):
+    owners = [name for name in fifos if cell.startswith(name + ".") and FIFO_MEMORY.match(cell[len(name) + 1:])]
+    return max(owners, key=len) if owners else None
+
+
+def classify(record, fifos, handshakes):
+    """(kind, key) for an accepted crossing, else the reason it is rejected."""
+    source, destination = record["source_clock"], record["destination_clock"]
+    clocks = (source, destination)
+
+    # first flop of skn_sync
+    stage = SYNC_STAGE.match(record["destination"])
+    if stage:
+        if not record["direct"]:
+            return "logic before a synchronizer"
+        return "sync", stage.group(1).rstrip("._")
+
+    # fifo memory read into a register of any name
+    # a 36-bit EBR runs in pseudo-dual-port mode, where nextpnr times every output from CLKB, the
+    # read clock. The dump still gives a DOA pin the clock on CLKA, the write clock, so the EBR's
+    # read data is accepted through read-side logic. A LUT RAM read must go straight into a flop.
+    fifo = memory_owner(record["source"], fifos) if record["source_type"] in MEMORIES else None
+    if fifo:
+        if fifos[fifo] != clocks:
+            return f"memory of {fifo} read on another clock"
+        if record["source_type"] == "TRELLIS_COMB" and not record["direct"]:
+            return f"logic between the LUT RAM of {fifo} and its read register"
+        return "fifo data", fifo
+
+    # held copy of skn_handshake, in destination_data or in a flop named after one of its loads
+    held = HANDSHAKE_HELD.match(record["source"])
+    if held and held.group(1) in handshakes:
+        name = held.group(1)
+        if handshakes[name] != clocks:
+            return f"held data of {name} read on another clock"
+        if not record["direct"]:
+            return "logic before a handshake register"
+        return "handshake", name
+
+    return "unsynchronized crossing"
 
 
 def main():
@@ -24,6 +89,7 @@ def main():
 
     errors = []
     groups = defaultdict(list)
+    fifos, handshakes = synchronizer_owners(records)
 
     # classify every input that sees another clock
     for record in records:
@@ -32,29 +98,30 @@ def main():
             if clock not in periods:
                 errors.append(f"clock {clock} has no constraint in the report")
         where = f"{record['source']} ({source}) to {record['destination']}.{record['port']} ({destination})"
-        stage = SYNC_STAGE.match(record["destination"])
-        handshake = HANDSHAKE_DATA.match(record["destination"])
-        fifo = FIFO_READ.match(record["destination"])
-        if fifo and record["source_type"] in MEMORIES:
-            groups[("fifo data", fifo.group(1), source, destination)].append(None)
+        verdict = classify(record, fifos, handshakes)
+        if isinstance(verdict, str):
+            errors.append(f"{verdict}: {where}")
             continue
-        if not (stage or handshake):
-            errors.append(f"unsynchronized crossing: {where}")
-            continue
-        if not record["direct"]:
-            errors.append(f"logic before a synchronizer: {where}")
-            continue
-        kind, key = ("sync", stage.group(1)) if stage else ("handshake", handshake.group(1))
+        kind, key = verdict
         groups[(kind, key, source, destination)].append(record["delay"])
 
     # bounds
     for (kind, key, source, destination), delays in sorted(groups.items()):
-        name = key.rstrip("._") or "(top)"
-        if kind == "fifo data":
-            print(f"{kind:9} {name:44} {source} -> {destination}: memory read, timed in the write domain")
-            continue
+        name = key or "(top)"
         if source not in periods or destination not in periods:
             continue
+
+        # the memory write is timed in the write domain, so bound M stands or falls with that clock
+        if kind == "fifo data":
+            write = report["fmax"][source]
+            verdict = "ok" if write["achieved"] >= write["constraint"] else "FAIL"
+            if verdict == "FAIL":
+                errors.append(f"fifo data {name}: write clock {source} reaches {write['achieved']:.2f} MHz "
+                              f"against {write['constraint']:.2f} MHz, so bound M is not shown")
+            print(f"{kind:9} {name:44} {source} -> {destination}: {len(delays)} inputs, memory read, write clock "
+                  f"{write['achieved']:.2f} MHz against {write['constraint']:.2f} MHz {verdict}")
+            continue
+
         bound = periods[destination]
         if kind == "sync" and len(delays) > 1:
             bound = min(periods[source], periods[destination])
