@@ -266,7 +266,12 @@ Two rules keep the gray crossings sound. A gray-coded pointer or counter must ad
 one step per source cycle, because a jump of several steps changes several bits at once. The
 credit total therefore grants at most one credit per core cycle. The row FIFO's commit pointer
 jumps by a whole frame at a frame end, so it must walk to the new commit point one step per rx
-cycle (or be published through a handshake) rather than be gray-coded in one jump. The read
+cycle (or be published through a handshake) rather than be gray-coded in one jump. As built,
+``skn_async_fifo`` still publishes the commit in one gray-coded jump, which the read side can
+sample half-changed when the bits arrive with different delays. Walking the pointer let a core
+reset flush to the middle of a frame, whose tail then reached the parser, and a handshake made the
+link testbench's image switch count a protocol error on 2 of 14 seeds, which was not explained, so
+neither was kept. The read
 pointer's jump on a read-side reset is safe only because the write side refuses writes until the
 reset has passed through its two flops and the 2-cycle hold.
 
@@ -283,10 +288,14 @@ The bounds are checked after routing instead. ``tb/pins/dump_crossings.py``, run
 ``--post-route``, walks back from every flop input through combinational cells and lists each
 flop or memory on another clock that it reaches, with the routed delay of the last net.
 ``tb/pins/check_crossings.py`` then fails on any crossing that does not end in the first stage of
-``skn_sync`` or in a handshake's destination register, on any logic between the source flop and
-such a stage, and on any delay or bus skew over the bounds above, using the clock periods from
-nextpnr's report. A FIFO's memory read into its ``read_data`` register is accepted without a delay
-bound, because the memory write is timed in the write domain (bound M).
+``skn_sync`` or in a register fed straight from a handshake's held copy, on any logic between the
+source and such a register, and on any delay or bus skew over the bounds above, using the clock
+periods from nextpnr's report. A handshake is recognized by its own request and acknowledge
+synchronizers, on the same two clocks. A FIFO's memory is recognized by its two pointer
+synchronizers, and its read is accepted without a delay bound when the write clock meets its
+target, because the memory write is timed in the write domain (bound M). A LUT RAM read must go
+straight into a flop. An EBR read may pass through read-side logic, because in its pseudo-dual-port
+mode nextpnr times every output from the read clock, while the dump names the write clock.
 
 The check sees only crossings whose source is a flop or a memory. Asynchronous inputs from pins
 and from PLL LOCK outputs are not traced, and must enter through ``skn_sync`` or a reset
@@ -294,9 +303,18 @@ synchronizer by design. The dump and the check run in ``tb/pins/run.sh`` on the 
 design, where they found its six crossings within their bounds, the worst at 0.55 ns: the two
 pointer synchronizers of an async FIFO, the data register and the request and acknowledge
 synchronizers of a handshake, and a two-flop level. They were seen to fail on the earlier version of that design, whose unsynchronized
-crossings they reported one by one, and on a report with every clock set to 3,000 MHz. They have
-not been run on the full design yet: its flow must add ``--post-route tb/pins/dump_crossings.py``
-to the nextpnr command and run the check on the result.
+crossings they reported one by one, and on a report with every clock set to 3,000 MHz, and each
+rule fails on a hand-made crossing that breaks it. On the first routed designs of the whole
+design (run record "Whole design, sixth place and route") the check fails: of 2,344 crossing inputs, 715
+end in three crossings built by hand rather than from the four synchronizers, and two FIFOs cannot
+show bound M because the core and sdram clocks miss their targets. The three hand-built crossings
+are the configuration copy of crossing 14 (the core loads the staged schema, mapping, admission
+cap and ``LINK_RTT`` while its synchronized request is high and its acknowledge low, and the ctrl
+side changes them only while the acknowledge is low), the counter query of crossing 16 (ctrl holds
+the 6-bit counter index from its request toggle until the answer returns, and the core reads the
+index only while the request it has synchronized differs from its answer), and the loader's credit
+hold from sdram to core, a level from a flop through two flops of the core's own, which the table
+above does not list. All three are safe by that reasoning, not by the check.
 
 Relock
 ------

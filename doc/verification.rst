@@ -442,14 +442,18 @@ A release is made for grade 8 and for grade 7 separately, from a clean checkout.
    * - Place and route (``make pnr``, ``flow/pnr.sh`` per seed)
      - nextpnr meets every clock, hold included, on the committed seed and on at least one of
        three others, all four reported, with no allow-fail or allow-unconstrained option.
-     - exists, not run: the design does not fit the device
+     - fails: routed with router1 on seed 1 (tree of 8a9221f), core 59.28 MHz and sdram 56.90 MHz
+       against 90 and 125, the other clocks met; router1 stalls on seed 2 and router2 routes no
+       seed (run record "Whole design, sixth place and route")
    * - Pins
      - Every port has its ball and I/O standard.
      - exists (``tb/pins/run.sh``)
    * - Clock crossings
      - Every crossing of the clock and reset plan is found, synchronized and within its bound in
        the routed full design (``tb/pins/check_crossings.py`` from ``flow/pnr.sh``).
-     - exists, run on the pin-check design only
+     - fails on the routed design: 715 crossing inputs in three hand-built crossings and bound M of
+       two FIFOs whose write clocks miss their targets. Passes on the pin-check design, and
+       ``tb/pins/check_cases.sh`` shows every rule rejecting a hand-made bad crossing
    * - Interface timing
      - Each external interface meets its budget with its assumed figures marked.
      - exists, by hand from *assumed* I/O figures. The SDRAM read capture in the data pins' I/O
@@ -463,13 +467,13 @@ A release is made for grade 8 and for grade 7 separately, from a clean checkout.
      - ``smoke`` passes on the synthesized netlist (``make netlist-smoke``), with models of the
        mapped cells checked by ``make netlist-cells``. Probes of internal handshakes that the
        netlist lacks are not made.
-     - passes on the netlists of the RTL of b35ce98 and of 28388de; a planted fault in the block
-       RAM model fails 17 checks
+     - passes on the netlists of the RTL of b35ce98, 28388de and 8a9221f (with ``-nowidelut``);
+       a planted fault in the block RAM model fails 17 checks
    * - Four-state run
      - No unknown output or listed control line after reset in Icarus (``make fourstate``), on
        the elaborated design rather than the RTL.
-     - passes on the RTL of b35ce98 and of 28388de; an output register planted without its reset
-       is caught
+     - passes on the RTL of b35ce98, 28388de, b3039c4 and 8a9221f; an output register planted
+       without its reset is caught
    * - Bitstream
      - ``ecppack`` packs the routed design (the last step of ``flow/pnr.sh``).
-     - exists
+     - packs for the routed designs, with their clocks missed
