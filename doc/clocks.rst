@@ -202,7 +202,8 @@ Clock crossings
 Each crossing uses one of four synchronizers from ``rtl/common``:
 
 * async FIFO (``skn_async_fifo``): gray-coded pointers, each through two flops
-  (``skn_sync``), with the data held in the FIFO memory;
+  (``skn_sync``), with the data held in the FIFO memory; a FIFO with commit (rows 1 to 3) sends
+  its commit pointer through a handshake instead, because a commit moves it by a whole frame;
 * two-flop (``skn_sync``): a single level from a register;
 * pulse (``skn_pulse_sync``): a toggle in the source domain through two flops, and an XOR;
 * handshake (``skn_handshake``): a held copy of quasi-static data, sent with a toggled request and
@@ -225,9 +226,12 @@ at grade 8 from the periods of the two domains (rx 11.667 ns, tx 11.667 ns, core
 #   From      To     Signal                                       Kind          Bound
 ==  ========  =====  ===========================================  ============  ===========
 1   rx        core   Row FIFO: 144-bit words, committed at a      async FIFO    G 11.1 ns,
-                     CRC-good frame end, rewound otherwise                      M 11.7 ns
-2   rx        ctrl   Register request FIFO, 64-bit requests       async FIFO    G 11.7 ns
-3   rx        sdram  Upload FIFO: image, offset and data words    async FIFO    G 8.0 ns
+                     CRC-good frame end, rewound otherwise                      H 11.1 ns,
+                                                                                M 11.7 ns
+2   rx        ctrl   Register request FIFO, 64-bit requests       async FIFO    G 11.7 ns,
+                                                                                H 20 ns
+3   rx        sdram  Upload FIFO: image, offset and data words    async FIFO    G 8.0 ns,
+                                                                                H 8.0 ns
 4   rx        tx     Locked                                       two-flop      D 11.7 ns
 5   rx        tx     Last good sequence number (16 bits, steps    gray counter  G 11.7 ns
                      by one)
@@ -266,12 +270,12 @@ Two rules keep the gray crossings sound. A gray-coded pointer or counter must ad
 one step per source cycle, because a jump of several steps changes several bits at once. The
 credit total therefore grants at most one credit per core cycle. The row FIFO's commit pointer
 jumps by a whole frame at a frame end, so it must walk to the new commit point one step per rx
-cycle (or be published through a handshake) rather than be gray-coded in one jump. As built,
-``skn_async_fifo`` still publishes the commit in one gray-coded jump, which the read side can
-sample half-changed when the bits arrive with different delays. Walking the pointer let a core
-reset flush to the middle of a frame, whose tail then reached the parser, and a handshake made the
-link testbench's image switch count a protocol error on 2 of 14 seeds, which was not explained, so
-neither was kept. The read
+cycle (or be published through a handshake) rather than be gray-coded in one jump.
+``skn_async_fifo`` with commit publishes the commit pointer through a handshake (``commit_copy``),
+so the read side only ever sees a commit point, at the cost of one round trip when commits come
+closer together than that. A pointer that walked one step a cycle was tried first and rejected,
+because a read-side flush could then stop in the middle of a frame whose tail reached the reader
+later. The read
 pointer's jump on a read-side reset is safe only because the write side refuses writes until the
 reset has passed through its two flops and the 2-cycle hold.
 

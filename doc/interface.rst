@@ -444,7 +444,8 @@ row from that status frame.
 
 The card acknowledges a row frame with a good CRC and the expected seq in any case, but drops its
 rows when the frame's epoch is not the current one, or when its first row is not the next expected
-row. The second case is counted as a protocol error. Every row keeps its frame's epoch through the
+row. The second case is counted as a protocol error, unless the epoch changed while the frame was
+being received, in which case the frame's rows are dropped with the old epoch and not counted. Every row keeps its frame's epoch through the
 row FIFO, and the parser also drops a row whose epoch is no longer the current one, because a new
 epoch can begin while rows wait in the FIFO. A core or tx reset also clears the key FIFO, so a key
 that had not reached a key frame is made again from the resent row. A switch does not clear it.

@@ -121,21 +121,34 @@ module skn_async_fifo #(
     if (!COMMIT && write_taken) begin
       commit_pointer <= write_pointer + 1'b1;
       commit_gray    <= to_gray(write_pointer + 1'b1);
-    end else if (COMMIT && write_commit && !write_reset) begin
+    end else if (COMMIT && write_commit && !write_reset)
       commit_pointer <= write_pointer + P'(write_taken);
-      commit_gray    <= to_gray(write_pointer + P'(write_taken));
-    end
   end
 
   // read side
   logic [P-1:0] read_pointer = '0;
   logic [P-1:0] commit_gray_synced;
-  logic [P-1:0] commit_pointer_synced = '0;
+  logic [P-1:0] commit_pointer_decoded = '0;
+  logic [P-1:0] commit_pointer_copied;
+  logic [P-1:0] commit_pointer_synced;
 
   skn_sync #(.WIDTH(P)) commit_pointer_sync (.clk(read_clk), .d(commit_gray), .q(commit_gray_synced));
 
   always_ff @(posedge read_clk)
-    commit_pointer_synced <= from_gray(commit_gray_synced);
+    commit_pointer_decoded <= from_gray(commit_gray_synced);
+
+  // A commit moves the pointer by up to a whole frame, which a gray code cannot carry in one
+  // step, so with COMMIT the pointer crosses through a handshake and the read side only ever sees
+  // a commit point. The gray path is then left without a load, and without COMMIT the handshake.
+  skn_handshake #(.WIDTH(P)) commit_copy (
+    .source_clk       (write_clk),
+    .source_data      (commit_pointer),
+    .destination_clk  (read_clk),
+    .destination_data (commit_pointer_copied),
+    .destination_update()
+  );
+
+  assign commit_pointer_synced = COMMIT ? commit_pointer_copied : commit_pointer_decoded;
   assign read_valid = read_pointer != commit_pointer_synced && !read_reset;
   assign read_count = read_reset ? '0 : commit_pointer_synced - read_pointer;
 

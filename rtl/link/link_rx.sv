@@ -672,7 +672,9 @@ module link_rx #(
       crc_errors <= crc_errors + 1'b1;
     if (relock_request)
       relocks <= relocks + 1'b1;
-    if (accept_seq && end_mismatch)
+    // a frame that was decided against the rows of an epoch that has since ended is dropped with
+    // them, not counted
+    if (accept_seq && end_mismatch && end_header.epoch == current_epoch && !end_epoch_changed)
       protocol_errors <= protocol_errors + 1'b1;
   end
 

@@ -481,6 +481,14 @@ module link_tx #(
   logic [55:0] formed;
   logic        word_is_header;
 
+  // the resume row can move between the two words of a status frame, so its low byte is taken
+  // with the header's high byte
+  logic [7:0]  status_resume_low = '0;
+
+  always_ff @(posedge tx_clk)
+    if (stage_unit == SEND_STATUS && stage_index == 5'd0)
+      status_resume_low <= resume_row[7:0];
+
   always_comb begin
     formed = '0;
     word_is_header = 1'b0;
@@ -494,7 +502,7 @@ module link_tx #(
                     credit_report, card_ack, resume_row[15:8]};
           word_is_header = 1'b1;
         end else
-          formed = {resume_row[7:0], 48'h0};
+          formed = {status_resume_low, 48'h0};
       SEND_FRAME: begin
         formed = ram_word;
         if (stage_index == 5'd0) begin

@@ -17,17 +17,19 @@ $(BUILD)/Vtb_link: tb_link.sv host.cpp $(RTL) $(MODELS)
 
 build: $(BUILD)/Vtb_link
 
-$(BUILD)/fifo/Vtb_fifo: tb_fifo.sv $(ROOT)/rtl/common/skn_async_fifo.sv
+$(BUILD)/fifo/Vtb_fifo: tb_fifo.sv $(ROOT)/rtl/common/skn_async_fifo.sv $(ROOT)/rtl/common/skn_handshake.sv
 	mkdir -p $(BUILD)/fifo
 	verilator --binary -j $(JOBS) --timing --timescale-override 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_fifo --Mdir $(BUILD)/fifo -o Vtb_fifo \
-	  $(ROOT)/rtl/common/skn_sync.sv $(ROOT)/rtl/common/skn_reset_sync.sv $(ROOT)/rtl/common/skn_async_fifo.sv tb_fifo.sv
+	  $(ROOT)/rtl/common/skn_sync.sv $(ROOT)/rtl/common/skn_reset_sync.sv $(ROOT)/rtl/common/skn_handshake.sv \
+	  $(ROOT)/rtl/common/skn_async_fifo.sv tb_fifo.sv
 
-$(BUILD)/fifo_early/Vtb_fifo: tb_fifo.sv $(ROOT)/rtl/common/skn_async_fifo.sv
+$(BUILD)/fifo_early/Vtb_fifo: tb_fifo.sv $(ROOT)/rtl/common/skn_async_fifo.sv $(ROOT)/rtl/common/skn_handshake.sv
 	mkdir -p $(BUILD)/fifo_early
 	verilator --binary -j $(JOBS) --timing --timescale-override 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_fifo -GEARLY_READY=1 --Mdir $(BUILD)/fifo_early -o Vtb_fifo \
-	  $(ROOT)/rtl/common/skn_sync.sv $(ROOT)/rtl/common/skn_reset_sync.sv $(ROOT)/rtl/common/skn_async_fifo.sv tb_fifo.sv
+	  $(ROOT)/rtl/common/skn_sync.sv $(ROOT)/rtl/common/skn_reset_sync.sv $(ROOT)/rtl/common/skn_handshake.sv \
+	  $(ROOT)/rtl/common/skn_async_fifo.sv tb_fifo.sv
 
 # commit, rewind and resets of either side of the crossing fifo, with the exact and the early ready
 fifo: $(BUILD)/fifo/Vtb_fifo $(BUILD)/fifo_early/Vtb_fifo

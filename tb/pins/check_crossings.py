@@ -27,8 +27,10 @@ def synchronizer_owners(records):
         if request and seen.get("acknowledge_sync") == request[::-1]:
             handshakes[name] = request
 
+    # a fifo with commit sends its commit pointer through a handshake of its own
     for name, seen in roles.items():
-        forward = seen.get("commit_pointer_sync") or seen.get("write_pointer_sync")
+        forward = (seen.get("commit_pointer_sync") or seen.get("write_pointer_sync")
+                   or handshakes.get(name + ".commit_copy"))
         if forward and seen.get("read_pointer_sync") == forward[::-1]:
             fifos[name] = forward
     return fifos, handshakes

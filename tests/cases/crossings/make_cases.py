@@ -35,7 +35,8 @@ def handshake_pair(name, source, destination):
 
 
 # synchronizers the rules lean on
-context = (pointer_pair("receiver.row_fifo", "commit_pointer_sync", RX, CORE)
+context = (pointer_pair("receiver.row_fifo", "commit_pointer_sync", RX, CORE)[1:]
+           + handshake_pair("receiver.row_fifo.commit_copy", RX, CORE)
            + pointer_pair("transmitter.key_fifo", "commit_pointer_sync", CORE, TX)
            + pointer_pair("memory.entry_fifo", "write_pointer_sync", SDRAM, CORE)
            + handshake_pair("memory.status_copy", SDRAM, CTRL)
