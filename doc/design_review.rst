@@ -55,7 +55,10 @@ error.
        their estimate the design did not fit. The shared path of four buses per group, one for each
        port of three lanes (commit 95675e9), brings the store to 10,904 LUT4 and the design to 85%
        of the logic cells after packing (specification, section "Resources"). The lanes stay over
-       their estimate.
+       their estimate. In the first routed design (8a9221f with ``-nowidelut``) the return muxes
+       take 8,768 logic cells and 2,192 flops, and the bank ports and arbiters 1,605 logic cells,
+       180 carry cells, 499 flops and the 128 bank EBRs (run record "Whole design, sixth place and
+       route").
    * - 3
      - The string field was 2r + 1 or 2p, one bit wider than needed. Four nullable strings of
        4,095-entry dictionaries with 76 bits of integers need 128 bits but took 132, and the
@@ -93,8 +96,10 @@ error.
      - Levels 0 to 2 sit in LUT RAM and levels 3 and 4 in 8 EBRs, as their own unit, estimated at
        3,800 to 4,500 LUTs with the check bits of row 15.
      - ``make -C tb/search table``, ``make synth`` (per-unit counts).
-     - The unit synthesized to 2,841 LUT4 and 8 DP16KD in the whole design at 4af5677. No
-       place-and-route of the whole design yet.
+     - The unit synthesized to 2,841 LUT4 and 8 DP16KD in the whole design at 4af5677. In the
+       first routed design (8a9221f with ``-nowidelut``) it takes 3,553 logic cells, 858 carry
+       cells, 420 LUT RAM cells, 5,664 flops and 8 EBRs (run record "Whole design, sixth place
+       and route").
    * - 7
      - An rx reset emptied the row FIFO with rows of an acknowledged frame in it, and key records
        carried no row number, so later keys were paired with the wrong rows. A core reset during a
@@ -450,3 +455,37 @@ error.
      - Murphi ``pipeline`` and ``pipeline_no_urgent_scrub``, ``tb/search`` ``single_bank`` (every
        scrub read forced, none may lose its bank), ``planted`` (``scrub_urgent``).
      - Closed in the model and in simulation at b35ce98.
+   * - 43
+     - The FIFOs with commit (row, register request and upload FIFOs) published a commit in one
+       gray-coded jump of up to a frame, which the read side can sample half-changed when the bits
+       arrive with different delays. Found by reading the RTL after the first routed crossing
+       check.
+     - high
+     - The commit pointer crosses through a handshake, so the read side only ever sees a commit
+       point (commit 471799b).
+     - ``make -C tb/link fifo`` (only commit points seen on the read side), the crossing check
+       (the handshake as the FIFO's forward pointer). Zero-delay simulation cannot show a torn
+       sample.
+     - Closed in simulation at 471799b. A pointer that walked one step a cycle failed ``tb/link``
+       ``resets`` and the FIFO testbench.
+   * - 44
+     - A counter read after one that timed out was answered at once with a stale value, and
+       changed the counter index while the core could be sampling it.
+     - medium
+     - Counter reads are refused until the outstanding query is answered (commit b215ff9).
+     - ``make -C tb/ctrl run`` (a second read with the core clock stopped).
+     - Closed at b215ff9; the old RTL answered the second read with data 0x440a.
+   * - 45
+     - The receiver counted a protocol error for a row frame whose expected row an epoch change
+       had moved while the frame was being decided.
+     - low
+     - Such a frame is dropped with its epoch and not counted (commit 471799b).
+     - ``make -C tb/link switch``, seeds 9 and 10, which failed with the FIFO handshake alone.
+     - Closed at 471799b.
+   * - 46
+     - The transmitter read the resume row live in both words of a status frame, so a change
+       between them sent a torn row number (0 and 1034 gave 10).
+     - medium
+     - The low byte is taken with the header word (commit 471799b).
+     - tb/top ``switch_in_flight``, which failed with the FIFO handshake alone.
+     - Closed at 471799b.

@@ -102,12 +102,15 @@ Unit testbenches
        link drop with the clock running (``drop``), rx, core and tx resets in mid-traffic
        (``resets``), a stopped forwarded clock (``stop``), every frame against the model's codec
        (``codec``), switches with keys in flight and idle (``switch``) and planted faults
-       (``planted``). The clock lane is checked for pauses and every row FIFO word for its epoch.
+       (``planted``). The clock lane is checked for pauses and every row FIFO word for its epoch,
+       and the FIFO testbench checks that the read side only ever sees a commit point, which a
+       commit pointer walking one step a cycle failed.
      - exists
    * - ``tb/ctrl`` (``make -C tb/ctrl run``)
      - Register file and reset values, status, the schema check against the model's cases, the
-       core copy handshake, injection and soft reset pulses, and flash access against a flash
-       that answers its identification command.
+       core copy handshake, injection and soft reset pulses, flash access against a flash
+       that answers its identification command, and counter reads with the core clock stopped
+       (both refused, the second at once while the first is still outstanding).
      - exists
    * - ``tb/sdram`` (``make -C tb/sdram run``, ``mutants``)
      - SDRAM controller, upload buffer and loader against the SDRAM model with timing assertions:
@@ -195,8 +198,10 @@ testbench of the working tree, whose top-level testbench was that commit's. Ever
 ran, 19 passed and ``one_bank_change`` failed. The same 19 passed with the same rate and latency
 figures on the RTL of 28388de and on the tree of b3039c4 (``RUNS=4 tb/top/run.sh all``).
 Those runs had no board delays on the SDRAM pins. At 8a9221f, with the delays of 6722202 and the
-top table of 19 stages, the whole regression ran again (``RUNS=4 tb/top/run.sh all``): the same
-19 passed and ``one_bank_change`` failed, with the figures of the last column.
+top table of 19 stages, the whole regression ran again (``RUNS=4 tb/top/run.sh all``), and at
+471799b, with the FIFO commit handshake and the link fixes of the design review's rows 43 to 46:
+the same 19 passed and ``one_bank_change`` failed both times, with the figures of the last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +243,8 @@ top table of 19 stages, the whole regression ran again (``RUNS=4 tb/top/run.sh a
        ``LINK_RTT`` set from it.
      - 8 credits granted to the empty card, 16M rows/s or more at every point, every latency
        within 4 us. The time to reach 16M rows/s and the largest C are reported.
-     - pass (17.07M rows/s or more, worst 3.570 us at 8a9221f; 16.76M and 3.728 us at b35ce98)
+     - pass (17.04M rows/s or more, worst 3.828 us at 471799b; 17.07M and 3.570 us at 8a9221f;
+       16.76M and 3.728 us at b35ce98)
    * - ``slow_host_burst``
      - A host at 10M rows/s for 50 us, then a burst at the link's full rate.
      - C never exceeds 112 and every latency is within 4 us.
@@ -247,7 +253,8 @@ top table of 19 stages, the whole regression ran again (``RUNS=4 tb/top/run.sh a
      - The "uniform" case, 36,000 rows, the host offering more than 16M rows/s.
      - 16M rows/s or more after the first 10 us and every latency within 4 us. Rate and worst
        latency reported.
-     - pass (17.12M rows/s, worst 3.673 us at 8a9221f; 17.10M and 3.971 us at b35ce98)
+     - pass (17.12M rows/s, worst 3.759 us at 471799b; 3.673 us at 8a9221f; 17.10M and 3.971 us
+       at b35ce98)
    * - ``link_drop``
      - The receive lanes corrupted for 20 us with the forwarded clock running, then the clock
        stopped for 10 us.
@@ -258,7 +265,7 @@ top table of 19 stages, the whole regression ran again (``RUNS=4 tb/top/run.sh a
      - The "single_bank" case (block mapping, one 511-entry dictionary on one bank) with
        ``ADMISSION_CAP`` 12, and a ctrl reset in mid-run.
      - Every row keyed with block mapping kept and within 4 us. Rate reported.
-     - pass (4.14M rows/s at 8a9221f, 4.19M at b35ce98)
+     - pass (4.14M rows/s at 8a9221f and 471799b, 4.19M at b35ce98)
    * - ``bank_change``
      - Block mapping with ``ADMISSION_CAP`` 12, rows ending in the top table, then rows running
        every bank level.
@@ -268,7 +275,8 @@ top table of 19 stages, the whole regression ran again (``RUNS=4 tb/top/run.sh a
      - Uniform keys under XOR mapping, then rows that put the most reads into one bank.
      - No row lost, rows up to 10 us after the change within the transient bound of 13.1 us, and
        rows sent later within 4 us.
-     - fails (193 of 1,890 rows over 4 us, worst 4.620 us, at 8a9221f; 192 of 1,885 at b35ce98)
+     - fails (153 of 1,889 rows over 4 us, worst 4.437 us, at 471799b; 193 of 1,890 at 8a9221f;
+       192 of 1,885 at b35ce98)
    * - ``switch``
      - An upload of image 1 during traffic on image 0, a switch to it, traffic, then a switch to an
        image with a full dictionary over the declared size.
@@ -443,8 +451,8 @@ A release is made for grade 8 and for grade 7 separately, from a clean checkout.
      - nextpnr meets every clock, hold included, on the committed seed and on at least one of
        three others, all four reported, with no allow-fail or allow-unconstrained option.
      - fails: routed with router1 on seed 1 (tree of 8a9221f), core 59.28 MHz and sdram 56.90 MHz
-       against 90 and 125, the other clocks met; router1 stalls on seed 2 and router2 routes no
-       seed (run record "Whole design, sixth place and route")
+       against 90 and 125, the other clocks met; router1 was stopped on seed 2 with 72,280 arcs open and
+       router2 routes no seed (run record "Whole design, sixth place and route")
    * - Pins
      - Every port has its ball and I/O standard.
      - exists (``tb/pins/run.sh``)

@@ -44,7 +44,7 @@ Router1 routed two placements. Router2 routed none.
 |---|---|---|---|---|---|
 | r6-r1 | 8a9221f | edges, table rows 0 and 2 | 1 | router1 | routed, 313,130 arcs in 4,201 s (144,452 open at 600 s, 57,335 at 2,400 s, 18,408 at 3,600 s) |
 | r8-nw-1-r1 | `-nowidelut` | sides, table rows 0 and 1 | 1 | router1 | routed, 302,657 arcs in 1,855 s |
-| r8-nw-2-r1 | `-nowidelut` | sides, table rows 0 and 1 | 2 | router1 | 142,608 arcs open after 2,092 s of routing, no progress after 1,000 s |
+| r8-nw-2-r1 | `-nowidelut` | sides, table rows 0 and 1 | 2 | router1 | 181,764 arcs open at 600 s, 142,608 at 2,092 s, 72,280 at 2,602 s, stopped |
 
 Routed timing at grade 8 (timed again with the derived constraints):
 
@@ -85,6 +85,20 @@ The placements took 437 to 682 s. Their wirelength estimates were 588,000 to 594
 0 and 1, and 627,000 and 617,000 for the HeAP placer at a maximum density of 0.7, which spread the
 cells but took more wire and routed worse. Moving the table to the right edge as well ("right")
 routed worse than "sides".
+
+## Top table and return path
+
+Cells of r8-nw-1-r1 by unit, counted in its routed netlist (logic cells without carry or LUT RAM,
+then carry cells, LUT RAM cells, flops and EBRs), and where the placer put them (x and y range of
+the middle 80% of each unit's cells, from `placement_units.txt`):
+
+| Unit | Logic | Carry | LUT RAM | Flops | EBR | Middle 80% at x, y |
+|---|---|---|---|---|---|---|
+| Top table | 3,553 | 858 | 420 | 5,664 | 8 | 4 to 28, 11 to 47 |
+| Return muxes, four groups | 8,768 | 0 | 0 | 2,192 | 0 | one column each: 18 to 30, 33 to 42, 81 to 89, 93 to 104; y 17 to 84 |
+| Bank ports and arbiters | 1,605 | 180 | 0 | 499 | 128 | 38 to 108, 4 to 15 |
+| Port stage and selects | 1,323 | 0 | 0 | 552 | 0 | 41 to 81, 5 to 68 |
+| Lanes, twelve | 22,104 | 3,174 | 1,824 | 11,537 | 48 | lane 0 at 12 to 48, 4 to 67 |
 
 ## What limits each clock
 
