@@ -450,9 +450,10 @@ A release is made for grade 8 and for grade 7 separately, from a clean checkout.
    * - Place and route (``make pnr``, ``flow/pnr.sh`` per seed)
      - nextpnr meets every clock, hold included, on the committed seed and on at least one of
        three others, all four reported, with no allow-fail or allow-unconstrained option.
-     - fails: routed with router1 on seed 1 (tree of 8a9221f), core 59.28 MHz and sdram 56.90 MHz
-       against 90 and 125, the other clocks met; router1 was stopped on seed 2 with 72,280 arcs open and
-       router2 routes no seed (run record "Whole design, sixth place and route")
+     - fails: ``make pnr SEEDS="1 2 3"`` at 471799b routes all three seeds with router1, and on
+       each the core (58.84 to 59.15 MHz against 90) and sdram clocks (53.85 to 60.36 MHz against
+       125) miss while rx, tx and ctrl meet; hold is not checked by this flow (run record "Whole design,
+       sixth place and route")
    * - Pins
      - Every port has its ball and I/O standard.
      - exists (``tb/pins/run.sh``)

@@ -129,10 +129,44 @@ The same reading found two faults, fixed after these runs: the FIFOs' commit poi
 whole frame in one gray-coded jump, and a counter read after a timed-out one could take a stale
 value while the core changed it.
 
-![placement of r8-nw-1-r1](2026-12-22-full-pnr-6-placement.png)
+## `make pnr` at 471799b
+
+After the fixes of the crossing reading (the FIFO commit pointer through a handshake, and the
+link and control faults it uncovered), `make pnr SEEDS="1 2 3"` ran on a clean build folder with
+the committed defaults, and routed all three seeds: synthesis with `-nowidelut` (53,679 LUT4), layout "sides" with the table in
+rows 0 and 1, router1. Packing gave 67,417 logic cells (80.6%) and 36,002 flops.
+
+| Seed | Placement | Routing | core (90) | sdram (125) | rx (85.73) | tx (85.73) | ctrl (50) |
+|---|---|---|---|---|---|---|---|
+| 1 | 654 s | routed, 2,865 s | 59.15 | 60.36 | 94.26 | 101.94 | 68.26 |
+| 2 | 576 s | routed, 4,224 s | 59.02 | 54.69 | 89.69 | 99.40 | 67.37 |
+| 3 | 624 s | routed, 2,229 s | 58.84 | 53.85 | 93.62 | 102.60 | 66.64 |
+
+```
+ERROR: Max frequency for clock '$glbnet$sdram_clock': 60.36 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock    '$glbnet$core_clk': 59.15 MHz (FAIL at 90.00 MHz)
+nextpnr routing: router1, 2865 s, exit 1
+check_crossings: 717 problems
+```
+
+The crossing check gives the same 717 problems as on r8-nw-1-r1: the three FIFOs with commit now
+pass through their handshakes (worst 0.76 ns), and the problems are the three hand-built crossings
+and bound M of the key and loader FIFOs. The worst core path is again the row FIFO's EBR read
+into the parser and the credit hold (16.91 ns, 10.34 ns of it routing); the worst sdram path runs
+from the synchronized core-empty flag over three nets of 4.8 to 5.0 ns into the upload buffer's
+enable (16.57 ns).
+
+One grade-7 run (`GRADE=7`, seed 1, the `-nowidelut` netlist of 8a9221f, the same pins, rates and
+targets) routed in 6,069 s: core 48.05 MHz, sdram 52.79, rx 77.60 and tx 84.56 missed, ctrl 61.46
+met, with 720 crossing problems (the 715 of the hand-built crossings and bound M of the FIFOs whose
+write clocks miss).
+
+![placement of make pnr, seed 1, at 471799b](2026-12-22-full-pnr-6-placement.png)
 
 ## Next run
 
-* `make pnr` with the defaults that routed: `-nowidelut`, layout "sides" with the table in rows
-  0 and 1, router1.
-* Timing: register the long nets named above, then time each unit alone again.
+* Timing: register the long nets named above (the row FIFO's EBR output, the event strobes, the
+  upload enable, copies of the resets and holds near their loads), then time each unit alone
+  again.
+* Crossings: rebuild the configuration copy, the counter query and the credit hold from the
+  four synchronizers, so that the check can see them.
