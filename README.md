@@ -62,7 +62,7 @@ check fails.
 | Bit-exact model and its tests | met | 282 model tests pass (continuous integration at 806a2a1) |
 | Protocol models | run, outside CI | link models as at e96bdd2; the pipeline model of the shared return path passes (1,177,303 states, release bound 27, scrub bound 11 at its size) and its five failing variants fail as expected (`doc/protocol_models.rst`, run on the RTL of b35ce98) |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`) |
-| Continuous integration | passes | `.ci/run` on a clean clone of 13dd2ba: 1,571 s, every step (the hand-mapped search cells and their five planted faults included) and all four planted faults of the table caught (a4ade98: 1,706 s); later commits change documents only |
+| Continuous integration | passes | `.ci/run` on a clean clone of a1d770c with an empty environment: 1,013 s, every step, the crossing check's hand-made bad dumps and all four planted faults of the table caught (13dd2ba: 1,571 s); later commits change documents only |
 | Top-level testbench | 19 of 20 scenarios pass | `RUNS=5 tb/top/run.sh all` at 471799b: every scenario but `one_bank_change` passes (item 3 of the known issues), as at b35ce98, f1ea23e, 28388de, b3039c4 and 8a9221f |
 | 16M rows/s with uniform keys | met in simulation | `full_rate`: 17.12M rows/s over 35,944 rows, worst row 3.759 us; `credits_rate` 17.04M rows/s at the 1.2 us turnaround, worst row 3.828 us (471799b; 3.673 us and 17.07M at 8a9221f, before the FIFO commit handshake; 3.971 us and 16.76M before the top table was shortened) |
 | 4 us bound | met for uniform keys and the single-bank run, missed for the steady XOR one-bank stream | 153 of 1,889 rows over 4 us, worst 4.437 us (471799b; 193 of 1,890 at 8a9221f, 192 of 1,885 at b35ce98, runs/2026-12-21-admission-window-2.md) |
