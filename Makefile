@@ -8,7 +8,7 @@ SOURCES = $(shell sh flow/sources.sh)
 SEEDS ?= 1 2 3 4
 GRADE ?= 8
 
-.PHONY: ci lint model-tests tables pins tb-units tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells tb-top-smoke ooc-lane ooc-store ooc-search \
+.PHONY: ci lint model-tests tables pins tb-units tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells tb-top-smoke ooc ooc-lane ooc-store ooc-search \
         synth pack mutants model pnr tb-top-all results
 
 # continuous integration
@@ -90,6 +90,9 @@ pnr: $(BUILD)/synth/skn_top.json
 # units alone, out of context, outside continuous integration
 ooc-lane:
 	sh flow/ooc_unit.sh
+
+ooc:
+	UNIT=$(UNIT) FREQ=$(FREQ) GRADE=$(GRADE) EXTRA="$(EXTRA)" sh flow/ooc_unit.sh
 
 ooc-store:
 	UNIT=search_store sh flow/ooc_unit.sh

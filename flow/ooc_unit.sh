@@ -1,24 +1,31 @@
 #!/bin/sh
-# one search unit alone (a lane unless UNIT is set): synthesis, then out-of-context placement and
-# routing at 120 MHz on two seeds side by side; --timing-allow-fail only so that nextpnr prints
-# the critical path
+# one unit alone: synthesis, then out-of-context placement and routing on two seeds side by side
+# UNIT is the module, FREQ its target in MHz, EXTRA any wrapper sources from flow/ooc/
+# --timing-allow-fail only so that nextpnr prints the critical path of a unit that misses
 set -e
 cd "$(dirname "$0")/.."
 
 unit=${UNIT:-search_lane}
-out=${OUT:-build/search/$unit}
 freq=${FREQ:-120}
+grade=${GRADE:-8}
 seeds=${SEEDS:-"1 2"}
+out=${OUT:-build/ooc/$unit-grade$grade}
 mkdir -p $out
-sources="rtl/search/search_cells.sv rtl/common/skn_pkg.sv rtl/search/search_pkg.sv $(ls rtl/search/*.sv | grep -v -e _pkg -e _cells | tr '\n' ' ')"
+cells=$(cd "$(dirname "$(command -v yosys)")/../share/yosys/ecp5" && pwd)/cells_bb.v
+sources="$(sh flow/sources.sh | tr '\n' ' ') ${EXTRA:-}"
 
-yosys -q -l $out/synth.log -p "read_slang $sources --top $unit; synth_ecp5 -top $unit -json $out/unit.json; tee -q -o $out/stat.txt stat"
+digest=$( (yosys -V; echo $unit; cat flow/ooc_unit.sh $sources) | sha256sum | cut -d' ' -f1)
+if [ ! -f $out/unit.json ] || [ "$(cat $out/synth.sha256 2>/dev/null)" != "$digest" ]; then
+  rm -f $out/synth.sha256
+  yosys -q -l $out/synth.log -p "read_slang $cells $sources --top $unit; synth_ecp5 -top $unit -nowidelut -json $out/unit.json; tee -q -o $out/stat.txt stat"
+  echo $digest > $out/synth.sha256
+fi
 
 pids=""
 for seed in $seeds; do
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $freq --json $out/unit.json \
+  nextpnr-ecp5 --85k --package CABGA554 --speed $grade --out-of-context --freq $freq --json $out/unit.json \
     --placer static --router router2 --seed $seed --timing-allow-fail --placed-svg $out/placed$seed.svg \
-    --log $out/seed$seed.log --quiet &
+    --report $out/report$seed.json --log $out/seed$seed.log --quiet &
   pids="$pids $!"
 done
 status=0
@@ -26,9 +33,12 @@ for pid in $pids; do wait $pid || status=1; done
 [ $status -eq 0 ] || exit $status
 
 for seed in $seeds; do
-  fmax=$(grep "Max frequency for clock" $out/seed$seed.log | tail -1)
-  [ -n "$fmax" ] || { echo "seed $seed: no timing line"; exit 1; }
-  echo "seed $seed: $fmax"
+  echo "$unit grade $grade seed $seed, target $freq MHz"
+  python3 flow/report.py --allow-miss $out/report$seed.json | sed -n '/^clock/,/^$/p'
+  awk '/^Info: Critical path report for clock/ {block = 1; source = ""; print}
+       block && /Source/ && source == "" {source = $0; print}
+       block && /Sink/ {sink = $0}
+       block && / ns logic, / {print sink; print; block = 0; sink = ""}' $out/seed$seed.log
 done | tee $out/summary.txt
 grep -E " (LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$" $out/stat.txt | tee -a $out/summary.txt
 first=$(echo $seeds | cut -d' ' -f1)
