@@ -56,7 +56,7 @@ PLACE_LOG=$out/place.log CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out
   --report $out/report.json --write $out/routed.json --textcfg $out/skn_top.config $heatmap ${NEXTPNR_OPTIONS:-} $route_options \
   --pre-route flow/route_clocks.py --pre-route flow/placement_units.py --post-route tb/pins/dump_crossings.py --log $out/nextpnr.log --quiet || status=$?
 echo "nextpnr routing: $router, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee -a $out/summary.txt
-python3 flow/placement_png.py $out/placed.svg $out/placed.png 640
+python3 flow/placement_map.py $out/placed.json $out/placed.png > $out/placement_map.txt
 
 # a missed clock ends nextpnr with an error once it has routed and written every output, so the
 # report and the bitstream are still made, and the run still fails
