@@ -9,7 +9,7 @@ SEEDS ?= 1 2 3 4
 GRADE ?= 8
 
 .PHONY: ci lint model-tests tables pins tb-units tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells tb-top-smoke ooc ooc-lane ooc-store ooc-search \
-        synth pack mutants model pnr tb-top-all results
+        synth pack mutants model pnr tb-top-all results hold-check
 
 # continuous integration
 ci: lint model-tests pins tb-units tb-top-smoke pack mutants
@@ -29,6 +29,11 @@ pins:
 	$(PYTHON) scripts/pinplan.py --check
 	bash tb/pins/run.sh
 	BUILD=$(abspath $(BUILD)) sh tb/pins/check_cases.sh
+	$(MAKE) hold-check
+
+# hold check on a clean register pair and on pairs with a clock delayed through luts
+hold-check:
+	BUILD=$(abspath $(BUILD)) sh tests/cases/hold/run.sh
 
 # unit testbenches
 tb-units: tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells

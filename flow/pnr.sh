@@ -20,14 +20,14 @@ out=${OUT:-build/pnr/grade$grade-seed$seed}
 mkdir -p $out
 
 digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router ${PLACED:-} ${PLACED_JSON:-} $floorplan ${FLOORPLAN_LAYOUT:-} ${FLOORPLAN_TABLE_ROWS:-} ${NEXTPNR_OPTIONS:-} $route_options; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh flow/set_router.py flow/route_clocks.py flow/placement_units.py \
-  tb/pins/dump_crossings.py tb/pins/check_crossings.py flow/report.py) | sha256sum | cut -d' ' -f1)
+  tb/pins/dump_crossings.py tb/pins/check_crossings.py flow/report.py flow/hold_check.py) | sha256sum | cut -d' ' -f1)
 if [ -f $out/skn_top.bit ] && [ "$(cat $out/inputs.sha256 2>/dev/null)" = "$digest" ]; then
   echo "place and route inputs unchanged, $out kept"
   cat $out/summary.txt
   exit $(cat $out/status)
 fi
 rm -f $out/inputs.sha256 $out/status $out/skn_top.bit $out/skn_top.config $out/report.json $out/routed.json $out/crossings.json \
-  $out/placed.json
+  $out/placed.json $out/hold.txt
 
 heatmap=""
 [ "$router" = router2 ] && heatmap="--router2-heatmap $out/heat"
@@ -58,19 +58,20 @@ PLACE_LOG=$out/place.log CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out
 echo "nextpnr routing: $router, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee -a $out/summary.txt
 python3 flow/placement_png.py $out/placed.svg $out/placed.png 640
 
-# a missed clock ends nextpnr with an error once it has routed and written every output, so the
-# report and the bitstream are still made, and the run still fails
+# a missed clock or a hold violation ends nextpnr with an error once it has routed and written every
+# output, so the report and the bitstream are still made, and the run still fails
 if [ -n "$status" ]; then
   errors=$(grep -c "^ERROR" $out/nextpnr.log || true)
-  missed=$(grep -c "^ERROR: Max frequency for clock" $out/nextpnr.log || true)
+  missed=$(grep -c -E "^ERROR: (Max frequency for clock|Hold/min time violation for)" $out/nextpnr.log || true)
   [ "$errors" -gt 0 ] && [ "$errors" = "$missed" ] && [ -f $out/skn_top.config ] || exit $status
-  echo "nextpnr: routed, with a clock below its target" | tee -a $out/summary.txt
+  echo "nextpnr: routed, with a clock below its target or a hold violation" | tee -a $out/summary.txt
 fi
 
 python3 flow/report.py $out/report.json > $out/timing.txt || status=$?
 python3 tb/pins/check_crossings.py --crossings $out/crossings.json --report $out/report.json --expect 20 \
   > $out/crossings.txt || status=${status:-$?}
-cat $out/timing.txt $out/crossings.txt | tee -a $out/summary.txt
+python3 flow/hold_check.py $out/nextpnr.log --version "$(nextpnr-ecp5 --version 2>&1)" > $out/hold.txt || status=${status:-$?}
+cat $out/timing.txt $out/crossings.txt $out/hold.txt | tee -a $out/summary.txt
 ecppack --compress $out/skn_top.config $out/skn_top.bit
 echo ${status:-0} > $out/status
 echo $digest > $out/inputs.sha256
