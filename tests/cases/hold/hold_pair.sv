@@ -8,7 +8,7 @@ module hold_pair #(
   output logic flash_mosi
 );
 
-  // capture clock through fabric luts
+  // late clock through fabric luts
   logic [DelayStages:0] clock_chain;
   assign clock_chain[0] = osc_clk;
 

@@ -26,7 +26,7 @@ late_capture 8 0
 late_launch 8 1
 CASES
 
-# damaged copies of the clean log
+# damaged copies of the clean log and of the late launch log
 sed '/^Info: Critical path report/,$d' $out/clean/nextpnr.log > $out/truncated.log
 grep -v "Hold/min time violations" $out/late_launch/nextpnr.log > $out/no_count.log
 
@@ -37,16 +37,18 @@ while read -r name log tool message; do
   [ "$tool" = - ] && tool=$version
   if $check $out/$log --version "$tool" > $out/$name.out 2>&1; then
     echo "FAIL $name accepted"; status=1
-  elif ! grep -q "$message" $out/$name.out; then
+  elif ! grep -q -- "$message" $out/$name.out; then
     echo "FAIL $name rejected without: $message"; cat $out/$name.out; status=1
   fi
 done <<CASES
 late_capture late_capture/nextpnr.log - hold not shown for 'posedge osc_clk\$TRELLIS_IO_IN' -> 'posedge clock_chain\[8\]'
-late_launch late_launch/nextpnr.log - hold: 1 violations
+late_capture_count late_capture/nextpnr.log - ^hold: 0 violations$
+late_launch late_launch/nextpnr.log - violation 'posedge clock_chain\[8\]' -> 'posedge osc_clk\$TRELLIS_IO_IN'
+late_launch_count late_launch/nextpnr.log - ^hold: 1 violations$
 truncated truncated.log - no path report after routing
 no_count no_count.log - 1 hold path lines for a count of 0
 other_version clean/nextpnr.log nextpnr-0.12 hold lines read for nextpnr-0.11.1 only
 CASES
 
-[ $status = 0 ] && echo "PASS hold check: clean pair accepted, two delayed clocks and three damaged logs rejected each for its own reason"
+[ $status = 0 ] && echo "PASS hold check: clean pair accepted, two delayed clocks and three damaged logs rejected with their own messages"
 exit $status
