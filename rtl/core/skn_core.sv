@@ -146,9 +146,12 @@ module skn_core
   );
 
   // admission
+  // the first credit of a switch epoch waits for the last key of the old one, which must be framed
+  // before the status frame that fixes the resume row, also when the load is cut short
   logic        epoch_live, epoch_change, epoch_start;
   logic [15:0] epoch_row;
   logic        key_taken, key_counted;
+  logic        carried_none;
 
   assign key_taken = key_valid && key_ready;
 
@@ -156,7 +159,7 @@ module skn_core
     .clk, .rst,
     .admission_cap, .link_rtt,
     .key_released(key_taken), .key_counted,
-    .hold(hold_sync || config_wait || loading),
+    .hold(hold_sync || config_wait || loading || !carried_none),
     .epoch, .resume_row,
     .epoch_live, .epoch_change, .epoch_start, .epoch_row,
     .credit_total, .credit_epoch,
@@ -213,7 +216,6 @@ module skn_core
   // to the new epoch's credits. held counts rows from word 0 to key, and carried the keys
   // still owed to the old epoch
   logic [7:0] held, held_next, carried;
-  logic       carried_none;
 
   assign held_next = held + 8'(row_valid && row_ready && row_first && row_pass)
                      - 8'(parser_dropped && row_first) - 8'(key_taken);

@@ -185,8 +185,10 @@ module link_tx #(
   logic [15:0]  placed_next_row = '0;
   logic [3:0]   epoch = '0;
   logic [15:0]  resume_row = '0;
+  logic         resume_open = 1'b1;
   logic         credit_frozen = 1'b1;
   logic [2:0]   credit_settle = '0;
+  logic [2:0]   first_settle = '0;
   logic [15:0]  credit_report = '0;
   logic         flush_pending = 1'b0;
   logic         flush_keys = 1'b0;
@@ -393,6 +395,7 @@ module link_tx #(
     // a flush or a switch starts a new epoch once no frame is being built
     // Only a flush empties the key fifo. The keys of rows parsed before a switch are still sent, and
     // the resume row follows the last key framed until the first credit of the new epoch is reported.
+    // It is then fixed for the epoch, also when the credit total wraps to zero.
     key_flush <= 1'b0;
     if (epoch_start) begin
       flush_pending <= 1'b0;
@@ -400,8 +403,12 @@ module link_tx #(
       epoch <= epoch + 1'b1;
       resume_row <= placed_next_row;
       key_flush <= flush_keys;
-    end else if (credit_report == 0)
+    end else if (resume_open && credit_report == 0)
       resume_row <= placed_next_row;
+    if (epoch_start)
+      resume_open <= 1'b1;
+    else if (credit_report != 0)
+      resume_open <= 1'b0;
     if (flush_done_pulse || switch_pulse)
       flush_pending <= 1'b1;
     if (flush_done_pulse)
@@ -416,11 +423,18 @@ module link_tx #(
       credit_settle <= '0;
     else if (credit_settle != 3'd4)
       credit_settle <= credit_settle + 1'b1;
-    // the first credit of an epoch also waits until the keys left from before a switch are framed
+    // The first credit of an epoch also waits until the keys left from before a switch are framed.
+    // The core grants it only after its last old key has entered the key fifo, but the fifo's write
+    // pointer crosses on its own synchronizer, so the total is held four cycles before an empty fifo
+    // is believed.
+    if (epoch_start || !resume_open || credit_settle != 3'd4 || credit_synced_gray == '0)
+      first_settle <= '0;
+    else if (first_settle != 3'd4)
+      first_settle <= first_settle + 1'b1;
     if (epoch_start) begin
       credit_frozen <= 1'b0;
       credit_report <= '0;
-    end else if (!credit_frozen && credit_settle == 3'd4 && !(credit_report == 0 && keys_left))
+    end else if (!credit_frozen && credit_settle == 3'd4 && !(resume_open && (keys_left || first_settle != 3'd4)))
       credit_report <= from_gray16(credit_synced_gray);
   end
 
