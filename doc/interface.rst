@@ -422,7 +422,8 @@ parameter in nanoseconds (``WINDOW_NS``, 3,100 by default) converted to core cyc
 PLL setting: 279 cycles at 90 MHz and 217 at 70 MHz. Keys released in a cycle are counted in W
 and in C before C is compared with the limit in that cycle. A change of the window length restarts the count of W.
 Credits are withheld while a schema commit or an image switch waits for the card to empty, during
-a load, and while the core is in reset. How ``LINK_RTT`` and the cap must be set is derived in the
+a load, while the core is in reset, and in a switch epoch until the last key of the old epoch has
+been released. How ``LINK_RTT`` and the cap must be set is derived in the
 specification, section "Credit loop".
 
 The epoch is a 4-bit number carried in status and row frames. Other frames carry the sender's
@@ -431,16 +432,23 @@ core reset ends, when a tx reset ends (a tx reset also resets the core, and the 
 switch starts. On a new epoch the credit total and C restart at 0, and the host's unused credits
 of the old epoch are revoked. The status frames carry the resume row. After a core reset it is the
 row after the last key record placed in a key frame, and after a tx reset the row after the last
-key record the host acknowledged. The host drops its unused credits and resends every row from the
+key record the host acknowledged. The resume row can change only until the status frames report
+the first credit of the epoch. From then on it is fixed for the rest of the epoch, also when the
+credit total wraps to 0. The host drops its unused credits and resends every row from the
 resume row, under its original row number, in frames marked with the new epoch.
 
-An image switch starts its epoch at once, on the write of ``IMAGE_SWITCH``, but grants no credit of
-it until the card is empty and the load is done. Rows already parsed are still keyed and sent,
-their releases are charged to the old epoch, and their key frames can arrive after the status
-frames of the new epoch. Until the first credit of the
-new epoch the resume row follows the last key record placed in a key frame, so the resume row
-carried with the first credit is the first row that was not parsed. The host must take the resume
-row from that status frame.
+An image switch starts its epoch once the upload row being written, if any, is done and the
+descriptor check has passed, a few microseconds after the write of ``IMAGE_SWITCH``. A refused
+switch starts no epoch. The switch grants no credit of its epoch until the load is done or
+aborted, and the load starts only once the card is empty. Rows already parsed are still keyed and
+sent, and their releases are charged to the old epoch. Until the first credit of the new epoch is
+reported, the resume row follows the last key record placed in a key frame. The card grants that
+credit only after the last key of the old epoch has been released, and reports it only once the
+key FIFO is empty and no key frame is being built. Every key of the old epoch is therefore placed in a key frame before the
+status frame that carries the first credit, whatever the load time, and the resume row carried
+with the first credit is the first row that was not parsed. The host must take the resume row
+from that status frame. The key frames of the old epoch can still arrive after the status frames
+of the new epoch, that one included.
 
 The card acknowledges a row frame with a good CRC and the expected seq in any case, but drops its
 rows when the frame's epoch is not the current one, or when its first row is not the next expected
@@ -450,6 +458,25 @@ row FIFO, and the parser also drops a row whose epoch is no longer the current o
 epoch can begin while rows wait in the FIFO. A core or tx reset also clears the key FIFO, so a key
 that had not reached a key frame is made again from the resent row. A switch does not clear it.
 Row numbers are 16 bits wide and wrap.
+
+The epoch number repeats after 16 epochs, and the host can recognize a new epoch only by a change
+of the number in a good status frame. When 16 epochs, or a multiple of 16, start between two good
+status frames that the host receives, the second one shows the number that the host already
+holds. The host would then go on with the credits and row numbers of an epoch that has ended,
+which can exceed the card's limit and have its rows dropped. The card cannot detect this, so the
+host must avoid it:
+
+* A write that can start an epoch (``IMAGE_SWITCH``, or ``SOFT_RESET`` with bit 1 or 2 set) is
+  made only once a good status frame has shown an epoch other than the one shown before the
+  previous such write, or that write was a switch that reads refused.
+* When no good status frame has arrived for 100 us, the host takes its epoch as unknown. It sends
+  no row until good status frames arrive again, then writes ``SOFT_RESET`` with bit 2 set (a core
+  reset), and takes the first status frame whose epoch differs from the one shown before that
+  write as the start of a new epoch.
+
+Under these rules at most two of the epochs that start between two good status frames less than
+100 us apart follow host writes. An alias then needs the tx or core PLL to lose lock at least 14
+times within 100 us.
 
 Schema
 ------
@@ -772,10 +799,12 @@ Where requests meet
    * - An upload into the active image
      - Only the SDRAM copy changes. The store changes at the next switch to that image.
    * - An image switch with rows in flight
-     - The write of ``IMAGE_SWITCH`` begins a new epoch and withholds its credits. Rows already
-       parsed are keyed with the old image and their keys are sent. Rows of the old epoch not yet
-       parsed, or arriving later, are dropped and resent by the host from the resume row carried
-       with the first credit of the new epoch. The load starts once the core holds no rows.
+     - The write of ``IMAGE_SWITCH`` stops credits, and the switch begins a new epoch once its
+       descriptor check has passed. Rows already parsed are keyed with the old image and their keys
+       are sent. Rows of the old epoch not yet parsed, or arriving later, are dropped and resent by
+       the host from the resume row carried with the first credit of the new epoch. The load starts
+       once the core holds no rows. Every key of the old epoch is in a key frame before that first
+       credit is reported, also when the load is aborted before it starts.
    * - A second ``IMAGE_SWITCH`` while one is busy
      - Refused with response status 0x02. The busy switch goes on.
    * - A schema write with rows in flight
@@ -798,8 +827,9 @@ Where requests meet
        marks are kept, and lookups go on against them after the reset. A load in progress is
        aborted and the store is left invalid.
    * - An sdram or core reset against a load
-     - The load is aborted. ``IMAGE_SWITCH`` reads aborted, credits resume, and every key carries
-       the store-invalid flag until the next complete load. An sdram reset with no load in progress
+     - The load is aborted. ``IMAGE_SWITCH`` reads aborted, and every key carries the
+       store-invalid flag until the next complete load. Credits resume, in a switch epoch only after
+       the last key of the old epoch has been released. An sdram reset with no load in progress
        starts no epoch and leaves the store alone.
    * - Key and response frames against a tx reset
      - The replay buffer and the sequence numbers survive the reset, so every unacknowledged frame

@@ -551,25 +551,33 @@ Image switch
 
 A write of ``IMAGE_SWITCH`` runs these steps:
 
-#. ``IMAGE_SWITCH`` reads busy and a new epoch starts at once. Its credit total and C start at 0,
-   no credit of it is granted yet, and the host's unused credits of the old epoch are revoked. The
-   staged cap and ``LINK_RTT`` are copied into the core.
+#. ``IMAGE_SWITCH`` reads busy and credits stop at once.
+#. Once the upload page being written, if any, is done (2 KB at 500 MB/s, 4.1 us), the loader
+   reads the image's descriptor. If a string column of the schema in force declares a size below
+   its dictionary's size, the switch is refused, the store and the active image stay as they were,
+   no epoch starts, and credits resume.
+#. Otherwise a new epoch starts. Its credit total and C start at 0, no credit of it is granted yet,
+   and the host's unused credits of the old epoch are revoked. The staged cap and ``LINK_RTT`` are
+   copied into the core.
 #. Rows already parsed are keyed with the old image and sent. The switch does not flush the key
    FIFO, and the releases of these rows do not count against the new epoch's C. Rows of the old
    epoch still in the row FIFO, or arriving later, are dropped by the parser on the epoch in their
-   first FIFO word. The switch waits until the core holds no rows (at most 4 us) and until the
-   upload page being written, if any, is done (2 KB at 500 MB/s, 4.1 us).
-#. The loader reads the image's descriptor. If a string column of the schema in force declares a
-   size below its dictionary's size, the switch is refused, the store and the active image stay as
-   they were, and credits resume.
-#. Otherwise the store is marked invalid, the staged mapping takes effect and the load runs. The
-   store becomes valid and credits resume when the last entry has been written.
+   first FIFO word. The switch waits until the core holds no rows (at most 4 us).
+#. The store is marked invalid, the staged mapping takes effect and the load runs. The store
+   becomes valid and credits resume when the last entry has been written.
 
 The resume row in the status frames follows the last key placed in a key frame until the first
-credit of the new epoch is granted. Because that credit comes only once the card is empty and the
-load is done, the resume row that the host sees with it is the first row that was not parsed. The
-host takes the resume row from the status frame that carries the epoch's first credit, and resends
-from there under the new epoch.
+credit of the new epoch is reported, and is then fixed for the epoch, also when the credit total
+wraps. Every key of the old epoch must be in a key frame before that report, and the order does
+not rest on the load time. An sdram reset between the start of the epoch and the start of the load
+releases the credit hold at once, while the core can still hold rows of the old epoch. The core
+therefore grants the first credit of an epoch only after the last key of the old epoch has entered
+the key FIFO. The transmitter reports it only once the key FIFO is empty and no key frame is being
+built. The FIFO's write pointer crosses on a synchronizer of its own and leaves the core two core
+cycles ahead of the credit total, so the transmitter holds a new total for four tx cycles before it
+takes an empty FIFO as final. The resume row that the host sees with the first credit is the first
+row that was not parsed. The host takes the resume row from the status frame that carries the
+epoch's first credit, and resends from there under the new epoch.
 
 A switch therefore finishes in about 0.56 ms after its write, and an upload waits at most one load
 (0.55 ms). After an sdram reset the controller runs the SDRAM initialization again (NOP wait,
