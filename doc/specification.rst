@@ -571,13 +571,15 @@ credit of the new epoch is reported, and is then fixed for the epoch, also when 
 wraps. Every key of the old epoch must be in a key frame before that report, and the order does
 not rest on the load time. An sdram reset between the start of the epoch and the start of the load
 releases the credit hold at once, while the core can still hold rows of the old epoch. The core
-therefore grants the first credit of an epoch only after the last key of the old epoch has entered
-the key FIFO. The transmitter reports it only once the key FIFO is empty and no key frame is being
-built. The FIFO's write pointer crosses on a synchronizer of its own and leaves the core two core
-cycles ahead of the credit total, so the transmitter holds a new total for four tx cycles before it
-takes an empty FIFO as final. The resume row that the host sees with the first credit is the first
-row that was not parsed. The host takes the resume row from the status frame that carries the
-epoch's first credit, and resends from there under the new epoch.
+therefore grants the first credit of an epoch only four core cycles after the last key of the old
+epoch has entered the key FIFO, and the transmitter reports it only once its key FIFO is empty and
+no key frame is being built. The FIFO's write pointer and the credit total cross into the tx domain
+on synchronizers of their own. With the wait the pointer leaves the core six core cycles (67 ns at
+90 MHz) ahead of the total, while its crossing and decode can trail the total's by at most three tx
+cycles (35 ns), so the transmitter never finds the FIFO empty while an old key is still on its way.
+The resume row that the host sees with the first credit is the first row that was not parsed.
+The host takes the resume row from the status frame that carries the epoch's first credit, and
+resends from there under the new epoch.
 
 A switch therefore finishes in about 0.56 ms after its write, and an upload waits at most one load
 (0.55 ms). After an sdram reset the controller runs the SDRAM initialization again (NOP wait,

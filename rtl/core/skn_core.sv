@@ -146,12 +146,10 @@ module skn_core
   );
 
   // admission
-  // the first credit of a switch epoch waits for the last key of the old one, which must be framed
-  // before the status frame that fixes the resume row, also when the load is cut short
   logic        epoch_live, epoch_change, epoch_start;
   logic [15:0] epoch_row;
   logic        key_taken, key_counted;
-  logic        carried_none;
+  logic        keys_drained;
 
   assign key_taken = key_valid && key_ready;
 
@@ -159,7 +157,7 @@ module skn_core
     .clk, .rst,
     .admission_cap, .link_rtt,
     .key_released(key_taken), .key_counted,
-    .hold(hold_sync || config_wait || loading || !carried_none),
+    .hold(hold_sync || config_wait || loading || !keys_drained),
     .epoch, .resume_row,
     .epoch_live, .epoch_change, .epoch_start, .epoch_row,
     .credit_total, .credit_epoch,
@@ -216,6 +214,7 @@ module skn_core
   // to the new epoch's credits. held counts rows from word 0 to key, and carried the keys
   // still owed to the old epoch
   logic [7:0] held, held_next, carried;
+  logic       carried_none;
 
   assign held_next = held + 8'(row_valid && row_ready && row_first && row_pass)
                      - 8'(parser_dropped && row_first) - 8'(key_taken);
@@ -236,6 +235,23 @@ module skn_core
         carried_none <= carried == 8'd1;
       end
     end
+
+  // first credit after the old epoch's keys
+  // The transmitter reports the first credit of an epoch only once its key fifo is empty, so the
+  // last key of the old epoch must be seen there before the credit. The grant waits four cycles
+  // after that key, because the fifo's write pointer crosses on a synchronizer of its own and
+  // would otherwise race the credit total into the tx domain.
+  logic [2:0] drained_count;
+
+  assign keys_drained = carried_none && drained_count == 3'd4;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      drained_count <= '0;
+    else if (!carried_none)
+      drained_count <= '0;
+    else if (drained_count != 3'd4)
+      drained_count <= drained_count + 3'd1;
 
   // lookups
   logic        result_valid, result_ready;

@@ -188,7 +188,6 @@ module link_tx #(
   logic         resume_open = 1'b1;
   logic         credit_frozen = 1'b1;
   logic [2:0]   credit_settle = '0;
-  logic [2:0]   first_settle = '0;
   logic [15:0]  credit_report = '0;
   logic         flush_pending = 1'b0;
   logic         flush_keys = 1'b0;
@@ -423,18 +422,11 @@ module link_tx #(
       credit_settle <= '0;
     else if (credit_settle != 3'd4)
       credit_settle <= credit_settle + 1'b1;
-    // The first credit of an epoch also waits until the keys left from before a switch are framed.
-    // The core grants it only after its last old key has entered the key fifo, but the fifo's write
-    // pointer crosses on its own synchronizer, so the total is held four cycles before an empty fifo
-    // is believed.
-    if (epoch_start || !resume_open || credit_settle != 3'd4 || credit_synced_gray == '0)
-      first_settle <= '0;
-    else if (first_settle != 3'd4)
-      first_settle <= first_settle + 1'b1;
+    // the first credit of an epoch also waits until the keys left from before a switch are framed
     if (epoch_start) begin
       credit_frozen <= 1'b0;
       credit_report <= '0;
-    end else if (!credit_frozen && credit_settle == 3'd4 && !(resume_open && (keys_left || first_settle != 3'd4)))
+    end else if (!credit_frozen && credit_settle == 3'd4 && !(resume_open && keys_left))
       credit_report <= from_gray16(credit_synced_gray);
   end
 
