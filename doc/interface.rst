@@ -423,8 +423,8 @@ PLL setting: 279 cycles at 90 MHz and 217 at 70 MHz. Keys released in a cycle ar
 and in C before C is compared with the limit in that cycle. A change of the window length restarts the count of W.
 Credits are withheld while a schema commit or an image switch waits for the card to empty, during
 a load, while the core is in reset, and in a switch epoch until the last key of the old epoch has
-been released. How ``LINK_RTT`` and the cap must be set is derived in the
-specification, section "Credit loop".
+been released. How ``LINK_RTT`` and the cap must be set is derived in the specification, section
+"Credit loop".
 
 The epoch is a 4-bit number carried in status and row frames. Other frames carry the sender's
 epoch at the time the frame was built, and their receiver ignores it. The epoch increments when a
@@ -444,11 +444,11 @@ aborted, and the load starts only once the card is empty. Rows already parsed ar
 sent, and their releases are charged to the old epoch. Until the first credit of the new epoch is
 reported, the resume row follows the last key record placed in a key frame. The card grants that
 credit only after the last key of the old epoch has been released, and reports it only once the
-key FIFO is empty and no key frame is being built. Every key of the old epoch is therefore placed in a key frame before the
-status frame that carries the first credit, whatever the load time, and the resume row carried
-with the first credit is the first row that was not parsed. The host must take the resume row
-from that status frame. The key frames of the old epoch can still arrive after the status frames
-of the new epoch, that one included.
+key FIFO is empty and no key frame is being built. Every key of the old epoch is therefore placed
+in a key frame before the status frame that carries the first credit, whatever the load time, and
+the resume row carried with the first credit is the first row that was not parsed. The host must
+take the resume row from that status frame. The key frames of the old epoch can still arrive after
+the status frames of the new epoch, that one included.
 
 The card acknowledges a row frame with a good CRC and the expected seq in any case, but drops its
 rows when the frame's epoch is not the current one, or when its first row is not the next expected
