@@ -5,8 +5,10 @@ CC := cc
 CFLAGS := -O2 -mcx16
 LIVENESS_OFF := -e '/^liveness/,+1d'
 
-RUNS := link_lossy link_duplicate_retransmit link_flush link_unlock link_liveness pipeline pipeline_deep
+RUNS := link_lossy link_duplicate_retransmit link_flush link_unlock link_flush_unlock link_liveness pipeline \
+        pipeline_deep
 FAILS := link_status_sequenced link_credit_delta link_rx_fifo_flush link_epoch_at_rx \
+        link_resume_at_wrap link_credit_before_keys \
         pipeline_stale_done pipeline_no_urgent_scrub pipeline_tight_bound pipeline_tight_scrub_bound \
         pipeline_no_port_stage
 
@@ -38,11 +40,14 @@ $(eval $(call check,link_lossy,link,$(LIVENESS_OFF),,))
 $(eval $(call check,link_duplicate_retransmit,link,-e 's/^  DUPLICATE_RETRANSMIT: .*/  DUPLICATE_RETRANSMIT: 1;/' $(LIVENESS_OFF),,))
 $(eval $(call check,link_flush,link,-e 's/^  LOSSES: .*/  LOSSES: 0;/' -e 's/^  FLUSHES: .*/  FLUSHES: 1;/' $(LIVENESS_OFF),,))
 $(eval $(call check,link_unlock,link,-e 's/^  LOSSES: .*/  LOSSES: 1;/' -e 's/^  UNLOCKS: .*/  UNLOCKS: 1;/' $(LIVENESS_OFF),,))
+$(eval $(call check,link_flush_unlock,link,-e 's/^  LOSSES: .*/  LOSSES: 0;/' -e 's/^  FLUSHES: .*/  FLUSHES: 1;/' -e 's/^  UNLOCKS: .*/  UNLOCKS: 1;/' $(LIVENESS_OFF),--threads 4,))
 $(eval $(call check,link_liveness,link,-e 's/^  LOSSES: .*/  LOSSES: 1;/',,))
 $(eval $(call check,link_status_sequenced,link,-e 's/^  LOSSES: .*/  LOSSES: 1;/' -e 's/^  STATUS_SEQUENCED: .*/  STATUS_SEQUENCED: 1;/' $(LIVENESS_OFF),,no progress across repeated timeouts))
 $(eval $(call check,link_credit_delta,link,-e 's/^  LOSSES: .*/  LOSSES: 1;/' -e 's/^  CREDIT_DELTA: .*/  CREDIT_DELTA: 1;/' $(LIVENESS_OFF),,no progress across repeated timeouts))
 $(eval $(call check,link_rx_fifo_flush,link,-e 's/^  LOSSES: .*/  LOSSES: 0;/' -e 's/^  UNLOCKS: .*/  UNLOCKS: 1;/' -e 's/^  RX_RESET_FLUSHES_FIFO: .*/  RX_RESET_FLUSHES_FIFO: 1;/' $(LIVENESS_OFF),,row number out of sequence))
 $(eval $(call check,link_epoch_at_rx,link,-e 's/^  LOSSES: .*/  LOSSES: 0;/' -e 's/^  FLUSHES: .*/  FLUSHES: 1;/' -e 's/^  EPOCH_CHECK_AT_RX: .*/  EPOCH_CHECK_AT_RX: 1;/' $(LIVENESS_OFF),,row accepted during a switch))
+$(eval $(call check,link_resume_at_wrap,link,-e 's/^  LOSSES: .*/  LOSSES: 0;/' -e 's/^  RESUME_AT_WRAP: .*/  RESUME_AT_WRAP: 1;/' $(LIVENESS_OFF),,row frame out of sequence in its own epoch))
+$(eval $(call check,link_credit_before_keys,link,-e 's/^  LOSSES: .*/  LOSSES: 0;/' -e 's/^  FLUSHES: .*/  FLUSHES: 1;/' -e 's/^  CREDIT_BEFORE_KEYS: .*/  CREDIT_BEFORE_KEYS: 1;/' $(LIVENESS_OFF),,row number out of sequence))
 
 # lane, arbiter and reorder pipeline
 $(eval $(call check,pipeline,pipeline,-e '',,))

@@ -20,6 +20,8 @@ const
   RX_RESET_FLUSHES_FIFO: 0;
   EPOCH_CHECK_AT_RX: 0;
   DUPLICATE_RETRANSMIT: 0;
+  RESUME_AT_WRAP: 0;
+  CREDIT_BEFORE_KEYS: 0;
 
 type
   seq_t: 0..SEQMOD-1;
@@ -71,6 +73,7 @@ var
   host_high_row: row_t;
   host_key_row: row_t;
   host_training: boolean;
+  host_awaiting: boolean;
   host_request: request_t;
   host_tx_base: seq_t;
   host_tx_next: seq_t;
@@ -84,6 +87,8 @@ var
   card_locked: boolean;
   card_rx_expect: seq_t;
   card_rx_retransmit: boolean;
+  card_rx_row: row_t;
+  card_rx_moved: boolean;
   row_fifo: array [0..ROW_FIFO-1] of fifo_entry_t;
   row_fifo_used: 0..ROW_FIFO;
   request_fifo: boolean;
@@ -94,6 +99,7 @@ var
   card_granted: total_t;
   card_reported: total_t;
   card_c: 0..LIMIT;
+  card_credited: boolean;
   card_switching: boolean;
   card_epoch_row: row_t;
   card_resume_row: row_t;
@@ -168,11 +174,18 @@ begin
           (card_locked & card_tx_send = card_tx_next & distance(card_tx_base, card_tx_next) < WINDOW));
 end;
 
+-- the first credit of an epoch waits until the keys of rows parsed before it are in key frames
+function credit_grantable(): boolean;
+begin
+  return !card_switching & card_c < LIMIT &
+         (card_credited | card_frame_row = card_release_row | CREDIT_BEFORE_KEYS = 1);
+end;
+
 function card_busy(): boolean;
 begin
   return row_fifo_used > 0 | (card_status_owed & status_sendable()) | (request_fifo & !response_fifo) |
          (card_release_row < card_next_row & card_release_row - card_frame_row < KEY_FIFO) |
-         (!card_switching & card_c < LIMIT) |
+         credit_grantable() |
          (card_switching & card_release_row = card_next_row) |
          (!card_locked & host_training) |
          (card_locked & card_tx_send != card_tx_next) |
@@ -281,6 +294,12 @@ begin
     host_epoch := frame.epoch;
     host_sent := 0;
     host_total := 0;
+    host_awaiting := true;
+  end;
+
+  -- the resume row is taken with the first credit, since a switch moves it until then
+  if host_awaiting & frame.total != 0 then
+    host_awaiting := false;
     assert frame.row <= host_high_row "resume row beyond the rows sent";
     host_next_row := frame.row;
   end;
@@ -361,7 +380,7 @@ begin
     stalls := 0;
     while card_tx_base != next_seq(ack) do
       slot := card_tx_base % WINDOW;
-      if card_replay[slot].kind = KEYS_FRAME then
+      if card_replay[slot].kind = KEYS_FRAME & FLUSHES > 0 then
         card_acked_row := card_replay[slot].row + card_replay[slot].count;
       end;
       undefine card_replay[slot];
@@ -388,12 +407,17 @@ begin
       cover "card receive sequence wraps" card_rx_expect = 0;
       card_status_owed := true;
       if frame.kind = ROWS_FRAME then
-        for i: 0..1 do
-          if i < frame.count & (EPOCH_CHECK_AT_RX = 0 | frame.epoch = card_epoch) then
-            row_fifo[row_fifo_used].row := frame.row + i;
-            row_fifo[row_fifo_used].epoch := frame.epoch;
-            row_fifo_used := row_fifo_used + 1;
+        -- acknowledged in any case, rows kept only in their own epoch
+        if !card_rx_moved & frame.epoch = card_epoch then
+          assert frame.row = card_rx_row "row frame out of sequence in its own epoch";
+          for i: 0..1 do
+            if i < frame.count then
+              row_fifo[row_fifo_used].row := frame.row + i;
+              row_fifo[row_fifo_used].epoch := frame.epoch;
+              row_fifo_used := row_fifo_used + 1;
+            end;
           end;
+          card_rx_row := card_rx_row + frame.count;
         end;
       else
         assert frame.kind = REQUEST_FRAME "unexpected frame type at the card";
@@ -410,15 +434,50 @@ begin
   end;
 end;
 
-procedure new_epoch(resume: row_t);
+-- rows below the epoch's first row are charged to the old epoch, and once all are released the
+-- value no longer matters, so it is kept at 0
+procedure settle_epoch_row();
+begin
+  if card_release_row >= card_epoch_row then
+    card_epoch_row := 0;
+  end;
+end;
+
+-- the receiver takes the epoch and resume row through a handshake, and a row frame in reception
+-- while they change is decided against an ended epoch
+procedure receiver_update();
+begin
+  card_rx_row := card_resume_row;
+  if card_locked & to_card.used > 0 then
+    if to_card.slot[0].kind = ROWS_FRAME then
+      card_rx_moved := true;
+    end;
+  end;
+end;
+
+procedure new_epoch();
 begin
   card_epoch := (card_epoch + 1) % EPOCHMOD;
   card_granted := 0;
   card_reported := 0;
   card_c := 0;
-  card_resume_row := resume;
-  card_epoch_row := resume;
+  card_credited := false;
+  card_resume_row := card_frame_row;
+  card_epoch_row := card_next_row;
+  settle_epoch_row();
   card_status_owed := true;
+  receiver_update();
+end;
+
+-- a switch epoch moves its resume row with the keys placed until its first credit
+procedure follow_placed();
+begin
+  if (RESUME_AT_WRAP = 0 & !card_credited) | (RESUME_AT_WRAP = 1 & card_granted = 0) then
+    if card_resume_row != card_frame_row then
+      card_resume_row := card_frame_row;
+      receiver_update();
+    end;
+  end;
 end;
 
 procedure clear_core(resume: row_t);
@@ -448,6 +507,7 @@ begin
   host_high_row := 0;
   host_key_row := 0;
   host_training := false;
+  host_awaiting := false;
   host_request := REQUEST_IDLE;
   host_tx_base := 0;
   host_tx_next := 0;
@@ -460,6 +520,8 @@ begin
   card_locked := true;
   card_rx_expect := 0;
   card_rx_retransmit := false;
+  card_rx_row := 0;
+  card_rx_moved := false;
   undefine row_fifo;
   row_fifo_used := 0;
   request_fifo := false;
@@ -469,6 +531,7 @@ begin
   card_granted := 0;
   card_reported := 0;
   card_c := 0;
+  card_credited := false;
   card_switching := false;
   card_epoch_row := 0;
   card_resume_row := 0;
@@ -520,7 +583,6 @@ begin
   undefine f;
   f.kind := REQUEST_FRAME;
   f.seq := host_tx_next;
-  f.epoch := host_epoch;
   host_replay[host_tx_next % WINDOW] := f;
   host_tx_next := next_seq(host_tx_next);
   host_tx_send := host_tx_next;
@@ -565,6 +627,7 @@ begin
   if card_locked then
     card_receive(f);
   end;
+  card_rx_moved := false;
 end;
 
 rule "frame to the card corrupted"
@@ -572,6 +635,7 @@ rule "frame to the card corrupted"
 ==>
 begin
   pop(to_card);
+  card_rx_moved := false;
   losses := losses + 1;
   stalls := 0;
   if card_locked then
@@ -605,15 +669,19 @@ begin
     card_c := card_c - 1;
   end;
   card_release_row := card_release_row + 1;
+  settle_epoch_row();
 end;
 
 rule "credit granted"
-  !card_switching & card_c < LIMIT
+  credit_grantable()
 ==>
 begin
   card_c := card_c + 1;
   cover "credit limit reached" card_c = LIMIT;
   card_granted := (card_granted + 1) % TOTALMOD;
+  cover "credit total wraps" card_granted = 0;
+  card_credited := true;
+  follow_placed();
   card_status_owed := true;
 end;
 
@@ -637,7 +705,6 @@ ruleset n: 1..2 do
     undefine f;
     f.kind := KEYS_FRAME;
     f.seq := card_tx_next;
-    f.epoch := card_epoch;
     f.row := card_frame_row;
     f.count := n;
     card_replay[card_tx_next % WINDOW] := f;
@@ -645,6 +712,7 @@ ruleset n: 1..2 do
     card_tx_send := card_tx_next;
     card_send(f);
     card_frame_row := card_frame_row + n;
+    follow_placed();
   end;
 end;
 
@@ -657,7 +725,6 @@ begin
   undefine f;
   f.kind := RESPONSE_FRAME;
   f.seq := card_tx_next;
-  f.epoch := card_epoch;
   card_replay[card_tx_next % WINDOW] := f;
   card_tx_next := next_seq(card_tx_next);
   card_tx_send := card_tx_next;
@@ -765,9 +832,9 @@ rule "core reset"
 ==>
 begin
   flushes := flushes + 1;
-  new_epoch(card_frame_row);  stalls := 0;
-
+  stalls := 0;
   clear_core(card_frame_row);
+  new_epoch();
 end;
 
 rule "tx reset"
@@ -775,9 +842,9 @@ rule "tx reset"
 ==>
 begin
   flushes := flushes + 1;
-  new_epoch(card_acked_row);  stalls := 0;
-
+  stalls := 0;
   clear_core(card_acked_row);
+  new_epoch();
   undefine to_host;
   to_host.used := 0;
   card_tx_send := card_tx_base;
@@ -788,9 +855,9 @@ rule "image switch starts"
 ==>
 begin
   flushes := flushes + 1;
-  new_epoch(card_next_row);  stalls := 0;
-
+  stalls := 0;
   card_switching := true;
+  new_epoch();
 end;
 
 rule "image switch ends"

@@ -13,6 +13,11 @@ EXPECT = {
                           "every row gets its key in order",
     "link_epoch_at_rx": "rows carry their frame's epoch through the row FIFO and the parser drops "
                         "those of an old epoch, so no row is taken during a switch",
+    "link_resume_at_wrap": "the resume row stays where the epoch began when the credit total wraps, so the "
+                           "receiver still expects the host's next row and keys it",
+    "link_credit_before_keys": "the first credit of a switch epoch waits until the key of every row parsed "
+                               "before the switch is in a key frame, so the host resends from the first row "
+                               "not parsed and each resent row is keyed under its own number",
     "pipeline_stale_done": "done bits are cleared when a slot is allocated, so no row is released "
                            "before its lookups finish and no slot has two owners",
     "pipeline_no_urgent_scrub": "a forced scrub read comes first in the port stage and at its bank, so "
