@@ -2,13 +2,13 @@ Protocol models
 ===============
 
 Two Murphi models check the parts of the design whose main job is a protocol. ``murphi/link.m``
-holds the host and the card at frame level: go-back-N in both directions, status frames with credit
-totals, the admission count, epochs and loss of lock. ``murphi/pipeline.m`` holds the search lanes,
+holds the host and the card at frame level: go-back-N in both directions, unsequenced status frames
+with credit totals and resume rows, the admission count, epochs, the receiver's row check and loss of
+lock. ``murphi/pipeline.m`` holds the search lanes,
 the port stage, the bank arbiters, replay and the reorder buffer cycle by cycle. Both are run by
 ``make model`` (``make -C murphi``) with rumur, their C compiled with ``cc -O2 -mcx16``. Every run
-uses one thread except ``pipeline_deep``, which uses four. The link figures below come from the run
-of that target at commit e96bdd2, and the pipeline figures from the runs of the pipeline targets on
-the model as described here.
+uses one thread except ``pipeline_deep`` and ``link_flush_unlock``, which use four. The link and
+pipeline figures below come from the runs of their targets on the models as described here.
 
 Each run either passes, or is a variant that must fail with a named error. A variant that does not
 fail fails the target, and so does a run that passes the time limit of 300 s. ``make -C murphi
@@ -30,24 +30,30 @@ drops the frames on the wire to the host.
    * - Part
      - State
    * - Host
-     - Epoch, last credit total seen, rows sent in the epoch, next row to send, highest row sent,
-       next key expected, transmit window (base, next, resend pointer, frames kept), receive
-       sequence expected, pending retransmit request and acknowledgement, training flag, one
-       register request.
+     - Epoch, last credit total seen, rows sent in the epoch, whether the epoch's first credit is
+       still awaited, next row to send, highest row sent, next key expected, transmit window (base,
+       next, resend pointer, frames kept), receive sequence expected, pending retransmit request and
+       acknowledgement, training flag, one register request.
    * - Card receiver
-     - Locked flag, sequence expected, pending retransmit request, row FIFO whose entries carry
-       the row number and the epoch of their frame, register request FIFO.
+     - Locked flag, sequence expected, pending retransmit request, next row expected, whether the
+       epoch or resume row changed while the row frame at the head of the wire was being received,
+       row FIFO whose entries carry the row number and the epoch of their frame, register request
+       FIFO.
    * - Card core
-     - Epoch, credit total, C, first row of the epoch, resume row, next row expected by the
-       parser, next key to release, switch in progress, register response FIFO.
+     - Epoch, credit total, C, whether the epoch has granted a credit, first row of the epoch, resume
+       row, next row expected by the parser, next key to release, switch in progress, register
+       response FIFO.
    * - Card transmitter
      - Next key to place in a key frame, row after the last acknowledged key, transmit window
        (base, next, resend pointer, frames kept), status owed.
 
 Frames carry type, seq, ack, the retransmit flag, epoch, row, count, credit total and the locked
-flag. Fields that a frame type does not use are left undefined. The model sends six frame types:
-rows (1 or 2 rows), register request, ack only, keys (1 or 2 records), register response and
-status.
+flag. The model sends six frame types: rows (1 or 2 rows), register request, ack only, keys (1 or 2
+records), register response and status. Status frames are not sequenced and carry the epoch, the
+credit total and the resume row. Fields that a frame type does not use are left undefined, and so
+is the epoch of request, key and response frames, which their receivers ignore. Values that no
+later step reads are reset as well: the first row of the epoch once every older row is released,
+and the row after the last acknowledged key in runs without a flush.
 
 .. list-table:: Sizes of the link model
    :header-rows: 1
@@ -84,9 +90,32 @@ status.
      - 1
      - unbounded
 
+With a limit of 2 and 3 rows an epoch grants up to 5 credits, so the credit total wraps, which the
+cover "credit total wraps" shows in every run.
+
 A run bounds the events that the environment may cause: corrupted frames (``LOSSES``), losses of
 lock (``UNLOCKS``) and flushes (``FLUSHES``), where a flush is a core reset, a tx reset or an image
 switch, chosen freely. All other steps of both sides interleave freely.
+
+A flush starts a new epoch in one step. The credit total and C restart at 0, and the resume row is
+the row after the last key placed in a key frame, or after a tx reset the row after the last key
+acknowledged. In a switch epoch the resume row follows the keys placed until the epoch's first
+credit, and it never moves after that credit, also not when the credit total wraps. The first
+credit of an epoch is withheld until every key released before it is in a key frame, so the resume
+row that it carries is the first row not parsed. The RTL holds that credit in the transmitter, and
+the model withholds it where the core grants it, which the host cannot tell apart. The host drops
+its unused credits at a new epoch and takes the resume row from the status frame that carries the
+epoch's first credit.
+
+The receiver takes the card's epoch and resume row in the same step as the card, and its next
+expected row becomes the resume row. A row frame at the head of the wire in that step counts as
+being received during the change: it is acknowledged, and its rows are dropped with the old epoch
+and not counted as a protocol error. Otherwise a row frame in sequence is acknowledged, its rows are
+dropped when its epoch is not the current one, and a frame of the current epoch whose first row is
+not the expected one is a protocol error, which fails the model. In the RTL the receiver's copy crosses through a handshake of
+a few word cycles, far less than the round trip through the host, so the host never answers a
+status frame before the receiver has its contents. Taking the copy at once keeps that order without
+modelling time.
 
 The timers (status refresh, card replay timeout, host replay timeout) fire only when the model is
 quiet: both wires are empty and no other step of either side is enabled. Their periods (64 and 512
@@ -105,12 +134,16 @@ answered, and the host able to send again) are checked in the run ``link_livenes
 
    * - Check
      - Error
-   * - A key arrives for the next row or for a row already keyed, which is dropped
+   * - A key arrives for the next row or for a row already keyed, which is dropped, so the host
+       takes each row's key exactly once and in row order
      - key out of row order
    * - No key for a row that was never sent
      - key for a row never sent, invariant keys never run ahead of rows
-   * - The parser takes rows of the current epoch in row order
+   * - The parser takes rows of the current epoch in row order, so each key is made from the data
+       of the row whose number it carries
      - row number out of sequence
+   * - A row frame of the current epoch continues the receiver's row count
+     - row frame out of sequence in its own epoch
    * - No row is taken while a switch waits for the core to empty
      - row accepted during a switch
    * - C stays within 0 to the limit
@@ -126,7 +159,7 @@ answered, and the host able to send again) are checked in the run ``link_livenes
    * - Progress
      - no progress across repeated timeouts, deadlock (no step enabled)
    * - Coverage
-     - sequence numbers wrap in both directions, C reaches the limit
+     - sequence numbers wrap in both directions, C reaches the limit, the credit total wraps
 
 Pipeline model
 --------------
@@ -342,7 +375,7 @@ cycle 8 and taken in cycle 9, and its grant is seen in cycle 11.
 Runs
 ----
 
-.. list-table:: Link runs of ``make -C murphi`` at commit e96bdd2
+.. list-table:: Link runs of ``make -C murphi``
    :header-rows: 1
    :widths: 24 36 12 10 18
 
@@ -354,48 +387,63 @@ Runs
    * - ``link_lossy``
      - 2 corrupted frames
      - 13,998,412
-     - 190 s
+     - 233 s
      - pass
    * - ``link_duplicate_retransmit``
      - as ``link_lossy``, a duplicate sets the retransmit request
      - 17,444,217
-     - 231 s
+     - 266 s
      - pass
    * - ``link_flush``
      - 1 flush, no corrupted frame
-     - 13,600,768
-     - 193 s
+     - 10,451,172
+     - 101 s
      - pass
    * - ``link_unlock``
      - 1 loss of lock, 1 corrupted frame
      - 8,891,472
-     - 111 s
+     - 83 s
+     - pass
+   * - ``link_flush_unlock``
+     - 1 flush, 1 loss of lock, no corrupted frame, four threads
+     - 49,066,099
+     - 222 s
      - pass
    * - ``link_liveness``
      - 1 corrupted frame, with the two liveness properties
      - 2,122,251
-     - 54 s
+     - 42 s
      - pass
    * - ``link_status_sequenced``
      - status frames numbered but not kept, 1 corrupted frame
      - 2,656,239
-     - 29 s
+     - 24 s
      - fails as expected: no progress across repeated timeouts
    * - ``link_credit_delta``
      - status frames carry the credits since the last one, 1 corrupted frame
      - 353,846
-     - 3 s
+     - 2 s
      - fails as expected: no progress across repeated timeouts
    * - ``link_rx_fifo_flush``
      - an rx reset empties the row FIFO, 1 loss of lock
      - 14,123
-     - 0 s
+     - 1 s
      - fails as expected: row number out of sequence
    * - ``link_epoch_at_rx``
      - epoch compared only as frames arrive, 1 flush
-     - 706
+     - 693
      - 0 s
      - fails as expected: row accepted during a switch
+   * - ``link_resume_at_wrap``
+     - the resume row follows the keys placed whenever the credit total is 0, no corrupted frame
+     - 10,930
+     - 0 s
+     - fails as expected: row frame out of sequence in its own epoch
+   * - ``link_credit_before_keys``
+     - the first credit of an epoch does not wait for the keys of older rows, 1 flush
+     - 44,852
+     - 0 s
+     - fails as expected: row number out of sequence
 
 .. list-table:: Pipeline runs of ``make -C murphi``
    :header-rows: 1
@@ -442,7 +490,9 @@ Runs
      - 0 s
      - fails as expected: two words on one return bus
 
-At commit e96bdd2 the whole target took 10 min 15 s with two runs side by side (``make -j2``). The
+The six passing link runs took 5 min 34 s with three side by side (``make -j3``) on a machine that
+other jobs loaded as well, and the failing link variants come from an earlier run of the same model.
+With less load ``link_lossy`` took 130 s and ``link_duplicate_retransmit`` 163 s. The
 pipeline figures come from one run of ``make -k -C murphi pipeline pipeline_deep cases``, one
 target at a time, which took 12 min 50 s with the four failing link variants and the case files
 (their link cases came out unchanged). No pipeline target takes more than 163 s.
@@ -450,8 +500,9 @@ target at a time, which took 12 min 50 s with the four failing link variants and
 The state counts of failing variants are the states explored until the first error. With four
 threads a bounded run's count varies slightly between runs (7,823,012 states in 142 s in another
 run of ``pipeline_deep``). ``pipeline_deep`` uses four threads to stay well inside the limit, and
-every other pipeline run one. ``link_duplicate_retransmit`` takes 231 s of the limit and is the
-first to pass it on a slower machine. The checks below, which no variant trips, were seen to fail
+every other pipeline run one. ``link_flush_unlock`` uses four for the same reason (516 s on one
+thread), and ``link_duplicate_retransmit`` is the first single-thread run to pass the limit on a
+slower machine. The checks below, which no variant trips, were seen to fail
 once on a model edited by hand, outside the target:
 
 .. list-table:: Checks seen to fail on hand-edited models
@@ -489,6 +540,14 @@ when that rule is edited out (see the findings). The remaining checks were not s
 for a free reorder slot, key for a row never sent, resume row beyond the rows sent, the frame type
 and overflow assertions, and rumur's deadlock check on the link model.
 
+The receiver's row check fails in ``link_resume_at_wrap``. Two steps of the present link model were
+shown reachable in the configuration of ``link_flush`` by an assertion added by hand: a row frame
+decided after a change during its reception (6 steps, a core reset with the frame on the wire) and a
+resume row moved by a placed key (9 steps, a switch with a key in the key FIFO). When the receiver
+judges such a frame by the new epoch and row instead, ``link_flush`` passes with the same 10,451,172
+states, because in the model such a frame always belongs to the old epoch. The rule changes the
+outcome only when the resume row moves within an epoch, as in ``link_resume_at_wrap``.
+
 What the models found
 ---------------------
 
@@ -504,6 +563,17 @@ resend them, and the parser meets the next frame's first row where it expects th
 
 The epoch of a row must be compared where the row leaves the row FIFO. When it is compared only
 as the frame arrives, rows already in the FIFO at an image switch are taken in the new epoch.
+
+The resume row must not move when the credit total wraps. With a resume row that follows the last
+key placed whenever the total reads 0 (``link_resume_at_wrap``), the fourth credit of the first
+epoch brings the total back to 0, the key frame of row 0 then moves the resume row from 0 to 1, and
+the receiver's expected row goes back with it from 2 to 1. The host's frame of row 2 is
+acknowledged and its row is dropped as a protocol error, so row 2 is never keyed.
+
+The first credit of a switch epoch must wait for the keys of the rows parsed before the switch.
+When it is granted as soon as the core is empty (``link_credit_before_keys``), the key of row 0 is
+still in the key FIFO, so the resume row carried with the credit is 0. The host sends row 0 again,
+and the core, which keeps its row count through a switch, takes it as row 1.
 
 The port stage and the bank arbiters alone do not bound the wait of a scrub read. In the earlier
 model, with a registered bus pointer and no urgent read, the read of bank 1 lost nine times in a
@@ -621,12 +691,14 @@ The models had to fix the following points, which the specification must state.
     such keys twice, from the replay buffer and from the rows it resends.
 11. An image switch increments the epoch when it starts. Rows already parsed are keyed and sent,
     and their release does not count against the new epoch's C. Credits are withheld until the
-    core is empty and the switch is done, so the resume row carried with the first credit of the
-    new epoch is the next row the parser expects. The RTL takes the resume row from the last key
-    placed in a key frame, which equals it at that point.
-12. On a new epoch the host sets its credit count from the status frame, drops its unused
-    credits, and sends from the resume row in new frames. Frames of the old epoch still in its
-    window are resent at link level when asked, and the card drops their rows.
+    core is empty and the switch is done, and the first credit also waits until every key
+    released before it is in a key frame. Until that credit the resume row follows the last key
+    placed in a key frame, so the resume row carried with the first credit is the first row not
+    parsed.
+12. On a new epoch the host sets its credit count from the status frame and drops its unused
+    credits. It takes the resume row from the status frame that carries the epoch's first credit
+    and sends from it in new frames. Frames of the old epoch still in its window are resent at link
+    level when asked, and the card drops their rows.
 13. An rx reset keeps the receive sequence number. Frames arriving while the receiver is unlocked
     are dropped without a retransmit request. The host resends from its oldest unacknowledged
     frame when the status frames report "locked" again.
@@ -665,6 +737,11 @@ The models had to fix the following points, which the specification must state.
     lanes run out of work behind a blocked row. It gives no bound for a probe's wait with 128
     reorder slots. A fixed-priority arbiter is no worse than the round robins at the model's
     size, so the model does not support a statement that it would hold a bank for ever.
+25. The resume row moves only when an epoch starts and, in a switch epoch, until its first credit.
+    It does not move when the 16-bit credit total wraps, because the receiver sets its expected row
+    from every change of the resume row.
+26. A row frame received while the epoch or the resume row changes is acknowledged, and its rows
+    are dropped with the old epoch without counting a protocol error.
 
 Test cases
 ----------
@@ -693,6 +770,12 @@ which the model raises its error, and the trace does not always show that cycle'
    * - ``link_epoch_at_rx.txt``
      - A row frame is accepted and an image switch starts before the parser takes its row. The
        row must be dropped and sent again in the new epoch.
+   * - ``link_resume_at_wrap.txt``
+     - The credit total wraps to 0 and a key frame follows. The resume row must stay at 0, and the
+       host's frame of row 2 must be taken and keyed.
+   * - ``link_credit_before_keys.txt``
+     - An image switch starts with the key of row 0 still in the key FIFO. The first credit of the
+       new epoch must come after that key's frame and carry resume row 1.
    * - ``pipeline_stale_done.txt``
      - Rows of one lookup refill both slots. No row may leave before its lookup returns. Written
        from the two-lane model.
@@ -707,8 +790,10 @@ which the model raises its error, and the trace does not always show that cycle'
 The pipeline files have not been written again from the present model, because no testbench
 replays them yet. ``trace_to_case.py`` now reads three lanes, the scrubber and the urgent flag,
 and has an entry for every failing variant. Run with ``CASES`` set to a scratch folder,
-``make -C murphi cases`` wrote all nine cases, and the four link cases came out identical to those
-in ``tests/cases/protocol``. ``pipeline_no_urgent_scrub``, ``pipeline_tight_scrub_bound`` and
+``make -C murphi cases`` wrote the nine cases of the variants defined at the time. The six link
+cases were then written from the present link model with ``trace_to_case.py``. The four older ones
+changed only in their request and response frames, which no longer show an epoch.
+``pipeline_no_urgent_scrub``, ``pipeline_tight_scrub_bound`` and
 ``pipeline_no_port_stage`` have no file in the repository yet, and the next ``make -C murphi cases``
 will leave the two files of dropped variants behind.
 
@@ -718,9 +803,14 @@ What the models leave out
 The link model has no register uploads, no image upload frames and only one register request. It
 takes frames as whole units, so a frame cut by a reset or a loss of lock is a lost frame. It does
 not compute the window W, and its limit is a constant. Time is not modelled, so it says nothing
-about the 4 us and 100 us bounds. The runs with a flush or a loss of lock allow no corrupted frame
-(``link_flush``) or one (``link_unlock``), and no run combines a flush with a loss of lock, because
-those configurations pass the time limit.
+about the 4 us and 100 us bounds. A run has at most one flush, so no epoch follows another and the
+epoch never wraps. The runs with a flush allow no corrupted frame (``link_flush``,
+``link_flush_unlock``), because a flush with one corrupted frame had passed 56 million states
+after 600 s on one thread, with 5.8 million still queued, and was stopped. The receiver's copy of
+the epoch and resume row has no delay, and a core reset is one step, so the row frames that the RTL
+blocks between the reset and the new epoch are dropped in the model by their old epoch instead.
+The host does not check that the resume row stays fixed after the epoch's first credit, and the
+receiver's expected row is the only place in the model where a moved resume row shows.
 
 The pipeline model has no top table, no SECDED decoding, no packers and no back-pressure from them,
 no lookup that the top table resolves without a bank read, no scrub interval or scrub write-back (a
