@@ -488,10 +488,13 @@ A commit is accepted when all of these hold:
 * at most 128 key bits in all, summing the value width of every column and one bit for each
   nullable column,
 * while a valid image is loaded, no string column declaring a size below the size of its
-  dictionary in that image.
+  dictionary in that image,
+* no image switch busy (``IMAGE_SWITCH`` bit 8 reads 1) when the commit is written.
 
-A commit that fails only the 128-bit limit reads as too wide (1). Any other failure reads as bad
-field (2), whether or not the limit also fails. A refused commit leaves the active schema unchanged.
+A commit written while a switch is busy is not checked and reads as switch busy (3). Otherwise a
+commit that fails only the 128-bit limit reads as too wide (1), and any other failure reads as bad
+field (2), whether or not the limit also fails. A refused commit leaves the active schema and any
+accepted schema still waiting for its copy unchanged.
 
 Key and flags
 -------------
@@ -649,8 +652,9 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
      - 0
      - Write any value: check the staged schema and, if it is accepted, copy it into the core
        once the card holds no rows. The write is answered with status ok in every case. Read: 1:0
-       result of the last commit (0 accepted, 1 too wide, 2 bad field), 15:8 low 8 bits of the
-       total key bits. The copy into the core is not reported here.
+       result of the last commit (0 accepted, 1 too wide, 2 bad field, 3 switch busy), 15:8 low
+       8 bits of the total key bits, or 0 after result 3. The copy into the core is not reported
+       here.
    * - 0x0200
      - ``IMAGE_SWITCH``
      - W/R
@@ -695,7 +699,7 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
      - 32 bits each, wrapping: 0x400 rows, 0x404 keys, 0x408 lookups, 0x40C misses, 0x410 long
        strings, 0x414 replays, 0x418 corrected, 0x41C uncorrectable, 0x420 rx CRC errors, 0x424
        relocks, 0x428 largest row latency in core cycles, 0x42C protocol errors, 0x430 tx
-       replays.
+       replays, 0x434 dropped row words.
    * - 0x0480 + 4b
      - ``BANK_READS[b]``
      - RO
@@ -721,8 +725,12 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
 
 The corrected and uncorrectable counters count every read that needed correction or could not be
 corrected, from lookups, top-table levels and the scrubber alike. The row latency counter runs from
-a row's first word read from the row FIFO to its key's release. The counters live in the domains
-that see their events and are cleared by that domain's reset, not by a ctrl reset.
+a row's first word read from the row FIFO to its key's release. The dropped counter counts the row
+words that the core reads from the row FIFO and discards. A row of an epoch that is no longer
+current counts 4, its first word dropped on the epoch check and the three others at the parser,
+which has no row open for them. A first word that arrives while the parser has a row open counts 1,
+and so does every later word that arrives with no row open. The counters live in the domains that
+see their events and are cleared by that domain's reset, not by a ctrl reset.
 
 Reads of ``COLUMN``, ``STRING_MAX``, ``MAPPING``, ``ADMISSION_CAP`` and ``LINK_RTT`` return the staged
 values. After a ctrl reset they read their reset values while the core keeps the copies it had.
@@ -784,8 +792,11 @@ Where requests meet
        Rows read from the row FIFO before the copy are keyed with the old schema and later rows
        with the new one. A further commit before the copy replaces the waiting one.
    * - A schema commit against an image switch
-     - Both wait for the card to empty and are carried out in the order their writes arrived. The
-       switch checks the declared sizes of the schema in force when it starts.
+     - A commit written before the switch is carried out first. Both wait for the card to empty,
+       and the switch checks the declared sizes of the schema in force when it starts, which is
+       that commit's schema if it was accepted. A commit written while the switch is busy, waiting
+       to load or loading, is refused with result 3, and the active and waiting schema stay as they
+       were.
    * - Credits against a link drop
      - An rx reset keeps the epoch, the credit total and C. Status frames go on with the locked
        flag clear. A partly received frame is discarded, and frames lost in the drop are resent by

@@ -5,7 +5,7 @@ from conftest import random_dictionary
 from skn_model.image import build_image
 from skn_model.keys import SwitchRefused, check_switch, make_key
 from skn_model.rows import make_row
-from skn_model.schema import Column, Schema, SchemaError
+from skn_model.schema import COMMIT_SWITCH_BUSY, Column, Schema, SchemaError
 
 COLUMN_BASE = 0x0100
 STRING_MAX_BASE = 0x0120
@@ -217,6 +217,23 @@ def test_commit_refused_below_the_loaded_dictionary(rng):
     with pytest.raises(SchemaError) as refused:
         schema.validate(larger)
     assert refused.value.status == 2
+
+
+@pytest.mark.parametrize("columns", [
+    [Column("string", max_size=300), Column("unsigned", width=8, offset=16)],
+    [Column("unsigned", width=65)],
+    [Column("unsigned", width=64), Column("signed", width=64, offset=8, nullable=True)],
+], ids=["accepted", "bad field", "too wide"])
+def test_commit_refused_while_a_switch_is_busy(rng, columns):
+    # the busy switch decides the result ahead of every field, width and image check
+    schema = Schema(columns)
+    larger = image_with(rng, [301, None, None, None])
+    for image in (None, larger):
+        assert schema.commit_status(image, switch_busy=True) == COMMIT_SWITCH_BUSY
+        with pytest.raises(SchemaError) as refused:
+            schema.validate(image, switch_busy=True)
+        assert refused.value.status == COMMIT_SWITCH_BUSY
+    assert schema.commit_status() & 0xFF != COMMIT_SWITCH_BUSY
 
 
 def test_oversized_dictionary_never_spills_into_the_next_field():

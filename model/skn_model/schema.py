@@ -16,6 +16,7 @@ MAPPING = 0x000C
 COMMIT_OK = 0
 COMMIT_TOO_WIDE = 1
 COMMIT_BAD_FIELD = 2
+COMMIT_SWITCH_BUSY = 3
 
 
 class SchemaError(ValueError):
@@ -109,8 +110,11 @@ class Schema:
                 return f"column {i} declares {column.max_size}, the loaded dictionary holds {size}"
         return None
 
-    def commit_status(self, image=None) -> int:
+    def commit_status(self, image=None, switch_busy: bool = False) -> int:
         """SCHEMA_COMMIT read value after a commit of this schema over the loaded image, if any."""
+        # a commit written while an image switch is busy is not checked, and reports no total
+        if switch_busy:
+            return COMMIT_SWITCH_BUSY
         problem = self._field_problem() or self._image_problem(image)
         if problem is not None:
             status = COMMIT_BAD_FIELD
@@ -122,7 +126,9 @@ class Schema:
         total = sum(column.field_bits() for column in self.columns if column.kind in KINDS)
         return (total & 0xFF) << 8 | status
 
-    def validate(self, image=None) -> None:
+    def validate(self, image=None, switch_busy: bool = False) -> None:
+        if switch_busy:
+            raise SchemaError(COMMIT_SWITCH_BUSY, "an image switch is busy")
         problem = self._field_problem() or self._image_problem(image)
         if problem is not None:
             raise SchemaError(COMMIT_BAD_FIELD, problem)

@@ -7,7 +7,7 @@ module ctrl_counters #(
   input  logic [COUNTERS-1:0][3:0] increment,
   input  logic [15:0] max_latency,
 
-  // query from ctrl, index held while query_request differs from query_done
+  // query, held while query_request differs from query_done
   input  logic        query_request,
   input  logic [5:0]  query_index,
   output logic        query_done,
@@ -17,8 +17,8 @@ module ctrl_counters #(
   localparam int LATENCY_INDEX = 63;
 
   // Each counter keeps a short pending count in flops and is folded into a 32-bit RAM word once
-  // every COUNTERS cycles. Ten bits hold the worst case of 15 a cycle for 40 cycles, and six bits
-  // hold one a cycle, so the counters not marked WIDE keep their top four bits at zero.
+  // every COUNTERS cycles. Ten bits hold 15 a cycle for up to 68 cycles and six bits one a cycle
+  // for up to 63, so the counters not marked WIDE keep their top four bits at zero.
   logic [COUNTERS-1:0][9:0] pending = '0;
   logic [31:0] totals [64];
   logic [5:0]  visit = '0;
@@ -54,21 +54,18 @@ module ctrl_counters #(
       totals[fold_index] <= folded;
 
   // query answer
-  logic request_synced;
   logic answered = 1'b0;
-
-  skn_sync #(.WIDTH(1)) request_sync (.clk, .d(query_request), .q(request_synced));
 
   initial query_value = '0;
 
   always_ff @(posedge clk)
-    if (request_synced != answered) begin
+    if (query_request != answered) begin
       if (query_index == 6'(LATENCY_INDEX)) begin
         query_value <= 32'(max_latency);
-        answered    <= request_synced;
+        answered    <= query_request;
       end else if (fold_valid && fold_index == query_index) begin
         query_value <= folded;
-        answered    <= request_synced;
+        answered    <= query_request;
       end
     end
 

@@ -26,7 +26,7 @@ module skn_ctrl
 
   output logic [4:0]   soft_reset,
 
-  // core configuration copy
+  // core configuration copy, core domain
   input  logic         core_clk,
   output logic         config_request,
   input  logic         config_ack,
@@ -49,6 +49,7 @@ module skn_ctrl
   input  logic         event_lookup,
   input  logic [2:0]   event_misses,
   input  logic [2:0]   event_longs,
+  input  logic         event_dropped,
   input  logic [3:0]   event_replays,
   input  logic         event_corrected,
   input  logic         event_uncorrectable,
@@ -89,6 +90,8 @@ module skn_ctrl
   localparam logic [7:0] STATUS_OK       = 8'h00;
   localparam logic [7:0] STATUS_ADDRESS  = 8'h01;
   localparam logic [7:0] STATUS_REFUSED  = 8'h02;
+
+  localparam logic [1:0] COMMIT_SWITCH_BUSY = 2'd3;
 
   // staged registers
   logic              mapping;
@@ -143,12 +146,14 @@ module skn_ctrl
   wire is_read  = op == OP_READ;
 
   // counters kept in the core domain
-  logic        query_request, query_done, query_done_synced;
+  localparam int COUNTERS = 41;
+
+  logic        query_request, answer_done;
   logic [5:0]  query_index;
-  logic [31:0] query_value;
+  logic [31:0] answer_value;
   logic [7:0]  query_timer;
 
-  logic [39:0][3:0] increment;
+  logic [COUNTERS-1:0][3:0] increment;
 
   always_comb begin
     increment      = '0;
@@ -162,20 +167,38 @@ module skn_ctrl
     increment[7]   = 4'(event_uncorrectable);
     for (int b = 0; b < BANKS; b++)
       increment[8 + b] = 4'(bank_read_strobe[b]);
+    increment[40]  = 4'(event_dropped);
   end
 
-  ctrl_counters #(.COUNTERS(40), .WIDE(40'h38)) counters (
-    .clk(core_clk), .increment, .max_latency, .query_request, .query_index, .query_done,
-    .query_value
+  // query and answer cross as held copies, each with its toggle
+  logic        core_query_request, core_query_done;
+  logic [5:0]  core_query_index;
+  logic [31:0] core_query_value;
+
+  skn_handshake #(.WIDTH(7)) query_copy (
+    .source_clk(ctrl_clk), .source_data({query_index, query_request}),
+    .destination_clk(core_clk), .destination_data({core_query_index, core_query_request}),
+    .destination_update()
   );
 
-  skn_sync #(.WIDTH(1)) query_sync (.clk(ctrl_clk), .d(query_done), .q(query_done_synced));
+  ctrl_counters #(.COUNTERS(COUNTERS), .WIDE(COUNTERS'('h38))) counters (
+    .clk(core_clk), .increment, .max_latency, .query_request(core_query_request),
+    .query_index(core_query_index), .query_done(core_query_done), .query_value(core_query_value)
+  );
+
+  skn_handshake #(.WIDTH(33)) answer_copy (
+    .source_clk(core_clk), .source_data({core_query_value, core_query_done}),
+    .destination_clk(ctrl_clk), .destination_data({answer_value, answer_done}),
+    .destination_update()
+  );
 
   function automatic logic [6:0] core_counter(input logic [15:0] where);
     if (where >= 16'h0400 && where <= 16'h041C)
       return {1'b1, 6'(where[4:2])};
     if (where == 16'h0428)
       return {1'b1, 6'd63};
+    if (where == 16'h0434)
+      return {1'b1, 6'd40};
     if (where >= 16'h0480 && where <= 16'h04FC)
       return {1'b1, 6'd8 + 6'(where[6:2])};
     return '0;
@@ -206,7 +229,7 @@ module skn_ctrl
     return where[1:0] == 2'b00 && (
       where <= 16'h0014 || (where >= 16'h0100 && where <= 16'h0140) ||
       (where >= 16'h0200 && where <= 16'h0208) || (where >= 16'h0300 && where <= 16'h030C) ||
-      (where >= 16'h0400 && where <= 16'h0430) || (where >= 16'h0480 && where <= 16'h04FC) ||
+      (where >= 16'h0400 && where <= 16'h0434) || (where >= 16'h0480 && where <= 16'h04FC) ||
       where == 16'h0500 || where == 16'h0504 || where == 16'h0510);
   endfunction
 
@@ -307,7 +330,7 @@ module skn_ctrl
           end else if (is_read && counter_slot[6]) begin
             // a query that timed out is still outstanding, and its index must hold until the
             // core answers
-            if (query_done_synced != query_request) begin
+            if (answer_done != query_request) begin
               response_status <= STATUS_REFUSED;
               response_value  <= '0;
             end else begin
@@ -322,10 +345,13 @@ module skn_ctrl
               16'h000C: mapping <= data[0];
               16'h0010: admission_cap <= data[6:0];
               16'h0014: link_rtt <= data[11:0];
-              16'h0140: begin
-                check_start <= 1'b1;
-                state       <= CHECK;
-              end
+              16'h0140:
+                if (switch_busy)
+                  commit_result <= 16'(COMMIT_SWITCH_BUSY);
+                else begin
+                  check_start <= 1'b1;
+                  state       <= CHECK;
+                end
               16'h0200:
                 if (switch_busy)
                   response_status <= STATUS_REFUSED;
@@ -364,8 +390,8 @@ module skn_ctrl
         // A core clock that has stopped must not hang the register bus, so a counter read gives
         // up after QUERY_TIMEOUT cycles and is answered as refused.
         QUERY:
-          if (query_done_synced == query_request) begin
-            response_value <= query_value;
+          if (answer_done == query_request) begin
+            response_value <= answer_value;
             state          <= RESPOND;
           end else if (query_timer == 8'(QUERY_TIMEOUT)) begin
             response_status <= STATUS_REFUSED;
@@ -435,12 +461,7 @@ module skn_ctrl
   copy_state_t copy_state;
   logic        copy_wanted;
   logic        copy_begin;
-
-  initial begin
-    schema_staged        = '0;
-    admission_cap_staged = 7'(CREDIT_CAP);
-    link_rtt_staged      = 12'd108;
-  end
+  logic        copy_request;
 
   assign copy_begin = copy_state == COPY_IDLE && copy_wanted && !config_ack_synced && !check_busy &&
                       !schema_torn && !switch_started && !rst_ctrl;
@@ -448,6 +469,9 @@ module skn_ctrl
   // the cap and rtt travel with every copy, but take new values only at a switch
   logic [6:0]  cap_applied = 7'(CREDIT_CAP);
   logic [11:0] rtt_applied = 12'd108;
+  schema_t     schema_copy = '0;
+  logic [6:0]  cap_copy = 7'(CREDIT_CAP);
+  logic [11:0] rtt_copy = 12'd108;
 
   always_ff @(posedge ctrl_clk) begin
     if (switch_started && !rst_ctrl) begin
@@ -455,37 +479,49 @@ module skn_ctrl
       rtt_applied <= link_rtt;
     end
     if (copy_begin) begin
-      schema_staged        <= schema_active;
-      admission_cap_staged <= cap_applied;
-      link_rtt_staged      <= rtt_applied;
+      schema_copy <= schema_active;
+      cap_copy    <= cap_applied;
+      rtt_copy    <= rtt_applied;
     end
   end
 
   always_ff @(posedge ctrl_clk or posedge rst_ctrl)
     if (rst_ctrl) begin
-      copy_state     <= COPY_IDLE;
-      copy_wanted    <= 1'b0;
-      config_request <= 1'b0;
+      copy_state   <= COPY_IDLE;
+      copy_wanted  <= 1'b0;
+      copy_request <= 1'b0;
     end else begin
       if (commit_accepted || switch_started)
         copy_wanted <= 1'b1;
       case (copy_state)
         COPY_IDLE:
           if (copy_begin) begin
-            copy_wanted    <= 1'b0;
-            config_request <= 1'b1;
-            copy_state     <= COPY_REQUEST;
+            copy_wanted  <= 1'b0;
+            copy_request <= 1'b1;
+            copy_state   <= COPY_REQUEST;
           end
         COPY_REQUEST:
           if (config_ack_synced) begin
-            config_request <= 1'b0;
-            copy_state     <= COPY_RELEASE;
+            copy_request <= 1'b0;
+            copy_state   <= COPY_RELEASE;
           end
         default:
           if (!config_ack_synced)
             copy_state <= COPY_IDLE;
       endcase
     end
+
+  // the request level travels in the held copy with its data, so the core never sees a request
+  // ahead of the data it asks for
+  skn_handshake #(
+    .WIDTH($bits(schema_t) + 20), .INITIAL({{$bits(schema_t){1'b0}}, 7'(CREDIT_CAP), 12'd108, 1'b0}),
+    .ALWAYS(1'b1)
+  ) config_copy (
+    .source_clk(ctrl_clk), .source_data({schema_copy, cap_copy, rtt_copy, copy_request}),
+    .destination_clk(core_clk),
+    .destination_data({schema_staged, admission_cap_staged, link_rtt_staged, config_request}),
+    .destination_update()
+  );
 
   assign switch_start = switch_started;
 

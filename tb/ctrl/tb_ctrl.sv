@@ -35,7 +35,7 @@ module tb_ctrl;
   logic         event_row = 1'b0, event_key = 1'b0, event_lookup = 1'b0;
   logic [2:0]   event_misses = '0, event_longs = '0;
   logic [3:0]   event_replays = '0;
-  logic         event_corrected = 1'b0, event_uncorrectable = 1'b0;
+  logic         event_corrected = 1'b0, event_uncorrectable = 1'b0, event_dropped = 1'b0;
   logic [31:0]  bank_read_strobe = '0;
   logic [15:0]  max_latency = '0;
   logic         store_valid = 1'b0;
@@ -244,7 +244,7 @@ module tb_ctrl;
     read_register(16'h0018, value, 8'h01);
     read_register(16'h0002, value, 8'h01);
     read_register(16'h0600, value, 8'h01);
-    read_register(16'h0434, value, 8'h01);
+    read_register(16'h0438, value, 8'h01);
     read_register(16'h0144, value, 8'h01);
     write_register(16'h0000, 32'h1, 8'h01);
     write_register(16'h0204, 32'h1, 8'h01);
@@ -462,6 +462,84 @@ module tb_ctrl;
     switch_aborted = 1'b0;
   endtask
 
+  task automatic expect_schema(input string what, input schema_t seen, input schema_t wanted);
+    checks++;
+    if (seen !== wanted) begin
+      $display("ERROR: %s is %0h, expected %0h", what, seen, wanted);
+      errors++;
+    end
+  endtask
+
+  task automatic finish_switch();
+    @(negedge ctrl_clk);
+    switch_started = 1'b1;
+    @(negedge ctrl_clk);
+    switch_started = 1'b0;
+    wait_ctrl(5);
+    switch_done = switch_toggle;
+    wait_ctrl(2);
+  endtask
+
+  task automatic test_commit_during_switch();
+    logic [7:0][31:0] first, second, third;
+    logic [3:0][13:0] first_limit;
+    schema_t first_schema;
+    int previous;
+    $display("switch: a commit before the switch's write goes first, one during it is refused");
+    first = '0;
+    first[0] = 32'h00000003 | 32'(1) << 18;
+    first[1] = 32'h00000001 | 32'(12) << 5 | 32'(16) << 12;
+    second = '0;
+    second[0] = 32'h00000003 | 32'(1) << 18;
+    third = '0;
+    third[0] = 32'h00000001 | 32'(65) << 5;
+    core_empty = 1'b0;
+    previous = core_copies;
+    commit(first, {14'd0, 14'd0, 14'd0, 14'd600}, 16'h1600);
+    first_limit = {14'h3FFF, 14'h3FFF, 14'd600, 14'h3FFF};
+    first_schema = '0;
+    first_schema[0].kind = KIND_STRING;
+    first_schema[0].dictionary = 2'd1;
+    first_schema[0].max_size = 14'd600;
+    first_schema[1].kind = KIND_UNSIGNED;
+    first_schema[1].width = 7'd12;
+    first_schema[1].offset = 6'd16;
+    write_register(16'h0200, 32'h00000011);
+    wait_ctrl(2);
+    expect_equal("limit of a switch after a commit", switch_limit, first_limit);
+
+    // the second schema would be accepted, the third is a bad field, and both read busy
+    commit(second, {14'd0, 14'd0, 14'd0, 14'd16000}, 16'h0003);
+    commit(third, '0, 16'h0003);
+    expect_register(16'h0004, {12'b0, 4'hA, 8'h5C, 2'b0, 1'b1, 1'b1, 1'b0, 1'b1, 2'b00});
+    wait_ctrl(100);
+    expect_equal("copies while the card holds rows", core_copies, previous);
+    core_empty = 1'b1;
+    wait_copy(previous);
+    expect_schema("schema copied during the switch", core_schema, first_schema);
+    previous = core_copies;
+    finish_switch();
+    wait_copy(previous);
+    expect_equal("copies at the switch start", core_copies, previous + 1);
+    expect_schema("schema at the switch start", core_schema, first_schema);
+    expect_equal("busy after the switch", switch_toggle, switch_done);
+
+    // the waiting schema is still the first one
+    write_register(16'h0200, 32'h00000012);
+    wait_ctrl(2);
+    expect_equal("limit of the next switch", switch_limit, first_limit);
+    previous = core_copies;
+    finish_switch();
+    wait_copy(previous);
+    wait_ctrl(20);
+    previous = core_copies;
+    commit(second, {14'd0, 14'd0, 14'd0, 14'd16000}, 16'h0E00);
+    wait_copy(previous);
+    expect_equal("copies after the switch", core_copies, previous + 1);
+    expect_equal("schema kind after the switch", core_schema[0].max_size, 14'd16000);
+    expected_schema = core_schema;
+  endtask
+
   task automatic test_injection();
     int previous;
     $display("injection: settings reach the core before the go pulse");
@@ -485,23 +563,24 @@ module tb_ctrl;
   endtask
 
   // core-domain events
-  int unsigned sent [40];
+  int unsigned sent [41];
   logic [15:0] latency_sent = '0;
   logic        events_on = 1'b0;
 
   always @(posedge core_clk) begin
     event_row <= 1'b0; event_key <= 1'b0; event_lookup <= 1'b0; event_misses <= '0;
     event_longs <= '0; event_replays <= '0; event_corrected <= 1'b0; event_uncorrectable <= 1'b0;
-    bank_read_strobe <= '0;
+    bank_read_strobe <= '0; event_dropped <= 1'b0;
     if (events_on) begin
       logic [2:0] misses, longs;
       logic [3:0] replays;
       logic [31:0] strobes;
-      logic row, key, lookup, corrected, uncorrectable;
+      logic row, key, lookup, corrected, uncorrectable, dropped;
       row = $urandom_range(1); key = $urandom_range(1); lookup = $urandom_range(1);
       misses = 3'($urandom_range(4)); longs = 3'($urandom_range(4)); replays = 4'($urandom_range(15));
       corrected = $urandom_range(9) == 0; uncorrectable = $urandom_range(19) == 0;
-      strobes = $urandom;
+      strobes = $urandom; dropped = $urandom_range(3) == 0;
+      event_dropped <= dropped;
       event_row <= row; event_key <= key; event_lookup <= lookup; event_misses <= misses;
       event_longs <= longs; event_replays <= replays; event_corrected <= corrected;
       event_uncorrectable <= uncorrectable; bank_read_strobe <= strobes;
@@ -509,6 +588,7 @@ module tb_ctrl;
       sent[5] += replays; sent[6] += corrected; sent[7] += uncorrectable;
       for (int b = 0; b < 32; b++)
         sent[8 + b] += strobes[b];
+      sent[40] += dropped;
       if ($urandom_range(99) == 0) begin
         latency_sent = 16'($urandom);
         max_latency <= latency_sent;
@@ -527,7 +607,9 @@ module tb_ctrl;
     for (int b = 0; b < 32; b++)
       expect_register(16'h0480 + 16'(4 * b), sent[8 + b]);
     expect_register(16'h0428, 32'(latency_sent));
-    $display("counters: %0d rows, %0d replays, %0d reads of bank 31", sent[0], sent[5], sent[39]);
+    expect_register(16'h0434, sent[40]);
+    $display("counters: %0d rows, %0d replays, %0d reads of bank 31, %0d dropped", sent[0], sent[5],
+             sent[39], sent[40]);
 
     $display("counters: a stopped core clock does not hang the bus");
     core_clock_run = 1'b0;
@@ -680,6 +762,7 @@ module tb_ctrl;
     test_status();
     test_schema();
     test_switch();
+    test_commit_during_switch();
     test_injection();
     test_counters();
     test_flash();
