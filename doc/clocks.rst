@@ -222,49 +222,70 @@ at grade 8 from the periods of the two domains (rx 11.667 ns, tx 11.667 ns, core
 * M: a FIFO's memory word is written within one source period, which is shorter than the pointer's
   trip through two destination flops.
 
-==  ========  =====  ===========================================  ============  ===========
-#   From      To     Signal                                       Kind          Bound
-==  ========  =====  ===========================================  ============  ===========
-1   rx        core   Row FIFO: 144-bit words, committed at a      async FIFO    G 11.1 ns,
-                     CRC-good frame end, rewound otherwise                      H 11.1 ns,
-                                                                                M 11.7 ns
-2   rx        ctrl   Register request FIFO, 64-bit requests       async FIFO    G 11.7 ns,
-                                                                                H 20 ns
-3   rx        sdram  Upload FIFO: image, offset and data words    async FIFO    G 8.0 ns,
-                                                                                H 8.0 ns
-4   rx        tx     Locked                                       two-flop      D 11.7 ns
-5   rx        tx     Last good sequence number (16 bits, steps    gray counter  G 11.7 ns
-                     by one)
-6   rx        tx     Acknowledged sequence number from host       handshake     H 11.7 ns
-                     frames (16 bits, jumps)
-7   rx        tx     Retransmit request                           pulse         D 11.7 ns
-8   rx        ctrl   CRC error, relock and protocol error events  pulse or      D 20 ns,
-                                                                  handshake     H 20 ns
-9   core      tx     Key FIFO: 144-bit key record and 16-bit row  async FIFO    G 11.1 ns
-10  core      tx     Credit total (16 bits) with its epoch        gray counter  G 11.1 ns
-11  tx        core   Epoch and resume row                         handshake     H 11.1 ns
-12  tx        rx     Epoch and resume row                         handshake     H 11.7 ns
-13  ctrl      tx     Register response FIFO                       async FIFO    G 11.7 ns
-14  ctrl      core   Schema, mapping, admission cap, LINK_RTT,    handshake     H 11.1 ns
-                     scrub interval, injection fields
-15  ctrl      core   Injection go                                 pulse         D 11.1 ns
-16  core      ctrl   Counters, store valid, core empty,           handshake     H 20 ns
-                     descriptor (snapshots of source-domain
-                     registers)
-17  sdram     core   Loader FIFO: 14-bit address and 128-bit      async FIFO    G 8.0 ns,
-                     entry                                                      M 8.0 ns
-18  sdram     core   Load start and load done                     pulse         D 11.1 ns
-19  ctrl      sdram  Image switch and upload commands             handshake     H 8.0 ns
-20  sdram     ctrl   Busy flags, load cycles, active image,       handshake     H 20 ns
-                     aborted
-21  core      sdram  Core in reset (aborts a load)                two-flop      D 8.0 ns
-22  ctrl      each   Soft reset bits 0 to 3                       pulse, then   D of the
-                                                                  reset sync    destination
-23  PLL LOCK  each   Lock of the domain's PLL                     reset sync    none (async
-                                                                                assertion)
-24  tx        core   rst_tx into the core reset                   reset sync    none (async
-                                                                                assertion)
-==  ========  =====  ===========================================  ============  ===========
+===  =========  =============  ===========================================  =============  ===========
+#    From       To             Signal                                       Kind           Bound
+===  =========  =============  ===========================================  =============  ===========
+1    rx         core           Row FIFO: 144-bit words, committed at a      async FIFO     G 11.1 ns,
+                               CRC-good frame end, rewound otherwise                       H 11.1 ns,
+                                                                                           M 11.7 ns
+2    rx         ctrl           Register request FIFO, 64-bit requests       async FIFO     G 11.7 ns,
+                                                                                           H 20 ns
+3    rx         sdram          Upload FIFO: image, offset and data words    async FIFO     G 8.0 ns,
+                                                                                           H 8.0 ns
+4    rx         tx             Locked                                       two-flop       D 11.7 ns
+5    rx         tx             Last good sequence number (16 bits, steps    gray counter   G 11.7 ns
+                               by one)
+6    rx         tx             Acknowledged sequence number and retransmit  handshake      H 11.7 ns
+                               request count from host frames (24 bits,
+                               jumps)
+7    rx         tx             Bad-frame and duplicate counts (8 bits       gray counter   G 11.7 ns
+                               each, step by one)
+8    rx         ctrl           CRC error, relock and protocol error         handshake      H 20 ns
+                               counters (32 bits each)
+9    core       tx             Key FIFO: 144-bit key record and 16-bit row  async FIFO     G 11.1 ns
+10   core       tx             Credit total (16 bits) with its epoch        gray counter,  G 11.1 ns,
+                                                                            handshake      H 11.7 ns
+11   tx         core           Epoch and resume row                         handshake      H 11.1 ns
+12   tx         rx             Epoch and resume row                         handshake      H 11.7 ns
+13   ctrl       tx             Register response FIFO                       async FIFO     G 11.7 ns
+14   ctrl       core           Schema, admission cap and LINK_RTT with the  handshake      H 11.1 ns
+                               copy request (``config_copy``)
+15   ctrl       core           Scrub interval and injection fields with     handshake      H 11.1 ns
+                               the injection toggle (``settings_copy``)
+16   ctrl       core           Counter query: 6-bit index with its request  handshake      H 11.1 ns
+                               toggle (``query_copy``)
+17   core       ctrl           Counter answer: 32-bit value with its        handshake      H 20 ns
+                               answer toggle (``answer_copy``)
+18   core       ctrl           Configuration acknowledge, store valid       two-flop       D 20 ns
+19   sdram      core           Loader FIFO: 14-bit address and 128-bit      async FIFO     G 8.0 ns,
+                               entry, and the load start, done and abort                   M 8.0 ns
+                               markers in order with the entries
+20   sdram      core           Credit hold while a switch or load runs      two-flop       D 11.1 ns
+21   ctrl       sdram          Image switch command with the mapping and    handshake      H 8.0 ns
+                               the declared sizes
+22   sdram      ctrl           Busy flags, load cycles, active image,       handshake      H 20 ns
+                               dictionary sizes, refused and aborted,
+                               switch start and done toggles
+23   core       sdram          Core in reset (aborts a load), core empty    two-flop       D 8.0 ns
+24   core       sdram          Credit epoch (4 bits)                        handshake      H 8.0 ns
+25   rx         ctrl           Locked                                       two-flop       D 20 ns
+26   tx         ctrl           Epoch (4 bits, gray-coded, steps by one)     gray counter   G 11.7 ns
+27   tx         ctrl           Transmit training done                       two-flop       D 20 ns
+28   tx         ctrl           Transmit replay counter (32 bits)            handshake      H 20 ns
+29   core       tx             Flush done after a core reset                pulse          D 11.7 ns
+30   ctrl       tx             Image switch start                           pulse          D 11.7 ns
+31   ctrl       each           Soft reset bits 0 to 3                       pulse, then    D of the
+                                                                            reset sync     destination
+32   PLL LOCK   each           Lock of the domain's PLL                     reset sync     none (async
+                                                                                           assertion)
+33   tx         core           rst_tx into the core reset                   reset sync     none (async
+                                                                                           assertion)
+34   core       rx, tx         rst_core into the receiver and the           reset sync     none (async
+                               transmitter                                                 assertion)
+35   read side  write side     Reset of a FIFO's read side, so that its     reset sync     none (async
+                               write side refuses writes (rows 1 to 3, 9,                  assertion)
+                               13 and 19)
+===  =========  =============  ===========================================  =============  ===========
 
 Two rules keep the gray crossings sound. A gray-coded pointer or counter must advance by at most
 one step per source cycle, because a jump of several steps changes several bits at once. The
@@ -279,13 +300,22 @@ later. The read
 pointer's jump on a read-side reset is safe only because the write side refuses writes until the
 reset has passed through its two flops and the 2-cycle hold.
 
-Load done must not overtake the last loader words (crossing 18 against 17). The loader sends load
-done only after the write side of the loader FIFO has seen its read pointer reach the last word
-written, so every entry is in the store before the core marks it valid.
+Load done must not overtake the last loader words. It travels as a marker word in the loader FIFO
+(row 19) behind the last entry, so every entry has reached the store's write port before the core
+marks the store valid.
 
-The LOCK outputs and rst_tx enter reset synchronizers on their asynchronous input, so assertion
-needs no bound and release is synchronized in the destination. Crossings 22 to 24 need no datapath
-bound beyond D on the soft reset toggles.
+The configuration copy (row 14) carries the copy request as one bit of the held copy, beside the
+schema, admission cap and ``LINK_RTT`` that it asks the core to take, so the core never sees a
+request ahead of its data. The core loads them while the request is high, its acknowledge low and
+the card empty, and ctrl changes the copy only after the acknowledge has fallen again. The counter
+query (rows 16 and 17) sends the counter index with a request toggle in one held copy and returns
+the value with an answer toggle in another. Ctrl sends no new index until the answer toggle equals
+its request toggle, so a query that timed out keeps later counter reads refused until the core
+answers it.
+
+The LOCK outputs, rst_tx, rst_core and the read-side reset of each FIFO enter reset synchronizers
+on their asynchronous input, so assertion needs no bound and release is synchronized in the
+destination. Rows 31 to 35 need no datapath bound beyond D on the soft reset toggles.
 
 nextpnr-ecp5 does not time these paths against a bound, and its ``set_false_path`` does nothing.
 The bounds are checked after routing instead. ``tb/pins/dump_crossings.py``, run by nextpnr with
@@ -309,16 +339,15 @@ pointer synchronizers of an async FIFO, the data register and the request and ac
 synchronizers of a handshake, and a two-flop level. They were seen to fail on the earlier version of that design, whose unsynchronized
 crossings they reported one by one, and on a report with every clock set to 3,000 MHz, and each
 rule fails on a hand-made crossing that breaks it. On the first routed designs of the whole
-design (run record "Whole design, sixth place and route") the check fails: of 2,344 crossing inputs, 715
-end in three crossings built by hand rather than from the four synchronizers, and two FIFOs cannot
-show bound M because the core and sdram clocks miss their targets. The three hand-built crossings
-are the configuration copy of crossing 14 (the core loads the staged schema, mapping, admission
-cap and ``LINK_RTT`` while its synchronized request is high and its acknowledge low, and the ctrl
-side changes them only while the acknowledge is low), the counter query of crossing 16 (ctrl holds
-the 6-bit counter index from its request toggle until the answer returns, and the core reads the
-index only while the request it has synchronized differs from its answer), and the loader's credit
-hold from sdram to core, a level from a flop through two flops of the core's own, which the table
-above does not list. All three are safe by that reasoning, not by the check.
+design (run record "Whole design, sixth place and route") the check failed on 715 of 2,344 crossing
+inputs, which ended in three crossings built by hand, and on bound M of two FIFOs because the core
+and sdram clocks missed their targets. The configuration copy and the counter query have since
+been rebuilt from ``skn_handshake`` as described above. The third, the loader's credit hold
+(row 20), entered the core through two flops of the core's own rather than ``skn_sync``. On the
+placed design of the rebuilt control unit, with the delays that nextpnr estimates before routing,
+the check accepts all four handshakes between ctrl and core (rows 14 to 17, the worst bit at
+2.60 ns against 11.11 ns) and rejects 1 of 1,972 crossing inputs, the credit hold, besides bound M
+of the same two FIFOs.
 
 Relock
 ------
