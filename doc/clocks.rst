@@ -344,10 +344,10 @@ inputs, which ended in three crossings built by hand, and on bound M of two FIFO
 and sdram clocks missed their targets. The configuration copy and the counter query have since
 been rebuilt from ``skn_handshake`` as described above. The third, the loader's credit hold
 (row 20), entered the core through two flops of the core's own rather than ``skn_sync``. On the
-placed design of the rebuilt control unit, with the delays that nextpnr estimates before routing,
-the check accepts all four handshakes between ctrl and core (rows 14 to 17, the worst bit at
-2.60 ns against 11.11 ns) and rejects 1 of 1,972 crossing inputs, the credit hold, besides bound M
-of the same two FIFOs.
+routed design of 8248a4e (seed 1, grade 8) the check accepts all four handshakes between ctrl and
+core (rows 14 to 17, the worst bit at 1.51 ns against 11.11 ns) and rejects 1 of 1,972 crossing
+inputs, the credit hold, besides bound M of the same two FIFOs (core clock 52.87 MHz against 90,
+sdram clock 62.12 MHz against 125).
 
 Relock
 ------
