@@ -90,6 +90,7 @@ enum : uint16_t {
   REG_MAX_LATENCY = 0x0428,
   REG_PROTOCOL_ERRORS = 0x042C,
   REG_TX_REPLAYS = 0x0430,
+  REG_DROPPED_ROWS = 0x0434,
 };
 
 struct Request {
@@ -106,6 +107,7 @@ struct RowState {
   uint64_t sent_ps = 0;
   uint64_t keyed_ps = 0;
   bool keyed = false;
+  int sent_epoch = -1;
 };
 
 struct Settings {
@@ -292,6 +294,11 @@ struct Host {
   uint16_t expect = 0;
   uint16_t ack_value() const { return uint16_t(expect - 1); }
 
+  // a host that holds back its acknowledgements fills the card's replay buffer, so that keys
+  // queue in the card
+  bool ack_held = false;
+  uint16_t held_ack = 0;
+
   // credits and epochs
   int epoch = -1;
   uint16_t credit_total = 0;
@@ -319,6 +326,21 @@ struct Host {
     uint16_t resume;
   };
   std::deque<Pending> credit_news;
+  uint64_t credit_wraps = 0, resume_checks = 0;
+
+  // Status frames in wire order, ahead of the host's turnaround. With check_first_credit the
+  // resume row that comes with an epoch's first credit must be the row after the last key
+  // received, and no key of a row sent in an earlier epoch may follow that status frame.
+  bool check_first_credit = false;
+  uint64_t first_credit_offset = 0;
+  bool plant_old_keys = false;
+  int wire_epoch = -1;
+  bool wire_credited = false;
+  uint16_t wire_total = 0;
+  uint64_t wire_epoch_ps = 0, first_credit_ps = 0, first_credit_keyed = 0, first_credit_resume = 0;
+  uint64_t last_key_ps = 0, key_before_credit_ps = 0;
+  uint64_t first_credit_errors = 0, late_old_keys = 0;
+  std::function<void()> first_credit_hook;
   double rate_next_ps = 0;
   double upload_next_ps = 0;
   uint64_t stall_until = 0, next_stall = 0;
@@ -349,8 +371,9 @@ struct Host {
   void send(const Bytes& frame, const std::vector<int64_t>& row_offsets) {
     Bytes copy = frame;
     copy[1] = uint8_t((copy[1] & 0xF0) | (owe_retransmit ? 1 : 0));
-    copy[4] = uint8_t(ack_value() >> 8);
-    copy[5] = uint8_t(ack_value());
+    uint16_t ack = ack_held ? held_ack : ack_value();
+    copy[4] = uint8_t(ack >> 8);
+    copy[5] = uint8_t(ack);
     seal(copy);
     owe_retransmit = false;
     owe_ack = false;
@@ -429,6 +452,8 @@ struct Host {
       for (uint64_t r = 0; r < count; r++) {
         payload.insert(payload.end(), rows[next_row + r].begin(), rows[next_row + r].end());
         offsets.push_back(int64_t(next_row + r));
+        if (!plant_old_keys || row_state[next_row + r].sent_epoch < 0)
+          row_state[next_row + r].sent_epoch = epoch;
       }
       send_sequenced(1, int(count), int(next_row & 0xFFFF), payload, offsets);
       next_row += count;
@@ -478,12 +503,14 @@ struct Host {
       }
       epoch = news.epoch;
       rows_sent_in_epoch = 0;
-    }
+    } else if (news.total < credit_total)
+      credit_wraps++;
 
     // resume row checks, on the 16-bit values since the host's unwrapping follows its keys
     if (flush_epoch && news.resume != epoch_first_resume && resume_errors++ < 5)
       fail("resume row " + std::to_string(news.resume) + " in a flush epoch that began with " +
            std::to_string(epoch_first_resume));
+    resume_checks += epoch_resume_taken;
     if (epoch_resume_taken && news.resume != epoch_resume && resume_errors++ < 5)
       fail("resume row " + std::to_string(news.resume) + " after the epoch's first credit gave " +
            std::to_string(epoch_resume));
@@ -661,6 +688,7 @@ struct Host {
         on_locked();
       }
       card_locked = locked;
+      wire_status(frame_epoch, seq, row);
       credit_news.push_back({now() + uint64_t(settings.turnaround_us * PS_PER_US), frame_epoch, seq, row});
       if (settings.turnaround_us == 0 || epoch < 0) {
         while (!credit_news.empty()) {
@@ -690,6 +718,27 @@ struct Host {
         on_response(&frame[8 + 8 * i]);
     } else
       fail("sequenced frame of type " + std::to_string(type) + " from the card");
+  }
+
+  void wire_status(int frame_epoch, uint16_t total, uint16_t resume) {
+    if (frame_epoch != wire_epoch) {
+      wire_epoch = frame_epoch;
+      wire_epoch_ps = now();
+      wire_credited = false;
+    }
+    wire_total = total;
+    if (wire_credited || total == 0)
+      return;
+    wire_credited = true;
+    first_credit_ps = now();
+    first_credit_keyed = key_row;
+    first_credit_resume = unwrap(resume, key_row);
+    key_before_credit_ps = last_key_ps;
+    if (check_first_credit && first_credit_resume != key_row + first_credit_offset && first_credit_errors++ < 5)
+      fail("resume row " + std::to_string(first_credit_resume) + " with the first credit of epoch " +
+           std::to_string(frame_epoch) + ", keys received up to row " + std::to_string(key_row) + " only");
+    if (first_credit_hook)
+      first_credit_hook();
   }
 
   bool card_locked = false;
@@ -734,6 +783,10 @@ struct Host {
     }
     if (awaiting_first_credit)
       keys_after_epoch++;
+    if (check_first_credit && wire_credited && row_state[row].sent_epoch != wire_epoch && late_old_keys++ < 5)
+      fail("key of row " + std::to_string(row) + ", sent in epoch " + std::to_string(row_state[row].sent_epoch) +
+           ", after the first credit of epoch " + std::to_string(wire_epoch));
+    last_key_ps = now();
     RowState& state = row_state[row];
     state.keyed = true;
     state.keyed_ps = now() + uint64_t(tx_bit_ps);

@@ -33,6 +33,18 @@ static std::vector<Bytes> read_hex(const std::string& path, size_t bytes) {
   return lines;
 }
 
+static std::vector<std::pair<uint16_t, uint32_t>> read_registers(const std::string& path) {
+  std::vector<std::pair<uint16_t, uint32_t>> registers;
+  FILE* file = fopen(path.c_str(), "r");
+  if (!file)
+    return registers;
+  unsigned address, value;
+  while (fscanf(file, "%x %x", &address, &value) == 2)
+    registers.push_back({uint16_t(address), value});
+  fclose(file);
+  return registers;
+}
+
 struct Injection {
   unsigned address, table, first, second, two;
 };
@@ -883,6 +895,243 @@ int main(int argc, char** argv) {
     if (top.outstanding_max > count_limit)
       host.fail("admission count over 112");
     bench.check_latency(0, host.row_limit, "slow host then burst");
+
+  } else if (scenario == "credit_wrap") {
+    // one epoch at the full rate, long enough for the 16-bit credit total to wrap twice
+    up = bench.bring_up(first, 0, 112, rtt, 64);
+    host.check_first_credit = true;
+    uint64_t epochs_before = host.epochs_seen;
+    if (plant == "wrap_resume")
+      host.epoch_resume ^= 1;
+    host.row_limit = host.rows.size();
+    bench.finish(limit_us);
+    double steady = bench.rate(host.row_limit / 10, host.row_limit);
+    printf("credit wrap: %lu rows in one epoch at %.2fM rows/s, credit total wrapped %lu times, resume row %u "
+           "in all %lu status frames after the first credit\n",
+           (unsigned long)host.key_row, steady / 1e6, (unsigned long)host.credit_wraps, host.epoch_resume,
+           (unsigned long)host.resume_checks);
+    need(host.epochs_seen == epochs_before, bench, "an epoch started during the run");
+    need(host.credit_wraps >= 2, bench, "the credit total wrapped fewer than two times");
+    need(host.resume_checks > 1000, bench, "too few status frames checked for their resume row");
+    Host<Vtb_top>::Latency latency = host.latency(0, host.row_limit, bench.latency_bound_us);
+    printf("credit wrap: worst latency %.3f us at row %lu, %lu rows over 4 us (reported, checked by full_rate)\n",
+           latency.worst_us, (unsigned long)latency.worst_row, (unsigned long)latency.over);
+    bench.counters(true);
+
+  } else if (scenario == "switch_key_edge" || scenario == "dropped_count") {
+    // Rows come in blocks of uniform rows followed by rows that load one bank, and each switch is
+    // written into the slow rows, so that many keys of the old epoch are still to come. Image 2 has
+    // a dictionary over the declared size, so a switch to it is refused once its descriptor is read
+    // and its first credit comes within microseconds. The other switches load an image while the
+    // host holds back its acknowledgements until about the end of the load, so that old-epoch keys
+    // wait in the card as the load ends.
+    struct Trial {
+      int image;
+      double offset_us, hold_before_us, hold_after_us;
+    };
+    static const Trial key_edge_trials[] = {{2, 0, 0, 0},   {2, 1, 0, 0}, {2, 2, 0, 0},   {1, 2, 0, 525},
+                                            {2, 3, 0, 0},   {0, 2, 0, 535}, {2, 4, 0, 0}, {1, 2, 0, 540},
+                                            {2, 6, 0, 0},   {0, 2, 0, 545}, {1, 2, 0, 560}};
+    // when counting, the write follows a row frame at once, so that its rows are still in the
+    // row FIFO when the epoch ends, in the uniform rows (negative offset) or in the slow ones
+    static const Trial dropped_trials[] = {{0, -1, 0, 0}, {0, -1, 0, 0}, {0, 0, 0, 0},
+                                           {0, -1, 0, 0}, {0, 2, 0, 0},  {0, -1, 0, 0}};
+    bool counting = scenario == "dropped_count";
+    const Trial* trial_list = counting ? dropped_trials : key_edge_trials;
+    int trials = counting ? 6 : 11;
+    std::vector<Bytes> small = read_hex(plusarg(argc, argv, "small", "") + "/keys.hex", 18);
+    need(counting || small.size() == first.rows.size(), bench, "keys under the short image");
+    const size_t uniform_rows = 180, slow_rows = 170, half = first.rows.size() / 2;
+    std::vector<Bytes> tables[2];
+    host.rows.clear();
+    host.keys.clear();
+    for (int t = 0; t < trials; t++)
+      for (size_t r = 0; r < uniform_rows + slow_rows; r++) {
+        size_t source = r < uniform_rows ? t * uniform_rows + r : half + t * slow_rows + r - uniform_rows;
+        host.rows.push_back(first.rows[source]);
+        host.keys.push_back(first.keys[source]);
+        tables[0].push_back(first.keys[source]);
+        tables[1].push_back(counting ? first.keys[source] : small[source]);
+      }
+    host.row_state.assign(host.rows.size(), RowState());
+    up = bench.bring_up(first, 0, 112, rtt, 64) && (counting || small.size() == first.rows.size());
+    host.check_first_credit = true;
+    if (plant == "first_credit")
+      host.first_credit_offset = 1;
+    host.plant_old_keys = plant == "old_key";
+    uint32_t dropped_start = counting ? bench.read_now(REG_DROPPED_ROWS) : 0;
+    if (counting && dropped_start != 0)
+      host.fail("dropped row counter reads " + std::to_string(dropped_start) + " before any row");
+    uint64_t dropped_expected = 0;
+    double closest_us = 1e9;
+    host.row_limit = host.rows.size();
+    for (int t = 0; t < trials && up; t++) {
+      const Trial& trial = trial_list[t];
+      uint64_t block = t * (uniform_rows + slow_rows) + (trial.offset_us < 0 ? uniform_rows / 2 : uniform_rows);
+      host.row_limit = (t + 1) * (uniform_rows + slow_rows);
+      if (!bench.wait([&] { return host.next_row > block && !host.awaiting_first_credit; }, limit_us,
+                      "rows of a trial"))
+        break;
+      bench.idle(std::max(0.0, trial.offset_us));
+      uint64_t frame_row = host.next_row;
+      if (counting)
+        bench.wait([&] { return host.next_row > frame_row; }, 20, "a row frame before the write");
+      bool hold = trial.hold_before_us > 0 || trial.hold_after_us > 0;
+      host.held_ack = host.ack_value();
+      host.ack_held = hold;
+      bench.idle(trial.hold_before_us);
+
+      // when counting, every row is sent before the write and none after it until the new epoch
+      int epoch_before = host.epoch;
+      uint64_t sent = host.next_row, keyed = host.key_row, resends_before = host.resends;
+      uint64_t written_ps = host.now();
+      host.paused = counting;
+      host.epoch_hook = [&, trial](uint64_t resume) {
+        if (trial.image != 2)
+          for (uint64_t r = resume; r < host.rows.size(); r++)
+            host.keys[r] = tables[trial.image][r];
+      };
+      if (hold) {
+        host.write(REG_IMAGE_SWITCH, uint32_t(trial.image));
+        bench.idle(trial.hold_after_us);
+        host.ack_held = false;
+        bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 1000,
+                   "the first credit after the switch");
+        uint32_t value = bench.read_now(REG_IMAGE_SWITCH);
+        while ((value & 0x100) && host.now_us() < limit_us) {
+          bench.idle(5);
+          value = bench.read_now(REG_IMAGE_SWITCH);
+        }
+        if ((value & 0x7FF) != uint32_t(trial.image))
+          host.fail("IMAGE_SWITCH reads " + std::to_string(value) + " after a switch to image " +
+                    std::to_string(trial.image));
+      } else {
+        double took = 0;
+        bench.switch_image(trial.image, trial.image == 2, &took);
+        bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 100,
+                   "the first credit after the switch");
+      }
+      host.paused = false;
+      host.epoch_hook = nullptr;
+      if (host.epoch == epoch_before)
+        continue;
+
+      double epoch_us = (double(host.wire_epoch_ps) - double(written_ps)) / 1e6;
+      double credit_us = (double(host.first_credit_ps) - double(written_ps)) / 1e6;
+      double margin_us = (double(host.first_credit_ps) - double(host.key_before_credit_ps)) / 1e6;
+      if (host.key_before_credit_ps > written_ps)
+        closest_us = std::min(closest_us, margin_us);
+      printf("trial %d, image %d, %.0f us into the slow rows, acknowledgements held from %.0f us before to %.0f us "
+             "after the write: %lu rows sent and %lu keyed at the write, new epoch seen %.3f us and first credit %.3f us after it with "
+             "resume row %lu, %lu keys in between, the last %.3f us before the credit\n",
+             t, trial.image, trial.offset_us, trial.hold_before_us, trial.hold_after_us, (unsigned long)sent,
+             (unsigned long)keyed, epoch_us, credit_us, (unsigned long)host.first_credit_resume,
+             (unsigned long)(host.first_credit_keyed - keyed), margin_us);
+      if (!counting)
+        continue;
+
+      // rows that reached the card in the old epoch and got no key were dropped
+      uint64_t dropped = sent - host.first_credit_keyed;
+      dropped_expected += dropped;
+      uint32_t value = bench.read_now(REG_DROPPED_ROWS) - dropped_start;
+      printf("trial %d: %lu rows dropped by the rows sent and keys received, counter 0x434 advanced to %u\n", t,
+             (unsigned long)dropped, value);
+      if (host.resends != resends_before)
+        host.fail("row frames resent around the switch, so the dropped count is not exact");
+      if (value != uint32_t(dropped_expected + (plant == "dropped" ? 1 : 0)))
+        host.fail("counter 0x434 reads " + std::to_string(value) + " dropped rows, expected " +
+                  std::to_string(dropped_expected));
+    }
+    host.row_limit = host.rows.size();
+    bench.finish(limit_us);
+    if (closest_us < 1e9)
+      printf("closest old-epoch key to a first credit: %.3f us before it\n", closest_us);
+    if (counting)
+      need(dropped_expected > 0, bench, "no row was waiting in the row FIFO at any switch");
+    bench.counters(false);
+
+  } else if (scenario == "schema_switch") {
+    // a commit written while a switch is busy, then a commit written just before a switch
+    std::string folder = plusarg(argc, argv, "schemas", "");
+    std::vector<Bytes> small_old = read_hex(folder + "/small_old/keys.hex", 18);
+    std::vector<Bytes> small_new = read_hex(folder + "/small_new/keys.hex", 18);
+    auto reversed = read_registers(folder + "/reversed/schema.hex");
+    auto declared = read_registers(folder + "/small_new/schema.hex");
+    up = need(small_old.size() == host.rows.size() && small_new.size() == host.rows.size() && !reversed.empty() &&
+                  !declared.empty(),
+              bench, "keys and schemas of the later phases") &&
+         bench.bring_up(first, 0, 112, rtt, 64);
+    host.check_first_credit = true;
+    host.row_limit = host.rows.size();
+    int switches = 0;
+    uint64_t switch_resume[2] = {0, 0};
+    host.epoch_hook = [&](uint64_t resume) {
+      if (switches < 2)
+        switch_resume[switches] = resume;
+      if (switches++ == 0)
+        for (uint64_t r = resume; r < host.rows.size(); r++)
+          host.keys[r] = small_old[r];
+    };
+    bench.wait([&] { return host.key_row >= host.row_limit / 4; }, limit_us, "traffic before the first switch");
+
+    // switch to the short image, then a commit of the reversed schema while it loads
+    uint32_t commit = 0xFFFFFFFF, during = 0;
+    host.write(REG_IMAGE_SWITCH, 1);
+    for (auto& item : reversed)
+      host.write(item.first, item.second);
+    host.write(REG_SCHEMA_COMMIT, 1);
+    host.read(REG_SCHEMA_COMMIT, [&](uint32_t data) { commit = data; });
+    host.read(REG_IMAGE_SWITCH, [&](uint32_t data) { during = data; });
+    bench.wait([&] { return host.idle_requests(); }, 200, "the commit during the switch");
+    printf("commit written while the switch to image 1 is busy (IMAGE_SWITCH 0x%08x): SCHEMA_COMMIT reads "
+           "0x%08x\n",
+           during, commit);
+    need(during & 0x100, bench, "the switch was no longer busy when the commit was read");
+    if ((commit & 3) != (plant == "schema_busy" ? 0u : 3u))
+      host.fail("commit during a busy switch reads result " + std::to_string(commit & 3) + ", not 3");
+    uint32_t value = bench.read_now(REG_IMAGE_SWITCH);
+    while ((value & 0x100) && host.now_us() < limit_us) {
+      bench.idle(5);
+      value = bench.read_now(REG_IMAGE_SWITCH);
+    }
+    printf("switch to image 1 done: IMAGE_SWITCH 0x%08x, keys under the old schema from row %lu\n", value,
+           (unsigned long)switch_resume[0]);
+    if ((value & 0x7FF) != 1)
+      host.fail("IMAGE_SWITCH reads " + std::to_string(value) + " after the switch to image 1");
+    bench.wait([&] { return host.key_row >= host.row_limit / 2; }, limit_us, "traffic under image 1");
+
+    // a commit declaring 1,000 entries, accepted against the short image, and at once a switch to
+    // image 0, whose 4,095-entry dictionaries the new declared sizes refuse
+    host.alternate = plant == "schema_order" ? host.keys : small_new;
+    uint64_t sent_at_commit = host.next_row;
+    for (auto& item : declared)
+      host.write(item.first, item.second);
+    host.write(REG_SCHEMA_COMMIT, 1);
+    host.write(REG_IMAGE_SWITCH, 0);
+    host.read(REG_SCHEMA_COMMIT, [&](uint32_t data) { commit = data; });
+    bench.wait([&] { return host.idle_requests(); }, 200, "the commit and the switch");
+    value = bench.read_now(REG_IMAGE_SWITCH);
+    while ((value & 0x100) && host.now_us() < limit_us) {
+      bench.idle(5);
+      value = bench.read_now(REG_IMAGE_SWITCH);
+    }
+    printf("commit of 1,000 entries reads 0x%08x, the switch to image 0 written after it IMAGE_SWITCH 0x%08x\n",
+           commit, value);
+    if (commit & 3)
+      host.fail("commit of 1,000 entries with the short image loaded reads result " + std::to_string(commit & 3));
+    if ((value & 0x4FF) != 1 || !(value & 0x200))
+      host.fail("switch after the commit not refused on the new declared sizes (IMAGE_SWITCH " +
+                std::to_string(value) + ")");
+    bench.finish(limit_us);
+    printf("keys follow the committed schema from row %lu, %lu rows sent at the commit, %d switch epochs\n",
+           (unsigned long)host.alternate_from, (unsigned long)sent_at_commit, switches);
+
+    // rows sent after the commit use at most 112 credits before the copy, and rows from the
+    // refused switch's resume row on are keyed after it
+    if (host.alternate_from == UINT64_MAX || host.alternate_from + 200 < sent_at_commit ||
+        host.alternate_from > sent_at_commit + 112 || (switches == 2 && host.alternate_from > switch_resume[1]))
+      host.fail("keys do not follow the committed schema from the commit on");
+    bench.counters(false);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());

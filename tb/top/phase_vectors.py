@@ -5,6 +5,9 @@ With --rekey ROWS_DIR --image-seed S it writes only keys.hex: the rows of ROWS_D
 uniform image of seed S, with the schema of the uniform case, or with --invalid as keyed by a card
 whose store is not validly loaded, or with --reversed under the uniform columns in reverse order,
 the first of them descending (its registers go to schema.hex).
+--image NAME keys them under another named image of the image builder (for example "small", four
+dictionaries of 100 entries) and writes that image to image.hex, and --declared N declares N entries
+for every string column (its registers go to schema.hex).
 With --rekey ROWS_DIR --image-seed S --scrubbed A:B0[:B1] ... it writes the keys after the given
 bank-word errors and one full scrub pass.
 With --one-bank ROWS_DIR --image-seed S it appends to the rows of ROWS_DIR (a uniform set) as many
@@ -37,6 +40,8 @@ def main(argv=None) -> int:
     parser.add_argument("--image-seed", type=int, default=1)
     parser.add_argument("--invalid", action="store_true")
     parser.add_argument("--reversed", action="store_true")
+    parser.add_argument("--image", default="uniform")
+    parser.add_argument("--declared", type=int)
     parser.add_argument("--one-bank")
     parser.add_argument("--scrubbed", action="append", default=[])
     args = parser.parse_args(argv)
@@ -46,8 +51,11 @@ def main(argv=None) -> int:
 
     if args.rekey:
         _, _, schema = case_setup("uniform", args.image_seed)
-        _, _, image = make_image("uniform", args.image_seed)
+        _, _, image = make_image(args.image, args.image_seed)
         os.makedirs(args.out, exist_ok=True)
+        if args.image != "uniform":
+            with open(os.path.join(args.out, "image.hex"), "w") as stream:
+                stream.writelines(f"{entry:032x}\n" for entry in image.entries)
         for item in args.scrubbed:
             numbers = [int(field, 0) for field in item.split(":")]
             image.inject(numbers[0], numbers[1], numbers[2] if len(numbers) > 2 else None)
@@ -56,6 +64,9 @@ def main(argv=None) -> int:
         if args.reversed:
             schema = Schema([replace(column, descending=number == 0)
                              for number, column in enumerate(reversed(schema.columns))])
+        if args.declared:
+            schema = Schema([replace(column, max_size=args.declared) for column in schema.columns])
+        if args.reversed or args.declared:
             schema.validate()
             with open(os.path.join(args.out, "schema.hex"), "w") as stream:
                 stream.writelines(f"{address:04X} {value:08X}\n" for address, value in schema.registers().items())

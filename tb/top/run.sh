@@ -46,6 +46,25 @@ vectors() {
   echo "$folder/$case"
 }
 
+# uniform rows, then as many rows that load one bank under the XOR hash
+one_bank() {
+  set0=$(vectors one_bank_src uniform 2000 17) && folder=$BUILD/vectors/one_bank &&
+    { [ -f "$folder/keys.hex" ] ||
+      PYTHONPATH=$ROOT/model python3 "$ROOT/tb/top/phase_vectors.py" --out "$folder" --one-bank "$set0" \
+        --image-seed 17 >/dev/null; } &&
+    echo "$folder"
+}
+
+# keys of a row set under another image or schema: rekey NAME ROWS_DIR ARGUMENTS
+rekey() {
+  folder=$BUILD/vectors/$1 rows=$2
+  shift 2
+  [ -f "$folder/keys.hex" ] ||
+    PYTHONPATH=$ROOT/model python3 "$ROOT/tb/top/phase_vectors.py" --out "$folder" --rekey "$rows" "$@" >/dev/null ||
+    return 1
+  echo "$folder"
+}
+
 scenario_args() {
   case $1 in
     smoke) set0=$(vectors smoke uniform 300 1) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
@@ -61,12 +80,7 @@ scenario_args() {
       [ -f "$folder/keys.hex" ] ||
         PYTHONPATH=$ROOT/model python3 "$ROOT/tb/top/phase_vectors.py" --out "$folder" --seed 7 >/dev/null &&
         echo "+vectors0=$folder +image0=$folder/image.hex" ;;
-    one_bank_change)
-      set0=$(vectors one_bank_src uniform 2000 17) && folder=$BUILD/vectors/one_bank &&
-        { [ -f "$folder/keys.hex" ] ||
-          PYTHONPATH=$ROOT/model python3 "$ROOT/tb/top/phase_vectors.py" --out "$folder" --one-bank "$set0" \
-            --image-seed 17 >/dev/null; } &&
-        echo "+vectors0=$folder +image0=$folder/image.hex" ;;
+    one_bank_change) folder=$(one_bank) && echo "+vectors0=$folder +image0=$folder/image.hex" ;;
     switch)
       set0=$(vectors switch_a uniform 600 8) && set1=$(vectors switch_b uniform 600 9) &&
         set2=$(vectors switch_full full 10 1) &&
@@ -109,6 +123,21 @@ scenario_args() {
             --rekey "$set0" --image-seed 18 --scrubbed 2048:7:100 --scrubbed 1501:9 >/dev/null; } &&
         echo "+vectors0=$set0 +scrubbed=$BUILD/vectors/scrub/scrubbed +image0=$set0/image.hex" ;;
     reboot) set0=$(vectors smoke uniform 300 1) && echo "+vectors0=$set0" ;;
+    credit_wrap) set0=$(vectors credit_wrap uniform 135000 21) &&
+      echo "+vectors0=$set0 +image0=$set0/image.hex +limit_us=12000" ;;
+    switch_key_edge)
+      folder=$(one_bank) && set2=$(vectors switch_full full 10 1) &&
+        small=$(rekey switch_key_edge/small "$folder" --image small --image-seed 23) &&
+        echo "+vectors0=$folder +small=$small +image0=$folder/image.hex +image1=$small/image.hex +image2=$set2/image.hex" ;;
+    dropped_count)
+      folder=$(one_bank) && set2=$(vectors switch_full full 10 1) &&
+        echo "+vectors0=$folder +image0=$folder/image.hex +image2=$set2/image.hex" ;;
+    schema_switch)
+      set0=$(vectors schema_switch uniform 2400 22) &&
+        rekey schema_switch/small_old "$set0" --image small --image-seed 22 >/dev/null &&
+        rekey schema_switch/small_new "$set0" --image small --image-seed 22 --declared 1000 >/dev/null &&
+        rekey schema_switch/reversed "$set0" --image-seed 22 --reversed >/dev/null &&
+        echo "+vectors0=$set0 +schemas=$BUILD/vectors/schema_switch +image0=$set0/image.hex +image1=$BUILD/vectors/schema_switch/small_old/image.hex" ;;
     errors)
       set0=$(vectors errors uniform 800 10 64:5 192:7:100 2048:3:table 5119:0:128:table) &&
         echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
@@ -163,7 +192,7 @@ flock -u 9
 
 ALL="smoke crc_errors resets rx_reset_after_ack status_loss credits_rate slow_host_burst full_rate link_drop
      single_bank bank_change one_bank_change switch switch_during_upload switch_in_flight schema_commit
-     load_resets errors scrub reboot"
+     load_resets errors scrub reboot schema_switch switch_key_edge dropped_count credit_wrap"
 SCENARIOS=${*:-smoke}
 [ "$SCENARIOS" = all ] && SCENARIOS=$ALL
 
