@@ -188,8 +188,9 @@ external timing budgets.
 
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
 twenty-four below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
-``make ci`` runs ``smoke`` only, and ``make tb-top-all`` runs ``all``. ``credit_wrap`` simulates
-8.6 ms and takes over two minutes, so it runs in ``tb-top-all`` only. Most
+``make ci`` runs ``smoke`` only, and ``make tb-top-all`` runs ``all``. ``credit_wrap`` needs about
+8.6 ms of simulated time, over two minutes at the speed of ``full_rate``, and runs in
+``tb-top-all`` only. Most
 scenarios accept ``+plant=NAME``, which plants a fault that one of its checks must catch.
 
 The last column gives the result of the full regression at commit b35ce98 (``RTL_FROM=b35ce98
@@ -327,8 +328,8 @@ column.
        follow the old schema under the new image. The second commit reads 0, the switch after it
        reads refused with image 1 still active, and the keys follow the new schema from the commit
        on.
-     - fails at 12faa77: the commit during the switch reads 0 and is carried out after it, so 656
-       keys differ. The second order passes.
+     - fails at 12faa77 (19 s): the commit during the switch reads 0 and is carried out after it,
+       so 656 keys differ. The second order passes.
    * - ``switch_key_edge``
      - Blocks of uniform rows, each followed by rows that load one bank. Each switch is written 0 to
        6 us into the slow rows: six to an image over the declared size, refused once its
@@ -340,25 +341,25 @@ column.
        after the last key received, no key of a row sent in an earlier epoch arrives after that
        status frame, and every row gets exactly one key. The time from the last old-epoch key to
        the first credit is reported.
-     - fails at 12faa77: the refused switches start no epoch. The five loads pass, with the first
-       credit 0.023 us after the last old-epoch key at the closest. ``+plant=first_credit`` and
-       ``+plant=old_key`` fail the two first-credit checks.
+     - fails at 12faa77 (66 s): the six refused switches start no epoch. The five loads pass, with
+       the first credit 0.023 us after the last old-epoch key at the closest.
+       ``+plant=first_credit`` and ``+plant=old_key`` fail the two first-credit checks.
    * - ``dropped_count``
      - Six loads of the first image, each written right behind a row frame, with no row sent
        after the write until the new epoch.
      - Counter 0x434 advances at each switch by exactly the rows sent in the old epoch less the
        keys received for them, and the total is above zero.
-     - fails at 12faa77: 0x434 is not in the register map. No row of the RTL at 12faa77 was left
-       in the row FIFO at any switch, because the last frame's rows were parsed before the epoch
-       changed.
+     - fails at 12faa77 (65 s): 0x434 is not in the register map. No row was left in the row FIFO
+       at any switch, because the last frame's rows were parsed before the epoch reached the
+       core. ``+plant=dropped`` fails the count.
    * - ``credit_wrap``
      - 135,000 uniform rows at the full rate in one epoch, so that more than 131,072 credits are
        granted and the 16-bit credit total wraps twice.
      - Every key matches, no epoch starts, the credit total wraps at least twice, and every status
        frame after the epoch's first credit carries the same resume row. Rate and worst latency are
        reported.
-     - fails at 12faa77: at the first wrap the resume row starts to follow the keys (65,462
-       against 0), seven protocol errors are counted and no row is keyed after row 65,496.
+     - fails at 12faa77 (188 s): at the first wrap the resume row starts to follow the keys
+       (65,462 against 0), seven protocol errors are counted and no row after 65,496 is keyed.
 
 These checks are not yet written at the top level:
 

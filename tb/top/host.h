@@ -336,11 +336,9 @@ struct Host {
   bool plant_old_keys = false;
   int wire_epoch = -1;
   bool wire_credited = false;
-  uint16_t wire_total = 0;
   uint64_t wire_epoch_ps = 0, first_credit_ps = 0, first_credit_keyed = 0, first_credit_resume = 0;
   uint64_t last_key_ps = 0, key_before_credit_ps = 0;
   uint64_t first_credit_errors = 0, late_old_keys = 0;
-  std::function<void()> first_credit_hook;
   double rate_next_ps = 0;
   double upload_next_ps = 0;
   uint64_t stall_until = 0, next_stall = 0;
@@ -726,7 +724,6 @@ struct Host {
       wire_epoch_ps = now();
       wire_credited = false;
     }
-    wire_total = total;
     if (wire_credited || total == 0)
       return;
     wire_credited = true;
@@ -737,8 +734,6 @@ struct Host {
     if (check_first_credit && first_credit_resume != key_row + first_credit_offset && first_credit_errors++ < 5)
       fail("resume row " + std::to_string(first_credit_resume) + " with the first credit of epoch " +
            std::to_string(frame_epoch) + ", keys received up to row " + std::to_string(key_row) + " only");
-    if (first_credit_hook)
-      first_credit_hook();
   }
 
   bool card_locked = false;

@@ -901,13 +901,11 @@ int main(int argc, char** argv) {
     up = bench.bring_up(first, 0, 112, rtt, 64);
     host.check_first_credit = true;
     uint64_t epochs_before = host.epochs_seen;
-    if (plant == "wrap_resume")
-      host.epoch_resume ^= 1;
     host.row_limit = host.rows.size();
     bench.finish(limit_us);
     double steady = bench.rate(host.row_limit / 10, host.row_limit);
     printf("credit wrap: %lu rows in one epoch at %.2fM rows/s, credit total wrapped %lu times, resume row %u "
-           "in all %lu status frames after the first credit\n",
+           "of the first credit checked in %lu status frames\n",
            (unsigned long)host.key_row, steady / 1e6, (unsigned long)host.credit_wraps, host.epoch_resume,
            (unsigned long)host.resume_checks);
     need(host.epochs_seen == epochs_before, bench, "an epoch started during the run");
@@ -919,12 +917,10 @@ int main(int argc, char** argv) {
     bench.counters(true);
 
   } else if (scenario == "switch_key_edge" || scenario == "dropped_count") {
-    // Rows come in blocks of uniform rows followed by rows that load one bank, and each switch is
-    // written into the slow rows, so that many keys of the old epoch are still to come. Image 2 has
-    // a dictionary over the declared size, so a switch to it is refused once its descriptor is read
-    // and its first credit comes within microseconds. The other switches load an image while the
-    // host holds back its acknowledgements until about the end of the load, so that old-epoch keys
-    // wait in the card as the load ends.
+    // Each switch is written into a block of rows that load one bank, so that many old-epoch keys
+    // are still to come. A switch to image 2 is refused after its descriptor read and credits
+    // again within microseconds. A load takes 0.54 ms whatever the image, so the host holds back
+    // its acknowledgements until about the end of the load to keep old-epoch keys in the card.
     struct Trial {
       int image;
       double offset_us, hold_before_us, hold_after_us;
@@ -932,8 +928,8 @@ int main(int argc, char** argv) {
     static const Trial key_edge_trials[] = {{2, 0, 0, 0},   {2, 1, 0, 0}, {2, 2, 0, 0},   {1, 2, 0, 525},
                                             {2, 3, 0, 0},   {0, 2, 0, 535}, {2, 4, 0, 0}, {1, 2, 0, 540},
                                             {2, 6, 0, 0},   {0, 2, 0, 545}, {1, 2, 0, 560}};
-    // when counting, the write follows a row frame at once, so that its rows are still in the
-    // row FIFO when the epoch ends, in the uniform rows (negative offset) or in the slow ones
+    // when counting, the write follows a row frame at once, so that its rows can still be in the
+    // row FIFO when the epoch starts, in the uniform rows (negative offset) or in the slow ones
     static const Trial dropped_trials[] = {{0, -1, 0, 0}, {0, -1, 0, 0}, {0, 0, 0, 0},
                                            {0, -1, 0, 0}, {0, 2, 0, 0},  {0, -1, 0, 0}};
     bool counting = scenario == "dropped_count";
@@ -1087,7 +1083,7 @@ int main(int argc, char** argv) {
            "0x%08x\n",
            during, commit);
     need(during & 0x100, bench, "the switch was no longer busy when the commit was read");
-    if ((commit & 3) != (plant == "schema_busy" ? 0u : 3u))
+    if ((commit & 3) != 3)
       host.fail("commit during a busy switch reads result " + std::to_string(commit & 3) + ", not 3");
     uint32_t value = bench.read_now(REG_IMAGE_SWITCH);
     while ((value & 0x100) && host.now_us() < limit_us) {
