@@ -329,7 +329,8 @@ column.
        reads refused with image 1 still active, and the keys follow the new schema from the commit
        on.
      - fails at 12faa77 (19 s): the commit during the switch reads 0 and is carried out after it,
-       so 656 keys differ. The second order passes.
+       so 656 keys differ. The second order passes, and ``+plant=schema_order``,
+       ``switch_sizes`` and ``commit_sizes`` fail its three checks.
    * - ``switch_key_edge``
      - Blocks of uniform rows, each followed by rows that load one bank. Each switch is written 0 to
        6 us into the slow rows: six to an image over the declared size, refused once its

@@ -1100,8 +1100,9 @@ int main(int argc, char** argv) {
     // image 0, whose 4,095-entry dictionaries the new declared sizes refuse
     host.alternate = plant == "schema_order" ? host.keys : small_new;
     uint64_t sent_at_commit = host.next_row;
+    uint32_t planted_size = plant == "switch_sizes" ? 4095 : plant == "commit_sizes" ? 50 : 0;
     for (auto& item : declared)
-      host.write(item.first, item.second);
+      host.write(item.first, planted_size && item.first >= 0x0120 && item.first < 0x0130 ? planted_size : item.second);
     host.write(REG_SCHEMA_COMMIT, 1);
     host.write(REG_IMAGE_SWITCH, 0);
     host.read(REG_SCHEMA_COMMIT, [&](uint32_t data) { commit = data; });
