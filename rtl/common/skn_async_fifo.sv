@@ -4,7 +4,8 @@ module skn_async_fifo #(
   parameter bit COMMIT = 1'b0,
   parameter string RAM_STYLE = "auto",
   parameter bit FLUSH = 1'b1,
-  parameter bit EARLY_READY = 1'b0
+  parameter bit EARLY_READY = 1'b0,
+  parameter int READ_STAGES = 0
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset,
@@ -39,6 +40,9 @@ module skn_async_fifo #(
 
   logic [P-1:0]     read_gray = '0;
   logic [P-1:0]     read_next;
+  logic             memory_valid, memory_ready;
+  logic [WIDTH-1:0] memory_data;
+  logic [P-1:0]     memory_count;
 
   // write side
   // pointers are never cleared by a reset. A write-side reset rewinds uncommitted words, and a
@@ -100,7 +104,7 @@ module skn_async_fifo #(
     always_ff @(posedge read_clk)
       read_bank <= read_next[ADDRESS_BITS-1:4];
 
-    assign read_data = bank_data[read_bank];
+    assign memory_data = bank_data[read_bank];
   end else begin : single
     (* ram_style = RAM_STYLE *) logic [WIDTH-1:0] memory [DEPTH];
 
@@ -109,7 +113,7 @@ module skn_async_fifo #(
         memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
 
     always_ff @(posedge read_clk)
-      read_data <= memory[read_next[ADDRESS_BITS-1:0]];
+      memory_data <= memory[read_next[ADDRESS_BITS-1:0]];
   end
 
   always_ff @(posedge write_clk) begin
@@ -149,13 +153,13 @@ module skn_async_fifo #(
   );
 
   assign commit_pointer_synced = COMMIT ? commit_pointer_copied : commit_pointer_decoded;
-  assign read_valid = read_pointer != commit_pointer_synced && !read_reset;
-  assign read_count = read_reset ? '0 : commit_pointer_synced - read_pointer;
+  assign memory_valid = read_pointer != commit_pointer_synced && !read_reset;
+  assign memory_count = read_reset ? '0 : commit_pointer_synced - read_pointer;
 
   always_comb begin
     if (read_reset)
       read_next = FLUSH ? commit_pointer_synced : read_pointer;
-    else if (read_valid && read_ready)
+    else if (memory_valid && memory_ready)
       read_next = read_pointer + 1'b1;
     else
       read_next = read_pointer;
@@ -164,6 +168,55 @@ module skn_async_fifo #(
   always_ff @(posedge read_clk) begin
     read_pointer <= read_next;
     read_gray    <= to_gray(read_next);
+  end
+
+  // With READ_STAGES the words leave through that many register stages, each an output and a
+  // spare that takes the word already offered when the output stalls. The block RAM output then
+  // drives only flops, a wide read can cross the die in steps, and the reader's ready reaches the
+  // pointers only through the spares' flags. Each stage adds a cycle to every word.
+  if (READ_STAGES > 0) begin : staged
+    logic [READ_STAGES:0]            stage_valid, stage_ready;
+    logic [READ_STAGES:0][WIDTH-1:0] stage_data;
+    logic [READ_STAGES-1:0]          spare_valid;
+
+    assign stage_valid[0] = memory_valid;
+    assign stage_data[0]  = memory_data;
+    assign memory_ready   = stage_ready[0];
+    assign stage_ready[READ_STAGES] = read_ready;
+
+    for (genvar k = 0; k < READ_STAGES; k++) begin : stage
+      logic             output_valid = 1'b0, spare = 1'b0;
+      logic [WIDTH-1:0] output_data, spare_data;
+
+      assign stage_ready[k] = !spare;
+
+      always_ff @(posedge read_clk)
+        if (read_reset) begin
+          output_valid <= 1'b0;
+          spare        <= 1'b0;
+        end else if (!output_valid || stage_ready[k+1]) begin
+          output_valid <= spare || stage_valid[k];
+          output_data  <= spare ? spare_data : stage_data[k];
+          spare        <= 1'b0;
+        end else if (stage_valid[k] && !spare) begin
+          spare      <= 1'b1;
+          spare_data <= stage_data[k];
+        end
+
+      assign stage_valid[k+1] = output_valid;
+      assign stage_data[k+1]  = output_data;
+      assign spare_valid[k]   = spare;
+    end
+
+    assign read_valid = stage_valid[READ_STAGES] && !read_reset;
+    assign read_data  = stage_data[READ_STAGES];
+    assign read_count = read_reset ? '0 : memory_count + P'($countones(stage_valid[READ_STAGES:1]))
+                                          + P'($countones(spare_valid));
+  end else begin : direct
+    assign memory_ready = read_ready;
+    assign read_valid   = memory_valid;
+    assign read_data    = memory_data;
+    assign read_count   = memory_count;
   end
 
 endmodule

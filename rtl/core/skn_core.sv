@@ -69,6 +69,18 @@ module skn_core
   output descriptor_t  descriptor
 );
 
+  // reset copies, one for each unit so that each can be placed beside its own loads
+  // the copies are kept apart in synthesis, since a merged one would fan out over the die again
+  logic rst_local = 1'b1, rst_admission = 1'b1, rst_parser = 1'b1;
+  logic rst_search = 1'b1, rst_reorder = 1'b1, rst_packer = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      {rst_local, rst_admission, rst_parser, rst_search, rst_reorder, rst_packer} <= '1;
+    else
+      {rst_local, rst_admission, rst_parser, rst_search, rst_reorder, rst_packer} <= '0;
+
   // configuration copy, kept through a core reset
   schema_t     schema = '0;
   logic [6:0]  admission_cap = 7'(CREDIT_CAP);
@@ -85,8 +97,8 @@ module skn_core
     hold_sync    <= hold_meta;
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)
       config_ack <= 1'b0;
     else if (request_sync && !config_ack && core_empty)
       config_ack <= 1'b1;
@@ -95,7 +107,7 @@ module skn_core
 
   logic config_copy;
 
-  assign config_copy = !rst && request_sync && !config_ack && core_empty;
+  assign config_copy = !rst_local && request_sync && !config_ack && core_empty;
 
   always_ff @(posedge clk)
     if (config_copy) begin
@@ -110,8 +122,8 @@ module skn_core
   // an aborted load leaves the store invalid, and rows are keyed with the flag set
   logic loading;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)
       loading <= 1'b0;
     else if (load_start)
       loading <= 1'b1;
@@ -121,8 +133,8 @@ module skn_core
   // free-running time stamp
   logic [15:0] now;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)
       now <= '0;
     else
       now <= now + 16'd1;
@@ -153,7 +165,7 @@ module skn_core
   assign key_taken = key_valid && key_ready;
 
   admission #(.WINDOW_BASE(WINDOW_BASE)) admission_unit (
-    .clk, .rst,
+    .clk, .rst(rst_admission),
     .admission_cap, .link_rtt,
     .key_released(key_taken), .key_counted,
     .hold(hold_sync || config_wait || loading),
@@ -191,10 +203,10 @@ module skn_core
   logic [8:0]   lookup_tag;
   logic [1:0]   lookup_dict;
   logic [127:0] lookup_value;
-  logic         parser_busy, parser_dropped;
+  logic         parser_busy, parser_dropped, row_started;
 
   row_parser parser (
-    .clk, .rst, .now,
+    .clk, .rst(rst_parser), .now,
     .schema, .layout_ready, .column_active, .column_string, .column_fits, .value_width,
     .field_shift, .string_active, .string_column,
     .row_valid(parser_valid), .row_ready(parser_ready), .row_data,
@@ -202,10 +214,9 @@ module skn_core
     .record_valid, .record_slot, .record_key, .record_range, .record_long, .record_pending,
     .record_arrival,
     .lookup_valid, .lookup_ready, .lookup_tag, .lookup_dict, .lookup_value,
-    .busy(parser_busy), .event_row, .event_dropped(parser_dropped)
+    .busy(parser_busy), .event_row(row_started), .event_dropped(parser_dropped)
   );
 
-  assign event_lookup  = lookup_valid && lookup_ready;
   assign event_dropped = row_valid && row_ready && !row_pass || parser_dropped;
 
   // rows of an earlier epoch
@@ -219,8 +230,8 @@ module skn_core
                      - 8'(parser_dropped && row_first) - 8'(key_taken);
   assign key_counted = key_taken && carried_none;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) begin
       held         <= '0;
       carried      <= '0;
       carried_none <= 1'b1;
@@ -241,8 +252,12 @@ module skn_core
   logic [13:0] result_position;
   logic        result_found, result_uncorrectable, result_invalid;
 
+  logic [3:0]  search_replays;
+  logic        search_corrected, search_uncorrectable;
+  logic [31:0] search_bank_reads;
+
   search_core search (
-    .clk, .rst,
+    .clk, .rst(rst_search),
     .lookup_valid, .lookup_ready, .lookup_tag, .lookup_dict, .lookup_value,
     .result_valid, .result_ready, .result_tag, .result_position, .result_found,
     .result_uncorrectable, .result_invalid,
@@ -250,7 +265,8 @@ module skn_core
     .write_data,
     .scrub_interval, .inject_go, .inject_table, .inject_address, .inject_bit0, .inject_bit1,
     .inject_two,
-    .event_replays, .event_corrected, .event_uncorrectable, .bank_read_strobe,
+    .event_replays(search_replays), .event_corrected(search_corrected),
+    .event_uncorrectable(search_uncorrectable), .bank_read_strobe(search_bank_reads),
     .store_valid, .descriptor
   );
 
@@ -260,7 +276,7 @@ module skn_core
   logic      reorder_empty;
 
   reorder_buffer reorder (
-    .clk, .rst,
+    .clk, .rst(rst_reorder),
     .allocate_valid, .allocate_ready, .allocate_slot, .allocate_pending,
     .record_valid, .record_slot, .record_key, .record_range, .record_long, .record_pending,
     .record_arrival,
@@ -276,7 +292,7 @@ module skn_core
   logic [15:0] key_arrival;
 
   key_packer packer (
-    .clk, .rst,
+    .clk, .rst(rst_packer),
     .string_active, .string_column, .string_width, .string_shift, .string_fits,
     .string_descending, .string_nullable, .string_nulls_first,
     .store_valid,
@@ -291,7 +307,9 @@ module skn_core
     .idle(packer_idle)
   );
 
-  // key events and latency
+  // counter events
+  // every strobe leaves the core from a flop, since the counters sit across the die. a count
+  // then lags by a cycle, and no pulse is lost
   logic [7:0] string_flags;
 
   always_comb begin
@@ -301,16 +319,38 @@ module skn_core
         string_flags[string_column[s]] = 1'b1;
   end
 
-  assign event_key    = key_taken;
-  assign event_misses = key_taken ? 3'($countones(key_data[15:8] & string_flags)) : 3'd0;
-  assign event_longs  = key_taken ? 3'($countones(key_data[3:0])) : 3'd0;
+  initial begin
+    event_row           = 1'b0;
+    event_key           = 1'b0;
+    event_lookup        = 1'b0;
+    event_misses        = '0;
+    event_longs         = '0;
+    event_replays       = '0;
+    event_corrected     = 1'b0;
+    event_uncorrectable = 1'b0;
+    bank_read_strobe    = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    event_row           <= row_started;
+    event_key           <= key_taken;
+    event_lookup        <= lookup_valid && lookup_ready;
+    event_misses        <= key_taken ? 3'($countones(key_data[15:8] & string_flags)) : 3'd0;
+    event_longs         <= key_taken ? 3'($countones(key_data[3:0])) : 3'd0;
+    event_replays       <= search_replays;
+    event_corrected     <= search_corrected;
+    event_uncorrectable <= search_uncorrectable;
+    bank_read_strobe    <= search_bank_reads;
+  end
+
+  // latency
 
   logic [15:0] latency;
 
   assign latency = now - key_arrival;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)
       max_latency <= '0;
     else if (key_taken && latency > max_latency)
       max_latency <= latency;

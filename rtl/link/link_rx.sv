@@ -581,7 +581,8 @@ module link_rx #(
                          (upload_write && !upload_ready_w);
 
   // crossing fifos
-  skn_async_fifo #(.WIDTH(144), .ADDRESS_BITS(9), .COMMIT(1'b1), .EARLY_READY(1'b1)) row_fifo (
+  skn_async_fifo #(.WIDTH(144), .ADDRESS_BITS(9), .COMMIT(1'b1), .EARLY_READY(1'b1),
+                  .READ_STAGES(2)) row_fifo (
     .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(row_write), .write_ready(row_ready_w),
     .write_data({unit_first_word, 3'b0, current_epoch, unit_data}), .write_commit(commit), .write_rewind(rewind), .write_free(row_free),
     .read_clk(core_clk), .read_reset(rst_core), .read_valid(row_valid), .read_ready(row_ready),
@@ -640,20 +641,35 @@ module link_rx #(
   // the host's acknowledgement is honoured from every good frame. Errors, duplicates and host
   // retransmit requests are counted so that the transmitter sees each one however far apart the
   // clocks drift. A duplicate is acknowledged again, since the ack that freed it may have been lost.
+  // The outcome of each frame is registered before it reaches these and the counters below, which
+  // are placed beside their crossings, away from the frame decision.
+  logic        good_seen = 1'b0, retransmit_seen = 1'b0, error_seen = 1'b0, duplicate_seen = 1'b0;
+  logic        crc_error_seen = 1'b0, protocol_error_seen = 1'b0;
+  logic [15:0] good_ack = '0;
+
+  always_ff @(posedge rx_clk) begin
+    good_seen           <= good_frame;
+    good_ack            <= end_header.ack;
+    retransmit_seen     <= good_frame && end_header.flags[FLAG_RETRANSMIT];
+    error_seen          <= (end_valid && !crc_good) || bad_header || out_of_order;
+    duplicate_seen      <= duplicate;
+    crc_error_seen      <= (end_valid && !crc_good) || bad_header;
+    protocol_error_seen <= accept_seq && end_mismatch && end_header.epoch == current_epoch && !end_epoch_changed;
+  end
+
   logic [7:0] error_events = '0;
   logic [7:0] duplicate_events = '0;
   logic [7:0] host_retransmit_events = '0;
   logic [15:0] ack_seen = '0;
 
   always_ff @(posedge rx_clk) begin
-    if (good_frame) begin
-      ack_seen <= end_header.ack;
-      if (end_header.flags[FLAG_RETRANSMIT])
-        host_retransmit_events <= host_retransmit_events + 1'b1;
-    end
-    if ((end_valid && !crc_good) || bad_header || out_of_order)
+    if (good_seen)
+      ack_seen <= good_ack;
+    if (retransmit_seen)
+      host_retransmit_events <= host_retransmit_events + 1'b1;
+    if (error_seen)
       error_events <= error_events + 1'b1;
-    if (duplicate)
+    if (duplicate_seen)
       duplicate_events <= duplicate_events + 1'b1;
   end
 
@@ -667,14 +683,14 @@ module link_rx #(
   // they reach ctrl through a handshake, which carries any count whole and needs no decode
   logic [31:0] crc_errors = '0, relocks = '0, protocol_errors = '0;
 
+  // a frame that was decided against the rows of an epoch that has since ended is dropped with
+  // them, not counted
   always_ff @(posedge rx_clk) begin
-    if ((end_valid && !crc_good) || bad_header)
+    if (crc_error_seen)
       crc_errors <= crc_errors + 1'b1;
     if (relock_request)
       relocks <= relocks + 1'b1;
-    // a frame that was decided against the rows of an epoch that has since ended is dropped with
-    // them, not counted
-    if (accept_seq && end_mismatch && end_header.epoch == current_epoch && !end_epoch_changed)
+    if (protocol_error_seen)
       protocol_errors <= protocol_errors + 1'b1;
   end
 

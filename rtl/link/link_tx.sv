@@ -84,7 +84,8 @@ module link_tx #(
   logic [15:0] expected_synced_gray;
   logic [7:0]  errors_synced_gray;
   logic [7:0]  duplicates_synced_gray;
-  logic        locked_synced;
+  logic        locked_crossed;
+  logic        locked_synced = 1'b0;
   logic [23:0] host_view;
   logic        host_update;
 
@@ -97,7 +98,11 @@ module link_tx #(
   skn_sync #(.WIDTH(16)) expected_sync (.clk(tx_clk), .d(expected_gray), .q(expected_synced_gray));
   skn_sync #(.WIDTH(8)) errors_sync (.clk(tx_clk), .d(errors_gray), .q(errors_synced_gray));
   skn_sync #(.WIDTH(8)) duplicates_sync (.clk(tx_clk), .d(duplicates_gray), .q(duplicates_synced_gray));
-  skn_sync #(.WIDTH(1)) locked_sync (.clk(tx_clk), .d(rx_locked), .q(locked_synced));
+  skn_sync #(.WIDTH(1)) locked_sync (.clk(tx_clk), .d(rx_locked), .q(locked_crossed));
+
+  // registered once more, because the synchronizer is placed beside the receiver, across the die
+  always_ff @(posedge tx_clk)
+    locked_synced <= locked_crossed;
   skn_handshake #(.WIDTH(24), .INITIAL(24'hFFFF00)) host_crossing (
     .source_clk(rx_clk), .source_data({host_ack, host_retransmits}),
     .destination_clk(tx_clk), .destination_data(host_view), .destination_update(host_update)
@@ -319,10 +324,14 @@ module link_tx #(
   wire unit_last = index == unit_words - 1'b1;
 
   // the next frame to send, decided as the current unit ends
+  // both slots that it can start from are read before the decision
   wire [15:0] send_after = unit == SEND_FRAME ? send + 1'b1 : send;
   wire [4:0]  send_ahead = 5'(send_after[4:0] - base[4:0]);
-  wire [15:0] send_effective = goback || send_ahead > window_used ? base : send_after;
-  wire        send_at_next = goback || send_ahead > window_used ? window_used == 0 : send_ahead == window_used;
+  wire        send_rewinds = goback || send_ahead > window_used;
+  wire [15:0] send_effective = send_rewinds ? base : send_after;
+  wire        send_at_next = send_rewinds ? window_used == 0 : send_ahead == window_used;
+  wire [4:0]  words_at_base = slot_words[base[3:0]];
+  wire [4:0]  words_after = slot_words[send_after[3:0]];
   wire frame_ready = !send_at_next || (build_state != BUILD_IDLE && built != 0);
   wire frame_start = unit_last && !training && !status_owed && frame_ready;
 
@@ -456,7 +465,7 @@ module link_tx #(
         end else if (frame_start) begin
           unit <= SEND_FRAME;
           unit_slot <= send_effective[3:0];
-          unit_words <= send_at_next ? build_words : slot_words[send_effective[3:0]];
+          unit_words <= send_at_next ? build_words : send_rewinds ? words_at_base : words_after;
         end else begin
           unit <= SEND_IDLE;
           unit_words <= 5'd1;

@@ -52,6 +52,18 @@ module skn_top
     .rx_pll_locked, .tx_pll_locked
   );
 
+  // core reset copies for the units outside the core, one register from the synchronizer like
+  // the copies inside the core, so that every core-domain unit leaves reset at the same edge
+  logic rst_core_receiver = 1'b1, rst_core_transmitter = 1'b1, rst_core_memory = 1'b1;
+  logic rst_core_credit = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge core_clk or posedge rst_core)
+    if (rst_core)
+      {rst_core_receiver, rst_core_transmitter, rst_core_memory, rst_core_credit} <= '1;
+    else
+      {rst_core_receiver, rst_core_transmitter, rst_core_memory, rst_core_credit} <= '0;
+
   // receiver
   logic         row_valid, row_ready;
   logic [143:0] row_data;
@@ -69,7 +81,7 @@ module skn_top
 
   link_rx receiver (
     .rx_eclk, .rx_clk, .rst_rx, .link_rx_data, .rx_relock,
-    .core_clk, .rst_core, .row_valid, .row_ready, .row_data,
+    .core_clk, .rst_core(rst_core_receiver), .row_valid, .row_ready, .row_data,
     .ctrl_clk, .rst_ctrl, .request_valid, .request_ready, .request_data,
     .sdram_clk(sdram_clock), .rst_sdram, .upload_valid, .upload_ready, .upload_data,
     .tx_clk, .tx_epoch, .tx_resume_row,
@@ -95,7 +107,7 @@ module skn_top
 
   link_tx transmitter (
     .tx_eclk, .tx_clk, .rst_tx, .tx_pll_locked, .link_tx_clk, .link_tx_data,
-    .core_clk, .rst_core, .key_valid, .key_ready, .key_data, .key_row,
+    .core_clk, .rst_core(rst_core_transmitter), .key_valid, .key_ready, .key_data, .key_row,
     .credit_total_gray, .credit_epoch(credit_epoch_settled), .core_flush_done, .core_epoch, .core_resume_row,
     .ctrl_clk, .rst_ctrl, .response_valid, .response_ready, .response_data, .switch_start,
     .rx_clk, .rx_locked, .rx_expected_seq, .rx_errors, .rx_duplicates, .host_ack, .host_retransmits,
@@ -110,8 +122,8 @@ module skn_top
   logic       core_in_reset;
   logic [3:0] credit_epoch_delay [4];
 
-  always_ff @(posedge core_clk or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge core_clk or posedge rst_core_credit) begin
+    if (rst_core_credit) begin
       credit_total_gray <= '0;
       core_in_reset     <= 1'b1;
       core_flush_done   <= 1'b0;
@@ -171,6 +183,25 @@ module skn_top
     .store_valid, .descriptor
   );
 
+  // counter events, registered again beside the counters
+  logic        counted_row = 1'b0, counted_key = 1'b0, counted_lookup = 1'b0;
+  logic [2:0]  counted_misses = '0, counted_longs = '0;
+  logic [3:0]  counted_replays = '0;
+  logic        counted_corrected = 1'b0, counted_uncorrectable = 1'b0;
+  logic [31:0] counted_bank_reads = '0;
+
+  always_ff @(posedge core_clk) begin
+    counted_row           <= event_row;
+    counted_key           <= event_key;
+    counted_lookup        <= event_lookup;
+    counted_misses        <= event_misses;
+    counted_longs         <= event_longs;
+    counted_replays       <= event_replays;
+    counted_corrected     <= event_corrected;
+    counted_uncorrectable <= event_uncorrectable;
+    counted_bank_reads    <= bank_read_strobe;
+  end
+
   // control
   logic              switch_toggle, switch_mapping;
   logic [7:0]        switch_image;
@@ -190,8 +221,10 @@ module skn_top
     .soft_reset,
     .core_clk, .config_request, .config_ack, .schema_staged, .admission_cap_staged, .link_rtt_staged,
     .scrub_interval, .inject_go, .inject_table, .inject_address, .inject_bit0, .inject_bit1, .inject_two,
-    .event_row, .event_key, .event_lookup, .event_misses, .event_longs, .event_replays,
-    .event_corrected, .event_uncorrectable, .bank_read_strobe, .max_latency, .store_valid,
+    .event_row(counted_row), .event_key(counted_key), .event_lookup(counted_lookup),
+    .event_misses(counted_misses), .event_longs(counted_longs), .event_replays(counted_replays),
+    .event_corrected(counted_corrected), .event_uncorrectable(counted_uncorrectable),
+    .bank_read_strobe(counted_bank_reads), .max_latency, .store_valid,
     .switch_toggle, .switch_image, .switch_mapping, .switch_limit,
     .switch_done, .switch_refused, .switch_aborted, .switch_started,
     .active_image, .active_sizes, .load_busy, .upload_busy, .upload_image, .load_cycles,
@@ -211,7 +244,7 @@ module skn_top
     .ctrl_clk, .switch_toggle, .switch_image, .switch_mapping, .switch_limit,
     .switch_done, .switch_refused, .switch_aborted, .switch_started,
     .active_image, .active_sizes, .load_busy, .upload_busy, .upload_image, .load_cycles,
-    .core_clk, .rst_core, .load_start, .load_mapping, .load_done, .load_abort,
+    .core_clk, .rst_core(rst_core_memory), .load_start, .load_mapping, .load_done, .load_abort,
     .write_valid, .write_ready, .write_address, .write_data,
     .core_empty, .core_epoch(credit_epoch), .credit_hold
   );
