@@ -45,13 +45,15 @@ module reorder_buffer
   logic [15:0] row;
   logic        numbered;
   logic        issue;
+  logic        head_valid, head_ready;
+  released_t   head_job;
   logic        sweeping;
   logic [6:0]  sweep;
 
   assign allocate_ready = !rst && !sweeping && 8'(tail - head) != 8'(SLOTS);
   assign allocate_slot  = tail[6:0];
   assign result_ready   = !rst;
-  assign empty          = head == tail && !release_valid;
+  assign empty          = head == tail && !head_valid && !release_valid;
 
   // slot state as toggles in LUT RAM
   // allocation flips the bits a row expects and its record and results flip their own, so a
@@ -120,7 +122,7 @@ module reorder_buffer
   logic head_done;
 
   assign head_done = head != tail && expected[head[6:0]] == {recorded[head[6:0]], answered[head[6:0]]};
-  assign issue     = head_done && (!release_valid || release_ready);
+  assign issue     = head_done && (!head_valid || head_ready);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -128,7 +130,7 @@ module reorder_buffer
       tail          <= '0;
       row           <= '0;
       numbered      <= 1'b0;
-      release_valid <= 1'b0;
+      head_valid    <= 1'b0;
     end else begin
       if (allocate_valid && allocate_ready)
         tail <= tail + 8'd1;
@@ -137,9 +139,9 @@ module reorder_buffer
         row  <= row + 16'd1;
       end
       if (issue)
-        release_valid <= 1'b1;
-      else if (release_ready)
-        release_valid <= 1'b0;
+        head_valid <= 1'b1;
+      else if (head_ready)
+        head_valid <= 1'b0;
       if (epoch_start && !numbered) begin
         row      <= epoch_row;
         numbered <= 1'b1;
@@ -153,11 +155,35 @@ module reorder_buffer
       released_row <= row;
 
   always_comb begin
-    {released.key, released.range, released.long_string, released.pending,
-     released.arrival} = record_out;
+    {head_job.key, head_job.range, head_job.long_string, head_job.pending,
+     head_job.arrival} = record_out;
     for (int c = 0; c < STRING_COLUMNS; c++)
-      released.result[c] = results_out[18*c +: 17];
-    released.row    = released_row;
+      head_job.result[c] = results_out[18*c +: 17];
+    head_job.row = released_row;
   end
+
+  // release stage
+  // the block RAM outputs are registered once more, with a spare for a stall, because the packer
+  // takes them through several levels of logic
+  logic      spare_valid;
+  released_t spare_job;
+
+  assign head_ready = !spare_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      release_valid <= 1'b0;
+      spare_valid   <= 1'b0;
+    end else if (!release_valid || release_ready) begin
+      release_valid <= spare_valid || head_valid;
+      spare_valid   <= 1'b0;
+    end else if (head_valid && !spare_valid)
+      spare_valid <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!release_valid || release_ready)
+      released <= spare_valid ? spare_job : head_job;
+    else if (!spare_valid)
+      spare_job <= head_job;
 
 endmodule

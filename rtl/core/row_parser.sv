@@ -56,6 +56,8 @@ module row_parser
   logic [15:0]    collect_arrival;
 
   logic first_word, take, start, start_ok;
+  logic parse_valid;
+  logic [1:0] group;
 
   assign first_word = row_data[143];
   assign take       = row_valid && row_ready;
@@ -74,8 +76,16 @@ module row_parser
       else if (word_count != 2'd0)
         word_count <= word_count + 2'd1;
 
+  // The collection registers and the parse copy are loaded from every word offered and not only
+  // from words taken, which keeps the reorder and queue space out of their enables. A word that
+  // waits is offered again unchanged, so the last load is the one of the cycle it is taken.
+  logic offer_collect, offer_start;
+
+  assign offer_collect = row_valid && (first_word || word_count == 2'd1 || word_count == 2'd2);
+  assign offer_start   = row_valid && !first_word && word_count == 2'd3 && (!parse_valid || group == 2'd3);
+
   always_ff @(posedge clk)
-    if (take) begin
+    if (offer_collect) begin
       if (first_word) begin
         collect_descriptor     <= row_data[135:104];
         collect_bytes[511:408] <= row_data[103:0];
@@ -110,15 +120,13 @@ module row_parser
   end
 
   always_ff @(posedge clk)
-    if (take && first_word) begin
+    if (offer_collect && first_word) begin
       pending_next   <= pending_first;
       long_next      <= long_first;
       lookups_needed <= lookups_first;
     end
 
   // parse stage: group g handles columns 2g and 2g+1 and string column g
-  logic           parse_valid;
-  logic [1:0]     group;
   logic [511:0]   parse_row;
   logic [31:0]    parse_descriptor;
   logic [6:0]     parse_slot;
@@ -145,7 +153,7 @@ module row_parser
     end
 
   always_ff @(posedge clk)
-    if (start) begin
+    if (offer_start) begin
       parse_row        <= {collect_bytes, row_data[135:0]};
       parse_descriptor <= collect_descriptor;
       parse_slot       <= allocate_slot;
