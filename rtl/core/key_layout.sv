@@ -36,6 +36,9 @@ module key_layout
   // reset. the walk also runs once after configuration for the initial copy
   logic        fetching = 1'b1;
   logic [3:0]  fetch_column = '0;
+  logic        fetched = 1'b0;
+  logic [2:0]  fetched_column;
+  column_t     fetched_entry;
   logic        walking = 1'b0;
   logic [2:0]  column = '0;
   column_t     current;
@@ -44,24 +47,29 @@ module key_layout
   logic        alive = 1'b1;
   logic [10:0] position = '0;
 
-  assign ready = !fetching && !walking;
+  assign ready = !fetching && !fetched && !walking;
 
-  // columns are read a cycle ahead, with their value widths
+  // columns are read two cycles ahead, first from the schema and then with their value widths
   always_ff @(posedge clk)
     if (load) begin
       fetching     <= 1'b1;
       fetch_column <= '0;
+      fetched      <= 1'b0;
       walking      <= 1'b0;
     end else begin
-      walking <= fetching;
+      fetched <= fetching;
+      walking <= fetched;
       if (fetching) begin
-        fetch_column <= fetch_column + 4'd1;
-        fetching     <= fetch_column != 4'd7;
-        column       <= fetch_column[2:0];
-        current      <= schema[fetch_column[2:0]];
-        width        <= schema[fetch_column[2:0]].kind == KIND_STRING
-                        ? bit_length(schema[fetch_column[2:0]].max_size)
-                        : schema[fetch_column[2:0]].width;
+        fetch_column   <= fetch_column + 4'd1;
+        fetching       <= fetch_column != 4'd7;
+        fetched_column <= fetch_column[2:0];
+        fetched_entry  <= schema[fetch_column[2:0]];
+      end
+      if (fetched) begin
+        column  <= fetched_column;
+        current <= fetched_entry;
+        width   <= fetched_entry.kind == KIND_STRING ? bit_length(fetched_entry.max_size)
+                                                     : fetched_entry.width;
       end
     end
 

@@ -119,10 +119,18 @@ module reorder_buffer
   // release in order
   // row numbers are taken from the first epoch after a reset only. a switch epoch can start
   // with rows still in the buffer, and their numbers and the new epoch's simply continue
-  logic head_done;
+  // the head's state is compared a cycle ahead, so that the release starts from a flop. the flag
+  // is cleared with each release, because it then describes the slot before
+  logic head_done, head_done_now;
 
-  assign head_done = head != tail && expected[head[6:0]] == {recorded[head[6:0]], answered[head[6:0]]};
-  assign issue     = head_done && (!head_valid || head_ready);
+  assign head_done_now = head != tail && expected[head[6:0]] == {recorded[head[6:0]], answered[head[6:0]]};
+  assign issue         = head_done && (!head_valid || head_ready);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      head_done <= 1'b0;
+    else
+      head_done <= head_done_now && !issue;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -327,7 +327,14 @@ module link_rx #(
   // the commit into a rewind. The sequence compare is made at the last word, when the decision on
   // the frame before has already moved the expected number.
 
-  wire crc_good = crc == 32'hDEBB20E3;
+  // The residue is compared as the register is loaded at the last word, so the decision starts
+  // from a flop. The flag is read only with end_valid, in the cycle after that load.
+  logic crc_residue_ok;
+
+  always_ff @(posedge rx_clk)
+    crc_residue_ok <= crc_word == 32'hDEBB20E3;
+
+  wire crc_good = crc_residue_ok;
   wire good_frame = end_valid && crc_good;
   wire end_sequenced = !end_single && end_header.kind != TYPE_ACK;
   wire accept_seq = good_frame && end_sequenced && !end_refused && !frame_lost && !write_refused &&

@@ -199,6 +199,7 @@ module link_tx #(
   logic         goback = 1'b0;
   logic [9:0]   oldest_age = '0;
   logic [31:0]  replays = '0;
+  logic         replay_started = 1'b0;
 
   // frame builder
   typedef enum logic [1:0] { BUILD_IDLE, BUILD_KEYS, BUILD_RESPONSES } build_state_t;
@@ -374,12 +375,16 @@ module link_tx #(
     end else if (window_used == 0)
       oldest_age <= '0;
 
+    // a replay is counted a cycle after its frame starts, which keeps the counter off the decision
+    replay_started <= frame_start && goback;
+    if (replay_started)
+      replays <= replays + 1'b1;
+
     if (frame_start) begin
       send <= send_effective;
       if (goback) begin
         goback <= 1'b0;
         oldest_age <= '0;
-        replays <= replays + 1'b1;
       end
     end else if (unit_last)
       send <= send_after;
