@@ -224,7 +224,6 @@ module row_parser
   assign column_s = string_column[group];
 
   logic [1:0]    group_next;
-  logic [63:0]   mask_a, mask_b;
   integer_pick_t pick_a, pick_b;
   logic [2:0]    rotate_a, rotate_b;
   string_pick_t  pick_s;
@@ -234,8 +233,6 @@ module row_parser
   assign group_next = parse_valid ? group + 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
-    mask_a   <= mask_of(value_width[{group_next, 1'b0}]);
-    mask_b   <= mask_of(value_width[{group_next, 1'b1}]);
     pick_a   <= integer_pick(schema[{group_next, 1'b0}].offset);
     rotate_a <= schema[{group_next, 1'b0}].offset[2:0];
     pick_b   <= integer_pick(schema[{group_next, 1'b1}].offset);
@@ -319,8 +316,8 @@ module row_parser
     s1_column_a <= column_info(column_a, parse_descriptor);
     s1_column_b <= column_info(column_b, parse_descriptor);
     s1_lanes_a  <= integer_lanes(parse_row, pick_a);
-    s1_mask_a   <= mask_a;
-    s1_mask_b   <= mask_b;
+    s1_mask_a   <= mask_of(value_width[column_a]);
+    s1_mask_b   <= mask_of(value_width[column_b]);
     s1_lanes_b  <= integer_lanes(parse_row, pick_b);
     s1_rotate_a <= rotate_a;
     s1_rotate_b <= rotate_b;
