@@ -726,7 +726,7 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
      - 32 bits each, wrapping: 0x400 rows, 0x404 keys, 0x408 lookups, 0x40C misses, 0x410 long
        strings, 0x414 replays, 0x418 corrected, 0x41C uncorrectable, 0x420 rx CRC errors, 0x424
        relocks, 0x428 largest row latency in core cycles, 0x42C protocol errors, 0x430 tx
-       replays, 0x434 dropped row words.
+       replays, 0x434 dropped rows.
    * - 0x0480 + 4b
      - ``BANK_READS[b]``
      - RO
@@ -752,11 +752,11 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
 
 The corrected and uncorrectable counters count every read that needed correction or could not be
 corrected, from lookups, top-table levels and the scrubber alike. The row latency counter runs from
-a row's first word read from the row FIFO to its key's release. The dropped counter counts the row
-words that the core reads from the row FIFO and discards. A row of an epoch that is no longer
-current counts 4, its first word dropped on the epoch check and the three others at the parser,
-which has no row open for them. A first word that arrives while the parser has a row open counts 1,
-and so does every later word that arrives with no row open. The counters live in the domains that
+a row's first word read from the row FIFO to its key's release. The dropped counter counts the rows
+that the core reads from the row FIFO and discards, once each. A row of an epoch that is no longer
+current counts at its first word, which fails the epoch check, and its other words count nothing.
+A row cut off by a first word that arrives while the parser has it open counts once, and so does
+each run of words that arrive with no row open and do not follow a stale first word. The counters live in the domains that
 see their events and are cleared by that domain's reset, not by a ctrl reset.
 
 Reads of ``COLUMN``, ``STRING_MAX``, ``MAPPING``, ``ADMISSION_CAP`` and ``LINK_RTT`` return the staged

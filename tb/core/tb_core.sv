@@ -168,6 +168,14 @@ module tb_core;
   int unsigned epoch_countdown = 0;
   int unsigned resets_done = 0;
   int unsigned stale_dropped = 0;
+  int unsigned dropped_events = 0;
+
+  // a word discarded by the core, whose counter event comes once a row and a cycle later
+  wire word_dropped = dut.row_valid && dut.row_ready && !dut.row_pass || dut.parser_dropped;
+
+  always @(posedge clk)
+    if (event_dropped)
+      dropped_events <= dropped_events + 1;
   logic        reset_request = 1'b0;
   logic        hosting = 1'b0;
   int unsigned stale_words = 0;
@@ -200,7 +208,7 @@ module tb_core;
     if (row_valid && row_ready) begin
       if (stale_words != 0) begin
         stale_words--;
-        if (!event_dropped)
+        if (!word_dropped)
           fail("stale row word was not dropped");
         else if (switch_phase != 0)
           switch_dropped++;
@@ -226,7 +234,7 @@ module tb_core;
             taken_epoch[next_row] = dut.credit_epoch;
           end
         end
-        if (row_dropping != event_dropped)
+        if (row_dropping != word_dropped)
           fail($sformatf("row %0d word %0d %s", next_row, word_index,
                          row_dropping ? "taken outside its epoch" : "dropped in its epoch"));
         if (word_index == 3) begin
@@ -717,6 +725,9 @@ module tb_core;
     if (switch_live != 0 && switch_dropped < 4 * switch_stale)
       fail($sformatf("%0d old-epoch row words dropped after the switch, expected %0d", switch_dropped,
                      4 * switch_stale));
+    if (dropped_events != (stale_dropped + switch_dropped) / 4 + rows_dropped)
+      fail($sformatf("%0d dropped-row events, expected %0d", dropped_events,
+                     (stale_dropped + switch_dropped) / 4 + rows_dropped));
     if (epoch_restarts != 1 + (reset_after != 0 ? 1 : 0) + (switch_after != 0 ? 1 : 0))
       fail($sformatf("%0d epochs started", epoch_restarts));
 
