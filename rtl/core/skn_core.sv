@@ -75,15 +75,15 @@ module skn_core
   logic [11:0] link_rtt = 12'd108;
 
   logic        request_meta, request_sync;
-  logic        hold_meta, hold_sync;
+  logic        hold_sync;
   logic        config_wait;
 
   always_ff @(posedge clk) begin
     request_meta <= config_request;
     request_sync <= request_meta;
-    hold_meta    <= credit_hold;
-    hold_sync    <= hold_meta;
   end
+
+  skn_sync #(.WIDTH(1)) credit_hold_sync (.clk, .d(credit_hold), .q(hold_sync));
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

@@ -12,7 +12,8 @@ module sdram_controller #(
   parameter int T_WR  = 2,
   parameter int T_MRD = 2,
   parameter int CAS_LATENCY = 3,
-  parameter int READ_DELAY = 3 + CAS_LATENCY + 1 + 1  // pin stages, CL, round trip, read_data
+  parameter int READ_DELAY = 3 + CAS_LATENCY + 1 + 1,  // pin stages, CL, round trip, read_data
+  parameter bit PADS = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -370,11 +371,12 @@ module sdram_controller #(
   // registered pins
   // Every pin flop but the data enable is meant for its I/O cell, so that its pad timing is fixed
   // silicon. The enable is one fabric flop, as nextpnr-ecp5 does not pack a tristate flop there.
-  (* syn_useioff *) logic        cke_q, cs_q, ras_q, cas_q, we_q;
-  (* syn_useioff *) logic [1:0]  ba_q;
-  (* syn_useioff *) logic [12:0] a_q;
-  (* syn_useioff *) logic [3:0]  dqm_q;
-  (* syn_useioff *) logic [31:0] dq_q, dq_in_q;
+  // Without pads (out of context) they stay in the fabric.
+  (* syn_useioff = PADS *) logic        cke_q, cs_q, ras_q, cas_q, we_q;
+  (* syn_useioff = PADS *) logic [1:0]  ba_q;
+  (* syn_useioff = PADS *) logic [12:0] a_q;
+  (* syn_useioff = PADS *) logic [3:0]  dqm_q;
+  (* syn_useioff = PADS *) logic [31:0] dq_q, dq_in_q;
 
   // Pin flops that share an input would be merged by yosys into one flop that no I/O cell can
   // take, so every pin process is kept as written. The reset goes through the data input, because

@@ -44,13 +44,24 @@ module sdram_upload #(
   logic         issued;
   logic [9:0]   idle;
 
-  // one entry held at the input and stored a word a cycle, so the buffer is a 1024 x 32 block
-  // RAM and the link FIFO's read side never waits on the row logic
+  // Entries are stored a word a cycle, so the buffer is a 1024 x 32 block RAM. The link side
+  // reaches this port across the die, so every signal of the port is registered here: the ready
+  // is a flop that counts the entry still in flight, and the entry is caught without an enable.
+  // Two slots behind the input register keep a new entry waiting while one is stored.
+  logic         incoming_valid;
+  logic [149:0] incoming;
+  logic [149:0] slot [2];
+  logic         write_slot, read_slot;
+  logic [1:0]   waiting;
+  logic         ready;
   logic         held_valid;
   logic [149:0] held;
   logic [1:0]   word;
   logic         storing;
   logic         accept;
+
+  assign held_valid = waiting != 0;
+  assign held       = slot[read_slot];
 
   wire [7:0]  entry_image   = held[149:142];
   wire [13:0] entry_address = held[141:128];
@@ -59,31 +70,51 @@ module sdram_upload #(
   // a flush lets the entry in progress finish and takes no new one
   assign storing      = held_valid && (!filled || same_row) && (!flush_pending || word != 0);
   assign accept       = storing && word == 2'd3;
-  assign upload_ready = !rst && (!held_valid || accept);
+  assign upload_ready = ready;
+
+  // a ready entry arrives a cycle later, so the ready counts the one that may be in flight
+  wire [1:0] waiting_next = waiting + 2'(incoming_valid) - 2'(accept);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      held_valid <= 1'b0;
-      word       <= '0;
+      incoming_valid <= 1'b0;
+      write_slot     <= 1'b0;
+      read_slot      <= 1'b0;
+      waiting        <= '0;
+      ready          <= 1'b0;
+      word           <= '0;
     end else begin
-      if (upload_valid && upload_ready)
-        held_valid <= 1'b1;
-      else if (accept)
-        held_valid <= 1'b0;
+      incoming_valid <= upload_valid && ready;
+      waiting        <= waiting_next;
+      ready          <= 3'(waiting_next) + 3'(ready) <= 3'd1;
+      if (incoming_valid)
+        write_slot <= !write_slot;
+      if (accept)
+        read_slot <= !read_slot;
       if (storing)
         word <= word + 1'b1;
     end
 
-  always_ff @(posedge clk)
-    if (upload_valid && upload_ready)
-      held <= upload_data;
+  always_ff @(posedge clk) begin
+    incoming <= upload_data;
+    if (incoming_valid)
+      slot[write_slot] <= incoming;
+  end
 
   always_ff @(posedge clk)
     if (storing)
       buffer[{fill_page, entry_address[6:0], word}] <= held[127 - 32 * word -: 32];
 
   // a row left partly filled is written once the link has been quiet for IDLE_FLUSH cycles
-  wire write_allowed = !switch_hold || flush_pending;
+  logic hold;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      hold <= 1'b0;
+    else
+      hold <= switch_hold;
+
+  wire write_allowed = !hold || flush_pending;
   wire start_write   = !writing && filled && write_allowed && !storing &&
                        (&received || (held_valid && !same_row) || flush_pending ||
                         idle == 10'(IDLE_FLUSH));

@@ -1,5 +1,6 @@
 module skn_sdram #(
-  parameter int POWER_UP = 25000
+  parameter int POWER_UP = 25000,
+  parameter bit PADS = 1'b1
 ) (
   input  logic         clk,
   input  logic         clk_shifted,
@@ -58,9 +59,28 @@ module skn_sdram #(
 );
 
   // forwarded clocks, one per device
-  for (genvar device = 0; device < 2; device++) begin : forward
-    ODDRX1F clock_out (.SCLK(clk_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clock[device]));
+  // without pads (out of context) there is nowhere to put the output DDR cells
+  if (PADS) begin : forward
+    for (genvar device = 0; device < 2; device++) begin : device_clock
+      ODDRX1F clock_out (.SCLK(clk_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clock[device]));
+    end
+  end else begin : no_forward
+    assign sdram_clock = '0;
   end
+
+  // local reset copies
+  // The domain reset arrives from across the die, so each unit takes its own copy. A copy is
+  // asserted with the reset and released one cycle after it.
+  (* keep *) logic rst_controller = 1'b1;
+  (* keep *) logic rst_upload = 1'b1;
+  (* keep *) logic rst_loader = 1'b1;
+  (* keep *) logic rst_entries = 1'b1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      {rst_controller, rst_upload, rst_loader, rst_entries} <= '1;
+    else
+      {rst_controller, rst_upload, rst_loader, rst_entries} <= '0;
 
   // switch command from ctrl
   logic [65:0] command;
@@ -97,8 +117,8 @@ module skn_sdram #(
   logic [8:0]  write_column;
   logic [31:0] write_word;
 
-  sdram_controller #(.POWER_UP(POWER_UP)) controller (
-    .clk, .rst, .initialized,
+  sdram_controller #(.POWER_UP(POWER_UP), .PADS(PADS)) controller (
+    .clk, .rst(rst_controller), .initialized,
     .page_valid, .page_ready, .page_write, .page_address, .page_bursts, .page_done,
     .read_allow, .read_burst, .read_valid, .read_data,
     .write_fetch, .write_column, .write_data(write_word), .write_mask,
@@ -114,7 +134,7 @@ module skn_sdram #(
   logic [7:0]  upload_image_local;
 
   sdram_upload upload (
-    .clk, .rst, .upload_valid, .upload_ready, .upload_data,
+    .clk, .rst(rst_upload), .upload_valid, .upload_ready, .upload_data,
     .page_valid(upload_page_valid), .page_ready(page_ready && upload_writing),
     .page_address(upload_page_address), .page_done, .write_fetch, .write_column,
     .write_data(write_word), .write_mask, .switch_hold, .switch_flush, .settled(upload_settled),
@@ -134,7 +154,7 @@ module skn_sdram #(
   logic [31:0]  cycles;
 
   sdram_loader loader (
-    .clk, .rst, .initialized,
+    .clk, .rst(rst_loader), .initialized,
     .command_toggle(command[65]), .command_image(command[64:57]), .command_mapping(command[56]),
     .command_limit(command[55:0]),
     .done_toggle, .refused, .aborted, .active_image(image), .load_busy(busy), .load_cycles(cycles),
@@ -186,7 +206,7 @@ module skn_sdram #(
   logic         loading;
 
   sdram_entry_fifo #(.WIDTH(144), .ADDRESS_BITS(4)) entry_fifo (
-    .write_clk(clk), .write_reset(rst), .write_valid(fifo_valid), .write_ready(fifo_ready),
+    .write_clk(clk), .write_reset(rst_entries), .write_valid(fifo_valid), .write_ready(fifo_ready),
     .write_data(fifo_data), .write_free(fifo_free),
     .read_clk(core_clk), .read_reset(rst_core), .read_valid(entry_valid), .read_ready(entry_ready),
     .read_data(entry_word)
