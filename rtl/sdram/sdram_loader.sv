@@ -24,8 +24,8 @@ module sdram_loader #(
   output logic [3:0][13:0] active_sizes,
 
   // core state, synchronized
-  input  logic         core_reset,
-  input  logic         core_empty,
+  input  logic         core_reset_synced,
+  input  logic         core_empty_synced,
   input  logic [3:0]   core_epoch,
 
   // uploads
@@ -52,12 +52,12 @@ module sdram_loader #(
 );
 
   // core flags, registered beside their loads
-  logic core_in_reset = 1'b0;
-  logic core_idle = 1'b0;
+  logic core_reset = 1'b0;
+  logic core_empty = 1'b0;
 
   always_ff @(posedge clk) begin
-    core_in_reset <= core_reset;
-    core_idle     <= core_empty;
+    core_reset <= core_reset_synced;
+    core_empty <= core_empty_synced;
   end
 
   localparam logic [1:0] KIND_ENTRY = 2'd0;
@@ -113,7 +113,7 @@ module sdram_loader #(
     start_sent     = 1'b0;
   end
 
-  assign abort_taken = (state == IDLE || state == DRAIN) && start_sent && fifo_ready && !core_in_reset;
+  assign abort_taken = (state == IDLE || state == DRAIN) && start_sent && fifo_ready && !core_reset;
 
   wire [127:0] entry = {entry_high, read_data};
   wire         entry_ready = read_valid && word_count == 2'd3;
@@ -153,7 +153,7 @@ module sdram_loader #(
           end else
             started_toggle <= !started_toggle;
         START:
-          if (fifo_ready && !core_in_reset) begin
+          if (fifo_ready && !core_reset) begin
             active_image <= image;
             load_cycles  <= '0;
             start_sent   <= 1'b1;
@@ -163,7 +163,7 @@ module sdram_loader #(
         LOAD:
           load_cycles <= load_cycles + 1'b1;
         FINISH:
-          if (fifo_ready && !core_in_reset) begin
+          if (fifo_ready && !core_reset) begin
             refused     <= 1'b0;
             aborted     <= 1'b0;
             done_toggle <= command_toggle;
@@ -274,7 +274,7 @@ module sdram_loader #(
             wait_count <= wait_count - 1'b1;
 
         EMPTY_WAIT:
-          if (!core_idle)
+          if (!core_empty)
             wait_count <= 14'(EMPTY_CYCLES);
           else if (wait_count == 0)
             state <= START;
@@ -282,7 +282,7 @@ module sdram_loader #(
             wait_count <= wait_count - 1'b1;
 
         START:
-          if (core_in_reset)
+          if (core_reset)
             state <= DRAIN;
           else if (fifo_ready) begin
             pages_requested <= '0;
@@ -302,14 +302,14 @@ module sdram_loader #(
             if (!fifo_ready)
               lost <= 1'b1;
           end
-          if (core_in_reset || lost)
+          if (core_reset || lost)
             state <= DRAIN;
           else if (entries_sent == 15'd16384)
             state <= FINISH;
         end
 
         FINISH:
-          if (core_in_reset)
+          if (core_reset)
             state <= DRAIN;
           else if (fifo_ready) begin
             credit_hold <= 1'b0;
@@ -345,19 +345,19 @@ module sdram_loader #(
     fifo_data  = '0;
     case (state)
       IDLE, DRAIN: begin
-        fifo_valid = start_sent && !core_in_reset;
+        fifo_valid = start_sent && !core_reset;
         fifo_data  = {KIND_ABORT, 14'd0, 128'd0};
       end
       START: begin
-        fifo_valid = !core_in_reset;
+        fifo_valid = !core_reset;
         fifo_data  = {KIND_START, 14'd0, 127'd0, mapping};
       end
       LOAD: begin
-        fifo_valid = entry_ready && !lost && !core_in_reset;
+        fifo_valid = entry_ready && !lost && !core_reset;
         fifo_data  = {KIND_ENTRY, entry_address, entry};
       end
       FINISH: begin
-        fifo_valid = !core_in_reset;
+        fifo_valid = !core_reset;
         fifo_data  = {KIND_DONE, 14'd0, 128'd0};
       end
       default: ;

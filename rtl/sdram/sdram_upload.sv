@@ -31,11 +31,11 @@ module sdram_upload #(
 
   // two pages, one filling while the other is written
   logic [31:0]  buffer [1024];
-  logic [127:0] received;
+  logic [1:0][127:0] received;
+  logic         all_received;
   logic         filled;
   logic [6:0]   row;
   logic         fill_page;
-  logic [127:0] write_received;
   logic [6:0]   write_row;
   logic [7:0]   write_image;
   logic         write_page;
@@ -43,6 +43,7 @@ module sdram_upload #(
   logic         requested;
   logic         issued;
   logic [9:0]   idle;
+  logic         idle_done;
 
   // Entries are stored a word a cycle, so the buffer is a 1024 x 32 block RAM. The link side
   // reaches this port across the die, so every signal of the port is registered here: the ready
@@ -57,6 +58,7 @@ module sdram_upload #(
   logic         held_valid;
   logic [149:0] held;
   logic [1:0]   word;
+  logic         same_row;
   logic         storing;
   logic         accept;
 
@@ -65,11 +67,11 @@ module sdram_upload #(
 
   wire [7:0]  entry_image   = held[149:142];
   wire [13:0] entry_address = held[141:128];
-  wire        same_row      = entry_image == image && entry_address[13:7] == row;
 
-  // a flush lets the entry in progress finish and takes no new one
-  assign storing      = held_valid && (!filled || same_row) && (!flush_pending || word != 0);
-  assign accept       = storing && word == 2'd3;
+  // An entry is stored whole once its first word is, so a flush lets the entry in progress finish
+  // and takes no new one.
+  assign storing      = word != 0 || (held_valid && (!filled || same_row) && !flush_pending);
+  assign accept       = word == 2'd3;
   assign upload_ready = ready;
 
   // a ready entry arrives a cycle later, so the ready counts the one that may be in flight
@@ -101,6 +103,18 @@ module sdram_upload #(
       slot[write_slot] <= incoming;
   end
 
+  // row match of the entry held next cycle against the row filled next cycle
+  wire [14:0] held_key     = held[149:135];
+  wire [14:0] other_key    = slot[!read_slot][149:135];
+  wire [14:0] incoming_key = incoming[149:135];
+  wire [14:0] fill_key     = {image, row};
+
+  always_ff @(posedge clk)
+    if (accept)
+      same_row <= (waiting == 2'd2 ? other_key : incoming_key) == held_key;
+    else
+      same_row <= (waiting == 2'd0 ? incoming_key : held_key) == fill_key;
+
   always_ff @(posedge clk)
     if (storing)
       buffer[{fill_page, entry_address[6:0], word}] <= held[127 - 32 * word -: 32];
@@ -116,12 +130,13 @@ module sdram_upload #(
 
   wire write_allowed = !hold || flush_pending;
   wire start_write   = !writing && filled && write_allowed && !storing &&
-                       (&received || (held_valid && !same_row) || flush_pending ||
-                        idle == 10'(IDLE_FLUSH));
+                       (all_received || (held_valid && !same_row) || flush_pending || idle_done);
 
   // rows are written whole, and entries that never arrived are masked
   logic [31:0] read_word;
   logic        read_missing;
+
+  wire [127:0] write_received = received[write_page];
 
   always_ff @(posedge clk) begin
     read_word    <= buffer[{write_page, write_column}];
@@ -132,28 +147,35 @@ module sdram_upload #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      received       <= '0;
-      filled         <= 1'b0;
-      row            <= '0;
-      image          <= '0;
-      fill_page      <= 1'b0;
-      write_received <= '0;
-      write_row      <= '0;
-      write_image    <= '0;
-      write_page     <= 1'b0;
-      writing        <= 1'b0;
+      received      <= '0;
+      all_received  <= 1'b0;
+      filled        <= 1'b0;
+      row           <= '0;
+      image         <= '0;
+      fill_page     <= 1'b0;
+      write_row     <= '0;
+      write_image   <= '0;
+      write_page    <= 1'b0;
+      writing       <= 1'b0;
       requested     <= 1'b0;
       issued        <= 1'b0;
       flush_pending <= 1'b0;
       idle          <= '0;
+      idle_done     <= 1'b0;
     end else begin
-      if (storing || !filled)
-        idle <= '0;
-      else if (idle != 10'(IDLE_FLUSH))
-        idle <= idle + 1'b1;
+      if (storing || !filled) begin
+        idle      <= '0;
+        idle_done <= 1'b0;
+      end else if (!idle_done) begin
+        idle      <= idle + 1'b1;
+        idle_done <= idle == 10'(IDLE_FLUSH - 1);
+      end
+
+      // a cycle late, which only delays the write of a full row
+      all_received <= &received[fill_page] && !start_write;
 
       if (accept) begin
-        received[entry_address[6:0]] <= 1'b1;
+        received[fill_page][entry_address[6:0]] <= 1'b1;
         filled <= 1'b1;
         image  <= entry_image;
         row    <= entry_address[13:7];
@@ -163,17 +185,15 @@ module sdram_upload #(
       if (switch_flush)
         flush_pending <= !writing && (filled || accept);
 
-      // the filled page is handed over and the other page starts empty
+      // the filled page is handed over, and the other page was emptied when its write ended
       if (start_write) begin
         writing        <= 1'b1;
         requested      <= 1'b1;
         flush_pending  <= 1'b0;
-        write_received <= received;
         write_row      <= row;
         write_image    <= image;
         write_page     <= fill_page;
         fill_page      <= !fill_page;
-        received       <= '0;
         filled         <= 1'b0;
       end
 
@@ -186,6 +206,7 @@ module sdram_upload #(
       if (issued && !write_fetch) begin
         issued  <= 1'b0;
         writing <= 1'b0;
+        received[write_page] <= '0;
       end
     end
 

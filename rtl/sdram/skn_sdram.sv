@@ -159,7 +159,7 @@ module skn_sdram #(
     .command_limit(command[55:0]),
     .done_toggle, .refused, .aborted, .active_image(image), .load_busy(busy), .load_cycles(cycles),
     .started_toggle, .credit_hold, .active_sizes(sizes),
-    .core_reset(core_reset_synced), .core_empty(core_empty_synced), .core_epoch(core_epoch_synced),
+    .core_reset_synced, .core_empty_synced, .core_epoch(core_epoch_synced),
     .switch_hold, .switch_flush, .upload_settled,
     .page_valid(loader_page_valid), .page_ready(page_ready && !upload_writing),
     .page_address(loader_page_address), .page_bursts(loader_page_bursts), .page_done,
