@@ -76,6 +76,7 @@ module sdram_controller #(
 
   state_t      state;
   logic [14:0] wait_count;
+  logic        wait_done;
   logic [3:0]  refresh_left;
 
   // command stage
@@ -84,20 +85,24 @@ module sdram_controller #(
   logic [12:0] command_address;
 
   // banks
+  // Every timer has a done flag that is set exactly when the timer is at zero, so that no
+  // decision waits on a compare.
   logic [3:0]       bank_open;
-  logic [3:0][12:0] bank_row;
   logic [3:0][3:0]  bank_wait;
   logic [3:0][1:0]  bank_rcd;
   logic [3:0][2:0]  bank_ras;
+  logic [3:0]       bank_wait_done, bank_rcd_done, bank_ras_done;
   logic [1:0]       rrd_wait;
   logic [3:0]       burst_wait;
   logic [3:0]       turn_wait;
   logic [3:0]       recovery_wait;
+  logic             rrd_done, burst_done, turn_done, recovery_done;
 
   // current and next page
   logic        current_valid, current_write;
   logic [14:0] current_page;
   logic [5:0]  current_burst, current_last;
+  logic        last_burst, mid_page;
   logic        next_valid, next_write;
   logic [14:0] next_page;
   logic [5:0]  next_last;
@@ -110,29 +115,30 @@ module sdram_controller #(
   // refresh timer
   logic [9:0] refresh_timer;
   logic [3:0] refresh_owed;
+  logic       refresh_owed_any, refresh_urgent;
   logic       refresh_taken;
 
   assign page_ready = !next_valid && !rst;
 
   // burst decisions
-  wire current_open  = bank_open[current_bank] && bank_row[current_bank] == current_row;
-  wire burst_legal   = current_valid && current_open && bank_rcd[current_bank] == 0 && burst_wait == 0 &&
-                       (current_write ? turn_wait == 0 : read_allow);
-  wire last_burst    = current_burst == current_last;
-  wire activate_current = current_valid && !bank_open[current_bank] && bank_wait[current_bank] == 0 &&
-                          rrd_wait == 0;
+  // An open bank always holds the row of the current page or of the next one, because every page
+  // closes its row with its last burst and only the next page's own bank opens early. The open
+  // flag of the current bank therefore says that its row is open.
+  wire burst_legal   = current_valid && bank_open[current_bank] && bank_rcd_done[current_bank] &&
+                       burst_done && (current_write ? turn_done : read_allow);
+  wire activate_current = current_valid && !bank_open[current_bank] && bank_wait_done[current_bank] &&
+                          rrd_done;
   wire activate_next = next_valid && current_valid && next_bank != current_bank &&
-                       !bank_open[next_bank] && bank_wait[next_bank] == 0 && rrd_wait == 0 &&
-                       refresh_owed == 0;
-  wire mid_page      = current_valid && current_burst != 0;
-  wire refresh_due   = refresh_owed != 0 && (!mid_page || refresh_owed >= 4'(REFRESH_URGENT));
+                       !bank_open[next_bank] && bank_wait_done[next_bank] && rrd_done &&
+                       !refresh_owed_any;
+  wire refresh_due   = refresh_owed_any && (!mid_page || refresh_urgent);
 
   logic all_settled;
 
   always_comb begin
-    all_settled = burst_wait == 0 && recovery_wait == 0 && rrd_wait == 0;
+    all_settled = burst_done && recovery_done && rrd_done;
     for (int b = 0; b < 4; b++)
-      if (bank_wait[b] != 0 || (bank_open[b] && bank_ras[b] != 0))
+      if (!bank_wait_done[b] || (bank_open[b] && !bank_ras_done[b]))
         all_settled = 1'b0;
   end
 
@@ -148,25 +154,34 @@ module sdram_controller #(
     if (rst) begin
       state           <= INIT_WAIT;
       wait_count      <= '0;
+      wait_done       <= 1'b1;
       refresh_left    <= '0;
       initialized     <= 1'b0;
       command         <= CMD_NOP;
       command_bank    <= '0;
       command_address <= '0;
       bank_open       <= '0;
-      bank_row        <= '0;
       bank_wait       <= '0;
       bank_rcd        <= '0;
       bank_ras        <= '0;
+      bank_wait_done  <= '1;
+      bank_rcd_done   <= '1;
+      bank_ras_done   <= '1;
       rrd_wait        <= '0;
       burst_wait      <= '0;
       turn_wait       <= '0;
       recovery_wait   <= '0;
+      rrd_done        <= 1'b1;
+      burst_done      <= 1'b1;
+      turn_done       <= 1'b1;
+      recovery_done   <= 1'b1;
       current_valid   <= 1'b0;
       current_write   <= 1'b0;
       current_page    <= '0;
       current_burst   <= '0;
       current_last    <= '0;
+      last_burst      <= 1'b0;
+      mid_page        <= 1'b0;
       next_valid      <= 1'b0;
       next_write      <= 1'b0;
       next_page       <= '0;
@@ -185,15 +200,39 @@ module sdram_controller #(
 
       // timers
       for (int b = 0; b < 4; b++) begin
-        if (bank_wait[b] != 0) bank_wait[b] <= bank_wait[b] - 1'b1;
-        if (bank_rcd[b] != 0)  bank_rcd[b]  <= bank_rcd[b] - 1'b1;
-        if (bank_ras[b] != 0)  bank_ras[b]  <= bank_ras[b] - 1'b1;
+        if (!bank_wait_done[b]) begin
+          bank_wait[b]      <= bank_wait[b] - 1'b1;
+          bank_wait_done[b] <= bank_wait[b] == 1;
+        end
+        if (!bank_rcd_done[b]) begin
+          bank_rcd[b]      <= bank_rcd[b] - 1'b1;
+          bank_rcd_done[b] <= bank_rcd[b] == 1;
+        end
+        if (!bank_ras_done[b]) begin
+          bank_ras[b]      <= bank_ras[b] - 1'b1;
+          bank_ras_done[b] <= bank_ras[b] == 1;
+        end
       end
-      if (rrd_wait != 0)      rrd_wait      <= rrd_wait - 1'b1;
-      if (burst_wait != 0)    burst_wait    <= burst_wait - 1'b1;
-      if (turn_wait != 0)     turn_wait     <= turn_wait - 1'b1;
-      if (recovery_wait != 0) recovery_wait <= recovery_wait - 1'b1;
-      if (wait_count != 0)    wait_count    <= wait_count - 1'b1;
+      if (!rrd_done) begin
+        rrd_wait <= rrd_wait - 1'b1;
+        rrd_done <= rrd_wait == 1;
+      end
+      if (!burst_done) begin
+        burst_wait <= burst_wait - 1'b1;
+        burst_done <= burst_wait == 1;
+      end
+      if (!turn_done) begin
+        turn_wait <= turn_wait - 1'b1;
+        turn_done <= turn_wait == 1;
+      end
+      if (!recovery_done) begin
+        recovery_wait <= recovery_wait - 1'b1;
+        recovery_done <= recovery_wait == 1;
+      end
+      if (!wait_done) begin
+        wait_count <= wait_count - 1'b1;
+        wait_done  <= wait_count == 1;
+      end
 
       if (write_active) begin
         write_beat <= write_beat + 1'b1;
@@ -216,34 +255,38 @@ module sdram_controller #(
             state <= INIT_PRECHARGE;
           else begin
             wait_count <= 15'(POWER_UP);
+            wait_done  <= 15'(POWER_UP) == 0;
             state      <= INIT_SETTLE;
           end
         INIT_SETTLE:
-          if (wait_count == 0)
+          if (wait_done)
             state <= INIT_PRECHARGE;
         INIT_PRECHARGE: begin
           command            <= CMD_PRECHARGE;
           command_address    <= 13'b0_0100_0000_0000;
           wait_count         <= 15'(T_RP);
+          wait_done          <= 15'(T_RP) == 0;
           refresh_left       <= 4'(warm ? 2 : INIT_REFRESHES);
           state              <= INIT_REFRESH;
         end
         INIT_REFRESH:
-          if (wait_count == 0) begin
+          if (wait_done) begin
             if (refresh_left == 0) begin
               command         <= CMD_MODE;
               command_bank    <= '0;
               command_address <= MODE;
               wait_count      <= 15'(T_MRD);
+              wait_done       <= 15'(T_MRD) == 0;
               state           <= INIT_MODE;
             end else begin
               command      <= CMD_REFRESH;
               wait_count   <= 15'(T_RFC);
+              wait_done    <= 15'(T_RFC) == 0;
               refresh_left <= refresh_left - 1'b1;
             end
           end
         INIT_MODE:
-          if (wait_count == 0) begin
+          if (wait_done) begin
             initialized <= 1'b1;
             warm        <= 1'b1;
             state       <= RUN;
@@ -257,18 +300,20 @@ module sdram_controller #(
               command_address <= 13'b0_0100_0000_0000;
               bank_open       <= '0;
               wait_count      <= 15'(T_RP);
+              wait_done       <= 15'(T_RP) == 0;
             end
             state <= REFRESH_ISSUE;
           end
         REFRESH_ISSUE:
-          if (wait_count == 0) begin
+          if (wait_done) begin
             command       <= CMD_REFRESH;
             refresh_taken <= 1'b1;
             wait_count    <= 15'(T_RFC);
+            wait_done     <= 15'(T_RFC) == 0;
             state         <= REFRESH_WAIT;
           end
         REFRESH_WAIT:
-          if (wait_count == 0)
+          if (wait_done)
             state <= RUN;
 
         default:
@@ -279,43 +324,55 @@ module sdram_controller #(
             command_bank    <= current_bank;
             command_address <= {2'b00, last_burst, 1'b0, current_burst, 3'b000};
             burst_wait      <= 4'(BURST - 1);
+            burst_done      <= 4'(BURST - 1) == 0;
             if (current_write) begin
               write_active  <= 1'b1;
               write_beat    <= '0;
               write_base    <= {current_burst, 3'b000};
               recovery_wait <= 4'(BURST + T_WR);
+              recovery_done <= 4'(BURST + T_WR) == 0;
             end else begin
               read_burst <= 1'b1;
               turn_wait  <= 4'(BURST + CAS_LATENCY + 2);
+              turn_done  <= 4'(BURST + CAS_LATENCY + 2) == 0;
             end
             if (last_burst) begin
-              bank_open[current_bank] <= 1'b0;
-              bank_wait[current_bank] <= current_write ? 4'(BURST - 1 + T_WR + T_RP + 1) :
-                                                         4'(BURST + T_RP + 1);
+              bank_open[current_bank]      <= 1'b0;
+              bank_wait[current_bank]      <= current_write ? 4'(BURST - 1 + T_WR + T_RP + 1) :
+                                                              4'(BURST + T_RP + 1);
+              bank_wait_done[current_bank] <= 1'b0;
               page_done     <= 1'b1;
               current_valid <= 1'b0;
             end
             current_burst <= current_burst + 1'b1;
+            last_burst    <= 6'(current_burst + 1'b1) == current_last;
+            mid_page      <= !last_burst;
           end else if (activate_current) begin
             command                 <= CMD_ACTIVE;
             command_bank            <= current_bank;
             command_address         <= current_row;
-            bank_open[current_bank] <= 1'b1;
-            bank_row[current_bank]  <= current_row;
-            bank_wait[current_bank] <= 4'(T_RC);
-            bank_rcd[current_bank]  <= 2'(T_RCD - 1);
-            bank_ras[current_bank]  <= 3'(T_RAS);
-            rrd_wait                <= 2'(T_RRD - 1);
+            bank_open[current_bank]      <= 1'b1;
+            bank_wait[current_bank]      <= 4'(T_RC);
+            bank_rcd[current_bank]       <= 2'(T_RCD - 1);
+            bank_ras[current_bank]       <= 3'(T_RAS);
+            bank_wait_done[current_bank] <= 4'(T_RC) == 0;
+            bank_rcd_done[current_bank]  <= 2'(T_RCD - 1) == 0;
+            bank_ras_done[current_bank]  <= 3'(T_RAS) == 0;
+            rrd_wait                     <= 2'(T_RRD - 1);
+            rrd_done                     <= 2'(T_RRD - 1) == 0;
           end else if (activate_next) begin
             command              <= CMD_ACTIVE;
             command_bank         <= next_bank;
             command_address      <= next_row;
-            bank_open[next_bank] <= 1'b1;
-            bank_row[next_bank]  <= next_row;
-            bank_wait[next_bank] <= 4'(T_RC);
-            bank_rcd[next_bank]  <= 2'(T_RCD - 1);
-            bank_ras[next_bank]  <= 3'(T_RAS);
-            rrd_wait             <= 2'(T_RRD - 1);
+            bank_open[next_bank]      <= 1'b1;
+            bank_wait[next_bank]      <= 4'(T_RC);
+            bank_rcd[next_bank]       <= 2'(T_RCD - 1);
+            bank_ras[next_bank]       <= 3'(T_RAS);
+            bank_wait_done[next_bank] <= 4'(T_RC) == 0;
+            bank_rcd_done[next_bank]  <= 2'(T_RCD - 1) == 0;
+            bank_ras_done[next_bank]  <= 3'(T_RAS) == 0;
+            rrd_wait                  <= 2'(T_RRD - 1);
+            rrd_done                  <= 2'(T_RRD - 1) == 0;
           end
       endcase
 
@@ -326,15 +383,29 @@ module sdram_controller #(
         current_page  <= next_page;
         current_burst <= '0;
         current_last  <= next_last;
+        last_burst    <= next_last == 0;
+        mid_page      <= 1'b0;
         next_valid    <= page_valid && page_ready;
       end
     end
 
   // refresh requests
+  logic [3:0] owed_next;
+
+  always_comb
+    if (initialized && refresh_timer == 0 && !refresh_taken && refresh_owed != 4'hF)
+      owed_next = refresh_owed + 1'b1;
+    else if (refresh_taken && !(initialized && refresh_timer == 0))
+      owed_next = refresh_owed - 1'b1;
+    else
+      owed_next = refresh_owed;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      refresh_timer <= 10'(REFRESH_INTERVAL - 1);
-      refresh_owed  <= '0;
+      refresh_timer    <= 10'(REFRESH_INTERVAL - 1);
+      refresh_owed     <= '0;
+      refresh_owed_any <= 1'b0;
+      refresh_urgent   <= 1'b0;
     end else begin
       if (!initialized)
         refresh_timer <= 10'(REFRESH_INTERVAL - 1);
@@ -342,10 +413,9 @@ module sdram_controller #(
         refresh_timer <= 10'(REFRESH_INTERVAL - 1);
       else
         refresh_timer <= refresh_timer - 1'b1;
-      if (initialized && refresh_timer == 0 && !refresh_taken && refresh_owed != 4'hF)
-        refresh_owed <= refresh_owed + 1'b1;
-      else if (refresh_taken && !(initialized && refresh_timer == 0))
-        refresh_owed <= refresh_owed - 1'b1;
+      refresh_owed     <= owed_next;
+      refresh_owed_any <= owed_next != 0;
+      refresh_urgent   <= owed_next >= 4'(REFRESH_URGENT);
     end
 
   // pipeline to the pins, aligned with the write data read from the buffer

@@ -85,7 +85,7 @@ module skn_sdram #(
   // switch command from ctrl
   logic [65:0] command;
 
-  skn_handshake #(.WIDTH(66), .INITIAL({1'b0, 8'd0, 1'b0, {4{14'h3FFF}}})) command_copy (
+  skn_handshake #(.WIDTH(66), .INITIAL({1'b0, 8'd0, 1'b0, {4{14'h3FFF}}}), .ALWAYS(1'b1)) command_copy (
     .source_clk(ctrl_clk), .source_data({switch_toggle, switch_image, switch_mapping, switch_limit}),
     .destination_clk(clk), .destination_data(command), .destination_update()
   );
@@ -176,7 +176,7 @@ module skn_sdram #(
   // status to ctrl
   logic [109:0] status;
 
-  skn_handshake #(.WIDTH(110)) status_copy (
+  skn_handshake #(.WIDTH(110), .ALWAYS(1'b1)) status_copy (
     .source_clk(clk),
     .source_data({sizes, done_toggle, refused, aborted, image, busy, upload_busy_local,
                   upload_image_local, cycles, started_toggle}),
