@@ -48,15 +48,17 @@ module sdram_entry_fifo #(
   assign write_ready = free != 0 && !read_side_reset && !write_reset;
   assign write_free  = free;
 
+  // both outcomes of the write are computed ahead, so the late write decision only selects
   wire          write_taken = write_valid && write_ready;
-  wire [P-1:0]  write_next  = write_pointer + P'(write_taken);
+  wire [P-1:0]  write_after = write_pointer + 1'b1;
+  wire [P-1:0]  free_now    = P'(DEPTH) - (write_pointer - from_gray(read_gray_synced));
 
   always_ff @(posedge write_clk) begin
     if (write_taken)
       memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
-    write_pointer <= write_next;
-    write_gray    <= to_gray(write_next);
-    free          <= P'(DEPTH) - (write_next - from_gray(read_gray_synced));
+    write_pointer <= write_taken ? write_after : write_pointer;
+    write_gray    <= write_taken ? to_gray(write_after) : write_gray;
+    free          <= write_taken ? free_now - 1'b1 : free_now;
   end
 
   // read side, which drops what it can see while in reset

@@ -90,11 +90,12 @@ module sdram_loader #(
   logic        abort_taken;
 
   // descriptor check against the declared sizes
-  always_comb begin
-    refuse = 1'b0;
+  // Registered, because the check state comes at least a cycle after the descriptor is taken.
+  always_ff @(posedge clk) begin
+    refuse <= 1'b0;
     for (int d = 0; d < 4; d++)
       if (descriptor[32*d + 16 +: 14] > limit[d])
-        refuse = 1'b1;
+        refuse <= 1'b1;
   end
 
   // Status survives an sdram reset, because the store it describes does. A command that was
