@@ -148,7 +148,7 @@ module sdram_controller #(
   logic [8:0] write_base;
 
   assign write_fetch  = write_active;
-  assign write_column = write_base + 9'(write_beat);
+  assign write_column = {write_base[8:3], write_beat};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -45,7 +45,9 @@ module sdram_entry_fifo #(
   skn_sync #(.WIDTH(P)) read_pointer_sync (.clk(write_clk), .d(read_gray), .q(read_gray_synced));
   skn_reset_sync #(.HOLD(2)) read_reset_sync (.clk(write_clk), .source(read_reset), .rst(read_side_reset));
 
-  assign write_ready = free != 0 && !read_side_reset && !write_reset;
+  logic room = 1'b0;
+
+  assign write_ready = room && !read_side_reset && !write_reset;
   assign write_free  = free;
 
   // both outcomes of the write are computed ahead, so the late write decision only selects
@@ -59,6 +61,7 @@ module sdram_entry_fifo #(
     write_pointer <= write_taken ? write_after : write_pointer;
     write_gray    <= write_taken ? to_gray(write_after) : write_gray;
     free          <= write_taken ? free_now - 1'b1 : free_now;
+    room          <= write_taken ? free_now > 1 : free_now != 0;
   end
 
   // read side, which drops what it can see while in reset

@@ -136,9 +136,12 @@ module sdram_upload #(
   logic [31:0] read_word;
   logic        read_missing;
 
-  wire [127:0] write_received = received[write_page];
+  // A copy of the written page's vector, a cycle late, which is long before the controller's
+  // first fetch of the page.
+  logic [127:0] write_received;
 
   always_ff @(posedge clk) begin
+    write_received <= received[write_page];
     read_word    <= buffer[{write_page, write_column}];
     read_missing <= !write_received[write_column[8:2]];
     write_data   <= read_word;
