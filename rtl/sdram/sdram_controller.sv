@@ -158,8 +158,6 @@ module sdram_controller #(
       refresh_left    <= '0;
       initialized     <= 1'b0;
       command         <= CMD_NOP;
-      command_bank    <= '0;
-      command_address <= '0;
       bank_open       <= '0;
       bank_wait       <= '0;
       bank_rcd        <= '0;
@@ -263,7 +261,6 @@ module sdram_controller #(
             state <= INIT_PRECHARGE;
         INIT_PRECHARGE: begin
           command            <= CMD_PRECHARGE;
-          command_address    <= 13'b0_0100_0000_0000;
           wait_count         <= 15'(T_RP);
           wait_done          <= 15'(T_RP) == 0;
           refresh_left       <= 4'(warm ? 2 : INIT_REFRESHES);
@@ -273,8 +270,6 @@ module sdram_controller #(
           if (wait_done) begin
             if (refresh_left == 0) begin
               command         <= CMD_MODE;
-              command_bank    <= '0;
-              command_address <= MODE;
               wait_count      <= 15'(T_MRD);
               wait_done       <= 15'(T_MRD) == 0;
               state           <= INIT_MODE;
@@ -297,7 +292,6 @@ module sdram_controller #(
           if (all_settled) begin
             if (bank_open != 0) begin
               command         <= CMD_PRECHARGE;
-              command_address <= 13'b0_0100_0000_0000;
               bank_open       <= '0;
               wait_count      <= 15'(T_RP);
               wait_done       <= 15'(T_RP) == 0;
@@ -321,8 +315,6 @@ module sdram_controller #(
             state <= REFRESH_CLOSE;
           end else if (burst_legal) begin
             command         <= current_write ? CMD_WRITE : CMD_READ;
-            command_bank    <= current_bank;
-            command_address <= {2'b00, last_burst, 1'b0, current_burst, 3'b000};
             burst_wait      <= 4'(BURST - 1);
             burst_done      <= 4'(BURST - 1) == 0;
             if (current_write) begin
@@ -349,8 +341,6 @@ module sdram_controller #(
             mid_page      <= !last_burst;
           end else if (activate_current) begin
             command                 <= CMD_ACTIVE;
-            command_bank            <= current_bank;
-            command_address         <= current_row;
             bank_open[current_bank]      <= 1'b1;
             bank_wait[current_bank]      <= 4'(T_RC);
             bank_rcd[current_bank]       <= 2'(T_RCD - 1);
@@ -362,8 +352,6 @@ module sdram_controller #(
             rrd_done                     <= 2'(T_RRD - 1) == 0;
           end else if (activate_next) begin
             command              <= CMD_ACTIVE;
-            command_bank         <= next_bank;
-            command_address      <= next_row;
             bank_open[next_bank]      <= 1'b1;
             bank_wait[next_bank]      <= 4'(T_RC);
             bank_rcd[next_bank]       <= 2'(T_RCD - 1);
@@ -388,6 +376,34 @@ module sdram_controller #(
         next_valid    <= page_valid && page_ready;
       end
     end
+
+  // bank and address beside the command
+  // They are chosen without the full decision, because the pins ignore them under a NOP. A burst
+  // takes the current page, an activate the current page if its bank may open, else the next.
+  wire open_current = current_valid && !bank_open[current_bank] && bank_wait_done[current_bank];
+
+  always_ff @(posedge clk)
+    case (state)
+      INIT_PRECHARGE, REFRESH_CLOSE: begin
+        command_bank    <= '0;
+        command_address <= 13'b0_0100_0000_0000;
+      end
+      INIT_REFRESH: begin
+        command_bank    <= '0;
+        command_address <= MODE;
+      end
+      default:
+        if (burst_legal) begin
+          command_bank    <= current_bank;
+          command_address <= {2'b00, last_burst, 1'b0, current_burst, 3'b000};
+        end else if (open_current) begin
+          command_bank    <= current_bank;
+          command_address <= current_row;
+        end else begin
+          command_bank    <= next_bank;
+          command_address <= next_row;
+        end
+    endcase
 
   // refresh requests
   logic [3:0] owed_next;

@@ -55,11 +55,20 @@ module sdram_entry_fifo #(
   wire [P-1:0]  write_after = write_pointer + 1'b1;
   wire [P-1:0]  free_now    = P'(DEPTH) - (write_pointer - from_gray(read_gray_synced));
 
+  // A taken word is written to the memory a cycle later, from flops, and the pointer is published
+  // with it.
+  logic                    pending = 1'b0;
+  logic [WIDTH-1:0]        pending_data;
+  logic [ADDRESS_BITS-1:0] pending_address;
+
   always_ff @(posedge write_clk) begin
-    if (write_taken)
-      memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+    pending         <= write_taken;
+    pending_data    <= write_data;
+    pending_address <= write_pointer[ADDRESS_BITS-1:0];
+    if (pending)
+      memory[pending_address] <= pending_data;
+    write_gray    <= to_gray(write_pointer);
     write_pointer <= write_taken ? write_after : write_pointer;
-    write_gray    <= write_taken ? to_gray(write_after) : write_gray;
     free          <= write_taken ? free_now - 1'b1 : free_now;
     room          <= write_taken ? free_now > 1 : free_now != 0;
   end

@@ -71,16 +71,31 @@ module skn_sdram #(
   // local reset copies
   // The domain reset arrives from across the die, so each unit takes its own copy. A copy is
   // asserted with the reset and released one cycle after it.
-  (* keep *) logic rst_controller = 1'b1;
-  (* keep *) logic rst_upload = 1'b1;
-  (* keep *) logic rst_loader = 1'b1;
-  (* keep *) logic rst_entries = 1'b1;
+  // The copies are kept apart, or yosys would merge them into one.
+  logic rst_controller = 1'b1;
+  logic rst_upload = 1'b1;
+  logic rst_loader = 1'b1;
+  logic rst_entries = 1'b1;
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      {rst_controller, rst_upload, rst_loader, rst_entries} <= '1;
-    else
-      {rst_controller, rst_upload, rst_loader, rst_entries} <= '0;
+    if (rst) rst_controller <= 1'b1;
+    else     rst_controller <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rst_upload <= 1'b1;
+    else     rst_upload <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rst_loader <= 1'b1;
+    else     rst_loader <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rst_entries <= 1'b1;
+    else     rst_entries <= 1'b0;
 
   // switch command from ctrl
   logic [65:0] command;
