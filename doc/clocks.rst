@@ -264,6 +264,7 @@ at grade 8 from the periods of the two domains (rx 11.667 ns, tx 11.667 ns, core
                                                                                 assertion)
 24  tx        core   rst_tx into the core reset                   reset sync    none (async
                                                                                 assertion)
+25  sdram     core   Credit hold while a switch or load runs      two-flop      D 11.1 ns
 ==  ========  =====  ===========================================  ============  ===========
 
 Two rules keep the gray crossings sound. A gray-coded pointer or counter must advance by at most

@@ -15,7 +15,6 @@ module sdram_upload #(
   output logic [14:0]  page_address,
   input  logic         page_done,
   input  logic         write_fetch,
-  input  logic [8:0]   write_column,
   output logic [31:0]  write_data,
   output logic         write_mask,
 
@@ -138,7 +137,18 @@ module sdram_upload #(
 
   // A copy of the written page's vector, a cycle late, which is long before the controller's
   // first fetch of the page.
+  // The controller fetches a page whole and in column order, so the column is counted here, where
+  // the buffer and the mask multiplexer start at local flops.
   logic [127:0] write_received;
+  logic [8:0]   write_column;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      write_column <= '0;
+    else if (start_write)
+      write_column <= '0;
+    else if (write_fetch)
+      write_column <= write_column + 1'b1;
 
   always_ff @(posedge clk) begin
     write_received <= received[write_page];

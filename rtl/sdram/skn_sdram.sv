@@ -129,14 +129,13 @@ module skn_sdram #(
   logic        read_allow, read_burst, read_valid;
   logic [31:0] read_data;
   logic        write_fetch, write_mask;
-  logic [8:0]  write_column;
   logic [31:0] write_word;
 
   sdram_controller #(.POWER_UP(POWER_UP), .PADS(PADS)) controller (
     .clk, .rst(rst_controller), .initialized,
     .page_valid, .page_ready, .page_write, .page_address, .page_bursts, .page_done,
     .read_allow, .read_burst, .read_valid, .read_data,
-    .write_fetch, .write_column, .write_data(write_word), .write_mask,
+    .write_fetch, .write_column(), .write_data(write_word), .write_mask,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
     .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
   );
@@ -151,7 +150,7 @@ module skn_sdram #(
   sdram_upload upload (
     .clk, .rst(rst_upload), .upload_valid, .upload_ready, .upload_data,
     .page_valid(upload_page_valid), .page_ready(page_ready && upload_writing),
-    .page_address(upload_page_address), .page_done, .write_fetch, .write_column,
+    .page_address(upload_page_address), .page_done, .write_fetch,
     .write_data(write_word), .write_mask, .switch_hold, .switch_flush, .settled(upload_settled),
     .writing(upload_writing), .busy(upload_busy_local), .image(upload_image_local)
   );
