@@ -92,6 +92,8 @@ module sdram_controller #(
   logic [3:0][1:0]  bank_rcd;
   logic [3:0][2:0]  bank_ras;
   logic [3:0]       bank_wait_done, bank_rcd_done, bank_ras_done;
+  logic [3:0]       bank_ready;   // open and past tRCD
+  logic [3:0]       bank_closed;  // closed and past its wait
   logic [1:0]       rrd_wait;
   logic [3:0]       burst_wait;
   logic [3:0]       turn_wait;
@@ -124,13 +126,11 @@ module sdram_controller #(
   // An open bank always holds the row of the current page or of the next one, because every page
   // closes its row with its last burst and only the next page's own bank opens early. The open
   // flag of the current bank therefore says that its row is open.
-  wire burst_legal   = current_valid && bank_open[current_bank] && bank_rcd_done[current_bank] &&
-                       burst_done && (current_write ? turn_done : read_allow);
-  wire activate_current = current_valid && !bank_open[current_bank] && bank_wait_done[current_bank] &&
-                          rrd_done;
+  wire burst_legal   = current_valid && bank_ready[current_bank] && burst_done &&
+                       (current_write ? turn_done : read_allow);
+  wire activate_current = current_valid && bank_closed[current_bank] && rrd_done;
   wire activate_next = next_valid && current_valid && next_bank != current_bank &&
-                       !bank_open[next_bank] && bank_wait_done[next_bank] && rrd_done &&
-                       !refresh_owed_any;
+                       bank_closed[next_bank] && rrd_done && !refresh_owed_any;
   wire refresh_due   = refresh_owed_any && (!mid_page || refresh_urgent);
 
   logic all_settled;
@@ -159,6 +159,8 @@ module sdram_controller #(
       initialized     <= 1'b0;
       command         <= CMD_NOP;
       bank_open       <= '0;
+      bank_ready      <= '0;
+      bank_closed     <= '1;
       bank_wait       <= '0;
       bank_rcd        <= '0;
       bank_ras        <= '0;
@@ -201,10 +203,12 @@ module sdram_controller #(
         if (!bank_wait_done[b]) begin
           bank_wait[b]      <= bank_wait[b] - 1'b1;
           bank_wait_done[b] <= bank_wait[b] == 1;
+          bank_closed[b]    <= !bank_open[b] && bank_wait[b] == 1;
         end
         if (!bank_rcd_done[b]) begin
           bank_rcd[b]      <= bank_rcd[b] - 1'b1;
           bank_rcd_done[b] <= bank_rcd[b] == 1;
+          bank_ready[b]    <= bank_open[b] && bank_rcd[b] == 1;
         end
         if (!bank_ras_done[b]) begin
           bank_ras[b]      <= bank_ras[b] - 1'b1;
@@ -293,6 +297,8 @@ module sdram_controller #(
             if (bank_open != 0) begin
               command         <= CMD_PRECHARGE;
               bank_open       <= '0;
+              bank_ready      <= '0;
+              bank_closed     <= bank_wait_done;
               wait_count      <= 15'(T_RP);
               wait_done       <= 15'(T_RP) == 0;
             end
@@ -330,6 +336,8 @@ module sdram_controller #(
             end
             if (last_burst) begin
               bank_open[current_bank]      <= 1'b0;
+              bank_ready[current_bank]     <= 1'b0;
+              bank_closed[current_bank]    <= 1'b0;
               bank_wait[current_bank]      <= current_write ? 4'(BURST - 1 + T_WR + T_RP + 1) :
                                                               4'(BURST + T_RP + 1);
               bank_wait_done[current_bank] <= 1'b0;
@@ -342,6 +350,8 @@ module sdram_controller #(
           end else if (activate_current) begin
             command                 <= CMD_ACTIVE;
             bank_open[current_bank]      <= 1'b1;
+            bank_ready[current_bank]     <= 2'(T_RCD - 1) == 0;
+            bank_closed[current_bank]    <= 1'b0;
             bank_wait[current_bank]      <= 4'(T_RC);
             bank_rcd[current_bank]       <= 2'(T_RCD - 1);
             bank_ras[current_bank]       <= 3'(T_RAS);
@@ -353,6 +363,8 @@ module sdram_controller #(
           end else if (activate_next) begin
             command              <= CMD_ACTIVE;
             bank_open[next_bank]      <= 1'b1;
+            bank_ready[next_bank]     <= 2'(T_RCD - 1) == 0;
+            bank_closed[next_bank]    <= 1'b0;
             bank_wait[next_bank]      <= 4'(T_RC);
             bank_rcd[next_bank]       <= 2'(T_RCD - 1);
             bank_ras[next_bank]       <= 3'(T_RAS);
@@ -380,7 +392,7 @@ module sdram_controller #(
   // bank and address beside the command
   // They are chosen without the full decision, because the pins ignore them under a NOP. A burst
   // takes the current page, an activate the current page if its bank may open, else the next.
-  wire open_current = current_valid && !bank_open[current_bank] && bank_wait_done[current_bank];
+  wire open_current = current_valid && bank_closed[current_bank];
 
   always_ff @(posedge clk)
     case (state)
