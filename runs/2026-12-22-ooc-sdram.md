@@ -57,6 +57,11 @@ loader FIFO computes its pointer and free count for both outcomes of a write, ke
 room flag and writes its memory a cycle after the take, from flops, publishing the pointer with it.
 The status and command handshakes copy on every round trip instead of comparing 110 and 66 bits.
 
+In the whole-design netlist (`sh flow/synth.sh` on ce48b63) the unit takes 1,987 LUT4 and 2,535
+flip-flops against 1,469 and 1,960 before, inside its 2,200-LUT row of the budget. Most of the
+growth is the upload port's input register and two slots (450 flip-flops) and the second received
+vector with its copy.
+
 The SDRAM testbench gives the same figures before and after (LOAD_CYCLES 67,162, upload of 256 KB
 at 486 MB/s, the same switch waits) at both board corners, and its model reports no timing error.
 
