@@ -1,5 +1,6 @@
 module skn_sdram #(
-  parameter int POWER_UP = 25000
+  parameter int POWER_UP = 25000,
+  parameter bit PADS = 1'b1
 ) (
   input  logic         clk,
   input  logic         clk_shifted,
@@ -58,14 +59,48 @@ module skn_sdram #(
 );
 
   // forwarded clocks, one per device
-  for (genvar device = 0; device < 2; device++) begin : forward
-    ODDRX1F clock_out (.SCLK(clk_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clock[device]));
+  // without pads (out of context) there is nowhere to put the output DDR cells
+  if (PADS) begin : forward
+    for (genvar device = 0; device < 2; device++) begin : device_clock
+      ODDRX1F clock_out (.SCLK(clk_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clock[device]));
+    end
+  end else begin : no_forward
+    assign sdram_clock = '0;
   end
+
+  // local reset copies
+  // The domain reset arrives from across the die, so each unit takes its own copy. A copy is
+  // asserted with the reset and released one cycle after it.
+  // The copies are kept apart, or yosys would merge them into one.
+  logic rst_controller = 1'b1;
+  logic rst_upload = 1'b1;
+  logic rst_loader = 1'b1;
+  logic rst_entries = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rst_controller <= 1'b1;
+    else     rst_controller <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rst_upload <= 1'b1;
+    else     rst_upload <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rst_loader <= 1'b1;
+    else     rst_loader <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rst_entries <= 1'b1;
+    else     rst_entries <= 1'b0;
 
   // switch command from ctrl
   logic [65:0] command;
 
-  skn_handshake #(.WIDTH(66), .INITIAL({1'b0, 8'd0, 1'b0, {4{14'h3FFF}}})) command_copy (
+  skn_handshake #(.WIDTH(66), .INITIAL({1'b0, 8'd0, 1'b0, {4{14'h3FFF}}}), .ALWAYS(1'b1)) command_copy (
     .source_clk(ctrl_clk), .source_data({switch_toggle, switch_image, switch_mapping, switch_limit}),
     .destination_clk(clk), .destination_data(command), .destination_update()
   );
@@ -94,14 +129,13 @@ module skn_sdram #(
   logic        read_allow, read_burst, read_valid;
   logic [31:0] read_data;
   logic        write_fetch, write_mask;
-  logic [8:0]  write_column;
   logic [31:0] write_word;
 
-  sdram_controller #(.POWER_UP(POWER_UP)) controller (
-    .clk, .rst, .initialized,
+  sdram_controller #(.POWER_UP(POWER_UP), .PADS(PADS)) controller (
+    .clk, .rst(rst_controller), .initialized,
     .page_valid, .page_ready, .page_write, .page_address, .page_bursts, .page_done,
     .read_allow, .read_burst, .read_valid, .read_data,
-    .write_fetch, .write_column, .write_data(write_word), .write_mask,
+    .write_fetch, .write_column(), .write_data(write_word), .write_mask,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
     .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
   );
@@ -114,9 +148,9 @@ module skn_sdram #(
   logic [7:0]  upload_image_local;
 
   sdram_upload upload (
-    .clk, .rst, .upload_valid, .upload_ready, .upload_data,
+    .clk, .rst(rst_upload), .upload_valid, .upload_ready, .upload_data,
     .page_valid(upload_page_valid), .page_ready(page_ready && upload_writing),
-    .page_address(upload_page_address), .page_done, .write_fetch, .write_column,
+    .page_address(upload_page_address), .page_done, .write_fetch,
     .write_data(write_word), .write_mask, .switch_hold, .switch_flush, .settled(upload_settled),
     .writing(upload_writing), .busy(upload_busy_local), .image(upload_image_local)
   );
@@ -134,12 +168,12 @@ module skn_sdram #(
   logic [31:0]  cycles;
 
   sdram_loader loader (
-    .clk, .rst, .initialized,
+    .clk, .rst(rst_loader), .initialized,
     .command_toggle(command[65]), .command_image(command[64:57]), .command_mapping(command[56]),
     .command_limit(command[55:0]),
     .done_toggle, .refused, .aborted, .active_image(image), .load_busy(busy), .load_cycles(cycles),
     .started_toggle, .credit_hold, .active_sizes(sizes),
-    .core_reset(core_reset_synced), .core_empty(core_empty_synced), .core_epoch(core_epoch_synced),
+    .core_reset_synced, .core_empty_synced, .core_epoch(core_epoch_synced),
     .switch_hold, .switch_flush, .upload_settled,
     .page_valid(loader_page_valid), .page_ready(page_ready && !upload_writing),
     .page_address(loader_page_address), .page_bursts(loader_page_bursts), .page_done,
@@ -156,7 +190,7 @@ module skn_sdram #(
   // status to ctrl
   logic [109:0] status;
 
-  skn_handshake #(.WIDTH(110)) status_copy (
+  skn_handshake #(.WIDTH(110), .ALWAYS(1'b1)) status_copy (
     .source_clk(clk),
     .source_data({sizes, done_toggle, refused, aborted, image, busy, upload_busy_local,
                   upload_image_local, cycles, started_toggle}),
@@ -186,7 +220,7 @@ module skn_sdram #(
   logic         loading;
 
   sdram_entry_fifo #(.WIDTH(144), .ADDRESS_BITS(4)) entry_fifo (
-    .write_clk(clk), .write_reset(rst), .write_valid(fifo_valid), .write_ready(fifo_ready),
+    .write_clk(clk), .write_reset(rst_entries), .write_valid(fifo_valid), .write_ready(fifo_ready),
     .write_data(fifo_data), .write_free(fifo_free),
     .read_clk(core_clk), .read_reset(rst_core), .read_valid(entry_valid), .read_ready(entry_ready),
     .read_data(entry_word)
