@@ -184,7 +184,7 @@ module skn_async_fifo #(
     assign memory_ready   = stage_ready[0];
     assign stage_ready[READ_STAGES] = read_ready;
 
-    for (genvar k = 0; k < READ_STAGES; k++) begin : stage
+    for (genvar k = 0; k < READ_STAGES; k++) begin : level
       logic             output_valid = 1'b0, spare = 1'b0;
       logic [WIDTH-1:0] output_data, spare_data;
 
