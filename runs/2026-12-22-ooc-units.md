@@ -129,6 +129,43 @@ Every limiting path is mostly routing, between 0.9 and 4.2 ns of logic in 8.2 to
 static placer spreads these units, and the spread between seeds of one netlist is up to 16 MHz
 (parser 105.89 to 121.94).
 
+## Whole design
+
+`sh flow/synth.sh` on the tree of be41ca0, then `GRADE=8 SEED=1 sh flow/pnr.sh` and the same with
+`SEED=2`, side by side, with the committed defaults (layout "sides", router1). Seed 1 routed in
+2,015 s. Seed 2 still had 172,678 arcs open after 2,572 s of routing and was stopped.
+
+| Clock | Target MHz | 471799b, seed 1 | be41ca0, seed 1 |
+|---|---|---|---|
+| core | 90.00 | 59.15 | 63.74 |
+| rx word | 85.73 | 94.26 | 103.11 |
+| tx word | 85.73 | 101.94 | 104.06 |
+| ctrl | 50.00 | 68.26 | 58.61 |
+| sdram | 125.00 | 60.36 | 54.87 |
+
+```
+ERROR: Max frequency for clock    '$glbnet$core_clk': 63.74 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock      '$glbnet$rx_clk': 103.11 MHz (PASS at 85.73 MHz)
+Info: Max frequency for clock      '$glbnet$tx_clk': 104.06 MHz (PASS at 85.73 MHz)
+nextpnr routing: router1, 2015 s, exit 1
+```
+
+The worst core path is now the search loop, from a lane's request valid through the store's port
+stage and the arbiters of banks 12 and 13 (15.69 ns, 2.91 ns of logic), and no longer the row
+FIFO's read into the credit hold. The rx word clock is limited by the
+epoch handshake's update through the frame decision into the row FIFO's write pointer enable
+(9.69 ns, 8.40 ns routing), the tx word clock by the word sender (9.61 ns). Packing gave 68,041
+logic cells and 37,220 flops (67,417 and 36,002 at 471799b). The ctrl clock, still above its 50
+MHz, is limited by the schema check (17.06 ns), and the sdram clock misses as before. Both are
+outside this work.
+
+The crossing check reported 789 problems, 72 more than at 471799b. The extra ones were the inputs
+of the FIFO's first read stage, which it took for the first flop of a synchronizer because the
+stage was named `stage[0]`. The stages are now named `level` (d81fd1f). With the names of the
+routed design changed in the same way, the check gives the 717 problems of 471799b (the
+hand-built crossings and bound M of the two FIFOs whose write clocks miss) and accepts the 144
+row FIFO inputs as FIFO data. The design was not routed again after the rename.
+
 ## Tests
 
 `make lint`, `make tb-link`, `sh tb/core/run_tests.sh` (30 of 30) and `sh tb/top/run.sh smoke
@@ -159,5 +196,5 @@ scenario result. The same set on the same binary passed when run again.
   across the unit.
 * Reorder: `allocate_ready` is a count compare that the parser's start waits on. In the whole design
   that path continues through the parser into the reorder tables.
-* The whole design was not placed and routed again with these changes within this run.
+* Only seed 1 of the whole design was routed with these changes.
 * No OOC run was made at 12faa77, so the first column already includes the first fixes.
