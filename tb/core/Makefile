@@ -3,7 +3,7 @@ BUILD    ?= $(ROOT)/build/core
 PACKAGES := $(ROOT)/rtl/common/skn_pkg.sv $(ROOT)/rtl/core/core_pkg.sv
 UNITS    := $(ROOT)/rtl/core/key_layout.sv $(ROOT)/rtl/core/row_parser.sv \
             $(ROOT)/rtl/core/key_packer.sv $(ROOT)/rtl/core/admission.sv \
-            $(ROOT)/rtl/core/reorder_buffer.sv $(ROOT)/rtl/core/skn_core.sv
+            $(ROOT)/rtl/core/reorder_buffer.sv $(ROOT)/rtl/core/skn_core.sv $(ROOT)/rtl/common/skn_sync.sv
 SEARCH   ?= $(ROOT)/tb/core/search_core_model.sv
 VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
                    -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --x-assign unique \
