@@ -414,21 +414,57 @@ bus of the group it addressed through a 4:1 mux of its own. A lane then corrects
 the next address. Decoding in the 12 lanes instead of the 32 banks saves 20 decoders (about 9,000
 LUTs at the 466 LUT4 of section "Top table") for a return path 7% wider.
 
-Arbitration has two levels in one cycle:
+A probe passes through these stages, counted from the cycle R in which its request is on the bus:
+
+===========  ===========  ===========================================================================
+Cycle        Stage        Work
+===========  ===========  ===========================================================================
+R-2          Choice       The lane chooses its oldest candidate context and clears its ready flag.
+R-1          Issue        The lane reads the context's bank and row into its request register.
+R            Port stage   Of the lanes of one port that address one group, one goes on. The result
+                          is registered for the bank stage.
+R+1          Bank stage   Each bank's arbiter grants one port from the registered requests and
+                          drives the EBR's read enable and row. Its grant is registered beside the
+                          bank.
+R+2          Outcome      Each bus takes the registered grant of the bank it selects. The lane learns
+                          its grant or loss, and the bus pointer moves. The EBR word is out, and the
+                          group's 8:1 mux takes it into the bus register.
+R+3          Lane mux     The lane's 4:1 mux takes the bus of its group into the lane.
+R+4 to R+7   Decision     Syndrome, correction, compare, and in R+7 the decision and the next
+                          address.
+===========  ===========  ===========================================================================
+
+Arbitration has two levels, in consecutive cycles:
 
 #. Port stage. Of the lanes of one port that address banks of the same group, one goes on. Each
    bus, that is each group and port, has a pointer that names the lane that comes first, and the
    others follow in lane order, wrapping round (with the pointer at the port's second lane the
-   order is second, third, first). Every pointer resets to the port's first lane. The pointer moves past a lane when that lane is granted a bank of
-   the group, at the same clock edge as the bank arbiter's pointer.
-#. Bank stage. Each bank's read port grants one of the four ports per cycle in round-robin order,
-   and its pointer moves past the port granted. The pointer resets to port 0. A write to the bank
-   takes the read slot.
+   order is second, third, first). Every pointer resets to the port's first lane. The stage
+   registers, for every bank, the ports that request it, the row of each port's winner in each
+   group, the urgent flag, and for every bus the bank that its winner addressed.
+#. Bank stage. Each bank's arbiter, placed beside its bank, grants one of the four ports from the
+   registered requests in round-robin order. Its pointer moves past the port granted, and it
+   resets to port 0. The grant drives the EBR's read port directly, so the EBR's own address
+   register is the stage's register, and the grant is also registered beside the bank. A write to
+   the bank in the cycle of the bank stage takes the read slot.
 
-A scrub read that has been forced (section "Errors and scrubbing") is urgent: it comes first in
-the port stage and at its bank, and only a write to the bank can hold it back. Without this a read
-that is offered only in some cycles can lose to the round robins for ever, which the pipeline model
-found.
+In cycle R+2 each bus takes the registered grant of its port at the bank that the bus selects. A
+lane is granted when it won the port stage and its bus was granted. A bus pointer moves past the
+lane granted on it at the end of R+2, from that registered grant. The port stages of R+1 and R+2
+therefore still see the pointer as it was before the grant. No path runs from a pointer through the
+port stage, a bank arbiter and back in one cycle.
+
+A scrub read that has been forced (section "Errors and scrubbing") is urgent. The flag travels with
+the request into the bank stage's registers. The read comes first in the port stage and at its bank,
+and only a write to the bank can hold it back. Without this a read that is offered only in some
+cycles can lose to the round robins for ever, which the pipeline model found.
+
+A lane chooses one cycle ahead of its issue. The candidates of a choice are the ready contexts and
+the context whose probe is in its decision cycle (R+7), unless that probe is the lookup's last level.
+If the decision ends the lookup, the issue stage drops the choice, and the lane issues nothing in
+that cycle. A probe that continues can therefore be requested again in R+9, two cycles after its
+decision. The choice needs only the ready flags and the age order, and the LUT RAM read of the
+chosen context is in the issue stage of the next cycle.
 
 A lane takes the base and size of its lookup's dictionary with the dispatch and keeps them with
 the context, so the descriptor registers do not reach the lanes. A lane corrects a word with the
@@ -441,19 +477,37 @@ the muxes of a slice can sit by their EBRs. These copies are built from flop cel
 (``search_copies``), because synthesis merges registers that share their input even when they
 carry a keep attribute.
 
-A lane that loses at either level replays. Two lanes of one port are never granted banks of one group in one cycle, so one bus never
-carries two words. A pointer that moves on every conflict instead of every grant lets the period
-of a bank's round robin lock onto one lane of a port, which then keeps winning while the other
-waits. One pointer for all four buses of a port starves a lane in the same way when a port-mate is
-granted in another group in every cycle.
+A lane that loses at either level replays. Two lanes of one port are never granted banks of one
+group in one cycle, so one bus never carries two words. A pointer that moves on every conflict
+instead of every grant lets the period of a bank's round robin lock onto one lane of a port, which
+then keeps winning while the other waits. One pointer for all four buses of a port starves a lane
+in the same way when a port-mate is granted in another group in every cycle.
+
+The registers that carry a probe from the lane's request to its outcome are:
+
+===============================  ==============  ==========================================================
+Register                         Count           Content
+===============================  ==============  ==========================================================
+Choice                           1 per lane      Chosen context, and whether one was chosen
+Request                          1 per lane      Valid, bank, row, context, scrub and urgent flags
+Bank request                     32 x 4 bits     Ports that request each bank, after the port stage
+Port row                         4 x 4 x 9 bits  Row of each port's winner in each group
+Urgent                           32              Urgent scrub read for each bank
+Bus select                       4 x 4 x 3 bits  Bank of each bus, in copies for the muxes of each slice
+Port won                         2 x 12          Whether each lane won its port stage, for R+1 and R+2
+Grant                            32 x 4 bits     Port granted by each bank, beside the bank
+===============================  ==============  ==========================================================
 
 The return path costs 4 groups x 4 buses x 137 bits x 4 LUT4 for the 8:1 muxes plus
 12 lanes x 137 bits x 2 LUT4 for the 4:1 muxes, 12,056 LUT4, against 27,948 for a full 32:1 path
 for each lane. The price is more replays. In the search-core testbench on uniform keys the replays
 rose from 5,690 with the full path to 16,022 with ports of three, at 0.917 and 0.915 lookups per
-cycle.
+cycle. Those figures were measured when a lost probe could be requested again 3 cycles after its
+request. It now waits 5 cycles, which adds 2 cycles to each replay.
 
-The probe loop, from a request to the next request of the same context, takes at most 9 cycles.
+The probe loop, from a request to the next request of the same context, takes at least 9 cycles
+when the probe is granted and 5 when it loses. A dispatched lookup is a candidate from the cycle
+after its dispatch and is requested two cycles later.
 
 =====================================================  ==========  ==========
 At the core clock                                      90 MHz      70 MHz
@@ -467,31 +521,37 @@ Parser occupancy, one row per 4 cycles                 71%         91%
 =====================================================  ==========  ==========
 
 The replay fractions are estimates for uniform keys. They are to be replaced by the counts of the
-full-length runs.
+full-length runs. A choice that its decision drops costs its lane one issue slot, at most once a
+lookup, which at 0.71 lookups per cycle over 12 lanes is at most 6% of a lane's slots.
 
 The pipeline follows these rules, which the pipeline model of the protocol models document checks
 at its reduced size:
 
-* A probe picked in cycle t is presented to the arbiters in t+1, and its lane learns the outcome
-  in t+2. A lost probe can be picked again in t+3, and the lane may issue other contexts in
-  between.
-* A bus pointer moves past the lane granted on its bus, and a bank arbiter's pointer past the
-  port granted. A scrub read competes like a probe until it is forced, and is then urgent.
-* The scrub read goes through lane 0, in a cycle with no ready probe there or in the forced slot.
+* A lane chooses a context in cycle R-2 and issues it in R-1. The request is on the bus in R, the
+  bank stage decides in R+1, and the lane learns the outcome in R+2. A lost probe is a candidate
+  again in R+3, and the lane may issue other contexts in between.
+* A probe in its decision cycle is a candidate when a further level exists. The issue stage drops
+  the choice when the decision ends the lookup.
+* A bus pointer moves past the lane granted on its bus in R+2, from the registered grant, and a
+  bank arbiter's pointer moves past the port granted in R+1. A scrub read competes like a probe
+  until it is forced, and is then urgent at both levels.
+* The scrub read goes through lane 0. It is taken into the issue stage in the cycle after a choice
+  that found no candidate there, or in the forced slot. A forced read displaces the context chosen
+  for that cycle, which is a candidate again in the next cycle.
 * The search core has one result port. Finished lookups wait for it in round-robin lane order and
   keep their context until their result is taken.
-* A probe result, a freed context and a freed reorder slot are usable from the next cycle, with no
-  bypass.
+* A probe result, a freed context and a freed reorder slot are usable from the next cycle. The
+  choice of a probe in its decision cycle is the only bypass.
 * A reorder slot's done bits are set at allocation for the columns without a lookup (nulls and
   non-string columns) and cleared for the others, because stale bits would release a row before
   its lookup returns.
 
 A fixed-priority arbiter would let one lane hold a bank for ever. At the pipeline model's reduced
 size that cannot be told from the round robin, so the round robin's bounds rest on the starvation
-runs of the store testbench. At that size the model bounds the oldest row's release at 27 cycles
-and a scrub read's wait at 2 x FORCE + 5 cycles for an odd forced-slot threshold FORCE and
-2 x FORCE + 4 for an even one. For the 4,096 cycles of the RTL that gives 8,196 cycles, plus any
-cycles in which writes hold the bank, a figure derived and not run.
+runs of the store testbench. At that size the model bounds the oldest row's release at 35 cycles
+and a scrub read's wait at 5 x (FORCE + 1) / 2 + 4 cycles for an odd forced-slot threshold FORCE
+and 5 x FORCE / 2 + 5 for an even one. For the 4,096 cycles of the RTL that gives 10,245 cycles,
+plus any cycles in which writes hold the bank, a figure derived and not run.
 
 Reorder buffer and key packer
 -----------------------------

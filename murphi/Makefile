@@ -8,9 +8,10 @@ LIVENESS_OFF := -e '/^liveness/,+1d'
 RUNS := link_lossy link_duplicate_retransmit link_flush link_unlock link_liveness pipeline pipeline_deep
 FAILS := link_status_sequenced link_credit_delta link_rx_fifo_flush link_epoch_at_rx \
         pipeline_stale_done pipeline_no_urgent_scrub pipeline_tight_bound pipeline_tight_scrub_bound \
-        pipeline_no_port_stage
+        pipeline_no_port_stage pipeline_grant_skew
 
 CASES := ../tests/cases/protocol
+COMMA := ,
 
 .PHONY: all runs fails cases $(RUNS) $(FAILS)
 
@@ -45,10 +46,11 @@ $(eval $(call check,link_rx_fifo_flush,link,-e 's/^  LOSSES: .*/  LOSSES: 0;/' -
 $(eval $(call check,link_epoch_at_rx,link,-e 's/^  LOSSES: .*/  LOSSES: 0;/' -e 's/^  FLUSHES: .*/  FLUSHES: 1;/' -e 's/^  EPOCH_CHECK_AT_RX: .*/  EPOCH_CHECK_AT_RX: 1;/' $(LIVENESS_OFF),,row accepted during a switch))
 
 # lane, arbiter and reorder pipeline
-$(eval $(call check,pipeline,pipeline,-e '',,))
-$(eval $(call check,pipeline_deep,pipeline,-e 's/^  SLOTS: .*/  SLOTS: 4;/' -e 's/^  ROWMOD: .*/  ROWMOD: 8;/',--bound 13 --threads 4,))
+$(eval $(call check,pipeline,pipeline,-e '',--threads 4,))
+$(eval $(call check,pipeline_deep,pipeline,-e 's/^  SLOTS: .*/  SLOTS: 4;/' -e 's/^  ROWMOD: .*/  ROWMOD: 8;/' -e '/cover "urgent scrub read takes its bank/$(COMMA)/endexists;/d',--bound 14 --threads 8,))
 $(eval $(call check,pipeline_stale_done,pipeline,-e 's/^  KEEP_DONE_BITS: .*/  KEEP_DONE_BITS: 1;/',,lookup already owns a context))
-$(eval $(call check,pipeline_no_urgent_scrub,pipeline,-e 's/^  NO_URGENT_SCRUB: .*/  NO_URGENT_SCRUB: 1;/' -e 's/^  SCRUB_BOUND: .*/  SCRUB_BOUND: 60;/',,bank not scrubbed within the bound))
-$(eval $(call check,pipeline_tight_bound,pipeline,-e 's/^  RELEASE_BOUND: .*/  RELEASE_BOUND: 26;/',,oldest row not released within the bound))
-$(eval $(call check,pipeline_tight_scrub_bound,pipeline,-e 's/^  SCRUB_BOUND: .*/  SCRUB_BOUND: 10;/',,bank not scrubbed within the bound))
+$(eval $(call check,pipeline_no_urgent_scrub,pipeline,-e 's/^  NO_URGENT_SCRUB: .*/  NO_URGENT_SCRUB: 1;/' -e 's/^  SCRUB_BOUND: .*/  SCRUB_BOUND: 60;/',--threads 4,bank not scrubbed within the bound))
+$(eval $(call check,pipeline_tight_bound,pipeline,-e 's/^  RELEASE_BOUND: .*/  RELEASE_BOUND: 34;/',--threads 4,oldest row not released within the bound))
+$(eval $(call check,pipeline_tight_scrub_bound,pipeline,-e 's/^  SCRUB_BOUND: .*/  SCRUB_BOUND: 13;/',,bank not scrubbed within the bound))
 $(eval $(call check,pipeline_no_port_stage,pipeline,-e 's/^  NO_PORT_STAGE: .*/  NO_PORT_STAGE: 1;/',,two words on one return bus))
+$(eval $(call check,pipeline_grant_skew,pipeline,-e 's/^  GRANT_SKEW: .*/  GRANT_SKEW: 1;/',,granted read not taken))

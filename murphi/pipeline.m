@@ -9,16 +9,18 @@ const
   SLOTS: 2;
   COLUMNS: 2;
   LEVELS: 2;
-  LATENCY: 3;
+  ARBITRATION: 3;
+  LATENCY: 1;
   ROWMOD: 4;
   FORCE: 3;
-  SCRUB_BOUND: 11;
-  RELEASE_BOUND: 27;
+  SCRUB_BOUND: 14;
+  RELEASE_BOUND: 35;
 
 -- variants, 0 for the design
   KEEP_DONE_BITS: 0;
   NO_PORT_STAGE: 0;
   NO_URGENT_SCRUB: 0;
+  GRANT_SKEW: 0;
 
 type
   lane_t: 0..LANES-1;
@@ -30,8 +32,10 @@ type
   slot_t: 0..SLOTS-1;
   column_t: 0..COLUMNS-1;
   row_t: 0..ROWMOD-1;
+  stage_t: 1..ARBITRATION;
+  owner_t: 0..LANES*CONTEXTS;
 
-  state_t: enum { FREE, READY, REPLAY, FLIGHT, FINISHED };
+  state_t: enum { FREE, READY, CHOSEN, REQUEST, FLIGHT, FINISHED };
 
   lookup_t: record
     state: state_t;
@@ -40,7 +44,8 @@ type
     row: row_t;
     level: 0..LEVELS-1;
     bank: bank_t;
-    timer: 1..LATENCY;
+    timer: stage_t;
+    passed: boolean;
   end;
 
   lane_table_t: record
@@ -69,17 +74,20 @@ type
     state: scrub_state_t;
     take: boolean;
     urgent: boolean;
-    won: boolean;
-    timer: 1..2;
+    passed: boolean;
+    timer: stage_t;
     waited: 0..FORCE;
     age: 0..SCRUB_BOUND;
     bank: bank_t;
   end;
 
+  -- owner is not in the RTL; it names the request that a bank granted, for the checks
   pipe_t: record
     lane: array [lane_t] of lane_table_t;
     port_first: array [group_t] of array [port_t] of share_t;
     bank_first: array [bank_t] of port_t;
+    bank_grant: array [bank_t] of 0..PORTS;
+    bank_owner: array [bank_t] of owner_t;
     result_pointer: lane_t;
     dispatch_pointer: lane_t;
     reorder: array [slot_t] of reorder_t;
@@ -90,6 +98,14 @@ type
     scrub: scrubber_t;
     idle_release: 0..RELEASE_BOUND;
     next_row: row_t;
+  end;
+
+  -- the request of a lane in one stage of arbitration
+  request_t: record
+    valid: boolean;
+    passed: boolean;
+    bank: bank_t;
+    owner: owner_t;
   end;
 
   -- per-cycle choices
@@ -133,16 +149,52 @@ begin
   return exists c: context_t do table.context[c].state = FREE endexists;
 end;
 
--- oldest ready context of a lane, CONTEXTS when none
+-- A returning probe with a level still to go can be chosen in its decision cycle, before the
+-- decision is known. If the lookup ends there, the choice is dropped in the next cycle.
+function candidate(var entry: lookup_t): boolean;
+begin
+  return entry.state = READY |
+         (entry.state = FLIGHT & entry.timer = 1 & entry.level < LEVELS-1);
+end;
+
+-- oldest candidate of a lane, CONTEXTS when none
 function pick(var table: lane_table_t): 0..CONTEXTS;
 begin
-  if table.context[table.older].state = READY then
+  if candidate(table.context[table.older]) then
     return table.older;
   end;
-  if table.context[(table.older + 1) % CONTEXTS].state = READY then
+  if candidate(table.context[(table.older + 1) % CONTEXTS]) then
     return (table.older + 1) % CONTEXTS;
   end;
   return CONTEXTS;
+end;
+
+function request_at(var pipe: pipe_t; l: lane_t; stage: stage_t): request_t;
+var
+  request: request_t;
+begin
+  undefine request;
+  request.valid := false;
+  for c: context_t do
+    if pipe.lane[l].context[c].state = REQUEST & pipe.lane[l].context[c].timer = stage then
+      request.valid := true;
+      request.bank := pipe.lane[l].context[c].bank;
+      request.owner := l * CONTEXTS + c;
+      if stage < ARBITRATION then
+        request.passed := pipe.lane[l].context[c].passed;
+      end;
+    end;
+  end;
+  if l = 0 & pipe.scrub.state = ISSUED & pipe.scrub.timer = stage then
+    assert !request.valid "two requests of one lane in one stage";
+    request.valid := true;
+    request.bank := pipe.scrub.bank;
+    request.owner := LANES * CONTEXTS;
+    if stage < ARBITRATION then
+      request.passed := pipe.scrub.passed;
+    end;
+  end;
+  return request;
 end;
 
 -- Rows are numbered from the next one to leave, so that states which differ only in the
@@ -183,6 +235,7 @@ begin
   end;
   for b: bank_t do
     p.bank_first[b] := 0;
+    p.bank_grant[b] := PORTS;
   end;
   p.result_pointer := 0;
   p.dispatch_pointer := 0;
@@ -219,11 +272,11 @@ rule "core clock"
 var
   o: pipe_t;
   chosen: array [lane_t] of 0..CONTEXTS;
-  requesting: array [lane_t] of boolean;
-  address: array [lane_t] of bank_t;
-  passed: array [lane_t] of boolean;
+  decided: array [lane_t] of request_t;
+  arbitrated: array [lane_t] of request_t;
+  requested: array [lane_t] of request_t;
   granted: array [lane_t] of boolean;
-  owner: array [bank_t] of 0..PORTS;
+  passed: array [lane_t] of boolean;
   winner: 0..PORTS;
   candidate: lane_t;
   port: port_t;
@@ -236,6 +289,7 @@ var
   lane: 0..LANES;
   released: boolean;
   finished: 0..LANES;
+  won: boolean;
 begin
   o := p;
 
@@ -288,7 +342,14 @@ begin
     exists l: lane_t do exists c: context_t do
       o.lane[l].context[c].state = FINISHED & l != finished endexists endexists;
 
-  -- probe returns after the fixed latency, a replayed probe is ready three cycles after issue
+  -- choice of the oldest candidate, issued from the next cycle
+  for l: lane_t do
+    chosen[l] := pick(o.lane[l]);
+    cover "two ready contexts in one lane"
+      forall c: context_t do o.lane[l].context[c].state = READY endforall;
+  end;
+
+  -- probe returns and decisions
   for l: lane_t do
     assert (exists c: context_t do exists d: context_t do
               c < d & o.lane[l].context[c].state = FLIGHT & o.lane[l].context[c].timer = 1 &
@@ -304,143 +365,42 @@ begin
         else
           outcome := (l = 0) ? outcome0 : ((l = 1) ? outcome1 : outcome2);
           if outcome = 0 | o.lane[l].context[c].level = LEVELS-1 then
+            cover "chosen probe ends in its decision cycle" chosen[l] = c;
             p.lane[l].context[c].state := FINISHED;
             undefine p.lane[l].context[c].level;
             undefine p.lane[l].context[c].bank;
           else
-            p.lane[l].context[c].state := READY;
+            cover "returning probe chosen in its decision cycle" chosen[l] = c;
+            p.lane[l].context[c].state := (chosen[l] = c) ? CHOSEN : READY;
             p.lane[l].context[c].level := o.lane[l].context[c].level + 1;
             p.lane[l].context[c].bank := outcome - 1;
           end;
           undefine p.lane[l].context[c].timer;
         end;
-      elsif o.lane[l].context[c].state = REPLAY then
-        if o.lane[l].context[c].timer > 1 then
-          p.lane[l].context[c].timer := o.lane[l].context[c].timer - 1;
-        else
-          p.lane[l].context[c].state := READY;
-          undefine p.lane[l].context[c].timer;
-        end;
+      elsif o.lane[l].context[c].state = READY & chosen[l] = c then
+        p.lane[l].context[c].state := CHOSEN;
       end;
     end;
   end;
 
-  -- scrub read outcome, seen two cycles after issue; the next read is pending at once
-  if o.scrub.state = ISSUED then
-    if o.scrub.timer > 1 then
-      p.scrub.timer := o.scrub.timer - 1;
-    else
-      p.scrub.state := READ;
-      undefine p.scrub.won;
-      undefine p.scrub.timer;
-      if o.scrub.won then
-        p.scrub.bank := (o.scrub.bank + 1) % BANKS;
-        p.scrub.waited := 0;
-        p.scrub.age := 0;
+  -- requests of each stage of arbitration
+  for l: lane_t do
+    decided[l] := request_at(o, l, 1);
+    arbitrated[l] := request_at(o, l, 2);
+    requested[l] := request_at(o, l, 3);
+  end;
+
+  -- Outcome at the lanes, from the grant registered beside each bank. The variant matches the
+  -- grant against the lane's next request, one stage behind.
+  for l: lane_t do
+    granted[l] := false;
+    if decided[l].valid then
+      if GRANT_SKEW = 0 then
+        granted[l] := decided[l].passed & o.bank_grant[decided[l].bank] = port_of(l);
+      else
+        granted[l] := arbitrated[l].valid & arbitrated[l].passed &
+                      o.bank_grant[arbitrated[l].bank] = port_of(l);
       end;
-    end;
-  end;
-  if !(o.scrub.state = ISSUED & o.scrub.timer = 1 & o.scrub.won) then
-    assert o.scrub.age < SCRUB_BOUND "bank not scrubbed within the bound";
-    p.scrub.age := o.scrub.age + 1;
-  end;
-
-  -- scrub slot for lane 0, chosen a cycle ahead
-  p.scrub.take := o.scrub.state = READ & !o.scrub.take &
-                  (o.scrub.waited = FORCE | pick(o.lane[0]) = CONTEXTS);
-  p.scrub.urgent := p.scrub.take & o.scrub.waited = FORCE & NO_URGENT_SCRUB = 0;
-  cover "forced scrub slot chosen over a ready probe"
-    p.scrub.take & pick(o.lane[0]) != CONTEXTS;
-  if o.scrub.state = READ & o.scrub.waited < FORCE then
-    p.scrub.waited := o.scrub.waited + 1;
-  end;
-
-  -- lane issue, oldest ready context first
-  for l: lane_t do
-    chosen[l] := pick(o.lane[l]);
-    cover "two ready contexts in one lane"
-      forall c: context_t do o.lane[l].context[c].state = READY endforall;
-  end;
-  if o.scrub.take then
-    cover "scrub slot displaces a ready probe" chosen[0] != CONTEXTS;
-    chosen[0] := CONTEXTS;
-  end;
-  for l: lane_t do
-    requesting[l] := chosen[l] != CONTEXTS | (l = 0 & o.scrub.take);
-    if chosen[l] != CONTEXTS then
-      address[l] := o.lane[l].context[chosen[l]].bank;
-    elsif requesting[l] then
-      address[l] := o.scrub.bank;
-    else
-      undefine address[l];
-    end;
-  end;
-
-  -- The RTL puts these requests and the urgent flag on the bus in the next cycle. They are
-  -- arbitrated here instead, which gives the same grants because only the arbiters read their
-  -- pointers, and a lane still sees its outcome two cycles after issue.
-
-  -- A forced scrub read is urgent. It comes first in the port stage and at its bank, because a
-  -- read offered only in some cycles can lose to both round robins for ever.
-  urgent := o.scrub.take & o.scrub.urgent;
-
-  -- port stage, one lane of a port per group of banks
-  for l: lane_t do
-    passed[l] := requesting[l];
-    if requesting[l] then
-      rank[l] := (l % SHARE + SHARE - o.port_first[group_of(address[l])][port_of(l)]) % SHARE;
-    else
-      undefine rank[l];
-    end;
-  end;
-  for l: lane_t do
-    for m: lane_t do
-      if l != m & port_of(l) = port_of(m) & requesting[l] & requesting[m] &
-         group_of(address[l]) = group_of(address[m]) then
-        cover "port conflict on two banks of one group" address[l] != address[m];
-        cover "urgent scrub read passes a port-mate ahead of it" urgent & l = 0 & rank[m] < rank[l];
-        if NO_PORT_STAGE = 0 &
-           ((urgent & m = 0) | (!(urgent & l = 0) & rank[m] < rank[l])) then
-          passed[l] := false;
-        end;
-      end;
-    end;
-  end;
-
-  -- bank arbitration over the ports
-  for b: bank_t do
-    winner := PORTS;
-    if urgent & address[0] = b then
-      cover "urgent scrub read takes its bank out of turn"
-        o.bank_first[b] != port_of(0) &
-        exists l: lane_t do port_of(l) != port_of(0) & passed[l] & address[l] = b endexists;
-      winner := port_of(0);
-    end;
-    for k: 0..PORTS-1 do
-      port := (o.bank_first[b] + k) % PORTS;
-      if winner = PORTS &
-         exists l: lane_t do port_of(l) = port & passed[l] & address[l] = b endexists then
-        winner := port;
-      end;
-    end;
-    owner[b] := winner;
-    if winner != PORTS then
-      p.bank_first[b] := (winner + 1) % PORTS;
-    end;
-  end;
-  for l: lane_t do
-    granted[l] := passed[l];
-    if passed[l] then
-      granted[l] := owner[address[l]] = port_of(l);
-    end;
-    cover "probe loses its bank to another port" passed[l] & !granted[l] & chosen[l] != CONTEXTS;
-    cover "probe loses the port stage" requesting[l] & !passed[l] & chosen[l] != CONTEXTS;
-  end;
-
-  -- bus pointers move past the lane granted, with the bank pointers
-  for l: lane_t do
-    if granted[l] then
-      p.port_first[group_of(address[l])][port_of(l)] := (l % SHARE + 1) % SHARE;
     end;
   end;
 
@@ -449,7 +409,7 @@ begin
     for g: group_t do
       words := 0;
       for l: lane_t do
-        if port_of(l) = q & granted[l] & group_of(address[l]) = g then
+        if port_of(l) = q & granted[l] & group_of(decided[l].bank) = g then
           words := words + 1;
         end;
       end;
@@ -457,23 +417,188 @@ begin
     end;
   end;
 
-  -- grants and replays
+  -- every grant reaches exactly the request it was given to
   for l: lane_t do
-    if chosen[l] != CONTEXTS then
-      if granted[l] then
-        p.lane[l].context[chosen[l]].state := FLIGHT;
-        p.lane[l].context[chosen[l]].timer := LATENCY;
-      else
-        p.lane[l].context[chosen[l]].state := REPLAY;
-        p.lane[l].context[chosen[l]].timer := 2;
+    if granted[l] then
+      assert o.bank_owner[decided[l].bank] = decided[l].owner "grant taken for another request";
+    end;
+  end;
+  for b: bank_t do
+    if o.bank_grant[b] != PORTS then
+      assert exists l: lane_t do
+               granted[l] & decided[l].bank = b & decided[l].owner = o.bank_owner[b]
+             endexists "granted read not taken";
+    end;
+  end;
+
+  -- granted probes go on to the read, lost ones are candidates from the next cycle
+  for l: lane_t do
+    for c: context_t do
+      if o.lane[l].context[c].state = REQUEST & o.lane[l].context[c].timer = 1 then
+        cover "probe loses its bank to another port"
+          o.lane[l].context[c].passed & !granted[l];
+        cover "probe loses the port stage" !o.lane[l].context[c].passed;
+        if granted[l] then
+          p.lane[l].context[c].state := FLIGHT;
+          p.lane[l].context[c].timer := LATENCY;
+        else
+          p.lane[l].context[c].state := READY;
+          undefine p.lane[l].context[c].timer;
+        end;
+        undefine p.lane[l].context[c].passed;
+      end;
+    end;
+  end;
+
+  -- scrub read outcome; the next read is pending at once
+  won := false;
+  if o.scrub.state = ISSUED & o.scrub.timer = 1 then
+    won := granted[0];
+    cover "scrub read loses" !won;
+    p.scrub.state := READ;
+    p.scrub.urgent := false;
+    undefine p.scrub.passed;
+    undefine p.scrub.timer;
+    if won then
+      p.scrub.bank := (o.scrub.bank + 1) % BANKS;
+      p.scrub.waited := 0;
+      p.scrub.age := 0;
+    end;
+  end;
+  if !won then
+    assert o.scrub.age < SCRUB_BOUND "bank not scrubbed within the bound";
+    p.scrub.age := o.scrub.age + 1;
+  end;
+
+  -- bus pointers move past the lane granted, from the registered grant
+  for l: lane_t do
+    if granted[l] then
+      p.port_first[group_of(decided[l].bank)][port_of(l)] := (l % SHARE + 1) % SHARE;
+    end;
+  end;
+
+  -- Bank stage, from the registered result of the port stage. A forced scrub read is urgent
+  -- and is granted its bank ahead of the round robin, because a read offered only in some
+  -- cycles can lose to both round robins for ever.
+  urgent := o.scrub.state = ISSUED & o.scrub.timer = 2 & o.scrub.urgent;
+  for b: bank_t do
+    winner := PORTS;
+    if urgent & arbitrated[0].passed & arbitrated[0].bank = b then
+      cover "urgent scrub read takes its bank out of turn"
+        o.bank_first[b] != port_of(0) &
+        exists l: lane_t do
+          port_of(l) != port_of(0) & arbitrated[l].valid & arbitrated[l].passed &
+          arbitrated[l].bank = b
+        endexists;
+      winner := port_of(0);
+    end;
+    for k: 0..PORTS-1 do
+      port := (o.bank_first[b] + k) % PORTS;
+      if winner = PORTS &
+         exists l: lane_t do
+           port_of(l) = port & arbitrated[l].valid & arbitrated[l].passed & arbitrated[l].bank = b
+         endexists then
+        winner := port;
+      end;
+    end;
+    p.bank_grant[b] := winner;
+    undefine p.bank_owner[b];
+    if winner != PORTS then
+      p.bank_first[b] := (winner + 1) % PORTS;
+      for l: lane_t do
+        if port_of(l) = winner & arbitrated[l].valid & arbitrated[l].passed &
+           arbitrated[l].bank = b & isundefined(p.bank_owner[b]) then
+          p.bank_owner[b] := arbitrated[l].owner;
+        end;
+      end;
+    end;
+  end;
+  for l: lane_t do
+    for c: context_t do
+      if o.lane[l].context[c].state = REQUEST & o.lane[l].context[c].timer = 2 then
+        p.lane[l].context[c].timer := 1;
+      end;
+    end;
+  end;
+  if o.scrub.state = ISSUED & o.scrub.timer = 2 then
+    p.scrub.timer := 1;
+  end;
+
+  -- Port stage, one lane of a port per group of banks, registered for the bank stage. A forced
+  -- scrub read goes on ahead of its port-mates.
+  urgent := o.scrub.state = ISSUED & o.scrub.timer = 3 & o.scrub.urgent;
+  for l: lane_t do
+    passed[l] := requested[l].valid;
+    if requested[l].valid then
+      rank[l] := (l % SHARE + SHARE - o.port_first[group_of(requested[l].bank)][port_of(l)]) % SHARE;
+    else
+      undefine rank[l];
+    end;
+  end;
+  for l: lane_t do
+    for m: lane_t do
+      if l != m & port_of(l) = port_of(m) & requested[l].valid & requested[m].valid &
+         group_of(requested[l].bank) = group_of(requested[m].bank) then
+        cover "port conflict on two banks of one group" requested[l].bank != requested[m].bank;
+        cover "urgent scrub read passes a port-mate ahead of it" urgent & l = 0 & rank[m] < rank[l];
+        if NO_PORT_STAGE = 0 &
+           ((urgent & m = 0) | (!(urgent & l = 0) & rank[m] < rank[l])) then
+          passed[l] := false;
+        end;
+      end;
+    end;
+  end;
+  for l: lane_t do
+    cover "lane passes the port stage again before its pointer moves"
+      passed[l] & arbitrated[l].valid & arbitrated[l].passed &
+      group_of(arbitrated[l].bank) = group_of(requested[l].bank) &
+      exists m: lane_t do m != l & port_of(m) = port_of(l) & requested[m].valid &
+        group_of(requested[m].bank) = group_of(requested[l].bank) endexists;
+  end;
+  for l: lane_t do
+    for c: context_t do
+      if o.lane[l].context[c].state = REQUEST & o.lane[l].context[c].timer = 3 then
+        p.lane[l].context[c].timer := 2;
+        p.lane[l].context[c].passed := passed[l];
+      end;
+    end;
+  end;
+  if o.scrub.state = ISSUED & o.scrub.timer = 3 then
+    p.scrub.timer := 2;
+    p.scrub.passed := passed[0];
+  end;
+
+  -- issue register: the choice of the last cycle is issued, or gives way to a scrub read in
+  -- lane 0 and is a candidate again from the next cycle
+  for l: lane_t do
+    for c: context_t do
+      if o.lane[l].context[c].state = CHOSEN then
+        if l = 0 & o.scrub.take then
+          cover "scrub read displaces a chosen probe" true;
+          p.lane[l].context[c].state := READY;
+        else
+          p.lane[l].context[c].state := REQUEST;
+          p.lane[l].context[c].timer := ARBITRATION;
+        end;
       end;
     end;
   end;
   if o.scrub.take then
-    cover "scrub read loses" !granted[0];
     p.scrub.state := ISSUED;
-    p.scrub.won := granted[0];
-    p.scrub.timer := 2;
+    p.scrub.timer := ARBITRATION;
+  end;
+
+  -- scrub slot for lane 0, taken in the next cycle when this cycle chose nothing there, or
+  -- by force
+  p.scrub.take := o.scrub.state = READ & !o.scrub.take &
+                  (o.scrub.waited = FORCE | chosen[0] = CONTEXTS);
+  if p.scrub.take then
+    p.scrub.urgent := o.scrub.waited = FORCE & NO_URGENT_SCRUB = 0;
+  end;
+  cover "forced scrub slot chosen over a ready probe"
+    p.scrub.take & chosen[0] != CONTEXTS;
+  if o.scrub.state = READ & o.scrub.waited < FORCE then
+    p.scrub.waited := o.scrub.waited + 1;
   end;
 
   -- dispatch one lookup of the parsed row, lanes in round-robin order
