@@ -6,7 +6,8 @@ holds the host and the card at frame level: go-back-N in both directions, status
 totals, the admission count, epochs and loss of lock. ``murphi/pipeline.m`` holds the search lanes,
 the port stage, the bank arbiters, replay and the reorder buffer cycle by cycle. Both are run by
 ``make model`` (``make -C murphi``) with rumur, their C compiled with ``cc -O2 -mcx16``. Every run
-uses one thread except ``pipeline_deep``, which uses four. The link figures below come from the run
+uses one thread except ``pipeline``, ``pipeline_no_urgent_scrub`` and ``pipeline_tight_bound``,
+which use four, and ``pipeline_deep``, which uses eight. The link figures below come from the run
 of that target at commit e96bdd2, and the pipeline figures from the runs of the pipeline targets on
 the model as described here.
 
@@ -137,13 +138,14 @@ unless a bypass is stated. The inputs of a cycle are chosen freely: whether a ro
 how many lookups, the bank of a dispatched lookup's first probe, and for each lane whose probe
 returns, whether the lookup ends or which bank its next probe reads.
 
-From pick to grant the model follows the RTL of the search core at commit b35ce98 cycle by cycle.
-A lane picks a probe in cycle t, the RTL puts the request on the bus in t+1, where the port stage
-and the bank arbiters decide, and the lane sees its grant or loss in t+2. The model makes that
-decision in t, from the same requests, urgent flag and pointers, and holds the outcome until t+2.
-Only the arbiters read their pointers, so the grants are the same, and a lost probe is ready again
-in t+3 as in the RTL. The probe latency and the paths from the parser and to the result port are
-shorter than in the RTL.
+From choice to outcome the model follows the stages of section "Lanes and arbiter" of the
+specification cycle by cycle. A lane chooses a context in cycle t and issues it in t+1. The request
+meets the port stage in t+2, whose result is registered, and the bank stage in t+3, whose grant is
+registered beside the bank. In t+4 the lane matches its bus's registered grant against its own
+request, and the bus pointer moves. A lost probe is a candidate again in t+5, as in the RTL. A
+granted probe returns in t+5 instead of the RTL's t+9, and in that decision cycle it is already a
+candidate for the next choice. The paths from the parser and to the result port are shorter than
+in the RTL.
 
 .. list-table:: Tables of the pipeline model
    :header-rows: 1
@@ -152,13 +154,15 @@ shorter than in the RTL.
    * - Table
      - Content
    * - Lookup contexts
-     - Per lane and context: state (free, ready, replay, in flight, finished), reorder slot and
-       column, row, level, bank of the next probe, cycles left in replay or in flight. Per lane,
-       which busy context is older.
+     - Per lane and context: state (free, ready, chosen, requesting, in flight, finished), reorder
+       slot and column, row, level, bank of the next probe, the stage of its request or the cycles
+       left in flight, and whether the request passed the port stage. Per lane, which busy context
+       is older.
    * - Port stage
      - Priority pointer of each bus (group and port) over the port's lanes.
    * - Bank arbiters
-     - Round-robin pointer of each bank over the ports.
+     - Round-robin pointer of each bank over the ports, and its registered grant. For the checks
+       only, the request that the grant was given to, which the RTL does not hold.
    * - Result port
      - Round-robin pointer over the lanes.
    * - Dispatch
@@ -168,9 +172,10 @@ shorter than in the RTL.
    * - Parser
      - The row being dispatched, its slot and its next column.
    * - Scrubber
-     - Bank of the read, pending or issued, the registered choice of lane 0's slot and whether it
-       is urgent, the outcome of an issued read, the cycles it has waited (saturating at the forced
-       slot) and, for the scrub bound, the cycles since it first became pending.
+     - Bank of the read, pending or in arbitration with its stage, the registered choice of lane
+       0's issue slot and whether the read is urgent, whether it passed the port stage, the cycles
+       it has waited (saturating at the forced slot) and, for the scrub bound, the cycles since it
+       first became pending.
 
 Rows are numbered from the next row to leave, and every number moves down by one at a release.
 States that differ only in the numbering are then one state. The checks compare rows for equality
@@ -188,35 +193,39 @@ only, so they are not weakened.
    * - Result port
      - One finished lookup per cycle, lanes in round-robin order, writes its done bit. Its
        context is free from the next cycle.
+   * - Choice
+     - Each lane chooses its oldest candidate: a ready context, or the context whose probe returns
+       in this cycle when its lookup has a level left.
    * - Probe return
-     - A granted probe returns in the third cycle after its issue. The lookup ends or becomes
-       ready for its next level from the next cycle.
-   * - Scrub slot
-     - A scrub read is always pending, and only lane 0 issues it. The choice is registered:
-       lane 0 takes the read in the cycle after one in which it had no ready context, or, once the
-       read has waited 3 cycles, in the cycle after any (the forced slot). A read chosen in the
-       forced slot is urgent. The wait counts every cycle in which the read is pending and not in
-       arbitration, and it is kept across losses. A lane that takes a scrub read issues no probe in
-       that cycle, and no read is chosen in a cycle in which one is taken. The scrubber sees the
-       outcome two cycles after issue. A lost read is pending again from the next cycle, and a
-       granted one is followed at once by the read of the next bank.
-   * - Issue
-     - Each lane issues its oldest ready context.
+     - A granted probe returns in the cycle after its outcome. The lookup ends or becomes ready
+       for its next level. When the choice of this cycle took it and the lookup ends, the lane
+       issues nothing in the next cycle.
+   * - Outcome
+     - A lane whose request is in its outcome cycle is granted when it passed the port stage and
+       the registered grant of the bank it addressed names its port. The bus pointer moves past a
+       lane granted on it. A lost probe is a candidate from the next cycle.
+   * - Bank stage
+     - From the registered result of the port stage, an urgent scrub read is granted its bank
+       ahead of the round robin. Otherwise each bank grants one of the ports that request it in
+       round-robin order. Either way the bank's pointer moves past the port granted, and the grant
+       is registered.
    * - Port stage
      - Lanes 0 and 1 form port 0, and lane 2 forms port 1. Of the requests of one port that
        address banks of one group in a cycle, only the first from the pointer of that group's bus
-       goes on, except that an urgent scrub read of lane 0 always goes on. The pointer moves past a
-       lane that is granted a bank of the group, at the same edge as the bank's pointer, so the
-       move already applies to the next cycle's requests. An offered scrub read takes part like a
-       probe.
-   * - Arbitration
-     - An urgent scrub read is granted its bank ahead of the round robin. Otherwise each bank
-       grants one of the ports that request it in round-robin order. Either way the bank's pointer
-       moves past the port granted. A lane is granted when its port wins the bank and the lane won
-       the port stage.
-   * - Replay
-     - A probe that loses in the port stage or at its bank is ready again three cycles after its
-       issue, and its lane may issue other contexts meanwhile.
+       goes on, except that an urgent scrub read of lane 0 always goes on. An issued scrub read
+       takes part like a probe. The result is registered.
+   * - Issue
+     - The context chosen in the last cycle is issued, unless lane 0 takes a scrub read in this
+       cycle, and the context is then a candidate again from the next cycle.
+   * - Scrub slot
+     - A scrub read is always pending, and only lane 0 issues it. The choice is registered:
+       lane 0 takes the read in the cycle after a choice that found no candidate there, or, once
+       the read has waited 3 cycles, in the cycle after any (the forced slot). A read chosen in the
+       forced slot is urgent. The wait counts every cycle in which the read is pending and not in
+       arbitration, and it is kept across losses. No read is chosen in a cycle in which one is
+       taken. The scrubber sees the outcome three cycles after the take. A lost read is pending
+       again from the next cycle, and a granted one is followed at once by the read of the next
+       bank.
    * - Dispatch
      - One lookup of the parsed row per cycle enters the lowest free context of a lane, lanes in
        round-robin order over those with a free context, or the parser stalls.
@@ -257,12 +266,15 @@ than there are lanes, which needs two lookups per row.
    * - Reorder slots
      - 2 (4 in ``pipeline_deep``)
      - 128
-   * - Issue to return of a granted probe
-     - 3 cycles
-     - 8 cycles
-   * - Issue to ready of a lost probe
-     - 3 cycles
-     - 3 cycles
+   * - Choice to outcome
+     - 4 cycles
+     - 4 cycles
+   * - Choice to the next choice of a granted probe
+     - 5 cycles
+     - 9 cycles
+   * - Choice to the next choice of a lost probe
+     - 5 cycles
+     - 5 cycles
    * - Forced scrub slot
      - after waiting 3 cycles
      - after waiting 4,096 cycles
@@ -285,35 +297,42 @@ than there are lanes, which needs two lookups per row.
      - row released out of order
    * - One probe returns to a lane per cycle
      - two probes return to one lane in a cycle
+   * - A lane has one request in each stage of arbitration
+     - two requests of one lane in one stage
    * - The return bus of a port and group carries one word per cycle
      - two words on one return bus
-   * - The oldest row leaves within 27 cycles of the previous release, or of its own arrival
+   * - A lane that sees a grant holds the request that the bank granted, and every grant is seen
+       by its request
+     - grant taken for another request, granted read not taken
+   * - The oldest row leaves within 35 cycles of the previous release, or of its own arrival
      - oldest row not released within the bound
-   * - The scrubber sees the grant of a read at most 11 cycles after the read first became
+   * - The scrubber sees the grant of a read at most 14 cycles after the read first became
        pending
      - bank not scrubbed within the bound
    * - Every state has a next state
      - deadlock (rumur's check of stuck states)
    * - Coverage
-     - two ready contexts in one lane, a port conflict on two banks of one group, a probe losing
-       the port stage, a probe losing its bank to the other port, a scrub read losing, the scrub
-       slot displacing a ready probe, the forced slot chosen over a ready probe, an urgent scrub
-       read going on ahead of a port-mate that the pointer puts first, an urgent scrub read taking
-       its bank while the other port requests it and has the bank's turn, two lanes waiting for
-       the result port, a full reorder buffer
+     - two ready contexts in one lane, a returning probe chosen in its decision cycle, a chosen
+       probe whose lookup ends there, a port conflict on two banks of one group, a lane passing
+       the port stage again before its pointer moves, a probe losing the port stage, a probe
+       losing its bank to the other port, a scrub read losing, a scrub read displacing a chosen
+       probe, the forced slot chosen over a ready probe, an urgent scrub read going on ahead of a
+       port-mate that the pointer puts first, an urgent scrub read taking its bank while the other
+       port requests it and has the bank's turn, two lanes waiting for the result port, a full
+       reorder buffer
 
 A cover that is never hit is an error of a run that otherwise passes.
 
 The scrub bound follows from the scrub rules. The wait W of a read advances in every cycle in
 which it is pending and not in arbitration, the cycles of its choice and of its take included. An
-offered read that loses costs 4 cycles (choice, take and two in arbitration) and adds 2 to W. A
+offered read that loses costs 5 cycles (choice, take and three in arbitration) and adds 2 to W. A
 cycle without an attempt costs 1 cycle and adds 1. A read chosen once W has reached FORCE is
 urgent and cannot lose, since only a bank write could block it, and the last lost attempt must
 start with W below FORCE. The longest wait is therefore ⌈FORCE/2⌉ lost attempts from the first
 cycle pending, with one cycle without an attempt ahead of them when FORCE is even. The forced read
-is then chosen in cycle 2·FORCE + 2 (odd FORCE) or 2·FORCE + 1 (even FORCE), taken in the next
-cycle, and its grant is seen two cycles after the take. The bound is 2·FORCE + 5 cycles for odd
-FORCE and 2·FORCE + 4 for even FORCE.
+is then chosen in cycle 5·(FORCE + 1)/2 (odd FORCE) or 5·FORCE/2 + 1 (even FORCE), and its grant
+is seen four cycles later. The bound is 5·(FORCE + 1)/2 + 4 cycles for odd FORCE and
+5·FORCE/2 + 5 for even FORCE.
 
 .. list-table:: Scrub bound, in cycles from the first cycle pending to the grant seen
    :header-rows: 1
@@ -323,21 +342,21 @@ FORCE and 2·FORCE + 4 for even FORCE.
      - Bound
      - Runs
    * - 2
-     - 8
-     - 8 passes, 7 fails (by hand)
+     - 10
+     - derived, not run
    * - 3 (the model)
-     - 11
+     - 14
      - ``pipeline``, ``pipeline_tight_scrub_bound``
    * - 4
-     - 12
-     - 12 passes, 11 fails (by hand)
+     - 15
+     - derived, not run
    * - 4,096 (the RTL)
-     - 8,196, plus the cycles in which bank writes block the forced read
+     - 10,245, plus the cycles in which bank writes block the forced read
      - not run
 
 The trace of ``pipeline_tight_scrub_bound`` is the worst case. Counted from the first cycle
-pending (cycle 0), offered reads are taken and lost in cycles 1 and 5, the forced read is chosen in
-cycle 8 and taken in cycle 9, and its grant is seen in cycle 11.
+pending (cycle 0), offered reads are chosen in cycles 0 and 5 and lost, the forced read is chosen
+in cycle 10 and taken in cycle 11, and its grant is seen in cycle 14.
 
 Runs
 ----
@@ -407,50 +426,59 @@ Runs
      - Time
      - Result
    * - ``pipeline``
-     - the design, release bound 27, scrub bound 11
-     - 1,177,303
-     - 113 s
+     - the design, release bound 35, scrub bound 14, four threads
+     - 4,923,889
+     - 92 s
      - pass
    * - ``pipeline_deep``
-     - 4 reorder slots, states within 13 cycles of reset, four threads
-     - 7,850,818
-     - 150 s
+     - 4 reorder slots, states within 14 cycles of reset, eight threads, without the cover of
+       the urgent bank grant
+     - 8,450,573
+     - 142 s
      - pass
    * - ``pipeline_stale_done``
      - done bits kept from the slot's previous row
-     - 18,579
+     - 34,333
      - 2 s
      - fails as expected: lookup already owns a context
    * - ``pipeline_no_urgent_scrub``
-     - forced scrub reads not urgent, scrub bound 60
-     - 1,824,917
-     - 163 s
+     - forced scrub reads not urgent, scrub bound 60, four threads
+     - 5,445,116
+     - 128 s
      - fails as expected: bank not scrubbed within the bound
    * - ``pipeline_tight_bound``
-     - release bound 26
-     - 1,072,199
-     - 83 s
+     - release bound 34, four threads
+     - 4,478,708
+     - 95 s
      - fails as expected: oldest row not released within the bound
    * - ``pipeline_tight_scrub_bound``
-     - scrub bound 10
-     - 55,563
-     - 4 s
+     - scrub bound 13
+     - 202,633
+     - 11 s
      - fails as expected: bank not scrubbed within the bound
    * - ``pipeline_no_port_stage``
      - both lanes of a port pass the port stage
-     - 422
-     - 0 s
+     - 3,890
+     - 1 s
      - fails as expected: two words on one return bus
+   * - ``pipeline_grant_skew``
+     - a lane takes its bus's grant against its next request
+     - 143
+     - 1 s
+     - fails as expected: granted read not taken
 
-At commit e96bdd2 the whole target took 10 min 15 s with two runs side by side (``make -j2``). The
-pipeline figures come from one run of ``make -k -C murphi pipeline pipeline_deep cases``, one
-target at a time, which took 12 min 50 s with the four failing link variants and the case files
-(their link cases came out unchanged). No pipeline target takes more than 163 s.
+At commit e96bdd2 the whole link target took 10 min 15 s with two runs side by side
+(``make -j2``). The pipeline targets were run one at a time with ``make -C murphi`` on a shared
+machine. With compilation each took at most 156 s (``pipeline_deep``), ``pipeline`` 105 s and
+``pipeline_no_urgent_scrub`` 145 s. The link targets were not run again.
 
 The state counts of failing variants are the states explored until the first error. With four
-threads a bounded run's count varies slightly between runs (7,823,012 states in 142 s in another
-run of ``pipeline_deep``). ``pipeline_deep`` uses four threads to stay well inside the limit, and
-every other pipeline run one. ``link_duplicate_retransmit`` takes 231 s of the limit and is the
+threads a bounded run's count varies slightly between runs (8,610,610 states in 127 s in another
+run of ``pipeline_deep``). Single-threaded, ``pipeline`` took 357 s, over the limit, so the three
+longest pipeline runs use four threads. Within 13 cycles of reset ``pipeline_deep`` misses three
+covers, and within 14 it misses only the urgent read taking its bank out of turn, which
+``pipeline`` hits. A bound of 16 passed 20 million states in 392 s and was stopped, so the deep
+run stops at 14 cycles and leaves that cover out. ``link_duplicate_retransmit`` takes 231 s of the limit and is the
 first to pass it on a slower machine. The checks below, which no variant trips, were seen to fail
 once on a model edited by hand, outside the target:
 
@@ -481,8 +509,10 @@ once on a model edited by hand, outside the target:
    * - A row's lookups marked one column lower
      - result for a column without a lookup
 
-The link edits were made on the link model of commit e96bdd2, the pipeline edits on the pipeline
-model described here, each run with four threads. The scrub bound fails in
+The link edits were made on the link model of commit e96bdd2, the pipeline edits on the previous
+pipeline model, whose port stage and bank arbiters decided in one cycle, each run with four
+threads. On the present model, the skewed grant of ``pipeline_grant_skew`` with "granted read not
+taken" made a cover and both bounds relaxed fails with "grant taken for another request". The scrub bound fails in
 ``pipeline_no_urgent_scrub`` and ``pipeline_tight_scrub_bound``, and the two covers of the urgent
 read are hit in ``pipeline``. The cover of the urgent read taking its bank is reported as never hit
 when that rule is edited out (see the findings). The remaining checks were not seen to fail: result
@@ -513,29 +543,45 @@ attempt, so the bank's pointer put port 1 first while lane 2 asked for it. Both 
 to the requests that meet in one cycle, but a read offered only every fourth cycle can miss its
 turn at both for ever.
 
-The RTL now makes a read chosen in the forced slot urgent. It goes on ahead of its port-mates in
-the port stage and is granted its bank ahead of the round robin, and ``pipeline`` meets the scrub
-bound of 11 cycles derived above. Without the urgent rule (``pipeline_no_urgent_scrub``) the read of
-bank 1 becomes pending in cycle 5 of the trace, is taken in every fourth cycle from cycle 7 on, in
-the forced slot from cycle 11 on, and loses all 15 times. The state after cycle 64 equals the state
-after cycle 16 in everything but the age of the read, so the 48 cycles between them can repeat for
-ever and the read is never granted. Bounds of 11, 40 and 100 fail alike (30,937, 1,327,613 and
-2,362,813 states, eight threads). At the model's size either half of the rule alone bounds the
-wait, though not to 11 cycles. With the urgent read first only at its bank the bound is 19 (18
-fails), and with it first only in the port stage 27 (26 fails, and the cover of the urgent bank
-grant is reported as never hit). Whether one half would do at the full size is not shown.
+The RTL makes a read chosen in the forced slot urgent. It goes on ahead of its port-mates in the
+port stage and is granted its bank ahead of the round robin, and ``pipeline`` meets the scrub bound
+of 14 cycles derived above. Without the urgent rule (``pipeline_no_urgent_scrub``) the read of
+bank 1 becomes pending in cycle 16 of the trace and loses all 12 of its attempts, in the forced
+slot from its second on, until the bound of 60 cycles is passed in cycle 76. On the previous model
+such a trace repeated a state in everything but the age of the read, so the read was never granted,
+and bounds of 11, 40 and 100 failed alike. On that model either half of the rule alone bounded the
+wait, though not to 11 cycles: 19 with the urgent read first only at its bank, and 27 with it first
+only in the port stage. Whether one half would do at the full size is not shown.
 
 A slot's done bits must be cleared when the slot is allocated. Stale bits release a row before its
 lookup returns, and the slot is given to a new row while the old lookup still holds a context.
 
 Without the port stage both lanes of port 0 are granted banks of one group in the same cycle, and
 two words are due on the group's bus of that port. The trace of ``pipeline_no_port_stage`` does it
-in its sixth cycle with a scrub read of bank 1 in lane 0 and a probe of bank 0 in lane 1.
+with a scrub read of bank 1 in lane 0 and a probe of bank 0 in lane 1, issued together in cycle 7,
+whose grants both come back in cycle 10.
 
-The longest stretch with rows held and none released is 27 cycles. A bound of 26 fails
-(``pipeline_tight_bound``), and its trace shows the worst case. The earlier model, whose bus
-pointer moved one cycle after the bank pointer, had 23 cycles. The RTL's pointer moves at the same
-edge as the bank pointer, which a hand-edited model had already put at 27 cycles.
+A lane must take the registered grant of its bus against the request that was in the bank stage
+with it. Taken against its next request (``pipeline_grant_skew``), the grant of a read is lost. In
+the trace the scrub read of bank 0 is chosen in cycle 1, issued in cycle 2, passes the port stage
+in cycle 3 and is granted in cycle 4. In cycle 5 lane 0 has no request in the bank stage, so no
+lane takes the granted read. With that check made a cover and both bounds relaxed, a hand-edited
+copy of the variant reports "grant taken for another request" after 23,038 states, a lane taking
+the word read for one request as the word of another.
+
+The longest stretch with rows held and none released is 35 cycles. A bound of 34 fails
+(``pipeline_tight_bound``), and its trace shows the worst case. The previous model, in which the
+port stage and the bank arbiters decided in one cycle and the lane chose and issued in one cycle,
+had 27. Every probe now spends two more cycles between its choice and its outcome, and a bus
+pointer moves two cycles after the port stage that it rules, so a lane can pass the port stage
+again before its pointer moves, which a cover shows. At the model's size that lag starves no lane.
+
+The choice of a returning probe in its decision cycle is reached, and so is a choice that the
+decision then ends, which leaves the lane's issue slot empty. Without that bypass a granted probe
+would be chosen again a cycle after its decision, and the loop from request to request would take
+10 cycles in the RTL instead of 9.
+
+The paragraphs below, up to the table, were found on the previous model and were not run again.
 
 A fixed-priority port stage and fixed-priority bank arbiters (lane 0 and port 0 first, pointers
 that never move) cannot be told from the design at the model's size, so ``pipeline_fixed_priority``
@@ -559,34 +605,40 @@ without the forced slot would fail only for the reason of ``pipeline_no_urgent_s
 takes enough contexts in lane 0 to keep a probe ready in every cycle, which the model cannot
 afford.
 
-.. list-table:: Bounds of the three pipeline models
+.. list-table:: Bounds of the four pipeline models
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Quantity
      - Two lanes, one port, 2-cycle replay
      - Three lanes, registered bus pointer, no urgent read
-     - Three lanes, the RTL's rules
+     - Three lanes, both levels in one cycle
+     - Three lanes, registered port stage, choice a cycle ahead
    * - Release bound of the design
      - 19
      - 23
      - 27
+     - 35
    * - Release bound of ``pipeline_tight_bound``
      - 18
      - 22
      - 26
+     - 34
    * - Longest stretch with fixed priority
      - unbounded (40 fails)
      - 26
      - 26 (by hand)
+     - not run
    * - Scrub bound
      - 6, counted from the last grant
      - none (40 and 100 fail)
      - 11, counted from the first cycle pending
+     - 14, counted from the first cycle pending
    * - Depth of ``pipeline_deep``
      - 11 cycles
      - 12 cycles
      - 13 cycles
+     - 14 cycles
 
 Both readings of a duplicate frame work at the model's size: a duplicate that sets the retransmit
 request (the interface's rule, run ``link_duplicate_retransmit``), and a duplicate that is
@@ -632,39 +684,46 @@ The models had to fix the following points, which the specification must state.
     frame when the status frames report "locked" again.
 14. While its receiver is unlocked, the card sends training blocks and status frames, but no key
     or response frame.
-15. A lane picks a probe in cycle t, the request is on the bus in t+1, and the lane sees its grant
-    or loss in t+2. A lost probe can be picked again in t+3, and the lane may issue other contexts
-    in between.
-16. A probe result, a freed context and a freed reorder slot are usable from the next cycle. There
-    is no bypass.
+15. A lane chooses a probe in cycle t and issues it in t+1. The request meets the port stage in
+    t+2 and the bank stage in t+3, and the lane sees its grant or loss in t+4. A lost probe can be
+    chosen again in t+5, and the lane may issue other contexts in between.
+16. A probe result, a freed context and a freed reorder slot are usable from the next cycle. The
+    only bypass is the choice of a returning probe in its decision cycle, when its lookup has a
+    level left. The issue stage drops that choice when the decision ends the lookup.
 17. The search core has one result port. Finished lookups wait for it in round-robin lane order
     and keep their context until the result is taken.
 18. Done bits are set at allocation for the columns without a lookup (nulls, no string column) and
     cleared for the others.
 19. The SHARE lanes of a port share one return bus per group of banks. Of the requests of one port
-    that address one group in a cycle, only the first from that bus's pointer goes on. The
-    pointer moves past a lane that is granted a bank of the group, at the same clock edge as the
-    bank's pointer, so the move applies to the next cycle's requests. Each bank then grants one
-    port in round-robin order and moves its pointer past the port granted. Losers of either stage
-    are replayed alike, and an offered scrub read competes like a probe.
-20. Scrub reads go through lane 0 only, in the cycle after one with no ready context there, or in
-    the forced slot once the read has waited FORCE cycles, counted while it is pending and not in
-    arbitration and kept across losses. The choice is registered, so a scrub read can displace a
-    probe that became ready meanwhile, and lane 0 never takes scrub reads in two cycles running.
+    that address one group in a cycle, only the first from that bus's pointer goes on, and the
+    result is registered. In the next cycle each bank grants one port from those registers in
+    round-robin order, moves its pointer past the port granted and registers the grant. In the
+    cycle after that a lane takes the registered grant of its bus against its own request, and
+    the bus pointer moves past the lane granted, so the port stages of the two cycles in between
+    see the old pointer. Losers of either stage are replayed alike, and an offered scrub read
+    competes like a probe.
+20. Scrub reads go through lane 0 only. A read takes the issue stage in the cycle after a choice
+    that found no candidate there, or in the forced slot once the read has waited FORCE cycles,
+    counted while it is pending and not in arbitration and kept across losses. A forced read
+    displaces the context chosen for that cycle, which is a candidate again in the next cycle,
+    and lane 0 never takes scrub reads in two cycles running.
     A read chosen in the forced slot is urgent: it goes on ahead of its port-mates in the port
     stage and is granted its bank ahead of the round robin, unless a bank write takes the slot.
 21. The epoch is 4 bits. The host misses a change of epoch only if 16 epochs pass without one good
     status frame reaching it, and the specification must list that as a limit.
-22. A lane issues its oldest ready context. Lookups are dispatched to the lanes with a free context
+22. A lane chooses its oldest candidate. Lookups are dispatched to the lanes with a free context
     in round-robin order, each into the lowest free context of its lane.
-23. With the urgent forced read, the scrubber sees a read's grant at most 2·FORCE + 4 cycles
-    after the read first became pending for even FORCE (8,196 cycles at 4,096) and 2·FORCE + 5
-    for odd FORCE, plus the cycles in which bank writes block it. Without the urgent rule the wait
+23. With the urgent forced read, the scrubber sees a read's grant at most 5·FORCE/2 + 5 cycles
+    after the read first became pending for even FORCE (10,245 cycles at 4,096) and
+    5·(FORCE + 1)/2 + 4 for odd FORCE, plus the cycles in which bank writes block it. Without the urgent rule the wait
     has no bound.
 24. The model bounds a probe's wait only through the release bound, which holds because the other
     lanes run out of work behind a blocked row. It gives no bound for a probe's wait with 128
     reorder slots. A fixed-priority arbiter is no worse than the round robins at the model's
     size, so the model does not support a statement that it would hold a bank for ever.
+25. A lane takes the registered grant of its bus against the request that was in the bank stage
+    with it, that is its own port-stage result delayed by two registers. Taken against any other
+    request, a granted read is dropped or its word goes to another request.
 
 Test cases
 ----------
@@ -694,23 +753,28 @@ which the model raises its error, and the trace does not always show that cycle'
      - A row frame is accepted and an image switch starts before the parser takes its row. The
        row must be dropped and sent again in the new epoch.
    * - ``pipeline_stale_done.txt``
-     - Rows of one lookup refill both slots. No row may leave before its lookup returns. Written
-       from the two-lane model.
+     - Rows of one lookup refill both slots. No row may leave before its lookup returns.
+   * - ``pipeline_no_urgent_scrub.txt``
+     - The read of bank 1 is offered and forced again and again while probes of both ports take
+       the bank. The forced read must be granted within 14 cycles of becoming pending.
+   * - ``pipeline_tight_bound.txt``
+     - The worst case of 35 cycles with rows held and none released.
+   * - ``pipeline_tight_scrub_bound.txt``
+     - Two offered scrub reads lose, and the forced read is granted 14 cycles after the read
+       became pending.
+   * - ``pipeline_no_port_stage.txt``
+     - A scrub read of bank 1 in lane 0 and a probe of bank 0 in lane 1 meet the port stage in
+       one cycle. Only one may pass.
+   * - ``pipeline_grant_skew.txt``
+     - A scrub read is granted its bank while lane 0 has no other request in arbitration. Lane 0
+       must see the grant against the scrub read.
    * - ``pipeline_fixed_priority.txt``
      - From the two-lane model, whose variant is dropped.
    * - ``pipeline_no_forced_scrub.txt``
      - From the two-lane model, whose variant is dropped.
-   * - ``pipeline_tight_bound.txt``
-     - The two-lane model's worst case of 19 cycles with rows held and none released. The present
-       model's worst case is 27 cycles.
 
-The pipeline files have not been written again from the present model, because no testbench
-replays them yet. ``trace_to_case.py`` now reads three lanes, the scrubber and the urgent flag,
-and has an entry for every failing variant. Run with ``CASES`` set to a scratch folder,
-``make -C murphi cases`` wrote all nine cases, and the four link cases came out identical to those
-in ``tests/cases/protocol``. ``pipeline_no_urgent_scrub``, ``pipeline_tight_scrub_bound`` and
-``pipeline_no_port_stage`` have no file in the repository yet, and the next ``make -C murphi cases``
-will leave the two files of dropped variants behind.
+The pipeline files were written again from the present model. No testbench replays them yet, and
+the next ``make -C murphi cases`` will leave the two files of dropped variants behind.
 
 What the models leave out
 -------------------------
@@ -725,13 +789,16 @@ those configurations pass the time limit.
 The pipeline model has no top table, no SECDED decoding, no packers and no back-pressure from them,
 no lookup that the top table resolves without a bank read, no scrub interval or scrub write-back (a
 scrub read is always pending), no bank writes and therefore no write that blocks a bank arbiter,
-and no image load. A granted probe returns after 3 cycles instead of 8, the forced slot comes after
-3 cycles of waiting instead of 4,096, and the dispatch and result paths have none of the RTL's
-credit and register delays. Ports have two lanes instead of three, and the banks form one group,
+and no image load. A granted probe returns one cycle after its outcome instead of five, the forced
+slot comes after 3 cycles of waiting instead of 4,096, and the dispatch and result paths have none
+of the RTL's credit and register delays. Without bank writes, the write that takes the read slot in
+the bank stage is not covered. The model holds the grant of each bank and, for its checks, the
+request it was given to, but not the rows, the bus selects or the EBR address that the RTL registers
+with them, so it does not check that the word on a bus is the word of the bank granted. Ports have two lanes instead of three, and the banks form one group,
 so two requests of one port to different groups, which pass together, are not covered, the
 separate bus pointers of the groups are not told apart from one pointer per port, and port 1 holds
 one lane, so its port stage never decides. The exhaustive runs have two reorder slots. With four
-slots they would pass the time limit, so ``pipeline_deep`` explores every state within 13 cycles
+slots they would pass the time limit, so ``pipeline_deep`` explores every state within 14 cycles
 of reset only. The release bound holds for the model's sizes and says nothing directly about 12
 lanes, 16 contexts and 32 banks. The scrub bound for the RTL's FORCE is derived, not run, and
 leaves out bank writes. The model cannot show that the forced slot is needed to offer a scrub read,
