@@ -489,12 +489,13 @@ The registers that carry a probe from the lane's request to its outcome are:
 Register                         Count           Content
 ===============================  ==============  ==========================================================
 Choice                           1 per lane      Chosen context, and whether one was chosen
-Request                          1 per lane      Valid, bank, row, context, scrub and urgent flags
+Request                          1 per lane      Valid, bank, row, context and scrub flag
 Bank request                     32 x 4 bits     Ports that request each bank, after the port stage
 Port row                         4 x 4 x 9 bits  Row of each port's winner in each group
 Urgent                           32              Urgent scrub read for each bank
 Bus select                       4 x 4 x 3 bits  Bank of each bus, in copies for the muxes of each slice
 Port won                         2 x 12          Whether each lane won its port stage, for R+1 and R+2
+Lane bank                        2 x 12 x 5      Bank that each lane addressed, for R+1 and R+2
 Grant                            32 x 4 bits     Port granted by each bank, beside the bank
 ===============================  ==============  ==========================================================
 
