@@ -16,13 +16,16 @@ EXPECT = {
     "pipeline_stale_done": "done bits are cleared when a slot is allocated, so no row is released "
                            "before its lookups finish and no slot has two owners",
     "pipeline_no_urgent_scrub": "a forced scrub read comes first in the port stage and at its bank, so "
-                                "the scrubber sees the grant within 11 cycles of the read becoming pending",
-    "pipeline_tight_bound": "worst case of the model: 27 cycles pass with rows held and none released, "
+                                "the scrubber sees the grant within 14 cycles of the read becoming pending",
+    "pipeline_tight_bound": "worst case of the model: 35 cycles pass with rows held and none released, "
                             "never more",
     "pipeline_tight_scrub_bound": "worst case of the model: two offered scrub reads lose and the forced "
-                                  "read is seen granted 11 cycles after the read became pending, never later",
+                                  "read is seen granted 14 cycles after the read became pending, never later",
     "pipeline_no_port_stage": "one lane of a port per group passes the port stage, so a return bus never "
                               "carries two words in a cycle",
+    "pipeline_grant_skew": "a lane matches the registered grant of its bus against the request that was "
+                           "in the bank stage with it, so every granted read reaches the request it was "
+                           "granted to",
 }
 
 RULE = re.compile(r'^Rule "([^"]+)"(.*) fired\.$')
@@ -125,10 +128,16 @@ def pipeline_case(steps):
             if old == "FREE" and new == "READY":
                 events.append(f"lookup slot {after.get(key + '.slot')} column {after.get(key + '.column')} "
                               f"enters {where}, first probe on bank {bank}")
-            elif old == "READY" and new == "FLIGHT":
-                events.append(f"{where} picks its probe of bank {bank}, granted")
-            elif old == "READY" and new == "REPLAY":
-                events.append(f"{where} picks its probe of bank {bank}, lost")
+            elif new == "CHOSEN":
+                events.append(f"{where} chosen for its probe of bank {bank}")
+            elif old == "CHOSEN" and new == "REQUEST":
+                events.append(f"{where} issues its probe of bank {bank}")
+            elif old == "CHOSEN" and new == "READY":
+                events.append(f"{where} gives way to the scrub read")
+            elif old == "REQUEST" and new == "FLIGHT":
+                events.append(f"{where} sees its probe of bank {bank} granted")
+            elif old == "REQUEST" and new == "READY":
+                events.append(f"{where} sees its probe of bank {bank} lost")
             elif old == "FLIGHT" and new == "READY":
                 events.append(f"{where} probe returns, next probe on bank {bank}")
             elif old == "FLIGHT" and new == "FINISHED":
@@ -142,8 +151,10 @@ def pipeline_case(steps):
             events.append(f"scrub read of bank {scrub_bank} chosen for lane 0, waited "
                           f"{previous.get('p.scrub.waited', '0')} cycles{urgent}")
         if after.get("p.scrub.state") == "ISSUED" and previous.get("p.scrub.state") != "ISSUED":
-            outcome = "granted" if after.get("p.scrub.won") == "true" else "lost"
-            events.append(f"lane 0 picks the scrub read of bank {scrub_bank}, {outcome}")
+            events.append(f"lane 0 issues the scrub read of bank {scrub_bank}")
+        if previous.get("p.scrub.state") == "ISSUED" and after.get("p.scrub.state") == "READ":
+            outcome = "granted" if after.get("p.scrub.bank") != scrub_bank else "lost"
+            events.append(f"scrub read of bank {scrub_bank} seen {outcome}")
         lines.append(f"cycle {cycle}: " + ("; ".join(events) if events else "no event"))
         previous = after
     lines[-1] += "; the model's error is raised in this cycle"
@@ -167,9 +178,11 @@ def main():
                        "first frame means that nothing was acknowledged\n")
         else:
             case.write("notes: three lanes of two contexts (lanes 0 and 1 form port 0, lane 2 port 1), two "
-                       "banks in one group, a granted probe returns 3 cycles after its pick and a lost one "
-                       "is ready again 3 cycles after it, a scrub read is forced after 3 cycles pending; "
-                       "a probe picked in a cycle reaches the arbiters one cycle later in the RTL\n")
+                       "banks in one group, a probe chosen in a cycle is issued in the next, meets the port "
+                       "stage one cycle later and the bank stage one after that, and its lane sees the "
+                       "outcome four cycles after the choice; a granted probe returns in the cycle after "
+                       "its outcome (five cycles later in the RTL), a lost one is a candidate again in that "
+                       "cycle, and a scrub read is forced after 3 cycles pending\n")
         for line in body:
             case.write(line + "\n")
 
