@@ -6,10 +6,8 @@ module search_bank_port
 
   input  logic [PORTS-1:0] request,
   input  logic [8:0]   request_row [PORTS],
-  input  logic         write_next,
   input  logic         urgent,
   output logic [PORTS-1:0] grant,
-  output logic [PORTS-1:0] grant_next,
 
   input  logic         write_enable,
   input  logic [8:0]   write_row,
@@ -19,38 +17,49 @@ module search_bank_port
   output logic [136:0] read_word
 );
 
-  // a write takes the read slot of its cycle, so a read never meets a write to the same word
-  logic [PORTS-1:0] winner;
+  // port stage result, registered beside the bank
+  logic [PORTS-1:0] requested;
+  logic             requested_urgent;
 
-  assign grant_next = winner;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      requested        <= '0;
+      requested_urgent <= 1'b0;
+    end else begin
+      requested        <= request;
+      requested_urgent <= urgent;
+    end
+
+  // A write takes the read slot of its own cycle, so a read never meets a write to the same word.
+  // The winner drives the EBR address directly, because the EBR's address register is the stage
+  // register.
+  logic [PORTS-1:0] winner;
 
   search_arbiter #(.REQUESTERS(PORTS)) arbiter (
     .clk,
     .rst,
-    .request,
-    .blocked (write_next),
-    .urgent,
+    .request (requested),
+    .blocked (write_enable),
+    .urgent  (requested_urgent),
     .grant   (winner)
   );
 
-  // the grant and row are registered beside the bank, so the RAM address comes from a local register
   logic [8:0] read_row;
 
-  always_ff @(posedge clk) begin
-    read_row <= '0;
+  always_comb begin
+    read_row = '0;
     for (int p = 0; p < PORTS; p++)
       if (winner[p])
-        read_row <= request_row[p];
+        read_row |= request_row[p];
   end
 
+  assign read_enable = |winner;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      grant       <= '0;
-      read_enable <= 1'b0;
-    end else begin
-      grant       <= winner;
-      read_enable <= |winner;
-    end
+    if (rst)
+      grant <= '0;
+    else
+      grant <= winner;
 
   search_bank bank (
     .clk,

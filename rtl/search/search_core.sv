@@ -38,7 +38,6 @@ module search_core
   write_op_t    internal_op;
   logic [13:0]  internal_address;
   logic [136:0] internal_word;
-  logic [31:0]  bank_write_next;
   logic [31:0]  bank_write_enable;
   logic [8:0]   bank_write_row [GROUPS];
   logic [136:0] bank_write_word [GROUPS];
@@ -67,7 +66,6 @@ module search_core
     .internal_op,
     .internal_address,
     .internal_word,
-    .bank_write_next,
     .bank_write_enable,
     .bank_write_row,
     .bank_write_word,
@@ -320,8 +318,8 @@ module search_core
   logic [LANES-1:0] lane_corrected;
   logic [LANES-1:0] lane_uncorrectable;
 
-  // scrub reads go through lane 0 alone, in a cycle with nothing ready there or by force; the
-  // choice is registered, so a probe that becomes ready meanwhile waits one cycle
+  // scrub reads go through lane 0 alone, in the issue slot after a choice that found nothing
+  // there, or by force
   logic [LANES-1:0] scrub_choice;
 
   always_comb begin
@@ -410,7 +408,6 @@ module search_core
     .request_urgent (scrub_urgent),
     .granted,
     .bank_read,
-    .write_next   (bank_write_next),
     .write_enable (bank_write_enable),
     .write_row    (bank_write_row),
     .write_word   (bank_write_word),

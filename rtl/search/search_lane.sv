@@ -51,7 +51,8 @@ module search_lane
   typedef enum logic [2:0] {
     FREE,
     READY,
-    REPLAY,
+    CHOSEN,
+    REQUEST,
     FLIGHT,
     FINISHED
   } state_t;
@@ -115,12 +116,23 @@ module search_lane
       finished_set[c] = state[c] == FINISHED;
     end
 
-  assign ready = |ready_set;
+  // probe in its decision cycle, its context one-hot, and whether it is a candidate
+  flight_t             ordering;
+  step_t               next_greater;
+  step_t               next_less;
+  logic [CONTEXTS-1:0] ordering_set;
+  logic [CONTEXTS-1:0] speculative;
 
-  // oldest ready context, the age order kept only above the diagonal
+  // Choice of the oldest candidate, a cycle ahead of the issue. A probe in its decision cycle is a
+  // candidate when a further level exists, and the issue drops it if the decision ends the lookup.
+  logic [CONTEXTS-1:0] candidates;
   logic [CONTEXTS-1:0] oldest;
   logic [3:0]          pick;
 
+  assign candidates = ready_set | speculative;
+  assign ready      = |candidates;
+
+  // age order kept only above the diagonal
   function automatic logic is_older(input int i, input int j);
     return i < j ? older[i][j] : !older[j][i];
   endfunction
@@ -128,75 +140,91 @@ module search_lane
   always_comb begin
     pick = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      oldest[c] = ready_set[c];
+      oldest[c] = candidates[c];
       for (int j = 0; j < CONTEXTS; j++)
-        if (j != c && ready_set[j] && !is_older(c, j))
+        if (j != c && candidates[j] && !is_older(c, j))
           oldest[c] = 1'b0;
       if (oldest[c])
         pick = 4'(c);
     end
   end
 
-  address_t pick_address;
-  assign pick_address = decided_last[pick] ? decided_addresses[pick] : dispatch_addresses[pick];
-
-  // issue
-  flight_t          issue;
-  logic [4:0]       issue_bank;
-  logic             issue_probe;
-
-  assign issue_probe = ready && !scrub_take;
+  logic                choice_valid;
+  logic [3:0]          choice_number;
+  logic [CONTEXTS-1:0] choice_set;
 
   always_ff @(posedge clk) begin
-    issue.valid   <= issue_probe || scrub_take;
-    issue.scrub   <= scrub_take;
-    issue.raw     <= scrub_raw;
-    issue.number <= pick;
-    issue_bank    <= scrub_take ? scrub_bank : pick_address.bank;
-    request_row   <= scrub_take ? scrub_row : pick_address.row;
+    choice_valid  <= ready;
+    choice_number <= pick;
+    choice_set    <= oldest;
+    if (rst) begin
+      choice_valid <= 1'b0;
+      choice_set   <= '0;
+    end
+  end
+
+  // issue, unless the decision ended the chosen lookup or the scrub read takes the slot
+  address_t choice_address;
+  logic     choice_dropped;
+  flight_t  issue;
+  logic [4:0] issue_bank;
+  logic     issue_probe;
+
+  assign choice_address = decided_last[choice_number] ? decided_addresses[choice_number]
+                                                      : dispatch_addresses[choice_number];
+  assign choice_dropped = |(choice_set & finished_set);
+  assign issue_probe    = choice_valid && !choice_dropped && !scrub_take;
+
+  always_ff @(posedge clk) begin
+    issue.valid  <= issue_probe || scrub_take;
+    issue.scrub  <= scrub_take;
+    issue.raw    <= scrub_raw;
+    issue.number <= choice_number;
+    issue_bank   <= scrub_take ? scrub_bank : choice_address.bank;
+    request_row  <= scrub_take ? scrub_row : choice_address.row;
     if (rst)
       issue.valid <= 1'b0;
   end
 
   assign request_valid = issue.valid;
   assign request_bank  = issue_bank;
-  assign scrub_issued = scrub_take;
+  assign scrub_issued  = scrub_take;
 
-  // arbitration in the banks
-  flight_t          arbitrated;
-  logic [4:0]       arbitrated_bank;
+  // port stage, then bank stage
+  flight_t    requested;
+  logic [4:0] requested_bank;
+  flight_t    arbitrated;
+  logic [4:0] arbitrated_bank;
 
   always_ff @(posedge clk) begin
-    arbitrated       <= issue;
-    arbitrated_bank  <= issue_bank;
-    if (rst)
+    requested       <= issue;
+    requested_bank  <= issue_bank;
+    arbitrated      <= requested;
+    arbitrated_bank <= requested_bank;
+    if (rst) begin
+      requested.valid  <= 1'b0;
       arbitrated.valid <= 1'b0;
+    end
   end
 
   // grant, or replay of the loser
-  logic    won;
-  flight_t reading;
-  logic [4:0] reading_bank;
+  logic won;
 
   assign won           = granted;
   assign scrub_granted = arbitrated.valid && arbitrated.scrub && won;
   assign scrub_lost    = arbitrated.valid && arbitrated.scrub && !won;
 
   always_ff @(posedge clk) begin
-    reading       <= arbitrated;
-    reading.valid <= arbitrated.valid && won;
-    reading_bank  <= arbitrated_bank;
-    replay        <= arbitrated.valid && !won;
-    if (rst) begin
-      reading.valid <= 1'b0;
-      replay        <= 1'b0;
-    end
+    replay <= arbitrated.valid && !won;
+    if (rst)
+      replay <= 1'b0;
   end
 
   // return path: the store registers the word on the bus of this lane's port in each group,
   // and the lane takes the bus of the group it addressed; the group is held in one copy for the
   // bits of each EBR of the word, so that no one register drives all 137 muxes
-  flight_t      returned;
+  flight_t      reading;
+  logic [4:0]   reading_bank;
   logic [1:0]   returned_group [SLICES];
   flight_t      gathered;
   logic [136:0] word_next;
@@ -204,7 +232,7 @@ module search_lane
 
   search_copies #(.WIDTH(2), .COPIES(SLICES)) group_copies (
     .clk,
-    .d   (reading_bank[4:3]),
+    .d   (arbitrated_bank[4:3]),
     .q   (returned_group)
   );
 
@@ -217,11 +245,13 @@ module search_lane
   end
 
   always_ff @(posedge clk) begin
-    returned       <= reading;
-    gathered       <= returned;
-    word           <= word_next;
+    reading       <= arbitrated;
+    reading.valid <= arbitrated.valid && won;
+    reading_bank  <= arbitrated_bank;
+    gathered      <= reading;
+    word          <= word_next;
     if (rst) begin
-      returned.valid <= 1'b0;
+      reading.valid  <= 1'b0;
       gathered.valid <= 1'b0;
     end
   end
@@ -297,18 +327,19 @@ module search_lane
   end
 
   // compare in pieces, address the next probe, hand scrub reads back
-  flight_t    ordering;
   logic [PIECES-1:0] piece_greater;
   logic [PIECES-1:0] piece_equal;
   logic       ordering_uncorrectable;
   search_t    ordering_search;
-  step_t      next_greater;
-  step_t      next_less;
   target_t    target_greater;
   target_t    target_less;
 
   always_ff @(posedge clk) begin
     ordering               <= fixing;
+    ordering_set           <= CONTEXTS'(1) << fixing.number;
+    speculative            <= '0;
+    if (fixing.valid && !fixing.scrub && (step_greater.valid || step_less.valid))
+      speculative <= CONTEXTS'(1) << fixing.number;
     ordering_uncorrectable <= fixed.uncorrectable;
     ordering_search        <= current;
     next_greater   <= step_greater;
@@ -324,6 +355,7 @@ module search_lane
     uncorrectable <= fixing.valid && fixed.uncorrectable;
     if (rst) begin
       ordering.valid <= 1'b0;
+      speculative    <= '0;
       scrub_valid    <= 1'b0;
       corrected      <= 1'b0;
       uncorrectable  <= 1'b0;
@@ -391,14 +423,21 @@ module search_lane
     end
   end
 
-  // allocation of a dispatched lookup to the lowest free context
-  logic [3:0] free_pick;
+  // Allocation of a dispatched lookup to the lowest free context, chosen in the cycle before from
+  // the contexts that stay free. A context freed in that cycle waits one more, which the credit
+  // count already allows for, because its credit comes back a cycle after it is freed.
+  logic [CONTEXTS-1:0] free_left;
+  logic [CONTEXTS-1:0] free_first;
+  logic [3:0]          free_pick;
 
-  always_comb begin
-    free_pick = '0;
+  assign free_left = dispatch_valid ? free_set & ~free_first : free_set;
+
+  always_ff @(posedge clk) begin
+    free_first <= free_left & (~free_left + CONTEXTS'(1));
+    free_pick  <= '0;
     for (int c = CONTEXTS - 1; c >= 0; c--)
-      if (free_set[c])
-        free_pick = 4'(c);
+      if (free_left[c])
+        free_pick <= 4'(c);
   end
 
 `ifndef SYNTHESIS
@@ -412,6 +451,22 @@ module search_lane
       for (int c = 0; c < CONTEXTS; c++)
         if (ready_set[c] != (state[c] == READY))
           $error("context %0d: ready flag %0d in state %s", c, ready_set[c], state[c].name());
+
+  // only a probe chosen in its decision cycle can be dropped, and only a probe in flight is chosen
+  // there
+  logic choice_speculative;
+
+  always_ff @(posedge clk)
+    choice_speculative <= |(oldest & speculative);
+
+  always_ff @(posedge clk)
+    if (!rst && choice_valid && choice_dropped && !choice_speculative)
+      $error("context %0d: choice dropped without a decision", choice_number);
+
+  always_ff @(posedge clk)
+    if (!rst && (|speculative) && (speculative != ordering_set || state[ordering.number] != FLIGHT))
+      $error("context %0d: chosen in its decision cycle in state %s", ordering.number,
+             state[ordering.number].name());
 
   // the steps taken without the general plan must be the ones that it would give
   always_ff @(posedge clk)
@@ -437,6 +492,10 @@ module search_lane
   always_ff @(posedge clk)
     if (!rst && dispatch_valid && checking.valid && !checking.scrub && free_pick == checking.number)
       $error("context %0d written while its value is read", free_pick);
+
+  always_ff @(posedge clk)
+    if (!rst && dispatch_valid && (free_first != CONTEXTS'(1) << free_pick || !free_set[free_pick]))
+      $error("context %0d allocated while not free", free_pick);
 `endif
 
   always_ff @(posedge clk)
@@ -478,9 +537,16 @@ module search_lane
       decided_last <= '0;
       ready_set    <= '0;
     end else begin
-      if (issue_probe) begin
-        state[pick]     <= REPLAY;
-        ready_set[pick] <= 1'b0;
+      // a choice displaced by the scrub read is a candidate again in the next cycle
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (oldest[c]) begin
+          state[c]     <= CHOSEN;
+          ready_set[c] <= 1'b0;
+        end
+        if (choice_set[c] && !finished_set[c]) begin
+          state[c]     <= scrub_take ? READY : REQUEST;
+          ready_set[c] <= scrub_take;
+        end
       end
 
       if (arbitrated.valid && !arbitrated.scrub) begin
@@ -488,24 +554,28 @@ module search_lane
         ready_set[arbitrated.number] <= !won;
       end
 
-      if (decided) begin
-        state[ordering.number]        <= decided_finished ? FINISHED : READY;
-        ready_set[ordering.number]    <= !decided_finished;
-        decided_last[ordering.number] <= 1'b1;
-      end
+      for (int c = 0; c < CONTEXTS; c++)
+        if (decided && ordering_set[c]) begin
+          state[c]        <= decided_finished ? FINISHED : oldest[c] ? CHOSEN : READY;
+          ready_set[c]    <= !decided_finished && !oldest[c];
+          decided_last[c] <= 1'b1;
+        end
 
       if (move)
         state[finished_pick] <= FREE;
 
       if (dispatch_valid) begin
-        state[free_pick]        <= READY;
-        ready_set[free_pick]    <= 1'b1;
-        decided_last[free_pick] <= 1'b0;
+        for (int c = 0; c < CONTEXTS; c++)
+          if (free_first[c]) begin
+            state[c]        <= READY;
+            ready_set[c]    <= 1'b1;
+            decided_last[c] <= 1'b0;
+          end
         for (int c = 0; c < CONTEXTS; c++)
           for (int j = c + 1; j < CONTEXTS; j++) begin
-            if (j == int'(free_pick))
+            if (free_first[j])
               older[c][j] <= 1'b1;
-            if (c == int'(free_pick))
+            if (free_first[c])
               older[c][j] <= 1'b0;
           end
       end

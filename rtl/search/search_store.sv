@@ -11,7 +11,6 @@ module search_store
   output logic [LANES-1:0] granted,
   output logic [BANKS-1:0] bank_read,
 
-  input  logic [BANKS-1:0] write_next,
   input  logic [BANKS-1:0] write_enable,
   input  logic [8:0]   write_row [GROUPS],
   input  logic [136:0] write_word [GROUPS],
@@ -48,8 +47,10 @@ module search_store
             port_win[p*SHARE + k] = 1'b0;
       end
 
-  // the requests of each port's winners, one per group at most, and the row of each
+  // the requests of each port's winners, one per group at most, and the row of each; the rows
+  // are registered beside their group for the bank stage, the requests beside each bank
   logic [BANKS-1:0] port_request [PORTS];
+  logic [8:0]       port_row_next [GROUPS][PORTS];
   logic [8:0]       port_row [GROUPS][PORTS];
 
   always_comb
@@ -59,20 +60,22 @@ module search_store
         if (port_win[p*SHARE + k])
           port_request[p] |= BANKS'(1) << request_bank[p*SHARE + k];
       for (int g = 0; g < GROUPS; g++) begin
-        port_row[g][p] = '0;
+        port_row_next[g][p] = '0;
         for (int k = 0; k < SHARE; k++)
           if (port_win[p*SHARE + k] && request_bank[p*SHARE + k][4:3] == 2'(g))
-            port_row[g][p] = request_row[p*SHARE + k];
+            port_row_next[g][p] = request_row[p*SHARE + k];
       end
     end
 
+  always_ff @(posedge clk)
+    port_row <= port_row_next;
+
   // the bus of each group and port carries the bank that the port's winner in that group
-  // addressed; the choice is made with the grant and used two cycles later, with the bank's word
+  // addressed; the choice is made in the port stage and used two cycles later, with the bank's word
   // the select of a bus is held in one register for the muxes of the bits of each EBR
   logic [2:0] bus_choice [GROUPS][PORTS];
   logic [2:0] bus_select_next [GROUPS][PORTS];
   logic [2:0] bus_select [GROUPS][PORTS][BUS_SELECT_COPIES];
-  logic [LANES-1:0] port_won;
 
   always_comb
     for (int g = 0; g < GROUPS; g++)
@@ -96,23 +99,26 @@ module search_store
     end
   end
 
-  logic [4:0] granted_bank [LANES];
+  // port stage winners and their banks, kept for the bank stage and the outcome
+  logic [LANES-1:0] port_won [2];
+  logic [4:0]       granted_bank [2][LANES];
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++)
-      granted_bank[l] <= request_bank[l];
+    granted_bank[0] <= request_bank;
+    granted_bank[1] <= granted_bank[0];
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      port_won <= '0;
-    else
-      port_won <= port_win;
+      port_won <= '{default: '0};
+    else begin
+      port_won[0] <= port_win;
+      port_won[1] <= port_won[0];
+    end
 
   // banks and their arbiters over the ports
   logic [136:0]     read_word [BANKS];
   logic [PORTS-1:0] bank_grant [BANKS];
-  logic [PORTS-1:0] bank_next [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : banks
     logic [PORTS-1:0] bank_request;
@@ -126,10 +132,8 @@ module search_store
       .rst,
       .request      (bank_request),
       .request_row  (port_row[b / GROUP_BANKS]),
-      .write_next   (write_next[b]),
       .urgent       (request_urgent && request_bank[0] == 5'(b)),
       .grant        (bank_grant[b]),
-      .grant_next   (bank_next[b]),
       .write_enable (write_enable[b]),
       .write_row    (write_row[b / GROUP_BANKS]),
       .write_word   (write_word[b / GROUP_BANKS]),
@@ -138,11 +142,12 @@ module search_store
     );
   end
 
-  // a lane is granted its bank when its port won the bank and the lane won its port, and the
-  // bus pointers move at the same edge as the bank pointers
+  // a lane is granted its bank when its port won the bank and the lane won its port, from the
+  // grant registered beside the bank; the bus pointer moves at the same edge, so the port stages
+  // of the two cycles after a win still see the pointer as it was
   always_comb
     for (int l = 0; l < LANES; l++)
-      granted[l] = port_won[l] && bank_grant[granted_bank[l]][l / SHARE];
+      granted[l] = port_won[1][l] && bank_grant[granted_bank[1][l]][l / SHARE];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -152,8 +157,8 @@ module search_store
     end else
       for (int p = 0; p < PORTS; p++)
         for (int k = 0; k < SHARE; k++)
-          if (port_win[p*SHARE + k] && bank_next[request_bank[p*SHARE + k]][p])
-            first[request_bank[p*SHARE + k][4:3]][p] <= ($bits(first[0][0]))'((k + 1) % SHARE);
+          if (granted[p*SHARE + k])
+            first[granted_bank[1][p*SHARE + k][4:3]][p] <= ($bits(first[0][0]))'((k + 1) % SHARE);
 
   for (genvar g = 0; g < GROUPS; g++) begin : groups
     search_return_group group (

@@ -18,7 +18,6 @@ module search_write
   input  logic [13:0]   internal_address,
   input  logic [136:0]  internal_word,
 
-  output logic [31:0]   bank_write_next,
   output logic [31:0]   bank_write_enable,
   output logic [8:0]    bank_write_row [GROUPS],
   output logic [136:0]  bank_write_word [GROUPS],
@@ -128,7 +127,9 @@ module search_write
     end
   end
 
-  // bank writes are announced a cycle ahead to the read arbiters
+  // bank of the write, a cycle ahead of its enable
+  logic [31:0] bank_write_next;
+
   always_ff @(posedge clk) begin
     bank_write_next <= '0;
     if (encoded.valid && (encoded.op == OP_LOAD || encoded.op == OP_REPAIR

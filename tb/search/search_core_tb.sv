@@ -95,17 +95,22 @@ module search_core_tb;
               && reading_group[a] == reading_group[b])
             fail($sformatf("lanes %0d and %0d read group %0d on one bus", a, b, reading_group[a]));
 
-  // a forced scrub read is granted at its first offer unless a write holds its bank
+  // a forced scrub read is granted at its first offer unless a write holds its bank in the bank
+  // stage, the cycle after the offer; the lane learns the outcome a cycle later
   longint urgent_offers = 0;
   logic   urgent_last = 1'b0;
+  logic [4:0] urgent_bank = '0;
+  logic   urgent_outcome = 1'b0;
   logic   urgent_blocked = 1'b0;
 
   always @(posedge clk) begin
     urgent_last    <= !rst && dut.scrub_urgent && dut.request_valid[0];
-    urgent_blocked <= dut.bank_write_next[dut.request_bank[0]];
+    urgent_bank    <= dut.request_bank[0];
+    urgent_outcome <= !rst && urgent_last;
+    urgent_blocked <= dut.bank_write_enable[urgent_bank];
     if (!rst && dut.scrub_urgent && dut.request_valid[0])
       urgent_offers <= urgent_offers + 1;
-    if (!rst && urgent_last && !urgent_blocked && !dut.granted[0])
+    if (!rst && urgent_outcome && !urgent_blocked && !dut.granted[0])
       fail("forced scrub read lost its bank");
   end
 

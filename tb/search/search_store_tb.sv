@@ -106,20 +106,23 @@ module search_store_tb;
     endcase
   endfunction
 
-  // Longest wait of each lane under continuous contention, -1 for none. One bank: the four ports
-  // take it in turn and each turn of a port goes to its next lane, so 11. One group: three lanes
-  // share a bus and the banks are free, so 2. Busy mate: lanes 0 and 1 share a bus, so 1, and
-  // lane 2 has its bus and bank to itself, so 0. Pointer loss: lanes 0 and 1 share a bus and each
-  // loses its bank at most once while it comes first, so 3. Lanes 3 and 6 are alone on their
-  // buses and never lose their bank twice in a row, so 1.
+  // Longest wait of each lane under continuous contention, -1 for none. A bus pointer moves two
+  // cycles after the port stage that its lane won, so the lane that it names wins three port
+  // stages in a row. One bank: the four ports take it in turn and each turn of a port goes to its
+  // next lane, so 11. One group: three lanes share a bus and the banks are free, so each waits two
+  // turns of three, 6. Busy mate: lanes 0 and 1 share a bus, so 3, and lane 2 has its bus and bank
+  // to itself, so 0. Pointer loss: lanes 0 and 1 share a bus, and a lane that comes first can lose
+  // its bank once before its grant, so the other waits the four port stages until the pointer
+  // moves and may lose its bank once after, 5. Lanes 3 and 6 are alone on their buses and never
+  // lose their bank twice in a row, so 1.
   function automatic int wait_bound(input mode_t which, input int lane);
     case (which)
       ONE_BANK:  return PORTS * SHARE - 1;
-      ONE_GROUP: return SHARE - 1;
-      BUSY_MATE: return lane % SHARE < 2 ? 1 : 0;
+      ONE_GROUP: return 3 * (SHARE - 1);
+      BUSY_MATE: return lane % SHARE < 2 ? 3 : 0;
       POINTER_LOSS: begin
         if (lane < 2)
-          return 3;
+          return 5;
         if (lane == 3 || lane == 6)
           return 1;
         return -1;
@@ -142,7 +145,8 @@ module search_store_tb;
       first_after_reset = 0;
     end
 
-    // bank writes: announced, then written in the next cycle
+    // bank writes: announced, then written in the next cycle, the bank stage of the requests of
+    // the announcing cycle
     write_enable = write_next;
     if (|write_next) begin
       write_row  = 9'(write_row_plan);
@@ -194,13 +198,6 @@ module search_store_tb;
   logic [136:0] memory [BANKS][BANK_ROWS];
   bit           known [BANKS][BANK_ROWS];
 
-  // requests of the cycle before, and the model's grants for them
-  logic [LANES-1:0] asked = '0;
-  int               asked_bank [LANES];
-  int               asked_row [LANES];
-  logic [LANES-1:0] predicted = '0;
-  bit               asked_after_reset = 0;
-
   // why the model granted a lane or not, for the messages
   typedef enum int {WON, BEHIND, OUTBID, WRITTEN} cause_t;
 
@@ -212,8 +209,28 @@ module search_store_tb;
     bit     urgent;
   } reason_t;
 
-  reason_t reason [LANES];
-  reason_t expected_reason [LANES];
+  // A request is in the port stage in its own cycle, in the bank stage in the next, and its
+  // outcome is at the lanes in the cycle after that. Each stage of the reference holds the
+  // requests that the dut holds there.
+  typedef struct {
+    logic [LANES-1:0] valid;
+    int               bank [LANES];
+    int               row [LANES];
+    logic [LANES-1:0] passed;
+    logic [LANES-1:0] chosen;
+    bit               urgent;
+    bit               after_reset;
+    reason_t          reason [LANES];
+  } stage_t;
+
+  stage_t ported;
+  stage_t banked;
+  stage_t entering;
+
+  // lanes whose grant moves their bus pointer at this edge, and those of the edge before
+  logic [LANES-1:0] moved = '0;
+  logic [LANES-1:0] moved_before = '0;
+  int               moved_bank [LANES];
 
   // words due on the buses one and two cycles from now
   typedef struct {
@@ -255,99 +272,102 @@ module search_store_tb;
   longint written = 0;
 
   logic [LANES-1:0] effective;
-  logic [LANES-1:0] passed;
-  logic [LANES-1:0] chosen;
+  logic [BANKS-1:0] written_last = '0;
   int               owner [BANKS];
-  bit               urgent;
   string            urgency;
   int               first_lane;
   int               group;
 
+  initial begin
+    ported.valid = '0;
+    ported.passed = '0;
+    ported.chosen = '0;
+    ported.urgent = 0;
+    ported.after_reset = 0;
+    banked = ported;
+  end
+
   always @(posedge clk) begin
     cycle++;
 
-    // grants for the requests of the cycle before
+    // outcome at the lanes, for the requests of two cycles before
     effective = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (granted[l] && !asked[l])
+      if (granted[l] && !banked.valid[l])
         fail("idle grant", $sformatf("lane %0d granted while idle", l));
-      effective[l] = asked[l] && granted[l] === 1'b1;
-      if (asked[l] && !rst) begin
+      effective[l] = banked.valid[l] && granted[l] === 1'b1;
+      if (banked.valid[l] && !rst) begin
         lane_checks++;
-        urgency = expected_reason[l].urgent ? "urgent " : "";
-        if (effective[l] != predicted[l])
-          case (expected_reason[l].kind)
+        urgency = banked.reason[l].urgent ? "urgent " : "";
+        if (effective[l] != banked.chosen[l])
+          case (banked.reason[l].kind)
             WON:
-              if (expected_reason[l].urgent)
+              if (banked.reason[l].urgent)
                 fail("urgent", $sformatf("lane %0d bank %0d granted 0, expected 1 (urgent read, first on bus %0d of group %0d and at the bank)",
-                                         l, asked_bank[l], l / SHARE, asked_bank[l] / GROUP_BANKS));
+                                         l, banked.bank[l], l / SHARE, banked.bank[l] / GROUP_BANKS));
               else
-                  fail("missed grant", $sformatf("lane %0d bank %0d granted 0, expected 1 (first on bus %0d of group %0d, bank free)",
-                                               l, asked_bank[l], l / SHARE, asked_bank[l] / GROUP_BANKS));
+                fail("missed grant", $sformatf("lane %0d bank %0d granted 0, expected 1 (first on bus %0d of group %0d, bank free)",
+                                               l, banked.bank[l], l / SHARE, banked.bank[l] / GROUP_BANKS));
             BEHIND:
-              if (expected_reason[l].again)
+              if (banked.reason[l].again)
                 fail("repeat grant", $sformatf("lane %0d bank %0d granted 1, expected 0 (granted in the cycle before, now behind lane %0d on bus %0d of group %0d, bus pointer %0d)",
-                                               l, asked_bank[l], expected_reason[l].other, l / SHARE,
-                                               asked_bank[l] / GROUP_BANKS, expected_reason[l].pointer));
+                                               l, banked.bank[l], banked.reason[l].other, l / SHARE,
+                                               banked.bank[l] / GROUP_BANKS, banked.reason[l].pointer));
               else
                 fail("port stage", $sformatf("lane %0d bank %0d granted 1, expected 0 (behind %slane %0d on bus %0d of group %0d, bus pointer %0d)",
-                                             l, asked_bank[l], urgency,
-                                             expected_reason[l].other, l / SHARE, asked_bank[l] / GROUP_BANKS,
-                                             expected_reason[l].pointer));
+                                             l, banked.bank[l], urgency,
+                                             banked.reason[l].other, l / SHARE, banked.bank[l] / GROUP_BANKS,
+                                             banked.reason[l].pointer));
             OUTBID:
               fail("bank stage", $sformatf("lane %0d bank %0d granted 1, expected 0 (bank went to %sport %0d, bank pointer %0d)",
-                                           l, asked_bank[l], urgency,
-                                           expected_reason[l].other, expected_reason[l].pointer));
+                                           l, banked.bank[l], urgency,
+                                           banked.reason[l].other, banked.reason[l].pointer));
             default:
-              fail("written", $sformatf("lane %0d bank %0d granted 1, expected 0 (bank written)", l, asked_bank[l]));
+              fail("written", $sformatf("lane %0d bank %0d granted 1, expected 0 (bank written)", l, banked.bank[l]));
           endcase
       end
     end
     grants += $countones(effective);
-    if (asked_after_reset)
+    if (banked.after_reset)
       reset_grants += $countones(effective);
 
     for (int b = 0; b < BANKS; b++) begin
       int holders;
       holders = 0;
       for (int l = 0; l < LANES; l++)
-        if (effective[l] && asked_bank[l] == b) begin
+        if (effective[l] && banked.bank[l] == b) begin
           holders++;
           if (holders == 1)
             first_lane = l;
           else
             fail("bank", $sformatf("bank %0d granted to lanes %0d and %0d in one cycle", b, first_lane, l));
-          if (write_enable[b])
+          if (written_last[b])
             fail("write slot", $sformatf("read of bank %0d granted to lane %0d in the write slot", b, l));
         end
-      if (bank_read[b] !== (holders != 0))
-        fail("bank_read", $sformatf("bank_read %0d is %0b with %0d lanes granted", b, bank_read[b], holders));
-      if (bank_read[b] === 1'b1 && write_enable[b])
-        fail("write slot", $sformatf("bank_read %0d in the write slot", b));
     end
 
     for (int a = 0; a < LANES; a++)
       for (int c = a + 1; c < LANES; c++)
         if (a / SHARE == c / SHARE && effective[a] && effective[c]
-            && asked_bank[a] / GROUP_BANKS == asked_bank[c] / GROUP_BANKS)
+            && banked.bank[a] / GROUP_BANKS == banked.bank[c] / GROUP_BANKS)
           fail("port", $sformatf("lanes %0d and %0d of port %0d granted banks %0d and %0d of group %0d, two words on one bus",
-                                 a, c, a / SHARE, asked_bank[a], asked_bank[c], asked_bank[a] / GROUP_BANKS));
+                                 a, c, a / SHARE, banked.bank[a], banked.bank[c], banked.bank[a] / GROUP_BANKS));
 
     // starvation under continuous contention
     if (watch)
       for (int l = 0; l < LANES; l++)
-        if (asked[l]) begin
+        if (banked.valid[l]) begin
           waiting[l] = effective[l] ? 0 : waiting[l] + 1;
           if (waiting[l] > longest[l])
             longest[l] = waiting[l];
           if (bound[l] >= 0 && waiting[l] > bound[l] && !starved[l]) begin
             starved[l] = 1;
             fail({"starvation in ", scenario}, $sformatf("lane %0d waited %0d cycles for bank %0d in %s, bound %0d",
-                                         l, waiting[l], asked_bank[l], scenario, bound[l]));
+                                         l, waiting[l], banked.bank[l], scenario, bound[l]));
           end
         end
 
-    // words on the buses, two cycles after their grant
+    // words on the buses, two cycles after their bank stage
     for (int g = 0; g < GROUPS; g++)
       for (int p = 0; p < PORTS; p++) begin
         if (late[g][p].valid) begin
@@ -361,18 +381,85 @@ module search_store_tb;
         soon[g][p].valid = 0;
       end
 
+    // grants of this cycle move the bus pointers after this cycle's port stage, below
+    moved_before = moved;
+    moved = '0;
+    if (!rst)
+      moved = banked.chosen & banked.valid;
+
+    // Bank stage of the requests of the cycle before: round robin over ports, and no read in the
+    // cycle of a write. The dut clears the stage at a reset.
+    if (rst) begin
+      ported.valid  = '0;
+      ported.passed = '0;
+      ported.urgent = 0;
+    end
+    ported.chosen = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      int contenders;
+      owner[b]   = -1;
+      contenders = 0;
+      for (int i = 0; i < PORTS; i++) begin
+        int p;
+        p = (bank_next[b] + i) % PORTS;
+        for (int k = 0; k < SHARE; k++)
+          if (ported.passed[p * SHARE + k] && ported.bank[p * SHARE + k] == b) begin
+            contenders++;
+            if (owner[b] < 0)
+              owner[b] = p;
+          end
+      end
+      if (contenders > 1)
+        bank_conflicts++;
+      if (ported.urgent && ported.bank[0] == b) begin
+        if (owner[b] != 0 && !write_enable[b])
+          urgent_ahead_of_bank++;
+        owner[b] = 0;
+      end
+      for (int l = 0; l < LANES; l++)
+        if (ported.passed[l] && ported.bank[l] == b)
+          if (write_enable[b])
+            ported.reason[l] = '{WRITTEN, -1, bank_next[b], 0, 0};
+          else if (owner[b] == l / SHARE)
+            ported.reason[l] = '{WON, -1, bank_next[b], 0, ported.urgent && l == 0};
+          else
+            ported.reason[l] = '{OUTBID, owner[b], bank_next[b], 0, ported.urgent && ported.bank[0] == b};
+      if (write_enable[b]) begin
+        if (contenders > 0)
+          blocked_reads++;
+        owner[b] = -1;
+      end else if (owner[b] >= 0) begin
+        bank_next[b] = (owner[b] + 1) % PORTS;
+      end
+      if (bank_read[b] !== (owner[b] >= 0))
+        fail("bank_read", $sformatf("bank_read %0d is %0b with %0d lanes granted", b, bank_read[b], owner[b] >= 0));
+      if (bank_read[b] === 1'b1 && write_enable[b])
+        fail("write slot", $sformatf("bank_read %0d in the write slot", b));
+    end
+
+    for (int l = 0; l < LANES; l++)
+      if (ported.passed[l]) begin
+        ported.chosen[l] = owner[ported.bank[l]] == l / SHARE;
+        if (!ported.chosen[l])
+          lost_bank++;
+      end
+
+    for (int p = 0; p < PORTS; p++)
+      if ($countones(ported.chosen[p * SHARE +: SHARE]) > 1)
+        double_grants++;
+
     // a granted bank is read on this edge, after the writes of earlier cycles
     for (int l = 0; l < LANES; l++)
-      if (effective[l]) begin
-        group = asked_bank[l] / GROUP_BANKS;
-        if (!known[asked_bank[l]][asked_row[l]])
+      if (ported.chosen[l]) begin
+        group = ported.bank[l] / GROUP_BANKS;
+        if (!known[ported.bank[l]][ported.row[l]])
           unchecked_words++;
         else if (!soon[group][l / SHARE].valid) begin
           soon[group][l / SHARE].valid = 1;
-          soon[group][l / SHARE].word  = memory[asked_bank[l]][asked_row[l]];
+          soon[group][l / SHARE].word  = memory[ported.bank[l]][ported.row[l]];
           soon[group][l / SHARE].lane  = l;
-          soon[group][l / SHARE].bank  = asked_bank[l];
-          soon[group][l / SHARE].row   = asked_row[l];
+          soon[group][l / SHARE].bank  = ported.bank[l];
+          soon[group][l / SHARE].row   = ported.row[l];
         end
       end
 
@@ -382,10 +469,13 @@ module search_store_tb;
         known[b][write_row]  = 1;
         written++;
       end
+    written_last = write_enable;
 
-    // reference arbitration of this cycle's requests
-    passed = '0;
-    chosen = '0;
+    // port stage of this cycle's requests, against the pointers as they were before this
+    // cycle's grants
+    entering.passed = '0;
+    entering.chosen = '0;
+    entering.urgent = 0;
     if (rst) begin
       for (int p = 0; p < PORTS; p++) begin
         port_first[p] = 0;
@@ -394,10 +484,11 @@ module search_store_tb;
       end
       for (int b = 0; b < BANKS; b++)
         bank_next[b] = 0;
+      moved = '0;
     end else begin
-      // port stage: per bus, the first requester from the bus pointer on, or an urgent lane 0
-      urgent = request_urgent && request_valid[0];
-      if (urgent)
+      // per bus, the first requester from the bus pointer on, or an urgent lane 0
+      entering.urgent = request_urgent && request_valid[0];
+      if (entering.urgent)
         urgent_reads++;
       for (int p = 0; p < PORTS; p++)
         for (int g = 0; g < GROUPS; g++) begin
@@ -417,21 +508,21 @@ module search_store_tb;
                 leader = l;
             end
           end
-          forced = p == 0 && urgent && request_bank[0] / GROUP_BANKS == g;
+          forced = p == 0 && entering.urgent && request_bank[0] / GROUP_BANKS == g;
           if (forced) begin
             if (leader != 0)
               urgent_ahead_of_bus++;
             leader = 0;
           end
           if (leader >= 0)
-            passed[leader] = 1;
+            entering.passed[leader] = 1;
           for (int i = 0; i < SHARE; i++) begin
             int l;
             bit again;
             l     = p * SHARE + (bus_first[g][p] + i) % SHARE;
-            again = predicted[l] && asked_bank[l] / GROUP_BANKS == g;
+            again = moved_before[l] && moved_bank[l] / GROUP_BANKS == g;
             if (request_valid[l] && request_bank[l] / GROUP_BANKS == g && l != leader) begin
-              reason[l] = '{BEHIND, leader, bus_first[g][p], again, forced};
+              entering.reason[l] = '{BEHIND, leader, bus_first[g][p], again, forced};
               if (again)
                 passed_after_grant++;
             end
@@ -455,71 +546,29 @@ module search_store_tb;
               && request_bank[a] == request_bank[c])
             same_bank_conflicts++;
 
-      // bank stage: round robin over ports, no read in a write slot
-      for (int b = 0; b < BANKS; b++) begin
-        int contenders;
-        owner[b]   = -1;
-        contenders = 0;
-        for (int i = 0; i < PORTS; i++) begin
-          int p;
-          p = (bank_next[b] + i) % PORTS;
-          for (int k = 0; k < SHARE; k++)
-            if (passed[p * SHARE + k] && request_bank[p * SHARE + k] == b) begin
-              contenders++;
-              if (owner[b] < 0)
-                owner[b] = p;
-            end
-        end
-        if (contenders > 1)
-          bank_conflicts++;
-        if (urgent && request_bank[0] == b) begin
-          if (owner[b] != 0 && !write_next[b])
-            urgent_ahead_of_bank++;
-          owner[b] = 0;
-        end
-        for (int l = 0; l < LANES; l++)
-          if (passed[l] && request_bank[l] == b)
-            if (write_next[b])
-              reason[l] = '{WRITTEN, -1, bank_next[b], 0, 0};
-            else if (owner[b] == l / SHARE)
-              reason[l] = '{WON, -1, bank_next[b], 0, urgent && l == 0};
-            else
-              reason[l] = '{OUTBID, owner[b], bank_next[b], 0, urgent && request_bank[0] == b};
-        if (write_next[b]) begin
-          if (contenders > 0)
-            blocked_reads++;
-          owner[b] = -1;
-        end else if (owner[b] >= 0) begin
-          bank_next[b] = (owner[b] + 1) % PORTS;
-        end
-      end
-
-      // a grant moves its bus pointer at the edge that moves the bank pointer; the port pointer
-      // only feeds a count
+      // a grant moves its bus pointer at the edge of its outcome; the port pointer only feeds a
+      // count
       for (int l = 0; l < LANES; l++)
-        if (passed[l]) begin
-          chosen[l] = owner[request_bank[l]] == l / SHARE;
-          if (chosen[l]) begin
-            bus_first[request_bank[l] / GROUP_BANKS][l / SHARE] = (l % SHARE + 1) % SHARE;
-            port_first[l / SHARE] = (l % SHARE + 1) % SHARE;
-          end else begin
-            lost_bank++;
-          end
+        if (moved[l]) begin
+          moved_bank[l] = banked.bank[l];
+          bus_first[banked.bank[l] / GROUP_BANKS][l / SHARE] = (l % SHARE + 1) % SHARE;
+          port_first[l / SHARE] = (l % SHARE + 1) % SHARE;
         end
-
-      for (int p = 0; p < PORTS; p++)
-        if ($countones(chosen[p * SHARE +: SHARE]) > 1)
-          double_grants++;
     end
 
     for (int l = 0; l < LANES; l++) begin
-      asked[l]      = !rst && request_valid[l];
-      asked_bank[l] = request_bank[l];
-      asked_row[l]  = request_row[l];
+      entering.valid[l] = !rst && request_valid[l];
+      entering.bank[l]  = request_bank[l];
+      entering.row[l]   = request_row[l];
     end
-    predicted         = chosen;
-    expected_reason   = reason;
-    asked_after_reset = first_after_reset;
+    entering.after_reset = first_after_reset;
+
+    banked = ported;
+    if (rst) begin
+      banked.valid  = '0;
+      banked.chosen = '0;
+    end
+    ported = entering;
   end
 
   // sequence
