@@ -51,7 +51,6 @@ module search_lane
   typedef enum logic [2:0] {
     FREE,
     READY,
-    CHOSEN,
     REQUEST,
     FLIGHT,
     FINISHED
@@ -126,10 +125,12 @@ module search_lane
   // Choice of the oldest candidate, a cycle ahead of the issue. A probe in its decision cycle is a
   // candidate when a further level exists, and the issue drops it if the decision ends the lookup.
   logic [CONTEXTS-1:0] candidates;
+  logic [CONTEXTS-1:0] choice_set;
   logic [CONTEXTS-1:0] oldest;
   logic [3:0]          pick;
 
-  assign candidates = ready_set | speculative;
+  // the choice of the cycle before is still ready until its issue, so it is masked here
+  assign candidates = ready_set & ~choice_set | speculative;
   assign ready      = |candidates;
 
   // age order kept only above the diagonal
@@ -137,6 +138,7 @@ module search_lane
     return i < j ? older[i][j] : !older[j][i];
   endfunction
 
+  // the choice is one-hot, so its number is an OR of its bits and needs no priority
   always_comb begin
     pick = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -145,13 +147,12 @@ module search_lane
         if (j != c && candidates[j] && !is_older(c, j))
           oldest[c] = 1'b0;
       if (oldest[c])
-        pick = 4'(c);
+        pick |= 4'(c);
     end
   end
 
   logic                choice_valid;
   logic [3:0]          choice_number;
-  logic [CONTEXTS-1:0] choice_set;
 
   always_ff @(posedge clk) begin
     choice_valid  <= ready;
@@ -263,6 +264,9 @@ module search_lane
 
   search_t    checking_search;
   extent_t    checking_extent;
+  search_t    gathered_search;
+  logic [14:0] checking_remaining;
+  logic [127:0] checking_value;
 
   // the syndrome is summed from one part for the bits of each EBR, each kept apart so that it can
   // be placed beside those bits
@@ -273,13 +277,18 @@ module search_lane
     for (int k = 0; k < SLICES; k++)
       check_part[k] = slice_syndrome(word, k);
 
+  assign gathered_search = decided_last[gathered.number] ? decided_searches[gathered.number]
+                                                         : dispatch_searches[gathered.number];
+
   always_ff @(posedge clk) begin
     checking        <= gathered;
     checking_word   <= word;
     check           <= syndrome_t'(check_part[0] ^ check_part[1] ^ check_part[2] ^ check_part[3]);
-    checking_search <= decided_last[gathered.number] ? decided_searches[gathered.number]
-                                                     : dispatch_searches[gathered.number];
+    checking_search <= gathered_search;
     checking_extent <= extents[gathered.number];
+    // size less the probe less one, taken a stage ahead of the right step
+    checking_remaining <= {1'b0, extents[gathered.number].size} + {1'b1, ~gathered_search.probe};
+    checking_value  <= values[gathered.number];
     if (rst)
       checking.valid <= 1'b0;
   end
@@ -293,8 +302,20 @@ module search_lane
   search_t      current;
   step_t        step_greater;
   step_t        step_less;
+  step_t        step_greater_next;
   logic [13:0]  origin;
   decoded_t     fixed_next;
+
+  // the right step from the remaining size, as step_right takes it
+  logic [3:0] right_reach;
+  logic [3:0] right_limit;
+
+  assign right_reach = height_of(checking_remaining[13:0]) - 4'd1;
+  assign right_limit = checking_search.exponent - 4'd1;
+  assign step_greater_next = '{checking_search.exponent != 0 && checking_remaining != 0
+                                 && !checking_remaining[14],
+                               right_reach < right_limit ? right_reach : right_limit,
+                               checking_search.probe + 14'd1};
 
   search_correct corrector (
     .word  (checking_word),
@@ -313,10 +334,11 @@ module search_lane
           fixed_check[i] <= !checking_word[128 + i];
     if (check.parity && check.syndrome == 0)
       fixed_check[8] <= !checking_word[136];
-    value          <= values[checking.number];
+    // the value is read from block RAM a stage early and registered here, because the EBR's
+    // clock-to-output leaves too little of the cycle for the compare
+    value          <= checking_value;
     current        <= checking_search;
-    step_greater   <= step_right(checking_search.probe, checking_search.exponent - 4'd1,
-                                 checking_search.exponent != 0, checking_extent.size);
+    step_greater   <= step_greater_next;
     // the exponent of a probe is already within the remaining size at its position, so the
     // step to the left is the next smaller exponent and needs no plan of its own
     step_less      <= '{checking_search.exponent != 0, checking_search.exponent - 4'd1,
@@ -365,17 +387,20 @@ module search_lane
   for (genvar c = 0; c < PIECES; c++) begin : pieces
     localparam int LOW   = piece_low(c);
     localparam int WIDTH = piece_width(c);
-    logic greater;
-    logic equal;
 
-    always_ff @(posedge clk) begin
-      greater <= value[LOW +: WIDTH] > fixed.data[LOW +: WIDTH];
-      equal   <= value[LOW +: WIDTH] == fixed.data[LOW +: WIDTH];
-    end
-
-    assign piece_greater[c] = greater;
-    assign piece_equal[c]   = equal;
+    assign piece_greater[c] = value[LOW +: WIDTH] > fixed.data[LOW +: WIDTH];
+    assign piece_equal[c]   = value[LOW +: WIDTH] == fixed.data[LOW +: WIDTH];
   end
+
+  // the two pieces of a slice are joined before the register, so the decision starts from four
+  logic [SLICES-1:0] slice_greater;
+  logic [SLICES-1:0] slice_equal;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < SLICES; k++) begin
+      slice_greater[k] <= piece_greater[2*k + 1] || piece_equal[2*k + 1] && piece_greater[2*k];
+      slice_equal[k]   <= piece_equal[2*k + 1] && piece_equal[2*k];
+    end
 
   // decision
   logic greater;
@@ -385,12 +410,12 @@ module search_lane
     logic higher_equal;
     greater      = 1'b0;
     higher_equal = 1'b1;
-    for (int c = PIECES - 1; c >= 0; c--) begin
-      if (higher_equal && piece_greater[c])
+    for (int k = SLICES - 1; k >= 0; k--) begin
+      if (higher_equal && slice_greater[k])
         greater = 1'b1;
-      higher_equal &= piece_equal[c];
+      higher_equal &= slice_equal[k];
     end
-    equal = &piece_equal;
+    equal = &slice_equal;
   end
 
   logic     decided;
@@ -469,12 +494,16 @@ module search_lane
              state[ordering.number].name());
 
   // the steps taken without the general plan must be the ones that it would give
+  step_t right_step;
+
+  assign right_step = step_right(checking_search.probe, checking_search.exponent - 4'd1,
+                                 checking_search.exponent != 0, checking_extent.size);
+
   always_ff @(posedge clk)
     if (!rst && checking.valid && !checking.scrub
-        && plan_step(checking_search.probe + 14'd1, checking_search.exponent - 4'd1,
-                     checking_search.exponent != 0, checking_extent.size)
-           != step_right(checking_search.probe, checking_search.exponent - 4'd1,
-                         checking_search.exponent != 0, checking_extent.size))
+        && (plan_step(checking_search.probe + 14'd1, checking_search.exponent - 4'd1,
+                      checking_search.exponent != 0, checking_extent.size) != right_step
+            || step_greater_next != right_step))
       $error("context %0d: right step differs from its plan", checking.number);
 
   step_t left_plan;
@@ -490,7 +519,7 @@ module search_lane
       $error("context %0d: left step differs from its plan", checking.number);
 
   always_ff @(posedge clk)
-    if (!rst && dispatch_valid && checking.valid && !checking.scrub && free_pick == checking.number)
+    if (!rst && dispatch_valid && gathered.valid && !gathered.scrub && free_pick == gathered.number)
       $error("context %0d written while its value is read", free_pick);
 
   always_ff @(posedge clk)
@@ -537,17 +566,12 @@ module search_lane
       decided_last <= '0;
       ready_set    <= '0;
     end else begin
-      // a choice displaced by the scrub read is a candidate again in the next cycle
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (oldest[c]) begin
-          state[c]     <= CHOSEN;
+      // a choice displaced by the scrub read stays ready, a candidate again in the next cycle
+      for (int c = 0; c < CONTEXTS; c++)
+        if (choice_set[c] && !finished_set[c] && !scrub_take) begin
+          state[c]     <= REQUEST;
           ready_set[c] <= 1'b0;
         end
-        if (choice_set[c] && !finished_set[c]) begin
-          state[c]     <= scrub_take ? READY : REQUEST;
-          ready_set[c] <= scrub_take;
-        end
-      end
 
       if (arbitrated.valid && !arbitrated.scrub) begin
         state[arbitrated.number]     <= won ? FLIGHT : READY;
@@ -556,8 +580,8 @@ module search_lane
 
       for (int c = 0; c < CONTEXTS; c++)
         if (decided && ordering_set[c]) begin
-          state[c]        <= decided_finished ? FINISHED : oldest[c] ? CHOSEN : READY;
-          ready_set[c]    <= !decided_finished && !oldest[c];
+          state[c]        <= decided_finished ? FINISHED : READY;
+          ready_set[c]    <= !decided_finished;
           decided_last[c] <= 1'b1;
         end
 
