@@ -6,25 +6,43 @@ module search_arbiter #(
   input  logic [REQUESTERS-1:0] request,
   input  logic                  blocked,
   input  logic                  urgent,
-  output logic [REQUESTERS-1:0] grant
+  output logic [REQUESTERS-1:0] grant,
+  output logic [$clog2(REQUESTERS)-1:0] chosen
 );
 
-  // requesters at or above the mask come first, the rest wrap around
-  logic [REQUESTERS-1:0] mask;
-  logic [REQUESTERS-1:0] upper;
-  logic [REQUESTERS-1:0] pool;
+  // Requesters from the pointer on come first, the rest wrap around. The pointer is kept as a
+  // number and the priority written as plain logic, so that synthesis maps it without a carry
+  // chain in few levels, because the choice drives the EBR's read port in the same cycle.
+  localparam int BITS = $clog2(REQUESTERS);
 
-  assign upper = request & mask;
-  assign pool  = |upper ? upper : request;
-  // an urgent request of requester 0 is granted ahead of the round robin
-  assign grant = blocked ? '0
-               : urgent && request[0] ? REQUESTERS'(1)
-               : pool & (~pool + REQUESTERS'(1));
+  logic [BITS-1:0] next;
+
+  // an urgent request of requester 0 is chosen ahead of the round robin; the number is valid
+  // whenever any request is present, and the grant also waits for a free slot
+  always_comb begin
+    logic found;
+    chosen = '0;
+    found  = 1'b0;
+    if (urgent && request[0])
+      found = 1'b1;
+    for (int i = 0; i < REQUESTERS; i++)
+      if (!found && request[i] && BITS'(i) >= next) begin
+        chosen = BITS'(i);
+        found  = 1'b1;
+      end
+    for (int i = 0; i < REQUESTERS; i++)
+      if (!found && request[i]) begin
+        chosen = BITS'(i);
+        found  = 1'b1;
+      end
+  end
+
+  assign grant = blocked || !(|request) ? '0 : REQUESTERS'(1) << chosen;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      mask <= '1;
+      next <= '0;
     else if (|grant)
-      mask <= ~((grant << 1) - REQUESTERS'(1));
+      next <= chosen == BITS'(REQUESTERS - 1) ? '0 : chosen + BITS'(1);
 
 endmodule

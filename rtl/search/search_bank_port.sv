@@ -34,6 +34,7 @@ module search_bank_port
   // The winner drives the EBR address directly, because the EBR's address register is the stage
   // register.
   logic [PORTS-1:0] winner;
+  logic [$clog2(PORTS)-1:0] chosen;
 
   search_arbiter #(.REQUESTERS(PORTS)) arbiter (
     .clk,
@@ -41,19 +42,15 @@ module search_bank_port
     .request (requested),
     .blocked (write_enable),
     .urgent  (requested_urgent),
-    .grant   (winner)
+    .grant   (winner),
+    .chosen
   );
 
+  // the row needs no grant, because the read enable alone holds a read back
   logic [8:0] read_row;
 
-  always_comb begin
-    read_row = '0;
-    for (int p = 0; p < PORTS; p++)
-      if (winner[p])
-        read_row |= request_row[p];
-  end
-
-  assign read_enable = |winner;
+  assign read_row    = request_row[chosen];
+  assign read_enable = |requested && !write_enable;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
