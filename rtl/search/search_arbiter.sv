@@ -5,7 +5,6 @@ module search_arbiter #(
   input  logic                  rst,
   input  logic [REQUESTERS-1:0] request,
   input  logic                  blocked,
-  input  logic                  urgent,
   output logic [REQUESTERS-1:0] grant,
   output logic [$clog2(REQUESTERS)-1:0] chosen
 );
@@ -17,14 +16,11 @@ module search_arbiter #(
 
   logic [BITS-1:0] next;
 
-  // an urgent request of requester 0 is chosen ahead of the round robin; the number is valid
-  // whenever any request is present, and the grant also waits for a free slot
+  // the number is valid whenever any request is present, and the grant also waits for a free slot
   always_comb begin
     logic found;
     chosen = '0;
     found  = 1'b0;
-    if (urgent && request[0])
-      found = 1'b1;
     for (int i = 0; i < REQUESTERS; i++)
       if (!found && request[i] && BITS'(i) >= next) begin
         chosen = BITS'(i);

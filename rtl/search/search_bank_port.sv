@@ -17,18 +17,16 @@ module search_bank_port
   output logic [136:0] read_word
 );
 
-  // port stage result, registered beside the bank
+  // Port stage result, registered beside the bank. An urgent read of port 0 is registered as the
+  // only request, which grants it ahead of the round robin and keeps the flag out of the bank
+  // stage.
   logic [PORTS-1:0] requested;
-  logic             requested_urgent;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      requested        <= '0;
-      requested_urgent <= 1'b0;
-    end else begin
-      requested        <= request;
-      requested_urgent <= urgent;
-    end
+    if (rst)
+      requested <= '0;
+    else
+      requested <= urgent && request[0] ? PORTS'(1) : request;
 
   // A write takes the read slot of its own cycle, so a read never meets a write to the same word.
   // The winner drives the EBR address directly, because the EBR's address register is the stage
@@ -41,7 +39,6 @@ module search_bank_port
     .rst,
     .request (requested),
     .blocked (write_enable),
-    .urgent  (requested_urgent),
     .grant   (winner),
     .chosen
   );
