@@ -419,7 +419,8 @@ A probe passes through these stages, counted from the cycle R in which its reque
 ===========  ===========  ===========================================================================
 Cycle        Stage        Work
 ===========  ===========  ===========================================================================
-R-2          Choice       The lane chooses its oldest candidate context and clears its ready flag.
+R-2          Choice       The lane chooses its oldest candidate context, which is no longer a
+                          candidate in R-1.
 R-1          Issue        The lane reads the context's bank and row into its request register.
 R            Port stage   Of the lanes of one port that address one group, one goes on. The result
                           is registered for the bank stage.
@@ -441,7 +442,8 @@ Arbitration has two levels, in consecutive cycles:
    others follow in lane order, wrapping round (with the pointer at the port's second lane the
    order is second, third, first). Every pointer resets to the port's first lane. The stage
    registers, for every bank, the ports that request it, the row of each port's winner in each
-   group, the urgent flag, and for every bus the bank that its winner addressed.
+   group, and for every bus the bank that its winner addressed. A bank with an urgent read
+   registers port 0 as its only request.
 #. Bank stage. Each bank's arbiter, placed beside its bank, grants one of the four ports from the
    registered requests in round-robin order. Its pointer moves past the port granted, and it
    resets to port 0. The grant drives the EBR's read port directly, so the EBR's own address
@@ -455,9 +457,10 @@ therefore still see the pointer as it was before the grant. No path runs from a 
 port stage, a bank arbiter and back in one cycle.
 
 A scrub read that has been forced (section "Errors and scrubbing") is urgent. The flag travels with
-the request into the bank stage's registers. The read comes first in the port stage and at its bank,
-and only a write to the bank can hold it back. Without this a read that is offered only in some
-cycles can lose to the round robins for ever, which the pipeline model found.
+the request into the port stage, and the bank's registered request holds port 0 alone. The read
+comes first in the port stage and at its bank, and only a write to the bank can hold it back.
+Without this a read that is offered only in some cycles can lose to the round robins for ever,
+which the pipeline model found.
 
 A lane chooses one cycle ahead of its issue. The candidates of a choice are the ready contexts and
 the context whose probe is in its decision cycle (R+7), unless that probe is the lookup's last level.
@@ -490,9 +493,9 @@ Register                         Count           Content
 ===============================  ==============  ==========================================================
 Choice                           1 per lane      Chosen context, and whether one was chosen
 Request                          1 per lane      Valid, bank, row, context and scrub flag
-Bank request                     32 x 4 bits     Ports that request each bank, after the port stage
+Bank request                     32 x 4 bits     Ports that request each bank, after the port stage,
+                                                 port 0 alone for an urgent read
 Port row                         4 x 4 x 9 bits  Row of each port's winner in each group
-Urgent                           32              Urgent scrub read for each bank
 Bus select                       4 x 4 x 3 bits  Bank of each bus, in copies for the muxes of each slice
 Port won                         2 x 12          Whether each lane won its port stage, for R+1 and R+2
 Lane bank                        2 x 12 x 5      Bank that each lane addressed, for R+1 and R+2
