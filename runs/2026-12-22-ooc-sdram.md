@@ -113,10 +113,27 @@ sync      credit_hold_sync                             clk -> core_clk: 1 bits, 
 and all thirteen synchronized crossings of the unit within their bounds. Its one remaining problem
 is bound M of the loader FIFO, which is shown only once the write clock meets its target.
 
+## Whole design
+
+`sh flow/synth.sh` and `SEED=1 sh flow/pnr.sh` on ce48b63 (router1, placement 702 s) routed with
+the sdram clock at 92.85 MHz against 60.36 MHz before, ctrl at 66.70 MHz and core at 58.33 MHz.
+The worst sdram path is now the loader FIFO's room flag through the loader into the controller and
+back to a loader register, three nets of 2.3 to 2.7 ns between X32, X80 and X58/Y8:
+
+```
+room (33,35) -> (80,35) 2.29 ns -> (58,8) 2.74 ns -> (82,30) 2.25 ns -> loader CE   10.77 ns, 9.30 ns routing
+```
+
+On this routed design the check accepts `core.credit_hold_sync` (worst 0.53 ns against D 11.11 ns)
+and gives 716 problems against 717. The only one left in this unit is bound M of the loader FIFO,
+because the sdram clock still misses 125 MHz. The memory unit spans X5 to 116 and Y2 to 87. Seed 2
+was stopped in routing.
+
 ## Open
 
 The unit misses 166.7 MHz on both seeds of every commit. The last reaches 125.77 and 146.52 MHz,
 which is above 125 MHz alone. The mask multiplexer and the controller's decision are five to six
 levels with 0.7 to 1 ns per net, and on seed 1 one net of the column took 4.91 ns, so what is left
 depends mostly on placement. Control misses 66.7 MHz on seed 1 in the schema check, which this work does not
-change. The whole design was not placed and routed with these changes in this record.
+change. The sdram unit is spread over the die in the whole design, which a region beside the SDRAM
+pins would stop.
