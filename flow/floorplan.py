@@ -188,3 +188,23 @@ for name, row, column in edge_memories.get(style, []):
 
 print(f"floorplan: {placed} EBRs bound, the banks and lanes by slice in rows {row_list}, layout {style}")
 
+
+# the sdram domain is kept in one box along the top edge, between its pins (x 4 to 107 at y 0)
+# and the upload buffer (EBR row 0 at the right edge); left to the placer it spread over the whole
+# die and its paths crossed it three times a cycle. FLOORPLAN_REGIONS=none leaves it free
+regions = {"memory": ("memory.", 40, 1, 121, 21)}
+chosen = os.environ.get("FLOORPLAN_REGIONS", "memory")
+fabric = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
+for key in [] if chosen == "none" else chosen.split(","):
+    if key not in regions:
+        raise SystemExit(f"floorplan: unknown region {key}")
+    prefix, x0, y0, x1, y1 = regions[key]
+    ctx.createRectangularRegion(key, x0, y0, x1, y1)
+    constrained = 0
+    for name, cell in ctx.cells:
+        if str(name).startswith(prefix) and cell.type in fabric:
+            ctx.constrainCellToRegion(name, key)
+            constrained += 1
+    if constrained == 0:
+        raise SystemExit(f"floorplan: no cell in region {key}")
+    print(f"floorplan: {constrained} cells of {prefix} in x {x0}-{x1}, y {y0}-{y1}")

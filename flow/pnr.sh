@@ -19,7 +19,7 @@ route_options=${ROUTE_OPTIONS-$route_options}
 out=${OUT:-build/pnr/grade$grade-seed$seed}
 mkdir -p $out
 
-digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router ${PLACED:-} ${PLACED_JSON:-} $floorplan ${FLOORPLAN_LAYOUT:-} ${FLOORPLAN_TABLE_ROWS:-} ${NEXTPNR_OPTIONS:-} $route_options; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh flow/set_router.py flow/route_clocks.py flow/placement_units.py \
+digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router ${PLACED:-} ${PLACED_JSON:-} $floorplan ${FLOORPLAN_LAYOUT:-} ${FLOORPLAN_TABLE_ROWS:-} ${FLOORPLAN_REGIONS:-} ${NEXTPNR_OPTIONS:-} $route_options; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh flow/set_router.py flow/route_clocks.py flow/placement_units.py \
   tb/pins/dump_crossings.py tb/pins/check_crossings.py flow/report.py flow/hold_check.py) | sha256sum | cut -d' ' -f1)
 if [ -f $out/skn_top.bit ] && [ "$(cat $out/inputs.sha256 2>/dev/null)" = "$digest" ]; then
   echo "place and route inputs unchanged, $out kept"
