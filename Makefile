@@ -8,7 +8,7 @@ SOURCES = $(shell sh flow/sources.sh)
 SEEDS ?= 1 2 3 4
 GRADE ?= 8
 
-.PHONY: ci lint model-tests tables pins tb-units tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells tb-top-smoke ooc ooc-lane ooc-store ooc-search \
+.PHONY: ci lint model-tests tables pins tb-units tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells tb-top-smoke ooc ooc-all ooc-lane ooc-store ooc-search \
         synth pack mutants model pnr tb-top-all results hold-check
 
 # continuous integration
@@ -102,11 +102,14 @@ ooc:
 ooc-store:
 	UNIT=search_store sh flow/ooc_unit.sh
 
+ooc-all:
+	sh flow/ooc_all.sh
+
 ooc-search:
 	sh flow/ooc_search.sh
 
 # every result from committed files
-results: model-tests pins tb-units tb-top-all model ooc-lane ooc-store netlist-smoke fourstate pnr
+results: model-tests pins tb-units tb-top-all model ooc-all netlist-smoke fourstate pnr
 
 # synthesized netlist and four-state run, outside continuous integration
 .PHONY: netlist-cells netlist-smoke fourstate
