@@ -338,21 +338,40 @@ column.
        acknowledgements held from the write until 525 to 560 us after it so that old-epoch keys
        still wait in the card as the load ends. A load reads every page of an image, so the short
        image takes the same 0.54 ms as any other.
-     - Every switch starts an epoch. The resume row carried with each first credit is the row
-       after the last key received, no key of a row sent in an earlier epoch arrives after that
-       status frame, and every row gets exactly one key. The time from the last old-epoch key to
-       the first credit is reported.
-     - fails at 12faa77 (66 s): the six refused switches start no epoch. The five loads pass, with
-       the first credit 0.023 us after the last old-epoch key at the closest.
-       ``+plant=first_credit`` and ``+plant=old_key`` fail the two first-credit checks.
+     - A refused switch reads refused with the active image unchanged, starts no epoch, grants a
+       credit again within 50 us of reading not busy, and leaves counter 0x434 where it was. Each
+       load starts an epoch, the resume row carried with its first credit is the row after the
+       last key received, and no key of a row sent in an earlier epoch arrives after that status
+       frame. Every row gets exactly one key, and the resume row of an epoch never moves after its
+       first credit. The time from the last old-epoch key to the first credit is reported.
+     - passes at e2eab19 (59 s). The refused switches read not busy 1.1 to 3.2 us after the write
+       and credit again 0.02 to 2.9 us later. The first credit comes 0.023 us after the last
+       old-epoch key at the closest. ``+plant=refused_image``, ``refused_epoch``,
+       ``refused_resume``, ``refused_count``, ``refusals``, ``switch_value``, ``first_credit``
+       and ``old_key`` each fail their check. That credits stop while a refused switch is busy is
+       not checked, because it reads busy for about 1 us, less than the margins a check at the
+       pins needs.
    * - ``dropped_count``
-     - Six loads of the first image, each written right behind a row frame, with no row sent
-       after the write until the new epoch.
-     - Counter 0x434 advances at each switch by exactly the rows sent in the old epoch less the
-       keys received for them, and the total is above zero.
-     - fails at 12faa77 (65 s): 0x434 is not in the register map. No row was left in the row FIFO
-       at any switch, because the last frame's rows were parsed before the epoch reached the
-       core. ``+plant=dropped`` fails the count.
+     - Six loads of the first image, each written 2 us into a block of rows that load one bank.
+       For the first three the host holds back its acknowledgements 0, 3 and 8 us before the
+       write and sends no row from the write to the new epoch. For the last three it goes on
+       sending after the write, with its acknowledgements held until the load ends. Then four
+       core resets with an idle card and one row frame just before or just after the write, and
+       two core resets in mid-traffic.
+     - With the host stopped, counter 0x434 advances at each switch by exactly the rows sent in
+       the old epoch less the keys received for them. With the host sending, the receiver drops
+       rows that arrive after it has taken the new epoch without counting them, so each advance is
+       only bounded by the rows of the old epoch that got no key, and the total must be above
+       zero. After a core reset, which clears the counter, it must read at most the rows of the
+       old epoch that got no key.
+     - fails at e2eab19 (71 s). The switches with the host stopped dropped no row (the parser
+       empties a frame in 32 core cycles and the epoch is seen 0.85 to 1.03 us after the write),
+       and the three with the host sending counted 5, 6 and 0 against bounds of 17, 6 and 0. No
+       trigger at the pins was found that leaves rows in the row FIFO with an exact count, because
+       a core reset also loses the rows parsed before it. The counter still reads 11 after each of
+       the six core resets, against bounds of 8 to 40, so the core reset does not clear it.
+       ``+plant=dropped``, ``dropped_bound``, ``reset_bound``, ``dropped_start``,
+       ``dropped_total``, ``resends`` and ``switch_value`` each fail their check.
    * - ``credit_wrap``
      - 135,000 uniform rows at the full rate in one epoch, so that more than 131,072 credits are
        granted and the 16-bit credit total wraps twice.

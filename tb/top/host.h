@@ -687,6 +687,8 @@ struct Host {
       }
       card_locked = locked;
       wire_status(frame_epoch, seq, row);
+      if (status_hook)
+        status_hook(frame_epoch, seq);
       credit_news.push_back({now() + uint64_t(settings.turnaround_us * PS_PER_US), frame_epoch, seq, row});
       if (settings.turnaround_us == 0 || epoch < 0) {
         while (!credit_news.empty()) {
@@ -740,6 +742,7 @@ struct Host {
   std::function<void()> locked_hook;
   std::function<void(uint64_t)> key_hook;
   std::function<void(uint64_t)> epoch_hook;
+  std::function<void(int, uint16_t)> status_hook;
   void on_locked() {
     if (locked_hook)
       locked_hook();

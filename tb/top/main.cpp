@@ -229,12 +229,14 @@ struct Bench {
   }
 
   // soft reset of one domain, seen rising and falling at the probe
-  void soft_reset(int bit) {
+  void soft_reset(int bit, std::function<void()> after_write = nullptr) {
     static const int probe[5] = {0, 1, 2, 3, 4};
     uint64_t asked = host.now();
     if (bit == 1 || bit == 2)
       host.flush_announced = true;
     host.write(REG_SOFT_RESET, 1u << bit);
+    if (after_write)
+      after_write();
     if (bit == 4)
       for (auto& request : host.requests_open)
         request.may_be_lost = true;
@@ -916,98 +918,136 @@ int main(int argc, char** argv) {
            latency.worst_us, (unsigned long)latency.worst_row, (unsigned long)latency.over);
     bench.counters(true);
 
-  } else if (scenario == "switch_key_edge" || scenario == "dropped_count") {
+  } else if (scenario == "switch_key_edge") {
     // Each switch is written into a block of rows that load one bank, so that many old-epoch keys
-    // are still to come. A switch to image 2 is refused after its descriptor read and credits
-    // again within microseconds. A load takes 0.54 ms whatever the image, so the host holds back
-    // its acknowledgements until about the end of the load to keep old-epoch keys in the card.
+    // are still to come. A load takes 0.54 ms whatever the image, so the host holds back its
+    // acknowledgements until about the end of the load to keep old-epoch keys in the card. A
+    // switch to image 2 is refused at its descriptor check.
     struct Trial {
       int image;
-      double offset_us, hold_before_us, hold_after_us;
+      double offset_us, hold_us;
     };
-    static const Trial key_edge_trials[] = {{2, 0, 0, 0},   {2, 1, 0, 0}, {2, 2, 0, 0},   {1, 2, 0, 525},
-                                            {2, 3, 0, 0},   {0, 2, 0, 535}, {2, 4, 0, 0}, {1, 2, 0, 540},
-                                            {2, 6, 0, 0},   {0, 2, 0, 545}, {1, 2, 0, 560}};
-    // when counting, the write follows a row frame at once, so that its rows can still be in the
-    // row FIFO when the epoch starts, in the uniform rows (negative offset) or in the slow ones
-    static const Trial dropped_trials[] = {{0, -1, 0, 0}, {0, -1, 0, 0}, {0, 0, 0, 0},
-                                           {0, -1, 0, 0}, {0, 2, 0, 0},  {0, -1, 0, 0}};
-    bool counting = scenario == "dropped_count";
-    const Trial* trial_list = counting ? dropped_trials : key_edge_trials;
-    int trials = counting ? 6 : 11;
+    static const Trial trials[] = {{2, 0, 0},   {2, 1, 0}, {2, 2, 0},   {1, 2, 525}, {2, 3, 0},  {0, 2, 535},
+                                   {2, 4, 0},   {1, 2, 540}, {2, 6, 0}, {0, 2, 545}, {1, 2, 560}};
+    const int trial_count = 11;
     std::vector<Bytes> small = read_hex(plusarg(argc, argv, "small", "") + "/keys.hex", 18);
-    need(counting || small.size() == first.rows.size(), bench, "keys under the short image");
-    const size_t uniform_rows = 180, slow_rows = 170, half = first.rows.size() / 2;
+    need(small.size() == first.rows.size(), bench, "keys under the short image");
+    const size_t uniform_rows = 180, slow_rows = 170, stride = uniform_rows + slow_rows;
+    const size_t half = first.rows.size() / 2;
     std::vector<Bytes> tables[2];
     host.rows.clear();
     host.keys.clear();
-    for (int t = 0; t < trials; t++)
-      for (size_t r = 0; r < uniform_rows + slow_rows; r++) {
+    for (int t = 0; t < trial_count && small.size() == first.rows.size(); t++)
+      for (size_t r = 0; r < stride; r++) {
         size_t source = r < uniform_rows ? t * uniform_rows + r : half + t * slow_rows + r - uniform_rows;
         host.rows.push_back(first.rows[source]);
         host.keys.push_back(first.keys[source]);
         tables[0].push_back(first.keys[source]);
-        tables[1].push_back(counting ? first.keys[source] : small[source]);
+        tables[1].push_back(small[source]);
       }
     host.row_state.assign(host.rows.size(), RowState());
-    up = bench.bring_up(first, 0, 112, rtt, 64) && (counting || small.size() == first.rows.size());
+    up = small.size() == first.rows.size() && bench.bring_up(first, 0, 112, rtt, 64);
     host.check_first_credit = true;
     if (plant == "first_credit")
       host.first_credit_offset = 1;
     host.plant_old_keys = plant == "old_key";
-    uint32_t dropped_start = counting ? bench.read_now(REG_DROPPED_ROWS) : 0;
-    if (counting && dropped_start != 0)
-      host.fail("dropped row counter reads " + std::to_string(dropped_start) + " before any row");
-    uint64_t dropped_expected = 0;
+
+    // credit total of the last good status frame
+    uint16_t wire_total = 0;
+    host.status_hook = [&](int, uint16_t total) { wire_total = total; };
+
     double closest_us = 1e9;
-    host.row_limit = host.rows.size();
-    for (int t = 0; t < trials && up; t++) {
-      const Trial& trial = trial_list[t];
-      uint64_t block = t * (uniform_rows + slow_rows) + (trial.offset_us < 0 ? uniform_rows / 2 : uniform_rows);
-      host.row_limit = (t + 1) * (uniform_rows + slow_rows);
+    uint32_t active = 0;
+    int refusals = 0;
+    for (int t = 0; t < trial_count && up; t++) {
+      const Trial& trial = trials[t];
+      uint64_t block = t * stride + uniform_rows;
+      host.row_limit = (t + 1) * stride;
       if (!bench.wait([&] { return host.next_row > block && !host.awaiting_first_credit; }, limit_us,
                       "rows of a trial"))
         break;
-      bench.idle(std::max(0.0, trial.offset_us));
-      uint64_t frame_row = host.next_row;
-      if (counting)
-        bench.wait([&] { return host.next_row > frame_row; }, 20, "a row frame before the write");
-      bool hold = trial.hold_before_us > 0 || trial.hold_after_us > 0;
-      host.held_ack = host.ack_value();
-      host.ack_held = hold;
-      bench.idle(trial.hold_before_us);
 
-      // when counting, every row is sent before the write and none after it until the new epoch
-      int epoch_before = host.epoch;
-      uint64_t sent = host.next_row, keyed = host.key_row, resends_before = host.resends;
-      uint64_t written_ps = host.now();
-      host.paused = counting;
-      host.epoch_hook = [&, trial](uint64_t resume) {
-        if (trial.image != 2)
-          for (uint64_t r = resume; r < host.rows.size(); r++)
-            host.keys[r] = tables[trial.image][r];
-      };
-      if (hold) {
-        host.write(REG_IMAGE_SWITCH, uint32_t(trial.image));
-        bench.idle(trial.hold_after_us);
-        host.ack_held = false;
-        bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 1000,
-                   "the first credit after the switch");
-        uint32_t value = bench.read_now(REG_IMAGE_SWITCH);
-        while ((value & 0x100) && host.now_us() < limit_us) {
-          bench.idle(5);
-          value = bench.read_now(REG_IMAGE_SWITCH);
+      if (trial.image == 2) {
+        // A refused switch starts no epoch. Credits resume, the resume row stays, and no row goes
+        // stale.
+        int epoch_before = host.epoch, wire_before = host.wire_epoch;
+        uint64_t epochs_before = host.epochs_seen;
+        uint32_t dropped_before = bench.read_now(REG_DROPPED_ROWS);
+        bench.idle(trial.offset_us);
+        uint64_t written_ps = host.now(), answered_ps = 0;
+        host.request(2, REG_IMAGE_SWITCH, 2, [&](int status, uint32_t) {
+          answered_ps = host.now();
+          if (status)
+            host.fail("switch write answered with status " + std::to_string(status));
+        });
+        bench.wait([&] { return answered_ps != 0; }, 100, "the response to the switch write");
+
+        // IMAGE_SWITCH read back to back until not busy
+        uint32_t value = 0x100;
+        while ((value & 0x100) && answered_ps) {
+          bool answered = false;
+          host.read(REG_IMAGE_SWITCH, [&](uint32_t data) {
+            value = data;
+            answered = true;
+          });
+          if (!bench.wait([&] { return answered; }, 100, "a read of IMAGE_SWITCH"))
+            break;
+          if (host.now() - written_ps > 200 * PS_PER_US) {
+            host.fail("refused switch still busy after 200 us");
+            break;
+          }
         }
-        if ((value & 0x7FF) != uint32_t(trial.image))
-          host.fail("IMAGE_SWITCH reads " + std::to_string(value) + " after a switch to image " +
-                    std::to_string(trial.image));
-      } else {
-        double took = 0;
-        bench.switch_image(trial.image, trial.image == 2, &took);
-        bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 100,
-                   "the first credit after the switch");
+        double free_us = (host.now() - written_ps) / 1e6;
+        if (!(value & 0x200) || (value & 0x400) || (value & 0xFF) != active + (plant == "refused_image"))
+          host.fail("IMAGE_SWITCH reads " + std::to_string(value) + " after a refused switch with image " +
+                    std::to_string(active) + " active");
+
+        // the host goes on to the next block, and the card must grant again
+        uint16_t held = wire_total;
+        uint64_t free_ps = host.now();
+        host.row_limit = std::min(host.rows.size(), (t + 2) * stride);
+        bench.wait([&] { return wire_total != held; }, plant == "refused_resume" ? 0.01 : 50,
+                   "a credit after the refused switch");
+        double credit_us = (host.now() - free_ps) / 1e6;
+        uint32_t dropped_after = bench.read_now(REG_DROPPED_ROWS);
+        if (host.epoch != epoch_before || host.wire_epoch != wire_before ||
+            host.epochs_seen != epochs_before + (plant == "refused_epoch"))
+          host.fail("epoch " + std::to_string(host.wire_epoch) + " on the wire after a switch refused in epoch " +
+                    std::to_string(wire_before));
+        if (dropped_after != dropped_before + (plant == "refused_count"))
+          host.fail("counter 0x434 moved from " + std::to_string(dropped_before) + " to " +
+                    std::to_string(dropped_after) + " across a refused switch");
+        refusals++;
+        printf("trial %d, refused switch %.0f us into the slow rows: IMAGE_SWITCH 0x%03x %.1f us after the write, "
+               "next credit %.3f us after not busy (total %u), epoch %d kept, 0x434 %u before and %u after\n",
+               t, trial.offset_us, value, free_us, credit_us, held, host.wire_epoch, dropped_before, dropped_after);
+        continue;
       }
-      host.paused = false;
+
+      bench.idle(trial.offset_us);
+      host.held_ack = host.ack_value();
+      host.ack_held = true;
+      int epoch_before = host.epoch;
+      uint64_t sent = host.next_row, keyed = host.key_row;
+      uint64_t written_ps = host.now();
+      host.epoch_hook = [&, trial](uint64_t resume) {
+        for (uint64_t r = resume; r < host.rows.size(); r++)
+          host.keys[r] = tables[trial.image][r];
+      };
+      host.write(REG_IMAGE_SWITCH, uint32_t(trial.image));
+      bench.idle(trial.hold_us);
+      host.ack_held = false;
+      bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 1000,
+                 "the first credit after the switch");
+      uint32_t value = bench.read_now(REG_IMAGE_SWITCH);
+      while ((value & 0x100) && host.now_us() < limit_us) {
+        bench.idle(5);
+        value = bench.read_now(REG_IMAGE_SWITCH);
+      }
+      if ((value & 0x7FF) != uint32_t(trial.image) + (plant == "switch_value"))
+        host.fail("IMAGE_SWITCH reads " + std::to_string(value) + " after a switch to image " +
+                  std::to_string(trial.image));
+      active = uint32_t(trial.image);
       host.epoch_hook = nullptr;
       if (host.epoch == epoch_before)
         continue;
@@ -1017,35 +1057,192 @@ int main(int argc, char** argv) {
       double margin_us = (double(host.first_credit_ps) - double(host.key_before_credit_ps)) / 1e6;
       if (host.key_before_credit_ps > written_ps)
         closest_us = std::min(closest_us, margin_us);
-      printf("trial %d, image %d, %.0f us into the slow rows, acknowledgements held from %.0f us before to %.0f us "
-             "after the write: %lu rows sent and %lu keyed at the write, new epoch seen %.3f us and first credit %.3f us after it with "
-             "resume row %lu, %lu keys in between, the last %.3f us before the credit\n",
-             t, trial.image, trial.offset_us, trial.hold_before_us, trial.hold_after_us, (unsigned long)sent,
-             (unsigned long)keyed, epoch_us, credit_us, (unsigned long)host.first_credit_resume,
-             (unsigned long)(host.first_credit_keyed - keyed), margin_us);
-      if (!counting)
-        continue;
-
-      // rows that reached the card in the old epoch and got no key were dropped
-      uint64_t dropped = sent - host.first_credit_keyed;
-      dropped_expected += dropped;
-      uint32_t value = bench.read_now(REG_DROPPED_ROWS) - dropped_start;
-      printf("trial %d: %lu rows dropped by the rows sent and keys received, counter 0x434 advanced to %u\n", t,
-             (unsigned long)dropped, value);
-      if (host.resends != resends_before)
-        host.fail("row frames resent around the switch, so the dropped count is not exact");
-      if (value != uint32_t(dropped_expected + (plant == "dropped" ? 1 : 0)))
-        host.fail("counter 0x434 reads " + std::to_string(value) + " dropped rows, expected " +
-                  std::to_string(dropped_expected));
+      printf("trial %d, image %d, %.0f us into the slow rows, acknowledgements held %.0f us after the write: %lu rows "
+             "sent and %lu keyed at the write, new epoch seen %.3f us and first credit %.3f us after it with resume "
+             "row %lu, %lu keys in between, the last %.3f us before the credit\n",
+             t, trial.image, trial.offset_us, trial.hold_us, (unsigned long)sent, (unsigned long)keyed, epoch_us,
+             credit_us, (unsigned long)host.first_credit_resume, (unsigned long)(host.first_credit_keyed - keyed),
+             margin_us);
     }
+    host.status_hook = nullptr;
     host.row_limit = host.rows.size();
     bench.finish(limit_us);
     if (closest_us < 1e9)
       printf("closest old-epoch key to a first credit: %.3f us before it\n", closest_us);
-    if (counting)
-      need(dropped_expected > 0, bench, "no row was waiting in the row FIFO at any switch");
+    need(refusals == (plant == "refusals" ? 7 : 6), bench, "refused switches watched " + std::to_string(refusals) + " of 6");
     bench.counters(false);
 
+  } else if (scenario == "dropped_count") {
+    // Each switch is written 2 us into a block of rows that load one bank. In the first three the
+    // host holds back its acknowledgements before the write and sends no row from the write to the
+    // new epoch. Every row sent then reached the row FIFO before the epoch started, and the rows
+    // sent less the keys received for the old epoch are the rows dropped, which comes to 0 when the
+    // parser has emptied the FIFO before the epoch starts. In the last three the host goes on sending after the write, as in
+    // switch_key_edge. Rows that arrive before the receiver takes the new epoch are dropped by the
+    // parser and counted, later ones by the receiver and not counted, and the host cannot tell
+    // the two apart, so the count is bounded by the rows of the old epoch that got no key.
+    static const double hold_us[3] = {0, 3, 8}, after_us[3] = {525, 535, 545};
+    const size_t uniform_rows = 180, slow_rows = 170, stride = uniform_rows + slow_rows;
+    const size_t half = first.rows.size() / 2;
+    host.rows.clear();
+    host.keys.clear();
+    for (int t = 0; t < 6; t++)
+      for (size_t r = 0; r < stride; r++) {
+        size_t source = r < uniform_rows ? t * uniform_rows + r : half + t * slow_rows + r - uniform_rows;
+        host.rows.push_back(first.rows[source]);
+        host.keys.push_back(first.keys[source]);
+      }
+    for (size_t source = 6 * uniform_rows; source < half; source++) {
+      host.rows.push_back(first.rows[source]);
+      host.keys.push_back(first.keys[source]);
+    }
+    host.row_state.assign(host.rows.size(), RowState());
+    up = bench.bring_up(first, 0, 112, rtt, 64);
+    uint32_t start_count = bench.read_now(REG_DROPPED_ROWS);
+    if (start_count != uint32_t(plant == "dropped_start"))
+      host.fail("dropped row counter reads " + std::to_string(start_count) + " before any row");
+    uint64_t switch_expected = 0;
+    for (int t = 0; t < 3 && up; t++) {
+      uint64_t block = t * stride + uniform_rows;
+      host.row_limit = (t + 1) * stride;
+      if (!bench.wait([&] { return host.next_row > block && !host.awaiting_first_credit; }, limit_us,
+                      "rows before a switch"))
+        break;
+      bench.idle(2 - std::min(2.0, hold_us[t]));
+      host.held_ack = host.ack_value();
+      host.ack_held = true;
+      bench.idle(hold_us[t]);
+      host.paused = true;
+      int epoch_before = host.epoch, wire_before = host.wire_epoch;
+      uint64_t sent = host.next_row, keyed = host.key_row, resends_before = host.resends;
+      uint64_t written_ps = host.now();
+      host.write(REG_IMAGE_SWITCH, 0);
+
+      // status frames are not sequenced, so the new epoch shows while the replay buffer is full
+      bench.wait([&] { return host.wire_epoch != wire_before; }, 50, "the new epoch on the wire");
+      double epoch_us = (double(host.wire_epoch_ps) - double(written_ps)) / 1e6;
+      bench.idle(2);
+      host.ack_held = false;
+      bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 1000,
+                 "the first credit after the switch");
+      host.paused = false;
+      uint32_t value = bench.read_now(REG_IMAGE_SWITCH);
+      while ((value & 0x100) && host.now_us() < limit_us) {
+        bench.idle(5);
+        value = bench.read_now(REG_IMAGE_SWITCH);
+      }
+      if ((value & 0x7FF) != uint32_t(plant == "switch_value"))
+        host.fail("IMAGE_SWITCH reads " + std::to_string(value) + " after a switch to image 0");
+
+      uint64_t dropped = sent - host.first_credit_keyed;
+      switch_expected += dropped;
+      value = bench.read_now(REG_DROPPED_ROWS);
+      printf("switch %d, acknowledgements held %.0f us before the write: %lu rows sent and %lu keyed at the write, "
+             "new epoch seen %.3f us after the write, %lu keyed in the old epoch, counter 0x434 at %u\n",
+             t, hold_us[t], (unsigned long)sent, (unsigned long)keyed, epoch_us,
+             (unsigned long)host.first_credit_keyed, value);
+      if (host.resends != resends_before + (plant == "resends"))
+        host.fail("row frames resent around the switch, so the dropped count is not exact");
+      if (value != uint32_t(switch_expected + (plant == "dropped" ? 1 : 0)))
+        host.fail("counter 0x434 reads " + std::to_string(value) + " after a switch, expected " +
+                  std::to_string(switch_expected));
+    }
+
+    uint64_t bounded_total = 0;
+    for (int t = 3; t < 6 && up; t++) {
+      uint64_t block = t * stride + uniform_rows;
+      host.row_limit = (t + 1) * stride;
+      if (!bench.wait([&] { return host.next_row > block && !host.awaiting_first_credit; }, limit_us,
+                      "rows before a switch"))
+        break;
+      bench.idle(2);
+      uint32_t before = bench.read_now(REG_DROPPED_ROWS);
+      int epoch_before = host.epoch;
+      uint64_t sent = host.next_row, keyed = host.key_row, resume = UINT64_MAX, sent_old = 0;
+      host.epoch_hook = [&](uint64_t row) {
+        if (resume != UINT64_MAX)
+          return;
+        resume = row;
+        sent_old = host.high_row;
+      };
+      host.held_ack = host.ack_value();
+      host.ack_held = true;
+      host.write(REG_IMAGE_SWITCH, 0);
+      bench.idle(after_us[t - 3]);
+      host.ack_held = false;
+      bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 1000,
+                 "the first credit after the switch");
+      host.epoch_hook = nullptr;
+      uint32_t value = bench.read_now(REG_IMAGE_SWITCH);
+      while ((value & 0x100) && host.now_us() < limit_us) {
+        bench.idle(5);
+        value = bench.read_now(REG_IMAGE_SWITCH);
+      }
+      if ((value & 0x7FF) != uint32_t(plant == "switch_value"))
+        host.fail("IMAGE_SWITCH reads " + std::to_string(value) + " after a switch to image 0");
+      uint32_t counted = bench.read_now(REG_DROPPED_ROWS) - before;
+      uint64_t unkeyed = sent_old > host.first_credit_keyed ? sent_old - host.first_credit_keyed : 0;
+      printf("switch %d, rows sent on after the write: %lu sent and %lu keyed at the write, %lu sent and %lu keyed in "
+             "the old epoch, counter 0x434 advanced by %u\n",
+             t, (unsigned long)sent, (unsigned long)keyed, (unsigned long)sent_old,
+             (unsigned long)host.first_credit_keyed, counted);
+      if (counted > (plant == "dropped_bound" ? 0 : unkeyed))
+        host.fail("counter 0x434 advanced by " + std::to_string(counted) + " at a switch that left " +
+                  std::to_string(unkeyed) + " rows of the old epoch without a key");
+      bounded_total += counted;
+    }
+
+    // Core resets: four with an idle card and one row frame just before or just after the write,
+    // then two in mid-traffic. The counter restarts at 0 with the core. A core reset also loses the
+    // rows parsed before it, so its count is bounded by the rows left without a key, not exact.
+    uint64_t reset_total = 0;
+    for (int k = 0; k < 6 && up; k++) {
+      bool mid_traffic = k >= 4, frame_first = k % 2 == 0;
+      uint64_t base_row = 6 * stride + k * 150;
+      host.row_limit = mid_traffic ? base_row + 150 : base_row;
+      auto ready = [&] {
+        return mid_traffic ? host.key_row + 100 >= base_row : bench.drained() && host.credits() >= 8;
+      };
+      if (!bench.wait(ready, limit_us, "rows before a core reset"))
+        break;
+      int epoch_before = host.epoch;
+      uint64_t sent_before = host.next_row, resume = UINT64_MAX, sent_old = 0;
+      host.epoch_hook = [&](uint64_t row) {
+        if (resume != UINT64_MAX)
+          return;
+        resume = row;
+        sent_old = host.high_row;
+      };
+      if (!mid_traffic && frame_first) {
+        host.row_limit = sent_before + 8;
+        bench.wait([&] { return host.next_row == host.row_limit; }, 5, "the row frame before the write");
+      }
+      bench.soft_reset(2, [&] {
+        if (!mid_traffic && !frame_first)
+          host.row_limit = sent_before + 8;
+      });
+      bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 200,
+                 "the first credit after a core reset");
+      host.epoch_hook = nullptr;
+      uint32_t value = bench.read_now(REG_DROPPED_ROWS);
+      uint64_t unkeyed = sent_old > resume ? sent_old - resume : 0;
+      printf("core reset %d, %s: rows %lu to %lu sent in the old epoch without a key, counter 0x434 at %u\n", k,
+             mid_traffic ? "mid-traffic" : frame_first ? "one frame before the write" : "one frame after the write",
+             (unsigned long)resume, (unsigned long)sent_old, value);
+      if (resume == UINT64_MAX)
+        continue;
+      if (value > (plant == "reset_bound" ? 0 : unkeyed))
+        host.fail("counter 0x434 reads " + std::to_string(value) + " after a core reset, which clears it, that left " +
+                  std::to_string(unkeyed) + " rows without a key");
+      reset_total += value;
+    }
+    host.row_limit = host.rows.size();
+    bench.finish(limit_us);
+    printf("rows dropped at the switches with the host stopped %lu, with the host sending %lu, after the core resets "
+           "%lu\n",
+           (unsigned long)switch_expected, (unsigned long)bounded_total, (unsigned long)reset_total);
+    need(bounded_total > (plant == "dropped_total" ? 1000u : 0u), bench, "no row dropped at a switch with the host sending");
+    bench.counters(false);
   } else if (scenario == "schema_switch") {
     // a commit written while a switch is busy, then a commit written just before a switch
     std::string folder = plusarg(argc, argv, "schemas", "");

@@ -129,9 +129,7 @@ scenario_args() {
       folder=$(one_bank) && set2=$(vectors switch_full full 10 1) &&
         small=$(rekey switch_key_edge/small "$folder" --image small --image-seed 23) &&
         echo "+vectors0=$folder +small=$small +image0=$folder/image.hex +image1=$small/image.hex +image2=$set2/image.hex" ;;
-    dropped_count)
-      folder=$(one_bank) && set2=$(vectors switch_full full 10 1) &&
-        echo "+vectors0=$folder +image0=$folder/image.hex +image2=$set2/image.hex" ;;
+    dropped_count) folder=$(one_bank) && echo "+vectors0=$folder +image0=$folder/image.hex" ;;
     schema_switch)
       set0=$(vectors schema_switch uniform 2400 22) &&
         rekey schema_switch/small_old "$set0" --image small --image-seed 22 >/dev/null &&
