@@ -344,11 +344,11 @@ column.
        last key received, and no key of a row sent in an earlier epoch arrives after that status
        frame. Every row gets exactly one key, and the resume row of an epoch never moves after its
        first credit. The time from the last old-epoch key to the first credit is reported.
-     - passes at e2eab19 (59 s). The refused switches read not busy 1.1 to 3.2 us after the write
-       and credit again 0.02 to 2.9 us later. The first credit comes 0.023 us after the last
-       old-epoch key at the closest. ``+plant=refused_image``, ``refused_epoch``,
-       ``refused_resume``, ``refused_count``, ``refusals``, ``switch_value``, ``first_credit``
-       and ``old_key`` each fail their check. That credits stop while a refused switch is busy is
+     - passes at e2eab19 (81 s beside ``dropped_count``). The refused switches read not busy 1.1
+       to 3.2 us after the write and credit again 0.02 to 2.9 us later. The first credit comes
+       0.023 us after the last old-epoch key at the closest. ``+plant=refused_image``,
+       ``refused_epoch``, ``refused_resume``, ``refused_count``, ``refusals``, ``switch_value``,
+       ``first_credit`` and ``old_key`` each fail their check. That credits stop while a refused switch is busy is
        not checked, because it reads busy for about 1 us, less than the margins a check at the
        pins needs.
    * - ``dropped_count``
@@ -364,13 +364,13 @@ column.
        only bounded by the rows of the old epoch that got no key, and the total must be above
        zero. After a core reset, which clears the counter, it must read at most the rows of the
        old epoch that got no key.
-     - fails at e2eab19 (71 s). The switches with the host stopped dropped no row (the parser
+     - fails at e2eab19 (92 s). The switches with the host stopped dropped no row (the parser
        empties a frame in 32 core cycles and the epoch is seen 0.85 to 1.03 us after the write),
        and the three with the host sending counted 5, 6 and 0 against bounds of 17, 6 and 0. No
        trigger at the pins was found that leaves rows in the row FIFO with an exact count, because
        a core reset also loses the rows parsed before it. The counter still reads 11 after each of
-       the six core resets, against bounds of 8 to 40, so the core reset does not clear it.
-       ``+plant=dropped``, ``dropped_bound``, ``reset_bound``, ``dropped_start``,
+       the six core resets, so the core reset does not clear it, and the four resets with a bound
+       of 8 fail. ``+plant=dropped``, ``dropped_bound``, ``reset_bound``, ``dropped_start``,
        ``dropped_total``, ``resends`` and ``switch_value`` each fail their check.
    * - ``credit_wrap``
      - 135,000 uniform rows at the full rate in one epoch, so that more than 131,072 credits are
