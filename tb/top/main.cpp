@@ -1069,18 +1069,20 @@ int main(int argc, char** argv) {
     bench.finish(limit_us);
     if (closest_us < 1e9)
       printf("closest old-epoch key to a first credit: %.3f us before it\n", closest_us);
-    need(refusals == (plant == "refusals" ? 7 : 6), bench, "refused switches watched " + std::to_string(refusals) + " of 6");
+    need(refusals == (plant == "refusals" ? 7 : 6), bench,
+         "refused switches watched " + std::to_string(refusals) + " of 6");
     bench.counters(false);
 
   } else if (scenario == "dropped_count") {
     // Each switch is written 2 us into a block of rows that load one bank. In the first three the
     // host holds back its acknowledgements before the write and sends no row from the write to the
     // new epoch. Every row sent then reached the row FIFO before the epoch started, and the rows
-    // sent less the keys received for the old epoch are the rows dropped, which comes to 0 when the
-    // parser has emptied the FIFO before the epoch starts. In the last three the host goes on sending after the write, as in
-    // switch_key_edge. Rows that arrive before the receiver takes the new epoch are dropped by the
-    // parser and counted, later ones by the receiver and not counted, and the host cannot tell
-    // the two apart, so the count is bounded by the rows of the old epoch that got no key.
+    // sent less the keys received for the old epoch are the rows dropped, 0 when the parser has
+    // emptied the FIFO before the epoch starts. In the last three the host goes on sending after
+    // the write, as in switch_key_edge. Rows that arrive before the receiver takes the new epoch
+    // are dropped by the parser and counted, later ones by the receiver and not counted, and the
+    // host cannot tell the two apart, so the count is bounded by the rows of the old epoch that
+    // got no key.
     static const double hold_us[3] = {0, 3, 8}, after_us[3] = {525, 535, 545};
     const size_t uniform_rows = 180, slow_rows = 170, stride = uniform_rows + slow_rows;
     const size_t half = first.rows.size() / 2;
@@ -1241,7 +1243,8 @@ int main(int argc, char** argv) {
     printf("rows dropped at the switches with the host stopped %lu, with the host sending %lu, after the core resets "
            "%lu\n",
            (unsigned long)switch_expected, (unsigned long)bounded_total, (unsigned long)reset_total);
-    need(bounded_total > (plant == "dropped_total" ? 1000u : 0u), bench, "no row dropped at a switch with the host sending");
+    need(bounded_total > (plant == "dropped_total" ? 1000u : 0u), bench,
+         "no row dropped at a switch with the host sending");
     bench.counters(false);
   } else if (scenario == "schema_switch") {
     // a commit written while a switch is busy, then a commit written just before a switch
