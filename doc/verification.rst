@@ -355,22 +355,24 @@ column.
      - Six loads of the first image, each written 2 us into a block of rows that load one bank.
        For the first three the host holds back its acknowledgements 0, 3 and 8 us before the
        write and sends no row from the write to the new epoch. For the last three it goes on
-       sending after the write, with its acknowledgements held until the load ends. Then four
-       core resets with an idle card and one row frame just before or just after the write, and
-       two core resets in mid-traffic.
+       sending after the write, with its acknowledgements held until the load ends. Then seven
+       core resets: one with an idle card and no row, four with one row frame just before or just
+       after the write, and two in mid-traffic.
      - With the host stopped, counter 0x434 advances at each switch by exactly the rows sent in
        the old epoch less the keys received for them. With the host sending, the receiver drops
        rows that arrive after it has taken the new epoch without counting them, so each advance is
        only bounded by the rows of the old epoch that got no key, and the total must be above
-       zero. After a core reset, which clears the counter, it must read at most the rows of the
-       old epoch that got no key.
-     - fails at e2eab19 (92 s). The switches with the host stopped dropped no row (the parser
+       zero. A core reset clears the counter, which must then read at most the rows of the old
+       epoch that got no key, so 0 after the reset with no row.
+     - fails at e2eab19 (83 s). The switches with the host stopped dropped no row (the parser
        empties a frame in 32 core cycles and the epoch is seen 0.85 to 1.03 us after the write),
        and the three with the host sending counted 5, 6 and 0 against bounds of 17, 6 and 0. No
        trigger at the pins was found that leaves rows in the row FIFO with an exact count, because
        a core reset also loses the rows parsed before it. The counter still reads 11 after each of
-       the six core resets, so the core reset does not clear it, and the four resets with a bound
-       of 8 fail. ``+plant=dropped``, ``dropped_bound``, ``reset_bound``, ``dropped_start``,
+       the seven core resets, so the core reset does not clear it, and the five resets with a
+       bound of 0 or 8 fail. With the RTL of 150f8f3 (70 s) the switches count 6, 0 and 1 against
+       bounds of 6, 10 and 1, and only the reset with no row fails, the counter reading 7.
+       ``+plant=dropped``, ``dropped_bound``, ``reset_bound``, ``dropped_start``,
        ``dropped_total``, ``resends`` and ``switch_value`` each fail their check.
    * - ``credit_wrap``
      - 135,000 uniform rows at the full rate in one epoch, so that more than 131,072 credits are

@@ -1194,16 +1194,20 @@ int main(int argc, char** argv) {
       bounded_total += counted;
     }
 
-    // Core resets: four with an idle card and one row frame just before or just after the write,
-    // then two in mid-traffic. The counter restarts at 0 with the core. A core reset also loses the
-    // rows parsed before it, so its count is bounded by the rows left without a key, not exact.
+    // Core resets: one with an idle card and no row, which must leave the counter at 0 since the
+    // switches above have counted rows, four with one row frame just before or just after the
+    // write, and two in mid-traffic. A core reset also loses the rows parsed before it, so its
+    // count is bounded by the rows left without a key, not exact.
+    static const char* reset_kinds[4] = {"no row", "one frame before the write", "one frame after the write",
+                                         "mid-traffic"};
     uint64_t reset_total = 0;
-    for (int k = 0; k < 6 && up; k++) {
-      bool mid_traffic = k >= 4, frame_first = k % 2 == 0;
-      uint64_t base_row = 6 * stride + k * 150;
-      host.row_limit = mid_traffic ? base_row + 150 : base_row;
+    for (int k = 0; k < 7 && up; k++) {
+      int kind = k == 0 ? 0 : k >= 5 ? 3 : 2 - k % 2;
+      bool mid_traffic = kind == 3;
+      uint64_t base_row = 6 * stride + k * 120;
+      host.row_limit = mid_traffic ? base_row + 120 : base_row;
       auto ready = [&] {
-        return mid_traffic ? host.key_row + 100 >= base_row : bench.drained() && host.credits() >= 8;
+        return mid_traffic ? host.key_row + 80 >= base_row : bench.drained() && host.credits() >= 8;
       };
       if (!bench.wait(ready, limit_us, "rows before a core reset"))
         break;
@@ -1215,12 +1219,12 @@ int main(int argc, char** argv) {
         resume = row;
         sent_old = host.high_row;
       };
-      if (!mid_traffic && frame_first) {
+      if (kind == 1) {
         host.row_limit = sent_before + 8;
         bench.wait([&] { return host.next_row == host.row_limit; }, 5, "the row frame before the write");
       }
       bench.soft_reset(2, [&] {
-        if (!mid_traffic && !frame_first)
+        if (kind == 2)
           host.row_limit = sent_before + 8;
       });
       bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 200,
@@ -1229,8 +1233,7 @@ int main(int argc, char** argv) {
       uint32_t value = bench.read_now(REG_DROPPED_ROWS);
       uint64_t unkeyed = sent_old > resume ? sent_old - resume : 0;
       printf("core reset %d, %s: rows %lu to %lu sent in the old epoch without a key, counter 0x434 at %u\n", k,
-             mid_traffic ? "mid-traffic" : frame_first ? "one frame before the write" : "one frame after the write",
-             (unsigned long)resume, (unsigned long)sent_old, value);
+             reset_kinds[kind], (unsigned long)resume, (unsigned long)sent_old, value);
       if (resume == UINT64_MAX)
         continue;
       if (value > (plant == "reset_bound" ? 0 : unkeyed))
