@@ -344,7 +344,7 @@ column.
        last key received, and no key of a row sent in an earlier epoch arrives after that status
        frame. Every row gets exactly one key, and the resume row of an epoch never moves after its
        first credit. The time from the last old-epoch key to the first credit is reported.
-     - passes at e2eab19 (81 s beside ``dropped_count``). The refused switches read not busy 1.1
+     - passes at e2eab19 (70 s beside ``dropped_count``). The refused switches read not busy 1.1
        to 3.2 us after the write and credit again 0.02 to 2.9 us later. The first credit comes
        0.023 us after the last old-epoch key at the closest. ``+plant=refused_image``,
        ``refused_epoch``, ``refused_resume``, ``refused_count``, ``refusals``, ``switch_value``,
@@ -364,7 +364,7 @@ column.
        only bounded by the rows of the old epoch that got no key, and the total must be above
        zero. A core reset clears the counter, which must then read at most the rows of the old
        epoch that got no key, so 0 after the reset with no row.
-     - fails at e2eab19 (83 s). The switches with the host stopped dropped no row (the parser
+     - fails at e2eab19 (88 s). The switches with the host stopped dropped no row (the parser
        empties a frame in 32 core cycles and the epoch is seen 0.85 to 1.03 us after the write),
        and the three with the host sending counted 5, 6 and 0 against bounds of 17, 6 and 0. No
        trigger at the pins was found that leaves rows in the row FIFO with an exact count, because
