@@ -757,7 +757,8 @@ that the core reads from the row FIFO and discards, once each. A row of an epoch
 current counts at its first word, which fails the epoch check, and its other words count nothing.
 A row cut off by a first word that arrives while the parser has it open counts once, and so does
 each run of words that arrive with no row open and do not follow a stale first word. The counters live in the domains that
-see their events and are cleared by that domain's reset, not by a ctrl reset.
+see their events. No reset clears them, only the configuration of the FPGA, so the host takes the
+difference between two reads. The largest row latency is the exception, since a core reset clears it.
 
 Reads of ``COLUMN``, ``STRING_MAX``, ``MAPPING``, ``ADMISSION_CAP`` and ``LINK_RTT`` return the staged
 values. After a ctrl reset they read their reset values while the core keeps the copies it had.
