@@ -154,3 +154,424 @@ def simulate(demands: list[int], cycles: int, core_hz: float = 90e6,
     outcome.arrivals = outcome.arrivals[:done]
     outcome.releases = outcome.releases[:done]
     return outcome
+
+
+# cycle model of the credit loop
+
+LINK_WORD_HZ = 600e6 / 7
+RX_WORD_BYTES = 14
+TX_WORD_BYTES = 7
+FRAME_OVERHEAD = 12
+ROW_BYTES = 68
+KEY_BYTES = 18
+ROWS_PER_FRAME = 8
+
+RX_PIPELINE_SECONDS = 0.10e-6
+PARSER_INTERVAL = 4
+PARSER_CYCLES = 8
+TABLE_CYCLES = 21
+LANES = 12
+CONTEXTS = 16
+PORT_LANES = 3
+BANKS = 32
+GROUP_BANKS = 8
+PROBES = 7
+LOOP_CYCLES = 9
+REPLAY_CYCLES = 3
+RESULT_CYCLES = 2
+PACKER_INTERVAL = 2
+PACKER_CYCLES = 5
+REORDER_SLOTS = 128
+LOOKUPS_PER_ROW = 4
+HOT_READS = 3
+CROSSING_WORDS = 3
+STATUS_WORDS = 2
+WAITING = float("inf")
+
+RECEIVE_SHARE = 0.57e-6
+RECEIVE_EXTRA = 0.4e-6
+TRANSMIT_EXTRA = 0.4e-6
+TRANSMIT_SHARE = 0.59e-6
+LATENCY_BOUND = 4e-6
+
+
+def build_window_cycles(window_ns: float, core_hz: float) -> int:
+    """WINDOW_NS in core cycles, rounded down as the build does."""
+    return int(window_ns * core_hz / 1e9 + 1e-9)
+
+
+def host_link_rtt(turnaround: float, core_hz: float) -> int:
+    """LINK_RTT as the host sets it: T_out less 0.5 us, card share at 0.38 us."""
+    return max(0, round((0.38e-6 + turnaround - 0.5e-6) * core_hz))
+
+
+def row_frame_words(rows: int) -> int:
+    return -(-(FRAME_OVERHEAD + ROW_BYTES * rows) // RX_WORD_BYTES)
+
+
+def key_frame_words(keys: int) -> int:
+    return -(-(FRAME_OVERHEAD + KEY_BYTES * keys) // TX_WORD_BYTES)
+
+
+@dataclass(frozen=True)
+class Rule:
+    """Admission rule: C < min(112, cap, max(8, W)) and, with an age limit, a young head row."""
+    window_ns: float = 3100
+    age_ns: float | None = None
+    admission_cap: int = CREDIT_CAP
+    pace: int = 0
+
+    def age_cycles(self, core_hz: float) -> int | None:
+        return None if self.age_ns is None else build_window_cycles(self.age_ns, core_hz)
+
+
+TODAY = Rule()
+
+
+def age_limit_ns(core_hz: float, uniform_core_cycles: int, overshoot_cycles: int) -> tuple[float, float]:
+    """Range of the head-age limit that the latency budget allows, in ns.
+
+    The limit must stay above the longest core time of uniform keys at the full rate, and the
+    core budget (4 us less the receive and transmit shares) must hold the limit plus the
+    overshoot of rows admitted before the gate closes.
+    """
+    lowest = uniform_core_cycles / core_hz * 1e9
+    core_budget = LATENCY_BOUND - RECEIVE_SHARE - TRANSMIT_SHARE
+    highest = core_budget * 1e9 - overshoot_cycles / core_hz * 1e9
+    return lowest, highest
+
+
+class CreditGate:
+    """Today's limit on C, with the optional head-age gate and grant pacing of a rule.
+
+    Pacing keeps a level that rises by pace x max(8, W) each cycle up to the window length and
+    is emptied by a grant, so grants come at most pace times as fast as keys left in the window.
+    """
+
+    def __init__(self, rule: Rule, core_hz: float, link_rtt: int):
+        self.rule = rule
+        self.window = build_window_cycles(rule.window_ns, core_hz) + link_rtt
+        self.age_limit = rule.age_cycles(core_hz)
+        self.history = deque([0] * self.window, maxlen=self.window)
+        self.window_keys = 0
+        self.granted = 0
+        self.released = 0
+        self.pace_level = self.window
+
+    @property
+    def outstanding(self) -> int:
+        return self.granted - self.released
+
+    def limit(self) -> int:
+        return min(CREDIT_CAP, self.rule.admission_cap, max(CREDIT_FLOOR, self.window_keys))
+
+    def step(self, released: int = 0, head_age: int = 0) -> bool:
+        """Advance one core cycle and return whether a credit is granted in it."""
+        self.window_keys += released - self.history[0]
+        self.history.append(released)
+        self.released += released
+        if self.rule.pace:
+            self.pace_level = min(self.window,
+                                  self.pace_level + self.rule.pace * max(CREDIT_FLOOR, self.window_keys))
+        young = self.age_limit is None or head_age < self.age_limit
+        paced = not self.rule.pace or self.pace_level >= self.window
+        grant = self.outstanding < self.limit() and young and paced
+        if grant:
+            self.granted += 1
+            self.pace_level = 0
+        return grant
+
+
+@dataclass
+class LoopResult:
+    core_hz: float
+    turnaround: float
+    rule: Rule
+    first_word: list[float] = field(default_factory=list)
+    keyed: list[float] = field(default_factory=list)
+    core_cycles: list[int] = field(default_factory=list)
+    one_bank: list[bool] = field(default_factory=list)
+    largest_credit_count: int = 0
+    largest_head_age: int = 0
+
+    def latencies(self) -> list[float]:
+        return [end - start for start, end in zip(self.first_word, self.keyed)]
+
+    def rate(self, first: int, last: int) -> float:
+        """Rows a second keyed between rows first and last."""
+        last = min(last, len(self.keyed)) - 1
+        if last <= first:
+            return 0.0
+        return (last - first) / (self.keyed[last] - self.keyed[first])
+
+    def over(self, first: int = 0, last: int | None = None,
+             bound: float = LATENCY_BOUND) -> tuple[int, int, float]:
+        """(rows, rows over the bound, worst latency) over rows first to last."""
+        spans = self.latencies()[first:last]
+        return len(spans), sum(1 for span in spans if span > bound), max(spans, default=0.0)
+
+    def steady_one_bank(self, settle: float = 10e-6) -> tuple[int, int, float]:
+        """One-bank rows sent from settle after the first one-bank row."""
+        change = next((row for row, hot in enumerate(self.one_bank) if hot), None)
+        if change is None:
+            return 0, 0, 0.0
+        start = self.first_word[change] + settle
+        first = next((row for row in range(change, len(self.first_word))
+                      if self.first_word[row] >= start), len(self.first_word))
+        return self.over(first)
+
+
+def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
+             rule: Rule = TODAY, one_bank_from: int | None = None, seed: int = 1,
+             link_rtt: int | None = None, receive_extra: float = RECEIVE_EXTRA,
+             transmit_extra: float = TRANSMIT_EXTRA, hot_reads: int = HOT_READS,
+             arbiter: str = "queued") -> LoopResult:
+    """Closed credit loop of host, link, core and transmitter, stepped in core cycles.
+
+    The host always has rows and sends a frame of min(8, credits) rows whenever the receive link
+    is free. Each lookup makes 9 probes through the lanes and the two-level arbiter. From row
+    one_bank_from on, 3 probes of every lookup read bank 0 and the rest other banks, so a row
+    takes 12 reads of one bank. Times in the result are in seconds.
+    """
+    import heapq
+    import random
+
+    rng = random.Random(seed)
+    word = core_hz / LINK_WORD_HZ
+    rx_pipeline = (RX_PIPELINE_SECONDS + receive_extra) * core_hz
+    tx_pipeline = transmit_extra * core_hz
+    if link_rtt is None:
+        link_rtt = host_link_rtt(turnaround, core_hz)
+    gate = CreditGate(rule, core_hz, link_rtt)
+    turnaround_cycles = turnaround * core_hz
+    result = LoopResult(core_hz, turnaround, rule)
+
+    # host and receive link
+    credit_arrivals = []
+    host_credits_held = 0
+    rx_free = 0.0
+    sent = 0
+    row_fifo = deque()
+
+    # core
+    parser_free = 0
+    reorder = deque()
+    lookups_waiting = []
+    busy_contexts = 0
+    lanes = [[] for _ in range(LANES)]
+    port_pointer = [[0] * (LANES // PORT_LANES) for _ in range(BANKS // GROUP_BANKS)]
+    bank_pointer = [0] * BANKS
+    queued = arbiter == "queued"
+    bank_queues = [deque() for _ in range(BANKS)]
+    pending_lookups = {}
+    row_done_at = {}
+    release_free = 0
+    key_events = []
+
+    # transmitter
+    tx_free = 0.0
+    key_fifo = deque()
+    credit_total_seen = deque()
+    credit_total_sent = 0
+    credit_total_tx = 0
+
+    cycle = 0
+    keyed_rows = 0
+    result.first_word = [0.0] * rows
+    result.keyed = [0.0] * rows
+    result.core_cycles = [0] * rows
+    result.one_bank = [one_bank_from is not None and row >= one_bank_from for row in range(rows)]
+    allocated_at = [0] * rows
+    next_allocate = 0
+
+    while keyed_rows < rows:
+        # keys into the key fifo
+        released_now = 0
+        while key_events and key_events[0][0] <= cycle:
+            _, row = heapq.heappop(key_events)
+            released_now += 1
+            key_fifo.append((cycle + CROSSING_WORDS * word, row))
+            result.core_cycles[row] = cycle - allocated_at[row]
+
+        # admission
+        head_age = cycle - allocated_at[reorder[0]] if reorder else 0
+        result.largest_head_age = max(result.largest_head_age, head_age)
+        if gate.step(released_now, head_age):
+            credit_total_seen.append((cycle + CROSSING_WORDS * word, gate.granted))
+        result.largest_credit_count = max(result.largest_credit_count, gate.outstanding)
+
+        # transmitter: a status frame goes first whenever the total moved
+        while credit_total_seen and credit_total_seen[0][0] <= cycle:
+            credit_total_tx = credit_total_seen.popleft()[1]
+        while tx_free <= cycle:
+            start = tx_free if tx_free > cycle - word else float(cycle)
+            if credit_total_tx != credit_total_sent:
+                tx_free = start + STATUS_WORDS * word
+                heapq.heappush(credit_arrivals, (tx_free + word + tx_pipeline + turnaround_cycles,
+                                                 credit_total_tx - credit_total_sent))
+                credit_total_sent = credit_total_tx
+                continue
+            ready = 0
+            while ready < len(key_fifo) and ready < ROWS_PER_FRAME and key_fifo[ready][0] <= start:
+                ready += 1
+            if not ready:
+                break
+            tx_free = start + key_frame_words(ready) * word
+            for _ in range(ready):
+                _, row = key_fifo.popleft()
+                result.keyed[row] = (tx_free + word + tx_pipeline) / core_hz
+                keyed_rows += 1
+
+        # host
+        while credit_arrivals and credit_arrivals[0][0] <= cycle:
+            host_credits_held += heapq.heappop(credit_arrivals)[1]
+        if host_credits_held and sent < rows and rx_free <= cycle:
+            count = min(ROWS_PER_FRAME, host_credits_held, rows - sent)
+            start = rx_free if rx_free > cycle - word else float(cycle)
+            for index in range(count):
+                result.first_word[sent + index] = (
+                    start + ((8 + ROW_BYTES * index) // RX_WORD_BYTES) * word) / core_hz
+            end = start + row_frame_words(count) * word
+            arrive = end + word + rx_pipeline
+            for index in range(count):
+                row_fifo.append((arrive, sent + index))
+            sent += count
+            host_credits_held -= count
+            rx_free = end
+
+        # parser and top table
+        if (row_fifo and row_fifo[0][0] <= cycle and cycle >= parser_free
+                and len(reorder) < REORDER_SLOTS
+                and busy_contexts + len(lookups_waiting) + LOOKUPS_PER_ROW <= LANES * CONTEXTS):
+            _, row = row_fifo.popleft()
+            assert row == next_allocate
+            next_allocate += 1
+            allocated_at[row] = cycle
+            reorder.append(row)
+            parser_free = cycle + PARSER_INTERVAL
+            pending_lookups[row] = LOOKUPS_PER_ROW
+            for lookup in range(LOOKUPS_PER_ROW):
+                if result.one_bank[row]:
+                    hot = set(rng.sample(range(PROBES), hot_reads))
+                    banks = [0 if probe in hot else rng.randrange(1, BANKS) for probe in range(PROBES)]
+                else:
+                    banks = [rng.randrange(BANKS) for _ in range(PROBES)]
+                heapq.heappush(lookups_waiting,
+                               (cycle + PARSER_CYCLES + TABLE_CYCLES + lookup, row, banks))
+
+        # dispatch, one lookup a cycle to the lane with most free contexts
+        if lookups_waiting and lookups_waiting[0][0] <= cycle:
+            lane = min(range(LANES), key=lambda index: (len(lanes[index]), (index - cycle) % LANES))
+            if len(lanes[lane]) < CONTEXTS:
+                _, row, banks = heapq.heappop(lookups_waiting)
+                lanes[lane].append([cycle + 1, row, banks, 0])
+                busy_contexts += 1
+
+        # lanes offer their oldest ready context
+        offers = {}
+        for lane, contexts in enumerate(lanes):
+            for context in contexts:
+                if context[0] <= cycle:
+                    bank = context[2][context[3]]
+                    if queued:
+                        context[0] = WAITING
+                        bank_queues[bank].append((lane, context))
+                    else:
+                        offers.setdefault((bank // GROUP_BANKS, lane // PORT_LANES), []).append(
+                            (lane, context, bank))
+                    break
+
+        # port stage, then bank stage
+        granted_now = []
+        if queued:
+            for queue in bank_queues:
+                if queue:
+                    granted_now.append(queue.popleft())
+        bank_offers = {}
+        for (group, port), candidates in offers.items():
+            pointer = port_pointer[group][port]
+            candidates.sort(key=lambda item: (item[0] - port * PORT_LANES - pointer) % PORT_LANES)
+            winner = candidates[0]
+            bank_offers.setdefault(winner[2], []).append((port, winner))
+            for lane, context, _ in candidates[1:]:
+                context[0] = cycle + REPLAY_CYCLES
+        for bank, candidates in bank_offers.items():
+            pointer = bank_pointer[bank]
+            candidates.sort(key=lambda item: (item[0] - pointer) % (LANES // PORT_LANES))
+            port, (lane, context, _) = candidates[0]
+            bank_pointer[bank] = (port + 1) % (LANES // PORT_LANES)
+            port_pointer[bank // GROUP_BANKS][port] = (lane - port * PORT_LANES + 1) % PORT_LANES
+            granted_now.append((lane, context))
+            for _, (other_lane, other, _) in candidates[1:]:
+                other[0] = cycle + REPLAY_CYCLES
+
+        # probe results
+        for lane, context in granted_now:
+            context[3] += 1
+            context[0] = cycle + LOOP_CYCLES
+            if context[3] == PROBES:
+                lanes[lane].remove(context)
+                busy_contexts -= 1
+                row = context[1]
+                pending_lookups[row] -= 1
+                if pending_lookups[row] == 0:
+                    del pending_lookups[row]
+                    row_done_at[row] = cycle + LOOP_CYCLES + RESULT_CYCLES
+
+        # release in order
+        if reorder and cycle >= release_free and row_done_at.get(reorder[0], cycle + 1) <= cycle:
+            row = reorder.popleft()
+            del row_done_at[row]
+            release_free = cycle + PACKER_INTERVAL
+            heapq.heappush(key_events, (cycle + PACKER_CYCLES, row))
+
+        cycle += 1
+
+    return result
+
+
+PACED = Rule(pace=2)
+TURNAROUNDS = (0.7e-6, 0.95e-6, 1.2e-6)
+
+
+def one_bank_tail(rule: Rule, core_hz: float, hot_reads: int, rows: int = 1000,
+                  arbiter: str = "queued") -> tuple[int, int, float, float]:
+    """(rows, rows over 4 us, worst latency, rate) of the last rows of a steady one-bank stream."""
+    result = run_loop(2000 + 2 * rows, core_hz=core_hz, one_bank_from=2000, rule=rule,
+                      hot_reads=hot_reads, arbiter=arbiter)
+    total, over, worst = result.over(2000 + rows)
+    return total, over, worst, result.rate(2000 + rows, 2000 + 2 * rows)
+
+
+def uniform_rate(rule: Rule, core_hz: float, turnaround: float, rows: int = 3000,
+                 arbiter: str = "queued") -> tuple[float, float]:
+    """(rate, worst latency) of uniform keys after the first fifth of the rows."""
+    result = run_loop(rows, core_hz=core_hz, turnaround=turnaround, rule=rule, arbiter=arbiter)
+    return result.rate(rows // 5, rows), result.over(rows // 5)[2]
+
+
+def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6)) -> list[str]:
+    lines = []
+    for name, rule in rules.items():
+        for core_hz in clocks:
+            cells = [name, f"{core_hz / 1e6:g} MHz"]
+            for hot_reads in (2, 3):
+                total, over, worst, rate = one_bank_tail(rule, core_hz, hot_reads)
+                cells.append(f"{over}/{total} {worst * 1e6:.3f} us {rate / 1e6:.2f}M")
+            for turnaround in TURNAROUNDS:
+                rate, worst = uniform_rate(rule, core_hz, turnaround)
+                cells.append(f"{rate / 1e6:.2f}M {worst * 1e6:.3f} us")
+            lines.append(" | ".join(cells))
+    return lines
+
+
+if __name__ == "__main__":
+    candidates = {
+        "today": TODAY,
+        "age 2,100 ns": Rule(age_ns=2100),
+        "paced": PACED,
+        "paced, 3,600 ns": Rule(window_ns=3600, pace=2),
+        "paced, 3,600 ns, age 1,900 ns": Rule(window_ns=3600, pace=2, age_ns=1900),
+    }
+    for line in compare(candidates):
+        print(line)
