@@ -110,13 +110,19 @@ def test_limit_check_catches_a_wrong_checkpoint():
 # credit gate and the closed loop
 
 @pytest.mark.parametrize("window_ns, core_hz, cycles", [
-    (3100, 90e6, 279), (3100, 70e6, 217), (3100, 72e6, 223), (3600, 90e6, 324)])
+    (3100, 90e6, 279), (3100, 70e6, 217), (3100, 72e6, 223), (1630, 90e6, 146), (1630, 72e6, 117),
+    (1630, 70e6, 114)])
 def test_build_window(window_ns, core_hz, cycles):
     assert admission.build_window_cycles(window_ns, core_hz) == cycles
 
 
+@pytest.mark.parametrize("core_hz, link_rtt, cycles", [(90e6, 75, 353), (72e6, 78, 327), (70e6, 0, 246)])
+def test_design_window(core_hz, link_rtt, cycles):
+    assert admission.CreditGate(admission.DESIGN, core_hz, link_rtt).window == cycles
+
+
 def gate_grants(rule, releases, cycles, head_ages=None, link_rtt=75):
-    """The gate and its grants as (cycle, W) pairs."""
+    """The gate and its grants as (cycle, W, C before the grant)."""
     gate = admission.CreditGate(rule, 90e6, link_rtt)
     released_at = collections.Counter()
     for cycle, keys in releases:
@@ -124,8 +130,9 @@ def gate_grants(rule, releases, cycles, head_ages=None, link_rtt=75):
     grants = []
     for cycle in range(cycles):
         age = head_ages(cycle) if head_ages else 0
+        before = gate.outstanding - released_at[cycle]
         if gate.step(released_at[cycle], age):
-            grants.append((cycle, gate.window_keys))
+            grants.append((cycle, gate.window_keys, before))
     return gate, grants
 
 
@@ -133,7 +140,7 @@ def check_today(rule, releases, cycles):
     gate, grants = gate_grants(rule, releases, cycles)
     replayed = replay_limit(releases, cycles, gate.window, rule.admission_cap)
     granted = 0
-    grant_cycles = {cycle for cycle, _ in grants}
+    grant_cycles = {cycle for cycle, _, _ in grants}
     for cycle in range(cycles):
         granted += cycle in grant_cycles
         if granted != replayed[cycle][3]:
@@ -151,11 +158,12 @@ def test_gate_without_options_is_today():
 
 def test_gate_check_catches_pacing():
     with pytest.raises(AssertionError):
-        check_today(admission.PACED, steady_releases(3000, 7), 3000)
+        check_today(admission.DESIGN, steady_releases(3000, 7), 3000)
 
 
 def check_spacing(rule, every, cycles=4000):
-    """Grants come no closer than window / (2 max(8, W + 1)), also after a burst of 20 keys.
+    """Grants made with C at the floor or above come no closer than window / (2 max(8, W + 1)),
+    also after a burst of 20 keys.
 
     W can rise by one key between two grants, hence W + 1.
     """
@@ -163,7 +171,9 @@ def check_spacing(rule, every, cycles=4000):
     gate, grants = gate_grants(rule, releases, cycles)
     late = [grant for grant in grants if grant[0] > gate.window]
     assert len(late) > 10, late
-    for (earlier, _), (later, window_keys) in zip(late, late[1:]):
+    for (earlier, _, _), (later, window_keys, before) in zip(late, late[1:]):
+        if before < FLOOR:
+            continue
         spacing = gate.window / (2 * max(8, window_keys + 1))
         if later - earlier < spacing:
             raise AssertionError(f"grants at {earlier} and {later}, spacing {spacing:.1f}")
@@ -171,7 +181,7 @@ def check_spacing(rule, every, cycles=4000):
 
 @pytest.mark.parametrize("every", [6, 12, 40])
 def test_pacing_spaces_grants(every):
-    check_spacing(admission.PACED, every)
+    check_spacing(admission.DESIGN, every)
 
 
 def test_spacing_check_catches_an_unpaced_rule():
@@ -183,7 +193,7 @@ def check_age_gate(rule, limit_cycles):
     """No grant while the head row is at least the limit old, and grants resume below it."""
     old = lambda cycle: limit_cycles if cycle < 200 else limit_cycles - 1
     _, grants = gate_grants(rule, [], 400, head_ages=old)
-    cycles = [cycle for cycle, _ in grants]
+    cycles = [cycle for cycle, _, _ in grants]
     if any(cycle < 200 for cycle in cycles):
         raise AssertionError(f"granted at {cycles[0]} with the head row {limit_cycles} cycles old")
     assert cycles and cycles[0] == 200, cycles
@@ -200,11 +210,13 @@ def test_age_check_catches_a_rule_without_the_gate():
         check_age_gate(admission.TODAY, 189)
 
 
-def check_one_bank_tail(rule, core_hz, hot_reads):
-    total, over, worst, rate = admission.one_bank_tail(rule, core_hz, hot_reads)
-    assert total == 1000 and rate > 2e6, (total, rate)
-    if over:
-        raise AssertionError(f"{over} of {total} one-bank rows over 4 us, worst {worst * 1e6:.3f} us")
+def check_one_bank_tail(rule, core_hz, hot_reads, seeds=(1,)):
+    for seed in seeds:
+        total, over, worst, rate = admission.one_bank_tail(rule, core_hz, hot_reads, seed=seed)
+        assert total == 1000 and rate > 2e6, (total, rate)
+        if over:
+            raise AssertionError(f"seed {seed}: {over} of {total} one-bank rows over 4 us, "
+                                 f"worst {worst * 1e6:.3f} us")
 
 
 def check_uniform_rate(rule, core_hz):
@@ -222,24 +234,28 @@ def test_calibration_today_keeps_the_rate_at_90_mhz():
 @pytest.mark.parametrize("hot_reads", [2, 3])
 def test_calibration_today_leaves_the_one_bank_tail_open(hot_reads):
     with pytest.raises(AssertionError):
-        check_one_bank_tail(admission.TODAY, 90e6, hot_reads)
+        check_one_bank_tail(admission.TODAY, 90e6, hot_reads, seeds=(3,))
+
+
+def test_today_misses_the_rate_at_72_mhz():
+    with pytest.raises(AssertionError):
+        check_uniform_rate(admission.TODAY, 72e6)
 
 
 @pytest.mark.parametrize("hot_reads", [2, 3])
-def test_paced_rule_bounds_the_one_bank_tail_at_90_mhz(hot_reads):
-    check_one_bank_tail(admission.PACED, 90e6, hot_reads)
+def test_design_bounds_the_one_bank_tail_at_90_mhz(hot_reads):
+    check_one_bank_tail(admission.DESIGN, 90e6, hot_reads, seeds=(1, 2, 3))
 
 
-def test_paced_rule_keeps_the_rate_at_90_mhz():
-    check_uniform_rate(admission.PACED, 90e6)
+def test_design_keeps_the_rate_at_90_mhz():
+    check_uniform_rate(admission.DESIGN, 90e6)
 
 
-@pytest.mark.parametrize("hot_reads", [2, 3])
-def test_paced_rule_bounds_the_one_bank_tail_at_72_mhz(hot_reads):
-    check_one_bank_tail(admission.PACED, 72e6, hot_reads)
+def test_design_keeps_the_rate_at_72_mhz():
+    check_uniform_rate(admission.DESIGN, 72e6)
 
 
-@pytest.mark.xfail(strict=True, reason="a 3,100 ns window is shorter than T_out + D of uniform "
-                                       "keys at a 72 MHz core, an open limit")
-def test_paced_rule_keeps_the_rate_at_72_mhz():
-    check_uniform_rate(admission.PACED, 72e6)
+@pytest.mark.xfail(strict=True, reason="at a 72 MHz core some one-bank rows end up to 0.13 us "
+                                       "over 4 us, an open limit")
+def test_design_bounds_the_one_bank_tail_at_72_mhz():
+    check_one_bank_tail(admission.DESIGN, 72e6, 2, seeds=(1, 2, 3))

@@ -188,10 +188,10 @@ CROSSING_WORDS = 3
 STATUS_WORDS = 2
 WAITING = float("inf")
 
-RECEIVE_SHARE = 0.57e-6
+# the budget's receive and transmit shares leave out about 0.8 us that the top-level runs show,
+# which is added here in two equal parts so that the loop reproduces the measured rates
 RECEIVE_EXTRA = 0.4e-6
 TRANSMIT_EXTRA = 0.4e-6
-TRANSMIT_SHARE = 0.59e-6
 LATENCY_BOUND = 4e-6
 
 
@@ -215,42 +215,38 @@ def key_frame_words(keys: int) -> int:
 
 @dataclass(frozen=True)
 class Rule:
-    """Admission rule: C < min(112, cap, max(8, W)) and, with an age limit, a young head row."""
+    """C < min(112, cap, max(8, W)), W over window_ns plus window_cycles plus LINK_RTT.
+
+    pace spaces grants above the floor to pace times the rate of keys in the window. age_ns
+    stops grants while the head row is that old, or with old_share lowers the limit to
+    old_share x W instead.
+    """
     window_ns: float = 3100
+    window_cycles: int = 0
+    pace: float = 0
     age_ns: float | None = None
+    old_share: float = 0
     admission_cap: int = CREDIT_CAP
-    pace: int = 0
 
     def age_cycles(self, core_hz: float) -> int | None:
         return None if self.age_ns is None else build_window_cycles(self.age_ns, core_hz)
 
 
 TODAY = Rule()
-
-
-def age_limit_ns(core_hz: float, uniform_core_cycles: int, overshoot_cycles: int) -> tuple[float, float]:
-    """Range of the head-age limit that the latency budget allows, in ns.
-
-    The limit must stay above the longest core time of uniform keys at the full rate, and the
-    core budget (4 us less the receive and transmit shares) must hold the limit plus the
-    overshoot of rows admitted before the gate closes.
-    """
-    lowest = uniform_core_cycles / core_hz * 1e9
-    core_budget = LATENCY_BOUND - RECEIVE_SHARE - TRANSMIT_SHARE
-    highest = core_budget * 1e9 - overshoot_cycles / core_hz * 1e9
-    return lowest, highest
+DESIGN = Rule(window_ns=1630, window_cycles=132, pace=2)
 
 
 class CreditGate:
-    """Today's limit on C, with the optional head-age gate and grant pacing of a rule.
+    """The credit limit of a rule, stepped in core cycles.
 
     Pacing keeps a level that rises by pace x max(8, W) each cycle up to the window length and
-    is emptied by a grant, so grants come at most pace times as fast as keys left in the window.
+    is emptied by a grant, so grants above the floor come at most pace times as fast as keys
+    left in the window.
     """
 
     def __init__(self, rule: Rule, core_hz: float, link_rtt: int):
         self.rule = rule
-        self.window = build_window_cycles(rule.window_ns, core_hz) + link_rtt
+        self.window = build_window_cycles(rule.window_ns, core_hz) + rule.window_cycles + link_rtt
         self.age_limit = rule.age_cycles(core_hz)
         self.history = deque([0] * self.window, maxlen=self.window)
         self.window_keys = 0
@@ -274,7 +270,10 @@ class CreditGate:
             self.pace_level = min(self.window,
                                   self.pace_level + self.rule.pace * max(CREDIT_FLOOR, self.window_keys))
         young = self.age_limit is None or head_age < self.age_limit
-        paced = not self.rule.pace or self.pace_level >= self.window
+        if not young and self.rule.old_share:
+            young = self.outstanding < max(CREDIT_FLOOR, int(self.window_keys * self.rule.old_share))
+        paced = (not self.rule.pace or self.outstanding < CREDIT_FLOOR
+                 or self.pace_level >= self.window)
         grant = self.outstanding < self.limit() and young and paced
         if grant:
             self.granted += 1
@@ -530,37 +529,64 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
     return result
 
 
-PACED = Rule(pace=2)
 TURNAROUNDS = (0.7e-6, 0.95e-6, 1.2e-6)
 
 
 def one_bank_tail(rule: Rule, core_hz: float, hot_reads: int, rows: int = 1000,
-                  arbiter: str = "queued") -> tuple[int, int, float, float]:
+                  arbiter: str = "queued", seed: int = 1) -> tuple[int, int, float, float]:
     """(rows, rows over 4 us, worst latency, rate) of the last rows of a steady one-bank stream."""
     result = run_loop(2000 + 2 * rows, core_hz=core_hz, one_bank_from=2000, rule=rule,
-                      hot_reads=hot_reads, arbiter=arbiter)
+                      hot_reads=hot_reads, arbiter=arbiter, seed=seed)
     total, over, worst = result.over(2000 + rows)
     return total, over, worst, result.rate(2000 + rows, 2000 + 2 * rows)
 
 
 def uniform_rate(rule: Rule, core_hz: float, turnaround: float, rows: int = 3000,
-                 arbiter: str = "queued") -> tuple[float, float]:
+                 arbiter: str = "queued", seed: int = 1) -> tuple[float, float]:
     """(rate, worst latency) of uniform keys after the first fifth of the rows."""
-    result = run_loop(rows, core_hz=core_hz, turnaround=turnaround, rule=rule, arbiter=arbiter)
+    result = run_loop(rows, core_hz=core_hz, turnaround=turnaround, rule=rule, arbiter=arbiter,
+                      seed=seed)
     return result.rate(rows // 5, rows), result.over(rows // 5)[2]
 
 
-def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6)) -> list[str]:
+def transient(rule: Rule, core_hz: float, hot_reads: int, seed: int = 1) -> float:
+    """Worst latency of the 200 rows after a change from uniform keys to a one-bank stream."""
+    result = run_loop(2400, core_hz=core_hz, one_bank_from=2000, rule=rule,
+                      hot_reads=hot_reads, seed=seed)
+    return result.over(2000, 2200)[2]
+
+
+def evaluate(job: tuple[str, Rule, float, int]) -> tuple[str, float, list, float, list]:
+    name, rule, core_hz, seed = job
+    tails = [one_bank_tail(rule, core_hz, hot_reads, seed=seed) for hot_reads in (2, 3)]
+    rates = [uniform_rate(rule, core_hz, turnaround, seed=seed)[0] for turnaround in TURNAROUNDS]
+    changes = [transient(rule, core_hz, hot_reads, seed=seed) for hot_reads in (2, 3)]
+    return name, core_hz, tails, min(rates), changes
+
+
+def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6), seeds: int = 8) -> list[str]:
+    """One line per rule and clock: one-bank rows over 4 us and worst latency at 8 and 12 reads
+    a row, over all seeds, the lowest uniform rate of the three turnarounds, and the worst
+    latency after a change to each stream."""
+    from multiprocessing import Pool
+
+    jobs = [(name, rule, core_hz, seed) for name, rule in rules.items()
+            for core_hz in clocks for seed in range(1, seeds + 1)]
+    with Pool() as pool:
+        results = pool.map(evaluate, jobs)
     lines = []
-    for name, rule in rules.items():
+    for name in rules:
         for core_hz in clocks:
+            mine = [result for result in results if result[0] == name and result[1] == core_hz]
             cells = [name, f"{core_hz / 1e6:g} MHz"]
-            for hot_reads in (2, 3):
-                total, over, worst, rate = one_bank_tail(rule, core_hz, hot_reads)
-                cells.append(f"{over}/{total} {worst * 1e6:.3f} us {rate / 1e6:.2f}M")
-            for turnaround in TURNAROUNDS:
-                rate, worst = uniform_rate(rule, core_hz, turnaround)
-                cells.append(f"{rate / 1e6:.2f}M {worst * 1e6:.3f} us")
+            for index in (0, 1):
+                over = sum(result[2][index][1] for result in mine)
+                total = sum(result[2][index][0] for result in mine)
+                worst = max(result[2][index][2] for result in mine)
+                cells.append(f"{over} of {total}, {worst * 1e6:.3f} us")
+            cells.append(f"{min(result[3] for result in mine) / 1e6:.2f}M")
+            for index in (0, 1):
+                cells.append(f"{max(result[4][index] for result in mine) * 1e6:.2f} us")
             lines.append(" | ".join(cells))
     return lines
 
@@ -568,10 +594,12 @@ def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6)) -> list[str]:
 if __name__ == "__main__":
     candidates = {
         "today": TODAY,
-        "age 2,100 ns": Rule(age_ns=2100),
-        "paced": PACED,
-        "paced, 3,600 ns": Rule(window_ns=3600, pace=2),
-        "paced, 3,600 ns, age 1,900 ns": Rule(window_ns=3600, pace=2, age_ns=1900),
+        "age gate 2,100 ns": Rule(age_ns=2100),
+        "window 1,630 ns + 132 cycles": Rule(window_ns=1630, window_cycles=132),
+        "pacing at 3,100 ns": Rule(pace=2),
+        "design": DESIGN,
+        "design, 0.75 W at age 2,300 ns": Rule(window_ns=1630, window_cycles=132, pace=2,
+                                               age_ns=2300, old_share=0.75),
     }
     for line in compare(candidates):
         print(line)
