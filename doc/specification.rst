@@ -161,10 +161,18 @@ Credit loop
 
 The admission rule is given in the interface document, section "Credits and epochs". The card
 grants a credit while C < min(112, cap, max(8, W)), where W counts the keys released during the
-last T_w plus ``LINK_RTT``. T_w is the completion window, set by the top-level parameter
-``WINDOW_NS`` (3,100 ns by default) and converted to core cycles at build time from the core PLL
-setting, as WINDOW_NS x 25 MHz x CLKFB_DIV / CLKI_DIV rounded down. That gives 279 cycles at 90 MHz
-and 217 at 70 MHz.
+last N = T_w + ``LINK_RTT`` core cycles, and above the floor it spaces its grants so that they come
+at most twice as fast as the keys left during that span. The window T_w has a link part and a core
+part: ``WINDOW_NS`` (1,630 ns) converted at build time from the core PLL setting, as
+WINDOW_NS x 25 MHz x CLKFB_DIV / CLKI_DIV rounded down, plus ``WINDOW_CYCLES`` (132).
+
+=========  ==========  ==========  ===================
+Core       Link part   Core part   T_w
+=========  ==========  ==========  ===================
+90 MHz     146 cycles  132 cycles  278 cycles, 3.09 us
+72 MHz     117 cycles  132 cycles  249 cycles, 3.46 us
+70 MHz     114 cycles  132 cycles  246 cycles, 3.51 us
+=========  ==========  ==========  ===================
 
 Let T_out be the outbound part of the credit loop, from a credit's grant to the receive word that
 carries the first byte of the row that uses it, with a host that sends at once. The card's share of
@@ -173,32 +181,25 @@ serializer). The host's share (wire, bridge and turnaround) is a host figure and
 0.7 to 1.2 us. With R the row rate and D the time from a row's first word to its key's release, a
 steady load holds C = R (T_out + D) by Little's law.
 
-At 16M rows/s with uniform keys the rule does not bind as long as T_w + ``LINK_RTT`` exceeds
-T_out + D. When the service rate falls, C reaches the limit, and then the mean D is
-T_w + ``LINK_RTT`` - T_out. The host sets ``LINK_RTT`` to T_out - 0.5 us in core cycles (0 when
-T_out is below 0.5 us), so that the mean D of a binding load is T_w - 0.5 us. The reset value of
-108 cycles suits a T_out of 1.7 us at 90 MHz. Setting ``LINK_RTT`` to the whole round trip into
-the core, as its name suggests, would let a binding load keep rows well over 4 us (the design
-review, row 17).
+Window
+^^^^^^
 
-The rule bounds the mean time in the card, not its spread. With the plan's T_w of 3.5 us the mean
-D of a binding load is 3.0 us, which with the transmit share leaves about 0.4 us for the spread
-of a stream that queues on one bank, and that spread is about 1 us. The window was set from a sweep of ``WINDOW_NS`` at
-the top level, with the host's ``LINK_RTT`` set by the rule above
-(``runs/2026-12-21-admission-window.md``, working tree at 4af5677):
+At 16M rows/s with uniform keys the limit does not bind as long as N exceeds T_out + D. When the
+service rate falls, C reaches the limit, and then the mean D is N - T_out. The host sets
+``LINK_RTT`` to T_out - 0.5 us in core cycles (0 when T_out is below 0.5 us), so that uniform keys
+keep their rate while T_w > D + 0.5 us and the mean D of a binding load is T_w - 0.5 us. The reset
+value of 108 cycles suits a T_out of 1.7 us at 90 MHz. Setting ``LINK_RTT`` to the whole round
+trip into the core, as its name suggests, would let a binding load keep rows well over 4 us (the
+design review, row 17).
 
-=========  ==========================================  ================  ================================
-T_w        ``one_bank_change``, steady rows over 4 us  ``full_rate``     ``credits_rate`` at 1.2 us
-                                                       worst latency     turnaround
-=========  ==========================================  ================  ================================
-3,500 ns   442 of 1,889 (worst 5.009 us)               3.757 us          17.27M rows/s, worst 3.804 us
-3,000 ns   32 of 1,884 (worst 4.294 us)                3.792 us          16.46M rows/s, worst 3.814 us
-2,750 ns   2 of 1,879 (worst 4.057 us)                 3.910 us          10.30M rows/s, rate missed
-=========  ==========================================  ================  ================================
-
-3,000 ns was the shortest window that kept 16M rows/s over the whole assumed turnaround range, and
-it was the default from commit d3e9978. The shared return path (commit 95675e9) adds replays and so
-lengthens D, and the sweep was repeated on it (``runs/2026-12-21-admission-window-2.md``):
+D has a part in link time and a part in core cycles, so the window has both. By the latency budget
+(section "Latency") the receive share of D is 0.57 us at any core clock, and the core's share as
+built is 132 cycles: 29 for the parser and the top table, 98 for the probes and 5 from the release
+to the key FIFO. The link part is 0.57 us + 0.5 us + 0.56 us. The last term is the margin that the
+top-level sweep below needed at 90 MHz, where 3,100 ns (279 cycles) was the shortest window that
+kept 16M rows/s at 1.2 us turnaround and 3,000 ns missed it. A window set in nanoseconds alone
+would lose the rate at grade 7, because the core's share grows with the clock period: the model
+below gives 8.8M rows/s at 72 MHz and 8.1M at 70 MHz with 3,100 ns.
 
 =========  ==========================================  ================  ================================
 T_w        ``one_bank_change``, steady rows over 4 us  ``full_rate``     ``credits_rate`` at 1.2 us
@@ -209,10 +210,108 @@ T_w        ``one_bank_change``, steady rows over 4 us  ``full_rate``     ``credi
 3,250 ns   299 of 1,886 (worst 4.645 us)                                 17.11M rows/s
 =========  ==========================================  ================  ================================
 
-3,100 ns is now the shortest window of the sweep that keeps 16M rows/s over the whole assumed
-turnaround range, and it is the default. No window meets both the rate and the bound with the card
-latency as built, so the one-bank stream stays an open limit. The sweeps were not repeated at other
-seeds or at the 70 MHz core.
+The sweep ran at commit 95675e9 with the host's ``LINK_RTT`` set by the rule above and no pacing
+(``runs/2026-12-21-admission-window-2.md``). It also shows why the window alone cannot meet the
+bound. A binding load keeps a mean D of T_w - 0.5 us, 2.6 us at 90 MHz, and with the transmit share
+of 0.59 us that leaves about 0.8 us for the spread, while the one-bank stream spread its rows over
+about 1 us.
+
+Pacing
+^^^^^^
+
+The spread comes from bursts. Keys leave the reorder buffer in order, so a row that waits for the
+busy bank holds back the rows behind it, which then leave together, one every 2 cycles. Without
+pacing each of those releases frees a credit at once. The host sends what it holds as one frame of
+up to 8 rows, and the rows reach the bank at the link rate, one every 5.3 cycles at 90 MHz, while
+it serves one every 12 cycles at 12 reads a row. The bank falls behind by 6.7 cycles a row, so the
+last row of a frame of 8 waits about 47 cycles (0.5 us) longer than the first. Pacing spreads the
+credits over time, and the host then sends them in smaller frames as they arrive.
+
+The card keeps a pace level P of 14 bits. Each cycle P rises by 2 max(8, W) and stops at N. A
+credit may be granted with C at 8 or more only when P has reached N, and every grant empties P.
+Grants above the floor are then at least N / (2 max(8, W)) cycles apart, which is half the mean
+spacing of the keys that left during the last N cycles. Below the floor grants are not paced, so an
+empty card still offers 8 credits at once and the cold start is unchanged. At 16M rows/s with
+uniform keys the spacing is about 2.8 cycles against a key every 5.6 cycles, so pacing only delays
+credits that a burst of releases would have granted together. A factor of 1 could never raise the
+rate, and 1.5 lost the rate at 90 MHz in the model (15.6M rows/s at 0.7 us turnaround), so 2 is
+used, which is also a shift.
+
+A limit on the age of the oldest row in the core, which the reorder buffer knows because it
+releases in order, was modelled and not kept. Stopping grants while the head row is older than
+2,100 ns (189 cycles at 90 MHz, above the 152 cycles measured for uniform keys) left more one-bank
+rows over 4 us than no gate at all, because a closed gate lets C fall and the credits granted when
+it opens again arrive as full frames. Lowering the limit to 0.75 W while the head row is older than
+2,300 ns, on top of pacing, did not help either (table below).
+
+Model
+^^^^^
+
+The admission model runs the whole loop cycle by cycle at the core clock: the host with its
+turnaround, row frames of min(8, credits) rows at the receive word rate, the receive pipeline, the
+parser at one row every 4 cycles, the top table, 12 lanes of 16 contexts with a 9-cycle probe loop,
+the reorder buffer, the packer, and key and status frames at the transmit word rate, with a status
+frame sent first whenever the credit total moved. A uniform lookup makes 7 probes (the uniform
+vectors' dictionaries hold up to 4,095 entries) to random banks. A one-bank row puts 2 or 3 of each
+lookup's 7 probes on bank 0 and the rest on other banks, 8 reads of that bank a row as in the
+top-level stream or 12 as in the worst XOR case. Each bank serves its requests in arrival order,
+one a cycle.
+
+The budget's receive and transmit shares give a loop that is faster than the top level, so 0.4 us
+is added to each. With that the model reproduces the top-level figures of the previous rule at
+90 MHz:
+
+==================================================  ======================  ======================
+Run                                                 Top level               Model
+==================================================  ======================  ======================
+``credits_rate`` at 1.2 us, 3,100 ns                16.41M and 16.76M/s     16.84M/s
+``credits_rate`` at 1.2 us, 3,000 ns                14.97M and 16.46M/s     16.55M/s
+``credits_rate`` at 1.2 us, 2,750 ns                10.30M/s                9.12M/s
+``one_bank_change``, steady rows over 4 us          153 of 1,889, 4.437 us  21 of 8,000, 4.150 us
+``one_bank_change``, worst row after the change     5.0 to 5.2 us           5.35 us
+``full_rate``, worst latency                        3.759 to 3.971 us       2.96 to 3.07 us
+Core latency of uniform keys, largest               152 cycles              111 cycles
+==================================================  ======================  ======================
+
+The model keeps the rates and the change, but its uniform rows finish about 0.8 us sooner at worst
+and 41 cycles sooner in the core, and its one-bank stream leaves fewer rows over 4 us. Its banks
+serve in arrival order, where the RTL's two-level round robin can make a read wait longer. A
+variant with the RTL's pointers is more pessimistic than the top level in the other direction
+(15.1M rows/s at 90 MHz with the previous rule, 1,017 of 4,000 one-bank rows over 4 us), and under
+it pacing brings the one-bank rows over 4 us at 90 MHz from 1,017 to 1. The figures below are of
+the arrival-order model, over 8 seeds and 1,000 steady rows each, the steady rows being those from
+1,000 rows after the change. The uniform rate is the lowest of the three turnarounds of 0.7, 0.95
+and 1.2 us, and the last column gives the worst row within 200 rows of a change from uniform keys.
+
+=========================================  ======  ======================  ======================  ========  ==============
+Rule                                       Core    8 reads a row,          12 reads a row,         Uniform   After a change
+                                                   over 4 us, worst        over 4 us, worst        rate      (8 / 12 reads)
+=========================================  ======  ======================  ======================  ========  ==============
+Previous, 3,100 ns                         90 MHz  21 of 8,000, 4.150 us   4,927, 4.993 us         16.84M    5.35 / 7.94 us
+Previous, 3,100 ns                         72 MHz  4,200, 4.929 us         6,085, 5.526 us         8.76M     5.46 / 7.98 us
+Head-age gate at 2,100 ns                  90 MHz  22, 4.236 us            5,532, 4.942 us         16.84M    5.03 / 8.28 us
+Window of 1,630 ns + 132 cycles            90 MHz  15, 4.275 us            4,956, 5.077 us         16.88M    5.30 / 7.95 us
+Window of 1,630 ns + 132 cycles            72 MHz  4,105, 4.949 us         6,203, 5.872 us         16.89M    7.05 / 11.32 us
+Pacing with 3,100 ns                       90 MHz  0, 3.779 us             0, 3.817 us             16.72M    5.06 / 7.89 us
+Pacing with 3,100 ns                       72 MHz  0, 3.748 us             0, 3.950 us             11.65M    5.00 / 7.22 us
+Design                                     90 MHz  0, 3.897 us             0, 3.619 us             16.43M    4.93 / 7.64 us
+Design                                     72 MHz  26, 4.126 us            3, 4.007 us             16.70M    6.84 / 10.65 us
+Design                                     70 MHz  31, 4.193 us            7, 4.099 us             16.79M    7.17 / 11.29 us
+Design, 0.75 W at head age 2,300 ns        72 MHz  44, 4.224 us            9, 4.092 us             16.70M    6.86 / 10.65 us
+=========================================  ======  ======================  ======================  ========  ==============
+
+At 90 MHz the design keeps every steady one-bank row within 4 us, at 8 and at 12 reads a row, and
+uniform keys at 16.43M rows/s or more over the whole turnaround range. At 72 and 70 MHz it keeps
+the rate, but 0.3% to 0.4% of the steady one-bank rows end up to 0.19 us over 4 us, which remains
+an open limit. There a binding load has a mean D of T_w - 0.5 us = 2.96 us, which with the transmit
+share leaves about 0.45 us for the spread, against 0.8 us at 90 MHz, and the window cannot be
+shorter without losing the rate. The comparison is printed by ``python -m skn_model.admission``.
+
+What is assumed: a host that sends a frame of min(8, credits) rows whenever its link is free, with
+a turnaround of 0.7 to 1.2 us; the 0.8 us added to the budget's shares, split evenly; one core
+latency for every dictionary height; and no register traffic or uploads on the link. The
+design has not been run at the top level, and every top-level figure in this document was measured
+with the previous rule.
 
 A slow host does not widen the window, because ``LINK_RTT`` is fixed and excludes host waiting:
 at 10M rows/s with 3 us in the card, W is about 42 and the host can hold at most W minus the rows
@@ -267,19 +366,24 @@ lookup's bank reads in one bank (for example height 12, base 31, insertion point
 enumeration was a throwaway program. ``tests/test_bank_load.py`` checks a random sample of 20,000
 cases against the limit of 3 and the case above that reaches it. A row of four such
 lookups needs at most r = 12 reads of one bank, so a stream built to hit one bank runs at
-f_core / 12 (7.5M rows/s at 90 MHz, 5.8M at 70 MHz). At that steady load the window adapts, but
-the rule bounds only the mean time in the card, and the stream runs over 4 us at every window that
-keeps the full rate (section "Credit loop").
+f_core / 12 at most (7.5M rows/s at 90 MHz, 5.8M at 70 MHz). The window alone bounds only the
+mean time in the card, and without pacing the stream runs over 4 us at every window that keeps the
+full rate. With pacing the model keeps every steady row of this stream within 4 us at 90 MHz, at
+5.0M to 5.6M rows/s, because fewer rows are held than the bank would need to run at its own limit.
+At 72 and 70 MHz a few rows remain up to 0.1 us over (section "Credit loop").
 
 The transient bound keeps 4 us only for L up to 11 at 90 MHz and 7 at 70 MHz. Uniform keys at
 16M rows/s need C = 16M x (T_out + D), at least 34 rows at 90 MHz and 41 at 70 MHz even with
 T_out = 0, and about 55 and 62 with T_out = 1.3 us. No cap does both, so ``ADMISSION_CAP`` stays at
-112 under XOR mapping and the transient is an open limit. With the plan's 3.5 us window the
-window at the link's full rate holds at most 17.1M x (3.5 + 1.2) us = 80 rows, and a change from
-uniform keys to the worst XOR stream can keep its last row up to 13.1 us at 90 MHz and 16.5 us at
-70 MHz. The 3,100 ns window lowers the 80 rows to 74, and the larger figures are kept as the
-transient bound. In the window sweep the worst row after the change took about 5.0 us at every
-window.
+112 under XOR mapping and the transient is an open limit. Pacing does not shorten it, because the
+credits are already granted when the service rate falls. At the link's full rate the window holds
+at most 17.1M x (T_w + 1.2 us) rows: 73 at 90 MHz, 80 at 72 MHz and 81 at 70 MHz. The bound above
+with r = 12 and q = 9 then gives 13.1 us at 90 MHz (for 80 rows, the figure of the plan's 3.5 us
+window, which is kept), 16.1 us at 72 MHz and 16.7 us at 70 MHz for the last row after a change
+from uniform keys to the worst XOR stream. In the previous window sweep the worst row after the
+change took about 5.0 us at every window. In the model the design's worst row within 200 rows of
+the change is 7.6 us at 90 MHz and 11.3 us at 70 MHz for 12 reads a row, and 4.9 us and 7.2 us
+for the 8 reads of the top-level stream.
 
 Keys
 ----
