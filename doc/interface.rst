@@ -416,14 +416,15 @@ host has not used. The card grants at most one credit in a core cycle, when C is
 
    limit = min(112, cap, max(8, W))
 
-and, if C is 8 or more, the pace level P equals N. Here cap is the core copy of ``ADMISSION_CAP``,
+and, if C is 8 or more, the pace level P has reached N. Here cap is the core copy of ``ADMISSION_CAP``,
 N = T_w + ``LINK_RTT`` core cycles and W is the number of keys released during the last N cycles.
 T_w is the completion window of the build, the sum of two top-level parameters: ``WINDOW_NS``
 (1,630 by default) converted to core cycles from the core PLL setting and rounded down, and
-``WINDOW_CYCLES`` (132 by default). That gives 278 cycles at 90 MHz and 246 at 70 MHz. P rises by
-2 max(8, W) in every cycle, never exceeds N, is N after a reset, and is set to 0 by every grant.
-Keys released in a cycle are counted in W and in C, and P rises with the new W, before C is compared
-with the limit in that cycle. A change of the window length restarts the count of W.
+``WINDOW_CYCLES`` (132 by default). That gives 278 cycles at 90 MHz and 246 at 70 MHz. In every
+cycle P rises by 2 max(8, W), with W as it stood before that cycle's releases, and stops once it has
+reached N. P is full after a reset and is set to 0 by every grant. Keys released in a cycle are
+counted in W and in C before C is compared with the limit and with 8 in that cycle. A change of the
+window length restarts the count of W.
 Credits are withheld while a schema commit or an image switch waits for the card to empty, during
 a load, and while the core is in reset. How ``LINK_RTT`` and the cap must be set is derived in the
 specification, section "Credit loop".

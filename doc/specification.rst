@@ -227,15 +227,15 @@ it serves one every 12 cycles at 12 reads a row. The bank falls behind by 6.7 cy
 last row of a frame of 8 waits about 47 cycles (0.5 us) longer than the first. Pacing spreads the
 credits over time, and the host then sends them in smaller frames as they arrive.
 
-The card keeps a pace level P of 14 bits. Each cycle P rises by 2 max(8, W) and stops at N. A
-credit may be granted with C at 8 or more only when P has reached N, and every grant empties P.
+The card keeps a pace level P. Each cycle P rises by 2 max(8, W) and stops at N. A credit may be
+granted with C at 8 or more only when P has reached N, and every grant empties P.
 Grants above the floor are then at least N / (2 max(8, W)) cycles apart, which is half the mean
 spacing of the keys that left during the last N cycles. Below the floor grants are not paced, so an
 empty card still offers 8 credits at once and the cold start is unchanged. At 16M rows/s with
 uniform keys the spacing is about 2.8 cycles against a key every 5.6 cycles, so pacing only delays
-credits that a burst of releases would have granted together. A factor of 1 could never raise the
-rate, and 1.5 lost the rate at 90 MHz in the model (15.6M rows/s at 0.7 us turnaround), so 2 is
-used, which is also a shift.
+credits that a burst of releases would have granted together. With a factor of 1 grants could never
+come faster than keys leave, so the rate could not rise, and 1.5 lost the rate at 90 MHz in the
+model (15.92M rows/s). The factor is 2, which is also a shift.
 
 A limit on the age of the oldest row in the core, which the reorder buffer knows because it
 releases in order, was modelled and not kept. Stopping grants while the head row is older than
@@ -277,8 +277,8 @@ The model keeps the rates and the change, but its uniform rows finish about 0.8 
 and 41 cycles sooner in the core, and its one-bank stream leaves fewer rows over 4 us. Its banks
 serve in arrival order, where the RTL's two-level round robin can make a read wait longer. A
 variant with the RTL's pointers is more pessimistic than the top level in the other direction
-(15.1M rows/s at 90 MHz with the previous rule, 1,017 of 4,000 one-bank rows over 4 us), and under
-it pacing brings the one-bank rows over 4 us at 90 MHz from 1,017 to 1. The figures below are of
+(15.08M rows/s at 90 MHz with the previous rule, 1,017 of 4,000 one-bank rows over 4 us at 8 reads
+a row and 2,749 at 12), and under it the design brings these to 0 and 226. The figures below are of
 the arrival-order model, over 8 seeds and 1,000 steady rows each, the steady rows being those from
 1,000 rows after the change. The uniform rate is the lowest of the three turnarounds of 0.7, 0.95
 and 1.2 us, and the last column gives the worst row within 200 rows of a change from uniform keys.
@@ -292,20 +292,25 @@ Previous, 3,100 ns                         72 MHz  4,200, 4.929 us         6,085
 Head-age gate at 2,100 ns                  90 MHz  22, 4.236 us            5,532, 4.942 us         16.84M    5.03 / 8.28 us
 Window of 1,630 ns + 132 cycles            90 MHz  15, 4.275 us            4,956, 5.077 us         16.88M    5.30 / 7.95 us
 Window of 1,630 ns + 132 cycles            72 MHz  4,105, 4.949 us         6,203, 5.872 us         16.89M    7.05 / 11.32 us
-Pacing with 3,100 ns                       90 MHz  0, 3.779 us             0, 3.817 us             16.72M    5.06 / 7.89 us
-Pacing with 3,100 ns                       72 MHz  0, 3.748 us             0, 3.950 us             11.65M    5.00 / 7.22 us
-Design                                     90 MHz  0, 3.897 us             0, 3.619 us             16.43M    4.93 / 7.64 us
-Design                                     72 MHz  26, 4.126 us            3, 4.007 us             16.70M    6.84 / 10.65 us
-Design                                     70 MHz  31, 4.193 us            7, 4.099 us             16.79M    7.17 / 11.29 us
-Design, 0.75 W at head age 2,300 ns        72 MHz  44, 4.224 us            9, 4.092 us             16.70M    6.86 / 10.65 us
+Pacing with 3,100 ns                       90 MHz  0, 3.800 us             0, 3.769 us             16.53M    4.97 / 7.74 us
+Pacing with 3,100 ns                       72 MHz  0, 3.753 us             0, 3.941 us             11.69M    4.83 / 7.16 us
+Design                                     90 MHz  0, 3.822 us             0, 3.627 us             16.58M    4.95 / 7.58 us
+Design                                     72 MHz  25, 4.162 us            11, 4.089 us            16.73M    6.88 / 10.83 us
+Design                                     70 MHz  87, 4.252 us            2, 4.025 us             16.83M    7.23 / 11.07 us
+Design, 0.75 W at head age 2,300 ns        72 MHz  37, 4.392 us            2, 4.033 us             16.73M    6.90 / 10.83 us
 =========================================  ======  ======================  ======================  ========  ==============
 
 At 90 MHz the design keeps every steady one-bank row within 4 us, at 8 and at 12 reads a row, and
-uniform keys at 16.43M rows/s or more over the whole turnaround range. At 72 and 70 MHz it keeps
-the rate, but 0.3% to 0.4% of the steady one-bank rows end up to 0.19 us over 4 us, which remains
-an open limit. There a binding load has a mean D of T_w - 0.5 us = 2.96 us, which with the transmit
-share leaves about 0.45 us for the spread, against 0.8 us at 90 MHz, and the window cannot be
-shorter without losing the rate. The comparison is printed by ``python -m skn_model.admission``.
+uniform keys at 16.58M rows/s or more over the whole turnaround range. At 72 and 70 MHz it keeps
+the rate, but some steady one-bank rows end over 4 us, which remains an open limit: at 72 MHz 0.3%
+of the rows at 8 reads and 0.14% at 12 reads, up to 0.16 us over, and at 70 MHz 1.1% at 8 reads,
+up to 0.25 us over. At 72 MHz a binding load has a mean D of T_w - 0.5 us = 2.96 us (3.01 us at
+70 MHz), which with the transmit share leaves about 0.45 us for the spread, against 0.8 us at
+90 MHz, and the window cannot be shorter without losing the rate. Pacing at 1.25 times instead of twice while C is 0.75 W or more
+kept every steady row within 4 us at 72 and 70 MHz too (0 of 8,000 at 8 and at 12 reads a row,
+lowest uniform rate 16.28M rows/s at 90 MHz and 16.40M at 72 MHz), but the same pacing from 0.85 W
+settled uniform keys at 13.6M rows/s at 90 MHz, so it is not taken without top-level runs. The
+comparison is printed by ``python -m skn_model.admission``.
 
 What is assumed: a host that sends a frame of min(8, credits) rows whenever its link is free, with
 a turnaround of 0.7 to 1.2 us; the 0.8 us added to the budget's shares, split evenly; one core
@@ -369,8 +374,8 @@ lookups needs at most r = 12 reads of one bank, so a stream built to hit one ban
 f_core / 12 at most (7.5M rows/s at 90 MHz, 5.8M at 70 MHz). The window alone bounds only the
 mean time in the card, and without pacing the stream runs over 4 us at every window that keeps the
 full rate. With pacing the model keeps every steady row of this stream within 4 us at 90 MHz, at
-5.0M to 5.6M rows/s, because fewer rows are held than the bank would need to run at its own limit.
-At 72 and 70 MHz a few rows remain up to 0.1 us over (section "Credit loop").
+about 5M rows/s, because fewer rows are held than the bank would need to run at its own limit. At
+72 and 70 MHz a few rows remain up to 0.1 us over (section "Credit loop").
 
 The transient bound keeps 4 us only for L up to 11 at 90 MHz and 7 at 70 MHz. Uniform keys at
 16M rows/s need C = 16M x (T_out + D), at least 34 rows at 90 MHz and 41 at 70 MHz even with
@@ -382,7 +387,7 @@ with r = 12 and q = 9 then gives 13.1 us at 90 MHz (for 80 rows, the figure of t
 window, which is kept), 16.1 us at 72 MHz and 16.7 us at 70 MHz for the last row after a change
 from uniform keys to the worst XOR stream. In the previous window sweep the worst row after the
 change took about 5.0 us at every window. In the model the design's worst row within 200 rows of
-the change is 7.6 us at 90 MHz and 11.3 us at 70 MHz for 12 reads a row, and 4.9 us and 7.2 us
+the change is 7.6 us at 90 MHz and 11.1 us at 70 MHz for 12 reads a row, and 5.0 us and 7.2 us
 for the 8 reads of the top-level stream.
 
 Keys

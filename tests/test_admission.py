@@ -255,7 +255,7 @@ def test_design_keeps_the_rate_at_72_mhz():
     check_uniform_rate(admission.DESIGN, 72e6)
 
 
-@pytest.mark.xfail(strict=True, reason="at a 72 MHz core some one-bank rows end up to 0.13 us "
+@pytest.mark.xfail(strict=True, reason="at a 72 MHz core some one-bank rows end up to 0.16 us "
                                        "over 4 us, an open limit")
 def test_design_bounds_the_one_bank_tail_at_72_mhz():
     check_one_bank_tail(admission.DESIGN, 72e6, 2, seeds=(1, 2, 3))

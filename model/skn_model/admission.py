@@ -1,9 +1,12 @@
 """Credit admission of the card, counted in core cycles.
 
-Within one core cycle the model first counts the keys released in that cycle
-(into the window and into C), then compares C with the limit, and grants at
-most one credit. Use this order when comparing with the RTL cycle by cycle.
+Within one core cycle the model first raises the pace level with the window
+count as it stood, then counts the keys released in that cycle (into the window
+and into C), then compares C with the limit and the floor, and grants at most
+one credit. Use this order when comparing with the RTL cycle by cycle.
 """
+import heapq
+import random
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -217,13 +220,15 @@ def key_frame_words(keys: int) -> int:
 class Rule:
     """C < min(112, cap, max(8, W)), W over window_ns plus window_cycles plus LINK_RTT.
 
-    pace spaces grants above the floor to pace times the rate of keys in the window. age_ns
-    stops grants while the head row is that old, or with old_share lowers the limit to
-    old_share x W instead.
+    pace spaces grants above the floor to pace times the rate of keys in the window, and
+    near_pace replaces it while C is near_share x W or more. age_ns stops grants while the head
+    row is that old, or with old_share lowers the limit to old_share x W instead.
     """
     window_ns: float = 3100
     window_cycles: int = 0
     pace: float = 0
+    near_share: float = 0
+    near_pace: float = 0
     age_ns: float | None = None
     old_share: float = 0
     admission_cap: int = CREDIT_CAP
@@ -241,7 +246,8 @@ class CreditGate:
 
     Pacing keeps a level that rises by pace x max(8, W) each cycle up to the window length and
     is emptied by a grant, so grants above the floor come at most pace times as fast as keys
-    left in the window.
+    left in the window. The level rises with W as it stood before the cycle's releases, which
+    keeps the late release out of its adder in the RTL.
     """
 
     def __init__(self, rule: Rule, core_hz: float, link_rtt: int):
@@ -263,12 +269,14 @@ class CreditGate:
 
     def step(self, released: int = 0, head_age: int = 0) -> bool:
         """Advance one core cycle and return whether a credit is granted in it."""
+        if self.rule.pace:
+            pace = self.rule.pace
+            if self.rule.near_share and self.outstanding >= self.rule.near_share * self.window_keys:
+                pace = self.rule.near_pace
+            self.pace_level = min(self.window, self.pace_level + pace * max(CREDIT_FLOOR, self.window_keys))
         self.window_keys += released - self.history[0]
         self.history.append(released)
         self.released += released
-        if self.rule.pace:
-            self.pace_level = min(self.window,
-                                  self.pace_level + self.rule.pace * max(CREDIT_FLOOR, self.window_keys))
         young = self.age_limit is None or head_age < self.age_limit
         if not young and self.rule.old_share:
             young = self.outstanding < max(CREDIT_FLOOR, int(self.window_keys * self.rule.old_share))
@@ -309,16 +317,6 @@ class LoopResult:
         spans = self.latencies()[first:last]
         return len(spans), sum(1 for span in spans if span > bound), max(spans, default=0.0)
 
-    def steady_one_bank(self, settle: float = 10e-6) -> tuple[int, int, float]:
-        """One-bank rows sent from settle after the first one-bank row."""
-        change = next((row for row, hot in enumerate(self.one_bank) if hot), None)
-        if change is None:
-            return 0, 0, 0.0
-        start = self.first_word[change] + settle
-        first = next((row for row in range(change, len(self.first_word))
-                      if self.first_word[row] >= start), len(self.first_word))
-        return self.over(first)
-
 
 def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
              rule: Rule = TODAY, one_bank_from: int | None = None, seed: int = 1,
@@ -332,9 +330,6 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
     one_bank_from on, 3 probes of every lookup read bank 0 and the rest other banks, so a row
     takes 12 reads of one bank. Times in the result are in seconds.
     """
-    import heapq
-    import random
-
     rng = random.Random(seed)
     word = core_hz / LINK_WORD_HZ
     rx_pipeline = (RX_PIPELINE_SECONDS + receive_extra) * core_hz
@@ -600,6 +595,10 @@ if __name__ == "__main__":
         "design": DESIGN,
         "design, 0.75 W at age 2,300 ns": Rule(window_ns=1630, window_cycles=132, pace=2,
                                                age_ns=2300, old_share=0.75),
+        "design, 1.25 from 0.75 W": Rule(window_ns=1630, window_cycles=132, pace=2,
+                                         near_share=0.75, near_pace=1.25),
+        "design, 1.25 from 0.85 W": Rule(window_ns=1630, window_cycles=132, pace=2,
+                                         near_share=0.85, near_pace=1.25),
     }
     for line in compare(candidates):
         print(line)
