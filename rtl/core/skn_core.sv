@@ -149,6 +149,7 @@ module skn_core
   logic        epoch_live, epoch_change, epoch_start;
   logic [15:0] epoch_row;
   logic        key_taken, key_counted;
+  logic        keys_drained;
 
   assign key_taken = key_valid && key_ready;
 
@@ -156,7 +157,7 @@ module skn_core
     .clk, .rst,
     .admission_cap, .link_rtt,
     .key_released(key_taken), .key_counted,
-    .hold(hold_sync || config_wait || loading),
+    .hold(hold_sync || config_wait || loading || !keys_drained),
     .epoch, .resume_row,
     .epoch_live, .epoch_change, .epoch_start, .epoch_row,
     .credit_total, .credit_epoch,
@@ -234,6 +235,23 @@ module skn_core
         carried_none <= carried == 8'd1;
       end
     end
+
+  // first credit after the old epoch's keys
+  // The transmitter reports the first credit of an epoch only once its key fifo is empty, so the
+  // last key of the old epoch must be seen there before the credit. The grant waits four cycles
+  // after that key, because the fifo's write pointer crosses on a synchronizer of its own and
+  // would otherwise race the credit total into the tx domain.
+  logic [2:0] drained_count;
+
+  assign keys_drained = carried_none && drained_count == 3'd4;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      drained_count <= '0;
+    else if (!carried_none)
+      drained_count <= '0;
+    else if (drained_count != 3'd4)
+      drained_count <= drained_count + 3'd1;
 
   // lookups
   logic        result_valid, result_ready;

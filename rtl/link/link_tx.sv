@@ -185,6 +185,7 @@ module link_tx #(
   logic [15:0]  placed_next_row = '0;
   logic [3:0]   epoch = '0;
   logic [15:0]  resume_row = '0;
+  logic         resume_open = 1'b1;
   logic         credit_frozen = 1'b1;
   logic [2:0]   credit_settle = '0;
   logic [15:0]  credit_report = '0;
@@ -393,6 +394,7 @@ module link_tx #(
     // a flush or a switch starts a new epoch once no frame is being built
     // Only a flush empties the key fifo. The keys of rows parsed before a switch are still sent, and
     // the resume row follows the last key framed until the first credit of the new epoch is reported.
+    // It is then fixed for the epoch, also when the credit total wraps to zero.
     key_flush <= 1'b0;
     if (epoch_start) begin
       flush_pending <= 1'b0;
@@ -400,8 +402,12 @@ module link_tx #(
       epoch <= epoch + 1'b1;
       resume_row <= placed_next_row;
       key_flush <= flush_keys;
-    end else if (credit_report == 0)
+    end else if (resume_open && credit_report == 0)
       resume_row <= placed_next_row;
+    if (epoch_start)
+      resume_open <= 1'b1;
+    else if (credit_report != 0)
+      resume_open <= 1'b0;
     if (flush_done_pulse || switch_pulse)
       flush_pending <= 1'b1;
     if (flush_done_pulse)
@@ -420,7 +426,7 @@ module link_tx #(
     if (epoch_start) begin
       credit_frozen <= 1'b0;
       credit_report <= '0;
-    end else if (!credit_frozen && credit_settle == 3'd4 && !(credit_report == 0 && keys_left))
+    end else if (!credit_frozen && credit_settle == 3'd4 && !(resume_open && keys_left))
       credit_report <= from_gray16(credit_synced_gray);
   end
 
