@@ -98,6 +98,32 @@ module admission
         age <= age + 13'd1;
     end
 
+  // pace level
+  // the level rises with the previous cycle's window count, held in its own register, so that the
+  // late release reaches the grant only through the floor compare
+  logic [12:0] pace_level, pace_window;
+  logic [13:0] pace_step;
+  logic [14:0] pace_sum;
+  logic        pace_full;
+
+  assign pace_step = {(pace_window < 13'(CREDIT_FLOOR) ? 13'(CREDIT_FLOOR) : pace_window), 1'b0};
+  assign pace_sum  = 15'(pace_level) + 15'(pace_step);
+  assign pace_full = pace_sum >= 15'(window_length);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pace_level  <= 13'h1fff;
+      pace_window <= '0;
+    end else begin
+      pace_window <= window_keys;
+      if (grant)
+        pace_level <= '0;
+      else if (pace_full)
+        pace_level <= window_length;
+      else
+        pace_level <= 13'(pace_sum);
+    end
+
   // credit limit
   // the window count is held without this cycle's release, which arrives late from the key
   // port, and the limit and grant are worked out for both outcomes of it
@@ -106,6 +132,7 @@ module admission
   logic [6:0]  limit_none, limit_one;
   logic [7:0]  outstanding_less;
   logic        grant_none, grant_one, grant_kept, grant;
+  logic        paced;
 
   function automatic logic [6:0] limit_of(input logic [12:0] window, input logic [6:0] cap);
     logic [6:0] result;
@@ -128,7 +155,9 @@ module admission
 
     window_keys = key_released ? window_plus : window_base;
     limit       = key_released ? limit_one : limit_none;
-    grant       = epoch_live && !epoch_change && !hold
+    paced       = pace_full || (key_released && key_counted ? outstanding_less < 8'(CREDIT_FLOOR)
+                                                                : outstanding < 8'(CREDIT_FLOOR));
+    grant       = epoch_live && !epoch_change && !hold && paced
                   && (key_released ? key_counted ? grant_one : grant_kept : grant_none);
   end
 

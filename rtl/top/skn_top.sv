@@ -5,7 +5,8 @@ module skn_top
   parameter int CORE_CLKFB_DIV = 18,
   parameter int CORE_CLKOP_DIV = 5,
   parameter int SDRAM_POWER_UP = 25000,
-  parameter int WINDOW_NS = 3100
+  parameter int WINDOW_NS = 1630,
+  parameter int WINDOW_CYCLES = 132
 ) (
   input  logic        osc_clk,
 
@@ -154,7 +155,7 @@ module skn_top
   descriptor_t  descriptor;
 
   // the completion window in core cycles at the core PLL's setting
-  localparam int WINDOW_BASE = (WINDOW_NS * 25 * CORE_CLKFB_DIV) / (1000 * CORE_CLKI_DIV);
+  localparam int WINDOW_BASE = (WINDOW_NS * 25 * CORE_CLKFB_DIV) / (1000 * CORE_CLKI_DIV) + WINDOW_CYCLES;
 
   skn_core #(.WINDOW_BASE(WINDOW_BASE)) core (
     .clk(core_clk), .rst(rst_core),
