@@ -45,18 +45,32 @@ module sdram_entry_fifo #(
   skn_sync #(.WIDTH(P)) read_pointer_sync (.clk(write_clk), .d(read_gray), .q(read_gray_synced));
   skn_reset_sync #(.HOLD(2)) read_reset_sync (.clk(write_clk), .source(read_reset), .rst(read_side_reset));
 
-  assign write_ready = free != 0 && !read_side_reset && !write_reset;
+  logic room = 1'b0;
+
+  assign write_ready = room && !read_side_reset && !write_reset;
   assign write_free  = free;
 
+  // both outcomes of the write are computed ahead, so the late write decision only selects
   wire          write_taken = write_valid && write_ready;
-  wire [P-1:0]  write_next  = write_pointer + P'(write_taken);
+  wire [P-1:0]  write_after = write_pointer + 1'b1;
+  wire [P-1:0]  free_now    = P'(DEPTH) - (write_pointer - from_gray(read_gray_synced));
+
+  // A taken word is written to the memory a cycle later, from flops, and the pointer is published
+  // with it.
+  logic                    pending = 1'b0;
+  logic [WIDTH-1:0]        pending_data;
+  logic [ADDRESS_BITS-1:0] pending_address;
 
   always_ff @(posedge write_clk) begin
-    if (write_taken)
-      memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
-    write_pointer <= write_next;
-    write_gray    <= to_gray(write_next);
-    free          <= P'(DEPTH) - (write_next - from_gray(read_gray_synced));
+    pending         <= write_taken;
+    pending_data    <= write_data;
+    pending_address <= write_pointer[ADDRESS_BITS-1:0];
+    if (pending)
+      memory[pending_address] <= pending_data;
+    write_gray    <= to_gray(write_pointer);
+    write_pointer <= write_taken ? write_after : write_pointer;
+    free          <= write_taken ? free_now - 1'b1 : free_now;
+    room          <= write_taken ? free_now > 1 : free_now != 0;
   end
 
   // read side, which drops what it can see while in reset

@@ -24,8 +24,8 @@ module sdram_loader #(
   output logic [3:0][13:0] active_sizes,
 
   // core state, synchronized
-  input  logic         core_reset,
-  input  logic         core_empty,
+  input  logic         core_reset_synced,
+  input  logic         core_empty_synced,
   input  logic [3:0]   core_epoch,
 
   // uploads
@@ -50,6 +50,15 @@ module sdram_loader #(
   output logic [143:0] fifo_data,
   input  logic [4:0]   fifo_free
 );
+
+  // core flags, registered beside their loads
+  logic core_reset = 1'b0;
+  logic core_empty = 1'b0;
+
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_synced;
+    core_empty <= core_empty_synced;
+  end
 
   localparam logic [1:0] KIND_ENTRY = 2'd0;
   localparam logic [1:0] KIND_START = 2'd1;
@@ -81,11 +90,12 @@ module sdram_loader #(
   logic        abort_taken;
 
   // descriptor check against the declared sizes
-  always_comb begin
-    refuse = 1'b0;
+  // Registered, because the check state comes at least a cycle after the descriptor is taken.
+  always_ff @(posedge clk) begin
+    refuse <= 1'b0;
     for (int d = 0; d < 4; d++)
       if (descriptor[32*d + 16 +: 14] > limit[d])
-        refuse = 1'b1;
+        refuse <= 1'b1;
   end
 
   // Status survives an sdram reset, because the store it describes does. A command that was

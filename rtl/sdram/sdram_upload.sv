@@ -15,7 +15,6 @@ module sdram_upload #(
   output logic [14:0]  page_address,
   input  logic         page_done,
   input  logic         write_fetch,
-  input  logic [8:0]   write_column,
   output logic [31:0]  write_data,
   output logic         write_mask,
 
@@ -31,11 +30,11 @@ module sdram_upload #(
 
   // two pages, one filling while the other is written
   logic [31:0]  buffer [1024];
-  logic [127:0] received;
+  logic [1:0][127:0] received;
+  logic         all_received;
   logic         filled;
   logic [6:0]   row;
   logic         fill_page;
-  logic [127:0] write_received;
   logic [6:0]   write_row;
   logic [7:0]   write_image;
   logic         write_page;
@@ -43,56 +42,116 @@ module sdram_upload #(
   logic         requested;
   logic         issued;
   logic [9:0]   idle;
+  logic         idle_done;
 
-  // one entry held at the input and stored a word a cycle, so the buffer is a 1024 x 32 block
-  // RAM and the link FIFO's read side never waits on the row logic
+  // Entries are stored a word a cycle, so the buffer is a 1024 x 32 block RAM. The link side
+  // reaches this port across the die, so every signal of the port is registered here: the ready
+  // is a flop that counts the entry still in flight, and the entry is caught without an enable.
+  // Two slots behind the input register keep a new entry waiting while one is stored.
+  logic         incoming_valid;
+  logic [149:0] incoming;
+  logic [149:0] slot [2];
+  logic         write_slot, read_slot;
+  logic [1:0]   waiting;
+  logic         ready;
   logic         held_valid;
   logic [149:0] held;
   logic [1:0]   word;
+  logic         same_row;
   logic         storing;
   logic         accept;
 
+  assign held_valid = waiting != 0;
+  assign held       = slot[read_slot];
+
   wire [7:0]  entry_image   = held[149:142];
   wire [13:0] entry_address = held[141:128];
-  wire        same_row      = entry_image == image && entry_address[13:7] == row;
 
-  // a flush lets the entry in progress finish and takes no new one
-  assign storing      = held_valid && (!filled || same_row) && (!flush_pending || word != 0);
-  assign accept       = storing && word == 2'd3;
-  assign upload_ready = !rst && (!held_valid || accept);
+  // An entry is stored whole once its first word is, so a flush lets the entry in progress finish
+  // and takes no new one.
+  assign storing      = word != 0 || (held_valid && (!filled || same_row) && !flush_pending);
+  assign accept       = word == 2'd3;
+  assign upload_ready = ready;
+
+  // a ready entry arrives a cycle later, so the ready counts the one that may be in flight
+  wire [1:0] waiting_next = waiting + 2'(incoming_valid) - 2'(accept);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      held_valid <= 1'b0;
-      word       <= '0;
+      incoming_valid <= 1'b0;
+      write_slot     <= 1'b0;
+      read_slot      <= 1'b0;
+      waiting        <= '0;
+      ready          <= 1'b0;
+      word           <= '0;
     end else begin
-      if (upload_valid && upload_ready)
-        held_valid <= 1'b1;
-      else if (accept)
-        held_valid <= 1'b0;
+      incoming_valid <= upload_valid && ready;
+      waiting        <= waiting_next;
+      ready          <= 3'(waiting_next) + 3'(ready) <= 3'd1;
+      if (incoming_valid)
+        write_slot <= !write_slot;
+      if (accept)
+        read_slot <= !read_slot;
       if (storing)
         word <= word + 1'b1;
     end
 
+  always_ff @(posedge clk) begin
+    incoming <= upload_data;
+    if (incoming_valid)
+      slot[write_slot] <= incoming;
+  end
+
+  // row match of the entry held next cycle against the row filled next cycle
+  wire [14:0] held_key     = held[149:135];
+  wire [14:0] other_key    = slot[!read_slot][149:135];
+  wire [14:0] incoming_key = incoming[149:135];
+  wire [14:0] fill_key     = {image, row};
+
   always_ff @(posedge clk)
-    if (upload_valid && upload_ready)
-      held <= upload_data;
+    if (accept)
+      same_row <= (waiting == 2'd2 ? other_key : incoming_key) == held_key;
+    else
+      same_row <= (waiting == 2'd0 ? incoming_key : held_key) == fill_key;
 
   always_ff @(posedge clk)
     if (storing)
       buffer[{fill_page, entry_address[6:0], word}] <= held[127 - 32 * word -: 32];
 
   // a row left partly filled is written once the link has been quiet for IDLE_FLUSH cycles
-  wire write_allowed = !switch_hold || flush_pending;
+  logic hold;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      hold <= 1'b0;
+    else
+      hold <= switch_hold;
+
+  wire write_allowed = !hold || flush_pending;
   wire start_write   = !writing && filled && write_allowed && !storing &&
-                       (&received || (held_valid && !same_row) || flush_pending ||
-                        idle == 10'(IDLE_FLUSH));
+                       (all_received || (held_valid && !same_row) || flush_pending || idle_done);
 
   // rows are written whole, and entries that never arrived are masked
   logic [31:0] read_word;
   logic        read_missing;
 
+  // A copy of the written page's vector, a cycle late, which is long before the controller's
+  // first fetch of the page.
+  // The controller fetches a page whole and in column order, so the column is counted here, where
+  // the buffer and the mask multiplexer start at local flops.
+  logic [127:0] write_received;
+  logic [8:0]   write_column;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      write_column <= '0;
+    else if (start_write)
+      write_column <= '0;
+    else if (write_fetch)
+      write_column <= write_column + 1'b1;
+
   always_ff @(posedge clk) begin
+    write_received <= received[write_page];
     read_word    <= buffer[{write_page, write_column}];
     read_missing <= !write_received[write_column[8:2]];
     write_data   <= read_word;
@@ -101,28 +160,35 @@ module sdram_upload #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      received       <= '0;
-      filled         <= 1'b0;
-      row            <= '0;
-      image          <= '0;
-      fill_page      <= 1'b0;
-      write_received <= '0;
-      write_row      <= '0;
-      write_image    <= '0;
-      write_page     <= 1'b0;
-      writing        <= 1'b0;
+      received      <= '0;
+      all_received  <= 1'b0;
+      filled        <= 1'b0;
+      row           <= '0;
+      image         <= '0;
+      fill_page     <= 1'b0;
+      write_row     <= '0;
+      write_image   <= '0;
+      write_page    <= 1'b0;
+      writing       <= 1'b0;
       requested     <= 1'b0;
       issued        <= 1'b0;
       flush_pending <= 1'b0;
       idle          <= '0;
+      idle_done     <= 1'b0;
     end else begin
-      if (storing || !filled)
-        idle <= '0;
-      else if (idle != 10'(IDLE_FLUSH))
-        idle <= idle + 1'b1;
+      if (storing || !filled) begin
+        idle      <= '0;
+        idle_done <= 1'b0;
+      end else if (!idle_done) begin
+        idle      <= idle + 1'b1;
+        idle_done <= idle == 10'(IDLE_FLUSH - 1);
+      end
+
+      // a cycle late, which only delays the write of a full row
+      all_received <= &received[fill_page] && !start_write;
 
       if (accept) begin
-        received[entry_address[6:0]] <= 1'b1;
+        received[fill_page][entry_address[6:0]] <= 1'b1;
         filled <= 1'b1;
         image  <= entry_image;
         row    <= entry_address[13:7];
@@ -132,17 +198,15 @@ module sdram_upload #(
       if (switch_flush)
         flush_pending <= !writing && (filled || accept);
 
-      // the filled page is handed over and the other page starts empty
+      // the filled page is handed over, and the other page was emptied when its write ended
       if (start_write) begin
         writing        <= 1'b1;
         requested      <= 1'b1;
         flush_pending  <= 1'b0;
-        write_received <= received;
         write_row      <= row;
         write_image    <= image;
         write_page     <= fill_page;
         fill_page      <= !fill_page;
-        received       <= '0;
         filled         <= 1'b0;
       end
 
@@ -155,6 +219,7 @@ module sdram_upload #(
       if (issued && !write_fetch) begin
         issued  <= 1'b0;
         writing <= 1'b0;
+        received[write_page] <= '0;
       end
     end
 
