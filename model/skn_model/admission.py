@@ -191,11 +191,18 @@ CROSSING_WORDS = 3
 STATUS_WORDS = 2
 WAITING = float("inf")
 
-# the budget's receive and transmit shares leave out about 0.8 us that the top-level runs show,
-# which is added here in two equal parts so that the loop reproduces the measured rates
-RECEIVE_EXTRA = 0.4e-6
-TRANSMIT_EXTRA = 0.4e-6
+# transmitter, in tx words
+CREDIT_CROSSING_WORDS = 4
+ACK_CROSSING_WORDS = 6
+OUTPUT_WORDS = 5
+REPLAY_SLOTS = 16
+STATUS_INTERVAL = 64
+STATUS_GAP = 12
+
+RECEIVE_EXTRA = 0.0
+TRANSMIT_EXTRA = 0.0
 LATENCY_BOUND = 4e-6
+CARD_SHARE = 0.38e-6
 
 
 def build_window_cycles(window_ns: float, core_hz: float) -> int:
@@ -203,9 +210,9 @@ def build_window_cycles(window_ns: float, core_hz: float) -> int:
     return int(window_ns * core_hz / 1e9 + 1e-9)
 
 
-def host_link_rtt(turnaround: float, core_hz: float) -> int:
-    """LINK_RTT as the host sets it: T_out less 0.5 us, card share at 0.38 us."""
-    return max(0, round((0.38e-6 + turnaround - 0.5e-6) * core_hz))
+def host_link_rtt(turnaround: float, core_hz: float, card_share: float = CARD_SHARE) -> int:
+    """LINK_RTT as the host sets it: T_out less 0.5 us."""
+    return max(0, round((card_share + turnaround - 0.5e-6) * core_hz))
 
 
 def row_frame_words(rows: int) -> int:
@@ -214,6 +221,21 @@ def row_frame_words(rows: int) -> int:
 
 def key_frame_words(keys: int) -> int:
     return -(-(FRAME_OVERHEAD + KEY_BYTES * keys) // TX_WORD_BYTES)
+
+
+@dataclass(frozen=True)
+class Transmitter:
+    """Status frames of the transmitter.
+
+    A credit move alone sends a status frame once status_gap words have passed since the last
+    one started, and at once with a gap of 0. The reported totals are taken at the header, after
+    the sender has decided on the unit that follows, so news that may go at once is sent twice.
+    """
+    status_gap: int = STATUS_GAP
+
+
+PREVIOUS_TRANSMITTER = Transmitter(status_gap=0)
+PACED_TRANSMITTER = Transmitter()
 
 
 @dataclass(frozen=True)
@@ -232,13 +254,15 @@ class Rule:
     age_ns: float | None = None
     old_share: float = 0
     admission_cap: int = CREDIT_CAP
+    transmitter: Transmitter = PREVIOUS_TRANSMITTER
 
     def age_cycles(self, core_hz: float) -> int | None:
         return None if self.age_ns is None else build_window_cycles(self.age_ns, core_hz)
 
 
 TODAY = Rule()
-DESIGN = Rule(window_ns=1630, window_cycles=132, pace=2)
+PACED = Rule(window_ns=1630, window_cycles=132, pace=2)
+DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER)
 
 
 class CreditGate:
@@ -299,6 +323,7 @@ class LoopResult:
     core_cycles: list[int] = field(default_factory=list)
     one_bank: list[bool] = field(default_factory=list)
     largest_credit_count: int = 0
+    status_frames: list[tuple[int, bool]] = field(default_factory=list)
     largest_head_age: int = 0
 
     def latencies(self) -> list[float]:
@@ -322,7 +347,7 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
              rule: Rule = TODAY, one_bank_from: int | None = None, seed: int = 1,
              link_rtt: int | None = None, receive_extra: float = RECEIVE_EXTRA,
              transmit_extra: float = TRANSMIT_EXTRA, hot_reads: int = HOT_READS,
-             arbiter: str = "queued") -> LoopResult:
+             arbiter: str = "queued", card_share: float = CARD_SHARE) -> LoopResult:
     """Closed credit loop of host, link, core and transmitter, stepped in core cycles.
 
     The host always has rows and sends a frame of min(8, credits) rows whenever the receive link
@@ -335,7 +360,7 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
     rx_pipeline = (RX_PIPELINE_SECONDS + receive_extra) * core_hz
     tx_pipeline = transmit_extra * core_hz
     if link_rtt is None:
-        link_rtt = host_link_rtt(turnaround, core_hz)
+        link_rtt = host_link_rtt(turnaround, core_hz, card_share)
     gate = CreditGate(rule, core_hz, link_rtt)
     turnaround_cycles = turnaround * core_hz
     result = LoopResult(core_hz, turnaround, rule)
@@ -363,11 +388,23 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
     key_events = []
 
     # transmitter
-    tx_free = 0.0
+    transmitter = rule.transmitter
     key_fifo = deque()
-    credit_total_seen = deque()
+    credit_moves = deque()
+    ack_moves = deque()
+    credit_tx = ack_tx = 0
+    reported_total = reported_ack = 0
+    header_updates = deque()
     credit_total_sent = 0
-    credit_total_tx = 0
+    tx_word = 0
+    unit_last = 0
+    status_start = 0
+    build_idle_from = 0
+    built_frames = deque()
+    slots_used = 0
+    slot_frees = []
+    acks_owed = deque()
+    frames_received = 0
 
     cycle = 0
     keyed_rows = 0
@@ -391,47 +428,89 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
         head_age = cycle - allocated_at[reorder[0]] if reorder else 0
         result.largest_head_age = max(result.largest_head_age, head_age)
         if gate.step(released_now, head_age):
-            credit_total_seen.append((cycle + CROSSING_WORDS * word, gate.granted))
+            credit_moves.append((cycle + CREDIT_CROSSING_WORDS * word, gate.granted))
         result.largest_credit_count = max(result.largest_credit_count, gate.outstanding)
 
-        # transmitter: a status frame goes first whenever the total moved
-        while credit_total_seen and credit_total_seen[0][0] <= cycle:
-            credit_total_tx = credit_total_seen.popleft()[1]
-        while tx_free <= cycle:
-            start = tx_free if tx_free > cycle - word else float(cycle)
-            if credit_total_tx != credit_total_sent:
-                tx_free = start + STATUS_WORDS * word
-                heapq.heappush(credit_arrivals, (tx_free + word + tx_pipeline + turnaround_cycles,
-                                                 credit_total_tx - credit_total_sent))
-                credit_total_sent = credit_total_tx
-                continue
-            ready = 0
-            while ready < len(key_fifo) and ready < ROWS_PER_FRAME and key_fifo[ready][0] <= start:
-                ready += 1
-            if not ready:
-                break
-            tx_free = start + key_frame_words(ready) * word
-            for _ in range(ready):
-                _, row = key_fifo.popleft()
-                result.keyed[row] = (tx_free + word + tx_pipeline) / core_hz
-                keyed_rows += 1
+        # transmitter, a word at a time: the builder frames the keys waiting into a replay slot,
+        # the sender chooses a status frame, the next built frame or an idle word
+        while tx_word * word <= cycle:
+            now = tx_word * word
+            while credit_moves and credit_moves[0][0] <= now:
+                credit_tx = credit_moves.popleft()[1]
+            while ack_moves and ack_moves[0][0] <= now:
+                ack_tx = ack_moves.popleft()[1]
+            while slot_frees and slot_frees[0] <= now:
+                heapq.heappop(slot_frees)
+                slots_used -= 1
 
-        # host
+            if tx_word >= build_idle_from and slots_used < REPLAY_SLOTS:
+                ready = 0
+                while ready < len(key_fifo) and ready < ROWS_PER_FRAME and key_fifo[ready][0] <= now:
+                    ready += 1
+                if ready:
+                    words = key_frame_words(ready)
+                    built_frames.append((tx_word + 1, words, [key_fifo.popleft()[1] for _ in range(ready)]))
+                    build_idle_from = tx_word + words + 1
+                    slots_used += 1
+
+            if tx_word == unit_last:
+                since = min(127, tx_word - status_start)
+                credit_news = credit_tx != reported_total and (
+                    reported_total == 0 or since >= transmitter.status_gap - 1)
+                other_news = ack_tx != reported_ack or since >= STATUS_INTERVAL - 4 or reported_total == 0
+                if credit_news or other_news:
+                    result.status_frames.append((tx_word + 1, not other_news))
+                    status_start = tx_word + 1
+                    unit_last = tx_word + STATUS_WORDS
+                    header_updates.append(tx_word + 2)
+                elif built_frames and built_frames[0][0] < tx_word:
+                    _, words, frame_rows = built_frames.popleft()
+                    unit_last = tx_word + words
+                    arrive = (unit_last + OUTPUT_WORDS + 1) * word + tx_pipeline
+                    for row in frame_rows:
+                        result.keyed[row] = arrive / core_hz
+                    keyed_rows += len(frame_rows)
+                    acks_owed.append(arrive)
+                else:
+                    unit_last = tx_word + 1
+
+            if header_updates and header_updates[0] == tx_word:
+                header_updates.popleft()
+                reported_total, reported_ack = credit_tx, ack_tx
+                if reported_total != credit_total_sent:
+                    heapq.heappush(credit_arrivals, ((tx_word + OUTPUT_WORDS + 1) * word + tx_pipeline
+                                                     + turnaround_cycles, reported_total - credit_total_sent))
+                    credit_total_sent = reported_total
+            tx_word += 1
+
+        # host: a row frame when it holds credits, else an acknowledgement alone
         while credit_arrivals and credit_arrivals[0][0] <= cycle:
             host_credits_held += heapq.heappop(credit_arrivals)[1]
-        if host_credits_held and sent < rows and rx_free <= cycle:
-            count = min(ROWS_PER_FRAME, host_credits_held, rows - sent)
+        if rx_free <= cycle:
             start = rx_free if rx_free > cycle - word else float(cycle)
-            for index in range(count):
-                result.first_word[sent + index] = (
-                    start + ((8 + ROW_BYTES * index) // RX_WORD_BYTES) * word) / core_hz
-            end = start + row_frame_words(count) * word
-            arrive = end + word + rx_pipeline
-            for index in range(count):
-                row_fifo.append((arrive, sent + index))
-            sent += count
-            host_credits_held -= count
-            rx_free = end
+            if host_credits_held and sent < rows:
+                count = min(ROWS_PER_FRAME, host_credits_held, rows - sent)
+                for index in range(count):
+                    result.first_word[sent + index] = (
+                        start + ((8 + ROW_BYTES * index) // RX_WORD_BYTES) * word) / core_hz
+                end = start + row_frame_words(count) * word
+                arrive = end + word + rx_pipeline
+                for index in range(count):
+                    row_fifo.append((arrive, sent + index))
+                sent += count
+                host_credits_held -= count
+                rx_free = end
+                frames_received += 1
+                ack_moves.append((end + ACK_CROSSING_WORDS * word, frames_received))
+                while acks_owed and acks_owed[0] <= start:
+                    acks_owed.popleft()
+                    heapq.heappush(slot_frees, end + ACK_CROSSING_WORDS * word)
+            elif acks_owed and acks_owed[0] <= cycle:
+                end = start + word
+                rx_free = end
+                while acks_owed and acks_owed[0] <= cycle:
+                    acks_owed.popleft()
+                    heapq.heappush(slot_frees, end + ACK_CROSSING_WORDS * word)
 
         # parser and top table
         if (row_fifo and row_fifo[0][0] <= cycle and cycle >= parser_free
@@ -537,11 +616,11 @@ def one_bank_tail(rule: Rule, core_hz: float, hot_reads: int, rows: int = 1000,
 
 
 def uniform_rate(rule: Rule, core_hz: float, turnaround: float, rows: int = 3000,
-                 arbiter: str = "queued", seed: int = 1) -> tuple[float, float]:
-    """(rate, worst latency) of uniform keys after the first fifth of the rows."""
+                 arbiter: str = "queued", seed: int = 1) -> tuple[float, float, int]:
+    """(rate, worst latency, largest C) of uniform keys after the first fifth of the rows."""
     result = run_loop(rows, core_hz=core_hz, turnaround=turnaround, rule=rule, arbiter=arbiter,
                       seed=seed)
-    return result.rate(rows // 5, rows), result.over(rows // 5)[2]
+    return result.rate(rows // 5, rows), result.over(rows // 5)[2], result.largest_credit_count
 
 
 def transient(rule: Rule, core_hz: float, hot_reads: int, seed: int = 1) -> float:
@@ -554,15 +633,16 @@ def transient(rule: Rule, core_hz: float, hot_reads: int, seed: int = 1) -> floa
 def evaluate(job: tuple[str, Rule, float, int]) -> tuple[str, float, list, float, list]:
     name, rule, core_hz, seed = job
     tails = [one_bank_tail(rule, core_hz, hot_reads, seed=seed) for hot_reads in (2, 3)]
-    rates = [uniform_rate(rule, core_hz, turnaround, seed=seed)[0] for turnaround in TURNAROUNDS]
+    uniform = [uniform_rate(rule, core_hz, turnaround, seed=seed) for turnaround in TURNAROUNDS]
     changes = [transient(rule, core_hz, hot_reads, seed=seed) for hot_reads in (2, 3)]
-    return name, core_hz, tails, min(rates), changes
+    return (name, core_hz, tails, min(item[0] for item in uniform), changes,
+            max(item[1] for item in uniform), max(item[2] for item in uniform))
 
 
 def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6), seeds: int = 8) -> list[str]:
     """One line per rule and clock: one-bank rows over 4 us and worst latency at 8 and 12 reads
-    a row, over all seeds, the lowest uniform rate of the three turnarounds, and the worst
-    latency after a change to each stream."""
+    a row, over all seeds, the lowest uniform rate of the three turnarounds, the worst latency
+    after a change to each stream, and the worst uniform latency and largest C."""
     from multiprocessing import Pool
 
     jobs = [(name, rule, core_hz, seed) for name, rule in rules.items()
@@ -582,23 +662,19 @@ def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6), seeds: int = 8) -
             cells.append(f"{min(result[3] for result in mine) / 1e6:.2f}M")
             for index in (0, 1):
                 cells.append(f"{max(result[4][index] for result in mine) * 1e6:.2f} us")
+            cells.append(f"{max(result[5] for result in mine) * 1e6:.3f} us")
+            cells.append(f"C {max(result[6] for result in mine)}")
             lines.append(" | ".join(cells))
     return lines
 
 
 if __name__ == "__main__":
     candidates = {
-        "today": TODAY,
-        "age gate 2,100 ns": Rule(age_ns=2100),
-        "window 1,630 ns + 132 cycles": Rule(window_ns=1630, window_cycles=132),
-        "pacing at 3,100 ns": Rule(pace=2),
+        "previous, 3,100 ns": TODAY,
+        "paced, 1,630 ns + 132 cycles": PACED,
+        "paced, status gap of 12 words": Rule(window_ns=1630, window_cycles=132, pace=2,
+                                              transmitter=PACED_TRANSMITTER),
         "design": DESIGN,
-        "design, 0.75 W at age 2,300 ns": Rule(window_ns=1630, window_cycles=132, pace=2,
-                                               age_ns=2300, old_share=0.75),
-        "design, 1.25 from 0.75 W": Rule(window_ns=1630, window_cycles=132, pace=2,
-                                         near_share=0.75, near_pace=1.25),
-        "design, 1.25 from 0.85 W": Rule(window_ns=1630, window_cycles=132, pace=2,
-                                         near_share=0.85, near_pace=1.25),
     }
     for line in compare(candidates):
         print(line)

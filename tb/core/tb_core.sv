@@ -480,6 +480,13 @@ module tb_core;
   logic        restarting = 1'b0;
   int unsigned epoch_restarts = 0;
   logic        ack_last = 1'b0;
+  int          pace_ref = 8191;
+  int          pace_sum_ref;
+
+  // the pacing rule itself: the steps 2 max(8, W) summed since the last grant reach N at every
+  // grant made with C at 8 or more after the cycle's release
+  int          spacing_sum = 1 << 20;
+  int unsigned paced_grants = 0;
 
   always @(posedge clk) begin
     automatic int   released = (key_valid && key_ready) ? 1 : 0;
@@ -502,12 +509,17 @@ module tb_core;
                      outstanding_ref));
 
     window_length = WINDOW_BASE + int'(dut.link_rtt);
+    pace_sum_ref = pace_ref + 2 * (window_sum < CREDIT_FLOOR ? CREDIT_FLOOR : window_sum);
+    if (spacing_sum < 1 << 20)
+      spacing_sum += 2 * (window_sum < CREDIT_FLOOR ? CREDIT_FLOOR : window_sum);
     if (rst || clear) begin
       released_window.delete();
       window_sum = 0;
     end
     if (rst) begin
       outstanding_ref = 0;
+      pace_ref        = 8191;
+      spacing_sum     = 1 << 20;
       grant_checked   = 1'b0;
     end else begin
       if (!clear) begin
@@ -532,7 +544,18 @@ module tb_core;
       outstanding_ref -= counted;
       if (outstanding_ref < 0)
         outstanding_ref = 0;
-      expected_grant = (live && !change && !hold && outstanding_ref < limit) ? 1 : 0;
+      if (dut.admission_unit.grant) begin
+        if (outstanding_ref >= CREDIT_FLOOR) begin
+          paced_grants++;
+          if (spacing_sum < window_length)
+            fail($sformatf("paced grant after steps summing to %0d, window %0d", spacing_sum,
+                           window_length));
+        end
+        spacing_sum = 0;
+      end
+      expected_grant = (live && !change && !hold && outstanding_ref < limit
+                        && (pace_sum_ref >= window_length || outstanding_ref < CREDIT_FLOOR)) ? 1 : 0;
+      pace_ref = expected_grant ? 0 : pace_sum_ref >= window_length ? window_length : pace_sum_ref;
       if (live && !change && !hold && outstanding_ref >= limit)
         limit_stops++;
       outstanding_ref = change ? 0 : outstanding_ref + expected_grant;
@@ -746,8 +769,8 @@ module tb_core;
     $display("lookups %0d, rows with 0 to 4 lookups: %0d %0d %0d %0d %0d", lookups_seen,
              rows_by_lookups[0], rows_by_lookups[1], rows_by_lookups[2], rows_by_lookups[3],
              rows_by_lookups[4]);
-    $display("credits granted %0d, cycles at the limit %0d, largest limit %0d",
-             grants_seen, limit_stops, largest_limit);
+    $display("credits granted %0d, %0d of them paced, cycles at the limit %0d, largest limit %0d",
+             grants_seen, paced_grants, limit_stops, largest_limit);
     if (stage_report != 0)
       report_stages();
     if (errors == 0)
