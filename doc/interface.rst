@@ -309,8 +309,9 @@ retransmit request, or when the oldest unacknowledged frame is older than 512 tx
 resends from the oldest unacknowledged frame. A new key or response frame waits while the replay
 buffer is full.
 
-Status frames are not sequenced. The card sends one at least every 64 tx words and after any change
-of the credit total, the ack, the locked flag or the epoch. While its receive link is not locked the
+Status frames are not sequenced. The card sends one at least every 64 tx words, at once after a
+change of the locked flag or the epoch, and after a change of the credit total or the ack as given
+in section "Credits and epochs". While its receive link is not locked the
 card sends training blocks and status frames only, no key or response frame. Frames that arrive
 while it is not locked are dropped without a retransmit request, and the host resends from its
 oldest unacknowledged frame once the status frames report locked again. Each carries the cumulative credit total
@@ -419,8 +420,8 @@ host has not used. The card grants at most one credit in a core cycle, when C is
 and, if C is 8 or more, the pace level P has reached N. Here cap is the core copy of ``ADMISSION_CAP``,
 N = T_w + ``LINK_RTT`` core cycles and W is the number of keys released during the last N cycles.
 T_w is the completion window of the build, the sum of two top-level parameters: ``WINDOW_NS``
-(1,630 by default) converted to core cycles from the core PLL setting and rounded down, and
-``WINDOW_CYCLES`` (132 by default). That gives 278 cycles at 90 MHz and 246 at 70 MHz. In every
+(1,770 by default) converted to core cycles from the core PLL setting and rounded down, and
+``WINDOW_CYCLES`` (136 by default). That gives 295 cycles at 90 MHz and 259 at 70 MHz. In every
 cycle P rises by 2 max(8, W), with W as it stood before that cycle's releases, and stops once it has
 reached N. P is full after a reset and is set to 0 by every grant. Keys released in a cycle are
 counted in W and in C before C is compared with the limit and with 8 in that cycle. A change of the
@@ -429,6 +430,16 @@ Credits are withheld while a schema commit or an image switch waits for the card
 a load, while the core is in reset, and in a switch epoch until the last key of the old epoch has
 been released. How ``LINK_RTT`` and the cap must be set is derived in the specification, section
 "Credit loop".
+
+A status frame whose only news is a new credit total or a new ack starts at least 12 tx words
+after the start of the previous status frame, so while credits and acks move and nothing else
+changes the host sees at most one status frame every 12 words. The credit total can therefore
+reach the host up to 12 words (0.14 us) after the card counts it, and the host must not expect a
+status frame for every credit or every acknowledged frame. Every key and response frame carries the
+current ack in its header as well. The first credit of an epoch, which fixes the resume row, is
+not delayed. A change of the epoch or the locked flag, a retransmit request and the repeated ack
+after a duplicate frame send a status frame at once, and that frame carries the credit total and
+the ack as they stand.
 
 The epoch is a 4-bit number carried in status and row frames. Other frames carry the sender's
 epoch at the time the frame was built, and their receiver ignores it. The epoch increments when a

@@ -92,11 +92,30 @@ which leaves uploads about 75 MB/s while rows run at the full rate.
 
 A transmit word carries 7 bytes. Eight key records take 8 x 18 + 12 = 156 bytes, 23 words. Full
 frames carry up to 29.8M keys/s, so 16M keys/s need 53.7% of the transmit words. The rest carries
-status frames, register responses and replays. Because a key frame takes whatever records are
-waiting when it starts, at 16M keys/s the frames settle at about two records and, with a status
-frame after each, the link is nearly always busy. This is stable, because a frame of two records
-and a status frame take 9 words for two keys, against 10.7 words in which two keys arrive, and
-frames grow toward eight records when more keys wait.
+status frames, register responses and replays. A key frame takes whatever records are waiting when
+its build starts, and frames are built ahead into free replay slots while the sender is busy, so a
+key that arrives behind a built frame waits for the next one.
+
+Status frames are spaced so that key frames keep the words that 16M keys/s need. A status frame
+whose only news is a credit move or an ack move waits until G words after the start of the
+previous status frame. Between two such status frames 16M / 85.714M x G = 0.187 G keys arrive, and
+one key frame carrying them takes (12 + 18 x 0.187 G) / 7 = 1.71 + 0.48 G words. With the 2 words
+of the status frame the interval needs 3.71 + 0.48 G words, which must stay within 0.8 G so that a
+fifth of the link is left for register responses, replays and the status frames that go at once.
+That gives G of at least 11.6, and G is 12 (``STATUS_GAP`` of the transmitter). At G = 12 the paced
+status frames take at most 16.7% of the words and the key frames of 2.2 records 65%. A larger G
+would only delay credits further, by up to G words (0.14 us at G = 12), which the credit loop must
+cover (section "Credit loop").
+
+A change of the epoch or the locked flag, a retransmit request, a repeated ack after a duplicate
+frame and the first credit of an epoch are sent at once. The transmitter takes the reported values
+with a status frame's header, after the sender has already chosen the unit that follows, so a
+status frame sent at once is followed by a second one. Paced news is never repeated this way,
+because the second frame would come within G words.
+
+In ``full_rate`` at the top level at 90 MHz the card sent 29,185 status frames and 15,086 key
+frames with the previous admission rule, 31,509 and 13,247 with pacing and a status frame at every
+credit and ack move, and 13,736 and 21,687 with G = 12.
 
 Admission and the 4 us bound
 ----------------------------
@@ -163,43 +182,46 @@ The admission rule is given in the interface document, section "Credits and epoc
 grants a credit while C < min(112, cap, max(8, W)), where W counts the keys released during the
 last N = T_w + ``LINK_RTT`` core cycles, and above the floor it spaces its grants so that they come
 at most twice as fast as the keys left during that span. The window T_w has a link part and a core
-part: ``WINDOW_NS`` (1,630 ns) converted at build time from the core PLL setting, as
-WINDOW_NS x 25 MHz x CLKFB_DIV / CLKI_DIV rounded down, plus ``WINDOW_CYCLES`` (132).
+part: ``WINDOW_NS`` (1,770 ns) converted at build time from the core PLL setting, as
+WINDOW_NS x 25 MHz x CLKFB_DIV / CLKI_DIV rounded down, plus ``WINDOW_CYCLES`` (136).
 
 =========  ==========  ==========  ===================
 Core       Link part   Core part   T_w
 =========  ==========  ==========  ===================
-90 MHz     146 cycles  132 cycles  278 cycles, 3.09 us
-72 MHz     117 cycles  132 cycles  249 cycles, 3.46 us
-70 MHz     114 cycles  132 cycles  246 cycles, 3.51 us
+90 MHz     159 cycles  136 cycles  295 cycles, 3.28 us
+72 MHz     127 cycles  136 cycles  263 cycles, 3.65 us
+70 MHz     123 cycles  136 cycles  259 cycles, 3.70 us
 =========  ==========  ==========  ===================
 
 Let T_out be the outbound part of the credit loop, from a credit's grant to the receive word that
 carries the first byte of the row that uses it, with a host that sends at once. The card's share of
-T_out is up to 0.38 us (the crossing, a transmit frame in progress, the status frame and the
-serializer). The host's share (wire, bridge and turnaround) is a host figure and is assumed to be
-0.7 to 1.2 us. With R the row rate and D the time from a row's first word to its key's release, a
-steady load holds C = R (T_out + D) by Little's law.
+T_out is up to 0.52 us: 0.38 us for the crossing, a transmit frame in progress, the status frame and
+the serializer, and up to G = 12 words (0.14 us) that a status frame carrying only credit and ack
+moves waits (section "Link budgets"). The host's share (wire, bridge and turnaround) is a host
+figure and is assumed to be 0.7 to 1.2 us. With R the row rate and D the time from a row's first
+word to its key's release, a steady load holds C = R (T_out + D) by Little's law.
 
 Window
 ^^^^^^
 
 At 16M rows/s with uniform keys the limit does not bind as long as N exceeds T_out + D. When the
 service rate falls, C reaches the limit, and then the mean D is N - T_out. The host sets
-``LINK_RTT`` to T_out - 0.5 us in core cycles (0 when T_out is below 0.5 us), so that uniform keys
-keep their rate while T_w > D + 0.5 us and the mean D of a binding load is T_w - 0.5 us. The reset
-value of 108 cycles suits a T_out of 1.7 us at 90 MHz. Setting ``LINK_RTT`` to the whole round
-trip into the core, as its name suggests, would let a binding load keep rows well over 4 us (the
-design review, row 17).
+``LINK_RTT`` to T_out - 0.5 us in core cycles (0 when T_out is below 0.5 us), taking the card's
+share as 0.38 us. The status wait is counted in the window instead, because it belongs to the
+card's transmitter and the host cannot see it. Uniform keys then keep their rate while
+T_w > D + 0.5 us + 0.14 us. The reset value of 108 cycles suits a T_out of 1.7 us at 90 MHz.
+Setting ``LINK_RTT`` to the whole round trip into the core, as its name suggests, would let a
+binding load keep rows well over 4 us (the design review, row 17).
 
 D has a part in link time and a part in core cycles, so the window has both. By the latency budget
 (section "Latency") the receive share of D is 0.57 us at any core clock, and the core's share as
-built is 132 cycles: 29 for the parser and the top table, 98 for the probes and 5 from the release
-to the key FIFO. The link part is 0.57 us + 0.5 us + 0.56 us. The last term is the margin that the
-top-level sweep below needed at 90 MHz, where 3,100 ns (279 cycles) was the shortest window that
-kept 16M rows/s at 1.2 us turnaround and 3,000 ns missed it. A window set in nanoseconds alone
-would lose the rate at grade 7, because the core's share grows with the clock period: the model
-below gives 8.8M rows/s at 72 MHz and 8.1M at 70 MHz with 3,100 ns.
+built is 136 cycles: 29 for the parser and the top table, 98 for the probes, 5 from the release to
+the key FIFO, and 4 for the two read stages of the row FIFO and the registered release and head of
+the reorder buffer. The link part is 0.57 us + 0.5 us + 0.14 us + 0.56 us. The last term is the
+margin that the top-level sweep below needed at 90 MHz, where 3,100 ns (279 cycles) was the
+shortest window that kept 16M rows/s at 1.2 us turnaround and 3,000 ns missed it. A window set in
+nanoseconds alone would lose the rate at grade 7, because the core's share grows with the clock
+period: the model gave 8.8M rows/s at 72 MHz and 8.1M at 70 MHz with 3,100 ns.
 
 =========  ==========================================  ================  ================================
 T_w        ``one_bank_change``, steady rows over 4 us  ``full_rate``     ``credits_rate`` at 1.2 us
@@ -216,6 +238,27 @@ bound. A binding load keeps a mean D of T_w - 0.5 us, 2.6 us at 90 MHz, and with
 of 0.59 us that leaves about 0.8 us for the spread, while the one-bank stream spread its rows over
 about 1 us.
 
+The status wait term was checked at the top level with pacing and G = 12 at 90 MHz (run record
+"Admission pacing and paced status frames"). With only credit moves spaced, the rate at 1.2 us
+turnaround was lost without the term, and each step toward it traded one-bank rows for rate.
+Spacing the ack moves as well shortened the transmit share enough to leave a single row over:
+
+=======================  ==============  ============================  ==========================================
+T_w                      Moves spaced    ``credits_rate`` at 1.2 us    ``one_bank_change``, steady rows over 4 us
+=======================  ==============  ============================  ==========================================
+1,630 ns + 132 cycles    credit          15.56M rows/s, rate missed    0 of 1,882 (worst 3.776 us)
+1,700 ns + 132 cycles    credit          16.29M rows/s                 6 of 1,904 (worst 4.190 us)
+1,720 ns + 132 cycles    credit          16.93M rows/s                 11 of 1,885 (worst 4.212 us)
+1,770 ns + 132 cycles    credit          16.97M rows/s                 24 of 1,891 (worst 4.411 us)
+1,770 ns + 136 cycles    credit          17.05M rows/s                 43 of 1,893 (worst 4.399 us)
+1,770 ns + 136 cycles    credit and ack  17.02M rows/s                 1 of 1,890 (worst 4.022 us)
+=======================  ==============  ============================  ==========================================
+
+The design is the last row. It keeps the rate with 6% to spare, and one steady one-bank row ends
+22 ns over 4 us, which remains an open limit (section "XOR mapping and the open limit"). The rows
+over 4 us in these runs lie in the first 300 rows after the stream settles, and the last 1,000 rows
+of every run stayed within 4 us.
+
 Pacing
 ^^^^^^
 
@@ -228,95 +271,92 @@ last row of a frame of 8 waits about 47 cycles (0.5 us) longer than the first. P
 credits over time, and the host then sends them in smaller frames as they arrive.
 
 The card keeps a pace level P. Each cycle P rises by 2 max(8, W) and stops at N. A credit may be
-granted with C at 8 or more only when P has reached N, and every grant empties P.
-Grants above the floor are then at least N / (2 max(8, W)) cycles apart, which is half the mean
-spacing of the keys that left during the last N cycles. Below the floor grants are not paced, so an
-empty card still offers 8 credits at once and the cold start is unchanged. At 16M rows/s with
-uniform keys the spacing is about 2.8 cycles against a key every 5.6 cycles, so pacing only delays
-credits that a burst of releases would have granted together. With a factor of 1 grants could never
-come faster than keys leave, so the rate could not rise, and 1.5 lost the rate at 90 MHz in the
-model (15.92M rows/s). The factor is 2, which is also a shift.
+granted with C at 8 or more only when P has reached N, and every grant empties P. Verification
+checks exactly this: the steps 2 max(8, W), with W as it stood before each cycle's releases, summed
+from the cycle after a grant, reach N at every grant made with C at 8 or more. Grants above the
+floor are therefore at least ceil(N / (2 max(8, W))) cycles apart while W stays put, which is half
+the mean spacing of the keys that left during the last N cycles. While W falls the spacing can be a
+cycle shorter than that figure for the last W. Below the floor grants are not paced, so an empty
+card still offers 8 credits at once and the cold start is unchanged. At 16M rows/s with uniform
+keys the spacing is about 2.8 cycles against a key every 5.6 cycles, so pacing only delays credits
+that a burst of releases would have granted together. With a factor of 1 grants could never come
+faster than keys leave, so the rate could not rise, and 1.5 lost the rate at 90 MHz in the model
+(15.92M rows/s). The factor is 2, which is also a shift.
 
 A limit on the age of the oldest row in the core, which the reorder buffer knows because it
 releases in order, was modelled and not kept. Stopping grants while the head row is older than
-2,100 ns (189 cycles at 90 MHz, above the 152 cycles measured for uniform keys) left more one-bank
-rows over 4 us than no gate at all, because a closed gate lets C fall and the credits granted when
-it opens again arrive as full frames. Lowering the limit to 0.75 W while the head row is older than
-2,300 ns, on top of pacing, did not help either (table below).
+2,100 ns (189 cycles at 90 MHz) left more one-bank rows over 4 us than no gate at all, because a
+closed gate lets C fall and the credits granted when it opens again arrive as full frames.
 
 Model
 ^^^^^
 
 The admission model runs the whole loop cycle by cycle at the core clock: the host with its
-turnaround, row frames of min(8, credits) rows at the receive word rate, the receive pipeline, the
-parser at one row every 4 cycles, the top table, 12 lanes of 16 contexts with a 9-cycle probe loop,
-the reorder buffer, the packer, and key and status frames at the transmit word rate, with a status
-frame sent first whenever the credit total moved. A uniform lookup makes 7 probes (the uniform
-vectors' dictionaries hold up to 4,095 entries) to random banks. A one-bank row puts 2 or 3 of each
-lookup's 7 probes on bank 0 and the rest on other banks, 8 reads of that bank a row as in the
-top-level stream or 12 as in the worst XOR case. Each bank serves its requests in arrival order,
-one a cycle.
+turnaround, row frames of min(8, credits) rows at the receive word rate, acknowledgement frames
+when the host has no row to send, the receive pipeline, the parser at one row every 4 cycles, the
+top table, 12 lanes of 16 contexts with a 9-cycle probe loop, the reorder buffer and the packer.
+The transmitter is stepped a word at a time as built: keys cross in 3 words and credits and acks in
+4 and 6, the frame builder takes the keys waiting into one of 16 replay slots whenever the slot
+is free and it is idle, the sender chooses a status frame, the oldest built frame once its first
+word is written, or an idle word, and the reported totals are taken with the status header, two
+words after the decision. A frame reaches the host 6 words after its last word. A uniform lookup
+makes 7 probes to random banks. A one-bank row puts 2 or 3 of each lookup's 7 probes on bank 0 and
+the rest on other banks, 8 reads of that bank a row as in the top-level stream or 12 as in the
+worst XOR case. Each bank serves its requests in arrival order, one a cycle.
 
-The budget's receive and transmit shares give a loop that is faster than the top level, so 0.4 us
-is added to each. With that the model reproduces the top-level figures of the previous rule at
-90 MHz:
+No time is added to the budget's receive and transmit shares. The previous model added 0.4 us to
+each to reach the top-level rates, and the transmitter as built now accounts for the difference
+in latency at the transmit end. At 90 MHz with the paced rule:
 
-==================================================  ======================  ======================
-Run                                                 Top level               Model
-==================================================  ======================  ======================
-``credits_rate`` at 1.2 us, 3,100 ns                16.41M and 16.76M/s     16.84M/s
-``credits_rate`` at 1.2 us, 3,000 ns                14.97M and 16.46M/s     16.55M/s
-``credits_rate`` at 1.2 us, 2,750 ns                10.30M/s                9.12M/s
-``one_bank_change``, steady rows over 4 us          153 of 1,889, 4.437 us  21 of 8,000, 4.150 us
-``one_bank_change``, worst row after the change     5.0 to 5.2 us           5.35 us
-``full_rate``, worst latency                        3.759 to 3.971 us       2.96 to 3.07 us
-Core latency of uniform keys, largest               152 cycles              111 cycles
-==================================================  ======================  ======================
+================================================  ==========================  ======================
+Run, 90 MHz                                       Top level                   Model
+================================================  ==========================  ======================
+Uniform keys, 1,630 ns + 132 cycles, worst        4.206 us (``full_rate``)    4.007 us
+The same with G = 12 for credits                  2.588 us (``full_rate``)    2.378 us
+The same in ``one_bank_change``, without G        0 of 1,890, 3.933 us        999 of 8,000, 4.641 us
+The same with G = 12 for credits                  0 of 1,882, 3.776 us        0 of 8,000, 3.905 us
+``credits_rate`` at 1.2 us, G = 12 for credits    15.56M rows/s               17.15M rows/s
+Design, uniform keys, worst                       2.608 us (``full_rate``)    2.088 us
+Design, ``one_bank_change``                       1 of 1,890, 4.022 us        29 of 8,000, 4.133 us
+Design, ``credits_rate`` at 1.2 us                17.02M rows/s               17.14M rows/s
+Core latency of uniform keys, largest             150 cycles                  110 cycles
+================================================  ==========================  ======================
 
-The model keeps the rates and the change, but its uniform rows finish about 0.8 us sooner at worst
-and 41 cycles sooner in the core, and its one-bank stream leaves fewer rows over 4 us. Its banks
-serve in arrival order, where the RTL's two-level round robin can make a read wait longer. A
-variant with the RTL's pointers is more pessimistic than the top level in the other direction
-(15.08M rows/s at 90 MHz with the previous rule, 1,017 of 4,000 one-bank rows over 4 us at 8 reads
-a row and 2,749 at 12), and under it the design brings these to 0 and 226. The figures below are of
-the arrival-order model, over 8 seeds and 1,000 steady rows each, the steady rows being those from
-1,000 rows after the change. The uniform rate is the lowest of the three turnarounds of 0.7, 0.95
-and 1.2 us, and the last column gives the worst row within 200 rows of a change from uniform keys.
+The model reproduces the transmit end of uniform keys: the worst latency falls by about 1.6 us
+with the status gap in both. With G = 12 its one-bank tail moves with the window and with the
+spacing of acks as at the top level, but with a status frame at every credit move it leaves far
+more one-bank rows over 4 us than the top level showed. Its core is still about 40 cycles faster
+than the RTL, and its banks serve in arrival order where the RTL's two-level round robin can make a
+read wait longer, so it keeps the rate at 1.2 us turnaround with a window that loses it at the top
+level and runs one-bank rows at 11M rows/s against 8.3M. Rates and windows are therefore taken
+from top-level runs, and the model is used to compare rules. The
+figures below are over 8 seeds and 1,000 steady rows each, the steady rows being those from 1,000
+rows after the change. The uniform rate is the lowest of the three turnarounds of 0.7, 0.95 and
+1.2 us, the next column gives the worst row within 200 rows of a change from uniform keys, and
+the last the largest C with uniform keys.
 
-=========================================  ======  ======================  ======================  ========  ==============
-Rule                                       Core    8 reads a row,          12 reads a row,         Uniform   After a change
-                                                   over 4 us, worst        over 4 us, worst        rate      (8 / 12 reads)
-=========================================  ======  ======================  ======================  ========  ==============
-Previous, 3,100 ns                         90 MHz  21 of 8,000, 4.150 us   4,927, 4.993 us         16.84M    5.35 / 7.94 us
-Previous, 3,100 ns                         72 MHz  4,200, 4.929 us         6,085, 5.526 us         8.76M     5.46 / 7.98 us
-Head-age gate at 2,100 ns                  90 MHz  22, 4.236 us            5,532, 4.942 us         16.84M    5.03 / 8.28 us
-Window of 1,630 ns + 132 cycles            90 MHz  15, 4.275 us            4,956, 5.077 us         16.88M    5.30 / 7.95 us
-Window of 1,630 ns + 132 cycles            72 MHz  4,105, 4.949 us         6,203, 5.872 us         16.89M    7.05 / 11.32 us
-Pacing with 3,100 ns                       90 MHz  0, 3.800 us             0, 3.769 us             16.53M    4.97 / 7.74 us
-Pacing with 3,100 ns                       72 MHz  0, 3.753 us             0, 3.941 us             11.69M    4.83 / 7.16 us
-Design                                     90 MHz  0, 3.822 us             0, 3.627 us             16.58M    4.95 / 7.58 us
-Design                                     72 MHz  25, 4.162 us            11, 4.089 us            16.73M    6.88 / 10.83 us
-Design                                     70 MHz  87, 4.252 us            2, 4.025 us             16.83M    7.23 / 11.07 us
-Design, 0.75 W at head age 2,300 ns        72 MHz  37, 4.392 us            2, 4.033 us             16.73M    6.90 / 10.83 us
-=========================================  ======  ======================  ======================  ========  ==============
+==========================================  ======  ======================  ======================  ========  ================  ====
+Rule                                        Core    8 reads a row,          12 reads a row,         Uniform   After a change    C
+                                                    over 4 us, worst        over 4 us, worst        rate      (8 / 12 reads)
+==========================================  ======  ======================  ======================  ========  ================  ====
+Previous, 3,100 ns                          90 MHz  570 of 8,000, 4.474 us  2,374, 4.791 us         17.13M    4.96 / 7.56 us    75
+Paced, 1,630 ns + 132 cycles                90 MHz  999, 4.641 us           1, 4.006 us             17.16M    5.11 / 7.71 us    74
+The same, G = 12 for credits                90 MHz  0, 3.905 us             0, 3.613 us             17.15M    4.42 / 6.95 us    73
+The same, G = 12 for credits and acks       90 MHz  0, 3.862 us             0, 3.720 us             17.14M    4.37 / 6.94 us    73
+1,770 ns + 136 cycles, G for credits        90 MHz  164, 4.142 us           0, 3.897 us             17.15M    4.58 / 7.33 us    77
+Design, G for credits and acks              90 MHz  29, 4.133 us            0, 3.948 us             17.14M    4.47 / 7.29 us    77
+Design                                      72 MHz  2,327, 4.624 us         296, 4.239 us           17.04M    6.35 / 10.36 us   82
+Design                                      70 MHz  2,475, 4.690 us         501, 4.293 us           17.09M    6.62 / 10.84 us   84
+==========================================  ======  ======================  ======================  ========  ================  ====
 
-At 90 MHz the design keeps every steady one-bank row within 4 us, at 8 and at 12 reads a row, and
-uniform keys at 16.58M rows/s or more over the whole turnaround range. At 72 and 70 MHz it keeps
-the rate, but some steady one-bank rows end over 4 us, which remains an open limit: at 72 MHz 0.3%
-of the rows at 8 reads and 0.14% at 12 reads, up to 0.16 us over, and at 70 MHz 1.1% at 8 reads,
-up to 0.25 us over. At 72 MHz a binding load has a mean D of T_w - 0.5 us = 2.96 us (3.01 us at
-70 MHz), which with the transmit share leaves about 0.45 us for the spread, against 0.8 us at
-90 MHz, and the window cannot be shorter without losing the rate. Pacing at 1.25 times instead of twice while C is 0.75 W or more
-kept every steady row within 4 us at 72 and 70 MHz too (0 of 8,000 at 8 and at 12 reads a row,
-lowest uniform rate 16.28M rows/s at 90 MHz and 16.40M at 72 MHz), but the same pacing from 0.85 W
-settled uniform keys at 13.6M rows/s at 90 MHz, so it is not taken without top-level runs. The
-comparison is printed by ``python -m skn_model.admission``.
+At 72 and 70 MHz the model keeps the rate, but steady one-bank rows end over 4 us, which remains an
+open limit. At 72 MHz a binding load has a mean D of T_w - 0.5 us, and with the transmit share that
+leaves less for the spread than at 90 MHz, while the window cannot be shorter without losing the
+rate. The comparison is printed by ``python -m skn_model.admission``.
 
 What is assumed: a host that sends a frame of min(8, credits) rows whenever its link is free, with
-a turnaround of 0.7 to 1.2 us; the 0.8 us added to the budget's shares, split evenly; one core
-latency for every dictionary height; and no register traffic or uploads on the link. The
-design has not been run at the top level, and every top-level figure in this document was measured
-with the previous rule.
+a turnaround of 0.7 to 1.2 us; one core latency for every dictionary height; and no register
+traffic or uploads on the link.
 
 A slow host does not widen the window, because ``LINK_RTT`` is fixed and excludes host waiting:
 at 10M rows/s with 3 us in the card, W is about 42 and the host can hold at most W minus the rows
@@ -373,22 +413,27 @@ cases against the limit of 3 and the case above that reaches it. A row of four s
 lookups needs at most r = 12 reads of one bank, so a stream built to hit one bank runs at
 f_core / 12 at most (7.5M rows/s at 90 MHz, 5.8M at 70 MHz). The window alone bounds only the
 mean time in the card, and without pacing the stream runs over 4 us at every window that keeps the
-full rate. With pacing the model keeps every steady row of this stream within 4 us at 90 MHz, at
-about 5M rows/s, because fewer rows are held than the bank would need to run at its own limit. At
-72 and 70 MHz a few rows remain up to 0.1 us over (section "Credit loop").
+full rate. With pacing and the status gap the model keeps every steady row of the 12-read stream
+within 4 us at 90 MHz. The top-level stream of 8 reads a row still has 1 of 1,890 steady rows over
+4 us at 90 MHz, at 4.022 us, with the window that keeps the rate at 1.2 us turnaround (section
+"Credit loop"). At 72 and 70 MHz the model leaves up to 0.69 us over, and the top level at 70 MHz
+397 of 1,913 rows, up to 5.274 us. This remains an open limit.
 
 The transient bound keeps 4 us only for L up to 11 at 90 MHz and 7 at 70 MHz. Uniform keys at
 16M rows/s need C = 16M x (T_out + D), at least 34 rows at 90 MHz and 41 at 70 MHz even with
 T_out = 0, and about 55 and 62 with T_out = 1.3 us. No cap does both, so ``ADMISSION_CAP`` stays at
 112 under XOR mapping and the transient is an open limit. Pacing does not shorten it, because the
-credits are already granted when the service rate falls. At the link's full rate the window holds
-at most 17.1M x (T_w + 1.2 us) rows: 73 at 90 MHz, 80 at 72 MHz and 81 at 70 MHz. The bound above
-with r = 12 and q = 9 then gives 13.1 us at 90 MHz (for 80 rows, the figure of the plan's 3.5 us
-window, which is kept), 16.1 us at 72 MHz and 16.7 us at 70 MHz for the last row after a change
-from uniform keys to the worst XOR stream. In the previous window sweep the worst row after the
-change took about 5.0 us at every window. In the model the design's worst row within 200 rows of
-the change is 7.6 us at 90 MHz and 11.1 us at 70 MHz for 12 reads a row, and 5.0 us and 7.2 us
-for the 8 reads of the top-level stream.
+credits are already granted when the service rate falls. W counts releases, which can come one
+every 2 cycles, so C is bounded by the model rather than by the link rate. Over 8 seeds and the
+three turnarounds the model's largest C with uniform keys is 77 at 90 MHz, 82 at 72 MHz and 84 at
+70 MHz, and the top level reached 71 in ``credits_rate`` at 90 MHz. The bound above with r = 12
+and q = 9 then gives 12.7 us at 90 MHz, 16.4 us at 72 MHz and 17.2 us at 70 MHz for the last row
+after a change from uniform keys to the worst XOR stream. The top-level check of 13.1 us at 90 MHz
+is the bound for 80 rows, which covers 77. In the previous window sweep the worst row after the
+change took about 5.0 us at every window, and with the design it took 5.008 us at 90 MHz and
+7.842 us at 70 MHz. In the model the design's worst row within 200 rows of the change is 7.3 us at
+90 MHz and 10.8 us at 70 MHz for 12 reads a row, and 4.5 us and 6.6 us for the 8 reads of the
+top-level stream.
 
 Keys
 ----

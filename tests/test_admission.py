@@ -201,24 +201,27 @@ def test_spacing_check_catches_an_unpaced_rule():
 
 
 def check_status_gap(rule, gap):
-    """Status frames whose only news is a credit move start at least gap words after the last."""
+    """Status frames start at least gap words apart, except the first credit of the epoch and the
+    frame that repeats it."""
     result = admission.run_loop(1500, 90e6, 0.95e-6, rule)
-    credit_only = 0
-    for (earlier, _), (later, only_credit) in zip(result.status_frames, result.status_frames[1:]):
-        if only_credit:
-            credit_only += 1
-            if later - earlier < gap:
-                raise AssertionError(f"status frame at word {later}, {later - earlier} after the last")
-    assert credit_only > 100, credit_only
+    starts = result.status_frames
+    assert len(starts) > 100, len(starts)
+    close = [(earlier, later) for earlier, later in zip(starts, starts[1:]) if later - earlier < gap]
+    if len(close) > 2:
+        raise AssertionError(f"{len(close)} status frames within {gap} words of the last, "
+                             f"first at word {close[0][1]}")
 
 
-def test_status_frames_for_credits_are_paced():
+def test_status_frames_are_paced():
     check_status_gap(admission.DESIGN, admission.STATUS_GAP)
 
 
-def test_status_gap_check_catches_the_previous_transmitter():
+@pytest.mark.parametrize("transmitter", [admission.PREVIOUS_TRANSMITTER,
+                                         admission.CREDIT_GAP_TRANSMITTER])
+def test_status_gap_check_catches_unpaced_news(transmitter):
     with pytest.raises(AssertionError):
-        check_status_gap(admission.PACED, admission.STATUS_GAP)
+        check_status_gap(admission.Rule(window_ns=1770, window_cycles=136, pace=2,
+                                        transmitter=transmitter), admission.STATUS_GAP)
 
 
 def check_age_gate(rule, limit_cycles):
@@ -279,7 +282,7 @@ def test_design_bounds_the_one_bank_tail_at_90_mhz():
 
 
 @pytest.mark.xfail(strict=True, reason="with the window that keeps the rate at 1.2 us turnaround, "
-                                       "some rows of 8 one-bank reads end up to 0.15 us over 4 us, "
+                                       "some rows of 8 one-bank reads end up to 0.14 us over 4 us, "
                                        "an open limit")
 def test_design_bounds_the_one_bank_tail_of_8_reads_at_90_mhz():
     check_one_bank_tail(admission.DESIGN, 90e6, 2, seeds=(1, 2, 3))

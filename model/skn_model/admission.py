@@ -227,14 +227,17 @@ def key_frame_words(keys: int) -> int:
 class Transmitter:
     """Status frames of the transmitter.
 
-    A credit move alone sends a status frame once status_gap words have passed since the last
-    one started, and at once with a gap of 0. The reported totals are taken at the header, after
-    the sender has decided on the unit that follows, so news that may go at once is sent twice.
+    A credit move sends a status frame once status_gap words have passed since the last one
+    started, and at once with a gap of 0, and so does an ack move with ack_gap. The reported
+    totals are taken at the header, after the sender has decided on the unit that follows, so
+    news that may go at once is sent twice.
     """
     status_gap: int = STATUS_GAP
+    ack_gap: int = STATUS_GAP
 
 
-PREVIOUS_TRANSMITTER = Transmitter(status_gap=0)
+PREVIOUS_TRANSMITTER = Transmitter(status_gap=0, ack_gap=0)
+CREDIT_GAP_TRANSMITTER = Transmitter(ack_gap=0)
 PACED_TRANSMITTER = Transmitter()
 
 
@@ -323,7 +326,7 @@ class LoopResult:
     core_cycles: list[int] = field(default_factory=list)
     one_bank: list[bool] = field(default_factory=list)
     largest_credit_count: int = 0
-    status_frames: list[tuple[int, bool]] = field(default_factory=list)
+    status_frames: list[int] = field(default_factory=list)
     largest_head_age: int = 0
 
     def latencies(self) -> list[float]:
@@ -455,11 +458,12 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
 
             if tx_word == unit_last:
                 since = min(127, tx_word - status_start)
-                credit_news = credit_tx != reported_total and (
-                    reported_total == 0 or since >= transmitter.status_gap - 1)
-                other_news = ack_tx != reported_ack or since >= STATUS_INTERVAL - 4 or reported_total == 0
-                if credit_news or other_news:
-                    result.status_frames.append((tx_word + 1, not other_news))
+                first_credit = credit_tx != reported_total and reported_total == 0
+                credit_news = credit_tx != reported_total and since >= transmitter.status_gap - 1
+                ack_news = ack_tx != reported_ack and since >= transmitter.ack_gap - 1
+                due = since >= STATUS_INTERVAL - 4
+                if first_credit or credit_news or ack_news or due:
+                    result.status_frames.append(tx_word + 1)
                     status_start = tx_word + 1
                     unit_last = tx_word + STATUS_WORDS
                     header_updates.append(tx_word + 2)
@@ -672,8 +676,12 @@ if __name__ == "__main__":
     candidates = {
         "previous, 3,100 ns": TODAY,
         "paced, 1,630 ns + 132 cycles": PACED,
+        "paced, status gap of 12 words for credits": Rule(window_ns=1630, window_cycles=132, pace=2,
+                                                          transmitter=CREDIT_GAP_TRANSMITTER),
         "paced, status gap of 12 words": Rule(window_ns=1630, window_cycles=132, pace=2,
                                               transmitter=PACED_TRANSMITTER),
+        "design, status gap for credits only": Rule(window_ns=1770, window_cycles=136, pace=2,
+                                                    transmitter=CREDIT_GAP_TRANSMITTER),
         "design": DESIGN,
     }
     for line in compare(candidates):

@@ -322,11 +322,12 @@ module link_tx #(
   wire training = startup != 11'(STARTUP_WORDS) || !locked_synced;
   wire retransmit_pending = errors_now != errors_reported;
 
-  // A credit move alone waits until STATUS_GAP words after the last status frame started, which
+  // A credit or ack move waits until STATUS_GAP words after the last status frame started, which
   // keeps the words that key frames need. The first credit of an epoch goes at once.
-  wire credit_owed = credit_report != reported_total &&
-                     (reported_total == 0 || since_status >= 7'(STATUS_GAP - 1));
-  wire status_owed = credit_owed || card_ack != reported_ack || epoch != reported_epoch ||
+  wire status_spaced = since_status >= 7'(STATUS_GAP - 1);
+  wire credit_owed = credit_report != reported_total && (reported_total == 0 || status_spaced);
+  wire ack_owed = card_ack != reported_ack && status_spaced;
+  wire status_owed = credit_owed || ack_owed || epoch != reported_epoch ||
                      locked_synced != reported_locked || retransmit_pending || duplicates_now != duplicates_reported ||
                      since_status >= 7'(STATUS_INTERVAL - 4);
   wire unit_last = index == unit_words - 1'b1;
