@@ -71,6 +71,8 @@ header carry a total and an epoch taken in different cycles, which `tb_link`'s s
 | `one_bank_change`, steady rows over 4 us | 165 of 1,881, worst 4.646 us (FAIL) | 1 of 1,890, worst 4.022 us (FAIL) |
 | `one_bank_change`, last 1,000 rows | 106 over, worst 4.569 us | 0 over, worst 3.902 us |
 | `one_bank_change`, one-bank rate | 7.55M rows/s | 8.27M rows/s |
+| `one_bank_change` at 0.7 us turnaround, steady rows over 4 us | 95, worst 4.461 us | 14, worst 4.169 us |
+| `one_bank_change` at 1.2 us turnaround, steady rows over 4 us | 181, worst 4.621 us | 2, worst 4.002 us |
 | `single_bank`, cap 12 | 4.12M, worst 3.243 us | 4.19M, worst 2.895 us |
 | `bank_change`, full-depth rows | 3.49M, worst 3.634 us | 3.72M, worst 3.160 us |
 | `credit_wrap` | 17.14M, worst 3.810 us | 17.14M, worst 2.618 us |
@@ -86,6 +88,10 @@ last 1000 rows: worst latency 3.902 us, 0 over 4 us
 turnaround 1.20 us, LINK_RTT 97: 17.02M rows/s from row 4400, 16M reached 4.028 us after the start
 full rate: worst latency 2.608 us at row 15204 over 36000 rows, 0 over 4.0 us
 ```
+
+The other top-level scenarios pass, except `switch_key_edge` ("timed out waiting for the first
+credit after the switch", 6 times) and `dropped_count` ("no row was waiting in the row FIFO at any
+switch"), which fail in the same way on main at 852170f.
 
 `make tb-link` passes with no change of expectation, and so do `make lint`, `make model-tests`
 (318 passed, 2 expected failures) and the 30 `tb/core` cases. The core testbench's reference now
@@ -118,7 +124,9 @@ top level), but its core is about 40 cycles faster than the RTL and it keeps 17.
 ## Open
 
 - One steady one-bank row of `one_bank_change` at 90 MHz ends at 4.022 us, so the target of no
-  steady row over 4 us is missed by one row. At 70 MHz 397 rows are over.
+  steady row over 4 us is missed by one row. With the host turnaround at 0.7 us instead of 0.95 us
+  14 rows are over (4.169 us), 9 of them in the last 1,000 rows, and at 1.2 us 2 (4.002 us). At
+  70 MHz 397 rows are over.
 - A host that sends its rows in batches can still defeat pacing. No bound on unused credits was
   added.
 - The model's core latency and the top level's rate at 1.2 us turnaround do not agree.
