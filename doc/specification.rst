@@ -256,8 +256,9 @@ T_w                      Moves spaced    ``credits_rate`` at 1.2 us    ``one_ban
 
 The design is the last row. It keeps the rate with 6% to spare, and one steady one-bank row ends
 22 ns over 4 us, which remains an open limit (section "XOR mapping and the open limit"). The rows
-over 4 us in these runs lie in the first 300 rows after the stream settles, and the last 1,000 rows
-of every run stayed within 4 us.
+over 4 us in these runs, all at 0.95 us turnaround, lie in the first 300 rows after the stream
+settles. With the design at 0.7 us turnaround 14 rows were over (worst 4.169 us), and at 1.2 us 2
+(worst 4.002 us), against 95 and 181 with the previous rule.
 
 Pacing
 ^^^^^^
