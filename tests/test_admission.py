@@ -105,3 +105,214 @@ def test_limit_check_catches_a_wrong_checkpoint():
     shifted = dict(line, link_rtt=line["link_rtt"] + 7)
     with pytest.raises(AssertionError):
         check_limit_line(shifted)
+
+
+# credit gate and the closed loop
+
+@pytest.mark.parametrize("window_ns, core_hz, cycles", [
+    (3100, 90e6, 279), (3100, 70e6, 217), (3100, 72e6, 223), (1630, 90e6, 146), (1630, 72e6, 117),
+    (1630, 70e6, 114), (1770, 90e6, 159), (1770, 72e6, 127), (1770, 70e6, 123)])
+def test_build_window(window_ns, core_hz, cycles):
+    assert admission.build_window_cycles(window_ns, core_hz) == cycles
+
+
+@pytest.mark.parametrize("core_hz, link_rtt, cycles", [(90e6, 75, 370), (72e6, 78, 341), (70e6, 0, 259)])
+def test_design_window(core_hz, link_rtt, cycles):
+    assert admission.CreditGate(admission.DESIGN, core_hz, link_rtt).window == cycles
+
+
+def gate_grants(rule, releases, cycles, head_ages=None, link_rtt=75):
+    """The gate and its grants as (cycle, W, C before the grant)."""
+    gate = admission.CreditGate(rule, 90e6, link_rtt)
+    released_at = collections.Counter()
+    for cycle, keys in releases:
+        released_at[cycle] += keys
+    grants = []
+    for cycle in range(cycles):
+        age = head_ages(cycle) if head_ages else 0
+        before = gate.outstanding - released_at[cycle]
+        if gate.step(released_at[cycle], age):
+            grants.append((cycle, gate.window_keys, before))
+    return gate, grants
+
+
+def check_today(rule, releases, cycles):
+    gate, grants = gate_grants(rule, releases, cycles)
+    replayed = replay_limit(releases, cycles, gate.window, rule.admission_cap)
+    granted = 0
+    grant_cycles = {cycle for cycle, _, _ in grants}
+    for cycle in range(cycles):
+        granted += cycle in grant_cycles
+        if granted != replayed[cycle][3]:
+            raise AssertionError(f"cycle {cycle}: {granted} granted, replayed {replayed[cycle][3]}")
+
+
+def steady_releases(cycles, every):
+    return [(cycle, 1) for cycle in range(0, cycles, every)]
+
+
+def test_gate_without_options_is_today():
+    check_today(admission.TODAY, steady_releases(3000, 7), 3000)
+    check_today(admission.Rule(admission_cap=10), steady_releases(3000, 3), 3000)
+
+
+def test_gate_check_catches_pacing():
+    with pytest.raises(AssertionError):
+        check_today(admission.DESIGN, steady_releases(3000, 7), 3000)
+
+
+def check_spacing(rule, releases, cycles=4000, link_rtt=75):
+    """The steps 2 max(8, W) summed from the cycle after a grant reach the window at every grant
+    made with C at the floor or above after the cycle's releases. W is taken before the
+    releases of the cycle."""
+    gate = admission.CreditGate(rule, 90e6, link_rtt)
+    released_at = collections.Counter()
+    for cycle, keys in releases:
+        released_at[cycle] += keys
+    steps = 1 << 20
+    paced = 0
+    for cycle in range(cycles):
+        steps += 2 * max(FLOOR, gate.window_keys)
+        if gate.step(released_at[cycle]):
+            if gate.outstanding - 1 >= FLOOR:
+                paced += 1
+                if steps < gate.window:
+                    raise AssertionError(f"grant at {cycle} after steps of {steps}, window {gate.window}")
+            steps = 0
+    return paced
+
+
+@pytest.mark.parametrize("every", [6, 12, 40])
+def test_pacing_spaces_grants(every):
+    releases = steady_releases(4000, every) + [(2000, 20)]
+    assert check_spacing(admission.DESIGN, releases) > 10
+
+
+def test_spacing_check_accepts_grants_while_w_falls():
+    """Releases every 2 cycles stop, W falls while old releases leave the window, and a grant
+    6 cycles after the last is legal although N / (2 max(8, W)) is 7."""
+    releases = [(cycle, 1) for cycle in range(10, 57, 2)] + [(cycle, 1) for cycle in range(347, 394, 2)]
+    assert check_spacing(admission.PACED, releases, cycles=600) > 0
+
+
+def test_spacing_check_catches_an_unpaced_rule():
+    with pytest.raises(AssertionError):
+        check_spacing(admission.TODAY, steady_releases(4000, 12) + [(2000, 20)])
+
+
+def check_status_gap(rule, gap):
+    """Status frames start at least gap words apart, except the first credit of the epoch and the
+    frame that repeats it."""
+    result = admission.run_loop(1500, 90e6, 0.95e-6, rule)
+    starts = result.status_frames
+    assert len(starts) > 100, len(starts)
+    close = [(earlier, later) for earlier, later in zip(starts, starts[1:]) if later - earlier < gap]
+    if len(close) > 2:
+        raise AssertionError(f"{len(close)} status frames within {gap} words of the last, "
+                             f"first at word {close[0][1]}")
+
+
+def test_status_frames_are_paced():
+    check_status_gap(admission.DESIGN, admission.STATUS_GAP)
+
+
+@pytest.mark.parametrize("transmitter", [admission.PREVIOUS_TRANSMITTER,
+                                         admission.CREDIT_GAP_TRANSMITTER])
+def test_status_gap_check_catches_unpaced_news(transmitter):
+    with pytest.raises(AssertionError):
+        check_status_gap(admission.Rule(window_ns=1770, window_cycles=136, pace=2,
+                                        transmitter=transmitter), admission.STATUS_GAP)
+
+
+def check_age_gate(rule, limit_cycles):
+    """No grant while the head row is at least the limit old, and grants resume below it."""
+    old = lambda cycle: limit_cycles if cycle < 200 else limit_cycles - 1
+    _, grants = gate_grants(rule, [], 400, head_ages=old)
+    cycles = [cycle for cycle, _, _ in grants]
+    if any(cycle < 200 for cycle in cycles):
+        raise AssertionError(f"granted at {cycles[0]} with the head row {limit_cycles} cycles old")
+    assert cycles and cycles[0] == 200, cycles
+
+
+def test_age_gate():
+    rule = admission.Rule(age_ns=2100)
+    assert rule.age_cycles(90e6) == 189
+    check_age_gate(rule, 189)
+
+
+def test_age_check_catches_a_rule_without_the_gate():
+    with pytest.raises(AssertionError):
+        check_age_gate(admission.TODAY, 189)
+
+
+def check_one_bank_tail(rule, core_hz, hot_reads, seeds=(1,)):
+    for seed in seeds:
+        total, over, worst, rate = admission.one_bank_tail(rule, core_hz, hot_reads, seed=seed)
+        assert total == 1000 and rate > 2e6, (total, rate)
+        if over:
+            raise AssertionError(f"seed {seed}: {over} of {total} one-bank rows over 4 us, "
+                                 f"worst {worst * 1e6:.3f} us")
+
+
+def check_uniform_rate(rule, core_hz):
+    for turnaround in admission.TURNAROUNDS:
+        rate, worst, _ = admission.uniform_rate(rule, core_hz, turnaround)
+        if rate < 16e6:
+            raise AssertionError(f"{rate / 1e6:.2f}M rows/s at {turnaround * 1e6:.2f} us turnaround")
+        assert worst < admission.LATENCY_BOUND
+
+
+def test_calibration_today_keeps_the_rate_at_90_mhz():
+    check_uniform_rate(admission.TODAY, 90e6)
+
+
+@pytest.mark.parametrize("hot_reads", [2, 3])
+def test_calibration_today_leaves_the_one_bank_tail_open(hot_reads):
+    with pytest.raises(AssertionError):
+        check_one_bank_tail(admission.TODAY, 90e6, hot_reads, seeds=(3,))
+
+
+def test_today_misses_the_rate_at_72_mhz():
+    with pytest.raises(AssertionError):
+        check_uniform_rate(admission.TODAY, 72e6)
+
+
+def test_design_bounds_the_one_bank_tail_at_90_mhz():
+    check_one_bank_tail(admission.DESIGN, 90e6, 3, seeds=(1, 2, 3))
+
+
+@pytest.mark.xfail(strict=True, reason="with the window that keeps the rate at 1.2 us turnaround, "
+                                       "some rows of 8 one-bank reads end up to 0.14 us over 4 us, "
+                                       "an open limit")
+def test_design_bounds_the_one_bank_tail_of_8_reads_at_90_mhz():
+    check_one_bank_tail(admission.DESIGN, 90e6, 2, seeds=(1, 2, 3))
+
+
+def check_uniform_latency(rule, bound):
+    for turnaround in admission.TURNAROUNDS:
+        _, worst, _ = admission.uniform_rate(rule, 90e6, turnaround)
+        if worst > bound:
+            raise AssertionError(f"{worst * 1e6:.3f} us at {turnaround * 1e6:.2f} us turnaround")
+
+
+def test_status_gap_keeps_uniform_keys_within_3_us():
+    check_uniform_latency(admission.DESIGN, 3e-6)
+
+
+def test_uniform_latency_check_catches_the_previous_transmitter():
+    with pytest.raises(AssertionError):
+        check_uniform_latency(admission.PACED, 3e-6)
+
+
+def test_design_keeps_the_rate_at_90_mhz():
+    check_uniform_rate(admission.DESIGN, 90e6)
+
+
+def test_design_keeps_the_rate_at_72_mhz():
+    check_uniform_rate(admission.DESIGN, 72e6)
+
+
+@pytest.mark.xfail(strict=True, reason="at a 72 MHz core some one-bank rows end up to 0.16 us "
+                                       "over 4 us, an open limit")
+def test_design_bounds_the_one_bank_tail_at_72_mhz():
+    check_one_bank_tail(admission.DESIGN, 72e6, 2, seeds=(1, 2, 3))

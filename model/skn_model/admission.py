@@ -1,9 +1,12 @@
 """Credit admission of the card, counted in core cycles.
 
-Within one core cycle the model first counts the keys released in that cycle
-(into the window and into C), then compares C with the limit, and grants at
-most one credit. Use this order when comparing with the RTL cycle by cycle.
+Within one core cycle the model first raises the pace level with the window
+count as it stood, then counts the keys released in that cycle (into the window
+and into C), then compares C with the limit and the floor, and grants at most
+one credit. Use this order when comparing with the RTL cycle by cycle.
 """
+import heapq
+import random
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -154,3 +157,532 @@ def simulate(demands: list[int], cycles: int, core_hz: float = 90e6,
     outcome.arrivals = outcome.arrivals[:done]
     outcome.releases = outcome.releases[:done]
     return outcome
+
+
+# cycle model of the credit loop
+
+LINK_WORD_HZ = 600e6 / 7
+RX_WORD_BYTES = 14
+TX_WORD_BYTES = 7
+FRAME_OVERHEAD = 12
+ROW_BYTES = 68
+KEY_BYTES = 18
+ROWS_PER_FRAME = 8
+
+RX_PIPELINE_SECONDS = 0.10e-6
+PARSER_INTERVAL = 4
+PARSER_CYCLES = 8
+TABLE_CYCLES = 21
+LANES = 12
+CONTEXTS = 16
+PORT_LANES = 3
+BANKS = 32
+GROUP_BANKS = 8
+PROBES = 7
+LOOP_CYCLES = 9
+REPLAY_CYCLES = 3
+RESULT_CYCLES = 2
+PACKER_INTERVAL = 2
+PACKER_CYCLES = 5
+REORDER_SLOTS = 128
+LOOKUPS_PER_ROW = 4
+HOT_READS = 3
+CROSSING_WORDS = 3
+STATUS_WORDS = 2
+WAITING = float("inf")
+
+# transmitter, in tx words
+CREDIT_CROSSING_WORDS = 4
+ACK_CROSSING_WORDS = 6
+OUTPUT_WORDS = 5
+REPLAY_SLOTS = 16
+STATUS_INTERVAL = 64
+STATUS_GAP = 12
+
+RECEIVE_EXTRA = 0.0
+TRANSMIT_EXTRA = 0.0
+LATENCY_BOUND = 4e-6
+CARD_SHARE = 0.38e-6
+
+
+def build_window_cycles(window_ns: float, core_hz: float) -> int:
+    """WINDOW_NS in core cycles, rounded down as the build does."""
+    return int(window_ns * core_hz / 1e9 + 1e-9)
+
+
+def host_link_rtt(turnaround: float, core_hz: float, card_share: float = CARD_SHARE) -> int:
+    """LINK_RTT as the host sets it: T_out less 0.5 us."""
+    return max(0, round((card_share + turnaround - 0.5e-6) * core_hz))
+
+
+def row_frame_words(rows: int) -> int:
+    return -(-(FRAME_OVERHEAD + ROW_BYTES * rows) // RX_WORD_BYTES)
+
+
+def key_frame_words(keys: int) -> int:
+    return -(-(FRAME_OVERHEAD + KEY_BYTES * keys) // TX_WORD_BYTES)
+
+
+@dataclass(frozen=True)
+class Transmitter:
+    """Status frames of the transmitter.
+
+    A credit move sends a status frame once status_gap words have passed since the last one
+    started, and at once with a gap of 0, and so does an ack move with ack_gap. The reported
+    totals are taken at the header, after the sender has decided on the unit that follows, so
+    news that may go at once is sent twice.
+    """
+    status_gap: int = STATUS_GAP
+    ack_gap: int = STATUS_GAP
+
+
+PREVIOUS_TRANSMITTER = Transmitter(status_gap=0, ack_gap=0)
+CREDIT_GAP_TRANSMITTER = Transmitter(ack_gap=0)
+PACED_TRANSMITTER = Transmitter()
+
+
+@dataclass(frozen=True)
+class Rule:
+    """C < min(112, cap, max(8, W)), W over window_ns plus window_cycles plus LINK_RTT.
+
+    pace spaces grants above the floor to pace times the rate of keys in the window, and
+    near_pace replaces it while C is near_share x W or more. age_ns stops grants while the head
+    row is that old, or with old_share lowers the limit to old_share x W instead.
+    """
+    window_ns: float = 3100
+    window_cycles: int = 0
+    pace: float = 0
+    near_share: float = 0
+    near_pace: float = 0
+    age_ns: float | None = None
+    old_share: float = 0
+    admission_cap: int = CREDIT_CAP
+    transmitter: Transmitter = PREVIOUS_TRANSMITTER
+
+    def age_cycles(self, core_hz: float) -> int | None:
+        return None if self.age_ns is None else build_window_cycles(self.age_ns, core_hz)
+
+
+TODAY = Rule()
+PACED = Rule(window_ns=1630, window_cycles=132, pace=2)
+DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER)
+
+
+class CreditGate:
+    """The credit limit of a rule, stepped in core cycles.
+
+    Pacing keeps a level that rises by pace x max(8, W) each cycle up to the window length and
+    is emptied by a grant, so grants above the floor come at most pace times as fast as keys
+    left in the window. The level rises with W as it stood before the cycle's releases, which
+    keeps the late release out of its adder in the RTL.
+    """
+
+    def __init__(self, rule: Rule, core_hz: float, link_rtt: int):
+        self.rule = rule
+        self.window = build_window_cycles(rule.window_ns, core_hz) + rule.window_cycles + link_rtt
+        self.age_limit = rule.age_cycles(core_hz)
+        self.history = deque([0] * self.window, maxlen=self.window)
+        self.window_keys = 0
+        self.granted = 0
+        self.released = 0
+        self.pace_level = self.window
+
+    @property
+    def outstanding(self) -> int:
+        return self.granted - self.released
+
+    def limit(self) -> int:
+        return min(CREDIT_CAP, self.rule.admission_cap, max(CREDIT_FLOOR, self.window_keys))
+
+    def step(self, released: int = 0, head_age: int = 0) -> bool:
+        """Advance one core cycle and return whether a credit is granted in it."""
+        if self.rule.pace:
+            pace = self.rule.pace
+            if self.rule.near_share and self.outstanding >= self.rule.near_share * self.window_keys:
+                pace = self.rule.near_pace
+            self.pace_level = min(self.window, self.pace_level + pace * max(CREDIT_FLOOR, self.window_keys))
+        self.window_keys += released - self.history[0]
+        self.history.append(released)
+        self.released += released
+        young = self.age_limit is None or head_age < self.age_limit
+        if not young and self.rule.old_share:
+            young = self.outstanding < max(CREDIT_FLOOR, int(self.window_keys * self.rule.old_share))
+        paced = (not self.rule.pace or self.outstanding < CREDIT_FLOOR
+                 or self.pace_level >= self.window)
+        grant = self.outstanding < self.limit() and young and paced
+        if grant:
+            self.granted += 1
+            self.pace_level = 0
+        return grant
+
+
+@dataclass
+class LoopResult:
+    core_hz: float
+    turnaround: float
+    rule: Rule
+    first_word: list[float] = field(default_factory=list)
+    keyed: list[float] = field(default_factory=list)
+    core_cycles: list[int] = field(default_factory=list)
+    one_bank: list[bool] = field(default_factory=list)
+    largest_credit_count: int = 0
+    status_frames: list[int] = field(default_factory=list)
+    largest_head_age: int = 0
+
+    def latencies(self) -> list[float]:
+        return [end - start for start, end in zip(self.first_word, self.keyed)]
+
+    def rate(self, first: int, last: int) -> float:
+        """Rows a second keyed between rows first and last."""
+        last = min(last, len(self.keyed)) - 1
+        if last <= first:
+            return 0.0
+        return (last - first) / (self.keyed[last] - self.keyed[first])
+
+    def over(self, first: int = 0, last: int | None = None,
+             bound: float = LATENCY_BOUND) -> tuple[int, int, float]:
+        """(rows, rows over the bound, worst latency) over rows first to last."""
+        spans = self.latencies()[first:last]
+        return len(spans), sum(1 for span in spans if span > bound), max(spans, default=0.0)
+
+
+def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
+             rule: Rule = TODAY, one_bank_from: int | None = None, seed: int = 1,
+             link_rtt: int | None = None, receive_extra: float = RECEIVE_EXTRA,
+             transmit_extra: float = TRANSMIT_EXTRA, hot_reads: int = HOT_READS,
+             arbiter: str = "queued", card_share: float = CARD_SHARE) -> LoopResult:
+    """Closed credit loop of host, link, core and transmitter, stepped in core cycles.
+
+    The host always has rows and sends a frame of min(8, credits) rows whenever the receive link
+    is free. Each lookup makes 9 probes through the lanes and the two-level arbiter. From row
+    one_bank_from on, 3 probes of every lookup read bank 0 and the rest other banks, so a row
+    takes 12 reads of one bank. Times in the result are in seconds.
+    """
+    rng = random.Random(seed)
+    word = core_hz / LINK_WORD_HZ
+    rx_pipeline = (RX_PIPELINE_SECONDS + receive_extra) * core_hz
+    tx_pipeline = transmit_extra * core_hz
+    if link_rtt is None:
+        link_rtt = host_link_rtt(turnaround, core_hz, card_share)
+    gate = CreditGate(rule, core_hz, link_rtt)
+    turnaround_cycles = turnaround * core_hz
+    result = LoopResult(core_hz, turnaround, rule)
+
+    # host and receive link
+    credit_arrivals = []
+    host_credits_held = 0
+    rx_free = 0.0
+    sent = 0
+    row_fifo = deque()
+
+    # core
+    parser_free = 0
+    reorder = deque()
+    lookups_waiting = []
+    busy_contexts = 0
+    lanes = [[] for _ in range(LANES)]
+    port_pointer = [[0] * (LANES // PORT_LANES) for _ in range(BANKS // GROUP_BANKS)]
+    bank_pointer = [0] * BANKS
+    queued = arbiter == "queued"
+    bank_queues = [deque() for _ in range(BANKS)]
+    pending_lookups = {}
+    row_done_at = {}
+    release_free = 0
+    key_events = []
+
+    # transmitter
+    transmitter = rule.transmitter
+    key_fifo = deque()
+    credit_moves = deque()
+    ack_moves = deque()
+    credit_tx = ack_tx = 0
+    reported_total = reported_ack = 0
+    header_updates = deque()
+    credit_total_sent = 0
+    tx_word = 0
+    unit_last = 0
+    status_start = 0
+    build_idle_from = 0
+    built_frames = deque()
+    slots_used = 0
+    slot_frees = []
+    acks_owed = deque()
+    frames_received = 0
+
+    cycle = 0
+    keyed_rows = 0
+    result.first_word = [0.0] * rows
+    result.keyed = [0.0] * rows
+    result.core_cycles = [0] * rows
+    result.one_bank = [one_bank_from is not None and row >= one_bank_from for row in range(rows)]
+    allocated_at = [0] * rows
+    next_allocate = 0
+
+    while keyed_rows < rows:
+        # keys into the key fifo
+        released_now = 0
+        while key_events and key_events[0][0] <= cycle:
+            _, row = heapq.heappop(key_events)
+            released_now += 1
+            key_fifo.append((cycle + CROSSING_WORDS * word, row))
+            result.core_cycles[row] = cycle - allocated_at[row]
+
+        # admission
+        head_age = cycle - allocated_at[reorder[0]] if reorder else 0
+        result.largest_head_age = max(result.largest_head_age, head_age)
+        if gate.step(released_now, head_age):
+            credit_moves.append((cycle + CREDIT_CROSSING_WORDS * word, gate.granted))
+        result.largest_credit_count = max(result.largest_credit_count, gate.outstanding)
+
+        # transmitter, a word at a time: the builder frames the keys waiting into a replay slot,
+        # the sender chooses a status frame, the next built frame or an idle word
+        while tx_word * word <= cycle:
+            now = tx_word * word
+            while credit_moves and credit_moves[0][0] <= now:
+                credit_tx = credit_moves.popleft()[1]
+            while ack_moves and ack_moves[0][0] <= now:
+                ack_tx = ack_moves.popleft()[1]
+            while slot_frees and slot_frees[0] <= now:
+                heapq.heappop(slot_frees)
+                slots_used -= 1
+
+            if tx_word >= build_idle_from and slots_used < REPLAY_SLOTS:
+                ready = 0
+                while ready < len(key_fifo) and ready < ROWS_PER_FRAME and key_fifo[ready][0] <= now:
+                    ready += 1
+                if ready:
+                    words = key_frame_words(ready)
+                    built_frames.append((tx_word + 1, words, [key_fifo.popleft()[1] for _ in range(ready)]))
+                    build_idle_from = tx_word + words + 1
+                    slots_used += 1
+
+            if tx_word == unit_last:
+                since = min(127, tx_word - status_start)
+                first_credit = credit_tx != reported_total and reported_total == 0
+                credit_news = credit_tx != reported_total and since >= transmitter.status_gap - 1
+                ack_news = ack_tx != reported_ack and since >= transmitter.ack_gap - 1
+                due = since >= STATUS_INTERVAL - 4
+                if first_credit or credit_news or ack_news or due:
+                    result.status_frames.append(tx_word + 1)
+                    status_start = tx_word + 1
+                    unit_last = tx_word + STATUS_WORDS
+                    header_updates.append(tx_word + 2)
+                elif built_frames and built_frames[0][0] < tx_word:
+                    _, words, frame_rows = built_frames.popleft()
+                    unit_last = tx_word + words
+                    arrive = (unit_last + OUTPUT_WORDS + 1) * word + tx_pipeline
+                    for row in frame_rows:
+                        result.keyed[row] = arrive / core_hz
+                    keyed_rows += len(frame_rows)
+                    acks_owed.append(arrive)
+                else:
+                    unit_last = tx_word + 1
+
+            if header_updates and header_updates[0] == tx_word:
+                header_updates.popleft()
+                reported_total, reported_ack = credit_tx, ack_tx
+                if reported_total != credit_total_sent:
+                    heapq.heappush(credit_arrivals, ((tx_word + OUTPUT_WORDS + 1) * word + tx_pipeline
+                                                     + turnaround_cycles, reported_total - credit_total_sent))
+                    credit_total_sent = reported_total
+            tx_word += 1
+
+        # host: a row frame when it holds credits, else an acknowledgement alone
+        while credit_arrivals and credit_arrivals[0][0] <= cycle:
+            host_credits_held += heapq.heappop(credit_arrivals)[1]
+        if rx_free <= cycle:
+            start = rx_free if rx_free > cycle - word else float(cycle)
+            if host_credits_held and sent < rows:
+                count = min(ROWS_PER_FRAME, host_credits_held, rows - sent)
+                for index in range(count):
+                    result.first_word[sent + index] = (
+                        start + ((8 + ROW_BYTES * index) // RX_WORD_BYTES) * word) / core_hz
+                end = start + row_frame_words(count) * word
+                arrive = end + word + rx_pipeline
+                for index in range(count):
+                    row_fifo.append((arrive, sent + index))
+                sent += count
+                host_credits_held -= count
+                rx_free = end
+                frames_received += 1
+                ack_moves.append((end + ACK_CROSSING_WORDS * word, frames_received))
+                while acks_owed and acks_owed[0] <= start:
+                    acks_owed.popleft()
+                    heapq.heappush(slot_frees, end + ACK_CROSSING_WORDS * word)
+            elif acks_owed and acks_owed[0] <= cycle:
+                end = start + word
+                rx_free = end
+                while acks_owed and acks_owed[0] <= cycle:
+                    acks_owed.popleft()
+                    heapq.heappush(slot_frees, end + ACK_CROSSING_WORDS * word)
+
+        # parser and top table
+        if (row_fifo and row_fifo[0][0] <= cycle and cycle >= parser_free
+                and len(reorder) < REORDER_SLOTS
+                and busy_contexts + len(lookups_waiting) + LOOKUPS_PER_ROW <= LANES * CONTEXTS):
+            _, row = row_fifo.popleft()
+            assert row == next_allocate
+            next_allocate += 1
+            allocated_at[row] = cycle
+            reorder.append(row)
+            parser_free = cycle + PARSER_INTERVAL
+            pending_lookups[row] = LOOKUPS_PER_ROW
+            for lookup in range(LOOKUPS_PER_ROW):
+                if result.one_bank[row]:
+                    hot = set(rng.sample(range(PROBES), hot_reads))
+                    banks = [0 if probe in hot else rng.randrange(1, BANKS) for probe in range(PROBES)]
+                else:
+                    banks = [rng.randrange(BANKS) for _ in range(PROBES)]
+                heapq.heappush(lookups_waiting,
+                               (cycle + PARSER_CYCLES + TABLE_CYCLES + lookup, row, banks))
+
+        # dispatch, one lookup a cycle to the lane with most free contexts
+        if lookups_waiting and lookups_waiting[0][0] <= cycle:
+            lane = min(range(LANES), key=lambda index: (len(lanes[index]), (index - cycle) % LANES))
+            if len(lanes[lane]) < CONTEXTS:
+                _, row, banks = heapq.heappop(lookups_waiting)
+                lanes[lane].append([cycle + 1, row, banks, 0])
+                busy_contexts += 1
+
+        # lanes offer their oldest ready context
+        offers = {}
+        for lane, contexts in enumerate(lanes):
+            for context in contexts:
+                if context[0] <= cycle:
+                    bank = context[2][context[3]]
+                    if queued:
+                        context[0] = WAITING
+                        bank_queues[bank].append((lane, context))
+                    else:
+                        offers.setdefault((bank // GROUP_BANKS, lane // PORT_LANES), []).append(
+                            (lane, context, bank))
+                    break
+
+        # port stage, then bank stage
+        granted_now = []
+        if queued:
+            for queue in bank_queues:
+                if queue:
+                    granted_now.append(queue.popleft())
+        bank_offers = {}
+        for (group, port), candidates in offers.items():
+            pointer = port_pointer[group][port]
+            candidates.sort(key=lambda item: (item[0] - port * PORT_LANES - pointer) % PORT_LANES)
+            winner = candidates[0]
+            bank_offers.setdefault(winner[2], []).append((port, winner))
+            for lane, context, _ in candidates[1:]:
+                context[0] = cycle + REPLAY_CYCLES
+        for bank, candidates in bank_offers.items():
+            pointer = bank_pointer[bank]
+            candidates.sort(key=lambda item: (item[0] - pointer) % (LANES // PORT_LANES))
+            port, (lane, context, _) = candidates[0]
+            bank_pointer[bank] = (port + 1) % (LANES // PORT_LANES)
+            port_pointer[bank // GROUP_BANKS][port] = (lane - port * PORT_LANES + 1) % PORT_LANES
+            granted_now.append((lane, context))
+            for _, (other_lane, other, _) in candidates[1:]:
+                other[0] = cycle + REPLAY_CYCLES
+
+        # probe results
+        for lane, context in granted_now:
+            context[3] += 1
+            context[0] = cycle + LOOP_CYCLES
+            if context[3] == PROBES:
+                lanes[lane].remove(context)
+                busy_contexts -= 1
+                row = context[1]
+                pending_lookups[row] -= 1
+                if pending_lookups[row] == 0:
+                    del pending_lookups[row]
+                    row_done_at[row] = cycle + LOOP_CYCLES + RESULT_CYCLES
+
+        # release in order
+        if reorder and cycle >= release_free and row_done_at.get(reorder[0], cycle + 1) <= cycle:
+            row = reorder.popleft()
+            del row_done_at[row]
+            release_free = cycle + PACKER_INTERVAL
+            heapq.heappush(key_events, (cycle + PACKER_CYCLES, row))
+
+        cycle += 1
+
+    return result
+
+
+TURNAROUNDS = (0.7e-6, 0.95e-6, 1.2e-6)
+
+
+def one_bank_tail(rule: Rule, core_hz: float, hot_reads: int, rows: int = 1000,
+                  arbiter: str = "queued", seed: int = 1) -> tuple[int, int, float, float]:
+    """(rows, rows over 4 us, worst latency, rate) of the last rows of a steady one-bank stream."""
+    result = run_loop(2000 + 2 * rows, core_hz=core_hz, one_bank_from=2000, rule=rule,
+                      hot_reads=hot_reads, arbiter=arbiter, seed=seed)
+    total, over, worst = result.over(2000 + rows)
+    return total, over, worst, result.rate(2000 + rows, 2000 + 2 * rows)
+
+
+def uniform_rate(rule: Rule, core_hz: float, turnaround: float, rows: int = 3000,
+                 arbiter: str = "queued", seed: int = 1) -> tuple[float, float, int]:
+    """(rate, worst latency, largest C) of uniform keys after the first fifth of the rows."""
+    result = run_loop(rows, core_hz=core_hz, turnaround=turnaround, rule=rule, arbiter=arbiter,
+                      seed=seed)
+    return result.rate(rows // 5, rows), result.over(rows // 5)[2], result.largest_credit_count
+
+
+def transient(rule: Rule, core_hz: float, hot_reads: int, seed: int = 1) -> float:
+    """Worst latency of the 200 rows after a change from uniform keys to a one-bank stream."""
+    result = run_loop(2400, core_hz=core_hz, one_bank_from=2000, rule=rule,
+                      hot_reads=hot_reads, seed=seed)
+    return result.over(2000, 2200)[2]
+
+
+def evaluate(job: tuple[str, Rule, float, int]) -> tuple[str, float, list, float, list]:
+    name, rule, core_hz, seed = job
+    tails = [one_bank_tail(rule, core_hz, hot_reads, seed=seed) for hot_reads in (2, 3)]
+    uniform = [uniform_rate(rule, core_hz, turnaround, seed=seed) for turnaround in TURNAROUNDS]
+    changes = [transient(rule, core_hz, hot_reads, seed=seed) for hot_reads in (2, 3)]
+    return (name, core_hz, tails, min(item[0] for item in uniform), changes,
+            max(item[1] for item in uniform), max(item[2] for item in uniform))
+
+
+def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6), seeds: int = 8) -> list[str]:
+    """One line per rule and clock: one-bank rows over 4 us and worst latency at 8 and 12 reads
+    a row, over all seeds, the lowest uniform rate of the three turnarounds, the worst latency
+    after a change to each stream, and the worst uniform latency and largest C."""
+    from multiprocessing import Pool
+
+    jobs = [(name, rule, core_hz, seed) for name, rule in rules.items()
+            for core_hz in clocks for seed in range(1, seeds + 1)]
+    with Pool() as pool:
+        results = pool.map(evaluate, jobs)
+    lines = []
+    for name in rules:
+        for core_hz in clocks:
+            mine = [result for result in results if result[0] == name and result[1] == core_hz]
+            cells = [name, f"{core_hz / 1e6:g} MHz"]
+            for index in (0, 1):
+                over = sum(result[2][index][1] for result in mine)
+                total = sum(result[2][index][0] for result in mine)
+                worst = max(result[2][index][2] for result in mine)
+                cells.append(f"{over} of {total}, {worst * 1e6:.3f} us")
+            cells.append(f"{min(result[3] for result in mine) / 1e6:.2f}M")
+            for index in (0, 1):
+                cells.append(f"{max(result[4][index] for result in mine) * 1e6:.2f} us")
+            cells.append(f"{max(result[5] for result in mine) * 1e6:.3f} us")
+            cells.append(f"C {max(result[6] for result in mine)}")
+            lines.append(" | ".join(cells))
+    return lines
+
+
+if __name__ == "__main__":
+    candidates = {
+        "previous, 3,100 ns": TODAY,
+        "paced, 1,630 ns + 132 cycles": PACED,
+        "paced, status gap of 12 words for credits": Rule(window_ns=1630, window_cycles=132, pace=2,
+                                                          transmitter=CREDIT_GAP_TRANSMITTER),
+        "paced, status gap of 12 words": Rule(window_ns=1630, window_cycles=132, pace=2,
+                                              transmitter=PACED_TRANSMITTER),
+        "design, status gap for credits only": Rule(window_ns=1770, window_cycles=136, pace=2,
+                                                    transmitter=CREDIT_GAP_TRANSMITTER),
+        "design": DESIGN,
+    }
+    for line in compare(candidates):
+        print(line)
