@@ -34,8 +34,9 @@ at ce48b63 seed 1, sdram 92.85 MHz (60.36 at 471799b), ctrl 66.70 and core 58.33
 lanes blue, store banks and return buses red, top table orange, search write, scrub and dispatch
 purple, parser, reorder buffer and packers green, link receiver cyan, link transmitter teal, sdram
 brown, control pink, clocks and top level grey. The twelve lanes, about 40,000 cells, fill every
-part of the die that the other units leave. The sdram domain, spread over the whole die at 471799b,
-stays within the top band that the new region gives it.
+part of the die that the other units leave. Most of the sdram domain sits along the top edge, but
+part of it is still at the bottom left beside the receiver's upload FIFO, since this tree had no
+placement region for it (the region came in at 150f8f3).
 
 ## What followed
 
