@@ -105,6 +105,7 @@ module admission
   logic [13:0] pace_step;
   logic [14:0] pace_sum;
   logic        pace_full;
+  logic        grant;
 
   assign pace_step = {(pace_window < 13'(CREDIT_FLOOR) ? 13'(CREDIT_FLOOR) : pace_window), 1'b0};
   assign pace_sum  = 15'(pace_level) + 15'(pace_step);
@@ -131,7 +132,7 @@ module admission
   logic [12:0] window_plus;
   logic [6:0]  limit_none, limit_one;
   logic [7:0]  outstanding_less;
-  logic        grant_none, grant_one, grant_kept, grant;
+  logic        grant_none, grant_one, grant_kept;
   logic        paced;
 
   function automatic logic [6:0] limit_of(input logic [12:0] window, input logic [6:0] cap);
