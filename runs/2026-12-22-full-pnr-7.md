@@ -12,7 +12,7 @@ still that of 471799b.
 
 The four placements took about 20 minutes. Router1 was stopped after about 1,850 s on every seed,
 with 50,877 to 72,287 arcs still to route, because the search loop change and the transmit status
-pacing had landed by then and a run of the newer tree (80d0124) was started in its place. The
+pacing had landed by then and a run of the newer tree was started in its place. The
 machine's load was 43 to 51 from other jobs over the routing, so the router ran at about a third of
 its usual speed. No figure below is a routed figure.
 
@@ -40,6 +40,6 @@ placement region for it (the region came in at 150f8f3).
 
 ## What followed
 
-The tree of 80d0124 (search loop with the registered port stage and the lane choice a cycle ahead,
+The tree of b55872c (search loop with the registered port stage and the lane choice a cycle ahead,
 the sdram region, the status pacing and the paced admission rule) was placed and routed next, on
 the same four seeds.
