@@ -14,7 +14,7 @@ module ctrl_schema_check
   output logic [1:0]       status,
   output logic [10:0]      total,
 
-  // accepted schema, written one column a cycle after the check
+  // accepted schema, written one column a cycle at the end of the check
   output logic             write_enable,
   output logic [2:0]       write_index,
   output column_t          write_column,
@@ -34,129 +34,207 @@ module ctrl_schema_check
     return result;
   endfunction
 
-  // two passes over the columns, the second only for an accepted schema
+  // The columns pass twice through a four-stage pipeline (fetch, decode, measure, sum), the
+  // second time only for an accepted schema, and the verdict takes two cycles between the
+  // passes. The staged registers cannot change meanwhile, because the register bus waits for
+  // the check.
+  logic        issuing;
   logic        second_pass;
   logic [2:0]  index;
+
+  // fetch
+  logic        fetch_valid, fetch_pass;
+  logic [2:0]  fetch_index;
+  logic [19:0] fetched;
+
+  always_ff @(posedge clk) begin
+    fetch_index <= index;
+    fetch_pass  <= second_pass;
+    fetched     <= column[index];
+  end
+
+  // decode
   logic        active;
-  logic        bad;
   logic [2:0]  strings;
 
-  wire [19:0] current    = column[index];
-  wire [1:0]  kind       = current[1:0];
-  wire [6:0]  width      = current[11:5];
-  wire [5:0]  offset     = current[17:12];
-  wire [1:0]  dictionary = current[19:18];
-  wire        live       = active && kind != KIND_NONE;
-  wire        is_string  = kind == KIND_STRING;
+  wire [1:0]  fetched_kind = fetched[1:0];
+  wire        fetched_live = active && fetched_kind != KIND_NONE;
+  wire        fetched_string = fetched_kind == KIND_STRING;
 
-  // a fifth string column has no STRING_MAX and counts as zero bits
-  wire [13:0] maximum = strings < 3'd4 ? string_max[strings[1:0]] : 14'd0;
-  wire [6:0]  value_bits = is_string ? 7'(bit_length(maximum)) : width;
-  wire        field_bad = is_string ? strings == 3'd4 || maximum == 14'd0 || offset > 6'd48
-                                    : width == 7'd0 || width > 7'd64 || offset > 6'd56;
+  logic        decode_valid, decode_pass, decode_live, decode_string, decode_fifth, decode_empty;
+  logic [2:0]  decode_index;
+  logic [13:0] decode_maximum;
+  logic [19:0] decoded;
+
+  always_ff @(posedge clk) begin
+    decode_index   <= fetch_index;
+    decode_pass    <= fetch_pass;
+    decode_live    <= fetched_live;
+    decode_string  <= fetched_string;
+    decode_fifth   <= strings == 3'd4;
+    decode_empty   <= fetch_index == 3'd0 && fetched_kind == KIND_NONE;
+    // a fifth string column has no STRING_MAX and counts as zero bits
+    decode_maximum <= strings < 3'd4 ? string_max[strings[1:0]] : 14'd0;
+    decoded        <= fetched;
+  end
+
+  // measure
+  wire [1:0]  kind       = decoded[1:0];
+  wire [6:0]  width      = decoded[11:5];
+  wire [5:0]  offset     = decoded[17:12];
+  wire [1:0]  dictionary = decoded[19:18];
+
+  wire [6:0]  value_bits = decode_string ? 7'(bit_length(decode_maximum)) : width;
+  wire        field_bad  = decode_string ? decode_fifth || decode_maximum == 14'd0 || offset > 6'd48
+                                         : width == 7'd0 || width > 7'd64 || offset > 6'd56;
 
   column_t converted;
 
   always_comb begin
     converted = '0;
-    if (live) begin
+    if (decode_live) begin
       converted.kind        = column_kind_t'(kind);
-      converted.descending  = current[2];
-      converted.nullable    = current[3];
-      converted.nulls_first = current[4];
+      converted.descending  = decoded[2];
+      converted.nullable    = decoded[3];
+      converted.nulls_first = decoded[4];
       converted.width       = width;
       converted.offset      = offset;
       converted.dictionary  = dictionary;
-      converted.max_size    = is_string ? maximum : 14'd0;
+      converted.max_size    = decode_string ? decode_maximum : 14'd0;
     end
   end
 
-  logic [10:0]      total_sum;
-  logic [3:0][13:0] limit_sum;
+  logic        measure_valid, measure_pass, measure_last, measure_bad, measure_limits;
+  logic [2:0]  measure_index;
+  logic [7:0]  measure_bits;
+  logic [13:0] measure_maximum;
+  logic [1:0]  measure_dictionary;
+  column_t     measure_column;
 
-  // declared sizes against the loaded dictionaries, with the last column's size included
-  logic [3:0][13:0] limit_next;
-  logic             image_bad;
-
-  always_comb begin
-    limit_next = limit_sum;
-    if (live && is_string && strings < 3'd4 && maximum < limit_sum[dictionary])
-      limit_next[dictionary] = maximum;
-    image_bad = 1'b0;
-    for (int d = 0; d < 4; d++)
-      if (image_valid && limit_next[d] < image_sizes[d])
-        image_bad = 1'b1;
+  always_ff @(posedge clk) begin
+    measure_index      <= decode_index;
+    measure_pass       <= decode_pass;
+    measure_last       <= decode_index == 3'd7;
+    measure_bad        <= decode_live && field_bad || decode_empty;
+    measure_bits       <= decode_live ? 8'(decoded[3]) + 8'(value_bits) : 8'd0;
+    measure_limits     <= decode_live && decode_string && !decode_fifth;
+    measure_maximum    <= decode_maximum;
+    measure_dictionary <= dictionary;
+    measure_column     <= converted;
   end
 
-  wire [10:0] final_total = total_sum + (live ? 11'(current[3]) + 11'(value_bits) : 11'd0);
-  wire [1:0]  final_status = bad || (live && field_bad) || image_bad ? COMMIT_BAD_FIELD :
-                             final_total > 11'd128 ? COMMIT_TOO_WIDE : COMMIT_OK;
+  // sum, then the verdict
+  logic [10:0]      total_sum;
+  logic [3:0][13:0] limit_sum;
+  logic             bad;
+  logic             judge, verdict;
+  logic             too_wide, image_bad;
+
+  wire [1:0] verdict_status = bad || image_bad ? COMMIT_BAD_FIELD :
+                              too_wide ? COMMIT_TOO_WIDE : COMMIT_OK;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      busy         <= 1'b0;
-      done         <= 1'b0;
-      second_pass  <= 1'b0;
-      index        <= '0;
-      active       <= 1'b0;
-      bad          <= 1'b0;
-      strings      <= '0;
-      status       <= '0;
-      total        <= '0;
-      total_sum    <= '0;
-      limit_sum    <= '0;
-      write_enable <= 1'b0;
+      busy          <= 1'b0;
+      done          <= 1'b0;
+      issuing       <= 1'b0;
+      second_pass   <= 1'b0;
+      index         <= '0;
+      fetch_valid   <= 1'b0;
+      decode_valid  <= 1'b0;
+      measure_valid <= 1'b0;
+      active        <= 1'b0;
+      strings       <= '0;
+      bad           <= 1'b0;
+      total_sum     <= '0;
+      limit_sum     <= '0;
+      judge         <= 1'b0;
+      verdict       <= 1'b0;
+      too_wide      <= 1'b0;
+      image_bad     <= 1'b0;
+      status        <= '0;
+      total         <= '0;
+      write_enable  <= 1'b0;
     end else begin
-      done         <= 1'b0;
-      write_enable <= 1'b0;
-      if (!busy) begin
-        if (start) begin
-          busy        <= 1'b1;
-          second_pass <= 1'b0;
-          index       <= '0;
-          active      <= 1'b1;
-          bad         <= column[0][1:0] == KIND_NONE;
-          strings     <= '0;
-          total_sum   <= '0;
-          limit_sum   <= {4{14'h3FFF}};
-        end
-      end else begin
+      done          <= 1'b0;
+      write_enable  <= 1'b0;
+      judge         <= 1'b0;
+      verdict       <= 1'b0;
+      fetch_valid   <= issuing;
+      decode_valid  <= fetch_valid;
+      measure_valid <= decode_valid;
+
+      if (start && !busy) begin
+        busy        <= 1'b1;
+        issuing     <= 1'b1;
+        second_pass <= 1'b0;
+        index       <= '0;
+        active      <= 1'b1;
+        strings     <= '0;
+        bad         <= 1'b0;
+        total_sum   <= '0;
+        limit_sum   <= {4{14'h3FFF}};
+      end
+
+      if (issuing) begin
         index <= index + 1'b1;
-        if (kind == KIND_NONE)
+        if (index == 3'd7)
+          issuing <= 1'b0;
+      end
+
+      if (fetch_valid) begin
+        if (fetched_kind == KIND_NONE)
           active <= 1'b0;
-        if (live && is_string && strings < 3'd4)
+        if (fetched_live && fetched_string && strings < 3'd4)
           strings <= strings + 3'd1;
+      end
 
-        if (!second_pass) begin
-          if (live) begin
-            total_sum <= total_sum + 11'(current[3]) + 11'(value_bits);
-            if (field_bad)
-              bad <= 1'b1;
-            limit_sum <= limit_next;
-          end
+      if (measure_valid && !measure_pass) begin
+        total_sum <= total_sum + 11'(measure_bits);
+        if (measure_bad)
+          bad <= 1'b1;
+        for (int d = 0; d < 4; d++)
+          if (measure_limits && measure_dictionary == 2'(d) && measure_maximum < limit_sum[d])
+            limit_sum[d] <= measure_maximum;
+        judge <= measure_last;
+      end
+
+      // declared sizes against the loaded dictionaries
+      if (judge) begin
+        too_wide  <= total_sum > 11'd128;
+        image_bad <= 1'b0;
+        for (int d = 0; d < 4; d++)
+          if (image_valid && limit_sum[d] < image_sizes[d])
+            image_bad <= 1'b1;
+        verdict <= 1'b1;
+      end
+
+      if (verdict) begin
+        status <= verdict_status;
+        total  <= total_sum;
+        if (verdict_status != COMMIT_OK) begin
+          busy <= 1'b0;
+          done <= 1'b1;
         end else begin
-          write_enable <= 1'b1;
+          issuing     <= 1'b1;
+          second_pass <= 1'b1;
+          active      <= 1'b1;
+          strings     <= '0;
         end
+      end
 
-        if (index == 3'd7) begin
-          if (second_pass || final_status != COMMIT_OK) begin
-            busy <= 1'b0;
-            done <= 1'b1;
-          end
-          if (!second_pass) begin
-            total       <= final_total;
-            status      <= final_status;
-            second_pass <= 1'b1;
-            active      <= 1'b1;
-            strings     <= '0;
-          end
+      if (measure_valid && measure_pass) begin
+        write_enable <= 1'b1;
+        if (measure_last) begin
+          busy <= 1'b0;
+          done <= 1'b1;
         end
       end
     end
 
   always_ff @(posedge clk) begin
-    write_index  <= index;
-    write_column <= converted;
+    write_index  <= measure_index;
+    write_column <= measure_column;
   end
 
   assign dictionary_limit = limit_sum;
