@@ -129,7 +129,7 @@ module skn_ctrl
   );
 
   // request decode
-  typedef enum logic [2:0] { IDLE, EXECUTE, QUERY, CHECK, RESPOND } state_t;
+  typedef enum logic [2:0] { IDLE, DECODE, EXECUTE, QUERY, CHECK, RESPOND } state_t;
   state_t      state;
   logic [7:0]  op, tag;
   logic [15:0] address;
@@ -206,6 +206,21 @@ module skn_ctrl
 
   wire [6:0] counter_slot = core_counter(address);
 
+  // address decode, registered a cycle ahead of its use
+  logic       address_bad;
+  logic       counter_read;
+  logic [5:0] counter_index;
+  logic       column_address, string_address;
+  logic       write_reset, write_mapping, write_cap, write_rtt, write_commit, write_switch;
+  logic       write_scrub, write_inject_address, write_inject_bits, write_inject_go;
+  logic       write_flash, write_reboot, reboot_magic;
+  logic [7:0] write_columns;
+  logic [3:0] write_string_max;
+
+  wire write_allowed = is_write && known(address) && writable(address);
+  wire in_columns    = address >= 16'h0100 && address <= 16'h011C;
+  wire in_string_max = address >= 16'h0120 && address <= 16'h012C;
+
   // core-domain status
   skn_sync #(.WIDTH(1)) store_valid_sync (.clk(ctrl_clk), .d(store_valid), .q(store_valid_synced));
   skn_sync #(.WIDTH(1)) config_ack_sync (.clk(ctrl_clk), .d(config_ack), .q(config_ack_synced));
@@ -265,9 +280,9 @@ module skn_ctrl
       16'h0500: read_value = {15'b0, flash_busy, 6'b0, flash_hold, 1'b0, flash_send};
       16'h0504: read_value = 32'(flash_received);
       default: begin
-        if (address >= 16'h0100 && address <= 16'h011C)
+        if (column_address)
           read_value = 32'(column[address[4:2]]);
-        else if (address >= 16'h0120 && address <= 16'h012C)
+        else if (string_address)
           read_value = 32'(string_max[address[3:2]]);
       end
     endcase
@@ -281,6 +296,26 @@ module skn_ctrl
       tag                    <= '0;
       address                <= '0;
       data                   <= '0;
+      address_bad            <= 1'b0;
+      counter_read           <= 1'b0;
+      counter_index          <= '0;
+      column_address         <= 1'b0;
+      string_address         <= 1'b0;
+      write_reset            <= 1'b0;
+      write_mapping          <= 1'b0;
+      write_cap              <= 1'b0;
+      write_rtt              <= 1'b0;
+      write_commit           <= 1'b0;
+      write_switch           <= 1'b0;
+      write_scrub            <= 1'b0;
+      write_inject_address   <= 1'b0;
+      write_inject_bits      <= 1'b0;
+      write_inject_go        <= 1'b0;
+      write_flash            <= 1'b0;
+      write_reboot           <= 1'b0;
+      reboot_magic           <= 1'b0;
+      write_columns          <= '0;
+      write_string_max       <= '0;
       response_status        <= '0;
       response_value         <= '0;
       reset_pending          <= '0;
@@ -314,8 +349,35 @@ module skn_ctrl
         IDLE:
           if (request_valid) begin
             {op, tag, address, data} <= request_data;
-            state <= EXECUTE;
+            state <= DECODE;
           end
+
+        DECODE: begin
+          address_bad    <= !known(address) || (is_write && !writable(address));
+          counter_read   <= is_read && counter_slot[6];
+          counter_index  <= counter_slot[5:0];
+          column_address <= in_columns;
+          string_address <= in_string_max;
+
+          write_reset          <= write_allowed && address == 16'h0008;
+          write_mapping        <= write_allowed && address == 16'h000C;
+          write_cap            <= write_allowed && address == 16'h0010;
+          write_rtt            <= write_allowed && address == 16'h0014;
+          write_commit         <= write_allowed && address == 16'h0140;
+          write_switch         <= write_allowed && address == 16'h0200;
+          write_scrub          <= write_allowed && address == 16'h0300;
+          write_inject_address <= write_allowed && address == 16'h0304;
+          write_inject_bits    <= write_allowed && address == 16'h0308;
+          write_inject_go      <= write_allowed && address == 16'h030C;
+          write_flash          <= write_allowed && address == 16'h0500;
+          write_reboot         <= write_allowed && address == 16'h0510;
+          reboot_magic         <= data == REBOOT_MAGIC;
+          for (int i = 0; i < 8; i++)
+            write_columns[i] <= write_allowed && in_columns && address[4:2] == 3'(i);
+          for (int i = 0; i < 4; i++)
+            write_string_max[i] <= write_allowed && in_string_max && address[3:2] == 2'(i);
+          state <= EXECUTE;
+        end
 
         EXECUTE: begin
           response_status <= STATUS_OK;
@@ -324,67 +386,73 @@ module skn_ctrl
 
           if (!is_read && !is_write)
             response_status <= STATUS_REFUSED;
-          else if (!known(address) || (is_write && !writable(address))) begin
+          else if (address_bad) begin
             response_status <= STATUS_ADDRESS;
             response_value  <= '0;
-          end else if (is_read && counter_slot[6]) begin
+          end else if (counter_read) begin
             // a query that timed out is still outstanding, and its index must hold until the
             // core answers
             if (answer_done != query_request) begin
               response_status <= STATUS_REFUSED;
               response_value  <= '0;
             end else begin
-              query_index   <= counter_slot[5:0];
+              query_index   <= counter_index;
               query_request <= !query_request;
               query_timer   <= '0;
               state         <= QUERY;
             end
-          end else if (is_write) begin
-            case (address)
-              16'h0008: reset_pending <= data[4:0];
-              16'h000C: mapping <= data[0];
-              16'h0010: admission_cap <= data[6:0];
-              16'h0014: link_rtt <= data[11:0];
-              16'h0140:
-                if (switch_busy)
-                  commit_result <= 16'(COMMIT_SWITCH_BUSY);
-                else begin
-                  check_start <= 1'b1;
-                  state       <= CHECK;
-                end
-              16'h0200:
-                if (switch_busy)
-                  response_status <= STATUS_REFUSED;
-              16'h0300: scrub_setting <= data[15:0];
-              16'h0304: begin
-                inject_table_setting   <= data[15];
-                inject_address_setting <= data[13:0];
-              end
-              16'h0308: inject_bits_setting <= data[16:0];
-              16'h030C:
-                if (data[0])
-                  inject_toggle <= !inject_toggle;
-              16'h0500:
-                if (flash_busy)
-                  response_status <= STATUS_REFUSED;
-                else begin
-                  flash_send  <= data[7:0];
-                  flash_hold  <= data[9];
-                  flash_start <= data[8];
-                end
-              16'h0510:
-                if (data == REBOOT_MAGIC)
-                  reboot_armed <= 1'b1;
-                else
-                  response_status <= STATUS_REFUSED;
-              default: begin
-                if (address >= 16'h0100 && address <= 16'h011C)
-                  column[address[4:2]] <= data[19:0];
-                else if (address >= 16'h0120 && address <= 16'h012C)
-                  string_max[address[3:2]] <= data[13:0];
-              end
-            endcase
           end
+
+          // writes
+          if (write_reset)
+            reset_pending <= data[4:0];
+          if (write_mapping)
+            mapping <= data[0];
+          if (write_cap)
+            admission_cap <= data[6:0];
+          if (write_rtt)
+            link_rtt <= data[11:0];
+          if (write_commit) begin
+            if (switch_busy)
+              commit_result <= 16'(COMMIT_SWITCH_BUSY);
+            else begin
+              check_start <= 1'b1;
+              state       <= CHECK;
+            end
+          end
+          if (write_switch && switch_busy)
+            response_status <= STATUS_REFUSED;
+          if (write_scrub)
+            scrub_setting <= data[15:0];
+          if (write_inject_address) begin
+            inject_table_setting   <= data[15];
+            inject_address_setting <= data[13:0];
+          end
+          if (write_inject_bits)
+            inject_bits_setting <= data[16:0];
+          if (write_inject_go && data[0])
+            inject_toggle <= !inject_toggle;
+          if (write_flash) begin
+            if (flash_busy)
+              response_status <= STATUS_REFUSED;
+            else begin
+              flash_send  <= data[7:0];
+              flash_hold  <= data[9];
+              flash_start <= data[8];
+            end
+          end
+          if (write_reboot) begin
+            if (reboot_magic)
+              reboot_armed <= 1'b1;
+            else
+              response_status <= STATUS_REFUSED;
+          end
+          for (int i = 0; i < 8; i++)
+            if (write_columns[i])
+              column[i] <= data[19:0];
+          for (int i = 0; i < 4; i++)
+            if (write_string_max[i])
+              string_max[i] <= data[13:0];
         end
 
         // A core clock that has stopped must not hang the register bus, so a counter read gives
@@ -421,7 +489,7 @@ module skn_ctrl
     end
 
   wire commit_accepted = state == CHECK && check_done && check_status == 2'd0;
-  wire switch_accepted = state == EXECUTE && is_write && address == 16'h0200 && !switch_busy;
+  wire switch_accepted = state == EXECUTE && write_switch && !switch_busy;
 
   // committed schema and the image switch command
   // These registers are quasi-static data for crossings and are left out of the ctrl reset, so
