@@ -5,8 +5,10 @@ The plan was reviewed before design work by working concrete cases through it an
 budgets. Each row below is a fault that was shown with a failing case. Rows 1 to 11 come from that
 review, rows 12 to 16 from a second reading of the plan against the requirements, rows 17 to 23 were
 found while the specification and the interface document were written, rows 24 and 25 by the
-protocol models, row 26 while the grade-7 settings were checked, and rows 27 to 40 during
-integration of the RTL.
+protocol models, row 26 while the grade-7 settings were checked, and rows 27 to 46 during
+integration of the RTL. Rows 47 to 51 come from a review of the change to the search loop, rows 52
+to 56 from a review of the paced admission rule and its first top-level runs, and rows 57 to 63
+from faults found in the RTL and the flow while the design was closed.
 
 The covering tests are named as they exist in the repository: pytest tests under ``tests``, unit
 testbench targets (``make -C tb/link resets`` and so on, ``tb/core`` for ``tb/core/run_tests.sh``),
@@ -489,3 +491,145 @@ error.
      - The low byte is taken with the header word (commit 471799b).
      - tb/top ``switch_in_flight``, which failed with the FIFO handshake alone.
      - Closed at 471799b.
+   * - 47
+     - The search loop change (port stage registered, bank stage a cycle later, lane choice a cycle
+       ahead) was costed from a worst uniform row of 3.759 us, a figure the specification did not
+       hold. From the specification's 3.971 us, one replay on a row's slowest lookup, at the change's
+       1 cycle a lookup and 2 a replay, takes the row to 4.004 us.
+     - high
+     - The cost was counted in the RTL (granted probe 9 cycles as before, a lost probe 5 instead of
+       3, dispatch one cycle more) and the change gated on top-level runs. The transmit status
+       pacing then took the worst uniform row to about 2.6 us (row 52).
+     - tb/top ``full_rate`` and ``credits_rate`` at 90 MHz.
+     - ``full_rate`` 17.11M rows/s, worst row 3.751 us with the change alone (a319293).
+   * - 48
+     - The same change lengthens the time in the card, which under the admission rule acts like a
+       shorter completion window; 100 ns less window had already lost 16M rows/s at the 1.2 us
+       turnaround.
+     - medium
+     - Counted with row 47. The admission window was derived again with the paced rule (row 52).
+     - tb/top ``credits_rate`` at 0.7, 0.95 and 1.2 us turnaround.
+     - 16.71M rows/s at 1.2 us with the change alone (a319293).
+   * - 49
+     - A forced scrub read that takes the issue slot from a speculative choice gives the choice its
+       ready flag back even when its decision has just ended the lookup. If the result port frees
+       the context at once, the stale probe issues two cycles later and its decision overwrites the
+       next lookup dispatched into that context, giving a wrong rank with no flag.
+     - high
+     - The slot is given back only to a choice whose lookup is still searching, and the issue stage
+       drops any choice whose context is not searching.
+     - tb/search directed case of a forced read after a speculative choice that ends its lookup.
+     - See the verification plan.
+   * - 50
+     - The plan's sketch offered to raise ``write_next`` a cycle earlier to keep reads off a bank
+       being written. With the bank decision a cycle later, the read and the write then meet the
+       same RAM word at one clock edge.
+     - high
+     - The bank stage is blocked by the registered write enable and bank that drive the EBR's write
+       port in that same cycle (looprtl, merged at a319293).
+     - tb/search store testbench, write-slot check in the bank-stage cycle; directed case of a probe
+       whose bank stage falls in, before and after a write to its bank.
+     - See the verification plan.
+   * - 51
+     - The specification's latency and lane occupancy tables and the register table of the search
+       loop did not follow the change.
+     - low
+     - The latency table was counted again from the RTL (specification, section "Latency").
+     - None; documentation.
+     - See the specification.
+   * - 52
+     - The paced admission rule alone took ``one_bank_change`` from 153 steady rows over 4 us to 0,
+       but ``full_rate`` then had 34 rows over 4 us (worst 4.206 us) and ``credits_rate`` at 0.7 us
+       4 over: the transmit link was fully busy with a status frame at every credit move, and key
+       frames waited in replay slots already built.
+     - high
+     - A status frame whose only news is a credit or acknowledgement move starts at least 12
+       transmit words after the previous one; the window was derived again (1,770 ns plus 136 core
+       cycles) (runs/2026-12-22-admission-pacing.md).
+     - tb/top ``full_rate``, ``credits_rate``, ``one_bank_change``; ``tests/test_admission.py``.
+     - ``full_rate`` 17.09M rows/s, worst 2.608 us; ``credits_rate`` 17.02M rows/s or more, worst
+       2.601 us; ``one_bank_change`` 1 of 1,890 steady rows over 4 us (4.022 us) (branch of the
+       change, RTL of 852170f).
+   * - 53
+     - A host that receives its rows in batches keeps the paced credits and sends them together:
+       at 90 MHz and 0.95 us turnaround with 48 rows every 1,234 cycles, 168 to 221 of 3,000 steady
+       one-bank rows took over 4 us in the admission model.
+     - medium
+     - None yet; an open limit (README, known issues).
+     - The admission model's batched-host case.
+     - Open.
+   * - 54
+     - The paced rule's 278-cycle window left about 1% of rate margin at the 1.2 us turnaround.
+     - medium
+     - The window was derived again with the status pacing (row 52).
+     - tb/top ``credits_rate`` at 1.2 us.
+     - 17.02M rows/s at 1.2 us (row 52).
+   * - 55
+     - At the grade-7 core clock the paced rule still leaves rows over 4 us in the model (25 of
+       8,000 at 72 MHz), and the grant spacing rounds up, so the pacing factor is smaller at 70 MHz
+       than at 90 MHz.
+     - medium
+     - None yet; an open limit of the grade-7 release.
+     - Runs at the 70 MHz core (off-tree PLL setting) in runs/2026-12-22-admission-pacing.md.
+     - Open.
+   * - 56
+     - The planned grant-spacing assertion required ceil(N / 2W) cycles between paced grants and
+       fails on correct grants when W falls between them.
+     - low
+     - The core testbench asserts the rule itself: the steps of 2 max(8, W) since the last grant
+       sum to at least N at every paced grant.
+     - ``tb/core``; a copy of the admission unit with pacing off fails at once.
+     - Closed in the core testbench.
+   * - 57
+     - The transmitter reloaded the resume row whenever the credit report read zero, so the wrap of
+       the 16-bit credit total after 65,536 credits moved it within an epoch, and the receiver then
+       expected the wrong row.
+     - high
+     - The resume row follows the keys only from an epoch's start to its first credit (4a8fac8).
+     - tb/top ``credit_wrap`` (135,000 rows in one epoch); Murphi ``link_resume_at_wrap``.
+     - The old RTL failed at the first wrap (resume row 65,462 against 0, then 7 protocol errors);
+       passes at be40826.
+   * - 58
+     - The first credit of a switch epoch could pass the transmitter's wait for an empty key FIFO
+       while old keys were still in the core, if an sdram reset ended the load's credit hold early.
+     - high
+     - The core grants the epoch's first credit only four cycles after the old epoch's last key has
+       entered the key FIFO (3d50985).
+     - tb/top ``switch_key_edge`` (order on five loads); Murphi ``link_credit_before_keys``.
+     - Closed in the model; no committed test reaches the RTL window, which needs an sdram reset
+       at a chosen point of a switch.
+   * - 59
+     - A schema committed while a switch was loading was not checked against the incoming image's
+       dictionary sizes.
+     - medium
+     - Such a commit is refused with result 3 (8248a4e).
+     - tb/top ``schema_switch``; ``tests/test_schema.py``.
+     - The old RTL took the commit (656 keys differed); passes at be40826.
+   * - 60
+     - The dropped-row event had no counter, and counted four times for one stale row.
+     - low
+     - Counter 0x434 counts dropped rows once each (852170f).
+     - ``tb/core`` (count against the stale rows sent), tb/top ``dropped_count``.
+     - ``tb/core`` failed with the word count (188 against 47) and passes.
+   * - 61
+     - The documents said a switch starts its epoch on its write, but a refused switch starts none,
+       and the descriptor check comes first.
+     - low
+     - The documents follow the RTL (6874325).
+     - tb/top ``switch_key_edge`` (six refused switches start no epoch).
+     - Passes at 9a47961.
+   * - 62
+     - The three crossings built by hand (configuration copy, counter query, credit hold) had no
+       synchronizer that the crossing check could see.
+     - medium
+     - Rebuilt from ``skn_handshake`` and ``skn_sync`` (8248a4e, 9b5b1f7).
+     - Crossing check of every routed seed (``make pnr``).
+     - See the run record of the routed design.
+   * - 63
+     - nextpnr's hold analysis takes the wrong sign for a clock delayed through fabric cells: a
+       planted late capture clock shows no violation and a safe path shows one.
+     - medium
+     - The hold check fails a run whose clocks are related through fabric cells, and reads nextpnr's
+       count otherwise (``flow/hold_check.py``).
+     - ``make hold-check`` (part of ``make pins``): a clean pair passes, both planted pairs fail.
+     - Passes in continuous integration.
