@@ -7,8 +7,9 @@ review, rows 12 to 16 from a second reading of the plan against the requirements
 found while the specification and the interface document were written, rows 24 and 25 by the
 protocol models, row 26 while the grade-7 settings were checked, and rows 27 to 46 during
 integration of the RTL. Rows 47 to 51 come from a review of the change to the search loop, rows 52
-to 56 from a review of the paced admission rule and its first top-level runs, and rows 57 to 63
-from faults found in the RTL and the flow while the design was closed.
+to 56 from a review of the paced admission rule and its first top-level runs, rows 57 to 63
+from faults found in the RTL and the flow while the design was closed, and rows 64 to 68 from a
+review of the transmit status pacing.
 
 The covering tests are named as they exist in the repository: pytest tests under ``tests``, unit
 testbench targets (``make -C tb/link resets`` and so on, ``tb/core`` for ``tb/core/run_tests.sh``),
@@ -633,3 +634,44 @@ error.
        count otherwise (``flow/hold_check.py``).
      - ``make hold-check`` (part of ``make pins``): a clean pair passes, both planted pairs fail.
      - Passes in continuous integration.
+   * - 64
+     - The 70 MHz runs of the status pacing set ``LINK_RTT`` in 90 MHz cycles (52, 75 and 97 instead
+       of 41, 58 and 76), 0.30 us too long, so the 16M rows/s at 1.2 us turnaround at 70 MHz is not
+       shown.
+     - medium
+     - None yet; the top-level testbench has no core clock setting. An open item of the grade-7
+       release.
+     - None at 70 MHz.
+     - Open.
+   * - 65
+     - The status gap of 12 words was derived for key frames of 2.2 records, but the frames carry
+       1.66 keys on average in ``full_rate``, so at least 91% of the link is in use, and register
+       responses at 10% to 20% of the link tripled the model's one-bank tail.
+     - low
+     - None yet; 16M keys/s fit because frames grow when the link is busy. Register polling is
+       not in any top-level run of the one-bank stream.
+     - The admission model with register responses.
+     - Open.
+   * - 66
+     - The interface document said a credit reaches the host at most 12 words after the card counts
+       it, but a frame that starts before the gap ends goes first (a 23-word key frame gives 32
+       words).
+     - low
+     - The interface document gives the wait as the gap plus a frame in progress.
+     - None; documentation.
+     - Closed in the interface document.
+   * - 67
+     - The host is told not to expect an ack for every frame but given no bound on the ack's delay
+       for its replay timeout.
+     - low
+     - The interface document says the timeout must allow for the gap and a frame in progress; no
+       worst-case figure is given yet.
+     - None.
+     - Open.
+   * - 68
+     - The open limit of the steady one-bank stream was quoted at the 0.95 us turnaround (1 row
+       over), not at 0.7 us, where 14 rows are over, 9 of them in the last 1,000.
+     - low
+     - The specification quotes every turnaround.
+     - tb/top ``one_bank_change``.
+     - Open limit.

@@ -433,9 +433,10 @@ been released. How ``LINK_RTT`` and the cap must be set is derived in the specif
 
 A status frame whose only news is a new credit total or a new ack starts at least 12 tx words
 after the start of the previous status frame, so while credits and acks move and nothing else
-changes the host sees at most one status frame every 12 words. The credit total can therefore
-reach the host up to 12 words (0.14 us) after the card counts it, and the host must not expect a
-status frame for every credit or every acknowledged frame. Every key and response frame carries the
+changes the host sees at most one status frame every 12 words. A credit or an ack can
+therefore wait up to 12 words for its status frame, and a frame that starts before the gap ends
+is sent first. The host must not expect a status frame for every credit or every acknowledged
+frame, and its replay timeout must allow for this wait. Every key and response frame carries the
 current ack in its header as well. The first credit of an epoch, which fixes the resume row, is
 not delayed. A change of the epoch or the locked flag, a retransmit request and the repeated ack
 after a duplicate frame send a status frame at once, and that frame carries the credit total and

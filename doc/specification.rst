@@ -254,11 +254,10 @@ T_w                      Moves spaced    ``credits_rate`` at 1.2 us    ``one_ban
 1,770 ns + 136 cycles    credit and ack  17.02M rows/s                 1 of 1,890 (worst 4.022 us)
 =======================  ==============  ============================  ==========================================
 
-The design is the last row. It keeps the rate with 6% to spare, and one steady one-bank row ends
-22 ns over 4 us, which remains an open limit (section "XOR mapping and the open limit"). The rows
-over 4 us in these runs, all at 0.95 us turnaround, lie in the first 300 rows after the stream
-settles. With the design at 0.7 us turnaround 14 rows were over (worst 4.169 us), and at 1.2 us 2
-(worst 4.002 us), against 95 and 181 with the previous rule.
+The design is the last row. It keeps the rate with 6% to spare. Steady one-bank rows still end
+over 4 us, which remains an open limit (section "XOR mapping and the open limit"): at 0.7 us
+turnaround 14 rows (worst 4.169 us, 9 of them in the last 1,000 rows), at 0.95 us 1 row (4.022 us)
+and at 1.2 us 2 (worst 4.002 us), against 95, 165 and 181 with the previous rule.
 
 Pacing
 ^^^^^^
@@ -415,9 +414,9 @@ lookups needs at most r = 12 reads of one bank, so a stream built to hit one ban
 f_core / 12 at most (7.5M rows/s at 90 MHz, 5.8M at 70 MHz). The window alone bounds only the
 mean time in the card, and without pacing the stream runs over 4 us at every window that keeps the
 full rate. With pacing and the status gap the model keeps every steady row of the 12-read stream
-within 4 us at 90 MHz. The top-level stream of 8 reads a row still has 1 of 1,890 steady rows over
-4 us at 90 MHz, at 4.022 us, with the window that keeps the rate at 1.2 us turnaround (section
-"Credit loop"). At 72 and 70 MHz the model leaves up to 0.69 us over, and the top level at 70 MHz
+within 4 us at 90 MHz. The top-level stream of 8 reads a row still has steady rows over 4 us at
+90 MHz, 14 of them at 0.7 us turnaround (worst 4.169 us), with the window that keeps the rate at
+1.2 us turnaround (section "Credit loop"), and the model's 8-read stream 29 of 8,000. At 72 and 70 MHz the model leaves up to 0.69 us over, and the top level at 70 MHz
 397 of 1,913 rows, up to 5.274 us. This remains an open limit.
 
 The transient bound keeps 4 us only for L up to 11 at 90 MHz and 7 at 70 MHz. Uniform keys at
