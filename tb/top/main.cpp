@@ -1082,7 +1082,8 @@ int main(int argc, char** argv) {
     // the write, as in switch_key_edge. Rows that arrive before the receiver takes the new epoch
     // are dropped by the parser and counted, later ones by the receiver and not counted, and the
     // host cannot tell the two apart, so the count is bounded by the rows of the old epoch that
-    // got no key.
+    // got no key. No reset clears the counter, so every check is on its advance across one event,
+    // read before it in a quiet epoch where no row is dropped.
     static const double hold_us[3] = {0, 3, 8}, after_us[3] = {525, 535, 545};
     const size_t uniform_rows = 180, slow_rows = 170, stride = uniform_rows + slow_rows;
     const size_t half = first.rows.size() / 2;
@@ -1105,6 +1106,7 @@ int main(int argc, char** argv) {
       host.fail("dropped row counter reads " + std::to_string(start_count) + " before any row");
     uint64_t switch_expected = 0;
     for (int t = 0; t < 3 && up; t++) {
+      uint32_t before = bench.read_now(REG_DROPPED_ROWS);
       uint64_t block = t * stride + uniform_rows;
       host.row_limit = (t + 1) * stride;
       if (!bench.wait([&] { return host.next_row > block && !host.awaiting_first_credit; }, limit_us,
@@ -1138,16 +1140,17 @@ int main(int argc, char** argv) {
 
       uint64_t dropped = sent - host.first_credit_keyed;
       switch_expected += dropped;
-      value = bench.read_now(REG_DROPPED_ROWS);
+      uint32_t counted = bench.read_now(REG_DROPPED_ROWS) - before;
       printf("switch %d, acknowledgements held %.0f us before the write: %lu rows sent and %lu keyed at the write, "
-             "new epoch seen %.3f us after the write, %lu keyed in the old epoch, counter 0x434 at %u\n",
+             "new epoch seen %.3f us after the write, %lu keyed in the old epoch, counter 0x434 advanced by %u "
+             "from %u\n",
              t, hold_us[t], (unsigned long)sent, (unsigned long)keyed, epoch_us,
-             (unsigned long)host.first_credit_keyed, value);
+             (unsigned long)host.first_credit_keyed, counted, before);
       if (host.resends != resends_before + (plant == "resends"))
         host.fail("row frames resent around the switch, so the dropped count is not exact");
-      if (value != uint32_t(switch_expected + (plant == "dropped" ? 1 : 0)))
-        host.fail("counter 0x434 reads " + std::to_string(value) + " after a switch, expected " +
-                  std::to_string(switch_expected));
+      if (counted != uint32_t(dropped + (plant == "dropped" ? 1 : 0)))
+        host.fail("counter 0x434 advanced by " + std::to_string(counted) + " at a switch, expected " +
+                  std::to_string(dropped));
     }
 
     uint64_t bounded_total = 0;
@@ -1194,16 +1197,18 @@ int main(int argc, char** argv) {
       bounded_total += counted;
     }
 
-    // Core resets: one with an idle card and no row, which must leave the counter at 0 since the
-    // switches above have counted rows, four with one row frame just before or just after the
-    // write, and two in mid-traffic. A core reset also loses the rows parsed before it, so its
-    // count is bounded by the rows left without a key, not exact.
+    // Core resets: one with an idle card and no row, which must leave the counter where the
+    // switches above left it and clear the largest row latency, four with one row frame just
+    // before or just after the write, and two in mid-traffic. A core reset also loses the rows
+    // parsed before it, so its advance is bounded by the rows left without a key, not exact.
     static const char* reset_kinds[4] = {"no row", "one frame before the write", "one frame after the write",
                                          "mid-traffic"};
     uint64_t reset_total = 0;
     for (int k = 0; k < 7 && up; k++) {
       int kind = k == 0 ? 0 : k >= 5 ? 3 : 2 - k % 2;
       bool mid_traffic = kind == 3;
+      uint32_t before = bench.read_now(REG_DROPPED_ROWS);
+      uint32_t latency_before = kind == 0 ? bench.read_now(REG_MAX_LATENCY) : 0;
       uint64_t base_row = 6 * stride + k * 120;
       host.row_limit = mid_traffic ? base_row + 120 : base_row;
       auto ready = [&] {
@@ -1230,16 +1235,37 @@ int main(int argc, char** argv) {
       bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 200,
                  "the first credit after a core reset");
       host.epoch_hook = nullptr;
-      uint32_t value = bench.read_now(REG_DROPPED_ROWS);
+      uint32_t after = bench.read_now(REG_DROPPED_ROWS);
+      uint32_t latency_after = kind == 0 ? bench.read_now(REG_MAX_LATENCY) : 0;
+      uint32_t counted = after - before;
       uint64_t unkeyed = sent_old > resume ? sent_old - resume : 0;
-      printf("core reset %d, %s: rows %lu to %lu sent in the old epoch without a key, counter 0x434 at %u\n", k,
-             reset_kinds[kind], (unsigned long)resume, (unsigned long)sent_old, value);
+      printf("core reset %d, %s: rows %lu to %lu sent in the old epoch without a key, counter 0x434 %u before and "
+             "%u after\n",
+             k, reset_kinds[kind], (unsigned long)resume, (unsigned long)sent_old, before, after);
+      if (after < before + (plant == "dropped_kept"))
+        host.fail("counter 0x434 fell from " + std::to_string(before) + " to " + std::to_string(after) +
+                  " across a core reset, which must not clear it");
+
+      // with no row in flight a clear of either register shows plainly
+      if (kind == 0) {
+        printf("core reset %d: largest row latency %u cycles before and %u after\n", k, latency_before,
+               latency_after);
+        if (before < (plant == "dropped_seen" ? 100000u : 1u))
+          host.fail("counter 0x434 reads " + std::to_string(before) +
+                    " before the core reset with no row, so a clear could not be seen");
+        if (latency_before < (plant == "latency_before" ? 100000u : 1u))
+          host.fail("largest row latency reads " + std::to_string(latency_before) +
+                    " before the core reset with no row, so a clear could not be seen");
+        if (latency_after != (plant == "latency_reset" ? 1u : 0u))
+          host.fail("largest row latency reads " + std::to_string(latency_after) +
+                    " after a core reset with no row, which must clear it");
+      }
       if (resume == UINT64_MAX)
         continue;
-      if (value > (plant == "reset_bound" ? 0 : unkeyed))
-        host.fail("counter 0x434 reads " + std::to_string(value) + " after a core reset, which clears it, that left " +
+      if (counted > (plant == "reset_bound" ? 0 : unkeyed))
+        host.fail("counter 0x434 advanced by " + std::to_string(counted) + " across a core reset that left " +
                   std::to_string(unkeyed) + " rows without a key");
-      reset_total += value;
+      reset_total += counted;
     }
     host.row_limit = host.rows.size();
     bench.finish(limit_us);
