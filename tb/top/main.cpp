@@ -1243,8 +1243,8 @@ int main(int argc, char** argv) {
              "%u after\n",
              k, reset_kinds[kind], (unsigned long)resume, (unsigned long)sent_old, before, after);
       if (after < before + (plant == "dropped_kept"))
-        host.fail("counter 0x434 fell from " + std::to_string(before) + " to " + std::to_string(after) +
-                  " across a core reset, which must not clear it");
+        host.fail("counter 0x434 reads " + std::to_string(before) + " before a core reset and " +
+                  std::to_string(after) + " after it, so the reset cleared it");
 
       // with no row in flight a clear of either register shows plainly
       if (kind == 0) {
@@ -1262,7 +1262,7 @@ int main(int argc, char** argv) {
       }
       if (resume == UINT64_MAX)
         continue;
-      if (counted > (plant == "reset_bound" ? 0 : unkeyed))
+      if (counted + (plant == "reset_bound") > unkeyed)
         host.fail("counter 0x434 advanced by " + std::to_string(counted) + " across a core reset that left " +
                   std::to_string(unkeyed) + " rows without a key");
       reset_total += counted;
