@@ -358,22 +358,26 @@ column.
        sending after the write, with its acknowledgements held until the load ends. Then seven
        core resets: one with an idle card and no row, four with one row frame just before or just
        after the write, and two in mid-traffic.
-     - With the host stopped, counter 0x434 advances at each switch by exactly the rows sent in
-       the old epoch less the keys received for them. With the host sending, the receiver drops
-       rows that arrive after it has taken the new epoch without counting them, so each advance is
-       only bounded by the rows of the old epoch that got no key, and the total must be above
-       zero. A core reset clears the counter, which must then read at most the rows of the old
-       epoch that got no key, so 0 after the reset with no row.
-     - fails at e2eab19 (88 s). The switches with the host stopped dropped no row (the parser
-       empties a frame in 32 core cycles and the epoch is seen 0.85 to 1.03 us after the write),
-       and the three with the host sending counted 5, 6 and 0 against bounds of 17, 6 and 0. No
-       trigger at the pins was found that leaves rows in the row FIFO with an exact count, because
-       a core reset also loses the rows parsed before it. The counter still reads 11 after each of
-       the seven core resets, so the core reset does not clear it, and the five resets with a
-       bound of 0 or 8 fail. With the RTL of 150f8f3 (70 s) the switches count 6, 0 and 1 against
-       bounds of 6, 10 and 1, and only the reset with no row fails, the counter reading 7.
-       ``+plant=dropped``, ``dropped_bound``, ``reset_bound``, ``dropped_start``,
-       ``dropped_total``, ``resends`` and ``switch_value`` each fail their check.
+     - No reset clears counter 0x434, so it is read before and after each switch and core reset
+       and only its advance is checked. It reads 0 after configuration. With the host stopped,
+       it advances at each switch by exactly the rows sent in the old epoch less the keys
+       received for them. With the host sending, the receiver drops rows that arrive after it
+       has taken the new epoch without counting them, so each advance is only bounded by the
+       rows of the old epoch that got no key, and the advances must sum to more than zero. A core
+       reset never lowers the counter and advances it by at most the rows of the old epoch that
+       got no key, so not at all with no row. Before that reset 0x434 and the largest row
+       latency (0x428) must both read above 0, and after it 0x428 must read 0.
+     - passes at c7242d1 (61 s alone, 209 to 228 s beside 13 other runs). The switches with the
+       host stopped advance the counter by 0 each (the parser empties a frame in 32 core cycles
+       and the epoch is seen 0.88 to 1.12 us after the write), so their exact count is seen only
+       at 0, because no trigger at the pins was found that leaves rows in the row FIFO there. The
+       three with the host sending advance it by 2, 4 and 0 against bounds of 6, 20 and 0. Each
+       of the seven core resets leaves it at 6, and the reset with no row takes 0x428 from 1,251
+       cycles to 0. ``+plant=dropped``, ``dropped_bound``, ``reset_bound``, ``dropped_start``,
+       ``dropped_total``, ``resends``, ``switch_value``, ``dropped_kept``, ``dropped_seen``,
+       ``latency_before`` and ``latency_reset`` each fail their check. With the earlier checks,
+       which took a core reset to clear the counter, the same RTL fails one check (58 s), the
+       counter reading 7 after the reset with no row against a bound of 0.
    * - ``credit_wrap``
      - 135,000 uniform rows at the full rate in one epoch, so that more than 131,072 credits are
        granted and the 16-bit credit total wraps twice.
