@@ -106,55 +106,102 @@ Latency
 
 The latency of a row runs from the receive word that carries its first byte to the transmit word
 that ends the key frame holding its key record. It must stay within 4 us at every steady load and
-with every mapping. The latency register (counter 0x428) measures only the part in the core, from
-the row's first read from the row FIFO to its key's release.
+with every mapping. The latency register (counter 0x428) measures the part in the core, from the
+cycle in which the parser takes the row's word 0 to the cycle in which its key record is written
+into the key FIFO.
 
-The budget was set before the RTL was written. The last column gives the RTL as built (commit
-49d9fe8, the top table at 8a9221f) where it differs from the budget.
+The table follows a row that meets no queue: the first row of an 8-row frame, with four lookups in
+full-size dictionaries (9 bank probes each, none lost), whose key leaves alone in a key frame after
+one status frame. Each count was made in the RTL and confirmed by timestamps taken at every step in
+a top-level simulation of 400 full-depth rows sent at 1M rows/s (a copy of the top-level testbench
+with probes, not kept in the repository). A core cycle is 11.11 ns at 90 MHz and 14.29 ns at 70 MHz,
+the grade-7 core clock of the clock and reset plan. Receive and transmit words are 11.67 ns at
+either core clock.
 
-=================================================  ===========  ===========  =============================
-Step                                               90 MHz core  70 MHz core  As built
-=================================================  ===========  ===========  =============================
-Rest of the row frame, CRC check and parser queue  0.47 us      0.47 us      One more rx word, for the
-(40 receive words)                                                           register after the deskew
-Receive pipeline, commit and crossing              0.10 us      0.10 us
-Parser and top table (8 + 15 cycles)               0.26 us      0.33 us      Top table 19 stages and 2
-                                                                             cycles of hand-off, 21 in all.
-                                                                             Parser stages not recounted.
-Up to 9 bank probes at a 9-cycle loop, with        1.09 us      1.40 us      Loop of 9 cycles as planned
-queueing and replays (98 cycles)
-Reorder, packers, merge and key FIFO (20 cycles)   0.22 us      0.29 us      One packer, key record 5
-                                                                             cycles after the release,
-                                                                             no merge
-Transmit crossing, a key frame in progress, a      0.59 us      0.59 us      One more tx word, for the CRC
-status frame and the key's own frame (51 words)                              of a frame's last word
-Total                                              2.73 us      3.18 us
-=================================================  ===========  ===========  =============================
+==========================  ============================================  ========  ========  ==========
+Step                        As built                                      90 MHz    70 MHz    Counted at
+==========================  ============================================  ========  ========  ==========
+Frame reception, CRC wait   49.8 receive words: 9.8 through the
+                            deserializer, the deskew (3 words for the
+                            earliest lane) and the word registers, 40
+                            for the frame and its CRC decision            0.581 us  0.581 us  1d6d387
+Row FIFO crossing           1 receive word and 5 cycles: the commit
+                            handshake and the FIFO's two read registers,
+                            plus up to 1 cycle of synchronizer phase      0.078 us  0.097 us  1d6d387
+Parser                      10 cycles from word 0 to the admission of
+                            the fourth lookup                             0.111 us  0.143 us  1d6d387
+Top table                   22 cycles: the entry register, 19 level
+                            stages and 2 registers that form the first
+                            bank address                                  0.244 us  0.314 us  1d6d387
+Dispatch                    4 cycles: the dispatch register, then
+                            candidate, choice and issue in the lane       0.044 us  0.057 us  1d6d387
+Granted probes              9 cycles each, 8 before the last              0.800 us  1.029 us  1d6d387
+Last probe                  10 cycles from its request to the search
+                            core's result port                            0.111 us  0.143 us  1d6d387
+Replay of a lost probe      5 cycles each, none on this row               0.056 us  0.071 us  1d6d387
+Reorder                     4 cycles from the result to the release
+                            register                                      0.044 us  0.057 us  1d6d387
+Packer                      4 cycles from the release register to the
+                            key FIFO write                                0.044 us  0.057 us  1d6d387
+Key FIFO crossing           3 transmit words, plus up to 1 of
+                            synchronizer phase                            0.047 us  0.047 us  1d6d387
+Frame start                 2 transmit words to the first word built, 2
+                            for the status frame ahead                    0.047 us  0.047 us  1d6d387
+Key frame                   11.2 transmit words: 5 for one record, 6.2
+                            through the start register, the replay RAM,
+                            three word registers and the serializer       0.131 us  0.131 us  1d6d387
+Total                       50.8 receive words, 132 cycles, 19.2
+                            transmit words                                2.283 us  2.702 us
+==========================  ============================================  ========  ========  ==========
 
-The parser queue is counted with the frame: the last row of a frame waits behind the others in the
-parser but reaches the end of its frame 35 words after the first, so the sum stays at about one
-frame time for every row.
+The total takes every synchronizer phase at its worst. The simulation gave 2.259 us for this row at
+90 MHz and 2.702 us with the core PLL at 70 MHz, and the latency register read 126 cycles at both.
+The unloaded path leaves 1.72 us of the 4 us for queueing at 90 MHz and 1.30 us at 70 MHz. A row
+adds 5 cycles for each lost probe, a few cycles at the dispatch when its lane has older contexts
+ready (up to 6 in ``full_rate``), and the wait for older rows in the reorder buffer. On the transmit
+side it adds the rest of a key frame in progress (up to 23 words) and the records that share its own
+frame (up to 18 words more for eight).
 
-The worst latencies measured at the top level, at the 90 MHz core, are below. The runs at commit
-9b37000 used the plan's 3,500 ns window, those at 562ce10 the 3,000 ns window with the full return
-path, and those at b35ce98 the 3,100 ns window with the shared return path (section "Credit loop").
-No top-level run has been made at the 70 MHz core.
+Row k of an 8-row frame starts in word (8 + 68k) / 14, rounded down, so it waits fewer frame words
+than the first row but 4 parser cycles for each row ahead of it. At 90 MHz the first row is the
+longest (0.467 us for the frame and the parser queue, against 0.381 us for the last row). At
+70 MHz row 5 is the longest, 6 ns over the first row, which the table leaves out.
 
-==================================================  ======================  ======================  ======================
-Run (rate)                                          9b37000, 3,500 ns       562ce10, 3,000 ns       b35ce98, 3,100 ns
-==================================================  ======================  ======================  ======================
-``full_rate``, 36,000 rows                          3.841 us, 17.11M/s      3.792 us, 17.10M/s      3.971 us, 17.10M/s
-``credits_rate``, cold start at 0.7 us turnaround   3.664 us, 17.14M/s      3.801 us, 17.16M/s      3.705 us, 17.17M/s
-``credits_rate`` at 0.95 us turnaround              3.576 us, 17.18M/s      3.685 us, 17.13M/s      3.638 us, 17.18M/s
-``credits_rate`` at 1.2 us turnaround               3.693 us, 17.24M/s      3.814 us, 16.46M/s      3.728 us, 16.76M/s
-``slow_host_burst``                                                         3.547 us                3.793 us
-``single_bank``, ``ADMISSION_CAP`` 12                                       3.398 us, 3.97M/s       3.220 us, 4.19M/s
-``bank_change``, full-depth rows                                            3.710 us, 3.71M/s       3.704 us, 3.50M/s
-==================================================  ======================  ======================  ======================
+Four cycles of every row exist only for timing: the row FIFO's two read registers and the reorder
+buffer's registered head flag and release register (44 ns at 90 MHz, 57 ns at 70 MHz), and the
+second register of each EBR level of the top table adds 2 more to every lookup (22 ns and 29 ns).
+The probe loop's registered port stage and the choice made a cycle ahead of the issue cost a
+granted probe nothing, but they add a cycle to the dispatch and 2 cycles to every replay (22 ns and
+29 ns a replay). On the link, the second word register after the deskew, the transmitter's CRC
+input register and the key FIFO's pointer decode cost a word each, 35 ns at either core clock.
+
+The worst latencies measured at the top level, at the 90 MHz core and with the 3,100 ns window
+(section "Credit loop"), are below. The ``slow_host_burst`` run was not repeated at 1d6d387, and
+none of these scenarios has been run at the 70 MHz core.
+
+==================================================  ======================  ======================
+Run (rate)                                          b35ce98                 1d6d387
+==================================================  ======================  ======================
+``full_rate``, 36,000 rows                          3.971 us, 17.10M/s      3.792 us, 17.09M/s
+``credits_rate``, cold start at 0.7 us turnaround   3.705 us, 17.17M/s      3.621 us, 17.12M/s
+``credits_rate`` at 0.95 us turnaround              3.638 us, 17.18M/s      3.646 us, 17.11M/s
+``credits_rate`` at 1.2 us turnaround               3.728 us, 16.76M/s      3.472 us, 16.03M/s
+``slow_host_burst``                                 3.793 us                not run
+``single_bank``, ``ADMISSION_CAP`` 12               3.220 us, 4.19M/s       3.236 us, 4.32M/s
+``bank_change``, full-depth rows                    3.704 us, 3.50M/s       3.812 us, 3.64M/s
+==================================================  ======================  ======================
 
 Rates are in rows a second. No row of these runs was over 4 us. The largest core latency in
-``full_rate`` was 142 core cycles (1.58 us) at 9b37000 and 152 (1.69 us) at b35ce98, read from
-counter 0x428.
+``full_rate``, read from counter 0x428, was 152 core cycles (1.69 us) at b35ce98 and 168 (1.87 us)
+at 1d6d387.
+
+At 17.1M rows/s most of the queueing is in the transmitter. In ``full_rate`` at 1d6d387, with
+uniform keys and 7 probes a lookup, the median row took 124 cycles in the core, 16 more than an
+unloaded row, and 1.08 us from its key FIFO write to the end of its key frame, against 0.22 us
+unloaded. The worst row (3.792 us) took 127 cycles in the core and then 1.77 us, 1.15 us of it
+between the start of its frame's build and the start of its transmission. Between 1.0 and 2.5 ms
+the transmitter sent 11,261 key frames and 18,935 status frames and no idle word, so status frames
+took 29% of the transmit words.
 
 Credit loop
 ~~~~~~~~~~~
