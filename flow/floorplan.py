@@ -13,6 +13,10 @@
 # columns with the table on the right, "right" moves the banks and lanes one column left to fit
 # the table on the right too, "block" puts three lanes after each group, and "centre" splits the
 # lanes in two halves in the middle.
+#
+# FLOORPLAN_STORE names the store's instance when the netlist is a unit out of context (empty for
+# the store itself). The banks then go where they go in the whole design, and the memories that
+# the unit does not contain are skipped.
 
 import os
 import re
@@ -33,20 +37,27 @@ if len(row_list) != SLICES:
     raise SystemExit(f"floorplan: expected {SLICES} EBR rows, found {row_list}")
 
 
-def cells_matching(pattern, count):
+unit_store = os.environ.get("FLOORPLAN_STORE")
+store = "core.search.store" if unit_store is None else unit_store
+store_prefix = re.escape(store + ".") if store else ""
+
+
+# out of context a unit may lack a whole set of memories, never part of one
+def cells_matching(pattern, count, required=True):
     found = {}
     for name, cell in ctx.cells:
         match = re.fullmatch(pattern, name)
         if match and cell.type == "DP16KD":
             found[(int(match.group(1)), int(match.group(2)))] = cell
-    if len(found) != count:
+    if len(found) != count and (required or found):
         raise SystemExit(f"floorplan: found {len(found)} EBRs for {pattern}, expected {count}")
     return found
 
 
-banks = cells_matching(r"core\.search\.store\.banks\[(\d+)\]\.port\.bank\.memory\.0\.(\d+)",
+banks = cells_matching(store_prefix + r"banks\[(\d+)\]\.port\.bank\.memory\.0\.(\d+)",
                        GROUPS * GROUP_BANKS * SLICES)
-lanes = cells_matching(r"core\.search\.lanes\[(\d+)\]\.lane\.values\.0\.(\d+)", LANES * SLICES)
+lanes = cells_matching(r"core\.search\.lanes\[(\d+)\]\.lane\.values\.0\.(\d+)", LANES * SLICES,
+                       required=unit_store is None)
 
 
 def group_columns(group):
@@ -81,7 +92,7 @@ for row, y in enumerate(row_list):
     if len(columns) != len(layout):
         raise SystemExit(f"floorplan: row {y} has {len(columns)} EBRs, the layout {len(layout)}")
     for (x, bel), item in zip(columns, layout):
-        if item is None:
+        if item is None or not item[0]:
             continue
         memories, index = item
         if not ctx.checkBelAvail(bel):
@@ -178,6 +189,8 @@ for name, cell in ctx.cells:
     by_name[str(name)] = cell
 for name, row, column in edge_memories.get(style, []):
     cell = by_name.get(name)
+    if cell is None and unit_store is not None:
+        continue
     if cell is None or cell.type != "DP16KD":
         raise SystemExit(f"floorplan: no EBR {name}")
     x, bel = sorted(rows[row_list[row]], key=lambda item: item[0])[column]
