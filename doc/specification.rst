@@ -742,7 +742,8 @@ at its reduced size:
   until it is forced, and is then urgent at both levels.
 * The scrub read goes through lane 0. It is taken into the issue stage in the cycle after a choice
   that found no candidate there, or in the forced slot. A forced read displaces the context chosen
-  for that cycle, which is a candidate again in the next cycle.
+  for that cycle, which is a candidate again in the next cycle unless its decision ended the
+  lookup. The issue stage drops every choice whose context is no longer ready.
 * The search core has one result port. Finished lookups wait for it in round-robin lane order and
   keep their context until their result is taken.
 * A probe result, a freed context and a freed reorder slot are usable from the next cycle. The

@@ -164,7 +164,8 @@ module search_lane
     end
   end
 
-  // issue, unless the decision ended the chosen lookup or the scrub read takes the slot
+  // Issue, unless the scrub read takes the slot or the chosen context is no longer ready, as
+  // after a speculative choice whose decision ended the lookup. Any state but ready drops it.
   address_t choice_address;
   logic     choice_dropped;
   flight_t  issue;
@@ -173,7 +174,7 @@ module search_lane
 
   assign choice_address = decided_last[choice_number] ? decided_addresses[choice_number]
                                                       : dispatch_addresses[choice_number];
-  assign choice_dropped = |(choice_set & finished_set);
+  assign choice_dropped = !(|(choice_set & ready_set));
   assign issue_probe    = choice_valid && !choice_dropped && !scrub_take;
 
   always_ff @(posedge clk) begin
@@ -566,9 +567,11 @@ module search_lane
       decided_last <= '0;
       ready_set    <= '0;
     end else begin
-      // a choice displaced by the scrub read stays ready, a candidate again in the next cycle
+      // A choice displaced by the scrub read keeps its state, so it is a candidate again in the
+      // next cycle only if it is still ready. A finished one must not get its flag back, because
+      // the context can be freed and the stale address issued for the next lookup.
       for (int c = 0; c < CONTEXTS; c++)
-        if (choice_set[c] && !finished_set[c] && !scrub_take) begin
+        if (choice_set[c] && ready_set[c] && !scrub_take) begin
           state[c]     <= REQUEST;
           ready_set[c] <= 1'b0;
         end
