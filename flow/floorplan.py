@@ -206,7 +206,7 @@ print(f"floorplan: {placed} EBRs bound, the banks and lanes by slice in rows {ro
 # and the upload buffer (EBR row 0 at the right edge); left to the placer it spread over the whole
 # die and its paths crossed it three times a cycle. FLOORPLAN_REGIONS=none leaves it free
 regions = {"memory": ("memory.", 40, 1, 121, 21)}
-chosen = os.environ.get("FLOORPLAN_REGIONS", "memory")
+chosen = os.environ.get("FLOORPLAN_REGIONS", "none" if unit_store is not None else "memory")
 fabric = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 for key in [] if chosen == "none" else chosen.split(","):
     if key not in regions:
