@@ -202,10 +202,12 @@ for name, row, column in edge_memories.get(style, []):
 print(f"floorplan: {placed} EBRs bound, the banks and lanes by slice in rows {row_list}, layout {style}")
 
 
-# the sdram domain is kept in one box along the top edge, between its pins (x 4 to 107 at y 0)
-# and the upload buffer (EBR row 0 at the right edge); left to the placer it spread over the whole
-# die and its paths crossed it three times a cycle. FLOORPLAN_REGIONS=none leaves it free
-regions = {"memory": ("memory.", 40, 1, 121, 21)}
+# the sdram units are kept in one box along the top edge, between their pins (x 4 to 107 at y 0)
+# and the upload buffer (EBR row 0 at the right edge); left to the placer they spread over the
+# whole die and their paths crossed it three times a cycle. FLOORPLAN_REGIONS=none leaves them free
+# only the sdram units themselves: the crossings' other sides stay with their own domains
+regions = {"memory": (("memory.controller", "memory.loader", "memory.upload", "memory.rst_",
+                       "memory.reset_sync", "memory.empty_sync"), 40, 1, 121, 21)}
 chosen = os.environ.get("FLOORPLAN_REGIONS", "none" if unit_store is not None else "memory")
 fabric = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 for key in [] if chosen == "none" else chosen.split(","):
@@ -220,4 +222,4 @@ for key in [] if chosen == "none" else chosen.split(","):
             constrained += 1
     if constrained == 0:
         raise SystemExit(f"floorplan: no cell in region {key}")
-    print(f"floorplan: {constrained} cells of {prefix} in x {x0}-{x1}, y {y0}-{y1}")
+    print(f"floorplan: {constrained} cells of region {key} in x {x0}-{x1}, y {y0}-{y1}")

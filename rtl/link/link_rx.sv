@@ -625,8 +625,9 @@ module link_rx #(
   logic [7:0]   upload_image;
   logic [13:0]  upload_address;
 
+  // the read crosses the die to the sdram unit on the top edge, so it is registered twice
   skn_async_fifo #(.WIDTH(129), .ADDRESS_BITS(6), .COMMIT(1'b1), .RAM_STYLE("block"),
-                  .EARLY_READY(1'b1)) upload_fifo (
+                  .EARLY_READY(1'b1), .READ_STAGES(2)) upload_fifo (
     .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(upload_write), .write_ready(upload_ready_w),
     .write_data({unit_upload_header, unit_data[127:0]}), .write_commit(commit), .write_rewind(rewind), .write_free(upload_free),
     .read_clk(sdram_clk), .read_reset(rst_sdram), .read_valid(upload_head_valid), .read_ready(upload_head_ready),
