@@ -30,6 +30,7 @@ module search_table
 
   // entry
   table_stage_t stage [0:5];
+  logic [3:0]   index [0:5];
 
   always_ff @(posedge clk) begin
     stage[0]               <= '0;
@@ -50,6 +51,9 @@ module search_table
     end
   end
 
+  // level 0 reads by dictionary alone
+  assign index[0] = '0;
+
   // levels 0 to 2 in distributed RAM, 3 and 4 in EBR
   logic [4:0]   level_corrected;
   logic [4:0]   level_uncorrectable;
@@ -59,7 +63,9 @@ module search_table
       .clk,
       .rst,
       .in_stage      (stage[l]),
+      .in_index      (index[l]),
       .out_stage     (stage[l+1]),
+      .out_index     (index[l+1]),
       .write_enable  (write_enable && write_slot.level == 3'(l)),
       .write_dict    (write_slot.dict),
       .write_index   (write_slot.index),

@@ -7,7 +7,9 @@ module search_table_level
   input  logic         clk,
   input  logic         rst,
   input  table_stage_t in_stage,
+  input  logic [3:0]   in_index,
   output table_stage_t out_stage,
+  output logic [3:0]   out_index,
 
   input  logic         write_enable,
   input  logic [1:0]   write_dict,
@@ -48,10 +50,7 @@ module search_table_level
     active = in_stage.valid && !in_stage.done && 4'(LEVEL) < in_stage.height;
     step   = 14'd1 << (in_stage.height - 4'd1 - 4'(LEVEL));
     probe  = in_stage.position + step - 14'd1;
-    if (in_stage.inject && in_stage.inject_level == 3'(LEVEL))
-      read_address = slot_address(in_stage.dict, in_stage.inject_index);
-    else
-      read_address = slot_address(in_stage.dict, in_stage.path);
+    read_address = slot_address(in_stage.dict, in_index);
   end
 
   // copies with their own check bits
@@ -152,10 +151,10 @@ module search_table_level
     end
   end
 
-  // correction
-  probe_t   fix_stage;
-  decoded_t fixed;
-  decoded_t fixed_next;
+  // correction and compare in pieces
+  decoded_t   fixed_next;
+  logic [7:0] greater_next;
+  logic [7:0] equal_next;
 
   search_correct corrector (
     .word  (check_word),
@@ -163,11 +162,32 @@ module search_table_level
     .fixed (fixed_next)
   );
 
+  always_comb
+    for (int c = 0; c < 8; c++) begin
+      greater_next[c] = check_stage.lookup.value[16*c +: 16] > fixed_next.data[16*c +: 16];
+      equal_next[c]   = check_stage.lookup.value[16*c +: 16] == fixed_next.data[16*c +: 16];
+    end
+
   // a copy read for error injection takes the place of the value, the check bits that of the tag,
   // and leaves the table with the lookup stage
+  probe_t      fix_stage;
+  logic [7:0]  piece_greater;
+  logic [7:0]  piece_equal;
+  logic        word_corrected;
+  logic        word_uncorrectable;
+  logic [13:0] probe_above;
+  logic        last;
+  logic        capture_next;
+
   always_ff @(posedge clk) begin
-    fix_stage <= check_stage;
-    fixed     <= fixed_next;
+    fix_stage          <= check_stage;
+    piece_greater      <= greater_next;
+    piece_equal        <= equal_next;
+    word_corrected     <= fixed_next.corrected;
+    word_uncorrectable <= fixed_next.uncorrectable;
+    probe_above        <= check_stage.probe + 14'd1;
+    last               <= 4'(LEVEL) + 4'd1 >= check_stage.lookup.height;
+    capture_next       <= check_stage.lookup.inject && check_stage.lookup.inject_level == 3'(LEVEL + 1);
     if (check_stage.capture) begin
       fix_stage.lookup.value <= check_word[127:0];
       fix_stage.lookup.tag   <= check_word[136:128];
@@ -179,18 +199,13 @@ module search_table_level
     end
   end
 
-  // compare in pieces and decide
-  logic [7:0] piece_greater;
-  logic [7:0] piece_equal;
-  logic       greater;
-  logic       higher_equal;
-  logic       checked;
+  // decide
+  logic         greater;
+  logic         higher_equal;
+  logic         checked;
+  table_stage_t decided;
 
   always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      piece_greater[c] = fix_stage.lookup.value[16*c +: 16] > fixed.data[16*c +: 16];
-      piece_equal[c]   = fix_stage.lookup.value[16*c +: 16] == fixed.data[16*c +: 16];
-    end
     greater      = 1'b0;
     higher_equal = 1'b1;
     for (int c = 7; c >= 0; c--) begin
@@ -202,30 +217,36 @@ module search_table_level
 
   assign checked = fix_stage.active && !fix_stage.beyond;
 
-  always_ff @(posedge clk) begin
-    out_stage <= fix_stage.lookup;
+  always_comb begin
+    decided = fix_stage.lookup;
     if (fix_stage.lookup.valid && !fix_stage.lookup.done) begin
       if (!fix_stage.active)
-        out_stage.done <= 1'b1;
+        decided.done = 1'b1;
       else if (fix_stage.beyond)
-        out_stage.path <= {fix_stage.lookup.path[2:0], 1'b0};
-      else if (fixed.uncorrectable || fix_stage.marked) begin
-        out_stage.done          <= 1'b1;
-        out_stage.uncorrectable <= 1'b1;
+        decided.path = {fix_stage.lookup.path[2:0], 1'b0};
+      else if (word_uncorrectable || fix_stage.marked) begin
+        decided.done          = 1'b1;
+        decided.uncorrectable = 1'b1;
       end else if (&piece_equal) begin
-        out_stage.done     <= 1'b1;
-        out_stage.found    <= 1'b1;
-        out_stage.position <= fix_stage.probe;
+        decided.done     = 1'b1;
+        decided.found    = 1'b1;
+        decided.position = fix_stage.probe;
       end else if (greater) begin
-        out_stage.position <= fix_stage.probe + 14'd1;
-        out_stage.path     <= {fix_stage.lookup.path[2:0], 1'b1};
+        decided.position = probe_above;
+        decided.path     = {fix_stage.lookup.path[2:0], 1'b1};
       end else
-        out_stage.path <= {fix_stage.lookup.path[2:0], 1'b0};
-      if (fix_stage.active && 4'(LEVEL) + 4'd1 >= fix_stage.lookup.height)
-        out_stage.done <= 1'b1;
+        decided.path = {fix_stage.lookup.path[2:0], 1'b0};
+      if (fix_stage.active && last)
+        decided.done = 1'b1;
     end
-    corrected     <= checked && fixed.corrected && !fix_stage.marked;
-    uncorrectable <= checked && (fixed.uncorrectable || fix_stage.marked);
+  end
+
+  // the next level reads its copies through its own index register
+  always_ff @(posedge clk) begin
+    out_stage     <= decided;
+    out_index     <= capture_next ? fix_stage.lookup.inject_index : decided.path;
+    corrected     <= checked && word_corrected && !fix_stage.marked;
+    uncorrectable <= checked && (word_uncorrectable || fix_stage.marked);
     if (rst) begin
       out_stage.valid  <= 1'b0;
       out_stage.inject <= 1'b0;
