@@ -30,7 +30,7 @@ module search_table
 
   // entry
   table_stage_t stage [0:5];
-  logic [3:0]   index [0:5];
+  logic [5:0]   address [0:5][5];
 
   always_ff @(posedge clk) begin
     stage[0]               <= '0;
@@ -52,7 +52,11 @@ module search_table
   end
 
   // level 0 reads by dictionary alone
-  assign index[0] = '0;
+  search_copies #(.WIDTH(6), .COPIES(5)) entry_address (
+    .clk,
+    .d   ({inject_read ? inject_slot.dict : lookup_dict, 4'b0}),
+    .q   (address[0])
+  );
 
   // levels 0 to 2 in distributed RAM, 3 and 4 in EBR
   logic [4:0]   level_corrected;
@@ -63,9 +67,9 @@ module search_table
       .clk,
       .rst,
       .in_stage      (stage[l]),
-      .in_index      (index[l]),
+      .in_address    (address[l]),
       .out_stage     (stage[l+1]),
-      .out_index     (index[l+1]),
+      .out_address   (address[l+1]),
       .write_enable  (write_enable && write_slot.level == 3'(l)),
       .write_dict    (write_slot.dict),
       .write_index   (write_slot.index),

@@ -2,14 +2,15 @@ module search_table_level
   import skn_pkg::*, search_pkg::*;
 #(
   parameter int LEVEL = 0,
-  parameter bit BLOCK = 0
+  parameter bit BLOCK = 0,
+  parameter int SLICES = 4
 ) (
   input  logic         clk,
   input  logic         rst,
   input  table_stage_t in_stage,
-  input  logic [3:0]   in_index,
+  input  logic [5:0]   in_address [SLICES + 1],
   output table_stage_t out_stage,
-  output logic [3:0]   out_index,
+  output logic [5:0]   out_address [SLICES + 1],
 
   input  logic         write_enable,
   input  logic [1:0]   write_dict,
@@ -43,42 +44,50 @@ module search_table_level
   logic             active;
   logic [13:0]      step;
   logic [13:0]      probe;
-  logic [ABITS-1:0] read_address;
+  logic [ABITS-1:0] read_address [SLICES + 1];
   logic [DEPTH-1:0] marks;
 
   always_comb begin
     active = in_stage.valid && !in_stage.done && 4'(LEVEL) < in_stage.height;
     step   = 14'd1 << (in_stage.height - 4'd1 - 4'(LEVEL));
     probe  = in_stage.position + step - 14'd1;
-    read_address = slot_address(in_stage.dict, in_index);
+    for (int s = 0; s <= SLICES; s++)
+      read_address[s] = slot_address(in_address[s][5:4], in_address[s][3:0]);
   end
 
-  // copies with their own check bits
+  // copies with their own check bits, in slices that each read through their own address copy
+  localparam int SLICE_WIDTH = (137 + SLICES - 1) / SLICES;
+
   logic [136:0] raw_word;
 
-  if (BLOCK) begin : block_copies
-    (* no_rw_check, ram_style = "block" *)
-    logic [143:0] copies [0:DEPTH-1];
-    logic [143:0] stored;
+  for (genvar s = 0; s < SLICES; s++) begin : slices
+    localparam int LOW   = s * SLICE_WIDTH;
+    localparam int WIDTH = (LOW + SLICE_WIDTH > 137) ? 137 - LOW : SLICE_WIDTH;
 
-    always_ff @(posedge clk)
-      if (write_enable)
-        copies[slot_address(write_dict, write_index)] <= {7'b0, write_word};
+    if (BLOCK) begin : block_copies
+      (* no_rw_check, ram_style = "block" *)
+      logic [WIDTH-1:0] copies [0:DEPTH-1];
+      logic [WIDTH-1:0] stored;
 
-    always_ff @(posedge clk)
-      stored <= copies[read_address];
+      always_ff @(posedge clk)
+        if (write_enable)
+          copies[slot_address(write_dict, write_index)] <= write_word[LOW +: WIDTH];
 
-    assign raw_word = stored[136:0];
-  end else begin : distributed_copies
-    // read without a register, so that the read and the syndrome share one stage
-    (* ram_style = "distributed" *)
-    logic [136:0] copies [0:DEPTH-1];
+      always_ff @(posedge clk)
+        stored <= copies[read_address[s]];
 
-    always_ff @(posedge clk)
-      if (write_enable)
-        copies[slot_address(write_dict, write_index)] <= write_word;
+      assign raw_word[LOW +: WIDTH] = stored;
+    end else begin : distributed_copies
+      // read without a register, so that the read and the syndrome share one stage
+      (* ram_style = "distributed" *)
+      logic [WIDTH-1:0] copies [0:DEPTH-1];
 
-    assign raw_word = copies[read_address];
+      always_ff @(posedge clk)
+        if (write_enable)
+          copies[slot_address(write_dict, write_index)] <= write_word[LOW +: WIDTH];
+
+      assign raw_word[LOW +: WIDTH] = copies[read_address[s]];
+    end
   end
 
   // marks of copies whose source was uncorrectable
@@ -101,7 +110,7 @@ module search_table_level
     read_next.lookup  = in_stage;
     read_next.active  = active;
     read_next.beyond  = probe >= in_stage.size;
-    read_next.marked  = marks[read_address];
+    read_next.marked  = marks[read_address[SLICES]];
     read_next.capture = in_stage.inject && in_stage.inject_level == 3'(LEVEL);
     read_next.probe   = probe;
   end
@@ -137,12 +146,19 @@ module search_table_level
   // syndrome
   probe_t       check_stage;
   logic [136:0] check_word;
+  syndrome_t    check_next;
   syndrome_t    check;
+  syndrome_t    flip;
 
+  assign check_next = syndrome_of(word);
+
+  // the corrector gets a parity of one and, for a word without a parity error, a syndrome whose
+  // high nibble no data bit has, so that the parity does not fan out to all 128 bits
   always_ff @(posedge clk) begin
     check_stage <= word_stage;
     check_word  <= word;
-    check       <= syndrome_of(word);
+    check       <= check_next;
+    flip        <= {1'b1, check_next.syndrome[7:4] | {4{!check_next.parity}}, check_next.syndrome[3:0]};
     if (rst) begin
       check_stage.lookup.valid  <= 1'b0;
       check_stage.lookup.inject <= 1'b0;
@@ -158,7 +174,7 @@ module search_table_level
 
   search_correct corrector (
     .word  (check_word),
-    .check,
+    .check (flip),
     .fixed (fixed_next)
   );
 
@@ -175,6 +191,7 @@ module search_table_level
   logic [7:0]  piece_equal;
   logic        word_corrected;
   logic        word_uncorrectable;
+  logic        unusable;
   logic [13:0] probe_above;
   logic        last;
   logic        capture_next;
@@ -183,10 +200,12 @@ module search_table_level
     fix_stage          <= check_stage;
     piece_greater      <= greater_next;
     piece_equal        <= equal_next;
-    word_corrected     <= fixed_next.corrected;
-    word_uncorrectable <= fixed_next.uncorrectable;
+    word_corrected     <= check.parity && check.syndrome <= 8'd136;
+    word_uncorrectable <= check.parity ? check.syndrome > 8'd136 : check.syndrome != 0;
+    unusable           <= (check.parity ? check.syndrome > 8'd136 : check.syndrome != 0)
+                          || check_stage.marked;
     probe_above        <= check_stage.probe + 14'd1;
-    last               <= 4'(LEVEL) + 4'd1 >= check_stage.lookup.height;
+    last               <= check_stage.active && 4'(LEVEL) + 4'd1 >= check_stage.lookup.height;
     capture_next       <= check_stage.lookup.inject && check_stage.lookup.inject_level == 3'(LEVEL + 1);
     if (check_stage.capture) begin
       fix_stage.lookup.value <= check_word[127:0];
@@ -224,7 +243,7 @@ module search_table_level
         decided.done = 1'b1;
       else if (fix_stage.beyond)
         decided.path = {fix_stage.lookup.path[2:0], 1'b0};
-      else if (word_uncorrectable || fix_stage.marked) begin
+      else if (unusable) begin
         decided.done          = 1'b1;
         decided.uncorrectable = 1'b1;
       end else if (&piece_equal) begin
@@ -236,15 +255,20 @@ module search_table_level
         decided.path     = {fix_stage.lookup.path[2:0], 1'b1};
       end else
         decided.path = {fix_stage.lookup.path[2:0], 1'b0};
-      if (fix_stage.active && last)
+      if (last)
         decided.done = 1'b1;
     end
   end
 
-  // the next level reads its copies through its own index register
+  // the next level's read addresses, one copy a slice and one for the marks
+  search_copies #(.WIDTH(6), .COPIES(SLICES + 1)) address_copies (
+    .clk,
+    .d   ({fix_stage.lookup.dict, capture_next ? fix_stage.lookup.inject_index : decided.path}),
+    .q   (out_address)
+  );
+
   always_ff @(posedge clk) begin
     out_stage     <= decided;
-    out_index     <= capture_next ? fix_stage.lookup.inject_index : decided.path;
     corrected     <= checked && word_corrected && !fix_stage.marked;
     uncorrectable <= checked && (word_uncorrectable || fix_stage.marked);
     if (rst) begin
