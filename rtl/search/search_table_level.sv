@@ -180,33 +180,46 @@ module search_table_level
 
   always_comb
     for (int c = 0; c < 8; c++) begin
-      greater_next[c] = check_stage.lookup.value[16*c +: 16] > fixed_next.data[16*c +: 16];
+      greater_next[c] = fixed_next.data[16*c +: 16] < check_stage.lookup.value[16*c +: 16];
       equal_next[c]   = check_stage.lookup.value[16*c +: 16] == fixed_next.data[16*c +: 16];
     end
+
+  // the decision's conditions other than the compare
+  logic open;
+  logic checking;
+  logic broken;
+
+  always_comb begin
+    open     = check_stage.lookup.valid && !check_stage.lookup.done;
+    checking = open && check_stage.active && !check_stage.beyond;
+    broken   = (check.parity ? check.syndrome > 8'd136 : check.syndrome != 0) || check_stage.marked;
+  end
 
   // a copy read for error injection takes the place of the value, the check bits that of the tag,
   // and leaves the table with the lookup stage
   probe_t      fix_stage;
   logic [7:0]  piece_greater;
   logic [7:0]  piece_equal;
-  logic        word_corrected;
-  logic        word_uncorrectable;
-  logic        unusable;
   logic [13:0] probe_above;
-  logic        last;
+  logic        comparing;
+  logic        passing;
+  logic        ending;
+  logic        failing;
   logic        capture_next;
+  logic        corrected_next;
 
   always_ff @(posedge clk) begin
     fix_stage          <= check_stage;
     piece_greater      <= greater_next;
     piece_equal        <= equal_next;
-    word_corrected     <= check.parity && check.syndrome <= 8'd136;
-    word_uncorrectable <= check.parity ? check.syndrome > 8'd136 : check.syndrome != 0;
-    unusable           <= (check.parity ? check.syndrome > 8'd136 : check.syndrome != 0)
-                          || check_stage.marked;
     probe_above        <= check_stage.probe + 14'd1;
-    last               <= check_stage.active && 4'(LEVEL) + 4'd1 >= check_stage.lookup.height;
+    comparing          <= checking && !broken;
+    passing            <= open && check_stage.active && check_stage.beyond;
+    ending             <= open && (!check_stage.active || checking && broken
+                                   || 4'(LEVEL) + 4'd1 >= check_stage.lookup.height);
+    failing            <= checking && broken;
     capture_next       <= check_stage.lookup.inject && check_stage.lookup.inject_level == 3'(LEVEL + 1);
+    corrected_next     <= checking && check.parity && check.syndrome <= 8'd136 && !check_stage.marked;
     if (check_stage.capture) begin
       fix_stage.lookup.value <= check_word[127:0];
       fix_stage.lookup.tag   <= check_word[136:128];
@@ -215,13 +228,17 @@ module search_table_level
       fix_stage.lookup.valid  <= 1'b0;
       fix_stage.lookup.inject <= 1'b0;
       fix_stage.active        <= 1'b0;
+      comparing               <= 1'b0;
+      passing                 <= 1'b0;
+      ending                  <= 1'b0;
+      failing                 <= 1'b0;
+      corrected_next          <= 1'b0;
     end
   end
 
   // decide
   logic         greater;
   logic         higher_equal;
-  logic         checked;
   table_stage_t decided;
 
   always_comb begin
@@ -234,43 +251,40 @@ module search_table_level
     end
   end
 
-  assign checked = fix_stage.active && !fix_stage.beyond;
-
   always_comb begin
     decided = fix_stage.lookup;
-    if (fix_stage.lookup.valid && !fix_stage.lookup.done) begin
-      if (!fix_stage.active)
-        decided.done = 1'b1;
-      else if (fix_stage.beyond)
+    if (!comparing) begin
+      if (passing)
         decided.path = {fix_stage.lookup.path[2:0], 1'b0};
-      else if (unusable) begin
-        decided.done          = 1'b1;
-        decided.uncorrectable = 1'b1;
-      end else if (&piece_equal) begin
-        decided.done     = 1'b1;
-        decided.found    = 1'b1;
-        decided.position = fix_stage.probe;
-      end else if (greater) begin
-        decided.position = probe_above;
-        decided.path     = {fix_stage.lookup.path[2:0], 1'b1};
-      end else
-        decided.path = {fix_stage.lookup.path[2:0], 1'b0};
-      if (last)
-        decided.done = 1'b1;
-    end
+    end else if (&piece_equal) begin
+      decided.done     = 1'b1;
+      decided.found    = 1'b1;
+      decided.position = fix_stage.probe;
+    end else if (greater) begin
+      decided.position = probe_above;
+      decided.path     = {fix_stage.lookup.path[2:0], 1'b1};
+    end else
+      decided.path = {fix_stage.lookup.path[2:0], 1'b0};
+    if (ending)
+      decided.done = 1'b1;
+    if (failing)
+      decided.uncorrectable = 1'b1;
   end
 
-  // the next level's read addresses, one copy a slice and one for the marks
+  // the next level's read addresses, one copy a slice and one for the marks; the new path bit is
+  // taken from the compare alone, because the next level reads nothing for a lookup that ends here
   search_copies #(.WIDTH(6), .COPIES(SLICES + 1)) address_copies (
     .clk,
-    .d   ({fix_stage.lookup.dict, capture_next ? fix_stage.lookup.inject_index : decided.path}),
+    .d   ({fix_stage.lookup.dict,
+           capture_next ? fix_stage.lookup.inject_index
+                        : {fix_stage.lookup.path[2:0], greater && !fix_stage.beyond}}),
     .q   (out_address)
   );
 
   always_ff @(posedge clk) begin
     out_stage     <= decided;
-    corrected     <= checked && word_corrected && !fix_stage.marked;
-    uncorrectable <= checked && (word_uncorrectable || fix_stage.marked);
+    corrected     <= corrected_next;
+    uncorrectable <= failing;
     if (rst) begin
       out_stage.valid  <= 1'b0;
       out_stage.inject <= 1'b0;
