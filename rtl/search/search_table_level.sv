@@ -169,7 +169,7 @@ module search_table_level
 
   // correction and compare in pieces
   decoded_t   fixed_next;
-  logic [7:0] greater_next;
+  logic [3:0] greater_next;
   logic [7:0] equal_next;
 
   search_correct corrector (
@@ -180,8 +180,9 @@ module search_table_level
 
   always_comb
     for (int c = 0; c < 8; c++) begin
-      greater_next[c] = fixed_next.data[16*c +: 16] < check_stage.lookup.value[16*c +: 16];
-      equal_next[c]   = check_stage.lookup.value[16*c +: 16] == fixed_next.data[16*c +: 16];
+      if (c < 4)
+        greater_next[c] = fixed_next.data[32*c +: 32] < check_stage.lookup.value[32*c +: 32];
+      equal_next[c] = check_stage.lookup.value[16*c +: 16] == fixed_next.data[16*c +: 16];
     end
 
   // the decision's conditions other than the compare
@@ -198,7 +199,7 @@ module search_table_level
   // a copy read for error injection takes the place of the value, the check bits that of the tag,
   // and leaves the table with the lookup stage
   probe_t      fix_stage;
-  logic [7:0]  piece_greater;
+  logic [3:0]  piece_greater;
   logic [7:0]  piece_equal;
   logic [13:0] probe_above;
   logic        comparing;
@@ -244,10 +245,10 @@ module search_table_level
   always_comb begin
     greater      = 1'b0;
     higher_equal = 1'b1;
-    for (int c = 7; c >= 0; c--) begin
+    for (int c = 3; c >= 0; c--) begin
       if (higher_equal && piece_greater[c])
         greater = 1'b1;
-      higher_equal &= piece_equal[c];
+      higher_equal &= &piece_equal[2*c +: 2];
     end
   end
 
