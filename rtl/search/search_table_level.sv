@@ -178,12 +178,14 @@ module search_table_level
     .fixed (fixed_next)
   );
 
-  always_comb
-    for (int c = 0; c < 8; c++) begin
-      if (c < 4)
-        greater_next[c] = fixed_next.data[32*c +: 32] < check_stage.lookup.value[32*c +: 32];
+  // the order is a less-than, which maps to a carry chain alone, and is taken in 32-bit pieces;
+  // equality stays in 16-bit pieces because its LUT tree is deeper than the chain
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      greater_next[c] = fixed_next.data[32*c +: 32] < check_stage.lookup.value[32*c +: 32];
+    for (int c = 0; c < 8; c++)
       equal_next[c] = check_stage.lookup.value[16*c +: 16] == fixed_next.data[16*c +: 16];
-    end
+  end
 
   // the decision's conditions other than the compare
   logic open;
