@@ -116,7 +116,9 @@ Each of these was run on seeds 1 to 4 and then dropped.
 
 ### Checks
 
-`make tb-search` passes with its `table` test, and so does `make tb-search-cells`. The top-level
+`make tb-search` passes with its `table` test, and so does `make tb-search-cells`. The planted
+faults of `make -C tb/search planted` are all caught, among them the level that never ends a lookup
+on equal (`FAILED uniform with 107 errors`) and the marks cleared by a core reset. The top-level
 testbench at c888aac (`sh tb/top/run.sh smoke full_rate` with `TOP_BUILD=build/top`) gives:
 
 ```
