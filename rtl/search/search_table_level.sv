@@ -2,12 +2,15 @@ module search_table_level
   import skn_pkg::*, search_pkg::*;
 #(
   parameter int LEVEL = 0,
-  parameter bit BLOCK = 0
+  parameter bit BLOCK = 0,
+  parameter int SLICES = 4
 ) (
   input  logic         clk,
   input  logic         rst,
   input  table_stage_t in_stage,
+  input  logic [5:0]   in_address [SLICES + 1],
   output table_stage_t out_stage,
+  output logic [5:0]   out_address [SLICES + 1],
 
   input  logic         write_enable,
   input  logic [1:0]   write_dict,
@@ -41,45 +44,50 @@ module search_table_level
   logic             active;
   logic [13:0]      step;
   logic [13:0]      probe;
-  logic [ABITS-1:0] read_address;
+  logic [ABITS-1:0] read_address [SLICES + 1];
   logic [DEPTH-1:0] marks;
 
   always_comb begin
     active = in_stage.valid && !in_stage.done && 4'(LEVEL) < in_stage.height;
     step   = 14'd1 << (in_stage.height - 4'd1 - 4'(LEVEL));
     probe  = in_stage.position + step - 14'd1;
-    if (in_stage.inject && in_stage.inject_level == 3'(LEVEL))
-      read_address = slot_address(in_stage.dict, in_stage.inject_index);
-    else
-      read_address = slot_address(in_stage.dict, in_stage.path);
+    for (int s = 0; s <= SLICES; s++)
+      read_address[s] = slot_address(in_address[s][5:4], in_address[s][3:0]);
   end
 
-  // copies with their own check bits
+  // copies with their own check bits, in slices that each read through their own address copy
+  localparam int SLICE_WIDTH = (137 + SLICES - 1) / SLICES;
+
   logic [136:0] raw_word;
 
-  if (BLOCK) begin : block_copies
-    (* no_rw_check, ram_style = "block" *)
-    logic [143:0] copies [0:DEPTH-1];
-    logic [143:0] stored;
+  for (genvar s = 0; s < SLICES; s++) begin : slices
+    localparam int LOW   = s * SLICE_WIDTH;
+    localparam int WIDTH = (LOW + SLICE_WIDTH > 137) ? 137 - LOW : SLICE_WIDTH;
 
-    always_ff @(posedge clk)
-      if (write_enable)
-        copies[slot_address(write_dict, write_index)] <= {7'b0, write_word};
+    if (BLOCK) begin : block_copies
+      (* no_rw_check, ram_style = "block" *)
+      logic [WIDTH-1:0] copies [0:DEPTH-1];
+      logic [WIDTH-1:0] stored;
 
-    always_ff @(posedge clk)
-      stored <= copies[read_address];
+      always_ff @(posedge clk)
+        if (write_enable)
+          copies[slot_address(write_dict, write_index)] <= write_word[LOW +: WIDTH];
 
-    assign raw_word = stored[136:0];
-  end else begin : distributed_copies
-    // read without a register, so that the read and the syndrome share one stage
-    (* ram_style = "distributed" *)
-    logic [136:0] copies [0:DEPTH-1];
+      always_ff @(posedge clk)
+        stored <= copies[read_address[s]];
 
-    always_ff @(posedge clk)
-      if (write_enable)
-        copies[slot_address(write_dict, write_index)] <= write_word;
+      assign raw_word[LOW +: WIDTH] = stored;
+    end else begin : distributed_copies
+      // read without a register, so that the read and the syndrome share one stage
+      (* ram_style = "distributed" *)
+      logic [WIDTH-1:0] copies [0:DEPTH-1];
 
-    assign raw_word = copies[read_address];
+      always_ff @(posedge clk)
+        if (write_enable)
+          copies[slot_address(write_dict, write_index)] <= write_word[LOW +: WIDTH];
+
+      assign raw_word[LOW +: WIDTH] = copies[read_address[s]];
+    end
   end
 
   // marks of copies whose source was uncorrectable
@@ -102,7 +110,7 @@ module search_table_level
     read_next.lookup  = in_stage;
     read_next.active  = active;
     read_next.beyond  = probe >= in_stage.size;
-    read_next.marked  = marks[read_address];
+    read_next.marked  = marks[read_address[SLICES]];
     read_next.capture = in_stage.inject && in_stage.inject_level == 3'(LEVEL);
     read_next.probe   = probe;
   end
@@ -138,12 +146,19 @@ module search_table_level
   // syndrome
   probe_t       check_stage;
   logic [136:0] check_word;
+  syndrome_t    check_next;
   syndrome_t    check;
+  syndrome_t    flip;
 
+  assign check_next = syndrome_of(word);
+
+  // the corrector gets a parity of one and, for a word without a parity error, a syndrome whose
+  // high nibble no data bit has, so that the parity does not fan out to all 128 bits
   always_ff @(posedge clk) begin
     check_stage <= word_stage;
     check_word  <= word;
-    check       <= syndrome_of(word);
+    check       <= check_next;
+    flip        <= {1'b1, check_next.syndrome[7:4] | {4{!check_next.parity}}, check_next.syndrome[3:0]};
     if (rst) begin
       check_stage.lookup.valid  <= 1'b0;
       check_stage.lookup.inject <= 1'b0;
@@ -152,22 +167,62 @@ module search_table_level
     end
   end
 
-  // correction
-  probe_t   fix_stage;
-  decoded_t fixed;
-  decoded_t fixed_next;
+  // correction and compare in pieces
+  decoded_t   fixed_next;
+  logic [3:0] greater_next;
+  logic [7:0] equal_next;
 
   search_correct corrector (
     .word  (check_word),
-    .check,
+    .check (flip),
     .fixed (fixed_next)
   );
 
+  // the order is a less-than, which maps to a carry chain alone, and is taken in 32-bit pieces;
+  // equality stays in 16-bit pieces because its LUT tree is deeper than the chain
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      greater_next[c] = fixed_next.data[32*c +: 32] < check_stage.lookup.value[32*c +: 32];
+    for (int c = 0; c < 8; c++)
+      equal_next[c] = check_stage.lookup.value[16*c +: 16] == fixed_next.data[16*c +: 16];
+  end
+
+  // the decision's conditions other than the compare
+  logic open;
+  logic checking;
+  logic broken;
+
+  always_comb begin
+    open     = check_stage.lookup.valid && !check_stage.lookup.done;
+    checking = open && check_stage.active && !check_stage.beyond;
+    broken   = (check.parity ? check.syndrome > 8'd136 : check.syndrome != 0) || check_stage.marked;
+  end
+
   // a copy read for error injection takes the place of the value, the check bits that of the tag,
   // and leaves the table with the lookup stage
+  probe_t      fix_stage;
+  logic [3:0]  piece_greater;
+  logic [7:0]  piece_equal;
+  logic [13:0] probe_above;
+  logic        comparing;
+  logic        passing;
+  logic        ending;
+  logic        failing;
+  logic        capture_next;
+  logic        corrected_next;
+
   always_ff @(posedge clk) begin
-    fix_stage <= check_stage;
-    fixed     <= fixed_next;
+    fix_stage          <= check_stage;
+    piece_greater      <= greater_next;
+    piece_equal        <= equal_next;
+    probe_above        <= check_stage.probe + 14'd1;
+    comparing          <= checking && !broken;
+    passing            <= open && check_stage.active && check_stage.beyond;
+    ending             <= open && (!check_stage.active || checking && broken
+                                   || 4'(LEVEL) + 4'd1 >= check_stage.lookup.height);
+    failing            <= checking && broken;
+    capture_next       <= check_stage.lookup.inject && check_stage.lookup.inject_level == 3'(LEVEL + 1);
+    corrected_next     <= checking && check.parity && check.syndrome <= 8'd136 && !check_stage.marked;
     if (check_stage.capture) begin
       fix_stage.lookup.value <= check_word[127:0];
       fix_stage.lookup.tag   <= check_word[136:128];
@@ -176,56 +231,63 @@ module search_table_level
       fix_stage.lookup.valid  <= 1'b0;
       fix_stage.lookup.inject <= 1'b0;
       fix_stage.active        <= 1'b0;
+      comparing               <= 1'b0;
+      passing                 <= 1'b0;
+      ending                  <= 1'b0;
+      failing                 <= 1'b0;
+      corrected_next          <= 1'b0;
     end
   end
 
-  // compare in pieces and decide
-  logic [7:0] piece_greater;
-  logic [7:0] piece_equal;
-  logic       greater;
-  logic       higher_equal;
-  logic       checked;
+  // decide
+  logic         greater;
+  logic         higher_equal;
+  table_stage_t decided;
 
   always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      piece_greater[c] = fix_stage.lookup.value[16*c +: 16] > fixed.data[16*c +: 16];
-      piece_equal[c]   = fix_stage.lookup.value[16*c +: 16] == fixed.data[16*c +: 16];
-    end
     greater      = 1'b0;
     higher_equal = 1'b1;
-    for (int c = 7; c >= 0; c--) begin
+    for (int c = 3; c >= 0; c--) begin
       if (higher_equal && piece_greater[c])
         greater = 1'b1;
-      higher_equal &= piece_equal[c];
+      higher_equal &= &piece_equal[2*c +: 2];
     end
   end
 
-  assign checked = fix_stage.active && !fix_stage.beyond;
+  always_comb begin
+    decided = fix_stage.lookup;
+    if (!comparing) begin
+      if (passing)
+        decided.path = {fix_stage.lookup.path[2:0], 1'b0};
+    end else if (&piece_equal) begin
+      decided.done     = 1'b1;
+      decided.found    = 1'b1;
+      decided.position = fix_stage.probe;
+    end else if (greater) begin
+      decided.position = probe_above;
+      decided.path     = {fix_stage.lookup.path[2:0], 1'b1};
+    end else
+      decided.path = {fix_stage.lookup.path[2:0], 1'b0};
+    if (ending)
+      decided.done = 1'b1;
+    if (failing)
+      decided.uncorrectable = 1'b1;
+  end
+
+  // the next level's read addresses, one copy a slice and one for the marks; the new path bit is
+  // taken from the compare alone, because the next level reads nothing for a lookup that ends here
+  search_copies #(.WIDTH(6), .COPIES(SLICES + 1)) address_copies (
+    .clk,
+    .d   ({fix_stage.lookup.dict,
+           capture_next ? fix_stage.lookup.inject_index
+                        : {fix_stage.lookup.path[2:0], greater && !fix_stage.beyond}}),
+    .q   (out_address)
+  );
 
   always_ff @(posedge clk) begin
-    out_stage <= fix_stage.lookup;
-    if (fix_stage.lookup.valid && !fix_stage.lookup.done) begin
-      if (!fix_stage.active)
-        out_stage.done <= 1'b1;
-      else if (fix_stage.beyond)
-        out_stage.path <= {fix_stage.lookup.path[2:0], 1'b0};
-      else if (fixed.uncorrectable || fix_stage.marked) begin
-        out_stage.done          <= 1'b1;
-        out_stage.uncorrectable <= 1'b1;
-      end else if (&piece_equal) begin
-        out_stage.done     <= 1'b1;
-        out_stage.found    <= 1'b1;
-        out_stage.position <= fix_stage.probe;
-      end else if (greater) begin
-        out_stage.position <= fix_stage.probe + 14'd1;
-        out_stage.path     <= {fix_stage.lookup.path[2:0], 1'b1};
-      end else
-        out_stage.path <= {fix_stage.lookup.path[2:0], 1'b0};
-      if (fix_stage.active && 4'(LEVEL) + 4'd1 >= fix_stage.lookup.height)
-        out_stage.done <= 1'b1;
-    end
-    corrected     <= checked && fixed.corrected && !fix_stage.marked;
-    uncorrectable <= checked && (fixed.uncorrectable || fix_stage.marked);
+    out_stage     <= decided;
+    corrected     <= corrected_next;
+    uncorrectable <= failing;
     if (rst) begin
       out_stage.valid  <= 1'b0;
       out_stage.inject <= 1'b0;
