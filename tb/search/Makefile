@@ -7,7 +7,7 @@ STORE_CYCLES ?= 200000
 
 RTL := $(ROOT)/rtl/common/skn_pkg.sv $(ROOT)/rtl/search/search_pkg.sv \
        $(filter-out %_pkg.sv %search_cells.sv,$(wildcard $(ROOT)/rtl/search/*.sv))
-FLAGS := --binary -j $(JOBS) --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2
+FLAGS := --binary -j $(JOBS) --output-split-cfuncs 60000 --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2
 
 $(BUILD)/core/Vsearch_core_tb: search_core_tb.sv $(RTL)
 	mkdir -p $(BUILD)/core
@@ -55,8 +55,10 @@ model: $(CASES:%=model-%)
 # each planted fault must make the testbench fail: a vector with a wrong answer, data used
 # uncorrected in the lanes, a top-table level that never ends the lookup on equal, one fault
 # per store, reset and injection rule, each caught by its own message, two lanes of a port on
-# one bus, a forced scrub read without its priority at the bank, a context value written
-# while it is read, and a step to either side that the general plan would not take
+# one bus, a forced scrub read without its priority at the bank, a forced scrub read that gives
+# the slot back to a choice whose lookup has ended, a lane request or a bank's registered
+# request kept through a core reset, a context value written while it is read, and a step to
+# either side that the general plan would not take
 PLANTED := $(BUILD)/planted
 
 # sed scripts hold parentheses and commas, so they are passed to plant through variables
@@ -65,8 +67,8 @@ RESET_MARKS    := 's/    if (marks_clear)$$/    if (marks_clear || rst)/'
 RESET_MARKS_MESSAGE := 'uncorrectable 0. expected [01] [0-9]* 1$$'
 RESET_READY    := "s/room       <= 1'b1;/room       <= 1'b0;/"
 LAST_WRITE     := 's/(encoded.op == OP_LOAD ||/(encoded.op == OP_LOAD \&\& !settling ||/'
-INJECT_LOAD    := -e 's/quiet == 0 && store_valid && !loading/quiet == 0/' \
-                  -e 's/else if (load_start || loading || !store_valid)/else if (!store_valid \&\& !loading)/'
+INJECT_LOAD    := 's/quiet == 0 && store_valid && !loading/quiet == 0/'
+INJECT_LOAD_2  := 's/else if (load_start || loading || !store_valid)/else if (!store_valid \&\& !loading)/'
 INJECT_LOAD_MESSAGE := 'injection against a load: [0-9]* corrected events'
 INJECT_REFRESH := "s/quiet <= 3'd5;/quiet <= 3'd0;/"
 BUS_SHARE      := 's/^\( *\)port_win\[p\*SHARE + k\] = 1.b0;/\1port_win[p*SHARE + k] = port_win[p*SHARE + k];/'
@@ -74,16 +76,30 @@ SCRUB_URGENT   := 's/      .urgent       (request_urgent \&\& request_bank\[0\] 
 LEFT_STEP      := "s/next_greater.exponent, target_greater.probe};/ordering_search.exponent, target_greater.probe};/"
 RIGHT_STEP     := '/function automatic step_t step_right/,/endfunction/ s/{1.b1, ~probe}/{1'"'"'b1, probe}/'
 VALUE_WRITE    := 's/      free_set\[c\] *= state\[c\] == FREE;/      free_set[c] = state[c] == FREE || state[c] == FLIGHT;/'
+LANE_FIX       := 's/fixed        <= fixed_next;/fixed <= {checking_word[127:0], 2'"'"'b0};/'
+TABLE_EQUAL    := 's/end else if (&piece_equal) begin/end else if (1'"'"'b0) begin/'
+FORCED_RETURN  := 's/^        if (choice_set\[c\] && !finished_set\[c\] && !scrub_take) begin$$/        if (choice_set[c] \&\& scrub_take) ready_set[c] <= 1'"'"'b1; else if (choice_set[c] \&\& !finished_set[c]) begin/'
+FORCED_RETURN_MESSAGE := 'tag [0-9]* got found\|result for tag [0-9]* that is not outstanding'
+RESET_ISSUE    := "s/^      issue.valid <= 1'b0;$$/      issue.valid <= issue.valid;/"
+RESET_PORT     := "s/^      requested <= '0;$$/      requested <= urgent \&\& request[0] ? PORTS'(1) : request;/"
+RESET_WINDOW_MESSAGE := 'bank read in cycle [0-9]* after a core reset'
 
-# fault name, file, sed script, case, message
+# Every script of a fault must change its file, so that a fault whose line was renamed or moved
+# fails here instead of passing unplanted. Arguments: file, names of the variables that hold
+# the scripts.
+define apply
+	$(foreach script,$(2),cp $(1) $(1).before && sed -i $($(script)) $(1) && ! cmp -s $(1) $(1).before &&) rm $(1).before
+endef
+
+# fault name, file, script variables, case, message, run options; the run options can let a
+# fault pass the RTL's assertions so that the testbench's own check is seen to fail
 define plant
 	rm -rf $(PLANTED)/$(1) && mkdir -p $(PLANTED)/$(1) && cp $(RTL) $(PLANTED)/$(1)/
-	sed -i $(3) $(PLANTED)/$(1)/$(2)
-	! cmp -s $(PLANTED)/$(1)/$(2) $(ROOT)/rtl/search/$(2)
+	$(call apply,$(PLANTED)/$(1)/$(2),$(3))
 	verilator $(FLAGS) --top-module search_core_tb --Mdir $(PLANTED)/$(1)/obj -o V \
 	  $(PLANTED)/$(1)/skn_pkg.sv $(PLANTED)/$(1)/search_pkg.sv \
 	  $$(ls $(PLANTED)/$(1)/*.sv | grep -v _pkg) search_core_tb.sv > /dev/null
-	! $(PLANTED)/$(1)/obj/V +case=$(4) +lookups=1000 > $(PLANTED)/$(1).txt 2>&1
+	! $(PLANTED)/$(1)/obj/V +case=$(4) +lookups=1000 $(6) > $(PLANTED)/$(1).txt 2>&1
 	grep -qE "^(FAILED|FAIL timeout)" $(PLANTED)/$(1).txt
 	grep -q $(5) $(PLANTED)/$(1).txt
 endef
@@ -91,8 +107,7 @@ endef
 # the same for a fault that an assertion of the RTL must stop
 define plant_assert
 	rm -rf $(PLANTED)/$(1) && mkdir -p $(PLANTED)/$(1) && cp $(RTL) $(PLANTED)/$(1)/
-	sed -i $(3) $(PLANTED)/$(1)/$(2)
-	! cmp -s $(PLANTED)/$(1)/$(2) $(ROOT)/rtl/search/$(2)
+	$(call apply,$(PLANTED)/$(1)/$(2),$(3))
 	verilator $(FLAGS) --top-module search_core_tb --Mdir $(PLANTED)/$(1)/obj -o V \
 	  $(PLANTED)/$(1)/skn_pkg.sv $(PLANTED)/$(1)/search_pkg.sv \
 	  $$(ls $(PLANTED)/$(1)/*.sv | grep -v _pkg) search_core_tb.sv > /dev/null
@@ -100,70 +115,97 @@ define plant_assert
 	grep -q 'Assertion failed.*'$(5) $(PLANTED)/$(1).txt
 endef
 
-planted: $(BUILD)/core/Vsearch_core_tb $(MODEL_VECTORS)/uniform/lookups.hex
+planted-vector: $(BUILD)/core/Vsearch_core_tb $(MODEL_VECTORS)/uniform/lookups.hex
 	mkdir -p $(PLANTED)
 	awk 'NR == 5 { $$6 = $$6 + 1 } { print }' $(MODEL_VECTORS)/uniform/lookups.hex > $(PLANTED)/lookups.hex
 	! $(BUILD)/core/Vsearch_core_tb +case=uniform +lookups=200 +image=$(MODEL_VECTORS)/uniform/image.hex \
 	  +vectors=$(PLANTED)/lookups.hex > $(PLANTED)/vector.txt 2>&1
 	grep -q "vector for dict" $(PLANTED)/vector.txt
-	for fault in lane table; do \
-	  rm -rf $(PLANTED)/$$fault && mkdir -p $(PLANTED)/$$fault && cp $(RTL) $(PLANTED)/$$fault/ || exit 1; \
-	done
-	sed -i 's/fixed        <= fixed_next;/fixed <= {checking_word[127:0], 2'"'"'b0};/' \
-	  $(PLANTED)/lane/search_lane.sv
-	sed -i 's/end else if (&piece_equal) begin/end else if (1'"'"'b0) begin/' $(PLANTED)/table/search_table_level.sv
-	cmp -s $(PLANTED)/lane/search_lane.sv $(ROOT)/rtl/search/search_lane.sv && exit 1 || true
-	cmp -s $(PLANTED)/table/search_table_level.sv $(ROOT)/rtl/search/search_table_level.sv && exit 1 || true
-	for fault in lane table; do \
-	  verilator $(FLAGS) --top-module search_core_tb --Mdir $(PLANTED)/$$fault/obj -o V \
-	    $(PLANTED)/$$fault/skn_pkg.sv $(PLANTED)/$$fault/search_pkg.sv \
-	    $$(ls $(PLANTED)/$$fault/*.sv | grep -v _pkg) search_core_tb.sv > /dev/null || exit 1; \
-	  ! $(PLANTED)/$$fault/obj/V +case=uniform +lookups=1000 > $(PLANTED)/$$fault.txt 2>&1 || exit 1; \
-	  grep -q "^FAILED" $(PLANTED)/$$fault.txt || exit 1; \
-	done
-	$(call plant,reset_store,search_write.sv,$(RESET_STORE),uniform,'store invalid after a core reset')
-	$(call plant,reset_marks,search_table_level.sv,$(RESET_MARKS),uniform,$(RESET_MARKS_MESSAGE))
-	$(call plant,reset_ready,search_core.sv,$(RESET_READY),uniform,'port closed in the first cycle after the reset')
-	$(call plant,last_write,search_write.sv,$(LAST_WRITE),full,'expected 1 16382')
-	$(call plant,inject_load,search_scrub.sv,$(INJECT_LOAD),single_bank,$(INJECT_LOAD_MESSAGE))
-	$(call plant,inject_refresh,search_scrub.sv,$(INJECT_REFRESH),uniform,'uncorrectable 1. expected')
-	$(call plant,bus_share,search_store.sv,$(BUS_SHARE),uniform,'on one bus')
-	$(call plant,scrub_urgent,search_store.sv,$(SCRUB_URGENT),single_bank,'forced scrub read lost its bank')
-	$(call plant_assert,left_step,search_lane.sv,$(LEFT_STEP),ragged,'left step differs from its plan')
-	$(call plant_assert,right_step,search_pkg.sv,$(RIGHT_STEP),uniform,'right step differs from its plan')
-	rm -rf $(PLANTED)/value_write && mkdir -p $(PLANTED)/value_write && cp $(RTL) $(PLANTED)/value_write/
-	sed -i $(VALUE_WRITE) $(PLANTED)/value_write/search_lane.sv
-	! cmp -s $(PLANTED)/value_write/search_lane.sv $(ROOT)/rtl/search/search_lane.sv
-	verilator $(FLAGS) --top-module search_core_tb --Mdir $(PLANTED)/value_write/obj -o V \
-	  $(PLANTED)/value_write/skn_pkg.sv $(PLANTED)/value_write/search_pkg.sv \
-	  $$(ls $(PLANTED)/value_write/*.sv | grep -v _pkg) search_core_tb.sv > /dev/null
-	! $(PLANTED)/value_write/obj/V +case=uniform +lookups=1000 > $(PLANTED)/value_write.txt 2>&1
-	grep -q 'Assertion failed.*written while its value is read' $(PLANTED)/value_write.txt
+
+PLANTED_FAULTS := vector lane table reset_store reset_marks reset_ready last_write inject_load inject_refresh \
+                  bus_share scrub_urgent forced_return reset_issue reset_port left_step right_step value_write
+
+planted-lane:
+	$(call plant,lane,search_lane.sv,LANE_FIX,uniform,'^FAIL at cycle [0-9]*: tag')
+
+planted-table:
+	$(call plant,table,search_table_level.sv,TABLE_EQUAL,uniform,'^FAIL at cycle [0-9]*: tag')
+
+planted-reset_store:
+	$(call plant,reset_store,search_write.sv,RESET_STORE,uniform,'store invalid after a core reset')
+
+planted-reset_marks:
+	$(call plant,reset_marks,search_table_level.sv,RESET_MARKS,uniform,$(RESET_MARKS_MESSAGE))
+
+planted-reset_ready:
+	$(call plant,reset_ready,search_core.sv,RESET_READY,uniform,'port closed in the first cycle after the reset')
+
+planted-last_write:
+	$(call plant,last_write,search_write.sv,LAST_WRITE,full,'expected 1 16382')
+
+planted-inject_load:
+	$(call plant,inject_load,search_scrub.sv,INJECT_LOAD INJECT_LOAD_2,single_bank,$(INJECT_LOAD_MESSAGE))
+
+planted-inject_refresh:
+	$(call plant,inject_refresh,search_scrub.sv,INJECT_REFRESH,uniform,'uncorrectable 1. expected')
+
+planted-bus_share:
+	$(call plant,bus_share,search_store.sv,BUS_SHARE,uniform,'on one bus')
+
+planted-scrub_urgent:
+	$(call plant,scrub_urgent,search_store.sv,SCRUB_URGENT,single_bank,'forced scrub read lost its bank')
+
+# the ready flag given back to a displaced choice whose decision ended its lookup; the RTL's
+# ready-flag assertion fires first, so the run goes on past it to reach the result check
+planted-forced_return:
+	$(call plant,forced_return,search_lane.sv,FORCED_RETURN,uniform,$(FORCED_RETURN_MESSAGE),+verilator+error+limit+1000000)
+
+planted-reset_issue:
+	$(call plant,reset_issue,search_lane.sv,RESET_ISSUE,uniform,$(RESET_WINDOW_MESSAGE))
+
+planted-reset_port:
+	$(call plant,reset_port,search_bank_port.sv,RESET_PORT,uniform,$(RESET_WINDOW_MESSAGE))
+
+planted-left_step:
+	$(call plant_assert,left_step,search_lane.sv,LEFT_STEP,ragged,'left step differs from its plan')
+
+planted-right_step:
+	$(call plant_assert,right_step,search_pkg.sv,RIGHT_STEP,uniform,'right step differs from its plan')
+
+planted-value_write:
+	$(call plant_assert,value_write,search_lane.sv,VALUE_WRITE,uniform,'written while its value is read')
+
+planted: $(PLANTED_FAULTS:%=planted-%)
 
 # each planted store fault must fail the store testbench with a message that the unplanted run
 # does not print: a port stage blind to groups, one pointer per port instead of one per bus, a
 # pointer that moves on a port win instead of a grant, a pointer that moves a cycle after the
-# grant, a pointer that stays on the granted lane, an urgent read without priority in the port
-# stage or at the bank, the bus select a cycle early, a read in the write slot, a bank granting
-# several ports, a bank pointer that never moves, a read without a grant, grants to idle lanes,
-# and, in a copy of the testbench, no request in the first cycle after a reset
+# outcome, a pointer that stays on the granted lane, an urgent read without priority in the port
+# stage or at the bank, the bus select a cycle early, a read in the write slot, a write that
+# holds the read of the cycle after its own, a bank granting several ports, a bank pointer that
+# never moves, a read in the cycle of a write, grants to idle lanes, and, in a copy of the
+# testbench, no request in the first cycle after a reset
 STORE_PLANTED  := $(BUILD)/store-planted
 PLANTED_CYCLES := 20000
 
 PORT_GROUP    := "s/            port_win\[p\*SHARE + k\] = 1'b0;/            port_win[p*SHARE + k] = port_win[p*SHARE + k];/"
 PORT_POINTER  := 's/first\[request_bank\[p\*SHARE + k\]\[4:3\]\]\[p\]/first[0][p]/g'
-POINTER_WIN   := 's/ && bank_next\[request_bank\[p\*SHARE + k\]\]\[p\])$$/)/'
-POINTER_LATE  := -e 's/if (port_win\[p\*SHARE + k\] && bank_next\[request_bank\[p\*SHARE + k\]\]\[p\])/if (granted[p*SHARE + k])/' \
-                 -e 's/first\[request_bank\[p\*SHARE + k\]\[4:3\]\]\[p\] <=/first[granted_bank[p*SHARE + k][4:3]][p] <=/'
+POINTER_WIN   := 's/^          if (granted\[p\*SHARE + k\])$$/          if (port_won[1][p*SHARE + k])/'
+POINTER_LATE  := 's/^          if (granted\[p\*SHARE + k\])$$/          if (granted_late[p*SHARE + k])/'
+POINTER_LATE_2 := 's/first\[granted_bank\[1\]\[p\*SHARE + k\]\[4:3\]\]\[p\] <=/first[bank_late[p*SHARE + k][4:3]][p] <=/'
+POINTER_LATE_3 := '/^  logic \[LANES-1:0\] port_won \[2\];$$/a\  logic [LANES-1:0] granted_late;\n  logic [4:0] bank_late [LANES];\n  always_ff @(posedge clk) begin\n    granted_late <= granted;\n    bank_late <= granted_bank[1];\n  end'
 POINTER_STAY  := "s/'((k + 1) % SHARE);/'(k);/"
 URGENT_PORT   := "s/(p == 0 \&\& j == 0 \&\& request_urgent$$/(1'b0/"
 URGENT_BANK   := "s/      .urgent       (request_urgent \&\& request_bank\[0\] == 5'(b)),/      .urgent       (1'b0),/"
 BUS_TIMING    := 's/        \.d   (bus_select_next\[g\]\[p\]),/        .d   (bus_choice[g][p]),/'
-WRITE_SLOT    := "s/    .blocked (write_next),/    .blocked (1'b0),/"
-BANK_ONEHOT   := "s/               : pool & (~pool + REQUESTERS'(1));/               : pool;/"
+WRITE_SLOT    := "s/    .blocked (write_enable),/    .blocked (1'b0),/"
+WRITE_LATE    := "s/    .blocked (write_enable),/    .blocked (write_before),/"
+WRITE_LATE_2  := 's/  assign read_enable = |requested \&\& !write_enable;/  assign read_enable = |requested \&\& !write_before;/'
+WRITE_LATE_3  := '/^  logic \[PORTS-1:0\] requested;$$/a\  logic write_before;\n  always_ff @(posedge clk) write_before <= write_enable;'
+BANK_ONEHOT   := "s/ : REQUESTERS'(1) << chosen;/ : request;/"
 BANK_FIXED    := "s/    else if (|grant)/    else if (1'b0)/"
-READ_ENABLE   := 's/      read_enable <= |winner;/      read_enable <= |request;/'
-IDLE_GRANT    := 's/      granted\[l\] = port_won\[l\] && /      granted[l] = /'
+READ_ENABLE   := 's/  assign read_enable = |requested \&\& !write_enable;/  assign read_enable = |requested;/'
+IDLE_GRANT    := 's/      granted\[l\] = port_won\[1\]\[l\] \&\& /      granted[l] = /'
 RESET_OFFER   := 's/      first_after_reset = 1;/      first_after_reset = 0;/'
 
 # fault name, file, sed script, message; the runs are named by seed, since the unplanted run of
@@ -171,8 +213,7 @@ RESET_OFFER   := 's/      first_after_reset = 1;/      first_after_reset = 0;/'
 define plant_store
 	rm -rf $(STORE_PLANTED)/$(1) && mkdir -p $(STORE_PLANTED)/$(1)
 	cp $(RTL) search_store_tb.sv $(STORE_PLANTED)/$(1)/
-	sed -i $(3) $(STORE_PLANTED)/$(1)/$(2)
-	! cmp -s $(STORE_PLANTED)/$(1)/$(2) $(wildcard $(ROOT)/rtl/search/$(2) $(2))
+	$(call apply,$(STORE_PLANTED)/$(1)/$(2),$(3))
 	verilator $(FLAGS) --top-module search_store_tb --Mdir $(STORE_PLANTED)/$(1)/obj -o V \
 	  $(STORE_PLANTED)/$(1)/skn_pkg.sv $(STORE_PLANTED)/$(1)/search_pkg.sv \
 	  $$(ls $(STORE_PLANTED)/$(1)/*.sv | grep -v _pkg) > /dev/null
@@ -190,52 +231,55 @@ $(STORE_PLANTED)/clean-$(SEED).txt: $(BUILD)/store/Vsearch_store_tb
 	mv $@.run $@
 
 STORE_FAULTS := port_group port_pointer pointer_win pointer_late pointer_stay urgent_port urgent_bank \
-                bus_timing write_slot bank_onehot bank_fixed read_enable idle_grant reset_offer
+                bus_timing write_slot write_late bank_onehot bank_fixed read_enable idle_grant reset_offer
 
 store-planted-port_group: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,port_group,search_store.sv,$(PORT_GROUP),'two words on one bus')
+	$(call plant_store,port_group,search_store.sv,PORT_GROUP,'two words on one bus')
 
 store-planted-port_pointer: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,port_pointer,search_store.sv,$(PORT_POINTER),'in busy_mate. bound')
+	$(call plant_store,port_pointer,search_store.sv,PORT_POINTER,'in busy_mate. bound')
 
 store-planted-pointer_win: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,pointer_win,search_store.sv,$(POINTER_WIN),'granted 1. expected 0 .behind lane')
+	$(call plant_store,pointer_win,search_store.sv,POINTER_WIN,'granted 1. expected 0 .behind lane')
 
 store-planted-pointer_late: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,pointer_late,search_store.sv,$(POINTER_LATE),'granted in the cycle before. now behind')
+	$(call plant_store,pointer_late,search_store.sv,POINTER_LATE POINTER_LATE_2 POINTER_LATE_3,'granted in the cycle before. now behind')
 
 store-planted-pointer_stay: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,pointer_stay,search_store.sv,$(POINTER_STAY),'in one_group. bound')
+	$(call plant_store,pointer_stay,search_store.sv,POINTER_STAY,'in one_group. bound')
 
 store-planted-urgent_port: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,urgent_port,search_store.sv,$(URGENT_PORT),'behind urgent lane 0')
+	$(call plant_store,urgent_port,search_store.sv,URGENT_PORT,'behind urgent lane 0')
 
 store-planted-urgent_bank: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,urgent_bank,search_store.sv,$(URGENT_BANK),'went to urgent port 0')
+	$(call plant_store,urgent_bank,search_store.sv,URGENT_BANK,'went to urgent port 0')
 
 store-planted-bus_timing: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,bus_timing,search_store.sv,$(BUS_TIMING),'carries [0-9a-f]*. expected')
+	$(call plant_store,bus_timing,search_store.sv,BUS_TIMING,'carries [0-9a-f]*. expected')
 
 store-planted-write_slot: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,write_slot,search_bank_port.sv,$(WRITE_SLOT),'in the write slot')
+	$(call plant_store,write_slot,search_bank_port.sv,WRITE_SLOT,'in the write slot')
+
+store-planted-write_late: $(STORE_PLANTED)/clean-$(SEED).txt
+	$(call plant_store,write_late,search_bank_port.sv,WRITE_LATE WRITE_LATE_2 WRITE_LATE_3,'in the cycle of its write')
 
 store-planted-bank_onehot: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,bank_onehot,search_arbiter.sv,$(BANK_ONEHOT),'granted to lanes')
+	$(call plant_store,bank_onehot,search_arbiter.sv,BANK_ONEHOT,'granted to lanes')
 
 store-planted-bank_fixed: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,bank_fixed,search_arbiter.sv,$(BANK_FIXED),'in one_bank. bound')
+	$(call plant_store,bank_fixed,search_arbiter.sv,BANK_FIXED,'in one_bank. bound')
 
 store-planted-read_enable: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,read_enable,search_bank_port.sv,$(READ_ENABLE),'bank_read [0-9]* is 1 with 0 lanes')
+	$(call plant_store,read_enable,search_bank_port.sv,READ_ENABLE,'bank_read [0-9]* is 1 with 0 lanes')
 
 store-planted-idle_grant: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,idle_grant,search_store.sv,$(IDLE_GRANT),'granted while idle')
+	$(call plant_store,idle_grant,search_store.sv,IDLE_GRANT,'granted while idle')
 
 store-planted-reset_offer: $(STORE_PLANTED)/clean-$(SEED).txt
-	$(call plant_store,reset_offer,search_store_tb.sv,$(RESET_OFFER),'no grants in the first cycle after a reset')
+	$(call plant_store,reset_offer,search_store_tb.sv,RESET_OFFER,'no grants in the first cycle after a reset')
 
 store-planted: $(STORE_FAULTS:%=store-planted-%)
 
 test: table store $(CASES)
 
-.PHONY: table store test model planted store-planted $(STORE_FAULTS:%=store-planted-%) $(CASES)
+.PHONY: table store test model planted store-planted $(PLANTED_FAULTS:%=planted-%) $(STORE_FAULTS:%=store-planted-%) $(CASES)

@@ -114,6 +114,51 @@ module search_core_tb;
       fail("forced scrub read lost its bank");
   end
 
+  // Forced scrub read in lane 0 in the cycle after a choice whose decision ended its lookup,
+  // with the lane's result register free so that the context is freed at once. The context is
+  // watched until a new lookup is dispatched into it, inside the window in which a stale probe
+  // of the old lookup would still be in flight.
+  longint displaced_finished = 0;
+  longint displaced_redispatched = 0;
+  int     displaced_context = -1;
+  int     displaced_age = 0;
+
+  always @(posedge clk)
+    if (rst) begin
+      displaced_context <= -1;
+    end else begin
+      if (dut.lanes[0].lane.scrub_take && dut.lanes[0].lane.choice_valid
+          && dut.lanes[0].lane.choice_dropped && dut.lanes[0].lane.move
+          && dut.lanes[0].lane.finished_pick == dut.lanes[0].lane.choice_number) begin
+        displaced_finished <= displaced_finished + 1;
+        displaced_context  <= int'(dut.lanes[0].lane.choice_number);
+        displaced_age      <= 0;
+      end else if (displaced_context >= 0) begin
+        displaced_age <= displaced_age + 1;
+        if (dut.dispatch_valid[0] && int'(dut.lanes[0].lane.free_pick) == displaced_context) begin
+          displaced_redispatched <= displaced_redispatched + 1;
+          displaced_context      <= -1;
+        end else if (displaced_age >= 12)
+          displaced_context <= -1;
+      end
+    end
+
+  // After a core reset the lanes hold no lookup, so no bank is read and no result leaves until a
+  // lookup taken after the reset has passed the top table. The window is shorter than the table.
+  int after_reset = -1;
+
+  always @(posedge clk)
+    if (rst)
+      after_reset <= 0;
+    else if (after_reset >= 0) begin
+      after_reset <= after_reset < 12 ? after_reset + 1 : -1;
+      if (after_reset > 0 && scrub_interval == 0 && bank_read_strobe != '0)
+        fail($sformatf("bank read in cycle %0d after a core reset, banks %h", after_reset - 1,
+                       bank_read_strobe));
+      if (result_valid)
+        fail($sformatf("result for tag %0d in cycle %0d after a core reset", result_tag, after_reset));
+    end
+
   // reference lookup
   typedef struct {
     bit found;
@@ -341,7 +386,7 @@ module search_core_tb;
   endtask
 
   // traffic that a reset cuts off, results unchecked
-  task automatic traffic_into_reset(input int cycles);
+  task automatic traffic_into_reset(input int cycles, input int length = 4);
     for (int c = 0; c < cycles; c++) begin
       @(negedge clk);
       lookup_valid = 1'b1;
@@ -352,7 +397,7 @@ module search_core_tb;
     end
     lookup_valid = 1'b0;
     result_ready = 1'b1;
-    pulse_reset(4);
+    pulse_reset(length);
   endtask
 
   // lines of "ROW COLUMN DICT VALUE FOUND POSITION PROBE_ADDRESSES..."
@@ -544,6 +589,35 @@ module search_core_tb;
     end
   endtask
 
+  // a reset into full lanes, then a lookup in the first cycle after it
+  task automatic reset_and_lookup(input int length);
+    traffic_into_reset(200, length);
+    queue_random(lookups / 16, sizes[1] + sizes[2] + sizes[3] == 0 ? 4'h1 : 4'hF);
+    start_now = 1;
+    run_queries($sformatf("after a reset of %0d cycles", length));
+  endtask
+
+  // every scrub read forced, against lookups that end on an equal entry above the last level
+  task automatic forced_scrub_against_ends();
+    int target;
+    force dut.scrub.waited = 13'd4096;
+    scrub_interval <= 16'd1;
+    for (int q = 0; q < 3000; q++) begin
+      target = address_at(0, $urandom_range(10, 5));
+      query_dict.push_back(0);
+      query_value.push_back(image[target]);
+      query_found.push_back(-1);
+      query_position.push_back(-1);
+    end
+    run_queries("forced scrub against ended choices");
+    scrub_interval <= 16'd0;
+    release dut.scrub.waited;
+    $display("forced scrub reads after a choice that ended its lookup: %0d, context dispatched again: %0d",
+             displaced_finished, displaced_redispatched);
+    if (displaced_redispatched == 0)
+      fail("no context dispatched again after a forced scrub read displaced its ended choice");
+  endtask
+
   int lookups;
   string image_path;
   string lookups_path;
@@ -627,8 +701,16 @@ module search_core_tb;
     scrub_interval <= 16'd0;
     check_events("after reset");
 
+    if (case_name == "uniform" || case_name == "full")
+      forced_scrub_against_ends();
+
     // a further reset puts the scrubber back at entry 0 for the scrub pass below
     pulse_reset(2);
+
+    // resets of one, two and four cycles into full lanes, each followed by a lookup in the
+    // first cycle after it
+    for (int length = 1; length <= 4; length *= 2)
+      reset_and_lookup(length);
 
     // results held while the consumer stalls
     ready_percent = 30;

@@ -38,7 +38,7 @@ module search_store_tb;
 
   // stimulus settings, changed by the sequence below just after a rising edge
   typedef enum int {
-    IDLE, RANDOM, ONE_BANK, ONE_GROUP, BUSY_MATE, POINTER_LOSS
+    IDLE, RANDOM, ONE_BANK, ONE_GROUP, BUSY_MATE, POINTER_LOSS, MEET
   } mode_t;
 
   mode_t mode = IDLE;
@@ -53,6 +53,19 @@ module search_store_tb;
   int    write_bank_plan = 0;
   int    write_row_plan = 0;
   logic [136:0] write_word_plan = '0;
+
+  // one read of a word whose write falls a cycle before, in or after the read's bank stage
+  int           meet_lane = 4;
+  int           meet_bank = 9;
+  int           meet_row = 100;
+  int           meet_offset = 0;
+  bit           meet_urgent = 0;
+  int           meet_time = 0;
+  bit           meet_replay = 0;
+  longint       meet_stage = -1;
+  longint       meet_write = -1;
+  logic [136:0] meet_old;
+  logic [136:0] meet_new;
 
   function automatic logic [136:0] random_word();
     return 137'({$urandom, $urandom, $urandom, $urandom, $urandom});
@@ -165,20 +178,30 @@ module search_store_tb;
       write_bank_plan = pick_write_bank();
       write_row_plan  = $urandom_range(BANK_ROWS - 1, 0);
       write_next[write_bank_plan] = 1'b1;
+    end else if (mode == MEET && meet_time == 4 + meet_offset) begin
+      write_bank_plan = meet_bank;
+      write_row_plan  = meet_row;
+      write_next[write_bank_plan] = 1'b1;
+      meet_write = cycle + 2;
     end
     write_word_plan = random_word();
+    if (mode == MEET && meet_time == 4 + meet_offset)
+      meet_new = write_word_plan;
 
     // lanes
     for (int l = 0; l < LANES; l++) begin
       bank = -1;
       if (mode == RANDOM && (first_after_reset || $urandom_range(99, 0) < valid_percent))
         bank = pick_bank(l);
-      else if (mode != RANDOM)
+      else if (mode == MEET && l == meet_lane && (meet_time == 4 || meet_replay)) begin
+        bank       = meet_bank;
+        meet_stage = cycle + 2;
+      end else if (mode != RANDOM)
         bank = directed_bank(l);
       if (bank >= 0) begin
         request_valid[l] = 1'b1;
         request_bank[l]  = 5'(bank);
-        request_row[l]   = 9'($urandom);
+        request_row[l]   = mode == MEET ? 9'(meet_row) : 9'($urandom);
       end else begin
         // an idle lane drives noise, which the store must ignore
         request_valid[l] = 1'b0;
@@ -188,8 +211,47 @@ module search_store_tb;
     end
 
     // a forced scrub read, which only lane 0 issues
-    request_urgent = request_valid[0] && mode == RANDOM && $urandom_range(99, 0) < urgent_percent;
+    request_urgent = request_valid[0] && mode == RANDOM && $urandom_range(99, 0) < urgent_percent
+                     || request_valid[0] && mode == MEET && meet_urgent;
+    meet_replay = 0;
+    if (mode == MEET)
+      meet_time++;
   end
+
+  // The read of the meeting word is checked on its own terms: no bank read in the cycle of the
+  // write, a grant in the cycles either side, the old word before the write and the new one
+  // after it, and a replay of the read that the write held back.
+  longint meet_reads [3] = '{0, 0, 0};
+  longint meet_replays = 0;
+  bit     meet_granted = 0;
+
+  task automatic check_meet();
+    if (mode == MEET && cycle == meet_stage && meet_stage == meet_write && bank_read[meet_bank])
+      fail("meet", $sformatf("bank %0d read in the cycle of its write to row %0d", meet_bank, meet_row));
+
+    if (mode == MEET && cycle == meet_stage + 1) begin
+      meet_granted = granted[meet_lane];
+      if (meet_stage >= meet_write - 1 && meet_stage <= meet_write + 1)
+        meet_reads[meet_stage - meet_write + 1]++;
+      if (meet_stage == meet_write && meet_granted)
+        fail("meet", $sformatf("lane %0d granted bank %0d row %0d in the cycle of its write", meet_lane,
+                               meet_bank, meet_row));
+      if (meet_stage != meet_write && !meet_granted)
+        fail("meet", $sformatf("lane %0d refused bank %0d with its write %0d cycles from the bank stage",
+                               meet_lane, meet_bank, meet_write - meet_stage));
+      if (!meet_granted) begin
+        meet_replays++;
+        meet_replay = 1;
+      end
+    end
+
+    if (mode == MEET && cycle == meet_stage + 2 && meet_granted
+        && bus_word[meet_bank / GROUP_BANKS][meet_lane / SHARE] !== (meet_stage < meet_write ? meet_old : meet_new))
+      fail("meet", $sformatf("lane %0d read row %0d of bank %0d with its write %0d cycles from the bank stage and got %h, expected the %s word",
+                             meet_lane, meet_row, meet_bank, meet_write - meet_stage,
+                             bus_word[meet_bank / GROUP_BANKS][meet_lane / SHARE],
+                             meet_stage < meet_write ? "old" : "new"));
+  endtask
 
   // reference state, with one pointer per port beside it to show where that rule would differ
   int           bus_first [GROUPS][PORTS];
@@ -289,6 +351,7 @@ module search_store_tb;
 
   always @(posedge clk) begin
     cycle++;
+    check_meet();
 
     // outcome at the lanes, for the requests of two cycles before
     effective = '0;
@@ -604,6 +667,25 @@ module search_store_tb;
     $display("");
   endtask
 
+  task automatic meet(input int lane, input int bank, input int offset);
+    mode        = IDLE;
+    step(6);
+    meet_lane   = lane;
+    meet_bank   = bank;
+    meet_row    = $urandom_range(BANK_ROWS - 1, 0);
+    meet_offset = offset;
+    meet_urgent = lane == 0;
+    meet_time   = 0;
+    meet_stage  = -1;
+    meet_write  = -1;
+    meet_old    = memory[bank][meet_row];
+    mode        = MEET;
+    step(16);
+    mode        = IDLE;
+    if (meet_write < 0 || meet_stage < 0)
+      fail("meet", $sformatf("lane %0d: no read or write of bank %0d row %0d", lane, bank, meet_row));
+  endtask
+
   task automatic require(input string name, input longint count);
     $display("%s %0d", name, count);
     if (count == 0)
@@ -653,6 +735,13 @@ module search_store_tb;
         reset_hold = $urandom_range(3, 1);
     end
 
+    // a read and a write of one word, the write a cycle before, in and after the read's bank
+    // stage, from an ordinary lane and from a forced scrub read in lane 0
+    for (int offset = -1; offset <= 1; offset++) begin
+      meet(4, 9, offset);
+      meet(0, 22, offset);
+    end
+
     // continuous contention
     contend(ONE_BANK, "one_bank", 400);
     contend(ONE_GROUP, "one_group", 400);
@@ -679,6 +768,10 @@ module search_store_tb;
     require("urgent reads ahead of their bus pointer", urgent_ahead_of_bus);
     require("urgent reads ahead of their bank pointer", urgent_ahead_of_bank);
     require("grants in the first cycle after a reset", reset_grants);
+    require("reads with their bank stage a cycle before their write", meet_reads[0]);
+    require("reads with their bank stage in the cycle of their write", meet_reads[1]);
+    require("reads with their bank stage a cycle after their write", meet_reads[2]);
+    require("reads replayed after their write", meet_replays);
     foreach (failed[check])
       $display("check %s failed %0d times", check, failed[check]);
     if (failures == 0) begin
