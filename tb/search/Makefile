@@ -111,7 +111,7 @@ define plant_assert
 	verilator $(FLAGS) --top-module search_core_tb --Mdir $(PLANTED)/$(1)/obj -o V \
 	  $(PLANTED)/$(1)/skn_pkg.sv $(PLANTED)/$(1)/search_pkg.sv \
 	  $$(ls $(PLANTED)/$(1)/*.sv | grep -v _pkg) search_core_tb.sv > /dev/null
-	! $(PLANTED)/$(1)/obj/V +case=$(4) +lookups=1000 > $(PLANTED)/$(1).txt 2>&1
+	! $(PLANTED)/$(1)/obj/V +case=$(4) +lookups=1000 $(6) > $(PLANTED)/$(1).txt 2>&1
 	grep -q 'Assertion failed.*'$(5) $(PLANTED)/$(1).txt
 endef
 
@@ -172,8 +172,10 @@ planted-left_step:
 planted-right_step:
 	$(call plant_assert,right_step,search_pkg.sv,RIGHT_STEP,uniform,'right step differs from its plan')
 
+# the context is first seen chosen in a wrong state, so the run goes on to the assertion aimed
+# at this fault
 planted-value_write:
-	$(call plant_assert,value_write,search_lane.sv,VALUE_WRITE,uniform,'written while its value is read')
+	$(call plant_assert,value_write,search_lane.sv,VALUE_WRITE,uniform,'written while its value is read',+verilator+error+limit+1000000)
 
 planted: $(PLANTED_FAULTS:%=planted-%)
 

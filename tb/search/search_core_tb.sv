@@ -592,6 +592,8 @@ module search_core_tb;
   // a reset into full lanes, then a lookup in the first cycle after it
   task automatic reset_and_lookup(input int length);
     traffic_into_reset(200, length);
+    if (!store_valid)
+      fail("store invalid after a core reset");
     queue_random(lookups / 16, sizes[1] + sizes[2] + sizes[3] == 0 ? 4'h1 : 4'hF);
     start_now = 1;
     run_queries($sformatf("after a reset of %0d cycles", length));
@@ -684,6 +686,11 @@ module search_core_tb;
       if (bank_reads[b] != 0 && case_name == "single_bank" && b != 0)
         fail($sformatf("bank %0d read in the single-bank case", b));
 
+    // resets of one, two and four cycles into full lanes, each followed by a lookup in the
+    // first cycle after it
+    for (int length = 1; length <= 4; length *= 2)
+      reset_and_lookup(length);
+
     // core reset in mid-traffic with the scrubber running keeps the store
     clear_events();
     scrub_interval <= 16'd1;
@@ -706,11 +713,6 @@ module search_core_tb;
 
     // a further reset puts the scrubber back at entry 0 for the scrub pass below
     pulse_reset(2);
-
-    // resets of one, two and four cycles into full lanes, each followed by a lookup in the
-    // first cycle after it
-    for (int length = 1; length <= 4; length *= 2)
-      reset_and_lookup(length);
 
     // results held while the consumer stalls
     ready_percent = 30;

@@ -225,6 +225,13 @@ module search_store_tb;
   longint meet_replays = 0;
   bit     meet_granted = 0;
 
+  function automatic string from_write(input longint stage, input longint write);
+    if (stage == write)
+      return "in the cycle of its write";
+    return $sformatf("%0d cycle%s %s its write", stage > write ? stage - write : write - stage,
+                     stage - write == 1 || write - stage == 1 ? "" : "s", stage > write ? "after" : "before");
+  endfunction
+
   task automatic check_meet();
     if (mode == MEET && cycle == meet_stage && meet_stage == meet_write && bank_read[meet_bank])
       fail("meet", $sformatf("bank %0d read in the cycle of its write to row %0d", meet_bank, meet_row));
@@ -237,8 +244,8 @@ module search_store_tb;
         fail("meet", $sformatf("lane %0d granted bank %0d row %0d in the cycle of its write", meet_lane,
                                meet_bank, meet_row));
       if (meet_stage != meet_write && !meet_granted)
-        fail("meet", $sformatf("lane %0d refused bank %0d with its write %0d cycles from the bank stage",
-                               meet_lane, meet_bank, meet_write - meet_stage));
+        fail("meet", $sformatf("lane %0d refused bank %0d row %0d with its bank stage %s", meet_lane,
+                               meet_bank, meet_row, from_write(meet_stage, meet_write)));
       if (!meet_granted) begin
         meet_replays++;
         meet_replay = 1;
@@ -247,8 +254,8 @@ module search_store_tb;
 
     if (mode == MEET && cycle == meet_stage + 2 && meet_granted
         && bus_word[meet_bank / GROUP_BANKS][meet_lane / SHARE] !== (meet_stage < meet_write ? meet_old : meet_new))
-      fail("meet", $sformatf("lane %0d read row %0d of bank %0d with its write %0d cycles from the bank stage and got %h, expected the %s word",
-                             meet_lane, meet_row, meet_bank, meet_write - meet_stage,
+      fail("meet", $sformatf("lane %0d read bank %0d row %0d with its bank stage %s and got %h, expected the %s word",
+                             meet_lane, meet_bank, meet_row, from_write(meet_stage, meet_write),
                              bus_word[meet_bank / GROUP_BANKS][meet_lane / SHARE],
                              meet_stage < meet_write ? "old" : "new"));
   endtask
