@@ -139,18 +139,36 @@ Unit testbenches
        two lanes of a port reading one group in a cycle, no forced scrub read losing its bank, the
        lanes' ready flags against their states, both next steps against the general plan, the
        syndrome parts against the whole syndrome and one injection read at a time in the top
-       table, with 14 planted faults.
-     - passes at b3039c4 with the same lookup counts as at 7332985, and at 8a9221f, with the
-       top table of 19 stages; ``planted`` catches all 14 at both
+       table. Core resets of one, two and four cycles cut full lanes, each followed by a lookup in
+       the first cycle after it, and no bank may be read and no result may leave in the 12 cycles
+       after the reset, fewer than the top table's 19 stages. In ``uniform`` and ``full``, 3,000
+       lookups that end on an equal entry above the last level run with every scrub read forced
+       (the scrubber's wait count held at the 4,096-cycle threshold), so that a forced read takes
+       lane 0's slot in the cycle after a choice whose decision ended its lookup. With the lane's
+       result register free, that context is freed and a new lookup is dispatched into it, and
+       the run fails unless this happens at least once. There are 17 planted faults. Three of
+       them belong to these cases: the slot given back to such a choice, a lane's request register
+       and a bank's registered request each kept through a core reset. Every sed script of a fault
+       must change its file, or the target fails.
+     - passes at c4ed0b8 in all six cases. ``uniform`` reached the forced case 13 times and
+       dispatched into the freed context 7 times, ``full`` 10 and 7. ``planted`` catches all 17
+       at c4ed0b8. The slot given back is caught as results for tags that are no longer
+       outstanding, and the kept requests as bank reads 0 and 1 cycles after the reset
    * - ``tb/search`` store (``make -C tb/search store``, ``store-planted``)
      - The banks, port stage, bank arbiters and return buses alone against the testbench's own
        model of the rules of section "Lanes and arbiter" of the specification: every grant
        predicted, one lane per bank, the write slot, the word on the bus two cycles after the
        grant, urgent scrub reads, and a starvation bound per lane in four directed runs
-       (``one_bank`` 11 cycles, ``one_group`` 2, ``busy_mate`` and ``pointer_loss`` per lane).
-       The pointers' reset values and some timing were taken from the RTL.
-     - passes at b35ce98 on seeds 1 and 2 (218,040 cycles, about 1.9M lane checks each), and at
-       28388de, b3039c4 and 8a9221f on seed 1; ``store-planted`` catches all 14 faults at b3039c4
+       (``one_bank`` 11 cycles, ``one_group`` 6, ``busy_mate`` and ``pointer_loss`` per lane).
+       A directed read of one word has its bank stage a cycle before, in and a cycle after the
+       write of that word, from lane 4 and as a forced read from lane 0. The bank must not be read
+       in the write's cycle, the held read must be replayed, and a read before the write must get
+       the old word and one after it the new word. The pointers' reset values and some timing were
+       taken from the RTL. Every sed script of a fault must change its file, or the target fails.
+     - passes at c4ed0b8 on seeds 1 and 2 (218,172 cycles, 1,936,463 lane checks on seed 1).
+       ``store-planted`` catches all 15 faults at c4ed0b8, among them a write that holds the
+       read of the cycle after its own, which the directed read reports as a bank read in the
+       cycle of its write
    * - ``tb/netlist/search_cells.sh`` (``make tb-search-cells``)
      - The hand-mapped correction and the 4:1 and 8:1 muxes of the search path in their synthesis
        branch, on the in-house LUT4, PFUMX and L6MUX21 models, against a reference written from the
