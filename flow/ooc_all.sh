@@ -24,7 +24,7 @@ mkdir -p build/ooc
 echo "$units" | while read unit grade freq extra runner; do
   [ "$extra" = - ] && extra=""
   echo "UNIT=$unit GRADE=$grade FREQ=$freq EXTRA='$extra' SEEDS='$seeds' sh $runner > build/ooc/$unit-grade$grade.out 2>&1"
-done | xargs -P "$jobs" -I{} sh -c {}
+done | xargs -d '\n' -P "$jobs" -I{} sh -c {}
 
 status=0
 {
