@@ -45,6 +45,8 @@ module admission
 
   assign epoch_change = reference_taken && epoch_sync == epoch_last && epoch_sync != credit_epoch;
 
+  initial credit_epoch = '0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       reference_taken <= 1'b0;

@@ -47,7 +47,7 @@ module search_write
     logic [136:0] word;
   } request_t;
 
-  request_t accepted;
+  request_t accepted = '0;
 
   // a load write is kept only inside a load, and carries that decision down the pipeline
   always_ff @(posedge clk) begin
@@ -77,7 +77,7 @@ module search_write
 
   // load_done can follow the last write at once, so the store turns valid only when that write
   // has left the pipeline, and lookups wait meanwhile
-  logic [3:0] draining;
+  logic [3:0] draining = '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -152,6 +152,8 @@ module search_write
     .d   (mapped.word),
     .q   (bank_write_word)
   );
+
+  initial table_mark_enable = 1'b0;
 
   always_ff @(posedge clk) begin
     bank_write_enable <= bank_write_next;

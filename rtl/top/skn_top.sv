@@ -96,7 +96,7 @@ module skn_top
   logic [15:0]  key_row;
   logic [15:0]  credit_total, credit_total_gray;
   logic [3:0]   credit_epoch, credit_epoch_settled;
-  logic         core_flush_done;
+  logic         core_flush_done = 1'b0;
   logic [3:0]   core_epoch;
   logic [15:0]  core_resume_row;
   logic         response_valid, response_ready;
@@ -121,7 +121,7 @@ module skn_top
   // it restarts at zero for a new epoch. The epoch that tells the transmitter to trust the total is
   // therefore passed on four cycles after the restart, once the torn value is out of its synchronizer.
   logic       core_in_reset;
-  logic [3:0] credit_epoch_delay [4];
+  logic [3:0] credit_epoch_delay [4] = '{default: '0};
 
   always_ff @(posedge core_clk or posedge rst_core_credit) begin
     if (rst_core_credit) begin
