@@ -65,4 +65,4 @@ edge. The lanes still fill the space that the other units leave.
 The upload FIFO's read now passes two register stages, as the row FIFO's does, and the region holds
 only the sdram units, not the other sides of their crossings (4db1b66, next section). The
 core-empty flag still reaches the configuration copy and the key layout's enables in the cycle it
-is formed; registering it at its source is the next change, and was not made in this session.
+is formed; registering it at its source is the next change and has not been made.
