@@ -1072,16 +1072,24 @@ slice k of every bank and of every lane's values. The 8:1 bus muxes, the buses, 
 muxes, the write word and the compare pieces of one slice then need only that row, and what crosses
 between rows is each lane's chosen word, its syndrome parts and its compare results. Along a row the
 eight banks of a group sit side by side, so that each bank spans the four rows in one column.
-``FLOORPLAN_LAYOUT`` sets where the lanes' columns go:
+``FLOORPLAN_LAYOUT`` sets where the lanes' columns go. The default, ``sides``, keeps four free
+columns at each edge, groups 0 and 1 on the left, the twelve lanes' values in the middle and groups
+2 and 3 on the right, and binds the 29 other EBRs in the edge columns beside the pins they serve:
+the top table's two block levels (EBR rows 0 and 1), the row FIFO and the upload FIFO on the left
+beside the receiver, and the reorder buffer, the admission history, the replay RAM, the upload
+buffer and the counters on the right. ``block`` puts three lanes after each group, ``edges``,
+``right`` and ``centre`` are earlier layouts kept for comparison.
 
-* ``block`` (the default): each group is followed by the three lanes of the port with the same
-  number and two free EBRs.
-* ``centre``: groups 0 and 1 on the left, the twelve lanes in the middle, groups 2 and 3 on the
-  right, and eight free EBRs a row in the middle and at the right end, which shortens the buses.
-
-The 29 EBRs of the other units are left to the placer. Everything else is placed freely. Region
-constraints for the return muxes were tried and dropped: the static placer's strict legaliser did
-not finish and the HeAP placer could not place a lane's mux cell (``runs/2026-12-22-full-pnr-4.md``).
+The sdram units (controller, loader and upload path) are kept in a region from x 40 to 121 and y 1
+to 21, between their pins along the top edge and the upload buffer in EBR row 0 at the right, and
+``FLOORPLAN_REGIONS=none`` leaves them free. Without it they spread over the whole die. The other
+sides of their crossings stay out of the region, because a core-domain flag placed in it lengthened
+the core clock's worst path (``runs/2026-12-23-full-pnr-8.md``). Everything else is placed freely.
+The twelve lanes, about 40,000 logic cells, fill the space that the other units leave, and every
+lane reads every group of banks, so the core clock's paths are mostly routing. Region constraints
+for the return muxes were tried and dropped: the static placer's strict legaliser did not finish
+and the HeAP placer could not place a lane's mux cell (``runs/2026-12-22-full-pnr-4.md``).
+``runs/2026-12-23-full-pnr-8-placement.png`` shows where each unit sits.
 
 Grade 7
 -------
