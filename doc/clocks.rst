@@ -285,6 +285,14 @@ core (rows 14 to 17, the worst bit at 1.51 ns against 11.11 ns) and rejects 1 of
 inputs, the credit hold, besides bound M of the same two FIFOs (core clock 52.87 MHz against 90,
 sdram clock 62.12 MHz against 125).
 
+The credit hold now enters the core through ``skn_sync``. On the four routed seeds of b55872c
+(``runs/2026-12-23-full-pnr-8.md``) the check accepts every synchronized crossing of the 1,810
+crossing inputs, each within its bound, and rejects only bound M of the loader FIFO (row 19) and
+the key FIFO (row 9), because their write clocks miss their targets: sdram 63.26 to 68.03 MHz
+against 125 and core 64.49 to 72.21 MHz against 90. Bound M is shown for every other FIFO, whose
+write clocks meet (rx 100.26 to 105.25 MHz, ctrl 53.40 to 57.57 MHz against their targets). The
+check passes only once the core and sdram clocks meet.
+
 Relock
 ------
 
