@@ -54,15 +54,40 @@ to the EBR's read address, 4.3 ns on one net.
 
 ## Placement
 
-`runs/2026-12-23-full-pnr-8-placement.png` shows seed 1 in unit colours (`flow/placement_map.py`):
+The placement picture of the next section's seed 1 is in unit colours (`flow/placement_map.py`):
 lanes blue, store banks and return buses red, top table orange, search write, scrub and dispatch
 purple, parser, reorder buffer and packers green, link receiver cyan, link transmitter teal, sdram
-brown, control pink, clocks and top level grey. The sdram domain now sits in its box along the top
+brown, control pink, clocks and top level grey. The sdram units sit in their box along the top
 edge. The lanes still fill the space that the other units leave.
+
+## Upload FIFO read registered, region narrowed (4db1b66)
+
+Two changes followed from the worst paths above: the upload FIFO's read passes two register
+stages, as the row FIFO's does, and the region holds only the sdram units (controller, loader,
+upload and their reset and flag synchronizers), not the loader FIFO, the handshakes or the
+core-empty flag. `flow/pnr.sh` on the same four seeds, the netlist synthesized apart
+(`OUT=build/synth-a3`), side by side with the end of the first four routes:
+
+| Seed | Placement | Routing | core (90) | sdram (125) | rx (85.73) | tx (85.73) | ctrl (50) | Hold | Crossing check |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 897 s | 2,472 s | 74.53 | 131.32 met | 104.33 | 98.25 | 78.03 | 0 violations | 1 of 1,810 inputs |
+| 2 | 823 s | 2,130 s | 65.71 | 131.53 met | 99.17 | 94.34 | 72.39 | 0 violations | 1 of 1,810 inputs |
+| 3 | 870 s | SEED3_ROUTE | SEED3_CORE | SEED3_SDRAM | SEED3_RX | SEED3_TX | SEED3_CTRL | SEED3_HOLD | SEED3_XING |
+| 4 | 741 s | 2,208 s | 70.22 | 126.95 met | 101.13 | 98.71 | 73.82 | 0 violations | 1 of 1,810 inputs |
+
+The sdram clock now meets 125 MHz on the committed seed (1) and on seeds 2 and 4, with its worst
+path inside the loader (the entry FIFO's room flag to the load-cycle counter, 7.6 ns). The crossing
+check's one problem is bound M of the key FIFO, whose write clock, the core clock, still misses.
+The core clock's worst path is now a lane's result (`move`, `finished_pick`) into the search write
+unit's drain count on seeds 1 and 4 (13.4 to 14.3 ns, 10 to 10.4 ns of it routing), and on seed 2
+the reorder buffer's head through the parser's ready into the row FIFO's read stages (15.2 ns,
+12.9 ns routing). The picture (`runs/2026-12-23-full-pnr-8-placement.png`) is seed 1 of this tree.
 
 ## What followed
 
-The upload FIFO's read now passes two register stages, as the row FIFO's does, and the region holds
-only the sdram units, not the other sides of their crossings (4db1b66, next section). The
-core-empty flag still reaches the configuration copy and the key layout's enables in the cycle it
-is formed; registering it at its source is the next change and has not been made.
+The core clock is the one clock that misses. Its worst paths are single-cycle handshakes between
+units that the placer puts far apart: a lane's finished lookup and the write unit's drain count,
+the parser's ready and the row FIFO's read stages, and, in the first four routes, the core-empty
+flag into the configuration copy and the key layout's enables. Registering each at its source is
+the next change and has not been made. The store alone still misses 120 MHz
+(runs/2026-12-23-ooc-all.md).
