@@ -1136,18 +1136,15 @@ requirements that the design as built misses.
 Open limits
 -----------
 
-* The design fits after packing but does not route. The netlist of 95675e9 takes 85% of the logic
-  cells and places on every seed tried, and router2 stalls at about 70,000 overused wires
-  (``runs/2026-12-21-full-pnr-2.md``). No clock of the full design is closed, and the estimates
-  after placement are far below every target.
-* The XOR one-bank stream in steady state. At the default 3,100 ns window 192 of 1,885 rows ran
-  over 4 us in ``one_bank_change``, the worst at 4.599 us (commit b35ce98). With the full return
-  path and the 3,000 ns window it was 32 rows (562ce10), and at the plan's 3,500 ns window 442
-  (``runs/2026-12-21-admission-window.md`` and ``-2.md``). No window keeps both the rate and the
-  bound with the card latency as built. The next step is to shorten the card's own latency at
-  uniform load.
-* The uniform load has thin margins: the worst row of ``full_rate`` takes 3.971 us and the rate at
-  the 1.2 us turnaround is 16.76M rows/s (b35ce98), each from one seed.
+* The core clock of the whole design misses 90 MHz at grade 8: 65.71 to 74.53 MHz on the routed
+  seeds of 4db1b66, where the other four clocks meet (``runs/2026-12-23-full-pnr-8.md``). The
+  design routes only with router1, in 35 to 60 minutes a seed.
+* The XOR one-bank stream in steady state. With the paced rule and the status gap 24 of 1,903
+  steady rows ran over 4 us in ``one_bank_change``, the worst at 4.493 us and none in the last
+  1,000 rows (ba6e06b), against 153 of 1,889 at 471799b (section "XOR mapping and the open
+  limit").
+* The rate at the 1.2 us turnaround has a thin margin: 16.34M rows/s in ``credits_rate`` (ba6e06b,
+  one seed), while the worst uniform row takes 2.773 us in ``full_rate``.
 * The 4 us bound after a sudden fall in service rate under XOR mapping (section "XOR mapping and
   the open limit"). No admission cap both carries uniform keys at 16M rows/s and bounds the worst
   XOR stream at 4 us, and the last row can take up to 13.1 us at 90 MHz and 16.5 us at 70 MHz.
@@ -1167,10 +1164,12 @@ Open limits
   Until it is, each lane samples at the phase its parameter sets, and the receive budget holds
   only if the board's static skew leaves that phase inside the eye, which has not been shown.
 * The epoch wraps after 16 changes, so a host that receives no good status frame across 16 epoch
-  changes can take an old epoch for the current one.
+  changes can take an old epoch for the current one. The interface document gives the host's rules
+  that keep this from happening.
 * T_out, the host's share of the credit loop and the host's reaction times are assumed figures,
   and ``LINK_RTT`` must be set from the host's measured T_out.
-* No top-level run has been made at the 70 MHz core, and the window sweep was run at one seed.
+* The top-level testbench has no core clock setting. The runs at a 70 MHz core were made with an
+  off-tree PLL setting and a ``LINK_RTT`` of 90 MHz cycles, and the window was set at one seed.
 * The table of section "Lanes and arbiter" still holds estimated replay fractions, which await the
   counts of the full-length runs.
 * The shared return path replays far more than the full one (15,369 against 5,690 replays for
