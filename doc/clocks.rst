@@ -222,7 +222,71 @@ at grade 8 from the periods of the two domains (rx 11.667 ns, tx 11.667 ns, core
 * M: a FIFO's memory word is written within one source period, which is shorter than the pointer's
   trip through two destination flops.
 
-===  =========  =============  ===========================================  =============  ====
+===  =========  =============  ===========================================  =============  ===========
+#    From       To             Signal                                       Kind           Bound
+===  =========  =============  ===========================================  =============  ===========
+1    rx         core           Row FIFO: 144-bit words, committed at a      async FIFO     G 11.1 ns,
+                               CRC-good frame end, rewound otherwise                       H 11.1 ns,
+                                                                                           M 11.7 ns
+2    rx         ctrl           Register request FIFO, 64-bit requests       async FIFO     G 11.7 ns,
+                                                                                           H 20 ns
+3    rx         sdram          Upload FIFO: image, offset and data words    async FIFO     G 8.0 ns,
+                                                                                           H 8.0 ns
+4    rx         tx             Locked                                       two-flop       D 11.7 ns
+5    rx         tx             Last good sequence number (16 bits, steps    gray counter   G 11.7 ns
+                               by one)
+6    rx         tx             Acknowledged sequence number and retransmit  handshake      H 11.7 ns
+                               request count from host frames (24 bits,
+                               jumps)
+7    rx         tx             Bad-frame and duplicate counts (8 bits       gray counter   G 11.7 ns
+                               each, step by one)
+8    rx         ctrl           CRC error, relock and protocol error         handshake      H 20 ns
+                               counters (32 bits each)
+9    core       tx             Key FIFO: 144-bit key record and 16-bit row  async FIFO     G 11.1 ns
+10   core       tx             Credit total (16 bits) with its epoch        gray counter,  G 11.1 ns,
+                                                                            handshake      H 11.7 ns
+11   tx         core           Epoch and resume row                         handshake      H 11.1 ns
+12   tx         rx             Epoch and resume row                         handshake      H 11.7 ns
+13   ctrl       tx             Register response FIFO                       async FIFO     G 11.7 ns
+14   ctrl       core           Schema, admission cap and LINK_RTT with the  handshake      H 11.1 ns
+                               copy request (``config_copy``)
+15   ctrl       core           Scrub interval and injection fields with     handshake      H 11.1 ns
+                               the injection toggle (``settings_copy``)
+16   ctrl       core           Counter query: 6-bit index with its request  handshake      H 11.1 ns
+                               toggle (``query_copy``)
+17   core       ctrl           Counter answer: 32-bit value with its        handshake      H 20 ns
+                               answer toggle (``answer_copy``)
+18   core       ctrl           Configuration acknowledge, store valid       two-flop       D 20 ns
+19   sdram      core           Loader FIFO: 14-bit address and 128-bit      async FIFO     G 8.0 ns,
+                               entry, and the load start, done and abort                   M 8.0 ns
+                               markers in order with the entries
+20   sdram      core           Credit hold while a switch or load runs      two-flop       D 11.1 ns
+21   ctrl       sdram          Image switch command with the mapping and    handshake      H 8.0 ns
+                               the declared sizes
+22   sdram      ctrl           Busy flags, load cycles, active image,       handshake      H 20 ns
+                               dictionary sizes, refused and aborted,
+                               switch start and done toggles
+23   core       sdram          Core in reset (aborts a load), core empty    two-flop       D 8.0 ns
+24   core       sdram          Credit epoch (4 bits)                        handshake      H 8.0 ns
+25   rx         ctrl           Locked                                       two-flop       D 20 ns
+26   tx         ctrl           Epoch (4 bits, gray-coded, steps by one)     gray counter   G 11.7 ns
+27   tx         ctrl           Transmit training done                       two-flop       D 20 ns
+28   tx         ctrl           Transmit replay counter (32 bits)            handshake      H 20 ns
+29   core       tx             Flush done after a core reset                pulse          D 11.7 ns
+30   ctrl       tx             Image switch start                           pulse          D 11.7 ns
+31   ctrl       each           Soft reset bits 0 to 3                       pulse, then    D of the
+                                                                            reset sync     destination
+32   PLL LOCK   each           Lock of the domain's PLL                     reset sync     none (async
+                                                                                           assertion)
+33   tx         core           rst_tx into the core reset                   reset sync     none (async
+                                                                                           assertion)
+34   core       rx, tx         rst_core into the receiver and the           reset sync     none (async
+                               transmitter                                                 assertion)
+35   read side  write side     Reset of a FIFO's read side, so that its     reset sync     none (async
+                               write side refuses writes (rows 1 to 3, 9,                  assertion)
+                               13 and 19)
+===  =========  =============  ===========================================  =============  ===========
+
 Two rules keep the gray crossings sound. A gray-coded pointer or counter must advance by at most
 one step per source cycle, because a jump of several steps changes several bits at once. The
 credit total therefore grants at most one credit per core cycle. The row FIFO's commit pointer
