@@ -354,9 +354,9 @@ The credit hold now enters the core through ``skn_sync``. On the four routed see
 crossing inputs, each within its bound, and rejects only bound M of the loader FIFO (row 19) and
 the key FIFO (row 9), because their write clocks miss their targets: sdram 63.26 to 68.03 MHz
 against 125 and core 64.49 to 72.21 MHz against 90. Bound M is shown for every other FIFO, whose
-write clocks meet (rx 100.26 to 105.25 MHz, ctrl 53.40 to 57.57 MHz against their targets). On the routed seeds of 4db1b66 the sdram clock meets (126.95 to 131.53 MHz),
+write clocks meet (rx 100.26 to 105.25 MHz, ctrl 53.40 to 57.57 MHz against their targets). On the four routed seeds of 4db1b66 the sdram clock meets (126.95 to 140.15 MHz),
 bound M of the loader FIFO is shown, and the check rejects only bound M of the key FIFO, with the
-core clock at 65.71 to 74.53 MHz. The check passes only once the core clock meets.
+core clock at 65.71 to 76.74 MHz. The check passes only once the core clock meets.
 
 Relock
 ------

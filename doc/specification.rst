@@ -1136,9 +1136,9 @@ requirements that the design as built misses.
 Open limits
 -----------
 
-* The core clock of the whole design misses 90 MHz at grade 8: 65.71 to 74.53 MHz on the routed
-  seeds of 4db1b66, where the other four clocks meet (``runs/2026-12-23-full-pnr-8.md``). The
-  design routes only with router1, in 35 to 60 minutes a seed.
+* The core clock of the whole design misses 90 MHz at grade 8: 65.71 to 76.74 MHz on the four
+  routed seeds of 4db1b66, where the other four clocks meet (``runs/2026-12-23-full-pnr-8.md``). The
+  design routes only with router1, in 35 to 61 minutes a seed.
 * The XOR one-bank stream in steady state. With the paced rule and the status gap 24 of 1,903
   steady rows ran over 4 us in ``one_bank_change``, the worst at 4.493 us and none in the last
   1,000 rows (ba6e06b), against 153 of 1,889 at 471799b (section "XOR mapping and the open

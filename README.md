@@ -33,79 +33,91 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it. It
 |---|---|
 | `make lint` | Verilator lint of every RTL file through the top level, warnings fatal |
 | `make model-tests` | The model tests |
-| `make pins` | Checks that the LPF and the pin table match their generator, places a pin-check design on the real balls and checks every clock crossing in it, and runs the crossing check on hand-made dumps, one bad one per rule |
+| `make pins` | Checks that the LPF and the pin table match their generator, places a pin-check design on the real balls and checks every clock crossing in it, runs the crossing check on hand-made dumps, one bad one per rule, and runs the hold check on a clean register pair and on two with a planted hold violation (`make hold-check`) |
 | `make tb-units` | The unit testbenches of the link, control, SDRAM, core and search units, and the hand-mapped search cells with five planted faults |
 | `make tb-top-smoke` | The top-level testbench on short traffic at the pins, every key checked against the model |
 | `make pack` | Synthesis of the whole design (`synth_ecp5`) and nextpnr packing for the device |
 | `make mutants` | Applies each planted fault of `tests/cases/mutants.tsv` to a copy of the tree and fails unless its check catches it |
 
 Outside continuous integration: `make model` runs the Murphi models, `make tb-top-all` every
-top-level scenario, `make ooc-lane` and `make ooc-store` place and route one lane or the store
-alone out of context, `make netlist-smoke` runs the smoke scenario on the synthesized netlist,
-`make fourstate` a short four-state run in Icarus, `make pnr` places and routes the whole design
-on four seeds (synthesis with `-nowidelut`, every EBR bound first by `flow/floorplan.py`, then
-placement and a router1 run in two nextpnr runs, each run's clock and crossing reports after), and
-`make results` rebuilds every result from committed files. Synthesis and place and route are redone only when the content of their inputs
-changes. Tools used: Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Python 3.11
-with pytest, and rumur for `make model`. The build folder is `build/`.
+top-level scenario, `make ooc-all` places and routes every unit alone out of context on four seeds
+at a third above its clock and writes one table (`make ooc UNIT= FREQ= GRADE=` times one unit, and
+`PREPLACE=flow/ooc/store_floorplan.py` binds the store's EBRs as in the whole design),
+`make netlist-smoke` runs the smoke scenario on the synthesized netlist, `make fourstate` a short
+four-state run in Icarus, `make pnr` places and routes the whole design on four seeds (synthesis
+with `-nowidelut`, every EBR bound and the sdram units kept in a region by `flow/floorplan.py`,
+then placement and a router1 run in two nextpnr runs, each run's clock, crossing and hold reports
+after, and a placement picture in unit colours), and `make results` rebuilds every result from
+committed files. Synthesis and place and route are redone only when the content of their inputs
+changes. Tools used: Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog,
+Python 3.11 with pytest, and rumur for `make model`. The build folder is `build/`.
 
 ## Status
 
 Figures below name the commit or run record they come from. The design is built and simulated
-end to end at full size and has been placed and routed on the device, with a bitstream, but two of
-its five clocks (core and sdram) miss their targets by a third or more, and the clock-crossing
-check fails.
+end to end at full size and has been placed and routed on the device, with a bitstream. Uniform
+traffic runs at 17M rows/s with every row within 2.8 us, and four of the five clocks meet in the
+whole design, but the core clock misses (76.74 MHz at best against 90), most units miss their
+out-of-context targets, and the steady one-bank stream still has rows over 4 us. Grade 8 is not
+closed.
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface document, pin and bank plan, clock and reset plan, crossings, I/O timing budgets, design review table | written | `doc/` |
-| Bit-exact model and its tests | met | 282 model tests pass (continuous integration at 806a2a1) |
-| Protocol models | run, outside CI | link models as at e96bdd2; the pipeline model of the shared return path passes (1,177,303 states, release bound 27, scrub bound 11 at its size) and its five failing variants fail as expected (`doc/protocol_models.rst`, run on the RTL of b35ce98) |
+| Bit-exact model and its tests | met | the model tests pass, with the paced admission model's two expected failures marked (continuous integration at ba6e06b) |
+| Protocol models | run, outside CI | the link model brought to the protocol as built (status frames, epochs, resume row, frames decided in an ended epoch): six runs pass and six variants fail as expected (5ddfb04); the pipeline model of the registered port stage passes (release bound 35, scrub bound 14 at its size) and its six variants fail (d901037) (`doc/protocol_models.rst`). The transmit status pacing was not modelled |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`) |
-| Continuous integration | passes | `.ci/run` on a clean clone of a1d770c with an empty environment: 1,013 s, every step, the crossing check's hand-made bad dumps and all four planted faults of the table caught (13dd2ba: 1,571 s); later commits change documents only |
-| Top-level testbench | 19 of 20 scenarios pass | `RUNS=5 tb/top/run.sh all` at 471799b: every scenario but `one_bank_change` passes (item 3 of the known issues), as at b35ce98, f1ea23e, 28388de, b3039c4 and 8a9221f |
-| 16M rows/s with uniform keys | met in simulation | `full_rate`: 17.12M rows/s over 35,944 rows, worst row 3.759 us; `credits_rate` 17.04M rows/s at the 1.2 us turnaround, worst row 3.828 us (471799b; 3.673 us and 17.07M at 8a9221f, before the FIFO commit handshake; 3.971 us and 16.76M before the top table was shortened) |
-| 4 us bound | met for uniform keys and the single-bank run, missed for the steady XOR one-bank stream | 153 of 1,889 rows over 4 us, worst 4.437 us (471799b; 193 of 1,890 at 8a9221f, 192 of 1,885 at b35ce98, runs/2026-12-21-admission-window-2.md) |
-| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to the end of the load (tb/top `switch` at b35ce98), load of 256 KB in 537.5 us (tb/sdram) |
-| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.840 us and first resent row keyed 2.921 us after the link returns (tb/top `link_drop` at 471799b) |
+| Continuous integration | passes | `.ci/run` on a clean clone of ba6e06b with an empty environment: 1,402 s on a machine that place and route runs loaded at the same time, every step, the crossing check's bad dumps, the planted hold violations and all four planted faults of the table caught (1,013 s at a1d770c); later commits change documents and run records only |
+| Top-level testbench | 23 of 24 scenarios pass | `RUNS=5 tb/top/run.sh all` at ba6e06b: every scenario but `one_bank_change` (item 3 of the known issues); the four new ones are `credit_wrap`, `switch_key_edge`, `schema_switch` and `dropped_count` |
+| 16M rows/s with uniform keys | met in simulation | `full_rate`: 17.08M rows/s over 35,956 rows, worst row 2.773 us; `credits_rate` 17.14M, 17.14M and 16.34M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.679 us (ba6e06b; 17.12M and 3.759 us at 471799b) |
+| 4 us bound | met for uniform keys, the single-bank and bank-change runs; missed for the steady XOR one-bank stream | `one_bank_change` at ba6e06b: 24 of 1,903 steady rows over 4 us, worst 4.493 us, none in the last 1,000 (153 of 1,889 at 471799b) |
+| Dictionary switch within 1 ms | met in simulation | 539.7 us from the write to not busy, `LOAD_CYCLES` 67,162 (tb/top `switch` at ba6e06b) |
+| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.856 us and first resent row keyed 3.101 us after the link returns (tb/top `link_drop` at ba6e06b) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (tb/top `errors`, `scrub`, tb/search) |
-| Fit in the LFE5U-85F | met after routing | 53,679 LUT4, 67,417 logic cells (80.6%), 36,002 flops and 205 of 208 EBRs at 471799b with `-nowidelut` (`make pnr`), routed on three seeds (runs/2026-12-22-full-pnr-6.md) |
-| Routing of the whole design, grade 8 | met with router1 on three seeds | `make pnr SEEDS="1 2 3"` at 471799b: seeds 1, 2 and 3 routed in 2,865, 4,224 and 2,229 s; router2 routes no placement (least 4,798 overused wires, 8a9221f) (runs/2026-12-22-full-pnr-6.md) |
-| Timing of the whole design, grade 8 | missed | `make pnr` at 471799b, seed 1: core 59.15 MHz (90), sdram 60.36 (125), rx 94.26 (85.73), tx 101.94 (85.73), ctrl 68.26 (50); seeds 2 and 3: core 59.02 and 58.84, sdram 54.69 and 53.85, rx 89.69 and 93.62, tx 99.40 and 102.60, ctrl 67.37 and 66.64 (runs/2026-12-22-full-pnr-6.md) |
-| Clock crossings in the routed design | check fails | 717 of 2,350 crossing inputs rejected on each routed seed at 471799b: 715 in three hand-built crossings, and bound M of two FIFOs whose write clocks miss their targets (item 22 of the known issues) |
-| Search loop at 120 MHz out of context, grade 8 | missed | one lane alone routes at 100.0 and 103.4 MHz (b3039c4, runs/2026-12-22-full-pnr-4.md), the store alone at 72.2 and 69.3 MHz (28388de, runs/2026-12-21-lane-ooc.md); the whole search core was last placed at 36 to 42 MHz (runs/2026-12-21-search-ooc-3.md) |
-| Grade 7 release | not reached | one grade-7 run (seed 1, `-nowidelut` netlist of 8a9221f, same pins, rates and targets) routed in 6,069 s: core 48.05 MHz, sdram 52.79, rx 77.60, tx 84.56 missed, ctrl 61.46 met (runs/2026-12-22-full-pnr-6.md) |
-| 90% line coverage | met from `smoke` | 93.3% of 1,424 RTL lines from `smoke` alone (`COVERAGE=1 tb/top/run.sh smoke` at 4708deb) |
-| Netlist smoke run, four-state run | met, outside CI | `make netlist-smoke`: the top-level `smoke` scenario passes on the synthesized netlist of 471799b (`-nowidelut`, the netlist that `make pnr` routed), as it did on that of 8a9221f, with the same figures as the RTL run (worst row 2.693 us, 300 keys), using in-house models of every mapped cell, each checked against its own testbench and a planted fault; the Verilator build took 29 minutes and 3.6 GB. It passed before on the netlists of b35ce98 and 28388de; with the block RAM model planted with swapped output halves the run fails 17 checks. `make fourstate`: no unknown on any output port or listed control line over 5 us after reset in Icarus, on the elaborated design of 471799b (and before of b35ce98, 28388de, b3039c4 and 8a9221f); a planted uninitialised `flash_cs_n` is caught (item 10 of the known issues) |
+| Fit in the LFE5U-85F | met after routing | 54,722 LUT4, 68,780 logic cells after packing (82%), 40,776 flops and 205 of 208 EBRs at b55872c with `-nowidelut`, routed on four seeds (runs/2026-12-23-full-pnr-8.md) |
+| Routing of the whole design, grade 8 | met with router1 on four seeds | `make pnr SEEDS="1 2 3 4"` at b55872c: seeds 1 to 4 routed in 3,025 to 3,659 s; the four seeds of 4db1b66 in 2,130 to 3,107 s (runs/2026-12-23-full-pnr-8.md) |
+| Timing of the whole design, grade 8 | sdram, rx, tx and ctrl met; core missed | at 4db1b66 (`flow/pnr.sh` on seeds 1 to 4): core 74.53, 65.71, 76.74 and 70.22 MHz against 90; sdram 131.32, 131.53, 140.15 and 126.95 against 125; rx 104.33, 99.17, 94.71 and 101.13 and tx 98.25, 94.34, 94.79 and 98.71 against 85.73; ctrl 78.03, 72.39, 75.02 and 73.82 against 50. At b55872c (`make pnr`, four seeds) core 64.49 to 72.21 and sdram 63.26 to 68.03; at 471799b core 58.84 to 59.15 and sdram 53.85 to 60.36 (runs/2026-12-23-full-pnr-8.md) |
+| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on the four seeds of b55872c and the routed seeds of 4db1b66 (`flow/hold_check.py` reading nextpnr's post-route analysis, which the planted pairs of `make hold-check` show running); nextpnr gives global clocks no skew (item 20 of the known issues) |
+| Clock crossings in the routed design | check fails on bound M of the key FIFO only | every synchronized crossing of 1,810 inputs within its bound on every routed seed of b55872c and 4db1b66; bound M of the key FIFO is not shown while the core clock misses, and at b55872c that of the loader FIFO too (715 of 2,344 inputs rejected at 471799b) (`doc/clocks.rst`) |
+| Units at a third above their clocks, out of context, grade 8 | met by the lane and control, missed by the others on some or all seeds | `make ooc-all` at ba6e06b, four seeds: lane 120.80 to 127.02 MHz, control 102.06 to 120.16, top table 118.81 to 131.16, parser 105.89 to 121.94, reorder and packer 113.91 to 127.89, store 89.24 to 102.06, receiver's word clock 103.92 to 112.78, transmitter's 94.10 to 102.87, sdram 125.77 to 149.37 against 166.7; at grade 7 the receiver's word clock 92.51 to 97.31 and the transmitter's 75.96 to 83.57 against 114.3 (runs/2026-12-23-ooc-all.md) |
+| Grade 7 release | not reached | one grade-7 run (seed 1, netlist of 8a9221f) routed and missed four clocks (runs/2026-12-22-full-pnr-6.md); the status pacing and the paced rule were run at a 70 MHz core only with an off-tree PLL setting and a `LINK_RTT` of the wrong clock (design review row 64) |
+| 90% line coverage | met from `smoke` | 95.0% of 1,651 RTL lines from `smoke` alone (`COVERAGE=1 tb/top/run.sh smoke` at ba6e06b) |
+| Netlist smoke run, four-state run | four-state met; netlist smoke not run again | `make fourstate` at ba6e06b: no unknown on any listed line over 5 us after reset, the planted `flash_cs_n` caught. The netlist smoke run last passed on the netlist of 471799b (29 minutes and 3.6 GB to build) and has not been run on the present RTL |
 
 ## Known issues
 
-1. Routing needs router1, and takes 37 to 70 minutes a seed. `make pnr` at 471799b routed seeds 1,
-   2 and 3 (2,865, 4,224 and 2,229 s), while an earlier seed-2 placement of 8a9221f still had
-   72,280 arcs open after 2,602 s when it was stopped; router2 never converged on any placement (least
-   4,798 overused wires, 8a9221f). At 80% of the logic cells the EBR rows, where all 205 bound EBRs
-   sit, and the bottom third of the device, where EBR rows 2 and 3 lie 12 tiles apart, are the
-   crowded areas; the bank read words and the return buses take the most wire
-   (runs/2026-12-22-full-pnr-6.md).
-2. Timing is missed. Routed at grade 8 by `make pnr` at 471799b: core 58.84 to 59.15 MHz against
-   90 on seeds 1 to 3, sdram 53.85 to 60.36 against 125; rx, tx and ctrl meet. Every critical path is mostly
-   routing: the row FIFO's EBR read into the parser and the credit hold (16.9 ns, 10.3 ns of it
-   routing), the synchronized core-empty flag into the upload buffer's enable over three nets of
-   about 5 ns, and on other placements the event strobes to the counters, the sdram reset and the
-   loader's switch hold. Alone, a lane routes at 100.0 to 103.4 MHz (b3039c4), its issue stage the
-   worst path, and the store at 69 to 72 MHz (28388de); both need a loop restructure to reach
-   120 MHz alone (runs/2026-12-21-lane-ooc.md and runs/2026-12-22-full-pnr-4.md).
-3. The 4 us bound is missed by the steady XOR one-bank stream: 153 of 1,889 rows over 4 us, worst
-   4.437 us, at the 3,100 ns completion window (471799b; 192 of 1,885 at b35ce98). The shared return path made it worse
-   (32 rows over with the full path at 4af5677). No window meets both this bound and 16M rows/s at
-   the longest host turnaround with the card's latency as built.
-4. Margins at the full rate come from one seed each: the worst uniform row takes 3.759 us and the
-   rate at the 1.2 us turnaround is 17.04M rows/s (471799b). Before the top table was shortened
-   they were 3.971 us and 16.76M, and a pointer that moved a cycle later then left one row at
-   4.043 us.
+1. Routing needs router1 and takes 40 to 70 minutes a seed, longer when the machine is loaded.
+   Router2 never converged on any placement (least 4,798 overused wires, 8a9221f).
+2. The core clock misses at grade 8: 65.71 to 76.74 MHz against 90 on the four seeds of 4db1b66,
+   the other four clocks meeting (runs/2026-12-23-full-pnr-8.md). Three attempts have been made on the
+   core and sdram clocks, each with its run record: registers on the long nets outside the search
+   loop (852170f, runs/2026-12-22-full-pnr-7.md and the one-seed routes in
+   runs/2026-12-22-ooc-units.md and runs/2026-12-22-ooc-sdram.md), the search loop restructured
+   with the sdram units in a region (b55872c, runs/2026-12-23-full-pnr-8.md), and the upload FIFO's
+   read registered with the region narrowed to the sdram units (4db1b66, same record), which took
+   the sdram clock to 126.95 to 140.15 MHz. What limits the core clock is routing between units that
+   the placer puts far apart, in single-cycle handshakes: a lane's finished lookup into the search
+   write unit's drain count, the reorder head through the parser's ready into the row FIFO's read
+   stages, and the core-empty flag into the configuration copy. The twelve lanes, about 40,000
+   cells, fill every part of the die that the other units leave, and every lane reads every group of
+   banks. Registering those handshakes at their sources is the next change; the store alone also
+   misses its out-of-context target (item 4).
+3. The 4 us bound is missed by the steady XOR one-bank stream: 24 of 1,903 steady rows over 4 us,
+   worst 4.493 us, none in the last 1,000 rows (`one_bank_change` at ba6e06b). The paced admission
+   rule and the transmit status gap took it from 153 rows to 1 at 0.95 us turnaround on the tree
+   of 852170f (14 at 0.7 us, runs/2026-12-22-admission-pacing.md); the search loop change, which
+   makes a lost probe cost 5 cycles instead of 3, brought it back to 24. The paced rule's review
+   found that a host that receives its rows in batches defeats the pacing (design review row 53).
+4. Out of context at grade 8, with each unit's target a third above its clock, only the lane and
+   control meet on every seed (runs/2026-12-23-ooc-all.md). The store misses on every seed (89.24
+   to 102.06 MHz against 120): its bank stage drives the EBR address of four EBR rows in the cycle
+   of its decision; a bank stage per slice reached 96 to 102 MHz with its EBRs floorplanned at 31%
+   more LUT4 and was not kept (runs/2026-12-22-ooc-store.md). The top table, the parser and the
+   reorder buffer meet on two seeds of four. The link word clocks miss at grade 8 and, worse, at
+   grade 7, where the transmitter's next-frame decision reaches only 75.96 to 83.57 MHz, below the
+   link's own 85.71 MHz. The sdram unit reaches 125.77 to 149.37 MHz against 166.7.
 5. After a sudden fall in service rate, rows already credited can wait longer than 4 us; the
-   specification bounds this at 13.1 us (5.2 us measured in `one_bank_change`). No admission rule
-   can recall credits already granted.
+   specification bounds this transient, and no admission rule can recall credits already granted.
 6. A stopped forwarded clock relocks only after the rx PLL's lock time. The data sheet figure was
    not found and 15 ms is assumed, far beyond 100 us; the simulations use a 20 us PLL model.
 7. SDRAM reads are taken in the input registers of the data pins' I/O cells on the fourth sdram
@@ -118,50 +130,48 @@ check fails.
 8. The IDDR71B bit order of the simulation model (Q0 first) and the static DELAYF setting (no eye
    training) are assumptions that no hardware has checked.
 9. Grade 7: one run (seed 1, netlist of 8a9221f) routed and missed four of five clocks, rx and tx
-   among them (77.60 and 84.56 MHz against 85.73). The grade-7 build with a slower core PLL setting has not been made. The
-   7:1 gearing limit at grade 7 is recalled, not confirmed, as 620 Mb/s, 3% above the link's rate.
+   among them. The top-level testbench has no core clock setting, so the rates and the 4 us bound
+   at the 70 MHz core were run only with an off-tree PLL setting, and those runs set `LINK_RTT` in
+   90 MHz cycles, 0.30 us too long (design review row 64). The paced rule leaves rows over 4 us at
+   70 MHz in the model and in those runs (design review row 55). The 7:1 gearing limit at grade 7
+   is recalled, not confirmed, as 620 Mb/s, 3% above the link's rate.
 10. The four-state run uses the design as Yosys elaborates it before mapping, because Icarus 13
-    does not read the RTL (`inside`, unpacked arrays initialised with a default, a string
-    parameter compared with a literal, constant functions indexing packed arrays) and `synth_ecp5`
-    gives every register an initial value. Yosys's muxes spread unknowns more than an RTL
-    simulator would and its casez hides some. The testbench gives the five reset flops a rising
-    edge at 1 ps, standing in for configuration, which sets them; without it 9,000 unknowns
-    appear. The run keeps the link idle and the SDRAM in its power-up wait, pulls `sdram_dq` low,
-    and plants one fault. The cell models follow the cells' documented behaviour as read here;
-    no Lattice document was at hand to check them, and the DP16KD half order matches Yosys's
-    mapping rather than a checked data sheet. In the netlist smoke run, which is zero-delay and
-    two-state, the testbench's probes of the internal handshakes, the row drain in an rx reset and
-    the admission count do not exist, so the checks built on them read as failing, not passing,
-    and are not made; only `smoke` runs on the netlist.
-11. Units over their LUT or RAM budgets: lanes 22,123 LUT4 against 19,200, link receiver 3,179
-    LUT4 and 8 EBRs (3,000 and 4), top table 3,529 LUT4 with its decoders (8a9221f). The context values in block RAM take
-    the EBRs to 205 of 208, which leaves three.
-12. The shared return path costs lookups more replays: 15,369 against 5,690 with the full path in
-    the search-core testbench on uniform keys, at about the same 0.916 lookups per cycle.
-13. A schema commit written while a switch is loading is not checked against the incoming
-    image's dictionary sizes.
-14. A key released within a few transmit cycles of the new epoch's first credit at a switch could
-    pass the transmitter's wait for an empty key FIFO; the image load in between prevents it in
-    practice, the RTL does not guarantee it.
-15. The 4-bit epoch can alias if 16 epochs pass without a good status frame reaching the host.
-16. Protocol models: the pipeline model has 3 lanes in two ports, one group of two banks, 2
-    contexts and 2 reorder slots (4 in the deep run), so it cannot tell per-bus pointers from one
-    per port, and at that size a fixed-priority arbiter cannot be told from the round robin. The
-    link model mixes no flush with a loss of lock, and the admission window and mapping cap are
-    not modelled. Several assertions were never seen to fail (`doc/protocol_models.rst`).
-17. The store testbench takes the pointers' reset values and some cycle timing from the RTL, not
-    from the specification alone, and checks starvation only in four directed runs.
-18. No flow control for uploads: a full upload FIFO refuses the frame and go-back-N resends it.
-19. nextpnr does not check LVDS placement; `scripts/pinplan.py` is the only guard.
-20. The dropped-row event has no counter register, and the latency counter is 16 bits wide.
-21. The transmitter reloads the resume row whenever the credit report reads zero, so a wrap of the
-    16-bit credit total after 65,536 credits could move the resume row within an epoch. Found by
-    reading the RTL; no test drives that many credits.
-22. The clock-crossing check fails on the routed design: 715 of 2,344 crossing inputs end in three
-    crossings built by hand rather than from the four synchronizers (the configuration copy of
-    schema, mapping, admission cap and `LINK_RTT`, the counter query's index, and the loader's
-    credit hold, which the crossing table does not list), safe by reasoning only; and bound M of
-    the key FIFO and the loader FIFO is not shown while the core and sdram clocks miss their
-    targets (doc/clocks.rst, section "Clock crossings").
-23. Hold is not checked. nextpnr-ecp5's report and log in these runs give setup figures only, and the flow reads
-    no hold figure, so the release condition that every clock meets hold has no check yet.
+    does not read the RTL, and its muxes spread unknowns more than an RTL simulator would. The
+    testbench gives the five reset flops a rising edge at 1 ps, standing in for configuration. The
+    cell models follow the cells' documented behaviour as read here; no Lattice document was at
+    hand to check them. In the netlist smoke run, which is zero-delay and two-state, the
+    testbench's probes of internal handshakes do not exist, so only `smoke` runs on the netlist,
+    and it has not been run on the present RTL.
+11. Units over the requirements' estimates (synthesis of b55872c): lanes 21,793 LUT4 against
+    19,200; link receiver 3,487 LUT4 and 8 EBRs against 3,000 and 4. The context values in block
+    RAM take the EBRs to 205 of 208.
+12. The shared return path costs lookups more replays, and since the search loop change each
+    replay costs 5 cycles instead of 3.
+13. A key released within a few transmit cycles of a switch epoch's first credit is now ordered
+    by the RTL (the core grants that credit four cycles after the old epoch's last key), and the
+    link model checks the order, but no committed test reaches the window, which needs an sdram
+    reset at a chosen point of a switch.
+14. The 4-bit epoch can alias if 16 epochs start between two good status frames; the interface
+    document states the condition and the host's rules, and the card does not prevent it.
+15. Protocol models: the pipeline model has 3 lanes in two ports, one group of two banks, 2
+    contexts and 2 reorder slots, and its release bound holds only at that size. The link model
+    does not model the transmit status gap, receives a new epoch in the same step as the card and
+    takes a core reset as one step (`doc/protocol_models.rst`).
+16. The store testbench takes some cycle timing from the RTL, and checks starvation only in
+    directed runs; its bounds equal the longest waits measured.
+17. No flow control for uploads: a full upload FIFO refuses the frame and go-back-N resends it.
+18. nextpnr does not check LVDS placement; `scripts/pinplan.py` is the only guard.
+19. The latency counter (0x428) is 16 bits wide. The dropped-row counter (0x434) is checked
+    exactly only at switches where it advances by 0, since no host action leaves rows of an ended
+    epoch in the row FIFO.
+20. Hold: nextpnr-ecp5 0.11.1 takes global clock nets as having no delay, so its hold figure has
+    no clock-tree skew, and it gets clocks derived through fabric cells wrong (the flow's hold
+    check fails such a design). Paths between unrelated clocks have no hold check; the crossing
+    check covers them.
+21. The transmit status gap of 12 words was derived for key frames of 2.2 records, but they carry
+    1.66 on average at the full rate; no top-level run adds register polling to the one-bank
+    stream, and the host is given no figure for the worst ack delay (design review rows 65, 67).
+22. The crossing check fails on every routed seed of 4db1b66 only on bound M of the key FIFO,
+    which cannot be shown while its write clock, the core clock, misses its target.
+23. The flow's placement region keeps the sdram units along the top edge; nextpnr regions are hard
+    constraints and the box was set from the pins and the upload buffer's EBR, not from a sweep.

@@ -72,16 +72,17 @@ core-empty flag. `flow/pnr.sh` on the same four seeds, the netlist synthesized a
 |---|---|---|---|---|---|---|---|---|---|
 | 1 | 897 s | 2,472 s | 74.53 | 131.32 met | 104.33 | 98.25 | 78.03 | 0 violations | 1 of 1,810 inputs |
 | 2 | 823 s | 2,130 s | 65.71 | 131.53 met | 99.17 | 94.34 | 72.39 | 0 violations | 1 of 1,810 inputs |
-| 3 | 870 s | SEED3_ROUTE | SEED3_CORE | SEED3_SDRAM | SEED3_RX | SEED3_TX | SEED3_CTRL | SEED3_HOLD | SEED3_XING |
+| 3 | 870 s | 3,107 s | 76.74 | 140.15 met | 94.71 | 94.79 | 75.02 | 0 violations | 1 of 1,810 inputs |
 | 4 | 741 s | 2,208 s | 70.22 | 126.95 met | 101.13 | 98.71 | 73.82 | 0 violations | 1 of 1,810 inputs |
 
-The sdram clock now meets 125 MHz on the committed seed (1) and on seeds 2 and 4, with its worst
+The sdram clock now meets 125 MHz on all four seeds, the committed seed (1) among them, with its worst
 path inside the loader (the entry FIFO's room flag to the load-cycle counter, 7.6 ns). The crossing
 check's one problem is bound M of the key FIFO, whose write clock, the core clock, still misses.
 The core clock's worst path is now a lane's result (`move`, `finished_pick`) into the search write
-unit's drain count on seeds 1 and 4 (13.4 to 14.3 ns, 10 to 10.4 ns of it routing), and on seed 2
-the reorder buffer's head through the parser's ready into the row FIFO's read stages (15.2 ns,
-12.9 ns routing). The picture (`runs/2026-12-23-full-pnr-8-placement.png`) is seed 1 of this tree.
+unit's drain count on seeds 1 and 4 (13.4 to 14.3 ns, 10 to 10.4 ns of it routing), on seed 2 the
+reorder buffer's head through the parser's ready into the row FIFO's read stages (15.2 ns, 12.9 ns
+routing), and on seed 3 the admission cap through the credit limit and the parser's ready into the
+same read stages (13.0 ns, 9.3 ns routing). The picture (`runs/2026-12-23-full-pnr-8-placement.png`) is seed 1 of this tree.
 
 ## What followed
 
