@@ -502,7 +502,8 @@ error.
        3, dispatch one cycle more) and the change gated on top-level runs. The transmit status
        pacing then took the worst uniform row to about 2.6 us (row 52).
      - tb/top ``full_rate`` and ``credits_rate`` at 90 MHz.
-     - ``full_rate`` 17.11M rows/s, worst row 3.751 us with the change alone (a319293).
+     - ``full_rate`` 17.11M rows/s, worst row 3.751 us with the change alone (a319293); 17.08M
+       rows/s, worst 2.773 us with the status gap too (ba6e06b).
    * - 48
      - The same change lengthens the time in the card, which under the admission rule acts like a
        shorter completion window; 100 ns less window had already lost 16M rows/s at the 1.2 us
@@ -510,7 +511,8 @@ error.
      - medium
      - Counted with row 47. The admission window was derived again with the paced rule (row 52).
      - tb/top ``credits_rate`` at 0.7, 0.95 and 1.2 us turnaround.
-     - 16.71M rows/s at 1.2 us with the change alone (a319293).
+     - 16.71M rows/s at 1.2 us with the change alone (a319293); 16.34M with the paced rule and the
+       status gap (ba6e06b).
    * - 49
      - A forced scrub read that takes the issue slot from a speculative choice gives the choice its
        ready flag back even when its decision has just ended the lookup. If the result port frees
@@ -519,8 +521,9 @@ error.
      - high
      - The slot is given back only to a choice whose lookup is still searching, and the issue stage
        drops any choice whose context is not searching.
-     - tb/search directed case of a forced read after a speculative choice that ends its lookup.
-     - See the verification plan.
+     - tb/search directed case of a forced read after a speculative choice that ends its lookup,
+       and the planted fault ``forced_return``.
+     - Passes at 9daabc6; the planted fault is caught.
    * - 50
      - The plan's sketch offered to raise ``write_next`` a cycle earlier to keep reads off a bank
        being written. With the bank decision a cycle later, the read and the write then meet the
@@ -529,15 +532,15 @@ error.
      - The bank stage is blocked by the registered write enable and bank that drive the EBR's write
        port in that same cycle (looprtl, merged at a319293).
      - tb/search store testbench, write-slot check in the bank-stage cycle; directed case of a probe
-       whose bank stage falls in, before and after a write to its bank.
-     - See the verification plan.
+       whose bank stage falls in, before and after a write to its bank; planted ``write_late``.
+     - Passes at 9daabc6; the planted faults are caught.
    * - 51
      - The specification's latency and lane occupancy tables and the register table of the search
        loop did not follow the change.
      - low
      - The latency table was counted again from the RTL (specification, section "Latency").
      - None; documentation.
-     - See the specification.
+     - Latency counted at 1d6d387 and checked by a probed simulation (2.283 us unqueued at 90 MHz).
    * - 52
      - The paced admission rule alone took ``one_bank_change`` from 153 steady rows over 4 us to 0,
        but ``full_rate`` then had 34 rows over 4 us (worst 4.206 us) and ``credits_rate`` at 0.7 us
@@ -625,7 +628,7 @@ error.
      - medium
      - Rebuilt from ``skn_handshake`` and ``skn_sync`` (8248a4e, 9b5b1f7).
      - Crossing check of every routed seed (``make pnr``).
-     - See the run record of the routed design.
+     - Accepted on every routed seed of b55872c and 4db1b66 (runs/2026-12-23-full-pnr-8.md).
    * - 63
      - nextpnr's hold analysis takes the wrong sign for a clock delayed through fabric cells: a
        planted late capture clock shows no violation and a safe path shows one.
