@@ -523,7 +523,7 @@ error.
        drops any choice whose context is not searching.
      - tb/search directed case of a forced read after a speculative choice that ends its lookup,
        and the planted fault ``forced_return``.
-     - Passes at 9daabc6; the planted fault is caught.
+     - Passes at 9daabc6 and ba6e06b; the planted fault was caught at c4ed0b8.
    * - 50
      - The plan's sketch offered to raise ``write_next`` a cycle earlier to keep reads off a bank
        being written. With the bank decision a cycle later, the read and the write then meet the
@@ -533,7 +533,7 @@ error.
        port in that same cycle (looprtl, merged at a319293).
      - tb/search store testbench, write-slot check in the bank-stage cycle; directed case of a probe
        whose bank stage falls in, before and after a write to its bank; planted ``write_late``.
-     - Passes at 9daabc6; the planted faults are caught.
+     - Passes at 9daabc6 and ba6e06b; the planted faults were caught at c4ed0b8.
    * - 51
      - The specification's latency and lane occupancy tables and the register table of the search
        loop did not follow the change.
