@@ -20,14 +20,14 @@ out=${OUT:-build/pnr/grade$grade-seed$seed}
 mkdir -p $out
 
 digest=$( (nextpnr-ecp5 --version 2>&1; echo $grade $seed $placer $router ${PLACED:-} ${PLACED_JSON:-} $floorplan ${FLOORPLAN_LAYOUT:-} ${FLOORPLAN_TABLE_ROWS:-} ${FLOORPLAN_REGIONS:-} ${NEXTPNR_OPTIONS:-} $route_options; cat $netlist $floorplan constraints/skn.lpf flow/pnr.sh flow/set_router.py flow/route_clocks.py flow/placement_units.py \
-  tb/pins/dump_crossings.py tb/pins/check_crossings.py flow/report.py flow/hold_check.py) | sha256sum | cut -d' ' -f1)
+  tb/pins/dump_crossings.py tb/pins/check_crossings.py flow/report.py flow/hold_check.py flow/dump_arcs.py flow/endpoints.py) | sha256sum | cut -d' ' -f1)
 if [ -f $out/skn_top.bit ] && [ "$(cat $out/inputs.sha256 2>/dev/null)" = "$digest" ]; then
   echo "place and route inputs unchanged, $out kept"
   cat $out/summary.txt
   exit $(cat $out/status)
 fi
 rm -f $out/inputs.sha256 $out/status $out/skn_top.bit $out/skn_top.config $out/report.json $out/routed.json $out/crossings.json \
-  $out/placed.json $out/hold.txt
+  $out/placed.json $out/hold.txt $out/arcs.json $out/endpoints.txt
 
 heatmap=""
 [ "$router" = router2 ] && heatmap="--router2-heatmap $out/heat"
@@ -51,10 +51,10 @@ echo "nextpnr placement: seed $seed grade $grade, $(( $(date +%s) - start )) s, 
 fi
 
 start=$(date +%s)
-PLACE_LOG=$out/place.log CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out/placement_units.txt nextpnr-ecp5 --85k --package CABGA554 \
+PLACE_LOG=$out/place.log CROSSINGS_JSON=$out/crossings.json PLACEMENT_UNITS=$out/placement_units.txt ARCS_JSON=$out/arcs.json nextpnr-ecp5 --85k --package CABGA554 \
   --speed $grade --json $out/placed.json --lpf constraints/skn.lpf --no-pack --no-place --router $router \
   --report $out/report.json --write $out/routed.json --textcfg $out/skn_top.config $heatmap ${NEXTPNR_OPTIONS:-} $route_options \
-  --pre-route flow/route_clocks.py --pre-route flow/placement_units.py --post-route tb/pins/dump_crossings.py --log $out/nextpnr.log --quiet || status=$?
+  --pre-route flow/route_clocks.py --pre-route flow/placement_units.py --post-route tb/pins/dump_crossings.py --post-route flow/dump_arcs.py --log $out/nextpnr.log --quiet || status=$?
 echo "nextpnr routing: $router, $(( $(date +%s) - start )) s, exit ${status:-0}" | tee -a $out/summary.txt
 python3 flow/placement_map.py $out/placed.json $out/placed.png > $out/placement_map.txt
 
@@ -71,7 +71,14 @@ python3 flow/report.py $out/report.json > $out/timing.txt || status=$?
 python3 tb/pins/check_crossings.py --crossings $out/crossings.json --report $out/report.json --expect 20 \
   > $out/crossings.txt || status=${status:-$?}
 python3 flow/hold_check.py $out/nextpnr.log --version "$(nextpnr-ecp5 --version 2>&1)" > $out/hold.txt || status=${status:-$?}
-cat $out/timing.txt $out/crossings.txt $out/hold.txt | tee -a $out/summary.txt
+# every endpoint of each clock, grouped by the units that its worst path joins
+: > $out/endpoints.txt
+for clock in $(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['fmax']))" $out/report.json); do
+  python3 flow/endpoints.py $out/routed.json $out/arcs.json $out/report.json "$clock" >> $out/endpoints.txt 2>&1 || status=${status:-$?}
+  echo >> $out/endpoints.txt
+done
+grep -E '^(clock |[0-9]+ endpoints over|endpoints:)' $out/endpoints.txt > $out/endpoints_summary.txt || true
+cat $out/timing.txt $out/crossings.txt $out/hold.txt $out/endpoints_summary.txt | tee -a $out/summary.txt
 ecppack --compress $out/skn_top.config $out/skn_top.bit
 echo ${status:-0} > $out/status
 echo $digest > $out/inputs.sha256
