@@ -9,10 +9,10 @@ SEEDS ?= 1 2 3 4
 GRADE ?= 8
 
 .PHONY: ci lint model-tests tables pins tb-units tb-link tb-ctrl tb-sdram tb-core tb-search tb-search-cells tb-top-smoke ooc ooc-all ooc-lane ooc-store ooc-search \
-        synth pack mutants model pnr tb-top-all results hold-check
+        synth pack mutants model pnr tb-top-all results results-check hold-check
 
 # continuous integration
-ci: lint model-tests pins tb-units tb-top-smoke pack mutants
+ci: lint model-tests pins tb-units tb-top-smoke pack mutants results-check
 
 lint:
 	verilator --lint-only --timing --top-module skn_top flow/lint.vlt $(SOURCES) sim/ecp5/*.sv
@@ -108,8 +108,13 @@ ooc-all:
 ooc-search:
 	sh flow/ooc_search.sh
 
-# every result from committed files
-results: model-tests pins tb-units tb-top-all model ooc-all netlist-smoke fourstate pnr
+# every release result from committed files, each step's record in build/results; STEPS= picks steps
+results:
+	STEPS="$(STEPS)" sh flow/results.sh
+
+# the results runner on made-up steps that pass, fail, time out or cannot run
+results-check:
+	$(PYTHON) -m pytest -q tests/test_results.py
 
 # synthesized netlist and four-state run, outside continuous integration
 .PHONY: netlist-cells netlist-smoke fourstate
