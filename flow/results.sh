@@ -1,9 +1,10 @@
 #!/bin/sh
 # make results [STEPS="name ..."]: every release step, side by side as far as SLOTS cores allow,
 # each step's record in build/results and one table in build/results/summary.md
+# the body is one compound command, so that an edit to this file cannot reach a run in progress
+{
 set -u
 cd "$(dirname "$0")/.." || exit 2
-root=$(pwd)
 
 build_state=empty
 [ -z "$(ls -A build 2>/dev/null)" ] || build_state="not empty"
@@ -42,12 +43,7 @@ else
       "^nextpnr (placement|routing)|^report:|^check_crossings:|^hold:|MISSED|met$|inputs unchanged" \
       "build/pnr-$grade-$seed.out"
   done
-  step unit-resources 1 30m "" pnr-seed1 \
-    "python3 flow/unit_resources.py build/pnr/grade$grade-seed1/routed.json --rst $results/resources.rst --text $results/resources.txt" \
-    "^PASS unit resources" "^(PASS|FAIL) unit resources|^total "
-  step netlist-routed 4 3h "" pnr-seed1 "make netlist-routed ROUTED=build/pnr/grade$grade-seed1/routed.json" \
-    "^PASS smoke" "^(PASS|FAIL) |Elapsed|Maximum resident|No rule"
-  step ooc-all 11 8h "" "" "make ooc-all" "^\| Unit \|" "^\| [a-z_]+ \|"
+  step ooc-all 10 8h "" "" "make ooc-all" "^\| Unit \|" "^\| [a-z_]+ \|"
   step tb-top-all 6 3h "" "" "RUNS=6 make tb-top-all" "^PASS " \
     "^(PASS|FAIL) |rows/s|worst latency|over 4|relocked|IMAGE_SWITCH|check failed" "build/top/*.log"
   step coverage 4 2h "" "" "COVERAGE=1 TOP_BUILD=build/top-coverage sh tb/top/run.sh smoke" "^PASS coverage:" \
@@ -60,6 +56,11 @@ else
   step fourstate 1 1h "" "" "make fourstate" "^PASS fourstate" "^(PASS|FAIL) fourstate|is x"
   step pack 1 1h synth "" "make pack" "Total LUT4s:" "Total (LUT4s|DFFs):"
   step model-tests 1 1h "" "" "make model-tests" "[0-9]+ passed" "[0-9]+ (passed|failed)"
+  step unit-resources 1 30m "" pnr-seed1 \
+    "python3 flow/unit_resources.py build/pnr/grade$grade-seed1/routed.json --rst $results/resources.rst --text $results/resources.txt" \
+    "^PASS unit resources" "^(PASS|FAIL) unit resources|^total "
+  step netlist-routed 4 3h "" pnr-seed1 "make netlist-routed ROUTED=build/pnr/grade$grade-seed1/routed.json" \
+    "^PASS smoke" "^(PASS|FAIL) |Elapsed|Maximum resident|No rule"
 fi
 
 selected=${STEPS:-$names}
@@ -236,10 +237,11 @@ while :; do
     folder=$table/$name
     [ -f "$folder/result" ] || [ -f "$folder/running" ] && continue
     waiting=1
-    ready=1 failed=""
+    ready=1 started=1 failed=""
     for other in $(cat "$folder/needs") $(cat "$folder/after"); do
       case " $selected " in *" $other "*) ;; *) continue ;; esac
       [ -f "$table/$other/result" ] || ready=0
+      [ -f "$table/$other/result" ] || [ -f "$table/$other/running" ] || started=0
     done
     for other in $(cat "$folder/needs"); do
       [ "$(cat "$table/$other/result" 2>/dev/null)" = FAIL ] && failed="$failed $other"
@@ -249,7 +251,13 @@ while :; do
       summarize
       continue
     fi
-    [ $ready = 1 ] && [ $held = 0 ] || continue
+    # a step whose earlier steps are all under way keeps its cores free, so that place and route
+    # starts as soon as synthesis ends
+    if [ $ready = 0 ]; then
+      [ $started = 1 ] && used=$((used + $(cores "$name")))
+      continue
+    fi
+    [ $held = 0 ] || continue
     if [ $((used + $(cores "$name"))) -le "$slots" ]; then
       launch "$name"
       used=$((used + $(cores "$name")))
@@ -273,3 +281,4 @@ for name in $selected; do
 done
 echo "summary: $results/summary.md"
 exit $status
+}

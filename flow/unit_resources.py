@@ -180,20 +180,27 @@ def cell_text(value):
     return f"{value:,}" if isinstance(value, int) else value
 
 
+def requirements_rows():
+    header = ["Requirements row", "LUTs", "RAMs", "Unit here"]
+    covered_by = {row: unit for unit, rows in COVERS.items() for row in rows}
+    rows = [[name, luts, rams, covered_by[name]] for name, luts, rams in REQUIREMENTS]
+    rows.append(["total", REQUIREMENTS_TOTAL[0], REQUIREMENTS_TOTAL[1], ""])
+    return header, rows
+
+
 def notes(routed, by_net, ramw):
-    mapping = "; ".join(f"{unit}: {', '.join(COVERS[unit])}" for unit, _ in UNITS if unit in COVERS)
     return [
-        f"Counted from {routed}. Cells are grouped by their hierarchical names; the row FIFO, "
-        "which sits in the link receiver, is counted with the parser, and the core's admission "
-        "and epoch logic with the top level.",
-        "LUT4 counts every TRELLIS_COMB cell, as nextpnr's utilisation does: one for each LUT4 of "
-        "logic, one for each half of a CCU2C carry cell (Carry), and for each TRELLIS_DPR16X4 four "
+        f"Counted from {routed}. Cells are grouped by their hierarchical names. The row FIFO, which "
+        "sits in the link receiver, is counted with the parser, and the core's admission and epoch "
+        "logic with the top level.",
+        "LUT4 counts every TRELLIS_COMB cell, as nextpnr's utilisation does. That is one for each LUT4 "
+        "of logic, one for each half of a CCU2C carry cell (Carry), and for each TRELLIS_DPR16X4 four "
         "read LUTs and the two LUT sites that its write port takes (LUT RAM). The write port itself "
-        f"(TRELLIS_RAMW, {ramw:,} in all) is not counted again. {by_net:,} cells that the packer "
-        "added without a hierarchical name take the unit of the nearest named cell on their nets.",
+        f"(TRELLIS_RAMW, {ramw:,} in all) is not counted again. {by_net:,} cells that the packer added "
+        "without a hierarchical name take the unit of the nearest named cell on their nets.",
         "Estimates are the LUTs and RAMs of the requirements' unit table (Requirements, item 6, "
-        f"Closure), by row: {mapping}. The top table and the search write, scrub and dispatch "
-        "logic have no row there.",
+        "Closure), whose rows the second table assigns to units. The top table and the search write, "
+        "scrub and dispatch logic have no row there.",
         "The grade-7 columns are each grade-8 count plus a tenth, rounded down, which is the most "
         "that a unit may grow at grade 7.",
     ]
@@ -202,9 +209,11 @@ def notes(routed, by_net, ramw):
 def plain_table(header, rows):
     cells = [header] + [[cell_text(value) for value in row] for row in rows]
     widths = [max(len(str(row[column])) for row in cells) for column in range(len(header))]
+    numeric = [all(isinstance(row[column], int) or row[column] in ("", "none") for row in rows)
+               for column in range(len(header))]
     lines = []
     for index, row in enumerate(cells):
-        lines.append("  ".join(str(value).ljust(widths[0]) if column == 0 else str(value).rjust(widths[column])
+        lines.append("  ".join(str(value).rjust(widths[column]) if numeric[column] else str(value).ljust(widths[column])
                                for column, value in enumerate(row)).rstrip())
         if index == 0:
             lines.append("  ".join("-" * width for width in widths))
@@ -260,12 +269,15 @@ def main(argv=None):
         return 1
 
     paragraphs = notes(args.routed, by_net, total["TRELLIS_RAMW"])
+    estimates_header, estimates = requirements_rows()
     if args.text:
         with open(args.text, "w") as stream:
-            stream.write("\n".join(text) + "\n\n" + "\n\n".join(paragraphs) + "\n")
+            stream.write("\n\n".join(["\n".join(text), "\n".join(plain_table(estimates_header, estimates))]
+                                     + paragraphs) + "\n")
     if args.rst:
         with open(args.rst, "w") as stream:
-            stream.write("\n".join(rst_table(header, rows)) + "\n\n" + "\n\n".join(paragraphs) + "\n")
+            stream.write("\n\n".join(["\n".join(rst_table(header, rows)),
+                                       "\n".join(rst_table(estimates_header, estimates))] + paragraphs) + "\n")
     print(f"PASS unit resources: totals equal nextpnr's utilisation (TRELLIS_COMB {total['TRELLIS_COMB']}, "
           f"TRELLIS_FF {total['TRELLIS_FF']}, DP16KD {total['DP16KD']}, TRELLIS_RAMW {total['TRELLIS_RAMW']})")
     return 0

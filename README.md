@@ -38,6 +38,7 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it. It
 | `make tb-top-smoke` | The top-level testbench on short traffic at the pins, every key checked against the model |
 | `make pack` | Synthesis of the whole design (`synth_ecp5`) and nextpnr packing for the device |
 | `make mutants` | Applies each planted fault of `tests/cases/mutants.tsv` to a copy of the tree and fails unless its check catches it |
+| `make results-check` | Runs the results runner on made-up steps that pass, fail, time out or cannot run, and fails unless each is reported as it ended |
 
 Outside continuous integration: `make model` runs the Murphi models, `make tb-top-all` every
 top-level scenario, `make ooc-all` places and routes every unit alone out of context on four seeds
@@ -47,10 +48,25 @@ at a third above its clock and writes one table (`make ooc UNIT= FREQ= GRADE=` t
 four-state run in Icarus, `make pnr` places and routes the whole design on four seeds (synthesis
 with `-nowidelut`, every EBR bound and the sdram units kept in a region by `flow/floorplan.py`,
 then placement and a router1 run in two nextpnr runs, each run's clock, crossing and hold reports
-after, and a placement picture in unit colours), and `make results` rebuilds every result from
-committed files. Synthesis and place and route are redone only when the content of their inputs
-changes. Tools used: Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog,
-Python 3.11 with pytest, and rumur for `make model`. The build folder is `build/`.
+after, and a placement picture in unit colours). Synthesis and place and route are redone only when
+the content of their inputs changes. Tools used: Yosys with read_slang, nextpnr-ecp5, ecppack,
+Verilator, Icarus Verilog, Python 3.11 with pytest, and rumur for `make model`. The build folder is
+`build/`.
+
+`make results` rebuilds every release result from committed files, and a release takes it from a
+clean checkout with an empty build folder. `flow/results.sh` runs synthesis, `make pnr` on seeds 1
+to 4 at grade 8, the resource table per unit of seed 1 (`flow/unit_resources.py`), the smoke run
+on seed 1's routed netlist (`make netlist-routed`), `make ooc-all`, every top-level scenario
+(`make tb-top-all` with six runs side by side), line coverage from `smoke` against 90%, `make
+mutants`, `make tb-units`, `make pins`, `make model`, `make fourstate`, `make pack` and `make
+model-tests`. Steps run side by side on as many cores as the machine has (`SLOTS=` sets the
+number), place and route first, and a failing step does not stop the others. A step passes only if
+it exits 0 within its time limit and its log holds its result line, so a missing tool or file, a
+crash or a time-out fails it. Each step leaves its log and a record of its result, wall time, exit
+status and key figures in `build/results/`, the table of all steps is `build/results/summary.md`
+and the resource table `build/results/resources.rst`. The target fails if any step failed.
+`make results STEPS="pnr-seed1 unit-resources"` runs those steps again and keeps the other
+records.
 
 ## Status
 
