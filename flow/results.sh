@@ -36,7 +36,7 @@ if [ -n "${STEP_TABLE:-}" ]; then
   . "$STEP_TABLE"
 else
   grade=8
-  step synth 1 2h "" "" "make synth" "^total " "^total "
+  step synth 1 2h "" "" "make synth" "^total " "^unit |^total "
   for seed in 1 2 3 4; do
     # make pnr prints every seed's output, so the figures come from this seed's own
     step pnr-seed$seed 1 5h synth "" "make pnr GRADE=$grade SEEDS=$seed" "^hold: " \
@@ -49,11 +49,13 @@ else
   step coverage 4 2h "" "" "COVERAGE=1 TOP_BUILD=build/top-coverage sh tb/top/run.sh smoke" "^PASS coverage:" \
     "^(PASS|FAIL) "
   step mutants 4 3h "" "" "make mutants" "passed, [0-9]+ failed$" "^mutant |passed, [0-9]+ failed"
+  # the unit testbenches, pins and the four-state run print FAIL lines for their planted faults,
+  # so their figures take only their own verdicts
   step tb-units 4 3h "" "" "make tb-units" "^PASS search cells, every plant caught" \
-    "^PASS|^FAIL [a-z]|checks, [0-9]+ errors"
-  step pins 2 2h "" "" "make pins" "^PASS hold check" "^check_pins:|^check_crossings:|^PASS|^FAIL"
+    "^PASS [a-z]|checks, [0-9]+ errors"
+  step pins 2 2h "" "" "make pins" "^PASS hold check" "^check_pins:|^check_crossings:|^PASS"
   step model 1 4h "" "" "make model" "^PASS " "^(PASS|FAIL) "
-  step fourstate 1 1h "" "" "make fourstate" "^PASS fourstate" "^(PASS|FAIL) fourstate|is x"
+  step fourstate 1 1h "" "" "make fourstate" "^PASS fourstate" "^PASS fourstate|samples from|flash_cs_n is x$"
   step pack 1 1h synth "" "make pack" "Total LUT4s:" "Total (LUT4s|DFFs):"
   step model-tests 1 1h "" "" "make model-tests" "[0-9]+ passed" "[0-9]+ (passed|failed)"
   step unit-resources 1 30m "" pnr-seed1 \
