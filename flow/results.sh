@@ -36,7 +36,8 @@ if [ -n "${STEP_TABLE:-}" ]; then
   . "$STEP_TABLE"
 else
   grade=8
-  step synth 1 2h "" "" "make synth" "^total " "^unit |^total "
+  # synth.sh itself, since make prints nothing when the netlist is newer than its sources
+  step synth 1 2h "" "" "sh flow/synth.sh" "^total " "^unit |^total "
   for seed in 1 2 3 4; do
     # make pnr prints every seed's output, so the figures come from this seed's own
     step pnr-seed$seed 1 5h synth "" "make pnr GRADE=$grade SEEDS=$seed" "^hold: " \
@@ -209,11 +210,14 @@ summarize() {
   mv "$results/summary.part" "$results/summary.md"
 }
 
-# stopped runs leave no record
+# a stopped run records its running steps as failed
 stop() {
   for name in $selected; do
-    [ -f "$table/$name/running" ] && [ -f "$table/$name/pid" ] && kill -TERM "$(cat "$table/$name/pid")" 2>/dev/null
+    [ -f "$table/$name/running" ] || continue
+    kill -TERM "$(cat "$table/$name/pid")" 2>/dev/null
+    record "$name" FAIL "stopped" - $(( $(date +%s) - $(cat "$table/$name/start") ))
   done
+  summarize
   echo "results: stopped"
   exit 130
 }
