@@ -46,7 +46,7 @@ else
   done
   step ooc-all 10 8h "" "" "make ooc-all" "^\| Unit \|" "^\| [a-z_]+ \|"
   step tb-top-all 6 3h "" "" "RUNS=6 make tb-top-all" "^PASS " \
-    "^(PASS|FAIL) |rows/s|worst latency|over 4|relocked|IMAGE_SWITCH|check failed" "build/top/*.log"
+    "^(PASS|FAIL) |rows/s|worst latency|relocked|not busy|check failed" "build/top/*.log"
   step coverage 4 2h "" "" "COVERAGE=1 TOP_BUILD=build/top-coverage sh tb/top/run.sh smoke" "^PASS coverage:" \
     "^(PASS|FAIL) "
   step mutants 4 3h "" "" "make mutants" "passed, [0-9]+ failed$" "^mutant |passed, [0-9]+ failed"
@@ -61,7 +61,7 @@ else
   step model-tests 1 1h "" "" "make model-tests" "[0-9]+ passed" "[0-9]+ (passed|failed)"
   step unit-resources 1 30m "" pnr-seed1 \
     "python3 flow/unit_resources.py build/pnr/grade$grade-seed1/routed.json --rst $results/resources.rst --text $results/resources.txt" \
-    "^PASS unit resources" "^(PASS|FAIL) unit resources|^total "
+    "^PASS unit resources" "^(PASS|FAIL) unit resources"
   step netlist-routed 4 3h "" pnr-seed1 "make netlist-routed ROUTED=build/pnr/grade$grade-seed1/routed.json" \
     "^PASS smoke" "^(PASS|FAIL) |Elapsed|Maximum resident|No rule"
 fi
@@ -201,7 +201,7 @@ summarize() {
         reason=$(field reason "$file")
         [ -z "$reason" ] || result="$result ($reason)"
         figures=$(sed -n 's/^  //p' "$file" | awk -v file="$file" '
-          NR <= 4 { gsub(/\|/, "\\|"); text = text (NR > 1 ? "<br>" : "") $0 }
+          NR <= 4 { gsub(/  +/, " "); gsub(/\|/, "\\|"); text = text (NR > 1 ? "<br>" : "") $0 }
           END { if (NR > 4) text = text "<br>and " NR - 4 " more in " file; print text }')
         echo "| $name | $result | $(field wall "$file" | cut -d' ' -f1) | $(field exit "$file") | $(field log "$file") | $figures |"
       fi
