@@ -59,6 +59,7 @@ COUNTED = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW")
 # nets with more users than this (constants, clocks, enables) are not followed to find the unit of
 # a cell that the packer made
 FOLLOW_LIMIT = 16
+SEARCH_LIMIT = 64
 
 
 def unit_of_name(name):
@@ -117,7 +118,7 @@ def assign_units(cells):
                             if not other.startswith("$"):
                                 found = found or other
                             following.append(other)
-            frontier = following if len(seen) < 64 else []
+            frontier = following if len(seen) < SEARCH_LIMIT else []
         units[name] = unit_of_name(found) if found else TOP_LEVEL
         by_net += found is not None
     return units, by_net
