@@ -112,13 +112,17 @@ ooc-search:
 results: model-tests pins tb-units tb-top-all model ooc-all netlist-smoke fourstate pnr
 
 # synthesized netlist and four-state run, outside continuous integration
-.PHONY: netlist-cells netlist-smoke fourstate
+.PHONY: netlist-cells netlist-smoke netlist-routed fourstate
 
 netlist-cells:
 	BUILD=$(abspath $(BUILD)) sh tb/netlist/cells.sh
 
 netlist-smoke: netlist-cells
 	BUILD=$(abspath $(BUILD)) JSON=$(JSON) sh tb/netlist/smoke.sh
+
+# the smoke scenario on a routed netlist, ROUTED=path/to/routed.json
+netlist-routed:
+	BUILD=$(abspath $(BUILD)) sh tb/netlist/routed_smoke.sh $(abspath $(ROUTED))
 
 fourstate:
 	BUILD=$(abspath $(BUILD)) sh tb/fourstate/run.sh

@@ -1,0 +1,8 @@
+module TRELLIS_ECLKBUF (
+  input  ECLKI,
+  output ECLKO
+);
+
+  assign ECLKO = ECLKI;
+
+endmodule
