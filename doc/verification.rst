@@ -564,6 +564,12 @@ A release is made for grade 8 and for grade 7 separately, from a clean checkout.
        netlist lacks are not made.
      - passes on the netlists of the RTL of b35ce98, 28388de and 8a9221f (with ``-nowidelut``);
        a planted fault in the block RAM model fails 17 checks
+   * - Routed netlist smoke
+     - ``smoke`` passes on the netlist that nextpnr writes after routing (``make netlist-routed
+       ROUTED=build/pnr/grade8-seed1/routed.json``), with the packed-cell models of section
+       "Routed netlist".
+     - passes on the seed-1 routed netlist of 4db1b66 with the testbench of 13a418b; the logic
+       cell model planted with its LUT inputs reversed fails. Not yet run on a release netlist
    * - Four-state run
      - No unknown output or listed control line after reset in Icarus (``make fourstate``), on
        the elaborated design rather than the RTL.
@@ -572,3 +578,92 @@ A release is made for grade 8 and for grade 7 separately, from a clean checkout.
    * - Bitstream
      - ``ecppack`` packs the routed design (the last step of ``flow/pnr.sh``).
      - packs for the routed designs, with their clocks missed
+
+Routed netlist
+--------------
+
+``tb/netlist/routed_smoke.sh`` turns ``routed.json`` into Verilog with Yosys (``read_json``,
+``write_verilog``) and builds ``tb_top`` around it with ``+define+NETLIST``, as for the
+synthesized netlist. Yosys keeps every parameter of the packed cells. The dotted IOLOGIC names
+(``DELAY.DEL_VALUE``, ``FF.REGSET``) reach the models as escaped identifiers, and the space that
+nextpnr appends to a string that reads as a number (``CEMUX "1 "``) is dropped on reading. nextpnr
+writes no top-level ports, so each port is rebuilt from the pad net of its TRELLIS_IO, which the
+packer names after the port bit. A net keeps one of its names, so a probe of ``tb_top`` whose name
+was lost (``rst_ctrl`` at 4db1b66) is taken from the cell that drives it.
+
+A packed cell uses its own model in ``sim/ecp5/routed/`` where its pins or parameters differ from
+the synthesis primitive of the same name, and the primitive model otherwise (EHXPLLL, ECLKSYNCB,
+CLKDIVF). IOLOGIC and SIOLOGIC contain the IDDR71B, ODDR71B, ODDRX1F and DELAYF models of the RTL
+run, so both runs see the same gearing. The script stops with a message naming the cell when a
+cell type has no model, when a LUT depends on an open input, or when an I/O logic mode other than
+those below is used, because the behaviour of those cases has not been established. A model that
+meets a setting it does not cover stops the Verilator build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Cell
+     - Behaviour
+     - Established from
+   * - TRELLIS_COMB
+     - LUT4 on {D, C, B, A}. A CCU2 half adds its LUT4 to the carry, and with ``CCU2_INJECT1
+       "YES"`` only passes the carry on. A DPRAM half reads its 16 bits as a LUT and writes LUT
+       bit {WAD0, WAD2, WAD1, WAD3}. OFX muxes F and F1 in slice half K0 and FXA and FXB in K1.
+       Open A to D inputs are high.
+     - nextpnr-ecp5 packer (LUT, carry, distributed RAM and wide mux packing, carry tie-offs)
+   * - TRELLIS_RAMW
+     - WADO0 to WADO3 are D0, B0, C0, A0, and WDO0 to WDO3 are C1, A1, D1, B1.
+     - nextpnr-ecp5 timing arcs of the cell
+   * - TRELLIS_FF
+     - SD "1" takes DI and SD "0" takes M. An open LSR is inactive.
+     - nextpnr-ecp5 packer (flip-flop packing, constant tie-offs)
+   * - DP16KD
+     - An open clock, enable, reset or select pin is high, INV marks one tied low, and a tied data
+       or address pin has its ``MUX`` set to 0 or 1.
+     - nextpnr-ecp5 packer (constant tie-offs)
+   * - TRELLIS_IO
+     - The pad drives IOLDO when a ``DATAMUX`` selects it and I otherwise, and T high turns it off.
+     - nextpnr-ecp5 packer (I/O and I/O logic packing)
+   * - IOLOGIC
+     - IDDR71 with its input delay, and ODDR71.
+     - nextpnr-ecp5 packer (I/O logic packing)
+   * - SIOLOGIC
+     - Input, output and tristate flops, and ODDRX1.
+     - nextpnr-ecp5 packer (I/O logic packing)
+   * - DCCA, TRELLIS_ECLKBUF, USRMCLK
+     - A global buffer with CE open is enabled; the edge clock buffer is a wire.
+     - nextpnr-ecp5 global and edge clock insertion
+
+``routed_smoke.sh --plant`` builds the same bench with the LUT inputs of every logic cell read in
+reverse order, and the smoke run must then fail. Its results go to ``build/netlist_routed/planted``.
+
+The run is without delays and reads the cell connections that nextpnr wrote. The LUT input
+permutation that the router applies (``arch.disable_router_lutperm`` is 0) lives only in the
+bitstream and is not checked, nor is the bitstream itself. DP16KD data pins that synthesis left
+undefined read 0. The IDDRX1 half of SIOLOGIC, the DQS gearing and the output delay are not
+modelled, and the script refuses netlists that use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Build
+     - Peak memory
+     - Result
+   * - Synthesized netlist, last ``make netlist-smoke``
+     - 28 min 59 s
+     - 3.6 GB
+     - passes
+   * - Routed netlist of 4db1b66 seed 1, 111,907 cells, ``make netlist-routed``
+     - 19 min 33 s
+     - 5.5 GB
+     - passes, 300 of 300 keys, worst latency 2.38 us, 815 us simulated in 42 s
+   * - Routed netlist, ``routed_smoke.sh --plant``
+     - 19 min 3 s
+     - 5.4 GB
+     - fails 13 checks, the link never locks (``timed out waiting for lock``)
+
+Both routed builds ran at ``-j 4`` beside other work on the machine, and the planted one ran its
+failing scenario to the end of its register timeouts (19.9 ms simulated in 982 s).

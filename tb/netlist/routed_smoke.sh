@@ -116,7 +116,7 @@ for name, cell in cells.items():
 if failures:
     for line in failures[:40]:
         print("  " + line)
-    sys.exit(f"FAIL routed smoke: {len(failures)} packed cells or nets without an established model")
+    sys.exit(f"FAIL routed smoke: {len(failures)} cells or probes without an established model")
 
 design["modules"] = {"skn_top": module}
 json.dump(design, open(sys.argv[2], "w"))
