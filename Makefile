@@ -117,13 +117,17 @@ results-check:
 	$(PYTHON) -m pytest -q tests/test_results.py
 
 # synthesized netlist and four-state run, outside continuous integration
-.PHONY: netlist-cells netlist-smoke fourstate
+.PHONY: netlist-cells netlist-smoke netlist-routed fourstate
 
 netlist-cells:
 	BUILD=$(abspath $(BUILD)) sh tb/netlist/cells.sh
 
 netlist-smoke: netlist-cells
 	BUILD=$(abspath $(BUILD)) JSON=$(JSON) sh tb/netlist/smoke.sh
+
+# the smoke scenario on a routed netlist, ROUTED=path/to/routed.json
+netlist-routed:
+	BUILD=$(abspath $(BUILD)) sh tb/netlist/routed_smoke.sh $(abspath $(ROUTED))
 
 fourstate:
 	BUILD=$(abspath $(BUILD)) sh tb/fourstate/run.sh
