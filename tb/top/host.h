@@ -122,6 +122,7 @@ struct Settings {
   double rx_error_rate = 0.0;
   double tx_error_rate = 0.0;
   double turnaround_us = 0.0;
+  double core_mhz = 90.0;
   double row_rate = 0.0;
   double upload_mbytes = 350.0;
   bool random_frame_size = false;

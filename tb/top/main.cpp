@@ -79,9 +79,18 @@ struct VectorSet {
 };
 
 // LINK_RTT is T_out less 0.5 us, with the card's share of T_out taken at its 0.38 us budget
-static uint32_t link_rtt_cycles(double turnaround_us, double core_mhz = 90.0) {
+static uint32_t link_rtt_cycles(double turnaround_us, double core_mhz) {
   double t_out = 0.38 + turnaround_us;
   return uint32_t(std::max<long>(0, std::lround((t_out - 0.5) * core_mhz)));
+}
+
+// ADMISSION_CAP under block mapping for the one 511-entry dictionary of the single-bank image, 12 at
+// 90 MHz and 8 at 70 MHz. Between the two the 70 MHz cap is kept, because the transient bound only
+// grows as the core clock falls.
+static uint32_t block_cap(double core_mhz) {
+  if (core_mhz < 70.0 - 1e-6)
+    return 0;
+  return core_mhz >= 90.0 - 1e-6 ? 12 : 8;
 }
 
 struct Bench {
@@ -95,6 +104,12 @@ struct Bench {
   std::vector<std::string> notes;
 
   explicit Bench(const Settings& s) : settings(s), host(s) {}
+
+  // core clock of the build, from the core PLL setting of tb_top on the 25 MHz oscillator
+  double core_mhz() {
+    top.eval();
+    return top.core_clki_div ? 25.0 * top.core_clkfb_div / top.core_clki_div : 0.0;
+  }
 
   void append(const VectorSet& set, size_t count = SIZE_MAX) {
     count = std::min(count, set.rows.size());
@@ -139,6 +154,8 @@ struct Bench {
     if (!locked())
       return false;
     printf("locked at %.3f us\n", host.now_us());
+    uint64_t clock_from = host.now();
+    uint32_t cycles_from = top.core_cycles;
     uint32_t id = read_now(REG_ID);
     if (id != 0x534B4E31)
       host.fail("ID reads " + std::to_string(id));
@@ -152,7 +169,16 @@ struct Bench {
     if (commit & 3)
       host.fail("schema commit refused with status " + std::to_string(commit & 3));
     double load_us = 0;
-    return switch_image(image, false, &load_us);
+    bool loaded = switch_image(image, false, &load_us);
+
+    // the core clock counted against the one the host sets its registers for
+    double measured = (top.core_cycles - cycles_from) / ((host.now() - clock_from) / 1e6);
+    double expected = host.settings.core_mhz * (plant == "core_clock" ? 1.01 : 1.0);
+    printf("core clock %.3f MHz over %.1f us, registers set for %.3f MHz\n", measured,
+           (host.now() - clock_from) / 1e6, host.settings.core_mhz);
+    if (std::fabs(measured / expected - 1.0) > 0.002)
+      host.fail("core clock " + std::to_string(measured) + " MHz, not the " + std::to_string(expected) + " MHz assumed");
+    return loaded;
   }
 
   // an image switch, polled every 2 us; false when it did not end as expected
@@ -339,11 +365,25 @@ int main(int argc, char** argv) {
   if (plant == "key")
     host.keys[host.keys.size() / 2][3] ^= 0x40;
   host.start(&top, &bench.context);
+
+  // registers in core cycles follow the core clock of the build, which must be the one asked for
+  double core_mhz = bench.core_mhz();
+  host.settings.core_mhz = settings.core_mhz = core_mhz;
+  std::string asked_mhz = plusarg(argc, argv, "core_mhz", "");
+  printf("core PLL CLKI_DIV %u CLKFB_DIV %u: %.3f MHz\n", top.core_clki_div, top.core_clkfb_div, core_mhz);
+  if (!asked_mhz.empty() && std::fabs(atof(asked_mhz.c_str()) - core_mhz) > 0.01) {
+    printf("FAIL %s: binary built for a %.3f MHz core, %s MHz asked\n", scenario.c_str(), core_mhz, asked_mhz.c_str());
+    return 1;
+  }
+  if (!block_cap(core_mhz)) {
+    printf("FAIL %s: no admission cap for a %.3f MHz core\n", scenario.c_str(), core_mhz);
+    return 1;
+  }
   top.outstanding_clear = 0;
   host.trace_from = uint64_t(atof(plusarg(argc, argv, "trace_from", "0").c_str()) * PS_PER_US);
   host.trace_to = uint64_t(atof(plusarg(argc, argv, "trace_to", "0").c_str()) * PS_PER_US);
   time_t wall = time(nullptr);
-  uint32_t rtt = uint32_t(atoi(plusarg(argc, argv, "link_rtt", std::to_string(link_rtt_cycles(settings.turnaround_us)).c_str()).c_str()));
+  uint32_t rtt = uint32_t(atoi(plusarg(argc, argv, "link_rtt", std::to_string(link_rtt_cycles(settings.turnaround_us, core_mhz)).c_str()).c_str()));
   const VectorSet& first = sets[0];
 
   // rows wait until the card is up
@@ -442,7 +482,7 @@ int main(int argc, char** argv) {
   } else if (scenario == "credits_rate") {
     static const double sweep[3] = {0.7, 0.95, 1.2};
     host.settings.turnaround_us = sweep[0];
-    up = bench.bring_up(first, 0, 112, link_rtt_cycles(sweep[0]), 64);
+    up = bench.bring_up(first, 0, 112, link_rtt_cycles(sweep[0], core_mhz), 64);
     bench.idle(2);
     printf("credits held by the host before any row: %u\n", host.credits());
     if (host.credits() < (plant == "floor" ? 9u : 8u))
@@ -452,7 +492,7 @@ int main(int argc, char** argv) {
       double turnaround = sweep[point];
       if (point > 0) {
         host.settings.turnaround_us = turnaround;
-        bench.write_now(REG_LINK_RTT, link_rtt_cycles(turnaround));
+        bench.write_now(REG_LINK_RTT, link_rtt_cycles(turnaround, core_mhz));
         bench.write_now(REG_SCHEMA_COMMIT, 1);
         bench.idle(2);
       }
@@ -468,7 +508,7 @@ int main(int argc, char** argv) {
         }
       double steady = bench.rate(start_row + per_point / 5, host.row_limit);
       printf("turnaround %.2f us, LINK_RTT %u: %.2fM rows/s from row %lu, 16M reached %.3f us after the start\n",
-             turnaround, link_rtt_cycles(turnaround), steady / 1e6, (unsigned long)(start_row + per_point / 5),
+             turnaround, link_rtt_cycles(turnaround, core_mhz), steady / 1e6, (unsigned long)(start_row + per_point / 5),
              reached ? (host.row_state[reached].keyed_ps - start_ps) / 1e6 : -1.0);
       bench.check_latency(start_row, host.row_limit, point == 0 ? "cold start" : "sweep point");
       if (steady < rate_floor)
@@ -518,7 +558,7 @@ int main(int argc, char** argv) {
     bench.counters(false);
 
   } else if (scenario == "single_bank") {
-    uint32_t cap = uint32_t(atoi(plusarg(argc, argv, "cap", "12").c_str()));
+    uint32_t cap = uint32_t(atoi(plusarg(argc, argv, "cap", std::to_string(block_cap(core_mhz)).c_str()).c_str()));
     up = bench.bring_up(first, 0, cap, rtt, 64);
     host.row_limit = host.rows.size();
     bench.wait([&] { return host.key_row >= host.row_limit / 2; }, limit_us, "first half");
@@ -534,7 +574,7 @@ int main(int argc, char** argv) {
 
   } else if (scenario == "bank_change") {
     // rows ending in the top table, then rows running every bank level
-    uint32_t cap = uint32_t(atoi(plusarg(argc, argv, "cap", "12").c_str()));
+    uint32_t cap = uint32_t(atoi(plusarg(argc, argv, "cap", std::to_string(block_cap(core_mhz)).c_str()).c_str()));
     up = bench.bring_up(first, 0, cap, rtt, 64);
     host.row_limit = host.rows.size();
     bench.finish(limit_us);

@@ -3,6 +3,19 @@
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${TOP_BUILD:-$ROOT/build/top}
+
+# core PLL setting from the clock plan's grade-7 table. A clock other than 90 MHz builds into its own
+# folder, so that it never replaces the 90 MHz binary.
+CORE_MHZ=${CORE_MHZ:-90}
+case $CORE_MHZ in
+  90) CORE_PLL="-GCORE_CLKI_DIV=5 -GCORE_CLKFB_DIV=18 -GCORE_CLKOP_DIV=5" ;;
+  80) CORE_PLL="-GCORE_CLKI_DIV=5 -GCORE_CLKFB_DIV=16 -GCORE_CLKOP_DIV=6" ;;
+  75) CORE_PLL="-GCORE_CLKI_DIV=1 -GCORE_CLKFB_DIV=3 -GCORE_CLKOP_DIV=8" ;;
+  71.43) CORE_PLL="-GCORE_CLKI_DIV=7 -GCORE_CLKFB_DIV=20 -GCORE_CLKOP_DIV=8" ;;
+  70) CORE_PLL="-GCORE_CLKI_DIV=5 -GCORE_CLKFB_DIV=14 -GCORE_CLKOP_DIV=8" ;;
+  *) echo "FAIL unknown CORE_MHZ $CORE_MHZ (90, 80, 75, 71.43 or 70)"; exit 2 ;;
+esac
+[ "$CORE_MHZ" = 90 ] || BUILD=${BUILD}_${CORE_MHZ}mhz
 JOBS=${JOBS:-4}
 mkdir -p "$BUILD"
 
@@ -181,7 +194,7 @@ if [ "$BINARY" = "$OBJ/Vtb_top" ] &&
    { [ ! -x "$BINARY" ] || [ -n "$(find $SOURCES tb/top/host.h -newer "$BINARY" 2>/dev/null)" ]; }; then
   start=$(date +%s)
   verilator --cc --exe --build -j "$JOBS" --timing --timescale-override 1ps/1ps $COVERAGE_FLAGS \
-    -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS "-O2 -I$ROOT/tb/top" \
+    -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS "-O2 -I$ROOT/tb/top" $CORE_PLL \
     --top-module tb_top --Mdir "$OBJ" -o Vtb_top $SOURCES >"$BUILD/build.log" 2>&1 ||
     { grep -E "%Error|error:" "$BUILD/build.log" | head -20; echo "FAIL build"; exit 2; }
   echo "built in $(( $(date +%s) - start )) s"
@@ -204,7 +217,7 @@ for scenario in $SCENARIOS; do
   echo "$scenario $args" >>"$queue"
 done
 
-export BINARY BUILD PLUSARGS LOG_TAG COVERAGE
+export BINARY BUILD PLUSARGS LOG_TAG COVERAGE CORE_MHZ
 xargs -P "${RUNS:-1}" -L 1 sh -c '
   scenario=$1
   shift
@@ -212,7 +225,7 @@ xargs -P "${RUNS:-1}" -L 1 sh -c '
   coverage_file=""
   [ "${COVERAGE:-0}" = 1 ] && coverage_file="+verilator+coverage+file+$BUILD/coverage/$scenario.dat"
   start=$(date +%s)
-  "$BINARY" +scenario="$scenario" "$@" ${PLUSARGS:-} $coverage_file >"$log" 2>&1
+  "$BINARY" +scenario="$scenario" +core_mhz="$CORE_MHZ" "$@" ${PLUSARGS:-} $coverage_file >"$log" 2>&1
   result=$?
   line=$(grep -E "^(PASS|FAIL) " "$log") || { line="FAIL $scenario (no result line)"; result=1; }
   printf "%s\n  %s s wall, log %s\n" "$line" "$(( $(date +%s) - start ))" "$log"

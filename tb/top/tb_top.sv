@@ -1,4 +1,7 @@
 module tb_top #(
+  parameter int CORE_CLKI_DIV = 5,
+  parameter int CORE_CLKFB_DIV = 18,
+  parameter int CORE_CLKOP_DIV = 5,
   parameter int SDRAM_POWER_UP = 25000,
   parameter real SDRAM_MODEL_POWER_UP = 100000.0
 ) (
@@ -10,6 +13,9 @@ module tb_top #(
   output logic        reboot_n,
 
   // probes
+  output logic [7:0]  core_clki_div,
+  output logic [7:0]  core_clkfb_div,
+  output logic [31:0] core_cycles,
   output logic [4:0]  domain_reset,
   output logic        rx_pll_locked,
   output logic [31:0] sdram_errors,
@@ -31,19 +37,34 @@ module tb_top #(
 
   // a synthesized netlist keeps the parameters of its synthesis, the defaults of skn_top
 `ifdef NETLIST
-  initial
+  initial begin
     if (SDRAM_POWER_UP != 25000)
       $fatal(1, "the netlist was synthesized with SDRAM_POWER_UP 25000, not %0d", SDRAM_POWER_UP);
+    if (CORE_CLKI_DIV != 5 || CORE_CLKFB_DIV != 18 || CORE_CLKOP_DIV != 5)
+      $fatal(1, "the netlist was synthesized with the 90 MHz core PLL, not %0d/%0d/%0d", CORE_CLKI_DIV,
+             CORE_CLKFB_DIV, CORE_CLKOP_DIV);
+  end
 
   skn_top dut (
 `else
-  skn_top #(.SDRAM_POWER_UP(SDRAM_POWER_UP)) dut (
+  skn_top #(
+    .CORE_CLKI_DIV(CORE_CLKI_DIV), .CORE_CLKFB_DIV(CORE_CLKFB_DIV), .CORE_CLKOP_DIV(CORE_CLKOP_DIV),
+    .SDRAM_POWER_UP(SDRAM_POWER_UP)
+  ) dut (
 `endif
     .osc_clk, .link_rx_clk, .link_rx_data, .link_tx_clk, .link_tx_data,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
     .flash_cs_n, .flash_mosi, .flash_miso(1'b0), .reboot_n
   );
+
+  // core PLL setting of this build, and the core clock counted for the host to check it
+  assign core_clki_div  = 8'(CORE_CLKI_DIV);
+  assign core_clkfb_div = 8'(CORE_CLKFB_DIV);
+
+  initial core_cycles = '0;
+  always @(posedge dut.core_clk)
+    core_cycles <= core_cycles + 1;
 
   assign domain_reset = {dut.rst_ctrl, dut.rst_sdram, dut.rst_core, dut.rst_tx, dut.rst_rx};
   assign rx_pll_locked = dut.rx_pll_locked;
