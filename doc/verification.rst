@@ -211,6 +211,18 @@ twenty-four below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation mo
 ``tb-top-all`` only. Most
 scenarios accept ``+plant=NAME``, which plants a fault that one of its checks must catch.
 
+``CORE_MHZ`` sets the core clock of the build to one of the settings of the clock and reset plan,
+section "Grade 7": 90 (the default), 80, 75, 71.43 or 70 MHz. Any other value fails. The core PLL
+divisors are passed through ``tb_top`` to ``skn_top``, so the completion window is converted as in a
+grade-7 build, and a clock other than 90 MHz is built in its own folder (``build/top_70mhz`` for
+70 MHz). The host writes ``LINK_RTT`` in cycles of the build's core clock, and under block mapping
+it writes the cap of the single-bank image's 511-entry dictionary, 12 at 90 MHz and 8 at every
+lower setting (specification, section "Cap under block mapping"). During bring-up the host counts
+the core clock, and the run fails if the count differs from the setting by more than 0.2% or the
+binary was built for another clock than the one asked for. ``+plant=core_clock`` makes the first
+check fail. A netlist keeps the 90 MHz setting of its synthesis, and ``tb_top`` stops with an error
+if another one is given.
+
 The last column gives the result of the full regression at commit b35ce98 (``RTL_FROM=b35ce98
 RUNS=6 tb/top/run.sh all``), which takes the RTL and simulation models of that commit and the
 testbench of the working tree, whose top-level testbench was that commit's. Every scenario
