@@ -401,6 +401,8 @@ int main(int argc, char** argv) {
         });
     };
     bench.finish(limit_us);
+    printf("smoke: %.2fM rows/s from row %lu with the host's stalls\n", bench.rate(host.row_limit / 5, host.row_limit) / 1e6,
+           (unsigned long)(host.row_limit / 5));
     bench.check_latency(0, host.row_limit, "smoke");
     bench.counters(true);
 
@@ -630,7 +632,7 @@ int main(int argc, char** argv) {
     printf("switch to the uploaded image: %.1f us from the write to not busy\n", took);
     if (took > switch_limit_us)
       host.fail("switch over 1 ms");
-    size_t half = sets[1].rows.size() / 2;
+    size_t half = sets[1].rows.size() / 2, image_one_from = host.rows.size();
     bench.append(sets[1], half);
     host.row_limit = host.rows.size();
     bench.wait([&] { return bench.drained(); }, limit_us, "image B rows");
@@ -644,6 +646,19 @@ int main(int argc, char** argv) {
     bench.append(rest);
     host.row_limit = host.rows.size();
     bench.finish(limit_us);
+
+    // rate and latency on each image, reported only. The rate of image 1 stops at the refused switch.
+    uint64_t from_row[2] = {0, image_one_from}, to_row[2] = {image_one_from, host.row_limit};
+    uint64_t rate_to[2] = {image_one_from, image_one_from + half};
+    for (int k = 0; k < 2; k++) {
+      Host<Vtb_top>::Latency latency = host.latency(from_row[k], to_row[k], 4.0);
+      uint64_t rate_from = from_row[k] + (rate_to[k] - from_row[k]) / 5;
+      printf("image %d, rows %lu to %lu: %.2fM rows/s on rows %lu to %lu, worst latency %.3f us at row %lu, %lu over "
+             "4 us\n",
+             k, (unsigned long)from_row[k], (unsigned long)to_row[k], bench.rate(rate_from, rate_to[k]) / 1e6,
+             (unsigned long)rate_from, (unsigned long)rate_to[k], latency.worst_us, (unsigned long)latency.worst_row,
+             (unsigned long)latency.over);
+    }
     bench.counters(false);
 
   } else if (scenario == "switch_during_upload") {
