@@ -642,10 +642,13 @@ error.
        of 41, 58 and 76), 0.30 us too long, so the 16M rows/s at 1.2 us turnaround at 70 MHz is not
        shown.
      - medium
-     - None yet; the top-level testbench has no core clock setting. An open item of the grade-7
-       release.
-     - None at 70 MHz.
-     - Open.
+     - The top-level testbench takes ``CORE_MHZ`` (90, 80, 75, 71.43 or 70) with the clock plan's
+       divisors, and its host writes ``LINK_RTT`` and the block-mapping cap in cycles of the core
+       clock in use, checking the clock it measures against the setting.
+     - tb/top at ``CORE_MHZ=70`` (a5e607a): ``full_rate`` 16.78M rows/s, worst row 3.954 us;
+       ``credits_rate`` 16.70M, 15.70M and 13.13M rows/s at 0.7, 0.95 and 1.2 us turnaround.
+     - Fixed in the testbench. The rate at 0.95 and 1.2 us is missed at 70 MHz (specification,
+       section "Grade 7").
    * - 65
      - The status gap of 12 words was derived for key frames of 2.2 records, but the frames carry
        1.66 keys on average in ``full_rate``, so at least 91% of the link is in use, and register

@@ -1098,8 +1098,9 @@ Grade 7 costs the search loop about a fifth of its speed. Only the core clock ch
 takes the highest setting at which the design closes, never below 70 MHz (settings in the clock and
 reset plan, section "Grade 7"). The window is set in nanoseconds (``WINDOW_NS``) and converted to
 core cycles from the core PLL parameters of the top level (``CORE_CLKI_DIV``, ``CORE_CLKFB_DIV``),
-so a grade-7 build changes only those parameters and ``CORE_CLKOP_DIV``. No rate drops, because
-every rate above was derived at 70 MHz. No unit changes size, because no unit is sized by the core clock, so
+so a grade-7 build changes only those parameters and ``CORE_CLKOP_DIV``. Every rate above was
+derived at 70 MHz, but the top-level runs at 70 MHz lose the credit loop's rate at 0.95 and 1.2 us
+turnaround (open limits below). No unit changes size, because no unit is sized by the core clock, so
 none grows by more than a tenth. The host writes ``LINK_RTT`` and, under block mapping,
 ``ADMISSION_CAP`` for the core clock in use.
 
@@ -1168,8 +1169,11 @@ Open limits
   that keep this from happening.
 * T_out, the host's share of the credit loop and the host's reaction times are assumed figures,
   and ``LINK_RTT`` must be set from the host's measured T_out.
-* The top-level testbench has no core clock setting. The runs at a 70 MHz core were made with an
-  off-tree PLL setting and a ``LINK_RTT`` of 90 MHz cycles, and the window was set at one seed.
+* At the 70 MHz core clock of grade 7 the credit loop loses the rate at longer host turnarounds:
+  ``credits_rate`` reaches 16.70M, 15.70M and 13.13M rows/s at 0.7, 0.95 and 1.2 us (15.89M and
+  13.14M at 0.95 and 1.2 us at 75 MHz, 15.44M at 1.2 us at 80 MHz), while ``full_rate`` keeps
+  16.78M rows/s with its worst row at 3.954 us (tb/top with ``CORE_MHZ``, a5e607a). The steady
+  one-bank stream has 251 of 1,921 rows over 4 us at 70 MHz.
 * The table of section "Lanes and arbiter" still holds estimated replay fractions, which await the
   counts of the full-length runs.
 * The shared return path replays far more than the full one (15,369 against 5,690 replays for

@@ -525,9 +525,8 @@ seed. The full-length scenarios are ``full_rate``, ``credits_rate``, ``single_ba
 release. As noted under "Top-level scenarios", the target now runs only ``smoke`` of them.
 
 Each run that decides something leaves its figures and a short record in ``runs/``. The records so
-far are the three out-of-context runs of the search core (``runs/2026-12-21-search-ooc-1.md`` to
-``-3.md``) and the sweep of the admission window (``runs/2026-12-21-admission-window.md``). No
-full-length run has been made from a clean checkout, and none at the 70 MHz core.
+include the out-of-context runs, the routed seeds and the admission runs. ``make results`` makes every
+full-length run from a clean checkout, the 70 MHz core's scenarios among them.
 
 Release checks
 --------------
