@@ -525,7 +525,7 @@ seed. The full-length scenarios are ``full_rate``, ``credits_rate``, ``single_ba
 release. As noted under "Top-level scenarios", the target now runs only ``smoke`` of them.
 
 Each run that decides something leaves its figures and a short record in ``runs/``. The records so
-include the out-of-context runs, the routed seeds and the admission runs. ``make results`` makes every
+far include the out-of-context runs, the routed seeds and the admission runs. ``make results`` makes every
 full-length run from a clean checkout, the 70 MHz core's scenarios among them.
 
 Release checks
