@@ -486,6 +486,8 @@ int main(int argc, char** argv) {
     host.settings.turnaround_us = sweep[0];
     up = bench.bring_up(first, 0, 112, link_rtt_cycles(sweep[0], core_mhz), 64);
     bench.idle(2);
+    if (top.core_link_rtt != link_rtt_cycles(sweep[0], core_mhz))
+      host.fail("core LINK_RTT " + std::to_string(top.core_link_rtt) + " after bring-up");
     printf("credits held by the host before any row: %u\n", host.credits());
     if (host.credits() < (plant == "floor" ? 9u : 8u))
       host.fail("fewer than 8 credits granted to an empty card");
@@ -494,9 +496,19 @@ int main(int argc, char** argv) {
       double turnaround = sweep[point];
       if (point > 0) {
         host.settings.turnaround_us = turnaround;
+        // LINK_RTT is staged and reaches the core only when an image switch starts, so the same
+        // image is switched in again once the point before has drained
         bench.write_now(REG_LINK_RTT, link_rtt_cycles(turnaround, core_mhz));
-        bench.write_now(REG_SCHEMA_COMMIT, 1);
+        bench.wait([&] { return bench.drained(); }, 2000, "keys before the switch");
+        double took = 0;
+        if (plant == "rtt_commit")
+          bench.write_now(REG_SCHEMA_COMMIT, 1);
+        else
+          up = bench.switch_image(0, false, &took);
         bench.idle(2);
+        if (top.core_link_rtt != link_rtt_cycles(turnaround, core_mhz))
+          host.fail("core LINK_RTT " + std::to_string(top.core_link_rtt) + " at turnaround " +
+                    std::to_string(turnaround));
       }
       uint64_t start_row = host.row_limit;
       uint64_t start_ps = host.now();

@@ -24,6 +24,7 @@ module tb_top #(
   output logic [31:0] releases [6],
   input  logic        outstanding_clear,
   output logic [7:0]  outstanding_max,
+  output logic [11:0] core_link_rtt,
   output logic [31:0] rows_read_in_rx_reset
 );
 
@@ -140,9 +141,9 @@ module tb_top #(
   assign port_clock = {dut.tx_clk, dut.ctrl_clk, dut.sdram_clock, dut.core_clk, dut.core_clk, dut.rx_clk};
   assign port_reset = {dut.rst_tx, dut.rst_ctrl, dut.rst_sdram, dut.rst_core, dut.rst_core, dut.rst_rx};
 
-  // The handshakes, the row fifo and the admission count are gone from a netlist. Their probes then
-  // read as a transfer in every reset, no row drained and a count of 255, so that every check built
-  // on them fails rather than passes unseen.
+  // The handshakes, the row fifo, the admission count and the core's copy of LINK_RTT are gone from a
+  // netlist. Their probes then read as a transfer in every reset, no row drained, a count of 255 and
+  // a LINK_RTT of 4095, so that every check built on them fails rather than passes unseen.
 `ifdef NETLIST
   initial $display("netlist: no probes of port transfers, rows drained in rx reset or the admission count");
 
@@ -197,7 +198,11 @@ module tb_top #(
 `ifdef NETLIST
   assign rows_read_in_rx_reset = '0;
   assign outstanding_max = '1;
+  assign core_link_rtt = '1;
 `else
+  // the core's own copy of LINK_RTT, which sets the window
+  assign core_link_rtt = dut.core.link_rtt;
+
   // rows the core drains from the row fifo while rx is in reset
   initial rows_read_in_rx_reset = '0;
   always @(posedge dut.core_clk)
