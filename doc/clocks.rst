@@ -96,7 +96,7 @@ The parser and the top table bind, both at 64 MHz. The floor is set at 70 MHz, w
 fifth under 90 MHz, which is what grade 7 costs the search loop, and the latency budget of the
 specification (section "Admission and the 4 us bound") gives the cycle counts as built and the
 measured latencies at 90 MHz. The top-level runs at 70 MHz (``CORE_MHZ=70``) keep ``full_rate`` at
-16.78M rows/s but not the credit loop's rate at 0.95 and 1.2 us turnaround. The single-bank run is limited by one
+16.78M rows/s and ``credits_rate`` at 16.70M rows/s or more over the host turnaround range. The single-bank run is limited by one
 read port, not by the core clock, and is covered by the admission cap.
 
 Grade 7

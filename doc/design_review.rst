@@ -640,15 +640,21 @@ error.
    * - 64
      - The 70 MHz runs of the status pacing set ``LINK_RTT`` in 90 MHz cycles (52, 75 and 97 instead
        of 41, 58 and 76), 0.30 us too long, so the 16M rows/s at 1.2 us turnaround at 70 MHz is not
-       shown.
+       shown. Further, ``credits_rate`` wrote ``LINK_RTT`` before each later turnaround and then
+       committed a schema, which does not apply it (the core takes ``LINK_RTT`` only when a switch
+       starts), so every 0.95 and 1.2 us point since the scenario was written ran with the 0.7 us
+       value.
      - medium
      - The top-level testbench takes ``CORE_MHZ`` (90, 80, 75, 71.43 or 70) with the clock plan's
-       divisors, and its host writes ``LINK_RTT`` and the block-mapping cap in cycles of the core
-       clock in use, checking the clock it measures against the setting.
-     - tb/top at ``CORE_MHZ=70`` (a5e607a): ``full_rate`` 16.78M rows/s, worst row 3.954 us;
-       ``credits_rate`` 16.70M, 15.70M and 13.13M rows/s at 0.7, 0.95 and 1.2 us turnaround.
-     - Fixed in the testbench. The rate at 0.95 and 1.2 us is missed at 70 MHz (specification,
-       section "Grade 7").
+       divisors, its host writes ``LINK_RTT`` and the block-mapping cap in cycles of the core clock
+       in use and checks the clock it measures. Before each later turnaround it starts a switch to
+       the same image and checks the core's copy of ``LINK_RTT`` (``+plant=rtt_commit`` keeps the
+       old path and fails that check).
+     - tb/top ``credits_rate`` at ``CORE_MHZ=70``: 16.70M, 15.70M and 13.13M rows/s at 0.7, 0.95 and
+       1.2 us with the stale value (a5e607a); 16.70M, 17.07M and 16.77M with it applied, and 17.14M,
+       17.15M and 17.15M at 90 MHz (427548a).
+     - Fixed in the testbench. The window's 0.56 us margin was derived with the stale value
+       (specification, section "Admission and the 4 us bound").
    * - 65
      - The status gap of 12 words was derived for key frames of 2.2 records, but the frames carry
        1.66 keys on average in ``full_rate``, so at least 91% of the link is in use, and register

@@ -266,7 +266,10 @@ built is 136 cycles: 29 for the parser and the top table, 98 for the probes, 5 f
 the key FIFO, and 4 for the two read stages of the row FIFO and the registered release and head of
 the reorder buffer. The link part is 0.57 us + 0.5 us + 0.14 us + 0.56 us. The last term is the
 margin that the top-level sweep below needed at 90 MHz, where 3,100 ns (279 cycles) was the
-shortest window that kept 16M rows/s at 1.2 us turnaround and 3,000 ns missed it. A window set in
+shortest window that kept 16M rows/s at 1.2 us turnaround and 3,000 ns missed it. That sweep's
+0.95 and 1.2 us points ran with the ``LINK_RTT`` of the 0.7 us point, because the testbench
+committed a schema instead of starting a switch (design review row 64), so the margin covered about
+0.5 us of a too-short round trip and has not been derived again. A window set in
 nanoseconds alone would lose the rate at grade 7, because the core's share grows with the clock
 period: the model gave 8.8M rows/s at 72 MHz and 8.1M at 70 MHz with 3,100 ns.
 
@@ -1099,8 +1102,8 @@ takes the highest setting at which the design closes, never below 70 MHz (settin
 reset plan, section "Grade 7"). The window is set in nanoseconds (``WINDOW_NS``) and converted to
 core cycles from the core PLL parameters of the top level (``CORE_CLKI_DIV``, ``CORE_CLKFB_DIV``),
 so a grade-7 build changes only those parameters and ``CORE_CLKOP_DIV``. Every rate above was
-derived at 70 MHz, but the top-level runs at 70 MHz lose the credit loop's rate at 0.95 and 1.2 us
-turnaround (open limits below). No unit changes size, because no unit is sized by the core clock, so
+derived at 70 MHz, and the top-level runs at 70 MHz keep 16M rows/s with uniform keys over the
+host turnaround range, with less margin than at 90 MHz (open limits below). No unit changes size, because no unit is sized by the core clock, so
 none grows by more than a tenth. The host writes ``LINK_RTT`` and, under block mapping,
 ``ADMISSION_CAP`` for the core clock in use.
 
@@ -1144,8 +1147,8 @@ Open limits
   steady rows ran over 4 us in ``one_bank_change``, the worst at 4.493 us and none in the last
   1,000 rows (ba6e06b), against 153 of 1,889 at 471799b (section "XOR mapping and the open
   limit").
-* The rate at the 1.2 us turnaround has a thin margin: 16.34M rows/s in ``credits_rate`` (ba6e06b,
-  one seed), while the worst uniform row takes 2.773 us in ``full_rate``.
+* The rate at the 0.7 us turnaround has a thin margin at 70 MHz: 16.70M rows/s in ``credits_rate``
+  (427548a, one seed), against 17.14M at 90 MHz.
 * The 4 us bound after a sudden fall in service rate under XOR mapping (section "XOR mapping and
   the open limit"). No admission cap both carries uniform keys at 16M rows/s and bounds the worst
   XOR stream at 4 us, and the last row can take up to 13.1 us at 90 MHz and 16.5 us at 70 MHz.
@@ -1169,11 +1172,10 @@ Open limits
   that keep this from happening.
 * T_out, the host's share of the credit loop and the host's reaction times are assumed figures,
   and ``LINK_RTT`` must be set from the host's measured T_out.
-* At the 70 MHz core clock of grade 7 the credit loop loses the rate at longer host turnarounds:
-  ``credits_rate`` reaches 16.70M, 15.70M and 13.13M rows/s at 0.7, 0.95 and 1.2 us (15.89M and
-  13.14M at 0.95 and 1.2 us at 75 MHz, 15.44M at 1.2 us at 80 MHz), while ``full_rate`` keeps
-  16.78M rows/s with its worst row at 3.954 us (tb/top with ``CORE_MHZ``, a5e607a). The steady
-  one-bank stream has 251 of 1,921 rows over 4 us at 70 MHz.
+* At the 70 MHz core clock of grade 7 ``full_rate`` keeps 16.78M rows/s with its worst row at
+  3.954 us, 46 ns inside the bound, and ``credits_rate`` 16.70M, 17.07M and 16.77M rows/s at 0.7,
+  0.95 and 1.2 us (tb/top with ``CORE_MHZ``, 427548a). The steady one-bank stream has 251 of 1,921
+  rows over 4 us at 70 MHz (a5e607a).
 * The table of section "Lanes and arbiter" still holds estimated replay fractions, which await the
   counts of the full-length runs.
 * The shared return path replays far more than the full one (15,369 against 5,690 replays for
