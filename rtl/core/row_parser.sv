@@ -78,11 +78,13 @@ module row_parser
 
   // The collection registers and the parse copy are loaded from every word offered and not only
   // from words taken, which keeps the reorder and queue space out of their enables. A word that
-  // waits is offered again unchanged, so the last load is the one of the cycle it is taken.
+  // waits is offered again unchanged, so the last load is the one of the cycle it is taken. The
+  // parse copy is also loaded with no word offered, so that its wide enable comes from local flops
+  // only, and a start always loads it in its own cycle.
   logic offer_collect, offer_start;
 
   assign offer_collect = row_valid && (first_word || word_count == 2'd1 || word_count == 2'd2);
-  assign offer_start   = row_valid && !first_word && word_count == 2'd3 && (!parse_valid || group == 2'd3);
+  assign offer_start   = word_count == 2'd3 && (!parse_valid || group == 2'd3);
 
   always_ff @(posedge clk)
     if (offer_collect) begin
@@ -229,16 +231,29 @@ module row_parser
   string_pick_t  pick_s;
   logic [3:0]    rotate_s;
 
+  // offsets of each group
+  // they are kept in flops, because the string column's offset takes two muxes in turn. the
+  // schema and the layout change only while the parser waits for the layout, so a cycle of lag
+  // is never seen
+  logic [3:0][5:0] offset_a, offset_b, offset_s;
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < 4; g++) begin
+      offset_a[g] <= schema[2*g].offset;
+      offset_b[g] <= schema[2*g + 1].offset;
+      offset_s[g] <= schema[string_column[g]].offset;
+    end
+
   // group wraps to 0 after the last one and rests there, so start need not be looked at
   assign group_next = parse_valid ? group + 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
-    pick_a   <= integer_pick(schema[{group_next, 1'b0}].offset);
-    rotate_a <= schema[{group_next, 1'b0}].offset[2:0];
-    pick_b   <= integer_pick(schema[{group_next, 1'b1}].offset);
-    rotate_b <= schema[{group_next, 1'b1}].offset[2:0];
-    pick_s   <= string_pick(schema[string_column[group_next]].offset);
-    rotate_s <= schema[string_column[group_next]].offset[3:0];
+    pick_a   <= integer_pick(offset_a[group_next]);
+    rotate_a <= offset_a[group_next][2:0];
+    pick_b   <= integer_pick(offset_b[group_next]);
+    rotate_b <= offset_b[group_next][2:0];
+    pick_s   <= string_pick(offset_s[group_next]);
+    rotate_s <= offset_s[group_next][3:0];
   end
 
   typedef struct packed {
