@@ -767,6 +767,15 @@ largest credit limit of 112. Integer fields, null bits and flags are written at 
 lookup result when its lane finishes. The oldest row is released once all its lookups are done,
 into a release register that the packer reads directly.
 
+The buffer offers a slot from a room flag registered with one slot to spare, so 127 slots are used.
+The parser's ready to the row FIFO is a
+flop as well, set a cycle ahead from that flag, the lookup queue space and the parse stage, and it
+is consulted for word 3 only. A start in the cycle before would have reset the word count, so in
+the cycle before word 3 is taken no slot and no queue space was claimed, and the room and the space
+could only have grown. A row that meets no queue is taken in the same cycles as before. When the
+reorder buffer is full, word 3 waits 2 cycles longer for a freed slot, and when the lookup queue is
+short of space, one cycle longer.
+
 One pipelined packer builds every key. It places two string columns a cycle, so it takes a row every
 2 cycles (45M keys/s at 90 MHz and 35M at 70 MHz, against the 16M needed), and the key record
 enters the key FIFO 5 cycles after the release. Keys leave in row order, so no merge is needed.
@@ -870,6 +879,15 @@ column declares a maximum size below the size of its dictionary in the loaded im
 loader reports to the register file from the active image's descriptor. The cap and ``LINK_RTT``
 take their staged values only when a switch starts, and the mapping only when its load starts, so
 a refused switch leaves the mapping as it was.
+
+The core copies the staged values when a copy is requested and the core is idle. The idle flag
+(also the core empty flag sent to the sdram domain) is a flop, so it shows the core one cycle
+earlier. While a copy is requested and the flag is set, the parser's ready is cleared in the next
+cycle. The copy enable is itself a flop, set when the flag and that hold were both seen in the cycle
+before, so no word is taken between the cycle that the flag describes and the copy. The layout
+rebuild that follows holds the parser until the new layout is ready. The hold lasts only while the
+flag is set, so rows admitted before the request still drain. The copy comes 2 cycles after the core
+empties, against the same cycle before.
 
 Flash and reboot
 ~~~~~~~~~~~~~~~~

@@ -49,8 +49,9 @@ module reorder_buffer
   released_t   head_job;
   logic        sweeping;
   logic [6:0]  sweep;
+  logic        room;
 
-  assign allocate_ready = !rst && !sweeping && 8'(tail - head) != 8'(SLOTS);
+  assign allocate_ready = room;
   assign allocate_slot  = tail[6:0];
   assign result_ready   = !rst;
   assign empty          = head == tail && !head_valid && !release_valid;
@@ -71,6 +72,16 @@ module reorder_buffer
       sweep    <= sweep + 7'd1;
       sweeping <= sweep != 7'd127;
     end
+
+  // room flag
+  // the flag is registered with one slot to spare, because the parser's ready is built from it and
+  // must not wait for the head and tail compare. a row can take a slot in the cycle the flag is
+  // set, and the last slot is never used
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      room <= 1'b0;
+    else
+      room <= !sweeping && 8'(tail - head) < 8'(SLOTS - 1);
 
   always_ff @(posedge clk)
     if (sweeping)

@@ -15,6 +15,7 @@ module row_parser
   input  logic [7:0][6:0]    field_shift,
   input  logic [3:0]         string_active,
   input  logic [3:0][2:0]    string_column,
+  input  logic               hold,
 
   // row fifo words
   input  logic               row_valid,
@@ -57,24 +58,28 @@ module row_parser
 
   logic first_word, take, start, start_ok;
   logic parse_valid;
-  logic [1:0] group;
+  logic [1:0] group, word_count_next;
 
   assign first_word = row_data[143];
   assign take       = row_valid && row_ready;
   assign start      = take && word_count == 2'd3 && !first_word;
-  assign row_ready  = !rst && layout_ready && (word_count != 2'd3 || start_ok);
 
   assign event_row     = start;
   assign event_dropped = take && (first_word ? word_count != 2'd0 : word_count == 2'd0);
 
+  always_comb
+    if (take && first_word)
+      word_count_next = 2'd1;
+    else if (take && word_count != 2'd0)
+      word_count_next = word_count + 2'd1;
+    else
+      word_count_next = word_count;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       word_count <= 2'd0;
-    else if (take)
-      if (first_word)
-        word_count <= 2'd1;
-      else if (word_count != 2'd0)
-        word_count <= word_count + 2'd1;
+    else
+      word_count <= word_count_next;
 
   // The collection registers and the parse copy are loaded from every word offered and not only
   // from words taken, which keeps the reorder and queue space out of their enables. A word that
@@ -136,8 +141,18 @@ module row_parser
   logic [3:0]     parse_pending, parse_long;
   logic [4:0]     lookup_space;
 
-  // a row starts only with room for four lookups, which keeps a compare off the start path
-  assign start_ok = allocate_ready && lookup_space >= 5'd4 && (!parse_valid || group == 2'd3);
+  // word ready
+  // The ready is a flop, set a cycle ahead from the reorder room flag, the queue space and the
+  // parse stage. It is used at word 3 only, so the cycle before saw no start, and the room and the
+  // space can then only have grown and the parse stage only have moved on. A row starts only with
+  // room for four lookups, which keeps a compare off the start path.
+  assign start_ok = allocate_ready && lookup_space >= 5'd4 && (!parse_valid || group[1]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      row_ready <= 1'b0;
+    else
+      row_ready <= !hold && layout_ready && (word_count_next != 2'd3 || start_ok);
 
   assign allocate_valid   = start;
   assign allocate_pending = pending_next;

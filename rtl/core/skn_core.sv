@@ -88,7 +88,8 @@ module skn_core
 
   logic        request_meta, request_sync;
   logic        hold_sync;
-  logic        config_wait;
+  logic        config_wait, config_held, rows_held;
+  logic        core_idle;
 
   always_ff @(posedge clk) begin
     request_meta <= config_request;
@@ -97,26 +98,45 @@ module skn_core
 
   skn_sync #(.WIDTH(1)) credit_hold_sync (.clk, .d(credit_hold), .q(hold_sync));
 
+  assign config_wait = request_sync && !config_ack;
+  assign rows_held   = config_wait && core_idle;
+
+  // The copy is a flop set from the idle flag, which is itself a cycle old. While a request
+  // waits and the core looks idle, the parser's ready is cleared in the next cycle. The copy
+  // needs the idle flag and that hold in the cycle before, so no word is taken from the cycle the
+  // flag was sampled up to the copy, and the layout rebuild then holds the parser until the new
+  // layout is ready. Rows admitted before the request still drain, because the hold lasts only
+  // while the core looks idle.
+  // three copies of the enable, for the schema, the limits and the layout
+  (* keep *) logic [2:0] config_copy = '0;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) begin
+      config_held <= 1'b0;
+      config_copy <= '0;
+    end else begin
+      config_held <= rows_held;
+      config_copy <= {3{rows_held && config_held && !config_copy[0]}};
+    end
+
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local)
       config_ack <= 1'b0;
-    else if (request_sync && !config_ack && core_empty)
+    else if (config_copy[0])
       config_ack <= 1'b1;
     else if (!request_sync)
       config_ack <= 1'b0;
 
-  logic config_copy;
-
-  assign config_copy = !rst_local && request_sync && !config_ack && core_empty;
+  always_ff @(posedge clk)
+    if (config_copy[0])
+      schema <= schema_staged;
 
   always_ff @(posedge clk)
-    if (config_copy) begin
-      schema        <= schema_staged;
+    if (config_copy[1]) begin
       admission_cap <= admission_cap_staged;
       link_rtt      <= link_rtt_staged;
     end
-
-  assign config_wait = request_sync && !config_ack;
 
   // no credits while a load runs
   // an aborted load leaves the store invalid, and rows are keyed with the flag set
@@ -150,7 +170,7 @@ module skn_core
 
   key_layout layout (
     .clk, .schema,
-    .load(config_copy),
+    .load(config_copy[2]),
     .ready(layout_ready),
     .column_active, .column_string, .column_fits, .value_width, .field_shift,
     .string_active, .string_column, .string_width, .string_shift, .string_fits,
@@ -209,7 +229,7 @@ module skn_core
   row_parser parser (
     .clk, .rst(rst_parser), .now,
     .schema, .layout_ready, .column_active, .column_string, .column_fits, .value_width,
-    .field_shift, .string_active, .string_column,
+    .field_shift, .string_active, .string_column, .hold(rows_held),
     .row_valid(parser_valid), .row_ready(parser_ready), .row_data,
     .allocate_valid, .allocate_ready, .allocate_slot, .allocate_pending,
     .record_valid, .record_slot, .record_key, .record_range, .record_long, .record_pending,
@@ -386,6 +406,13 @@ module skn_core
     else if (key_taken && latency > max_latency)
       max_latency <= latency;
 
-  assign core_empty = !row_valid && !parser_busy && reorder_empty && packer_idle;
+  // idle flag
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)
+      core_idle <= 1'b0;
+    else
+      core_idle <= !row_valid && !parser_busy && reorder_empty && packer_idle;
+
+  assign core_empty = core_idle;
 
 endmodule

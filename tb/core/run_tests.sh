@@ -56,6 +56,7 @@ run +vectors=$vectors/uniform +rtt=1000 +reset_after=900 +seed=20
 run +vectors=$vectors/uniform +row_percent=100 +key_percent=100 +idle_check=0 +max_cycles_per_key=4.55 +seed=21
 run +vectors=$vectors/uniform +latency_min=100 +latency_max=400 +reset_after=1000 +seed=22
 run +vectors=$vectors/uniform +row_percent=3 +seed=30
+run +vectors=$vectors/uniform +row_percent=3 +config_after=300 +seed=54
 run +vectors=$vectors/uniform +ignore_credits=1 +key_percent=3 +seed=31
 
 echo "$((total - failed)) of $total cases passed with the $search search core"

@@ -480,6 +480,7 @@ module tb_core;
   logic        restarting = 1'b0;
   int unsigned epoch_restarts = 0;
   logic        ack_last = 1'b0;
+  logic        copy_last = 1'b0;
   int          pace_ref = 8191;
   int          pace_sum_ref;
 
@@ -570,6 +571,11 @@ module tb_core;
     ack_last <= config_ack;
     if (config_ack && !ack_last && (next_key != next_row || word_index != 0))
       fail("configuration copied with rows in flight");
+
+    // the copy comes from a flop, so check that no word is taken in its cycle or the cycle after
+    copy_last <= dut.config_copy[0];
+    if ((dut.config_copy[0] || copy_last) && row_valid && row_ready)
+      fail("row word taken at the configuration copy");
   end
 
   task automatic copy_config();
