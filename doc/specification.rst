@@ -793,7 +793,10 @@ and its consecutive pages rotate over the four internal banks (interface documen
 A load reads whole pages in image order, descriptor first, so each page opens once. It encodes
 SECDED in the loader, fills the descriptor registers and the top table, and writes the banks through
 the loader FIFO into the core at up to one entry per core cycle, more than twice the 31M entries a
-second that the SDRAM delivers. Refresh (one command every 7.8 us, about 70 ns each, assumed part
+second that the SDRAM delivers. The entries and the load start, done and abort markers leave the
+FIFO through one register stage with a spare, in the core clock, so each reaches the core from a
+flop one cycle later than before and in the same order, and the first write can still follow the
+load start in the next cycle. Refresh (one command every 7.8 us, about 70 ns each, assumed part
 figures) takes under 1% of the time, and each page's activate is issued to its bank while the
 previous page is still being read. A load is therefore expected to run at 95% of the peak or
 better.

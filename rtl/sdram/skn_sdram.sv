@@ -231,18 +231,50 @@ module skn_sdram #(
   always_ff @(posedge core_clk or posedge rst_core)
     if (rst_core)
       loading <= 1'b0;
-    else if (load_start)
-      loading <= 1'b1;
-    else if (entry_valid && entry_kind[1])
-      loading <= 1'b0;
+    else if (entry_valid && entry_ready)
+      if (entry_kind == 2'd1)
+        loading <= 1'b1;
+      else if (entry_kind[1])
+        loading <= 1'b0;
 
-  assign load_start    = entry_valid && entry_kind == 2'd1;
-  assign load_mapping  = entry_word[0];
-  assign load_done     = entry_valid && entry_kind == 2'd2 && loading;
-  assign load_abort    = entry_valid && entry_kind == 2'd3 && loading;
-  assign write_valid   = entry_valid && entry_kind == 2'd0 && loading;
-  assign write_address = entry_word[141:128];
-  assign write_data    = entry_word[127:0];
-  assign entry_ready   = entry_kind != 2'd0 || write_ready || !loading;
+  // output stage
+  // Markers and entries leave through one register stage with a spare, so every output to the
+  // core is a flop and their order is kept. Each is decoded on entry, and a write that no load
+  // will take is dropped there. Only a write waits for the core, and a marker leaves in one cycle.
+  logic [3:0]   in_flags, out_flags, spare_flags;
+  logic [141:0] out_word, spare_word;
+  logic         spare_full, advance;
+
+  // start, done, abort and write
+  assign in_flags = {entry_valid && entry_kind == 2'd1,
+                     entry_valid && entry_kind == 2'd2 && loading,
+                     entry_valid && entry_kind == 2'd3 && loading,
+                     entry_valid && entry_kind == 2'd0 && loading};
+
+  assign entry_ready = !spare_full;
+  assign advance     = !out_flags[0] || write_ready;
+
+  always_ff @(posedge core_clk or posedge rst_core)
+    if (rst_core) begin
+      out_flags  <= '0;
+      spare_full <= 1'b0;
+    end else if (advance) begin
+      out_flags  <= spare_full ? spare_flags : in_flags;
+      spare_full <= 1'b0;
+    end else if (entry_valid)
+      spare_full <= 1'b1;
+
+  always_ff @(posedge core_clk)
+    if (advance)
+      out_word <= spare_full ? spare_word : entry_word[141:0];
+    else if (!spare_full) begin
+      spare_flags <= in_flags;
+      spare_word  <= entry_word[141:0];
+    end
+
+  assign {load_start, load_done, load_abort, write_valid} = out_flags;
+  assign load_mapping  = out_word[0];
+  assign write_address = out_word[141:128];
+  assign write_data    = out_word[127:0];
 
 endmodule
