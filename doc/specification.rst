@@ -781,6 +781,13 @@ One pipelined packer builds every key. It places two string columns a cycle, so 
 enters the key FIFO 5 cycles after the release. Keys leave in row order, so no merge is needed.
 Released rows do not queue behind the packer at the full rate.
 
+The key FIFO's ready is registered in the core, and a key is offered only when the ready was seen
+in the cycle before and no key was written in that cycle. The FIFO's ready then still holds, because
+only a write or a reset of the FIFO takes it away, and a reset of the transmitter resets the core as
+well. Every key offered is therefore taken, and the admission unit, the reorder buffer and the
+packer see the write from flops. After a write the next key can be offered 2 cycles later, which is
+the packer's own spacing, so no key waits longer unless the FIFO is full.
+
 SDRAM, loads and uploads
 ------------------------
 

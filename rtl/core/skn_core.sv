@@ -183,7 +183,7 @@ module skn_core
   logic        key_taken, key_counted;
   logic        keys_drained;
 
-  assign key_taken = key_valid && key_ready;
+  assign key_taken = key_valid;
 
   admission #(.WINDOW_BASE(WINDOW_BASE)) admission_unit (
     .clk, .rst(rst_admission),
@@ -336,6 +336,20 @@ module skn_core
     .empty(reorder_empty)
   );
 
+  // key fifo room
+  // The transmitter's ready is a pointer compare across the die, so it is registered here. It
+  // still holds a cycle later if no key was written in between, so a key is offered only then and
+  // is always taken. The packer gives a key every 2 cycles at most, so no rate is lost.
+  logic        key_room, packer_valid;
+
+  always_ff @(posedge clk or posedge rst_packer)
+    if (rst_packer)
+      key_room <= 1'b0;
+    else
+      key_room <= key_ready && !key_valid;
+
+  assign key_valid = packer_valid && key_room;
+
   // key packer
   logic        packer_idle;
   logic [15:0] key_arrival;
@@ -348,8 +362,8 @@ module skn_core
     .job_valid(release_valid),
     .job_ready(release_ready),
     .job(released),
-    .out_valid(key_valid),
-    .out_ready(key_ready),
+    .out_valid(packer_valid),
+    .out_ready(key_room),
     .out_data(key_data),
     .out_row(key_row),
     .out_arrival(key_arrival),

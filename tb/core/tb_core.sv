@@ -361,7 +361,10 @@ module tb_core;
       last_key_cycle = cycle;
       next_key <= next_key + 1;
     end
-    key_ready <= sinking && !rst && $urandom_range(99) < key_percent;
+    // like the key FIFO, a ready stays until a key is written, and the core relies on that
+    if (key_valid && !key_ready)
+      fail("key offered without room");
+    key_ready <= sinking && !rst && (key_ready && !key_valid || $urandom_range(99) < key_percent);
   end
 
   // every lookup tag is owned by one lookup until its result comes back
