@@ -11,7 +11,8 @@ module admission
   input  logic [11:0] link_rtt,
   input  logic        key_released,
   input  logic        key_counted,
-  input  logic        hold,
+  input  logic        hold_now,
+  input  logic        hold_next,
 
   input  logic [3:0]  epoch,
   input  logic [15:0] resume_row,
@@ -40,27 +41,32 @@ module admission
   end
 
   // the synchronizer is not reset, so the first sample after a reset still shows the
-  // epoch that ran before it, and credits wait for the next one
-  logic        reference_taken;
+  // epoch that ran before it, and credits wait for the next one. the change is a flop, found a
+  // cycle after the new epoch has held for two samples, and it takes the epoch from the older one
+  logic reference_taken;
+  logic epoch_change_next;
 
-  assign epoch_change = reference_taken && epoch_sync == epoch_last && epoch_sync != credit_epoch;
+  assign epoch_change_next = reference_taken && epoch_sync == epoch_last && epoch_sync != credit_epoch
+                             && !epoch_change;
 
   initial credit_epoch = '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       reference_taken <= 1'b0;
+      epoch_change    <= 1'b0;
       epoch_live      <= 1'b0;
       epoch_start     <= 1'b0;
       credit_epoch    <= '0;
       epoch_row       <= '0;
     end else begin
       reference_taken <= 1'b1;
+      epoch_change    <= epoch_change_next;
       epoch_start     <= epoch_change;
       if (!reference_taken)
         credit_epoch <= epoch_sync;
       else if (epoch_change) begin
-        credit_epoch <= epoch_sync;
+        credit_epoch <= epoch_last;
         epoch_row    <= resume_sync;
         epoch_live   <= 1'b1;
       end
@@ -72,27 +78,29 @@ module admission
   logic [12:0] window_length, window_length_q;
   logic [12:0] write_address, age;
   logic        history [8192];
-  logic        expired_read, expired_next;
+  logic        expired_read, expiring;
   logic        clear;
 
   assign window_length = 13'(WINDOW_BASE) + 13'(link_rtt);
-  assign clear         = reference_taken && window_length != window_length_q;
 
   always_ff @(posedge clk)
     history[write_address] <= key_released;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     expired_read <= history[write_address + 13'd3 - window_length];
-    expired_next <= expired_read;
-  end
 
+  // the restart and the expiry are flops, worked out a cycle ahead
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_address   <= '0;
       age             <= '0;
       window_length_q <= '0;
+      clear           <= 1'b0;
+      expiring        <= 1'b0;
     end else begin
       window_length_q <= window_length;
+      clear           <= reference_taken && window_length != window_length_q;
+      expiring        <= expired_read && !clear && age >= window_length - 13'd2;
       write_address   <= write_address + 13'd1;
       if (clear)
         age <= '0;
@@ -100,42 +108,13 @@ module admission
         age <= age + 13'd1;
     end
 
-  // pace level
-  // the level rises with the previous cycle's window count, held in its own register, so that the
-  // late release reaches the grant only through the floor compare
-  logic [12:0] pace_level, pace_window;
-  logic [13:0] pace_step;
-  logic [14:0] pace_sum;
-  logic        pace_full;
-  logic        grant;
-
-  assign pace_step = {(pace_window < 13'(CREDIT_FLOOR) ? 13'(CREDIT_FLOOR) : pace_window), 1'b0};
-  assign pace_sum  = 15'(pace_level) + 15'(pace_step);
-  assign pace_full = pace_sum >= 15'(window_length);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      pace_level  <= 13'h1fff;
-      pace_window <= '0;
-    end else begin
-      pace_window <= window_keys;
-      if (grant)
-        pace_level <= '0;
-      else if (pace_full)
-        pace_level <= window_length;
-      else
-        pace_level <= 13'(pace_sum);
-    end
-
   // credit limit
-  // the window count is held without this cycle's release, which arrives late from the key
-  // port, and the limit and grant are worked out for both outcomes of it
-  logic [12:0] window_base, window_base_next;
-  logic [12:0] window_plus;
-  logic [6:0]  limit_none, limit_one;
-  logic [7:0]  outstanding_less;
-  logic        grant_none, grant_one, grant_kept;
-  logic        paced;
+  // The window count is held without this cycle's release, with the counts one above and one
+  // below it, so that the release and the expiry only choose among flops. The limit is the
+  // count clamped between the floor and the cap, so C is compared with the count and with the
+  // two bounds apart, and no limit is formed on the way to the grant.
+  logic [12:0] window_base, window_plus, window_less, window_base_next;
+  logic [6:0]  cap_bound, floor_bound;
 
   function automatic logic [6:0] limit_of(input logic [12:0] window, input logic [6:0] cap);
     logic [6:0] result;
@@ -148,49 +127,162 @@ module admission
     return result;
   endfunction
 
-  always_comb begin
-    limit_none       = limit_of(window_base, admission_cap);
-    limit_one        = limit_of(window_plus, admission_cap);
-    outstanding_less = outstanding == 0 ? 8'd0 : outstanding - 8'd1;
-    grant_none       = outstanding < 8'(limit_none);
-    grant_one        = outstanding_less < 8'(limit_one);
-    grant_kept       = outstanding < 8'(limit_one);
+  always_comb
+    case ({clear, key_released, expiring})
+      3'b010:  window_base_next = window_plus;
+      3'b001:  window_base_next = window_less;
+      3'b000,
+      3'b011:  window_base_next = window_base;
+      default: window_base_next = 13'd0;
+    endcase
 
-    window_keys = key_released ? window_plus : window_base;
-    limit       = key_released ? limit_one : limit_none;
-    paced       = pace_full || (key_released && key_counted ? outstanding_less < 8'(CREDIT_FLOOR)
-                                                                : outstanding < 8'(CREDIT_FLOOR));
-    grant       = epoch_live && !epoch_change && !hold && paced
-                  && (key_released ? key_counted ? grant_one : grant_kept : grant_none);
-  end
-
-  // the window plus one is kept in its own register, and the counters choose between values
-  // worked out in advance, so that no adder follows the late release or the grant
-  logic [7:0] outstanding_more;
-
-  assign window_base_next = clear ? 13'd0
-                                  : window_keys - 13'(expired_next && age >= window_length - 13'd1);
-  assign outstanding_more = outstanding + 8'd1;
+  assign window_keys = key_released ? window_plus : window_base;
+  assign limit       = limit_of(window_base, admission_cap);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      window_base  <= '0;
-      window_plus  <= 13'd1;
-      outstanding  <= '0;
-      credit_total <= '0;
+      window_base <= '0;
+      window_plus <= 13'd1;
+      window_less <= '0;
+      cap_bound   <= '0;
+      floor_bound <= '0;
     end else begin
       window_base <= window_base_next;
       window_plus <= window_base_next + 13'd1;
+      window_less <= window_base_next - 13'd1;
+      cap_bound   <= limit_of(13'h1fff, admission_cap);
+      floor_bound <= limit_of(13'd0, admission_cap);
+    end
+
+  // pace level
+  // The level is kept as the sum of the level and the step from the previous cycle's window
+  // count, which is what the full test compares, and with what the sum still lacks of N. Both
+  // outcomes of the next cycle's test are worked out from flops here, one for each window count
+  // that the release can leave.
+  logic [14:0] pace_sum, pace_lack;
+  logic [13:0] step_base, step_plus;
+  logic        pace_full, pace_base, pace_plus, pace_granted;
+  logic        grant;
+  logic        hold, hold_later;
+
+  function automatic logic [13:0] step_of(input logic [12:0] window);
+    return {(window[12:3] == 10'd0 ? 13'(CREDIT_FLOOR) : window), 1'b0};
+  endfunction
+
+  always_comb begin
+    step_base    = step_of(window_base);
+    step_plus    = step_of(window_plus);
+    pace_full    = pace_sum >= 15'(window_length);
+    pace_base    = pace_full || 15'(step_base) >= pace_lack;
+    pace_plus    = pace_full || 15'(step_plus) >= pace_lack;
+    pace_granted = key_released ? 15'(step_plus) >= 15'(window_length)
+                                : 15'(step_base) >= 15'(window_length);
+  end
+
+  // the grant only picks between sums worked out without it
+  logic [14:0] step_keys, pace_sum_kept, pace_lack_kept;
+
+  always_comb begin
+    step_keys      = 15'(key_released ? step_plus : step_base);
+    pace_sum_kept  = (pace_full ? 15'(window_length) : pace_sum) + step_keys;
+    pace_lack_kept = pace_lack - step_keys;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pace_sum  <= 15'h1fff + 15'(step_of(13'd0));
+      pace_lack <= '0;
+    end else begin
+      pace_sum  <= grant ? step_keys : pace_sum_kept;
+      pace_lack <= grant ? 15'(window_length) - step_keys : pace_lack_kept;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      hold_later <= 1'b1;
+    else
+      hold_later <= hold_next;
+
+  // grant
+  // The grant is decided a cycle ahead into a flop, from the state that the next cycle will hold,
+  // for either outcome of this cycle's grant. It leaves out the next cycle's release, which is
+  // seen a cycle later, so it never grants where the rule on the same state would not. The core's
+  // own holds are known a cycle ahead too. The synchronized holds are applied in the grant's cycle.
+  logic [7:0] outstanding_less, outstanding_more;
+  logic       grant_ready, ready_granted, ready_refused, open_next;
+  logic       credit_less, credit_same, credit_more, credit_granted, credit_refused;
+  logic       floor_granted, floor_refused;
+
+  assign grant = grant_ready && !hold_now;
+  assign hold  = hold_now || hold_later;
+
+  // C below the limit of the next window count
+  function automatic logic below_limit(input logic [7:0] count);
+    return count < 8'(cap_bound) && (count < 8'(floor_bound) || 13'(count) < window_base_next);
+  endfunction
+
+  always_comb begin
+    open_next   = (epoch_live || epoch_change) && !epoch_change_next && !hold_next;
+    credit_less = below_limit(outstanding_less);
+    credit_same = below_limit(outstanding);
+    credit_more = below_limit(outstanding_more);
+
+    // C after a release and a grant is C, or 1 when C was 0
+    if (epoch_change) begin
+      credit_granted = below_limit(8'd0);
+      credit_refused = below_limit(8'd0);
+      floor_granted  = 1'b1;
+      floor_refused  = 1'b1;
+    end else if (key_counted) begin
+      credit_granted = outstanding == 8'd0 ? credit_more : credit_same;
+      credit_refused = credit_less;
+      floor_granted  = outstanding < 8'(CREDIT_FLOOR);
+      floor_refused  = outstanding_less < 8'(CREDIT_FLOOR);
+    end else begin
+      credit_granted = credit_more;
+      credit_refused = credit_same;
+      floor_granted  = outstanding_more < 8'(CREDIT_FLOOR);
+      floor_refused  = outstanding < 8'(CREDIT_FLOOR);
+    end
+
+    ready_granted = open_next && credit_granted && (pace_granted || floor_granted);
+    ready_refused = open_next && credit_refused
+                    && ((key_released ? pace_plus : pace_base) || floor_refused);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      grant_ready <= 1'b0;
+    else
+      grant_ready <= grant ? ready_granted : ready_refused;
+
+  // the counters choose between values worked out in advance, so that no adder follows the grant
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      outstanding      <= '0;
+      outstanding_less <= '0;
+      outstanding_more <= 8'd1;
+      credit_total     <= '0;
+    end else begin
       if (epoch_change) begin
-        outstanding  <= '0;
-        credit_total <= '0;
+        outstanding      <= '0;
+        outstanding_less <= '0;
+        outstanding_more <= 8'd1;
+        credit_total     <= '0;
       end else begin
-        if (key_counted && !grant)
-          outstanding <= outstanding_less;
-        else if (!key_counted && grant)
-          outstanding <= outstanding_more;
-        else if (key_counted && grant && outstanding == 8'd0)
-          outstanding <= 8'd1;
+        if (key_counted && !grant) begin
+          outstanding      <= outstanding_less;
+          outstanding_less <= outstanding_less == 8'd0 ? 8'd0 : outstanding_less - 8'd1;
+          outstanding_more <= outstanding == 8'd0 ? 8'd1 : outstanding;
+        end else if (!key_counted && grant) begin
+          outstanding      <= outstanding_more;
+          outstanding_less <= outstanding;
+          outstanding_more <= outstanding_more + 8'd1;
+        end else if (key_counted && grant && outstanding == 8'd0) begin
+          outstanding      <= 8'd1;
+          outstanding_less <= 8'd0;
+          outstanding_more <= 8'd2;
+        end
         if (grant)
           credit_total <= credit_total + 16'd1;
       end

@@ -182,6 +182,7 @@ module skn_core
   logic [15:0] epoch_row;
   logic        key_taken, key_counted;
   logic        keys_drained;
+  logic        hold_next;
 
   assign key_taken = key_valid;
 
@@ -189,7 +190,7 @@ module skn_core
     .clk, .rst(rst_admission),
     .admission_cap, .link_rtt,
     .key_released(key_taken), .key_counted,
-    .hold(hold_sync || config_wait || loading || !keys_drained),
+    .hold_now(hold_sync || config_wait), .hold_next(hold_next),
     .epoch, .resume_row,
     .epoch_live, .epoch_change, .epoch_start, .epoch_row,
     .credit_total, .credit_epoch,
@@ -283,6 +284,8 @@ module skn_core
   // last key of the old epoch must be seen there before the credit. The grant waits four cycles
   // after that key, because the fifo's write pointer crosses on a synchronizer of its own and
   // would otherwise race the credit total into the tx domain.
+  // The count also restarts at an epoch change with no key carried, because the old epoch's last
+  // key can be written in that cycle.
   logic [2:0] drained_count;
 
   assign keys_drained = carried_none && drained_count == 3'd4;
@@ -290,10 +293,25 @@ module skn_core
   always_ff @(posedge clk or posedge rst)
     if (rst)
       drained_count <= '0;
-    else if (!carried_none)
+    else if (!carried_none || epoch_change)
       drained_count <= '0;
     else if (drained_count != 3'd4)
       drained_count <= drained_count + 3'd1;
+
+  // the core's own holds as they will stand in the next cycle, a load, the old epoch's keys and
+  // two cycles after each copy, while the admission unit's limits and window take the new cap
+  // and window length
+  logic copy_settling;
+
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)
+      copy_settling <= 1'b0;
+    else
+      copy_settling <= config_copy[1];
+
+  assign hold_next = load_start || loading && !load_done && !load_abort
+                     || epoch_change || !carried_none || drained_count < 3'd3
+                     || config_copy[1] || copy_settling;
 
   // lookups
   logic        result_valid, result_ready;
