@@ -232,22 +232,22 @@ at most twice as fast as the keys left during that span. The window T_w has a li
 part: ``WINDOW_NS`` (1,770 ns) converted at build time from the core PLL setting, as
 WINDOW_NS x 25 MHz x CLKFB_DIV / CLKI_DIV rounded down, plus ``WINDOW_CYCLES`` (136).
 
-The grant is decided a cycle ahead into a flop, from the C, W and pace level that the next cycle
-will hold for either outcome of the present cycle's grant, so the grant itself is one LUT from flops.
-W is kept with the counts one above and one below it and the limit of each, so that the release and
-the expiry of the cycle only choose among flops before the compare with C.
-Keys released in a cycle are therefore counted in W and C from the next cycle's decision on, and
-not in their own cycle as before. With the same state the card never grants a credit that the
-earlier rule would refuse, and it grants a credit freed by a release one cycle later. The
-verification check of the pacing below applies to grants made with C at 8 or more before the
-cycle's release. The credit hold and the copy request, which cross from other clocks, still stop a
-grant in their own cycle. Three further cycles of delay are added:
+The grant is decided a cycle ahead into three flops, one for each outcome of the next cycle's
+release (none, released, released and counted in C), from the C, W and pace level that the next
+cycle will hold for either outcome of the present cycle's grant. The release comes from flops in the
+core (section "Reorder buffer and key packer"), so in its own cycle it only picks one of the three,
+and the grant is at most two LUTs from flops. W is kept with the counts two above, one above and one
+below it, so that the release and the expiry only choose among flops, and C is compared with W and
+with the floor and the cap apart, which is the same clamp. Keys released in a cycle are still counted
+in W and C before the compare in that cycle, and the credit hold and the copy request, which cross
+from other clocks, still stop a grant in their own cycle. Three cycles of delay are added, all of
+which only withhold credits:
 
 * an epoch change is found from a flop, one cycle after the new epoch has held for two samples,
 * the 4-cycle wait before an epoch's first credit also restarts at the change when no old key is
   carried, because the old epoch's last key can be written in that cycle,
-* no credit is granted in the 2 cycles after a configuration copy, while the limits held for the
-  next window counts take the new cap and the window restarts for the new N.
+* no credit is granted in the 2 cycles after a configuration copy, while the bounds take the new
+  cap and the window restarts for the new N.
 
 =========  ==========  ==========  ===================
 Core       Link part   Core part   T_w

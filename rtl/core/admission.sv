@@ -109,11 +109,12 @@ module admission
     end
 
   // credit limit
-  // The window count is held without this cycle's release, with the counts one above and one
-  // below it, so that the release and the expiry only choose among flops. The limit is the
+  // The window count is held without this cycle's release, with the counts two above, one above
+  // and one below it, so that the release and the expiry only choose among flops. The limit is the
   // count clamped between the floor and the cap, so C is compared with the count and with the
   // two bounds apart, and no limit is formed on the way to the grant.
-  logic [12:0] window_base, window_plus, window_less, window_base_next;
+  logic [12:0] window_base, window_plus, window_plus2, window_less;
+  logic [12:0] window_base_next, window_plus_next;
   logic [6:0]  cap_bound, floor_bound;
 
   function automatic logic [6:0] limit_of(input logic [12:0] window, input logic [6:0] cap);
@@ -129,27 +130,29 @@ module admission
 
   always_comb
     case ({clear, key_released, expiring})
-      3'b010:  window_base_next = window_plus;
-      3'b001:  window_base_next = window_less;
+      3'b010:  {window_base_next, window_plus_next} = {window_plus, window_plus2};
+      3'b001:  {window_base_next, window_plus_next} = {window_less, window_base};
       3'b000,
-      3'b011:  window_base_next = window_base;
-      default: window_base_next = 13'd0;
+      3'b011:  {window_base_next, window_plus_next} = {window_base, window_plus};
+      default: {window_base_next, window_plus_next} = {13'd0, 13'd1};
     endcase
 
   assign window_keys = key_released ? window_plus : window_base;
-  assign limit       = limit_of(window_base, admission_cap);
+  assign limit       = limit_of(window_keys, admission_cap);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       window_base <= '0;
-      window_plus <= 13'd1;
-      window_less <= '0;
+      window_plus  <= 13'd1;
+      window_plus2 <= 13'd2;
+      window_less  <= '0;
       cap_bound   <= '0;
       floor_bound <= '0;
     end else begin
       window_base <= window_base_next;
-      window_plus <= window_base_next + 13'd1;
-      window_less <= window_base_next - 13'd1;
+      window_plus  <= window_base_next + 13'd1;
+      window_plus2 <= window_base_next + 13'd2;
+      window_less  <= window_base_next - 13'd1;
       cap_bound   <= limit_of(13'h1fff, admission_cap);
       floor_bound <= limit_of(13'd0, admission_cap);
     end
@@ -204,84 +207,92 @@ module admission
       hold_later <= hold_next;
 
   // grant
-  // The grant is decided a cycle ahead into a flop, from the state that the next cycle will hold,
-  // for either outcome of this cycle's grant. It leaves out the next cycle's release, which is
-  // seen a cycle later, so it never grants where the rule on the same state would not. The core's
-  // own holds are known a cycle ahead too. The synchronized holds are applied in the grant's cycle.
-  logic [7:0] outstanding_less, outstanding_more;
-  logic       grant_ready, ready_granted, ready_refused, open_next;
-  logic       credit_less, credit_same, credit_more, credit_granted, credit_refused;
-  logic       floor_granted, floor_refused;
+  // The grant is decided a cycle ahead into flops, from the state that the next cycle will hold,
+  // for either outcome of this cycle's grant and for each outcome of the next cycle's release,
+  // which comes from flops in the core. The release and the synchronized holds only pick the
+  // flop in the grant's own cycle. The core's own holds are known a cycle ahead.
+  logic [7:0] outstanding_less, outstanding_less2, outstanding_more;
+  logic       ready_plain, ready_released, ready_counted, open_next;
+  logic [1:0] plain_next, released_next, counted_next;
+  logic [7:0] count_next [2], count_less_next [2];
+  logic       pace_next [2];
 
-  assign grant = grant_ready && !hold_now;
+  assign grant = (key_counted ? ready_counted : key_released ? ready_released : ready_plain)
+                 && !hold_now;
   assign hold  = hold_now || hold_later;
 
-  // C below the limit of the next window count
-  function automatic logic below_limit(input logic [7:0] count);
-    return count < 8'(cap_bound) && (count < 8'(floor_bound) || 13'(count) < window_base_next);
+  // C below the limit of a window count
+  function automatic logic below_limit(input logic [7:0] count, input logic [12:0] window);
+    return count < 8'(cap_bound) && (count < 8'(floor_bound) || 13'(count) < window);
   endfunction
 
+  // C in the next cycle and one below it, index 1 with this cycle's grant
   always_comb begin
-    open_next   = (epoch_live || epoch_change) && !epoch_change_next && !hold_next;
-    credit_less = below_limit(outstanding_less);
-    credit_same = below_limit(outstanding);
-    credit_more = below_limit(outstanding_more);
-
-    // C after a release and a grant is C, or 1 when C was 0
     if (epoch_change) begin
-      credit_granted = below_limit(8'd0);
-      credit_refused = below_limit(8'd0);
-      floor_granted  = 1'b1;
-      floor_refused  = 1'b1;
+      count_next      = '{8'd0, 8'd0};
+      count_less_next = '{8'd0, 8'd0};
     end else if (key_counted) begin
-      credit_granted = outstanding == 8'd0 ? credit_more : credit_same;
-      credit_refused = credit_less;
-      floor_granted  = outstanding < 8'(CREDIT_FLOOR);
-      floor_refused  = outstanding_less < 8'(CREDIT_FLOOR);
+      count_next      = '{outstanding_less, outstanding == 8'd0 ? outstanding_more : outstanding};
+      count_less_next = '{outstanding_less2, outstanding_less};
     end else begin
-      credit_granted = credit_more;
-      credit_refused = credit_same;
-      floor_granted  = outstanding_more < 8'(CREDIT_FLOOR);
-      floor_refused  = outstanding < 8'(CREDIT_FLOOR);
+      count_next      = '{outstanding, outstanding_more};
+      count_less_next = '{outstanding_less, outstanding};
     end
+    pace_next = '{key_released ? pace_plus : pace_base, pace_granted};
+    open_next = (epoch_live || epoch_change) && !epoch_change_next && !hold_next;
 
-    ready_granted = open_next && credit_granted && (pace_granted || floor_granted);
-    ready_refused = open_next && credit_refused
-                    && ((key_released ? pace_plus : pace_base) || floor_refused);
+    for (int g = 0; g < 2; g++) begin
+      plain_next[g]    = open_next && below_limit(count_next[g], window_base_next)
+                         && (pace_next[g] || count_next[g] < 8'(CREDIT_FLOOR));
+      released_next[g] = open_next && below_limit(count_next[g], window_plus_next)
+                         && (pace_next[g] || count_next[g] < 8'(CREDIT_FLOOR));
+      counted_next[g]  = open_next && below_limit(count_less_next[g], window_plus_next)
+                         && (pace_next[g] || count_less_next[g] < 8'(CREDIT_FLOOR));
+    end
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      grant_ready <= 1'b0;
-    else
-      grant_ready <= grant ? ready_granted : ready_refused;
+    if (rst) begin
+      ready_plain    <= 1'b0;
+      ready_released <= 1'b0;
+      ready_counted  <= 1'b0;
+    end else begin
+      ready_plain    <= plain_next[grant];
+      ready_released <= released_next[grant];
+      ready_counted  <= counted_next[grant];
+    end
 
   // the counters choose between values worked out in advance, so that no adder follows the grant
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      outstanding      <= '0;
-      outstanding_less <= '0;
-      outstanding_more <= 8'd1;
-      credit_total     <= '0;
+      outstanding       <= '0;
+      outstanding_less  <= '0;
+      outstanding_less2 <= '0;
+      outstanding_more  <= 8'd1;
+      credit_total      <= '0;
     end else begin
       if (epoch_change) begin
-        outstanding      <= '0;
-        outstanding_less <= '0;
-        outstanding_more <= 8'd1;
-        credit_total     <= '0;
+        outstanding       <= '0;
+        outstanding_less  <= '0;
+        outstanding_less2 <= '0;
+        outstanding_more  <= 8'd1;
+        credit_total      <= '0;
       end else begin
         if (key_counted && !grant) begin
-          outstanding      <= outstanding_less;
-          outstanding_less <= outstanding_less == 8'd0 ? 8'd0 : outstanding_less - 8'd1;
-          outstanding_more <= outstanding == 8'd0 ? 8'd1 : outstanding;
+          outstanding       <= outstanding_less;
+          outstanding_less  <= outstanding_less2;
+          outstanding_less2 <= outstanding_less2 == 8'd0 ? 8'd0 : outstanding_less2 - 8'd1;
+          outstanding_more  <= outstanding == 8'd0 ? 8'd1 : outstanding;
         end else if (!key_counted && grant) begin
-          outstanding      <= outstanding_more;
-          outstanding_less <= outstanding;
-          outstanding_more <= outstanding_more + 8'd1;
+          outstanding       <= outstanding_more;
+          outstanding_less  <= outstanding;
+          outstanding_less2 <= outstanding_less;
+          outstanding_more  <= outstanding_more + 8'd1;
         end else if (key_counted && grant && outstanding == 8'd0) begin
-          outstanding      <= 8'd1;
-          outstanding_less <= 8'd0;
-          outstanding_more <= 8'd2;
+          outstanding       <= 8'd1;
+          outstanding_less  <= 8'd0;
+          outstanding_less2 <= 8'd0;
+          outstanding_more  <= 8'd2;
         end
         if (grant)
           credit_total <= credit_total + 16'd1;

@@ -471,8 +471,7 @@ module tb_core;
     end
 
   // admission reference: W counts releases over the last window including this cycle,
-  // C is granted minus released in the epoch, and one credit is granted while C < limit. the
-  // grant is decided a cycle ahead, so it sees C and W before this cycle's release
+  // C is granted minus released in the epoch, and one credit is granted while C < limit
   int unsigned released_window [$];
   int          window_sum = 0;
   int          outstanding_ref = 0;
@@ -497,7 +496,7 @@ module tb_core;
     automatic int   released = (key_valid && key_ready) ? 1 : 0;
     automatic int   counted = released != 0 && next_key < MAX_ROWS
                               && taken_epoch[next_key % MAX_ROWS] == dut.credit_epoch ? 1 : 0;
-    automatic int   limit, window_before, outstanding_before;
+    automatic int   limit;
     automatic logic live = dut.admission_unit.epoch_live;
     automatic logic change = dut.admission_unit.epoch_change;
     automatic logic hold = dut.admission_unit.hold;
@@ -534,8 +533,7 @@ module tb_core;
           window_sum -= released_window.pop_front();
       end
 
-      window_before = clear ? 0 : window_sum - released;
-      limit = window_before < CREDIT_FLOOR ? CREDIT_FLOOR : window_before;
+      limit = window_sum < CREDIT_FLOOR ? CREDIT_FLOOR : window_sum;
       if (int'(dut.admission_cap) < limit)
         limit = int'(dut.admission_cap);
       if (CREDIT_CAP < limit)
@@ -547,12 +545,11 @@ module tb_core;
       if (limit > int'(largest_limit))
         largest_limit = limit;
 
-      outstanding_before = outstanding_ref;
       outstanding_ref -= counted;
       if (outstanding_ref < 0)
         outstanding_ref = 0;
       if (dut.admission_unit.grant) begin
-        if (outstanding_before >= CREDIT_FLOOR) begin
+        if (outstanding_ref >= CREDIT_FLOOR) begin
           paced_grants++;
           if (spacing_sum < window_length)
             fail($sformatf("paced grant after steps summing to %0d, window %0d", spacing_sum,
@@ -560,10 +557,10 @@ module tb_core;
         end
         spacing_sum = 0;
       end
-      expected_grant = (live && !change && !hold && outstanding_before < limit
-                        && (pace_sum_ref >= window_length || outstanding_before < CREDIT_FLOOR)) ? 1 : 0;
+      expected_grant = (live && !change && !hold && outstanding_ref < limit
+                        && (pace_sum_ref >= window_length || outstanding_ref < CREDIT_FLOOR)) ? 1 : 0;
       pace_ref = expected_grant ? 0 : pace_sum_ref >= window_length ? window_length : pace_sum_ref;
-      if (live && !change && !hold && outstanding_before >= limit)
+      if (live && !change && !hold && outstanding_ref >= limit)
         limit_stops++;
       outstanding_ref = change ? 0 : outstanding_ref + expected_grant;
       epoch_restarts += change ? 1 : 0;
