@@ -232,6 +232,23 @@ at most twice as fast as the keys left during that span. The window T_w has a li
 part: ``WINDOW_NS`` (1,770 ns) converted at build time from the core PLL setting, as
 WINDOW_NS x 25 MHz x CLKFB_DIV / CLKI_DIV rounded down, plus ``WINDOW_CYCLES`` (136).
 
+The grant is decided a cycle ahead into three flops, one for each outcome of the next cycle's
+release (none, released, released and counted in C), from the C, W and pace level that the next
+cycle will hold for either outcome of the present cycle's grant. The release comes from flops in the
+core (section "Reorder buffer and key packer"), so in its own cycle it only picks one of the three,
+and the grant is at most two LUTs from flops. W is kept with the counts two above, one above and one
+below it, so that the release and the expiry only choose among flops, and C is compared with W and
+with the floor and the cap apart, which is the same clamp. Keys released in a cycle are still counted
+in W and C before the compare in that cycle, and the credit hold and the copy request, which cross
+from other clocks, still stop a grant in their own cycle. Three cycles of delay are added, all of
+which only withhold credits:
+
+* an epoch change is found from a flop, one cycle after the new epoch has held for two samples,
+* the 4-cycle wait before an epoch's first credit also restarts at the change when no old key is
+  carried, because the old epoch's last key can be written in that cycle,
+* no credit is granted in the 2 cycles after a configuration copy, while the bounds take the new
+  cap and the window restarts for the new N.
+
 =========  ==========  ==========  ===================
 Core       Link part   Core part   T_w
 =========  ==========  ==========  ===================
@@ -770,10 +787,26 @@ largest credit limit of 112. Integer fields, null bits and flags are written at 
 lookup result when its lane finishes. The oldest row is released once all its lookups are done,
 into a release register that the packer reads directly.
 
+The buffer offers a slot from a room flag registered with one slot to spare, so 127 slots are used.
+The parser's ready to the row FIFO is a
+flop as well, set a cycle ahead from that flag, the lookup queue space and the parse stage, and it
+is consulted for word 3 only. A start in the cycle before would have reset the word count, so in
+the cycle before word 3 is taken no slot and no queue space was claimed, and the room and the space
+could only have grown. A row that meets no queue is taken in the same cycles as before. When the
+reorder buffer is full, word 3 waits 2 cycles longer for a freed slot, and when the lookup queue is
+short of space, one cycle longer.
+
 One pipelined packer builds every key. It places two string columns a cycle, so it takes a row every
 2 cycles (45M keys/s at 90 MHz and 35M at 70 MHz, against the 16M needed), and the key record
 enters the key FIFO 5 cycles after the release. Keys leave in row order, so no merge is needed.
 Released rows do not queue behind the packer at the full rate.
+
+The key FIFO's ready is registered in the core, and a key is offered only when the ready was seen
+in the cycle before and no key was written in that cycle. The FIFO's ready then still holds, because
+only a write or a reset of the FIFO takes it away, and a reset of the transmitter resets the core as
+well. Every key offered is therefore taken, and the admission unit, the reorder buffer and the
+packer see the write from flops. After a write the next key can be offered 2 cycles later, which is
+the packer's own spacing, so no key waits longer unless the FIFO is full.
 
 SDRAM, loads and uploads
 ------------------------
@@ -787,7 +820,10 @@ and its consecutive pages rotate over the four internal banks (interface documen
 A load reads whole pages in image order, descriptor first, so each page opens once. It encodes
 SECDED in the loader, fills the descriptor registers and the top table, and writes the banks through
 the loader FIFO into the core at up to one entry per core cycle, more than twice the 31M entries a
-second that the SDRAM delivers. Refresh (one command every 7.8 us, about 70 ns each, assumed part
+second that the SDRAM delivers. The entries and the load start, done and abort markers leave the
+FIFO through one register stage with a spare, in the core clock, so each reaches the core from a
+flop one cycle later than before and in the same order, and the first write can still follow the
+load start in the next cycle. Refresh (one command every 7.8 us, about 70 ns each, assumed part
 figures) takes under 1% of the time, and each page's activate is issued to its bank while the
 previous page is still being read. A load is therefore expected to run at 95% of the peak or
 better.
@@ -873,6 +909,15 @@ column declares a maximum size below the size of its dictionary in the loaded im
 loader reports to the register file from the active image's descriptor. The cap and ``LINK_RTT``
 take their staged values only when a switch starts, and the mapping only when its load starts, so
 a refused switch leaves the mapping as it was.
+
+The core copies the staged values when a copy is requested and the core is idle. The idle flag
+(also the core empty flag sent to the sdram domain) is a flop, so it shows the core one cycle
+earlier. While a copy is requested and the flag is set, the parser's ready is cleared in the next
+cycle. The copy enable is itself a flop, set when the flag and that hold were both seen in the cycle
+before, so no word is taken between the cycle that the flag describes and the copy. The layout
+rebuild that follows holds the parser until the new layout is ready. The hold lasts only while the
+flag is set, so rows admitted before the request still drain. The copy comes 2 cycles after the core
+empties, against the same cycle before.
 
 Flash and reboot
 ~~~~~~~~~~~~~~~~

@@ -15,6 +15,7 @@ module row_parser
   input  logic [7:0][6:0]    field_shift,
   input  logic [3:0]         string_active,
   input  logic [3:0][2:0]    string_column,
+  input  logic               hold,
 
   // row fifo words
   input  logic               row_valid,
@@ -57,32 +58,38 @@ module row_parser
 
   logic first_word, take, start, start_ok;
   logic parse_valid;
-  logic [1:0] group;
+  logic [1:0] group, word_count_next;
 
   assign first_word = row_data[143];
   assign take       = row_valid && row_ready;
   assign start      = take && word_count == 2'd3 && !first_word;
-  assign row_ready  = !rst && layout_ready && (word_count != 2'd3 || start_ok);
 
   assign event_row     = start;
   assign event_dropped = take && (first_word ? word_count != 2'd0 : word_count == 2'd0);
 
+  always_comb
+    if (take && first_word)
+      word_count_next = 2'd1;
+    else if (take && word_count != 2'd0)
+      word_count_next = word_count + 2'd1;
+    else
+      word_count_next = word_count;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       word_count <= 2'd0;
-    else if (take)
-      if (first_word)
-        word_count <= 2'd1;
-      else if (word_count != 2'd0)
-        word_count <= word_count + 2'd1;
+    else
+      word_count <= word_count_next;
 
   // The collection registers and the parse copy are loaded from every word offered and not only
   // from words taken, which keeps the reorder and queue space out of their enables. A word that
-  // waits is offered again unchanged, so the last load is the one of the cycle it is taken.
+  // waits is offered again unchanged, so the last load is the one of the cycle it is taken. The
+  // parse copy is also loaded with no word offered, so that its wide enable comes from local flops
+  // only, and a start always loads it in its own cycle.
   logic offer_collect, offer_start;
 
   assign offer_collect = row_valid && (first_word || word_count == 2'd1 || word_count == 2'd2);
-  assign offer_start   = row_valid && !first_word && word_count == 2'd3 && (!parse_valid || group == 2'd3);
+  assign offer_start   = word_count == 2'd3 && (!parse_valid || group == 2'd3);
 
   always_ff @(posedge clk)
     if (offer_collect) begin
@@ -134,8 +141,18 @@ module row_parser
   logic [3:0]     parse_pending, parse_long;
   logic [4:0]     lookup_space;
 
-  // a row starts only with room for four lookups, which keeps a compare off the start path
-  assign start_ok = allocate_ready && lookup_space >= 5'd4 && (!parse_valid || group == 2'd3);
+  // word ready
+  // The ready is a flop, set a cycle ahead from the reorder room flag, the queue space and the
+  // parse stage. It is used at word 3 only, so the cycle before saw no start, and the room and the
+  // space can then only have grown and the parse stage only have moved on. A row starts only with
+  // room for four lookups, which keeps a compare off the start path.
+  assign start_ok = allocate_ready && lookup_space >= 5'd4 && (!parse_valid || group[1]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      row_ready <= 1'b0;
+    else
+      row_ready <= !hold && layout_ready && (word_count_next != 2'd3 || start_ok);
 
   assign allocate_valid   = start;
   assign allocate_pending = pending_next;
@@ -229,16 +246,29 @@ module row_parser
   string_pick_t  pick_s;
   logic [3:0]    rotate_s;
 
+  // offsets of each group
+  // they are kept in flops, because the string column's offset takes two muxes in turn. the
+  // schema and the layout change only while the parser waits for the layout, so a cycle of lag
+  // is never seen
+  logic [3:0][5:0] offset_a, offset_b, offset_s;
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < 4; g++) begin
+      offset_a[g] <= schema[2*g].offset;
+      offset_b[g] <= schema[2*g + 1].offset;
+      offset_s[g] <= schema[string_column[g]].offset;
+    end
+
   // group wraps to 0 after the last one and rests there, so start need not be looked at
   assign group_next = parse_valid ? group + 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
-    pick_a   <= integer_pick(schema[{group_next, 1'b0}].offset);
-    rotate_a <= schema[{group_next, 1'b0}].offset[2:0];
-    pick_b   <= integer_pick(schema[{group_next, 1'b1}].offset);
-    rotate_b <= schema[{group_next, 1'b1}].offset[2:0];
-    pick_s   <= string_pick(schema[string_column[group_next]].offset);
-    rotate_s <= schema[string_column[group_next]].offset[3:0];
+    pick_a   <= integer_pick(offset_a[group_next]);
+    rotate_a <= offset_a[group_next][2:0];
+    pick_b   <= integer_pick(offset_b[group_next]);
+    rotate_b <= offset_b[group_next][2:0];
+    pick_s   <= string_pick(offset_s[group_next]);
+    rotate_s <= offset_s[group_next][3:0];
   end
 
   typedef struct packed {

@@ -88,7 +88,8 @@ module skn_core
 
   logic        request_meta, request_sync;
   logic        hold_sync;
-  logic        config_wait;
+  logic        config_wait, config_held, rows_held;
+  logic        core_idle;
 
   always_ff @(posedge clk) begin
     request_meta <= config_request;
@@ -97,26 +98,45 @@ module skn_core
 
   skn_sync #(.WIDTH(1)) credit_hold_sync (.clk, .d(credit_hold), .q(hold_sync));
 
+  assign config_wait = request_sync && !config_ack;
+  assign rows_held   = config_wait && core_idle;
+
+  // The copy is a flop set from the idle flag, which is itself a cycle old. While a request
+  // waits and the core looks idle, the parser's ready is cleared in the next cycle. The copy
+  // needs the idle flag and that hold in the cycle before, so no word is taken from the cycle the
+  // flag was sampled up to the copy, and the layout rebuild then holds the parser until the new
+  // layout is ready. Rows admitted before the request still drain, because the hold lasts only
+  // while the core looks idle.
+  // three copies of the enable, for the schema, the limits and the layout
+  (* keep *) logic [2:0] config_copy = '0;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) begin
+      config_held <= 1'b0;
+      config_copy <= '0;
+    end else begin
+      config_held <= rows_held;
+      config_copy <= {3{rows_held && config_held && !config_copy[0]}};
+    end
+
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local)
       config_ack <= 1'b0;
-    else if (request_sync && !config_ack && core_empty)
+    else if (config_copy[0])
       config_ack <= 1'b1;
     else if (!request_sync)
       config_ack <= 1'b0;
 
-  logic config_copy;
-
-  assign config_copy = !rst_local && request_sync && !config_ack && core_empty;
+  always_ff @(posedge clk)
+    if (config_copy[0])
+      schema <= schema_staged;
 
   always_ff @(posedge clk)
-    if (config_copy) begin
-      schema        <= schema_staged;
+    if (config_copy[1]) begin
       admission_cap <= admission_cap_staged;
       link_rtt      <= link_rtt_staged;
     end
-
-  assign config_wait = request_sync && !config_ack;
 
   // no credits while a load runs
   // an aborted load leaves the store invalid, and rows are keyed with the flag set
@@ -150,7 +170,7 @@ module skn_core
 
   key_layout layout (
     .clk, .schema,
-    .load(config_copy),
+    .load(config_copy[2]),
     .ready(layout_ready),
     .column_active, .column_string, .column_fits, .value_width, .field_shift,
     .string_active, .string_column, .string_width, .string_shift, .string_fits,
@@ -162,14 +182,15 @@ module skn_core
   logic [15:0] epoch_row;
   logic        key_taken, key_counted;
   logic        keys_drained;
+  logic        hold_next;
 
-  assign key_taken = key_valid && key_ready;
+  assign key_taken = key_valid;
 
   admission #(.WINDOW_BASE(WINDOW_BASE)) admission_unit (
     .clk, .rst(rst_admission),
     .admission_cap, .link_rtt,
     .key_released(key_taken), .key_counted,
-    .hold(hold_sync || config_wait || loading || !keys_drained),
+    .hold_now(hold_sync || config_wait), .hold_next(hold_next),
     .epoch, .resume_row,
     .epoch_live, .epoch_change, .epoch_start, .epoch_row,
     .credit_total, .credit_epoch,
@@ -209,7 +230,7 @@ module skn_core
   row_parser parser (
     .clk, .rst(rst_parser), .now,
     .schema, .layout_ready, .column_active, .column_string, .column_fits, .value_width,
-    .field_shift, .string_active, .string_column,
+    .field_shift, .string_active, .string_column, .hold(rows_held),
     .row_valid(parser_valid), .row_ready(parser_ready), .row_data,
     .allocate_valid, .allocate_ready, .allocate_slot, .allocate_pending,
     .record_valid, .record_slot, .record_key, .record_range, .record_long, .record_pending,
@@ -263,6 +284,8 @@ module skn_core
   // last key of the old epoch must be seen there before the credit. The grant waits four cycles
   // after that key, because the fifo's write pointer crosses on a synchronizer of its own and
   // would otherwise race the credit total into the tx domain.
+  // The count also restarts at an epoch change with no key carried, because the old epoch's last
+  // key can be written in that cycle.
   logic [2:0] drained_count;
 
   assign keys_drained = carried_none && drained_count == 3'd4;
@@ -270,10 +293,25 @@ module skn_core
   always_ff @(posedge clk or posedge rst)
     if (rst)
       drained_count <= '0;
-    else if (!carried_none)
+    else if (!carried_none || epoch_change)
       drained_count <= '0;
     else if (drained_count != 3'd4)
       drained_count <= drained_count + 3'd1;
+
+  // the core's own holds as they will stand in the next cycle, a load, the old epoch's keys and
+  // two cycles after each copy, while the admission unit's limits and window take the new cap
+  // and window length
+  logic copy_settling;
+
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)
+      copy_settling <= 1'b0;
+    else
+      copy_settling <= config_copy[1];
+
+  assign hold_next = load_start || loading && !load_done && !load_abort
+                     || epoch_change || !carried_none || drained_count < 3'd3
+                     || config_copy[1] || copy_settling;
 
   // lookups
   logic        result_valid, result_ready;
@@ -316,6 +354,20 @@ module skn_core
     .empty(reorder_empty)
   );
 
+  // key fifo room
+  // The transmitter's ready is a pointer compare across the die, so it is registered here. It
+  // still holds a cycle later if no key was written in between, so a key is offered only then and
+  // is always taken. The packer gives a key every 2 cycles at most, so no rate is lost.
+  logic        key_room, packer_valid;
+
+  always_ff @(posedge clk or posedge rst_packer)
+    if (rst_packer)
+      key_room <= 1'b0;
+    else
+      key_room <= key_ready && !key_valid;
+
+  assign key_valid = packer_valid && key_room;
+
   // key packer
   logic        packer_idle;
   logic [15:0] key_arrival;
@@ -328,8 +380,8 @@ module skn_core
     .job_valid(release_valid),
     .job_ready(release_ready),
     .job(released),
-    .out_valid(key_valid),
-    .out_ready(key_ready),
+    .out_valid(packer_valid),
+    .out_ready(key_room),
     .out_data(key_data),
     .out_row(key_row),
     .out_arrival(key_arrival),
@@ -386,6 +438,13 @@ module skn_core
     else if (key_taken && latency > max_latency)
       max_latency <= latency;
 
-  assign core_empty = !row_valid && !parser_busy && reorder_empty && packer_idle;
+  // idle flag
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)
+      core_idle <= 1'b0;
+    else
+      core_idle <= !row_valid && !parser_busy && reorder_empty && packer_idle;
+
+  assign core_empty = core_idle;
 
 endmodule
