@@ -649,7 +649,11 @@ Arbitration has two levels, in consecutive cycles:
    registered requests in round-robin order. Its pointer moves past the port granted, and it
    resets to port 0. The grant drives the EBR's read port directly, so the EBR's own address
    register is the stage's register, and the grant is also registered beside the bank. A write to
-   the bank in the cycle of the bank stage takes the read slot.
+   the bank in the cycle of the bank stage takes the read slot. Each bit of the chosen port is one
+   function of the four registered requests and the 2-bit pointer, placed by hand as four LUT4s
+   (one for each pointer value), two PFUMX and an L6MUX21, and the row is a 4:1 mux of two LUT4s
+   and a PFUMX for each bit. The EBR address is therefore two LUT levels from the registers, and
+   what remains is the net from the bank logic to the bank's four EBR rows.
 
 In cycle R+2 each bus takes the registered grant of its port at the bank that the bus selects. A
 lane is granted when it won the port stage and its bus was granted. A bus pointer moves past the

@@ -32,9 +32,9 @@ module search_bank_port
   // The winner drives the EBR address directly, because the EBR's address register is the stage
   // register.
   logic [PORTS-1:0] winner;
-  logic [$clog2(PORTS)-1:0] chosen;
+  logic [1:0]       chosen;
 
-  search_arbiter #(.REQUESTERS(PORTS)) arbiter (
+  search_arbiter arbiter (
     .clk,
     .rst,
     .request (requested),
@@ -46,7 +46,14 @@ module search_bank_port
   // the row needs no grant, because the read enable alone holds a read back
   logic [8:0] read_row;
 
-  assign read_row    = request_row[chosen];
+  for (genvar i = 0; i < 9; i++) begin : rows
+    search_mux4 mux (
+      .data   ({request_row[3][i], request_row[2][i], request_row[1][i], request_row[0][i]}),
+      .select (chosen),
+      .out    (read_row[i])
+    );
+  end
+
   assign read_enable = |requested && !write_enable;
 
   always_ff @(posedge clk or posedge rst)

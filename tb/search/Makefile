@@ -31,6 +31,28 @@ store: $(BUILD)/store/Vsearch_store_tb
 	$(BUILD)/store/Vsearch_store_tb +verilator+seed+$(SEED) +cycles=$(STORE_CYCLES) | tee $(BUILD)/store.txt
 	grep -q "^PASS" $(BUILD)/store.txt
 
+# the store again with the hand-mapped cells of the arbiters and muxes, which the run above does
+# not build, and with the pointer halves of one arbiter swapped, which the run must catch
+CELL_MODELS  := $(addprefix $(ROOT)/sim/ecp5/,LUT4.sv PFUMX.sv L6MUX21.sv TRELLIS_FF.sv)
+STORE_CELLS  := $(BUILD)/store-cells
+ARBITER_SWAP := 's/PFUMX low  (.ALUT(by_start\[1\]), .BLUT(by_start\[0\])/PFUMX low  (.ALUT(by_start[0]), .BLUT(by_start[1])/'
+
+store-cells: $(RTL) search_store_tb.sv
+	rm -rf $(STORE_CELLS) && mkdir -p $(STORE_CELLS)/clean $(STORE_CELLS)/swap
+	cp $(RTL) $(STORE_CELLS)/clean/ && cp $(RTL) $(STORE_CELLS)/swap/
+	$(call apply,$(STORE_CELLS)/swap/search_arbiter.sv,ARBITER_SWAP)
+	for copy in clean swap; do \
+	  verilator $(FLAGS) +define+SYNTHESIS +define+NETLIST --top-module search_store_tb \
+	    --Mdir $(STORE_CELLS)/$$copy/obj -o V $(CELL_MODELS) $(STORE_CELLS)/$$copy/skn_pkg.sv \
+	    $(STORE_CELLS)/$$copy/search_pkg.sv $$(ls $(STORE_CELLS)/$$copy/*.sv | grep -v _pkg) \
+	    search_store_tb.sv > $(STORE_CELLS)/$$copy.build || exit 1; \
+	done
+	$(STORE_CELLS)/clean/obj/V +verilator+seed+$(SEED) +cycles=$(STORE_CYCLES) > $(STORE_CELLS)/clean.txt
+	grep -q "^PASS" $(STORE_CELLS)/clean.txt
+	! $(STORE_CELLS)/swap/obj/V +verilator+seed+$(SEED) +cycles=20000 > $(STORE_CELLS)/swap.txt 2>&1
+	grep -q "^FAIL at cycle [0-9]*: lane [0-9]* bank [0-9]* granted" $(STORE_CELLS)/swap.txt
+	echo "PASS store with hand-mapped cells, swapped arbiter caught"
+
 # search_core on its own images, or on the model's vectors with IMAGE and VECTORS set
 CASES := uniform full single_bank edge filled ragged
 
@@ -204,7 +226,7 @@ WRITE_SLOT    := "s/    .blocked (write_enable),/    .blocked (1'b0),/"
 WRITE_LATE    := "s/    .blocked (write_enable),/    .blocked (write_before),/"
 WRITE_LATE_2  := 's/  assign read_enable = |requested \&\& !write_enable;/  assign read_enable = |requested \&\& !write_before;/'
 WRITE_LATE_3  := '/^  logic \[PORTS-1:0\] requested;$$/a\  logic write_before;\n  always_ff @(posedge clk) write_before <= write_enable;'
-BANK_ONEHOT   := "s/ : REQUESTERS'(1) << chosen;/ : request;/"
+BANK_ONEHOT   := "s/ : 4'(1) << chosen;/ : request;/"
 BANK_FIXED    := "s/    else if (|grant)/    else if (1'b0)/"
 READ_ENABLE   := 's/  assign read_enable = |requested \&\& !write_enable;/  assign read_enable = |requested;/'
 IDLE_GRANT    := 's/      granted\[l\] = port_won\[1\]\[l\] \&\& /      granted[l] = /'
@@ -282,6 +304,6 @@ store-planted-reset_offer: $(STORE_PLANTED)/clean-$(SEED).txt
 
 store-planted: $(STORE_FAULTS:%=store-planted-%)
 
-test: table store $(CASES)
+test: table store store-cells $(CASES)
 
-.PHONY: table store test model planted store-planted $(PLANTED_FAULTS:%=planted-%) $(STORE_FAULTS:%=store-planted-%) $(CASES)
+.PHONY: table store store-cells test model planted store-planted $(PLANTED_FAULTS:%=planted-%) $(STORE_FAULTS:%=store-planted-%) $(CASES)
