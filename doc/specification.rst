@@ -644,7 +644,11 @@ Arbitration has two levels, in consecutive cycles:
    order is second, third, first). Every pointer resets to the port's first lane. The stage
    registers, for every bank, the ports that request it, the row of each port's winner in each
    group, and for every bus the bank that its winner addressed. A bank with an urgent read
-   registers port 0 as its only request.
+   registers port 0 as its only request. The stage is formed at each bank from the lanes'
+   request registers, so a request crosses one long net and then five LUT levels in the
+   synthesized netlist: the lane's group decode, the loss to a lane of its port that comes
+   first, the bank decode, and the OR over the port's lanes with the urgent read. The lane order
+   of a bus depends on its pointer and the urgent flag, both registers.
 #. Bank stage. Each bank's arbiter, placed beside its bank, grants one of the four ports from the
    registered requests in round-robin order. Its pointer moves past the port granted, and it
    resets to port 0. The grant drives the EBR's read port directly, so the EBR's own address

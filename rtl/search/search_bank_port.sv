@@ -17,16 +17,16 @@ module search_bank_port
   output logic [136:0] read_word
 );
 
-  // Port stage result, registered beside the bank. An urgent read of port 0 is registered as the
-  // only request, which grants it ahead of the round robin and keeps the flag out of the bank
-  // stage.
+  // Port stage result, registered beside the bank. An urgent read, which always wins port 0, is
+  // registered as the only request, which grants it ahead of the round robin and keeps the flag
+  // out of the bank stage.
   logic [PORTS-1:0] requested;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       requested <= '0;
     else
-      requested <= urgent && request[0] ? PORTS'(1) : request;
+      requested <= urgent ? PORTS'(1) : request;
 
   // A write takes the read slot of its own cycle, so a read never meets a write to the same word.
   // The winner drives the EBR address directly, because the EBR's address register is the stage

@@ -26,65 +26,107 @@ module search_store
   // lane busy in another group keep moving it past the lane that waits.
   // A forced scrub read, always from lane 0, comes first at both levels, because a read that is
   // offered only in some cycles can lose to the round robins for ever.
-  logic [LANES-1:0] port_win;
   logic [$clog2(SHARE+1)-1:0] first [GROUPS][PORTS];
 
   function automatic int rank(input int lane, input int start);
     return (lane - start + SHARE) % SHARE;
   endfunction
 
-  always_comb
-    for (int p = 0; p < PORTS; p++)
-      for (int k = 0; k < SHARE; k++) begin
-        port_win[p*SHARE + k] = request_valid[p*SHARE + k];
-        for (int j = 0; j < SHARE; j++)
-          if (j != k && request_valid[p*SHARE + j] && request_valid[p*SHARE + k]
-              && request_bank[p*SHARE + j][4:3] == request_bank[p*SHARE + k][4:3]
-              && (p == 0 && j == 0 && request_urgent
-                  || !(p == 0 && k == 0 && request_urgent)
-                     && rank(j, int'(first[request_bank[p*SHARE + k][4:3]][p]))
-                        < rank(k, int'(first[request_bank[p*SHARE + k][4:3]][p]))))
-            port_win[p*SHARE + k] = 1'b0;
-      end
+  // The stage runs from the lanes' request registers straight to each bank and bus, so that a
+  // request crosses one long net and then five levels of LUTs to a bank. The lane order of each
+  // bus depends on registers alone. The kept nets hold that structure, because abc9 otherwise
+  // shares the group decode across banks in chains of seven levels.
+  (* keep *)
+  logic [GROUPS-1:0] in_group [LANES];
+  (* keep *)
+  logic              ahead [GROUPS][PORTS][SHARE][SHARE];
+  (* keep *)
+  logic [SHARE-1:0]  beaten [GROUPS][PORTS];
 
-  // the requests of each port's winners, one per group at most, and the row of each; the rows
-  // are registered beside their group for the bank stage, the requests beside each bank
-  logic [BANKS-1:0] port_request [PORTS];
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      for (int g = 0; g < GROUPS; g++)
+        in_group[l][g] = request_valid[l] && request_bank[l][4:3] == 2'(g);
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++)
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < SHARE; k++)
+          for (int j = 0; j < SHARE; j++)
+            ahead[g][p][j][k] = p == 0 && j == 0 && request_urgent
+                                || !(p == 0 && k == 0 && request_urgent)
+                                   && rank(j, int'(first[g][p])) < rank(k, int'(first[g][p]));
+
+  // a lane loses its bus to a lane of its port that addresses the same group and comes first
+  always_comb
+    for (int g = 0; g < GROUPS; g++)
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < SHARE; k++) begin
+          beaten[g][p][k] = 1'b0;
+          for (int j = 0; j < SHARE; j++)
+            if (j != k && in_group[p*SHARE + j][g] && ahead[g][p][j][k])
+              beaten[g][p][k] = 1'b1;
+        end
+
+  // winners, one per bus at most
+  logic [SHARE-1:0] bus_win [GROUPS][PORTS];
+  logic [LANES-1:0] port_win;
+
+  always_comb begin
+    port_win = '0;
+    for (int g = 0; g < GROUPS; g++)
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < SHARE; k++) begin
+          bus_win[g][p][k] = in_group[p*SHARE + k][g] && !beaten[g][p][k];
+          port_win[p*SHARE + k] |= bus_win[g][p][k];
+        end
+  end
+
+  // the requests of each bank, registered beside it, and the row and bank of each bus's winner,
+  // registered beside the group; the winner of a bus is one-hot, so its fields are an AND-OR
+  (* keep *)
+  logic [LANES-1:0] bank_hit [BANKS];
+  (* keep *)
+  logic [PORTS-1:0] bank_pair [BANKS];
+  logic [PORTS-1:0] bank_request [BANKS];
+  logic             bank_urgent [BANKS];
   logic [8:0]       port_row_next [GROUPS][PORTS];
   logic [8:0]       port_row [GROUPS][PORTS];
+  logic [2:0]       bus_choice [GROUPS][PORTS];
 
   always_comb
-    for (int p = 0; p < PORTS; p++) begin
-      port_request[p] = '0;
-      for (int k = 0; k < SHARE; k++)
-        if (port_win[p*SHARE + k])
-          port_request[p] |= BANKS'(1) << request_bank[p*SHARE + k];
-      for (int g = 0; g < GROUPS; g++) begin
-        port_row_next[g][p] = '0;
-        for (int k = 0; k < SHARE; k++)
-          if (port_win[p*SHARE + k] && request_bank[p*SHARE + k][4:3] == 2'(g))
-            port_row_next[g][p] = request_row[p*SHARE + k];
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES; l++)
+        bank_hit[b][l] = in_group[l][b / GROUP_BANKS] && request_bank[l][2:0] == 3'(b);
+      for (int p = 0; p < PORTS; p++) begin
+        bank_pair[b][p] = 1'b0;
+        for (int k = 0; k < 2; k++)
+          if (bank_hit[b][p*SHARE + k] && !beaten[b / GROUP_BANKS][p][k])
+            bank_pair[b][p] = 1'b1;
+        bank_request[b][p] = bank_pair[b][p]
+                             || bank_hit[b][p*SHARE + 2] && !beaten[b / GROUP_BANKS][p][2];
       end
+      bank_urgent[b] = request_urgent && request_valid[0] && request_bank[0] == 5'(b);
     end
-
-  always_ff @(posedge clk)
-    port_row <= port_row_next;
-
-  // the bus of each group and port carries the bank that the port's winner in that group
-  // addressed; the choice is made in the port stage and used two cycles later, with the bank's word
-  // the select of a bus is held in one register for the muxes of the bits of each EBR
-  logic [2:0] bus_choice [GROUPS][PORTS];
-  logic [2:0] bus_select_next [GROUPS][PORTS];
-  logic [2:0] bus_select [GROUPS][PORTS][BUS_SELECT_COPIES];
 
   always_comb
     for (int g = 0; g < GROUPS; g++)
       for (int p = 0; p < PORTS; p++) begin
-        bus_choice[g][p] = '0;
-        for (int k = 0; k < SHARE; k++)
-          if (port_win[p*SHARE + k] && request_bank[p*SHARE + k][4:3] == 2'(g))
-            bus_choice[g][p] = request_bank[p*SHARE + k][2:0];
+        port_row_next[g][p] = '0;
+        bus_choice[g][p]    = '0;
+        for (int k = 0; k < SHARE; k++) begin
+          port_row_next[g][p] |= {9{bus_win[g][p][k]}} & request_row[p*SHARE + k];
+          bus_choice[g][p]    |= {3{bus_win[g][p][k]}} & request_bank[p*SHARE + k][2:0];
+        end
       end
+
+  always_ff @(posedge clk)
+    port_row <= port_row_next;
+
+  // the bus carries the bank that its winner addressed two cycles later, with the bank's word;
+  // the select of a bus is held in one register for the muxes of the bits of each EBR
+  logic [2:0] bus_select_next [GROUPS][PORTS];
+  logic [2:0] bus_select [GROUPS][PORTS][BUS_SELECT_COPIES];
 
   always_ff @(posedge clk)
     bus_select_next <= bus_choice;
@@ -121,18 +163,12 @@ module search_store
   logic [PORTS-1:0] bank_grant [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : banks
-    logic [PORTS-1:0] bank_request;
-
-    for (genvar p = 0; p < PORTS; p++) begin : ports
-      assign bank_request[p] = port_request[p][b];
-    end
-
     search_bank_port port (
       .clk,
       .rst,
-      .request      (bank_request),
+      .request      (bank_request[b]),
       .request_row  (port_row[b / GROUP_BANKS]),
-      .urgent       (request_urgent && request_bank[0] == 5'(b)),
+      .urgent       (bank_urgent[b]),
       .grant        (bank_grant[b]),
       .write_enable (write_enable[b]),
       .write_row    (write_row[b / GROUP_BANKS]),

@@ -93,8 +93,8 @@ INJECT_LOAD    := 's/quiet == 0 && store_valid && !loading/quiet == 0/'
 INJECT_LOAD_2  := 's/else if (load_start || loading || !store_valid)/else if (!store_valid \&\& !loading)/'
 INJECT_LOAD_MESSAGE := 'injection against a load: [0-9]* corrected events'
 INJECT_REFRESH := "s/quiet <= 3'd5;/quiet <= 3'd0;/"
-BUS_SHARE      := 's/^\( *\)port_win\[p\*SHARE + k\] = 1.b0;/\1port_win[p*SHARE + k] = port_win[p*SHARE + k];/'
-SCRUB_URGENT   := 's/      .urgent       (request_urgent \&\& request_bank\[0\] == 5.(b)),/      .urgent       (1 == 0),/'
+BUS_SHARE      := 's/^\( *\)beaten\[g\]\[p\]\[k\] = 1.b1;/\1beaten[g][p][k] = beaten[g][p][k];/'
+SCRUB_URGENT   := 's/      .urgent       (bank_urgent\[b\]),/      .urgent       (1 == 0),/'
 LEFT_STEP      := "s/next_greater.exponent, target_greater.probe};/ordering_search.exponent, target_greater.probe};/"
 RIGHT_STEP     := '/function automatic step_t step_right/,/endfunction/ s/{1.b1, ~probe}/{1'"'"'b1, probe}/'
 VALUE_WRITE    := 's/      free_set\[c\] *= state\[c\] == FREE;/      free_set[c] = state[c] == FREE || state[c] == FLIGHT;/'
@@ -103,7 +103,7 @@ TABLE_EQUAL    := 's/end else if (&piece_equal) begin/end else if (1'"'"'b0) beg
 FORCED_RETURN  := 's/^        if (choice_set\[c\] && !finished_set\[c\] && !scrub_take) begin$$/        if (choice_set[c] \&\& scrub_take) ready_set[c] <= 1'"'"'b1; else if (choice_set[c] \&\& !finished_set[c]) begin/'
 FORCED_RETURN_MESSAGE := 'tag [0-9]* got found\|result for tag [0-9]* that is not outstanding'
 RESET_ISSUE    := "s/^      issue.valid <= 1'b0;$$/      issue.valid <= issue.valid;/"
-RESET_PORT     := "s/^      requested <= '0;$$/      requested <= urgent \&\& request[0] ? PORTS'(1) : request;/"
+RESET_PORT     := "s/^      requested <= '0;$$/      requested <= urgent ? PORTS'(1) : request;/"
 RESET_WINDOW_MESSAGE := 'bank read in cycle [0-9]* after a core reset'
 
 # Every script of a fault must change its file, so that a fault whose line was renamed or moved
@@ -212,15 +212,15 @@ planted: $(PLANTED_FAULTS:%=planted-%)
 STORE_PLANTED  := $(BUILD)/store-planted
 PLANTED_CYCLES := 20000
 
-PORT_GROUP    := "s/            port_win\[p\*SHARE + k\] = 1'b0;/            port_win[p*SHARE + k] = port_win[p*SHARE + k];/"
-PORT_POINTER  := 's/first\[request_bank\[p\*SHARE + k\]\[4:3\]\]\[p\]/first[0][p]/g'
+PORT_GROUP    := "s/              beaten\[g\]\[p\]\[k\] = 1'b1;/              beaten[g][p][k] = beaten[g][p][k];/"
+PORT_POINTER  := "s/int'(first\[g\]\[p\])/int'(first[0][p])/g"
 POINTER_WIN   := 's/^          if (granted\[p\*SHARE + k\])$$/          if (port_won[1][p*SHARE + k])/'
 POINTER_LATE  := 's/^          if (granted\[p\*SHARE + k\])$$/          if (granted_late[p*SHARE + k])/'
 POINTER_LATE_2 := 's/first\[granted_bank\[1\]\[p\*SHARE + k\]\[4:3\]\]\[p\] <=/first[bank_late[p*SHARE + k][4:3]][p] <=/'
 POINTER_LATE_3 := '/^  logic \[LANES-1:0\] port_won \[2\];$$/a\  logic [LANES-1:0] granted_late;\n  logic [4:0] bank_late [LANES];\n  always_ff @(posedge clk) begin\n    granted_late <= granted;\n    bank_late <= granted_bank[1];\n  end'
 POINTER_STAY  := "s/'((k + 1) % SHARE);/'(k);/"
-URGENT_PORT   := "s/(p == 0 \&\& j == 0 \&\& request_urgent$$/(1'b0/"
-URGENT_BANK   := "s/      .urgent       (request_urgent \&\& request_bank\[0\] == 5'(b)),/      .urgent       (1'b0),/"
+URGENT_PORT   := "s/ = p == 0 \&\& j == 0 \&\& request_urgent$$/ = 1'b0/"
+URGENT_BANK   := "s/      .urgent       (bank_urgent\[b\]),/      .urgent       (1'b0),/"
 BUS_TIMING    := 's/        \.d   (bus_select_next\[g\]\[p\]),/        .d   (bus_choice[g][p]),/'
 WRITE_SLOT    := "s/    .blocked (write_enable),/    .blocked (1'b0),/"
 WRITE_LATE    := "s/    .blocked (write_enable),/    .blocked (write_before),/"
