@@ -555,7 +555,10 @@ levels 3 and 4 in 8 EBRs. Each level has its own read port, SECDED decoder and 1
 so the table accepts one lookup per cycle. A level in LUT RAM takes three pipeline stages: the
 asynchronous read and the syndrome, the correction, and the compare with the next index. A level in
 EBR takes two more, the EBR's output register and one after it, because the EBR output is slow. The
-table takes 19 stages, against the 15 that the plan counted.
+table takes 19 stages, against the 15 that the plan counted. The correction stage also compares the
+corrected word with the value, in four 32-bit order compares and eight 16-bit equalities, and the
+last stage combines these in two halves before it selects each field of the lookup, so that a
+field is five LUT levels from the compare registers in the synthesized table.
 
 A level corrects single-bit errors and flags double-bit errors exactly like a bank read. A copy
 whose bank word the scrubber read as uncorrectable is marked and reads as uncorrectable until the

@@ -239,35 +239,47 @@ module search_table_level
     end
   end
 
-  // decide
+  // Decide, with the pieces' order and equality combined in halves so that a field is five LUT
+  // levels from the compare registers. The kept nets hold that structure, because abc9 otherwise
+  // folds the halves into six levels.
+  (* keep *)
+  logic         upper_greater;
+  (* keep *)
+  logic         upper_equal;
+  (* keep *)
+  logic         lower_greater;
+  (* keep *)
+  logic         lower_equal;
   logic         greater;
-  logic         higher_equal;
+  (* keep *)
+  logic         found;
+  (* keep *)
+  logic         advance;
+  (* keep *)
+  logic         shift;
   table_stage_t decided;
 
   always_comb begin
-    greater      = 1'b0;
-    higher_equal = 1'b1;
-    for (int c = 3; c >= 0; c--) begin
-      if (higher_equal && piece_greater[c])
-        greater = 1'b1;
-      higher_equal &= &piece_equal[2*c +: 2];
-    end
+    upper_greater = piece_greater[3] || &piece_equal[7:6] && piece_greater[2];
+    upper_equal   = &piece_equal[7:4];
+    lower_greater = piece_greater[1] || &piece_equal[3:2] && piece_greater[0];
+    lower_equal   = &piece_equal[3:0];
+    greater       = upper_greater || upper_equal && lower_greater;
+    found         = comparing && upper_equal && lower_equal;
+    advance       = comparing && greater;
+    shift         = comparing ? !(upper_equal && lower_equal) : passing;
   end
 
   always_comb begin
     decided = fix_stage.lookup;
-    if (!comparing) begin
-      if (passing)
-        decided.path = {fix_stage.lookup.path[2:0], 1'b0};
-    end else if (&piece_equal) begin
+    if (shift)
+      decided.path = {fix_stage.lookup.path[2:0], advance};
+    if (found) begin
       decided.done     = 1'b1;
       decided.found    = 1'b1;
       decided.position = fix_stage.probe;
-    end else if (greater) begin
+    end else if (advance)
       decided.position = probe_above;
-      decided.path     = {fix_stage.lookup.path[2:0], 1'b1};
-    end else
-      decided.path = {fix_stage.lookup.path[2:0], 1'b0};
     if (ending)
       decided.done = 1'b1;
     if (failing)
