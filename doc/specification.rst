@@ -575,7 +575,10 @@ levels 3 and 4 in 8 EBRs. Each level has its own read port, SECDED decoder and 1
 so the table accepts one lookup per cycle. A level in LUT RAM takes three pipeline stages: the
 asynchronous read and the syndrome, the correction, and the compare with the next index. A level in
 EBR takes two more, the EBR's output register and one after it, because the EBR output is slow. The
-table takes 19 stages, against the 15 that the plan counted.
+table takes 19 stages, against the 15 that the plan counted. The correction stage also compares the
+corrected word with the value, in four 32-bit order compares and eight 16-bit equalities, and the
+last stage combines these in two halves before it selects each field of the lookup, so that a
+field is five LUT levels from the compare registers in the synthesized table.
 
 A level corrects single-bit errors and flags double-bit errors exactly like a bank read. A copy
 whose bank word the scrubber read as uncorrectable is marked and reads as uncorrectable until the
@@ -664,12 +667,20 @@ Arbitration has two levels, in consecutive cycles:
    order is second, third, first). Every pointer resets to the port's first lane. The stage
    registers, for every bank, the ports that request it, the row of each port's winner in each
    group, and for every bus the bank that its winner addressed. A bank with an urgent read
-   registers port 0 as its only request.
+   registers port 0 as its only request. The stage is formed at each bank from the lanes'
+   request registers, so a request crosses one long net and then five LUT levels in the
+   synthesized netlist: the lane's group decode, the loss to a lane of its port that comes
+   first, the bank decode, and the OR over the port's lanes with the urgent read. The lane order
+   of a bus depends on its pointer and the urgent flag, both registers.
 #. Bank stage. Each bank's arbiter, placed beside its bank, grants one of the four ports from the
    registered requests in round-robin order. Its pointer moves past the port granted, and it
    resets to port 0. The grant drives the EBR's read port directly, so the EBR's own address
    register is the stage's register, and the grant is also registered beside the bank. A write to
-   the bank in the cycle of the bank stage takes the read slot.
+   the bank in the cycle of the bank stage takes the read slot. Each bit of the chosen port is one
+   function of the four registered requests and the 2-bit pointer, placed by hand as four LUT4s
+   (one for each pointer value), two PFUMX and an L6MUX21, and the row is a 4:1 mux of two LUT4s
+   and a PFUMX for each bit. The EBR address is therefore two LUT levels from the registers, and
+   what remains is the net from the bank logic to the bank's four EBR rows.
 
 In cycle R+2 each bus takes the registered grant of its port at the bank that the bus selects. A
 lane is granted when it won the port stage and its bus was granted. A bus pointer moves past the

@@ -31,6 +31,28 @@ store: $(BUILD)/store/Vsearch_store_tb
 	$(BUILD)/store/Vsearch_store_tb +verilator+seed+$(SEED) +cycles=$(STORE_CYCLES) | tee $(BUILD)/store.txt
 	grep -q "^PASS" $(BUILD)/store.txt
 
+# the store again with the hand-mapped cells of the arbiters and muxes, which the run above does
+# not build, and with the pointer halves of one arbiter swapped, which the run must catch
+CELL_MODELS  := $(addprefix $(ROOT)/sim/ecp5/,LUT4.sv PFUMX.sv L6MUX21.sv TRELLIS_FF.sv)
+STORE_CELLS  := $(BUILD)/store-cells
+ARBITER_SWAP := 's/PFUMX low  (.ALUT(by_start\[1\]), .BLUT(by_start\[0\])/PFUMX low  (.ALUT(by_start[0]), .BLUT(by_start[1])/'
+
+store-cells: $(RTL) search_store_tb.sv
+	rm -rf $(STORE_CELLS) && mkdir -p $(STORE_CELLS)/clean $(STORE_CELLS)/swap
+	cp $(RTL) $(STORE_CELLS)/clean/ && cp $(RTL) $(STORE_CELLS)/swap/
+	$(call apply,$(STORE_CELLS)/swap/search_arbiter.sv,ARBITER_SWAP)
+	for copy in clean swap; do \
+	  verilator $(FLAGS) +define+SYNTHESIS +define+NETLIST --top-module search_store_tb \
+	    --Mdir $(STORE_CELLS)/$$copy/obj -o V $(CELL_MODELS) $(STORE_CELLS)/$$copy/skn_pkg.sv \
+	    $(STORE_CELLS)/$$copy/search_pkg.sv $$(ls $(STORE_CELLS)/$$copy/*.sv | grep -v _pkg) \
+	    search_store_tb.sv > $(STORE_CELLS)/$$copy.build || exit 1; \
+	done
+	$(STORE_CELLS)/clean/obj/V +verilator+seed+$(SEED) +cycles=$(STORE_CYCLES) > $(STORE_CELLS)/clean.txt
+	grep -q "^PASS" $(STORE_CELLS)/clean.txt
+	! $(STORE_CELLS)/swap/obj/V +verilator+seed+$(SEED) +cycles=20000 > $(STORE_CELLS)/swap.txt 2>&1
+	grep -q "^FAIL at cycle [0-9]*: lane [0-9]* bank [0-9]* granted" $(STORE_CELLS)/swap.txt
+	echo "PASS store with hand-mapped cells, swapped arbiter caught"
+
 # search_core on its own images, or on the model's vectors with IMAGE and VECTORS set
 CASES := uniform full single_bank edge filled ragged
 
@@ -71,17 +93,17 @@ INJECT_LOAD    := 's/quiet == 0 && store_valid && !loading/quiet == 0/'
 INJECT_LOAD_2  := 's/else if (load_start || loading || !store_valid)/else if (!store_valid \&\& !loading)/'
 INJECT_LOAD_MESSAGE := 'injection against a load: [0-9]* corrected events'
 INJECT_REFRESH := "s/quiet <= 3'd5;/quiet <= 3'd0;/"
-BUS_SHARE      := 's/^\( *\)port_win\[p\*SHARE + k\] = 1.b0;/\1port_win[p*SHARE + k] = port_win[p*SHARE + k];/'
-SCRUB_URGENT   := 's/      .urgent       (request_urgent \&\& request_bank\[0\] == 5.(b)),/      .urgent       (1 == 0),/'
+BUS_SHARE      := 's/^\( *\)beaten\[g\]\[p\]\[k\] = 1.b1;/\1beaten[g][p][k] = beaten[g][p][k];/'
+SCRUB_URGENT   := 's/      .urgent       (bank_urgent\[b\]),/      .urgent       (1 == 0),/'
 LEFT_STEP      := "s/next_greater.exponent, target_greater.probe};/ordering_search.exponent, target_greater.probe};/"
 RIGHT_STEP     := '/function automatic step_t step_right/,/endfunction/ s/{1.b1, ~probe}/{1'"'"'b1, probe}/'
 VALUE_WRITE    := 's/      free_set\[c\] *= state\[c\] == FREE;/      free_set[c] = state[c] == FREE || state[c] == FLIGHT;/'
 LANE_FIX       := 's/fixed        <= fixed_next;/fixed <= {checking_word[127:0], 2'"'"'b0};/'
-TABLE_EQUAL    := 's/end else if (&piece_equal) begin/end else if (1'"'"'b0) begin/'
+TABLE_EQUAL    := "s/    found         = comparing \&\& upper_equal \&\& lower_equal;/    found         = 1'b0;/"
 FORCED_RETURN  := 's/^        if (choice_set\[c\] && !finished_set\[c\] && !scrub_take) begin$$/        if (choice_set[c] \&\& scrub_take) ready_set[c] <= 1'"'"'b1; else if (choice_set[c] \&\& !finished_set[c]) begin/'
 FORCED_RETURN_MESSAGE := 'tag [0-9]* got found\|result for tag [0-9]* that is not outstanding'
 RESET_ISSUE    := "s/^      issue.valid <= 1'b0;$$/      issue.valid <= issue.valid;/"
-RESET_PORT     := "s/^      requested <= '0;$$/      requested <= urgent \&\& request[0] ? PORTS'(1) : request;/"
+RESET_PORT     := "s/^      requested <= '0;$$/      requested <= urgent ? PORTS'(1) : request;/"
 RESET_WINDOW_MESSAGE := 'bank read in cycle [0-9]* after a core reset'
 
 # Every script of a fault must change its file, so that a fault whose line was renamed or moved
@@ -190,21 +212,21 @@ planted: $(PLANTED_FAULTS:%=planted-%)
 STORE_PLANTED  := $(BUILD)/store-planted
 PLANTED_CYCLES := 20000
 
-PORT_GROUP    := "s/            port_win\[p\*SHARE + k\] = 1'b0;/            port_win[p*SHARE + k] = port_win[p*SHARE + k];/"
-PORT_POINTER  := 's/first\[request_bank\[p\*SHARE + k\]\[4:3\]\]\[p\]/first[0][p]/g'
+PORT_GROUP    := "s/              beaten\[g\]\[p\]\[k\] = 1'b1;/              beaten[g][p][k] = beaten[g][p][k];/"
+PORT_POINTER  := "s/int'(first\[g\]\[p\])/int'(first[0][p])/g"
 POINTER_WIN   := 's/^          if (granted\[p\*SHARE + k\])$$/          if (port_won[1][p*SHARE + k])/'
 POINTER_LATE  := 's/^          if (granted\[p\*SHARE + k\])$$/          if (granted_late[p*SHARE + k])/'
 POINTER_LATE_2 := 's/first\[granted_bank\[1\]\[p\*SHARE + k\]\[4:3\]\]\[p\] <=/first[bank_late[p*SHARE + k][4:3]][p] <=/'
 POINTER_LATE_3 := '/^  logic \[LANES-1:0\] port_won \[2\];$$/a\  logic [LANES-1:0] granted_late;\n  logic [4:0] bank_late [LANES];\n  always_ff @(posedge clk) begin\n    granted_late <= granted;\n    bank_late <= granted_bank[1];\n  end'
 POINTER_STAY  := "s/'((k + 1) % SHARE);/'(k);/"
-URGENT_PORT   := "s/(p == 0 \&\& j == 0 \&\& request_urgent$$/(1'b0/"
-URGENT_BANK   := "s/      .urgent       (request_urgent \&\& request_bank\[0\] == 5'(b)),/      .urgent       (1'b0),/"
+URGENT_PORT   := "s/ = p == 0 \&\& j == 0 \&\& request_urgent$$/ = 1'b0/"
+URGENT_BANK   := "s/      .urgent       (bank_urgent\[b\]),/      .urgent       (1'b0),/"
 BUS_TIMING    := 's/        \.d   (bus_select_next\[g\]\[p\]),/        .d   (bus_choice[g][p]),/'
 WRITE_SLOT    := "s/    .blocked (write_enable),/    .blocked (1'b0),/"
 WRITE_LATE    := "s/    .blocked (write_enable),/    .blocked (write_before),/"
 WRITE_LATE_2  := 's/  assign read_enable = |requested \&\& !write_enable;/  assign read_enable = |requested \&\& !write_before;/'
 WRITE_LATE_3  := '/^  logic \[PORTS-1:0\] requested;$$/a\  logic write_before;\n  always_ff @(posedge clk) write_before <= write_enable;'
-BANK_ONEHOT   := "s/ : REQUESTERS'(1) << chosen;/ : request;/"
+BANK_ONEHOT   := "s/ : 4'(1) << chosen;/ : request;/"
 BANK_FIXED    := "s/    else if (|grant)/    else if (1'b0)/"
 READ_ENABLE   := 's/  assign read_enable = |requested \&\& !write_enable;/  assign read_enable = |requested;/'
 IDLE_GRANT    := 's/      granted\[l\] = port_won\[1\]\[l\] \&\& /      granted[l] = /'
@@ -282,6 +304,6 @@ store-planted-reset_offer: $(STORE_PLANTED)/clean-$(SEED).txt
 
 store-planted: $(STORE_FAULTS:%=store-planted-%)
 
-test: table store $(CASES)
+test: table store store-cells $(CASES)
 
-.PHONY: table store test model planted store-planted $(PLANTED_FAULTS:%=planted-%) $(STORE_FAULTS:%=store-planted-%) $(CASES)
+.PHONY: table store store-cells test model planted store-planted $(PLANTED_FAULTS:%=planted-%) $(STORE_FAULTS:%=store-planted-%) $(CASES)
