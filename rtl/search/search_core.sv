@@ -32,6 +32,72 @@ module search_core
 
   localparam int FIFO_DEPTH = 32;
 
+  // Loader and injection inputs are registered on entry, all by the same stage, so that the write
+  // unit and the scrubber see load_start, the writes, load_done and inject_go in their order at
+  // the port. A write waits in its register only while an internal write holds the write unit,
+  // which never happens inside a load, so load_done cannot pass a write.
+  logic         start_copies [2];
+  logic         entry_start;
+  logic         entry_scrub_start;
+  logic         entry_mapping;
+  logic         entry_done;
+  logic         entry_write_valid;
+  logic         entry_write_ready;
+  logic [13:0]  entry_write_address;
+  logic [127:0] entry_write_data;
+  logic [15:0]  entry_interval;
+  logic         entry_inject_go;
+  logic         entry_inject_table;
+  logic [13:0]  entry_inject_address;
+  logic [7:0]   entry_inject_bit0;
+  logic [7:0]   entry_inject_bit1;
+  logic         entry_inject_two;
+
+  search_copies #(.WIDTH(1), .COPIES(2)) start_register (
+    .clk,
+    .d   (load_start),
+    .q   (start_copies)
+  );
+
+  assign entry_start       = start_copies[0];
+  assign entry_scrub_start = start_copies[1];
+  assign write_ready       = !rst && (!entry_write_valid || entry_write_ready);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      entry_done        <= 1'b0;
+      entry_write_valid <= 1'b0;
+      entry_inject_go   <= 1'b0;
+    end else begin
+      entry_done      <= load_done;
+      entry_inject_go <= inject_go;
+      if (write_ready)
+        entry_write_valid <= write_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    if (load_start)
+      entry_mapping <= load_mapping;
+    if (write_ready) begin
+      entry_write_address <= write_address;
+      entry_write_data    <= write_data;
+    end
+    entry_interval <= scrub_interval;
+    if (inject_go) begin
+      entry_inject_table   <= inject_table;
+      entry_inject_address <= inject_address;
+      entry_inject_bit0    <= inject_bit0;
+      entry_inject_bit1    <= inject_bit1;
+      entry_inject_two     <= inject_two;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && entry_write_valid && !entry_write_ready)
+      $error("load write held behind an internal write");
+`endif
+
   // write port, descriptor and store state
   logic         internal_valid;
   logic         internal_ready;
@@ -54,13 +120,13 @@ module search_core
   search_write write (
     .clk,
     .rst,
-    .load_start,
-    .load_mapping,
-    .load_done,
-    .write_valid,
-    .write_ready,
-    .write_address,
-    .write_data,
+    .load_start    (entry_start),
+    .load_mapping  (entry_mapping),
+    .load_done     (entry_done),
+    .write_valid   (entry_write_valid),
+    .write_ready   (entry_write_ready),
+    .write_address (entry_write_address),
+    .write_data    (entry_write_data),
     .internal_valid,
     .internal_ready,
     .internal_op,
@@ -102,17 +168,17 @@ module search_core
   search_scrub scrub (
     .clk,
     .rst,
-    .scrub_interval,
+    .scrub_interval   (entry_interval),
     .store_valid,
     .loading,
-    .load_start,
+    .load_start       (entry_scrub_start),
     .descriptor,
-    .inject_go,
-    .inject_table,
-    .inject_address,
-    .inject_bit0,
-    .inject_bit1,
-    .inject_two,
+    .inject_go        (entry_inject_go),
+    .inject_table     (entry_inject_table),
+    .inject_address   (entry_inject_address),
+    .inject_bit0      (entry_inject_bit0),
+    .inject_bit1      (entry_inject_bit1),
+    .inject_two       (entry_inject_two),
     .read_valid       (scrub_valid),
     .read_force       (scrub_force),
     .read_raw         (scrub_raw),

@@ -143,8 +143,10 @@ planted-reset_ready:
 planted-last_write:
 	$(call plant,last_write,search_write.sv,LAST_WRITE,full,'expected 1 16382')
 
+# the injection's write also holds a load write in the entry register, which an assertion of the
+# RTL stops first, so the run goes on past it to reach the event check
 planted-inject_load:
-	$(call plant,inject_load,search_scrub.sv,INJECT_LOAD INJECT_LOAD_2,single_bank,$(INJECT_LOAD_MESSAGE))
+	$(call plant,inject_load,search_scrub.sv,INJECT_LOAD INJECT_LOAD_2,single_bank,$(INJECT_LOAD_MESSAGE),+verilator+error+limit+1000000)
 
 planted-inject_refresh:
 	$(call plant,inject_refresh,search_scrub.sv,INJECT_REFRESH,uniform,'uncorrectable 1. expected')

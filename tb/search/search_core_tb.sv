@@ -795,14 +795,15 @@ module search_core_tb;
         fail("after scrub: no result flagged by the marked copy");
 
       // a root copy refreshed by the scrubber, injected in the cycle of that write: the
-      // injection must read the refreshed copy, leaving one flipped bit, not two
+      // injection must read the refreshed copy, leaving one flipped bit, not two; the request
+      // passes the core's entry register, so it is offered in the cycle before the write
       clear_events();
       target = address_at(0, 0);
       inject(1, target, 5, 0, 0);
       scrub_interval <= 16'd1;
       do @(negedge clk);
-      while (!(dut.scrub.internal_valid && !dut.scrub.injecting
-               && int'(dut.scrub.internal_address) == target));
+      while (!(dut.scrub.state.name() == "WAIT_READ" && dut.scrub.result_valid
+               && !dut.scrub.injecting && int'(dut.scrub.internal_address) == target));
       inject_go      = 1'b1;
       inject_table   = 1'b1;
       inject_address = 14'(target);
