@@ -203,6 +203,7 @@ module search_core
 
   // admission: every lookup in the table holds a lane credit and a result fifo place
   logic [LANES-1:0] lane_credit_free;
+  logic [LANES-1:0] lane_credit_spare;
   logic [7:0]       credits;
   logic [7:0]       reserved;
   logic [5:0]       fifo_count;
@@ -322,15 +323,33 @@ module search_core
       fifo_head <= fifo_head + 5'(fifo_pop);
     end
 
-  // dispatch to lanes in round-robin order over those with a free context
+  // Dispatch to lanes in round-robin order over those with a free context. The lanes' credit flags
+  // are registered here, so they are a cycle old and do not count the dispatch of the cycle before.
+  // The lane sent that dispatch is open again only if it had a second free context.
+  logic [LANES-1:0] credit_seen;
+  logic [LANES-1:0] spare_seen;
+  logic [LANES-1:0] dispatch_open;
   logic [LANES-1:0] dispatch_mask;
-  logic [LANES-1:0] dispatch_pool;
+  logic [2*LANES-1:0] dispatch_pool;
+  logic [2*LANES-1:0] dispatch_first;
   logic [LANES-1:0] dispatch_choice;
+  logic [LANES-1:0] dispatch_valid;
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      credit_seen <= '0;
+      spare_seen  <= '0;
+    end else begin
+      credit_seen <= lane_credit_free;
+      spare_seen  <= lane_credit_spare;
+    end
+
+  // the pool is doubled, so that the first lane past the mask needs a single carry chain
   always_comb begin
-    dispatch_pool   = |(lane_credit_free & dispatch_mask) ? lane_credit_free & dispatch_mask
-                                                          : lane_credit_free;
-    dispatch_choice = dispatched ? dispatch_pool & (~dispatch_pool + LANES'(1)) : '0;
+    dispatch_open   = spare_seen | credit_seen & ~dispatch_valid;
+    dispatch_pool   = {dispatch_open, dispatch_open & dispatch_mask};
+    dispatch_first  = dispatch_pool & (~dispatch_pool + (2*LANES)'(1));
+    dispatch_choice = dispatched ? dispatch_first[2*LANES-1:LANES] | dispatch_first[LANES-1:0] : '0;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -338,6 +357,12 @@ module search_core
       dispatch_mask <= '1;
     else if (dispatched)
       dispatch_mask <= ~((dispatch_choice << 1) - LANES'(1));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && dispatched && !(|dispatch_open))
+      $error("lookup dispatched with no lane open");
+`endif
 
   typedef struct packed {
     logic [8:0]   tag;
@@ -351,7 +376,6 @@ module search_core
     logic [8:0]   row;
   } dispatch_t;
 
-  logic [LANES-1:0] dispatch_valid;
   dispatch_t        dispatch;
 
   always_ff @(posedge clk) begin
@@ -448,6 +472,7 @@ module search_core
       .result_take     (lane_result_take[l]),
       .freed           (lane_freed[l]),
       .credit_free     (lane_credit_free[l]),
+      .credit_spare    (lane_credit_spare[l]),
       .replay          (lane_replay[l]),
       .corrected       (lane_corrected[l]),
       .uncorrectable   (lane_uncorrectable[l])

@@ -16,6 +16,7 @@ module search_lane
   input  logic [4:0]    dispatch_bank,
   input  logic [8:0]    dispatch_row,
   output logic          credit_free,
+  output logic          credit_spare,
 
   output logic          ready,
   output logic          request_valid,
@@ -633,7 +634,10 @@ module search_lane
       credits <= credits + 5'(freed) - 5'(dispatch_valid);
     end
 
-  // the dispatch arriving now was chosen against the count before it, so it is held back here
-  assign credit_free = credits > 5'(dispatch_valid);
+  // The dispatch arriving now was chosen against the count before it, so it is held back here.
+  // The dispatcher sees these flags a cycle late and may pick this lane again only on the spare
+  // flag, which leaves room for the dispatch it has just sent.
+  assign credit_free  = credits > 5'(dispatch_valid);
+  assign credit_spare = credits > 5'(dispatch_valid) + 5'd1;
 
 endmodule
