@@ -212,6 +212,7 @@ module search_core
   logic             placed;
   logic             dispatched;
   logic             fifo_pop;
+  logic [LANES-1:0] freed_seen;
   logic [3:0]       freed_count;
 
   assign table_taken  = table_read;
@@ -480,7 +481,16 @@ module search_core
     assign lane_result[l].invalid = 1'b0;
   end
 
-  assign freed_count = 4'($countones(lane_freed));
+  // freed contexts are counted a cycle after they are seen here, so credits come back two
+  // cycles late, which only delays admission
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      freed_seen  <= '0;
+      freed_count <= '0;
+    end else begin
+      freed_seen  <= lane_freed;
+      freed_count <= 4'($countones(freed_seen));
+    end
 
   assign scrub_issued        = lane_scrub_issued[0];
   assign scrub_granted       = lane_scrub_granted[0];
@@ -505,42 +515,66 @@ module search_core
     .bus_word
   );
 
-  // result port in round-robin order over the lanes and the table fifo
+  // Result port in round-robin order over the lanes and the table fifo. Each lane's result is
+  // first copied into a slot beside the port, so the choice starts from registers of its own. A
+  // lane sees the copy a cycle later, so it is not copied again in that cycle.
   localparam int SOURCES = LANES + 1;
 
+  result_t            slot [LANES];
+  logic [LANES-1:0]   slot_valid;
+  logic [LANES-1:0]   slot_load;
+  logic [LANES-1:0]   copied;
+  logic               fifo_filled;
   logic [SOURCES-1:0] offer;
   logic [SOURCES-1:0] offer_mask;
-  logic [SOURCES-1:0] offer_pool;
+  logic [2*SOURCES-1:0] offer_pool;
+  logic [2*SOURCES-1:0] offer_first;
   logic [SOURCES-1:0] offer_choice;
   logic               output_load;
+  logic [SOURCES-1:0] taken;
   result_t            chosen;
 
-  logic [LANES-1:0] taken_last;
+  assign slot_load = lane_result_valid & ~copied & ~slot_valid;
 
-  // a lane sees its take a cycle later, so it is not offered again in that cycle
-  assign offer       = {fifo_count != 0, lane_result_valid & ~taken_last};
-  assign output_load = !result_valid || result_ready;
-
-  always_comb begin
-    offer_pool   = |(offer & offer_mask) ? offer & offer_mask : offer;
-    offer_choice = output_load ? offer_pool & (~offer_pool + SOURCES'(1)) : '0;
-    chosen       = '0;
-    for (int s = 0; s < LANES; s++)
-      if (offer_choice[s])
-        chosen = lane_result[s];
-    if (offer_choice[LANES])
-      chosen = fifo[fifo_head];
-  end
-
-  assign fifo_pop = offer_choice[LANES];
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++)
+      if (slot_load[l])
+        slot[l] <= lane_result[l];
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      taken_last <= '0;
+      copied <= '0;
     else
-      taken_last <= offer_choice[LANES-1:0];
+      copied <= slot_load;
 
-  assign lane_result_take = taken_last;
+  assign lane_result_take = copied;
+
+  // The choice is made whether or not the output register can load, and that only gates what
+  // the choice takes, so the consumer's ready stays off the pick and the mux.
+  assign offer       = {fifo_filled, slot_valid};
+  assign output_load = !result_valid || result_ready;
+  assign offer_pool  = {offer, offer & offer_mask};
+  assign offer_first = offer_pool & (~offer_pool + (2*SOURCES)'(1));
+
+  // the choice is one-hot, so the mux is an OR of masked sources without priority
+  always_comb begin
+    offer_choice = offer_first[2*SOURCES-1:SOURCES] | offer_first[SOURCES-1:0];
+    chosen       = fifo[fifo_head] & {$bits(result_t){offer_choice[LANES]}};
+    for (int s = 0; s < LANES; s++)
+      chosen |= slot[s] & {$bits(result_t){offer_choice[s]}};
+  end
+
+  assign taken    = output_load ? offer_choice : '0;
+  assign fifo_pop = taken[LANES];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_valid  <= '0;
+      fifo_filled <= 1'b0;
+    end else begin
+      slot_valid  <= slot_valid & ~taken[LANES-1:0] | slot_load;
+      fifo_filled <= placed || fifo_count > 6'd1 || fifo_count == 6'd1 && !fifo_pop;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -552,10 +586,10 @@ module search_core
       result_uncorrectable <= 1'b0;
       result_invalid       <= 1'b0;
     end else begin
-      if (|offer_choice)
+      if (|taken)
         offer_mask <= ~((offer_choice << 1) - SOURCES'(1));
       if (output_load) begin
-        result_valid         <= |offer_choice;
+        result_valid         <= |offer;
         result_tag           <= chosen.tag;
         result_position      <= chosen.position;
         result_found         <= chosen.found;
