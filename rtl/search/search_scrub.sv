@@ -68,7 +68,8 @@ module search_scrub
   logic [136:0] pending_mask;
 
   // An injection starts only some cycles after the last write of this unit, because that write
-  // reaches a bank or a level 0 copy up to 5 cycles later and the injection's read must see it.
+  // reaches a bank up to 5 cycles later, or a top-table copy up to 6, and the injection's read
+  // must see it.
   // A load drops an injection that waits, so none runs inside it.
   logic [2:0] quiet;
   logic       inject_start;
@@ -80,7 +81,7 @@ module search_scrub
     if (rst)
       quiet <= '0;
     else if (state == WRITE)
-      quiet <= 3'd5;
+      quiet <= 3'd6;
     else if (quiet != 0)
       quiet <= quiet - 3'd1;
 

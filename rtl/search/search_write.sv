@@ -77,7 +77,7 @@ module search_write
 
   // load_done can follow the last write at once, so the store turns valid only when that write
   // has left the pipeline, and lookups wait meanwhile
-  logic [3:0] draining = '0;
+  logic [4:0] draining = '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -87,8 +87,8 @@ module search_write
       loading  <= 1'b1;
       draining <= '0;
     end else begin
-      draining <= {draining[2:0], load_done && loading};
-      if (draining[3])
+      draining <= {draining[3:0], load_done && loading};
+      if (draining[4])
         loading <= 1'b0;
     end
 
@@ -100,7 +100,7 @@ module search_write
       block_mapping <= load_mapping;
       descriptor    <= '0;
     end else begin
-      if (draining[3])
+      if (draining[4])
         store_valid <= 1'b1;
       if (accepted.valid && accepted.op == OP_LOAD && accepted.address == '0)
         descriptor <= descriptor_of(accepted.word[127:0]);
@@ -108,10 +108,21 @@ module search_write
 
   assign table_marks_clear = load_start;
 
-  // encode, then find the copy in two steps
+  // Encode, then find the copy in three steps: the offsets in each dictionary, the trailing zeros
+  // of each ordinal, and the index above them. The bank write goes on from the encoded word, so
+  // only the top table's write waits for the last step.
+  typedef struct packed {
+    logic        hit;
+    logic [2:0]  level;
+    logic [3:0]  zeros;
+    logic [14:0] ordinal;
+  } part_t;
+
   request_t encoded;
   offsets_t offsets;
   request_t mapped;
+  part_t    parts [DICTIONARIES];
+  request_t placed;
   slot_t    slot;
 
   always_ff @(posedge clk) begin
@@ -120,12 +131,42 @@ module search_write
       encoded.word <= encode(accepted.word[127:0]);
     offsets <= offsets_of(accepted.address, descriptor);
     mapped  <= encoded;
-    slot    <= slot_from(offsets);
+    for (int d = 0; d < DICTIONARIES; d++) begin
+      parts[d].zeros   <= trailing_zeros(offsets[d].ordinal);
+      parts[d].hit     <= offsets[d].member
+                          && {1'b0, trailing_zeros(offsets[d].ordinal)} + 5'd5
+                             >= {1'b0, offsets[d].height};
+      parts[d].level   <= 3'(offsets[d].height - 4'd1 - trailing_zeros(offsets[d].ordinal));
+      parts[d].ordinal <= offsets[d].ordinal;
+    end
+    placed <= mapped;
+    slot   <= '0;
+    for (int d = 0; d < DICTIONARIES; d++)
+      if (parts[d].hit) begin
+        slot.hit   <= 1'b1;
+        slot.dict  <= 2'(d);
+        slot.level <= parts[d].level;
+        slot.index <= 4'(parts[d].ordinal >> (parts[d].zeros + 4'd1));
+      end
     if (rst) begin
       encoded.valid <= 1'b0;
       mapped.valid  <= 1'b0;
+      placed.valid  <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  slot_t slot_planned [2];
+
+  always_ff @(posedge clk) begin
+    slot_planned[0] <= slot_from(offsets);
+    slot_planned[1] <= slot_planned[0];
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && placed.valid && slot != slot_planned[1])
+      $error("slot of address %0d differs from its plan", placed.address);
+`endif
 
   // bank of the write, a cycle ahead of its enable
   logic [31:0] bank_write_next;
@@ -159,14 +200,14 @@ module search_write
     bank_write_enable <= bank_write_next;
 
     table_write_slot   <= slot;
-    table_write_word   <= mapped.word;
-    table_write_enable <= mapped.valid && slot.hit
-                          && (mapped.op == OP_LOAD || mapped.op == OP_REFRESH
-                              || mapped.op == OP_REPAIR || mapped.op == OP_FLIP_TABLE);
-    table_mark_enable  <= mapped.valid && slot.hit
-                          && (mapped.op == OP_LOAD || mapped.op == OP_REFRESH
-                              || mapped.op == OP_REPAIR || mapped.op == OP_MARK);
-    table_mark_value   <= mapped.op == OP_MARK;
+    table_write_word   <= placed.word;
+    table_write_enable <= placed.valid && slot.hit
+                          && (placed.op == OP_LOAD || placed.op == OP_REFRESH
+                              || placed.op == OP_REPAIR || placed.op == OP_FLIP_TABLE);
+    table_mark_enable  <= placed.valid && slot.hit
+                          && (placed.op == OP_LOAD || placed.op == OP_REFRESH
+                              || placed.op == OP_REPAIR || placed.op == OP_MARK);
+    table_mark_value   <= placed.op == OP_MARK;
     if (rst) begin
       bank_write_enable  <= '0;
       table_write_enable <= 1'b0;

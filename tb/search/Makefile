@@ -70,7 +70,7 @@ LAST_WRITE     := 's/(encoded.op == OP_LOAD ||/(encoded.op == OP_LOAD \&\& !sett
 INJECT_LOAD    := 's/quiet == 0 && store_valid && !loading/quiet == 0/'
 INJECT_LOAD_2  := 's/else if (load_start || loading || !store_valid)/else if (!store_valid \&\& !loading)/'
 INJECT_LOAD_MESSAGE := 'injection against a load: [0-9]* corrected events'
-INJECT_REFRESH := "s/quiet <= 3'd5;/quiet <= 3'd0;/"
+INJECT_REFRESH := "s/quiet <= 3'd6;/quiet <= 3'd0;/"
 BUS_SHARE      := 's/^\( *\)port_win\[p\*SHARE + k\] = 1.b0;/\1port_win[p*SHARE + k] = port_win[p*SHARE + k];/'
 SCRUB_URGENT   := 's/      .urgent       (request_urgent \&\& request_bank\[0\] == 5.(b)),/      .urgent       (1 == 0),/'
 LEFT_STEP      := "s/next_greater.exponent, target_greater.probe};/ordering_search.exponent, target_greater.probe};/"
