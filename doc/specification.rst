@@ -155,8 +155,9 @@ Top table                   22 cycles: the entry register, 19 level
 Dispatch                    4 cycles: the dispatch register, then
                             candidate, choice and issue in the lane       0.044 us  0.057 us  1d6d387
 Granted probes              9 cycles each, 8 before the last              0.800 us  1.029 us  1d6d387
-Last probe                  10 cycles from its request to the search
-                            core's result port                            0.111 us  0.143 us  1d6d387
+Last probe                  11 cycles from its request to the search
+                            core's result port, through the lane's
+                            slot                                          0.122 us  0.157 us  7508f97
 Replay of a lost probe      5 cycles each, none on this row               0.056 us  0.071 us  1d6d387
 Reorder                     4 cycles from the result to the release
                             register                                      0.044 us  0.057 us  1d6d387
@@ -169,13 +170,13 @@ Frame start                 2 transmit words to the first word built, 2
 Key frame                   11.2 transmit words: 5 for one record, 6.2
                             through the start register, the replay RAM,
                             three word registers and the serializer       0.131 us  0.131 us  1d6d387
-Total                       50.8 receive words, 132 cycles, 19.2
-                            transmit words                                2.283 us  2.702 us
+Total                       50.8 receive words, 133 cycles, 19.2
+                            transmit words                                2.294 us  2.716 us
 ==========================  ============================================  ========  ========  ==========
 
 The total takes every synchronizer phase at its worst. The simulation gave 2.259 us for this row at
 90 MHz and 2.702 us with the core PLL at 70 MHz, and the latency register read 126 cycles at both.
-The unloaded path leaves 1.72 us of the 4 us for queueing at 90 MHz and 1.30 us at 70 MHz. A row
+The unloaded path leaves 1.71 us of the 4 us for queueing at 90 MHz and 1.28 us at 70 MHz. A row
 adds 5 cycles for each lost probe, a few cycles at the dispatch when its lane has older contexts
 ready (up to 6 in ``full_rate``), and the wait for older rows in the reorder buffer. On the transmit
 side it adds the rest of a key frame in progress (up to 23 words) and the records that share its own
@@ -186,9 +187,10 @@ than the first row but 4 parser cycles for each row ahead of it. At 90 MHz the f
 longest (0.467 us for the frame and the parser queue, against 0.381 us for the last row). At
 70 MHz row 5 is the longest, 6 ns over the first row, which the table leaves out.
 
-Four cycles of every row exist only for timing: the row FIFO's two read registers and the reorder
-buffer's registered head flag and release register (44 ns at 90 MHz, 57 ns at 70 MHz), and the
-second register of each EBR level of the top table adds 2 more to every lookup (22 ns and 29 ns).
+Five cycles of every row exist only for timing: the row FIFO's two read registers, the result slot
+beside the search core's port, and the reorder buffer's registered head flag and release register
+(56 ns at 90 MHz, 71 ns at 70 MHz), and the second register of each EBR level of the top table
+adds 2 more to every lookup (22 ns and 29 ns).
 The probe loop's registered port stage and the choice made a cycle ahead of the issue cost a
 granted probe nothing, but they add a cycle to the dispatch and 2 cycles to every replay (22 ns and
 29 ns a replay). On the link, the second word register after the deskew, the transmitter's CRC
@@ -521,6 +523,19 @@ Entry 0 of an image is its descriptor, and the descriptor registers and the top 
 from the load's writes. The write port holds the row and word of a bank write in one register for
 each group of banks, so that each register drives the 32 EBRs of one group.
 
+The loader's entries reach the write port through one register stage at the search core, which
+holds the load start with its mapping, each write with its address and data, and the load done.
+The error injection request from the registers passes an equal stage. The write unit and the
+scrubber therefore see these in the order in which the loader FIFO delivered them, one cycle
+later. A write waits in its register only while a scrub or injection write holds the port, which
+cannot happen once a load has started, so a load done never passes a write.
+
+The write port finds the top-table copy of a written entry in three register stages: the offset
+in each dictionary, the trailing zeros of each ordinal, and the index above them. A table write
+therefore lands a cycle after its bank write. The store turns valid 5 cycles after a load done,
+when the last write has reached both, and the scrubber waits 6 cycles after its own write before
+an injection, so that the injection reads what the write left.
+
 A write to a bank takes that bank's read slot in its cycle, so a read never meets a write to the
 same RAM word. Block RAMs in general give invalid read data for such a collision, and the ECP5
 behaviour was not confirmed, so it is not relied upon.
@@ -714,6 +729,29 @@ The probe loop, from a request to the next request of the same context, takes at
 when the probe is granted and 5 when it loses. A dispatched lookup is a candidate from the cycle
 after its dispatch and is requested two cycles later.
 
+Admission, dispatch and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Admission, dispatch and the result port lie outside the probe loop, so the flags that cross the die
+between them and the lanes are registered at the search core before any decision is taken from
+them. A lookup is admitted while the free contexts of all lanes exceed the lookups in the top table
+by 3, and the table FIFO has room for those lookups with the same margin. The lanes' freed flags are
+registered beside the count and summed in a second register, so a freed context returns to the
+count 2 cycles late. The count can then only be lower than the true number, and admission only
+later.
+
+The dispatcher picks a lane in round-robin order from two flags of each lane, registered beside it:
+the lane has a free context, and it has two. A flag is a cycle old and does not count the dispatch
+sent in the cycle before, so the lane sent that dispatch is open only on its second flag. A
+dispatch then always finds a free context at its lane. Whenever the count admits a lookup, some
+lane is open, because a cycle-old flag can miss at most the one dispatch.
+
+A finished lookup moves into its lane's result register and is copied from there into a slot for
+that lane beside the result port. The port picks in round-robin order among the 12 slots and the
+table FIFO, starting from those registers alone. A lane sees the copy a cycle later and is not
+copied twice. The slot adds 1 cycle to every lookup that ends in a lane and changes no order
+within a lane. The pipeline model does not hold the slot.
+
 =====================================================  ==========  ==========
 At the core clock                                      90 MHz      70 MHz
 =====================================================  ==========  ==========
@@ -744,8 +782,9 @@ at its reduced size:
   that found no candidate there, or in the forced slot. A forced read displaces the context chosen
   for that cycle, which is a candidate again in the next cycle unless its decision ended the
   lookup. The issue stage drops every choice whose context is no longer ready.
-* The search core has one result port. Finished lookups wait for it in round-robin lane order and
-  keep their context until their result is taken.
+* The search core has one result port. Finished lookups wait for it in round-robin lane order,
+  through a slot for each lane beside the port, and keep their context until their result is
+  taken.
 * A probe result, a freed context and a freed reorder slot are usable from the next cycle. The
   choice of a probe in its decision cycle is the only bypass.
 * A reorder slot's done bits are set at allocation for the columns without a lookup (nulls and
