@@ -32,6 +32,72 @@ module search_core
 
   localparam int FIFO_DEPTH = 32;
 
+  // Loader and injection inputs are registered on entry, all by the same stage, so that the write
+  // unit and the scrubber see load_start, the writes, load_done and inject_go in their order at
+  // the port. A write waits in its register only while an internal write holds the write unit,
+  // which never happens inside a load, so load_done cannot pass a write.
+  logic         start_copies [2];
+  logic         entry_start;
+  logic         entry_scrub_start;
+  logic         entry_mapping;
+  logic         entry_done;
+  logic         entry_write_valid;
+  logic         entry_write_ready;
+  logic [13:0]  entry_write_address;
+  logic [127:0] entry_write_data;
+  logic [15:0]  entry_interval;
+  logic         entry_inject_go;
+  logic         entry_inject_table;
+  logic [13:0]  entry_inject_address;
+  logic [7:0]   entry_inject_bit0;
+  logic [7:0]   entry_inject_bit1;
+  logic         entry_inject_two;
+
+  search_copies #(.WIDTH(1), .COPIES(2)) start_register (
+    .clk,
+    .d   (load_start),
+    .q   (start_copies)
+  );
+
+  assign entry_start       = start_copies[0];
+  assign entry_scrub_start = start_copies[1];
+  assign write_ready       = !rst && (!entry_write_valid || entry_write_ready);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      entry_done        <= 1'b0;
+      entry_write_valid <= 1'b0;
+      entry_inject_go   <= 1'b0;
+    end else begin
+      entry_done      <= load_done;
+      entry_inject_go <= inject_go;
+      if (write_ready)
+        entry_write_valid <= write_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    if (load_start)
+      entry_mapping <= load_mapping;
+    if (write_ready) begin
+      entry_write_address <= write_address;
+      entry_write_data    <= write_data;
+    end
+    entry_interval <= scrub_interval;
+    if (inject_go) begin
+      entry_inject_table   <= inject_table;
+      entry_inject_address <= inject_address;
+      entry_inject_bit0    <= inject_bit0;
+      entry_inject_bit1    <= inject_bit1;
+      entry_inject_two     <= inject_two;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && entry_write_valid && !entry_write_ready)
+      $error("load write held behind an internal write");
+`endif
+
   // write port, descriptor and store state
   logic         internal_valid;
   logic         internal_ready;
@@ -54,13 +120,13 @@ module search_core
   search_write write (
     .clk,
     .rst,
-    .load_start,
-    .load_mapping,
-    .load_done,
-    .write_valid,
-    .write_ready,
-    .write_address,
-    .write_data,
+    .load_start    (entry_start),
+    .load_mapping  (entry_mapping),
+    .load_done     (entry_done),
+    .write_valid   (entry_write_valid),
+    .write_ready   (entry_write_ready),
+    .write_address (entry_write_address),
+    .write_data    (entry_write_data),
     .internal_valid,
     .internal_ready,
     .internal_op,
@@ -102,17 +168,17 @@ module search_core
   search_scrub scrub (
     .clk,
     .rst,
-    .scrub_interval,
+    .scrub_interval   (entry_interval),
     .store_valid,
     .loading,
-    .load_start,
+    .load_start       (entry_scrub_start),
     .descriptor,
-    .inject_go,
-    .inject_table,
-    .inject_address,
-    .inject_bit0,
-    .inject_bit1,
-    .inject_two,
+    .inject_go        (entry_inject_go),
+    .inject_table     (entry_inject_table),
+    .inject_address   (entry_inject_address),
+    .inject_bit0      (entry_inject_bit0),
+    .inject_bit1      (entry_inject_bit1),
+    .inject_two       (entry_inject_two),
     .read_valid       (scrub_valid),
     .read_force       (scrub_force),
     .read_raw         (scrub_raw),
@@ -137,6 +203,7 @@ module search_core
 
   // admission: every lookup in the table holds a lane credit and a result fifo place
   logic [LANES-1:0] lane_credit_free;
+  logic [LANES-1:0] lane_credit_spare;
   logic [7:0]       credits;
   logic [7:0]       reserved;
   logic [5:0]       fifo_count;
@@ -145,6 +212,7 @@ module search_core
   logic             placed;
   logic             dispatched;
   logic             fifo_pop;
+  logic [LANES-1:0] freed_seen;
   logic [3:0]       freed_count;
 
   assign table_taken  = table_read;
@@ -256,15 +324,33 @@ module search_core
       fifo_head <= fifo_head + 5'(fifo_pop);
     end
 
-  // dispatch to lanes in round-robin order over those with a free context
+  // Dispatch to lanes in round-robin order over those with a free context. The lanes' credit flags
+  // are registered here, so they are a cycle old and do not count the dispatch of the cycle before.
+  // The lane sent that dispatch is open again only if it had a second free context.
+  logic [LANES-1:0] credit_seen;
+  logic [LANES-1:0] spare_seen;
+  logic [LANES-1:0] dispatch_open;
   logic [LANES-1:0] dispatch_mask;
-  logic [LANES-1:0] dispatch_pool;
+  logic [2*LANES-1:0] dispatch_pool;
+  logic [2*LANES-1:0] dispatch_first;
   logic [LANES-1:0] dispatch_choice;
+  logic [LANES-1:0] dispatch_valid;
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      credit_seen <= '0;
+      spare_seen  <= '0;
+    end else begin
+      credit_seen <= lane_credit_free;
+      spare_seen  <= lane_credit_spare;
+    end
+
+  // the pool is doubled, so that the first lane past the mask needs a single carry chain
   always_comb begin
-    dispatch_pool   = |(lane_credit_free & dispatch_mask) ? lane_credit_free & dispatch_mask
-                                                          : lane_credit_free;
-    dispatch_choice = dispatched ? dispatch_pool & (~dispatch_pool + LANES'(1)) : '0;
+    dispatch_open   = spare_seen | credit_seen & ~dispatch_valid;
+    dispatch_pool   = {dispatch_open, dispatch_open & dispatch_mask};
+    dispatch_first  = dispatch_pool & (~dispatch_pool + (2*LANES)'(1));
+    dispatch_choice = dispatched ? dispatch_first[2*LANES-1:LANES] | dispatch_first[LANES-1:0] : '0;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -272,6 +358,12 @@ module search_core
       dispatch_mask <= '1;
     else if (dispatched)
       dispatch_mask <= ~((dispatch_choice << 1) - LANES'(1));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && dispatched && !(|dispatch_open))
+      $error("lookup dispatched with no lane open");
+`endif
 
   typedef struct packed {
     logic [8:0]   tag;
@@ -285,7 +377,6 @@ module search_core
     logic [8:0]   row;
   } dispatch_t;
 
-  logic [LANES-1:0] dispatch_valid;
   dispatch_t        dispatch;
 
   always_ff @(posedge clk) begin
@@ -382,6 +473,7 @@ module search_core
       .result_take     (lane_result_take[l]),
       .freed           (lane_freed[l]),
       .credit_free     (lane_credit_free[l]),
+      .credit_spare    (lane_credit_spare[l]),
       .replay          (lane_replay[l]),
       .corrected       (lane_corrected[l]),
       .uncorrectable   (lane_uncorrectable[l])
@@ -389,7 +481,16 @@ module search_core
     assign lane_result[l].invalid = 1'b0;
   end
 
-  assign freed_count = 4'($countones(lane_freed));
+  // freed contexts are counted a cycle after they are seen here, so credits come back two
+  // cycles late, which only delays admission
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      freed_seen  <= '0;
+      freed_count <= '0;
+    end else begin
+      freed_seen  <= lane_freed;
+      freed_count <= 4'($countones(freed_seen));
+    end
 
   assign scrub_issued        = lane_scrub_issued[0];
   assign scrub_granted       = lane_scrub_granted[0];
@@ -414,42 +515,66 @@ module search_core
     .bus_word
   );
 
-  // result port in round-robin order over the lanes and the table fifo
+  // Result port in round-robin order over the lanes and the table fifo. Each lane's result is
+  // first copied into a slot beside the port, so the choice starts from registers of its own. A
+  // lane sees the copy a cycle later, so it is not copied again in that cycle.
   localparam int SOURCES = LANES + 1;
 
+  result_t            slot [LANES];
+  logic [LANES-1:0]   slot_valid;
+  logic [LANES-1:0]   slot_load;
+  logic [LANES-1:0]   copied;
+  logic               fifo_filled;
   logic [SOURCES-1:0] offer;
   logic [SOURCES-1:0] offer_mask;
-  logic [SOURCES-1:0] offer_pool;
+  logic [2*SOURCES-1:0] offer_pool;
+  logic [2*SOURCES-1:0] offer_first;
   logic [SOURCES-1:0] offer_choice;
   logic               output_load;
+  logic [SOURCES-1:0] taken;
   result_t            chosen;
 
-  logic [LANES-1:0] taken_last;
+  assign slot_load = lane_result_valid & ~copied & ~slot_valid;
 
-  // a lane sees its take a cycle later, so it is not offered again in that cycle
-  assign offer       = {fifo_count != 0, lane_result_valid & ~taken_last};
-  assign output_load = !result_valid || result_ready;
-
-  always_comb begin
-    offer_pool   = |(offer & offer_mask) ? offer & offer_mask : offer;
-    offer_choice = output_load ? offer_pool & (~offer_pool + SOURCES'(1)) : '0;
-    chosen       = '0;
-    for (int s = 0; s < LANES; s++)
-      if (offer_choice[s])
-        chosen = lane_result[s];
-    if (offer_choice[LANES])
-      chosen = fifo[fifo_head];
-  end
-
-  assign fifo_pop = offer_choice[LANES];
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++)
+      if (slot_load[l])
+        slot[l] <= lane_result[l];
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      taken_last <= '0;
+      copied <= '0;
     else
-      taken_last <= offer_choice[LANES-1:0];
+      copied <= slot_load;
 
-  assign lane_result_take = taken_last;
+  assign lane_result_take = copied;
+
+  // The choice is made whether or not the output register can load, and that only gates what
+  // the choice takes, so the consumer's ready stays off the pick and the mux.
+  assign offer       = {fifo_filled, slot_valid};
+  assign output_load = !result_valid || result_ready;
+  assign offer_pool  = {offer, offer & offer_mask};
+  assign offer_first = offer_pool & (~offer_pool + (2*SOURCES)'(1));
+
+  // the choice is one-hot, so the mux is an OR of masked sources without priority
+  always_comb begin
+    offer_choice = offer_first[2*SOURCES-1:SOURCES] | offer_first[SOURCES-1:0];
+    chosen       = fifo[fifo_head] & {$bits(result_t){offer_choice[LANES]}};
+    for (int s = 0; s < LANES; s++)
+      chosen |= slot[s] & {$bits(result_t){offer_choice[s]}};
+  end
+
+  assign taken    = output_load ? offer_choice : '0;
+  assign fifo_pop = taken[LANES];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_valid  <= '0;
+      fifo_filled <= 1'b0;
+    end else begin
+      slot_valid  <= slot_valid & ~taken[LANES-1:0] | slot_load;
+      fifo_filled <= placed || fifo_count > 6'd1 || fifo_count == 6'd1 && !fifo_pop;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -461,10 +586,10 @@ module search_core
       result_uncorrectable <= 1'b0;
       result_invalid       <= 1'b0;
     end else begin
-      if (|offer_choice)
+      if (|taken)
         offer_mask <= ~((offer_choice << 1) - SOURCES'(1));
       if (output_load) begin
-        result_valid         <= |offer_choice;
+        result_valid         <= |offer;
         result_tag           <= chosen.tag;
         result_position      <= chosen.position;
         result_found         <= chosen.found;

@@ -92,7 +92,7 @@ LAST_WRITE     := 's/(encoded.op == OP_LOAD ||/(encoded.op == OP_LOAD \&\& !sett
 INJECT_LOAD    := 's/quiet == 0 && store_valid && !loading/quiet == 0/'
 INJECT_LOAD_2  := 's/else if (load_start || loading || !store_valid)/else if (!store_valid \&\& !loading)/'
 INJECT_LOAD_MESSAGE := 'injection against a load: [0-9]* corrected events'
-INJECT_REFRESH := "s/quiet <= 3'd5;/quiet <= 3'd0;/"
+INJECT_REFRESH := "s/quiet <= 3'd6;/quiet <= 3'd0;/"
 BUS_SHARE      := 's/^\( *\)beaten\[g\]\[p\]\[k\] = 1.b1;/\1beaten[g][p][k] = beaten[g][p][k];/'
 SCRUB_URGENT   := 's/      .urgent       (bank_urgent\[b\]),/      .urgent       (1 == 0),/'
 LEFT_STEP      := "s/next_greater.exponent, target_greater.probe};/ordering_search.exponent, target_greater.probe};/"
@@ -165,8 +165,10 @@ planted-reset_ready:
 planted-last_write:
 	$(call plant,last_write,search_write.sv,LAST_WRITE,full,'expected 1 16382')
 
+# the injection's write also holds a load write in the entry register, which an assertion of the
+# RTL stops first, so the run goes on past it to reach the event check
 planted-inject_load:
-	$(call plant,inject_load,search_scrub.sv,INJECT_LOAD INJECT_LOAD_2,single_bank,$(INJECT_LOAD_MESSAGE))
+	$(call plant,inject_load,search_scrub.sv,INJECT_LOAD INJECT_LOAD_2,single_bank,$(INJECT_LOAD_MESSAGE),+verilator+error+limit+1000000)
 
 planted-inject_refresh:
 	$(call plant,inject_refresh,search_scrub.sv,INJECT_REFRESH,uniform,'uncorrectable 1. expected')
