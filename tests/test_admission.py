@@ -316,3 +316,91 @@ def test_design_keeps_the_rate_at_72_mhz():
                                        "over 4 us, an open limit")
 def test_design_bounds_the_one_bank_tail_at_72_mhz():
     check_one_bank_tail(admission.DESIGN, 72e6, 2, seeds=(1, 2, 3))
+
+
+# busiest-bank gate
+
+def test_hot_budget():
+    assert admission.HOT_BANK.hot_cycles(90e6) == 108
+    assert admission.HOT_BANK.hot_cycles(70e6) == 84
+
+
+HOT_ONLY = admission.Rule(window_ns=100000, hot_ns=1200, hot_base=2)
+
+
+def hot_gate_grants(rule, reads_per_key, cycles=1200):
+    """Grants while a key leaves every 8 cycles with reads_per_key reads of bank 0, as
+    (cycle, C before the grant). The window is long, so only the busiest-bank gate binds."""
+    gate = admission.CreditGate(rule, 90e6, 0)
+    grants = []
+    for cycle in range(cycles):
+        released = 1 if cycle % 8 == 0 else 0
+        before = gate.outstanding - released
+        if gate.step(released, 0, [0] * (reads_per_key * released)):
+            grants.append((cycle, before))
+    return grants
+
+
+def check_hot_gate(rule, reads_per_key):
+    """After the first epoch no grant above the floor is made with C over B K / (M - 2K)."""
+    bound = 108 // (reads_per_key - 2)
+    late = [before for cycle, before in hot_gate_grants(rule, reads_per_key)
+            if cycle >= 256 and before >= admission.CREDIT_FLOOR]
+    if any(before > bound for before in late):
+        raise AssertionError(f"granted at C {max(late)} with {reads_per_key} reads a key, bound {bound}")
+    return late
+
+
+def test_hot_gate_holds_c_for_one_bank_rows():
+    assert max(check_hot_gate(HOT_ONLY, 12)) == 10
+    assert max(check_hot_gate(HOT_ONLY, 8)) == 18
+
+
+def test_hot_gate_check_catches_a_gate_that_ignores_reads():
+    with pytest.raises(AssertionError):
+        check_hot_gate(admission.Rule(window_ns=100000), 12)
+
+
+def check_change(rule, core_hz, hot_reads, turnaround, seed=1):
+    total, over, worst, rate = admission.one_bank_change(rule, core_hz, hot_reads, turnaround, seed=seed)
+    assert total > 1500 and rate > 2e6, (total, rate)
+    if over:
+        raise AssertionError(f"{over} of {total} steady one-bank rows over 4 us, worst "
+                             f"{worst * 1e6:.3f} us ({hot_reads * 4} reads a row, "
+                             f"{turnaround * 1e6:.2f} us turnaround)")
+
+
+@pytest.mark.parametrize("hot_reads, turnaround", [(2, 0.7e-6), (2, 0.95e-6), (2, 1.2e-6), (3, 0.95e-6)])
+def test_hot_bank_keeps_steady_one_bank_rows_within_4_us_at_90_mhz(hot_reads, turnaround):
+    check_change(admission.HOT_BANK, 90e6, hot_reads, turnaround)
+
+
+@pytest.mark.parametrize("hot_reads, turnaround", [(2, 0.7e-6), (2, 0.95e-6), (2, 1.2e-6)])
+def test_design_leaves_steady_one_bank_rows_over_4_us_at_90_mhz(hot_reads, turnaround):
+    with pytest.raises(AssertionError):
+        check_change(admission.DESIGN, 90e6, hot_reads, turnaround)
+
+
+@pytest.mark.xfail(strict=True, reason="at a 70 MHz core the rows credited as the change's backlog "
+                                       "drains still end over 4 us, an open limit")
+def test_hot_bank_keeps_steady_one_bank_rows_within_4_us_at_70_mhz():
+    check_change(admission.HOT_BANK, 70e6, 2, 0.7e-6)
+
+
+def check_replay_rate(rule, core_hz):
+    for turnaround in admission.TURNAROUNDS:
+        rate, worst, _ = admission.uniform_rate(rule, core_hz, turnaround, arbiter="replay")
+        if rate < 16e6:
+            raise AssertionError(f"{rate / 1e6:.2f}M rows/s at {turnaround * 1e6:.2f} us turnaround")
+        assert worst < admission.LATENCY_BOUND
+
+
+@pytest.mark.parametrize("core_hz", [90e6, 70e6])
+def test_hot_bank_keeps_the_rate(core_hz):
+    check_replay_rate(admission.HOT_BANK, core_hz)
+
+
+def test_rate_check_catches_a_budget_that_binds_on_uniform_keys():
+    with pytest.raises(AssertionError):
+        check_replay_rate(admission.Rule(window_ns=1770, window_cycles=136, pace=2,
+                                         transmitter=admission.PACED_TRANSMITTER, hot_ns=150), 90e6)

@@ -180,7 +180,7 @@ BANKS = 32
 GROUP_BANKS = 8
 PROBES = 7
 LOOP_CYCLES = 9
-REPLAY_CYCLES = 3
+REPLAY_CYCLES = 5
 RESULT_CYCLES = 2
 PACKER_INTERVAL = 2
 PACKER_CYCLES = 5
@@ -247,7 +247,9 @@ class Rule:
 
     pace spaces grants above the floor to pace times the rate of keys in the window, and
     near_pace replaces it while C is near_share x W or more. age_ns stops grants while the head
-    row is that old, or with old_share lowers the limit to old_share x W instead.
+    row is that old, or with old_share lowers the limit to old_share x W instead. hot_ns stops
+    grants above the floor while C x M > B x K, with B the budget in core cycles and M and K the
+    reads of the busiest bank and the keys released over the last full epoch of hot_epoch cycles.
     """
     window_ns: float = 3100
     window_cycles: int = 0
@@ -256,16 +258,24 @@ class Rule:
     near_pace: float = 0
     age_ns: float | None = None
     old_share: float = 0
+    hot_ns: float | None = None
+    hot_epoch: int = 256
+    hot_base: float = 0
     admission_cap: int = CREDIT_CAP
     transmitter: Transmitter = PREVIOUS_TRANSMITTER
 
     def age_cycles(self, core_hz: float) -> int | None:
         return None if self.age_ns is None else build_window_cycles(self.age_ns, core_hz)
 
+    def hot_cycles(self, core_hz: float) -> int | None:
+        return None if self.hot_ns is None else build_window_cycles(self.hot_ns, core_hz)
+
 
 TODAY = Rule()
 PACED = Rule(window_ns=1630, window_cycles=132, pace=2)
 DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER)
+HOT_BANK = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
+                hot_ns=1200, hot_base=2)
 
 
 class CreditGate:
@@ -281,6 +291,12 @@ class CreditGate:
         self.rule = rule
         self.window = build_window_cycles(rule.window_ns, core_hz) + rule.window_cycles + link_rtt
         self.age_limit = rule.age_cycles(core_hz)
+        self.hot_budget = rule.hot_cycles(core_hz)
+        self.bank_reads = [0] * BANKS
+        self.epoch_keys = 0
+        self.epoch_cycle = 0
+        self.hot_reads = 0
+        self.hot_keys = 0
         self.history = deque([0] * self.window, maxlen=self.window)
         self.window_keys = 0
         self.granted = 0
@@ -294,8 +310,28 @@ class CreditGate:
     def limit(self) -> int:
         return min(CREDIT_CAP, self.rule.admission_cap, max(CREDIT_FLOOR, self.window_keys))
 
-    def step(self, released: int = 0, head_age: int = 0) -> bool:
-        """Advance one core cycle and return whether a credit is granted in it."""
+    def hot_ok(self) -> bool:
+        return (self.hot_budget is None or self.outstanding < CREDIT_FLOOR
+                or self.outstanding * max(0, self.hot_reads - self.rule.hot_base * self.hot_keys)
+                <= self.hot_budget * self.hot_keys)
+
+    def count_reads(self, banks, released: int) -> None:
+        for bank in banks:
+            self.bank_reads[bank] += 1
+        self.epoch_keys += released
+        self.epoch_cycle += 1
+        if self.epoch_cycle == self.rule.hot_epoch:
+            self.hot_reads = max(self.bank_reads)
+            self.hot_keys = self.epoch_keys
+            self.bank_reads = [0] * BANKS
+            self.epoch_keys = 0
+            self.epoch_cycle = 0
+
+    def step(self, released: int = 0, head_age: int = 0, banks=()) -> bool:
+        """Advance one core cycle and return whether a credit is granted in it.
+
+        banks are the banks read in the cycle before, one entry a read.
+        """
         if self.rule.pace:
             pace = self.rule.pace
             if self.rule.near_share and self.outstanding >= self.rule.near_share * self.window_keys:
@@ -309,7 +345,10 @@ class CreditGate:
             young = self.outstanding < max(CREDIT_FLOOR, int(self.window_keys * self.rule.old_share))
         paced = (not self.rule.pace or self.outstanding < CREDIT_FLOOR
                  or self.pace_level >= self.window)
-        grant = self.outstanding < self.limit() and young and paced
+        hot = self.hot_ok()
+        if self.hot_budget is not None:
+            self.count_reads(banks, released)
+        grant = self.outstanding < self.limit() and young and paced and hot
         if grant:
             self.granted += 1
             self.pace_level = 0
@@ -417,6 +456,7 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
     result.one_bank = [one_bank_from is not None and row >= one_bank_from for row in range(rows)]
     allocated_at = [0] * rows
     next_allocate = 0
+    reads_before = []
 
     while keyed_rows < rows:
         # keys into the key fifo
@@ -430,7 +470,7 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
         # admission
         head_age = cycle - allocated_at[reorder[0]] if reorder else 0
         result.largest_head_age = max(result.largest_head_age, head_age)
-        if gate.step(released_now, head_age):
+        if gate.step(released_now, head_age, reads_before):
             credit_moves.append((cycle + CREDIT_CROSSING_WORDS * word, gate.granted))
         result.largest_credit_count = max(result.largest_credit_count, gate.outstanding)
 
@@ -583,6 +623,7 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
                 other[0] = cycle + REPLAY_CYCLES
 
         # probe results
+        reads_before = [context[2][context[3]] for _, context in granted_now]
         for lane, context in granted_now:
             context[3] += 1
             context[0] = cycle + LOOP_CYCLES
@@ -617,6 +658,20 @@ def one_bank_tail(rule: Rule, core_hz: float, hot_reads: int, rows: int = 1000,
                       hot_reads=hot_reads, arbiter=arbiter, seed=seed)
     total, over, worst = result.over(2000 + rows)
     return total, over, worst, result.rate(2000 + rows, 2000 + 2 * rows)
+
+
+def one_bank_change(rule: Rule, core_hz: float, hot_reads: int, turnaround: float = 0.95e-6,
+                    arbiter: str = "replay", seed: int = 1,
+                    rows: int = 2000) -> tuple[int, int, float, float]:
+    """(rows, rows over 4 us, worst latency, rate) of the one-bank rows sent 10 us or more after
+    the change, as the top-level scenario counts them."""
+    result = run_loop(2 * rows, core_hz=core_hz, turnaround=turnaround, one_bank_from=rows,
+                      rule=rule, hot_reads=hot_reads, arbiter=arbiter, seed=seed)
+    settled = rows
+    while settled < 2 * rows and result.first_word[settled] < result.first_word[rows] + 10e-6:
+        settled += 1
+    total, over, worst = result.over(settled)
+    return total, over, worst, result.rate(settled, 2 * rows)
 
 
 def uniform_rate(rule: Rule, core_hz: float, turnaround: float, rows: int = 3000,
