@@ -325,7 +325,8 @@ def test_hot_budget():
     assert admission.HOT_BANK.hot_cycles(70e6) == 84
 
 
-HOT_ONLY = admission.Rule(window_ns=100000, hot_ns=1200, hot_base=2)
+HOT_ONLY = admission.Rule(window_ns=100000, hot_ns=1200, hot_base=2, hot_epochs=2,
+                          hot_delay=admission.HOT_DELAY)
 
 
 def hot_gate_grants(rule, reads_per_key, cycles=1200):
@@ -342,10 +343,10 @@ def hot_gate_grants(rule, reads_per_key, cycles=1200):
 
 
 def check_hot_gate(rule, reads_per_key):
-    """After the first epoch no grant above the floor is made with C over B K / (M - 2K)."""
+    """After the first two epochs no grant above the floor is made with C over B K / (M - 2K)."""
     bound = 108 // (reads_per_key - 2)
     late = [before for cycle, before in hot_gate_grants(rule, reads_per_key)
-            if cycle >= 256 and before >= admission.CREDIT_FLOOR]
+            if cycle >= 2 * 256 and before >= admission.CREDIT_FLOOR]
     if any(before > bound for before in late):
         raise AssertionError(f"granted at C {max(late)} with {reads_per_key} reads a key, bound {bound}")
     return late
@@ -361,30 +362,48 @@ def test_hot_gate_check_catches_a_gate_that_ignores_reads():
         check_hot_gate(admission.Rule(window_ns=100000), 12)
 
 
-def check_change(rule, core_hz, hot_reads, turnaround, seed=1):
-    total, over, worst, rate = admission.one_bank_change(rule, core_hz, hot_reads, turnaround, seed=seed)
-    assert total > 1500 and rate > 2e6, (total, rate)
-    if over:
-        raise AssertionError(f"{over} of {total} steady one-bank rows over 4 us, worst "
-                             f"{worst * 1e6:.3f} us ({hot_reads * 4} reads a row, "
-                             f"{turnaround * 1e6:.2f} us turnaround)")
+CHANGE_CASES = [(hot_reads, turnaround) for hot_reads in (2, 3) for turnaround in admission.TURNAROUNDS]
+SEEDS = range(1, 21)
 
 
-@pytest.mark.parametrize("hot_reads, turnaround", [(2, 0.7e-6), (2, 0.95e-6), (2, 1.2e-6), (3, 0.95e-6)])
-def test_hot_bank_keeps_steady_one_bank_rows_within_4_us_at_90_mhz(hot_reads, turnaround):
-    check_change(admission.HOT_BANK, 90e6, hot_reads, turnaround)
+def check_change(rule, core_hz, cases, seeds=SEEDS):
+    """No steady one-bank row over 4 us after the change, for every case and seed."""
+    failures = []
+    for (_, _, hot_reads, turnaround, seed), (total, over, worst, rate) in admission.one_bank_changes(
+            rule, core_hz, cases, seeds):
+        assert total > 1500 and rate > 2e6, (seed, total, rate)
+        if over:
+            failures.append(f"seed {seed}, {hot_reads * 4} reads a row, {turnaround * 1e6:.2f} us "
+                            f"turnaround: {over} of {total} rows over 4 us, worst {worst * 1e6:.3f} us")
+    if failures:
+        raise AssertionError("; ".join(failures))
+
+
+def test_hot_bank_keeps_steady_one_bank_rows_within_4_us_at_90_mhz():
+    check_change(admission.HOT_BANK, 90e6, CHANGE_CASES)
+
+
+@pytest.mark.parametrize("hot_reads, turnaround, seed", [(3, 0.95e-6, 4), (2, 1.2e-6, 7), (2, 0.95e-6, 6)])
+def test_change_check_catches_a_gate_on_one_epoch(hot_reads, turnaround, seed):
+    with pytest.raises(AssertionError):
+        check_change(admission.HOT_ONE_EPOCH, 90e6, [(hot_reads, turnaround)], [seed])
 
 
 @pytest.mark.parametrize("hot_reads, turnaround", [(2, 0.7e-6), (2, 0.95e-6), (2, 1.2e-6)])
 def test_design_leaves_steady_one_bank_rows_over_4_us_at_90_mhz(hot_reads, turnaround):
     with pytest.raises(AssertionError):
-        check_change(admission.DESIGN, 90e6, hot_reads, turnaround)
+        check_change(admission.DESIGN, 90e6, [(hot_reads, turnaround)], [1])
 
 
-@pytest.mark.xfail(strict=True, reason="at a 70 MHz core the rows credited as the change's backlog "
-                                       "drains still end over 4 us, an open limit")
+def test_hot_bank_keeps_steady_one_bank_rows_within_4_us_at_70_mhz_except_one_case():
+    check_change(admission.HOT_BANK, 70e6, [case for case in CHANGE_CASES if case != (3, 0.7e-6)])
+
+
+@pytest.mark.xfail(strict=True, reason="at a 70 MHz core, with 12 reads a row and 0.7 us turnaround, "
+                                       "rows credited as the change's backlog drains still end over "
+                                       "4 us, an open limit")
 def test_hot_bank_keeps_steady_one_bank_rows_within_4_us_at_70_mhz():
-    check_change(admission.HOT_BANK, 70e6, 2, 0.7e-6)
+    check_change(admission.HOT_BANK, 70e6, [(3, 0.7e-6)], [4])
 
 
 def check_replay_rate(rule, core_hz):

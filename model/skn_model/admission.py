@@ -248,8 +248,10 @@ class Rule:
     pace spaces grants above the floor to pace times the rate of keys in the window, and
     near_pace replaces it while C is near_share x W or more. age_ns stops grants while the head
     row is that old, or with old_share lowers the limit to old_share x W instead. hot_ns stops
-    grants above the floor while C x M > B x K, with B the budget in core cycles and M and K the
-    reads of the busiest bank and the keys released over the last full epoch of hot_epoch cycles.
+    grants above the floor while C x max(0, M - hot_base K) > B x K in any of the last hot_epochs
+    full epochs of hot_epoch cycles, with B the budget in core cycles and M and K the reads of the
+    busiest bank and the keys released in the epoch. An epoch's counts apply hot_delay cycles
+    after its end, as long as the divider takes in the RTL.
     """
     window_ns: float = 3100
     window_cycles: int = 0
@@ -261,6 +263,8 @@ class Rule:
     hot_ns: float | None = None
     hot_epoch: int = 256
     hot_base: float = 0
+    hot_epochs: int = 1
+    hot_delay: int = 0
     admission_cap: int = CREDIT_CAP
     transmitter: Transmitter = PREVIOUS_TRANSMITTER
 
@@ -271,11 +275,16 @@ class Rule:
         return None if self.hot_ns is None else build_window_cycles(self.hot_ns, core_hz)
 
 
+# cycles from the end of an epoch to the first grant that its bound applies to in the RTL
+HOT_DELAY = 21
+
 TODAY = Rule()
 PACED = Rule(window_ns=1630, window_cycles=132, pace=2)
 DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER)
+HOT_ONE_EPOCH = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
+                     hot_ns=1200, hot_base=2)
 HOT_BANK = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
-                hot_ns=1200, hot_base=2)
+                hot_ns=1200, hot_base=2, hot_epochs=2, hot_delay=HOT_DELAY)
 
 
 class CreditGate:
@@ -295,8 +304,8 @@ class CreditGate:
         self.bank_reads = [0] * BANKS
         self.epoch_keys = 0
         self.epoch_cycle = 0
-        self.hot_reads = 0
-        self.hot_keys = 0
+        self.hot_epochs = deque([(0, 0)] * rule.hot_epochs, maxlen=rule.hot_epochs)
+        self.hot_pending = None
         self.history = deque([0] * self.window, maxlen=self.window)
         self.window_keys = 0
         self.granted = 0
@@ -311,9 +320,20 @@ class CreditGate:
         return min(CREDIT_CAP, self.rule.admission_cap, max(CREDIT_FLOOR, self.window_keys))
 
     def hot_ok(self) -> bool:
-        return (self.hot_budget is None or self.outstanding < CREDIT_FLOOR
-                or self.outstanding * max(0, self.hot_reads - self.rule.hot_base * self.hot_keys)
-                <= self.hot_budget * self.hot_keys)
+        if self.hot_budget is None or self.outstanding < CREDIT_FLOOR:
+            return True
+        return all(self.outstanding * max(0, reads - self.rule.hot_base * keys) <= self.hot_budget * keys
+                   for reads, keys in self.hot_epochs)
+
+    def apply_epoch(self) -> None:
+        if self.hot_pending is None:
+            return
+        wait, reads, keys = self.hot_pending
+        if wait:
+            self.hot_pending = (wait - 1, reads, keys)
+        else:
+            self.hot_epochs.append((reads, keys))
+            self.hot_pending = None
 
     def count_reads(self, banks, released: int) -> None:
         for bank in banks:
@@ -321,8 +341,7 @@ class CreditGate:
         self.epoch_keys += released
         self.epoch_cycle += 1
         if self.epoch_cycle == self.rule.hot_epoch:
-            self.hot_reads = max(self.bank_reads)
-            self.hot_keys = self.epoch_keys
+            self.hot_pending = (self.rule.hot_delay, max(self.bank_reads), self.epoch_keys)
             self.bank_reads = [0] * BANKS
             self.epoch_keys = 0
             self.epoch_cycle = 0
@@ -345,6 +364,8 @@ class CreditGate:
             young = self.outstanding < max(CREDIT_FLOOR, int(self.window_keys * self.rule.old_share))
         paced = (not self.rule.pace or self.outstanding < CREDIT_FLOOR
                  or self.pace_level >= self.window)
+        if self.hot_budget is not None:
+            self.apply_epoch()
         hot = self.hot_ok()
         if self.hot_budget is not None:
             self.count_reads(banks, released)
@@ -672,6 +693,21 @@ def one_bank_change(rule: Rule, core_hz: float, hot_reads: int, turnaround: floa
         settled += 1
     total, over, worst = result.over(settled)
     return total, over, worst, result.rate(settled, 2 * rows)
+
+
+def change_job(job: tuple[Rule, float, int, float, int]) -> tuple[tuple, tuple[int, int, float, float]]:
+    rule, core_hz, hot_reads, turnaround, seed = job
+    return job, one_bank_change(rule, core_hz, hot_reads, turnaround, seed=seed)
+
+
+def one_bank_changes(rule: Rule, core_hz: float, cases, seeds) -> list[tuple[tuple, tuple]]:
+    """one_bank_change for every (hot_reads, turnaround) case and seed, run side by side."""
+    from multiprocessing import Pool
+
+    jobs = [(rule, core_hz, hot_reads, turnaround, seed)
+            for hot_reads, turnaround in cases for seed in seeds]
+    with Pool() as pool:
+        return pool.map(change_job, jobs, chunksize=1)
 
 
 def uniform_rate(rule: Rule, core_hz: float, turnaround: float, rows: int = 3000,
