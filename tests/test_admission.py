@@ -1,4 +1,5 @@
 import collections
+import dataclasses
 import json
 import os
 
@@ -326,7 +327,7 @@ def test_hot_budget():
 
 
 HOT_ONLY = admission.Rule(window_ns=100000, hot_ns=1200, hot_base=2, hot_epochs=2,
-                          hot_delay=admission.HOT_DELAY)
+                          hot_delay=admission.HOT_DELAY, hot_skip_idle=True)
 
 
 def hot_gate_grants(rule, reads_per_key, cycles=1200):
@@ -364,6 +365,29 @@ def test_hot_gate_check_catches_a_gate_that_ignores_reads():
 
 CHANGE_CASES = [(hot_reads, turnaround) for hot_reads in (2, 3) for turnaround in admission.TURNAROUNDS]
 SEEDS = range(1, 21)
+
+
+def check_cold_start(rule):
+    """Reads of bank 0 with no key released in the first epoch, then a key every 8 cycles: grants
+    above the floor resume within 600 cycles, when the window allows them."""
+    gate = admission.CreditGate(rule, 90e6, 0)
+    above = []
+    for cycle in range(900):
+        released = 1 if cycle >= 300 and cycle % 8 == 0 else 0
+        before = gate.outstanding - released
+        if gate.step(released, 0, [0] if cycle < 256 else []) and before >= admission.CREDIT_FLOOR:
+            above.append(cycle)
+    if not above or above[0] > 600:
+        raise AssertionError(f"first grant above the floor at {above[:1]}")
+
+
+def test_hot_gate_leaves_out_an_epoch_without_keys():
+    check_cold_start(HOT_ONLY)
+
+
+def test_cold_start_check_catches_an_epoch_without_keys_counted():
+    with pytest.raises(AssertionError):
+        check_cold_start(dataclasses.replace(HOT_ONLY, hot_skip_idle=False))
 
 
 def check_change(rule, core_hz, cases, seeds=SEEDS):

@@ -251,7 +251,9 @@ class Rule:
     grants above the floor while C x max(0, M - hot_base K) > B x K in any of the last hot_epochs
     full epochs of hot_epoch cycles, with B the budget in core cycles and M and K the reads of the
     busiest bank and the keys released in the epoch. An epoch's counts apply hot_delay cycles
-    after its end, as long as the divider takes in the RTL.
+    after its end, as long as the divider takes in the RTL. With hot_skip_idle an epoch without
+    keys is left out, because it gives no reads per key (the first lookups after a start), and the
+    window limit holds C at the floor while no keys leave.
     """
     window_ns: float = 3100
     window_cycles: int = 0
@@ -265,6 +267,7 @@ class Rule:
     hot_base: float = 0
     hot_epochs: int = 1
     hot_delay: int = 0
+    hot_skip_idle: bool = False
     admission_cap: int = CREDIT_CAP
     transmitter: Transmitter = PREVIOUS_TRANSMITTER
 
@@ -284,7 +287,7 @@ DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANS
 HOT_ONE_EPOCH = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
                      hot_ns=1200, hot_base=2)
 HOT_BANK = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
-                hot_ns=1200, hot_base=2, hot_epochs=2, hot_delay=HOT_DELAY)
+                hot_ns=1200, hot_base=2, hot_epochs=2, hot_delay=HOT_DELAY, hot_skip_idle=True)
 
 
 class CreditGate:
@@ -332,7 +335,8 @@ class CreditGate:
         if wait:
             self.hot_pending = (wait - 1, reads, keys)
         else:
-            self.hot_epochs.append((reads, keys))
+            if keys or not self.rule.hot_skip_idle:
+                self.hot_epochs.append((reads, keys))
             self.hot_pending = None
 
     def count_reads(self, banks, released: int) -> None:
