@@ -1,7 +1,8 @@
 module admission
   import skn_pkg::*;
 #(
-  parameter int WINDOW_BASE = 315
+  parameter int WINDOW_BASE = 315,
+  parameter int HOT_BASE = 108
 )
 (
   input  logic        clk,
@@ -11,6 +12,7 @@ module admission
   input  logic [11:0] link_rtt,
   input  logic        key_released,
   input  logic        key_counted,
+  input  logic [31:0] bank_reads,
   input  logic        hold_now,
   input  logic        hold_next,
 
@@ -206,6 +208,124 @@ module admission
     else
       hold_later <= hold_next;
 
+  // busiest bank over a count period
+  // Each bank keeps its gap below the busiest count instead of its own count. The busiest count
+  // then rises exactly when a bank at a gap of 0 is read, which a flag per bank and an OR decide
+  // without any compare. Reads and keys are registered once more here, so they count a cycle late.
+  logic [31:0]      bank_read, at_busiest, gap_one;
+  logic [31:0][8:0] bank_gap;
+  logic [8:0]       busiest, busiest_next, count_keys, count_keys_next;
+  logic [15:0]      allowance, allowance_next;
+  logic             key_read, busiest_rise;
+  logic [7:0]       count_cycle;
+  logic             count_end;
+
+  always_comb begin
+    busiest_rise    = |(bank_read & at_busiest);
+    busiest_next    = busiest + 9'(busiest_rise);
+    count_keys_next = count_keys + 9'(key_read);
+    allowance_next  = allowance + (key_read ? 16'(HOT_BASE) : 16'd0);
+    for (int b = 0; b < 32; b++)
+      gap_one[b] = bank_gap[b] == 9'd1;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bank_read   <= '0;
+      key_read    <= 1'b0;
+      count_cycle <= '0;
+      count_end   <= 1'b0;
+      busiest     <= '0;
+      count_keys  <= '0;
+      allowance   <= '0;
+      at_busiest  <= '1;
+      bank_gap    <= '0;
+    end else begin
+      bank_read   <= bank_reads;
+      key_read    <= key_released;
+      count_cycle <= count_cycle + 8'd1;
+      count_end   <= count_cycle == 8'd254;
+      busiest     <= count_end ? 9'd0 : busiest_next;
+      count_keys  <= count_end ? 9'd0 : count_keys_next;
+      allowance   <= count_end ? 16'd0 : allowance_next;
+      for (int b = 0; b < 32; b++)
+        if (count_end) begin
+          at_busiest[b] <= 1'b1;
+          bank_gap[b]   <= '0;
+        end else if (busiest_rise) begin
+          at_busiest[b] <= at_busiest[b] && bank_read[b];
+          bank_gap[b]   <= bank_gap[b] + 9'(!bank_read[b]);
+        end else if (bank_read[b]) begin
+          at_busiest[b] <= gap_one[b];
+          bank_gap[b]   <= bank_gap[b] - 9'd1;
+        end
+    end
+
+  // hot bound
+  // At the end of each 256-cycle period D = max(0, M - 2K) and B K are latched, and floor(B K / D)
+  // is found by a shift-subtract divider in cycles 1 to 16 of the next period, saturated at 127
+  // (D = 0 gives 127). The bound max(8, q + 1) from the smaller quotient of the last two periods
+  // with keys is loaded in cycle 18. A period without keys is left out, because the first lookups
+  // after a start would otherwise hold C at the floor for two periods once keys leave.
+  logic [8:0]  hot_reads, hot_keys, divisor, remainder;
+  logic [9:0]  remainder_shifted;
+  logic [15:0] dividend;
+  logic [6:0]  quotient, quotient_last, quotient_prev, quotient_least;
+  logic        quotient_over, dividing;
+  logic [7:0]  hot_bound;
+
+  always_comb begin
+    remainder_shifted = {remainder, dividend[15]};
+    quotient_least    = quotient_last < quotient_prev ? quotient_last : quotient_prev;
+  end
+
+  assign dividing = count_cycle >= 8'd1 && count_cycle <= 8'd16;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      hot_reads     <= '0;
+      hot_keys      <= '0;
+      dividend      <= '0;
+      divisor       <= '0;
+      remainder     <= '0;
+      quotient      <= '0;
+      quotient_over <= 1'b0;
+      quotient_last <= 7'd127;
+      quotient_prev <= 7'd127;
+      hot_bound     <= 8'd128;
+    end else begin
+      if (count_end) begin
+        hot_reads <= busiest_next;
+        hot_keys  <= count_keys_next;
+        dividend  <= allowance_next;
+      end
+
+      if (count_cycle == 8'd0) begin
+        divisor       <= 10'(hot_reads) > {hot_keys, 1'b0} ? 9'(10'(hot_reads) - {hot_keys, 1'b0}) : 9'd0;
+        remainder     <= '0;
+        quotient      <= '0;
+        quotient_over <= 1'b0;
+      end else if (dividing) begin
+        dividend      <= {dividend[14:0], 1'b0};
+        quotient_over <= quotient_over || quotient[6];
+        if (remainder_shifted >= 10'(divisor)) begin
+          remainder <= 9'(remainder_shifted - 10'(divisor));
+          quotient  <= {quotient[5:0], 1'b1};
+        end else begin
+          remainder <= remainder_shifted[8:0];
+          quotient  <= {quotient[5:0], 1'b0};
+        end
+      end
+
+      if (count_cycle == 8'd17 && hot_keys != 9'd0) begin
+        quotient_last <= quotient_over ? 7'd127 : quotient;
+        quotient_prev <= quotient_last;
+      end
+
+      if (count_cycle == 8'd18)
+        hot_bound <= quotient_least < 7'(CREDIT_FLOOR - 1) ? 8'(CREDIT_FLOOR) : 8'(quotient_least) + 8'd1;
+    end
+
   // grant
   // The grant is decided a cycle ahead into flops, from the state that the next cycle will hold,
   // for either outcome of this cycle's grant and for each outcome of the next cycle's release,
@@ -216,6 +336,8 @@ module admission
   logic [1:0] plain_next, released_next, counted_next;
   logic [7:0] count_next [2], count_less_next [2];
   logic       pace_next [2];
+  logic       hot_less2, hot_less, hot_same, hot_more;
+  logic       hot_next [2], hot_less_next [2];
 
   assign grant = (key_counted ? ready_counted : key_released ? ready_released : ready_plain)
                  && !hold_now;
@@ -231,22 +353,29 @@ module admission
     if (epoch_change) begin
       count_next      = '{8'd0, 8'd0};
       count_less_next = '{8'd0, 8'd0};
+      hot_next        = '{1'b1, 1'b1};
+      hot_less_next   = '{1'b1, 1'b1};
     end else if (key_counted) begin
       count_next      = '{outstanding_less, outstanding == 8'd0 ? outstanding_more : outstanding};
       count_less_next = '{outstanding_less2, outstanding_less};
+      hot_next        = '{hot_less, outstanding == 8'd0 ? hot_more : hot_same};
+      hot_less_next   = '{hot_less2, hot_less};
     end else begin
       count_next      = '{outstanding, outstanding_more};
       count_less_next = '{outstanding_less, outstanding};
+      hot_next        = '{hot_same, hot_more};
+      hot_less_next   = '{hot_less, hot_same};
     end
     pace_next = '{key_released ? pace_plus : pace_base, pace_granted};
     open_next = (epoch_live || epoch_change) && !epoch_change_next && !hold_next;
 
     for (int g = 0; g < 2; g++) begin
-      plain_next[g]    = open_next && below_limit(count_next[g], window_base_next)
+      plain_next[g]    = open_next && below_limit(count_next[g], window_base_next) && hot_next[g]
                          && (pace_next[g] || count_next[g] < 8'(CREDIT_FLOOR));
-      released_next[g] = open_next && below_limit(count_next[g], window_plus_next)
+      released_next[g] = open_next && below_limit(count_next[g], window_plus_next) && hot_next[g]
                          && (pace_next[g] || count_next[g] < 8'(CREDIT_FLOOR));
       counted_next[g]  = open_next && below_limit(count_less_next[g], window_plus_next)
+                         && hot_less_next[g]
                          && (pace_next[g] || count_less_next[g] < 8'(CREDIT_FLOOR));
     end
   end
@@ -298,5 +427,33 @@ module admission
           credit_total <= credit_total + 16'd1;
       end
     end
+
+  // hot flags
+  // A flag says that C, or C less 1 or 2, or C plus 1, is below the hot bound. The compares are made
+  // before the release and the grant choose among them, as for the counts, so the gate adds only
+  // flops to the grant decision. A flag compares with the bound of the cycle before, so a bound
+  // loaded in cycle 18 of a period applies to grants from cycle 21.
+  logic hot_less3_now, hot_less2_now, hot_less_now, hot_same_now, hot_more_now, hot_more2_now;
+
+  always_comb begin
+    hot_less3_now = outstanding_less2 <= hot_bound;
+    hot_less2_now = outstanding_less2 < hot_bound;
+    hot_less_now  = outstanding_less < hot_bound;
+    hot_same_now  = outstanding < hot_bound;
+    hot_more_now  = outstanding_more < hot_bound;
+    hot_more2_now = 9'(outstanding_more) + 9'd1 < 9'(hot_bound);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      {hot_less2, hot_less, hot_same, hot_more} <= '1;
+    else if (epoch_change || key_counted && grant && outstanding == 8'd0)
+      {hot_less2, hot_less, hot_same, hot_more} <= '1;
+    else if (key_counted && !grant)
+      {hot_less2, hot_less, hot_same, hot_more} <= {hot_less3_now, hot_less2_now, hot_less_now, hot_same_now};
+    else if (!key_counted && grant)
+      {hot_less2, hot_less, hot_same, hot_more} <= {hot_less_now, hot_same_now, hot_more_now, hot_more2_now};
+    else
+      {hot_less2, hot_less, hot_same, hot_more} <= {hot_less2_now, hot_less_now, hot_same_now, hot_more_now};
 
 endmodule

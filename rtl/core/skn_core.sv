@@ -2,7 +2,8 @@ module skn_core
   import skn_pkg::*;
   import core_pkg::*;
 #(
-  parameter int WINDOW_BASE = 315
+  parameter int WINDOW_BASE = 315,
+  parameter int HOT_BASE = 108
 )
 (
   input  logic         clk,
@@ -186,10 +187,10 @@ module skn_core
 
   assign key_taken = key_valid;
 
-  admission #(.WINDOW_BASE(WINDOW_BASE)) admission_unit (
+  admission #(.WINDOW_BASE(WINDOW_BASE), .HOT_BASE(HOT_BASE)) admission_unit (
     .clk, .rst(rst_admission),
     .admission_cap, .link_rtt,
-    .key_released(key_taken), .key_counted,
+    .key_released(key_taken), .key_counted, .bank_reads(bank_read_strobe),
     .hold_now(hold_sync || config_wait), .hold_next(hold_next),
     .epoch, .resume_row,
     .epoch_live, .epoch_change, .epoch_start, .epoch_row,

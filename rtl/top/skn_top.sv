@@ -6,7 +6,8 @@ module skn_top
   parameter int CORE_CLKOP_DIV = 5,
   parameter int SDRAM_POWER_UP = 25000,
   parameter int WINDOW_NS = 1770,
-  parameter int WINDOW_CYCLES = 136
+  parameter int WINDOW_CYCLES = 136,
+  parameter int HOT_NS = 1200
 ) (
   input  logic        osc_clk,
 
@@ -166,10 +167,11 @@ module skn_top
   logic         store_valid;
   descriptor_t  descriptor;
 
-  // the completion window in core cycles at the core PLL's setting
+  // the completion window and the hot budget in core cycles at the core PLL's setting
   localparam int WINDOW_BASE = (WINDOW_NS * 25 * CORE_CLKFB_DIV) / (1000 * CORE_CLKI_DIV) + WINDOW_CYCLES;
+  localparam int HOT_BASE = (HOT_NS * 25 * CORE_CLKFB_DIV) / (1000 * CORE_CLKI_DIV);
 
-  skn_core #(.WINDOW_BASE(WINDOW_BASE)) core (
+  skn_core #(.WINDOW_BASE(WINDOW_BASE), .HOT_BASE(HOT_BASE)) core (
     .clk(core_clk), .rst(rst_core),
     .row_valid, .row_ready, .row_data,
     .key_valid, .key_ready, .key_data, .key_row,

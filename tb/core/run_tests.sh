@@ -58,6 +58,10 @@ run +vectors=$vectors/uniform +latency_min=100 +latency_max=400 +reset_after=100
 run +vectors=$vectors/uniform +row_percent=3 +seed=30
 run +vectors=$vectors/uniform +row_percent=3 +config_after=300 +seed=54
 run +vectors=$vectors/uniform +ignore_credits=1 +key_percent=3 +seed=31
+run +vectors=$vectors/uniform +hot_percent=30 +hot_stops_min=1000 +seed=40
+run +vectors=$vectors/uniform +hot_percent=10 +reset_after=900 +switch_after=1500 +hot_stops_min=1000 +seed=41
+run +vectors=$vectors/full +hot_percent=50 +probe_reads=9 +row_percent=100 +key_percent=100 +cap=20 +hot_stops_min=50 +seed=42
+run +vectors=$vectors/uniform +hot_percent=15 +latency_min=100 +latency_max=400 +hot_stops_min=1000 +seed=43
 
 echo "$((total - failed)) of $total cases passed with the $search search core"
 [ $failed -eq 0 ]

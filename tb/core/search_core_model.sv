@@ -48,12 +48,16 @@ module search_core
   int unsigned latency_min = 3;
   int unsigned latency_max = 60;
   int unsigned ready_percent = 90;
+  int unsigned probe_reads = 7;
+  int unsigned hot_percent = 0;
   int unsigned now;
 
   initial begin
     void'($value$plusargs("latency_min=%d", latency_min));
     void'($value$plusargs("latency_max=%d", latency_max));
     void'($value$plusargs("lookup_ready=%d", ready_percent));
+    void'($value$plusargs("probe_reads=%d", probe_reads));
+    void'($value$plusargs("hot_percent=%d", hot_percent));
   end
 
   logic [136:0] store [16384];
@@ -194,6 +198,39 @@ module search_core
   assign event_replays       = '0;
   assign event_corrected     = 1'b0;
   assign event_uncorrectable = holding && result_ready && current.uncorrectable;
-  assign bank_read_strobe    = '0;
+
+  // bank reads
+  // each lookup queues its probe reads, hot_percent of them on bank 0, and a bank serves one
+  // read a cycle. the banks come from a generator of their own, so the other draws are unchanged
+  int unsigned reads_waiting [32];
+  logic [31:0] bank_draw;
+
+  function automatic int unsigned next_draw();
+    bank_draw ^= bank_draw << 13;
+    bank_draw ^= bank_draw >> 17;
+    bank_draw ^= bank_draw << 5;
+    return bank_draw;
+  endfunction
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      reads_waiting    <= '{default: 0};
+      bank_read_strobe <= '0;
+      bank_draw         = 32'h2545f491;
+    end else begin
+      automatic int unsigned waiting_next [32] = reads_waiting;
+      for (int b = 0; b < 32; b++) begin
+        bank_read_strobe[b] <= waiting_next[b] != 0;
+        if (waiting_next[b] != 0)
+          waiting_next[b]--;
+      end
+      if (lookup_valid && lookup_ready)
+        for (int r = 0; r < int'(probe_reads); r++)
+          if (next_draw() % 100 < hot_percent)
+            waiting_next[0]++;
+          else
+            waiting_next[next_draw() % 32]++;
+      reads_waiting <= waiting_next;
+    end
 
 endmodule

@@ -4,6 +4,7 @@ module tb_core;
   import skn_pkg::*;
 
   localparam int WINDOW_BASE = 315;
+  localparam int HOT_BASE = 108;
   localparam int MAX_ROWS = 65536;
 
   logic clk = 1'b0;
@@ -61,7 +62,7 @@ module tb_core;
   logic [15:0]  max_latency;
   descriptor_t  descriptor;
 
-  skn_core #(.WINDOW_BASE(WINDOW_BASE)) dut (
+  skn_core #(.WINDOW_BASE(WINDOW_BASE), .HOT_BASE(HOT_BASE)) dut (
     .clk, .rst,
     .row_valid, .row_ready, .row_data,
     .key_valid, .key_ready, .key_data, .key_row,
@@ -492,6 +493,61 @@ module tb_core;
   int          spacing_sum = 1 << 20;
   int unsigned paced_grants = 0;
 
+  // busiest-bank gate: reads and keys count a cycle after their strobes, over 256-cycle periods
+  // from the admission reset. a period's busiest reads M and keys K apply from cycle 21 of the
+  // next period, and above the floor C x max(0, M - 2K) <= B x K must hold for the last two
+  // periods with keys
+  int          period_cycle = 0;
+  int          period_reads [32];
+  int          period_keys = 0;
+  int          hot_reads_ref [2];
+  int          hot_keys_ref [2];
+  int          pending_reads = -1, pending_keys = 0;
+  logic [31:0] reads_seen = '0;
+  int          keys_seen = 0;
+  int unsigned hot_stops = 0, hot_periods = 0, hot_stops_min = 0;
+
+  function automatic logic hot_allows(input int count);
+    if (count < CREDIT_FLOOR)
+      return 1'b1;
+    for (int p = 0; p < 2; p++)
+      if (count * (hot_reads_ref[p] > 2 * hot_keys_ref[p] ? hot_reads_ref[p] - 2 * hot_keys_ref[p] : 0)
+          > HOT_BASE * hot_keys_ref[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // called once a cycle, after the grant of the cycle is worked out
+  task automatic count_period();
+    automatic int busiest_ref = 0;
+    if (dut.admission_unit.rst) begin
+      period_cycle  = 0;
+      period_reads  = '{default: 0};
+      period_keys   = 0;
+      hot_reads_ref = '{0, 0};
+      hot_keys_ref  = '{0, 0};
+      pending_reads = -1;
+      reads_seen    = '0;
+      keys_seen     = 0;
+    end else begin
+      for (int b = 0; b < 32; b++)
+        period_reads[b] += int'(reads_seen[b]);
+      period_keys += keys_seen;
+      if (period_cycle == 255) begin
+        foreach (period_reads[b])
+          if (period_reads[b] > busiest_ref)
+            busiest_ref = period_reads[b];
+        pending_reads = busiest_ref;
+        pending_keys  = period_keys;
+        period_reads  = '{default: 0};
+        period_keys   = 0;
+      end
+      period_cycle = (period_cycle + 1) % 256;
+      reads_seen   = bank_read_strobe;
+      keys_seen    = (key_valid && key_ready) ? 1 : 0;
+    end
+  endtask
+
   always @(posedge clk) begin
     automatic int   released = (key_valid && key_ready) ? 1 : 0;
     automatic int   counted = released != 0 && next_key < MAX_ROWS
@@ -557,8 +613,20 @@ module tb_core;
         end
         spacing_sum = 0;
       end
-      expected_grant = (live && !change && !hold && outstanding_ref < limit
+      if (period_cycle == 21 && pending_reads >= 0 && pending_keys == 0)
+        pending_reads = -1;
+      if (period_cycle == 21 && pending_reads >= 0 && !dut.admission_unit.rst) begin
+        hot_reads_ref[1] = hot_reads_ref[0];
+        hot_keys_ref[1]  = hot_keys_ref[0];
+        hot_reads_ref[0] = pending_reads;
+        hot_keys_ref[0]  = pending_keys;
+        pending_reads    = -1;
+        hot_periods++;
+      end
+      expected_grant = (live && !change && !hold && outstanding_ref < limit && hot_allows(outstanding_ref)
                         && (pace_sum_ref >= window_length || outstanding_ref < CREDIT_FLOOR)) ? 1 : 0;
+      if (live && !change && !hold && outstanding_ref < limit && !hot_allows(outstanding_ref))
+        hot_stops++;
       pace_ref = expected_grant ? 0 : pace_sum_ref >= window_length ? window_length : pace_sum_ref;
       if (live && !change && !hold && outstanding_ref >= limit)
         limit_stops++;
@@ -567,6 +635,7 @@ module tb_core;
       grants_seen += expected_grant;
       grant_checked = 1'b1;
     end
+    count_period();
     total_last <= credit_total;
     restarting <= !rst && change;
 
@@ -678,6 +747,7 @@ module tb_core;
     void'($value$plusargs("switch_live=%d", switch_live));
     void'($value$plusargs("switch_stale=%d", switch_stale));
     void'($value$plusargs("max_cycles_per_key=%f", max_cycles_per_key));
+    void'($value$plusargs("hot_stops_min=%d", hot_stops_min));
     void'($urandom(seed));
     read_vectors();
 
@@ -744,6 +814,9 @@ module tb_core;
       fail($sformatf("max latency %0d, testbench measured %0d", max_latency, worst_latency));
     if (limit_stops == 0)
       fail("credits never stopped at the limit");
+    if (hot_stops < hot_stops_min)
+      fail($sformatf("the busiest-bank gate stopped credits in %0d cycles, expected %0d or more",
+                     hot_stops, hot_stops_min));
     // at more than one key in 30 cycles the window holds more keys than the floor
     if (row_count >= 200 && cap_setting > CREDIT_FLOOR && largest_limit <= CREDIT_FLOOR
         && last_key_cycle - first_key_cycle < 30 * next_key)
@@ -780,6 +853,7 @@ module tb_core;
              rows_by_lookups[4]);
     $display("credits granted %0d, %0d of them paced, cycles at the limit %0d, largest limit %0d",
              grants_seen, paced_grants, limit_stops, largest_limit);
+    $display("busiest-bank gate: %0d periods applied, %0d cycles stopped", hot_periods, hot_stops);
     if (stage_report != 0)
       report_stages();
     if (errors == 0)
