@@ -8,8 +8,9 @@ found while the specification and the interface document were written, rows 24 a
 protocol models, row 26 while the grade-7 settings were checked, and rows 27 to 46 during
 integration of the RTL. Rows 47 to 51 come from a review of the change to the search loop, rows 52
 to 56 from a review of the paced admission rule and its first top-level runs, rows 57 to 63
-from faults found in the RTL and the flow while the design was closed, and rows 64 to 68 from a
-review of the transmit status pacing.
+from faults found in the RTL and the flow while the design was closed, rows 64 to 68 from a
+review of the transmit status pacing, and rows 69 to 74 from a review of the busiest-bank
+admission gate.
 
 The covering tests are named as they exist in the repository: pytest tests under ``tests``, unit
 testbench targets (``make -C tb/link resets`` and so on, ``tb/core`` for ``tb/core/run_tests.sh``),
@@ -678,3 +679,63 @@ error.
      - The specification quotes every turnaround.
      - tb/top ``one_bank_change``.
      - Open limit.
+   * - 69
+     - The gate on the last period alone let steady one-bank rows over 4 us at 90 MHz on most
+       seeds other than the two it was set on (seed 4 at 12 reads and 0.95 us: 20 of 1,931 rows,
+       worst 5.078 us; over seeds 1 to 20 up to 464 rows a stream). Reads count when they happen and
+       keys when they leave, so a period after the card drains shows far fewer reads per key than
+       a row makes, and the gate opens (C 31 granted with M 87 and K 28 at 12 reads a row).
+     - high
+     - The gate must pass on both of the last two periods with keys. Model, seeds 1 to 20 at
+       90 MHz: 0 rows over 4 us for 8 and 12 reads at 0.7, 0.95 and 1.2 us.
+     - ``tests/test_admission.py`` (seeds 1 to 20, and the single-period gate failing at seeds 4, 6
+       and 7); tb/top ``one_bank_change``.
+     - Closed at 749c3f2: 0 of 1,920 steady rows over 4 us at 90 MHz and 0 of 1,921 at 70 MHz.
+   * - 70
+     - Skewed streams that the paced rule carries within 4 us lose rate, because the gate binds
+       above about 3.9 reads of the busiest bank a row at 90 MHz (one lookup with 3 reads of one
+       bank a row: 14.69M against 17.12M rows/s at 1.2 us; two lookups with 2 reads each: 11.35M
+       against 16.34M).
+     - medium
+     - None. The requirements fix the rate for uniform keys only and the 4 us bound for every
+       stream, so the loss is recorded in the specification, section "Busiest-bank gate".
+     - Admission model runs of the skewed streams (not a committed test).
+     - Accepted.
+   * - 71
+     - As planned the RTL compared a registered (C + 1) x D with B K in a registered flag, two
+       cycles old, with the floor compare inside the flag, so a floor grant could be withheld for
+       up to two cycles after C fell below 8. Neither the core testbench's grant reference nor the
+       interface document covered the gate.
+     - medium
+     - floor(B K / D) from a serial divider at each period end, folded into the limit as
+       max(8, q + 1) and compared through flags for C - 2 to C + 1, so the floor compare is
+       unchanged. The interface document gives the rule and the cycle a bound applies from.
+     - tb/core: the cycle-exact grant reference with the period counters and stand-in bank reads,
+       which fails with the gate ignored, one period only, the period end a cycle early, the bound
+       a cycle late or periods without keys counted.
+     - Closed at 749c3f2, 35 of 35 cases pass.
+   * - 72
+     - The plan described scrub reads as at most one a bank in 4,096 cycles. The scrubber reads
+       one entry every ``SCRUB_INTERVAL`` cycles (64 at reset), and 4,096 cycles is only the wait
+       after which a read is forced.
+     - low
+     - Scrub reads are counted like any other read. The specification says so.
+     - tb/top ``full_rate`` with ``SCRUB_INTERVAL`` 1 was not run.
+     - Open.
+   * - 73
+     - The plan's register table summed to 358 flops, not about 330, and put the unit at about
+       550 LUT4.
+     - low
+     - As built the admission unit grows from 394 to 1,062 LUT4, 206 to 591 CCU2C and 271 to 752
+       flops out of context, with no EBR or multiplier, far above the plan. The whole design was
+       not synthesized again.
+     - Out-of-context synthesis of the admission unit.
+     - Open, the design is already over the LUT budget.
+   * - 74
+     - With the two-period gate the 70 MHz tail stays open and the model's strict expected failure
+       (8 reads, 0.7 us, seed 1) passed.
+     - low
+     - The expected failure moves to the case still over: 12 reads at 0.7 us, seed 4 (9 of 38,569
+       rows over 4 us in seeds 4 and 5, worst 4.164 us).
+     - ``tests/test_admission.py``.
+     - Open limit in the model; tb/top ``one_bank_change`` at 70 MHz has 0 of 1,921 over.

@@ -426,6 +426,19 @@ cycle P rises by 2 max(8, W), with W as it stood before that cycle's releases, a
 reached N. P is full after a reset and is set to 0 by every grant. Keys released in a cycle are
 counted in W and in C before C is compared with the limit and with 8 in that cycle. A change of the
 window length restarts the count of W.
+
+If C is 8 or more, a credit also needs C < H, where H is the busiest-bank bound. The core counts,
+over periods of 256 core cycles, the reads of each of the 32 banks (every read, scrub reads
+included) and the keys released. The first period starts in the second cycle after a core reset
+ends. A read counts in the period of the cycle three cycles after the bank's read enable, and a key
+in that of the cycle after its release. At the end of a period let M be the largest read count of any bank, K
+the keys and D = max(0, M - 2K), and let q = min(127, floor(B K / D)), with q = 127 for D = 0.
+B is ``HOT_NS`` (1,200 by default) converted to core cycles like ``WINDOW_NS``, 108 at 90 MHz and
+84 at 70 MHz. A period with K = 0 gives no q. H = max(8, min(q1, q2) + 1), where q1 and q2 are
+the q of the last two periods with K > 0 (127 for each one missing after a reset), and a new H
+applies from cycle 21 of the period after the one counted, numbering its cycles from 0. H is
+128 after a reset. The periods and H are not changed by an epoch change, an image switch or a
+configuration copy.
 Credits are withheld while a schema commit or an image switch waits for the card to empty, during
 a load, while the core is in reset, and in a switch epoch until the last key of the old epoch has
 been released. How ``LINK_RTT`` and the cap must be set is derived in the specification, section

@@ -352,6 +352,126 @@ releases in order, was modelled and not kept. Stopping grants while the head row
 2,100 ns (189 cycles at 90 MHz) left more one-bank rows over 4 us than no gate at all, because a
 closed gate lets C fall and the credits granted when it opens again arrive as full frames.
 
+Busiest-bank gate
+^^^^^^^^^^^^^^^^^
+
+The window and pacing bound the mean time of a row in the card, but not the queue at the bank that
+limits a skewed stream. In ``one_bank_change`` the rows that ended over 4 us had their credits
+granted while the card held only 3 to 10 rows, with W inflated by the release burst of the change's
+backlog. The card therefore also measures what a row costs at its busiest bank. Over periods of
+256 core cycles it counts the reads of every bank and the keys released. At the end of a period M
+is the largest read count of any bank, K the keys, D = max(0, M - 2K) and B = ``HOT_NS``
+(1,200 ns) in core cycles, converted at build time like ``WINDOW_NS`` (108 cycles at 90 MHz, 84 at
+70 MHz). Above the floor a credit is granted only while
+
+   C x D <= B x K
+
+holds for each of the last two periods that released a key. D/K is the busiest bank's reads per
+key less 2, so the gate bounds the reads that the outstanding credits bring to that bank. With
+uniform keys the busiest bank takes about 1.2 reads a key and D stays 0. At 8 reads of one bank a
+row it holds C at 18 or below before a grant, and at 12 reads at 10.
+
+A single period is not enough. Reads are counted when they happen and keys when they are released,
+about a core latency later, so a period after the card has drained releases the keys of earlier
+rows against few reads. M/K then falls well below the true reads per row and the gate opens wide.
+Over seeds 1 to 20 at 90 MHz a gate on the last period alone left steady one-bank rows over 4 us
+in five of the six streams of the table below, up to 464 of 38,530 at 12 reads and 1.2 us
+turnaround (worst 5.449 us). A period with no key released is left out, because it carries no
+rate. At a start the first period can hold lookups but no released key, and counting it held C at
+the floor for up to two periods after keys began to leave (``credits_rate`` at 1.2 us turnaround
+fell from 16.45M to 16.01M rows/s). While no key leaves, the window limit holds C at the floor
+anyway.
+
+Reads are the bits of ``bank_read_strobe`` as registered in the core, scrub reads included, and
+keys the ``key_released`` strobe. The admission unit registers both once more, so each counts in
+the cycle after its strobe. Periods run from the admission unit's reset and are not restarted by
+an epoch change or an image switch. The quotient floor(B K / D) is found by a shift-subtract
+divider in cycles 1 to 16 of the next period and saturates at 127, which D = 0 also gives. In
+cycle 17 it enters a two-deep history, unless the period released no key, and in cycle 18 the bound
+max(8, q + 1) is loaded from the smaller quotient of the two. The bound is compared with C as one
+more term of the credit limit, so the floor and its compare are unchanged. Flags hold the result of
+that compare for C less 2, C less 1, C and C plus 1, chosen by the release and the grant as the
+counts are. The grant therefore still picks one of three ready flops and stays two LUTs from flops.
+A new bound applies to grants from cycle 21 of the period that follows the one it was counted in.
+
+=================  =========  ===============================================================
+Register           Bits       Behaviour
+=================  =========  ===============================================================
+``bank_gap``       32 x 9     busiest count less the bank's own count, cleared at the period end
+``at_busiest``     32         ``bank_gap`` is 0
+``busiest``        9          rises when a bank with ``at_busiest`` set is read (M)
+``count_keys``     9          keys released in the period (K)
+``allowance``      16         B K, stepped by B at each key
+``divisor``        9          D, from the latched M and K in cycle 0
+``dividend``       16         B K, shifted out into the divider
+``quotient_last``  7          quotient of the last period with keys, 127 after a reset
+``quotient_prev``  7          quotient of the period before it, 127 after a reset
+``hot_bound``      8          max(8, min(quotients) + 1), 128 after a reset
+hot flags          4          C - 2, C - 1, C and C + 1 below ``hot_bound``
+=================  =========  ===============================================================
+
+Each bank keeps its gap below the busiest count instead of its own count. The busiest count rises
+exactly when a bank at a gap of 0 is read, so a flag per bank and a 32-input OR decide it without a
+compare or a maximum. Out of context on four seeds at a 120 MHz target the unit reaches 109.45 to
+119.45 MHz, against 117.55 and 126.01 MHz on two seeds without the gate, and its critical path now
+runs from the registered strobes through that OR into the gaps. Its synthesis grows from 394 to
+1,062 LUT4, 206 to 591 CCU2C and 271 to 752 flip-flops, with no EBR and no multiplier added. The
+whole design was not synthesized again with the gate.
+
+Over seeds 1 to 20 the model keeps every steady one-bank row within 4 us at 90 MHz, and the uniform
+rate is unchanged:
+
+==============================  ==================================  ==================================
+Stream, 90 MHz                  Rows over 4 us, worst               Lowest one-bank rate
+==============================  ==================================  ==================================
+8 reads, 0.7 / 0.95 / 1.2 us    0 / 0 / 0, 3.343 us                 6.06M / 5.55M / 5.29M
+12 reads, 0.7 / 0.95 / 1.2 us   0 / 0 / 0, 3.534 us                 4.03M / 3.76M / 3.51M
+Uniform, seeds 1 to 4           0, 2.749 us, largest C 81           17.14M (uniform)
+==============================  ==================================  ==================================
+
+At 70 MHz the model still leaves 9 of 38,569 rows over 4 us at 12 reads a row and 0.7 us
+turnaround (seeds 4 and 5, worst 4.164 us), with the uniform rate at 17.04M rows/s. At the top
+level, against the same RTL without the gate (d19a5b7):
+
+=========================================  =====================================  =====================================
+Run                                        Without the gate                       With the gate
+=========================================  =====================================  =====================================
+``one_bank_change``, 90 MHz                48 of 1,890 over 4 us, 4.714 us,       0 of 1,920, 2.765 us, 5.37M rows/s
+                                           6.90M rows/s
+``one_bank_change``, 70 MHz                255 of 1,920, 4.900 us, 5.16M rows/s   0 of 1,921, 3.582 us, 4.03M rows/s
+``full_rate``, 90 MHz                      17.08M rows/s, 2.888 us                17.08M rows/s, 2.888 us
+``credits_rate``, 90 MHz                   17.15M / 17.17M / 16.45M rows/s        17.15M / 17.17M / 16.45M rows/s
+``credits_rate``, 70 MHz                   17.08M / 16.91M / 16.55M rows/s        17.08M / 16.91M / 16.55M rows/s
+``single_bank``, ``ADMISSION_CAP`` 12      4.53M rows/s, 3.076 us                 3.70M rows/s, 2.687 us
+``bank_change``, full-depth rows           3.75M rows/s, 3.469 us                 3.26M rows/s, 2.291 us
+=========================================  =====================================  =====================================
+
+The ``credits_rate`` rates are at 0.7, 0.95 and 1.2 us turnaround. The worst row within 10 us of
+the change to the one-bank stream, which the gate cannot reach because its credits were granted
+before the change, is unchanged (5.124 us at 90 MHz, 7.876 us at 70 MHz). ``smoke``,
+``slow_host_burst``, ``switch`` and ``link_drop`` pass with the same worst latencies as without the
+gate.
+
+The gate binds whenever the busiest bank takes more than about 3.9 reads a row at 90 MHz, because
+C <= B / (r - 2) must then fall below the C = R (T_out + D) that 16M rows/s needs, about 57 rows
+(320 cycles).
+Moderately skewed streams that the paced rule already carries within 4 us lose rate. A column that
+holds one value reads the same banks in every row, with up to 3 reads in one bank. In the model at
+90 MHz (3 seeds, 3,000 rows, rate after row 600, no row over 4 us with or without the gate):
+
+=======================================  ==========================  ==========================
+Reads of bank 0 a row                    Paced rule, rows/s          With the gate, rows/s
+                                         (0.7 / 0.95 / 1.2 us)       (0.7 / 0.95 / 1.2 us)
+=======================================  ==========================  ==========================
+1 lookup with 3 reads                    17.12M / 17.09M / 17.12M    16.44M / 15.34M / 14.69M
+2 lookups with 2 reads each              16.31M / 16.29M / 16.34M    12.38M / 11.60M / 11.35M
+4 lookups with 1 read each               17.03M / 17.05M / 17.02M    14.62M / 13.75M / 13.34M
+=======================================  ==========================  ==========================
+
+The requirements fix 16M rows/s for uniform keys only, and the 4 us bound for every stream, so on
+skewed streams the gate gives up rate for latency. A gate that also depends on how busy the bank is
+was not tried.
+
 Model
 ^^^^^
 
@@ -1184,10 +1304,13 @@ Open limits
 * The core clock of the whole design misses 90 MHz at grade 8: 65.71 to 76.74 MHz on the four
   routed seeds of 4db1b66, where the other four clocks meet (``runs/2026-12-23-full-pnr-8.md``). The
   design routes only with router1, in 35 to 61 minutes a seed.
-* The XOR one-bank stream in steady state. With the paced rule and the status gap 24 of 1,903
-  steady rows ran over 4 us in ``one_bank_change``, the worst at 4.493 us and none in the last
-  1,000 rows (ba6e06b), against 153 of 1,889 at 471799b (section "XOR mapping and the open
-  limit").
+* The XOR one-bank stream in steady state at 70 MHz. With the busiest-bank gate
+  ``one_bank_change`` keeps every steady row within 4 us at 90 and 70 MHz, but the model still
+  leaves 9 of 38,569 rows over at 70 MHz with 12 reads a row and 0.7 us turnaround (worst
+  4.164 us, section "Busiest-bank gate").
+* Skewed streams with 3 to 8 reads of the busiest bank a row lose rate to the busiest-bank gate
+  (down to 11.35M rows/s in the model), where the paced rule carried them at 16M rows/s within
+  4 us. No rate is required for them.
 * The rate at the 1.2 us turnaround has a thin margin: 16.34M rows/s in ``credits_rate`` (ba6e06b,
   one seed), while the worst uniform row takes 2.773 us in ``full_rate``.
 * The 4 us bound after a sudden fall in service rate under XOR mapping (section "XOR mapping and
