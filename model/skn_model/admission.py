@@ -180,7 +180,7 @@ BANKS = 32
 GROUP_BANKS = 8
 PROBES = 7
 LOOP_CYCLES = 9
-REPLAY_CYCLES = 3
+REPLAY_CYCLES = 5
 RESULT_CYCLES = 2
 PACKER_INTERVAL = 2
 PACKER_CYCLES = 5
@@ -247,7 +247,13 @@ class Rule:
 
     pace spaces grants above the floor to pace times the rate of keys in the window, and
     near_pace replaces it while C is near_share x W or more. age_ns stops grants while the head
-    row is that old, or with old_share lowers the limit to old_share x W instead.
+    row is that old, or with old_share lowers the limit to old_share x W instead. hot_ns stops
+    grants above the floor while C x max(0, M - hot_base K) > B x K in any of the last hot_epochs
+    full epochs of hot_epoch cycles, with B the budget in core cycles and M and K the reads of the
+    busiest bank and the keys released in the epoch. An epoch's counts apply hot_delay cycles
+    after its end, as long as the divider takes in the RTL. With hot_skip_idle an epoch without
+    keys is left out, because it gives no reads per key (the first lookups after a start), and the
+    window limit holds C at the floor while no keys leave.
     """
     window_ns: float = 3100
     window_cycles: int = 0
@@ -256,16 +262,32 @@ class Rule:
     near_pace: float = 0
     age_ns: float | None = None
     old_share: float = 0
+    hot_ns: float | None = None
+    hot_epoch: int = 256
+    hot_base: float = 0
+    hot_epochs: int = 1
+    hot_delay: int = 0
+    hot_skip_idle: bool = False
     admission_cap: int = CREDIT_CAP
     transmitter: Transmitter = PREVIOUS_TRANSMITTER
 
     def age_cycles(self, core_hz: float) -> int | None:
         return None if self.age_ns is None else build_window_cycles(self.age_ns, core_hz)
 
+    def hot_cycles(self, core_hz: float) -> int | None:
+        return None if self.hot_ns is None else build_window_cycles(self.hot_ns, core_hz)
+
+
+# cycles from the end of an epoch to the first grant that its bound applies to in the RTL
+HOT_DELAY = 21
 
 TODAY = Rule()
 PACED = Rule(window_ns=1630, window_cycles=132, pace=2)
 DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER)
+HOT_ONE_EPOCH = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
+                     hot_ns=1200, hot_base=2)
+HOT_BANK = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
+                hot_ns=1200, hot_base=2, hot_epochs=2, hot_delay=HOT_DELAY, hot_skip_idle=True)
 
 
 class CreditGate:
@@ -281,6 +303,12 @@ class CreditGate:
         self.rule = rule
         self.window = build_window_cycles(rule.window_ns, core_hz) + rule.window_cycles + link_rtt
         self.age_limit = rule.age_cycles(core_hz)
+        self.hot_budget = rule.hot_cycles(core_hz)
+        self.bank_reads = [0] * BANKS
+        self.epoch_keys = 0
+        self.epoch_cycle = 0
+        self.hot_epochs = deque([(0, 0)] * rule.hot_epochs, maxlen=rule.hot_epochs)
+        self.hot_pending = None
         self.history = deque([0] * self.window, maxlen=self.window)
         self.window_keys = 0
         self.granted = 0
@@ -294,8 +322,39 @@ class CreditGate:
     def limit(self) -> int:
         return min(CREDIT_CAP, self.rule.admission_cap, max(CREDIT_FLOOR, self.window_keys))
 
-    def step(self, released: int = 0, head_age: int = 0) -> bool:
-        """Advance one core cycle and return whether a credit is granted in it."""
+    def hot_ok(self) -> bool:
+        if self.hot_budget is None or self.outstanding < CREDIT_FLOOR:
+            return True
+        return all(self.outstanding * max(0, reads - self.rule.hot_base * keys) <= self.hot_budget * keys
+                   for reads, keys in self.hot_epochs)
+
+    def apply_epoch(self) -> None:
+        if self.hot_pending is None:
+            return
+        wait, reads, keys = self.hot_pending
+        if wait:
+            self.hot_pending = (wait - 1, reads, keys)
+        else:
+            if keys or not self.rule.hot_skip_idle:
+                self.hot_epochs.append((reads, keys))
+            self.hot_pending = None
+
+    def count_reads(self, banks, released: int) -> None:
+        for bank in banks:
+            self.bank_reads[bank] += 1
+        self.epoch_keys += released
+        self.epoch_cycle += 1
+        if self.epoch_cycle == self.rule.hot_epoch:
+            self.hot_pending = (self.rule.hot_delay, max(self.bank_reads), self.epoch_keys)
+            self.bank_reads = [0] * BANKS
+            self.epoch_keys = 0
+            self.epoch_cycle = 0
+
+    def step(self, released: int = 0, head_age: int = 0, banks=()) -> bool:
+        """Advance one core cycle and return whether a credit is granted in it.
+
+        banks are the banks read in the cycle before, one entry a read.
+        """
         if self.rule.pace:
             pace = self.rule.pace
             if self.rule.near_share and self.outstanding >= self.rule.near_share * self.window_keys:
@@ -309,7 +368,12 @@ class CreditGate:
             young = self.outstanding < max(CREDIT_FLOOR, int(self.window_keys * self.rule.old_share))
         paced = (not self.rule.pace or self.outstanding < CREDIT_FLOOR
                  or self.pace_level >= self.window)
-        grant = self.outstanding < self.limit() and young and paced
+        if self.hot_budget is not None:
+            self.apply_epoch()
+        hot = self.hot_ok()
+        if self.hot_budget is not None:
+            self.count_reads(banks, released)
+        grant = self.outstanding < self.limit() and young and paced and hot
         if grant:
             self.granted += 1
             self.pace_level = 0
@@ -417,6 +481,7 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
     result.one_bank = [one_bank_from is not None and row >= one_bank_from for row in range(rows)]
     allocated_at = [0] * rows
     next_allocate = 0
+    reads_before = []
 
     while keyed_rows < rows:
         # keys into the key fifo
@@ -430,7 +495,7 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
         # admission
         head_age = cycle - allocated_at[reorder[0]] if reorder else 0
         result.largest_head_age = max(result.largest_head_age, head_age)
-        if gate.step(released_now, head_age):
+        if gate.step(released_now, head_age, reads_before):
             credit_moves.append((cycle + CREDIT_CROSSING_WORDS * word, gate.granted))
         result.largest_credit_count = max(result.largest_credit_count, gate.outstanding)
 
@@ -583,6 +648,7 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
                 other[0] = cycle + REPLAY_CYCLES
 
         # probe results
+        reads_before = [context[2][context[3]] for _, context in granted_now]
         for lane, context in granted_now:
             context[3] += 1
             context[0] = cycle + LOOP_CYCLES
@@ -617,6 +683,35 @@ def one_bank_tail(rule: Rule, core_hz: float, hot_reads: int, rows: int = 1000,
                       hot_reads=hot_reads, arbiter=arbiter, seed=seed)
     total, over, worst = result.over(2000 + rows)
     return total, over, worst, result.rate(2000 + rows, 2000 + 2 * rows)
+
+
+def one_bank_change(rule: Rule, core_hz: float, hot_reads: int, turnaround: float = 0.95e-6,
+                    arbiter: str = "replay", seed: int = 1,
+                    rows: int = 2000) -> tuple[int, int, float, float]:
+    """(rows, rows over 4 us, worst latency, rate) of the one-bank rows sent 10 us or more after
+    the change, as the top-level scenario counts them."""
+    result = run_loop(2 * rows, core_hz=core_hz, turnaround=turnaround, one_bank_from=rows,
+                      rule=rule, hot_reads=hot_reads, arbiter=arbiter, seed=seed)
+    settled = rows
+    while settled < 2 * rows and result.first_word[settled] < result.first_word[rows] + 10e-6:
+        settled += 1
+    total, over, worst = result.over(settled)
+    return total, over, worst, result.rate(settled, 2 * rows)
+
+
+def change_job(job: tuple[Rule, float, int, float, int]) -> tuple[tuple, tuple[int, int, float, float]]:
+    rule, core_hz, hot_reads, turnaround, seed = job
+    return job, one_bank_change(rule, core_hz, hot_reads, turnaround, seed=seed)
+
+
+def one_bank_changes(rule: Rule, core_hz: float, cases, seeds) -> list[tuple[tuple, tuple]]:
+    """one_bank_change for every (hot_reads, turnaround) case and seed, run side by side."""
+    from multiprocessing import Pool
+
+    jobs = [(rule, core_hz, hot_reads, turnaround, seed)
+            for hot_reads, turnaround in cases for seed in seeds]
+    with Pool() as pool:
+        return pool.map(change_job, jobs, chunksize=1)
 
 
 def uniform_rate(rule: Rule, core_hz: float, turnaround: float, rows: int = 3000,
