@@ -1347,12 +1347,14 @@ requirements that the design as built misses.
      - The fewest bits are kept. The sort is exact for rows without a miss, long or range flag
        and exact up to stated ties otherwise (section "Keys").
    * - 53,300 LUTs and 154 RAMs
-     - The design as built does not fit the device. It needs 110% of the LUTs before packing, and
-       156 EBRs (section "Resources"). This is a miss, not an external figure kept.
+     - The design as built exceeds the estimate: 55,584 LUT4 and 205 EBRs after synthesis of the RTL
+       of 3e525ae, 82% of the device's logic cells after packing (section "Resources"). It fits and
+       routes. This is a miss of the estimate, not an external figure kept.
    * - A key within 4 us of its row, throughout
-     - Met by every uniform-key run. Under the XOR hash a stream that puts the most reads into one
-       bank runs over 4 us in steady state, and a sudden change to it exceeds 4 us for a while
-       (sections "Credit loop" and "Open limits").
+     - Met by every uniform-key run and, with the busiest-bank gate, by the steady one-bank stream
+       of ``one_bank_change`` at 90 and 70 MHz. A sudden change to that stream exceeds 4 us for a
+       while, since credits already granted cannot be recalled (sections "Credit loop" and "Open
+       limits").
 
 Open limits
 -----------
