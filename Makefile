@@ -74,7 +74,7 @@ synth: $(BUILD)/synth/skn_top.json
 pack: $(BUILD)/synth/skn_top.json
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf constraints/skn.lpf \
-	  --pack-only --log $(BUILD)/pack/nextpnr.log --quiet
+	  --pre-pack flow/floorplan.py --pack-only --log $(BUILD)/pack/nextpnr.log --quiet
 	grep -A8 "Logic utilisation before packing" $(BUILD)/pack/nextpnr.log
 
 # planted faults

@@ -103,7 +103,7 @@ for row, y in enumerate(row_list):
 # every other block RAM at the free edge columns, so that no memory of one unit is split between
 # the two edges: (cell, row, column)
 table_rows = [int(row) for row in os.environ.get("FLOORPLAN_TABLE_ROWS", "0,1").split(",")]
-table = "core.search.top_table.levels[{}].level.block_copies.copies.0.{}"
+table = "core.search.top_table.levels[{}].level.slices[{}].block_copies.copies.0.0"
 edge_memories = {"edges": []}
 for index in range(4):
     edge_memories["edges"] += [

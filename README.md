@@ -36,7 +36,7 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it. It
 | `make pins` | Checks that the LPF and the pin table match their generator, places a pin-check design on the real balls and checks every clock crossing in it, runs the crossing check on hand-made dumps, one bad one per rule, and runs the hold check on a clean register pair and on two with a planted hold violation (`make hold-check`) |
 | `make tb-units` | The unit testbenches of the link, control, SDRAM, core and search units, and the hand-mapped search cells with five planted faults |
 | `make tb-top-smoke` | The top-level testbench on short traffic at the pins, every key checked against the model |
-| `make pack` | Synthesis of the whole design (`synth_ecp5`) and nextpnr packing for the device |
+| `make pack` | Synthesis of the whole design (`synth_ecp5`) and nextpnr packing for the device, with the floorplan's EBR bindings and region applied, so that a memory the floorplan names and the netlist lacks fails here |
 | `make mutants` | Applies each planted fault of `tests/cases/mutants.tsv` to a copy of the tree and fails unless its check catches it |
 | `make results-check` | Runs the results runner on made-up steps that pass, fail, time out or cannot run, and fails unless each is reported as it ended |
 
