@@ -685,10 +685,14 @@ Arbitration has two levels, in consecutive cycles:
    registers, for every bank, the ports that request it, the row of each port's winner in each
    group, and for every bus the bank that its winner addressed. A bank with an urgent read
    registers port 0 as its only request. The stage is formed at each bank from the lanes'
-   request registers, so a request crosses one long net and then five LUT levels in the
-   synthesized netlist: the lane's group decode, the loss to a lane of its port that comes
-   first, the bank decode, and the OR over the port's lanes with the urgent read. The lane order
-   of a bus depends on its pointer and the urgent flag, both registers.
+   request registers. Each lane registers its bank decoded beside the bank number, as a one-hot
+   group that is zero without a request and a one-hot bank within the group, from the same
+   next-state logic. A request therefore crosses one long net and then three LUT levels in the
+   synthesized netlist: the loss to a lane of its port that comes first (or the lane's hit at
+   the bank), the first two lanes of the port, and the third lane with the urgent read. The last
+   two levels are LUT4s placed by hand. The lane order of a bus depends on its pointer and the
+   urgent flag, both registers. The row and bank of a bus's winner are four LUT levels from the
+   lanes' registers.
 #. Bank stage. Each bank's arbiter, placed beside its bank, grants one of the four ports from the
    registered requests in round-robin order. Its pointer moves past the port granted, and it
    resets to port 0. The grant drives the EBR's read port directly, so the EBR's own address
@@ -741,7 +745,9 @@ The registers that carry a probe from the lane's request to its outcome are:
 Register                         Count           Content
 ===============================  ==============  ==========================================================
 Choice                           1 per lane      Chosen context, and whether one was chosen
-Request                          1 per lane      Valid, bank, row, context and scrub flag
+Request                          1 per lane      Valid, bank, row, context and scrub flag, and the
+                                                 bank as a one-hot group and a one-hot bank within
+                                                 the group
 Bank request                     32 x 4 bits     Ports that request each bank, after the port stage,
                                                  port 0 alone for an urgent read
 Port row                         4 x 4 x 9 bits  Row of each port's winner in each group

@@ -6,7 +6,6 @@ module search_bank_port
 
   input  logic [PORTS-1:0] request,
   input  logic [8:0]   request_row [PORTS],
-  input  logic         urgent,
   output logic [PORTS-1:0] grant,
 
   input  logic         write_enable,
@@ -17,16 +16,14 @@ module search_bank_port
   output logic [136:0] read_word
 );
 
-  // Port stage result, registered beside the bank. An urgent read, which always wins port 0, is
-  // registered as the only request, which grants it ahead of the round robin and keeps the flag
-  // out of the bank stage.
+  // port stage result, registered beside the bank
   logic [PORTS-1:0] requested;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       requested <= '0;
     else
-      requested <= urgent ? PORTS'(1) : request;
+      requested <= request;
 
   // A write takes the read slot of its own cycle, so a read never meets a write to the same word.
   // The winner drives the EBR address directly, because the EBR's address register is the stage

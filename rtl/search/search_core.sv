@@ -389,6 +389,8 @@ module search_core
   // lanes
   logic [LANES-1:0] request_valid;
   logic [4:0]       request_bank [LANES];
+  logic [GROUPS-1:0] request_group [LANES];
+  logic [GROUP_BANKS-1:0] request_member [LANES];
   logic [8:0]       request_row [LANES];
   logic [LANES-1:0] granted;
   logic [BANKS-1:0] bank_read;
@@ -451,6 +453,8 @@ module search_core
       .ready           (lane_ready[l]),
       .request_valid   (request_valid[l]),
       .request_bank    (request_bank[l]),
+      .request_group   (request_group[l]),
+      .request_member  (request_member[l]),
       .request_row     (request_row[l]),
       .granted         (granted[l]),
       .bus_word        ('{bus_word[0][l / SHARE], bus_word[1][l / SHARE],
@@ -503,7 +507,8 @@ module search_core
   search_store store (
     .clk,
     .rst,
-    .request_valid,
+    .request_group,
+    .request_member,
     .request_bank,
     .request_row,
     .request_urgent (scrub_urgent),

@@ -21,6 +21,8 @@ module search_lane
   output logic          ready,
   output logic          request_valid,
   output logic [4:0]    request_bank,
+  output logic [GROUPS-1:0] request_group,
+  output logic [GROUP_BANKS-1:0] request_member,
   output logic [8:0]    request_row,
   input  logic          granted,
   input  logic [136:0]  bus_word [GROUPS],
@@ -172,21 +174,30 @@ module search_lane
   flight_t  issue;
   logic [4:0] issue_bank;
   logic     issue_probe;
+  logic [4:0] issue_bank_next;
 
-  assign choice_address = decided_last[choice_number] ? decided_addresses[choice_number]
-                                                      : dispatch_addresses[choice_number];
-  assign choice_dropped = !(|(choice_set & ready_set));
-  assign issue_probe    = choice_valid && !choice_dropped && !scrub_take;
+  assign choice_address  = decided_last[choice_number] ? decided_addresses[choice_number]
+                                                       : dispatch_addresses[choice_number];
+  assign choice_dropped  = !(|(choice_set & ready_set));
+  assign issue_probe     = choice_valid && !choice_dropped && !scrub_take;
+  assign issue_bank_next = scrub_take ? scrub_bank : choice_address.bank;
 
+  // The bank is also registered decoded, as a group that is zero without a request and a bank
+  // within the group, so that the store forms each bank's request in few LUT levels after the
+  // long net from the lane.
   always_ff @(posedge clk) begin
-    issue.valid  <= issue_probe || scrub_take;
-    issue.scrub  <= scrub_take;
-    issue.raw    <= scrub_raw;
-    issue.number <= choice_number;
-    issue_bank   <= scrub_take ? scrub_bank : choice_address.bank;
-    request_row  <= scrub_take ? scrub_row : choice_address.row;
-    if (rst)
+    issue.valid    <= issue_probe || scrub_take;
+    issue.scrub    <= scrub_take;
+    issue.raw      <= scrub_raw;
+    issue.number   <= choice_number;
+    issue_bank     <= issue_bank_next;
+    request_group  <= issue_probe || scrub_take ? GROUPS'(1) << issue_bank_next[4:3] : '0;
+    request_member <= GROUP_BANKS'(1) << issue_bank_next[2:0];
+    request_row    <= scrub_take ? scrub_row : choice_address.row;
+    if (rst) begin
       issue.valid <= 1'b0;
+      request_group <= '0;
+    end
   end
 
   assign request_valid = issue.valid;

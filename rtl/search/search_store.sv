@@ -4,7 +4,8 @@ module search_store
   input  logic         clk,
   input  logic         rst,
 
-  input  logic [LANES-1:0] request_valid,
+  input  logic [GROUPS-1:0] request_group [LANES],
+  input  logic [GROUP_BANKS-1:0] request_member [LANES],
   input  logic [4:0]   request_bank [LANES],
   input  logic [8:0]   request_row [LANES],
   input  logic         request_urgent,
@@ -32,21 +33,19 @@ module search_store
     return (lane - start + SHARE) % SHARE;
   endfunction
 
-  // The stage runs from the lanes' request registers straight to each bank and bus, so that a
-  // request crosses one long net and then five levels of LUTs to a bank. The lane order of each
-  // bus depends on registers alone. The kept nets hold that structure, because abc9 otherwise
-  // shares the group decode across banks in chains of seven levels.
-  (* keep *)
+  // The stage runs from the lanes' request registers straight to each bank and bus. A lane
+  // registers its group one-hot, zero without a request, and its bank within the group one-hot,
+  // so that a request crosses one long net and then three levels of LUTs to a bank. The lane
+  // order of each bus depends on registers alone. The kept nets and the LUT4s placed by hand
+  // below hold that structure, because abc9 otherwise forms a bank's request from the bus
+  // winners' terms, a level deeper.
   logic [GROUPS-1:0] in_group [LANES];
   (* keep *)
   logic              ahead [GROUPS][PORTS][SHARE][SHARE];
   (* keep *)
   logic [SHARE-1:0]  beaten [GROUPS][PORTS];
 
-  always_comb
-    for (int l = 0; l < LANES; l++)
-      for (int g = 0; g < GROUPS; g++)
-        in_group[l][g] = request_valid[l] && request_bank[l][4:3] == 2'(g);
+  assign in_group = request_group;
 
   always_comb
     for (int g = 0; g < GROUPS; g++)
@@ -68,6 +67,17 @@ module search_store
               beaten[g][p][k] = 1'b1;
         end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int l = 0; l < LANES; l++)
+        if (request_group[l] != '0
+            && (request_group[l] != GROUPS'(1) << request_bank[l][4:3]
+                || request_member[l] != GROUP_BANKS'(1) << request_bank[l][2:0]))
+          $error("lane %0d: one-hot request %b %b differs from bank %0d", l, request_group[l],
+                 request_member[l], request_bank[l]);
+`endif
+
   // winners, one per bus at most
   logic [SHARE-1:0] bus_win [GROUPS][PORTS];
   logic [LANES-1:0] port_win;
@@ -87,9 +97,9 @@ module search_store
   (* keep *)
   logic [LANES-1:0] bank_hit [BANKS];
   (* keep *)
+  logic             bank_urgent [BANKS];
   logic [PORTS-1:0] bank_pair [BANKS];
   logic [PORTS-1:0] bank_request [BANKS];
-  logic             bank_urgent [BANKS];
   logic [8:0]       port_row_next [GROUPS][PORTS];
   logic [8:0]       port_row [GROUPS][PORTS];
   logic [2:0]       bus_choice [GROUPS][PORTS];
@@ -97,17 +107,60 @@ module search_store
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < LANES; l++)
-        bank_hit[b][l] = in_group[l][b / GROUP_BANKS] && request_bank[l][2:0] == 3'(b);
-      for (int p = 0; p < PORTS; p++) begin
-        bank_pair[b][p] = 1'b0;
-        for (int k = 0; k < 2; k++)
-          if (bank_hit[b][p*SHARE + k] && !beaten[b / GROUP_BANKS][p][k])
-            bank_pair[b][p] = 1'b1;
-        bank_request[b][p] = bank_pair[b][p]
-                             || bank_hit[b][p*SHARE + 2] && !beaten[b / GROUP_BANKS][p][2];
-      end
-      bank_urgent[b] = request_urgent && request_valid[0] && request_bank[0] == 5'(b);
+        bank_hit[b][l] = in_group[l][b / GROUP_BANKS] && request_member[l][b % GROUP_BANKS];
+      bank_urgent[b] = request_urgent && in_group[0][b / GROUP_BANKS]
+                       && request_member[0][b % GROUP_BANKS];
     end
+
+  // A port requests a bank when one of its lanes hits the bank and keeps its bus. An urgent read
+  // is registered as port 0's only request, which grants it ahead of the bank's round robin.
+  function automatic logic pair_of(input logic [3:0] in);
+    return in[0] && !in[1] || in[2] && !in[3];
+  endfunction
+
+  function automatic logic request_of(input logic [3:0] in, input int port);
+    logic wanted;
+    wanted = in[0] || in[1] && !in[2];
+    return port == 0 ? in[3] || wanted : !in[3] && wanted;
+  endfunction
+
+`ifdef SYNTHESIS
+  // two LUT4s a bank and port
+  function automatic logic [15:0] table_of(input int port, input bit whole);
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++)
+      result[i] = whole ? request_of(4'(i), port) : pair_of(4'(i));
+    return result;
+  endfunction
+
+  for (genvar b = 0; b < BANKS; b++) begin : requests
+    for (genvar p = 0; p < PORTS; p++) begin : ports
+      LUT4 #(.INIT(table_of(p, 1'b0))) pair (
+        .A (bank_hit[b][p*SHARE]),
+        .B (beaten[b / GROUP_BANKS][p][0]),
+        .C (bank_hit[b][p*SHARE + 1]),
+        .D (beaten[b / GROUP_BANKS][p][1]),
+        .Z (bank_pair[b][p])
+      );
+      LUT4 #(.INIT(table_of(p, 1'b1))) request (
+        .A (bank_pair[b][p]),
+        .B (bank_hit[b][p*SHARE + 2]),
+        .C (beaten[b / GROUP_BANKS][p][2]),
+        .D (bank_urgent[b]),
+        .Z (bank_request[b][p])
+      );
+    end
+  end
+`else
+  always_comb
+    for (int b = 0; b < BANKS; b++)
+      for (int p = 0; p < PORTS; p++) begin
+        bank_pair[b][p]    = pair_of({beaten[b / GROUP_BANKS][p][1], bank_hit[b][p*SHARE + 1],
+                                      beaten[b / GROUP_BANKS][p][0], bank_hit[b][p*SHARE]});
+        bank_request[b][p] = request_of({bank_urgent[b], beaten[b / GROUP_BANKS][p][2],
+                                         bank_hit[b][p*SHARE + 2], bank_pair[b][p]}, p);
+      end
+`endif
 
   always_comb
     for (int g = 0; g < GROUPS; g++)
@@ -168,7 +221,6 @@ module search_store
       .rst,
       .request      (bank_request[b]),
       .request_row  (port_row[b / GROUP_BANKS]),
-      .urgent       (bank_urgent[b]),
       .grant        (bank_grant[b]),
       .write_enable (write_enable[b]),
       .write_row    (write_row[b / GROUP_BANKS]),

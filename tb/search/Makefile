@@ -94,7 +94,7 @@ INJECT_LOAD_2  := 's/else if (load_start || loading || !store_valid)/else if (!s
 INJECT_LOAD_MESSAGE := 'injection against a load: [0-9]* corrected events'
 INJECT_REFRESH := "s/quiet <= 3'd6;/quiet <= 3'd0;/"
 BUS_SHARE      := 's/^\( *\)beaten\[g\]\[p\]\[k\] = 1.b1;/\1beaten[g][p][k] = beaten[g][p][k];/'
-SCRUB_URGENT   := 's/      .urgent       (bank_urgent\[b\]),/      .urgent       (1 == 0),/'
+SCRUB_URGENT   := 's/^      bank_urgent\[b\] = request_urgent && /      bank_urgent[b] = 1 == 0 \&\& /'
 LEFT_STEP      := "s/next_greater.exponent, target_greater.probe};/ordering_search.exponent, target_greater.probe};/"
 RIGHT_STEP     := '/function automatic step_t step_right/,/endfunction/ s/{1.b1, ~probe}/{1'"'"'b1, probe}/'
 VALUE_WRITE    := 's/      free_set\[c\] *= state\[c\] == FREE;/      free_set[c] = state[c] == FREE || state[c] == FLIGHT;/'
@@ -103,7 +103,8 @@ TABLE_EQUAL    := "s/    found         = comparing \&\& upper_equal \&\& lower_e
 FORCED_RETURN  := 's/^        if (choice_set\[c\] && ready_set\[c\] && !scrub_take) begin$$/        if (choice_set[c] \&\& scrub_take) ready_set[c] <= 1'"'"'b1; else if (choice_set[c] \&\& ready_set[c]) begin/'
 FORCED_RETURN_MESSAGE := 'tag [0-9]* got found\|result for tag [0-9]* that is not outstanding'
 RESET_ISSUE    := "s/^      issue.valid <= 1'b0;$$/      issue.valid <= issue.valid;/"
-RESET_PORT     := "s/^      requested <= '0;$$/      requested <= urgent ? PORTS'(1) : request;/"
+RESET_ISSUE_2  := "s/^      request_group <= '0;$$/      request_group <= request_group;/"
+RESET_PORT     := "s/^      requested <= '0;$$/      requested <= request;/"
 RESET_WINDOW_MESSAGE := 'bank read in cycle [0-9]* after a core reset'
 
 # Every script of a fault must change its file, so that a fault whose line was renamed or moved
@@ -184,8 +185,10 @@ planted-scrub_urgent:
 planted-forced_return:
 	$(call plant,forced_return,search_lane.sv,FORCED_RETURN,uniform,$(FORCED_RETURN_MESSAGE),+verilator+error+limit+1000000)
 
+# the group kept through the reset no longer matches the bank issued after it, which an assertion
+# of the store stops first, so the run goes on past it to reach the reset check
 planted-reset_issue:
-	$(call plant,reset_issue,search_lane.sv,RESET_ISSUE,uniform,$(RESET_WINDOW_MESSAGE))
+	$(call plant,reset_issue,search_lane.sv,RESET_ISSUE RESET_ISSUE_2,uniform,$(RESET_WINDOW_MESSAGE),+verilator+error+limit+1000000)
 
 planted-reset_port:
 	$(call plant,reset_port,search_bank_port.sv,RESET_PORT,uniform,$(RESET_WINDOW_MESSAGE))
@@ -222,7 +225,7 @@ POINTER_LATE_2 := 's/first\[granted_bank\[1\]\[p\*SHARE + k\]\[4:3\]\]\[p\] <=/f
 POINTER_LATE_3 := '/^  logic \[LANES-1:0\] port_won \[2\];$$/a\  logic [LANES-1:0] granted_late;\n  logic [4:0] bank_late [LANES];\n  always_ff @(posedge clk) begin\n    granted_late <= granted;\n    bank_late <= granted_bank[1];\n  end'
 POINTER_STAY  := "s/'((k + 1) % SHARE);/'(k);/"
 URGENT_PORT   := "s/ = p == 0 \&\& j == 0 \&\& request_urgent$$/ = 1'b0/"
-URGENT_BANK   := "s/      .urgent       (bank_urgent\[b\]),/      .urgent       (1'b0),/"
+URGENT_BANK   := "s/^      bank_urgent\[b\] = request_urgent && /      bank_urgent[b] = 1'b0 \&\& /"
 BUS_TIMING    := 's/        \.d   (bus_select_next\[g\]\[p\]),/        .d   (bus_choice[g][p]),/'
 WRITE_SLOT    := "s/    .blocked (write_enable),/    .blocked (1'b0),/"
 WRITE_LATE    := "s/    .blocked (write_enable),/    .blocked (write_before),/"

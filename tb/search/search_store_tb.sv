@@ -10,6 +10,8 @@ module search_store_tb;
   // dut
   logic [LANES-1:0] request_valid = '0;
   logic [4:0]       request_bank [LANES];
+  logic [GROUPS-1:0] request_group [LANES];
+  logic [GROUP_BANKS-1:0] request_member [LANES];
   logic [8:0]       request_row [LANES];
   logic             request_urgent = 1'b0;
   logic [LANES-1:0] granted;
@@ -199,14 +201,18 @@ module search_store_tb;
       end else if (mode != RANDOM)
         bank = directed_bank(l);
       if (bank >= 0) begin
-        request_valid[l] = 1'b1;
-        request_bank[l]  = 5'(bank);
-        request_row[l]   = mode == MEET ? 9'(meet_row) : 9'($urandom);
+        request_valid[l]  = 1'b1;
+        request_bank[l]   = 5'(bank);
+        request_group[l]  = GROUPS'(1) << bank / GROUP_BANKS;
+        request_member[l] = GROUP_BANKS'(1) << bank % GROUP_BANKS;
+        request_row[l]    = mode == MEET ? 9'(meet_row) : 9'($urandom);
       end else begin
         // an idle lane drives noise, which the store must ignore
-        request_valid[l] = 1'b0;
-        request_bank[l]  = 5'($urandom);
-        request_row[l]   = 9'($urandom);
+        request_valid[l]  = 1'b0;
+        request_bank[l]   = 5'($urandom);
+        request_group[l]  = '0;
+        request_member[l] = GROUP_BANKS'($urandom);
+        request_row[l]    = 9'($urandom);
       end
     end
 
@@ -707,8 +713,10 @@ module search_store_tb;
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 200000;
     for (int l = 0; l < LANES; l++) begin
-      request_bank[l] = '0;
-      request_row[l]  = '0;
+      request_bank[l]   = '0;
+      request_group[l]  = '0;
+      request_member[l] = '0;
+      request_row[l]    = '0;
     end
     for (int g = 0; g < GROUPS; g++)
       for (int p = 0; p < PORTS; p++) begin
