@@ -691,8 +691,10 @@ Arbitration has two levels, in consecutive cycles:
    synthesized netlist: the loss to a lane of its port that comes first (or the lane's hit at
    the bank), the first two lanes of the port, and the third lane with the urgent read. The last
    two levels are LUT4s placed by hand. The lane order of a bus depends on its pointer and the
-   urgent flag, both registers. The row and bank of a bus's winner are four LUT levels from the
-   lanes' registers.
+   urgent flag, both registers. The row and bank of a bus's winner are taken lane by lane in
+   two LUT4s a bit placed by hand, the first lane's if it won, else the second's, then the third's
+   if it won, so they are also three LUT levels from the lanes' registers. A bus without a winner
+   registers the row and bank of one of its lanes, which neither a bank nor a lane uses.
 #. Bank stage. Each bank's arbiter, placed beside its bank, grants one of the four ports from the
    registered requests in round-robin order. Its pointer moves past the port granted, and it
    resets to port 0. The grant drives the EBR's read port directly, so the EBR's own address

@@ -93,7 +93,7 @@ module search_store
   end
 
   // the requests of each bank, registered beside it, and the row and bank of each bus's winner,
-  // registered beside the group; the winner of a bus is one-hot, so its fields are an AND-OR
+  // registered beside the group
   (* keep *)
   logic [LANES-1:0] bank_hit [BANKS];
   (* keep *)
@@ -162,16 +162,66 @@ module search_store
       end
 `endif
 
+  // The winner's bank and row are taken lane by lane: the first lane's if it won the bus, else the
+  // second's, then the third's if it won. Without a winner they are a lane's, which no bank or
+  // lane uses.
+  function automatic logic take_of(input logic [3:0] in);
+    return in[2] && !in[3] ? in[1] : in[0];
+  endfunction
+
+  logic [11:0] lane_field [LANES];
+  logic [11:0] port_first [GROUPS][PORTS];
+  logic [11:0] port_field [GROUPS][PORTS];
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      lane_field[l] = {request_bank[l][2:0], request_row[l]};
+
+`ifdef SYNTHESIS
+  // two LUT4s a bit, from the lanes' registers and the loss to a lane that comes first
+  function automatic logic [15:0] take_table();
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++)
+      result[i] = take_of(4'(i));
+    return result;
+  endfunction
+
+  for (genvar g = 0; g < GROUPS; g++) begin : fields
+    for (genvar p = 0; p < PORTS; p++) begin : ports
+      for (genvar i = 0; i < 12; i++) begin : bits
+        LUT4 #(.INIT(take_table())) first (
+          .A (lane_field[p*SHARE + 1][i]),
+          .B (lane_field[p*SHARE][i]),
+          .C (in_group[p*SHARE][g]),
+          .D (beaten[g][p][0]),
+          .Z (port_first[g][p][i])
+        );
+        LUT4 #(.INIT(take_table())) last (
+          .A (port_first[g][p][i]),
+          .B (lane_field[p*SHARE + 2][i]),
+          .C (in_group[p*SHARE + 2][g]),
+          .D (beaten[g][p][2]),
+          .Z (port_field[g][p][i])
+        );
+      end
+    end
+  end
+`else
   always_comb
     for (int g = 0; g < GROUPS; g++)
-      for (int p = 0; p < PORTS; p++) begin
-        port_row_next[g][p] = '0;
-        bus_choice[g][p]    = '0;
-        for (int k = 0; k < SHARE; k++) begin
-          port_row_next[g][p] |= {9{bus_win[g][p][k]}} & request_row[p*SHARE + k];
-          bus_choice[g][p]    |= {3{bus_win[g][p][k]}} & request_bank[p*SHARE + k][2:0];
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 12; i++) begin
+          port_first[g][p][i] = take_of({beaten[g][p][0], in_group[p*SHARE][g],
+                                         lane_field[p*SHARE][i], lane_field[p*SHARE + 1][i]});
+          port_field[g][p][i] = take_of({beaten[g][p][2], in_group[p*SHARE + 2][g],
+                                         lane_field[p*SHARE + 2][i], port_first[g][p][i]});
         end
-      end
+`endif
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++)
+      for (int p = 0; p < PORTS; p++)
+        {bus_choice[g][p], port_row_next[g][p]} = port_field[g][p];
 
   always_ff @(posedge clk)
     port_row <= port_row_next;
