@@ -44,7 +44,6 @@ else
       "^nextpnr (placement|routing)|^report:|^check_crossings:|^hold:|MISSED|met$|inputs unchanged" \
       "build/pnr-$grade-$seed.out"
   done
-  step ooc-all 10 8h "" "" "make ooc-all" "^\| Unit \|" "^\| [a-z_]+ \|"
   step tb-top-all 6 3h "" "" "RUNS=6 make tb-top-all" "^PASS " \
     "^(PASS|FAIL) |rows/s|worst latency|relocked|not busy|check failed" "build/top/*.log"
   step coverage 4 2h "" "" "COVERAGE=1 TOP_BUILD=build/top-coverage sh tb/top/run.sh smoke" "^PASS coverage:" \
@@ -69,6 +68,8 @@ else
     "^PASS " "^(PASS|FAIL) |rows/s|worst latency" "build/top_70mhz/*.log"
   step netlist-routed 4 3h "" pnr-seed1 "make netlist-routed ROUTED=build/pnr/grade$grade-seed1/routed.json" \
     "^PASS smoke" "^(PASS|FAIL) |Elapsed|Maximum resident|No rule"
+  # last, since it takes most of the machine and would hold back every step below it
+  step ooc-all 10 8h "" "" "make ooc-all" "^\| Unit \|" "^\| [a-z_]+ \|"
 fi
 
 selected=${STEPS:-$names}
