@@ -241,9 +241,15 @@ module skn_sdram #(
   // Markers and entries leave through one register stage with a spare, so every output to the
   // core is a flop and their order is kept. Each is decoded on entry, and a write that no load
   // will take is dropped there. Only a write waits for the core, and a marker leaves in one cycle.
-  logic [3:0]   in_flags, out_flags, spare_flags;
+  logic [3:0]   in_flags, spare_flags;
   logic [141:0] out_word, spare_word;
-  logic         spare_full, advance;
+  logic         advance;
+
+  // Power-up values as well as the reset: the core's reset copies reach this stage and the search
+  // unit's entry register in the same first cycle, and a marker that is unknown then would reach
+  // the store's valid flag, which a core reset keeps.
+  logic [3:0]   out_flags = '0;
+  logic         spare_full = 1'b0;
 
   // start, done, abort and write
   assign in_flags = {entry_valid && entry_kind == 2'd1,
