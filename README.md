@@ -44,11 +44,14 @@ Outside continuous integration: `make model` runs the Murphi models, `make tb-to
 top-level scenario, `make ooc-all` places and routes every unit alone out of context on four seeds
 at a third above its clock and writes one table (`make ooc UNIT= FREQ= GRADE=` times one unit, and
 `PREPLACE=flow/ooc/store_floorplan.py` binds the store's EBRs as in the whole design),
-`make netlist-smoke` runs the smoke scenario on the synthesized netlist, `make fourstate` a short
-four-state run in Icarus, `make pnr` places and routes the whole design on four seeds (synthesis
+`make netlist-smoke` runs the smoke scenario on the synthesized netlist and `make netlist-routed
+ROUTED=build/pnr/grade8-seed1/routed.json` on a routed one, `make fourstate` a short four-state run
+in Icarus, `CORE_MHZ=70 sh tb/top/run.sh SCENARIO` runs a top-level scenario at the grade-7 core
+clock, `make pnr` places and routes the whole design on four seeds (synthesis
 with `-nowidelut`, every EBR bound and the sdram units kept in a region by `flow/floorplan.py`,
 then placement and a router1 run in two nextpnr runs, each run's clock, crossing and hold reports
-after, and a placement picture in unit colours). Synthesis and place and route are redone only when
+after, every endpoint of each clock timed by `flow/endpoints.py` and grouped by the units its worst
+path joins, and a placement picture in unit colours). Synthesis and place and route are redone only when
 the content of their inputs changes. Tools used: Yosys with read_slang, nextpnr-ecp5, ecppack,
 Verilator, Icarus Verilog, Python 3.11 with pytest, and rumur for `make model`. The build folder is
 `build/`.
@@ -56,10 +59,11 @@ Verilator, Icarus Verilog, Python 3.11 with pytest, and rumur for `make model`. 
 `make results` rebuilds every release result from committed files, and a release takes it from a
 clean checkout with an empty build folder. `flow/results.sh` runs synthesis, `make pnr` on seeds 1
 to 4 at grade 8, the resource table per unit of seed 1 (`flow/unit_resources.py`), the smoke run
-on seed 1's routed netlist (`make netlist-routed`), `make ooc-all`, every top-level scenario
-(`make tb-top-all` with six runs side by side), line coverage from `smoke` against 90%, `make
-mutants`, `make tb-units`, `make pins`, `make model`, `make fourstate`, `make pack` and `make
-model-tests`. Steps run side by side on as many cores as the machine has (`SLOTS=` sets the
+on seed 1's routed netlist (`make netlist-routed`) and on the synthesized netlist (`make
+netlist-smoke`), every top-level scenario (`make tb-top-all` with six runs side by side), the
+grade-7 core clock's scenarios at 70 MHz, line coverage from `smoke` against 90%, `make mutants`,
+`make tb-units`, `make pins`, `make model`, `make fourstate`, `make pack`, `make model-tests` and,
+last, `make ooc-all`. Steps run side by side on as many cores as the machine has (`SLOTS=` sets the
 number), place and route first, and a failing step does not stop the others. A step passes only if
 it exits 0 within its time limit and its log holds its result line, so a missing tool or file, a
 crash or a time-out fails it. Each step leaves its log and a record of its result, wall time, exit
