@@ -34,7 +34,7 @@ every seed to 0.01 ns. The families were registered at their source or destinati
 | 1 | 590 s | 4,348 s | 87.49 | 144.61 | 101.35 | 100.34 | 82.82 | 0 violations | 3 |
 | 2 | 691 s | stopped | | | | | | | |
 | 3 | 590 s | stopped | | | | | | | |
-| 4 | 635 s | see below | | | | | | | |
+| 4 | 635 s | 4,832 s | 81.20 | 131.80 | 106.15 | 97.17 | 83.36 | 0 violations | 24 |
 
 Seeds 2 and 3 were stopped after 78 minutes of routing with 75,000 to 99,000 arcs left, to free
 the machine for the release run. Routing took longer than at 4db1b66 (2,130 to 3,107 s) on a
@@ -42,7 +42,10 @@ machine loaded with four other routes and the simulations.
 
 On seed 1 the core clock's three endpoints over 11.111 ns are inside one lane: the lane's
 finished-pick register through about twelve LUT levels and two 2.2 ns nets into its candidate
-choice, 11.43 ns. Every inter-unit family above is under the period. The crossing check passes
+choice, 11.43 ns. Every inter-unit family above is under the period. On seed 4, 15 of its 24
+endpoints over the period are the search's store-valid flag crossing 5.25 ns of die into the key
+packer's invalid-job logic and eight LUT levels of field packing (12.32 ns); the rest are the same
+lane loop (11.42 ns) and the write unit's slot (11.47 ns). The crossing check passes
 every synchronized crossing of 1,872 inputs; its one failure is bound M of the key FIFO, whose write
 clock is the core clock. The placement picture (`runs/2026-12-23-full-pnr-9-placement.png`,
 `flow/placement_map.py`) is seed 1: lanes blue, store red, top table orange, search write and
@@ -52,5 +55,6 @@ pink.
 ## What followed
 
 The lane's pick-to-choice loop is the next path: it meets 120 MHz with the lane alone, so only its
-depth matters in the full device. The release run routes the tree with the busiest-bank gate and
+depth matters in the full device. The store-valid flag, which changes only while the core is empty
+at a switch, can reach the packer through a copy register beside it. The release run routes the tree with the busiest-bank gate and
 the one-hot lane requests on four seeds.
