@@ -62,12 +62,20 @@ module key_packer
     else if (!stall)
       step <= job_valid && !step;
 
+  // The store's valid flag crosses the die from the search write unit, so it is copied here. It
+  // changes only while the core is empty, at a load's start and end, so the copy's cycle of delay
+  // never meets a job.
+  logic store_valid_copy = 1'b0;
+
+  always_ff @(posedge clk)
+    store_valid_copy <= store_valid;
+
   // flags of the row, known from the job alone
   logic       job_invalid, job_uncorrectable;
   logic [7:0] job_miss;
 
   always_comb begin
-    job_invalid = !store_valid;
+    job_invalid = !store_valid_copy;
     for (int s = 0; s < STRING_COLUMNS; s++)
       job_invalid |= job.pending[s] && job.result[s].invalid;
 
