@@ -1140,6 +1140,134 @@ int main(int argc, char** argv) {
          "refused switches watched " + std::to_string(refusals) + " of 6");
     bench.counters(false);
 
+  } else if (scenario == "switch_sdram_reset") {
+    // Each switch to image 1 is written into a block of rows that load one bank, and a soft reset
+    // follows once the core has started the new epoch, while the loader still waits for the core to
+    // empty. The sdram reset ends the credit hold with old-epoch keys in the core and the load is
+    // never started, so the switch reads aborted and every key stays under image 0. Alone it leaves
+    // the configuration copy of the switch waiting for an idle core, which withholds credits too. A
+    // ctrl reset in the same write drops that request, so only the wait for the old keys is left.
+    // In the held trials the host holds back its acknowledgements from before the write until after
+    // the reset. Rows load one bank, so the key FIFO runs empty between the later old keys.
+    struct Trial {
+      uint32_t resets;
+      bool held;
+      double reset_after_us, release_after_us;
+    };
+    static const Trial trials[] = {{0x08, false, 0, 0},   {0x08, false, 1.5, 0}, {0x18, false, 0, 0},
+                                   {0x18, false, 0.5, 0}, {0x18, false, 1.5, 0}, {0x18, true, 0, 0},
+                                   {0x18, true, 1, 1}};
+    const int trial_count = 7;
+    const size_t uniform_rows = 180, slow_rows = 170, stride = uniform_rows + slow_rows;
+    const size_t half = first.rows.size() / 2;
+    host.rows.clear();
+    host.keys.clear();
+    for (int t = 0; t < trial_count; t++)
+      for (size_t r = 0; r < stride; r++) {
+        size_t source = r < uniform_rows ? t * uniform_rows + r : half + t * slow_rows + r - uniform_rows;
+        host.rows.push_back(first.rows[source]);
+        host.keys.push_back(first.keys[source]);
+      }
+    host.row_state.assign(host.rows.size(), RowState());
+    up = bench.bring_up(first, 0, 112, rtt, 64);
+    host.check_first_credit = true;
+    int windows = 0, open_windows = 0;
+    int64_t closest = INT64_MAX;
+    for (int t = 0; t < trial_count && up; t++) {
+      const Trial& trial = trials[t];
+      bool ctrl = trial.resets & 0x10;
+      uint64_t block = t * stride + uniform_rows;
+      host.row_limit = (t + 1) * stride;
+      if (!bench.wait([&] { return host.next_row > block && !host.awaiting_first_credit; }, limit_us,
+                      "rows of a trial"))
+        break;
+
+      // switch, then the soft reset after the core's epoch change
+      bench.idle(2);
+      if (trial.held) {
+        host.held_ack = host.ack_value();
+        host.ack_held = true;
+      }
+      int epoch_before = host.epoch;
+      uint32_t changes_before = top.epoch_changes, window_before = top.window_cycles;
+      uint64_t sent = host.next_row, keyed = host.key_row;
+      uint64_t written_ps = host.now();
+      host.write(REG_IMAGE_SWITCH, 1);
+      if (!bench.wait([&] { return top.epoch_changes != changes_before; }, 50, "the epoch change of the switch"))
+        break;
+      double change_us = (host.now() - written_ps) / 1e6;
+      bench.idle(trial.reset_after_us);
+      host.write(REG_SOFT_RESET, trial.resets);
+      auto in_reset = [&] { return (top.domain_reset & trial.resets) == trial.resets; };
+      bool rose = host.run_until(in_reset, host.now_us() + 50);
+      for (auto& request : host.requests_open)
+        request.may_be_lost = ctrl;
+      bool fell = rose && host.run_until([&] { return !(top.domain_reset & trial.resets); }, host.now_us() + 50);
+      if (!fell)
+        host.fail("soft reset " + std::to_string(trial.resets) + " not seen at the domains");
+      bench.idle(trial.release_after_us);
+      host.ack_held = false;
+
+      bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 500,
+                 "the first credit after the switch");
+      uint32_t value = bench.read_now(REG_IMAGE_SWITCH);
+      while ((value & 0x100) && host.now_us() < limit_us) {
+        bench.idle(5);
+        value = bench.read_now(REG_IMAGE_SWITCH);
+      }
+      uint32_t status = bench.read_now(REG_STATUS);
+      if ((value & 0x7FF) != 0x400 || !(status & 2)) {
+        char text[120];
+        snprintf(text, sizeof text, "IMAGE_SWITCH 0x%03x and STATUS 0x%02x after a switch aborted before its load",
+                 value, status);
+        host.fail(text);
+      }
+
+      // staged cap and round trip again after a ctrl reset
+      if (ctrl) {
+        host.write(REG_ADMISSION_CAP, 112);
+        host.write(REG_LINK_RTT, rtt);
+      }
+
+      // The sdram reset must end the hold with old keys carried, and with the ctrl reset leave
+      // cycles in which only the wait for them holds credits. The grant follows the last of them.
+      int64_t change = top.epoch_change_cycle, release = top.hold_release_cycle;
+      int64_t old_key = top.old_key_cycle, grant = top.first_grant_cycle;
+      uint32_t window_cycles = top.window_cycles - window_before;
+      bool window = top.epoch_changes == changes_before + 1 && release > change && top.hold_release_carried > 0;
+      windows += window;
+      open_windows += window_cycles > 0;
+      if (!window)
+        host.fail("the sdram reset did not end the credit hold with old-epoch keys in the core");
+      if (ctrl && !window_cycles)
+        host.fail("no cycle with old-epoch keys in the core and only their own wait holding credits");
+      if (top.first_grant_carried || grant < old_key + (plant == "grant_distance" ? 100 : 4))
+        host.fail("first credit granted " + std::to_string(grant - old_key) + " cycles after the old epoch's last "
+                  "key, with " + std::to_string(top.first_grant_carried) + " old keys still in the core");
+      closest = std::min(closest, grant - old_key);
+      printf("trial %d, SOFT_RESET 0x%02x %.1f us after the epoch change, acknowledgements %s: %lu rows sent and "
+             "%lu keyed at the write, epoch change %.3f us after the write, hold released %ld cycles after the "
+             "change with %u old keys in the core, %u cycles held only by them, last old key %ld cycles after the "
+             "release, first grant %ld cycles after that key, resume row %lu, IMAGE_SWITCH 0x%03x\n",
+             t, trial.resets, trial.reset_after_us, trial.held ? "held" : "sent", (unsigned long)sent,
+             (unsigned long)keyed, change_us, long(release - change), unsigned(top.hold_release_carried),
+             window_cycles, long(old_key - release), long(grant - old_key), (unsigned long)host.first_credit_resume,
+             value);
+
+      // the sdram initializes again before the next switch, and a failed trial ends the run, as the
+      // host's rows no longer follow the card's
+      if (host.failures)
+        break;
+      bench.idle(250);
+    }
+    host.row_limit = host.rows.size();
+    if (!host.failures)
+      bench.finish(limit_us);
+    printf("hold ended with old keys in the core in %d of %d trials, only their own wait holding in %d, closest "
+           "first grant %ld cycles after the old epoch's last key\n",
+           windows, trial_count, open_windows, long(closest));
+    bench.counters(true);
+
   } else if (scenario == "dropped_count") {
     // Each switch is written 2 us into a block of rows that load one bank. In the first three the
     // host holds back its acknowledgements before the write and sends no row from the write to the

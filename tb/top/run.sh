@@ -142,6 +142,9 @@ scenario_args() {
       folder=$(one_bank) && set2=$(vectors switch_full full 10 1) &&
         small=$(rekey switch_key_edge/small "$folder" --image small --image-seed 23) &&
         echo "+vectors0=$folder +small=$small +image0=$folder/image.hex +image1=$small/image.hex +image2=$set2/image.hex" ;;
+    switch_sdram_reset)
+      folder=$(one_bank) && small=$(rekey switch_key_edge/small "$folder" --image small --image-seed 23) &&
+        echo "+vectors0=$folder +image0=$folder/image.hex +image1=$small/image.hex" ;;
     dropped_count) folder=$(one_bank) && echo "+vectors0=$folder +image0=$folder/image.hex" ;;
     schema_switch)
       set0=$(vectors schema_switch uniform 2400 22) &&
@@ -174,6 +177,28 @@ if [ -n "${RTL_FROM:-}" ]; then
   mkdir -p "$BUILD"
   echo "RTL and models of commit $commit"
 fi
+
+# RTL_PLANT=NAME builds from a copy of the RTL with one fault planted, in a folder of its own. A plant
+# that leaves its file unchanged fails, so that a rewritten line cannot pass unseen.
+if [ -n "${RTL_PLANT:-}" ]; then
+  case $RTL_PLANT in
+    keys_hold) file=rtl/core/skn_core.sv script='s/ || !carried_none || drained_count < 3.d3$//' ;;
+    drain_wait) file=rtl/core/skn_core.sv script='s/drained_count < 3.d3$/1'"'"'b0/' ;;
+    *) echo "FAIL unknown RTL_PLANT $RTL_PLANT (keys_hold or drain_wait)"; exit 2 ;;
+  esac
+  tree=$BUILD/plant_$RTL_PLANT/tree
+  mkdir -p "$tree" && cp -ru rtl sim tb "$tree/" || exit 2
+  sed "$script" "$file" >"$tree/$file.new"
+  if cmp -s "$file" "$tree/$file.new"; then
+    echo "FAIL plant $RTL_PLANT does not change $file"
+    exit 2
+  fi
+  # copies take the time of the copy, and an unchanged plant keeps its own, so make sees every change
+  if cmp -s "$tree/$file.new" "$tree/$file"; then rm "$tree/$file.new"; else mv "$tree/$file.new" "$tree/$file"; fi
+  cd "$tree" || exit 2
+  BUILD=$BUILD/plant_$RTL_PLANT
+  echo "RTL with plant $RTL_PLANT"
+fi
 SOURCES="rtl/common/skn_pkg.sv $(ls rtl/*/*_pkg.sv | grep -v skn_pkg) $(ls rtl/*/*.sv | grep -v '_pkg\.sv$')
          sim/ecp5/*.sv sim/sdram/sdram_model.sv tb/top/tb_top.sv tb/top/main.cpp"
 # BINARY may name another build of tb_top, for example one around a synthesized netlist, and
@@ -203,7 +228,7 @@ flock -u 9
 
 ALL="smoke crc_errors resets rx_reset_after_ack status_loss credits_rate slow_host_burst full_rate link_drop
      single_bank bank_change one_bank_change switch switch_during_upload switch_in_flight schema_commit
-     load_resets errors scrub reboot schema_switch switch_key_edge dropped_count credit_wrap"
+     load_resets errors scrub reboot schema_switch switch_key_edge switch_sdram_reset dropped_count credit_wrap"
 SCENARIOS=${*:-smoke}
 [ "$SCENARIOS" = all ] && SCENARIOS=$ALL
 

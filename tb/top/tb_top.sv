@@ -25,7 +25,15 @@ module tb_top #(
   input  logic        outstanding_clear,
   output logic [7:0]  outstanding_max,
   output logic [11:0] core_link_rtt,
-  output logic [31:0] rows_read_in_rx_reset
+  output logic [31:0] rows_read_in_rx_reset,
+  output logic [31:0] epoch_changes,
+  output logic [31:0] epoch_change_cycle,
+  output logic [31:0] hold_release_cycle,
+  output logic [7:0]  hold_release_carried,
+  output logic [31:0] old_key_cycle,
+  output logic [31:0] first_grant_cycle,
+  output logic [7:0]  first_grant_carried,
+  output logic [31:0] window_cycles
 );
 
   wire  [31:0] sdram_dq;
@@ -199,6 +207,10 @@ module tb_top #(
   assign rows_read_in_rx_reset = '0;
   assign outstanding_max = '1;
   assign core_link_rtt = '1;
+  assign epoch_changes = '0;
+  assign {epoch_change_cycle, hold_release_cycle, old_key_cycle, first_grant_cycle} = '0;
+  assign {hold_release_carried, first_grant_carried} = '1;
+  assign window_cycles = '0;
 `else
   // the core's own copy of LINK_RTT, which sets the window
   assign core_link_rtt = dut.core.link_rtt;
@@ -215,6 +227,50 @@ module tb_top #(
       outstanding_max <= '0;
     else if (dut.core.admission_unit.outstanding > outstanding_max)
       outstanding_max <= dut.core.admission_unit.outstanding;
+
+  // epoch edge in core cycles
+  // Each is stamped at the clock edge that writes it: the release of the synchronized credit hold,
+  // the key fifo write of the old epoch's last key, and the first grant counted in the new epoch.
+  // The old key's stamp starts at the epoch change, for a change with no key carried. The window
+  // counts cycles with old keys carried and no hold but the wait for them.
+  logic hold_was = 1'b0, grant_armed = 1'b0;
+
+  initial begin
+    epoch_changes = '0;
+    epoch_change_cycle = '0;
+    hold_release_cycle = '0;
+    hold_release_carried = '0;
+    old_key_cycle = '0;
+    first_grant_cycle = '0;
+    first_grant_carried = '0;
+    window_cycles = '0;
+  end
+
+  always @(posedge dut.core_clk) begin
+    if (!dut.core.carried_none && !dut.core.hold_sync && !dut.core.config_wait && !dut.core.loading)
+      window_cycles <= window_cycles + 1;
+
+    hold_was <= dut.core.hold_sync;
+    if (hold_was && !dut.core.hold_sync) begin
+      hold_release_cycle <= core_cycles;
+      hold_release_carried <= dut.core.carried_none ? 8'd0 : dut.core.carried;
+    end
+
+    if (dut.core.epoch_change) begin
+      epoch_changes <= epoch_changes + 1;
+      epoch_change_cycle <= core_cycles;
+      grant_armed <= 1'b1;
+      old_key_cycle <= core_cycles;
+    end else begin
+      if (dut.core.key_taken && !dut.core.carried_none)
+        old_key_cycle <= core_cycles;
+      if (grant_armed && dut.core.admission_unit.grant) begin
+        grant_armed <= 1'b0;
+        first_grant_cycle <= core_cycles;
+        first_grant_carried <= dut.core.carried_none ? 8'd0 : dut.core.carried;
+      end
+    end
+  end
 `endif
 
   // backdoor image preload, +image<k>=FILE with one 32-digit entry a line
