@@ -600,9 +600,14 @@ error.
      - high
      - The core grants the epoch's first credit only four cycles after the old epoch's last key has
        entered the key FIFO (3d50985).
-     - tb/top ``switch_key_edge`` (order on five loads); Murphi ``link_credit_before_keys``.
-     - Closed in the model; no committed test reaches the RTL window, which needs an sdram reset
-       at a chosen point of a switch.
+     - tb/top ``switch_sdram_reset`` (an sdram reset, alone and with a ctrl reset, after the
+       epoch change); tb/top ``switch_key_edge`` (order on five loads); Murphi
+       ``link_credit_before_keys``.
+     - Closed. An sdram reset alone still leaves the switch's configuration copy withholding
+       credits until the core is idle, so the window opens only when a ctrl reset in the same
+       write drops that copy. There the RTL without the wait granted the first credit with 30 old
+       keys in the core, and their keys followed it (``RTL_PLANT=keys_hold``). Passes at ebcc0dd,
+       the first grant 5 cycles after the last old key.
    * - 59
      - A schema committed while a switch was loading was not checked against the incoming image's
        dictionary sizes.

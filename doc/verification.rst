@@ -205,7 +205,9 @@ core clocks drift against each other in every scenario. The SDRAM pins reach the
 external timing budgets.
 
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
-twenty-four below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
+twenty-five below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
+``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
+``build/top/plant_NAME``, and fails if the script leaves its file unchanged.
 ``make ci`` runs ``smoke`` only, and ``make tb-top-all`` runs ``all``. ``credit_wrap`` needs about
 8.6 ms of simulated time, over two minutes at the speed of ``full_rate``, and runs in
 ``tb-top-all`` only. Most
@@ -381,6 +383,30 @@ column.
        ``first_credit`` and ``old_key`` each fail their check. That credits stop while a refused switch is busy is
        not checked, because it reads busy for about 1 us, less than the margins a check at the
        pins needs.
+   * - ``switch_sdram_reset``
+     - Seven switches to the short image, each written 2 us into a block of rows that load one
+       bank. Once the core has started the new epoch, a ``SOFT_RESET`` write pulses the sdram
+       reset alone (two switches) or the sdram and ctrl resets together (five), 0 to 1.5 us after
+       the epoch change, so that the load is never started. In two of the five the host holds its
+       acknowledgements from before the switch until 0 or 1 us after the reset.
+     - The sdram reset ends the credit hold with old-epoch keys in the core, and with the ctrl
+       reset there are cycles in which only the core's wait for those keys withholds credits.
+       The first grant of the new epoch comes with no old key in the core and at least four core
+       cycles after the last old key was written to the key FIFO (probes in ``tb_top``). Each
+       switch reads aborted with image 0 active and the store valid, the resume row carried with
+       the first credit is the row after the last key received, no old-epoch key follows that
+       status frame, every key matches the model and no protocol error is counted.
+     - passes at ebcc0dd (31 s). The hold ended with 14 to 31 old keys in the core, 42 to 172
+       cycles after the epoch change. With the ctrl reset 41 to 161 cycles were held by the wait
+       alone, and the first grant came 5 cycles after the last old key. With the sdram reset alone
+       it came 7 cycles after it, because the switch's configuration copy waits for an idle core
+       and withholds credits as well. ``RTL_PLANT=keys_hold`` (the wait removed from the core's
+       hold) fails at the first combined reset (16 s): the first credit carries resume row 885
+       with 30 old keys still in the core, the keys of rows 885 on arrive after it, and the host's
+       resent rows are then keyed out of step. ``RTL_PLANT=drain_wait`` (the four cycles removed)
+       fails the grant check in all five combined trials with the grant 2 cycles after the last
+       old key, while the keys at the pins stay in order. ``+plant=grant_distance`` fails the
+       grant check at the first switch.
    * - ``dropped_count``
      - Six loads of the first image, each written 2 us into a block of rows that load one bank.
        For the first three the host holds back its acknowledgements 0, 3 and 8 us before the
