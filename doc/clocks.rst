@@ -357,7 +357,11 @@ the key FIFO (row 9), because their write clocks miss their targets: sdram 63.26
 against 125 and core 64.49 to 72.21 MHz against 90. Bound M is shown for every other FIFO, whose
 write clocks meet (rx 100.26 to 105.25 MHz, ctrl 53.40 to 57.57 MHz against their targets). On the four routed seeds of 4db1b66 the sdram clock meets (126.95 to 140.15 MHz),
 bound M of the loader FIFO is shown, and the check rejects only bound M of the key FIFO, with the
-core clock at 65.71 to 76.74 MHz. The check passes only once the core clock meets.
+core clock at 65.71 to 76.74 MHz. On the four routed seeds of release 1.0 (96489f6,
+``runs/2026-12-23-release-1.0.md``) every clock but the core meets, and the check accepts every
+synchronized crossing within its bound and shows bound M of every FIFO but the key FIFO, whose
+write clock, the core clock, reaches 89.88, 87.89, 86.83 and 83.06 MHz against 90. The check passes
+only once the core clock meets.
 
 Relock
 ------

@@ -1213,6 +1213,47 @@ status frame reaching it, which is listed as a limit.
 Resources
 ---------
 
+The table below is written by ``flow/unit_resources.py`` from the routed netlist of seed 1 of
+release 1.0 (96489f6, ``make results``). It groups the placed cells by their hierarchical names,
+counts each LUT4 site once (logic, both halves of a CCU2C carry cell, and the four read LUTs and two
+write sites of a distributed RAM), and sets each unit against the requirements' unit table. The
+grade-7 columns are the ceilings of the grade-7 release, a tenth above each grade-8 count. The row
+FIFO is counted with the parser, and the core's admission and epoch logic with the top level.
+
+================================  ======  ======  =======  ======  ===  =============  =============  ============  ==========  ===========
+Unit                              LUT4    Carry   LUT RAM  FF      EBR  Estimate LUTs  Estimate EBRs  Grade 7 LUT4  Grade 7 FF  Grade 7 EBR
+================================  ======  ======  =======  ======  ===  =============  =============  ============  ==========  ===========
+lanes                             28,933  4,042   2,736    14,228  48   19,200         0              31,826        15,650      52
+store                             11,199  0       0        3,286   128  15,300         128            12,318        3,614       140
+top table                         5,793   1,294   630      5,354   8    none           none           6,372         5,889       8
+search write, scrub and dispatch  2,775   624     84       3,158   0    none           none           3,052         3,473       0
+parser and row FIFO               5,833   284     210      4,175   4    3,500          6              6,416         4,592       4
+reorder buffer and packers        2,000   12      384      1,606   7    6,300          8              2,200         1,766       7
+link receiver                     4,067   484     198      2,825   4    3,000          4              4,473         3,107       4
+link transmitter                  3,022   446     732      1,597   2    1,800          2              3,324         1,756       2
+sdram                             2,524   338     216      2,738   2    2,200          4              2,776         3,011       2
+control                           1,793   756     0        2,580   1    2,000          2              1,972         2,838       1
+clocks, admission and top level   3,695   1,866   0        1,386   1    none           none           4,064         1,524       1
+total                             71,634  10,146  5,190    42,933  205  53,300         154
+================================  ======  ======  =======  ======  ===  =============  =============  ============  ==========  ===========
+
+=============================================  ======  ====  ==========================
+Requirements row                               LUTs    RAMs  Unit here
+=============================================  ======  ====  ==========================
+Link receiver, deskew, framing, CRC            3,000   4     link receiver
+Link transmitter, credits                      1,800   2     link transmitter
+Row parser, column splitter                    3,500   6     parser and row FIFO
+Search lane (12)                               19,200  0     lanes
+Dictionary bank, SECDED, arbiter, replay (32)  15,300  128   store
+Key packer (4)                                 4,800   0     reorder buffer and packers
+Reorder buffer                                 1,500   8     reorder buffer and packers
+SDRAM controller, dictionary loader            2,200   4     sdram
+Control, counters, scrubber                    2,000   2     control
+total                                          53,300  154
+=============================================  ======  ====  ==========================
+
+The tables that follow record the synthesized units of earlier trees.
+
 The whole design was synthesized by ``make synth`` (Yosys ``synth_ecp5``) at commits 95675e9,
 28388de, b3039c4 and 8a9221f, and ``flow/units.py`` split the mapped cells by unit. The table sets the LUT4 of each unit
 against the requirements' table and the plan's estimate. CCU2C carry cells and LUT RAM are not in
@@ -1317,7 +1358,7 @@ The twelve lanes, about 40,000 logic cells, fill the space that the other units 
 lane reads every group of banks, so the core clock's paths are mostly routing. Region constraints
 for the return muxes were tried and dropped: the static placer's strict legaliser did not finish
 and the HeAP placer could not place a lane's mux cell (``runs/2026-12-22-full-pnr-4.md``).
-``runs/2026-12-23-full-pnr-8-placement.png`` shows where each unit sits.
+``runs/2026-12-23-release-1.0-placement.png`` shows where each unit sits on seed 1 of release 1.0.
 
 Grade 7
 -------
@@ -1367,9 +1408,10 @@ requirements that the design as built misses.
 Open limits
 -----------
 
-* The core clock of the whole design misses 90 MHz at grade 8: 65.71 to 76.74 MHz on the four
-  routed seeds of 4db1b66, where the other four clocks meet (``runs/2026-12-23-full-pnr-8.md``). The
-  design routes only with router1, in 35 to 61 minutes a seed.
+* The core clock of the whole design misses 90 MHz at grade 8: 89.88 MHz on the committed seed of
+  release 1.0 and 87.89, 86.83 and 83.06 MHz on the others, where the other four clocks meet
+  (``runs/2026-12-23-release-1.0.md``). The design routes only with router1, in 55 to 80 minutes a
+  seed on a loaded machine.
 * The XOR one-bank stream in steady state at 70 MHz. With the busiest-bank gate
   ``one_bank_change`` keeps every steady row within 4 us at 90 and 70 MHz, but the model still
   leaves 9 of 38,569 rows over at 70 MHz with 12 reads a row and 0.7 us turnaround (worst

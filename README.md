@@ -74,124 +74,154 @@ records.
 
 ## Status
 
-Figures below name the commit or run record they come from. The design is built and simulated
-end to end at full size and has been placed and routed on the device, with a bitstream. Uniform
-traffic runs at 17M rows/s with every row within 2.8 us, and four of the five clocks meet in the
-whole design, but the core clock misses (76.74 MHz at best against 90), most units miss their
-out-of-context targets, and the steady one-bank stream still has rows over 4 us. Grade 8 is not
-closed.
+Figures below name the commit or run record they come from. The design is built, simulated end to
+end at full size, placed and routed on the device with a bitstream, and release 1.0 was rebuilt by
+`make results` from a clean checkout at 96489f6 (section "Release 1.0"). Every top-level scenario
+passes, uniform traffic runs at 17M rows/s with every row within 2.8 us, the steady one-bank stream
+keeps every row within 4 us, and four of the five clocks meet in the whole design. The core clock
+reaches 89.88 MHz against 90 on the committed seed of the release: grade 8 is not closed.
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface document, pin and bank plan, clock and reset plan, crossings, I/O timing budgets, design review table | written | `doc/` |
-| Bit-exact model and its tests | met | the model tests pass, with the paced admission model's two expected failures marked (continuous integration at ba6e06b) |
-| Protocol models | run, outside CI | the link model brought to the protocol as built (status frames, epochs, resume row, frames decided in an ended epoch): six runs pass and six variants fail as expected (5ddfb04); the pipeline model of the registered port stage passes (release bound 35, scrub bound 14 at its size) and its six variants fail (d901037) (`doc/protocol_models.rst`). The transmit status pacing was not modelled |
-| Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`) |
-| Continuous integration | passes | `.ci/run` on a clean clone of ba6e06b with an empty environment: 1,402 s on a machine that place and route runs loaded at the same time, every step, the crossing check's bad dumps, the planted hold violations and all four planted faults of the table caught (1,013 s at a1d770c); later commits change documents and run records only |
-| Top-level testbench | 23 of 24 scenarios pass | `RUNS=5 tb/top/run.sh all` at ba6e06b: every scenario but `one_bank_change` (item 3 of the known issues); the four new ones are `credit_wrap`, `switch_key_edge`, `schema_switch` and `dropped_count` |
-| 16M rows/s with uniform keys | met in simulation | `full_rate`: 17.08M rows/s over 35,956 rows, worst row 2.773 us; `credits_rate` 17.14M, 17.14M and 16.34M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.679 us (ba6e06b; 17.12M and 3.759 us at 471799b) |
-| 4 us bound | met for uniform keys, the single-bank and bank-change runs; missed for the steady XOR one-bank stream | `one_bank_change` at ba6e06b: 24 of 1,903 steady rows over 4 us, worst 4.493 us, none in the last 1,000 (153 of 1,889 at 471799b) |
-| Dictionary switch within 1 ms | met in simulation | 539.7 us from the write to not busy, `LOAD_CYCLES` 67,162 (tb/top `switch` at ba6e06b) |
-| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.856 us and first resent row keyed 3.101 us after the link returns (tb/top `link_drop` at ba6e06b) |
-| Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (tb/top `errors`, `scrub`, tb/search) |
-| Fit in the LFE5U-85F | met after routing | 54,722 LUT4, 68,780 logic cells after packing (82%), 40,776 flops and 205 of 208 EBRs at b55872c with `-nowidelut`, routed on four seeds (runs/2026-12-23-full-pnr-8.md) |
-| Routing of the whole design, grade 8 | met with router1 on four seeds | `make pnr SEEDS="1 2 3 4"` at b55872c: seeds 1 to 4 routed in 3,025 to 3,659 s; the four seeds of 4db1b66 in 2,130 to 3,107 s (runs/2026-12-23-full-pnr-8.md) |
-| Timing of the whole design, grade 8 | sdram, rx, tx and ctrl met; core missed | at 4db1b66 (`flow/pnr.sh` on seeds 1 to 4): core 74.53, 65.71, 76.74 and 70.22 MHz against 90; sdram 131.32, 131.53, 140.15 and 126.95 against 125; rx 104.33, 99.17, 94.71 and 101.13 and tx 98.25, 94.34, 94.79 and 98.71 against 85.73; ctrl 78.03, 72.39, 75.02 and 73.82 against 50. At b55872c (`make pnr`, four seeds) core 64.49 to 72.21 and sdram 63.26 to 68.03; at 471799b core 58.84 to 59.15 and sdram 53.85 to 60.36 (runs/2026-12-23-full-pnr-8.md) |
-| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on the four seeds of b55872c and the routed seeds of 4db1b66 (`flow/hold_check.py` reading nextpnr's post-route analysis, which the planted pairs of `make hold-check` show running); nextpnr gives global clocks no skew (item 20 of the known issues) |
-| Clock crossings in the routed design | check fails on bound M of the key FIFO only | every synchronized crossing of 1,810 inputs within its bound on every routed seed of b55872c and 4db1b66; bound M of the key FIFO is not shown while the core clock misses, and at b55872c that of the loader FIFO too (715 of 2,344 inputs rejected at 471799b) (`doc/clocks.rst`) |
-| Units at a third above their clocks, out of context, grade 8 | met by the lane and control, missed by the others on some or all seeds | `make ooc-all` at ba6e06b, four seeds: lane 120.80 to 127.02 MHz, control 102.06 to 120.16, top table 118.81 to 131.16, parser 105.89 to 121.94, reorder and packer 113.91 to 127.89, store 89.24 to 102.06, receiver's word clock 103.92 to 112.78, transmitter's 94.10 to 102.87, sdram 125.77 to 149.37 against 166.7; at grade 7 the receiver's word clock 92.51 to 97.31 and the transmitter's 75.96 to 83.57 against 114.3 (runs/2026-12-23-ooc-all.md) |
-| Grade 7 release | not reached | one grade-7 run (seed 1, netlist of 8a9221f) routed and missed four clocks (runs/2026-12-22-full-pnr-6.md); the status pacing and the paced rule were run at a 70 MHz core only with an off-tree PLL setting and a `LINK_RTT` of the wrong clock (design review row 64) |
-| 90% line coverage | met from `smoke` | 95.0% of 1,651 RTL lines from `smoke` alone (`COVERAGE=1 tb/top/run.sh smoke` at ba6e06b) |
-| Netlist smoke run, four-state run | four-state met; netlist smoke not run again | `make fourstate` at ba6e06b: no unknown on any listed line over 5 us after reset, the planted `flash_cs_n` caught. The netlist smoke run last passed on the netlist of 471799b (29 minutes and 3.6 GB to build) and has not been run on the present RTL |
+| Bit-exact model and its tests | met | 341 passed, with the admission model's three expected failures marked (release run, 96489f6) |
+| Protocol models | run, outside CI | `make model`: the eight link and pipeline runs pass and the twelve planted variants fail as expected (release run, 96489f6; `doc/protocol_models.rst`). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
+| Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`, release run) |
+| Continuous integration | passed at ba6e06b; not yet run on this tree | `.ci/run` on a clean clone of ba6e06b with an empty environment: 1,402 s |
+| Top-level testbench | every scenario passes | `make tb-top-all`: 24 of 24 (release run, 96489f6); `switch_sdram_reset`, added after the release, makes 25, all passing at a6637ce |
+| 16M rows/s with uniform keys, 90 MHz core | met in simulation | `full_rate` 17.08M rows/s over 35,958 rows, worst row 2.776 us; `credits_rate` 17.17M, 17.15M and 17.18M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.742 us (release run) |
+| 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | `full_rate` 16.84M rows/s, worst row 3.927 us; `credits_rate` 17.13M, 17.07M and 16.77M rows/s (release run, `CORE_MHZ=70`) |
+| 4 us bound | met in simulation for uniform keys and the steady one-bank stream | `one_bank_change`: 0 of 1,919 steady one-bank rows over 4 us, worst 2.579 us, with the busiest-bank gate (release run; 24 of 1,903 at ba6e06b); 0 of 1,924 at 70 MHz, worst 3.003 us. The gate costs skewed streams rate: `single_bank` 3.66M rows/s (4.53M before) |
+| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy, `LOAD_CYCLES` 67,185 (`switch`, release run) |
+| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.879 us and first resent row keyed 2.961 us after the link returns (`link_drop`, release run) |
+| Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
+| Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
+| Timing of the whole design, grade 8 | sdram, rx, tx and ctrl met on every seed; core missed | `make pnr`, release run, seeds 1 to 4: core 89.88, 87.89, 86.83 and 83.06 MHz against 90 (runs/2026-12-23-release-1.0.md); 74.53 at best at 4db1b66 |
+| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of the release (`flow/hold_check.py`; item 13 of the known issues) |
+| Clock crossings in the routed design | check fails on bound M of the key FIFO only | every synchronized crossing within its bound on every routed seed of the release; bound M of the key FIFO is not shown while the core clock misses (`doc/clocks.rst`) |
+| Units at a third above their clocks, out of context, grade 8 | met by the lane, parser, control and link receiver's core side; missed by others on some or all seeds | `make ooc-all`, release run (runs/2026-12-23-release-1.0.md); the store meets 120 MHz only with its EBRs bound as in the whole design (122.74 and 122.13 MHz, `PREPLACE=flow/ooc/store_floorplan.py`, seeds 1 and 2, on the store of 856b9d2) |
+| 90% line coverage | met from `smoke` | 95.5% of 1,820 RTL lines from `smoke` alone (release run) |
+| Netlist smoke runs | met | `smoke` on the synthesized netlist (30.5 minutes and 4.0 GB to build) and on the routed netlist of seed 1 (14.9 minutes and 5.6 GB to build) (release run) |
+| Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9 and a6637ce |
+| Grade 7 release | not reached | one grade-7 place and route (seed 1, netlist of 8a9221f) missed four clocks (runs/2026-12-22-full-pnr-6.md); the simulations at the 70 MHz core pass (above) |
+
+## Release 1.0
+
+Release 1.0 is commit 96489f6, built on 2026-12-23 by `make results` from a clean clone with an
+empty build folder (`SLOTS=18`), 19 steps in 2.2 hours; the record is
+`runs/2026-12-23-release-1.0.md`. It is the grade-8 design with its whole function and hand-off
+documents, but with the core clock 0.12 MHz short of 90 MHz on the committed seed, so grade 8 is not
+closed.
+
+| Target | Figure in the release run | Result |
+|---|---|---|
+| Core clock 90 MHz, grade 8, committed seed and one other | 89.88 (seed 1), 87.89, 86.83, 83.06 MHz | missed |
+| sdram 125 MHz, rx and tx 85.73 MHz, ctrl 50 MHz | sdram 131.89 to 141.10, rx 99.53 to 108.64, tx 97.33 to 102.93, ctrl 80.23 to 84.92 MHz on every seed | met |
+| Hold | 0 violations on every seed | met |
+| Crossing check | every synchronized crossing within its bound; bound M of the key FIFO not shown | failed |
+| 16M rows/s, uniform keys, 0.7 to 1.2 us turnaround, 90 and 70 MHz | 17.08M to 17.18M at 90 MHz, 16.77M to 17.13M at 70 MHz | met |
+| Every row within 4 us | 0 rows over in every scenario, at 90 and 70 MHz | met |
+| Switch within 1 ms, relock within 100 us | 539.8 us; 0.879 us | met |
+| 90% line coverage | 95.5% | met |
+| Netlist smoke runs (synthesized, routed) | both pass | met |
+| Four-state run | store-valid flag unknown | failed; fixed in d4b3cd9 |
+| Protocol models | 8 runs pass, 12 planted variants fail as expected | met |
+| Units out of context at a third above their clocks | store, top table, reorder, link word clocks and sdram unit short on some or all seeds | missed |
+| Unit resources against the estimates | lanes 28,933 LUT4 against 19,200; total 71,634 against 53,300 | over the estimate |
+
+The per-unit table of LUT4, flip-flops and EBRs from the routed netlist of seed 1, against the
+requirements' estimates and with the grade-7 ceilings, is in the specification, section
+"Resources". After the release, the key packer takes the store-valid flag through a copy register,
+which was the one path over the period on seed 1 (post-release results in
+runs/2026-12-23-release-1.0.md).
 
 ## Known issues
 
-1. Routing needs router1 and takes 40 to 70 minutes a seed, longer when the machine is loaded.
-   Router2 never converged on any placement (least 4,798 overused wires, 8a9221f).
-2. The core clock misses at grade 8: 65.71 to 76.74 MHz against 90 on the four seeds of 4db1b66,
-   the other four clocks meeting (runs/2026-12-23-full-pnr-8.md). Three attempts have been made on the
-   core and sdram clocks, each with its run record: registers on the long nets outside the search
-   loop (852170f, runs/2026-12-22-full-pnr-7.md and the one-seed routes in
-   runs/2026-12-22-ooc-units.md and runs/2026-12-22-ooc-sdram.md), the search loop restructured
-   with the sdram units in a region (b55872c, runs/2026-12-23-full-pnr-8.md), and the upload FIFO's
-   read registered with the region narrowed to the sdram units (4db1b66, same record), which took
-   the sdram clock to 126.95 to 140.15 MHz. What limits the core clock is routing between units that
-   the placer puts far apart, in single-cycle handshakes: a lane's finished lookup into the search
-   write unit's drain count, the reorder head through the parser's ready into the row FIFO's read
-   stages, and the core-empty flag into the configuration copy. The twelve lanes, about 40,000
-   cells, fill every part of the die that the other units leave, and every lane reads every group of
-   banks. Registering those handshakes at their sources is the next change; the store alone also
-   misses its out-of-context target (item 4).
-3. The 4 us bound is missed by the steady XOR one-bank stream: 24 of 1,903 steady rows over 4 us,
-   worst 4.493 us, none in the last 1,000 rows (`one_bank_change` at ba6e06b). The paced admission
-   rule and the transmit status gap took it from 153 rows to 1 at 0.95 us turnaround on the tree
-   of 852170f (14 at 0.7 us, runs/2026-12-22-admission-pacing.md); the search loop change, which
-   makes a lost probe cost 5 cycles instead of 3, brought it back to 24. The paced rule's review
-   found that a host that receives its rows in batches defeats the pacing (design review row 53).
-4. Out of context at grade 8, with each unit's target a third above its clock, only the lane and
-   control meet on every seed (runs/2026-12-23-ooc-all.md). The store misses on every seed (89.24
-   to 102.06 MHz against 120): its bank stage drives the EBR address of four EBR rows in the cycle
-   of its decision; a bank stage per slice reached 96 to 102 MHz with its EBRs floorplanned at 31%
-   more LUT4 and was not kept (runs/2026-12-22-ooc-store.md). The top table, the parser and the
-   reorder buffer meet on two seeds of four. The link word clocks miss at grade 8 and, worse, at
-   grade 7, where the transmitter's next-frame decision reaches only 75.96 to 83.57 MHz, below the
-   link's own 85.71 MHz. The sdram unit reaches 125.77 to 149.37 MHz against 166.7.
-5. After a sudden fall in service rate, rows already credited can wait longer than 4 us; the
-   specification bounds this transient, and no admission rule can recall credits already granted.
-6. A stopped forwarded clock relocks only after the rx PLL's lock time. The data sheet figure was
+1. The core clock misses 90 MHz at grade 8: 89.88 MHz on the committed seed of the release and
+   87.89, 86.83 and 83.06 on the others, against 74.53 at best before (4db1b66). Four attempts,
+   each with a run record: registers on the long nets outside the search loop (852170f,
+   runs/2026-12-22-full-pnr-7.md), the search loop restructured (b55872c,
+   runs/2026-12-23-full-pnr-8.md), the upload read registered and the sdram region narrowed
+   (4db1b66, same record), and the long single-cycle handshakes registered at their sources after
+   an endpoint analysis of every core path (runs/2026-12-23-full-pnr-9.md and the release). What is
+   left on the release's seeds, 1 to 18 endpoints a seed: the store-valid flag into the key packer
+   and one lane's context-state loop (both changed after the release, not yet routed), the
+   search's lookup-ready flag, combinational on its reset copy, into the parser's pop, and the
+   busiest-bank gate's count into itself and into the parser's hold.
+2. Out of context at grade 8 (release run): the store misses 120 MHz on every seed when its EBRs
+   are placed freely (98.88 to 107.07 MHz), its EBR outputs into the bus register limiting; the
+   top table meets on two seeds of four and the reorder buffer on one; the link word clocks miss at
+   grade 8 (receiver 103.92 to 112.78, transmitter 94.10 to 102.87 MHz against 114.3) and at grade
+   7, where the transmitter's next-frame decision reaches only 75.96 to 83.57 MHz, below the
+   link's own 85.71 MHz; the sdram unit reaches 126.41 to 148.02 MHz against 166.7.
+3. The crossing check fails on every routed seed only on bound M of the key FIFO, which cannot be
+   shown while its write clock, the core clock, misses.
+4. The four-state run failed at the release commit (see the status table); fixed in d4b3cd9.
+5. The busiest-bank gate costs rate on skewed streams that the earlier rule carried at 16M rows/s:
+   `single_bank` fell from 4.53M to 3.66M rows/s, and in the model a stream with one single-valued
+   column falls to 14.69M to 16.44M rows/s (design review row 70). The requirements fix the rate
+   for uniform keys only. The admission unit grew by about 670 LUT4 and 480 flops with it. In the
+   model 9 of 38,569 one-bank rows still exceed 4 us at 70 MHz with 12 reads a row.
+6. After a sudden fall in service rate, rows already credited can wait longer than 4 us; the
+   specification bounds this transient, since credits already granted cannot be recalled.
+7. A stopped forwarded clock relocks only after the rx PLL's lock time. The data sheet figure was
    not found and 15 ms is assumed, far beyond 100 us; the simulations use a 20 us PLL model.
-7. SDRAM reads are taken in the input registers of the data pins' I/O cells on the fourth sdram
-   clock edge after the READ leaves (CAS latency 3 and one cycle of round trip), against an SDRAM
-   model that follows the data sheet's read window. The capture holds only for a board round trip
-   between 1.0 and 6.6 ns (2.5 to 4.6 ns from assumed I/O and board figures). At grade 7 its setup
-   margin falls to about 0.3 ns on an assumed scaling, and the later capture clock that the timing
-   budget gives for grade 7 cannot share the data pins' I/O cells with the write data, so it is not
-   built. No I/O figure has been checked on hardware.
-8. The IDDR71B bit order of the simulation model (Q0 first) and the static DELAYF setting (no eye
+8. SDRAM reads are taken in the input registers of the data pins' I/O cells on the fourth sdram
+   clock edge after the READ leaves (CAS latency 3 and one cycle of round trip). The capture holds
+   only for a board round trip between 1.0 and 6.6 ns (2.5 to 4.6 ns from assumed I/O and board
+   figures). At grade 7 its setup margin falls to about 0.3 ns on an assumed scaling, and the later
+   capture clock that the timing budget gives for grade 7 cannot share the data pins' I/O cells
+   with the write data, so it is not built. No I/O figure has been checked on hardware.
+9. The IDDR71B bit order of the simulation model (Q0 first) and the static DELAYF setting (no eye
    training) are assumptions that no hardware has checked.
-9. Grade 7: one run (seed 1, netlist of 8a9221f) routed and missed four of five clocks, rx and tx
-   among them. The top-level testbench has no core clock setting, so the rates and the 4 us bound
-   at the 70 MHz core were run only with an off-tree PLL setting, and those runs set `LINK_RTT` in
-   90 MHz cycles, 0.30 us too long (design review row 64). The paced rule leaves rows over 4 us at
-   70 MHz in the model and in those runs (design review row 55). The 7:1 gearing limit at grade 7
-   is recalled, not confirmed, as 620 Mb/s, 3% above the link's rate.
-10. The four-state run uses the design as Yosys elaborates it before mapping, because Icarus 13
-    does not read the RTL, and its muxes spread unknowns more than an RTL simulator would. The
-    testbench gives the five reset flops a rising edge at 1 ps, standing in for configuration. The
-    cell models follow the cells' documented behaviour as read here; no Lattice document was at
-    hand to check them. In the netlist smoke run, which is zero-delay and two-state, the
-    testbench's probes of internal handshakes do not exist, so only `smoke` runs on the netlist,
-    and it has not been run on the present RTL.
-11. Units over the requirements' estimates (synthesis of b55872c): lanes 21,793 LUT4 against
-    19,200; link receiver 3,487 LUT4 and 8 EBRs against 3,000 and 4. The context values in block
-    RAM take the EBRs to 205 of 208.
-12. The shared return path costs lookups more replays, and since the search loop change each
-    replay costs 5 cycles instead of 3.
-13. A key released within a few transmit cycles of a switch epoch's first credit is now ordered
-    by the RTL (the core grants that credit four cycles after the old epoch's last key), and the
-    link model checks the order, but no committed test reaches the window, which needs an sdram
-    reset at a chosen point of a switch.
-14. The 4-bit epoch can alias if 16 epochs start between two good status frames; the interface
-    document states the condition and the host's rules, and the card does not prevent it.
-15. Protocol models: the pipeline model has 3 lanes in two ports, one group of two banks, 2
-    contexts and 2 reorder slots, and its release bound holds only at that size. The link model
-    does not model the transmit status gap, receives a new epoch in the same step as the card and
-    takes a core reset as one step (`doc/protocol_models.rst`).
-16. The store testbench takes some cycle timing from the RTL, and checks starvation only in
-    directed runs; its bounds equal the longest waits measured.
-17. No flow control for uploads: a full upload FIFO refuses the frame and go-back-N resends it.
-18. nextpnr does not check LVDS placement; `scripts/pinplan.py` is the only guard.
-19. The latency counter (0x428) is 16 bits wide. The dropped-row counter (0x434) is checked
-    exactly only at switches where it advances by 0, since no host action leaves rows of an ended
-    epoch in the row FIFO.
-20. Hold: nextpnr-ecp5 0.11.1 takes global clock nets as having no delay, so its hold figure has
+10. Grade 7: one place and route (seed 1, netlist of 8a9221f) missed four of five clocks, rx and tx
+    among them, and has not been repeated. At the 70 MHz core `full_rate`'s worst row is 3.927 us,
+    73 ns inside the bound. The 7:1 gearing limit at grade 7 is recalled, not confirmed, as
+    620 Mb/s, 3% above the link's rate.
+11. The four-state run uses the design as Yosys elaborates it before mapping, and its muxes spread
+    unknowns more than an RTL simulator would; the testbench gives the five reset flops a rising
+    edge at 1 ps, standing in for configuration. The cell models, those of the routed netlist
+    among them, follow the cells' behaviour as read from nextpnr's and Yosys's documentation and
+    source; no Lattice document was at hand to check them. The netlist runs are zero-delay and
+    two-state, do not see the router's LUT input permutation, and run only `smoke`.
+12. Units over the requirements' estimates (routed netlist of the release, seed 1): lanes 28,933
+    LUT4 against 19,200, parser and row FIFO 5,833 against 3,500, link receiver 4,067 against
+    3,000, link transmitter 3,022 against 1,800; 71,634 LUT4 in all against 53,300. The EBRs are
+    205 of 208, 48 of them for the lanes' context values.
+13. Hold: nextpnr-ecp5 0.11.1 takes global clock nets as having no delay, so its hold figure has
     no clock-tree skew, and it gets clocks derived through fabric cells wrong (the flow's hold
     check fails such a design). Paths between unrelated clocks have no hold check; the crossing
     check covers them.
-21. The transmit status gap of 12 words was derived for key frames of 2.2 records, but they carry
+14. A ctrl reset during a switch clears the control unit's pending configuration copy, so that
+    switch's admission cap and `LINK_RTT` reach the core only at the next copy
+    (`switch_sdram_reset` writes them again after each reset). Found while writing that scenario
+    and not changed.
+15. The 4-bit epoch can alias if 16 epochs start between two good status frames; the interface
+    document states the condition and the host's rules, and the card does not prevent it.
+16. Protocol models: the pipeline model has 3 lanes in two ports, one group of two banks, 2
+    contexts and 2 reorder slots, its release bound holds only at that size, and it does not
+    include the result slot added to the search's result port. The link model does not model the
+    transmit status gap, receives a new epoch in the same step as the card and takes a core reset
+    as one step (`doc/protocol_models.rst`).
+17. The shared return path costs lookups more replays, and each replay costs 5 cycles.
+18. The store testbench takes some cycle timing from the RTL, and checks starvation only in
+    directed runs; its bounds equal the longest waits measured.
+19. No flow control for uploads: a full upload FIFO refuses the frame and go-back-N resends it.
+20. nextpnr does not check LVDS placement; `scripts/pinplan.py` is the only guard.
+21. The latency counter (0x428) is 16 bits wide. The dropped-row counter (0x434) is checked
+    exactly only at switches where it advances by 0, since no host action leaves rows of an ended
+    epoch in the row FIFO.
+22. The transmit status gap of 12 words was derived for key frames of 2.2 records, but they carry
     1.66 on average at the full rate; no top-level run adds register polling to the one-bank
-    stream, and the host is given no figure for the worst ack delay (design review rows 65, 67).
-22. The crossing check fails on every routed seed of 4db1b66 only on bound M of the key FIFO,
-    which cannot be shown while its write clock, the core clock, misses its target.
-23. The flow's placement region keeps the sdram units along the top edge; nextpnr regions are hard
-    constraints and the box was set from the pins and the upload buffer's EBR, not from a sweep.
+    stream, the batched host of design review row 53 is not run, and the host is given no figure
+    for the worst ack delay (design review rows 65, 67).
+23. Routing needs router1 and takes 55 to 80 minutes a seed on a loaded machine; router2 never
+    converged on any placement (8a9221f). The flow's placement region keeps the sdram units along
+    the top edge; nextpnr regions are hard constraints and the box was set from the pins and the
+    upload buffer's EBR, not from a sweep.
+24. The credit window's core share is now 137 cycles against `WINDOW_CYCLES` 136, and its 0.56 us
+    margin was derived from sweeps that ran with a stale `LINK_RTT` (design review row 64); it has
+    not been derived again.
+25. The core testbench with the RTL search core (`SEARCH=rtl`, not part of `make tb-core`) fails
+    the four busiest-bank gate cases, whose grant reference assumes the stand-in search core's bank
+    reads; the stand-in runs pass.
