@@ -844,6 +844,14 @@ that cycle. A probe that continues can therefore be requested again in R+9, two 
 decision. The choice needs only the ready flags and the age order, and the LUT RAM read of the
 chosen context is in the issue stage of the next cycle.
 
+A lane also prepares its next result a cycle ahead. It registers the lowest of its finished flags,
+one-hot and as a number, the context in its decision cycle, and whether that context ends its
+lookup with no finished context numbered below it, in which case it takes the pick. The move into
+the result register, the context's return to free and the LUT RAM read of its tag and result then
+start one LUT level from these registers. Registers written in the cycle of a move can still count
+the moved context, but they are never used, because the result register is full in the next cycle.
+A lookup still moves in the cycle after its decision, so no cycle is added.
+
 A lane takes the base and size of its lookup's dictionary with the dispatch and keeps them with
 the context, so the descriptor registers do not reach the lanes. A lane corrects a word with the
 syndrome decoded once into two one-hot nibbles, each data bit then costing one LUT4 placed by hand

@@ -106,23 +106,22 @@ module search_lane
   search_t               decided_searches [CONTEXTS];
   result_t               results [CONTEXTS];
 
-  // the ready flags are kept in registers of their own, beside the states, because the choice of
-  // the next probe starts from them
+  // the ready and finished flags are kept in registers of their own, beside the states, because
+  // the choice of the next probe and the pick of the next result start from them
   logic [CONTEXTS-1:0]   ready_set;
-  logic [CONTEXTS-1:0]   free_set;
   logic [CONTEXTS-1:0]   finished_set;
+  logic [CONTEXTS-1:0]   free_set;
 
   always_comb
-    for (int c = 0; c < CONTEXTS; c++) begin
-      free_set[c]     = state[c] == FREE;
-      finished_set[c] = state[c] == FINISHED;
-    end
+    for (int c = 0; c < CONTEXTS; c++)
+      free_set[c] = state[c] == FREE;
 
   // probe in its decision cycle, its context one-hot, and whether it is a candidate
   flight_t             ordering;
   step_t               next_greater;
   step_t               next_less;
   logic [CONTEXTS-1:0] ordering_set;
+  logic [CONTEXTS-1:0] ordering_below;
   logic [CONTEXTS-1:0] speculative;
 
   // Choice of the oldest candidate, a cycle ahead of the issue. A probe in its decision cycle is a
@@ -372,6 +371,8 @@ module search_lane
   always_ff @(posedge clk) begin
     ordering               <= fixing;
     ordering_set           <= CONTEXTS'(1) << fixing.number;
+    for (int c = 0; c < CONTEXTS; c++)
+      ordering_below[c] <= 4'(c) < fixing.number;
     speculative            <= '0;
     if (fixing.valid && !fixing.scrub && (step_greater.valid || step_less.valid))
       speculative <= CONTEXTS'(1) << fixing.number;
@@ -486,9 +487,28 @@ module search_lane
 
   always_ff @(posedge clk)
     if (!rst)
-      for (int c = 0; c < CONTEXTS; c++)
+      for (int c = 0; c < CONTEXTS; c++) begin
         if (ready_set[c] != (state[c] == READY))
           $error("context %0d: ready flag %0d in state %s", c, ready_set[c], state[c].name());
+        if (finished_set[c] != (state[c] == FINISHED))
+          $error("context %0d: finished flag %0d in state %s", c, finished_set[c], state[c].name());
+      end
+
+  // the registered pick must be the lowest finished context in every cycle of a move
+  logic [3:0] lowest_finished;
+
+  always_comb begin
+    lowest_finished = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--)
+      if (state[c] == FINISHED)
+        lowest_finished = 4'(c);
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && move && (state[finished_pick] != FINISHED || finished_pick != lowest_finished
+                         || finished_first != CONTEXTS'(1) << lowest_finished))
+      $error("context %0d moved to the result register instead of context %0d", finished_pick,
+             lowest_finished);
 
   // only a probe chosen in its decision cycle can be dropped, and only a probe in flight is chosen
   // there
@@ -556,18 +576,46 @@ module search_lane
       results[ordering.number]           <= decided_result;
     end
 
-  // lowest finished context moves to the result register
-  logic [3:0] finished_pick;
-  logic       move;
+  // Lowest finished context, which moves to the result register. It is prepared a cycle ahead:
+  // the lowest of the finished flags, one-hot and as a number, the context in its decision cycle,
+  // and whether that context ends its lookup with no finished context numbered below it, in which
+  // case it takes the pick. The registers written in the cycle of a move can still count the
+  // context just moved. They are never used, because the result register is full in the cycle
+  // after a move.
+  logic [CONTEXTS-1:0] finished_lowest;
+  logic [3:0]          finished_lowest_number;
+  logic [CONTEXTS-1:0] pick_lowest_set;
+  logic [3:0]          pick_lowest_number;
+  logic [CONTEXTS-1:0] pick_ended_set;
+  logic [3:0]          pick_ended_number;
+  logic                pick_ended;
+  logic [CONTEXTS-1:0] finished_first;
+  logic [3:0]          finished_pick;
+  logic                finished_any;
+  logic                move;
+
+  // the number is searched in groups of four flags, not from the one-hot form, which would put
+  // the two levels of its encoder behind the search
+  logic [3:0] group_any;
+  logic [1:0] group_lowest [4];
+  logic [1:0] group_first;
 
   always_comb begin
-    finished_pick = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--)
-      if (finished_set[c])
-        finished_pick = 4'(c);
+    for (int c = 0; c < CONTEXTS; c++)
+      finished_lowest[c] = finished_set[c] && !(|(finished_set & CONTEXTS'((1 << c) - 1)));
+
+    for (int g = 0; g < 4; g++) begin
+      group_any[g]    = |finished_set[4*g +: 4];
+      group_lowest[g] = finished_set[4*g] ? 2'd0 : finished_set[4*g + 1] ? 2'd1
+                        : finished_set[4*g + 2] ? 2'd2 : 2'd3;
+    end
+    group_first = group_any[0] ? 2'd0 : group_any[1] ? 2'd1 : group_any[2] ? 2'd2 : 2'd3;
+    finished_lowest_number = {group_first, group_lowest[group_first]};
   end
 
-  assign move = |finished_set && !result_valid;
+  assign finished_first = pick_ended ? pick_ended_set : pick_lowest_set;
+  assign finished_pick  = pick_ended ? pick_ended_number : pick_lowest_number;
+  assign move           = finished_any && !result_valid;
 
   // context table
   always_ff @(posedge clk or posedge rst)
@@ -576,8 +624,15 @@ module search_lane
         state[c] <= FREE;
         older[c] <= '0;
       end
-      decided_last <= '0;
-      ready_set    <= '0;
+      decided_last       <= '0;
+      ready_set          <= '0;
+      finished_set       <= '0;
+      pick_lowest_set    <= '0;
+      pick_lowest_number <= '0;
+      pick_ended_set     <= '0;
+      pick_ended_number  <= '0;
+      pick_ended         <= 1'b0;
+      finished_any       <= 1'b0;
     end else begin
       // A choice displaced by the scrub read keeps its state, so it is a candidate again in the
       // next cycle only if it is still ready. A finished one must not get its flag back, because
@@ -597,11 +652,22 @@ module search_lane
         if (decided && ordering_set[c]) begin
           state[c]        <= decided_finished ? FINISHED : READY;
           ready_set[c]    <= !decided_finished;
+          finished_set[c] <= decided_finished;
           decided_last[c] <= 1'b1;
         end
 
-      if (move)
-        state[finished_pick] <= FREE;
+      for (int c = 0; c < CONTEXTS; c++)
+        if (move && finished_first[c]) begin
+          state[c]        <= FREE;
+          finished_set[c] <= 1'b0;
+        end
+
+      pick_lowest_set    <= finished_lowest;
+      pick_lowest_number <= finished_lowest_number;
+      pick_ended_set     <= ordering_set;
+      pick_ended_number  <= ordering.number;
+      pick_ended         <= decided && decided_finished && !(|(finished_set & ordering_below));
+      finished_any       <= |finished_set || decided && decided_finished;
 
       if (dispatch_valid) begin
         for (int c = 0; c < CONTEXTS; c++)

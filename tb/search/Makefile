@@ -79,8 +79,9 @@ model: $(CASES:%=model-%)
 # per store, reset and injection rule, each caught by its own message, two lanes of a port on
 # one bus, a forced scrub read without its priority at the bank, a forced scrub read that gives
 # the slot back to a choice whose lookup has ended, a lane request or a bank's registered
-# request kept through a core reset, a context value written while it is read, and a step to
-# either side that the general plan would not take
+# request kept through a core reset, a context value written while it is read, a step to
+# either side that the general plan would not take, and a result pick that misses a lookup
+# finished in the cycle before
 PLANTED := $(BUILD)/planted
 
 # sed scripts hold parentheses and commas, so they are passed to plant through variables
@@ -98,6 +99,7 @@ SCRUB_URGENT   := 's/^      bank_urgent\[b\] = request_urgent && /      bank_urg
 LEFT_STEP      := "s/next_greater.exponent, target_greater.probe};/ordering_search.exponent, target_greater.probe};/"
 RIGHT_STEP     := '/function automatic step_t step_right/,/endfunction/ s/{1.b1, ~probe}/{1'"'"'b1, probe}/'
 VALUE_WRITE    := 's/      free_set\[c\] *= state\[c\] == FREE;/      free_set[c] = state[c] == FREE || state[c] == FLIGHT;/'
+FINISHED_PICK  := 's/ <= decided && decided_finished && !(|(finished_set/ <= 1 == 0 \&\& decided_finished \&\& !(|(finished_set/'
 LANE_FIX       := 's/fixed        <= fixed_next;/fixed <= {checking_word[127:0], 2'"'"'b0};/'
 TABLE_EQUAL    := "s/    found         = comparing \&\& upper_equal \&\& lower_equal;/    found         = 1'b0;/"
 FORCED_RETURN  := 's/^        if (choice_set\[c\] && ready_set\[c\] && !scrub_take) begin$$/        if (choice_set[c] \&\& scrub_take) ready_set[c] <= 1'"'"'b1; else if (choice_set[c] \&\& ready_set[c]) begin/'
@@ -146,7 +148,8 @@ planted-vector: $(BUILD)/core/Vsearch_core_tb $(MODEL_VECTORS)/uniform/lookups.h
 	grep -q "vector for dict" $(PLANTED)/vector.txt
 
 PLANTED_FAULTS := vector lane table reset_store reset_marks reset_ready last_write inject_load inject_refresh \
-                  bus_share scrub_urgent forced_return reset_issue reset_port left_step right_step value_write
+                  bus_share scrub_urgent forced_return reset_issue reset_port left_step right_step value_write \
+                  finished_pick
 
 planted-lane:
 	$(call plant,lane,search_lane.sv,LANE_FIX,uniform,'^FAIL at cycle [0-9]*: tag')
@@ -203,6 +206,9 @@ planted-right_step:
 # at this fault
 planted-value_write:
 	$(call plant_assert,value_write,search_lane.sv,VALUE_WRITE,uniform,'written while its value is read',+verilator+error+limit+1000000)
+
+planted-finished_pick:
+	$(call plant_assert,finished_pick,search_lane.sv,FINISHED_PICK,uniform,'moved to the result register instead of')
 
 planted: $(PLANTED_FAULTS:%=planted-%)
 
