@@ -91,7 +91,7 @@ reaches 89.88 MHz against 90 on the committed seed of the release: grade 8 is no
 | Top-level testbench | every scenario passes | `make tb-top-all`: 24 of 24 (release run, 96489f6); `switch_sdram_reset`, added after the release, makes 25, all passing at a6637ce |
 | 16M rows/s with uniform keys, 90 MHz core | met in simulation | `full_rate` 17.08M rows/s over 35,958 rows, worst row 2.776 us; `credits_rate` 17.17M, 17.15M and 17.18M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.742 us (release run) |
 | 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | `full_rate` 16.84M rows/s, worst row 3.927 us; `credits_rate` 17.13M, 17.07M and 16.77M rows/s (release run, `CORE_MHZ=70`) |
-| 4 us bound | met in simulation for uniform keys and the steady one-bank stream | `one_bank_change`: 0 of 1,919 steady one-bank rows over 4 us, worst 2.579 us, with the busiest-bank gate (release run; 24 of 1,903 at ba6e06b); 0 of 1,924 at 70 MHz, worst 3.003 us. The gate costs skewed streams rate: `single_bank` 3.66M rows/s (4.53M before) |
+| 4 us bound | met in simulation for uniform keys and the steady one-bank stream; the transient after a fall in service exceeds it | `one_bank_change`: 0 of 1,919 steady one-bank rows over 4 us, worst 2.579 us, with the busiest-bank gate (release run; 24 of 1,903 at ba6e06b); 0 of 1,924 at 70 MHz, worst 3.003 us. The gate costs skewed streams rate: `single_bank` 3.66M rows/s (4.53M before) |
 | Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy, `LOAD_CYCLES` 67,185 (`switch`, release run) |
 | Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.879 us and first resent row keyed 2.961 us after the link returns (`link_drop`, release run) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
@@ -120,7 +120,7 @@ closed.
 | Hold | 0 violations on every seed | met |
 | Crossing check | every synchronized crossing within its bound; bound M of the key FIFO not shown | failed |
 | 16M rows/s, uniform keys, 0.7 to 1.2 us turnaround, 90 and 70 MHz | 17.08M to 17.18M at 90 MHz, 16.77M to 17.13M at 70 MHz | met |
-| Every row within 4 us | 0 rows over in every scenario, at 90 and 70 MHz | met |
+| Every row within 4 us | 0 rows over 4 us in every scenario's steady rows, at 90 and 70 MHz; the rows credited before the one-bank change take up to 5.334 us (7.433 us at 70 MHz), inside the transient bound of 13.1 us (known issue 6) | met for steady traffic |
 | Switch within 1 ms, relock within 100 us | 539.8 us; 0.879 us | met |
 | 90% line coverage | 95.5% | met |
 | Netlist smoke runs (synthesized, routed) | both pass | met |
