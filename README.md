@@ -87,8 +87,8 @@ reaches 89.88 MHz against 90 on the committed seed of the release: grade 8 is no
 | Bit-exact model and its tests | met | 341 passed, with the admission model's three expected failures marked (release run, 96489f6) |
 | Protocol models | run, outside CI | `make model`: the eight link and pipeline runs pass and the twelve planted variants fail as expected (release run, 96489f6; `doc/protocol_models.rst`). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`, release run) |
-| Continuous integration | passed at ba6e06b; not yet run on this tree | `.ci/run` on a clean clone of ba6e06b with an empty environment: 1,402 s |
-| Top-level testbench | every scenario passes | `make tb-top-all`: 24 of 24 (release run, 96489f6); `switch_sdram_reset`, added after the release, makes 25, all passing at a6637ce |
+| Continuous integration | passes | `.ci/run` on a clean clone of 12b419c with an empty environment: 1,873 s, while four place and route runs loaded the machine (1,013 s unloaded at a1d770c); later commits change documents and run records only |
+| Top-level testbench | every scenario passes | `make tb-top-all`: 24 of 24 (release run, 96489f6); `switch_sdram_reset`, added after the release, makes 25, all passing at a6637ce and 12b419c |
 | 16M rows/s with uniform keys, 90 MHz core | met in simulation | `full_rate` 17.08M rows/s over 35,958 rows, worst row 2.776 us; `credits_rate` 17.17M, 17.15M and 17.18M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.742 us (release run) |
 | 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | `full_rate` 16.84M rows/s, worst row 3.927 us; `credits_rate` 17.13M, 17.07M and 16.77M rows/s (release run, `CORE_MHZ=70`) |
 | 4 us bound | met in simulation for uniform keys and the steady one-bank stream; the transient after a fall in service exceeds it | `one_bank_change`: 0 of 1,919 steady one-bank rows over 4 us, worst 2.579 us, with the busiest-bank gate (release run; 24 of 1,903 at ba6e06b); 0 of 1,924 at 70 MHz, worst 3.003 us. The gate costs skewed streams rate: `single_bank` 3.66M rows/s (4.53M before) |
