@@ -79,7 +79,9 @@ end at full size, placed and routed on the device with a bitstream, and release 
 `make results` from a clean checkout at 96489f6 (section "Release 1.0"). Every top-level scenario
 passes, uniform traffic runs at 17M rows/s with every row within 2.8 us, the steady one-bank stream
 keeps every row within 4 us, and four of the five clocks meet in the whole design. The core clock
-reaches 89.88 MHz against 90 on the committed seed of the release: grade 8 is not closed.
+reaches 89.88 MHz against 90 on the committed seed of the release. After the release, at a6637ce,
+one seed (3) meets every clock, hold and the crossing check, but the committed seed reaches 88.70
+MHz: grade 8 is not closed.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -96,9 +98,9 @@ reaches 89.88 MHz against 90 on the committed seed of the release: grade 8 is no
 | Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.879 us and first resent row keyed 2.961 us after the link returns (`link_drop`, release run) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
 | Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
-| Timing of the whole design, grade 8 | sdram, rx, tx and ctrl met on every seed; core missed | `make pnr`, release run, seeds 1 to 4: core 89.88, 87.89, 86.83 and 83.06 MHz against 90 (runs/2026-12-23-release-1.0.md); 74.53 at best at 4db1b66 |
+| Timing of the whole design, grade 8 | every clock met on one seed after the release; the committed seed misses the core clock | `make pnr`, release run, seeds 1 to 4: core 89.88, 87.89, 86.83 and 83.06 MHz against 90 (runs/2026-12-23-release-1.0.md); 74.53 at best at 4db1b66; after the release, at a6637ce: core 88.70, 87.04 and 91.25 MHz on seeds 1 to 3 (seed 4 stopped), seed 3 meeting every clock, hold and the crossing check |
 | Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of the release (`flow/hold_check.py`; item 13 of the known issues) |
-| Clock crossings in the routed design | check fails on bound M of the key FIFO only | every synchronized crossing within its bound on every routed seed of the release; bound M of the key FIFO is not shown while the core clock misses (`doc/clocks.rst`) |
+| Clock crossings in the routed design | check fails on bound M of the key FIFO only | every synchronized crossing within its bound on every routed seed of the release; bound M of the key FIFO is not shown while the core clock misses (`doc/clocks.rst`); it passes on seed 3 of a6637ce |
 | Units at a third above their clocks, out of context, grade 8 | met by the lane, parser, control and link receiver's core side; missed by others on some or all seeds | `make ooc-all`, release run (runs/2026-12-23-release-1.0.md); the store meets 120 MHz only with its EBRs bound as in the whole design (122.74 and 122.13 MHz, `PREPLACE=flow/ooc/store_floorplan.py`, seeds 1 and 2, on the store of 856b9d2) |
 | 90% line coverage | met from `smoke` | 95.5% of 1,820 RTL lines from `smoke` alone (release run) |
 | Netlist smoke runs | met | `smoke` on the synthesized netlist (30.5 minutes and 4.0 GB to build) and on the routed netlist of seed 1 (14.9 minutes and 5.6 GB to build) (release run) |
@@ -132,13 +134,17 @@ closed.
 The per-unit table of LUT4, flip-flops and EBRs from the routed netlist of seed 1, against the
 requirements' estimates and with the grade-7 ceilings, is in the specification, section
 "Resources". After the release, the key packer takes the store-valid flag through a copy register,
-which was the one path over the period on seed 1 (post-release results in
-runs/2026-12-23-release-1.0.md).
+which was the one path over the period on seed 1; with it (a6637ce) seed 3 meets every clock, hold
+and the crossing check, and seeds 1 and 2 miss the core clock by one and two endpoints
+(runs/2026-12-23-release-1.0.md).
 
 ## Known issues
 
-1. The core clock misses 90 MHz at grade 8: 89.88 MHz on the committed seed of the release and
-   87.89, 86.83 and 83.06 on the others, against 74.53 at best before (4db1b66). Four attempts,
+1. The core clock misses 90 MHz at grade 8 on the committed seed: 89.88 MHz on seed 1 of the
+   release and 87.89, 86.83 and 83.06 on the others, against 74.53 at best before (4db1b66); at
+   a6637ce 88.70, 87.04 and 91.25 MHz on seeds 1 to 3, seed 3 meeting every target
+   (runs/2026-12-23-release-1.0.md). The paths left at a6637ce run through the core's dropped-row
+   decision (a row's epoch compared with the current one) into the credit hold and the parser. Four attempts,
    each with a run record: registers on the long nets outside the search loop (852170f,
    runs/2026-12-22-full-pnr-7.md), the search loop restructured (b55872c,
    runs/2026-12-23-full-pnr-8.md), the upload read registered and the sdram region narrowed

@@ -84,3 +84,24 @@ unit's new output stage had a reset but no power-up value, and in the first cycl
 copies and the search's entry register saw it unknown, which the store's valid flag, kept through
 a core reset, then held; the stage now has power-up values (d4b3cd9) and the four-state run passes
 there. After the release, one lane's context-state loop was cut from eleven LUT levels to seven in the whole design (7264792), not yet routed.
+
+## After the release: all five clocks met on seed 3 (a6637ce)
+
+`make pnr SEEDS="1 2 3 4"` on a6637ce, whose RTL adds to the release the packer's copy of the
+store-valid flag (542f330), the sdram output stage's power-up values (d4b3cd9) and nothing else:
+
+| Seed | Placement | Routing | core (90) | sdram (125) | rx (85.73) | tx (85.73) | ctrl (50) | Hold | Crossing check |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 845 s | 4,345 s | 88.70 | 130.29 | 96.84 | 90.04 | 77.50 | 0 | bound M of the key FIFO not shown |
+| 2 | 1,061 s | 3,852 s | 87.04 | 140.79 | 96.63 | 91.12 | 76.10 | 0 | bound M of the key FIFO not shown |
+| 3 | 1,033 s | 3,816 s | 91.25 met | 132.17 | 90.40 | 92.58 | 73.02 | 0 | passes: every crossing within its bound, bound M of every FIFO shown |
+| 4 | | stopped | | | | | | | |
+
+Seed 3 meets every clock, hold and the crossing check, the first route of the whole design that
+does (placement picture `runs/2026-12-23-post-release-seed3-placement.png`). The committed seed
+misses by one endpoint (11.27 ns) and seed 2 by two (11.49 ns); both paths run through the core's
+dropped-row decision, which compares a row's epoch, read from the row FIFO's output register or
+the admission unit's epoch, with the current one and feeds the credit hold's count and the parser's
+arrival enable. Seed 4 was stopped after 74 minutes of routing with 61,000 arcs left, to end the
+session's runs. The lane's context-state change (7264792) came after this route and has not been
+routed.
