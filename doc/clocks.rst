@@ -360,8 +360,9 @@ bound M of the loader FIFO is shown, and the check rejects only bound M of the k
 core clock at 65.71 to 76.74 MHz. On the four routed seeds of release 1.0 (96489f6,
 ``runs/2026-12-23-release-1.0.md``) every clock but the core meets, and the check accepts every
 synchronized crossing within its bound and shows bound M of every FIFO but the key FIFO, whose
-write clock, the core clock, reaches 89.88, 87.89, 86.83 and 83.06 MHz against 90. The check passes
-only once the core clock meets.
+write clock, the core clock, reaches 89.88, 87.89, 86.83 and 83.06 MHz against 90. On seed 3 of
+a6637ce, where the core clock reaches 91.25 MHz, the check passes: every crossing is within its
+bound and bound M of every FIFO is shown.
 
 Relock
 ------
