@@ -42,6 +42,7 @@ module ooc_sdram (
   output logic         load_done,
   output logic         load_abort,
   output logic [2:0]   load_flags_copy,
+  output logic         load_hold,
   output logic         write_valid,
   input  logic         write_ready,
   output logic [13:0]  write_address,
@@ -61,6 +62,7 @@ module ooc_sdram (
     .switch_done, .switch_refused, .switch_aborted, .switch_started, .active_image, .active_sizes,
     .load_busy, .upload_busy, .upload_image, .load_cycles,
     .core_clk, .rst_core, .load_start, .load_mapping, .load_done, .load_abort, .load_flags_copy,
+    .load_hold,
     .write_valid, .write_ready, .write_address, .write_data, .core_empty, .core_epoch, .credit_hold
   );
 

@@ -42,6 +42,7 @@ module skn_core
   input  logic         load_mapping,
   input  logic         load_done,
   input  logic [2:0]   load_flags_copy,
+  input  logic         load_hold,
   input  logic         write_valid,
   output logic         write_ready,
   input  logic [13:0]  write_address,
@@ -141,9 +142,10 @@ module skn_core
       link_rtt      <= link_rtt_staged;
     end
 
-  // no credits while a load runs
-  // an aborted load leaves the store invalid, and rows are keyed with the flag set. the hold takes
-  // the loader's own copy of the flags, placed beside it
+  // No credits while a load runs. An aborted load leaves the store invalid, and rows are keyed
+  // with the flag set. The sdram unit sends the load flag of the next cycle as a flop, which
+  // must equal the flag decoded here from its copy of the start, done and abort flags.
+`ifndef SYNTHESIS
   logic loading, hold_start, hold_done, hold_abort;
 
   assign {hold_start, hold_done, hold_abort} = load_flags_copy;
@@ -155,6 +157,11 @@ module skn_core
       loading <= 1'b1;
     else if (hold_done || hold_abort)
       loading <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_local && load_hold != (hold_start || loading && !hold_done && !hold_abort))
+      $error("load hold %0d differs from the load flags %b", load_hold, load_flags_copy);
+`endif
 
   // free-running time stamp
   logic [15:0] now;
@@ -335,8 +342,7 @@ module skn_core
     else
       copy_settling <= config_copy[1];
 
-  assign hold_next = hold_start || loading && !hold_done && !hold_abort
-                     || epoch_change || !carried_none || drained_count < 3'd3
+  assign hold_next = load_hold || epoch_change || !carried_none || drained_count < 3'd3
                      || config_copy[1] || copy_settling;
 
   // lookups

@@ -50,6 +50,7 @@ module skn_sdram #(
   output logic         load_done,
   output logic         load_abort,
   output logic [2:0]   load_flags_copy,
+  output logic         load_hold,
   output logic         write_valid,
   input  logic         write_ready,
   output logic [13:0]  write_address,
@@ -281,18 +282,29 @@ module skn_sdram #(
 
   assign {load_start, load_done, load_abort, write_valid} = out_flags;
 
-  // a copy of the start, done and abort flags for the core's credit hold, which sits away from the
-  // store's entry register that the other copy feeds
-  (* keep *) logic [2:0] hold_flags = '0;
+  // A copy of the start, done and abort flags, and the core's load hold worked out from them a
+  // cycle ahead. The hold is the core's running-load flag as it will stand after these flags, so
+  // the core's credit hold takes it straight from this flop instead of decoding flags that arrive
+  // across the die.
+  logic [2:0] hold_flags = '0;
+  logic [2:0] hold_flags_next;
 
-  (* keep *)
+  (* keep *) logic load_hold_flop = 1'b0;
+
+  assign hold_flags_next = !advance ? hold_flags : spare_full ? spare_flags[3:1] : in_flags[3:1];
+
   always_ff @(posedge core_clk or posedge rst_core)
-    if (rst_core)
-      hold_flags <= '0;
-    else if (advance)
-      hold_flags <= spare_full ? spare_flags[3:1] : in_flags[3:1];
+    if (rst_core) begin
+      hold_flags     <= '0;
+      load_hold_flop <= 1'b0;
+    end else begin
+      hold_flags     <= hold_flags_next;
+      load_hold_flop <= hold_flags_next[2] || load_hold_flop && !hold_flags_next[1]
+                        && !hold_flags_next[0];
+    end
 
   assign load_flags_copy = hold_flags;
+  assign load_hold       = load_hold_flop;
 
 `ifndef SYNTHESIS
   always_ff @(posedge core_clk)

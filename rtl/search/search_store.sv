@@ -287,16 +287,54 @@ module search_store
     for (int l = 0; l < LANES; l++)
       granted[l] = port_won[1][l] && bank_grant[granted_bank[1][l]][l / SHARE];
 
+  // The pointers take the grant from a one-hot copy of each request and the grants of the
+  // group's own banks, so that this logic stays beside the store. Sharing the lanes' granted
+  // flags let the placer put their last LUT in a lane, which made the loop cross the die twice.
+  logic [GROUPS-1:0]      granted_group [2][LANES];
+  logic [GROUP_BANKS-1:0] granted_member [2][LANES];
+  logic [GROUP_BANKS-1:0] group_grant [GROUPS][PORTS];
+  logic [SHARE-1:0]       pointer_won [GROUPS][PORTS];
+
+  always_ff @(posedge clk) begin
+    granted_group[0]  <= request_group;
+    granted_group[1]  <= granted_group[0];
+    granted_member[0] <= request_member;
+    granted_member[1] <= granted_member[0];
+  end
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++)
+      for (int p = 0; p < PORTS; p++) begin
+        for (int m = 0; m < GROUP_BANKS; m++)
+          group_grant[g][p][m] = bank_grant[g*GROUP_BANKS + m][p];
+        for (int k = 0; k < SHARE; k++)
+          pointer_won[g][p][k] = port_won[1][p*SHARE + k] && granted_group[1][p*SHARE + k][g]
+                                 && |(granted_member[1][p*SHARE + k] & group_grant[g][p]);
+      end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int g = 0; g < GROUPS; g++)
+        for (int p = 0; p < PORTS; p++)
+          for (int k = 0; k < SHARE; k++)
+            if (pointer_won[g][p][k] != (granted[p*SHARE + k]
+                                         && granted_bank[1][p*SHARE + k][4:3] == 2'(g)))
+              $error("lane %0d: pointer grant %0d in group %0d differs from its grant", p*SHARE + k,
+                     pointer_won[g][p][k], g);
+`endif
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int g = 0; g < GROUPS; g++)
         for (int p = 0; p < PORTS; p++)
           first[g][p] <= '0;
     end else
-      for (int p = 0; p < PORTS; p++)
-        for (int k = 0; k < SHARE; k++)
-          if (granted[p*SHARE + k])
-            first[granted_bank[1][p*SHARE + k][4:3]][p] <= ($bits(first[0][0]))'((k + 1) % SHARE);
+      for (int g = 0; g < GROUPS; g++)
+        for (int p = 0; p < PORTS; p++)
+          for (int k = 0; k < SHARE; k++)
+            if (pointer_won[g][p][k])
+              first[g][p] <= ($bits(first[0][0]))'((k + 1) % SHARE);
 
   for (genvar g = 0; g < GROUPS; g++) begin : groups
     search_return_group group (

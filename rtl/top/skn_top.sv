@@ -152,6 +152,7 @@ module skn_top
   logic         credit_hold, core_empty;
   logic         load_start, load_mapping, load_done;
   logic [2:0]   load_flags_copy;
+  logic         load_hold;
   logic         write_valid, write_ready;
   logic [13:0]  write_address;
   logic [127:0] write_data;
@@ -179,7 +180,7 @@ module skn_top
     .credit_total, .credit_epoch, .epoch(core_epoch), .resume_row(core_resume_row),
     .credit_hold, .core_empty,
     .config_request, .config_ack, .schema_staged, .admission_cap_staged, .link_rtt_staged,
-    .load_start, .load_mapping, .load_done, .load_flags_copy,
+    .load_start, .load_mapping, .load_done, .load_flags_copy, .load_hold,
     .write_valid, .write_ready, .write_address, .write_data,
     .scrub_interval, .inject_go, .inject_table, .inject_address, .inject_bit0, .inject_bit1, .inject_two,
     .event_row, .event_key, .event_lookup, .event_misses, .event_longs, .event_dropped,
@@ -250,7 +251,7 @@ module skn_top
     .switch_done, .switch_refused, .switch_aborted, .switch_started,
     .active_image, .active_sizes, .load_busy, .upload_busy, .upload_image, .load_cycles,
     .core_clk, .rst_core(rst_core_memory), .load_start, .load_mapping, .load_done, .load_abort(),
-    .load_flags_copy,
+    .load_flags_copy, .load_hold,
     .write_valid, .write_ready, .write_address, .write_data,
     .core_empty, .core_epoch(credit_epoch), .credit_hold
   );

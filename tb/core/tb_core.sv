@@ -48,6 +48,14 @@ module tb_core;
   logic         config_request = 1'b0, config_ack;
   schema_t      schema_staged = '0;
   logic         load_start = 1'b0, load_mapping = 1'b0, load_done = 1'b0, load_abort = 1'b0;
+  logic         load_running = 1'b0;
+  logic         load_hold;
+
+  // the sdram unit's look-ahead load flag, here decoded in the same cycle
+  assign load_hold = load_start || load_running && !load_done && !load_abort;
+
+  always_ff @(posedge clk)
+    load_running <= rst ? 1'b0 : load_hold;
   logic         write_valid = 1'b0, write_ready;
   logic [13:0]  write_address = '0;
   logic [127:0] write_data = '0;
@@ -70,7 +78,7 @@ module tb_core;
     .config_request, .config_ack, .schema_staged,
     .admission_cap_staged(7'(cap_setting)), .link_rtt_staged(12'(rtt_setting)),
     .load_start, .load_mapping, .load_done,
-    .load_flags_copy({load_start, load_done, load_abort}), .write_valid, .write_ready,
+    .load_flags_copy({load_start, load_done, load_abort}), .load_hold, .write_valid, .write_ready,
     .write_address, .write_data,
     .scrub_interval(16'd0), .inject_go, .inject_table, .inject_address,
     .inject_bit0, .inject_bit1, .inject_two,

@@ -41,6 +41,7 @@ module tb_sdram;
   logic [31:0]  load_cycles;
   logic         load_start, load_mapping, load_done, load_abort, write_valid, write_ready = 1'b1;
   logic [2:0]   load_flags_copy;
+  logic         load_hold;
   logic [13:0]  write_address;
   logic [127:0] write_data;
   logic         core_empty = 1'b1;

@@ -186,7 +186,9 @@ if [ -n "${RTL_PLANT:-}" ]; then
     drain_wait) file=rtl/core/skn_core.sv script='s/drained_count < 3.d3$/1'"'"'b0/' ;;
     row_lookahead) file=rtl/core/skn_core.sv script='s/== credit_epoch_next;$/== credit_epoch;/' ;;
     ready_lookahead) file=rtl/search/search_core.sv script='s/room_next \&\& !table_read_soon \&\& !settling_next;$/room_next \&\& !settling_next;/' ;;
-    *) echo "FAIL unknown RTL_PLANT $RTL_PLANT (keys_hold, drain_wait, row_lookahead or ready_lookahead)"; exit 2 ;;
+    load_hold) file=rtl/sdram/skn_sdram.sv script='s/load_hold_flop <= hold_flags_next\[2\] ||/load_hold_flop <= hold_flags[2] ||/' ;;
+    pointer_grant) file=rtl/search/search_store.sv script='s/granted_group\[1\]\[p\*SHARE + k\]\[g\]$/granted_group[0][p*SHARE + k][g]/' ;;
+    *) echo "FAIL unknown RTL_PLANT $RTL_PLANT (keys_hold, drain_wait, row_lookahead, ready_lookahead, load_hold or pointer_grant)"; exit 2 ;;
   esac
   tree=$BUILD/plant_$RTL_PLANT/tree
   mkdir -p "$tree" && cp -ru rtl sim tb "$tree/" || exit 2
