@@ -208,11 +208,14 @@ external timing budgets.
 twenty-five below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
 ``build/top/plant_NAME``, and fails if the script leaves its file unchanged.
-Two of the plants check assertions that hold registered decisions equal to the rule in logic.
+Four of the plants check assertions that hold registered decisions equal to the rule in logic.
 ``row_lookahead`` builds the core's row epoch flag from the present epoch instead of the next one,
 and ``switch_in_flight`` stops at the assertion after 9 s. ``ready_lookahead`` leaves the table
 read out of the search's registered lookup ready, and ``errors`` stops at the assertion after
-7 s.
+7 s. ``load_hold`` builds the sdram unit's look-ahead load flag from the present start flag instead
+of the next one, and ``switch`` stops at the assertion at the first load (221.8 us). ``pointer_grant``
+takes the store's pointer grant from the request copy a cycle too young, and ``smoke`` stops at the
+assertion at 759.9 us.
 ``make ci`` runs ``smoke`` only, and ``make tb-top-all`` runs ``all``. ``credit_wrap`` needs about
 8.6 ms of simulated time, over two minutes at the speed of ``full_rate``, and runs in
 ``tb-top-all`` only. Most

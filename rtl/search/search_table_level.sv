@@ -40,6 +40,15 @@ module search_table_level
     logic [13:0]  probe;
   } probe_t;
 
+  // a stage in reset holds no lookup, injection or capture
+  function automatic probe_t idle(input probe_t probe);
+    idle                = probe;
+    idle.lookup.valid   = 1'b0;
+    idle.lookup.inject  = 1'b0;
+    idle.active         = 1'b0;
+    idle.capture        = 1'b0;
+  endfunction
+
   // probe of this level
   logic             active;
   logic [13:0]      step;
@@ -128,14 +137,8 @@ module search_table_level
       word_stage <= read_stage;
       word       <= raw_word;
       if (rst) begin
-        read_stage.lookup.valid  <= 1'b0;
-        read_stage.lookup.inject <= 1'b0;
-        read_stage.active        <= 1'b0;
-        read_stage.capture       <= 1'b0;
-        word_stage.lookup.valid  <= 1'b0;
-        word_stage.lookup.inject <= 1'b0;
-        word_stage.active        <= 1'b0;
-        word_stage.capture       <= 1'b0;
+        read_stage <= idle(read_next);
+        word_stage <= idle(read_stage);
       end
     end
   end else begin : no_register
@@ -166,12 +169,8 @@ module search_table_level
     check_stage <= word_stage;
     check_word  <= word;
     check_part  <= part_next;
-    if (rst) begin
-      check_stage.lookup.valid  <= 1'b0;
-      check_stage.lookup.inject <= 1'b0;
-      check_stage.active        <= 1'b0;
-      check_stage.capture       <= 1'b0;
-    end
+    if (rst)
+      check_stage <= idle(word_stage);
   end
 
   // correction, registered before the compare
@@ -194,24 +193,23 @@ module search_table_level
 
   // the copy read for error injection takes the place of the value, the check bits that of the tag,
   // and leaves the table with the lookup stage
+  probe_t       compare_next;
   probe_t       compare_stage;
   logic [127:0] compare_data;
   syndrome_t    compare_check;
 
+  always_comb begin
+    compare_next = check_stage;
+    if (check_stage.capture) begin
+      compare_next.lookup.value = check_word[127:0];
+      compare_next.lookup.tag   = check_word[136:128];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    compare_stage <= check_stage;
+    compare_stage <= rst ? idle(compare_next) : compare_next;
     compare_data  <= fixed_next.data;
     compare_check <= check;
-    if (check_stage.capture) begin
-      compare_stage.lookup.value <= check_word[127:0];
-      compare_stage.lookup.tag   <= check_word[136:128];
-    end
-    if (rst) begin
-      compare_stage.lookup.valid  <= 1'b0;
-      compare_stage.lookup.inject <= 1'b0;
-      compare_stage.active        <= 1'b0;
-      compare_stage.capture       <= 1'b0;
-    end
   end
 
   // Compare in pieces, joined into an upper and a lower half before the register. The order is a
@@ -272,9 +270,7 @@ module search_table_level
     corrected_next     <= checking && compare_check.parity && compare_check.syndrome <= 8'd136
                           && !compare_stage.marked;
     if (rst) begin
-      fix_stage.lookup.valid  <= 1'b0;
-      fix_stage.lookup.inject <= 1'b0;
-      fix_stage.active        <= 1'b0;
+      fix_stage               <= idle(compare_stage);
       comparing               <= 1'b0;
       passing                 <= 1'b0;
       ending                  <= 1'b0;
