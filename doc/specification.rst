@@ -492,8 +492,9 @@ turnaround, row frames of min(8, credits) rows at the receive word rate, acknowl
 when the host has no row to send, the receive pipeline, the parser at one row every 4 cycles, the
 top table, 12 lanes of 16 contexts with a 9-cycle probe loop, the reorder buffer and the packer.
 The transmitter is stepped a word at a time as built: keys cross in 3 words and credits and acks in
-4 and 6, the frame builder takes the keys waiting into one of 16 replay slots whenever the slot
-is free and it is idle, the sender chooses a status frame, the oldest built frame once its first
+4 and 6, a host acknowledgement frees its replay slot 7 words after the end of the host's frame,
+the frame builder takes the keys waiting into one of 16 replay slots whenever the slot is free and
+it is idle, the sender chooses a status frame, the oldest built frame once its first
 word is written, or an idle word, and the reported totals are taken with the status header, two
 words after the decision. A frame reaches the host 6 words after its last word. A uniform lookup
 makes 7 probes to random banks. A one-bank row puts 2 or 3 of each lookup's 7 probes on bank 0 and
@@ -507,11 +508,11 @@ in latency at the transmit end. At 90 MHz with the paced rule:
 ================================================  ==========================  ======================
 Run, 90 MHz                                       Top level                   Model
 ================================================  ==========================  ======================
-Uniform keys, 1,630 ns + 132 cycles, worst        4.206 us (``full_rate``)    4.007 us
-The same with G = 12 for credits                  2.588 us (``full_rate``)    2.378 us
-The same in ``one_bank_change``, without G        0 of 1,890, 3.933 us        999 of 8,000, 4.641 us
+Uniform keys, 1,630 ns + 132 cycles, worst        4.206 us (``full_rate``)    4.106 us
+The same with G = 12 for credits                  2.588 us (``full_rate``)    2.372 us
+The same in ``one_bank_change``, without G        0 of 1,890, 3.933 us        932 of 8,000, 4.576 us
 The same with G = 12 for credits                  0 of 1,882, 3.776 us        0 of 8,000, 3.905 us
-``credits_rate`` at 1.2 us, G = 12 for credits    15.56M rows/s               17.15M rows/s
+``credits_rate`` at 1.2 us, G = 12 for credits    15.56M rows/s               17.16M rows/s
 Design, uniform keys, worst                       2.608 us (``full_rate``)    2.088 us
 Design, ``one_bank_change``                       1 of 1,890, 4.022 us        29 of 8,000, 4.133 us
 Design, ``credits_rate`` at 1.2 us                17.02M rows/s               17.14M rows/s
@@ -535,11 +536,11 @@ the last the largest C with uniform keys.
 Rule                                        Core    8 reads a row,          12 reads a row,         Uniform   After a change    C
                                                     over 4 us, worst        over 4 us, worst        rate      (8 / 12 reads)
 ==========================================  ======  ======================  ======================  ========  ================  ====
-Previous, 3,100 ns                          90 MHz  570 of 8,000, 4.474 us  2,374, 4.791 us         17.13M    4.96 / 7.56 us    75
-Paced, 1,630 ns + 132 cycles                90 MHz  999, 4.641 us           1, 4.006 us             17.16M    5.11 / 7.71 us    74
+Previous, 3,100 ns                          90 MHz  725 of 8,000, 4.512 us  2,374, 4.791 us         17.12M    4.96 / 7.56 us    75
+Paced, 1,630 ns + 132 cycles                90 MHz  932, 4.576 us           1, 4.006 us             17.15M    5.11 / 7.71 us    73
 The same, G = 12 for credits                90 MHz  0, 3.905 us             0, 3.613 us             17.15M    4.42 / 6.95 us    73
 The same, G = 12 for credits and acks       90 MHz  0, 3.862 us             0, 3.720 us             17.14M    4.37 / 6.94 us    73
-1,770 ns + 136 cycles, G for credits        90 MHz  164, 4.142 us           0, 3.897 us             17.15M    4.58 / 7.33 us    77
+1,770 ns + 136 cycles, G for credits        90 MHz  164, 4.142 us           0, 3.897 us             17.14M    4.58 / 7.33 us    77
 Design, G for credits and acks              90 MHz  29, 4.133 us            0, 3.948 us             17.14M    4.47 / 7.29 us    77
 Design                                      72 MHz  2,327, 4.624 us         296, 4.239 us           17.04M    6.35 / 10.36 us   82
 Design                                      70 MHz  2,475, 4.690 us         501, 4.293 us           17.09M    6.62 / 10.84 us   84

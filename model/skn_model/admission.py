@@ -194,6 +194,7 @@ WAITING = float("inf")
 # transmitter, in tx words
 CREDIT_CROSSING_WORDS = 4
 ACK_CROSSING_WORDS = 6
+SLOT_FREE_WORDS = 7
 OUTPUT_WORDS = 5
 REPLAY_SLOTS = 16
 STATUS_INTERVAL = 64
@@ -573,13 +574,13 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
                 ack_moves.append((end + ACK_CROSSING_WORDS * word, frames_received))
                 while acks_owed and acks_owed[0] <= start:
                     acks_owed.popleft()
-                    heapq.heappush(slot_frees, end + ACK_CROSSING_WORDS * word)
+                    heapq.heappush(slot_frees, end + SLOT_FREE_WORDS * word)
             elif acks_owed and acks_owed[0] <= cycle:
                 end = start + word
                 rx_free = end
                 while acks_owed and acks_owed[0] <= cycle:
                     acks_owed.popleft()
-                    heapq.heappush(slot_frees, end + ACK_CROSSING_WORDS * word)
+                    heapq.heappush(slot_frees, end + SLOT_FREE_WORDS * word)
 
         # parser and top table
         if (row_fifo and row_fifo[0][0] <= cycle and cycle >= parser_free
