@@ -659,8 +659,8 @@ error.
      - tb/top ``credits_rate`` at ``CORE_MHZ=70``: 16.70M, 15.70M and 13.13M rows/s at 0.7, 0.95 and
        1.2 us with the stale value (a5e607a); 16.70M, 17.07M and 16.77M with it applied, and 17.14M,
        17.15M and 17.15M at 90 MHz (427548a).
-     - Fixed in the testbench. The window's 0.56 us margin was derived with the stale value
-       (specification, section "Admission and the 4 us bound").
+     - Fixed in the testbench. The window was derived again with the value applied, 1,600 ns plus 146
+       cycles (specification, section "Credit loop").
    * - 65
      - The status gap of 12 words was derived for key frames of 2.2 records, but the frames carry
        1.66 keys on average in ``full_rate``, so at least 91% of the link is in use, and register

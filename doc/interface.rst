@@ -420,8 +420,8 @@ host has not used. The card grants at most one credit in a core cycle, when C is
 and, if C is 8 or more, the pace level P has reached N. Here cap is the core copy of ``ADMISSION_CAP``,
 N = T_w + ``LINK_RTT`` core cycles and W is the number of keys released during the last N cycles.
 T_w is the completion window of the build, the sum of two top-level parameters: ``WINDOW_NS``
-(1,770 by default) converted to core cycles from the core PLL setting and rounded down, and
-``WINDOW_CYCLES`` (136 by default). That gives 295 cycles at 90 MHz and 259 at 70 MHz. In every
+(1,600 by default) converted to core cycles from the core PLL setting and rounded down, and
+``WINDOW_CYCLES`` (146 by default). That gives 290 cycles at 90 MHz and 258 at 70 MHz. In every
 cycle P rises by 2 max(8, W), with W as it stood before that cycle's releases, and stops once it has
 reached N. P is full after a reset and is set to 0 by every grant. Keys released in a cycle are
 counted in W and in C before C is compared with the limit and with 8 in that cycle. A change of the

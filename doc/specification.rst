@@ -235,8 +235,8 @@ The admission rule is given in the interface document, section "Credits and epoc
 grants a credit while C < min(112, cap, max(8, W)), where W counts the keys released during the
 last N = T_w + ``LINK_RTT`` core cycles, and above the floor it spaces its grants so that they come
 at most twice as fast as the keys left during that span. The window T_w has a link part and a core
-part: ``WINDOW_NS`` (1,770 ns) converted at build time from the core PLL setting, as
-WINDOW_NS x 25 MHz x CLKFB_DIV / CLKI_DIV rounded down, plus ``WINDOW_CYCLES`` (136).
+part: ``WINDOW_NS`` (1,600 ns) converted at build time from the core PLL setting, as
+WINDOW_NS x 25 MHz x CLKFB_DIV / CLKI_DIV rounded down, plus ``WINDOW_CYCLES`` (146).
 
 The grant is decided a cycle ahead into three flops, one for each outcome of the next cycle's
 release (none, released, released and counted in C), from the C, W and pace level that the next
@@ -258,9 +258,9 @@ which only withhold credits:
 =========  ==========  ==========  ===================
 Core       Link part   Core part   T_w
 =========  ==========  ==========  ===================
-90 MHz     159 cycles  136 cycles  295 cycles, 3.28 us
-72 MHz     127 cycles  136 cycles  263 cycles, 3.65 us
-70 MHz     123 cycles  136 cycles  259 cycles, 3.70 us
+90 MHz     144 cycles  146 cycles  290 cycles, 3.22 us
+72 MHz     115 cycles  146 cycles  261 cycles, 3.63 us
+70 MHz     112 cycles  146 cycles  258 cycles, 3.69 us
 =========  ==========  ==========  ===================
 
 Let T_out be the outbound part of the credit loop, from a credit's grant to the receive word that
@@ -284,20 +284,61 @@ Setting ``LINK_RTT`` to the whole round trip into the core, as its name suggests
 binding load keep rows well over 4 us (the design review, row 17).
 
 D has a part in link time and a part in core cycles, so the window has both. By the latency budget
-(section "Latency") the receive share of D is 0.57 us at any core clock, and the core's share as
-was 136 cycles: 29 for the parser and the top table, 98 for the probes, 5 from the release to
-the key FIFO, and 4 for the two read stages of the row FIFO and the registered release and head of
-the reorder buffer. The result slot beside the search's result port adds one cycle to a lookup that
-ends in a lane, and the top table's compare stages add 5, so the core's share is now 142 cycles.
-``WINDOW_CYCLES`` stays at 136, six cycles (67 ns at 90 MHz) less margin, and the top-level rates
-below were measured with it. The link part is 0.57 us + 0.5 us + 0.14 us + 0.56 us. The last term is the
-margin that the top-level sweep below needed at 90 MHz, where 3,100 ns (279 cycles) was the
-shortest window that kept 16M rows/s at 1.2 us turnaround and 3,000 ns missed it. That sweep's
-0.95 and 1.2 us points ran with the ``LINK_RTT`` of the 0.7 us point, because the testbench
-committed a schema instead of starting a switch (design review row 64), so the margin covered about
-0.5 us of a too-short round trip and has not been derived again. A window set in
-nanoseconds alone would lose the rate at grade 7, because the core's share grows with the clock
-period: the model gave 8.8M rows/s at 72 MHz and 8.1M at 70 MHz with 3,100 ns.
+(section "Latency") the receive share of D is 0.57 us at any core clock. The core's share is
+counted from the cycle counts of the latency table, with the probes given the budget's allowance
+for queueing and replays:
+
+=============================================================  ===========
+Step                                                           Core cycles
+=============================================================  ===========
+Row FIFO, two read registers                                   2
+Parser, from word 0 to the admission of the fourth lookup      10
+Top table                                                      27
+Dispatch and 9 probes, with queueing and replays               99
+Reorder buffer, from the result to the release register        4
+Packer, from the release register to the key FIFO write        4
+``WINDOW_CYCLES``                                              146
+=============================================================  ===========
+
+The probes keep the budget's 98 cycles plus the result slot beside the search's result port. A
+lookup that meets no queue takes 87 of them (4 for the dispatch, 8 granted probes of 9 cycles and
+11 for the last), which leaves 12 for queueing and replays. The previous count of 142 cycles took
+the parser at the budget's 8 cycles and the top table at 26, and it counted 7 cycles from the
+result to the key FIFO where the RTL takes 8.
+
+The link part is 0.57 us + 0.5 us + 0.14 us + 0.39 us. The last term is the margin, which was
+measured at the top level with ``WINDOW_CYCLES`` at 146 and the host's ``LINK_RTT`` applied at
+every turnaround (run record "Credit window derived again"). In steps of 50 ns, the shortest
+window that kept 16M rows/s at every turnaround was 1,200 ns at 90 MHz and 1,550 ns at 70 MHz.
+The 70 MHz core therefore sets the margin at 0.34 us, and one step more is kept, because at
+1,550 ns the 70 MHz rates came within 2.6% of 16M rows/s.
+
+=========  =====  =========  =============  =============  =============
+Core       NS     T_w        0.7 us         0.95 us        1.2 us
+=========  =====  =========  =============  =============  =============
+90 MHz     1,150  249        16.34M         15.90M, miss   16.37M
+90 MHz     1,200  254        16.70M         16.61M         16.32M
+90 MHz     1,600  290        17.15M         17.20M         17.15M
+70 MHz     1,500  251        16.29M         15.98M, miss   15.97M, miss
+70 MHz     1,550  254        16.65M         16.49M         16.41M
+70 MHz     1,600  258        16.94M         16.90M         16.78M
+=========  =====  =========  =============  =============  =============
+
+The table gives ``WINDOW_NS``, T_w in core cycles and the ``credits_rate`` rate in rows a second at
+each turnaround. Each figure is one run of one seed, and near the threshold the rate does not
+rise steadily with T_w: at 70 MHz 1,770 ns with the previous 136 cycles (259 cycles) gave 16.22M
+rows/s at 1.2 us. Both thresholds fall at a T_w of 254 cycles, so at 90 MHz the window holds 0.40 us
+(36 cycles) to spare. With the chosen window ``full_rate`` ran at 17.07M rows/s with its worst row
+at 2.906 us at 90 MHz, and at 16.56M rows/s with its worst row at 3.808 us at 70 MHz. No steady
+row of ``one_bank_change`` ended over 4 us at either clock (worst 2.588 us and 3.337 us). The
+admission model, whose core is faster than the RTL (section "Model"), put the 70 MHz threshold
+at 1,250 ns. A window set in nanoseconds alone would lose the rate at grade 7, because the core's
+share grows with the clock period: the model gave 8.8M rows/s at 72 MHz and 8.1M at 70 MHz with
+3,100 ns.
+
+Before pacing, a window in nanoseconds alone was swept at 90 MHz. Its 0.95 and 1.2 us points ran
+with the ``LINK_RTT`` of the 0.7 us point, because the testbench committed a schema instead of
+starting a switch (design review row 64):
 
 =========  ==========================================  ================  ================================
 T_w        ``one_bank_change``, steady rows over 4 us  ``full_rate``     ``credits_rate`` at 1.2 us
@@ -330,10 +371,11 @@ T_w                      Moves spaced    ``credits_rate`` at 1.2 us    ``one_ban
 1,770 ns + 136 cycles    credit and ack  17.02M rows/s                 1 of 1,890 (worst 4.022 us)
 =======================  ==============  ============================  ==========================================
 
-The design is the last row. It keeps the rate with 6% to spare. Steady one-bank rows still end
-over 4 us, which remains an open limit (section "XOR mapping and the open limit"): at 0.7 us
-turnaround 14 rows (worst 4.169 us, 9 of them in the last 1,000 rows), at 0.95 us 1 row (4.022 us)
-and at 1.2 us 2 (worst 4.002 us), against 95, 165 and 181 with the previous rule.
+The last row kept the rate with 6% to spare and was the design until the window was derived
+again above. Steady one-bank rows still ended over 4 us with it (section "XOR mapping and the open
+limit"): at 0.7 us turnaround 14 rows (worst 4.169 us, 9 of them in the last 1,000 rows), at
+0.95 us 1 row (4.022 us) and at 1.2 us 2 (worst 4.002 us), against 95, 165 and 181 with the
+previous rule.
 
 Pacing
 ^^^^^^

@@ -5,8 +5,8 @@ module skn_top
   parameter int CORE_CLKFB_DIV = 18,
   parameter int CORE_CLKOP_DIV = 5,
   parameter int SDRAM_POWER_UP = 25000,
-  parameter int WINDOW_NS = 1770,
-  parameter int WINDOW_CYCLES = 136,
+  parameter int WINDOW_NS = 1600,
+  parameter int WINDOW_CYCLES = 146,
   parameter int HOT_NS = 1200
 ) (
   input  logic        osc_clk,

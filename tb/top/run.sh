@@ -16,6 +16,17 @@ case $CORE_MHZ in
   *) echo "FAIL unknown CORE_MHZ $CORE_MHZ (90, 80, 75, 71.43 or 70)"; exit 2 ;;
 esac
 [ "$CORE_MHZ" = 90 ] || BUILD=${BUILD}_${CORE_MHZ}mhz
+
+# WINDOW_NS and WINDOW_CYCLES replace skn_top's defaults, each set in a folder of its own
+WINDOW_DEFINES=""
+if [ -n "${WINDOW_NS:-}" ]; then
+  WINDOW_DEFINES="$WINDOW_DEFINES +define+WINDOW_NS=$WINDOW_NS"
+  BUILD=${BUILD}_${WINDOW_NS}ns
+fi
+if [ -n "${WINDOW_CYCLES:-}" ]; then
+  WINDOW_DEFINES="$WINDOW_DEFINES +define+WINDOW_CYCLES=$WINDOW_CYCLES"
+  BUILD=${BUILD}_${WINDOW_CYCLES}cycles
+fi
 JOBS=${JOBS:-4}
 mkdir -p "$BUILD"
 
@@ -221,7 +232,7 @@ if [ "$BINARY" = "$OBJ/Vtb_top" ] &&
    { [ ! -x "$BINARY" ] || [ -n "$(find $SOURCES tb/top/host.h -newer "$BINARY" 2>/dev/null)" ]; }; then
   start=$(date +%s)
   verilator --cc --exe --build -j "$JOBS" --timing --timescale-override 1ps/1ps $COVERAGE_FLAGS \
-    -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS "-O2 -I$ROOT/tb/top" $CORE_PLL \
+    -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS "-O2 -I$ROOT/tb/top" $CORE_PLL $WINDOW_DEFINES \
     --top-module tb_top --Mdir "$OBJ" -o Vtb_top $SOURCES >"$BUILD/build.log" 2>&1 ||
     { grep -E "%Error|error:" "$BUILD/build.log" | head -20; echo "FAIL build"; exit 2; }
   echo "built in $(( $(date +%s) - start )) s"

@@ -58,6 +58,12 @@ module tb_top #(
 `else
   skn_top #(
     .CORE_CLKI_DIV(CORE_CLKI_DIV), .CORE_CLKFB_DIV(CORE_CLKFB_DIV), .CORE_CLKOP_DIV(CORE_CLKOP_DIV),
+`ifdef WINDOW_NS
+    .WINDOW_NS(`WINDOW_NS),
+`endif
+`ifdef WINDOW_CYCLES
+    .WINDOW_CYCLES(`WINDOW_CYCLES),
+`endif
     .SDRAM_POWER_UP(SDRAM_POWER_UP)
   ) dut (
 `endif
@@ -212,6 +218,8 @@ module tb_top #(
   assign {hold_release_carried, first_grant_carried} = '1;
   assign window_cycles = '0;
 `else
+  initial $display("credit window %0d core cycles and LINK_RTT", dut.WINDOW_BASE);
+
   // the core's own copy of LINK_RTT, which sets the window
   assign core_link_rtt = dut.core.link_rtt;
 
