@@ -327,8 +327,8 @@ Core       NS     T_w        0.7 us         0.95 us        1.2 us
 The table gives ``WINDOW_NS``, T_w in core cycles and the ``credits_rate`` rate in rows a second at
 each turnaround. Each figure is one run of one seed, and near the threshold the rate does not
 rise steadily with T_w: at 70 MHz 1,770 ns with the previous 136 cycles (259 cycles) gave 16.22M
-rows/s at 1.2 us. Both thresholds fall at a T_w of 254 cycles, so at 90 MHz the window holds 0.40 us
-(36 cycles) to spare. With the chosen window ``full_rate`` ran at 17.07M rows/s with its worst row
+rows/s at 1.2 us. Both thresholds fall at a T_w of 254 cycles, and at 90 MHz the chosen window
+holds 0.40 us (36 cycles) more than its threshold. With the chosen window ``full_rate`` ran at 17.07M rows/s with its worst row
 at 2.906 us at 90 MHz, and at 16.56M rows/s with its worst row at 3.808 us at 70 MHz. No steady
 row of ``one_bank_change`` ended over 4 us at either clock (worst 2.588 us and 3.337 us). The
 admission model, whose core is faster than the RTL (section "Model"), put the 70 MHz threshold

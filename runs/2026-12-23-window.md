@@ -82,7 +82,19 @@ at 0.95 us 1,250 ns at 90 MHz gave 16.43M against 16.61M at 1,200 ns, and the pr
 Every uniform row of `full_rate` stayed within 4 us at both clocks. The after columns were run on
 the default build (`sh tb/top/run.sh` and `CORE_MHZ=70`), which gave the same figures as the
 builds with the values passed in. All 25 scenarios then passed at 90 MHz with the new defaults
-(`RUNS=2 sh tb/top/run.sh all`).
+(`RUNS=2 sh tb/top/run.sh all`). At 70 MHz (`CORE_MHZ=70 RUNS=4 sh tb/top/run.sh all`) 24 passed
+and `dropped_count` failed two of its own stimulus checks:
+
+```
+check failed at 4434.940 us: counter 0x434 reads 0 before the core reset with no row, so a clear could not be seen
+rows dropped at the switches with the host stopped 0, with the host sending 0, after the core resets 0
+check failed at 4644.366 us: no row dropped at a switch with the host sending
+```
+
+The scenario needs a row that the host sends after a switch's write to be dropped. With the
+previous window at 70 MHz it passes with exactly one such row (`with the host sending 1`), and
+with the new one none falls in that gap, so the counter is never exercised. Every key matched
+and no row was lost (`rows keyed 3020 of 3020`). The stimulus was not changed here.
 
 ## Model
 
@@ -116,4 +128,7 @@ at 8 reads). The design's rows, with credits and acks spaced, are unchanged.
 - The probe term of the core part is the budget's allowance, not a measured figure, and the latency
   table was not timestamped again after the top table's compare stages.
 - No sweep ran at 72, 75 or 80 MHz, with another vector seed, or with register traffic.
-- The rest of the scenarios were not run at 70 MHz.
+- `dropped_count` fails at 70 MHz with the new window, because its switch with the host sending no
+  longer drops a row (above). Its stimulus needs a wider gap, or a check of the drop that does not
+  depend on the core clock.
+- README known issues 24 and 29 describe the state before these changes.
