@@ -65,7 +65,8 @@ module skn_async_fifo #(
     read_pointer_synced <= read_pointer_arriving;
 
   // The free count is a flop as well, loaded with the count for whichever pointer move the cycle
-  // makes, so it equals DEPTH - (write_pointer - read_pointer_synced) in every cycle.
+  // makes. It is taken from the decoded pointer flop, so that the gray decode stays out of its
+  // carry chain, and lags the read side by one more write cycle than the pointer itself.
   logic [P-1:0] free_count = P'(DEPTH);
 
   assign write_free = free_count;
@@ -89,10 +90,12 @@ module skn_async_fifo #(
 
   wire write_taken = write_valid && write_ready;
 
+  // DEPTH - (write - read) is read - write with its top bit inverted, and one less than that is
+  // read + ~write, so each count is a single carry chain
   // without COMMIT the commit pointer follows the write pointer, so a reset leaves the count as it is
-  wire [P-1:0] free_held    = P'(DEPTH) - (write_pointer - read_pointer_arriving);
-  wire [P-1:0] free_written = free_held - 1'b1;
-  wire [P-1:0] free_rewound = COMMIT ? P'(DEPTH) - (commit_pointer - read_pointer_arriving) : free_held;
+  wire [P-1:0] free_held    = (read_pointer_synced - write_pointer) ^ P'(DEPTH);
+  wire [P-1:0] free_written = (read_pointer_synced + ~write_pointer) ^ P'(DEPTH);
+  wire [P-1:0] free_rewound = COMMIT ? (read_pointer_synced - commit_pointer) ^ P'(DEPTH) : free_held;
 
   always_ff @(posedge write_clk)
     if (write_reset || (COMMIT && write_rewind))
@@ -101,6 +104,12 @@ module skn_async_fifo #(
       free_count <= free_written;
     else
       free_count <= free_held;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge write_clk)
+    if (32'(P'(write_pointer - read_pointer_synced)) + 32'(free_count) > DEPTH)
+      $error("free count %0d leads the read pointer", free_count);
+`endif
 
   // a LUT RAM fifo deeper than 16 words is split into 16-word banks, picked after the read.
   // as one memory yosys builds a mux tree per bit for the read (1,392 LUT4 for 160 x 32).
@@ -198,22 +207,28 @@ module skn_async_fifo #(
     commit_changed <= from_gray(commit_gray_synced) != commit_pointer_decoded;
   end
 
-  assign memory_valid = (behind || (COMMIT ? commit_copy_update : commit_changed)) && !read_reset;
+  wire word_waiting = behind || (COMMIT ? commit_copy_update : commit_changed);
+
+  assign memory_valid = word_waiting && !read_reset;
   assign memory_count = read_reset ? '0 : commit_pointer_synced - read_pointer;
 
+  // both outcomes of the reader's ready are formed first, so that the ready, which comes last,
+  // drives only the final multiplexer in front of the RAM address
   logic [P-1:0] read_next_plus;
+  logic [P-1:0] read_held, read_held_plus, read_moved, read_moved_plus;
 
   always_comb begin
     if (read_reset) begin
-      read_next      = FLUSH ? commit_pointer_synced : read_pointer;
-      read_next_plus = FLUSH ? commit_pointer_synced + 1'b1 : read_pointer_plus;
-    end else if (memory_valid && memory_ready) begin
-      read_next      = read_pointer_plus;
-      read_next_plus = read_pointer_plus + 1'b1;
+      read_held      = FLUSH ? commit_pointer_synced : read_pointer;
+      read_held_plus = FLUSH ? commit_pointer_synced + 1'b1 : read_pointer_plus;
     end else begin
-      read_next      = read_pointer;
-      read_next_plus = read_pointer_plus;
+      read_held      = read_pointer;
+      read_held_plus = read_pointer_plus;
     end
+    read_moved      = read_reset ? read_held : read_pointer_plus;
+    read_moved_plus = read_reset ? read_held_plus : read_pointer_plus + 1'b1;
+    read_next      = word_waiting && memory_ready ? read_moved : read_held;
+    read_next_plus = word_waiting && memory_ready ? read_moved_plus : read_held_plus;
   end
 
   always_ff @(posedge read_clk) begin

@@ -113,11 +113,13 @@ module link_tx #(
   logic [15:0] card_ack = 16'hFFFF;
   logic [7:0]  errors_now = '0;
   logic [7:0]  duplicates_now = '0;
+  wire  [7:0]  errors_arriving = 8'(from_gray16({8'b0, errors_synced_gray}));
+  wire  [7:0]  duplicates_arriving = 8'(from_gray16({8'b0, duplicates_synced_gray}));
 
   always_ff @(posedge tx_clk) begin
     card_ack <= from_gray16(expected_synced_gray) - 1'b1;
-    errors_now <= 8'(from_gray16({8'b0, errors_synced_gray}));
-    duplicates_now <= 8'(from_gray16({8'b0, duplicates_synced_gray}));
+    errors_now <= errors_arriving;
+    duplicates_now <= duplicates_arriving;
   end
 
   // core state into the tx domain
@@ -194,13 +196,31 @@ module link_tx #(
 
   assign response_count = held_count;
   wire   responses_waiting = held_count != 0;
-  assign response_head = response_held[held_read[3:0]];
 
   always_ff @(posedge tx_clk)
     if (response_move) begin
       response_held[held_write[3:0]] <= response_incoming;
       held_write <= held_write + 1'b1;
     end
+
+  // The head is read into a flop at the next read position, so that the shifter starts from flops.
+  // A frame takes only responses held when it starts, written at least two cycles before their
+  // read, so the flop never misses a write.
+  logic [4:0] held_read_next;
+  logic [4:0] held_read_plus = 5'd1;
+
+  always_comb
+    if (rst_tx)
+      held_read_next = held_framed;
+    else if (response_pop)
+      held_read_next = held_read_plus;
+    else
+      held_read_next = held_read;
+
+  always_ff @(posedge tx_clk) begin
+    response_head <= response_held[held_read_next[3:0]];
+    held_read_plus <= held_read_next + 1'b1;
+  end
 
   // replay buffer and sequence state
   // these survive a tx reset, so the frames the host has not acknowledged are sent again after it.
@@ -229,7 +249,7 @@ module link_tx #(
   typedef enum logic [1:0] { BUILD_IDLE, BUILD_KEYS, BUILD_RESPONSES } build_state_t;
   build_state_t build_state;
   logic [119:0] build_buffer;
-  logic [4:0]   build_fill;
+  logic [8:0]   fill_at;
   logic [3:0]   build_left;
   logic         build_half;
   logic [4:0]   build_index;
@@ -252,36 +272,82 @@ module link_tx #(
   wire [3:0]  key_take = key_count >= 6'd8 ? 4'd8 : 4'(key_count);
   wire [3:0]  response_take = response_count >= 5'd8 ? 4'd8 : 4'(response_count);
 
+  // The bytes waiting (0 to 8) are kept one-hot in fill_at, and the append of each cycle and its
+  // byte offset are decided a cycle ahead into flops. The shifter is then an and-or of seven
+  // offsets behind flops, with no compare or adder in front.
   logic [119:0] build_appended;
-  logic [4:0]   build_appended_fill;
   logic         build_append;
+  logic [8:0]   fill_next;
+  logic         append_next;
 
+  // next fill and append while a frame is built
   always_comb begin
-    build_append = build_state != BUILD_IDLE && build_fill < 5'd7 && build_left != 0;
-    build_appended_fill = build_append ? build_fill + (build_state == BUILD_KEYS ? 5'd9 : 5'd8) : build_fill;
-    response_pop = build_append && build_state == BUILD_RESPONSES;
+    if (build_append)
+      fill_next = build_state == BUILD_KEYS ? fill_at << 2 : fill_at << 1;
+    else
+      fill_next = {7'b0, fill_at[8], !fill_at[8]};
+    if (build_append)
+      append_next = !build_done && (build_state == BUILD_KEYS ? fill_at[8:5] == 0 : fill_at[8:6] == 0) &&
+                    !((build_state == BUILD_RESPONSES || build_half) && build_left == 4'd1);
+    else
+      append_next = !build_done && build_left != 0;
   end
+
+  assign response_pop = build_append && build_state == BUILD_RESPONSES;
+
+  // The offset, the record half and the piece source each reach 72 bits or more, so each has a
+  // copy for every quarter of the shifter, placed by hand because synthesis merges flops that share
+  // their input. The source copy follows last_was_keys, which equals the builder state in a frame.
+  wire [8:0] select_next = {build_state != BUILD_IDLE && append_next ? fill_next[6:0] : 7'b0,
+                            build_state == BUILD_IDLE ? !(start_keys || start_responses) && build_half
+                                                      : build_half ^ (build_append && build_state == BUILD_KEYS),
+                            build_state == BUILD_IDLE && (start_keys || start_responses) ? start_keys : last_was_keys};
+  logic [8:0] select_copy [4];
+
+`ifdef SYNTHESIS
+  for (genvar q = 0; q < 4; q++) begin : select_quarter
+    for (genvar i = 0; i < 9; i++) begin : bit_copy
+      TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("ASYNC"),
+                   .REGSET("RESET")) flop (
+        .CLK(tx_clk), .LSR(rst_tx), .CE(1'b1), .DI(select_next[i]), .Q(select_copy[q][i])
+      );
+    end
+  end
+`else
+  always_ff @(posedge tx_clk or posedge rst_tx)
+    for (int q = 0; q < 4; q++)
+      select_copy[q] <= rst_tx ? '0 : select_next;
+`endif
 
   // One shifter serves a key record in two halves of 9 bytes and a response whole, and only while
   // fewer than seven bytes wait. Nine bytes a cycle stay ahead of the seven that leave, and the
   // shifter is half as wide as for a whole record.
-  logic [71:0] build_piece;
+  logic [71:0]  build_piece;
+  logic [119:0] piece_at [7];
+  logic [6:0]   piece_bits [120];
 
   always_comb begin
-    if (build_state == BUILD_KEYS)
-      build_piece = build_half ? key_head[87:16] : key_head[159:88];
-    else
-      build_piece = {response_head, 8'b0};
-    build_appended = build_append ? build_buffer | ({build_piece, 48'b0} >> (8 * build_fill[2:0])) : build_buffer;
+    for (int b = 0; b < 72; b++)
+      if (select_copy[b / 18][0])
+        build_piece[b] = select_copy[b / 18][1] ? key_head[16 + b] : key_head[88 + b];
+      else
+        build_piece[b] = b < 8 ? 1'b0 : response_head[b - 8];
+    for (int k = 0; k < 7; k++)
+      piece_at[k] = {build_piece, 48'b0} >> (8 * k);
+    for (int b = 0; b < 120; b++) begin
+      for (int k = 0; k < 7; k++)
+        piece_bits[b][k] = piece_at[k][b] && select_copy[b / 30][2 + k];
+      build_appended[b] = build_buffer[b] || |piece_bits[b];
+    end
   end
 
   // The key pop is decided a cycle ahead from the builder's next state, so that the key fifo's
   // read address, which fans out to the LUT RAMs of both banks, starts from a flop. A key is popped
   // in the cycle after its first half is appended with fewer than 5 bytes waiting, or after a cycle
-  // without an append that leaves fewer than 14. A frame's start never pops, since it leaves 8 bytes
-  // waiting, and a tx reset holds the fifo's read side anyway.
+  // without an append. A frame's start never pops, since it leaves 8 bytes waiting, and a tx reset
+  // holds the fifo's read side anyway.
   wire  key_pop_next = build_state == BUILD_KEYS && !build_done &&
-                       (build_append ? !build_half && build_fill < 5'd5 : build_half && build_left != 0 && build_fill < 5'd14);
+                       (build_append ? !build_half && fill_at[8:5] == 0 : build_half && build_left != 0);
 
 `ifdef SYNTHESIS
   // one flop for each part, placed by hand because synthesis merges flops that share their input
@@ -300,7 +366,8 @@ module link_tx #(
     if (rst_tx) begin
       build_state <= BUILD_IDLE;
       build_buffer <= '0;
-      build_fill <= '0;
+      fill_at <= 9'd1;
+      build_append <= 1'b0;
       build_left <= '0;
       build_half <= 1'b0;
       build_index <= '0;
@@ -315,6 +382,7 @@ module link_tx #(
         BUILD_IDLE: begin
           built <= '0;
           build_index <= '0;
+          build_append <= 1'b0;
           if (start_keys || start_responses) begin
             build_state <= start_keys ? BUILD_KEYS : BUILD_RESPONSES;
             last_was_keys <= start_keys;
@@ -322,14 +390,15 @@ module link_tx #(
             build_words <= start_keys ? key_frame_words(key_take) : response_frame_words(response_take);
             build_buffer <= {start_keys ? TYPE_KEYS : TYPE_RESPONSES, start_keys ? key_take : response_take,
                              epoch, 4'b0, next, 16'h0000, start_keys ? key_head[15:0] : 16'h0000, 56'b0};
-            build_fill <= 5'd8;
+            fill_at <= 9'h100;
             build_half <= 1'b0;
             build_row <= key_head[15:0] + 16'(key_take);
           end
         end
         default: begin
           build_buffer <= build_appended << 56;
-          build_fill <= build_appended_fill >= 5'd7 ? build_appended_fill - 5'd7 : 5'd0;
+          fill_at <= fill_next;
+          build_append <= append_next;
           if (build_append && (build_state == BUILD_RESPONSES || build_half))
             build_left <= build_left - 1'b1;
           if (build_append && build_state == BUILD_KEYS)
@@ -342,6 +411,39 @@ module link_tx #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // the fill as a binary count, and the append, offsets and pop that it gives
+  logic [4:0] reference_fill;
+
+  always_ff @(posedge tx_clk or posedge rst_tx)
+    if (rst_tx)
+      reference_fill <= '0;
+    else if (build_state == BUILD_IDLE) begin
+      if (start_keys || start_responses)
+        reference_fill <= 5'd8;
+    end else if (reference_fill < 5'd7 && build_left != 0)
+      reference_fill <= reference_fill + (build_state == BUILD_KEYS ? 5'd2 : 5'd1);
+    else
+      reference_fill <= reference_fill >= 5'd7 ? reference_fill - 5'd7 : 5'd0;
+
+  wire       reference_append = build_state != BUILD_IDLE && reference_fill < 5'd7 && build_left != 0;
+  wire [6:0] reference_shift = reference_append ? 7'(1 << reference_fill) : '0;
+  wire       reference_pop = build_state == BUILD_KEYS && !build_done &&
+                             (reference_append ? !build_half && reference_fill < 5'd5
+                                               : build_half && build_left != 0 && reference_fill < 5'd14);
+
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && (fill_at != 9'(1 << reference_fill) || build_append != reference_append ||
+                    select_copy[0][8:2] != reference_shift || select_copy[3][1] != build_half ||
+                    build_state != BUILD_IDLE && !select_copy[2][0] != (build_state == BUILD_RESPONSES) ||
+                    key_pop_next != reference_pop || build_done != (build_state != BUILD_IDLE && build_index == build_words - 1'b1)))
+      $error("builder flags disagree with a fill of %0d", reference_fill);
+
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && response_pop && (response_head != response_held[held_read[3:0]] || held_read_plus != held_read + 1'b1))
+      $error("response head flop differs from the store at %0d", held_read);
+`endif
 
   // responses held, one cycle ahead
   wire [4:0] held_unframed = build_done && build_state == BUILD_RESPONSES ? 5'(response_count - 5'(response_pop))
@@ -379,14 +481,17 @@ module link_tx #(
   logic [7:0]  duplicates_reported;
 
   wire training = !startup_done || !locked_synced;
-  wire retransmit_pending = errors_now != errors_reported;
+
+  // error and duplicate counts not yet reported, flops set below
+  logic retransmit_pending = 1'b0;
+  logic duplicates_pending = 1'b0;
 
   // A credit or ack move waits until STATUS_GAP words after the last status frame started, which
   // keeps the words that key frames need. The first credit of an epoch goes at once.
   wire credit_owed = credit_report != reported_total && (reported_total == 0 || status_spaced);
   wire ack_owed = card_ack != reported_ack && status_spaced;
   wire status_owed = credit_owed || ack_owed || epoch != reported_epoch ||
-                     locked_synced != reported_locked || retransmit_pending || duplicates_now != duplicates_reported ||
+                     locked_synced != reported_locked || retransmit_pending || duplicates_pending ||
                      status_interval;
 
   // the next frame to send, decided as the current unit ends
@@ -516,10 +621,7 @@ module link_tx #(
     end
 
     // responses framed, or rewound by a tx reset
-    if (rst_tx)
-      held_read <= held_framed;
-    else if (response_pop)
-      held_read <= held_read + 1'b1;
+    held_read <= held_read_next;
     if (build_done && build_state == BUILD_RESPONSES)
       held_framed <= held_read + 5'(response_pop);
 
@@ -669,6 +771,25 @@ module link_tx #(
       default: formed = '0;
     endcase
   end
+
+  // The error and duplicate compares are made on the values that the counts and their reported
+  // copies take at the next edge, so that the status decision reads them from flops. The reported
+  // copies are cleared by the tx reset, which is released on a tx_clk edge.
+  wire [7:0] errors_reported_next = rst_tx ? 8'd0 : word_is_header || !locked_synced ? errors_now : errors_reported;
+  wire [7:0] duplicates_reported_next = rst_tx ? 8'd0 : word_is_header && stage_unit == SEND_STATUS ? duplicates_now
+                                                                                                    : duplicates_reported;
+
+  always_ff @(posedge tx_clk) begin
+    retransmit_pending <= errors_arriving != errors_reported_next;
+    duplicates_pending <= duplicates_arriving != duplicates_reported_next;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && (retransmit_pending != (errors_now != errors_reported) ||
+                    duplicates_pending != (duplicates_now != duplicates_reported)))
+      $error("pending flags disagree with the counts reported");
+`endif
 
   // crc stage, fed from flops so that the word selection stays out of the xor trees
   // The last word carries the crc of its first three bytes. Its other four bytes are still zero
