@@ -1413,14 +1413,22 @@ spacing and the startup count's end in flops that move with their counts, and ea
 LUT RAM copy for each slot that a frame can start from. A host acknowledgement or retransmit request
 takes effect one transmit word after it crosses, so that base moves from flops. This frees a replay
 slot a word later and never earlier (7 words after the acknowledging frame, where the admission
-model takes 6), and it is the only change of timing in either unit. The key
+model takes 6). The key
 FIFO is built as four 40-bit parts with a pop flop and a flush flop each, so that no read address or
-write enable reaches more than 20 LUT RAMs. The receiver registers the marker and class flags of each
-lane, the header class, the room that each kind of frame needs and the word's share of the CRC a
-stage early. The FIFOs keep their free count and their waiting flag in flops loaded from the
-candidates of the cycle's pointer moves, which leaves every count and flag as it was in every cycle.
-Out of context the transmitter synthesizes to 2,333 LUT4 and 2,331 flops against 1,888 and 2,041
-before, and the receiver to 3,968 LUT4 and 4,261 flops against 3,868 and 4,144.
+write enable reaches more than 20 LUT RAMs. The frame builder keeps the number of bytes waiting
+one-hot and decides each append and its byte offset a cycle ahead, so that its shifter is an
+and-or of seven offsets behind flops, and each quarter of the shifter has its own copy of the
+offset and piece selects. The head of the response store is read into a flop, and the status
+decision's error and duplicate compares are made on the values of the next cycle into flops. The
+receiver registers the marker and class flags of each lane, the header class, the room that each
+kind of frame needs and the word's share of the CRC a stage early. The FIFOs keep their waiting
+flag in flops loaded from the candidates of the cycle's pointer moves. Their free count is loaded
+from the decoded read pointer's flop in one carry chain, so the write side sees a read one write
+cycle later than before. A free count can therefore only be lower than the exact one, never
+higher, and no word of the link moves later. Apart from this and the acknowledgement, no count,
+flag or word changes its cycle in either unit. Out of context the transmitter synthesizes to 2,455
+LUT4 and 2,466 flops against 1,888 and 2,041 before this work, and the receiver to 3,933 LUT4 and
+4,283 flops against 3,868 and 4,144.
 
 Departures from the requirements
 --------------------------------
@@ -1481,12 +1489,12 @@ Open limits
   section "SDRAM"). The later capture clock that the budget gives for grade 7 cannot share the
   data pins' I/O cells with the write data on the sdram clock, and it is not built.
 * The link's word clocks out of context at grade 7, at the 114.3 MHz that gives them a third of
-  margin: the transmit word clock reaches 103.08 to 110.12 MHz and the receive word clock 100.81 to
-  107.98 MHz on seeds 1 to 4, every other clock of both units meets, and both stay above the
+  margin. The transmit word clock reaches 109.51 to 114.29 MHz and the receive word clock 101.16 to
+  112.31 MHz on seeds 1 to 4, every other clock of both units meets, and both stay above the
   85.71 MHz they run at. At grade 8 every clock of the transmitter meets on every seed, and the
-  receive word clock on three seeds of four (111.77 MHz on the fourth). The limits are the key
-  frame builder's shifter, whose byte offset drives some 120 multiplexers, and the receiver's frame
-  decision into the FIFO commit and rewind.
+  receive word clock on three seeds of four (111.07 MHz on the fourth). The limits are the
+  transmitter's status and credit decision into the sender and the key FIFO's count into the
+  frame start, and the receiver's frame decision into the commit and rewind of its three FIFOs.
 * The stopped-clock relock of section "Relock", which rests on the rx PLL lock time of 15 ms, a
   recalled figure that has not been checked against the data sheet.
 * The IDDR71B simulation model takes Q0 as the earliest of the seven bits, and the receiver's lane
