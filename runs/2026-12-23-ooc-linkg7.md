@@ -115,14 +115,18 @@ apart, with 7 to 8 ns of routing. Fewer seeds meet than before at grade 7, but t
 change is not the cause: the same RTL with the old free count gave 109.18, 91.61, 108.41 and
 104.09 MHz, below the figures after. The spread between seeds is about 8%, as in the first pass.
 
-Three attempts did not help and are not kept. A shifter with separate key and response offset
+Four attempts did not help and are not kept. A shifter with separate key and response offset
 flops (14 and-terms a bit) grew the transmitter by 462 LUT4 and gave 99.22, 113.69, 107.56 and
 110.24 MHz at grade 7. The compare `send_ahead > window_used` in a flop, computed for each outcome
 of the frame start (checked by assertion and `tb-link`), gave 111.00, 100.58, 113.21 and
 103.70 MHz, with the limit moving to `window_used` into `goback`. The replay RAM's output masked
 by two flops of its own and merged last into the formed word (its assertion failed on a planted
 fault) gave 112.73, 106.01, 110.72 and 107.37 MHz, limited by the key FIFO's count into the credit
-report's enable and by `card_ack` into `oldest_age`.
+report's enable and by `card_ack` into `oldest_age`. The read count of the FIFOs without commit
+in a flop, loaded from the decoded commit point's next value less each outcome of the read (its
+assertion failed on a planted fault), gave 100.64, 113.61, 98.90 and 117.87 MHz, limited by
+`window_used` into `send_ahead` and by the key FIFO's bank select into the shifter, each with
+more than 8 ns of routing.
 
 Not run: the whole design's place and route and its crossing check, the netlist smoke run and the
 four-state run.
