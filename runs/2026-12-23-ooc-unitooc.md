@@ -62,6 +62,7 @@ These changes were tried in turn, each on seeds 1 to 4, and none is committed:
 | f | e, with the current bank's ready flag registered | 170.59, 169.75, 175.72, 172.92 | 183.69, 150.40, 176.43, 176.03 |
 | g | f, with the bank's tRCD timer a cycle shorter | 137.23, 169.26, 166.06, 166.69 | 152.44, 199.52, 208.16, 164.64 |
 | g, seeds 5 to 8 | | 171.50, 169.18, 154.49, 169.15 | 213.17, 204.16, 191.46, 211.37 |
+| h | g, with both pages' banks also one-hot, so that the bank flags are written without a decoder | 164.91, 150.38, 141.50, 166.22 | 142.37, 185.74, 198.73, 188.50 |
 
 Every run passed `make lint` and the SDRAM testbench (`tb_sdram`, the fast board and the model
 checks). Run f met 166.7 MHz on all four seeds, but its registered ready flag gave every activate a
@@ -69,7 +70,9 @@ cycle more than tRCD, so the planted fault `trcd_short` (tRCD of 2 cycles) was n
 Run g took that cycle back from the bank timer, which made the bursts cycle-exact again
 (`LOAD_CYCLES` 67,162 as at the base, against 67,233 in f) and the fault caught again, and then
 seed 1 fell to 137.23 MHz on a six-level path from `current_write` through the burst and activate
-priority into the bank flags. Between runs that differ only in constants the sdram clock moved by
+priority into the bank flags. Run h removed the bank decoders from those writes, and its seed 3
+fell to 141.50 MHz on the same decision (six levels, 5.59 ns of routing). Runs g and h passed every
+planted fault of the SDRAM testbench with `LOAD_CYCLES` unchanged. Between runs that differ only in constants the sdram clock moved by
 more than 30 MHz on one seed, and the paths that limited it were always the controller's burst and activate
 decision, the loader's FIFO valid into the entry FIFO's write side, or the upload hand-over. The
 core clock of this unit also fell below 166.7 MHz on one seed in runs c, e, f and g, on the entry
