@@ -1273,12 +1273,15 @@ int main(int argc, char** argv) {
     // host holds back its acknowledgements before the write and sends no row from the write to the
     // new epoch. Every row sent then reached the row FIFO before the epoch started, and the rows
     // sent less the keys received for the old epoch are the rows dropped, 0 when the parser has
-    // emptied the FIFO before the epoch starts. In the last three the host goes on sending after
-    // the write, as in switch_key_edge. Rows that arrive before the receiver takes the new epoch
-    // are dropped by the parser and counted, later ones by the receiver and not counted, and the
-    // host cannot tell the two apart, so the count is bounded by the rows of the old epoch that
-    // got no key. No reset clears the counter, so every check is on its advance across one event,
-    // read before it in a quiet epoch where no row is dropped.
+    // emptied the FIFO before the epoch starts. In the last three the host stops until the card is
+    // empty and it holds eight credits, then sends the write with a full row frame right behind it
+    // and goes on sending. That frame is in the row FIFO before the receiver takes the new epoch,
+    // which waits for the descriptor read, and its rows take the parser 32 core cycles, so the
+    // core takes the epoch with some of them still in the FIFO at every core clock. Rows that arrive
+    // before the receiver takes the new epoch are dropped by the parser and counted, later ones by
+    // the receiver and not counted, and the host cannot tell the two apart, so the count is bounded
+    // by the rows of the old epoch that got no key. No reset clears the counter, so every check is
+    // on its advance across one event, read before it in a quiet epoch where no row is dropped.
     static const double hold_us[3] = {0, 3, 8}, after_us[3] = {525, 535, 545};
     const size_t uniform_rows = 180, slow_rows = 170, stride = uniform_rows + slow_rows;
     const size_t half = first.rows.size() / 2;
@@ -1357,7 +1360,14 @@ int main(int argc, char** argv) {
         break;
       bench.idle(2);
       uint32_t before = bench.read_now(REG_DROPPED_ROWS);
+
+      // empty card, eight credits in hand
+      host.paused = true;
+      if (!bench.wait([&] { return host.key_row == host.next_row && host.credits() >= 8; }, 100,
+                      "eight credits with the card empty"))
+        break;
       int epoch_before = host.epoch;
+      unsigned credits_held = host.credits();
       uint64_t sent = host.next_row, keyed = host.key_row, resume = UINT64_MAX, sent_old = 0;
       host.epoch_hook = [&](uint64_t row) {
         if (resume != UINT64_MAX)
@@ -1368,6 +1378,7 @@ int main(int argc, char** argv) {
       host.held_ack = host.ack_value();
       host.ack_held = true;
       host.write(REG_IMAGE_SWITCH, 0);
+      host.paused = false;
       bench.idle(after_us[t - 3]);
       host.ack_held = false;
       bench.wait([&] { return host.epoch != epoch_before && !host.awaiting_first_credit; }, 1000,
@@ -1382,9 +1393,9 @@ int main(int argc, char** argv) {
         host.fail("IMAGE_SWITCH reads " + std::to_string(value) + " after a switch to image 0");
       uint32_t counted = bench.read_now(REG_DROPPED_ROWS) - before;
       uint64_t unkeyed = sent_old > host.first_credit_keyed ? sent_old - host.first_credit_keyed : 0;
-      printf("switch %d, rows sent on after the write: %lu sent and %lu keyed at the write, %lu sent and %lu keyed in "
-             "the old epoch, counter 0x434 advanced by %u\n",
-             t, (unsigned long)sent, (unsigned long)keyed, (unsigned long)sent_old,
+      printf("switch %d, rows sent on after the write: %lu sent and %lu keyed at the write with %u credits held, %lu "
+             "sent and %lu keyed in the old epoch, counter 0x434 advanced by %u\n",
+             t, (unsigned long)sent, (unsigned long)keyed, credits_held, (unsigned long)sent_old,
              (unsigned long)host.first_credit_keyed, counted);
       if (counted > (plant == "dropped_bound" ? 0 : unkeyed))
         host.fail("counter 0x434 advanced by " + std::to_string(counted) + " at a switch that left " +
