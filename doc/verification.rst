@@ -416,12 +416,15 @@ column.
        old key, while the keys at the pins stay in order. ``+plant=grant_distance`` fails the
        grant check at the first switch.
    * - ``dropped_count``
-     - Six loads of the first image, each written 2 us into a block of rows that load one bank.
-       For the first three the host holds back its acknowledgements 0, 3 and 8 us before the
-       write and sends no row from the write to the new epoch. For the last three it goes on
-       sending after the write, with its acknowledgements held until the load ends. Then seven
-       core resets: one with an idle card and no row, four with one row frame just before or just
-       after the write, and two in mid-traffic.
+     - Six loads of the first image, each written into a block of rows that load one bank. For
+       the first three the host holds back its acknowledgements 0, 3 and 8 us before the write,
+       which comes 2 us into the block, and sends no row from the write to the new epoch. For the
+       last three it stops sending 2 us into the block and waits until every row sent has its key
+       and it holds at least 8 credits, which the credit floor grants to an empty card. It then
+       sends the write, an 8-row frame right behind it and further rows while credits last, with
+       its acknowledgements held until the load ends. Then seven core resets: one with an idle
+       card and no row, four with one row frame just before or just after the write, and two in
+       mid-traffic.
      - No reset clears counter 0x434, so it is read before and after each switch and core reset
        and only its advance is checked. It reads 0 after configuration. With the host stopped,
        it advances at each switch by exactly the rows sent in the old epoch less the keys
@@ -431,17 +434,26 @@ column.
        reset never lowers the counter and advances it by at most the rows of the old epoch that
        got no key, so not at all with no row. Before that reset 0x434 and the largest row
        latency (0x428) must both read above 0, and after it 0x428 must read 0.
-     - passes at c7242d1 (61 s alone, 209 to 228 s beside 13 other runs). The switches with the
-       host stopped advance the counter by 0 each (the parser empties a frame in 32 core cycles
-       and the epoch is seen 0.88 to 1.12 us after the write), so their exact count is seen only
-       at 0, because no trigger at the pins was found that leaves rows in the row FIFO there. The
-       three with the host sending advance it by 2, 4 and 0 against bounds of 6, 20 and 0. Each
-       of the seven core resets leaves it at 6, and the reset with no row takes 0x428 from 1,251
-       cycles to 0. ``+plant=dropped``, ``dropped_bound``, ``reset_bound``, ``dropped_start``,
-       ``dropped_total``, ``resends``, ``switch_value``, ``dropped_kept``, ``dropped_seen``,
-       ``latency_before`` and ``latency_reset`` each fail their check. With the earlier checks,
-       which took a core reset to clear the counter, the same RTL fails one check (58 s), the
-       counter reading 7 after the reset with no row against a bound of 0.
+     - passes at 3d68b80 at every core clock of the testbench (59 to 65 s). The switches with the
+       host stopped advance the counter by 0 each, because the parser empties a frame in 32 core
+       cycles and no trigger at the pins was found that leaves rows in the row FIFO there. The
+       three with the host sending advance it by 3, 3 and 3 at 90 MHz, 5, 7 and 4 at 80 MHz,
+       4, 5 and 5 at 75 MHz, 4, 6 and 5 at 71.43 MHz and 4, 5 and 5 at 70 MHz, never above their
+       bounds. Before the host waited for an empty card and 8 credits it held none at the write,
+       and the few rows that it sent on against credits still in flight were either parsed in
+       the old epoch or arrived after the receiver had taken the new one, so the advances were
+       0, 0 and 1 at 90 MHz and 0, 0 and 0 at 70 MHz, where the run failed. The 8-row frame takes
+       40 link words, and the descriptor read holds the epoch back for longer. In a local build
+       with a monitor on the receiver, the core and the parser at 90 MHz, the frame reached the
+       row FIFO 0.47 us after the write's frame, the receiver took the new epoch 0.22 us later and
+       the core 0.04 us after that, while the parser had read 5 of the 8 rows. The last row's
+       first word was due 0.12 us after the core's epoch change, which is the margin at the
+       fastest core clock, since none of these times but the parser's depends on the core clock.
+       Each of the seven core resets leaves the counter where the switches left it, and the
+       reset with no row takes 0x428 from 1,108 cycles to 0 at 90 MHz. ``+plant=dropped``,
+       ``dropped_bound``, ``reset_bound``, ``dropped_start``, ``dropped_total``, ``resends``,
+       ``switch_value``, ``dropped_kept``, ``dropped_seen``, ``latency_before`` and
+       ``latency_reset`` each fail their check at 90 MHz.
    * - ``credit_wrap``
      - 135,000 uniform rows at the full rate in one epoch, so that more than 131,072 credits are
        granted and the 16-bit credit total wraps twice.
