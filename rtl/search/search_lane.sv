@@ -227,10 +227,17 @@ module search_lane
   assign scrub_granted = arbitrated.valid && arbitrated.scrub && won;
   assign scrub_lost    = arbitrated.valid && arbitrated.scrub && !won;
 
+  // The loss is registered twice for the event count. One register fed from the grant went beside
+  // the count, far from the lane, with the grant's long net in front of it.
+  logic lost;
+
   always_ff @(posedge clk) begin
-    replay <= arbitrated.valid && !won;
-    if (rst)
+    lost   <= arbitrated.valid && !won;
+    replay <= lost;
+    if (rst) begin
+      lost   <= 1'b0;
       replay <= 1'b0;
+    end
   end
 
   // return path: the store registers the word on the bus of this lane's port in each group,
