@@ -880,7 +880,9 @@ In cycle R+2 each bus takes the registered grant of its port at the bank that th
 lane is granted when it won the port stage and its bus was granted. A bus pointer moves past the
 lane granted on it at the end of R+2, from that registered grant. The port stages of R+1 and R+2
 therefore still see the pointer as it was before the grant. No path runs from a pointer through the
-port stage, a bank arbiter and back in one cycle.
+port stage, a bank arbiter and back in one cycle. The pointers take the grant from a one-hot copy of
+each lane's request kept in the store and from the grants of the group's own banks, not from the
+granted flags sent to the lanes, so that this logic is placed beside the store.
 
 A scrub read that has been forced (section "Errors and scrubbing") is urgent. The flag travels with
 the request into the port stage, and the bank's registered request holds port 0 alone. The read
@@ -1149,7 +1151,9 @@ the 64 ms refresh period (an assumed part figure).
 A load cut short by an sdram reset, or by a core reset, is aborted. The loader sends a load abort
 marker through the loader FIFO, in order with its entries, which reaches the core as
 ``load_abort``. The core then leaves its loading state, so credits resume, and the store stays
-invalid. Keys carry the store-invalid flag until the next complete load, and ``IMAGE_SWITCH``
+invalid. The core's credit hold takes its loading state from a flop in the sdram unit's core-clock
+output stage, which holds the state that the start, done and abort flags of that stage give for
+the next cycle. Keys carry the store-invalid flag until the next complete load, and ``IMAGE_SWITCH``
 reads aborted. An sdram reset with no load in progress starts no epoch.
 
 Control
