@@ -92,22 +92,22 @@ commit.
 | Bit-exact model and its tests | met | 341 passed, with the admission model's three expected failures marked (release run, 96489f6) |
 | Protocol models | run, outside CI | `make model`: the eight link and pipeline runs pass and the twelve planted variants fail as expected (release run, 96489f6; `doc/protocol_models.rst`). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`, release run) |
-| Continuous integration | passes | `.ci/run` on a clean clone of d0e1e4a with an empty environment: 1,396 s, while four place and route runs loaded the machine (1,013 s unloaded at a1d770c); later commits change documents and run records only |
-| Top-level testbench | every scenario passes | `make tb-top-all`: 25 of 25 at d1009cf and at 4f17687 |
-| 16M rows/s with uniform keys, 90 MHz core | met in simulation | at 4f17687: `full_rate` 17.07M rows/s over 35,959 rows, worst row 2.849 us; `credits_rate` 17.17M, 17.19M and 17.16M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.748 us (release: 17.08M, worst 2.776 us) |
-| 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation, with less margin than at the release | at 4f17687 (`CORE_MHZ=70`): `full_rate` 16.65M rows/s, worst row 3.712 us; `credits_rate` 16.80M, 16.85M and 16.22M rows/s (release: 16.84M; 17.13M, 17.07M and 16.77M) |
-| 4 us bound | met in simulation for uniform keys and the steady one-bank stream; the transient after a fall in service exceeds it | at 4f17687 `one_bank_change`: 0 of 1,916 steady one-bank rows over 4 us, worst 2.836 us; 0 of 1,924 at 70 MHz, worst 3.173 us. The busiest-bank gate costs skewed streams rate: `single_bank` 3.63M rows/s (4.53M before the gate) |
-| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy, `LOAD_CYCLES` 67,162 (`switch`, 4f17687) |
-| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.862 us and first resent row keyed 3.201 us after the link returns (`link_drop`, 4f17687) |
+| Continuous integration | passes | `.ci/run` on a clean clone of 8f956f0 with an empty environment: 2,034 s, while eight place and route runs loaded the machine (1,013 s unloaded at a1d770c); later commits change documents and run records only |
+| Top-level testbench | every scenario passes | `make tb-top-all`: 25 of 25 at f66b5c9; at the 70 MHz core the eight scenarios run there, `dropped_count` among them, pass |
+| 16M rows/s with uniform keys, 90 MHz core | met in simulation | at f66b5c9: `full_rate` 17.07M rows/s over 35,959 rows, worst row 2.906 us; `credits_rate` 17.15M, 17.20M and 17.15M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.715 us (release: 17.08M, worst 2.776 us) |
+| 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | at f66b5c9 (`CORE_MHZ=70`): `full_rate` 16.56M rows/s, worst row 3.808 us; `credits_rate` 16.94M, 16.90M and 16.78M rows/s (release: 16.84M; 17.13M, 17.07M and 16.77M) |
+| 4 us bound | met in simulation for uniform keys and the steady one-bank stream; the transient after a fall in service exceeds it | at f66b5c9 `one_bank_change`: 0 of 1,917 steady one-bank rows over 4 us, worst 2.588 us; 0 of 1,927 at 70 MHz, worst 3.337 us. The busiest-bank gate costs skewed streams rate: `single_bank` 3.60M rows/s (4.53M before the gate) |
+| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy, `LOAD_CYCLES` 67,162 (`switch`, f66b5c9) |
+| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, f66b5c9) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
 | Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
 | Timing of the whole design, grade 8 | met on the committed seed and two others at d1009cf; at the last commit (4f17687) on seeds 3 and 4, not on the committed seed | `make pnr` at d1009cf: core 92.11, 93.77, 97.04 and 93.12 MHz on seeds 1 to 4, every clock met on seeds 1, 3 and 4, seed 2's sdram clock at 120.61 MHz (runs/2026-12-23-full-pnr-10.md). At 4f17687: core 84.47, 87.73, 93.44 and 95.14 MHz on seeds 1 to 4, every other clock met (runs/2026-12-23-full-pnr-11.md). Release: core 89.88 MHz on seed 1 |
 | Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of d1009cf and 4f17687 (`flow/hold_check.py`; item 13 of the known issues) |
 | Clock crossings in the routed design | passes where every clock meets | passes on seeds 1, 3 and 4 of d1009cf and on seeds 3 and 4 of 4f17687 (with the check of d0e1e4a); elsewhere only bound M of a FIFO whose write clock misses is not shown (`doc/clocks.rst`) |
-| Units at a third above their clocks, out of context | met on every seed by the lane, top table, reorder buffer and packers, control and the transmitter at grade 8; missed on some or all seeds by the others | `make ooc-all` at 4f17687 (runs/2026-12-23-ooc-all-2.md): store with its EBRs bound as in the whole design 3 of 4 seeds, parser 3 of 4, sdram unit 3 of 4, receiver word clock 3 of 4 at grade 8 and 2 of 4 at grade 7, transmitter word clock 0 of 4 at grade 7 (96.31 to 107.89 MHz, above the link's 85.71) |
-| 90% line coverage | met from `smoke` | 95.5% of 1,820 RTL lines from `smoke` alone (release run) |
-| Netlist smoke runs | met | `smoke` on the synthesized netlist (30.5 minutes and 4.0 GB to build) and on the routed netlist of seed 1 (14.9 minutes and 5.6 GB to build) (release run) |
-| Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9 and a6637ce |
+| Units at a third above their clocks, out of context | met on every seed by the lane, store (EBRs bound), top table, parser, reorder buffer and packers, control and the transmitter at grade 8; missed on some or all seeds by the sdram unit and the link word clocks | `make ooc-all` at f66b5c9 (runs/2026-12-23-ooc-all-3.md): sdram unit 2 of 4 seeds, receiver word clock 3 of 4 at grade 8 and 0 of 4 at grade 7, transmitter word clock 0 of 4 at grade 7 (109.51 to 114.29 MHz against 114.3, above the link's 85.71); the lane 3 of 4 at d6ee027 |
+| 90% line coverage | met from `smoke` | 95.9% of 2,049 RTL lines from `smoke` alone at f66b5c9 (release: 95.5% of 1,820) |
+| Netlist smoke runs | met | `smoke` on the synthesized netlist of d6ee027 (35.4 minutes and 4.2 GB to build); on the routed netlist of seed 1 at the release only (14.9 minutes and 5.6 GB to build) |
+| Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce and d6ee027, its planted fault caught |
 | Grade 7 release | not reached | one grade-7 place and route (seed 1, netlist of 8a9221f) missed four clocks (runs/2026-12-22-full-pnr-6.md); the simulations at the 70 MHz core pass (above) |
 
 ## Release 1.0
@@ -160,14 +160,17 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
    the load flags for the core's hold (7f166b3) did not shorten that path (11.19 ns on seed 1 of
    4f17687), because the copy was placed beside its sources. The busiest-bank count, a 32-input OR
    in a one-cycle loop into its own counter, reaches 10.74 to 10.82 ns.
-2. Out of context (runs/2026-12-23-ooc-all-2.md, 4f17687): the store with its EBRs bound as in the
-   whole design misses 120 MHz on seed 2 (117.80 MHz), its EBR output (4.26 ns, no output register,
-   since one would add a cycle to every probe) crossing to the bus multiplexer, and misses on every
-   seed with its EBRs free; the parser misses on seed 1 (114.98 MHz) in the key layout; the sdram
-   unit on seed 3 (155.47 MHz against 166.7); the receiver's word clock on one seed at grade 8 and
-   two at grade 7, its ctrl clock on two at grade 7; the transmitter's word clock on every seed at
-   grade 7 (96.31 to 107.89 MHz against 114.3, above the link's own 85.71). The link units'
-   attempts are in runs/2026-12-23-ooc-linkooc.md.
+2. Out of context at f66b5c9 (runs/2026-12-23-ooc-all-3.md) the store with its EBRs bound, the
+   parser, top table, reorder buffer, control and the grade-8 transmitter meet on every seed, but:
+   the sdram unit meets on 2 of 4 seeds (152.28 and 166.09 MHz against 166.7 on the others; eight
+   attempts gave no consistent gain, and the controller's burst and activate decision needs a
+   cycle of pipelining); the receiver's word clock meets on 3 of 4 at grade 8 (111.07 MHz) and on
+   none at grade 7 (101.16 to 112.31 MHz against 114.3); the transmitter's word clock at grade 7
+   reaches 109.51 to 114.29 MHz on no seed, above the link's own 85.71 (runs/2026-12-23-ooc-linkg7.md);
+   the store with its EBRs placed freely meets on none (its EBR output has no output register,
+   since one would add a cycle to every probe). The lane meets on 4 of 4 at f66b5c9 and on 3 of 4
+   at d6ee027 (119.89 MHz on seed 3, on a decision-to-allocation path that the replay change does
+   not touch).
 3. The crossing check cannot show bound M of a FIFO whose write clock misses, so it fails on the
    seeds that miss a clock (seed 2 of d1009cf, seeds 1 and 2 of 4f17687).
 4. The four-state run failed at the release commit (see the status table); fixed in d4b3cd9.
@@ -233,11 +236,11 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
     converged on any placement (8a9221f). The flow's placement region keeps the sdram units along
     the top edge; nextpnr regions are hard constraints and the box was set from the pins and the
     upload buffer's EBR, not from a sweep.
-24. The credit window's core share is now 142 cycles against `WINDOW_CYCLES` 136, since the
-    search's result slot added one cycle and the top table's compare stages five (4f17687), and
-    its 0.56 us margin was derived from sweeps that ran with a stale `LINK_RTT` (design review
-    row 64); it has not been derived again. At the 70 MHz core `credits_rate` at 1.2 us turnaround
-    fell from 16.77M to 16.22M rows/s with the longer table, 1.4% above 16M.
+24. The credit window was derived again at cc53a25 (runs/2026-12-23-window.md): `WINDOW_CYCLES`
+    146 from the RTL's cycle counts and `WINDOW_NS` 1,600, 0.39 us above the shortest window that
+    kept 16M rows/s at every turnaround in a top-level sweep at 90 and 70 MHz. Each sweep point is
+    one run of one seed, the probe term of the core share is the budget's allowance, not a measured
+    figure, and no sweep ran at 72 to 80 MHz or with register traffic.
 25. The core testbench with the RTL search core (`SEARCH=rtl`, not part of `make tb-core`) fails
     the four busiest-bank gate cases, whose grant reference assumes the stand-in search core's bank
     reads; the stand-in runs pass.
@@ -245,15 +248,17 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
     of context; every row's latency grew by 56 ns at 90 MHz (`full_rate`'s worst row 2.776 to
     2.849 us). The specification's latency table counts the cycles from the RTL; its timestamped
     simulation was not repeated.
-27. The host-paced short scenarios run slower at 4f17687 than at the release: `smoke` 9.61M rows/s
-    against 9.97M, and `switch`'s second image 11.33M against 12.26M. The top table's 5 cycles
+27. The host-paced short scenarios run slower than at the release: `smoke` 8.26M rows/s at
+    f66b5c9 and 9.61M at 4f17687 against 9.97M, and `switch`'s second image 11.33M against 12.26M. The top table's 5 cycles
     account for the `switch` figure in a run without the other changes (11.49M); the rest was not
     traced. No rate is required there.
 28. The core's own testbench has no row FIFO, so it builds the core with the row epoch compare in
     logic (`ROW_LOOKAHEAD` off); the registered compare is checked by an assertion in every
     top-level scenario, and a planted wrong look-ahead fails `switch_in_flight`.
-29. The admission model frees a replay slot 6 transmit words after the acknowledging frame, while
-    the transmitter now takes 7 (its acknowledgement is registered a word later).
-30. The netlist smoke runs, the four-state run and the coverage figure in the status table are from
-    the release run; they were not repeated on the RTL of d1009cf or 4f17687.
+29. The admission model's `DESIGN` and `HOT_BANK` rules still use the window of 1,770 ns and 136
+    cycles, and its core constants (top table 21 cycles, parser 8) are older than the RTL's, so its
+    figures in the specification are those of the older core.
+30. The routed-netlist smoke run is from the release run and was not repeated on the present RTL.
+    The four-state testbench still named a core port that 7f166b3 removed and did not build from
+    then until d6ee027; no four-state run covers the commits between.
 31. Grade-8 place and route of 4f17687 takes up to 8,957 s of routing a seed on a loaded machine.
