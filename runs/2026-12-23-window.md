@@ -130,5 +130,8 @@ at 8 reads). The design's rows, with credits and acks spaced, are unchanged.
 - No sweep ran at 72, 75 or 80 MHz, with another vector seed, or with register traffic.
 - `dropped_count` fails at 70 MHz with the new window, because its switch with the host sending no
   longer drops a row (above). Its stimulus needs a wider gap, or a check of the drop that does not
-  depend on the core clock.
+  depend on the core clock. Followed by 3d68b80: before each switch with the host sending, the
+  host waits for an empty card and 8 credits and sends a full row frame right behind the write,
+  and the scenario then drops and counts rows at every core clock of the testbench (4, 5 and 5 at
+  70 MHz).
 - README known issues 24 and 29 describe the state before these changes.
