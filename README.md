@@ -79,12 +79,13 @@ Figures below name the commit or run record they come from. The design is built,
 end at full size, placed and routed on the device with a bitstream, and release 1.0 was rebuilt by
 `make results` from a clean checkout at 96489f6 (section "Release 1.0"). Every top-level scenario
 passes, uniform traffic runs at 17M rows/s with every row within 2.9 us, and the steady one-bank
-stream keeps every row within 4 us. At d1009cf the committed seed and two others meet every clock,
-hold and the crossing check in the whole design (runs/2026-12-23-full-pnr-10.md). The last commit
-adds the units' changes for their out-of-context targets, and there seeds 3 and 4 meet every
-clock, but the committed seed reaches 84.47 MHz on the core clock (runs/2026-12-23-full-pnr-11.md). Several
-units still miss a third above their clocks out of context. Grade 8 is therefore not closed at one
-commit.
+stream keeps every row within 4 us. The RTL of the last commit is that of d6ee027. There the
+committed seed and seed 2 meet every clock, hold and the crossing check in the whole design, with
+the core clock at 93.31 and 97.56 MHz (runs/2026-12-23-full-pnr-14.md); seeds 3 and 4 did not
+finish routing in the session. At f66b5c9, one change earlier, seeds 1 and 3 meet every clock and
+seed 2 reaches 89.46 MHz (runs/2026-12-23-full-pnr-13.md). The sdram unit and the link units'
+word clocks still miss a third above their clocks out of context on some or all seeds, so grade 8
+is not closed.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -93,7 +94,7 @@ commit.
 | Protocol models | run, outside CI | `make model`: the eight link and pipeline runs pass and the twelve planted variants fail as expected (release run, 96489f6; `doc/protocol_models.rst`). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`, release run) |
 | Continuous integration | passes | `.ci/run` on a clean clone of 8f956f0 with an empty environment: 2,034 s, while eight place and route runs loaded the machine (1,013 s unloaded at a1d770c); later commits change documents and run records only |
-| Top-level testbench | every scenario passes | `make tb-top-all`: 25 of 25 at f66b5c9; at the 70 MHz core the eight scenarios run there, `dropped_count` among them, pass |
+| Top-level testbench | every scenario passes | `make tb-top-all`: 25 of 25 at f66b5c9 and at d6ee027, with the same rates and latencies; at the 70 MHz core the eight scenarios run there, `dropped_count` among them, pass at f66b5c9 |
 | 16M rows/s with uniform keys, 90 MHz core | met in simulation | at f66b5c9: `full_rate` 17.07M rows/s over 35,959 rows, worst row 2.906 us; `credits_rate` 17.15M, 17.20M and 17.15M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.715 us (release: 17.08M, worst 2.776 us) |
 | 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | at f66b5c9 (`CORE_MHZ=70`): `full_rate` 16.56M rows/s, worst row 3.808 us; `credits_rate` 16.94M, 16.90M and 16.78M rows/s (release: 16.84M; 17.13M, 17.07M and 16.77M) |
 | 4 us bound | met in simulation for uniform keys and the steady one-bank stream; the transient after a fall in service exceeds it | at f66b5c9 `one_bank_change`: 0 of 1,917 steady one-bank rows over 4 us, worst 2.588 us; 0 of 1,927 at 70 MHz, worst 3.337 us. The busiest-bank gate costs skewed streams rate: `single_bank` 3.60M rows/s (4.53M before the gate) |
@@ -101,9 +102,9 @@ commit.
 | Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, f66b5c9) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
 | Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
-| Timing of the whole design, grade 8 | met on the committed seed and two others at d1009cf; at the last commit (4f17687) on seeds 3 and 4, not on the committed seed | `make pnr` at d1009cf: core 92.11, 93.77, 97.04 and 93.12 MHz on seeds 1 to 4, every clock met on seeds 1, 3 and 4, seed 2's sdram clock at 120.61 MHz (runs/2026-12-23-full-pnr-10.md). At 4f17687: core 84.47, 87.73, 93.44 and 95.14 MHz on seeds 1 to 4, every other clock met (runs/2026-12-23-full-pnr-11.md). Release: core 89.88 MHz on seed 1 |
-| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of d1009cf and 4f17687 (`flow/hold_check.py`; item 13 of the known issues) |
-| Clock crossings in the routed design | passes where every clock meets | passes on seeds 1, 3 and 4 of d1009cf and on seeds 3 and 4 of 4f17687 (with the check of d0e1e4a); elsewhere only bound M of a FIFO whose write clock misses is not shown (`doc/clocks.rst`) |
+| Timing of the whole design, grade 8 | met on the committed seed and seed 2 at d6ee027, the RTL of the last commit; seeds 3 and 4 not routed there | `make pnr` on a clean clone of d6ee027: core 93.31 and 97.56 MHz on seeds 1 and 2, every clock met (runs/2026-12-23-full-pnr-14.md). At f66b5c9: core 90.13, 89.46 and 94.67 MHz on seeds 1 to 3, every other clock met, seed 4 not routed (runs/2026-12-23-full-pnr-13.md). At 116442a: 97.35, 94.89, 87.56 and 97.72 MHz (runs/2026-12-23-full-pnr-12.md). Release: core 89.88 MHz on seed 1 |
+| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of 116442a, f66b5c9 and d6ee027 (`flow/hold_check.py`; item 13 of the known issues) |
+| Clock crossings in the routed design | passes where every clock meets | passes on seeds 1 and 2 of d6ee027, seeds 1 and 3 of f66b5c9 and seeds 1, 2 and 4 of 116442a; elsewhere only bound M of a FIFO whose write clock misses is not shown (`doc/clocks.rst`) |
 | Units at a third above their clocks, out of context | met on every seed by the lane, store (EBRs bound), top table, parser, reorder buffer and packers, control and the transmitter at grade 8; missed on some or all seeds by the sdram unit and the link word clocks | `make ooc-all` at f66b5c9 (runs/2026-12-23-ooc-all-3.md): sdram unit 2 of 4 seeds, receiver word clock 3 of 4 at grade 8 and 0 of 4 at grade 7, transmitter word clock 0 of 4 at grade 7 (109.51 to 114.29 MHz against 114.3, above the link's 85.71); the lane 3 of 4 at d6ee027 |
 | 90% line coverage | met from `smoke` | 95.9% of 2,049 RTL lines from `smoke` alone at f66b5c9 (release: 95.5% of 1,820) |
 | Netlist smoke runs | met | `smoke` on the synthesized netlist of d6ee027 (35.4 minutes and 4.2 GB to build); on the routed netlist of seed 1 at the release only (14.9 minutes and 5.6 GB to build) |
@@ -143,23 +144,17 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 
 ## Known issues
 
-1. Grade 8 is not closed at one commit. At d1009cf the committed seed 1 and seeds 3 and 4 meet
-   every clock, hold and the crossing check, with the core clock at 92.11 to 97.04 MHz
-   (runs/2026-12-23-full-pnr-10.md), but the units' out-of-context targets were not met there. At
-   the last commit, 4f17687, which adds the units' changes, seeds 3 and 4 meet every clock and
-   seeds 1 and 2 reach 84.47 and 87.73 MHz on the core clock (runs/2026-12-23-full-pnr-11.md). The limit
-   is the probe loop's grant: a bank arbiter's grant, the lane's context update and its next
-   request back into the store's request registers in one cycle, with two nets of about 3 ns
-   across the die. It was not changed, because a cycle in the probe loop costs up to nine times a
-   lookup. Five attempts on the core clock, each with a run record: registers on the long nets
-   outside the search loop (852170f, runs/2026-12-22-full-pnr-7.md), the search loop restructured
-   (b55872c, runs/2026-12-23-full-pnr-8.md), the upload read registered and the sdram region
-   narrowed (4db1b66, same record), the long single-cycle handshakes registered after an endpoint
-   analysis of every core path (runs/2026-12-23-full-pnr-9.md and the release), and the dropped-row
-   decision, the lookup ready and the injection slot registered (d1009cf). The loader's copy of
-   the load flags for the core's hold (7f166b3) did not shorten that path (11.19 ns on seed 1 of
-   4f17687), because the copy was placed beside its sources. The busiest-bank count, a 32-input OR
-   in a one-cycle loop into its own counter, reaches 10.74 to 10.82 ns.
+1. Grade 8 is not closed. At d6ee027, whose RTL the last commit carries, the committed seed 1 and
+   seed 2 meet every clock, hold and the crossing check with the core at 93.31 and 97.56 MHz
+   (runs/2026-12-23-full-pnr-14.md), but seeds 3 and 4 did not finish routing in the session, and
+   the out-of-context targets of item 2 are missed. At f66b5c9 seeds 1 and 3 meet and seed 2
+   reaches 89.46 MHz, on `LINK_RTT` through the window length adder into the credit decision
+   (11.18 ns), a sum that could be a flop because the credit hold covers the cycles after a
+   configuration copy; seed 4 did not finish routing (runs/2026-12-23-full-pnr-13.md). The paths
+   closest to the period on the routed seeds are the bank grant into a lane's context state (10.6
+   to 10.8 ns), the busiest-bank count (10.4 to 11.0 ns) and the parser (10.72 ns on seed 1 of
+   d6ee027). The probe-loop pointer and the load hold families that failed 4f17687 are gone since
+   116442a (runs/2026-12-23-full-pnr-12.md).
 2. Out of context at f66b5c9 (runs/2026-12-23-ooc-all-3.md) the store with its EBRs bound, the
    parser, top table, reorder buffer, control and the grade-8 transmitter meet on every seed, but:
    the sdram unit meets on 2 of 4 seeds (152.28 and 166.09 MHz against 166.7 on the others; eight
@@ -172,7 +167,7 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
    at d6ee027 (119.89 MHz on seed 3, on a decision-to-allocation path that the replay change does
    not touch).
 3. The crossing check cannot show bound M of a FIFO whose write clock misses, so it fails on the
-   seeds that miss a clock (seed 2 of d1009cf, seeds 1 and 2 of 4f17687).
+   seeds that miss a clock (seed 3 of 116442a, seed 2 of f66b5c9).
 4. The four-state run failed at the release commit (see the status table); fixed in d4b3cd9.
 5. The busiest-bank gate costs rate on skewed streams that the earlier rule carried at 16M rows/s:
    `single_bank` fell from 4.53M to 3.66M rows/s, and in the model a stream with one single-valued
@@ -261,4 +256,6 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 30. The routed-netlist smoke run is from the release run and was not repeated on the present RTL.
     The four-state testbench still named a core port that 7f166b3 removed and did not build from
     then until d6ee027; no four-state run covers the commits between.
-31. Grade-8 place and route of 4f17687 takes up to 8,957 s of routing a seed on a loaded machine.
+31. Grade-8 place and route takes 4,920 to 7,752 s of routing a seed on a loaded machine (f66b5c9
+    and d6ee027), and seed 4 of f66b5c9 and seeds 3 and 4 of d6ee027 had not finished after 5,400
+    to 9,000 s when the session ended its runs.
