@@ -1513,12 +1513,11 @@ requirements that the design as built misses.
 Open limits
 -----------
 
-* Grade 8 is met on three seeds of four at d1009cf, the committed seed among them (core 92.11 to
-  97.04 MHz, ``runs/2026-12-23-full-pnr-10.md``), but at 4f17687, with the units' changes for
-  their out-of-context targets, seeds 3 and 4 meet every clock and the committed seed reaches
-  84.47 MHz. The limit is the probe loop's grant into the lanes' next requests
-  (``runs/2026-12-23-full-pnr-11.md``). The design routes only with router1, in 55 to 150 minutes
-  a seed on a loaded machine.
+* Grade 8 is met at d6ee027 on the committed seed and seed 2 (core 93.31 and 97.56 MHz,
+  ``runs/2026-12-23-full-pnr-14.md``), and seeds 3 and 4 were not routed to the end. The paths
+  nearest the period are the bank grant into a lane's context state, the busiest-bank count and,
+  on one seed of f66b5c9, ``LINK_RTT`` through the window length adder into the credit decision.
+  The design routes only with router1, in 80 to 130 minutes a seed on a loaded machine.
 * The XOR one-bank stream in steady state at 70 MHz. With the busiest-bank gate
   ``one_bank_change`` keeps every steady row within 4 us at 90 and 70 MHz, but the model still
   leaves 9 of 38,569 rows over at 70 MHz with 12 reads a row and 0.7 us turnaround (worst
