@@ -107,7 +107,7 @@ is not closed.
 | Clock crossings in the routed design | passes where every clock meets | passes on seeds 1 and 2 of d6ee027, seeds 1 and 3 of f66b5c9 and seeds 1, 2 and 4 of 116442a; elsewhere only bound M of a FIFO whose write clock misses is not shown (`doc/clocks.rst`) |
 | Units at a third above their clocks, out of context | met on every seed by the lane, store (EBRs bound), top table, parser, reorder buffer and packers, control and the transmitter at grade 8; missed on some or all seeds by the sdram unit and the link word clocks | `make ooc-all` at f66b5c9 (runs/2026-12-23-ooc-all-3.md): sdram unit 2 of 4 seeds, receiver word clock 3 of 4 at grade 8 and 0 of 4 at grade 7, transmitter word clock 0 of 4 at grade 7 (109.51 to 114.29 MHz against 114.3, above the link's 85.71); the lane 3 of 4 at d6ee027 |
 | 90% line coverage | met from `smoke` | 95.9% of 2,049 RTL lines from `smoke` alone at f66b5c9 (release: 95.5% of 1,820) |
-| Netlist smoke runs | met | `smoke` on the synthesized netlist of d6ee027 (35.4 minutes and 4.2 GB to build); on the routed netlist of seed 1 at the release only (14.9 minutes and 5.6 GB to build) |
+| Netlist smoke runs | met | `smoke` on the synthesized netlist of d6ee027 (35.4 minutes and 4.2 GB to build) and on the routed netlist of seed 1 of d6ee027 (15.1 minutes and 6.0 GB to build) and of f66b5c9 |
 | Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce and d6ee027, its planted fault caught |
 | Grade 7 release | not reached | one grade-7 place and route (seed 1, netlist of 8a9221f) missed four clocks (runs/2026-12-22-full-pnr-6.md); the simulations at the 70 MHz core pass (above) |
 
@@ -253,8 +253,7 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 29. The admission model's `DESIGN` and `HOT_BANK` rules still use the window of 1,770 ns and 136
     cycles, and its core constants (top table 21 cycles, parser 8) are older than the RTL's, so its
     figures in the specification are those of the older core.
-30. The routed-netlist smoke run is from the release run and was not repeated on the present RTL.
-    The four-state testbench still named a core port that 7f166b3 removed and did not build from
+30. The four-state testbench still named a core port that 7f166b3 removed and did not build from
     then until d6ee027; no four-state run covers the commits between.
 31. Grade-8 place and route takes 4,920 to 7,752 s of routing a seed on a loaded machine (f66b5c9
     and d6ee027), and seed 4 of f66b5c9 and seeds 3 and 4 of d6ee027 had not finished after 5,400
