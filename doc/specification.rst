@@ -1513,8 +1513,8 @@ requirements that the design as built misses.
 Open limits
 -----------
 
-* Grade 8 is met at d6ee027 on the committed seed and seed 2 (core 93.31 and 97.56 MHz,
-  ``runs/2026-12-23-full-pnr-14.md``), and seeds 3 and 4 were not routed to the end. The paths
+* Grade 8 is met at d6ee027 on the committed seed and seeds 2 and 3 (core 93.31, 97.56 and
+  91.44 MHz, ``runs/2026-12-23-full-pnr-14.md``), and seed 4 was not routed to the end. The paths
   nearest the period are the bank grant into a lane's context state, the busiest-bank count and,
   on one seed of f66b5c9, ``LINK_RTT`` through the window length adder into the credit decision.
   The design routes only with router1, in 80 to 130 minutes a seed on a loaded machine.

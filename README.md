@@ -80,8 +80,8 @@ end at full size, placed and routed on the device with a bitstream, and release 
 `make results` from a clean checkout at 96489f6 (section "Release 1.0"). Every top-level scenario
 passes, uniform traffic runs at 17M rows/s with every row within 2.9 us, and the steady one-bank
 stream keeps every row within 4 us. The RTL of the last commit is that of d6ee027. There the
-committed seed and seed 2 meet every clock, hold and the crossing check in the whole design, with
-the core clock at 93.31 and 97.56 MHz (runs/2026-12-23-full-pnr-14.md); seeds 3 and 4 did not
+committed seed and seeds 2 and 3 meet every clock, hold and the crossing check in the whole design,
+with the core clock at 93.31, 97.56 and 91.44 MHz (runs/2026-12-23-full-pnr-14.md); seed 4 did not
 finish routing in the session. At f66b5c9, one change earlier, seeds 1 and 3 meet every clock and
 seed 2 reaches 89.46 MHz (runs/2026-12-23-full-pnr-13.md). The sdram unit and the link units'
 word clocks still miss a third above their clocks out of context on some or all seeds, so grade 8
@@ -102,9 +102,9 @@ is not closed.
 | Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, f66b5c9) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
 | Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
-| Timing of the whole design, grade 8 | met on the committed seed and seed 2 at d6ee027, the RTL of the last commit; seeds 3 and 4 not routed there | `make pnr` on a clean clone of d6ee027: core 93.31 and 97.56 MHz on seeds 1 and 2, every clock met (runs/2026-12-23-full-pnr-14.md). At f66b5c9: core 90.13, 89.46 and 94.67 MHz on seeds 1 to 3, every other clock met, seed 4 not routed (runs/2026-12-23-full-pnr-13.md). At 116442a: 97.35, 94.89, 87.56 and 97.72 MHz (runs/2026-12-23-full-pnr-12.md). Release: core 89.88 MHz on seed 1 |
+| Timing of the whole design, grade 8 | met on the committed seed and seeds 2 and 3 at d6ee027, the RTL of the last commit; seed 4 not routed there | `make pnr` on a clean clone of d6ee027: core 93.31, 97.56 and 91.44 MHz on seeds 1 to 3, every clock met (runs/2026-12-23-full-pnr-14.md). At f66b5c9: core 90.13, 89.46 and 94.67 MHz on seeds 1 to 3, every other clock met, seed 4 not routed (runs/2026-12-23-full-pnr-13.md). At 116442a: 97.35, 94.89, 87.56 and 97.72 MHz (runs/2026-12-23-full-pnr-12.md). Release: core 89.88 MHz on seed 1 |
 | Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of 116442a, f66b5c9 and d6ee027 (`flow/hold_check.py`; item 13 of the known issues) |
-| Clock crossings in the routed design | passes where every clock meets | passes on seeds 1 and 2 of d6ee027, seeds 1 and 3 of f66b5c9 and seeds 1, 2 and 4 of 116442a; elsewhere only bound M of a FIFO whose write clock misses is not shown (`doc/clocks.rst`) |
+| Clock crossings in the routed design | passes where every clock meets | passes on seeds 1, 2 and 3 of d6ee027, seeds 1 and 3 of f66b5c9 and seeds 1, 2 and 4 of 116442a; elsewhere only bound M of a FIFO whose write clock misses is not shown (`doc/clocks.rst`) |
 | Units at a third above their clocks, out of context | met on every seed by the lane, store (EBRs bound), top table, parser, reorder buffer and packers, control and the transmitter at grade 8; missed on some or all seeds by the sdram unit and the link word clocks | `make ooc-all` at f66b5c9 (runs/2026-12-23-ooc-all-3.md): sdram unit 2 of 4 seeds, receiver word clock 3 of 4 at grade 8 and 0 of 4 at grade 7, transmitter word clock 0 of 4 at grade 7 (109.51 to 114.29 MHz against 114.3, above the link's 85.71); the lane 3 of 4 at d6ee027 |
 | 90% line coverage | met from `smoke` | 95.9% of 2,049 RTL lines from `smoke` alone at f66b5c9 (release: 95.5% of 1,820) |
 | Netlist smoke runs | met | `smoke` on the synthesized netlist of d6ee027 (35.4 minutes and 4.2 GB to build) and on the routed netlist of seed 1 of d6ee027 (15.1 minutes and 6.0 GB to build) and of f66b5c9 |
@@ -145,9 +145,9 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 ## Known issues
 
 1. Grade 8 is not closed. At d6ee027, whose RTL the last commit carries, the committed seed 1 and
-   seed 2 meet every clock, hold and the crossing check with the core at 93.31 and 97.56 MHz
-   (runs/2026-12-23-full-pnr-14.md), but seeds 3 and 4 did not finish routing in the session, and
-   the out-of-context targets of item 2 are missed. At f66b5c9 seeds 1 and 3 meet and seed 2
+   seeds 2 and 3 meet every clock, hold and the crossing check with the core at 93.31, 97.56 and
+   91.44 MHz (runs/2026-12-23-full-pnr-14.md), but seed 4 did not finish routing in the session,
+   and the out-of-context targets of item 2 are missed. At f66b5c9 seeds 1 and 3 meet and seed 2
    reaches 89.46 MHz, on `LINK_RTT` through the window length adder into the credit decision
    (11.18 ns), a sum that could be a flop because the credit hold covers the cycles after a
    configuration copy; seed 4 did not finish routing (runs/2026-12-23-full-pnr-13.md). The paths
@@ -256,5 +256,5 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 30. The four-state testbench still named a core port that 7f166b3 removed and did not build from
     then until d6ee027; no four-state run covers the commits between.
 31. Grade-8 place and route takes 4,920 to 7,752 s of routing a seed on a loaded machine (f66b5c9
-    and d6ee027), and seed 4 of f66b5c9 and seeds 3 and 4 of d6ee027 had not finished after 5,400
-    to 9,000 s when the session ended its runs.
+    and d6ee027), and seed 4 of f66b5c9 and of d6ee027 had not finished after 7,300 to 11,000 s when
+    the session ended its runs.

@@ -1,17 +1,17 @@
-# The lane's replay register in two stages: seeds 1 and 2 meet with margin
+# The lane's replay register in two stages: seeds 1, 2 and 3 meet every clock
 
 `make pnr` (grade 8, seeds 1 to 4, router1) on a clean clone of d6ee027 with an empty build folder:
 f66b5c9 (runs/2026-12-23-full-pnr-13.md) with the lane's loss registered twice for the replay
 event count, so that the register fed from the bank grant can stay in the lane, and the event count
 lags a cycle. The four seeds ran beside the four routes of f66b5c9 and the netlist and top-level
-runs. Placement took 1,084 to 1,271 s a seed. Seeds 3 and 4 were still routing when the session
-ended its runs (seed 3 at about 14,500 overused wires after 5,550 s, seed 4 at about 53,500).
+runs. Placement took 1,084 to 1,271 s a seed. Seed 4 was still routing when the session ended
+its runs (about 20,000 overused wires after 7,300 s).
 
 | Seed | core (90) | sdram (125) | rx (85.73) | tx (85.73) | ctrl (50) | Hold | Crossing check | Routing |
 |---|---|---|---|---|---|---|---|---|
 | 1 | 93.31 | 148.90 | 94.73 | 101.29 | 95.71 | 0 | passes, 82 crossings | 5,641 s |
 | 2 | 97.56 | 141.90 | 87.58 | 107.87 | 89.58 | 0 | passes, 82 crossings | 4,920 s |
-| 3 | not routed in the session | | | | | | | |
+| 3 | 91.44 | 147.08 | 101.24 | 112.11 | 91.22 | 0 | passes, 82 crossings | 7,620 s |
 | 4 | not routed in the session | | | | | | | |
 
 Seed 1 used 73,900 logic cells and 47,569 flops.
@@ -21,8 +21,9 @@ Core endpoints over 10.3 ns (`flow/endpoints.py`):
 ```
 seed 1: 4 at 10.72 in the parser; 1 at 10.72, bank grant into a lane; 1 at 10.62, store into a lane
 seed 2: none; worst 10.25 ns
+seed 3: 3 at 10.94 from the core into the admission unit; 1 at 10.32, store into a lane
 ```
 
-The replay family is gone from both seeds. The lane's remaining grant path (10.6 to 10.7 ns) is the
+The replay family is gone from the three seeds. The lane's remaining grant path (10.6 to 10.7 ns) is the
 grant into its context state, which the probe loop needs in that cycle. The placement of seed 1 is
 `runs/2026-12-23-full-pnr-14-placement.png`.
