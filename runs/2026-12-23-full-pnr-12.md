@@ -8,7 +8,7 @@ instead of sharing the granted flags sent to the lanes, whose last LUT the place
 in the sdram unit that holds the state of the next cycle, instead of decoding the flags there.
 Neither changes a cycle; each new signal has an assertion against the logic it replaced and a
 top-level plant (`load_hold`, `pointer_grant`) that fails at it. The four seeds ran side by side
-with the top-level regression, three helpers' unit runs and, from 16:44, four more routes.
+with the top-level regression, three units' out-of-context runs and, from 16:44, four more routes.
 Placement took 689 to 873 s a seed and routing 5,407 to 7,943 s.
 
 | Seed | core (90) | sdram (125) | rx (85.73) | tx (85.73) | ctrl (50) | Hold | Crossing check |
