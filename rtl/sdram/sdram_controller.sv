@@ -100,6 +100,10 @@ module sdram_controller #(
   logic [3:0]       recovery_wait;
   logic             rrd_done, burst_done, turn_done, recovery_done;
 
+  // The same flags one cycle ahead, as they will be next cycle unless a command loads their timer.
+  logic [3:0]       bank_ready_soon, bank_closed_soon;
+  logic             rrd_soon, burst_soon, turn_soon;
+
   // current and next page
   logic        current_valid, current_write;
   logic [14:0] current_page;
@@ -119,22 +123,71 @@ module sdram_controller #(
 
   // refresh timer
   logic [9:0] refresh_timer;
-  logic [3:0] refresh_owed;
+  logic [3:0] owed_ahead;
+  logic       owed_any_ahead, urgent_ahead;
   logic       refresh_owed_any, refresh_urgent;
-  logic       refresh_taken;
+
+  wire refresh_issue = state == REFRESH_ISSUE && wait_done;
+  wire tick_ahead    = initialized && refresh_timer == 1;
 
   assign page_ready = !next_valid && !rst;
 
-  // burst decisions
+  // command decision
+  // The decision is registered a cycle ahead of the command it loads. It is taken from the flags
+  // as they will be in the cycle that acts on it, from the soon flags and the command in progress.
+  // A page taken into the queue in the decision's cycle is not yet seen, so its early activate can
+  // come a cycle later, and the read credit is a cycle older, which can only understate it.
   // An open bank always holds the row of the current page or of the next one, because every page
   // closes its row with its last burst and only the next page's own bank opens early. The open
   // flag of the current bank therefore says that its row is open.
-  wire burst_legal   = current_valid && bank_ready[current_bank] && burst_done &&
-                       (current_write ? turn_done : read_allow);
-  wire activate_current = current_valid && bank_closed[current_bank] && rrd_done;
-  wire activate_next = next_valid && current_valid && next_bank != current_bank &&
-                       bank_closed[next_bank] && rrd_done && !refresh_owed_any;
-  wire refresh_due   = refresh_owed_any && (!mid_page || refresh_urgent);
+  logic take_refresh, take_burst, take_activate_current, take_activate_next;
+
+  wire take_activate = take_activate_current || take_activate_next;
+  wire closing       = take_burst && last_burst;
+  wire move_up       = (!current_valid || closing) && next_valid;
+  wire same_bank     = next_bank == current_bank;
+
+  wire running_ahead = take_refresh ? 1'b0 :
+                       (state == INIT_MODE || state == REFRESH_WAIT) && wait_done ? 1'b1 : running;
+  wire mid_ahead     = !move_up && (take_burst ? !last_burst : mid_page);
+  wire refresh_ahead = owed_any_ahead && (!mid_ahead || urgent_ahead);
+
+  wire current_valid_ahead = move_up || (current_valid && !closing);
+  wire current_write_ahead = move_up ? next_write : current_write;
+  wire next_valid_ahead    = next_valid && !move_up;
+
+  wire burst_done_ahead = take_burst ? 4'(BURST - 1) == 0 : burst_soon;
+  wire turn_done_ahead  = take_burst && !current_write ? 4'(BURST + CAS_LATENCY + 2) == 0 : turn_soon;
+  wire rrd_done_ahead   = take_activate ? 2'(T_RRD - 1) == 0 : rrd_soon;
+  wire opened_ready     = 2'(T_RCD - 1) == 0;
+
+  wire current_ready_ahead =
+    move_up ? (take_activate_next ? opened_ready : bank_ready_soon[next_bank] && !(closing && same_bank)) :
+              (take_activate_current ? opened_ready : bank_ready_soon[current_bank]);
+  wire current_closed_ahead =
+    move_up ? bank_closed_soon[next_bank] && !take_activate_next && !(closing && same_bank) :
+              bank_closed_soon[current_bank] && !take_activate_current;
+  wire next_closed_ahead = bank_closed_soon[next_bank] && !take_activate_next;
+
+  wire burst_ahead = current_valid_ahead && current_ready_ahead && burst_done_ahead &&
+                     (current_write_ahead ? turn_done_ahead : read_allow);
+  wire activate_current_ahead = current_valid_ahead && current_closed_ahead && rrd_done_ahead;
+  wire activate_next_ahead = next_valid_ahead && current_valid_ahead && !same_bank &&
+                             next_closed_ahead && rrd_done_ahead && !owed_any_ahead;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      take_refresh          <= 1'b0;
+      take_burst            <= 1'b0;
+      take_activate_current <= 1'b0;
+      take_activate_next    <= 1'b0;
+    end else begin
+      take_refresh          <= running_ahead && refresh_ahead;
+      take_burst            <= running_ahead && !refresh_ahead && burst_ahead;
+      take_activate_current <= running_ahead && !refresh_ahead && !burst_ahead && activate_current_ahead;
+      take_activate_next    <= running_ahead && !refresh_ahead && !burst_ahead && !activate_current_ahead &&
+                               activate_next_ahead;
+    end
 
   logic all_settled;
 
@@ -164,6 +217,8 @@ module sdram_controller #(
       bank_open       <= '0;
       bank_ready      <= '0;
       bank_closed     <= '1;
+      bank_ready_soon <= '0;
+      bank_closed_soon <= '1;
       bank_wait       <= '0;
       bank_rcd        <= '0;
       bank_ras        <= '0;
@@ -178,6 +233,9 @@ module sdram_controller #(
       burst_done      <= 1'b1;
       turn_done       <= 1'b1;
       recovery_done   <= 1'b1;
+      rrd_soon        <= 1'b1;
+      burst_soon      <= 1'b1;
+      turn_soon       <= 1'b1;
       current_valid   <= 1'b0;
       running         <= 1'b0;
       current_write   <= 1'b0;
@@ -192,7 +250,6 @@ module sdram_controller #(
       next_last       <= '0;
       page_done       <= 1'b0;
       read_burst      <= 1'b0;
-      refresh_taken   <= 1'b0;
       write_active    <= 1'b0;
       write_beat      <= '0;
       write_base      <= '0;
@@ -200,19 +257,20 @@ module sdram_controller #(
       command       <= CMD_NOP;
       page_done     <= 1'b0;
       read_burst    <= 1'b0;
-      refresh_taken <= 1'b0;
 
       // timers
       for (int b = 0; b < 4; b++) begin
         if (!bank_wait_done[b]) begin
-          bank_wait[b]      <= bank_wait[b] - 1'b1;
-          bank_wait_done[b] <= bank_wait[b] == 1;
-          bank_closed[b]    <= !bank_open[b] && bank_wait[b] == 1;
+          bank_wait[b]        <= bank_wait[b] - 1'b1;
+          bank_wait_done[b]   <= bank_wait[b] == 1;
+          bank_closed[b]      <= !bank_open[b] && bank_wait[b] == 1;
+          bank_closed_soon[b] <= !bank_open[b] && bank_wait[b] <= 2;
         end
         if (!bank_rcd_done[b]) begin
-          bank_rcd[b]      <= bank_rcd[b] - 1'b1;
-          bank_rcd_done[b] <= bank_rcd[b] == 1;
-          bank_ready[b]    <= bank_open[b] && bank_rcd[b] == 1;
+          bank_rcd[b]        <= bank_rcd[b] - 1'b1;
+          bank_rcd_done[b]   <= bank_rcd[b] == 1;
+          bank_ready[b]      <= bank_open[b] && bank_rcd[b] == 1;
+          bank_ready_soon[b] <= bank_open[b] && bank_rcd[b] <= 2;
         end
         if (!bank_ras_done[b]) begin
           bank_ras[b]      <= bank_ras[b] - 1'b1;
@@ -222,14 +280,17 @@ module sdram_controller #(
       if (!rrd_done) begin
         rrd_wait <= rrd_wait - 1'b1;
         rrd_done <= rrd_wait == 1;
+        rrd_soon <= rrd_wait <= 2;
       end
       if (!burst_done) begin
         burst_wait <= burst_wait - 1'b1;
         burst_done <= burst_wait == 1;
+        burst_soon <= burst_wait <= 2;
       end
       if (!turn_done) begin
         turn_wait <= turn_wait - 1'b1;
         turn_done <= turn_wait == 1;
+        turn_soon <= turn_wait <= 2;
       end
       if (!recovery_done) begin
         recovery_wait <= recovery_wait - 1'b1;
@@ -301,18 +362,19 @@ module sdram_controller #(
           if (all_settled) begin
             if (bank_open != 0) begin
               command         <= CMD_PRECHARGE;
-              bank_open       <= '0;
-              bank_ready      <= '0;
-              bank_closed     <= bank_wait_done;
+              bank_open        <= '0;
+              bank_ready       <= '0;
+              bank_closed      <= bank_wait_done;
+              bank_ready_soon  <= '0;
+              bank_closed_soon <= bank_wait_done;
               wait_count      <= 15'(T_RP);
               wait_done       <= 15'(T_RP) == 0;
             end
             state <= REFRESH_ISSUE;
           end
         REFRESH_ISSUE:
-          if (wait_done) begin
+          if (refresh_issue) begin
             command       <= CMD_REFRESH;
-            refresh_taken <= 1'b1;
             wait_count    <= 15'(T_RFC);
             wait_done     <= 15'(T_RFC) == 0;
             state         <= REFRESH_WAIT;
@@ -326,70 +388,69 @@ module sdram_controller #(
         default: ;
       endcase
 
-      // the RUN state
-      if (running) begin
-          if (refresh_due) begin
-            state   <= REFRESH_CLOSE;
-            running <= 1'b0;
-          end else if (burst_legal) begin
-            command         <= current_write ? CMD_WRITE : CMD_READ;
-            burst_wait      <= 4'(BURST - 1);
-            burst_done      <= 4'(BURST - 1) == 0;
-            if (current_write) begin
-              write_active  <= 1'b1;
-              write_beat    <= '0;
-              write_base    <= {current_burst, 3'b000};
-              recovery_wait <= 4'(BURST + T_WR);
-              recovery_done <= 4'(BURST + T_WR) == 0;
-            end else begin
-              read_burst <= 1'b1;
-              turn_wait  <= 4'(BURST + CAS_LATENCY + 2);
-              turn_done  <= 4'(BURST + CAS_LATENCY + 2) == 0;
-            end
-            if (last_burst) begin
-              bank_open[current_bank]      <= 1'b0;
-              bank_ready[current_bank]     <= 1'b0;
-              bank_closed[current_bank]    <= 1'b0;
-              bank_wait[current_bank]      <= current_write ? 4'(BURST - 1 + T_WR + T_RP + 1) :
-                                                              4'(BURST + T_RP + 1);
-              bank_wait_done[current_bank] <= 1'b0;
-              page_done     <= 1'b1;
-              current_valid <= 1'b0;
-            end
-            current_burst <= current_burst + 1'b1;
-            last_burst    <= 6'(current_burst + 1'b1) == current_last;
-            mid_page      <= !last_burst;
-          end else if (activate_current) begin
-            command                 <= CMD_ACTIVE;
-            bank_open[current_bank]      <= 1'b1;
-            bank_ready[current_bank]     <= 2'(T_RCD - 1) == 0;
-            bank_closed[current_bank]    <= 1'b0;
-            bank_wait[current_bank]      <= 4'(T_RC);
-            bank_rcd[current_bank]       <= 2'(T_RCD - 1);
-            bank_ras[current_bank]       <= 3'(T_RAS);
-            bank_wait_done[current_bank] <= 4'(T_RC) == 0;
-            bank_rcd_done[current_bank]  <= 2'(T_RCD - 1) == 0;
-            bank_ras_done[current_bank]  <= 3'(T_RAS) == 0;
-            rrd_wait                     <= 2'(T_RRD - 1);
-            rrd_done                     <= 2'(T_RRD - 1) == 0;
-          end else if (activate_next) begin
-            command              <= CMD_ACTIVE;
-            bank_open[next_bank]      <= 1'b1;
-            bank_ready[next_bank]     <= 2'(T_RCD - 1) == 0;
-            bank_closed[next_bank]    <= 1'b0;
-            bank_wait[next_bank]      <= 4'(T_RC);
-            bank_rcd[next_bank]       <= 2'(T_RCD - 1);
-            bank_ras[next_bank]       <= 3'(T_RAS);
-            bank_wait_done[next_bank] <= 4'(T_RC) == 0;
-            bank_rcd_done[next_bank]  <= 2'(T_RCD - 1) == 0;
-            bank_ras_done[next_bank]  <= 3'(T_RAS) == 0;
-            rrd_wait                  <= 2'(T_RRD - 1);
-            rrd_done                  <= 2'(T_RRD - 1) == 0;
+      // commands
+      if (take_refresh) begin
+        state   <= REFRESH_CLOSE;
+        running <= 1'b0;
+      end
+
+      if (take_burst) begin
+        command    <= current_write ? CMD_WRITE : CMD_READ;
+        burst_wait <= 4'(BURST - 1);
+        burst_done <= 4'(BURST - 1) == 0;
+        burst_soon <= BURST - 1 <= 1;
+        if (current_write) begin
+          write_active  <= 1'b1;
+          write_beat    <= '0;
+          write_base    <= {current_burst, 3'b000};
+          recovery_wait <= 4'(BURST + T_WR);
+          recovery_done <= 4'(BURST + T_WR) == 0;
+        end else begin
+          read_burst <= 1'b1;
+          turn_wait  <= 4'(BURST + CAS_LATENCY + 2);
+          turn_done  <= 4'(BURST + CAS_LATENCY + 2) == 0;
+          turn_soon  <= BURST + CAS_LATENCY + 2 <= 1;
+        end
+        if (last_burst) begin
+          bank_open[current_bank]        <= 1'b0;
+          bank_ready[current_bank]       <= 1'b0;
+          bank_closed[current_bank]      <= 1'b0;
+          bank_ready_soon[current_bank]  <= 1'b0;
+          bank_closed_soon[current_bank] <= 1'b0;
+          bank_wait[current_bank]        <= current_write ? 4'(BURST - 1 + T_WR + T_RP + 1) :
+                                                            4'(BURST + T_RP + 1);
+          bank_wait_done[current_bank]   <= 1'b0;
+          page_done     <= 1'b1;
+          current_valid <= 1'b0;
+        end
+        current_burst <= current_burst + 1'b1;
+        last_burst    <= 6'(current_burst + 1'b1) == current_last;
+        mid_page      <= !last_burst;
+      end
+
+      if (take_activate) begin
+        command  <= CMD_ACTIVE;
+        rrd_wait <= 2'(T_RRD - 1);
+        rrd_done <= 2'(T_RRD - 1) == 0;
+        rrd_soon <= T_RRD - 1 <= 1;
+        for (int b = 0; b < 4; b++)
+          if (take_activate_current ? current_bank == 2'(b) : next_bank == 2'(b)) begin
+            bank_open[b]        <= 1'b1;
+            bank_ready[b]       <= 2'(T_RCD - 1) == 0;
+            bank_closed[b]      <= 1'b0;
+            bank_ready_soon[b]  <= T_RCD - 1 <= 1;
+            bank_closed_soon[b] <= 1'b0;
+            bank_wait[b]        <= 4'(T_RC);
+            bank_rcd[b]         <= 2'(T_RCD - 1);
+            bank_ras[b]         <= 3'(T_RAS);
+            bank_wait_done[b]   <= 4'(T_RC) == 0;
+            bank_rcd_done[b]    <= 2'(T_RCD - 1) == 0;
+            bank_ras_done[b]    <= 3'(T_RAS) == 0;
           end
       end
 
       // the next page moves up once the current one has issued its last burst
-      if ((!current_valid || (running && !refresh_due && burst_legal && last_burst)) && next_valid) begin
+      if (move_up) begin
         current_valid <= 1'b1;
         current_write <= next_write;
         current_page  <= next_page;
@@ -402,10 +463,6 @@ module sdram_controller #(
     end
 
   // bank and address beside the command
-  // They are chosen without the full decision, because the pins ignore them under a NOP. A burst
-  // takes the current page, an activate the current page if its bank may open, else the next.
-  wire open_current = current_valid && bank_closed[current_bank];
-
   always_ff @(posedge clk)
     case (state)
       INIT_PRECHARGE, REFRESH_CLOSE: begin
@@ -417,10 +474,10 @@ module sdram_controller #(
         command_address <= MODE;
       end
       default:
-        if (burst_legal) begin
+        if (take_burst) begin
           command_bank    <= current_bank;
           command_address <= {2'b00, last_burst, 1'b0, current_burst, 3'b000};
-        end else if (open_current) begin
+        end else if (take_activate_current) begin
           command_bank    <= current_bank;
           command_address <= current_row;
         end else begin
@@ -429,21 +486,50 @@ module sdram_controller #(
         end
     endcase
 
+`ifndef SYNTHESIS
+  // the registered decision against the same decision taken from this cycle's flags
+  logic credit_seen, next_fresh;
+
+  always_ff @(posedge clk) begin
+    credit_seen <= read_allow;
+    next_fresh  <= page_valid && page_ready;
+  end
+
+  wire refresh_due      = refresh_owed_any && (!mid_page || refresh_urgent);
+  wire burst_legal      = current_valid && bank_ready[current_bank] && burst_done &&
+                          (current_write ? turn_done : credit_seen);
+  wire activate_current = current_valid && bank_closed[current_bank] && rrd_done;
+  wire activate_next    = next_valid && !next_fresh && current_valid && next_bank != current_bank &&
+                          bank_closed[next_bank] && rrd_done && !refresh_owed_any;
+
+  always_ff @(posedge clk)
+    if (!rst && {take_refresh, take_burst, take_activate_current, take_activate_next} !=
+                {running && refresh_due, running && !refresh_due && burst_legal,
+                 running && !refresh_due && !burst_legal && activate_current,
+                 running && !refresh_due && !burst_legal && !activate_current && activate_next})
+      $error("ERROR: registered command decision %b differs at %0t", {take_refresh, take_burst,
+             take_activate_current, take_activate_next}, $time);
+`endif
+
   // refresh requests
+  // The owed count is kept a cycle ahead, from the next values of the timer's tick and of the
+  // refresh command, so the decision a cycle ahead reads its flags from flops.
   logic [3:0] owed_next;
 
   always_comb
-    if (initialized && refresh_timer == 0 && !refresh_taken && refresh_owed != 4'hF)
-      owed_next = refresh_owed + 1'b1;
-    else if (refresh_taken && !(initialized && refresh_timer == 0))
-      owed_next = refresh_owed - 1'b1;
+    if (tick_ahead && !refresh_issue && owed_ahead != 4'hF)
+      owed_next = owed_ahead + 1'b1;
+    else if (refresh_issue && !tick_ahead)
+      owed_next = owed_ahead - 1'b1;
     else
-      owed_next = refresh_owed;
+      owed_next = owed_ahead;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       refresh_timer    <= 10'(REFRESH_INTERVAL - 1);
-      refresh_owed     <= '0;
+      owed_ahead       <= '0;
+      owed_any_ahead   <= 1'b0;
+      urgent_ahead     <= 1'b0;
       refresh_owed_any <= 1'b0;
       refresh_urgent   <= 1'b0;
     end else begin
@@ -453,9 +539,11 @@ module sdram_controller #(
         refresh_timer <= 10'(REFRESH_INTERVAL - 1);
       else
         refresh_timer <= refresh_timer - 1'b1;
-      refresh_owed     <= owed_next;
-      refresh_owed_any <= owed_next != 0;
-      refresh_urgent   <= owed_next >= 4'(REFRESH_URGENT);
+      owed_ahead       <= owed_next;
+      owed_any_ahead   <= owed_next != 0;
+      urgent_ahead     <= owed_next >= 4'(REFRESH_URGENT);
+      refresh_owed_any <= owed_any_ahead;
+      refresh_urgent   <= urgent_ahead;
     end
 
   // pipeline to the pins, aligned with the write data read from the buffer
