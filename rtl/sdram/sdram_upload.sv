@@ -31,6 +31,7 @@ module sdram_upload #(
   // two pages, one filling while the other is written
   logic [31:0]  buffer [1024];
   logic [1:0][127:0] received;
+  logic [1:0][3:0] quarter_full;
   logic         all_received;
   logic         filled;
   logic [6:0]   row;
@@ -58,6 +59,7 @@ module sdram_upload #(
   logic         held_valid;
   logic         spare_valid;
   logic [1:0]   word;
+  logic         word_idle;
   logic         same_row;
   logic         storing;
   logic         accept;
@@ -67,7 +69,7 @@ module sdram_upload #(
 
   // An entry is stored whole once its first word is, so a flush lets the entry in progress finish
   // and takes no new one.
-  assign storing      = word != 0 || (held_valid && (!filled || same_row) && !flush_pending);
+  assign storing      = !word_idle || (held_valid && (!filled || same_row) && !flush_pending);
   assign upload_ready = ready;
 
   // a ready entry arrives a cycle later, so the ready counts the one that may be in flight
@@ -81,6 +83,7 @@ module sdram_upload #(
       spare_valid    <= 1'b0;
       ready          <= 1'b0;
       word           <= '0;
+      word_idle      <= 1'b1;
       accept         <= 1'b0;
     end else begin
       incoming_valid <= upload_valid && ready;
@@ -91,8 +94,11 @@ module sdram_upload #(
       ready          <= 3'(waiting_next) + 3'(ready) <= 3'd1;
       // the accept is the last word, which always follows the one before it
       accept         <= word == 2'd2;
-      if (storing)
-        word <= word + 1'b1;
+      // word_idle is set exactly when word is zero, apart from the word's own fan-out
+      if (storing) begin
+        word      <= word + 1'b1;
+        word_idle <= word == 2'd3;
+      end
     end
 
   // An empty held register or spare takes the input register every cycle, whatever it holds,
@@ -139,7 +145,7 @@ module sdram_upload #(
 
   // The hand-over is written out from flops rather than from storing, with the filled page's own
   // conditions apart from those of the held entry, which keeps it three levels deep.
-  wire page_free     = !writing && filled && (!hold || flush_pending) && word == 0;
+  wire page_free     = !writing && filled && (!hold || flush_pending) && word_idle;
   wire row_ended     = flush_pending || !(held_valid && same_row);
   wire write_due     = all_received || (held_valid && !same_row) || flush_pending || idle_done;
   wire start_write   = page_free && row_ended && write_due;
@@ -225,15 +231,26 @@ module sdram_upload #(
     end
   end
 
+  // Each quarter of a vector has a flag that is set exactly when the quarter is full, written with
+  // the vector, so the full page is known from eight flops.
+  wire [1:0][127:0] received_next;
+
+  for (genvar page = 0; page < 2; page++) begin : received_merge
+    assign received_next[page] = received[page] | arriving;
+  end
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      received <= '0;
-    else
+    if (rst) begin
+      received     <= '0;
+      quarter_full <= '0;
+    end else
       for (int page = 0; page < 2; page++)
         for (int half = 0; half < 2; half++)
-          if (touching[page][half])
-            received[page][64 * half +: 64] <= clearing[page][half] ? '0 :
-                                               received[page][64 * half +: 64] | arriving[64 * half +: 64];
+          if (touching[page][half]) begin
+            received[page][64 * half +: 64] <= clearing[page][half] ? '0 : received_next[page][64 * half +: 64];
+            for (int quarter = 2 * half; quarter < 2 * half + 2; quarter++)
+              quarter_full[page][quarter] <= !clearing[page][half] && &received_next[page][32 * quarter +: 32];
+          end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -261,8 +278,10 @@ module sdram_upload #(
         idle_done <= idle == 10'(IDLE_FLUSH - 1);
       end
 
-      // a cycle late, which only delays the write of a full row
-      all_received <= &received[fill_page] && !start_write;
+      // A cycle late, which only delays the write of a full row. Right after a hand-over it still
+      // describes the page handed over, which is harmless because writing then holds for the whole
+      // write of that page.
+      all_received <= &quarter_full[fill_page];
 
       if (accept) begin
         filled <= 1'b1;
@@ -303,6 +322,27 @@ module sdram_upload #(
         writing <= 1'b0;
       end
     end
+
+`ifndef SYNTHESIS
+  // the flags against the values they stand for, and the full flag where it is used
+  logic full_reference;
+
+  always_ff @(posedge clk)
+    full_reference <= &received[fill_page] && !start_write;
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (word_idle != (word == 0))
+        $error("ERROR: word_idle %b with word %0d at %0t", word_idle, word, $time);
+      for (int page = 0; page < 2; page++)
+        for (int quarter = 0; quarter < 4; quarter++)
+          if (quarter_full[page][quarter] != &received[page][32 * quarter +: 32])
+            $error("ERROR: quarter %0d of page %0d full flag %b differs at %0t", quarter, page,
+                   quarter_full[page][quarter], $time);
+      if (!writing && all_received != full_reference)
+        $error("ERROR: all_received %b differs from its reference at %0t", all_received, $time);
+    end
+`endif
 
   assign page_valid   = requested;
   assign page_address = {write_image, write_row};
