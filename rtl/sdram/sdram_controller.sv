@@ -136,7 +136,8 @@ module sdram_controller #(
   // The decision is registered a cycle ahead of the command it loads. It is taken from the flags
   // as they will be in the cycle that acts on it, from the soon flags and the command in progress.
   // A page taken into the queue in the decision's cycle is not yet seen, so its early activate can
-  // come a cycle later, and the read credit is a cycle older, which can only understate it.
+  // come a cycle later. The read credit is a cycle older, which the credit's margin of two bursts
+  // covers, because the burst before is always counted in it by then.
   // An open bank always holds the row of the current page or of the next one, because every page
   // closes its row with its last burst and only the next page's own bank opens early. The open
   // flag of the current bank therefore says that its row is open.
