@@ -22,7 +22,8 @@ RTL is that of d6ee027, and its seeds 1 to 4 repeat the figures recorded for d6e
 | 5ec58f0, seeds 5 to 8 | 177.12, 153.02, 176.71, 177.53 | 178.70, 194.02, 219.35, 174.52 | 182.95, 261.44, 284.90, 285.80 |
 
 Figures are MHz. At 5ec58f0 every clock of the unit meets 166.7 MHz on seeds 1 to 4, the sdram
-clock with 2.4 to 9.6 MHz to spare. Over seeds 5 to 8 the sdram clock meets on three seeds against
+clock with 2.4 to 9.6 MHz to spare. The commit of this record changes only a comment in the
+controller and gives the same figures on seeds 1 to 4. Over seeds 5 to 8 the sdram clock meets on three seeds against
 two at the base, and the core clock on all four against two. In synthesis the unit went from
 2,060 to 2,145 LUT4 and from 3,158 to 3,173 flip-flops.
 
