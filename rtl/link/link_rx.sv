@@ -336,16 +336,20 @@ module link_rx #(
 
   // One engine runs over whole words, the stored CRC included, and the last word of a good frame
   // gives the CRC-32 residue. The CRC is linear, so the word's share of it is formed a stage early,
-  // beside the word register, and the register holds its own share of the next word's CRC. A word's
-  // CRC is then one XOR of two flops, with the residue compare behind it.
+  // beside the word register, and the register holds its own share of the next word's CRC. The
+  // share is kept in two halves of 56 bits, which the XOR with the register takes in the LUT it
+  // needs anyway, so each tree is half as wide. A word's CRC is then one LUT of three flops, with
+  // the residue compare behind it.
   localparam crc_masks_t CRC_MASKS = crc_masks(14, 14);
   localparam logic [31:0] CRC_START = crc_apply(CRC_MASKS, 32'hFFFFFFFF, '0);
-  logic [31:0] word_crc;
+  logic [31:0] word_crc_high, word_crc_low;
 
-  always_ff @(posedge rx_clk)
-    word_crc <= crc_apply(CRC_MASKS, '0, aligned_word);
+  always_ff @(posedge rx_clk) begin
+    word_crc_high <= crc_apply(CRC_MASKS, '0, {aligned_word[111:56], 56'b0});
+    word_crc_low <= crc_apply(CRC_MASKS, '0, {56'b0, aligned_word[55:0]});
+  end
 
-  wire [31:0] crc_word = word_crc ^ (in_frame ? crc : CRC_START);
+  wire [31:0] crc_word = word_crc_high ^ word_crc_low ^ (in_frame ? crc : CRC_START);
   wire [31:0] crc_carried = crc_apply(CRC_MASKS, crc_word, '0);
   wire frame_done = single || ends;
 
