@@ -11,6 +11,7 @@ module skn_async_fifo #(
   input  logic                  write_reset,
   input  logic                  write_valid,
   output logic                  write_ready,
+  output logic                  write_stopped,
   input  logic [WIDTH-1:0]      write_data,
   input  logic                  write_commit,
   input  logic                  write_rewind,
@@ -86,7 +87,8 @@ module skn_async_fifo #(
     assign space_left = write_free != 0;
   end
 
-  assign write_ready = space_left && !read_side_reset && !write_reset;
+  assign write_stopped = read_side_reset || write_reset;
+  assign write_ready = space_left && !write_stopped;
 
   wire write_taken = write_valid && write_ready;
 

@@ -162,7 +162,7 @@ module link_tx #(
 
   for (genvar q = 0; q < 4; q++) begin : key_fifo
     skn_async_fifo #(.WIDTH(40), .ADDRESS_BITS(5)) part (
-      .write_clk(core_clk), .write_reset(rst_core), .write_valid(key_valid), .write_ready(key_ready_part[q]),
+      .write_clk(core_clk), .write_reset(rst_core), .write_valid(key_valid), .write_ready(key_ready_part[q]), .write_stopped(),
       .write_data(key_record[40*q +: 40]), .write_commit(1'b0), .write_rewind(1'b0), .write_free(),
       .read_clk(tx_clk), .read_reset(rst_tx || key_flush[q]), .read_valid(key_waiting_part[q]), .read_ready(key_pop[q]),
       .read_data(key_head[40*q +: 40]), .read_data_next(), .read_count(key_count_part[q])
@@ -175,7 +175,7 @@ module link_tx #(
 
   // responses wait out a tx reset instead of being discarded, since nothing else would answer them
   skn_async_fifo #(.WIDTH(64), .ADDRESS_BITS(4), .FLUSH(1'b0)) response_fifo (
-    .write_clk(ctrl_clk), .write_reset(rst_ctrl), .write_valid(response_valid), .write_ready(response_ready),
+    .write_clk(ctrl_clk), .write_reset(rst_ctrl), .write_valid(response_valid), .write_ready(response_ready), .write_stopped(),
     .write_data(response_data), .write_commit(1'b0), .write_rewind(1'b0), .write_free(),
     .read_clk(tx_clk), .read_reset(rst_tx), .read_valid(response_arrived), .read_ready(response_move),
     .read_data(response_incoming), .read_data_next(), .read_count()

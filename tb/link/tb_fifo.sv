@@ -7,7 +7,7 @@ module tb_fifo #(
 
   logic write_clk = 1'b0, read_clk = 1'b0;
   logic write_reset = 1'b1, read_reset = 1'b1;
-  logic write_valid = 1'b0, write_ready, write_commit = 1'b0, write_rewind = 1'b0;
+  logic write_valid = 1'b0, write_ready, write_stopped, write_commit = 1'b0, write_rewind = 1'b0;
   logic [WIDTH-1:0] write_data = '0;
   logic [4:0] write_free;
   logic read_valid, read_ready = 1'b0;
