@@ -372,11 +372,11 @@ module link_rx #(
 
   wire crc_good = crc_residue_ok;
   wire good_frame = end_valid && crc_good;
-  wire end_sequenced = !end_single && end_header.kind != TYPE_ACK;
-  wire accept_seq = good_frame && end_sequenced && !end_refused && !frame_lost && !write_refused &&
-                    end_in_sequence;
-  wire fifo_commit = accept_seq && end_write &&
-                     (end_header.kind != TYPE_ROWS || (!end_epoch_changed && !epoch_update && !rows_blocked));
+
+  // the rest of the decision is registered at the last word, beside the residue
+  logic accept_ready, rows_ready, requests_ready, uploads_ready;
+  logic accept_seq, rows_commit;
+
   wire [15:0] end_distance = end_header.seq - expected_seq;
   wire out_of_order = good_frame && end_header.kind != TYPE_ACK && !accept_seq && end_distance < 16'd32;
   wire duplicate = good_frame && end_header.kind != TYPE_ACK && end_distance >= 16'd32;
@@ -405,7 +405,7 @@ module link_rx #(
         end_epoch_changed <= epoch_changed || epoch_update;
       end
       accepted <= accept_seq;
-      rows_accepted <= fifo_commit && end_header.kind == TYPE_ROWS;
+      rows_accepted <= rows_commit;
     end
 
   always_ff @(posedge rx_clk) begin
@@ -417,7 +417,7 @@ module link_rx #(
     if (epoch_update) begin
       current_epoch <= epoch_view[19:16];
       expected_row <= epoch_view[15:0];
-    end else if (fifo_commit && end_header.kind == TYPE_ROWS && !rst_rx)
+    end else if (rows_commit && !rst_rx)
       expected_row <= expected_row + 16'(end_header.count);
 
     if (accept_seq && !rst_rx)
@@ -550,7 +550,6 @@ module link_rx #(
   logic         row_write, request_write, upload_write;
   logic [135:0] unit_data;
   logic         unit_first_word, unit_two_requests, unit_upload_header;
-  logic         commit, rewind;
   logic         row_ready_w, request_ready_w, upload_ready_w;
   logic         write_enable;
 
@@ -617,17 +616,93 @@ module link_rx #(
     end
   end
 
-  assign commit = fifo_commit;
-  assign rewind = end_valid && !fifo_commit;
+  // A write that a fifo will refuse for want of room is known a cycle ahead from the free count
+  // behind its early ready. A reset of either side of a fifo can start at any moment, so it is
+  // still taken as it happens.
+  logic room_refused;
+  logic row_stopped, request_stopped, upload_stopped;
 
-  assign write_refused = (row_write && !row_ready_w) || (request_write && !request_ready_w) ||
-                         (upload_write && !upload_ready_w);
+  wire room_refused_next = unit_done && write_enable &&
+                           (header.kind == TYPE_ROWS ? row_free < 10'd2 :
+                            header.kind == TYPE_REQUESTS ? request_free < 5'd2 : upload_free < 7'd2);
+
+  wire row_refused = row_write && row_stopped;
+  wire request_refused = request_write && request_stopped;
+  wire upload_refused = upload_write && upload_stopped;
+
+  always_ff @(posedge rx_clk or posedge rst_rx)
+    if (rst_rx)
+      room_refused <= 1'b0;
+    else
+      room_refused <= room_refused_next;
+
+  assign write_refused = room_refused || row_refused || request_refused || upload_refused;
+
+  // frame decision
+  // A multi-word frame is decided from flops loaded at its last word, which hold its sequence and
+  // room checks, the rows' epoch and the room for its last write. Only the residue, a fifo reset
+  // and an epoch arriving in the deciding cycle are left to the decision itself.
+  wire frame_acceptable = ends && header.kind != TYPE_ACK && !frame_refused && frame_seq_expected &&
+                          !frame_lost && !write_refused && !room_refused_next;
+  wire rows_open = !epoch_changed && !epoch_update && !core_resetting && !rows_blocked;
+  wire frame_committable = frame_acceptable && frame_write_now;
+
+  always_ff @(posedge rx_clk or posedge rst_rx)
+    if (rst_rx) begin
+      accept_ready <= 1'b0;
+      rows_ready <= 1'b0;
+      requests_ready <= 1'b0;
+      uploads_ready <= 1'b0;
+    end else begin
+      accept_ready <= frame_acceptable;
+      rows_ready <= frame_committable && header.kind == TYPE_ROWS && rows_open;
+      requests_ready <= frame_committable && header.kind == TYPE_REQUESTS;
+      uploads_ready <= frame_committable && header.kind != TYPE_ROWS && header.kind != TYPE_REQUESTS;
+    end
+
+  assign accept_seq = accept_ready && crc_good && !(row_refused || request_refused || upload_refused);
+
+  // The writes of a frame go to the fifo of its kind alone, and the others hold nothing
+  // uncommitted, for which a commit and a rewind are the same. Each fifo is therefore committed
+  // by frames of its own kind, against its own refusal only.
+  logic row_commit, request_commit, upload_commit;
+  logic row_rewind, request_rewind, upload_rewind;
+
+  assign row_commit = rows_ready && crc_good && !row_refused && !epoch_update;
+  assign request_commit = requests_ready && crc_good && !request_refused;
+  assign upload_commit = uploads_ready && crc_good && !upload_refused;
+  assign rows_commit = row_commit;
+  assign row_rewind = end_valid && !row_commit;
+  assign request_rewind = end_valid && !request_commit;
+  assign upload_rewind = end_valid && !upload_commit;
+
+`ifndef SYNTHESIS
+  // the decision as it was formed from the end-of-frame state in the deciding cycle
+  wire reference_refused = (row_write && !row_ready_w) || (request_write && !request_ready_w) ||
+                           (upload_write && !upload_ready_w);
+  wire reference_accept = good_frame && !end_single && end_header.kind != TYPE_ACK && !end_refused &&
+                          !frame_lost && !reference_refused && end_in_sequence;
+  wire reference_commit = reference_accept && end_write &&
+                          (end_header.kind != TYPE_ROWS || (!end_epoch_changed && !epoch_update && !rows_blocked));
+
+  wire row_idle = row_fifo.write_pointer == row_fifo.commit_pointer && !row_write;
+  wire request_idle = request_fifo.write_pointer == request_fifo.commit_pointer && !request_write;
+  wire upload_idle = upload_fifo.write_pointer == upload_fifo.commit_pointer && !upload_write;
+
+  always_ff @(posedge rx_clk)
+    if (!rst_rx && (write_refused != reference_refused || accept_seq != reference_accept ||
+                    rows_commit != (reference_commit && end_header.kind == TYPE_ROWS) ||
+                    (row_commit != reference_commit && !row_idle) ||
+                    (request_commit != reference_commit && !request_idle) ||
+                    (upload_commit != reference_commit && !upload_idle)))
+      $error("frame decision flops disagree with the end-of-frame state");
+`endif
 
   // crossing fifos
   skn_async_fifo #(.WIDTH(144), .ADDRESS_BITS(9), .COMMIT(1'b1), .EARLY_READY(1'b1),
                   .READ_STAGES(2)) row_fifo (
-    .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(row_write), .write_ready(row_ready_w),
-    .write_data({unit_first_word, 3'b0, current_epoch, unit_data}), .write_commit(commit), .write_rewind(rewind), .write_free(row_free),
+    .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(row_write), .write_ready(row_ready_w), .write_stopped(row_stopped),
+    .write_data({unit_first_word, 3'b0, current_epoch, unit_data}), .write_commit(row_commit), .write_rewind(row_rewind), .write_free(row_free),
     .read_clk(core_clk), .read_reset(rst_core), .read_valid(row_valid), .read_ready(row_ready),
     .read_data(row_data), .read_data_next(row_data_next), .read_count()
   );
@@ -636,8 +711,8 @@ module link_rx #(
   logic [128:0] request_pair;
 
   skn_async_fifo #(.WIDTH(129), .ADDRESS_BITS(4), .COMMIT(1'b1), .EARLY_READY(1'b1)) request_fifo (
-    .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(request_write), .write_ready(request_ready_w),
-    .write_data({unit_two_requests, unit_data[127:0]}), .write_commit(commit), .write_rewind(rewind), .write_free(request_free),
+    .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(request_write), .write_ready(request_ready_w), .write_stopped(request_stopped),
+    .write_data({unit_two_requests, unit_data[127:0]}), .write_commit(request_commit), .write_rewind(request_rewind), .write_free(request_free),
     .read_clk(ctrl_clk), .read_reset(rst_ctrl), .read_valid(request_pair_valid), .read_ready(request_pair_ready),
     .read_data(request_pair), .read_data_next(), .read_count()
   );
@@ -664,8 +739,8 @@ module link_rx #(
   // the read crosses the die to the sdram unit on the top edge, so it is registered twice
   skn_async_fifo #(.WIDTH(129), .ADDRESS_BITS(6), .COMMIT(1'b1), .RAM_STYLE("block"),
                   .EARLY_READY(1'b1), .READ_STAGES(2)) upload_fifo (
-    .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(upload_write), .write_ready(upload_ready_w),
-    .write_data({unit_upload_header, unit_data[127:0]}), .write_commit(commit), .write_rewind(rewind), .write_free(upload_free),
+    .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(upload_write), .write_ready(upload_ready_w), .write_stopped(upload_stopped),
+    .write_data({unit_upload_header, unit_data[127:0]}), .write_commit(upload_commit), .write_rewind(upload_rewind), .write_free(upload_free),
     .read_clk(sdram_clk), .read_reset(rst_sdram), .read_valid(upload_head_valid), .read_ready(upload_head_ready),
     .read_data(upload_head), .read_data_next(), .read_count()
   );
