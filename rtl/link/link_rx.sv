@@ -726,7 +726,15 @@ module link_rx #(
 
   assign request_valid = request_pair_valid;
   assign request_data = request_pair[128] && !request_second ? request_pair[127:64] : request_pair[63:0];
+`ifdef SYNTHESIS
+  // The ready is a LUT of its own, because the mapper took it from the select of the 64 data
+  // multiplexers, whose net is then of high fan-out in front of the fifo's read address.
+  LUT4 #(.INIT(16'h8A8A)) pair_ready (
+    .A(request_ready), .B(request_second), .C(request_pair[128]), .D(1'b0), .Z(request_pair_ready)
+  );
+`else
   assign request_pair_ready = request_ready && (request_second || !request_pair[128]);
+`endif
 
   // The upload header goes through the fifo as an entry of its own, and the sdram side numbers the
   // blocks after it. 129 bits fit four block RAMs where the image and address beside every block
