@@ -115,7 +115,7 @@ coverage: $(ROOT)/build/link/cov/Vtb_link
 
 # every module of the link and clock area, synthesized alone for the ECP5
 YOSYS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
-COMMON := $(ROOT)/rtl/common/skn_sync.sv $(ROOT)/rtl/common/skn_reset_sync.sv $(ROOT)/rtl/common/skn_pulse_sync.sv \
+COMMON := $(ROOT)/rtl/search/search_cells.sv $(ROOT)/rtl/common/skn_sync.sv $(ROOT)/rtl/common/skn_reset_sync.sv $(ROOT)/rtl/common/skn_pulse_sync.sv \
           $(ROOT)/rtl/common/skn_handshake.sv $(ROOT)/rtl/common/skn_async_fifo.sv $(ROOT)/rtl/link/link_pkg.sv
 MODULES := skn_sync skn_reset_sync skn_pulse_sync skn_handshake skn_async_fifo skn_clocks link_rx_lane link_tx link_rx
 
@@ -123,7 +123,7 @@ synth: $(MODULES:%=$(BUILD)/synth/%.stat)
 
 $(BUILD)/synth/%.stat: $(COMMON) $(ROOT)/rtl/link/link_rx_lane.sv $(ROOT)/rtl/link/link_rx.sv $(ROOT)/rtl/link/link_tx.sv $(ROOT)/rtl/top/skn_clocks.sv
 	mkdir -p $(BUILD)/synth
-	yosys -q -l $(BUILD)/synth/$*.log -p "read_slang -v $(YOSYS_BB) --empty-blackboxes $(COMMON) \
+	yosys -q -l $(BUILD)/synth/$*.log -p "read_slang $(YOSYS_BB) $(COMMON) \
 	  $(ROOT)/rtl/link/link_rx_lane.sv $(ROOT)/rtl/link/link_rx.sv $(ROOT)/rtl/link/link_tx.sv $(ROOT)/rtl/top/skn_clocks.sv \
 	  --top $*; synth_ecp5 -top $*; tee -o $@ stat"
 
@@ -139,7 +139,7 @@ pnr: $(PNR)/link.json
 
 $(PNR)/link.json: link_pnr_check.sv $(COMMON) $(ROOT)/rtl/link/link_rx_lane.sv $(ROOT)/rtl/link/link_rx.sv $(ROOT)/rtl/link/link_tx.sv $(ROOT)/rtl/top/skn_clocks.sv
 	mkdir -p $(PNR)
-	yosys -q -l $(PNR)/synth.log -p "read_slang -v $(YOSYS_BB) --empty-blackboxes $(COMMON) \
+	yosys -q -l $(PNR)/synth.log -p "read_slang $(YOSYS_BB) $(COMMON) \
 	  $(ROOT)/rtl/link/link_rx_lane.sv $(ROOT)/rtl/link/link_rx.sv $(ROOT)/rtl/link/link_tx.sv $(ROOT)/rtl/top/skn_clocks.sv \
 	  link_pnr_check.sv --top link_pnr_check; synth_ecp5 -top link_pnr_check -json $@; stat"
 
