@@ -115,9 +115,14 @@ module link_tx #(
   logic [7:0]  duplicates_now = '0;
   wire  [7:0]  errors_arriving = 8'(from_gray16({8'b0, errors_synced_gray}));
   wire  [7:0]  duplicates_arriving = 8'(from_gray16({8'b0, duplicates_synced_gray}));
+  wire  [15:0] expected_arriving = from_gray16(expected_synced_gray);
+
+  // expected_now is card_ack + 1, for the status compare
+  logic [15:0] expected_now = '0;
 
   always_ff @(posedge tx_clk) begin
-    card_ack <= from_gray16(expected_synced_gray) - 1'b1;
+    card_ack <= expected_arriving - 1'b1;
+    expected_now <= expected_arriving;
     errors_now <= errors_arriving;
     duplicates_now <= duplicates_arriving;
   end
@@ -193,9 +198,9 @@ module link_tx #(
   assign response_move = response_arrived && !held_full;
   // the count of responses held and not yet framed is a flop that moves with both pointers
   logic [4:0] held_count = '0;
+  logic       responses_waiting = 1'b0;
 
   assign response_count = held_count;
-  wire   responses_waiting = held_count != 0;
 
   always_ff @(posedge tx_clk)
     if (response_move) begin
@@ -224,7 +229,9 @@ module link_tx #(
 
   // replay buffer and sequence state
   // these survive a tx reset, so the frames the host has not acknowledged are sent again after it.
-  logic [55:0]  replay_ram [512];
+  // A used read never meets a write of its own address, which the early read check would show, so
+  // synthesis is told to leave out its collision logic.
+  (* no_rw_check *) logic [55:0] replay_ram [512];
   logic [15:0]  base = '0, next = '0, send = '0;
   logic [4:0]   slot_words [16];
   logic [4:0]   slot_words_at_base [16];
@@ -271,6 +278,12 @@ module link_tx #(
                                 responses_waiting && !start_keys;
   wire [3:0]  key_take = key_count >= 6'd8 ? 4'd8 : 4'(key_count);
   wire [3:0]  response_take = response_count >= 5'd8 ? 4'd8 : 4'(response_count);
+
+  // The word count and the row after the frame are worked out in its first cycle from build_left,
+  // which holds the count taken until the first append, so that the key count reaches only
+  // build_left and the header at the start. The key head does not move before the second cycle.
+  wire [4:0]  words_started = last_was_keys ? key_frame_words(build_left) : response_frame_words(build_left);
+  wire [15:0] row_started = key_head[15:0] + 16'(build_left);
 
   // The bytes waiting (0 to 8) are kept one-hot in fill_at, and the append of each cycle and its
   // byte offset are decided a cycle ahead into flops. The shifter is then an and-or of seven
@@ -377,7 +390,7 @@ module link_tx #(
       last_was_keys <= 1'b0;
     end else begin
       // the last word of a frame is known a cycle ahead, and a frame has at least 3 words
-      build_done <= build_state != BUILD_IDLE && !build_done && 5'(build_index + 2'd2) == build_words;
+      build_done <= build_state != BUILD_IDLE && build_index != 0 && !build_done && 5'(build_index + 2'd2) == build_words;
       case (build_state)
         BUILD_IDLE: begin
           built <= '0;
@@ -387,12 +400,10 @@ module link_tx #(
             build_state <= start_keys ? BUILD_KEYS : BUILD_RESPONSES;
             last_was_keys <= start_keys;
             build_left <= start_keys ? key_take : response_take;
-            build_words <= start_keys ? key_frame_words(key_take) : response_frame_words(response_take);
             build_buffer <= {start_keys ? TYPE_KEYS : TYPE_RESPONSES, start_keys ? key_take : response_take,
                              epoch, 4'b0, next, 16'h0000, start_keys ? key_head[15:0] : 16'h0000, 56'b0};
             fill_at <= 9'h100;
             build_half <= 1'b0;
-            build_row <= key_head[15:0] + 16'(key_take);
           end
         end
         default: begin
@@ -405,7 +416,11 @@ module link_tx #(
             build_half <= !build_half;
           build_index <= build_index + 1'b1;
           built <= build_index + 1'b1;
-          if (build_index == build_words - 1'b1)
+          if (build_index == 0) begin
+            build_words <= words_started;
+            build_row <= row_started;
+          end
+          if (build_index != 0 && build_index == build_words - 1'b1)
             build_state <= BUILD_IDLE;
         end
       endcase
@@ -440,6 +455,20 @@ module link_tx #(
                     key_pop_next != reference_pop || build_done != (build_state != BUILD_IDLE && build_index == build_words - 1'b1)))
       $error("builder flags disagree with a fill of %0d", reference_fill);
 
+  logic [4:0]  reference_words;
+  logic [15:0] reference_row;
+
+  always_ff @(posedge tx_clk)
+    if (build_state == BUILD_IDLE && (start_keys || start_responses)) begin
+      reference_words <= start_keys ? key_frame_words(key_take) : response_frame_words(response_take);
+      reference_row <= key_head[15:0] + 16'(key_take);
+    end
+
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && build_state != BUILD_IDLE && build_index != 0 &&
+        (build_words != reference_words || build_state == BUILD_KEYS && build_row != reference_row))
+      $error("frame words or row differ from the count taken at the start");
+
   always_ff @(posedge tx_clk)
     if (!rst_tx && response_pop && (response_head != response_held[held_read[3:0]] || held_read_plus != held_read + 1'b1))
       $error("response head flop differs from the store at %0d", held_read);
@@ -449,12 +478,13 @@ module link_tx #(
   wire [4:0] held_unframed = build_done && build_state == BUILD_RESPONSES ? 5'(response_count - 5'(response_pop))
                                                                           : 5'(held_write - held_framed);
 
+  wire [4:0] held_count_next = rst_tx ? 5'(held_write + 5'(response_move) - held_framed)
+                                      : 5'(held_count + 5'(response_move) - 5'(response_pop));
+
   always_ff @(posedge tx_clk) begin
     held_full <= response_move ? held_unframed == 5'd15 : held_unframed == 5'd16;
-    if (rst_tx)
-      held_count <= 5'(held_write + 5'(response_move) - held_framed);
-    else
-      held_count <= 5'(held_count + 5'(response_move) - 5'(response_pop));
+    held_count <= held_count_next;
+    responses_waiting <= held_count_next != 0;
   end
 
   // the word is written in the cycle that counts it, so that a reset cannot separate the last
@@ -474,7 +504,7 @@ module link_tx #(
   logic        startup_done;
   logic [6:0]  since_status;
   logic        status_spaced, status_interval, training_gap;
-  logic [15:0] reported_total, reported_ack;
+  logic [15:0] reported_total, reported_ack, reported_ack_plus;
   logic [3:0]  reported_epoch;
   logic        reported_locked;
   logic [7:0]  errors_reported;
@@ -488,11 +518,13 @@ module link_tx #(
 
   // A credit or ack move waits until STATUS_GAP words after the last status frame started, which
   // keeps the words that key frames need. The first credit of an epoch goes at once.
-  wire credit_owed = credit_report != reported_total && (reported_total == 0 || status_spaced);
-  wire ack_owed = card_ack != reported_ack && status_spaced;
-  wire status_owed = credit_owed || ack_owed || epoch != reported_epoch ||
-                     locked_synced != reported_locked || retransmit_pending || duplicates_pending ||
-                     status_interval;
+  logic credit_differs = 1'b0, reported_zero = 1'b1, ack_differs = 1'b1;
+  logic epoch_differs = 1'b0, locked_differs = 1'b0;
+
+  wire credit_owed = credit_differs && (reported_zero || status_spaced);
+  wire ack_owed = ack_differs && status_spaced;
+  wire status_owed = credit_owed || ack_owed || epoch_differs || locked_differs || retransmit_pending ||
+                     duplicates_pending || status_interval;
 
   // the next frame to send, decided as the current unit ends
   // Send_after is the slot after the one in flight, or send itself outside a frame, and send_ahead
@@ -509,11 +541,16 @@ module link_tx #(
   wire frame_ready = !send_at_next || (build_state != BUILD_IDLE && built != 0);
   wire frame_start = unit_last && !training && !status_owed && frame_ready;
 
+  // a go-back always rewinds, so its start needs no distance compare
+  wire replay_start = unit_last && !training && !status_owed && goback &&
+                      (window_used != 0 || (build_state != BUILD_IDLE && built != 0));
+
   // sequence bookkeeping, acknowledgements and epochs
   logic [15:0] host_acked;
   logic [15:0] acked_distance;
 
-  wire epoch_start = flush_pending && build_state == BUILD_IDLE && !start_keys && !start_responses && !core_resetting;
+  // neither start can be taken while a flush is pending, so they are left out of the epoch start
+  wire epoch_start = flush_pending && build_state == BUILD_IDLE && !core_resetting;
 
   // the flush of the key fifo at an epoch start, with a flop for each part as for the pop
   wire key_flush_next = epoch_start && flush_keys;
@@ -530,7 +567,17 @@ module link_tx #(
     key_flush <= {4{key_flush_next}};
 `endif
 
-  wire keys_left = key_count != 0 || build_state == BUILD_KEYS;
+  // the part's waiting flag is a nonzero count from flops, without the pointer subtraction
+  wire keys_left = key_waiting || build_state == BUILD_KEYS;
+  wire credit_load = !credit_frozen && credit_settle == 3'd4 && !(resume_open && keys_left);
+  wire [15:0] credit_arriving = from_gray16(credit_synced_gray);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && (key_waiting != (key_count != 0) ||
+                    epoch_start != (flush_pending && build_state == BUILD_IDLE && !start_keys && !start_responses && !core_resetting)))
+      $error("epoch start or keys left disagree with the key count");
+`endif
 
   assign host_acked = host_view[23:8];
   assign acked_distance = host_acked - base;
@@ -571,9 +618,9 @@ module link_tx #(
 
   always_ff @(posedge tx_clk) begin
     if (build_state != BUILD_IDLE && build_index == 5'd0) begin
-      slot_words[next[3:0]] <= build_words;
-      slot_words_at_base[next[3:0]] <= build_words;
-      slot_next_row[next[3:0]] <= build_state == BUILD_KEYS ? build_row : placed_next_row;
+      slot_words[next[3:0]] <= words_started;
+      slot_words_at_base[next[3:0]] <= words_started;
+      slot_next_row[next[3:0]] <= build_state == BUILD_KEYS ? row_started : placed_next_row;
     end
     if (build_done) begin
       next <= next + 1'b1;
@@ -600,18 +647,18 @@ module link_tx #(
       oldest_age <= '0;
 
     // a replay is counted a cycle after its frame starts, which keeps the counter off the decision
-    replay_started <= frame_start && goback;
+    replay_started <= replay_start;
     if (replay_started)
       replays <= replays + 1'b1;
 
-    if (frame_start) begin
+    if (frame_start)
       send <= send_effective;
-      if (goback) begin
-        goback <= 1'b0;
-        oldest_age <= '0;
-      end
-    end else if (unit_last)
+    else if (unit_last)
       send <= send_after;
+    if (replay_start) begin
+      goback <= 1'b0;
+      oldest_age <= '0;
+    end
 
     // a tx reset keeps the replay buffer and resumes after the last acknowledged key
     if (rst_tx) begin
@@ -658,8 +705,8 @@ module link_tx #(
     if (epoch_start) begin
       credit_frozen <= 1'b0;
       credit_report <= '0;
-    end else if (!credit_frozen && credit_settle == 3'd4 && !(resume_open && keys_left))
-      credit_report <= from_gray16(credit_synced_gray);
+    end else if (credit_load)
+      credit_report <= credit_arriving;
   end
 
   assign tx_epoch = epoch;
@@ -732,11 +779,33 @@ module link_tx #(
   logic         framed_header, framed_last, finished_last;
   logic [55:0]  out_word;
 
+  // The replay ram is read a cycle ahead into a flop, because its output takes 5 ns at grade 7
+  // and must not drive logic. At the end of a unit the address is that of the header of the frame
+  // that send_effective would start, and a read that no frame follows is not used.
+  logic [8:0]  ram_address;
+  logic [55:0] ram_read;
+
+  assign ram_address = unit_last ? {send_effective[3:0], 5'd0} : {unit_slot, 5'(index + 1'b1)};
+
+  always_ff @(posedge tx_clk) begin
+    ram_read <= replay_ram[ram_address];
+    ram_word <= ram_read;
+  end
+
+`ifndef SYNTHESIS
+  logic [55:0] reference_word;
+
   always_ff @(posedge tx_clk)
-    ram_word <= replay_ram[{unit_slot, index}];
+    reference_word <= replay_ram[{unit_slot, index}];
+
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && stage_unit == SEND_FRAME && ram_word != reference_word)
+      $error("early replay read differs at word %0d", stage_index);
+`endif
 
   logic [55:0] formed;
   logic        word_is_header;
+  logic        status_header;
 
   // the resume row can move between the two words of a status frame, so its low byte is taken
   // with the header's high byte
@@ -776,8 +845,7 @@ module link_tx #(
   // copies take at the next edge, so that the status decision reads them from flops. The reported
   // copies are cleared by the tx reset, which is released on a tx_clk edge.
   wire [7:0] errors_reported_next = rst_tx ? 8'd0 : word_is_header || !locked_synced ? errors_now : errors_reported;
-  wire [7:0] duplicates_reported_next = rst_tx ? 8'd0 : word_is_header && stage_unit == SEND_STATUS ? duplicates_now
-                                                                                                    : duplicates_reported;
+  wire [7:0] duplicates_reported_next = rst_tx ? 8'd0 : status_header ? duplicates_now : duplicates_reported;
 
   always_ff @(posedge tx_clk) begin
     retransmit_pending <= errors_arriving != errors_reported_next;
@@ -789,6 +857,55 @@ module link_tx #(
     if (!rst_tx && (retransmit_pending != (errors_now != errors_reported) ||
                     duplicates_pending != (duplicates_now != duplicates_reported)))
       $error("pending flags disagree with the counts reported");
+`endif
+
+  // The credit and ack compares of the status decision are made on the values that each side takes
+  // at the next edge, as for the error counts above. The ack is compared one higher, on the decoded
+  // sequence, which keeps the subtraction out of the compare.
+  // Each compare is made against both choices of the reported value, and the status header, a flop
+  // of its own, picks between them last.
+
+  wire report_nonzero = credit_report != 16'd0;
+  wire total_nonzero = reported_total != 16'd0;
+  wire arriving_nonzero = credit_arriving != 16'd0;
+  wire arriving_after_report = credit_arriving != credit_report;
+  wire arriving_after_total = credit_arriving != reported_total;
+  wire report_after_total = credit_report != reported_total;
+  wire ack_after_reset = expected_arriving != 16'd1;
+  wire ack_after_card = expected_arriving != expected_now;
+  wire ack_after_reported = expected_arriving != reported_ack_plus;
+  wire [3:0] epoch_next = epoch_start ? epoch + 1'b1 : epoch;
+
+  always_ff @(posedge tx_clk) begin
+    if (rst_tx) begin
+      credit_differs <= epoch_start ? 1'b0 : credit_load ? arriving_nonzero : report_nonzero;
+      reported_zero <= 1'b1;
+      ack_differs <= ack_after_reset;
+      epoch_differs <= epoch_next != 4'd0;
+      locked_differs <= locked_crossed;
+    end else if (status_header) begin
+      credit_differs <= epoch_start ? report_nonzero : credit_load && arriving_after_report;
+      reported_zero <= !report_nonzero;
+      ack_differs <= ack_after_card;
+      epoch_differs <= epoch_start;
+      locked_differs <= locked_crossed != locked_synced;
+    end else begin
+      credit_differs <= epoch_start ? total_nonzero : credit_load ? arriving_after_total : report_after_total;
+      reported_zero <= !total_nonzero;
+      ack_differs <= ack_after_reported;
+      epoch_differs <= epoch_next != reported_epoch;
+      locked_differs <= locked_crossed != reported_locked;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && (credit_differs != (credit_report != reported_total) || reported_zero != (reported_total == 0) ||
+                    ack_differs != (card_ack != reported_ack) || expected_now != card_ack + 1'b1 ||
+                    reported_ack_plus != reported_ack + 1'b1 || status_header != (word_is_header && stage_unit == SEND_STATUS) ||
+                    replay_start != (frame_start && goback) || epoch_differs != (epoch != reported_epoch) ||
+                    locked_differs != (locked_synced != reported_locked) || responses_waiting != (held_count != 0)))
+      $error("precomputed status and sender flags disagree with their logic");
 `endif
 
   // crc stage, fed from flops so that the word selection stays out of the xor trees
@@ -819,6 +936,8 @@ module link_tx #(
       out_word <= '0;
       reported_total <= '0;
       reported_ack <= '0;
+      reported_ack_plus <= 16'd1;
+      status_header <= 1'b0;
       reported_epoch <= '0;
       reported_locked <= 1'b0;
       errors_reported <= '0;
@@ -827,6 +946,7 @@ module link_tx #(
       stage_unit <= unit;
       stage_index <= index;
       stage_last <= unit_last;
+      status_header <= unit == SEND_STATUS && index == 5'd0;
       framed <= formed;
       framed_header <= word_is_header;
       framed_last <= stage_unit inside {SEND_STATUS, SEND_FRAME} && stage_last;
@@ -839,10 +959,11 @@ module link_tx #(
       if (word_is_header || !locked_synced)
         errors_reported <= errors_now;
       if (word_is_header) begin
-        if (stage_unit == SEND_STATUS) begin
+        if (status_header) begin
           duplicates_reported <= duplicates_now;
           reported_total <= credit_report;
           reported_ack <= card_ack;
+          reported_ack_plus <= expected_now;
           reported_epoch <= epoch;
           reported_locked <= locked_synced;
         end
