@@ -1536,12 +1536,13 @@ Open limits
   section "SDRAM"). The later capture clock that the budget gives for grade 7 cannot share the
   data pins' I/O cells with the write data on the sdram clock, and it is not built.
 * The link's word clocks out of context at grade 7, at the 114.3 MHz that gives them a third of
-  margin. The transmit word clock reaches 109.51 to 114.29 MHz and the receive word clock 101.16 to
-  112.31 MHz on seeds 1 to 4, every other clock of both units meets, and both stay above the
-  85.71 MHz they run at. At grade 8 every clock of the transmitter meets on every seed, and the
-  receive word clock on three seeds of four (111.07 MHz on the fourth). The limits are the
-  transmitter's status and credit decision into the sender and the key FIFO's count into the
-  frame start, and the receiver's frame decision into the commit and rewind of its three FIFOs.
+  margin. The transmit word clock reaches 111.63 to 114.94 MHz and meets on one seed of four, and
+  the receive word clock reaches 101.16 to 112.31 MHz on seeds 1 to 4. Every other clock of both
+  units meets, and both stay above the 85.71 MHz they run at. At grade 8 every clock of the
+  transmitter meets on every seed, and the receive word clock on three seeds of four (111.07 MHz
+  on the fourth). The limits are the shifter of the transmitter's frame builder into the replay RAM's
+  write data and the build buffer, and the receiver's frame decision into the commit and rewind of
+  its three FIFOs.
 * The stopped-clock relock of section "Relock", which rests on the rx PLL lock time of 15 ms, a
   recalled figure that has not been checked against the data sheet.
 * The IDDR71B simulation model takes Q0 as the earliest of the seven bits, and the receiver's lane
