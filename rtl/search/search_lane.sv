@@ -296,17 +296,27 @@ module search_lane
     for (int k = 0; k < SLICES; k++)
       check_part[k] = slice_syndrome(word, k);
 
-  assign gathered_search = decided_last[gathered.number] ? decided_searches[gathered.number]
-                                                         : dispatch_searches[gathered.number];
+  // the context number addresses the search fields and the extents through copies of its own,
+  // because one register placed for both RAMs left a long net in front of the size adder
+  logic [3:0] gathered_number [2];
+
+  search_copies #(.WIDTH(4), .COPIES(2)) gathered_copies (
+    .clk,
+    .d   (reading.number),
+    .q   (gathered_number)
+  );
+
+  assign gathered_search = decided_last[gathered_number[0]] ? decided_searches[gathered_number[0]]
+                                                            : dispatch_searches[gathered_number[0]];
 
   always_ff @(posedge clk) begin
     checking        <= gathered;
     checking_word   <= word;
     check           <= syndrome_t'(check_part[0] ^ check_part[1] ^ check_part[2] ^ check_part[3]);
     checking_search <= gathered_search;
-    checking_extent <= extents[gathered.number];
+    checking_extent <= extents[gathered_number[1]];
     // size less the probe less one, taken a stage ahead of the right step
-    checking_remaining <= {1'b0, extents[gathered.number].size} + {1'b1, ~gathered_search.probe};
+    checking_remaining <= {1'b0, extents[gathered_number[1]].size} + {1'b1, ~gathered_search.probe};
     checking_value  <= values[gathered.number];
     if (rst)
       checking.valid <= 1'b0;
@@ -371,6 +381,9 @@ module search_lane
   logic [PIECES-1:0] piece_greater;
   logic [PIECES-1:0] piece_equal;
   logic       ordering_uncorrectable;
+  logic [CONTEXTS-1:0] decided_set;
+  logic       continue_greater;
+  logic       continue_less;
   search_t    ordering_search;
   target_t    target_greater;
   target_t    target_less;
@@ -383,6 +396,11 @@ module search_lane
     speculative            <= '0;
     if (fixing.valid && !fixing.scrub && (step_greater.valid || step_less.valid))
       speculative <= CONTEXTS'(1) << fixing.number;
+    decided_set            <= '0;
+    if (fixing.valid && !fixing.scrub)
+      decided_set <= CONTEXTS'(1) << fixing.number;
+    continue_greater       <= !fixed.uncorrectable && step_greater.valid;
+    continue_less          <= !fixed.uncorrectable && step_less.valid;
     ordering_uncorrectable <= fixed.uncorrectable;
     ordering_search        <= current;
     next_greater   <= step_greater;
@@ -399,6 +417,7 @@ module search_lane
     if (rst) begin
       ordering.valid <= 1'b0;
       speculative    <= '0;
+      decided_set    <= '0;
       scrub_valid    <= 1'b0;
       corrected      <= 1'b0;
       uncorrectable  <= 1'b0;
@@ -441,6 +460,7 @@ module search_lane
 
   logic     decided;
   logic     decided_finished;
+  logic     decided_ready;
   search_t  decided_search;
   address_t decided_address;
   result_t  decided_result;
@@ -468,6 +488,9 @@ module search_lane
       decided_address  = '{target_less.bank, target_less.row};
     end
   end
+
+  // the same outcome for the context flags, from two flags registered with the steps
+  assign decided_ready = greater ? continue_greater : !equal && continue_less;
 
   // Allocation of a dispatched lookup to the lowest free context, chosen in the cycle before from
   // the contexts that stay free. A context freed in that cycle waits one more, which the credit
@@ -624,7 +647,54 @@ module search_lane
   assign finished_pick  = pick_ended ? pick_ended_number : pick_lowest_number;
   assign move           = finished_any && !result_valid;
 
-  // context table
+  // Context table. Every event but the decision is applied first, and the decision then replaces
+  // the flags of its own context, so that it enters only the last LUT of each flag. No other event
+  // can reach a context in its decision cycle, because the context is in flight.
+  state_t              state_kept [CONTEXTS];
+  state_t              state_next [CONTEXTS];
+  logic [CONTEXTS-1:0] ready_kept, ready_next;
+  logic [CONTEXTS-1:0] finished_kept, finished_next;
+
+  always_comb begin
+    ready_kept    = ready_set;
+    finished_kept = finished_set;
+    for (int c = 0; c < CONTEXTS; c++)
+      state_kept[c] = state[c];
+
+    // A choice displaced by the scrub read keeps its state, so it is a candidate again in the
+    // next cycle only if it is still ready. A finished one must not get its flag back, because
+    // the context can be freed and the stale address issued for the next lookup.
+    for (int c = 0; c < CONTEXTS; c++)
+      if (choice_set[c] && ready_set[c] && !scrub_take) begin
+        state_kept[c] = REQUEST;
+        ready_kept[c] = 1'b0;
+      end
+
+    if (arbitrated.valid && !arbitrated.scrub) begin
+      state_kept[arbitrated.number] = won ? FLIGHT : READY;
+      ready_kept[arbitrated.number] = !won;
+    end
+
+    for (int c = 0; c < CONTEXTS; c++)
+      if (move && finished_first[c]) begin
+        state_kept[c]    = FREE;
+        finished_kept[c] = 1'b0;
+      end
+
+    if (dispatch_valid)
+      for (int c = 0; c < CONTEXTS; c++)
+        if (free_first[c]) begin
+          state_kept[c] = READY;
+          ready_kept[c] = 1'b1;
+        end
+
+    for (int c = 0; c < CONTEXTS; c++) begin
+      state_next[c]    = decided_set[c] ? decided_ready ? READY : FINISHED : state_kept[c];
+      ready_next[c]    = decided_set[c] ? decided_ready : ready_kept[c];
+      finished_next[c] = decided_set[c] ? !decided_ready : finished_kept[c];
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -641,33 +711,13 @@ module search_lane
       pick_ended         <= 1'b0;
       finished_any       <= 1'b0;
     end else begin
-      // A choice displaced by the scrub read keeps its state, so it is a candidate again in the
-      // next cycle only if it is still ready. A finished one must not get its flag back, because
-      // the context can be freed and the stale address issued for the next lookup.
-      for (int c = 0; c < CONTEXTS; c++)
-        if (choice_set[c] && ready_set[c] && !scrub_take) begin
-          state[c]     <= REQUEST;
-          ready_set[c] <= 1'b0;
-        end
-
-      if (arbitrated.valid && !arbitrated.scrub) begin
-        state[arbitrated.number]     <= won ? FLIGHT : READY;
-        ready_set[arbitrated.number] <= !won;
-      end
+      state        <= state_next;
+      ready_set    <= ready_next;
+      finished_set <= finished_next;
 
       for (int c = 0; c < CONTEXTS; c++)
-        if (decided && ordering_set[c]) begin
-          state[c]        <= decided_finished ? FINISHED : READY;
-          ready_set[c]    <= !decided_finished;
-          finished_set[c] <= decided_finished;
+        if (decided_set[c])
           decided_last[c] <= 1'b1;
-        end
-
-      for (int c = 0; c < CONTEXTS; c++)
-        if (move && finished_first[c]) begin
-          state[c]        <= FREE;
-          finished_set[c] <= 1'b0;
-        end
 
       pick_lowest_set    <= finished_lowest;
       pick_lowest_number <= finished_lowest_number;
@@ -678,11 +728,8 @@ module search_lane
 
       if (dispatch_valid) begin
         for (int c = 0; c < CONTEXTS; c++)
-          if (free_first[c]) begin
-            state[c]        <= READY;
-            ready_set[c]    <= 1'b1;
+          if (free_first[c])
             decided_last[c] <= 1'b0;
-          end
         for (int c = 0; c < CONTEXTS; c++)
           for (int j = c + 1; j < CONTEXTS; j++) begin
             if (free_first[j])
@@ -692,6 +739,56 @@ module search_lane
           end
       end
     end
+
+`ifndef SYNTHESIS
+  // the flags as the events would leave them in their own order, with the decision among them
+  state_t              reference_state [CONTEXTS];
+  logic [CONTEXTS-1:0] reference_ready, reference_finished;
+
+  always_comb begin
+    reference_ready    = ready_set;
+    reference_finished = finished_set;
+    for (int k = 0; k < CONTEXTS; k++)
+      reference_state[k] = state[k];
+
+    for (int k = 0; k < CONTEXTS; k++)
+      if (choice_set[k] && ready_set[k] && !scrub_take) begin
+        reference_state[k] = REQUEST;
+        reference_ready[k] = 1'b0;
+      end
+
+    if (arbitrated.valid && !arbitrated.scrub) begin
+      reference_state[arbitrated.number] = won ? FLIGHT : READY;
+      reference_ready[arbitrated.number] = !won;
+    end
+
+    for (int k = 0; k < CONTEXTS; k++)
+      if (decided && ordering_set[k]) begin
+        reference_state[k]    = decided_finished ? FINISHED : READY;
+        reference_ready[k]    = !decided_finished;
+        reference_finished[k] = decided_finished;
+      end
+
+    for (int k = 0; k < CONTEXTS; k++)
+      if (move && finished_first[k]) begin
+        reference_state[k]    = FREE;
+        reference_finished[k] = 1'b0;
+      end
+
+    if (dispatch_valid)
+      for (int k = 0; k < CONTEXTS; k++)
+        if (free_first[k]) begin
+          reference_state[k] = READY;
+          reference_ready[k] = 1'b1;
+        end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && (state_next != reference_state || ready_next != reference_ready
+                 || finished_next != reference_finished))
+      $error("context flags %b, %b differ from the events in order, %b, %b", ready_next,
+             finished_next, reference_ready, reference_finished);
+`endif
 
   // result register and credits for the dispatcher
   logic [4:0] credits;

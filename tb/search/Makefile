@@ -102,7 +102,7 @@ VALUE_WRITE    := 's/      free_set\[c\] *= state\[c\] == FREE;/      free_set[c
 FINISHED_PICK  := 's/ <= decided && decided_finished && !(|(finished_set/ <= 1 == 0 \&\& decided_finished \&\& !(|(finished_set/'
 LANE_FIX       := 's/fixed        <= fixed_next;/fixed <= {checking_word[127:0], 2'"'"'b0};/'
 TABLE_EQUAL    := "s/    found         = comparing \&\& upper_equal \&\& lower_equal;/    found         = 1'b0;/"
-FORCED_RETURN  := 's/^        if (choice_set\[c\] && ready_set\[c\] && !scrub_take) begin$$/        if (choice_set[c] \&\& scrub_take) ready_set[c] <= 1'"'"'b1; else if (choice_set[c] \&\& ready_set[c]) begin/'
+FORCED_RETURN  := 's/^      if (choice_set\[c\] && ready_set\[c\] && !scrub_take) begin$$/      if (choice_set[c] \&\& scrub_take) ready_kept[c] = 1'"'"'b1; else if (choice_set[c] \&\& ready_set[c]) begin/'
 FORCED_RETURN_MESSAGE := 'tag [0-9]* got found\|result for tag [0-9]* that is not outstanding'
 RESET_ISSUE    := "s/^      issue.valid <= 1'b0;$$/      issue.valid <= issue.valid;/"
 RESET_ISSUE_2  := "s/^      request_group <= '0;$$/      request_group <= request_group;/"
