@@ -1,7 +1,6 @@
 module admission
   import skn_pkg::*;
 #(
-  parameter int WINDOW_BASE = 315,
   parameter int HOT_BASE = 108
 )
 (
@@ -9,7 +8,7 @@ module admission
   input  logic        rst,
 
   input  logic [6:0]  admission_cap,
-  input  logic [11:0] link_rtt,
+  input  logic [12:0] window_length,
   input  logic        key_released,
   input  logic        key_counted,
   input  logic [31:0] bank_reads,
@@ -81,13 +80,11 @@ module admission
   // release history, one bit per cycle in a ring
   // the ring is read three cycles ahead into a register, because the EBR output is slow.
   // a new window length restarts the count, because the ring still holds the old span
-  logic [12:0] window_length, window_length_q;
+  logic [12:0] window_length_q;
   logic [12:0] write_address, age;
   logic        history [8192];
   logic        expired_read, expiring;
   logic        clear;
-
-  assign window_length = 13'(WINDOW_BASE) + 13'(link_rtt);
 
   always_ff @(posedge clk)
     history[write_address] <= key_released;

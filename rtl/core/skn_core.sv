@@ -89,6 +89,7 @@ module skn_core
   schema_t     schema = '0;
   logic [6:0]  admission_cap = 7'(CREDIT_CAP);
   logic [11:0] link_rtt = 12'd108;
+  logic [12:0] window_length = 13'(WINDOW_BASE + 108);
 
   logic        request_meta, request_sync;
   logic        hold_sync;
@@ -140,7 +141,16 @@ module skn_core
     if (config_copy[1]) begin
       admission_cap <= admission_cap_staged;
       link_rtt      <= link_rtt_staged;
+      window_length <= 13'(WINDOW_BASE) + 13'(link_rtt_staged);
     end
+
+  // The credit window length is loaded with LINK_RTT from the staged copy, so that no adder sits in
+  // front of the credit decision. It must equal the sum of the live copy in every cycle.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (window_length != 13'(WINDOW_BASE) + 13'(link_rtt))
+      $error("window length %0d differs from LINK_RTT %0d and the base", window_length, link_rtt);
+`endif
 
   // No credits while a load runs. An aborted load leaves the store invalid, and rows are keyed
   // with the flag set. The sdram unit sends the load flag of the next cycle as a flop, which
@@ -200,9 +210,9 @@ module skn_core
 
   assign key_taken = key_valid;
 
-  admission #(.WINDOW_BASE(WINDOW_BASE), .HOT_BASE(HOT_BASE)) admission_unit (
+  admission #(.HOT_BASE(HOT_BASE)) admission_unit (
     .clk, .rst(rst_admission),
-    .admission_cap, .link_rtt,
+    .admission_cap, .window_length,
     .key_released(key_taken), .key_counted, .bank_reads(bank_read_strobe),
     .hold_now(hold_sync || config_wait), .hold_next(hold_next),
     .epoch, .resume_row,
