@@ -246,7 +246,9 @@ and the grant is at most two LUTs from flops. W is kept with the counts two abov
 below it, so that the release and the expiry only choose among flops, and C is compared with W and
 with the floor and the cap apart, which is the same clamp. Keys released in a cycle are still counted
 in W and C before the compare in that cycle, and the credit hold and the copy request, which cross
-from other clocks, still stop a grant in their own cycle. Three cycles of delay are added, all of
+from other clocks, still stop a grant in their own cycle. N is a register of the core, loaded with
+the core copy of ``LINK_RTT`` from the staged value at the configuration copy, so that the pace
+level is compared with a flop and no adder precedes the grant. Three cycles of delay are added, all of
 which only withhold credits:
 
 * an epoch change is found from a flop, one cycle after the new epoch has held for two samples,
@@ -897,6 +899,13 @@ that cycle. A probe that continues can therefore be requested again in R+9, two 
 decision. The choice needs only the ready flags and the age order, and the LUT RAM read of the
 chosen context is in the issue stage of the next cycle.
 
+A context in its decision cycle is in flight, so no other event of that cycle (an issue, a grant or
+a loss, a move to the result register or a dispatch) can reach it. The next ready, finished and
+free flags of every context are therefore formed from the other events alone, and the decided
+context then takes the decision's outcome in the last LUT of its own flags. The outcome is formed
+from the compare flags and two flags registered with the steps, which say whether a step to either
+side remains after a correctable read.
+
 A lane also prepares its next result a cycle ahead. It registers the lowest of its finished flags,
 one-hot and as a number, the context in its decision cycle, and whether that context ends its
 lookup with no finished context numbered below it, in which case it takes the pick. The move into
@@ -1517,6 +1526,7 @@ Open limits
   91.44 MHz, ``runs/2026-12-23-full-pnr-14.md``), and seed 4 was not routed to the end. The paths
   nearest the period are the bank grant into a lane's context state, the busiest-bank count and,
   on one seed of f66b5c9, ``LINK_RTT`` through the window length adder into the credit decision.
+  The window length has been a register since d371e67, whose whole design has not been routed.
   The design routes only with router1, in 80 to 130 minutes a seed on a loaded machine.
 * The XOR one-bank stream in steady state at 70 MHz. With the busiest-bank gate
   ``one_bank_change`` keeps every steady row within 4 us at 90 and 70 MHz, but the model still

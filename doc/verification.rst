@@ -94,7 +94,9 @@ Unit testbenches
        floor with no rows (``+idle_check``), the cap (``+cap``), a core reset in mid-traffic with
        stale rows dropped (``+reset_after``), a schema copy in mid-traffic (``+config_after``),
        planted store errors, a load aborted after 700 entries, two live switches with old-epoch
-       rows behind them, and stage times with ``+stage_report=1``.
+       rows behind them, and stage times with ``+stage_report=1``. An assertion of the core checks
+       in every cycle that the registered window length equals the base plus the live
+       ``LINK_RTT``, which ``+rtt=1000`` changes at the first copy.
      - exists, 30 of 30 cases at 9b37000
    * - ``tb/link`` (``make -C tb/link all``)
      - Receiver and transmitter with the ECP5 primitive models and a C++ host: the crossing FIFO
@@ -137,7 +139,8 @@ Unit testbenches
        shorten steps at the end of a dictionary): results, errors, scrubbing, single-bank traffic
        with every scrub read forced, end-of-dictionary lookups, resets in traffic and in a load, no
        two lanes of a port reading one group in a cycle, no forced scrub read losing its bank, the
-       lanes' ready flags against their states, both next steps against the general plan, the
+       lanes' ready flags against their states, each lane's next context flags against the
+       events applied in their own order, both next steps against the general plan, the
        syndrome parts against the whole syndrome and one injection read at a time in the top
        table. Core resets of one, two and four cycles cut full lanes, each followed by a lookup in
        the first cycle after it, and no bank may be read and no result may leave in the 12 cycles

@@ -105,7 +105,7 @@ is not closed.
 | Timing of the whole design, grade 8 | met on the committed seed and seeds 2 and 3 at d6ee027, the RTL of the last commit; seed 4 not routed there | `make pnr` on a clean clone of d6ee027: core 93.31, 97.56 and 91.44 MHz on seeds 1 to 3, every clock met (runs/2026-12-23-full-pnr-14.md). At f66b5c9: core 90.13, 89.46 and 94.67 MHz on seeds 1 to 3, every other clock met, seed 4 not routed (runs/2026-12-23-full-pnr-13.md). At 116442a: 97.35, 94.89, 87.56 and 97.72 MHz (runs/2026-12-23-full-pnr-12.md). Release: core 89.88 MHz on seed 1 |
 | Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of 116442a, f66b5c9 and d6ee027 (`flow/hold_check.py`; item 13 of the known issues) |
 | Clock crossings in the routed design | passes where every clock meets | passes on seeds 1, 2 and 3 of d6ee027, seeds 1 and 3 of f66b5c9 and seeds 1, 2 and 4 of 116442a; elsewhere only bound M of a FIFO whose write clock misses is not shown (`doc/clocks.rst`) |
-| Units at a third above their clocks, out of context | met on every seed by the lane, store (EBRs bound), top table, parser, reorder buffer and packers, control and the transmitter at grade 8; missed on some or all seeds by the sdram unit and the link word clocks | `make ooc-all` at f66b5c9 (runs/2026-12-23-ooc-all-3.md): sdram unit 2 of 4 seeds, receiver word clock 3 of 4 at grade 8 and 0 of 4 at grade 7, transmitter word clock 0 of 4 at grade 7 (109.51 to 114.29 MHz against 114.3, above the link's 85.71); the lane 3 of 4 at d6ee027 |
+| Units at a third above their clocks, out of context | met on every seed by the lane, store (EBRs bound), top table, parser, reorder buffer and packers, control and the transmitter at grade 8; missed on some or all seeds by the sdram unit and the link word clocks | `make ooc-all` at f66b5c9 (runs/2026-12-23-ooc-all-3.md): sdram unit 2 of 4 seeds, receiver word clock 3 of 4 at grade 8 and 0 of 4 at grade 7, transmitter word clock 0 of 4 at grade 7 (109.51 to 114.29 MHz against 114.3, above the link's 85.71); the lane 3 of 4 at d6ee027 and 4 of 4 at 8547f48 (runs/2026-12-23-ooc-lane-4.md) |
 | 90% line coverage | met from `smoke` | 95.9% of 2,049 RTL lines from `smoke` alone at f66b5c9 (release: 95.5% of 1,820) |
 | Netlist smoke runs | met | `smoke` on the synthesized netlist of d6ee027 (35.4 minutes and 4.2 GB to build) and on the routed netlist of seed 1 of d6ee027 (15.1 minutes and 6.0 GB to build) and of f66b5c9 |
 | Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce and d6ee027, its planted fault caught |
@@ -149,8 +149,9 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
    91.44 MHz (runs/2026-12-23-full-pnr-14.md), but seed 4 did not finish routing in the session,
    and the out-of-context targets of item 2 are missed. At f66b5c9 seeds 1 and 3 meet and seed 2
    reaches 89.46 MHz, on `LINK_RTT` through the window length adder into the credit decision
-   (11.18 ns), a sum that could be a flop because the credit hold covers the cycles after a
-   configuration copy; seed 4 did not finish routing (runs/2026-12-23-full-pnr-13.md). The paths
+   (11.18 ns); seed 4 did not finish routing (runs/2026-12-23-full-pnr-13.md). Since d371e67 the
+   window length is a register loaded with `LINK_RTT` at the configuration copy, and that
+   commit has not been routed. The paths
    closest to the period on the routed seeds are the bank grant into a lane's context state (10.6
    to 10.8 ns), the busiest-bank count (10.4 to 11.0 ns) and the parser (10.72 ns on seed 1 of
    d6ee027). The probe-loop pointer and the load hold families that failed 4f17687 are gone since
@@ -163,9 +164,10 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
    none at grade 7 (101.16 to 112.31 MHz against 114.3); the transmitter's word clock at grade 7
    reaches 109.51 to 114.29 MHz on no seed, above the link's own 85.71 (runs/2026-12-23-ooc-linkg7.md);
    the store with its EBRs placed freely meets on none (its EBR output has no output register,
-   since one would add a cycle to every probe). The lane meets on 4 of 4 at f66b5c9 and on 3 of 4
-   at d6ee027 (119.89 MHz on seed 3, on a decision-to-allocation path that the replay change does
-   not touch).
+   since one would add a cycle to every probe). The lane meets on 4 of 4 at f66b5c9, on 3 of 4
+   at d6ee027 (119.89 MHz on seed 3, from the decision into the context table) and on 4 of 4 at
+   8547f48 (120.39, 125.87, 127.98 and 124.08 MHz, runs/2026-12-23-ooc-lane-4.md), where the
+   issue stage limits every seed.
 3. The crossing check cannot show bound M of a FIFO whose write clock misses, so it fails on the
    seeds that miss a clock (seed 3 of 116442a, seed 2 of f66b5c9).
 4. The four-state run failed at the release commit (see the status table); fixed in d4b3cd9.
