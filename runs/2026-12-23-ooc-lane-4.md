@@ -82,7 +82,10 @@ no seed, and the busiest-bank count and C into the credit flops are left:
 ## Tests
 
 `make lint` is clean. `make tb-core` passed 35 of 35 cases, and `make tb-link tb-ctrl tb-sdram
-tb-search-cells`, the rest of `make tb-units`, passed with every plant caught. `make tb-search` passed (table, store,
+tb-search-cells`, the rest of `make tb-units`, passed with every plant caught. With the RTL search
+core (`SEARCH=rtl sh tb/core/run_tests.sh`) 31 of 35 cases pass on d371e67 and on d6ee027, and
+every line of the two outputs is the same. The four that fail are the busiest-bank gate cases of
+known issue 25. `make tb-search` passed (table, store,
 store cells and the six cases), and every lookup count of the six cases equals that of d6ee027.
 `make -C tb/search planted` caught all 18 planted faults on 8547f48. The forced-return fault
 follows its line into the next-flag logic, and the lane, value-write, finished-pick, left-step and
