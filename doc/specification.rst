@@ -1535,8 +1535,8 @@ Open limits
 * Skewed streams with 3 to 8 reads of the busiest bank a row lose rate to the busiest-bank gate
   (down to 11.35M rows/s in the model), where the paced rule carried them at 16M rows/s within
   4 us. No rate is required for them.
-* The rate at the 0.7 us turnaround has a thin margin at 70 MHz: 16.70M rows/s in ``credits_rate``
-  (427548a, one seed), against 17.14M at 90 MHz.
+* The rate at the 0.7 us turnaround has the least margin at 70 MHz: 16.94M rows/s in
+  ``credits_rate`` at 146a988 (one seed), against 17.15M at 90 MHz.
 * The 4 us bound after a sudden fall in service rate under XOR mapping (section "XOR mapping and
   the open limit"). No admission cap both carries uniform keys at 16M rows/s and bounds the worst
   XOR stream at 4 us, and the last row can take up to 13.1 us at 90 MHz and 16.5 us at 70 MHz.
@@ -1545,14 +1545,12 @@ Open limits
   figures and about 0.3 ns at grade 7 from an assumed scaling of them (external timing budgets,
   section "SDRAM"). The later capture clock that the budget gives for grade 7 cannot share the
   data pins' I/O cells with the write data on the sdram clock, and it is not built.
-* The link's word clocks out of context at grade 7, at the 114.3 MHz that gives them a third of
-  margin. The transmit word clock reaches 111.63 to 114.94 MHz and meets on one seed of four, and
-  the receive word clock reaches 101.16 to 112.31 MHz on seeds 1 to 4. Every other clock of both
-  units meets, and both stay above the 85.71 MHz they run at. At grade 8 every clock of the
-  transmitter meets on every seed, and the receive word clock on three seeds of four (111.07 MHz
-  on the fourth). The limits are the shifter of the transmitter's frame builder into the replay RAM's
-  write data and the build buffer, and the receiver's frame decision into the commit and rewind of
-  its three FIFOs.
+* The transmit word clock out of context at grade 7, at the 114.3 MHz that gives it a third of
+  margin. It reaches 106.84 to 115.63 MHz at 146a988 and meets on one seed of four, after three
+  changes to the frame builder. Every other clock of the link units meets on every seed at both
+  grades, the receive word clock included (117.08 to 123.23 MHz at grade 7), and the transmit word
+  clock stays above the 85.71 MHz it runs at. The limit is the key FIFO's bank select through the
+  frame builder's byte shifter into the replay RAM's write data, with about 7 ns of routing.
 * The stopped-clock relock of section "Relock", which rests on the rx PLL lock time of 15 ms, a
   recalled figure that has not been checked against the data sheet.
 * The IDDR71B simulation model takes Q0 as the earliest of the seven bits, and the receiver's lane
@@ -1568,10 +1566,10 @@ Open limits
   that keep this from happening.
 * T_out, the host's share of the credit loop and the host's reaction times are assumed figures,
   and ``LINK_RTT`` must be set from the host's measured T_out.
-* At the 70 MHz core clock of grade 7 ``full_rate`` keeps 16.78M rows/s with its worst row at
-  3.954 us, 46 ns inside the bound, and ``credits_rate`` 16.70M, 17.07M and 16.77M rows/s at 0.7,
-  0.95 and 1.2 us (tb/top with ``CORE_MHZ``, 427548a). The steady one-bank stream has 251 of 1,921
-  rows over 4 us at 70 MHz (a5e607a).
+* At the 70 MHz core clock of grade 7 ``full_rate`` keeps 16.56M rows/s with its worst row at
+  3.808 us, 192 ns inside the bound, and ``credits_rate`` 16.94M, 16.90M and 16.78M rows/s at 0.7,
+  0.95 and 1.2 us (tb/top with ``CORE_MHZ``, 146a988). The steady one-bank stream keeps every row
+  of 1,927 within 4 us there (worst 3.337 us).
 * The table of section "Lanes and arbiter" still holds estimated replay fractions, which await the
   counts of the full-length runs.
 * The shared return path replays far more than the full one (15,369 against 5,690 replays for
