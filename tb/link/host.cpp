@@ -67,6 +67,7 @@ struct Options {
   int core_stall = 0;
   int upload_stall = 0;
   int upload_gap = 40;
+  int request_gap = 20;
   unsigned credit_limit = 40;
   bool full_frames = false;
   unsigned seed = 1;
@@ -76,7 +77,43 @@ struct Options {
   std::string dump;
   std::string coverage;
   int plant = 0;
+  int credit_overrun = 0;
+  std::vector<std::pair<uint64_t, uint64_t>> row_holds, request_holds, upload_holds;
+  std::vector<uint64_t> sdram_resets_ps, core_resets_ps;
+  bool expect_rows_refused = false, expect_requests_refused = false, expect_uploads_refused = false;
+  bool expect_decision_refused = false;
 };
+
+// first time, length, and optionally spacing and count, for example 40:30 or 40:10:25:4
+static std::vector<std::pair<uint64_t, uint64_t>> parse_windows(const char* v) {
+  double first = 0, length = 0, spacing = 0;
+  int count = 1;
+  sscanf(v, "%lf:%lf:%lf:%d", &first, &length, &spacing, &count);
+  std::vector<std::pair<uint64_t, uint64_t>> windows;
+  for (int i = 0; i < count; i++) {
+    uint64_t start = uint64_t((first + i * spacing) * 1e6);
+    windows.push_back({start, start + uint64_t(length * 1e6)});
+  }
+  return windows;
+}
+
+static bool inside(const std::vector<std::pair<uint64_t, uint64_t>>& windows, uint64_t t) {
+  for (auto& w : windows)
+    if (t >= w.first && t < w.second)
+      return true;
+  return false;
+}
+
+// first time, spacing and count, for example 80:37:12
+static std::vector<uint64_t> parse_times(const char* v) {
+  double first = 0, spacing = 0;
+  int count = 0;
+  sscanf(v, "%lf:%lf:%d", &first, &spacing, &count);
+  std::vector<uint64_t> times;
+  for (int i = 0; i < count; i++)
+    times.push_back(uint64_t((first + i * spacing) * 1e6));
+  return times;
+}
 
 // row content, the same on every resend
 static Bytes row_record(uint32_t row) {
@@ -219,10 +256,25 @@ struct Host {
   uint16_t host_ack() const { return uint16_t(rx_expect - 1); }
   uint16_t credits() const { return uint16_t(credit_total - sent_rows); }
 
+  // rows the host will send, past its credits by the overrun
+  int spare_rows() const { return int(int16_t(credits())) + options.credit_overrun; }
+
+  // resends by frame type, and the resets placed in frames
+  uint64_t resent[4] = {0, 0, 0, 0};
+  std::map<uint16_t, int> replay_entries;
+  uint64_t upload_entries_acked = 0;
+  size_t sdram_resets_done = 0, core_resets_done = 0;
+  uint64_t placed_reset_word = 0, words_sent = 0;
+  int placed_reset_bit = 0;
+  int active_reset_bit = 0;
+  uint64_t active_reset_from = 0;
+  uint64_t placed_resets = 0;
+
   void drop_outgoing() {
     outgoing.clear();
     bytes_gone = bytes_queued;
     error_bytes.clear();
+    placed_reset_bit = 0;
   }
 
   void send_frame(const Bytes& frame) {
@@ -237,8 +289,50 @@ struct Host {
       if (bit >= 16)
         error_bytes.push_back(bytes_queued + bit / 8);
     }
+    place_reset(copy);
     outgoing.insert(outgoing.end(), copy.begin(), copy.end());
     bytes_queued += copy.size();
+  }
+
+  // A reset that is due starts a few words after the end of the next frame of its kind, one word
+  // later on each in turn, and stops the receiver's writes about 5 words after it starts, close to
+  // the frame's deciding cycle. A core reset starts 3 to 8 words after the end and meets that cycle
+  // at 6 or 7. A sdram reset starts 1 to 4 words after the end, because a read-side reset that
+  // reaches the fifo after the commit discards the frame's entries. For the same reason it waits
+  // for a new upload frame with every earlier one acknowledged and taken by the sdram side.
+  bool resets_pending() const {
+    return sdram_resets_done < options.sdram_resets_ps.size() || core_resets_done < options.core_resets_ps.size();
+  }
+
+  void place_reset(const Bytes& frame) {
+    if (placed_reset_bit || active_reset_bit)
+      return;
+    int type = frame[0] >> 4;
+    uint64_t now = context->time();
+    int bit = 0;
+    if (type == 3 && sdram_resets_done < options.sdram_resets_ps.size() &&
+        now >= options.sdram_resets_ps[sdram_resets_done] && tx_send == tx_next) {
+      bool alone = true;
+      for (uint16_t q = tx_base; q != uint16_t(tx_next - 1); q++)
+        alone &= replay_type[q] != 3;
+      if (alone && top->upload_words == upload_entries_acked) {
+        bit = 8;
+        sdram_resets_done++;
+      }
+    } else if (type == 1 && core_resets_done < options.core_resets_ps.size() &&
+               now >= options.core_resets_ps[core_resets_done]) {
+      bit = 4;
+      core_resets_done++;
+    }
+    if (!bit)
+      return;
+    int after = bit == 8 ? 1 + int(placed_resets % 4) : 3 + int(placed_resets % 6);
+    placed_reset_word = words_sent + (outgoing.size() + frame.size() + 13) / 14 + after;
+    placed_reset_bit = bit;
+    placed_resets++;
+    if (options.trace)
+      printf("%.3f us reset %d placed %lu words after the end of a frame of type %d\n", now / 1e6, bit,
+             (unsigned long)after, type);
   }
 
   Bytes with_ack(const Bytes& stored) {
@@ -256,6 +350,7 @@ struct Host {
 
   void next_frame() {
     if (tx_send != tx_next) {
+      resent[replay_type[tx_send]]++;
       send_frame(with_ack(replay[tx_send]));
       tx_send++;
       return;
@@ -283,8 +378,8 @@ struct Host {
         switch_sent = true;
         switch_keyed = key_row;
       }
-    } else if (window && next_row < options.rows && credits() > 0) {
-      count = int(std::min<uint32_t>({8u, credits(), uint32_t(options.rows - next_row)}));
+    } else if (window && next_row < options.rows && spare_rows() > 0) {
+      count = int(std::min<uint32_t>({8u, uint32_t(spare_rows()), uint32_t(options.rows - next_row)}));
       if (!options.full_frames)
         count = 1 + int(random() % count);
       type = 1;
@@ -313,7 +408,8 @@ struct Host {
           count++;
         }
       frames_since_request = 0;
-    } else if (window && frames_since_request > 20 && requests_open.size() < 16) {
+    } else if (window && frames_since_request > uint64_t(options.request_gap) && requests_open.size() < 16 &&
+               (key_row < options.rows || resets_pending())) {
       type = 2;
       count = 1 + int(random() % 8);
       for (int i = 0; i < count; i++) {
@@ -330,7 +426,7 @@ struct Host {
         requests_sent++;
       }
       frames_since_request = 0;
-    } else if (window && frames_since_upload > options.upload_gap) {
+    } else if (window && frames_since_upload > uint64_t(options.upload_gap) && (key_row < options.rows || resets_pending())) {
       type = 3;
       count = 1 + int(random() % 8);
       int image = int(random() % 256);
@@ -348,6 +444,7 @@ struct Host {
             payload.push_back(uint8_t(words[w] >> (8 * b)));
       }
       upload_entries += count * 4;
+      replay_entries[tx_next] = count * 4;
       if (options.trace)
         printf("upload frame seq %u image %02x offset %d count %d\n", tx_next, image, offset, count);
       frames_since_upload = 0;
@@ -390,6 +487,14 @@ struct Host {
     }
     if (outgoing.empty())
       next_frame();
+    words_sent++;
+    if (placed_reset_bit && words_sent >= placed_reset_word) {
+      active_reset_bit = placed_reset_bit;
+      active_reset_from = uint64_t(bit_time);
+      if (options.trace)
+        printf("%.3f us reset %d starts\n", bit_time / 1e6, active_reset_bit);
+      placed_reset_bit = 0;
+    }
     for (int k = 0; k < 14; k++) {
       if (outgoing.empty())
         word[k] = 0;
@@ -571,6 +676,9 @@ struct Host {
     uint16_t acked = uint16_t(ack - tx_base);
     if (acked < uint16_t(tx_next - tx_base)) {
       for (uint16_t s = tx_base; s != uint16_t(ack + 1); s++) {
+        if (replay_type[s] == 3)
+          upload_entries_acked += replay_entries[s];
+        replay_entries.erase(s);
         if (replay_type[s] == 1) {
           row_frames_accepted++;
           if (relocked_ps && !resumed_ps)
@@ -619,7 +727,7 @@ struct Host {
       if (uint16_t(seq - credit_total) > 0x8000)
         fail("credit total fell within an epoch", credit_total, seq);
       credit_total = seq;
-      if (credits() > options.credit_limit)
+      if (int(int16_t(credits())) > int(options.credit_limit))
         fail("host holds more credits than the card's limit", credits());
       bool locked = flags & 2;
       if (!locked && !training) {
@@ -710,6 +818,9 @@ struct Host {
     top->core_stall = uint8_t(options.core_stall);
     top->upload_stall = uint8_t(options.upload_stall);
     top->load_words = uint16_t(options.switches_ps.empty() ? 0 : options.load_words);
+    top->row_hold = 0;
+    top->request_hold = 0;
+    top->upload_hold = 0;
     choose_skews();
     double osc_next = 20000;
     double osc_half = 20000 * (1 + options.osc_ppm * 1e-6);
@@ -717,6 +828,10 @@ struct Host {
     uint64_t last_report = 0;
     int resets_done = 0;
     uint64_t finish_ps = 0;
+    uint64_t last_hold_end = 0;
+    for (auto* windows : {&options.row_holds, &options.request_holds, &options.upload_holds})
+      for (auto& w : *windows)
+        last_hold_end = std::max(last_hold_end, w.second);
 
     while (context->time() < options.limit_ps) {
       top->eval();
@@ -752,6 +867,10 @@ struct Host {
       if (top->link_tx_clk != tx_clock_last)
         on_tx_clock(next, top->link_tx_clk);
 
+      top->row_hold = inside(options.row_holds, next);
+      top->request_hold = inside(options.request_holds, next);
+      top->upload_hold = inside(options.upload_holds, next);
+
       // register writes at set times
       if (reset_writes_sent < options.reset_writes_ps.size() && next >= options.reset_writes_ps[reset_writes_sent]) {
         special_writes.push_back({0x0008, 2});
@@ -766,6 +885,12 @@ struct Host {
       uint64_t at[3] = {options.rx_reset_at_ps, options.core_reset_at_ps, options.tx_reset_at_ps};
       int bit[3] = {0, 2, 1};
       top->soft_reset_request = 0;
+      if (active_reset_bit && next >= active_reset_from) {
+        if (next < active_reset_from + 100000)
+          top->soft_reset_request |= uint8_t(active_reset_bit);
+        else
+          active_reset_bit = 0;
+      }
       for (int r = 0; r < 3; r++)
         if (at[r] && next >= at[r] && next < at[r] + 100000) {
           top->soft_reset_request |= uint8_t(1 << bit[r]);
@@ -783,6 +908,8 @@ struct Host {
       }
       if (key_row >= options.rows && requests_open.empty() && tx_base == tx_next && special_writes.empty() &&
           reset_writes_sent == options.reset_writes_ps.size() && switches_sent == options.switches_ps.size() &&
+          sdram_resets_done == options.sdram_resets_ps.size() && core_resets_done == options.core_resets_ps.size() &&
+          !active_reset_bit && !placed_reset_bit && next > last_hold_end &&
           (options.switches_ps.empty() || switch_credited) &&
           top->upload_words == upload_entries && !finish_ps)
         finish_ps = next + 20000000;
@@ -823,6 +950,26 @@ struct Host {
     printf("upload entries %lu card %u, sum %08x card %08x\n", (unsigned long)upload_entries, top->upload_words,
            upload_sum, top->upload_sum);
     printf("rows at the core %u, format errors %u\n", top->rows_seen, top->row_format_errors);
+    printf("frames refused in sequence: rows %u, requests %u, uploads %u, by a fifo reset in the deciding cycle %u\n",
+           top->rows_refused, top->requests_refused, top->uploads_refused, top->refused_at_decision);
+    printf("frames resent by the host: rows %lu, requests %lu, uploads %lu, resets placed in frames %lu\n",
+           (unsigned long)resent[1], (unsigned long)resent[2], (unsigned long)resent[3], (unsigned long)placed_resets);
+
+    // every row reaches the core exactly once unless a core reset discards the row fifo
+    bool core_reset = options.core_reset_at_ps || options.tx_reset_at_ps || !options.reset_writes_ps.empty() ||
+                      !options.switches_ps.empty() || !options.core_resets_ps.empty();
+    if (!core_reset && top->rows_seen != options.rows)
+      fail("rows at the core differ from the rows sent", top->rows_seen, options.rows);
+    if (options.expect_rows_refused && (!top->rows_refused || !resent[1]))
+      fail("no row frame was refused and resent", top->rows_refused, resent[1]);
+    if (options.expect_requests_refused && (!top->requests_refused || !resent[2]))
+      fail("no request frame was refused and resent", top->requests_refused, resent[2]);
+    if (options.expect_uploads_refused && (!top->uploads_refused || !resent[3]))
+      fail("no upload frame was refused and resent", top->uploads_refused, resent[3]);
+    if (options.expect_decision_refused && !top->refused_at_decision)
+      fail("no fifo reset met a deciding cycle");
+    if (sdram_resets_done < options.sdram_resets_ps.size() || core_resets_done < options.core_resets_ps.size())
+      fail("resets not placed in frames", sdram_resets_done + core_resets_done);
 
     if (key_row < options.rows)
       fail("not every row was keyed", key_row, options.rows);
@@ -907,13 +1054,19 @@ int main(int argc, char** argv) {
     else if (auto v = value("--tx-reset-us=")) options.tx_reset_at_ps = uint64_t(atof(v) * 1e6);
     else if (auto v = value("--core-reset-us=")) options.core_reset_at_ps = uint64_t(atof(v) * 1e6);
     else if (auto v = value("--limit-us=")) options.limit_ps = uint64_t(atof(v) * 1e6);
-    else if (auto v = value("--reset-writes-us=")) {
-      // first time, spacing and count, for example 80:37:12
-      double first = 0, spacing = 0;
-      int count = 0;
-      sscanf(v, "%lf:%lf:%d", &first, &spacing, &count);
-      for (int i = 0; i < count; i++)
-        options.reset_writes_ps.push_back(uint64_t((first + i * spacing) * 1e6));
+    else if (auto v = value("--reset-writes-us=")) options.reset_writes_ps = parse_times(v);
+    else if (auto v = value("--sdram-resets-us=")) options.sdram_resets_ps = parse_times(v);
+    else if (auto v = value("--core-resets-us=")) options.core_resets_ps = parse_times(v);
+    else if (auto v = value("--row-hold-us=")) options.row_holds = parse_windows(v);
+    else if (auto v = value("--request-hold-us=")) options.request_holds = parse_windows(v);
+    else if (auto v = value("--upload-hold-us=")) options.upload_holds = parse_windows(v);
+    else if (auto v = value("--credit-overrun=")) options.credit_overrun = atoi(v);
+    else if (auto v = value("--expect-refused=")) {
+      std::string kinds = v;
+      options.expect_rows_refused = kinds.find("rows") != std::string::npos;
+      options.expect_requests_refused = kinds.find("requests") != std::string::npos;
+      options.expect_uploads_refused = kinds.find("uploads") != std::string::npos;
+      options.expect_decision_refused = kinds.find("decision") != std::string::npos;
     }
     else if (auto v = value("--switch-us=")) {
       // one time or several, for example 150:420
@@ -929,6 +1082,7 @@ int main(int argc, char** argv) {
     else if (auto v = value("--core-stall=")) options.core_stall = atoi(v);
     else if (auto v = value("--upload-stall=")) options.upload_stall = atoi(v);
     else if (auto v = value("--upload-gap=")) options.upload_gap = atoi(v);
+    else if (auto v = value("--request-gap=")) options.request_gap = atoi(v);
     else if (auto v = value("--seed=")) options.seed = unsigned(atoi(v));
     else if (auto v = value("--skew-bits=")) options.max_skew_bits = atoi(v);
     else if (auto v = value("--dump=")) options.dump = v;

@@ -11,6 +11,9 @@ module tb_link #(
   input  logic [7:0]  core_stall,
   input  logic [7:0]  upload_stall,
   input  logic [15:0] load_words,
+  input  logic        row_hold,
+  input  logic        request_hold,
+  input  logic        upload_hold,
 
   output logic        rx_locked,
   output logic        tx_trained,
@@ -25,7 +28,11 @@ module tb_link #(
   output logic [31:0] requests_served,
   output logic        rst_rx_out,
   output logic        rst_tx_out,
-  output logic        rst_core_out
+  output logic        rst_core_out,
+  output logic [31:0] rows_refused,
+  output logic [31:0] requests_refused,
+  output logic [31:0] uploads_refused,
+  output logic [31:0] refused_at_decision
 );
 
   logic rx_eclk, rx_clk, tx_eclk, tx_clk, ctrl_clk, sdram_clk, sdram_clk_shifted, core_clk;
@@ -50,6 +57,43 @@ module tb_link #(
                $realtime, receiver.end_header.kind, receiver.end_header.seq, receiver.good_frame,
                receiver.accept_seq, receiver.end_refused, receiver.frame_lost, receiver.end_write,
                receiver.write_refused, receiver.upload_free);
+
+  logic stopped_seen = 1'b0;
+
+  always @(posedge rx_clk) begin
+    stopped_seen <= receiver.row_stopped || receiver.upload_stopped;
+    if ($test$plusargs("trace_frames") && (receiver.row_stopped || receiver.upload_stopped) && !stopped_seen)
+      $display("%t fifo stopped, row write %b upload write %b end_valid %b", $realtime, receiver.row_write,
+               receiver.upload_write, receiver.end_valid);
+  end
+
+  // frames refused by the receiver
+  // With no errors injected, a good frame that is next in sequence and still not taken was refused
+  // for fifo room or a fifo reset. A write refused in the deciding cycle itself is counted apart,
+  // because only the commit and the sequence number can still act on it.
+  logic [31:0] refused_count [3];
+  logic [31:0] decision_count = '0;
+
+  initial
+    for (int k = 0; k < 3; k++)
+      refused_count[k] = '0;
+
+  always_ff @(posedge rx_clk) begin
+    if (receiver.good_frame && receiver.end_in_sequence && !receiver.end_single && !receiver.accept_seq &&
+        receiver.end_header.kind inside {link_pkg::TYPE_ROWS, link_pkg::TYPE_REQUESTS, link_pkg::TYPE_UPLOAD})
+      refused_count[receiver.end_header.kind - 4'h1] <= refused_count[receiver.end_header.kind - 4'h1] + 1'b1;
+    if (receiver.accept_ready && receiver.crc_good &&
+        (receiver.row_refused || receiver.request_refused || receiver.upload_refused)) begin
+      decision_count <= decision_count + 1'b1;
+      if ($test$plusargs("trace_frames"))
+        $display("%t write refused in the deciding cycle", $realtime);
+    end
+  end
+
+  assign rows_refused = refused_count[0];
+  assign requests_refused = refused_count[1];
+  assign uploads_refused = refused_count[2];
+  assign refused_at_decision = decision_count;
 
   // soft reset requests become single ctrl cycles, and so do writes of SOFT_RESET
   logic [4:0] request_seen = '0;
@@ -184,7 +228,8 @@ module tb_link #(
 
       if (loading != 0 && !key_pending && !key_valid && row_word == 0)
         loading <= loading - 1'b1;
-      if (epoch_known && core_epoch == epoch_seen && loading == 0 && 16'(granted - released) < 16'(CREDIT_LIMIT)) begin
+      // signed, since a host that overruns its credits has more rows keyed than granted
+      if (epoch_known && core_epoch == epoch_seen && loading == 0 && $signed(16'(granted - released)) < 16'(CREDIT_LIMIT)) begin
         granted <= granted + 1'b1;
         credit_total <= credit_total + 1'b1;
       end
@@ -204,7 +249,7 @@ module tb_link #(
     end
   end
 
-  assign row_ready = !key_pending && stall == 0;
+  assign row_ready = !key_pending && stall == 0 && !row_hold;
   assign credit_total_gray = credit_total ^ (credit_total >> 1);
   assign credit_epoch = epoch_seen;
 
@@ -265,7 +310,7 @@ module tb_link #(
       if (response_valid) begin
         if (response_ready)
           response_valid <= 1'b0;
-      end else if (request_valid) begin
+      end else if (request_valid && !request_hold) begin
         response_valid <= 1'b1;
         response_data <= {8'h00, request_data[55:48], request_data[47:32], ~request_data[31:0]};
         served <= served + 1'b1;
@@ -278,13 +323,13 @@ module tb_link #(
           switch_start <= 1'b1;
       end
     end
-  assign request_ready = !response_valid;
+  assign request_ready = !response_valid && !request_hold;
   assign requests_served = served;
 
   // sdram stand-in sums what it is given
   logic [31:0] words = '0, sum = '0;
   logic [7:0]  upload_wait = '0;
-  assign upload_ready = upload_wait == 0;
+  assign upload_ready = upload_wait == 0 && !upload_hold;
   always_ff @(posedge sdram_clk) begin
     upload_wait <= upload_wait == 0 ? (upload_valid ? upload_stall : 8'd0) : upload_wait - 1'b1;
     if (upload_valid && upload_ready) begin
