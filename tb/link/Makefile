@@ -89,6 +89,22 @@ codec: $(BUILD)/Vtb_link
 	$(BUILD)/Vtb_link --rows=1000 --seed=4 --dump=$(BUILD)/frames.txt
 	PYTHONPATH=$(ROOT)/model python3 check_frames.py $(BUILD)/frames.txt
 
+# Frames that a crossing fifo refuses, with no injected errors so that every refusal is one of room
+# or of a reset. The row fifo fills under a host that sends 200 rows past its credits while the core
+# side stops reading, the request and upload fifos while the ctrl and sdram sides stop. A core or
+# sdram reset is then placed in each of 40 frames, some in their deciding cycle.
+refuse: $(BUILD)/Vtb_link
+	$(BUILD)/Vtb_link --rows=3000 --seed=21 --rx-errors=0 --tx-errors=0 --full-frames --credit-overrun=200 \
+	  --row-hold-us=30:20:40:3 --expect-refused=rows
+	$(BUILD)/Vtb_link --rows=1500 --seed=22 --rx-errors=0 --tx-errors=0 --core-stall=8 --request-gap=0 \
+	  --request-hold-us=20:30:50:3 --expect-refused=requests
+	$(BUILD)/Vtb_link --rows=1500 --seed=23 --rx-errors=0 --tx-errors=0 --core-stall=8 --upload-gap=0 \
+	  --upload-hold-us=20:15:40:3 --expect-refused=uploads
+	$(BUILD)/Vtb_link --rows=8000 --seed=25 --rx-errors=0 --tx-errors=0 --full-frames \
+	  --core-resets-us=30:8:40 --expect-refused=rows,decision
+	$(BUILD)/Vtb_link --rows=1500 --seed=26 --rx-errors=0 --tx-errors=0 --core-stall=8 --upload-gap=8 \
+	  --sdram-resets-us=20:4:40 --expect-refused=uploads,decision
+
 # each planted fault must make its check fail
 planted: $(BUILD)/Vtb_link
 	! $(BUILD)/Vtb_link --rows=300 --plant=1
@@ -143,6 +159,6 @@ $(PNR)/link.json: link_pnr_check.sv $(COMMON) $(ROOT)/rtl/link/link_rx_lane.sv $
 	  $(ROOT)/rtl/link/link_rx_lane.sv $(ROOT)/rtl/link/link_rx.sv $(ROOT)/rtl/link/link_tx.sv $(ROOT)/rtl/top/skn_clocks.sv \
 	  link_pnr_check.sv --top link_pnr_check; synth_ecp5 -top link_pnr_check -json $@; stat"
 
-all: fifo test drop resets switch stop codec planted
+all: fifo test drop resets switch stop codec refuse planted
 
-.PHONY: build coverage synth pnr fifo test drop resets switch stop codec planted all
+.PHONY: build coverage synth pnr fifo test drop resets switch stop codec refuse planted all
