@@ -103,10 +103,10 @@ Unit testbenches
        (``fifo``), traffic with drifting clocks, lane skew and CRC errors both ways (``test``), a
        link drop with the clock running (``drop``), rx, core and tx resets in mid-traffic
        (``resets``), a stopped forwarded clock (``stop``), every frame against the model's codec
-       (``codec``), switches with keys in flight and idle (``switch``) and planted faults
-       (``planted``). The clock lane is checked for pauses and every row FIFO word for its epoch,
-       and the FIFO testbench checks that the read side only ever sees a commit point, which a
-       commit pointer walking one step a cycle failed.
+       (``codec``), switches with keys in flight and idle (``switch``), frames refused by the
+       crossing FIFOs (``refuse``) and planted faults (``planted``). The clock lane is checked for
+       pauses and every row FIFO word for its epoch, and the FIFO testbench checks that the read
+       side only ever sees a commit point, which a commit pointer walking one step a cycle failed.
      - exists
    * - ``tb/ctrl`` (``make -C tb/ctrl run``)
      - Register file and reset values, status, the schema check against the model's cases, the
@@ -193,6 +193,60 @@ Unit testbenches
      - passes at grades 8 and 7 at 6722202 (55 output and 32 input
        registers), and fails with 32 problems when the capture flops are on the falling edge or
        not marked ``syn_useioff``
+
+Refused frames in the link receiver
+-----------------------------------
+
+The ``refuse`` runs of ``tb/link`` make the crossing FIFOs behind the link receiver refuse writes,
+for room and for a reset of their read side. Errors are not injected in these runs, so a good frame
+that is next in sequence and still not taken can only have been refused. The testbench counts such
+frames by kind, and separately the frames whose write was refused in the deciding cycle itself.
+Each run fails unless the refusals it is built for occurred, the host resent frames of that kind,
+and every row, request and upload entry arrived exactly once. Rows are checked in order by the key
+content against the row number, and by the count of rows read from the row FIFO, which must equal
+the rows sent in every run without a core reset. Requests are checked by tag and data, uploads by
+entry count and sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - Stimulus
+     - Must show
+   * - Row FIFO full
+     - Full row frames from a host that sends up to 200 rows past its credits, and three windows
+       of 20 us in which the core side reads no row. With credits respected the row FIFO cannot
+       fill, as the Sequencing section of the interface document states.
+     - row frames refused and resent, 3,000 rows at the core
+   * - Request FIFO full
+     - A request frame whenever the host has no row to send, and three windows of 30 us in which
+       the ctrl side takes no request. The windows stay under the host's 100 us request timeout.
+     - request frames refused and resent, every request answered once
+   * - Upload FIFO full
+     - An upload frame whenever the host has no row or request to send, and three windows of
+       15 us in which the sdram side takes no entry.
+     - upload frames refused and resent, entry count and sum equal
+   * - Row FIFO read reset
+     - 40 core resets, each starting 3 to 8 words after the end of a row frame, one word later on
+       each in turn.
+     - row frames refused and resent, a refusal in the deciding cycle
+   * - Upload FIFO read reset
+     - 40 sdram resets, each starting 1 to 4 words after the end of an upload frame, and only
+       when every earlier upload frame has been acknowledged and read by the sdram side.
+     - upload frames refused and resent, a refusal in the deciding cycle
+
+A reset reaches the receiver's write side about 5 words after it starts. The sdram reset is kept
+earlier than the core reset because a read-side reset that reaches the upload FIFO after the
+frame's commit discards the committed entries, which the link cannot recover. A core reset
+discards the row FIFO in any case, and the host resends from the resume row of the new epoch.
+
+A fault that drops the reset refusal from the row commit, and one that drops it from the upload
+commit, each stop a reset run at the receiver's assertion that the registered frame decision
+equals the decision formed from the end-of-frame state. A fault that relaxes the row room check in
+the write stage from two free words to one is not caught. The smallest row free count seen at a row
+write in the row FIFO run was 6, and no room refusal was predicted in any run, because the header
+check already asks for room for every word of the frame.
 
 Top-level scenarios
 -------------------
