@@ -243,7 +243,9 @@ discards the row FIFO in any case, and the host resends from the resume row of t
 
 A fault that drops the reset refusal from the row commit, and one that drops it from the upload
 commit, each stop a reset run at the receiver's assertion that the registered frame decision
-equals the decision formed from the end-of-frame state. A fault that relaxes the row room check in
+equals the decision formed from the end-of-frame state. The data checks alone do not catch them,
+because the partial commit lands while the read side is still in reset and is discarded with it.
+A fault that relaxes the row room check in
 the write stage from two free words to one is not caught. The smallest row free count seen at a row
 write in the row FIFO run was 6, and no room refusal was predicted in any run, because the header
 check already asks for room for every word of the frame.

@@ -37,7 +37,9 @@ Three faults were planted in copies of the tree, not committed, and `refuse` was
 
 Both commit faults end the run at the receiver's own check that the registered decision equals
 the one formed from the end-of-frame state (`frame decision flops disagree with the end-of-frame
-state`). The host's data checks were not reached, so it is not shown that they alone would fail.
+state`). With that `$error` also removed from the copies, both runs pass. The partial commit that
+either fault makes lands while the read side is still in reset, and the flush discards it, so the
+data the host checks are unchanged and only the assertion sees the fault.
 
 The relaxed row room check survives. In the row FIFO run the smallest `row_free` seen at a row
 write was 6, and `room_refused_next` was never asserted in any of the three fill runs, because the
