@@ -222,8 +222,10 @@ module link_tx #(
     else
       held_read_next = held_read;
 
+  wire [63:0] response_next = response_held[held_read_next[3:0]];
+
   always_ff @(posedge tx_clk) begin
-    response_head <= response_held[held_read_next[3:0]];
+    response_head <= response_next;
     held_read_plus <= held_read_next + 1'b1;
   end
 
@@ -308,18 +310,20 @@ module link_tx #(
 
   assign response_pop = build_append && build_state == BUILD_RESPONSES;
 
-  // The offset, the record half and the piece source each reach 72 bits or more, so each has a
-  // copy for every quarter of the shifter, placed by hand because synthesis merges flops that share
-  // their input. The source copy follows last_was_keys, which equals the builder state in a frame.
-  wire [8:0] select_next = {build_state != BUILD_IDLE && append_next ? fill_next[6:0] : 7'b0,
+  // The offset, the record half, the piece source and the append each reach 72 bits or more, so
+  // each has a copy for every quarter of the shifter, placed by hand because synthesis merges flops
+  // that share their input. The source copy follows last_was_keys, which equals the builder state
+  // in a frame, and the append copy follows build_append.
+  wire [9:0] select_next = {build_state != BUILD_IDLE && append_next,
+                            build_state != BUILD_IDLE && append_next ? fill_next[6:0] : 7'b0,
                             build_state == BUILD_IDLE ? !(start_keys || start_responses) && build_half
                                                       : build_half ^ (build_append && build_state == BUILD_KEYS),
                             build_state == BUILD_IDLE && (start_keys || start_responses) ? start_keys : last_was_keys};
-  logic [8:0] select_copy [4];
+  logic [9:0] select_copy [4];
 
 `ifdef SYNTHESIS
   for (genvar q = 0; q < 4; q++) begin : select_quarter
-    for (genvar i = 0; i < 9; i++) begin : bit_copy
+    for (genvar i = 0; i < 10; i++) begin : bit_copy
       TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("ASYNC"),
                    .REGSET("RESET")) flop (
         .CLK(tx_clk), .LSR(rst_tx), .CE(1'b1), .DI(select_next[i]), .Q(select_copy[q][i])
@@ -335,16 +339,22 @@ module link_tx #(
   // One shifter serves a key record in two halves of 9 bytes and a response whole, and only while
   // fewer than seven bytes wait. Nine bytes a cycle stay ahead of the seven that leave, and the
   // shifter is half as wide as for a whole record.
+  // The piece to append is loaded into build_piece a cycle ahead, so that the key fifo's bank
+  // select and the piece multiplexer stay out of the shifter. A key is popped when its first half
+  // is appended, so the head already holds the next key when the second half is, and the piece
+  // holds while a second half waits.
   logic [71:0]  build_piece;
   logic [119:0] piece_at [7];
   logic [6:0]   piece_bits [120];
 
-  always_comb begin
+  always_ff @(posedge tx_clk)
     for (int b = 0; b < 72; b++)
-      if (select_copy[b / 18][0])
-        build_piece[b] = select_copy[b / 18][1] ? key_head[16 + b] : key_head[88 + b];
-      else
-        build_piece[b] = b < 8 ? 1'b0 : response_head[b - 8];
+      if (!select_copy[b / 18][0])
+        build_piece[b] <= b < 8 ? 1'b0 : response_next[b - 8];
+      else if (select_copy[b / 18][9] || !select_copy[b / 18][1])
+        build_piece[b] <= select_copy[b / 18][9] ^ select_copy[b / 18][1] ? key_head[16 + b] : key_head[88 + b];
+
+  always_comb begin
     for (int k = 0; k < 7; k++)
       piece_at[k] = {build_piece, 48'b0} >> (8 * k);
     for (int b = 0; b < 120; b++) begin
@@ -355,12 +365,10 @@ module link_tx #(
   end
 
   // The key pop is decided a cycle ahead from the builder's next state, so that the key fifo's
-  // read address, which fans out to the LUT RAMs of both banks, starts from a flop. A key is popped
-  // in the cycle after its first half is appended with fewer than 5 bytes waiting, or after a cycle
-  // without an append. A frame's start never pops, since it leaves 8 bytes waiting, and a tx reset
-  // holds the fifo's read side anyway.
-  wire  key_pop_next = build_state == BUILD_KEYS && !build_done &&
-                       (build_append ? !build_half && fill_at[8:5] == 0 : build_half && build_left != 0);
+  // read address, which fans out to the LUT RAMs of both banks, starts from a flop. The pop is the
+  // append of a first half, which never comes in a frame's first cycle, and a tx reset holds the
+  // fifo's read side anyway.
+  wire  key_pop_next = build_state == BUILD_KEYS && append_next && build_half == build_append;
 
 `ifdef SYNTHESIS
   // one flop for each part, placed by hand because synthesis merges flops that share their input
@@ -444,16 +452,33 @@ module link_tx #(
 
   wire       reference_append = build_state != BUILD_IDLE && reference_fill < 5'd7 && build_left != 0;
   wire [6:0] reference_shift = reference_append ? 7'(1 << reference_fill) : '0;
-  wire       reference_pop = build_state == BUILD_KEYS && !build_done &&
-                             (reference_append ? !build_half && reference_fill < 5'd5
-                                               : build_half && build_left != 0 && reference_fill < 5'd14);
+  wire       reference_pop = build_state == BUILD_KEYS && reference_append && !build_half;
 
   always_ff @(posedge tx_clk)
     if (!rst_tx && (fill_at != 9'(1 << reference_fill) || build_append != reference_append ||
-                    select_copy[0][8:2] != reference_shift || select_copy[3][1] != build_half ||
+                    select_copy[0][8:2] != reference_shift || select_copy[3][1] != build_half || select_copy[1][9] != build_append ||
                     build_state != BUILD_IDLE && !select_copy[2][0] != (build_state == BUILD_RESPONSES) ||
-                    key_pop_next != reference_pop || build_done != (build_state != BUILD_IDLE && build_index == build_words - 1'b1)))
+                    key_pop[0] != reference_pop || build_done != (build_state != BUILD_IDLE && build_index == build_words - 1'b1)))
       $error("builder flags disagree with a fill of %0d", reference_fill);
+
+  // the piece against the head as it was when the key's first half was appended
+  logic [159:0] reference_key;
+  logic [71:0]  reference_piece;
+
+  always_comb
+    if (build_state == BUILD_RESPONSES)
+      reference_piece = {response_head, 8'b0};
+    else if (!build_half)
+      reference_piece = key_head[159:88];
+    else
+      reference_piece = reference_key[87:16];
+
+  always_ff @(posedge tx_clk) begin
+    if (build_state == BUILD_KEYS && build_append && !build_half)
+      reference_key <= key_head;
+    if (!rst_tx && build_state != BUILD_IDLE && build_append && build_piece != reference_piece)
+      $error("piece differs from the %s at word %0d", build_state == BUILD_KEYS ? "key" : "response", build_index);
+  end
 
   logic [4:0]  reference_words;
   logic [15:0] reference_row;
