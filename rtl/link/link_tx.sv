@@ -371,16 +371,17 @@ module link_tx #(
   wire  key_pop_next = build_state == BUILD_KEYS && append_next && build_half == build_append;
 
 `ifdef SYNTHESIS
-  // one flop for each part, placed by hand because synthesis merges flops that share their input
+  // One flop for each part, placed by hand because synthesis merges flops that share their input.
+  // A tx reset clears them at once, so that no pop is offered to a fifo in reset.
   for (genvar h = 0; h < 4; h++) begin : pop_copy
-    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"),
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("ASYNC"),
                  .REGSET("RESET")) flop (
-      .CLK(tx_clk), .LSR(1'b0), .CE(1'b1), .DI(key_pop_next), .Q(key_pop[h])
+      .CLK(tx_clk), .LSR(rst_tx), .CE(1'b1), .DI(key_pop_next), .Q(key_pop[h])
     );
   end
 `else
-  always_ff @(posedge tx_clk)
-    key_pop <= {4{key_pop_next}};
+  always_ff @(posedge tx_clk or posedge rst_tx)
+    key_pop <= rst_tx ? '0 : {4{key_pop_next}};
 `endif
 
   always_ff @(posedge tx_clk or posedge rst_tx) begin
