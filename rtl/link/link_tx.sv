@@ -214,12 +214,11 @@ module link_tx #(
   logic [4:0] held_read_next;
   logic [4:0] held_read_plus = 5'd1;
 
-  // the pop, a flop cleared by a tx reset, drives only the last multiplexer in front of the address
   always_comb
-    if (response_pop)
-      held_read_next = held_read_plus;
-    else if (rst_tx)
+    if (rst_tx)
       held_read_next = held_framed;
+    else if (response_pop)
+      held_read_next = held_read_plus;
     else
       held_read_next = held_read;
 
@@ -309,6 +308,7 @@ module link_tx #(
       append_next = !build_done && build_left != 0;
   end
 
+  assign response_pop = build_append && build_state == BUILD_RESPONSES;
 
   // The offset, the record half, the piece source and the append each reach 72 bits or more, so
   // each has a copy for every quarter of the shifter, placed by hand because synthesis merges flops
@@ -390,7 +390,6 @@ module link_tx #(
       build_buffer <= '0;
       fill_at <= 9'd1;
       build_append <= 1'b0;
-      response_pop <= 1'b0;
       build_left <= '0;
       build_half <= 1'b0;
       build_index <= '0;
@@ -401,7 +400,6 @@ module link_tx #(
     end else begin
       // the last word of a frame is known a cycle ahead, and a frame has at least 3 words
       build_done <= build_state != BUILD_IDLE && build_index != 0 && !build_done && 5'(build_index + 2'd2) == build_words;
-      response_pop <= build_state == BUILD_RESPONSES && append_next;
       case (build_state)
         BUILD_IDLE: begin
           built <= '0;
@@ -496,10 +494,6 @@ module link_tx #(
     if (!rst_tx && build_state != BUILD_IDLE && build_index != 0 &&
         (build_words != reference_words || build_state == BUILD_KEYS && build_row != reference_row))
       $error("frame words or row differ from the count taken at the start");
-
-  always_ff @(posedge tx_clk)
-    if (!rst_tx && response_pop != (build_append && build_state == BUILD_RESPONSES))
-      $error("response pop differs from the append of a response");
 
   always_ff @(posedge tx_clk)
     if (!rst_tx && response_pop && (response_head != response_held[held_read[3:0]] || held_read_plus != held_read + 1'b1))
