@@ -208,9 +208,9 @@ module link_tx #(
       held_write <= held_write + 1'b1;
     end
 
-  // The head is read into a flop at the next read position, so that the shifter starts from flops.
-  // A frame takes only responses held when it starts, written at least two cycles before their
-  // read, so the flop never misses a write.
+  // The store is read at the next read position into the builder's piece, so that the shifter
+  // starts from flops. A frame takes only responses held when it starts, written at least two
+  // cycles before their read, so the piece never misses a write.
   logic [4:0] held_read_next;
   logic [4:0] held_read_plus = 5'd1;
 
