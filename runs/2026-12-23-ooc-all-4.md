@@ -64,3 +64,20 @@ from those of d8ee996 (114.94, 111.63, 113.91 and 111.96 MHz) only by the receiv
 shared FIFO, whose new port changes the netlist, so the same limit shows: the key FIFO's bank
 select through the frame builder's byte shifter into the replay RAM's write data, 1.70 ns of logic
 and 6.95 ns of routing on seed 1. The sdram unit's margin is 1.5% to 5.8%.
+
+## The transmitter at e868d8b
+
+e868d8b adds to 146a988 the transmitter's piece flop (runs/2026-12-23-ooc-linktx-4.md) and changes
+no other unit's RTL, so every other row above holds for it. Both grades were timed again on a clean
+clone of e868d8b with `flow/ooc/link_unit.sh`, seeds 1 to 4 side by side:
+
+| Grade | Clock | 146a988 | e868d8b | Met on |
+|---|---|---|---|---|
+| 7 | tx word | 115.63, 106.84, 112.84, 112.50 | 109.13, 120.93, 116.13, 115.45 | 1 of 4, then 3 of 4 |
+| 8 | tx word | 119.19, 132.75, 123.62, 127.18 | 132.61, 123.14, 133.80, 128.97 | 4 of 4 |
+
+The core, ctrl and rx clocks of the unit meet on every seed at both grades. Seed 1 at grade 7 is
+limited by the frame start decision into the enable of the frame start loads
+(`transmitter.slot_words.0.0_DO_3` to `transmitter.build_appended` CE, 1.29 ns of logic and 7.87 ns
+of routing). This is the fourth change to the frame builder for this clock, and the target stays
+missed on one seed.
