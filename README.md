@@ -156,20 +156,16 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
    to 10.8 ns), the busiest-bank count (10.4 to 11.0 ns) and the parser (10.72 ns on seed 1 of
    d6ee027). The probe-loop pointer and the load hold families that failed 4f17687 are gone since
    116442a (runs/2026-12-23-full-pnr-12.md).
-2. Out of context at f66b5c9 (runs/2026-12-23-ooc-all-3.md) the store with its EBRs bound, the
-   parser, top table, reorder buffer, control and the grade-8 transmitter meet on every seed, but:
-   the sdram unit meets on 2 of 4 seeds (152.28 and 166.09 MHz against 166.7 on the others; eight
-   attempts gave no consistent gain, and the controller's burst and activate decision needs a
-   cycle of pipelining); the receiver's word clock meets on 3 of 4 at grade 8 (111.07 MHz) and on
-   none at grade 7 (101.16 to 112.31 MHz against 114.3); the transmitter's word clock at grade 7
-   reaches 109.51 to 114.29 MHz on no seed, above the link's own 85.71 (runs/2026-12-23-ooc-linkg7.md),
-   and at d8ee996 111.63 to 114.94 MHz, meeting on seed 1 only, limited by the frame builder's
-   shifter (runs/2026-12-23-ooc-linktx-3.md);
-   the store with its EBRs placed freely meets on none (its EBR output has no output register,
-   since one would add a cycle to every probe). The lane meets on 4 of 4 at f66b5c9, on 3 of 4
-   at d6ee027 (119.89 MHz on seed 3, from the decision into the context table) and on 4 of 4 at
-   8547f48 (120.39, 125.87, 127.98 and 124.08 MHz, runs/2026-12-23-ooc-lane-4.md), where the
-   issue stage limits every seed.
+2. Out of context at 146a988 and e868d8b (runs/2026-12-23-ooc-all-4.md) every unit meets a third
+   above its clock on all four seeds except the transmitter's word clock at grade 7: 109.13,
+   120.93, 116.13 and 115.45 MHz against 114.3 at e868d8b, so seed 1 misses, on the frame start
+   decision into the enable of the frame start loads (7.87 ns of routing). Four changes to the
+   frame builder (runs/2026-12-23-ooc-linkooc.md, -linkg7.md, -linktx-3.md and -linktx-4.md) took
+   it from 0 to 3 of 4 seeds. The clock runs at 85.71 MHz in the design, above which every seed
+   stays. The sdram unit meets with 1.5 to 5.8% to spare on seeds 1 to 4, and seed 6 of the same
+   netlist misses at 153.02 MHz (runs/2026-12-23-ooc-sdram-pipeline.md). The store with its EBRs
+   placed freely meets on no seed, because its EBR output has no output register, since one would
+   add a cycle to every probe. With the EBRs bound as in the whole design it meets on all four.
 3. The crossing check cannot show bound M of a FIFO whose write clock misses, so it fails on the
    seeds that miss a clock (seed 3 of 116442a, seed 2 of f66b5c9).
 4. The four-state run failed at the release commit (see the status table); fixed in d4b3cd9.
@@ -259,6 +255,17 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
     figures in the specification are those of the older core.
 30. The four-state testbench still named a core port that 7f166b3 removed and did not build from
     then until d6ee027; no four-state run covers the commits between.
-31. Grade-8 place and route takes 4,920 to 7,752 s of routing a seed on a loaded machine (f66b5c9
-    and d6ee027), and seed 4 of f66b5c9 and of d6ee027 had not finished after 7,300 to 11,000 s when
-    the session ended its runs.
+31. Grade-8 place and route takes 4,455 to 8,388 s of routing a seed on a loaded machine
+    (d6ee027 and 146a988). Seed 4 of f66b5c9 was stopped unfinished after 11,000 s with about
+    15,600 wires still overused; seed 4 of d6ee027 routed in 8,388 s when run again.
+32. The receiver's room refusal is not reached by any run. The `refuse` runs of `tb/link` make
+    every crossing FIFO refuse frames, for room and for a reset of its read side, and catch a
+    commit that ignores a refusal, but only through the receiver's own assertion, because the read
+    side's flush discards the partial commit. A row room check relaxed from 2 free words to 1
+    passes every run: the header check already asks for four words a row plus three, so the
+    predicted room refusal was never asserted (runs/2026-12-23-link-refuse.md). The request FIFO's
+    read side is never reset in a run, since a ctrl reset also resets the testbench's request
+    stand-in.
+33. The gray-code conversion functions are repeated in `skn_async_fifo`, `sdram_entry_fifo` and
+    `link_tx`. Sharing them through the shared package needs that package in several testbench
+    and flow source lists, and was not done.
