@@ -333,8 +333,8 @@ module admission
   // which comes from flops in the core. The release and the synchronized holds only pick the
   // flop in the grant's own cycle. The core's own holds are known a cycle ahead.
   logic [7:0] outstanding_less, outstanding_less2, outstanding_more;
-  logic       ready_plain, ready_released, ready_counted, open_next;
-  logic [1:0] plain_next, released_next, counted_next;
+  logic       ready_plain, ready_released, ready_counted, epoch_open_next;
+  logic [1:0] plain_open_next, released_open_next, counted_open_next;
   logic [7:0] count_next [2], count_less_next [2];
   logic       pace_next [2];
   logic       hot_less2, hot_less, hot_same, hot_more;
@@ -368,18 +368,31 @@ module admission
       hot_less_next   = '{hot_less, hot_same};
     end
     pace_next = '{key_released ? pace_plus : pace_base, pace_granted};
-    open_next = (epoch_live || epoch_change) && !epoch_change_next && !hold_next;
+    epoch_open_next = (epoch_live || epoch_change) && !epoch_change_next;
 
     for (int g = 0; g < 2; g++) begin
-      plain_next[g]    = open_next && below_limit(count_next[g], window_base_next) && hot_next[g]
-                         && (pace_next[g] || count_next[g] < 8'(CREDIT_FLOOR));
-      released_next[g] = open_next && below_limit(count_next[g], window_plus_next) && hot_next[g]
-                         && (pace_next[g] || count_next[g] < 8'(CREDIT_FLOOR));
-      counted_next[g]  = open_next && below_limit(count_less_next[g], window_plus_next)
-                         && hot_less_next[g]
-                         && (pace_next[g] || count_less_next[g] < 8'(CREDIT_FLOOR));
+      plain_open_next[g]    = epoch_open_next && below_limit(count_next[g], window_base_next)
+                              && hot_next[g] && (pace_next[g] || count_next[g] < 8'(CREDIT_FLOOR));
+      released_open_next[g] = epoch_open_next && below_limit(count_next[g], window_plus_next)
+                              && hot_next[g] && (pace_next[g] || count_next[g] < 8'(CREDIT_FLOOR));
+      counted_open_next[g]  = epoch_open_next && below_limit(count_less_next[g], window_plus_next)
+                              && hot_less_next[g]
+                              && (pace_next[g] || count_less_next[g] < 8'(CREDIT_FLOOR));
     end
   end
+
+  // The core's hold comes last, each decision kept apart from it, because the load hold arrives
+  // from the sdram unit's output stage across the die and must meet one LUT before the flop.
+  (* keep *)
+  logic plain_open;
+  (* keep *)
+  logic released_open;
+  (* keep *)
+  logic counted_open;
+
+  assign plain_open    = plain_open_next[grant];
+  assign released_open = released_open_next[grant];
+  assign counted_open  = counted_open_next[grant];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -387,9 +400,9 @@ module admission
       ready_released <= 1'b0;
       ready_counted  <= 1'b0;
     end else begin
-      ready_plain    <= plain_next[grant];
-      ready_released <= released_next[grant];
-      ready_counted  <= counted_next[grant];
+      ready_plain    <= plain_open && !hold_next;
+      ready_released <= released_open && !hold_next;
+      ready_counted  <= counted_open && !hold_next;
     end
 
   // the counters choose between values worked out in advance, so that no adder follows the grant
