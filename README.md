@@ -93,22 +93,22 @@ is not closed.
 | Bit-exact model and its tests | met | 341 passed, with the admission model's three expected failures marked (release run, 96489f6) |
 | Protocol models | run, outside CI | `make model`: the eight link and pipeline runs pass and the twelve planted variants fail as expected (release run, 96489f6; `doc/protocol_models.rst`). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`, release run) |
-| Continuous integration | passes | `.ci/run` on a clean clone of 8f956f0 with an empty environment: 2,034 s, while eight place and route runs loaded the machine (1,013 s unloaded at a1d770c); later commits change documents and run records only |
-| Top-level testbench | every scenario passes | `make tb-top-all`: 25 of 25 at f66b5c9 and at d6ee027, with the same rates and latencies; at the 70 MHz core the eight scenarios run there, `dropped_count` among them, pass at f66b5c9 |
-| 16M rows/s with uniform keys, 90 MHz core | met in simulation | at f66b5c9: `full_rate` 17.07M rows/s over 35,959 rows, worst row 2.906 us; `credits_rate` 17.15M, 17.20M and 17.15M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.715 us (release: 17.08M, worst 2.776 us) |
-| 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | at f66b5c9 (`CORE_MHZ=70`): `full_rate` 16.56M rows/s, worst row 3.808 us; `credits_rate` 16.94M, 16.90M and 16.78M rows/s (release: 16.84M; 17.13M, 17.07M and 16.77M) |
-| 4 us bound | met in simulation for uniform keys and the steady one-bank stream; the transient after a fall in service exceeds it | at f66b5c9 `one_bank_change`: 0 of 1,917 steady one-bank rows over 4 us, worst 2.588 us; 0 of 1,927 at 70 MHz, worst 3.337 us. The busiest-bank gate costs skewed streams rate: `single_bank` 3.60M rows/s (4.53M before the gate) |
-| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy, `LOAD_CYCLES` 67,162 (`switch`, f66b5c9) |
-| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, f66b5c9) |
+| Continuous integration | passes | `.ci/run` on a clean clone of 48bdfff with an empty environment: 1,652 s, while about ten place and route runs loaded the machine (1,013 s unloaded at a1d770c); later commits change documents and run records only |
+| Top-level testbench | every scenario passes | `make tb-top-all`: 25 of 25 at 146a988, e868d8b and 48bdfff, with the same rates and latencies as at d6ee027; at the 70 MHz core the eight scenarios run there, `dropped_count` among them, pass at 146a988, e868d8b and 48bdfff |
+| 16M rows/s with uniform keys, 90 MHz core | met in simulation | at 48bdfff: `full_rate` 17.07M rows/s over 35,959 rows, worst row 2.906 us; `credits_rate` 17.15M, 17.20M and 17.15M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.715 us (release: 17.08M, worst 2.776 us) |
+| 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | at 48bdfff (`CORE_MHZ=70`): `full_rate` 16.56M rows/s, worst row 3.808 us; `credits_rate` 16.94M, 16.90M and 16.78M rows/s (release: 16.84M; 17.13M, 17.07M and 16.77M) |
+| 4 us bound | met in simulation for uniform keys and the steady one-bank stream; the transient after a fall in service exceeds it | at 48bdfff `one_bank_change`: 0 of 1,917 steady one-bank rows over 4 us, worst 2.588 us; 0 of 1,927 at 70 MHz, worst 3.337 us. The busiest-bank gate costs skewed streams rate: `single_bank` 3.60M rows/s (4.53M before the gate) |
+| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy, `LOAD_CYCLES` 67,162 (`switch`, 48bdfff) |
+| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, 48bdfff) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
 | Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
 | Timing of the whole design, grade 8 | met on the committed seed and seeds 2 and 3 at d6ee027, the RTL of the last commit; seed 4 not routed there | `make pnr` on a clean clone of d6ee027: core 93.31, 97.56 and 91.44 MHz on seeds 1 to 3, every clock met (runs/2026-12-23-full-pnr-14.md). At f66b5c9: core 90.13, 89.46 and 94.67 MHz on seeds 1 to 3, every other clock met, seed 4 not routed (runs/2026-12-23-full-pnr-13.md). At 116442a: 97.35, 94.89, 87.56 and 97.72 MHz (runs/2026-12-23-full-pnr-12.md). Release: core 89.88 MHz on seed 1 |
 | Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of 116442a, f66b5c9 and d6ee027 (`flow/hold_check.py`; item 13 of the known issues) |
 | Clock crossings in the routed design | passes where every clock meets | passes on seeds 1, 2 and 3 of d6ee027, seeds 1 and 3 of f66b5c9 and seeds 1, 2 and 4 of 116442a; elsewhere only bound M of a FIFO whose write clock misses is not shown (`doc/clocks.rst`) |
-| Units at a third above their clocks, out of context | met on every seed by the lane, store (EBRs bound), top table, parser, reorder buffer and packers, control and the transmitter at grade 8; missed on some or all seeds by the sdram unit and the link word clocks | `make ooc-all` at f66b5c9 (runs/2026-12-23-ooc-all-3.md): sdram unit 2 of 4 seeds, receiver word clock 3 of 4 at grade 8 and 0 of 4 at grade 7, transmitter word clock 0 of 4 at grade 7 (109.51 to 114.29 MHz against 114.3, above the link's 85.71), 1 of 4 at d8ee996 (111.63 to 114.94 MHz, runs/2026-12-23-ooc-linktx-3.md); the lane 3 of 4 at d6ee027 and 4 of 4 at 8547f48 (runs/2026-12-23-ooc-lane-4.md) |
-| 90% line coverage | met from `smoke` | 95.9% of 2,049 RTL lines from `smoke` alone at f66b5c9 (release: 95.5% of 1,820) |
+| Units at a third above their clocks, out of context | met on every seed by every unit except the transmitter's word clock at grade 7, which meets on 3 of 4 | `make ooc-all` at 146a988 and the transmitter again at e868d8b, whose RTL the later commits keep for every unit timed alone (runs/2026-12-23-ooc-all-4.md): transmitter word clock at grade 7 109.13, 120.93, 116.13 and 115.45 MHz against 114.3, above the link's 85.71 (known issue 2) |
+| 90% line coverage | met from `smoke` | 95.9% of 2,125 RTL lines from `smoke` alone at 48bdfff (release: 95.5% of 1,820) |
 | Netlist smoke runs | met | `smoke` on the synthesized netlist of d6ee027 (35.4 minutes and 4.2 GB to build) and on the routed netlist of seed 1 of d6ee027 (15.1 minutes and 6.0 GB to build) and of f66b5c9 |
-| Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce and d6ee027, its planted fault caught |
+| Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce, d6ee027, 146a988, e868d8b and 48bdfff, its planted fault caught |
 | Grade 7 release | not reached | one grade-7 place and route (seed 1, netlist of 8a9221f) missed four clocks (runs/2026-12-22-full-pnr-6.md); the simulations at the 70 MHz core pass (above) |
 
 ## Release 1.0
