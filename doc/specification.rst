@@ -1522,12 +1522,13 @@ requirements that the design as built misses.
 Open limits
 -----------
 
-* Grade 8 is met at d6ee027 on the committed seed and seeds 2 and 3 (core 93.31, 97.56 and
-  91.44 MHz, ``runs/2026-12-23-full-pnr-14.md``), and seed 4 was not routed to the end. The paths
-  nearest the period are the bank grant into a lane's context state, the busiest-bank count and,
-  on one seed of f66b5c9, ``LINK_RTT`` through the window length adder into the credit decision.
-  The window length has been a register since d371e67, whose whole design has not been routed.
-  The design routes only with router1, in 80 to 130 minutes a seed on a loaded machine.
+* Grade 8 in the whole design is met at 48bdfff on the committed seed and seed 3 (core 97.53 and
+  95.63 MHz, ``runs/2026-12-24-full-pnr-17.md``) and at d6ee027 on all four seeds. The paths
+  nearest the period are the probe loop between the store and the lanes, the parser and the
+  busiest-bank count. The load hold from the sdram unit's output stage missed on one seed of
+  146a988 and is taken into the credit decision in its last LUT since 48bdfff. The design routes
+  only with router1, in 65 to 140 minutes a seed on a loaded machine, and some seeds did not
+  finish routing in the time given to them.
 * The XOR one-bank stream in steady state at 70 MHz. With the busiest-bank gate
   ``one_bank_change`` keeps every steady row within 4 us at 90 and 70 MHz, but the model still
   leaves 9 of 38,569 rows over at 70 MHz with 12 reads a row and 0.7 us turnaround (worst
