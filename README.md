@@ -79,13 +79,11 @@ Figures below name the commit or run record they come from. The design is built,
 end at full size, placed and routed on the device with a bitstream, and release 1.0 was rebuilt by
 `make results` from a clean checkout at 96489f6 (section "Release 1.0"). Every top-level scenario
 passes, uniform traffic runs at 17M rows/s with every row within 2.9 us, and the steady one-bank
-stream keeps every row within 4 us. The RTL of the last commit is that of d6ee027. There the
-committed seed and seeds 2 and 3 meet every clock, hold and the crossing check in the whole design,
-with the core clock at 93.31, 97.56 and 91.44 MHz (runs/2026-12-23-full-pnr-14.md); seed 4 did not
-finish routing in the session. At f66b5c9, one change earlier, seeds 1 and 3 meet every clock and
-seed 2 reaches 89.46 MHz (runs/2026-12-23-full-pnr-13.md). The sdram unit and the link units'
-word clocks still miss a third above their clocks out of context on some or all seeds, so grade 8
-is not closed.
+stream keeps every row within 4 us. The RTL of the last commit is that of 48bdfff. There the
+committed seed 1 and seeds 3 and 4 meet every clock, hold and the crossing check in the whole
+design at grade 8 (runs/2026-12-24-full-pnr-17.md). Every unit timed alone meets a third above its
+clock on all four seeds except the transmitter's word clock at grade 7, which meets on three
+(known issue 2), so that target of grade 8 closure is still open.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -102,12 +100,12 @@ is not closed.
 | Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, 48bdfff) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
 | Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
-| Timing of the whole design, grade 8 | met on the committed seed and seeds 2 and 3 at d6ee027, the RTL of the last commit; seed 4 not routed there | `make pnr` on a clean clone of d6ee027: core 93.31, 97.56 and 91.44 MHz on seeds 1 to 3, every clock met (runs/2026-12-23-full-pnr-14.md). At f66b5c9: core 90.13, 89.46 and 94.67 MHz on seeds 1 to 3, every other clock met, seed 4 not routed (runs/2026-12-23-full-pnr-13.md). At 116442a: 97.35, 94.89, 87.56 and 97.72 MHz (runs/2026-12-23-full-pnr-12.md). Release: core 89.88 MHz on seed 1 |
-| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of 116442a, f66b5c9 and d6ee027 (`flow/hold_check.py`; item 13 of the known issues) |
-| Clock crossings in the routed design | passes where every clock meets | passes on seeds 1, 2 and 3 of d6ee027, seeds 1 and 3 of f66b5c9 and seeds 1, 2 and 4 of 116442a; elsewhere only bound M of a FIFO whose write clock misses is not shown (`doc/clocks.rst`) |
+| Timing of the whole design, grade 8 | met on the committed seed and at least one other at 48bdfff, the RTL of the last commit, and on all four seeds at d6ee027 | `make pnr` on a clean clone of 48bdfff: core 97.53, 95.63 and 98.97 MHz on seeds 1, 3 and 4, every clock met; seed 2 had about 27,000 wires still overused after 5,875 s of routing when the session ended its runs (runs/2026-12-24-full-pnr-17.md). At e868d8b: 98.66, 97.32 and 95.49 MHz on seeds 1, 2 and 4, every clock met, and seed 3 not finished (about 96,000 wires overused after 7,668 s) (runs/2026-12-24-full-pnr-16.md). At 146a988: 88.08, 93.96, 92.28 and 92.03 MHz, seed 1 on the load hold (runs/2026-12-24-full-pnr-15.md). At d6ee027: 93.31, 97.56, 91.44 and 96.39 MHz, every clock met on all four (runs/2026-12-23-full-pnr-14.md). Release: core 89.88 MHz on seed 1 |
+| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of d6ee027, 146a988, e868d8b and 48bdfff (`flow/hold_check.py`; item 13 of the known issues) |
+| Clock crossings in the routed design | passes where every clock meets | passes with 82 crossings on every routed seed of 48bdfff, e868d8b and d6ee027 and on seeds 2 to 4 of 146a988; on seed 1 of 146a988 only bound M of the key FIFO, whose write clock misses, is not shown (`doc/clocks.rst`) |
 | Units at a third above their clocks, out of context | met on every seed by every unit except the transmitter's word clock at grade 7, which meets on 3 of 4 | `make ooc-all` at 146a988 and the transmitter again at e868d8b, whose RTL the later commits keep for every unit timed alone (runs/2026-12-23-ooc-all-4.md): transmitter word clock at grade 7 109.13, 120.93, 116.13 and 115.45 MHz against 114.3, above the link's 85.71 (known issue 2) |
 | 90% line coverage | met from `smoke` | 95.9% of 2,125 RTL lines from `smoke` alone at 48bdfff (release: 95.5% of 1,820) |
-| Netlist smoke runs | met | `smoke` on the synthesized netlist of d6ee027 (35.4 minutes and 4.2 GB to build) and on the routed netlist of seed 1 of d6ee027 (15.1 minutes and 6.0 GB to build) and of f66b5c9 |
+| Netlist smoke runs | met | `smoke` on the synthesized netlists of 146a988, e868d8b and 48bdfff (about 4.2 GB to build each) and on the routed netlists of seed 1 of e868d8b (13.2 minutes and 6.1 GB to build) and of 48bdfff (14.3 minutes and 6.1 GB to build) |
 | Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce, d6ee027, 146a988, e868d8b and 48bdfff, its planted fault caught |
 | Grade 7 release | not reached | one grade-7 place and route (seed 1, netlist of 8a9221f) missed four clocks (runs/2026-12-22-full-pnr-6.md); the simulations at the 70 MHz core pass (above) |
 
@@ -144,18 +142,15 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 
 ## Known issues
 
-1. Grade 8 is not closed. At d6ee027, whose RTL the last commit carries, the committed seed 1 and
-   seeds 2 and 3 meet every clock, hold and the crossing check with the core at 93.31, 97.56 and
-   91.44 MHz (runs/2026-12-23-full-pnr-14.md), but seed 4 did not finish routing in the session,
-   and the out-of-context targets of item 2 are missed. At f66b5c9 seeds 1 and 3 meet and seed 2
-   reaches 89.46 MHz, on `LINK_RTT` through the window length adder into the credit decision
-   (11.18 ns); seed 4 did not finish routing (runs/2026-12-23-full-pnr-13.md). Since d371e67 the
-   window length is a register loaded with `LINK_RTT` at the configuration copy, and that
-   commit has not been routed. The paths
-   closest to the period on the routed seeds are the bank grant into a lane's context state (10.6
-   to 10.8 ns), the busiest-bank count (10.4 to 11.0 ns) and the parser (10.72 ns on seed 1 of
-   d6ee027). The probe-loop pointer and the load hold families that failed 4f17687 are gone since
-   116442a (runs/2026-12-23-full-pnr-12.md).
+1. Grade 8 is not closed, because of item 2. In the whole design at 48bdfff the committed seed and
+   seeds 3 and 4 meet every clock, hold and the crossing check, with the core at 97.53 MHz on seed 1
+   (runs/2026-12-24-full-pnr-17.md), and seed 2 had not finished routing (item 31). Every seed of
+   d6ee027 meets. Seed 1 of 146a988 missed
+   at 88.08 MHz on the load hold, whose flop sits beside the sdram unit's output stage, through
+   the credit decision (runs/2026-12-24-full-pnr-15.md). 48bdfff takes the hold into each decision
+   in its last LUT. The paths nearest the period on the routed seeds are the probe loop between
+   the store and the lanes (10.1 to 10.8 ns), the parser (10.1 to 10.8 ns) and the busiest-bank
+   count (10.5 to 10.6 ns).
 2. Out of context at 146a988 and e868d8b (runs/2026-12-23-ooc-all-4.md) every unit meets a third
    above its clock on all four seeds except the transmitter's word clock at grade 7: 109.13,
    120.93, 116.13 and 115.45 MHz against 114.3 at e868d8b, so seed 1 misses, on the frame start
