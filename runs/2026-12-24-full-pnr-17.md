@@ -30,4 +30,6 @@ seed 4: none
 
 The load hold family is not among the endpoints over 9.6 ns on seed 1. What is left nearest the
 period is the probe loop between the store and the lanes and the parser, as on the earlier
-commits.The placement of seed 1 is `runs/2026-12-24-full-pnr-17-placement.png`.
+commits.
+
+The placement of seed 1 is `runs/2026-12-24-full-pnr-17-placement.png`.
