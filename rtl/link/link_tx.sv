@@ -281,6 +281,13 @@ module link_tx #(
   wire [3:0]  key_take = key_count >= 6'd8 ? 4'd8 : 4'(key_count);
   wire [3:0]  response_take = response_count >= 5'd8 ? 4'd8 : 4'(response_count);
 
+  // The header and the count taken are loaded in every idle cycle, for the frame type that a start
+  // would pick, so that the start decision reaches only the few flops that hold between frames.
+  wire        keys_picked = key_waiting && (!responses_waiting || !last_was_keys);
+  wire [3:0]  take_picked = keys_picked ? key_take : response_take;
+  wire [63:0] header_picked = {keys_picked ? TYPE_KEYS : TYPE_RESPONSES, take_picked, epoch, 4'b0, next, 16'h0000,
+                               keys_picked ? key_head[15:0] : 16'h0000};
+
   // The word count and the row after the frame are worked out in its first cycle from build_left,
   // which holds the count taken until the first append, so that the key count reaches only
   // build_left and the header at the start. The key head does not move before the second cycle.
@@ -310,20 +317,23 @@ module link_tx #(
 
   assign response_pop = build_append && build_state == BUILD_RESPONSES;
 
-  // The offset, the record half, the piece source and the append each reach 72 bits or more, so
-  // each has a copy for every quarter of the shifter, placed by hand because synthesis merges flops
-  // that share their input. The source copy follows last_was_keys, which equals the builder state
-  // in a frame, and the append copy follows build_append.
-  wire [9:0] select_next = {build_state != BUILD_IDLE && append_next,
+  // The offset, the record half, the piece source, the append and the busy flag each reach 64 bits
+  // or more, so each has a copy for every quarter of the shifter, placed by hand because synthesis
+  // merges flops that share their input. The source copy follows last_was_keys, which equals the
+  // builder state in a frame, the append copy follows build_append, and the busy copy is set while
+  // a frame is built.
+  wire [10:0] select_next = {build_state == BUILD_IDLE ? start_keys || start_responses
+                                                     : !(build_index != 0 && build_index == build_words - 1'b1),
+                            build_state != BUILD_IDLE && append_next,
                             build_state != BUILD_IDLE && append_next ? fill_next[6:0] : 7'b0,
                             build_state == BUILD_IDLE ? !(start_keys || start_responses) && build_half
                                                       : build_half ^ (build_append && build_state == BUILD_KEYS),
                             build_state == BUILD_IDLE && (start_keys || start_responses) ? start_keys : last_was_keys};
-  logic [9:0] select_copy [4];
+  logic [10:0] select_copy [4];
 
 `ifdef SYNTHESIS
   for (genvar q = 0; q < 4; q++) begin : select_quarter
-    for (genvar i = 0; i < 10; i++) begin : bit_copy
+    for (genvar i = 0; i < 11; i++) begin : bit_copy
       TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("ASYNC"),
                    .REGSET("RESET")) flop (
         .CLK(tx_clk), .LSR(rst_tx), .CE(1'b1), .DI(select_next[i]), .Q(select_copy[q][i])
@@ -384,10 +394,18 @@ module link_tx #(
     key_pop <= rst_tx ? '0 : {4{key_pop_next}};
 `endif
 
+  always_ff @(posedge tx_clk or posedge rst_tx)
+    if (rst_tx)
+      build_buffer <= '0;
+    else begin
+      build_buffer[55:0] <= '0;
+      for (int b = 56; b < 120; b++)
+        build_buffer[b] <= select_copy[b / 30][10] ? build_appended[b - 56] : header_picked[b - 56];
+    end
+
   always_ff @(posedge tx_clk or posedge rst_tx) begin
     if (rst_tx) begin
       build_state <= BUILD_IDLE;
-      build_buffer <= '0;
       fill_at <= 9'd1;
       build_append <= 1'b0;
       build_left <= '0;
@@ -405,18 +423,15 @@ module link_tx #(
           built <= '0;
           build_index <= '0;
           build_append <= 1'b0;
+          build_left <= take_picked;
           if (start_keys || start_responses) begin
             build_state <= start_keys ? BUILD_KEYS : BUILD_RESPONSES;
             last_was_keys <= start_keys;
-            build_left <= start_keys ? key_take : response_take;
-            build_buffer <= {start_keys ? TYPE_KEYS : TYPE_RESPONSES, start_keys ? key_take : response_take,
-                             epoch, 4'b0, next, 16'h0000, start_keys ? key_head[15:0] : 16'h0000, 56'b0};
             fill_at <= 9'h100;
             build_half <= 1'b0;
           end
         end
         default: begin
-          build_buffer <= build_appended << 56;
           fill_at <= fill_next;
           build_append <= append_next;
           if (build_append && (build_state == BUILD_RESPONSES || build_half))
@@ -483,17 +498,39 @@ module link_tx #(
 
   logic [4:0]  reference_words;
   logic [15:0] reference_row;
+  logic [3:0]  reference_take;
 
   always_ff @(posedge tx_clk)
     if (build_state == BUILD_IDLE && (start_keys || start_responses)) begin
       reference_words <= start_keys ? key_frame_words(key_take) : response_frame_words(response_take);
       reference_row <= key_head[15:0] + 16'(key_take);
+      reference_take <= start_keys ? key_take : response_take;
     end
 
   always_ff @(posedge tx_clk)
     if (!rst_tx && build_state != BUILD_IDLE && build_index != 0 &&
         (build_words != reference_words || build_state == BUILD_KEYS && build_row != reference_row))
       $error("frame words or row differ from the count taken at the start");
+
+  // the buffer as loaded only by a start, and the busy copies against the builder state
+  logic [119:0] reference_buffer;
+
+  always_ff @(posedge tx_clk or posedge rst_tx)
+    if (rst_tx)
+      reference_buffer <= '0;
+    else if (build_state == BUILD_IDLE) begin
+      if (start_keys || start_responses)
+        reference_buffer <= {start_keys ? TYPE_KEYS : TYPE_RESPONSES, start_keys ? key_take : response_take,
+                             epoch, 4'b0, next, 16'h0000, start_keys ? key_head[15:0] : 16'h0000, 56'b0};
+    end else
+      reference_buffer <= build_appended << 56;
+
+  always_ff @(posedge tx_clk)
+    for (int q = 0; q < 4; q++)
+      if (!rst_tx && (select_copy[q][10] != (build_state != BUILD_IDLE) ||
+                      build_state != BUILD_IDLE && (build_buffer != reference_buffer ||
+                                                    build_index == 0 && build_left != reference_take)))
+        $error("frame buffer, count or busy copy %0d differs from the start", q);
 
   always_ff @(posedge tx_clk)
     if (!rst_tx && response_pop && (response_head != response_held[held_read[3:0]] || held_read_plus != held_read + 1'b1))
