@@ -660,24 +660,41 @@ module link_tx #(
   end
 
   // The distances move by the steps of next, base and send_after in this cycle. An acknowledgement
-  // moves base by acked_distance + 1, which is taken off both before the sender's choice is known.
-  wire [4:0] base_step = ack_taken ? ack_step : 5'd0;
-  wire [4:0] ahead_kept = 5'(send_ahead - base_step);
-  wire [4:0] ahead_stepped = 5'(send_ahead + 1'b1 - base_step);
-  wire [4:0] ahead_rewound = 5'(5'd1 - base_step);
-  wire [4:0] ahead_reset = 5'(5'd0 - base_step);
+  // moves base by acked_distance + 1. Each distance is formed both with that step taken off and
+  // without it, and ack_taken picks between the two last, so that it stays out of the carry chains.
+  wire [4:0] window_kept = 5'(window_used + 5'(build_done));
+  wire [4:0] window_acked = 5'(window_used + 5'(build_done) - ack_step);
+  logic [4:0] ahead_kept, ahead_acked;
+
+  always_comb
+    if (rst_tx) begin
+      ahead_kept = 5'd0;
+      ahead_acked = 5'(5'd0 - ack_step);
+    end else if (frame_start && send_rewinds) begin
+      ahead_kept = 5'd1;
+      ahead_acked = 5'(5'd1 - ack_step);
+    end else if (frame_start) begin
+      ahead_kept = 5'(send_ahead + 1'b1);
+      ahead_acked = 5'(send_ahead + 1'b1 - ack_step);
+    end else begin
+      ahead_kept = send_ahead;
+      ahead_acked = 5'(send_ahead - ack_step);
+    end
 
   always_ff @(posedge tx_clk) begin
-    window_used <= 5'(window_used + 5'(build_done) - base_step);
-    if (rst_tx) begin
+    window_used <= ack_taken ? window_acked : window_kept;
+    send_ahead <= ack_taken ? ahead_acked : ahead_kept;
+    if (rst_tx)
       send_after <= base;
-      send_ahead <= ahead_reset;
-    end else if (frame_start) begin
+    else if (frame_start)
       send_after <= send_rewinds ? base + 1'b1 : send_after + 1'b1;
-      send_ahead <= send_rewinds ? ahead_rewound : ahead_stepped;
-    end else
-      send_ahead <= ahead_kept;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge tx_clk)
+    if (window_used != 5'(next - base) || send_ahead != 5'(send_after - base))
+      $error("window %0d or send distance %0d differs from the pointers", window_used, send_ahead);
+`endif
 
   always_ff @(posedge tx_clk) begin
     if (build_state != BUILD_IDLE && build_index == 5'd0) begin
