@@ -795,7 +795,11 @@ module link_tx #(
   // word sender
   // the compares on the startup count and on the words since the last status frame are made as
   // the counts move, so that the sender reads them from flops
+  // The count restarts in the first word of a status frame, at 1 as if it had been cleared by the
+  // decision a cycle before. The sender reads it only at a unit's end, so the status decision stays
+  // off these flops.
   wire [6:0] since_counted = since_status == 7'h7F ? since_status : since_status + 1'b1;
+  wire       status_first = unit == SEND_STATUS && index == 5'd0;
 
   always_ff @(posedge tx_clk or posedge rst_tx) begin
     if (rst_tx) begin
@@ -814,10 +818,17 @@ module link_tx #(
       if (startup != 11'(STARTUP_WORDS))
         startup <= startup + 1'b1;
       startup_done <= startup == 11'(STARTUP_WORDS) || 11'(startup + 1'b1) == 11'(STARTUP_WORDS);
-      since_status <= since_counted;
-      status_spaced <= since_counted >= 7'(STATUS_GAP - 1);
-      status_interval <= since_counted >= 7'(STATUS_INTERVAL - 4);
-      training_gap <= since_counted < 7'(STATUS_INTERVAL - 10);
+      if (status_first) begin
+        since_status <= 7'd1;
+        status_spaced <= 7'd1 >= 7'(STATUS_GAP - 1);
+        status_interval <= 7'd1 >= 7'(STATUS_INTERVAL - 4);
+        training_gap <= 7'd1 < 7'(STATUS_INTERVAL - 10);
+      end else begin
+        since_status <= since_counted;
+        status_spaced <= since_counted >= 7'(STATUS_GAP - 1);
+        status_interval <= since_counted >= 7'(STATUS_INTERVAL - 4);
+        training_gap <= since_counted < 7'(STATUS_INTERVAL - 10);
+      end
 
       // the last word is known a word ahead, and a unit of one word is exactly an idle word
       if (!unit_last) begin
@@ -832,10 +843,6 @@ module link_tx #(
         end else if (status_owed || training) begin
           unit <= SEND_STATUS;
           unit_words <= 5'd2;
-          since_status <= '0;
-          status_spaced <= 7'd0 >= 7'(STATUS_GAP - 1);
-          status_interval <= 7'd0 >= 7'(STATUS_INTERVAL - 4);
-          training_gap <= 7'd0 < 7'(STATUS_INTERVAL - 10);
         end else if (frame_start) begin
           unit <= SEND_FRAME;
           unit_slot <= send_effective[3:0];
@@ -848,6 +855,26 @@ module link_tx #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the count as cleared by the status decision, against the count restarted in the status frame
+  logic [6:0] reference_since;
+  wire        reference_gap = reference_since < 7'(STATUS_INTERVAL - 10);
+
+  always_ff @(posedge tx_clk or posedge rst_tx)
+    if (rst_tx)
+      reference_since <= '0;
+    else if (unit_last && !(training && (!startup_done || reference_gap)) && (status_owed || training))
+      reference_since <= '0;
+    else if (reference_since != 7'h7F)
+      reference_since <= reference_since + 1'b1;
+
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && !status_first &&
+        (since_status != reference_since || status_spaced != (reference_since >= 7'(STATUS_GAP - 1)) ||
+         status_interval != (reference_since >= 7'(STATUS_INTERVAL - 4)) || training_gap != reference_gap))
+      $error("words since the status frame differ from the count cleared at its decision");
+`endif
 
   // word formation, one cycle behind the sender for the replay ram
   logic [55:0]  ram_word;
