@@ -120,11 +120,19 @@ module link_tx #(
   // expected_now is card_ack + 1, for the status compare
   logic [15:0] expected_now = '0;
 
+  // the compares of the status decision are made on gray codes, which keeps the decodes out of them
+  logic [15:0] expected_now_gray = '0;
+  logic [7:0]  errors_now_gray = '0;
+  logic [7:0]  duplicates_now_gray = '0;
+
   always_ff @(posedge tx_clk) begin
     card_ack <= expected_arriving - 1'b1;
     expected_now <= expected_arriving;
     errors_now <= errors_arriving;
     duplicates_now <= duplicates_arriving;
+    expected_now_gray <= expected_synced_gray;
+    errors_now_gray <= errors_synced_gray;
+    duplicates_now_gray <= duplicates_synced_gray;
   end
 
   // core state into the tx domain
@@ -246,6 +254,7 @@ module link_tx #(
   logic         credit_frozen = 1'b1;
   logic [2:0]   credit_settle = '0;
   logic [15:0]  credit_report = '0;
+  logic [15:0]  credit_report_gray = '0;
   logic         flush_pending = 1'b0;
   logic         flush_keys = 1'b0;
   logic [7:0]   host_retransmits_seen = '0;
@@ -568,6 +577,8 @@ module link_tx #(
   logic [6:0]  since_status;
   logic        status_spaced, status_interval, training_gap;
   logic [15:0] reported_total, reported_ack, reported_ack_plus;
+  logic [15:0] reported_total_gray, reported_ack_plus_gray;
+  logic [7:0]  errors_reported_gray, duplicates_reported_gray;
   logic [3:0]  reported_epoch;
   logic        reported_locked;
   logic [7:0]  errors_reported;
@@ -785,8 +796,11 @@ module link_tx #(
     if (epoch_start) begin
       credit_frozen <= 1'b0;
       credit_report <= '0;
-    end else if (credit_load)
+      credit_report_gray <= '0;
+    end else if (credit_load) begin
       credit_report <= credit_arriving;
+      credit_report_gray <= credit_synced_gray;
+    end
   end
 
   assign tx_epoch = epoch;
@@ -950,16 +964,26 @@ module link_tx #(
 
   // The error and duplicate compares are made on the values that the counts and their reported
   // copies take at the next edge, so that the status decision reads them from flops. The reported
-  // copies are cleared by the tx reset, which is released on a tx_clk edge.
-  wire [7:0] errors_reported_next = rst_tx ? 8'd0 : word_is_header || !locked_synced ? errors_now : errors_reported;
-  wire [7:0] duplicates_reported_next = rst_tx ? 8'd0 : status_header ? duplicates_now : duplicates_reported;
-
+  // copies are cleared by the tx reset, which is released on a tx_clk edge. The arriving code is
+  // compared with each value that the reported copy can take, and the choice between them is last.
   always_ff @(posedge tx_clk) begin
-    retransmit_pending <= errors_arriving != errors_reported_next;
-    duplicates_pending <= duplicates_arriving != duplicates_reported_next;
+    retransmit_pending <= rst_tx ? errors_synced_gray != 8'd0
+                                 : word_is_header || !locked_synced ? errors_synced_gray != errors_now_gray
+                                                                    : errors_synced_gray != errors_reported_gray;
+    duplicates_pending <= rst_tx ? duplicates_synced_gray != 8'd0
+                                 : status_header ? duplicates_synced_gray != duplicates_now_gray
+                                                 : duplicates_synced_gray != duplicates_reported_gray;
   end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && (expected_now_gray != to_gray16(expected_now) || credit_report_gray != to_gray16(credit_report) ||
+                    reported_total_gray != to_gray16(reported_total) || reported_ack_plus_gray != to_gray16(reported_ack_plus) ||
+                    errors_now_gray != (errors_now ^ errors_now >> 1) || duplicates_now_gray != (duplicates_now ^ duplicates_now >> 1) ||
+                    errors_reported_gray != (errors_reported ^ errors_reported >> 1) ||
+                    duplicates_reported_gray != (duplicates_reported ^ duplicates_reported >> 1)))
+      $error("gray copies differ from the counts they follow");
+
   always_ff @(posedge tx_clk)
     if (!rst_tx && (retransmit_pending != (errors_now != errors_reported) ||
                     duplicates_pending != (duplicates_now != duplicates_reported)))
@@ -974,13 +998,13 @@ module link_tx #(
 
   wire report_nonzero = credit_report != 16'd0;
   wire total_nonzero = reported_total != 16'd0;
-  wire arriving_nonzero = credit_arriving != 16'd0;
-  wire arriving_after_report = credit_arriving != credit_report;
-  wire arriving_after_total = credit_arriving != reported_total;
+  wire arriving_nonzero = credit_synced_gray != 16'd0;
+  wire arriving_after_report = credit_synced_gray != credit_report_gray;
+  wire arriving_after_total = credit_synced_gray != reported_total_gray;
   wire report_after_total = credit_report != reported_total;
-  wire ack_after_reset = expected_arriving != 16'd1;
-  wire ack_after_card = expected_arriving != expected_now;
-  wire ack_after_reported = expected_arriving != reported_ack_plus;
+  wire ack_after_reset = expected_synced_gray != 16'd1;
+  wire ack_after_card = expected_synced_gray != expected_now_gray;
+  wire ack_after_reported = expected_synced_gray != reported_ack_plus_gray;
   wire [3:0] epoch_next = epoch_start ? epoch + 1'b1 : epoch;
 
   always_ff @(posedge tx_clk) begin
@@ -1044,11 +1068,15 @@ module link_tx #(
       reported_total <= '0;
       reported_ack <= '0;
       reported_ack_plus <= 16'd1;
+      reported_total_gray <= '0;
+      reported_ack_plus_gray <= 16'd1;
       status_header <= 1'b0;
       reported_epoch <= '0;
       reported_locked <= 1'b0;
       errors_reported <= '0;
       duplicates_reported <= '0;
+      errors_reported_gray <= '0;
+      duplicates_reported_gray <= '0;
     end else begin
       stage_unit <= unit;
       stage_index <= index;
@@ -1063,14 +1091,19 @@ module link_tx #(
       out_word <= finished_last ? {finished[55:32], ~{crc_head[7:0], crc_head[15:8], crc_head[23:16], crc_head[31:24]}}
                                 : finished;
       // a loss of lock drops a pending retransmit request, since the host goes back on relock anyway
-      if (word_is_header || !locked_synced)
+      if (word_is_header || !locked_synced) begin
         errors_reported <= errors_now;
+        errors_reported_gray <= errors_now_gray;
+      end
       if (word_is_header) begin
         if (status_header) begin
           duplicates_reported <= duplicates_now;
+          duplicates_reported_gray <= duplicates_now_gray;
           reported_total <= credit_report;
+          reported_total_gray <= credit_report_gray;
           reported_ack <= card_ack;
           reported_ack_plus <= expected_now;
+          reported_ack_plus_gray <= expected_now_gray;
           reported_epoch <= epoch;
           reported_locked <= locked_synced;
         end
