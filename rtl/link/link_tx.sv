@@ -607,9 +607,14 @@ module link_tx #(
   logic [15:0] send_after = '0;
   logic [4:0]  send_ahead = '0;
 
-  wire        send_rewinds = goback || send_ahead > window_used;
+  // the distance compares are flops as well, loaded below with the distances
+  logic       ahead_past_window = 1'b0;
+  logic       ahead_at_window = 1'b1;
+  logic       window_empty = 1'b1;
+
+  wire        send_rewinds = goback || ahead_past_window;
   wire [15:0] send_effective = send_rewinds ? base : send_after;
-  wire        send_at_next = send_rewinds ? window_used == 0 : send_ahead == window_used;
+  wire        send_at_next = send_rewinds ? window_empty : ahead_at_window;
   wire [4:0]  words_at_base = slot_words_at_base[base[3:0]];
   wire [4:0]  words_after = slot_words[send_after[3:0]];
   wire frame_ready = !send_at_next || (build_state != BUILD_IDLE && built != 0);
@@ -617,7 +622,7 @@ module link_tx #(
 
   // a go-back always rewinds, so its start needs no distance compare
   wire replay_start = unit_last && !training && !status_owed && goback &&
-                      (window_used != 0 || (build_state != BUILD_IDLE && built != 0));
+                      (!window_empty || (build_state != BUILD_IDLE && built != 0));
 
   // sequence bookkeeping, acknowledgements and epochs
   logic [15:0] host_acked;
@@ -692,9 +697,32 @@ module link_tx #(
       ahead_acked = 5'(send_ahead - ack_step);
     end
 
+  // The sender reads the compares of send_ahead only in the last word of a unit, which never comes
+  // right after a frame start, so they are loaded for the distance that follows no start. The
+  // frame start then stays out of them, and build_done and ack_taken pick them last.
+  wire [4:0]  idle_acked = 5'(send_ahead - ack_step);
+  wire [4:0]  reset_acked = 5'(5'd0 - ack_step);
+  logic [4:0] window_if_kept, window_if_acked;
+  logic [1:0] past_kept, past_acked, level_kept, level_acked, empty_kept, empty_acked;
+
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      window_if_kept = 5'(window_used + 5'(b));
+      window_if_acked = 5'(window_used + 5'(b) - ack_step);
+      past_kept[b] = !rst_tx && send_ahead > window_if_kept;
+      past_acked[b] = rst_tx ? reset_acked > window_if_acked : idle_acked > window_if_acked;
+      level_kept[b] = rst_tx ? window_if_kept == 5'd0 : send_ahead == window_if_kept;
+      level_acked[b] = rst_tx ? reset_acked == window_if_acked : idle_acked == window_if_acked;
+      empty_kept[b] = window_if_kept == 5'd0;
+      empty_acked[b] = window_if_acked == 5'd0;
+    end
+
   always_ff @(posedge tx_clk) begin
     window_used <= ack_taken ? window_acked : window_kept;
+    window_empty <= ack_taken ? empty_acked[build_done] : empty_kept[build_done];
     send_ahead <= ack_taken ? ahead_acked : ahead_kept;
+    ahead_past_window <= ack_taken ? past_acked[build_done] : past_kept[build_done];
+    ahead_at_window <= ack_taken ? level_acked[build_done] : level_kept[build_done];
     if (rst_tx)
       send_after <= base;
     else if (frame_start)
@@ -705,6 +733,9 @@ module link_tx #(
   always_ff @(posedge tx_clk)
     if (window_used != 5'(next - base) || send_ahead != 5'(send_after - base))
       $error("window %0d or send distance %0d differs from the pointers", window_used, send_ahead);
+    else if (window_empty != (window_used == 0) ||
+             unit_last && (ahead_past_window != (send_ahead > window_used) || ahead_at_window != (send_ahead == window_used)))
+      $error("distance compares differ from the distances %0d and %0d", send_ahead, window_used);
 `endif
 
   always_ff @(posedge tx_clk) begin
@@ -729,12 +760,12 @@ module link_tx #(
         host_retransmits_seen <= host_view[7:0];
         goback <= 1'b1;
       end
-    end else if (window_used != 0 && send[4:0] == next[4:0]) begin
+    end else if (!window_empty && send[4:0] == next[4:0]) begin
       if (oldest_age == 10'(REPLAY_TIMEOUT - 1))
         goback <= 1'b1;
       else
         oldest_age <= oldest_age + 1'b1;
-    end else if (window_used == 0)
+    end else if (window_empty)
       oldest_age <= '0;
 
     // a replay is counted a cycle after its frame starts, which keeps the counter off the decision
