@@ -120,11 +120,19 @@ module link_tx #(
   // expected_now is card_ack + 1, for the status compare
   logic [15:0] expected_now = '0;
 
+  // the compares of the status decision are made on gray codes, which keeps the decodes out of them
+  logic [15:0] expected_now_gray = '0;
+  logic [7:0]  errors_now_gray = '0;
+  logic [7:0]  duplicates_now_gray = '0;
+
   always_ff @(posedge tx_clk) begin
     card_ack <= expected_arriving - 1'b1;
     expected_now <= expected_arriving;
     errors_now <= errors_arriving;
     duplicates_now <= duplicates_arriving;
+    expected_now_gray <= expected_synced_gray;
+    errors_now_gray <= errors_synced_gray;
+    duplicates_now_gray <= duplicates_synced_gray;
   end
 
   // core state into the tx domain
@@ -246,6 +254,7 @@ module link_tx #(
   logic         credit_frozen = 1'b1;
   logic [2:0]   credit_settle = '0;
   logic [15:0]  credit_report = '0;
+  logic [15:0]  credit_report_gray = '0;
   logic         flush_pending = 1'b0;
   logic         flush_keys = 1'b0;
   logic [7:0]   host_retransmits_seen = '0;
@@ -281,6 +290,13 @@ module link_tx #(
   wire [3:0]  key_take = key_count >= 6'd8 ? 4'd8 : 4'(key_count);
   wire [3:0]  response_take = response_count >= 5'd8 ? 4'd8 : 4'(response_count);
 
+  // The header and the count taken are loaded in every idle cycle, for the frame type that a start
+  // would pick, so that the start decision reaches only the few flops that hold between frames.
+  wire        keys_picked = key_waiting && (!responses_waiting || !last_was_keys);
+  wire [3:0]  take_picked = keys_picked ? key_take : response_take;
+  wire [63:0] header_picked = {keys_picked ? TYPE_KEYS : TYPE_RESPONSES, take_picked, epoch, 4'b0, next, 16'h0000,
+                               keys_picked ? key_head[15:0] : 16'h0000};
+
   // The word count and the row after the frame are worked out in its first cycle from build_left,
   // which holds the count taken until the first append, so that the key count reaches only
   // build_left and the header at the start. The key head does not move before the second cycle.
@@ -310,20 +326,23 @@ module link_tx #(
 
   assign response_pop = build_append && build_state == BUILD_RESPONSES;
 
-  // The offset, the record half, the piece source and the append each reach 72 bits or more, so
-  // each has a copy for every quarter of the shifter, placed by hand because synthesis merges flops
-  // that share their input. The source copy follows last_was_keys, which equals the builder state
-  // in a frame, and the append copy follows build_append.
-  wire [9:0] select_next = {build_state != BUILD_IDLE && append_next,
+  // The offset, the record half, the piece source, the append and the busy flag each reach 64 bits
+  // or more, so each has a copy for every quarter of the shifter, placed by hand because synthesis
+  // merges flops that share their input. The source copy follows last_was_keys, which equals the
+  // builder state in a frame, the append copy follows build_append, and the busy copy is set while
+  // a frame is built.
+  wire [10:0] select_next = {build_state == BUILD_IDLE ? start_keys || start_responses
+                                                     : !(build_index != 0 && build_index == build_words - 1'b1),
+                            build_state != BUILD_IDLE && append_next,
                             build_state != BUILD_IDLE && append_next ? fill_next[6:0] : 7'b0,
                             build_state == BUILD_IDLE ? !(start_keys || start_responses) && build_half
                                                       : build_half ^ (build_append && build_state == BUILD_KEYS),
                             build_state == BUILD_IDLE && (start_keys || start_responses) ? start_keys : last_was_keys};
-  logic [9:0] select_copy [4];
+  logic [10:0] select_copy [4];
 
 `ifdef SYNTHESIS
   for (genvar q = 0; q < 4; q++) begin : select_quarter
-    for (genvar i = 0; i < 10; i++) begin : bit_copy
+    for (genvar i = 0; i < 11; i++) begin : bit_copy
       TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("ASYNC"),
                    .REGSET("RESET")) flop (
         .CLK(tx_clk), .LSR(rst_tx), .CE(1'b1), .DI(select_next[i]), .Q(select_copy[q][i])
@@ -384,10 +403,18 @@ module link_tx #(
     key_pop <= rst_tx ? '0 : {4{key_pop_next}};
 `endif
 
+  always_ff @(posedge tx_clk or posedge rst_tx)
+    if (rst_tx)
+      build_buffer <= '0;
+    else begin
+      build_buffer[55:0] <= '0;
+      for (int b = 56; b < 120; b++)
+        build_buffer[b] <= select_copy[b / 30][10] ? build_appended[b - 56] : header_picked[b - 56];
+    end
+
   always_ff @(posedge tx_clk or posedge rst_tx) begin
     if (rst_tx) begin
       build_state <= BUILD_IDLE;
-      build_buffer <= '0;
       fill_at <= 9'd1;
       build_append <= 1'b0;
       build_left <= '0;
@@ -405,18 +432,15 @@ module link_tx #(
           built <= '0;
           build_index <= '0;
           build_append <= 1'b0;
+          build_left <= take_picked;
           if (start_keys || start_responses) begin
             build_state <= start_keys ? BUILD_KEYS : BUILD_RESPONSES;
             last_was_keys <= start_keys;
-            build_left <= start_keys ? key_take : response_take;
-            build_buffer <= {start_keys ? TYPE_KEYS : TYPE_RESPONSES, start_keys ? key_take : response_take,
-                             epoch, 4'b0, next, 16'h0000, start_keys ? key_head[15:0] : 16'h0000, 56'b0};
             fill_at <= 9'h100;
             build_half <= 1'b0;
           end
         end
         default: begin
-          build_buffer <= build_appended << 56;
           fill_at <= fill_next;
           build_append <= append_next;
           if (build_append && (build_state == BUILD_RESPONSES || build_half))
@@ -483,17 +507,39 @@ module link_tx #(
 
   logic [4:0]  reference_words;
   logic [15:0] reference_row;
+  logic [3:0]  reference_take;
 
   always_ff @(posedge tx_clk)
     if (build_state == BUILD_IDLE && (start_keys || start_responses)) begin
       reference_words <= start_keys ? key_frame_words(key_take) : response_frame_words(response_take);
       reference_row <= key_head[15:0] + 16'(key_take);
+      reference_take <= start_keys ? key_take : response_take;
     end
 
   always_ff @(posedge tx_clk)
     if (!rst_tx && build_state != BUILD_IDLE && build_index != 0 &&
         (build_words != reference_words || build_state == BUILD_KEYS && build_row != reference_row))
       $error("frame words or row differ from the count taken at the start");
+
+  // the buffer as loaded only by a start, and the busy copies against the builder state
+  logic [119:0] reference_buffer;
+
+  always_ff @(posedge tx_clk or posedge rst_tx)
+    if (rst_tx)
+      reference_buffer <= '0;
+    else if (build_state == BUILD_IDLE) begin
+      if (start_keys || start_responses)
+        reference_buffer <= {start_keys ? TYPE_KEYS : TYPE_RESPONSES, start_keys ? key_take : response_take,
+                             epoch, 4'b0, next, 16'h0000, start_keys ? key_head[15:0] : 16'h0000, 56'b0};
+    end else
+      reference_buffer <= build_appended << 56;
+
+  always_ff @(posedge tx_clk)
+    for (int q = 0; q < 4; q++)
+      if (!rst_tx && (select_copy[q][10] != (build_state != BUILD_IDLE) ||
+                      build_state != BUILD_IDLE && (build_buffer != reference_buffer ||
+                                                    build_index == 0 && build_left != reference_take)))
+        $error("frame buffer, count or busy copy %0d differs from the start", q);
 
   always_ff @(posedge tx_clk)
     if (!rst_tx && response_pop && (response_head != response_held[held_read[3:0]] || held_read_plus != held_read + 1'b1))
@@ -531,6 +577,8 @@ module link_tx #(
   logic [6:0]  since_status;
   logic        status_spaced, status_interval, training_gap;
   logic [15:0] reported_total, reported_ack, reported_ack_plus;
+  logic [15:0] reported_total_gray, reported_ack_plus_gray;
+  logic [7:0]  errors_reported_gray, duplicates_reported_gray;
   logic [3:0]  reported_epoch;
   logic        reported_locked;
   logic [7:0]  errors_reported;
@@ -559,9 +607,14 @@ module link_tx #(
   logic [15:0] send_after = '0;
   logic [4:0]  send_ahead = '0;
 
-  wire        send_rewinds = goback || send_ahead > window_used;
+  // the distance compares are flops as well, loaded below with the distances
+  logic       ahead_past_window = 1'b0;
+  logic       ahead_at_window = 1'b1;
+  logic       window_empty = 1'b1;
+
+  wire        send_rewinds = goback || ahead_past_window;
   wire [15:0] send_effective = send_rewinds ? base : send_after;
-  wire        send_at_next = send_rewinds ? window_used == 0 : send_ahead == window_used;
+  wire        send_at_next = send_rewinds ? window_empty : ahead_at_window;
   wire [4:0]  words_at_base = slot_words_at_base[base[3:0]];
   wire [4:0]  words_after = slot_words[send_after[3:0]];
   wire frame_ready = !send_at_next || (build_state != BUILD_IDLE && built != 0);
@@ -569,7 +622,7 @@ module link_tx #(
 
   // a go-back always rewinds, so its start needs no distance compare
   wire replay_start = unit_last && !training && !status_owed && goback &&
-                      (window_used != 0 || (build_state != BUILD_IDLE && built != 0));
+                      (!window_empty || (build_state != BUILD_IDLE && built != 0));
 
   // sequence bookkeeping, acknowledgements and epochs
   logic [15:0] host_acked;
@@ -623,24 +676,67 @@ module link_tx #(
   end
 
   // The distances move by the steps of next, base and send_after in this cycle. An acknowledgement
-  // moves base by acked_distance + 1, which is taken off both before the sender's choice is known.
-  wire [4:0] base_step = ack_taken ? ack_step : 5'd0;
-  wire [4:0] ahead_kept = 5'(send_ahead - base_step);
-  wire [4:0] ahead_stepped = 5'(send_ahead + 1'b1 - base_step);
-  wire [4:0] ahead_rewound = 5'(5'd1 - base_step);
-  wire [4:0] ahead_reset = 5'(5'd0 - base_step);
+  // moves base by acked_distance + 1. Each distance is formed both with that step taken off and
+  // without it, and ack_taken picks between the two last, so that it stays out of the carry chains.
+  wire [4:0] window_kept = 5'(window_used + 5'(build_done));
+  wire [4:0] window_acked = 5'(window_used + 5'(build_done) - ack_step);
+  logic [4:0] ahead_kept, ahead_acked;
+
+  always_comb
+    if (rst_tx) begin
+      ahead_kept = 5'd0;
+      ahead_acked = 5'(5'd0 - ack_step);
+    end else if (frame_start && send_rewinds) begin
+      ahead_kept = 5'd1;
+      ahead_acked = 5'(5'd1 - ack_step);
+    end else if (frame_start) begin
+      ahead_kept = 5'(send_ahead + 1'b1);
+      ahead_acked = 5'(send_ahead + 1'b1 - ack_step);
+    end else begin
+      ahead_kept = send_ahead;
+      ahead_acked = 5'(send_ahead - ack_step);
+    end
+
+  // The sender reads the compares of send_ahead only in the last word of a unit, which never comes
+  // right after a frame start, so they are loaded for the distance that follows no start. The
+  // frame start then stays out of them, and build_done and ack_taken pick them last.
+  wire [4:0]  idle_acked = 5'(send_ahead - ack_step);
+  wire [4:0]  reset_acked = 5'(5'd0 - ack_step);
+  logic [4:0] window_if_kept, window_if_acked;
+  logic [1:0] past_kept, past_acked, level_kept, level_acked, empty_kept, empty_acked;
+
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      window_if_kept = 5'(window_used + 5'(b));
+      window_if_acked = 5'(window_used + 5'(b) - ack_step);
+      past_kept[b] = !rst_tx && send_ahead > window_if_kept;
+      past_acked[b] = rst_tx ? reset_acked > window_if_acked : idle_acked > window_if_acked;
+      level_kept[b] = rst_tx ? window_if_kept == 5'd0 : send_ahead == window_if_kept;
+      level_acked[b] = rst_tx ? reset_acked == window_if_acked : idle_acked == window_if_acked;
+      empty_kept[b] = window_if_kept == 5'd0;
+      empty_acked[b] = window_if_acked == 5'd0;
+    end
 
   always_ff @(posedge tx_clk) begin
-    window_used <= 5'(window_used + 5'(build_done) - base_step);
-    if (rst_tx) begin
+    window_used <= ack_taken ? window_acked : window_kept;
+    window_empty <= ack_taken ? empty_acked[build_done] : empty_kept[build_done];
+    send_ahead <= ack_taken ? ahead_acked : ahead_kept;
+    ahead_past_window <= ack_taken ? past_acked[build_done] : past_kept[build_done];
+    ahead_at_window <= ack_taken ? level_acked[build_done] : level_kept[build_done];
+    if (rst_tx)
       send_after <= base;
-      send_ahead <= ahead_reset;
-    end else if (frame_start) begin
+    else if (frame_start)
       send_after <= send_rewinds ? base + 1'b1 : send_after + 1'b1;
-      send_ahead <= send_rewinds ? ahead_rewound : ahead_stepped;
-    end else
-      send_ahead <= ahead_kept;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge tx_clk)
+    if (window_used != 5'(next - base) || send_ahead != 5'(send_after - base))
+      $error("window %0d or send distance %0d differs from the pointers", window_used, send_ahead);
+    else if (window_empty != (window_used == 0) ||
+             unit_last && (ahead_past_window != (send_ahead > window_used) || ahead_at_window != (send_ahead == window_used)))
+      $error("distance compares differ from the distances %0d and %0d", send_ahead, window_used);
+`endif
 
   always_ff @(posedge tx_clk) begin
     if (build_state != BUILD_IDLE && build_index == 5'd0) begin
@@ -664,12 +760,12 @@ module link_tx #(
         host_retransmits_seen <= host_view[7:0];
         goback <= 1'b1;
       end
-    end else if (window_used != 0 && send[4:0] == next[4:0]) begin
+    end else if (!window_empty && send[4:0] == next[4:0]) begin
       if (oldest_age == 10'(REPLAY_TIMEOUT - 1))
         goback <= 1'b1;
       else
         oldest_age <= oldest_age + 1'b1;
-    end else if (window_used == 0)
+    end else if (window_empty)
       oldest_age <= '0;
 
     // a replay is counted a cycle after its frame starts, which keeps the counter off the decision
@@ -731,8 +827,11 @@ module link_tx #(
     if (epoch_start) begin
       credit_frozen <= 1'b0;
       credit_report <= '0;
-    end else if (credit_load)
+      credit_report_gray <= '0;
+    end else if (credit_load) begin
       credit_report <= credit_arriving;
+      credit_report_gray <= credit_synced_gray;
+    end
   end
 
   assign tx_epoch = epoch;
@@ -741,7 +840,11 @@ module link_tx #(
   // word sender
   // the compares on the startup count and on the words since the last status frame are made as
   // the counts move, so that the sender reads them from flops
+  // The count restarts in the first word of a status frame, at 1 as if it had been cleared by the
+  // decision a cycle before. The sender reads it only at a unit's end, so the status decision stays
+  // off these flops.
   wire [6:0] since_counted = since_status == 7'h7F ? since_status : since_status + 1'b1;
+  wire       status_first = unit == SEND_STATUS && index == 5'd0;
 
   always_ff @(posedge tx_clk or posedge rst_tx) begin
     if (rst_tx) begin
@@ -760,10 +863,17 @@ module link_tx #(
       if (startup != 11'(STARTUP_WORDS))
         startup <= startup + 1'b1;
       startup_done <= startup == 11'(STARTUP_WORDS) || 11'(startup + 1'b1) == 11'(STARTUP_WORDS);
-      since_status <= since_counted;
-      status_spaced <= since_counted >= 7'(STATUS_GAP - 1);
-      status_interval <= since_counted >= 7'(STATUS_INTERVAL - 4);
-      training_gap <= since_counted < 7'(STATUS_INTERVAL - 10);
+      if (status_first) begin
+        since_status <= 7'd1;
+        status_spaced <= 7'd1 >= 7'(STATUS_GAP - 1);
+        status_interval <= 7'd1 >= 7'(STATUS_INTERVAL - 4);
+        training_gap <= 7'd1 < 7'(STATUS_INTERVAL - 10);
+      end else begin
+        since_status <= since_counted;
+        status_spaced <= since_counted >= 7'(STATUS_GAP - 1);
+        status_interval <= since_counted >= 7'(STATUS_INTERVAL - 4);
+        training_gap <= since_counted < 7'(STATUS_INTERVAL - 10);
+      end
 
       // the last word is known a word ahead, and a unit of one word is exactly an idle word
       if (!unit_last) begin
@@ -778,10 +888,6 @@ module link_tx #(
         end else if (status_owed || training) begin
           unit <= SEND_STATUS;
           unit_words <= 5'd2;
-          since_status <= '0;
-          status_spaced <= 7'd0 >= 7'(STATUS_GAP - 1);
-          status_interval <= 7'd0 >= 7'(STATUS_INTERVAL - 4);
-          training_gap <= 7'd0 < 7'(STATUS_INTERVAL - 10);
         end else if (frame_start) begin
           unit <= SEND_FRAME;
           unit_slot <= send_effective[3:0];
@@ -794,6 +900,26 @@ module link_tx #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the count as cleared by the status decision, against the count restarted in the status frame
+  logic [6:0] reference_since;
+  wire        reference_gap = reference_since < 7'(STATUS_INTERVAL - 10);
+
+  always_ff @(posedge tx_clk or posedge rst_tx)
+    if (rst_tx)
+      reference_since <= '0;
+    else if (unit_last && !(training && (!startup_done || reference_gap)) && (status_owed || training))
+      reference_since <= '0;
+    else if (reference_since != 7'h7F)
+      reference_since <= reference_since + 1'b1;
+
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && !status_first &&
+        (since_status != reference_since || status_spaced != (reference_since >= 7'(STATUS_GAP - 1)) ||
+         status_interval != (reference_since >= 7'(STATUS_INTERVAL - 4)) || training_gap != reference_gap))
+      $error("words since the status frame differ from the count cleared at its decision");
+`endif
 
   // word formation, one cycle behind the sender for the replay ram
   logic [55:0]  ram_word;
@@ -869,16 +995,26 @@ module link_tx #(
 
   // The error and duplicate compares are made on the values that the counts and their reported
   // copies take at the next edge, so that the status decision reads them from flops. The reported
-  // copies are cleared by the tx reset, which is released on a tx_clk edge.
-  wire [7:0] errors_reported_next = rst_tx ? 8'd0 : word_is_header || !locked_synced ? errors_now : errors_reported;
-  wire [7:0] duplicates_reported_next = rst_tx ? 8'd0 : status_header ? duplicates_now : duplicates_reported;
-
+  // copies are cleared by the tx reset, which is released on a tx_clk edge. The arriving code is
+  // compared with each value that the reported copy can take, and the choice between them is last.
   always_ff @(posedge tx_clk) begin
-    retransmit_pending <= errors_arriving != errors_reported_next;
-    duplicates_pending <= duplicates_arriving != duplicates_reported_next;
+    retransmit_pending <= rst_tx ? errors_synced_gray != 8'd0
+                                 : word_is_header || !locked_synced ? errors_synced_gray != errors_now_gray
+                                                                    : errors_synced_gray != errors_reported_gray;
+    duplicates_pending <= rst_tx ? duplicates_synced_gray != 8'd0
+                                 : status_header ? duplicates_synced_gray != duplicates_now_gray
+                                                 : duplicates_synced_gray != duplicates_reported_gray;
   end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge tx_clk)
+    if (!rst_tx && (expected_now_gray != to_gray16(expected_now) || credit_report_gray != to_gray16(credit_report) ||
+                    reported_total_gray != to_gray16(reported_total) || reported_ack_plus_gray != to_gray16(reported_ack_plus) ||
+                    errors_now_gray != (errors_now ^ errors_now >> 1) || duplicates_now_gray != (duplicates_now ^ duplicates_now >> 1) ||
+                    errors_reported_gray != (errors_reported ^ errors_reported >> 1) ||
+                    duplicates_reported_gray != (duplicates_reported ^ duplicates_reported >> 1)))
+      $error("gray copies differ from the counts they follow");
+
   always_ff @(posedge tx_clk)
     if (!rst_tx && (retransmit_pending != (errors_now != errors_reported) ||
                     duplicates_pending != (duplicates_now != duplicates_reported)))
@@ -893,13 +1029,13 @@ module link_tx #(
 
   wire report_nonzero = credit_report != 16'd0;
   wire total_nonzero = reported_total != 16'd0;
-  wire arriving_nonzero = credit_arriving != 16'd0;
-  wire arriving_after_report = credit_arriving != credit_report;
-  wire arriving_after_total = credit_arriving != reported_total;
+  wire arriving_nonzero = credit_synced_gray != 16'd0;
+  wire arriving_after_report = credit_synced_gray != credit_report_gray;
+  wire arriving_after_total = credit_synced_gray != reported_total_gray;
   wire report_after_total = credit_report != reported_total;
-  wire ack_after_reset = expected_arriving != 16'd1;
-  wire ack_after_card = expected_arriving != expected_now;
-  wire ack_after_reported = expected_arriving != reported_ack_plus;
+  wire ack_after_reset = expected_synced_gray != 16'd1;
+  wire ack_after_card = expected_synced_gray != expected_now_gray;
+  wire ack_after_reported = expected_synced_gray != reported_ack_plus_gray;
   wire [3:0] epoch_next = epoch_start ? epoch + 1'b1 : epoch;
 
   always_ff @(posedge tx_clk) begin
@@ -963,11 +1099,15 @@ module link_tx #(
       reported_total <= '0;
       reported_ack <= '0;
       reported_ack_plus <= 16'd1;
+      reported_total_gray <= '0;
+      reported_ack_plus_gray <= 16'd1;
       status_header <= 1'b0;
       reported_epoch <= '0;
       reported_locked <= 1'b0;
       errors_reported <= '0;
       duplicates_reported <= '0;
+      errors_reported_gray <= '0;
+      duplicates_reported_gray <= '0;
     end else begin
       stage_unit <= unit;
       stage_index <= index;
@@ -982,14 +1122,19 @@ module link_tx #(
       out_word <= finished_last ? {finished[55:32], ~{crc_head[7:0], crc_head[15:8], crc_head[23:16], crc_head[31:24]}}
                                 : finished;
       // a loss of lock drops a pending retransmit request, since the host goes back on relock anyway
-      if (word_is_header || !locked_synced)
+      if (word_is_header || !locked_synced) begin
         errors_reported <= errors_now;
+        errors_reported_gray <= errors_now_gray;
+      end
       if (word_is_header) begin
         if (status_header) begin
           duplicates_reported <= duplicates_now;
+          duplicates_reported_gray <= duplicates_now_gray;
           reported_total <= credit_report;
+          reported_total_gray <= credit_report_gray;
           reported_ack <= card_ack;
           reported_ack_plus <= expected_now;
+          reported_ack_plus_gray <= expected_now_gray;
           reported_epoch <= epoch;
           reported_locked <= locked_synced;
         end
