@@ -6,6 +6,7 @@ and into C), then compares C with the limit and the floor, and grants at most
 one credit. Use this order when comparing with the RTL cycle by cycle.
 """
 import heapq
+import os
 import random
 from collections import deque
 from dataclasses import dataclass, field
@@ -700,6 +701,12 @@ def one_bank_change(rule: Rule, core_hz: float, hot_reads: int, turnaround: floa
     return total, over, worst, result.rate(settled, 2 * rows)
 
 
+def processes() -> int | None:
+    """Worker processes of the side-by-side runs, from MODEL_PROCESSES (all cores if unset)."""
+    count = os.environ.get("MODEL_PROCESSES")
+    return int(count) if count else None
+
+
 def change_job(job: tuple[Rule, float, int, float, int]) -> tuple[tuple, tuple[int, int, float, float]]:
     rule, core_hz, hot_reads, turnaround, seed = job
     return job, one_bank_change(rule, core_hz, hot_reads, turnaround, seed=seed)
@@ -711,7 +718,7 @@ def one_bank_changes(rule: Rule, core_hz: float, cases, seeds) -> list[tuple[tup
 
     jobs = [(rule, core_hz, hot_reads, turnaround, seed)
             for hot_reads, turnaround in cases for seed in seeds]
-    with Pool() as pool:
+    with Pool(processes()) as pool:
         return pool.map(change_job, jobs, chunksize=1)
 
 
@@ -747,7 +754,7 @@ def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6), seeds: int = 8) -
 
     jobs = [(name, rule, core_hz, seed) for name, rule in rules.items()
             for core_hz in clocks for seed in range(1, seeds + 1)]
-    with Pool() as pool:
+    with Pool(processes()) as pool:
         results = pool.map(evaluate, jobs)
     lines = []
     for name in rules:
