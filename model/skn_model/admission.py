@@ -9,7 +9,7 @@ import heapq
 import os
 import random
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 CREDIT_CAP = 112
 CREDIT_FLOOR = 8
@@ -171,9 +171,11 @@ KEY_BYTES = 18
 ROWS_PER_FRAME = 8
 
 RX_PIPELINE_SECONDS = 0.10e-6
+ROW_FIFO_CYCLES = 0
 PARSER_INTERVAL = 4
-PARSER_CYCLES = 8
+PARSER_CYCLES = 11
 TABLE_CYCLES = 21
+DISPATCH_CYCLES = 1
 LANES = 12
 CONTEXTS = 16
 PORT_LANES = 3
@@ -183,6 +185,7 @@ PROBES = 7
 LOOP_CYCLES = 9
 REPLAY_CYCLES = 5
 RESULT_CYCLES = 2
+REORDER_CYCLES = 0
 PACKER_INTERVAL = 2
 PACKER_CYCLES = 5
 REORDER_SLOTS = 128
@@ -238,6 +241,36 @@ class Transmitter:
     ack_gap: int = STATUS_GAP
 
 
+@dataclass(frozen=True)
+class Core:
+    """Latencies of the receive pipeline and the core.
+
+    rx_pipeline is the deserializer, deskew and word registers in seconds, and row_fifo_cycles
+    the commit handshake and the row FIFO's read registers after the word of the crossing.
+    parser_cycles runs from word 0 to the admission of the row's last lookup, the lookups before
+    it being admitted a cycle apart. dispatch_cycles runs from the top table's first bank address
+    to the first request, reorder_cycles from the result port to the release register and
+    packer_cycles from the release register to the key FIFO write.
+    """
+    rx_pipeline: float = RX_PIPELINE_SECONDS
+    row_fifo_cycles: int = ROW_FIFO_CYCLES
+    parser_cycles: int = PARSER_CYCLES
+    table_cycles: int = TABLE_CYCLES
+    dispatch_cycles: int = DISPATCH_CYCLES
+    reorder_cycles: int = REORDER_CYCLES
+    packer_cycles: int = PACKER_CYCLES
+    reorder_slots: int = REORDER_SLOTS
+
+
+BUILT_CORE = Core()
+
+# The counts that the model used up to f6988ab, kept so that the older comparisons still
+# reproduce. Its parser took 8 cycles to the first lookup, and a lookup was requested in the cycle
+# after its dispatch.
+PREVIOUS_CORE = Core(rx_pipeline=0.10e-6, row_fifo_cycles=0, parser_cycles=11, table_cycles=21,
+                     dispatch_cycles=1, reorder_cycles=0, packer_cycles=5, reorder_slots=128)
+
+
 PREVIOUS_TRANSMITTER = Transmitter(status_gap=0, ack_gap=0)
 CREDIT_GAP_TRANSMITTER = Transmitter(ack_gap=0)
 PACED_TRANSMITTER = Transmitter()
@@ -272,6 +305,7 @@ class Rule:
     hot_skip_idle: bool = False
     admission_cap: int = CREDIT_CAP
     transmitter: Transmitter = PREVIOUS_TRANSMITTER
+    core: Core = BUILT_CORE
 
     def age_cycles(self, core_hz: float) -> int | None:
         return None if self.age_ns is None else build_window_cycles(self.age_ns, core_hz)
@@ -285,11 +319,13 @@ HOT_DELAY = 21
 
 TODAY = Rule()
 PACED = Rule(window_ns=1630, window_cycles=132, pace=2)
+EARLIER_DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER)
 DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER)
 HOT_ONE_EPOCH = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
                      hot_ns=1200, hot_base=2)
 HOT_BANK = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
                 hot_ns=1200, hot_base=2, hot_epochs=2, hot_delay=HOT_DELAY, hot_skip_idle=True)
+EARLIER_HOT_BANK = replace(HOT_BANK, window_ns=1770, window_cycles=136)
 
 
 class CreditGate:
@@ -415,7 +451,7 @@ class LoopResult:
 def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
              rule: Rule = TODAY, one_bank_from: int | None = None, seed: int = 1,
              link_rtt: int | None = None, receive_extra: float = RECEIVE_EXTRA,
-             transmit_extra: float = TRANSMIT_EXTRA, hot_reads: int = HOT_READS,
+             transmit_extra: float = TRANSMIT_EXTRA, hot_reads: int | tuple = HOT_READS,
              arbiter: str = "queued", card_share: float = CARD_SHARE) -> LoopResult:
     """Closed credit loop of host, link, core and transmitter, stepped in core cycles.
 
@@ -426,7 +462,8 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
     """
     rng = random.Random(seed)
     word = core_hz / LINK_WORD_HZ
-    rx_pipeline = (RX_PIPELINE_SECONDS + receive_extra) * core_hz
+    core = rule.core
+    rx_pipeline = (core.rx_pipeline + receive_extra) * core_hz + core.row_fifo_cycles
     tx_pipeline = transmit_extra * core_hz
     if link_rtt is None:
         link_rtt = host_link_rtt(turnaround, core_hz, card_share)
@@ -585,7 +622,7 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
 
         # parser and top table
         if (row_fifo and row_fifo[0][0] <= cycle and cycle >= parser_free
-                and len(reorder) < REORDER_SLOTS
+                and len(reorder) < core.reorder_slots
                 and busy_contexts + len(lookups_waiting) + LOOKUPS_PER_ROW <= LANES * CONTEXTS):
             _, row = row_fifo.popleft()
             assert row == next_allocate
@@ -595,20 +632,21 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
             parser_free = cycle + PARSER_INTERVAL
             pending_lookups[row] = LOOKUPS_PER_ROW
             for lookup in range(LOOKUPS_PER_ROW):
-                if result.one_bank[row]:
-                    hot = set(rng.sample(range(PROBES), hot_reads))
+                reads = hot_reads if isinstance(hot_reads, int) else hot_reads[lookup]
+                if result.one_bank[row] and reads:
+                    hot = set(rng.sample(range(PROBES), reads))
                     banks = [0 if probe in hot else rng.randrange(1, BANKS) for probe in range(PROBES)]
                 else:
                     banks = [rng.randrange(BANKS) for _ in range(PROBES)]
-                heapq.heappush(lookups_waiting,
-                               (cycle + PARSER_CYCLES + TABLE_CYCLES + lookup, row, banks))
+                admitted = cycle + core.parser_cycles - (LOOKUPS_PER_ROW - 1 - lookup)
+                heapq.heappush(lookups_waiting, (admitted + core.table_cycles, row, banks))
 
         # dispatch, one lookup a cycle to the lane with most free contexts
         if lookups_waiting and lookups_waiting[0][0] <= cycle:
             lane = min(range(LANES), key=lambda index: (len(lanes[index]), (index - cycle) % LANES))
             if len(lanes[lane]) < CONTEXTS:
                 _, row, banks = heapq.heappop(lookups_waiting)
-                lanes[lane].append([cycle + 1, row, banks, 0])
+                lanes[lane].append([cycle + core.dispatch_cycles, row, banks, 0])
                 busy_contexts += 1
 
         # lanes offer their oldest ready context
@@ -664,11 +702,12 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
                     row_done_at[row] = cycle + LOOP_CYCLES + RESULT_CYCLES
 
         # release in order
-        if reorder and cycle >= release_free and row_done_at.get(reorder[0], cycle + 1) <= cycle:
+        if (reorder and cycle >= release_free
+                and row_done_at.get(reorder[0], cycle + 1) + core.reorder_cycles <= cycle):
             row = reorder.popleft()
             del row_done_at[row]
             release_free = cycle + PACKER_INTERVAL
-            heapq.heappush(key_events, (cycle + PACKER_CYCLES, row))
+            heapq.heappush(key_events, (cycle + core.packer_cycles, row))
 
         cycle += 1
 
@@ -737,19 +776,23 @@ def transient(rule: Rule, core_hz: float, hot_reads: int, seed: int = 1) -> floa
     return result.over(2000, 2200)[2]
 
 
-def evaluate(job: tuple[str, Rule, float, int]) -> tuple[str, float, list, float, list]:
+def evaluate(job: tuple[str, Rule, float, int]) -> tuple:
     name, rule, core_hz, seed = job
     tails = [one_bank_tail(rule, core_hz, hot_reads, seed=seed) for hot_reads in (2, 3)]
-    uniform = [uniform_rate(rule, core_hz, turnaround, seed=seed) for turnaround in TURNAROUNDS]
+    uniform = [run_loop(3000, core_hz=core_hz, turnaround=turnaround, rule=rule, seed=seed)
+               for turnaround in TURNAROUNDS]
     changes = [transient(rule, core_hz, hot_reads, seed=seed) for hot_reads in (2, 3)]
-    return (name, core_hz, tails, min(item[0] for item in uniform), changes,
-            max(item[1] for item in uniform), max(item[2] for item in uniform))
+    return (name, core_hz, tails, min(result.rate(600, 3000) for result in uniform), changes,
+            max(result.over(600)[2] for result in uniform),
+            max(result.largest_credit_count for result in uniform),
+            uniform[-1].rate(600, 3000), max(max(result.core_cycles[600:]) for result in uniform))
 
 
 def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6), seeds: int = 8) -> list[str]:
     """One line per rule and clock: one-bank rows over 4 us and worst latency at 8 and 12 reads
     a row, over all seeds, the lowest uniform rate of the three turnarounds, the worst latency
-    after a change to each stream, and the worst uniform latency and largest C."""
+    after a change to each stream, the worst uniform latency and largest C, and the lowest
+    uniform rate at 1.2 us turnaround and the largest core latency of uniform keys."""
     from multiprocessing import Pool
 
     jobs = [(name, rule, core_hz, seed) for name, rule in rules.items()
@@ -771,21 +814,124 @@ def compare(rules: dict[str, Rule], clocks=(90e6, 72e6, 70e6), seeds: int = 8) -
                 cells.append(f"{max(result[4][index] for result in mine) * 1e6:.2f} us")
             cells.append(f"{max(result[5] for result in mine) * 1e6:.3f} us")
             cells.append(f"C {max(result[6] for result in mine)}")
+            cells.append(f"{min(result[7] for result in mine) / 1e6:.2f}M at 1.2 us")
+            cells.append(f"core {max(result[8] for result in mine)} cycles")
             lines.append(" | ".join(cells))
     return lines
 
 
-if __name__ == "__main__":
-    candidates = {
-        "previous, 3,100 ns": TODAY,
-        "paced, 1,630 ns + 132 cycles": PACED,
-        "paced, status gap of 12 words for credits": Rule(window_ns=1630, window_cycles=132, pace=2,
-                                                          transmitter=CREDIT_GAP_TRANSMITTER),
-        "paced, status gap of 12 words": Rule(window_ns=1630, window_cycles=132, pace=2,
-                                              transmitter=PACED_TRANSMITTER),
-        "design, status gap for credits only": Rule(window_ns=1770, window_cycles=136, pace=2,
-                                                    transmitter=CREDIT_GAP_TRANSMITTER),
-        "design": DESIGN,
-    }
-    for line in compare(candidates):
+def uniform_job(job: tuple[Rule, float, float, int, str]) -> tuple[tuple, LoopResult]:
+    rule, core_hz, turnaround, seed, arbiter = job
+    return job, run_loop(3000, core_hz=core_hz, turnaround=turnaround, rule=rule, seed=seed,
+                         arbiter=arbiter)
+
+
+def busiest_bank(rule: Rule, core_hz: float, seeds=range(1, 21), uniform_seeds=range(1, 5)) -> list[str]:
+    """Steady one-bank rows of one_bank_change at 8 and 12 reads a row and each turnaround over
+    the seeds, with the lowest one-bank rate of a seed, then uniform keys with the replay
+    arbiter: rows over 4 us, worst latency, largest C, lowest rate and largest core latency."""
+    from multiprocessing import Pool
+
+    cases = [(hot_reads, turnaround) for hot_reads in (2, 3) for turnaround in TURNAROUNDS]
+    changes = one_bank_changes(rule, core_hz, cases, seeds)
+    lines = []
+    for hot_reads in (2, 3):
+        cells = [f"{4 * hot_reads} reads, {core_hz / 1e6:g} MHz"]
+        worst = 0.0
+        for turnaround in TURNAROUNDS:
+            mine = [outcome for job, outcome in changes if job[2:4] == (hot_reads, turnaround)]
+            worst = max([worst] + [outcome[2] for outcome in mine])
+            cells.append(f"{turnaround * 1e6:g} us: {sum(outcome[1] for outcome in mine)} of "
+                         f"{sum(outcome[0] for outcome in mine)}, "
+                         f"{min(outcome[3] for outcome in mine) / 1e6:.2f}M")
+        cells.append(f"worst {worst * 1e6:.3f} us")
+        lines.append(" | ".join(cells))
+        for turnaround in TURNAROUNDS:
+            for job, outcome in changes:
+                if job[2:4] == (hot_reads, turnaround) and outcome[1]:
+                    lines.append(f"  seed {job[4]}, {turnaround * 1e6:g} us: {outcome[1]} of {outcome[0]} "
+                                 f"over 4 us, worst {outcome[2] * 1e6:.3f} us")
+    jobs = [(rule, core_hz, turnaround, seed, "replay") for turnaround in TURNAROUNDS for seed in uniform_seeds]
+    with Pool(processes()) as pool:
+        uniform = [result for _, result in pool.map(uniform_job, jobs, chunksize=1)]
+    lines.append(f"uniform, {core_hz / 1e6:g} MHz | "
+                 f"{sum(result.over(600)[1] for result in uniform)} over 4 us | "
+                 f"worst {max(result.over(600)[2] for result in uniform) * 1e6:.3f} us | "
+                 f"C {max(result.largest_credit_count for result in uniform)} | "
+                 f"{min(result.rate(600, 3000) for result in uniform) / 1e6:.2f}M | "
+                 f"core {max(max(result.core_cycles[600:]) for result in uniform)} cycles")
+    return lines
+
+
+SKEWED_STREAMS = {"1 lookup with 3 reads": (3, 0, 0, 0), "2 lookups with 2 reads each": (2, 2, 0, 0),
+                  "4 lookups with 1 read each": (1, 1, 1, 1)}
+
+
+def skewed_job(job: tuple[Rule, tuple, float, int]) -> tuple[tuple, float, int]:
+    rule, reads, turnaround, seed = job
+    result = run_loop(3000, turnaround=turnaround, rule=rule, one_bank_from=0, seed=seed,
+                      hot_reads=reads, arbiter="replay")
+    return job, result.rate(600, 3000), result.over(600)[1]
+
+
+def skewed(rules: dict[str, Rule], seeds=(1, 2, 3)) -> list[str]:
+    """Streams with some reads of bank 0 in every row, at 90 MHz with the replay arbiter: the
+    lowest rate of the seeds after row 600 at each turnaround, and the rows over 4 us."""
+    from multiprocessing import Pool
+
+    jobs = [(rule, reads, turnaround, seed) for rule in rules.values() for reads in SKEWED_STREAMS.values()
+            for turnaround in TURNAROUNDS for seed in seeds]
+    with Pool(processes()) as pool:
+        results = pool.map(skewed_job, jobs, chunksize=1)
+    lines = []
+    for stream, reads in SKEWED_STREAMS.items():
+        cells = [stream]
+        for name, rule in rules.items():
+            mine = [result for result in results if result[0][:2] == (rule, reads)]
+            rates = [min(result[1] for result in mine if result[0][2] == turnaround) / 1e6
+                     for turnaround in TURNAROUNDS]
+            cells.append(f"{name} " + " / ".join(f"{rate:.2f}M" for rate in rates)
+                         + f", {sum(result[2] for result in mine)} over 4 us")
+        lines.append(" | ".join(cells))
+    return lines
+
+
+def main() -> None:
+    import argparse
+
+    parser = argparse.ArgumentParser(prog="python -m skn_model.admission")
+    parser.add_argument("table", nargs="?", default="rules", choices=("rules", "busiest", "skewed"))
+    parser.add_argument("--previous", action="store_true",
+                        help="the design rules and core counts that the model used up to f6988ab")
+    arguments = parser.parse_args()
+    core = PREVIOUS_CORE if arguments.previous else BUILT_CORE
+    design = EARLIER_DESIGN if arguments.previous else DESIGN
+    hot_bank = EARLIER_HOT_BANK if arguments.previous else HOT_BANK
+    design, hot_bank = replace(design, core=core), replace(hot_bank, core=core)
+
+    if arguments.table == "rules":
+        candidates = {
+            "previous, 3,100 ns": TODAY,
+            "paced, 1,630 ns + 132 cycles": PACED,
+            "paced, status gap of 12 words for credits": Rule(window_ns=1630, window_cycles=132, pace=2,
+                                                              transmitter=CREDIT_GAP_TRANSMITTER),
+            "paced, status gap of 12 words": Rule(window_ns=1630, window_cycles=132, pace=2,
+                                                  transmitter=PACED_TRANSMITTER),
+            "1,770 ns + 136 cycles, status gap for credits only": replace(EARLIER_DESIGN,
+                                                                          transmitter=CREDIT_GAP_TRANSMITTER),
+            "1,770 ns + 136 cycles": EARLIER_DESIGN,
+        }
+        if not arguments.previous:
+            candidates["design, status gap for credits only"] = replace(DESIGN, transmitter=CREDIT_GAP_TRANSMITTER)
+            candidates["design"] = DESIGN
+        lines = compare({name: replace(rule, core=core) for name, rule in candidates.items()})
+    elif arguments.table == "busiest":
+        lines = busiest_bank(hot_bank, 90e6) + busiest_bank(hot_bank, 70e6)
+    else:
+        lines = skewed({"paced": design, "gate": hot_bank})
+    for line in lines:
         print(line)
+
+
+if __name__ == "__main__":
+    main()
