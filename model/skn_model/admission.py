@@ -170,12 +170,13 @@ ROW_BYTES = 68
 KEY_BYTES = 18
 ROWS_PER_FRAME = 8
 
-RX_PIPELINE_SECONDS = 0.10e-6
-ROW_FIFO_CYCLES = 0
+# receive pipeline and core, as built
+RX_PIPELINE_SECONDS = 9.8 / LINK_WORD_HZ
+ROW_FIFO_CYCLES = 5
 PARSER_INTERVAL = 4
-PARSER_CYCLES = 11
-TABLE_CYCLES = 21
-DISPATCH_CYCLES = 1
+PARSER_CYCLES = 10
+TABLE_CYCLES = 27
+DISPATCH_CYCLES = 4
 LANES = 12
 CONTEXTS = 16
 PORT_LANES = 3
@@ -185,10 +186,10 @@ PROBES = 7
 LOOP_CYCLES = 9
 REPLAY_CYCLES = 5
 RESULT_CYCLES = 2
-REORDER_CYCLES = 0
+REORDER_CYCLES = 4
 PACKER_INTERVAL = 2
-PACKER_CYCLES = 5
-REORDER_SLOTS = 128
+PACKER_CYCLES = 4
+REORDER_SLOTS = 127
 LOOKUPS_PER_ROW = 4
 HOT_READS = 3
 CROSSING_WORDS = 3
@@ -320,10 +321,10 @@ HOT_DELAY = 21
 TODAY = Rule()
 PACED = Rule(window_ns=1630, window_cycles=132, pace=2)
 EARLIER_DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER)
-DESIGN = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER)
-HOT_ONE_EPOCH = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
+DESIGN = Rule(window_ns=1600, window_cycles=146, pace=2, transmitter=PACED_TRANSMITTER)
+HOT_ONE_EPOCH = Rule(window_ns=1600, window_cycles=146, pace=2, transmitter=PACED_TRANSMITTER,
                      hot_ns=1200, hot_base=2)
-HOT_BANK = Rule(window_ns=1770, window_cycles=136, pace=2, transmitter=PACED_TRANSMITTER,
+HOT_BANK = Rule(window_ns=1600, window_cycles=146, pace=2, transmitter=PACED_TRANSMITTER,
                 hot_ns=1200, hot_base=2, hot_epochs=2, hot_delay=HOT_DELAY, hot_skip_idle=True)
 EARLIER_HOT_BANK = replace(HOT_BANK, window_ns=1770, window_cycles=136)
 
@@ -456,9 +457,10 @@ def run_loop(rows: int, core_hz: float = 90e6, turnaround: float = 0.95e-6,
     """Closed credit loop of host, link, core and transmitter, stepped in core cycles.
 
     The host always has rows and sends a frame of min(8, credits) rows whenever the receive link
-    is free. Each lookup makes 9 probes through the lanes and the two-level arbiter. From row
-    one_bank_from on, 3 probes of every lookup read bank 0 and the rest other banks, so a row
-    takes 12 reads of one bank. Times in the result are in seconds.
+    is free. Each lookup makes 7 probes through the lanes and the two-level arbiter. From row
+    one_bank_from on, hot_reads probes of every lookup read bank 0 and the rest other banks, so a
+    row takes 12 reads of one bank at 3. A tuple gives each lookup its own count, and a lookup
+    with none reads random banks. Times in the result are in seconds.
     """
     rng = random.Random(seed)
     word = core_hz / LINK_WORD_HZ
@@ -896,11 +898,29 @@ def skewed(rules: dict[str, Rule], seeds=(1, 2, 3)) -> list[str]:
     return lines
 
 
+def windows(rule: Rule, clocks=(90e6, 70e6), window_ns=range(1100, 1650, 50), seed: int = 1) -> list[str]:
+    """The uniform rate of rule at each WINDOW_NS and turnaround with the replay arbiter, one seed."""
+    from multiprocessing import Pool
+
+    jobs = [(replace(rule, window_ns=length), core_hz, turnaround, seed, "replay")
+            for core_hz in clocks for length in window_ns for turnaround in TURNAROUNDS]
+    with Pool(processes()) as pool:
+        results = pool.map(uniform_job, jobs, chunksize=1)
+    lines = []
+    for core_hz in clocks:
+        for length in window_ns:
+            mine = [result for job, result in results if job[1] == core_hz and job[0].window_ns == length]
+            window = CreditGate(mine[0].rule, core_hz, 0).window
+            rates = " / ".join(f"{result.rate(600, 3000) / 1e6:.2f}M" for result in mine)
+            lines.append(f"{core_hz / 1e6:g} MHz | {length} ns | {window} cycles | {rates}")
+    return lines
+
+
 def main() -> None:
     import argparse
 
     parser = argparse.ArgumentParser(prog="python -m skn_model.admission")
-    parser.add_argument("table", nargs="?", default="rules", choices=("rules", "busiest", "skewed"))
+    parser.add_argument("table", nargs="?", default="rules", choices=("rules", "busiest", "skewed", "windows"))
     parser.add_argument("--previous", action="store_true",
                         help="the design rules and core counts that the model used up to f6988ab")
     arguments = parser.parse_args()
@@ -927,8 +947,10 @@ def main() -> None:
         lines = compare({name: replace(rule, core=core) for name, rule in candidates.items()})
     elif arguments.table == "busiest":
         lines = busiest_bank(hot_bank, 90e6) + busiest_bank(hot_bank, 70e6)
-    else:
+    elif arguments.table == "skewed":
         lines = skewed({"paced": design, "gate": hot_bank})
+    else:
+        lines = windows(replace(HOT_BANK, core=core))
     for line in lines:
         print(line)
 
