@@ -940,10 +940,9 @@ def main() -> None:
             "1,770 ns + 136 cycles, status gap for credits only": replace(EARLIER_DESIGN,
                                                                           transmitter=CREDIT_GAP_TRANSMITTER),
             "1,770 ns + 136 cycles": EARLIER_DESIGN,
+            "design, status gap for credits only": replace(DESIGN, transmitter=CREDIT_GAP_TRANSMITTER),
+            "design": DESIGN,
         }
-        if not arguments.previous:
-            candidates["design, status gap for credits only"] = replace(DESIGN, transmitter=CREDIT_GAP_TRANSMITTER)
-            candidates["design"] = DESIGN
         lines = compare({name: replace(rule, core=core) for name, rule in candidates.items()})
     elif arguments.table == "busiest":
         lines = busiest_bank(hot_bank, 90e6) + busiest_bank(hot_bank, 70e6)
