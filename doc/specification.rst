@@ -333,10 +333,15 @@ rows/s at 1.2 us. Both thresholds fall at a T_w of 254 cycles, and at 90 MHz the
 holds 0.40 us (36 cycles) more than its threshold. With the chosen window ``full_rate`` ran at 17.07M rows/s with its worst row
 at 2.906 us at 90 MHz, and at 16.56M rows/s with its worst row at 3.808 us at 70 MHz. No steady
 row of ``one_bank_change`` ended over 4 us at either clock (worst 2.588 us and 3.337 us). The
-admission model, whose core is faster than the RTL (section "Model"), put the 70 MHz threshold
-at 1,250 ns. A window set in nanoseconds alone would lose the rate at grade 7, because the core's
-share grows with the clock period: the model gave 8.8M rows/s at 72 MHz and 8.1M at 70 MHz with
-3,100 ns.
+admission model with its counts before 1bc1768 put the 70 MHz threshold at 1,250 ns. With the
+RTL's counts of 1bc1768 (section "Model"), the busiest-bank gate and the two-level round robin it
+keeps 16M rows/s at every turnaround from 1,200 ns at 90 MHz (1,150 ns gave 14.35M at 1.2 us) and
+from 1,550 ns at 70 MHz (1,500 ns gave 15.76M at 1.2 us), the thresholds that the top level found
+(seed 1, ``python -m skn_model.admission windows``). A window set in nanoseconds alone leaves the
+core's share, which grows with the clock period, to the margin. An earlier model of the loop gave
+8.8M rows/s at 72 MHz and 8.1M at 70 MHz with 3,100 ns. The cycle model does not reproduce that
+loss: with the RTL's counts it keeps 17.06M rows/s at 72 MHz with 3,100 ns and the previous
+transmitter, but its uniform rows then take up to 4.722 us.
 
 Before pacing, a window in nanoseconds alone was swept at 90 MHz. Its 0.95 and 1.2 us points ran
 with the ``LINK_RTT`` of the 0.7 us point, because the testbench committed a schema instead of
@@ -400,13 +405,20 @@ cycle shorter than that figure for the last W. Below the floor grants are not pa
 card still offers 8 credits at once and the cold start is unchanged. At 16M rows/s with uniform
 keys the spacing is about 2.8 cycles against a key every 5.6 cycles, so pacing only delays credits
 that a burst of releases would have granted together. With a factor of 1 grants could never come
-faster than keys leave, so the rate could not rise, and 1.5 lost the rate at 90 MHz in the model
-(15.92M rows/s). The factor is 2, which is also a shift.
+faster than keys leave, so the rate could not rise (2.79M rows/s in the model at 90 MHz with the
+design's window). A factor of 1.5 lost the rate at 90 MHz in the model as it stood when the factor
+was chosen (15.92M rows/s). The present model keeps the rate with 1.5 (17.15M rows/s, the lowest of
+8 seeds and three turnarounds with the design's window and the counts of 1bc1768), so that figure
+is not reproduced. The factor is 2, which is also a shift.
 
 A limit on the age of the oldest row in the core, which the reorder buffer knows because it
 releases in order, was modelled and not kept. Stopping grants while the head row is older than
-2,100 ns (189 cycles at 90 MHz) left more one-bank rows over 4 us than no gate at all, because a
-closed gate lets C fall and the credits granted when it opens again arrive as full frames.
+2,100 ns (189 cycles at 90 MHz) left more one-bank rows over 4 us than no gate at all in the
+model of that time, because a closed gate lets C fall and the credits granted when it opens again
+arrive as full frames. The present model does not reproduce this. With the counts of 1bc1768 the
+same gate on the 3,100 ns rule leaves 0 of 8,000 steady rows over 4 us at 8 reads a row and 2,589
+at 12, against 320 and 3,421 without it, and on the design none at either, as the design alone
+does. The gate was not taken up again.
 
 Busiest-bank gate
 ^^^^^^^^^^^^^^^^^
@@ -430,13 +442,14 @@ row it holds C at 18 or below before a grant, and at 12 reads at 10.
 A single period is not enough. Reads are counted when they happen and keys when they are released,
 about a core latency later, so a period after the card has drained releases the keys of earlier
 rows against few reads. M/K then falls well below the true reads per row and the gate opens wide.
-Over seeds 1 to 20 at 90 MHz a gate on the last period alone left steady one-bank rows over 4 us
-in five of the six streams of the table below, up to 464 of 38,530 at 12 reads and 1.2 us
-turnaround (worst 5.449 us). A period with no key released is left out, because it carries no
-rate. At a start the first period can hold lookups but no released key, and counting it held C at
-the floor for up to two periods after keys began to leave (``credits_rate`` at 1.2 us turnaround
-fell from 16.45M to 16.01M rows/s). While no key leaves, the window limit holds C at the floor
-anyway.
+Over seeds 1 to 20 at 90 MHz a gate on the last period alone leaves steady one-bank rows over 4 us
+in all six streams of the table below, up to 489 of 38,626 at 12 reads and 0.95 us turnaround, and
+its worst row takes 6.177 us (counts of 1bc1768). With the counts before 1bc1768 it left rows over
+in five of the six, up to 464 of 38,530 (worst 5.449 us). A period with no key released is left
+out, because it carries no rate. At a start the first period can hold lookups but no released
+key, and counting it held C at the floor for up to two periods after keys began to leave
+(``credits_rate`` at 1.2 us turnaround fell from 16.45M to 16.01M rows/s). While no key leaves,
+the window limit holds C at the floor anyway.
 
 Reads are the bits of ``bank_read_strobe`` as registered in the core, scrub reads included, and
 keys the ``key_released`` strobe. The admission unit registers both once more, so each counts in
@@ -474,20 +487,25 @@ runs from the registered strobes through that OR into the gaps. Its synthesis gr
 1,062 LUT4, 206 to 591 CCU2C and 271 to 752 flip-flops, with no EBR and no multiplier added. The
 whole design was not synthesized again with the gate.
 
-Over seeds 1 to 20 the model keeps every steady one-bank row within 4 us at 90 MHz, and the uniform
-rate is unchanged:
+Over seeds 1 to 20 at 90 MHz the model with the counts of 1bc1768 leaves 3 steady one-bank rows
+over 4 us, all at seed 2 with 12 reads a row and 1.2 us turnaround, and the uniform rate is
+unchanged. The one-bank rates are 5 to 8% lower than with the counts before 1bc1768, which kept
+every row within 4 us (worst 3.534 us):
 
 ==============================  ==================================  ==================================
 Stream, 90 MHz                  Rows over 4 us, worst               Lowest one-bank rate
 ==============================  ==================================  ==================================
-8 reads, 0.7 / 0.95 / 1.2 us    0 / 0 / 0, 3.343 us                 6.06M / 5.55M / 5.29M
-12 reads, 0.7 / 0.95 / 1.2 us   0 / 0 / 0, 3.534 us                 4.03M / 3.76M / 3.51M
-Uniform, seeds 1 to 4           0, 2.749 us, largest C 81           17.14M (uniform)
+8 reads, 0.7 / 0.95 / 1.2 us    0 / 0 / 0, 3.309 us                 5.62M / 5.10M / 4.89M
+12 reads, 0.7 / 0.95 / 1.2 us   0 / 0 / 3, 4.113 us                 3.83M / 3.46M / 3.31M
+Uniform, seeds 1 to 4           0, 2.936 us, largest C 79           17.14M (uniform)
 ==============================  ==================================  ==================================
 
-At 70 MHz the model still leaves 9 of 38,569 rows over 4 us at 12 reads a row and 0.7 us
-turnaround (seeds 4 and 5, worst 4.164 us), with the uniform rate at 17.04M rows/s. At the top
-level, against the same RTL without the gate (d19a5b7):
+At 70 MHz the model leaves 16 of 38,562 rows over 4 us at 12 reads a row and 0.95 us turnaround
+(seed 15, worst 4.402 us) and none in the other five streams, with the lowest uniform rate at
+16.21M rows/s. With the counts before 1bc1768 it left 9 of 38,569 at 12 reads and 0.7 us (seeds 4
+and 5, worst 4.164 us), with the uniform rate at 17.04M. The tables are printed by
+``python -m skn_model.admission busiest``. At the top level, against the same RTL without the gate
+(d19a5b7):
 
 =========================================  =====================================  =====================================
 Run                                        Without the gate                       With the gate
@@ -513,16 +531,22 @@ C <= B / (r - 2) must then fall below the C = R (T_out + D) that 16M rows/s need
 (320 cycles).
 Moderately skewed streams that the paced rule already carries within 4 us lose rate. A column that
 holds one value reads the same banks in every row, with up to 3 reads in one bank. In the model at
-90 MHz (3 seeds, 3,000 rows, rate after row 600, no row over 4 us with or without the gate):
+90 MHz with the counts of 1bc1768 (3 seeds, 3,000 rows, the lowest rate of the seeds after row
+600, the two-level round robin, no row over 4 us with or without the gate,
+``python -m skn_model.admission skewed``):
 
 =======================================  ==========================  ==========================
 Reads of bank 0 a row                    Paced rule, rows/s          With the gate, rows/s
                                          (0.7 / 0.95 / 1.2 us)       (0.7 / 0.95 / 1.2 us)
 =======================================  ==========================  ==========================
-1 lookup with 3 reads                    17.12M / 17.09M / 17.12M    16.44M / 15.34M / 14.69M
-2 lookups with 2 reads each              16.31M / 16.29M / 16.34M    12.38M / 11.60M / 11.35M
-4 lookups with 1 read each               17.03M / 17.05M / 17.02M    14.62M / 13.75M / 13.34M
+1 lookup with 3 reads                    16.69M / 16.93M / 16.84M    15.35M / 14.62M / 13.58M
+2 lookups with 2 reads each              14.86M / 14.74M / 13.92M    11.74M / 11.13M / 10.26M
+4 lookups with 1 read each               16.67M / 16.65M / 16.73M    13.77M / 13.00M / 12.30M
 =======================================  ==========================  ==========================
+
+With the counts before 1bc1768 the paced rule carried all three at 16.29M rows/s or more, and the
+gate took them down to 11.35M. With the RTL's counts the paced rule alone no longer carries the
+stream of two lookups with 2 reads each at 16M rows/s.
 
 The requirements fix 16M rows/s for uniform keys only, and the 4 us bound for every stream, so on
 skewed streams the gate gives up rate for latency. A gate that also depends on how busy the bank is
@@ -543,38 +567,78 @@ word is written, or an idle word, and the reported totals are taken with the sta
 words after the decision. A frame reaches the host 6 words after its last word. A uniform lookup
 makes 7 probes to random banks. A one-bank row puts 2 or 3 of each lookup's 7 probes on bank 0 and
 the rest on other banks, 8 reads of that bank a row as in the top-level stream or 12 as in the
-worst XOR case. Each bank serves its requests in arrival order, one a cycle.
+worst XOR case. Each bank serves its requests in arrival order, one a cycle, except in the runs of
+section "Busiest-bank gate" and the window screen of section "Window", which use the two-level
+round robin, where a lost probe is requested again 5 cycles later.
 
-No time is added to the budget's receive and transmit shares. The previous model added 0.4 us to
-each to reach the top-level rates, and the transmitter as built now accounts for the difference
-in latency at the transmit end. At 90 MHz with the paced rule:
+Since 1bc1768 the receive and core latencies are those of the latency table (section "Latency"):
 
-================================================  ==========================  ======================
-Run, 90 MHz                                       Top level                   Model
-================================================  ==========================  ======================
-Uniform keys, 1,630 ns + 132 cycles, worst        4.206 us (``full_rate``)    4.106 us
-The same with G = 12 for credits                  2.588 us (``full_rate``)    2.372 us
-The same in ``one_bank_change``, without G        0 of 1,890, 3.933 us        932 of 8,000, 4.576 us
-The same with G = 12 for credits                  0 of 1,882, 3.776 us        0 of 8,000, 3.905 us
-``credits_rate`` at 1.2 us, G = 12 for credits    15.56M rows/s               17.16M rows/s
-Design, uniform keys, worst                       2.608 us (``full_rate``)    2.088 us
-Design, ``one_bank_change``                       1 of 1,890, 4.022 us        29 of 8,000, 4.133 us
-Design, ``credits_rate`` at 1.2 us                17.02M rows/s               17.14M rows/s
-Core latency of uniform keys, largest             150 cycles                  110 cycles
-================================================  ==========================  ======================
+===============================================================  ==============  ==============
+Step                                                             Before 1bc1768  From 1bc1768
+===============================================================  ==============  ==============
+Deserializer, deskew and word registers                          0.10 us         9.8 words
+Row FIFO, after the word of its crossing                         0               5 cycles
+Parser, word 0 to the admission of the first and last lookup     8 and 11        7 and 10
+Top table                                                        21              27
+Top table's first bank address to the first request              1               4
+Result port to the release register                              0               4
+Release register to the key FIFO write                           5               4
+Reorder slots in use                                             128             127
+===============================================================  ==============  ==============
 
-The model reproduces the transmit end of uniform keys: the worst latency falls by about 1.6 us
-with the status gap in both. With G = 12 its one-bank tail moves with the window and with the
-spacing of acks as at the top level, but with a status frame at every credit move it leaves far
-more one-bank rows over 4 us than the top level showed. Its core is still about 40 cycles faster
-than the RTL, and its banks serve in arrival order where the RTL's two-level round robin can make a
-read wait longer, so it keeps the rate at 1.2 us turnaround with a window that loses it at the top
-level and runs one-bank rows at 11M rows/s against 8.3M. Rates and windows are therefore taken
-from top-level runs, and the model is used to compare rules. The
-figures below are over 8 seeds and 1,000 steady rows each, the steady rows being those from 1,000
-rows after the change. The uniform rate is the lowest of the three turnarounds of 0.7, 0.95 and
-1.2 us, the next column gives the worst row within 200 rows of a change from uniform keys, and
-the last the largest C with uniform keys.
+A row that meets no queue now takes 114 cycles in the core with 7 probes a lookup, as the latency
+table counts for the RTL, against 103 before, and 0.07 us more on the receive side at 90 MHz. The
+probe loop (9 cycles granted, 5 lost, 11 from the last request to the result port), the parser's
+interval of 4 cycles and the packer's of 2 were already those of the RTL. The transmit path agrees
+with the table to within 0.2 words and is unchanged. ``--previous`` prints every table of the
+model with the counts and the design rules from before 1bc1768, and ``MODEL_PROCESSES`` sets the
+number of processes that run the seeds side by side.
+
+No fitted time is added to the receive and transmit shares. An earlier model added 0.4 us to each
+to reach the top-level rates, and the transmitter as built now accounts for the difference in
+latency at the transmit end. At 90 MHz:
+
+=================================================  ==========================  ========================  ========================
+Run, 90 MHz                                        Top level                   Model, before 1bc1768     Model, 1bc1768
+=================================================  ==========================  ========================  ========================
+Uniform keys, 1,630 ns + 132 cycles, worst         4.206 us (``full_rate``)    4.106 us                  4.463 us
+The same with G = 12 for credits                   2.588 us (``full_rate``)    2.372 us                  2.557 us
+The same in ``one_bank_change``, without G         0 of 1,890, 3.933 us        932 of 8,000, 4.576 us    1,881 of 8,000, 5.132 us
+The same with G = 12 for credits                   0 of 1,882, 3.776 us        0 of 8,000, 3.905 us      0 of 8,000, 3.913 us
+``credits_rate`` at 1.2 us, G = 12 for credits     15.56M rows/s               17.15M rows/s             17.13M rows/s
+1,770 ns + 136 cycles, uniform keys, worst         2.608 us (``full_rate``)    2.088 us                  2.286 us
+1,770 ns + 136 cycles, ``one_bank_change``         1 of 1,890, 4.022 us        29 of 8,000, 4.133 us     21 of 8,000, 4.074 us
+1,770 ns + 136 cycles, ``credits_rate`` at 1.2 us  17.02M rows/s               17.15M rows/s             17.15M rows/s
+Design, uniform keys, worst                        2.906 us (``full_rate``)    2.087 us                  2.268 us
+Design, ``credits_rate`` at 1.2 us                 17.15M rows/s               17.15M rows/s             17.14M rows/s
+Core latency of uniform keys, largest              177 cycles (``full_rate``)  113 cycles                124 cycles
+The same with the round robin and the gate         177 cycles (``full_rate``)  167 cycles                184 cycles
+=================================================  ==========================  ========================  ========================
+
+The model's figures are over 8 seeds and the three turnarounds, its one-bank figures are the
+8-read tails of the comparison below, and its rates at 1.2 us are the lowest of the 8 seeds. The
+last row is over seeds 1 to 4 with the busiest-bank gate, at 1,770 ns + 136 cycles in the column
+before 1bc1768. The top level's design figures are those of the run record "Credit window derived
+again", and its rows at 1,630 ns and 1,770 ns were run on the RTL of the run record "Admission
+pacing and paced status frames", before the top table took 27 cycles.
+
+The model reproduces the transmit end of uniform keys: the worst latency falls by 1.6 us with the
+status gap at the top level and by 1.9 us in the model. With G = 12 its one-bank tail moves with
+the window and with the spacing of acks as at the top level, but with a status frame at every
+credit move it leaves far more one-bank rows over 4 us than the top level showed. With the RTL's
+counts a row that meets no queue takes as long in the model as in the RTL, so the model's core is
+no longer about 40 cycles faster for such a row. What remains is the arbitration. With banks that
+serve in arrival order, as in the comparison below, the largest core latency of uniform keys is
+124 cycles against 177 at the top level, and the 8-read one-bank tail runs at 11.2M rows/s against
+8.3M. With the two-level round robin and the gate it is 184 cycles, 7 more than at the top level.
+With either arbiter the model keeps the rate at 1.2 us turnaround with the window of 1,630 ns +
+132 cycles and G for credits where the top level lost it (17.13M rows/s over 8 seeds in arrival
+order, 17.15M over seeds 1 to 3 with the round robin). Rates and windows are therefore taken
+from top-level runs, and the model is used to compare rules. The figures below are over 8 seeds
+and 1,000 steady rows each, the steady rows being those from 1,000 rows after the change. The
+uniform rate is the lowest of the three turnarounds of 0.7, 0.95 and 1.2 us, the next column gives
+the worst row within 200 rows of a change from uniform keys, and the last the largest C with
+uniform keys. With the counts before 1bc1768:
 
 ==========================================  ======  ======================  ======================  ========  ================  ====
 Rule                                        Core    8 reads a row,          12 reads a row,         Uniform   After a change    C
@@ -585,12 +649,36 @@ Paced, 1,630 ns + 132 cycles                90 MHz  932, 4.576 us           1, 4
 The same, G = 12 for credits                90 MHz  0, 3.905 us             0, 3.613 us             17.15M    4.42 / 6.95 us    73
 The same, G = 12 for credits and acks       90 MHz  0, 3.862 us             0, 3.720 us             17.14M    4.37 / 6.94 us    73
 1,770 ns + 136 cycles, G for credits        90 MHz  164, 4.142 us           0, 3.897 us             17.14M    4.58 / 7.33 us    77
-Design, G for credits and acks              90 MHz  29, 4.133 us            0, 3.948 us             17.14M    4.47 / 7.29 us    77
-Design                                      72 MHz  2,327, 4.624 us         296, 4.239 us           17.04M    6.35 / 10.36 us   82
-Design                                      70 MHz  2,475, 4.690 us         501, 4.293 us           17.09M    6.62 / 10.84 us   84
+1,770 ns + 136 cycles, G for credits, acks  90 MHz  29, 4.133 us            0, 3.948 us             17.14M    4.47 / 7.29 us    77
+The same                                    72 MHz  2,327, 4.624 us         296, 4.239 us           17.04M    6.35 / 10.36 us   82
+The same                                    70 MHz  2,475, 4.690 us         501, 4.293 us           17.09M    6.62 / 10.84 us   84
+Design, 1,600 ns + 146 cycles               90 MHz  7, 4.082 us             0, 3.756 us             17.15M    4.43 / 7.23 us    76
 ==========================================  ======  ======================  ======================  ========  ================  ====
 
-At 72 and 70 MHz the model keeps the rate, but steady one-bank rows end over 4 us, which remains an
+The 1,770 ns rule with G for credits and acks was the design until the window was derived again.
+With the counts of 1bc1768:
+
+==========================================  ======  ======================  ======================  ========  ================  ====
+Rule                                        Core    8 reads a row,          12 reads a row,         Uniform   After a change    C
+                                                    over 4 us, worst        over 4 us, worst        rate      (8 / 12 reads)
+==========================================  ======  ======================  ======================  ========  ================  ====
+Previous, 3,100 ns                          90 MHz  320 of 8,000, 4.359 us  3,421, 4.788 us         17.18M    5.12 / 7.55 us    74
+Paced, 1,630 ns + 132 cycles                90 MHz  1,881, 5.132 us         0, 3.894 us             17.18M    5.23 / 8.05 us    74
+The same, G = 12 for credits                90 MHz  0, 3.913 us             0, 3.502 us             17.13M    4.63 / 7.17 us    74
+The same, G = 12 for credits and acks       90 MHz  0, 3.812 us             0, 3.593 us             17.14M    4.58 / 7.15 us    74
+1,770 ns + 136 cycles, G for credits        90 MHz  76, 4.128 us            0, 3.764 us             17.14M    4.79 / 7.46 us    76
+1,770 ns + 136 cycles, G for credits, acks  90 MHz  21, 4.074 us            0, 3.919 us             17.14M    4.66 / 7.54 us    77
+Design, G for credits only                  90 MHz  4, 4.025 us             0, 3.685 us             17.13M    4.71 / 7.46 us    76
+Design                                      90 MHz  0, 3.969 us             0, 3.823 us             17.14M    4.65 / 7.48 us    76
+Design                                      72 MHz  1,671, 4.497 us         51, 4.154 us            17.04M    6.53 / 10.51 us   82
+Design                                      70 MHz  2,151, 4.669 us         200, 4.272 us           17.08M    6.88 / 11.01 us   84
+==========================================  ======  ======================  ======================  ========  ================  ====
+
+The design is 1,600 ns + 146 cycles with G for credits and acks. At 90 MHz it keeps every steady
+one-bank row of the comparison within 4 us, where the 1,770 ns rule left 29 of 8,000 at 8 reads a
+row with the earlier counts. The window and the counts each account for part of this: the design
+window with the earlier counts leaves 7, and the 1,770 ns rule with the RTL's counts 21. At 72
+and 70 MHz the model keeps the rate, but steady one-bank rows end over 4 us, which remains an
 open limit. At 72 MHz a binding load has a mean D of T_w - 0.5 us, and with the transmit share that
 leaves less for the spread than at 90 MHz, while the window cannot be shorter without losing the
 rate. The comparison is printed by ``python -m skn_model.admission``.
@@ -657,8 +745,10 @@ mean time in the card, and without pacing the stream runs over 4 us at every win
 full rate. With pacing and the status gap the model keeps every steady row of the 12-read stream
 within 4 us at 90 MHz. The top-level stream of 8 reads a row still has steady rows over 4 us at
 90 MHz, 14 of them at 0.7 us turnaround (worst 4.169 us), with the window that keeps the rate at
-1.2 us turnaround (section "Credit loop"), and the model's 8-read stream 29 of 8,000. At 72 and 70 MHz the model leaves up to 0.69 us over, and the top level at 70 MHz
-397 of 1,913 rows, up to 5.274 us. This remains an open limit.
+1.2 us turnaround (section "Credit loop"), and the model's 8-read stream then left 29 of 8,000.
+With the present window and the counts of 1bc1768 the model's 8-read stream leaves none at 90 MHz.
+At 72 and 70 MHz the model leaves up to 0.67 us over, and the top level at 70 MHz left 397 of
+1,913 rows, up to 5.274 us. This remains an open limit.
 
 The transient bound keeps 4 us only for L up to 11 at 90 MHz and 7 at 70 MHz. Uniform keys at
 16M rows/s need C = 16M x (T_out + D), at least 34 rows at 90 MHz and 41 at 70 MHz even with
@@ -666,15 +756,18 @@ T_out = 0, and about 55 and 62 with T_out = 1.3 us. No cap does both, so ``ADMIS
 112 under XOR mapping and the transient is an open limit. Pacing does not shorten it, because the
 credits are already granted when the service rate falls. W counts releases, which can come one
 every 2 cycles, so C is bounded by the model rather than by the link rate. Over 8 seeds and the
-three turnarounds the model's largest C with uniform keys is 77 at 90 MHz, 82 at 72 MHz and 84 at
-70 MHz, and the top level reached 71 in ``credits_rate`` at 90 MHz. The bound above with r = 12
-and q = 9 then gives 12.7 us at 90 MHz, 16.4 us at 72 MHz and 17.2 us at 70 MHz for the last row
-after a change from uniform keys to the worst XOR stream. The top-level check of 13.1 us at 90 MHz
-is the bound for 80 rows, which covers 77. In the previous window sweep the worst row after the
-change took about 5.0 us at every window, and with the design it took 5.008 us at 90 MHz and
-7.842 us at 70 MHz. In the model the design's worst row within 200 rows of the change is 7.3 us at
-90 MHz and 10.8 us at 70 MHz for 12 reads a row, and 4.5 us and 6.6 us for the 8 reads of the
-top-level stream.
+three turnarounds the model's largest C with uniform keys is 76 at 90 MHz, 82 at 72 MHz and 84 at
+70 MHz (counts of 1bc1768), and the top level reached 71 in ``credits_rate`` at 90 MHz. The bound
+above with r = 12 and q = 9 then gives about 12.6 us at 90 MHz, 16.4 us at 72 MHz and 17.2 us at
+70 MHz for the last row after a change from uniform keys to the worst XOR stream. The top-level
+check of 13.1 us at 90 MHz is the bound for 80 rows, which covers 76. With the round robin and the
+busiest-bank gate the model's largest C is 79 at 90 MHz, which 80 rows still cover, and 90 at
+70 MHz (seeds 1 to 4), for which the bound gives about 18.2 us. In the previous window sweep the
+worst row after the change took about 5.0 us at every window, and with the design it took 5.008 us at 90 MHz and
+7.842 us at 70 MHz. In the model with the counts of 1bc1768 the design's worst row within 200 rows
+of the change is 7.5 us at 90 MHz and 11.0 us at 70 MHz for 12 reads a row, and 4.7 us and 6.9 us
+for the 8 reads of the top-level stream (7.3, 10.8, 4.5 and 6.6 us with the earlier counts and
+window).
 
 Keys
 ----
@@ -1469,8 +1562,8 @@ transmitter keeps the distances of send and next from base, the last word of a u
 spacing and the startup count's end in flops that move with their counts, and each slot table has a
 LUT RAM copy for each slot that a frame can start from. A host acknowledgement or retransmit request
 takes effect one transmit word after it crosses, so that base moves from flops. This frees a replay
-slot a word later and never earlier (7 words after the acknowledging frame, where the admission
-model takes 6). The key
+slot a word later and never earlier (7 words after the acknowledging frame, as the admission
+model takes it). The key
 FIFO is built as four 40-bit parts with a pop flop and a flush flop each, so that no read address or
 write enable reaches more than 20 LUT RAMs. The frame builder keeps the number of bytes waiting
 one-hot and decides each append and its byte offset a cycle ahead, so that its shifter is an
@@ -1529,13 +1622,14 @@ Open limits
   146a988 and is taken into the credit decision in its last LUT since 48bdfff. The design routes
   only with router1, in 65 to 140 minutes a seed on a loaded machine, and some seeds did not
   finish routing in the time given to them.
-* The XOR one-bank stream in steady state at 70 MHz. With the busiest-bank gate
-  ``one_bank_change`` keeps every steady row within 4 us at 90 and 70 MHz, but the model still
-  leaves 9 of 38,569 rows over at 70 MHz with 12 reads a row and 0.7 us turnaround (worst
-  4.164 us, section "Busiest-bank gate").
+* The XOR one-bank stream in steady state. With the busiest-bank gate ``one_bank_change`` keeps
+  every steady row within 4 us at 90 and 70 MHz at the top level, but the model with the RTL's
+  counts (1bc1768) leaves 3 of 38,553 rows over at 90 MHz with 12 reads a row and 1.2 us
+  turnaround (worst 4.113 us) and 16 of 38,562 at 70 MHz with 12 reads and 0.95 us (worst
+  4.402 us, section "Busiest-bank gate").
 * Skewed streams with 3 to 8 reads of the busiest bank a row lose rate to the busiest-bank gate
-  (down to 11.35M rows/s in the model), where the paced rule carried them at 16M rows/s within
-  4 us. No rate is required for them.
+  (down to 10.26M rows/s in the model with the RTL's counts), where the paced rule alone carries
+  them at 13.92M to 16.93M rows/s within 4 us. No rate is required for them.
 * The rate at the 0.7 us turnaround has the least margin at 70 MHz: 16.94M rows/s in
   ``credits_rate`` at 146a988 (one seed), against 17.15M at 90 MHz.
 * The 4 us bound after a sudden fall in service rate under XOR mapping (section "XOR mapping and
