@@ -416,10 +416,12 @@ def test_hot_bank_keeps_steady_one_bank_rows_within_4_us_at_90_mhz():
     (3, 0.95e-6, 4),
     pytest.param(2, 1.2e-6, 7, marks=pytest.mark.xfail(
         strict=True, reason="the one-epoch gate keeps every steady row of this case within 4 us "
-                            "(0 of 1,927 over, worst 3.702 us), so the check has nothing to catch")),
+                            "(0 of 1,927 over, worst 3.702 us against 4 us), so the check has nothing "
+                            "to catch")),
     pytest.param(2, 0.95e-6, 6, marks=pytest.mark.xfail(
         strict=True, reason="the one-epoch gate keeps every steady row of this case within 4 us "
-                            "(0 of 1,919 over, worst 3.277 us), so the check has nothing to catch")),
+                            "(0 of 1,919 over, worst 3.277 us against 4 us), so the check has nothing "
+                            "to catch")),
     (2, 1.2e-6, 12), (2, 0.95e-6, 20)])
 def test_change_check_catches_a_gate_on_one_epoch(hot_reads, turnaround, seed):
     with pytest.raises(AssertionError):
