@@ -1568,17 +1568,21 @@ FIFO is built as four 40-bit parts with a pop flop and a flush flop each, so tha
 write enable reaches more than 20 LUT RAMs. The frame builder keeps the number of bytes waiting
 one-hot and decides each append and its byte offset a cycle ahead, so that its shifter is an
 and-or of seven offsets behind flops, and each quarter of the shifter has its own copy of the
-offset and piece selects. The head of the response store is read into a flop, and the status
-decision's error and duplicate compares are made on the values of the next cycle into flops. The
+offset and piece selects. The piece to append is itself a flop, loaded a cycle ahead from the key
+FIFO's head or from the response store's next read. The frame header and the count taken are loaded
+in every idle cycle for the frame type that a start would pick, so the start decision reaches only
+the builder state and its copies. The status decision compares the arriving credit, ack, error and
+duplicate counts as gray codes against gray copies of the values they are checked with, and the
+sender's rewind and window compares are flops loaded for the distance that follows no frame start,
+which is exact in the last word of a unit, the only word that reads them. The
 receiver registers the marker and class flags of each lane, the header class, the room that each
 kind of frame needs and the word's share of the CRC a stage early. The FIFOs keep their waiting
 flag in flops loaded from the candidates of the cycle's pointer moves. Their free count is loaded
 from the decoded read pointer's flop in one carry chain, so the write side sees a read one write
 cycle later than before. A free count can therefore only be lower than the exact one, never
 higher, and no word of the link moves later. Apart from this and the acknowledgement, no count,
-flag or word changes its cycle in either unit. Out of context the transmitter synthesizes to 2,455
-LUT4 and 2,466 flops against 1,888 and 2,041 before this work, and the receiver to 3,933 LUT4 and
-4,283 flops against 3,868 and 4,144.
+flag or word changes its cycle in either unit. Out of context the transmitter synthesizes to 2,478
+LUT4 and 2,454 flops at df46e53, and the receiver to 3,933 LUT4 and 4,283 flops.
 
 Departures from the requirements
 --------------------------------
@@ -1640,12 +1644,11 @@ Open limits
   figures and about 0.3 ns at grade 7 from an assumed scaling of them (external timing budgets,
   section "SDRAM"). The later capture clock that the budget gives for grade 7 cannot share the
   data pins' I/O cells with the write data on the sdram clock, and it is not built.
-* The transmit word clock out of context at grade 7, at the 114.3 MHz that gives it a third of
-  margin. It reaches 106.84 to 115.63 MHz at 146a988 and meets on one seed of four, after three
-  changes to the frame builder. Every other clock of the link units meets on every seed at both
-  grades, the receive word clock included (117.08 to 123.23 MHz at grade 7), and the transmit word
-  clock stays above the 85.71 MHz it runs at. The limit is the key FIFO's bank select through the
-  frame builder's byte shifter into the replay RAM's write data, with about 7 ns of routing.
+* The transmit word clock out of context at grade 7 has the least margin of the link units. At
+  df46e53 it meets the 114.3 MHz that gives it a third of margin on seeds 1 to 4 (119.88 to
+  132.64 MHz) and misses on seed 7 (113.53 MHz), on the builder state through the frame start into
+  the send distance (``runs/2026-12-24-ooc-linktx-5.md``). One change to the transmitter has moved
+  a seed by up to 13 MHz.
 * The stopped-clock relock of section "Relock", which rests on the rx PLL lock time of 15 ms, a
   recalled figure that has not been checked against the data sheet.
 * The IDDR71B simulation model takes Q0 as the earliest of the seven bits, and the receiver's lane

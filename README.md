@@ -79,11 +79,11 @@ Figures below name the commit or run record they come from. The design is built,
 end at full size, placed and routed on the device with a bitstream, and release 1.0 was rebuilt by
 `make results` from a clean checkout at 96489f6 (section "Release 1.0"). Every top-level scenario
 passes, uniform traffic runs at 17M rows/s with every row within 2.9 us, and the steady one-bank
-stream keeps every row within 4 us. The RTL of the last commit is that of 48bdfff. There the
-committed seed 1 and seeds 3 and 4 meet every clock, hold and the crossing check in the whole
-design at grade 8 (runs/2026-12-24-full-pnr-17.md). Every unit timed alone meets a third above its
-clock on all four seeds except the transmitter's word clock at grade 7, which meets on three
-(known issue 2), so that target of grade 8 closure is still open.
+stream keeps every row within 4 us. At 48bdfff the committed seed 1 and seeds 3 and 4 meet every
+clock, hold and the crossing check in the whole design at grade 8 (runs/2026-12-24-full-pnr-17.md).
+The last commit changes the link transmitter after 48bdfff, and with it every unit timed alone
+meets a third above its clock on seeds 1 to 4 (known issue 2). The whole design at that RTL has not
+been placed and routed yet.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -103,7 +103,7 @@ clock on all four seeds except the transmitter's word clock at grade 7, which me
 | Timing of the whole design, grade 8 | met on the committed seed and at least one other at 48bdfff, the RTL of the last commit, and on all four seeds at d6ee027 | `make pnr` on a clean clone of 48bdfff: core 97.53, 95.63 and 98.97 MHz on seeds 1, 3 and 4, every clock met; seed 2 had about 27,000 wires still overused after 5,875 s of routing when the session ended its runs (runs/2026-12-24-full-pnr-17.md). At e868d8b: 98.66, 97.32 and 95.49 MHz on seeds 1, 2 and 4, every clock met, and seed 3 not finished (about 96,000 wires overused after 7,668 s) (runs/2026-12-24-full-pnr-16.md). At 146a988: 88.08, 93.96, 92.28 and 92.03 MHz, seed 1 on the load hold (runs/2026-12-24-full-pnr-15.md). At d6ee027: 93.31, 97.56, 91.44 and 96.39 MHz, every clock met on all four (runs/2026-12-23-full-pnr-14.md). Release: core 89.88 MHz on seed 1 |
 | Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of d6ee027, 146a988, e868d8b and 48bdfff (`flow/hold_check.py`; item 13 of the known issues) |
 | Clock crossings in the routed design | passes where every clock meets | passes with 82 crossings on every routed seed of 48bdfff, e868d8b and d6ee027 and on seeds 2 to 4 of 146a988; on seed 1 of 146a988 only bound M of the key FIFO, whose write clock misses, is not shown (`doc/clocks.rst`) |
-| Units at a third above their clocks, out of context | met on every seed by every unit except the transmitter's word clock at grade 7, which meets on 3 of 4 | `make ooc-all` at 146a988 and the transmitter again at e868d8b, whose RTL the later commits keep for every unit timed alone (runs/2026-12-23-ooc-all-4.md): transmitter word clock at grade 7 109.13, 120.93, 116.13 and 115.45 MHz against 114.3, above the link's 85.71 (known issue 2) |
+| Units at a third above their clocks, out of context | met on seeds 1 to 4 by every unit | `make ooc-all` at 146a988 (runs/2026-12-23-ooc-all-4.md) and the transmitter again at df46e53 (runs/2026-12-24-ooc-linktx-5.md), whose RTL the later commits keep for every unit timed alone: transmitter word clock at grade 7 124.12, 119.88, 122.04 and 132.64 MHz against 114.3, and seed 7 misses at 113.53 (known issue 2) |
 | 90% line coverage | met from `smoke` | 95.9% of 2,125 RTL lines from `smoke` alone at 48bdfff (release: 95.5% of 1,820) |
 | Netlist smoke runs | met | `smoke` on the synthesized netlists of 146a988, e868d8b and 48bdfff (about 4.2 GB to build each) and on the routed netlists of seed 1 of e868d8b (13.2 minutes and 6.1 GB to build) and of 48bdfff (14.3 minutes and 6.1 GB to build) |
 | Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce, d6ee027, 146a988, e868d8b and 48bdfff, its planted fault caught |
@@ -151,16 +151,16 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
    in its last LUT. The paths nearest the period on the routed seeds are the probe loop between
    the store and the lanes (10.1 to 10.8 ns), the parser (10.1 to 10.8 ns) and the busiest-bank
    count (10.5 to 10.6 ns).
-2. Out of context at 146a988 and e868d8b (runs/2026-12-23-ooc-all-4.md) every unit meets a third
-   above its clock on all four seeds except the transmitter's word clock at grade 7: 109.13,
-   120.93, 116.13 and 115.45 MHz against 114.3 at e868d8b, so seed 1 misses, on the frame start
-   decision into the enable of the frame start loads (7.87 ns of routing). Four changes to the
-   frame builder (runs/2026-12-23-ooc-linkooc.md, -linkg7.md, -linktx-3.md and -linktx-4.md) took
-   it from 0 to 3 of 4 seeds. The clock runs at 85.71 MHz in the design, above which every seed
-   stays. The sdram unit meets with 1.5 to 5.8% to spare on seeds 1 to 4, and seed 6 of the same
-   netlist misses at 153.02 MHz (runs/2026-12-23-ooc-sdram-pipeline.md). The store with its EBRs
-   placed freely meets on no seed, because its EBR output has no output register, since one would
-   add a cycle to every probe. With the EBRs bound as in the whole design it meets on all four.
+2. Out of context (`make ooc-all` at 146a988, runs/2026-12-23-ooc-all-4.md, and the transmitter
+   again at df46e53, runs/2026-12-24-ooc-linktx-5.md) every unit meets a third above its clock on
+   seeds 1 to 4. The transmitter's word clock at grade 7 has the least margin: 119.88 to 132.64 MHz
+   against 114.3 on seeds 1 to 4, after five changes to the frame builder and the status and send
+   decisions, and seed 7 misses at 113.53 MHz on the builder state through the frame start into the
+   send distance (7.10 ns of routing). The clock runs at 85.71 MHz in the design. The sdram unit
+   meets with 1.5 to 5.8% to spare on seeds 1 to 4, and seed 6 of the same netlist misses at 153.02
+   MHz (runs/2026-12-23-ooc-sdram-pipeline.md). The store with its EBRs placed freely meets on no
+   seed, because its EBR output has no output register, since one would add a cycle to every probe.
+   With the EBRs bound as in the whole design it meets on all four.
 3. The crossing check cannot show bound M of a FIFO whose write clock misses, so it fails on the
    seeds that miss a clock (seed 3 of 116442a, seed 2 of f66b5c9).
 4. The four-state run failed at the release commit (see the status table); fixed in d4b3cd9.
@@ -245,9 +245,14 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 28. The core's own testbench has no row FIFO, so it builds the core with the row epoch compare in
     logic (`ROW_LOOKAHEAD` off); the registered compare is checked by an assertion in every
     top-level scenario, and a planted wrong look-ahead fails `switch_in_flight`.
-29. The admission model's `DESIGN` and `HOT_BANK` rules still use the window of 1,770 ns and 136
-    cycles, and its core constants (top table 21 cycles, parser 8) are older than the RTL's, so its
-    figures in the specification are those of the older core.
+29. The admission model takes the RTL's window and the latency table's cycle counts since 1bc1768
+    (runs/2026-12-24-admission-model.md). Its busiest-bank gate leaves 3 of 38,553 steady one-bank
+    rows over 4 us at 90 MHz (4.113 us, 12 reads a row, 1.2 us turnaround) and 16 of 38,562 at
+    70 MHz (4.402 us), where the top level left none. Its banks serve in arrival order, and the
+    RTL's two-level round robin can make a read wait longer. Three figures that the specification
+    gave from earlier versions of the model (a pacing factor of 1.5 losing the rate, the head-age
+    gate, 8.8M rows/s at 72 MHz with 3,100 ns) no longer reproduce and are marked so there. The
+    design review's rows 69 and 70 keep the model figures of their time.
 30. The four-state testbench still named a core port that 7f166b3 removed and did not build from
     then until d6ee027; no four-state run covers the commits between.
 31. Grade-8 place and route takes 4,455 to 8,388 s of routing a seed on a loaded machine
