@@ -103,7 +103,7 @@ been placed and routed yet.
 | Timing of the whole design, grade 8 | met on the committed seed and at least one other at 48bdfff, the RTL of the last commit, and on all four seeds at d6ee027 | `make pnr` on a clean clone of 48bdfff: core 97.53, 95.63 and 98.97 MHz on seeds 1, 3 and 4, every clock met; seed 2 had about 27,000 wires still overused after 5,875 s of routing when the session ended its runs (runs/2026-12-24-full-pnr-17.md). At e868d8b: 98.66, 97.32 and 95.49 MHz on seeds 1, 2 and 4, every clock met, and seed 3 not finished (about 96,000 wires overused after 7,668 s) (runs/2026-12-24-full-pnr-16.md). At 146a988: 88.08, 93.96, 92.28 and 92.03 MHz, seed 1 on the load hold (runs/2026-12-24-full-pnr-15.md). At d6ee027: 93.31, 97.56, 91.44 and 96.39 MHz, every clock met on all four (runs/2026-12-23-full-pnr-14.md). Release: core 89.88 MHz on seed 1 |
 | Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of d6ee027, 146a988, e868d8b and 48bdfff (`flow/hold_check.py`; item 13 of the known issues) |
 | Clock crossings in the routed design | passes where every clock meets | passes with 82 crossings on every routed seed of 48bdfff, e868d8b and d6ee027 and on seeds 2 to 4 of 146a988; on seed 1 of 146a988 only bound M of the key FIFO, whose write clock misses, is not shown (`doc/clocks.rst`) |
-| Units at a third above their clocks, out of context | met on seeds 1 to 4 by every unit | `make ooc-all` at 146a988 (runs/2026-12-23-ooc-all-4.md) and the transmitter again at df46e53 (runs/2026-12-24-ooc-linktx-5.md), whose RTL the later commits keep for every unit timed alone: transmitter word clock at grade 7 124.12, 119.88, 122.04 and 132.64 MHz against 114.3, and seed 7 misses at 113.53 (known issue 2) |
+| Units at a third above their clocks, out of context | met on seeds 1 to 4 by every unit | `make ooc-all` at 1e68881 (runs/2026-12-24-ooc-all-5.md): transmitter word clock at grade 7 124.12, 119.88, 122.04 and 132.64 MHz against 114.3, and seed 7 of it misses at 113.53; the store's least figure is 120.11 against 120 (known issue 2) |
 | 90% line coverage | met from `smoke` | 95.9% of 2,125 RTL lines from `smoke` alone at 48bdfff (release: 95.5% of 1,820) |
 | Netlist smoke runs | met | `smoke` on the synthesized netlists of 146a988, e868d8b and 48bdfff (about 4.2 GB to build each) and on the routed netlists of seed 1 of e868d8b (13.2 minutes and 6.1 GB to build) and of 48bdfff (14.3 minutes and 6.1 GB to build) |
 | Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce, d6ee027, 146a988, e868d8b and 48bdfff, its planted fault caught |
@@ -151,16 +151,17 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
    in its last LUT. The paths nearest the period on the routed seeds are the probe loop between
    the store and the lanes (10.1 to 10.8 ns), the parser (10.1 to 10.8 ns) and the busiest-bank
    count (10.5 to 10.6 ns).
-2. Out of context (`make ooc-all` at 146a988, runs/2026-12-23-ooc-all-4.md, and the transmitter
-   again at df46e53, runs/2026-12-24-ooc-linktx-5.md) every unit meets a third above its clock on
-   seeds 1 to 4. The transmitter's word clock at grade 7 has the least margin: 119.88 to 132.64 MHz
-   against 114.3 on seeds 1 to 4, after five changes to the frame builder and the status and send
-   decisions, and seed 7 misses at 113.53 MHz on the builder state through the frame start into the
-   send distance (7.10 ns of routing). The clock runs at 85.71 MHz in the design. The sdram unit
-   meets with 1.5 to 5.8% to spare on seeds 1 to 4, and seed 6 of the same netlist misses at 153.02
-   MHz (runs/2026-12-23-ooc-sdram-pipeline.md). The store with its EBRs placed freely meets on no
-   seed, because its EBR output has no output register, since one would add a cycle to every probe.
-   With the EBRs bound as in the whole design it meets on all four.
+2. Out of context (`make ooc-all` at 1e68881, runs/2026-12-24-ooc-all-5.md) every unit meets a third
+   above its clock on seeds 1 to 4. The transmitter's word clock at grade 7 reaches 119.88 to 132.64
+   MHz against 114.3, after five changes to the frame builder and the status and send decisions
+   (runs/2026-12-24-ooc-linktx-5.md), and seed 7 misses at 113.53 MHz on the builder state through
+   the frame start into the send distance (7.10 ns of routing). The clock runs at 85.71 MHz in the
+   design. The sdram unit meets with 1.5 to 5.8% to spare on seeds 1 to 4, and seed 6 of its netlist
+   misses at 153.02 MHz (runs/2026-12-23-ooc-sdram-pipeline.md). The lane and the store meet with
+   the least to spare (120.39 and 120.11 MHz against 120 on their worst seeds). The store with its
+   EBRs placed freely meets on no seed, because its EBR output has no output register, since one
+   would add a cycle to every probe. With the EBRs bound as in the whole design it meets on all
+   four.
 3. The crossing check cannot show bound M of a FIFO whose write clock misses, so it fails on the
    seeds that miss a clock (seed 3 of 116442a, seed 2 of f66b5c9).
 4. The four-state run failed at the release commit (see the status table); fixed in d4b3cd9.

@@ -15,8 +15,9 @@ seed.
 | link transmitter, grade 7 | tx word | 1 of 4 (106.84 to 115.63) | 4 of 4 (119.88 to 132.64) |
 | sdram unit | sdram | 4 of 4 | 4 of 4 |
 
-Every unit now meets a third above its clock on seeds 1 to 4, the transmitter's word clock at
-grade 7 with the least margin (5.6 MHz on seed 2). Seed 7 of the transmitter at grade 7, which the
+Every unit now meets a third above its clock on seeds 1 to 4. The least to spare is on the lane
+and the store (120.39 and 120.11 MHz against 120 on their worst seeds), and on the transmitter's
+word clock at grade 7 (119.88 against 114.3 on seed 2). Seed 7 of the transmitter at grade 7, which the
 target does not include, misses at 113.53 MHz (runs/2026-12-24-ooc-linktx-5.md). The store with its
 EBRs placed freely still meets on none, because its EBR output has no output register. The table
 as `flow/ooc_all.sh` wrote it:
