@@ -88,25 +88,25 @@ been placed and routed yet.
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface document, pin and bank plan, clock and reset plan, crossings, I/O timing budgets, design review table | written | `doc/` |
-| Bit-exact model and its tests | met | 341 passed, with the admission model's three expected failures marked (release run, 96489f6) |
+| Bit-exact model and its tests | met | `make model-tests` at 1e68881: 343 passed, with six expected failures of the admission model marked, each with its measured figure against its bound (known issue 29; release run at 96489f6: 341 passed, three marked) |
 | Protocol models | run, outside CI | `make model`: the eight link and pipeline runs pass and the twelve planted variants fail as expected (release run, 96489f6; `doc/protocol_models.rst`). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`, release run) |
 | Continuous integration | passes | `.ci/run` on a clean clone of 48bdfff with an empty environment: 1,652 s, while about ten place and route runs loaded the machine (1,013 s unloaded at a1d770c); later commits change documents and run records only |
-| Top-level testbench | every scenario passes | `make tb-top-all`: 25 of 25 at 146a988, e868d8b and 48bdfff, with the same rates and latencies as at d6ee027; at the 70 MHz core the eight scenarios run there, `dropped_count` among them, pass at 146a988, e868d8b and 48bdfff |
-| 16M rows/s with uniform keys, 90 MHz core | met in simulation | at 48bdfff: `full_rate` 17.07M rows/s over 35,959 rows, worst row 2.906 us; `credits_rate` 17.15M, 17.20M and 17.15M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.715 us (release: 17.08M, worst 2.776 us) |
-| 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | at 48bdfff (`CORE_MHZ=70`): `full_rate` 16.56M rows/s, worst row 3.808 us; `credits_rate` 16.94M, 16.90M and 16.78M rows/s (release: 16.84M; 17.13M, 17.07M and 16.77M) |
-| 4 us bound | met in simulation for uniform keys and the steady one-bank stream; the transient after a fall in service exceeds it | at 48bdfff `one_bank_change`: 0 of 1,917 steady one-bank rows over 4 us, worst 2.588 us; 0 of 1,927 at 70 MHz, worst 3.337 us. The busiest-bank gate costs skewed streams rate: `single_bank` 3.60M rows/s (4.53M before the gate) |
-| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy, `LOAD_CYCLES` 67,162 (`switch`, 48bdfff) |
-| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, 48bdfff) |
+| Top-level testbench | every scenario passes | `make tb-top-all`: 25 of 25 at 146a988, e868d8b, 48bdfff and 1e68881, with the same rates and latencies as at d6ee027; at the 70 MHz core the eight scenarios run there, `dropped_count` among them, pass at 146a988, e868d8b, 48bdfff and 1e68881 |
+| 16M rows/s with uniform keys, 90 MHz core | met in simulation | at 1e68881, as at 48bdfff: `full_rate` 17.07M rows/s over 35,959 rows, worst row 2.906 us; `credits_rate` 17.15M, 17.20M and 17.15M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.715 us (release: 17.08M, worst 2.776 us) |
+| 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | at 1e68881, as at 48bdfff (`CORE_MHZ=70`): `full_rate` 16.56M rows/s, worst row 3.808 us; `credits_rate` 16.94M, 16.90M and 16.78M rows/s (release: 16.84M; 17.13M, 17.07M and 16.77M) |
+| 4 us bound | met in simulation for uniform keys and the steady one-bank stream; the transient after a fall in service exceeds it | at 1e68881, as at 48bdfff, `one_bank_change`: 0 of 1,917 steady one-bank rows over 4 us, worst 2.588 us; 0 of 1,927 at 70 MHz, worst 3.337 us. The busiest-bank gate costs skewed streams rate: `single_bank` 3.60M rows/s (4.53M before the gate) |
+| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy, `LOAD_CYCLES` 67,162 (`switch`, 1e68881) |
+| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, 1e68881) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
 | Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
 | Timing of the whole design, grade 8 | met on the committed seed and at least one other at 48bdfff, the RTL of the last commit, and on all four seeds at d6ee027 | `make pnr` on a clean clone of 48bdfff: core 97.53, 95.63 and 98.97 MHz on seeds 1, 3 and 4, every clock met; seed 2 had about 27,000 wires still overused after 5,875 s of routing when the session ended its runs (runs/2026-12-24-full-pnr-17.md). At e868d8b: 98.66, 97.32 and 95.49 MHz on seeds 1, 2 and 4, every clock met, and seed 3 not finished (about 96,000 wires overused after 7,668 s) (runs/2026-12-24-full-pnr-16.md). At 146a988: 88.08, 93.96, 92.28 and 92.03 MHz, seed 1 on the load hold (runs/2026-12-24-full-pnr-15.md). At d6ee027: 93.31, 97.56, 91.44 and 96.39 MHz, every clock met on all four (runs/2026-12-23-full-pnr-14.md). Release: core 89.88 MHz on seed 1 |
 | Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of d6ee027, 146a988, e868d8b and 48bdfff (`flow/hold_check.py`; item 13 of the known issues) |
 | Clock crossings in the routed design | passes where every clock meets | passes with 82 crossings on every routed seed of 48bdfff, e868d8b and d6ee027 and on seeds 2 to 4 of 146a988; on seed 1 of 146a988 only bound M of the key FIFO, whose write clock misses, is not shown (`doc/clocks.rst`) |
 | Units at a third above their clocks, out of context | met on seeds 1 to 4 by every unit | `make ooc-all` at 1e68881 (runs/2026-12-24-ooc-all-5.md): transmitter word clock at grade 7 124.12, 119.88, 122.04 and 132.64 MHz against 114.3, and seed 7 of it misses at 113.53; the store's least figure is 120.11 against 120 (known issue 2) |
-| 90% line coverage | met from `smoke` | 95.9% of 2,125 RTL lines from `smoke` alone at 48bdfff (release: 95.5% of 1,820) |
+| 90% line coverage | met from `smoke` | 95.9% of 2,176 RTL lines from `smoke` alone at 1e68881 (95.9% of 2,125 at 48bdfff; release: 95.5% of 1,820) |
 | Netlist smoke runs | met | `smoke` on the synthesized netlists of 146a988, e868d8b and 48bdfff (about 4.2 GB to build each) and on the routed netlists of seed 1 of e868d8b (13.2 minutes and 6.1 GB to build) and of 48bdfff (14.3 minutes and 6.1 GB to build) |
-| Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce, d6ee027, 146a988, e868d8b and 48bdfff, its planted fault caught |
+| Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce, d6ee027, 146a988, e868d8b, 48bdfff and 1e68881, its planted fault caught |
 | Grade 7 release | not reached | one grade-7 place and route (seed 1, netlist of 8a9221f) missed four clocks (runs/2026-12-22-full-pnr-6.md); the simulations at the 70 MHz core pass (above) |
 
 ## Release 1.0
