@@ -166,10 +166,12 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
    seeds that miss a clock (seed 3 of 116442a, seed 2 of f66b5c9).
 4. The four-state run failed at the release commit (see the status table); fixed in d4b3cd9.
 5. The busiest-bank gate costs rate on skewed streams that the earlier rule carried at 16M rows/s:
-   `single_bank` fell from 4.53M to 3.66M rows/s, and in the model a stream with one single-valued
-   column falls to 14.69M to 16.44M rows/s (design review row 70). The requirements fix the rate
-   for uniform keys only. The admission unit grew by about 670 LUT4 and 480 flops with it. In the
-   model 9 of 38,569 one-bank rows still exceed 4 us at 70 MHz with 12 reads a row.
+   `single_bank` fell from 4.53M to 3.66M rows/s at the top level, and in the model with the RTL's
+   counts (1bc1768) a stream with one single-valued column falls to 13.58M to 15.35M rows/s with the
+   gate, against 16.69M to 16.93M without it (specification, section "Busiest-bank gate"). The
+   requirements fix the rate for uniform keys only. The admission unit grew by about 670 LUT4 and
+   480 flops with it. The model still leaves a few steady one-bank rows over 4 us with 12 reads a
+   row (item 29).
 6. After a sudden fall in service rate, rows already credited can wait longer than 4 us; the
    specification bounds this transient, since credits already granted cannot be recalled.
 7. A stopped forwarded clock relocks only after the rx PLL's lock time. The data sheet figure was
