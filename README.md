@@ -91,7 +91,7 @@ been placed and routed yet.
 | Bit-exact model and its tests | met | `make model-tests` at 1e68881: 343 passed, with six expected failures of the admission model marked, each with its measured figure against its bound (known issue 29; release run at 96489f6: 341 passed, three marked) |
 | Protocol models | run, outside CI | `make model`: the eight link and pipeline runs pass and the twelve planted variants fail as expected (release run, 96489f6; `doc/protocol_models.rst`). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grade 8 and 7 (`make pins`, release run) |
-| Continuous integration | passes | `.ci/run` on a clean clone of 48bdfff with an empty environment: 1,652 s, while about ten place and route runs loaded the machine (1,013 s unloaded at a1d770c); later commits change documents and run records only |
+| Continuous integration | passes | `.ci/run` on a clean clone of b56baa6 (the RTL of 1e68881) with an empty environment: 2,027 s, while five place and route runs and a netlist run loaded the machine (1,013 s unloaded at a1d770c); later commits change documents and run records only |
 | Top-level testbench | every scenario passes | `make tb-top-all`: 25 of 25 at 146a988, e868d8b, 48bdfff and 1e68881, with the same rates and latencies as at d6ee027; at the 70 MHz core the eight scenarios run there, `dropped_count` among them, pass at 146a988, e868d8b, 48bdfff and 1e68881 |
 | 16M rows/s with uniform keys, 90 MHz core | met in simulation | at 1e68881, as at 48bdfff: `full_rate` 17.07M rows/s over 35,959 rows, worst row 2.906 us; `credits_rate` 17.15M, 17.20M and 17.15M rows/s at 0.7, 0.95 and 1.2 us turnaround, worst row 2.715 us (release: 17.08M, worst 2.776 us) |
 | 16M rows/s with uniform keys, 70 MHz core of grade 7 | met in simulation | at 1e68881, as at 48bdfff (`CORE_MHZ=70`): `full_rate` 16.56M rows/s, worst row 3.808 us; `credits_rate` 16.94M, 16.90M and 16.78M rows/s (release: 16.84M; 17.13M, 17.07M and 16.77M) |
@@ -105,7 +105,7 @@ been placed and routed yet.
 | Clock crossings in the routed design | passes where every clock meets | passes with 82 crossings on every routed seed of 48bdfff, e868d8b and d6ee027 and on seeds 2 to 4 of 146a988; on seed 1 of 146a988 only bound M of the key FIFO, whose write clock misses, is not shown (`doc/clocks.rst`) |
 | Units at a third above their clocks, out of context | met on seeds 1 to 4 by every unit | `make ooc-all` at 1e68881 (runs/2026-12-24-ooc-all-5.md): transmitter word clock at grade 7 124.12, 119.88, 122.04 and 132.64 MHz against 114.3, and seed 7 of it misses at 113.53; the store's least figure is 120.11 against 120 (known issue 2) |
 | 90% line coverage | met from `smoke` | 95.9% of 2,176 RTL lines from `smoke` alone at 1e68881 (95.9% of 2,125 at 48bdfff; release: 95.5% of 1,820) |
-| Netlist smoke runs | met | `smoke` on the synthesized netlists of 146a988, e868d8b and 48bdfff (about 4.2 GB to build each) and on the routed netlists of seed 1 of e868d8b (13.2 minutes and 6.1 GB to build) and of 48bdfff (14.3 minutes and 6.1 GB to build) |
+| Netlist smoke runs | met | `smoke` on the synthesized netlists of 146a988, e868d8b, 48bdfff and 1e68881 (about 4.2 GB to build each) and on the routed netlists of seed 1 of e868d8b (13.2 minutes and 6.1 GB to build) and of 48bdfff (14.3 minutes and 6.1 GB to build) |
 | Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce, d6ee027, 146a988, e868d8b, 48bdfff and 1e68881, its planted fault caught |
 | Grade 7 release | not reached | one grade-7 place and route (seed 1, netlist of 8a9221f) missed four clocks (runs/2026-12-22-full-pnr-6.md); the simulations at the 70 MHz core pass (above) |
 
