@@ -370,8 +370,8 @@ the check passes, and on seed 2 it shows every bound but M of the sdram entry FI
 clock reaches 120.61 MHz. At 4f17687 the entry FIFO's memory is four banks of LUT RAM, which the
 check names as FIFO memory from d0e1e4a on; seeds 3 and 4, where every clock meets, then pass
 with 82 crossings (``runs/2026-12-23-full-pnr-11.md``). The check passes with 82 crossings on
-all four seeds of d6ee027, on seeds 2 to 4 of 146a988 and on every routed seed of e868d8b and
-48bdfff, each of which meets every clock. On seed 1 of 146a988, whose core clock reaches
+all four seeds of d6ee027 and 48bdfff, on seeds 2 to 4 of 146a988 and on every routed seed of
+e868d8b and 1e68881, each of which meets every clock. On seed 1 of 146a988, whose core clock reaches
 88.08 MHz, it shows every bound but M of the key FIFO.
 
 Relock

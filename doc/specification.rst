@@ -1619,13 +1619,13 @@ requirements that the design as built misses.
 Open limits
 -----------
 
-* Grade 8 in the whole design is met at 48bdfff on the committed seed and seed 3 (core 97.53 and
-  95.63 MHz, ``runs/2026-12-24-full-pnr-17.md``) and at d6ee027 on all four seeds. The paths
-  nearest the period are the probe loop between the store and the lanes, the parser and the
-  busiest-bank count. The load hold from the sdram unit's output stage missed on one seed of
-  146a988 and is taken into the credit decision in its last LUT since 48bdfff. The design routes
-  only with router1, in 65 to 140 minutes a seed on a loaded machine, and some seeds did not
-  finish routing in the time given to them.
+* Grade 8 in the whole design is met at 1e68881 on seeds 1 to 3 (core 94.93, 98.95 and 98.73 MHz,
+  ``runs/2026-12-24-full-pnr-18.md``) and on all four seeds of 48bdfff and d6ee027. The paths
+  nearest the period are the probe loop between the store and the lanes and between lanes, and the
+  busiest-bank count. The transmit word clock keeps 10% to spare in the whole design, on the net
+  from the synchronizer of the host's expected sequence number to its decode. The design routes only
+  with router1, in 65 to 180 minutes a seed on a loaded machine, and some seeds stall in local
+  congestion and do not finish in the time given to them (seed 4 of 1e68881).
 * The XOR one-bank stream in steady state. With the busiest-bank gate ``one_bank_change`` keeps
   every steady row within 4 us at 90 and 70 MHz at the top level, but the model with the RTL's
   counts (1bc1768) leaves 3 of 38,553 rows over at 90 MHz with 12 reads a row and 1.2 us

@@ -79,11 +79,11 @@ Figures below name the commit or run record they come from. The design is built,
 end at full size, placed and routed on the device with a bitstream, and release 1.0 was rebuilt by
 `make results` from a clean checkout at 96489f6 (section "Release 1.0"). Every top-level scenario
 passes, uniform traffic runs at 17M rows/s with every row within 2.9 us, and the steady one-bank
-stream keeps every row within 4 us. At 48bdfff the committed seed 1 and seeds 3 and 4 meet every
-clock, hold and the crossing check in the whole design at grade 8 (runs/2026-12-24-full-pnr-17.md).
-The last commit changes the link transmitter after 48bdfff, and with it every unit timed alone
-meets a third above its clock on seeds 1 to 4 (known issue 2). The whole design at that RTL has not
-been placed and routed yet.
+stream keeps every row within 4 us. Grade 8 is closed in the whole design: at 1e68881, the RTL of
+the last commit, the committed seed 1 and seeds 2 and 3 meet every clock, hold and the crossing
+check (runs/2026-12-24-full-pnr-18.md), and seed 4 did not finish routing (known issue 31). All four
+seeds of 48bdfff meet (runs/2026-12-24-full-pnr-17.md). At 1e68881 every unit timed alone meets a
+third above its clock on seeds 1 to 4 (runs/2026-12-24-ooc-all-5.md).
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -100,12 +100,12 @@ been placed and routed yet.
 | Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, 1e68881) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
 | Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
-| Timing of the whole design, grade 8 | met on the committed seed and at least one other at 48bdfff, the RTL of the last commit, and on all four seeds at d6ee027 | `make pnr` on a clean clone of 48bdfff: core 97.53, 95.63 and 98.97 MHz on seeds 1, 3 and 4, every clock met; seed 2 had about 27,000 wires still overused after 5,875 s of routing when the session ended its runs (runs/2026-12-24-full-pnr-17.md). At e868d8b: 98.66, 97.32 and 95.49 MHz on seeds 1, 2 and 4, every clock met, and seed 3 not finished (about 96,000 wires overused after 7,668 s) (runs/2026-12-24-full-pnr-16.md). At 146a988: 88.08, 93.96, 92.28 and 92.03 MHz, seed 1 on the load hold (runs/2026-12-24-full-pnr-15.md). At d6ee027: 93.31, 97.56, 91.44 and 96.39 MHz, every clock met on all four (runs/2026-12-23-full-pnr-14.md). Release: core 89.88 MHz on seed 1 |
-| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of d6ee027, 146a988, e868d8b and 48bdfff (`flow/hold_check.py`; item 13 of the known issues) |
-| Clock crossings in the routed design | passes where every clock meets | passes with 82 crossings on every routed seed of 48bdfff, e868d8b and d6ee027 and on seeds 2 to 4 of 146a988; on seed 1 of 146a988 only bound M of the key FIFO, whose write clock misses, is not shown (`doc/clocks.rst`) |
+| Timing of the whole design, grade 8 | met on the committed seed and two others at 1e68881, the RTL of the last commit, and on all four seeds at 48bdfff and d6ee027 | `make pnr` on a clean clone of 1e68881: core 94.93, 98.95 and 98.73 MHz on seeds 1 to 3, every clock met, and seed 4 stopped with about 198,000 arcs open after 8,700 s of routing (runs/2026-12-24-full-pnr-18.md). At 48bdfff: 97.53, 99.12, 95.63 and 98.97 MHz, every clock met on all four, seed 2 routed again alone in 10,842 s (runs/2026-12-24-full-pnr-17.md). At e868d8b: 98.66, 97.32 and 95.49 MHz on seeds 1, 2 and 4, and seed 3 not finished (runs/2026-12-24-full-pnr-16.md). At 146a988: 88.08, 93.96, 92.28 and 92.03 MHz, seed 1 on the load hold (runs/2026-12-24-full-pnr-15.md). At d6ee027: 93.31, 97.56, 91.44 and 96.39 MHz, every clock met on all four (runs/2026-12-23-full-pnr-14.md). Release: core 89.88 MHz on seed 1 |
+| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of d6ee027, 146a988, e868d8b, 48bdfff and 1e68881 (`flow/hold_check.py`; item 13 of the known issues) |
+| Clock crossings in the routed design | passes where every clock meets | passes with 82 crossings on every routed seed of 1e68881, 48bdfff, e868d8b and d6ee027 and on seeds 2 to 4 of 146a988; on seed 1 of 146a988 only bound M of the key FIFO, whose write clock misses, is not shown (`doc/clocks.rst`) |
 | Units at a third above their clocks, out of context | met on seeds 1 to 4 by every unit | `make ooc-all` at 1e68881 (runs/2026-12-24-ooc-all-5.md): transmitter word clock at grade 7 124.12, 119.88, 122.04 and 132.64 MHz against 114.3, and seed 7 of it misses at 113.53; the store's least figure is 120.11 against 120 (known issue 2) |
 | 90% line coverage | met from `smoke` | 95.9% of 2,176 RTL lines from `smoke` alone at 1e68881 (95.9% of 2,125 at 48bdfff; release: 95.5% of 1,820) |
-| Netlist smoke runs | met | `smoke` on the synthesized netlists of 146a988, e868d8b, 48bdfff and 1e68881 (about 4.2 GB to build each) and on the routed netlists of seed 1 of e868d8b (13.2 minutes and 6.1 GB to build) and of 48bdfff (14.3 minutes and 6.1 GB to build) |
+| Netlist smoke runs | met | `smoke` on the synthesized netlists of 146a988, e868d8b, 48bdfff and 1e68881 (about 4.2 GB to build each) and on the routed netlists of seed 1 of e868d8b (13.2 minutes and 6.1 GB to build), of 48bdfff (14.3 minutes) and of seeds 1 and 3 of 1e68881 (16.4 minutes and 6.0 GB for seed 3) |
 | Four-state run | missed at the release, met after | failed at 96489f6: the search's store-valid flag unknown after release, from a new output stage of the sdram unit without power-up values; passes at d4b3cd9, a6637ce, d6ee027, 146a988, e868d8b, 48bdfff and 1e68881, its planted fault caught |
 | Grade 7 release | not reached | one grade-7 place and route (seed 1, netlist of 8a9221f) missed four clocks (runs/2026-12-22-full-pnr-6.md); the simulations at the 70 MHz core pass (above) |
 
@@ -142,15 +142,17 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 
 ## Known issues
 
-1. Grade 8 is not closed, because of item 2. In the whole design at 48bdfff the committed seed and
-   seeds 3 and 4 meet every clock, hold and the crossing check, with the core at 97.53 MHz on seed 1
-   (runs/2026-12-24-full-pnr-17.md), and seed 2 had not finished routing (item 31). Every seed of
-   d6ee027 meets. Seed 1 of 146a988 missed
-   at 88.08 MHz on the load hold, whose flop sits beside the sdram unit's output stage, through
-   the credit decision (runs/2026-12-24-full-pnr-15.md). 48bdfff takes the hold into each decision
-   in its last LUT. The paths nearest the period on the routed seeds are the probe loop between
-   the store and the lanes (10.1 to 10.8 ns), the parser (10.1 to 10.8 ns) and the busiest-bank
-   count (10.5 to 10.6 ns).
+1. Grade 8 is met in the whole design with little to spare on the core clock. At 1e68881 seeds 1 to
+   3 meet every clock with the core at 94.93, 98.95 and 98.73 MHz, and seed 4 did not finish routing
+   (item 31). All four seeds of 48bdfff and of d6ee027 meet. Seed 1 of 146a988 missed at 88.08 MHz
+   on the load hold, whose flop sits beside the sdram unit's output stage, through the credit
+   decision (runs/2026-12-24-full-pnr-15.md), and since 48bdfff the hold enters each grant decision
+   in its last LUT. The paths nearest the period are the probe loop between the store and the lanes
+   and between lanes (10.1 to 10.5 ns against 11.11 at 1e68881), then the busiest-bank count
+   (9.89 ns on seed 3). The transmit word clock in the whole design fell from 113.26 to 128.01 MHz at 48bdfff to
+   94.41 to 99.57 MHz at 1e68881, on the net from the synchronizer of the host's expected sequence
+   number, placed beside the receiver, to its decode in the transmitter (2.9 to 3.6 ns). It keeps
+   10% to spare.
 2. Out of context (`make ooc-all` at 1e68881, runs/2026-12-24-ooc-all-5.md) every unit meets a third
    above its clock on seeds 1 to 4. The transmitter's word clock at grade 7 reaches 119.88 to 132.64
    MHz against 114.3, after five changes to the frame builder and the status and send decisions
@@ -258,9 +260,11 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
     design review's rows 69 and 70 keep the model figures of their time.
 30. The four-state testbench still named a core port that 7f166b3 removed and did not build from
     then until d6ee027; no four-state run covers the commits between.
-31. Grade-8 place and route takes 4,455 to 8,388 s of routing a seed on a loaded machine
-    (d6ee027 and 146a988). Seed 4 of f66b5c9 was stopped unfinished after 11,000 s with about
-    15,600 wires still overused; seed 4 of d6ee027 routed in 8,388 s when run again.
+31. Grade-8 routing takes 3,948 to 10,842 s a seed on a loaded machine (48bdfff and 1e68881), and
+    some seeds stall for hours in local congestion that the placer's wire length does not show. Seed
+    4 of 1e68881 still had about 198,000 arcs open after 8,700 s and was stopped. Seed 2 of 48bdfff,
+    stopped unfinished in its first run, routed in 10,842 s when run again alone, as seed 4 of
+    d6ee027 did in 8,388 s. Seed 3 of e868d8b and seed 4 of f66b5c9 were stopped unfinished.
 32. The receiver's room refusal is not reached by any run. The `refuse` runs of `tb/link` make
     every crossing FIFO refuse frames, for room and for a reset of its read side, and catch a
     commit that ignores a refusal, but only through the receiver's own assertion, because the read

@@ -1,4 +1,4 @@
-# The hold taken in last in the credit decision: seeds 1, 3 and 4 meet every clock
+# The hold taken in last in the credit decision: all four seeds meet every clock
 
 `make pnr` (grade 8, seeds 1 to 4, router1) on a clean clone of 48bdfff with an empty build folder.
 The commit adds to e868d8b (runs/2026-12-24-full-pnr-16.md) one change in the admission unit. The
@@ -14,16 +14,24 @@ seeds ran beside the routes of e868d8b and the netlist runs. Placement took 677 
 | Seed | core (90) | sdram (125) | rx (85.73) | tx (85.73) | ctrl (50) | Hold | Crossing check | Routing |
 |---|---|---|---|---|---|---|---|---|
 | 1 | 97.53 | 150.78 | 102.01 | 116.39 | 89.50 | 0 | passes, 82 crossings | 4,165 s |
-| 2 | not finished: about 27,000 wires overused after 5,875 s of routing, when the session ended its runs | | | | | | | |
+| 2 | 99.12 | 145.56 | 104.11 | 128.01 | 85.27 | 0 | passes, 82 crossings | 10,842 s, run again alone |
 | 3 | 95.63 | 142.80 | 98.95 | 120.42 | 89.67 | 0 | passes, 82 crossings | 3,948 s |
 | 4 | 98.97 | 140.17 | 99.43 | 113.26 | 90.25 | 0 | passes, 82 crossings | 4,656 s |
 
-Seed 1 used 73,596 logic cells and 47,882 flops.
+Seed 2 was stopped unfinished in the first run, with about 27,000 wires still overused after 5,875 s
+of routing. It was run again alone (`make pnr SEEDS=2`) on a clean clone of f6988ab, whose RTL,
+constraints and flow are those of 48bdfff, beside the four routes of 1e68881
+(runs/2026-12-24-full-pnr-18.md). Placement took 964 s, and routing 10,842 s, with about 39,000
+arcs still open between 5,100 and 6,800 s before it converged. So all four seeds of 48bdfff meet
+every clock, hold and the crossing check.
+
+Seeds 1 and 2 used 73,596 logic cells and 47,882 flops.
 
 Core endpoints over 10.3 ns (`flow/endpoints.py`):
 
 ```
 seed 1: none; worst 10.25 ns between lanes, then 10.12 from the store into lanes
+seed 2: none; worst 10.09 ns from the store into a lane
 seed 3: 1 at 10.46, a bank into a lane; 1 at 10.31 in the parser
 seed 4: none
 ```
