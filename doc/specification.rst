@@ -1624,8 +1624,8 @@ Open limits
   nearest the period are the probe loop between the store and the lanes and between lanes, and the
   busiest-bank count. The transmit word clock keeps 10% to spare in the whole design, on the net
   from the synchronizer of the host's expected sequence number to its decode. The design routes only
-  with router1, in 65 to 180 minutes a seed on a loaded machine, and some seeds stall in local
-  congestion and do not finish in the time given to them (seed 4 of 1e68881).
+  with router1, in 65 to 180 minutes a seed on a loaded machine, and some seeds stall and do not
+  finish in the time given to them (seed 4 of 1e68881).
 * The XOR one-bank stream in steady state. With the busiest-bank gate ``one_bank_change`` keeps
   every steady row within 4 us at 90 and 70 MHz at the top level, but the model with the RTL's
   counts (1bc1768) leaves 3 of 38,553 rows over at 90 MHz with 12 reads a row and 1.2 us

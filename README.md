@@ -100,7 +100,7 @@ third above its clock on seeds 1 to 4 (runs/2026-12-24-ooc-all-5.md).
 | Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.933 us and first resent row keyed 3.221 us after the link returns (`link_drop`, 1e68881) |
 | Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release run) |
 | Fit in the LFE5U-85F | met after routing | 69,068 LUT4 (82%) and 43,020 flops after packing, 205 of 208 EBRs, with `-nowidelut` (release run); per unit in the specification, section "Resources" |
-| Timing of the whole design, grade 8 | met on the committed seed and two others at 1e68881, the RTL of the last commit, and on all four seeds at 48bdfff and d6ee027 | `make pnr` on a clean clone of 1e68881: core 94.93, 98.95 and 98.73 MHz on seeds 1 to 3, every clock met, and seed 4 stopped with about 198,000 arcs open after 8,700 s of routing (runs/2026-12-24-full-pnr-18.md). At 48bdfff: 97.53, 99.12, 95.63 and 98.97 MHz, every clock met on all four, seed 2 routed again alone in 10,842 s (runs/2026-12-24-full-pnr-17.md). At e868d8b: 98.66, 97.32 and 95.49 MHz on seeds 1, 2 and 4, and seed 3 not finished (runs/2026-12-24-full-pnr-16.md). At 146a988: 88.08, 93.96, 92.28 and 92.03 MHz, seed 1 on the load hold (runs/2026-12-24-full-pnr-15.md). At d6ee027: 93.31, 97.56, 91.44 and 96.39 MHz, every clock met on all four (runs/2026-12-23-full-pnr-14.md). Release: core 89.88 MHz on seed 1 |
+| Timing of the whole design, grade 8 | met on the committed seed and two others at 1e68881, the RTL of the last commit, and on all four seeds at 48bdfff and d6ee027 | `make pnr` on a clean clone of 1e68881: core 94.93, 98.95 and 98.73 MHz on seeds 1 to 3, every clock met, and seed 4 stopped with about 199,000 arcs open after 9,600 s of routing (runs/2026-12-24-full-pnr-18.md). At 48bdfff: 97.53, 99.12, 95.63 and 98.97 MHz, every clock met on all four, seed 2 routed again alone in 10,842 s (runs/2026-12-24-full-pnr-17.md). At e868d8b: 98.66, 97.32 and 95.49 MHz on seeds 1, 2 and 4, and seed 3 not finished (runs/2026-12-24-full-pnr-16.md). At 146a988: 88.08, 93.96, 92.28 and 92.03 MHz, seed 1 on the load hold (runs/2026-12-24-full-pnr-15.md). At d6ee027: 93.31, 97.56, 91.44 and 96.39 MHz, every clock met on all four (runs/2026-12-23-full-pnr-14.md). Release: core 89.88 MHz on seed 1 |
 | Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every routed seed of d6ee027, 146a988, e868d8b, 48bdfff and 1e68881 (`flow/hold_check.py`; item 13 of the known issues) |
 | Clock crossings in the routed design | passes where every clock meets | passes with 82 crossings on every routed seed of 1e68881, 48bdfff, e868d8b and d6ee027 and on seeds 2 to 4 of 146a988; on seed 1 of 146a988 only bound M of the key FIFO, whose write clock misses, is not shown (`doc/clocks.rst`) |
 | Units at a third above their clocks, out of context | met on seeds 1 to 4 by every unit | `make ooc-all` at 1e68881 (runs/2026-12-24-ooc-all-5.md): transmitter word clock at grade 7 124.12, 119.88, 122.04 and 132.64 MHz against 114.3, and seed 7 of it misses at 113.53; the store's least figure is 120.11 against 120 (known issue 2) |
@@ -261,8 +261,8 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 30. The four-state testbench still named a core port that 7f166b3 removed and did not build from
     then until d6ee027; no four-state run covers the commits between.
 31. Grade-8 routing takes 3,948 to 10,842 s a seed on a loaded machine (48bdfff and 1e68881), and
-    some seeds stall for hours in local congestion that the placer's wire length does not show. Seed
-    4 of 1e68881 still had about 198,000 arcs open after 8,700 s and was stopped. Seed 2 of 48bdfff,
+    some seeds stall for hours, with a placement wire length like that of the others. Seed 4 of
+    1e68881 still had about 199,000 arcs open after 9,600 s and was stopped. Seed 2 of 48bdfff,
     stopped unfinished in its first run, routed in 10,842 s when run again alone, as seed 4 of
     d6ee027 did in 8,388 s. Seed 3 of e868d8b and seed 4 of f66b5c9 were stopped unfinished.
 32. The receiver's room refusal is not reached by any run. The `refuse` runs of `tb/link` make

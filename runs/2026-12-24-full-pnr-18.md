@@ -13,7 +13,7 @@ changed. Placement took 910 to 996 s a seed.
 | 1 | 94.93 | 142.17 | 100.87 | 94.41 | 86.79 | 0 | passes, 82 crossings | 7,488 s |
 | 2 | 98.95 | 144.53 | 97.62 | 95.00 | 82.50 | 0 | passes, 82 crossings | 7,665 s |
 | 3 | 98.73 | 153.02 | 106.86 | 99.57 | 82.22 | 0 | passes, 82 crossings | 5,580 s |
-| 4 | not finished: about 198,000 arcs still open after 8,700 s of routing, and stopped | | | | | | | |
+| 4 | not finished: about 199,000 arcs still open after 9,608 s of routing, and stopped | | | | | | | |
 
 Seed 1 used 73,706 logic cells and 47,918 flops, 110 and 36 more than 48bdfff.
 
@@ -36,10 +36,10 @@ wrapper register that the placer puts beside the unit, so the unit alone does no
 distance. The clock keeps 10% to spare on seed 1, and a register stage after the synchronizer,
 beside the transmitter, could take the net out of the decode.
 
-Seed 4 had 306,873 arcs open after 1,776 s and 198,058 after 8,703 s, falling by about 1,000 arcs
-every 10 minutes at the end, and was stopped to land the results. Its placement's wire length
-(666,969) is that of the other seeds (658,632 to 667,255), so the stall is local congestion that
-the placer's figure does not show, as on seed 2 of 48bdfff, which took 10,842 s.
+Seed 4 had 306,873 arcs open after 1,776 s, 198,058 after 8,703 s and 199,168 after 9,608 s, when
+it was stopped to land the results. Its placement's wire length (666,969) is that of the other
+seeds (658,632 to 667,255), so the placer's total gives no warning of the stall, as on seed 2 of
+48bdfff, which took 10,842 s. Where the router's overuse sat was not examined.
 
 `make netlist-routed` passes `smoke` on the routed netlists of seeds 1 and 3, and `make
 netlist-smoke` on the synthesized netlist.
