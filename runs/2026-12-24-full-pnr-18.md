@@ -17,6 +17,22 @@ changed. Placement took 910 to 996 s a seed.
 
 Seed 1 used 73,706 logic cells and 47,918 flops, 110 and 36 more than 48bdfff.
 
+Placed cells by unit on seed 1, logic cells, flops, LUT RAM and EBRs together
+(`flow/placement_map.py`):
+
+| Unit | Cells |
+|---|---|
+| lanes | 43,918 |
+| store banks and return buses | 15,221 |
+| top table | 12,212 |
+| search write, scrub and dispatch | 6,294 |
+| parser, reorder buffer and packers | 17,320 |
+| link receiver | 8,229 |
+| link transmitter | 5,820 |
+| sdram, loader and upload | 5,731 |
+| control | 4,483 |
+| clocks, resets and top level | 3,657 |
+
 Core endpoints over 10.0 ns (`flow/endpoints.py`):
 
 ```
