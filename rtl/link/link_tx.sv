@@ -1010,9 +1010,10 @@ module link_tx #(
   always_ff @(posedge tx_clk)
     if (!rst_tx && (expected_now_gray != to_gray16(expected_now) || credit_report_gray != to_gray16(credit_report) ||
                     reported_total_gray != to_gray16(reported_total) || reported_ack_plus_gray != to_gray16(reported_ack_plus) ||
-                    errors_now_gray != (errors_now ^ errors_now >> 1) || duplicates_now_gray != (duplicates_now ^ duplicates_now >> 1) ||
-                    errors_reported_gray != (errors_reported ^ errors_reported >> 1) ||
-                    duplicates_reported_gray != (duplicates_reported ^ duplicates_reported >> 1)))
+                    errors_now_gray != 8'(to_gray16({8'b0, errors_now})) ||
+                    duplicates_now_gray != 8'(to_gray16({8'b0, duplicates_now})) ||
+                    errors_reported_gray != 8'(to_gray16({8'b0, errors_reported})) ||
+                    duplicates_reported_gray != 8'(to_gray16({8'b0, duplicates_reported}))))
       $error("gray copies differ from the counts they follow");
 
   always_ff @(posedge tx_clk)
