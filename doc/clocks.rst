@@ -150,7 +150,7 @@ rst_core   core PLL unlock,            Parser, lanes, reorder buffer, packers,  
 rst_sdram  sdram PLL unlock,           Controller and loader state, upload       SDRAM contents
            ``SOFT_RESET`` bit 3        buffer
 rst_ctrl   tx PLL unlock,              Register file to its reset values, flash  Core copies of schema and mapping, SDRAM
-           ``SOFT_RESET`` bit 4        shifter, pending responses                contents, counters kept in other domains,
+           ``SOFT_RESET`` bit 4        shifter, pending responses                contents, the counters,
                                                                                  the switch command with its cap and
                                                                                  LINK_RTT, the configuration copy and
                                                                                  its request
@@ -185,8 +185,7 @@ Port                         Behind it    While that logic is in reset
 ``link_tx_clk``              tx PLL       Toggles whenever the tx PLL is locked, through a tx reset too,
                                           and is held static while the tx PLL is out of lock (the ODDR71B
                                           is reset by the unlock).
-``link_tx_data``             tx           Every lane carries the training word (7'b1110000), the reset
-                                          value of the lane registers. After release the card sends
+``link_tx_data``             tx           Every lane carries 0 (idle words). After release the card sends
                                           training blocks for 1,024 words.
 ``sdram_clk``                sdram PLL    Toggles whenever the sdram PLL is locked.
 ``sdram_cke``                sdram        High, so that refresh can resume at once after release.

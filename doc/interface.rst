@@ -167,7 +167,7 @@ and reset plan, section "Resets".
        tx PLL is out of lock.
    * - ``link_tx_data``
      - tx
-     - Every lane carries the training word. After release the card sends training blocks for
+     - Every lane carries 0 (idle words). After release the card sends training blocks for
        1,024 words.
    * - ``link_tx_data``
      - core
@@ -299,15 +299,18 @@ good CRC is honoured, sequenced or not. The card sends a status frame to repeat 
 The card also discards a sequenced frame whose payload the FIFO behind it cannot take in full (row,
 register request or upload FIFO), and treats it like a frame out of sequence. With credits
 respected this never happens to a row frame. It can happen to an upload frame while a load holds the
-SDRAM.
+SDRAM. Every frame behind a refused upload frame, register requests included, then waits for its
+resend by go-back-N until the load is done, up to 0.56 ms after the write of ``IMAGE_SWITCH``.
 
 The host may have at most 32 unacknowledged frames, and it must resend from its oldest
 unacknowledged frame after a replay timeout of its own, because a retransmit request travels in a
 frame that can be lost. The card keeps every key and register response
 frame in a replay buffer of 16 frames until it is acknowledged, through a tx reset too. On a
-retransmit request, or when the oldest unacknowledged frame is older than 512 tx words, the card
-resends from the oldest unacknowledged frame. A new key or response frame waits while the replay
-buffer is full.
+retransmit request the card resends from the oldest unacknowledged frame. When the card has sent
+every frame it holds and has taken no acknowledgement for 512 tx words, it resends from the oldest
+unacknowledged frame as well. The 512 words are counted from the last acknowledgement or resend,
+and only in words in which no unsent frame waits. A new key or response frame waits while the
+replay buffer is full.
 
 Status frames are not sequenced. The card sends one at least every 64 tx words, at once after a
 change of the locked flag or the epoch, and after a change of the credit total or the ack as given
@@ -404,7 +407,10 @@ Payloads
    ========  =====================================================
    Bits      Field
    ========  =====================================================
-   31:24     null bits, bit 24 + i set when key column i is null
+   31:24     null bits, bit 24 + i set when key column i is null. A null
+             bit set for a column that is not nullable makes its value
+             null all the same (value bits 0, no lookup, no flag), and
+             the key has no null bit for it.
    23:18     length L of string column 0
    17:12     length of string column 1
    11:6      length of string column 2
@@ -421,7 +427,9 @@ String columns are numbered 0 to 3 in key-column order. A length above 16 marks 
    0      op: 0x01 read, 0x02 write       status: 0x00 ok, 0x01 bad address, 0x02 refused
    1      tag                             tag of the request
    2-3    address                         address of the request
-   4-7    data (ignored for reads)        read data, or the value written
+   4-7    data (ignored for reads)        read data, or for a write the request's data
+                                          field as sent, also for bits the register does
+                                          not keep
    =====  ==============================  ==============================================
 
 Requests are carried out one at a time in the order received, and their responses leave in the
@@ -759,8 +767,8 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
      - RO
      - 
      - 0 rx locked, 1 store valid, 2 load busy, 3 upload busy, 4 schema valid (a committed
-       schema is in force in the core), 5 tx locked (its training is done), 15:8 active image,
-       19:16 epoch.
+       schema is in force in the core), 5 tx locked (its training is done), 15:8 active image
+       (as ``IMAGE_SWITCH`` bits 7:0), 19:16 epoch.
    * - 0x0008
      - ``SOFT_RESET``
      - W
@@ -808,7 +816,10 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
      - W/R
      - 0
      - Write: bits 7:0 image number, starts a switch. Read: 7:0 active image, 8 busy, 9 refused
-       (a dictionary over its declared size), 10 aborted by a reset.
+       (a dictionary over its declared size), 10 aborted by a reset. The active image is that of
+       the last switch whose load started, also when that load was aborted (bit 10), with
+       ``STATUS`` bit 1 then clear. A switch that is refused, or aborted before its load starts,
+       leaves it unchanged.
    * - 0x0204
      - ``LOAD_CYCLES``
      - RO
@@ -823,7 +834,7 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
      - ``SCRUB_INTERVAL``
      - RW
      - 64
-     - Bits 15:0, core cycles between scrub reads. 0 stops the scrubber.
+     - Bits 15:0, core cycles from the end of one scrub read to the next. 0 stops the scrubber.
    * - 0x0304
      - ``INJECT_ADDR``
      - RW
@@ -852,7 +863,7 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
      - ``BANK_READS[b]``
      - RO
      - 0
-     - Reads of bank b (b = 0 to 31), lookup and scrub reads together.
+     - Reads of bank b (b = 0 to 31), lookup, scrub and injection reads together.
    * - 0x0500
      - ``FLASH_CONTROL``
      - RW
@@ -872,14 +883,23 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
        is ignored.
 
 The corrected and uncorrectable counters count every read that needed correction or could not be
-corrected, from lookups, top-table levels and the scrubber alike. The row latency counter runs from
-a row's first word read from the row FIFO to its key's release. The dropped counter counts the rows
+corrected, from lookups, top-table levels and the scrubber alike. The bank read of an
+``INJECT_GO`` counts like a scrub read, while the read of a top-table copy (``INJECT_ADDR`` bit 15)
+is counted nowhere. The lookups counter counts the string fields that are not null, and the misses
+counter the miss flags of string columns in the keys, both also while the store is invalid. The row
+latency counter runs from a row's first word read from the row FIFO to its key's release. The dropped counter counts the rows
 that the core reads from the row FIFO and discards, once each. A row of an epoch that is no longer
 current counts at its first word, which fails the epoch check, and its other words count nothing.
 A row cut off by a first word that arrives while the parser has it open counts once, and so does
 each run of words that arrive with no row open and do not follow a stale first word. The counters live in the domains that
 see their events. No reset clears them, only the configuration of the FPGA, so the host takes the
 difference between two reads. The largest row latency is the exception, since a core reset clears it.
+
+The relocks counter counts each loss of receive lock from an event of section "Link words" (rx PLL
+unlock, four bad frames, partial training). It also counts each rx reset by which the receiver
+abandons a lock attempt. That reset comes at the eighth marker search since the last rx reset in
+which not every lane shows M, and in the marker check at a word that carries neither T nor M on
+every lane or at the 16th word in a row without M. A ``SOFT_RESET`` of rx is not counted.
 
 Reads of ``COLUMN``, ``STRING_MAX``, ``MAPPING``, ``ADMISSION_CAP`` and ``LINK_RTT`` return the staged
 values. After a ctrl reset they read their reset values while the core keeps the copies it had.
@@ -936,7 +956,9 @@ Where requests meet
    * - An image switch against an upload
      - A load starts after the upload row being written to the SDRAM, if any (at most 2 KB,
        about 4 us). Upload rows wait while a load holds the SDRAM. The load reads every upload
-       row written before it started and none written after.
+       row written before it started and none written after. A host makes sure that its uploads
+       are in the SDRAM by waiting, before it writes ``IMAGE_SWITCH``, until every upload frame is
+       acknowledged and ``UPLOAD_STATUS`` bit 0 then reads 0.
    * - An upload into the active image
      - Only the SDRAM copy changes. The store changes at the next switch to that image.
    * - An image switch with rows in flight
@@ -974,7 +996,11 @@ Where requests meet
      - The load is aborted. ``IMAGE_SWITCH`` reads aborted, and every key carries the
        store-invalid flag until the next complete load. Credits resume, in a switch epoch only after
        the last key of the old epoch has been released. An sdram reset with no load in progress
-       starts no epoch and leaves the store alone.
+       starts no epoch and leaves the store alone. A switch that a reset aborts after its
+       descriptor check has passed, but before its load starts, has still started its epoch and
+       reads aborted. It leaves the store and the active image as they were, so the rows of its
+       epoch are keyed with the old image. Only a load that has started leaves the store
+       invalid.
    * - Key and response frames against a tx reset
      - The replay buffer and the sequence numbers survive the reset, so every unacknowledged frame
        is sent again after the training. A response frame cut off by the reset is built again,

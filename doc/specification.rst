@@ -1014,14 +1014,17 @@ bank, for the single-bank run. The mapping is changed only when a load starts.
 Errors and scrubbing
 ~~~~~~~~~~~~~~~~~~~~
 
-The scrubber reads entries 0 to 16,383 in address order, one every ``SCRUB_INTERVAL`` core cycles,
-through lane 0 in a cycle with no ready probe there. A read that has waited 4,096 cycles, counted
-across lost offers, takes the slot by force and is urgent at the arbiters. A corrected word is written back as its corrected 137-bit code word, so no encoder is
+The scrubber reads entries 0 to 16,383 in address order, through lane 0 in a cycle with no ready
+probe there. It has one read at a time and offers the next ``SCRUB_INTERVAL`` core cycles after the
+previous read has ended. A read that has waited 4,096 cycles, counted across lost offers, takes the
+slot by force and is urgent at the arbiters. A corrected word is written back as its corrected
+137-bit code word, so no encoder is
 needed. An uncorrectable word is left as it is and counted, and its top-table copy, if any, is
-marked. The scrubber stops when a load starts and begins again at entry 0 when the load is done. At
-the reset interval of 64 cycles a pass takes 1.05M cycles, 11.7 ms at 90 MHz. Lane 0 has few idle
-slots at the full rate, so an interval of 1 gives about one scrub read every 15 core cycles there
-(``full_rate_scrub`` at 6793843, 10,157 reads more than at 64 over 193,644 cycles), and the rate
+marked. The scrubber stops when a load starts and begins again at entry 0 when the load is done. With
+no lookups a read and its write-back take 12 cycles, so scrub reads start ``SCRUB_INTERVAL`` + 12
+cycles apart, and at the reset interval of 64 a pass takes about 1.25M cycles, 13.8 ms at 90 MHz.
+Lane 0 has few idle slots at the full rate, so an interval of 1 gives about one scrub read every 15
+core cycles there (``full_rate_scrub`` at 6793843, 10,157 reads more than at 64 over 193,644 cycles), and the rate
 and the 4 us bound hold (17.07M rows/s, worst row 2.935 us).
 
 Lanes and arbiter
@@ -1468,7 +1471,7 @@ while in reset". At the interface a reset of one domain alone does this:
        page not yet written is lost. The SDRAM contents are kept. With no load in progress the
        store is kept and no epoch starts.
    * - ctrl
-     - Registers return to their reset values, counters kept in ctrl clear, a request in progress
+     - Registers return to their reset values, and a request in progress
        gets no response. The core copies are kept and traffic goes on. A configuration copy owed to
        an accepted commit or switch is kept and reaches the core once it is empty, with the schema,
        cap and ``LINK_RTT`` taken before the reset.
