@@ -898,8 +898,8 @@ and the rows that need them say so.
        search RTL, the four gate cases among them.
    * - 72
      - The plan described scrub reads as at most one a bank in 4,096 cycles. The scrubber reads
-       one entry every ``SCRUB_INTERVAL`` cycles (64 at reset), and 4,096 cycles is only the wait
-       after which a read is forced.
+       one entry at a time, ``SCRUB_INTERVAL`` cycles (64 at reset) after the previous read has
+       ended, and 4,096 cycles is only the wait after which a read is forced.
      - low
      - Scrub reads are counted like any other read. The specification says so.
      - tb/top ``full_rate_scrub`` (``full_rate`` with ``SCRUB_INTERVAL`` 1).
