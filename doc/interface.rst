@@ -887,9 +887,10 @@ corrected, from lookups, top-table levels and the scrubber alike. The bank read 
 ``INJECT_GO`` counts like a scrub read, while the read of a top-table copy (``INJECT_ADDR`` bit 15)
 is counted nowhere. The lookups counter counts the string fields that are not null, and the misses
 counter the miss flags of string columns in the keys, both also while the store is invalid. The row
-latency counter runs from a row's first word read from the row FIFO to its key's release. The dropped counter counts the rows
-that the core reads from the row FIFO and discards, once each. A row of an epoch that is no longer
-current counts at its first word, which fails the epoch check, and its other words count nothing.
+latency counter runs from a row's first word read from the row FIFO to its key's release. The
+dropped counter counts the rows that the core reads from the row FIFO and discards, once each. A
+row of an epoch that is no longer current counts at its first word, which fails the epoch check,
+and its other words count nothing.
 A row cut off by a first word that arrives while the parser has it open counts once, and so does
 each run of words that arrive with no row open and do not follow a stale first word. The counters live in the domains that
 see their events. No reset clears them, only the configuration of the FPGA, so the host takes the
