@@ -242,14 +242,15 @@ module skn_ctrl
 
   function automatic logic known(input logic [15:0] where);
     return where[1:0] == 2'b00 && (
-      where <= 16'h0014 || (where >= 16'h0100 && where <= 16'h0140) ||
+      where <= 16'h0014 || (where >= 16'h0100 && where <= 16'h012C) || where == 16'h0140 ||
       (where >= 16'h0200 && where <= 16'h0208) || (where >= 16'h0300 && where <= 16'h030C) ||
       (where >= 16'h0400 && where <= 16'h0434) || (where >= 16'h0480 && where <= 16'h04FC) ||
       where == 16'h0500 || where == 16'h0504 || where == 16'h0510);
   endfunction
 
   function automatic logic writable(input logic [15:0] where);
-    return (where >= 16'h0008 && where <= 16'h0014) || (where >= 16'h0100 && where <= 16'h0140) ||
+    return (where >= 16'h0008 && where <= 16'h0014) || (where >= 16'h0100 && where <= 16'h012C) ||
+           where == 16'h0140 ||
            where == 16'h0200 || (where >= 16'h0300 && where <= 16'h030C) || where == 16'h0500 ||
            where == 16'h0510;
   endfunction

@@ -235,8 +235,11 @@ module tb_ctrl;
         write_register(fields[i].address, pattern);
         expect_register(fields[i].address, pattern & fields[i].mask);
       end
-    for (int i = 0; i < 4; i++)
-      expect_register(16'h0130 + 16'(4 * i), 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      read_register(16'h0130 + 16'(4 * i), value, 8'h01);
+      expect_equal("data of a bad address", value, 32'h0);
+      write_register(16'h0130 + 16'(4 * i), 32'h1, 8'h01);
+    end
     expect_register(16'h0500, 32'h0);
     expect_register(16'h0504, 32'h0);
 
