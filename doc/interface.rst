@@ -759,8 +759,8 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
      - RO
      - 
      - 0 rx locked, 1 store valid, 2 load busy, 3 upload busy, 4 schema valid (a committed
-       schema is in force in the core), 5 tx locked (its training is done), 15:8 active image,
-       19:16 epoch.
+       schema is in force in the core, kept through a ctrl reset), 5 tx locked (its training is
+       done), 15:8 active image, 19:16 epoch.
    * - 0x0008
      - ``SOFT_RESET``
      - W

@@ -324,7 +324,7 @@ to 30 words in a copy of the testbench, ``polling_20`` failed with 20 delays ove
 external timing budgets.
 
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
-thirty-six below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
+thirty-seven below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
 ``build/top/plant_NAME``, and fails if the script leaves its file unchanged.
 Four of the plants check assertions that hold registered decisions equal to the rule in logic.
@@ -632,6 +632,11 @@ column.
        reported.
      - fails at 12faa77 (188 s): at the first wrap the resume row starts to follow the keys
        (65,462 against 0), seven protocol errors are counted and no row after 65,496 is keyed.
+   * - ``schema_ctrl_reset``
+     - The smoke rows, half before and half after a ctrl reset, with the schema committed before.
+     - ``STATUS`` bit 4 set before and after the reset, and every key matches the committed
+       schema.
+     - passes at 90 and 70 MHz. The RTL before the flag was kept reads 0x00020023 after the reset.
    * - ``address_decode``
      - Reads and writes of 0x0120 to 0x0140.
      - Status 0x01 with data 0 at 0x0130 to 0x013C, status ok at ``STRING_MAX`` and

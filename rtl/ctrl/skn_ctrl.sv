@@ -105,7 +105,7 @@ module skn_ctrl
   logic [16:0]       inject_bits_setting;
   logic              inject_toggle;
   logic [15:0]       commit_result;
-  logic              schema_valid;
+  logic              schema_valid = 1'b0;
   logic              reboot_armed;
 
   // schema check and the committed copy
@@ -332,7 +332,6 @@ module skn_ctrl
       inject_bits_setting    <= '0;
       inject_toggle          <= 1'b0;
       commit_result          <= '0;
-      schema_valid           <= 1'b0;
       reboot_armed           <= 1'b0;
       flash_start            <= 1'b0;
       check_start            <= 1'b0;
@@ -472,8 +471,6 @@ module skn_ctrl
         CHECK:
           if (check_done) begin
             commit_result <= {check_total[7:0], 6'b0, check_status};
-            if (check_status == 2'd0)
-              schema_valid <= 1'b1;
             state <= RESPOND;
           end
 
@@ -522,6 +519,10 @@ module skn_ctrl
       schema_torn <= 1'b1;
     if (commit_accepted)
       limit_active <= check_limit;
+
+    // the core keeps its copy of the schema through a ctrl reset, and so does this flag
+    if (commit_accepted)
+      schema_valid <= 1'b1;
     if (switch_accepted) begin
       switch_toggle  <= !switch_toggle;
       switch_image   <= data[7:0];

@@ -679,7 +679,7 @@ module tb_ctrl;
     expect_register(16'h0010, 32'd112);
     expect_register(16'h0100, 32'd0);
     expect_register(16'h0140, 32'd0);
-    expect_register(16'h0004, {12'b0, 4'hA, 8'h5C, 2'b0, 1'b1, 1'b0, 4'b0000});
+    expect_register(16'h0004, {12'b0, 4'hA, 8'h5C, 2'b0, 1'b1, 1'b1, 4'b0000});
     expect_register(16'h0400, sent[0]);
 
     $display("resets: a read in the first cycle after a ctrl reset");

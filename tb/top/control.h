@@ -1,5 +1,22 @@
 // register file scenarios
 
+// STATUS bit 4 across a ctrl reset, and the committed schema still in force
+static bool schema_ctrl_reset(Bench& bench, const VectorSet& set, uint32_t rtt) {
+  Host<Vtb_top>& host = bench.host;
+  bool up = bench.bring_up(set, 0, 112, rtt, 64);
+  host.row_limit = host.rows.size() / 2;
+  bench.finish(200);
+  uint32_t before = bench.read_now(REG_STATUS);
+  bench.soft_reset(4);
+  uint32_t after = bench.read_now(REG_STATUS);
+  printf("STATUS 0x%08x before the ctrl reset, 0x%08x after it\n", before, after);
+  need(before & 0x10, bench, "STATUS bit 4 clear with a committed schema");
+  need(after & 0x10, bench, "STATUS bit 4 clear after a ctrl reset with the committed schema in the core");
+  host.row_limit = host.rows.size();
+  bench.finish(400);
+  return up;
+}
+
 // reads and writes about the end of STRING_MAX, each answered by status and data
 static bool address_decode(Bench& bench) {
   Host<Vtb_top>& host = bench.host;

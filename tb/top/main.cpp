@@ -1783,6 +1783,8 @@ int main(int argc, char** argv) {
   } else if (scenario == "polling_10" || scenario == "polling_20") {
     up = polling(bench, first, rtt, scenario == "polling_10" ? 0.10 : 0.20, limit_us);
 
+  } else if (scenario == "schema_ctrl_reset") {
+    up = schema_ctrl_reset(bench, first, rtt);
   } else if (scenario == "address_decode") {
     up = address_decode(bench);
 
