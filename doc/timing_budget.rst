@@ -263,7 +263,9 @@ driven after configuration through USRMCLK, and the other three lines are ordina
 logic must spend at least four ctrl cycles on each bit, so that the flash clock runs at 12.5 MHz or
 less (80 ns, 40 ns a half period). Data to the flash changes on the falling clock edge and is sampled by the flash on
 the rising edge. Data from the flash changes after the falling edge and is sampled by ctrl on the
-rising edge.
+rising edge. The flash unit holds each clock level for two ctrl cycles (``FLASH_HALF_PERIOD``),
+takes MISO into a register at the ctrl edge that drives the clock high and shifts it in at the
+edge that drives it low.
 
 =========================================  ==========  ============
 Figure                                     Value       Source

@@ -324,7 +324,7 @@ to 30 words in a copy of the testbench, ``polling_20`` failed with 20 delays ove
 external timing budgets.
 
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
-thirty-seven below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
+thirty-eight below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
 ``build/top/plant_NAME``, and fails if the script leaves its file unchanged.
 Four of the plants check assertions that hold registered decisions equal to the rule in logic.
@@ -642,6 +642,15 @@ column.
      - Status 0x01 with data 0 at 0x0130 to 0x013C, status ok at ``STRING_MAX`` and
        ``SCHEMA_COMMIT``.
      - passes at 90 and 70 MHz. The RTL before the decode was narrowed answers ok at all four.
+   * - ``flash_timing``
+     - ``FLASH_CONTROL`` 0x155 against a flash model in ``tb_top`` that replies 0xA7 and holds each
+       bit from 20 ns after the falling clock to 10 ns after the rising one, driving the complement
+       otherwise.
+     - The flash receives 0x55, ``FLASH_DATA`` reads 0xA7, every clock phase lasts at least
+       40 ns and every data bit 80 ns (less 0.1 ns for the whole-picosecond clocks of the PLL
+       model).
+     - passes at 90 and 70 MHz (39.995 and 79.991 ns). The RTL before the flash repair fails all
+       three: phases of 20 ns, bits of 40 ns and ``FLASH_DATA`` 0x58.
 
 These checks are not yet written at the top level:
 
@@ -660,7 +669,7 @@ These checks are not yet written at the top level:
        ``switch_in_flight`` follow two of them.
    * - Flash access
      - A flash identification sequence through ``FLASH_CONTROL`` and ``FLASH_DATA`` at the pins.
-       It runs only in ``tb/ctrl``.
+       It runs only in ``tb/ctrl``, and ``flash_timing`` exchanges a single byte at the pins.
    * - Four-state run
      - Reset and 5 us of idle clocks in Icarus with four-state values, with no unknown value on
        any control output or port after reset (``make fourstate``). It runs on the design as Yosys

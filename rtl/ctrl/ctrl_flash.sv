@@ -1,5 +1,5 @@
 module ctrl_flash #(
-  parameter int HALF_PERIOD = 1
+  parameter int HALF_PERIOD = 2
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -18,9 +18,10 @@ module ctrl_flash #(
   logic [7:0] shift;
   logic [2:0] count;
   logic       hold_select;
+  logic       miso_sample;
   logic [$clog2(HALF_PERIOD+1)-1:0] timer;
 
-  // spi mode 0, msb first
+  // spi mode 0, msb first, miso taken with the rising clock and shifted in with the falling one
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       busy        <= 1'b0;
@@ -29,6 +30,7 @@ module ctrl_flash #(
       shift       <= '0;
       count       <= '0;
       hold_select <= 1'b0;
+      miso_sample <= 1'b0;
       timer       <= '0;
       received    <= '0;
     end else if (!busy) begin
@@ -45,14 +47,15 @@ module ctrl_flash #(
     end else begin
       timer <= '0;
       if (!flash_clk) begin
-        flash_clk <= 1'b1;
+        flash_clk   <= 1'b1;
+        miso_sample <= flash_miso;
       end else begin
         flash_clk <= 1'b0;
-        shift     <= {shift[6:0], flash_miso};
+        shift     <= {shift[6:0], miso_sample};
         count     <= count + 1'b1;
         if (count == 3'd7) begin
           busy       <= 1'b0;
-          received   <= {shift[6:0], flash_miso};
+          received   <= {shift[6:0], miso_sample};
           flash_cs_n <= !hold_select;
         end
       end

@@ -1,7 +1,7 @@
 module skn_ctrl
   import skn_pkg::*;
 #(
-  parameter int FLASH_HALF_PERIOD = 1,
+  parameter int FLASH_HALF_PERIOD = 2,
   parameter int QUERY_TIMEOUT = 255
 ) (
   input  logic         ctrl_clk,

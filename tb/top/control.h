@@ -42,3 +42,28 @@ static bool address_decode(Bench& bench) {
   need(checked == 18, bench, "responses to the register requests");
   return up;
 }
+
+// one byte each way on the flash pins, timed and checked against the flash model of the testbench
+static bool flash_timing(Bench& bench) {
+  Vtb_top& top = bench.top;
+  bool up = bench.locked();
+  bench.write_now(0x0500, 0x155);
+  uint32_t control = 0;
+  for (int poll = 0; poll < 20; poll++) {
+    control = bench.read_now(0x0500);
+    if (!(control & 0x10000))
+      break;
+    bench.idle(1);
+  }
+  uint32_t received = bench.read_now(0x0504);
+  printf("FLASH_CONTROL 0x%08x, FLASH_DATA 0x%02x, the flash saw 0x%02x in %u bits, shortest clock phase "
+         "%.3f ns, shortest data bit %.3f ns\n", control, received, top.flash_byte_seen, top.flash_bits_seen,
+         top.flash_half_min_ps / 1e3, top.flash_mosi_min_ps / 1e3);
+  need(!(control & 0x10000), bench, "the flash still busy after 20 us");
+  need(top.flash_bits_seen == 8 && top.flash_byte_seen == 0x55, bench, "the byte seen by the flash");
+  need(received == 0xA7, bench, "FLASH_DATA is not the flash's reply 0xA7");
+  // the ctrl clock of the PLL model runs on whole picoseconds, so 0.1 ns is allowed
+  need(top.flash_half_min_ps >= 39900, bench, "a flash clock phase under 40 ns");
+  need(top.flash_mosi_min_ps >= 79900 && top.flash_mosi_min_ps != 0xFFFFFFFFu, bench, "a flash data bit under 80 ns");
+  return up;
+}

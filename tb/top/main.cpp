@@ -1787,6 +1787,8 @@ int main(int argc, char** argv) {
     up = schema_ctrl_reset(bench, first, rtt);
   } else if (scenario == "address_decode") {
     up = address_decode(bench);
+  } else if (scenario == "flash_timing") {
+    up = flash_timing(bench);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());

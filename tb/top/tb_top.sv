@@ -36,7 +36,11 @@ module tb_top #(
   output logic [7:0]  first_grant_carried,
   output logic [31:0] window_cycles,
   output logic [31:0] copy_cycle,
-  output logic [31:0] old_key_grants
+  output logic [31:0] old_key_grants,
+  output logic [31:0] flash_half_min_ps,
+  output logic [31:0] flash_mosi_min_ps,
+  output logic [7:0]  flash_byte_seen,
+  output logic [31:0] flash_bits_seen
 );
 
   wire  [31:0] sdram_dq;
@@ -45,7 +49,7 @@ module tb_top #(
   logic [1:0]  sdram_ba;
   logic [12:0] sdram_a;
   logic [3:0]  sdram_dqm;
-  logic        flash_cs_n, flash_mosi;
+  logic        flash_cs_n, flash_mosi, flash_miso;
 
   // a synthesized netlist keeps the parameters of its synthesis, the defaults of skn_top
 `ifdef NETLIST
@@ -73,7 +77,7 @@ module tb_top #(
     .osc_clk, .link_rx_clk, .link_rx_data, .link_tx_clk, .link_tx_data,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
-    .flash_cs_n, .flash_mosi, .flash_miso(1'b0), .reboot_n
+    .flash_cs_n, .flash_mosi, .flash_miso, .reboot_n
   );
 
   // core PLL setting of this build, and the core clock counted for the host to check it
@@ -314,6 +318,89 @@ module tb_top #(
     end
   end
 `endif
+
+  // spi flash at the pins, replying FLASH_REPLY to every byte
+  // Its output holds a bit only from 20 ns after the falling clock (the budget's clock-to-output
+  // path) to 10 ns after the rising one and reads as the complement otherwise, so that ctrl receives
+  // the reply only if it takes MISO with the rising clock. Each edge cancels the updates scheduled
+  // by the one before it.
+  localparam logic [7:0] FLASH_REPLY = 8'hA7;
+  localparam realtime FLASH_VALID_AFTER = 20.0ns;
+  localparam realtime FLASH_HOLD_AFTER  = 10.0ns;
+
+  wire flash_clock_pin;
+`ifdef NETLIST
+  assign flash_clock_pin = 1'b0;
+`else
+  assign flash_clock_pin = dut.control.flash_clock.pin;
+`endif
+
+  int      flash_bit = 0, flash_phase = 0;
+  logic [7:0] flash_in = '0;
+  realtime flash_edge = 0.0, flash_mosi_change = -1.0;
+
+  initial begin
+    flash_miso = 1'b1;
+    flash_half_min_ps = '1;
+    flash_mosi_min_ps = '1;
+    flash_byte_seen = '0;
+    flash_bits_seen = '0;
+  end
+
+  task automatic flash_output(input logic value, input realtime after);
+    automatic int phase = flash_phase;
+    fork
+      begin
+        #(after);
+        if (phase == flash_phase && !flash_cs_n)
+          flash_miso = value;
+      end
+    join_none
+  endtask
+
+  function automatic void flash_interval();
+    realtime gap = $realtime - flash_edge;
+    if (gap < flash_half_min_ps * 1.0ps)
+      flash_half_min_ps = 32'($rtoi(gap / 1ps));
+    flash_edge = $realtime;
+    flash_phase++;
+  endfunction
+
+  always @(negedge flash_cs_n) begin
+    flash_bit = 0;
+    flash_edge = $realtime;
+    flash_phase++;
+    flash_miso = !FLASH_REPLY[7];
+    flash_output(FLASH_REPLY[7], FLASH_VALID_AFTER);
+  end
+
+  always @(posedge flash_cs_n)
+    flash_mosi_change = -1.0;
+
+  always @(posedge flash_clock_pin)
+    if (!flash_cs_n) begin
+      flash_interval();
+      flash_in = {flash_in[6:0], flash_mosi};
+      flash_bits_seen++;
+      if (flash_bit == 7)
+        flash_byte_seen = flash_in;
+      flash_output(!FLASH_REPLY[7 - flash_bit], FLASH_HOLD_AFTER);
+    end
+
+  always @(negedge flash_clock_pin)
+    if (!flash_cs_n) begin
+      flash_interval();
+      flash_bit = (flash_bit + 1) % 8;
+      flash_miso = !FLASH_REPLY[7 - flash_bit];
+      flash_output(FLASH_REPLY[7 - flash_bit], FLASH_VALID_AFTER);
+    end
+
+  always @(flash_mosi)
+    if (!flash_cs_n) begin
+      if (flash_mosi_change >= 0.0 && $realtime - flash_mosi_change < flash_mosi_min_ps * 1.0ps)
+        flash_mosi_min_ps = 32'($rtoi(($realtime - flash_mosi_change) / 1ps));
+      flash_mosi_change = $realtime;
+    end
 
   // backdoor image preload, +image<k>=FILE with one 32-digit entry a line
   // byte address 4j of an image holds bytes 4j..4j+3 with byte 4j on dq[31:24], and the address
