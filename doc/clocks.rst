@@ -259,8 +259,9 @@ at grade 8 from the periods of the two domains (rx 11.667 ns, tx 11.667 ns, core
 13   ctrl       tx             Register response FIFO                       async FIFO     G 11.7 ns
 14   ctrl       core           Schema, admission cap and LINK_RTT with the  handshake      H 11.1 ns
                                copy request (``config_copy``)
-15   ctrl       core           Scrub interval and injection fields with     handshake      H 11.1 ns
-                               the injection toggle (``settings_copy``)
+15   ctrl       core           Scrub interval and the injection request:    handshake      H 11.1 ns
+                               entry and bits with their toggle
+                               (``settings_copy``)
 16   ctrl       core           Counter query: 6-bit index with its request  handshake      H 11.1 ns
                                toggle (``query_copy``)
 17   core       ctrl           Counter answer: 32-bit value with its        handshake      H 20 ns
@@ -294,6 +295,8 @@ at grade 8 from the periods of the two domains (rx 11.667 ns, tx 11.667 ns, core
 35   read side  write side     Reset of a FIFO's read side, so that its     reset sync     none (async
                                write side refuses writes (rows 1 to 3, 9,                  assertion)
                                13 and 19)
+36   core       ctrl           Injection answer: refused flag with its      handshake      H 20 ns
+                               toggle (``inject_answer_copy``)
 ===  =========  =============  ===========================================  =============  ===========
 
 The synchronizer of row 5 is placed beside the receiver, where the rx gray flop is, and is

@@ -437,8 +437,9 @@ same order. A request that is not carried out gets a status other than ok and ch
            field is 0.
    0x02    An op other than read or write, a write of ``IMAGE_SWITCH`` while a switch is busy, a
            write of ``FLASH_CONTROL`` while the flash is busy, a write of ``REBOOT`` with any value
-           other than 0x52424F54, and a counter read that the core domain does not answer in time
-           (its clock stopped). The data field of a refused read is 0.
+           other than 0x52424F54, an ``INJECT_GO`` write whose injection is not made, and a counter
+           read or ``INJECT_GO`` write that the core domain does not answer in time (its clock
+           stopped). The data field of a refused read is 0.
    ======  =====================================================================================
 
 A write of ``SCHEMA_COMMIT`` is always answered with status ok, also when the schema is refused. The
@@ -839,7 +840,10 @@ zero and ignore writes. Reset values apply after power-up and after a ctrl reset
      - ``INJECT_GO``
      - W
      - 
-     - Write 1: flip the chosen bits in the stored word (read, flip, write back).
+     - Write 1: flip the chosen bits in the stored word (read, flip, write back), with the
+       ``INJECT_ADDR`` and ``INJECT_BITS`` that stand at this write. The response is held until
+       the word is written back, at most 8,300 core cycles. Status 0x02 when the injection is not
+       made (section "Where requests meet").
    * - 0x0400
      - counters
      - RO
@@ -926,9 +930,18 @@ Where requests meet
    * - An injection against a scrub pass
      - The injection lands. A scrub write-back of the same entry whose read came before the
        injection's write is dropped, so the injected error stays until the next read of that
-       entry, by a lookup or by the scrubber. ``INJECT_GO`` is ignored while a load runs or the
-       store is invalid, and also when bit 15 of ``INJECT_ADDR`` is set and the entry has no
-       top-table copy.
+       entry, by a lookup or by the scrubber. ``INJECT_GO`` is refused with status 0x02 while a
+       load runs or starts or the store is invalid, and also when bit 15 of ``INJECT_ADDR`` is set
+       and the entry has no top-table copy.
+   * - ``INJECT_GO`` writes against each other and against resets
+     - Injections are made one at a time in the order written, each exactly once with its own
+       address and bits, because the response to one is held until it is made or refused. A ctrl
+       reset makes no injection and takes back none. An injection written before it is still made,
+       its response is lost, and an ``INJECT_GO`` written while it is still open is refused. A
+       core reset during an injection does not lose or repeat it: it is made after the reset
+       unless its write-back had already been made. An ``INJECT_GO`` that the core does not
+       answer within 250 us is answered with status 0x02 but stays open, and it is made once the
+       core clock runs again.
    * - An injection into a top-table copy against the scrubber
      - The copy is corrected at every lookup that reads it. The scrubber refreshes it from the
        bank word when it reaches that entry, if the bank word is clean or corrected, which removes

@@ -1024,6 +1024,23 @@ slots at the full rate, so an interval of 1 gives about one scrub read every 15 
 (``full_rate_scrub`` at 6793843, 10,157 reads more than at 64 over 193,644 cycles), and the rate
 and the 4 us bound hold (17.07M rows/s, worst row 2.935 us).
 
+Error injection is carried out by the scrubber. The register file sends one request at a time to
+the core, a toggle carried with the entry, the table flag and the bits as they stood at the
+``INJECT_GO`` write, and holds the write's response until the core returns a toggle of its own with
+a refused flag. The scrubber takes the request when it is idle and 6 cycles have passed since its
+own last write, forms the mask from the request's bits, reads the word through lane 0 like a scrub
+read (or the copy through the top table), and writes it back with the mask applied. Its answer
+toggles in the cycle of that write, or, refused, when a load or an invalid store meets the request
+or the injection, or when the entry has no top-table copy. Neither toggle is reset, so a core reset
+neither loses nor repeats an injection: a request still open after the reset is served again, and
+one whose write was made has been answered. A ctrl reset neither makes nor takes back a request.
+
+The response waits at most for a scrub read in progress and then the injection's own read, each of
+which can wait 4,096 cycles for its forced slot, plus about 100 cycles of reads, writes and
+crossings: 8,300 core cycles, 92 us at 90 MHz and 119 us at 70 MHz. The register file gives up after
+12,500 ctrl cycles (250 us), which only a stopped core clock reaches, and answers the write refused.
+That request stays open until the core answers it, and every ``INJECT_GO`` until then is refused.
+
 Lanes and arbiter
 -----------------
 

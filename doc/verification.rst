@@ -324,7 +324,7 @@ to 30 words in a copy of the testbench, ``polling_20`` failed with 20 delays ove
 external timing budgets.
 
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
-thirty-eight below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
+forty-one below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
 ``build/top/plant_NAME``, and fails if the script leaves its file unchanged.
 Four of the plants check assertions that hold registered decisions equal to the rule in logic.
@@ -632,6 +632,33 @@ column.
        reported.
      - fails at 12faa77 (188 s): at the first wrap the resume row starts to follow the keys
        (65,462 against 0), seven protocol errors are counted and no row after 65,496 is keyed.
+   * - ``inject_frames``
+     - Scrub off. Eleven single-bit injections (entries 3001 to 3021, odd, bit 13k mod 137 of the
+       k-th), their 33 register writes queued at once so that they leave in request frames of
+       eight. Then one row for each entry, sent alone, whose only bank word with an error is that
+       entry.
+     - Every ``INJECT_GO`` answered ok, every key matches the model with the eleven errors in
+       place, and after each row the corrected and uncorrectable counters have risen by the
+       model's count for that row.
+     - passes at 90 and 70 MHz. The RTL before the injection handshake fails at 70 MHz: entry
+       3013 holds no error and 3015 two, so its key is flagged. It passes at 90 MHz.
+   * - ``inject_toggles``
+     - Scrub off. A double-bit injection into entry 3001 set up once, 1,500 rows at the full rate
+       whose lookups read that entry's bank twice each but never the entry, and 20 ``INJECT_GO``
+       writes during them, each alone in its frame, due 200 and 300 ns apart in turn
+       (``+go_gap_us`` sets one gap). Then a row that reads the entry.
+     - All 20 answered ok, the entry's bank counts exactly 20 reads beyond the model's reads of
+       the rows, and the last row reads the entry clean.
+     - passes at 90 and 70 MHz (slowest response 3.3 and 4.3 us, the later writes waiting behind
+       the earlier ones). The RTL before the injection handshake makes 18 of the 20 injections at
+       both clocks, and 9 with no gap. It passes with gaps of 300 and 500 ns.
+   * - ``inject_ctrl_reset``
+     - Scrub off. One single-bit injection into entry 3005, then a ``SOFT_RESET`` write of the
+       ctrl bit alone, which brings ``SCRUB_INTERVAL`` back to 64.
+     - No corrected or uncorrectable read in the first 150 us of scrubbing from entry 0, and a row
+       that reads entry 3005 then counts one corrected read.
+     - passes at 90 and 70 MHz. The RTL before the injection handshake fails at both: the reset
+       flips bit 0 of entry 0, and the scrubber corrects it.
    * - ``schema_ctrl_reset``
      - The smoke rows, half before and half after a ctrl reset, with the schema committed before.
      - ``STATUS`` bit 4 set before and after the reset, and every key matches the committed

@@ -50,12 +50,14 @@ module skn_core
 
   // scrub and injection
   input  logic [15:0]  scrub_interval,
-  input  logic         inject_go,
+  input  logic         inject_request,
   input  logic         inject_table,
   input  logic [13:0]  inject_address,
   input  logic [7:0]   inject_bit0,
   input  logic [7:0]   inject_bit1,
   input  logic         inject_two,
+  output logic         inject_answer,
+  output logic         inject_refused,
 
   // counter events
   output logic         event_row,
@@ -372,8 +374,8 @@ module skn_core
     .result_uncorrectable, .result_invalid,
     .load_start, .load_mapping, .load_done, .write_valid, .write_ready, .write_address,
     .write_data,
-    .scrub_interval, .inject_go, .inject_table, .inject_address, .inject_bit0, .inject_bit1,
-    .inject_two,
+    .scrub_interval, .inject_request, .inject_table, .inject_address, .inject_bit0, .inject_bit1,
+    .inject_two, .inject_answer, .inject_refused,
     .event_replays(search_replays), .event_corrected(search_corrected),
     .event_uncorrectable(search_uncorrectable), .bank_read_strobe(search_bank_reads),
     .store_valid, .descriptor

@@ -2,7 +2,8 @@ module skn_ctrl
   import skn_pkg::*;
 #(
   parameter int FLASH_HALF_PERIOD = 2,
-  parameter int QUERY_TIMEOUT = 255
+  parameter int QUERY_TIMEOUT = 255,
+  parameter int INJECT_TIMEOUT = 12500
 ) (
   input  logic         ctrl_clk,
   input  logic         rst_ctrl,
@@ -36,12 +37,14 @@ module skn_ctrl
 
   // scrub and injection, core domain
   output logic [15:0]  scrub_interval,
-  output logic         inject_go,
+  output logic         inject_request,
   output logic         inject_table,
   output logic [13:0]  inject_address,
   output logic [7:0]   inject_bit0,
   output logic [7:0]   inject_bit1,
   output logic         inject_two,
+  input  logic         inject_answer,
+  input  logic         inject_refused,
 
   // core events, core domain
   input  logic         event_row,
@@ -103,7 +106,6 @@ module skn_ctrl
   logic              inject_table_setting;
   logic [13:0]       inject_address_setting;
   logic [16:0]       inject_bits_setting;
-  logic              inject_toggle;
   logic [15:0]       commit_result;
   logic              schema_valid = 1'b0;
   logic              reboot_armed;
@@ -121,6 +123,15 @@ module skn_ctrl
 
   logic store_valid_synced, config_ack_synced;
 
+  // injection request in flight to the core
+  logic        inject_toggle = 1'b0;
+  logic        inject_table_request = 1'b0;
+  logic [13:0] inject_address_request = '0;
+  logic [16:0] inject_bits_request = '0;
+  logic        inject_answer_synced, inject_refused_synced;
+  logic        inject_open, inject_accepted;
+  logic [13:0] inject_timer;
+
   ctrl_schema_check check (
     .clk(ctrl_clk), .rst(rst_ctrl), .start(check_start), .column, .string_max,
     .image_valid(store_valid_synced), .image_sizes(active_sizes), .busy(check_busy),
@@ -129,7 +140,7 @@ module skn_ctrl
   );
 
   // request decode
-  typedef enum logic [2:0] { IDLE, DECODE, EXECUTE, QUERY, CHECK, RESPOND } state_t;
+  typedef enum logic [2:0] { IDLE, DECODE, EXECUTE, QUERY, CHECK, RESPOND, INJECT } state_t;
   state_t      state;
   logic [7:0]  op, tag;
   logic [15:0] address;
@@ -330,7 +341,7 @@ module skn_ctrl
       inject_table_setting   <= 1'b0;
       inject_address_setting <= '0;
       inject_bits_setting    <= '0;
-      inject_toggle          <= 1'b0;
+      inject_timer           <= '0;
       commit_result          <= '0;
       reboot_armed           <= 1'b0;
       flash_start            <= 1'b0;
@@ -430,8 +441,13 @@ module skn_ctrl
           end
           if (write_inject_bits)
             inject_bits_setting <= data[16:0];
-          if (write_inject_go && data[0])
-            inject_toggle <= !inject_toggle;
+          if (write_inject_go && data[0]) begin
+            inject_timer <= '0;
+            if (inject_open)
+              response_status <= STATUS_REFUSED;
+            else
+              state <= INJECT;
+          end
           if (write_flash) begin
             if (flash_busy)
               response_status <= STATUS_REFUSED;
@@ -474,6 +490,18 @@ module skn_ctrl
             state <= RESPOND;
           end
 
+        // the response waits until the core has made or refused the injection
+        INJECT:
+          if (!inject_open) begin
+            if (inject_refused_synced)
+              response_status <= STATUS_REFUSED;
+            state <= RESPOND;
+          end else if (inject_timer == 14'(INJECT_TIMEOUT)) begin
+            response_status <= STATUS_REFUSED;
+            state           <= RESPOND;
+          end else
+            inject_timer <= inject_timer + 1'b1;
+
         RESPOND:
           if (response_ready) begin
             state         <= IDLE;
@@ -487,6 +515,9 @@ module skn_ctrl
     end
 
   wire commit_accepted = state == CHECK && check_done && check_status == 2'd0;
+
+  assign inject_open     = inject_toggle != inject_answer_synced;
+  assign inject_accepted = state == EXECUTE && write_inject_go && data[0] && !inject_open;
   wire switch_accepted = state == EXECUTE && write_switch && !switch_busy;
 
   // committed schema and the image switch command
@@ -600,20 +631,25 @@ module skn_ctrl
   assign switch_start = switch_started;
 
   // scrub and injection settings into the core
-  // The go request is a toggle carried with the fields, so the core never sees it before them.
+  // An injection request is a toggle carried with its own fields, which hold until the core answers
+  // it, so no later write can change or merge them. The toggle and the fields stay out of the ctrl
+  // reset, so a reset neither makes a request nor takes back one already made.
   logic [48:0] core_settings;
+
+  always_ff @(posedge ctrl_clk)
+    if (inject_accepted) begin
+      inject_toggle          <= !inject_toggle;
+      inject_table_request   <= inject_table_setting;
+      inject_address_request <= inject_address_setting;
+      inject_bits_request    <= inject_bits_setting;
+    end
 
   skn_handshake #(.WIDTH(49), .INITIAL({16'd64, 1'b0, 14'd0, 17'd0, 1'b0})) settings_copy (
     .source_clk(ctrl_clk),
-    .source_data({scrub_setting, inject_table_setting, inject_address_setting, inject_bits_setting,
+    .source_data({scrub_setting, inject_table_request, inject_address_request, inject_bits_request,
                   inject_toggle}),
     .destination_clk(core_clk), .destination_data(core_settings), .destination_update()
   );
-
-  logic inject_seen = 1'b0;
-
-  always_ff @(posedge core_clk)
-    inject_seen <= core_settings[0];
 
   assign scrub_interval = core_settings[48:33];
   assign inject_table   = core_settings[32];
@@ -621,7 +657,14 @@ module skn_ctrl
   assign inject_two     = core_settings[17];
   assign inject_bit1    = core_settings[16:9];
   assign inject_bit0    = core_settings[8:1];
-  assign inject_go      = core_settings[0] != inject_seen;
+  assign inject_request = core_settings[0];
+
+  // the answer toggles once per request, with its refusal
+  skn_handshake #(.WIDTH(2)) inject_answer_copy (
+    .source_clk(core_clk), .source_data({inject_refused, inject_answer}),
+    .destination_clk(ctrl_clk), .destination_data({inject_refused_synced, inject_answer_synced}),
+    .destination_update()
+  );
 
   // reboot
   always_ff @(posedge ctrl_clk or posedge rst_ctrl)

@@ -22,9 +22,10 @@ module search_core
   input  logic [127:0] write_data,
 
   input  logic [15:0] scrub_interval,
-  input  logic inject_go,
+  input  logic inject_request,
   input  logic inject_table, input logic [13:0] inject_address,
   input  logic [7:0] inject_bit0, inject_bit1, input logic inject_two,
+  output logic inject_answer, inject_refused,
 
   output logic [3:0] event_replays, output logic event_corrected, event_uncorrectable,
   output logic [31:0] bank_read_strobe,
@@ -34,9 +35,9 @@ module search_core
   localparam int FIFO_DEPTH = 32;
 
   // Loader and injection inputs are registered on entry, all by the same stage, so that the write
-  // unit and the scrubber see load_start, the writes, load_done and inject_go in their order at
-  // the port. A write waits in its register only while an internal write holds the write unit,
-  // which never happens inside a load, so load_done cannot pass a write.
+  // unit and the scrubber see load_start, the writes, load_done and an injection request in their
+  // order at the port. A write waits in its register only while an internal write holds the write
+  // unit, which never happens inside a load, so load_done cannot pass a write.
   logic         start_copies [2];
   logic         entry_start;
   logic         entry_scrub_start;
@@ -47,7 +48,7 @@ module search_core
   logic [13:0]  entry_write_address;
   logic [127:0] entry_write_data;
   logic [15:0]  entry_interval;
-  logic         entry_inject_go;
+  logic         entry_inject_request = 1'b0;
   logic         entry_inject_table;
   logic [13:0]  entry_inject_address;
   logic [7:0]   entry_inject_bit0;
@@ -68,10 +69,8 @@ module search_core
     if (rst) begin
       entry_done        <= 1'b0;
       entry_write_valid <= 1'b0;
-      entry_inject_go   <= 1'b0;
     end else begin
       entry_done      <= load_done;
-      entry_inject_go <= inject_go;
       if (write_ready)
         entry_write_valid <= write_valid;
     end
@@ -83,14 +82,13 @@ module search_core
       entry_write_address <= write_address;
       entry_write_data    <= write_data;
     end
-    entry_interval <= scrub_interval;
-    if (inject_go) begin
-      entry_inject_table   <= inject_table;
-      entry_inject_address <= inject_address;
-      entry_inject_bit0    <= inject_bit0;
-      entry_inject_bit1    <= inject_bit1;
-      entry_inject_two     <= inject_two;
-    end
+    entry_interval       <= scrub_interval;
+    entry_inject_request <= inject_request;
+    entry_inject_table   <= inject_table;
+    entry_inject_address <= inject_address;
+    entry_inject_bit0    <= inject_bit0;
+    entry_inject_bit1    <= inject_bit1;
+    entry_inject_two     <= inject_two;
   end
 
 `ifndef SYNTHESIS
@@ -175,12 +173,14 @@ module search_core
     .loading,
     .load_start       (entry_scrub_start),
     .descriptor,
-    .inject_go        (entry_inject_go),
+    .inject_request   (entry_inject_request),
     .inject_table     (entry_inject_table),
     .inject_address   (entry_inject_address),
     .inject_bit0      (entry_inject_bit0),
     .inject_bit1      (entry_inject_bit1),
     .inject_two       (entry_inject_two),
+    .inject_answer,
+    .inject_refused,
     .read_valid       (scrub_valid),
     .read_force       (scrub_force),
     .read_raw         (scrub_raw),

@@ -9,12 +9,14 @@ module search_scrub
   input  logic          load_start,
   input  descriptor_t   descriptor,
 
-  input  logic          inject_go,
+  input  logic          inject_request,
   input  logic          inject_table,
   input  logic [13:0]   inject_address,
   input  logic [7:0]    inject_bit0,
   input  logic [7:0]    inject_bit1,
   input  logic          inject_two,
+  output logic          inject_answer,
+  output logic          inject_refused,
 
   output logic          read_valid,
   output logic          read_force,
@@ -64,21 +66,23 @@ module search_scrub
   offsets_t     offsets;
   parts_t       parts;
 
-  // pending injection
-  logic         inject_pending;
-  logic         pending_table;
-  logic [13:0]  pending_address;
-  logic [136:0] pending_mask;
+  // injection being served
+  logic         serving;
+  logic [136:0] inject_mask;
 
   // An injection starts only some cycles after the last write of this unit, because that write
   // reaches a bank up to 5 cycles later, or a top-table copy up to 6, and the injection's read
   // must see it.
-  // A load drops an injection that waits, so none runs inside it.
+  // A request met by a load or an invalid store is refused, so none runs inside a load.
   logic [2:0] quiet;
-  logic       inject_start;
+  logic       inject_waiting, inject_start, inject_refuse, inject_written, inject_dropped;
 
-  assign inject_start = state == IDLE && inject_pending && quiet == 0 && store_valid && !loading
-                        && !load_start;
+  assign inject_waiting = inject_request != inject_answer && !serving;
+  assign inject_start   = state == IDLE && inject_waiting && quiet == 0 && store_valid && !loading
+                          && !load_start;
+  assign inject_refuse  = state == IDLE && inject_waiting && (!store_valid || loading || load_start);
+  assign inject_written = state == WRITE && internal_ready && serving;
+  assign inject_dropped = state == IDLE && serving;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -90,19 +94,27 @@ module search_scrub
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      inject_pending  <= 1'b0;
-      pending_table   <= 1'b0;
-      pending_address <= '0;
-      pending_mask    <= '0;
-    end else if (load_start || loading || !store_valid)
-      inject_pending <= 1'b0;
-    else if (inject_go) begin
-      inject_pending  <= 1'b1;
-      pending_table   <= inject_table;
-      pending_address <= inject_address;
-      pending_mask    <= (137'(1) << inject_bit0) | (inject_two ? 137'(1) << inject_bit1 : '0);
-    end else if (inject_start)
-      inject_pending <= 1'b0;
+      serving     <= 1'b0;
+      inject_mask <= '0;
+    end else if (inject_start) begin
+      serving     <= 1'b1;
+      inject_mask <= (137'(1) << inject_bit0) | (inject_two ? 137'(1) << inject_bit1 : '0);
+    end else if (inject_written || inject_dropped)
+      serving <= 1'b0;
+
+  // The answer is a toggle that no reset touches. It moves in the cycle of the injection's write,
+  // so a core reset can neither lose the answer of a write made nor repeat the write, and a
+  // request still open after the reset is served again.
+  initial begin
+    inject_answer  = 1'b0;
+    inject_refused = 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && (inject_written || inject_dropped || inject_refuse)) begin
+      inject_answer  <= !inject_answer;
+      inject_refused <= !inject_written;
+    end
 
   logic scrubbing;
   assign scrubbing = scrub_interval != 0 && store_valid && !loading;
@@ -138,11 +150,11 @@ module search_scrub
           if (load_start) begin
           end else if (inject_start) begin
             injecting        <= 1'b1;
-            internal_address <= pending_address;
-            read_address     <= pending_address;
-            offsets          <= offsets_of(pending_address, descriptor);
-            state            <= pending_table ? MAP : READ;
-          end else if (scrubbing && timer >= scrub_interval && !inject_pending) begin
+            internal_address <= inject_address;
+            read_address     <= inject_address;
+            offsets          <= offsets_of(inject_address, descriptor);
+            state            <= inject_table ? MAP : READ;
+          end else if (scrubbing && timer >= scrub_interval && inject_request == inject_answer) begin
             injecting    <= 1'b0;
             read_address <= scrub_address;
             internal_address <= scrub_address;
@@ -171,7 +183,7 @@ module search_scrub
           if (result_valid) begin
             if (injecting) begin
               internal_op   <= OP_FLIP_BANK;
-              internal_word <= result_word ^ pending_mask;
+              internal_word <= result_word ^ inject_mask;
             end else begin
               if (!load_start)
                 scrub_address <= scrub_address + 14'd1;
@@ -206,7 +218,7 @@ module search_scrub
         WAIT_TABLE:
           if (table_word_valid) begin
             internal_op   <= OP_FLIP_TABLE;
-            internal_word <= table_word ^ pending_mask;
+            internal_word <= table_word ^ inject_mask;
             state         <= cancelled || load_start ? IDLE : WRITE;
           end
 

@@ -158,7 +158,7 @@ module skn_top
   logic [13:0]  write_address;
   logic [127:0] write_data;
   logic [15:0]  scrub_interval;
-  logic         inject_go, inject_table, inject_two;
+  logic         inject_request, inject_table, inject_two, inject_answer, inject_refused;
   logic [13:0]  inject_address;
   logic [7:0]   inject_bit0, inject_bit1;
   logic         event_row, event_key, event_lookup, event_dropped;
@@ -183,7 +183,8 @@ module skn_top
     .config_request, .config_ack, .schema_staged, .admission_cap_staged, .link_rtt_staged,
     .load_start, .load_mapping, .load_done, .load_flags_copy, .load_hold,
     .write_valid, .write_ready, .write_address, .write_data,
-    .scrub_interval, .inject_go, .inject_table, .inject_address, .inject_bit0, .inject_bit1, .inject_two,
+    .scrub_interval, .inject_request, .inject_table, .inject_address, .inject_bit0, .inject_bit1, .inject_two,
+    .inject_answer, .inject_refused,
     .event_row, .event_key, .event_lookup, .event_misses, .event_longs, .event_dropped,
     .event_replays, .event_corrected, .event_uncorrectable, .bank_read_strobe, .max_latency,
     .store_valid, .descriptor
@@ -227,7 +228,8 @@ module skn_top
     .crc_error_count, .relock_count, .protocol_error_count, .replay_count,
     .soft_reset,
     .core_clk, .config_request, .config_ack, .schema_staged, .admission_cap_staged, .link_rtt_staged,
-    .scrub_interval, .inject_go, .inject_table, .inject_address, .inject_bit0, .inject_bit1, .inject_two,
+    .scrub_interval, .inject_request, .inject_table, .inject_address, .inject_bit0, .inject_bit1, .inject_two,
+    .inject_answer, .inject_refused,
     .event_row(counted_row), .event_key(counted_key), .event_lookup(counted_lookup),
     .event_misses(counted_misses), .event_longs(counted_longs), .event_dropped(counted_dropped),
     .event_replays(counted_replays), .event_corrected(counted_corrected),

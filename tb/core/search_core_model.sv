@@ -29,12 +29,14 @@ module search_core
   input  logic [127:0] write_data,
 
   input  logic [15:0]  scrub_interval,
-  input  logic         inject_go,
+  input  logic         inject_request,
   input  logic         inject_table,
   input  logic [13:0]  inject_address,
   input  logic [7:0]   inject_bit0,
   input  logic [7:0]   inject_bit1,
   input  logic         inject_two,
+  output logic         inject_answer,
+  output logic         inject_refused,
 
   output logic [3:0]   event_replays,
   output logic         event_corrected,
@@ -78,12 +80,16 @@ module search_core
     end
     if (load_done)
       store_valid <= 1'b1;
-    if (inject_go && !inject_table) begin
+    if (inject_request != inject_answer && !rst) begin
+      inject_answer  <= !inject_answer;
+      inject_refused <= !store_valid;
+    end
+    if (inject_request != inject_answer && !rst && store_valid && !inject_table) begin
       store[inject_address][inject_bit0] <= !store[inject_address][inject_bit0];
       if (inject_two)
         store[inject_address][inject_bit1] <= !store[inject_address][inject_bit1];
     end
-    if (inject_go && inject_table) begin
+    if (inject_request != inject_answer && !rst && store_valid && inject_table) begin
       table_copy[inject_address][inject_bit0] <= !table_copy[inject_address][inject_bit0];
       if (inject_two)
         table_copy[inject_address][inject_bit1] <= !table_copy[inject_address][inject_bit1];
@@ -92,8 +98,10 @@ module search_core
   end
 
   initial begin
-    store_valid = 1'b0;
-    descriptor  = '0;
+    store_valid    = 1'b0;
+    descriptor     = '0;
+    inject_answer  = 1'b0;
+    inject_refused = 1'b0;
   end
 
   // lookup as the store would resolve it

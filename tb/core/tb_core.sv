@@ -59,7 +59,8 @@ module tb_core;
   logic         write_valid = 1'b0, write_ready;
   logic [13:0]  write_address = '0;
   logic [127:0] write_data = '0;
-  logic         inject_go = 1'b0, inject_table = 1'b0, inject_two = 1'b0;
+  logic         inject_request = 1'b0, inject_table = 1'b0, inject_two = 1'b0;
+  logic         inject_answer, inject_refused;
   logic [13:0]  inject_address = '0;
   logic [7:0]   inject_bit0 = '0, inject_bit1 = '0;
   logic         event_row, event_key, event_lookup, event_dropped;
@@ -80,8 +81,8 @@ module tb_core;
     .load_start, .load_mapping, .load_done,
     .load_flags_copy({load_start, load_done, load_abort}), .load_hold, .write_valid, .write_ready,
     .write_address, .write_data,
-    .scrub_interval(16'd0), .inject_go, .inject_table, .inject_address,
-    .inject_bit0, .inject_bit1, .inject_two,
+    .scrub_interval(16'd0), .inject_request, .inject_table, .inject_address,
+    .inject_bit0, .inject_bit1, .inject_two, .inject_answer, .inject_refused,
     .event_row, .event_key, .event_lookup, .event_misses, .event_longs, .event_dropped,
     .event_replays, .event_corrected, .event_uncorrectable, .bank_read_strobe,
     .max_latency, .store_valid, .descriptor
@@ -742,14 +743,17 @@ module tb_core;
       return;
     while ($fscanf(fd, "%d %d %d %d %d", address, table_copy, first, second, two) == 5) begin
       @(posedge clk);
-      inject_go      <= 1'b1;
       inject_table   <= table_copy != 0;
       inject_address <= 14'(address);
       inject_bit0    <= 8'(first);
       inject_bit1    <= 8'(second);
       inject_two     <= two != 0;
       @(posedge clk);
-      inject_go <= 1'b0;
+      inject_request <= !inject_request;
+      @(posedge clk);
+      wait (inject_answer == inject_request);
+      if (inject_refused)
+        fail($sformatf("injection into entry %0d refused", address));
       injected++;
       repeat (64) @(posedge clk);
     end

@@ -29,7 +29,7 @@ module tb_ctrl;
   logic [6:0]   admission_cap_staged;
   logic [11:0]  link_rtt_staged;
   logic [15:0]  scrub_interval;
-  logic         inject_go, inject_table, inject_two;
+  logic         inject_request, inject_table, inject_two;
   logic [13:0]  inject_address;
   logic [7:0]   inject_bit0, inject_bit1;
   logic         event_row = 1'b0, event_key = 1'b0, event_lookup = 1'b0;
@@ -76,14 +76,24 @@ module tb_ctrl;
       config_ack <= 1'b0;
   end
 
-  // injection pulses seen in the core domain
-  int inject_pulses = 0;
+  // injection requests, each answered by the core domain after inject_delay cycles
+  int          inject_pulses = 0;
+  int          inject_delay = 40;
+  int          inject_wait = 0;
+  logic        inject_refuse = 1'b0;
+  logic        inject_answer = 1'b0, inject_refused = 1'b0;
   logic [47:0] inject_seen;
 
   always_ff @(posedge core_clk)
-    if (inject_go) begin
-      inject_pulses <= inject_pulses + 1;
-      inject_seen   <= {inject_table, 1'b0, inject_address, 7'b0, inject_two, inject_bit1, inject_bit0};
+    if (inject_request == inject_answer)
+      inject_wait <= 0;
+    else if (inject_wait < inject_delay)
+      inject_wait <= inject_wait + 1;
+    else begin
+      inject_answer  <= !inject_answer;
+      inject_refused <= inject_refuse;
+      inject_pulses  <= inject_pulses + 1;
+      inject_seen    <= {inject_table, 1'b0, inject_address, 7'b0, inject_two, inject_bit1, inject_bit0};
     end
 
   // soft reset pulses
@@ -549,24 +559,32 @@ module tb_ctrl;
 
   task automatic test_injection();
     int previous;
-    $display("injection: settings reach the core before the go pulse");
+    $display("injection: the response waits for the core's answer");
     write_register(16'h0300, 32'h0000_1234);
     write_register(16'h0304, 32'h0000_8ABC);
     write_register(16'h0308, 32'h0001_8805);
     previous = inject_pulses;
+    inject_delay = 400;
     write_register(16'h030C, 32'h1);
-    wait_ctrl(20);
-    expect_equal("inject pulses", inject_pulses, previous + 1);
+    expect_equal("inject answers", inject_pulses, previous + 1);
     expect_equal("inject fields", inject_seen, {1'b1, 1'b0, 14'h0ABC, 7'b0, 1'b1, 8'h88, 8'h05});
     expect_equal("scrub interval", scrub_interval, 16'h1234);
     write_register(16'h0304, 32'h0000_0011);
     write_register(16'h030C, 32'h1);
-    wait_ctrl(20);
-    expect_equal("inject pulses", inject_pulses, previous + 2);
+    expect_equal("inject answers", inject_pulses, previous + 2);
     expect_equal("inject address", inject_seen[37:24], 14'h0011);
     write_register(16'h030C, 32'h0);
     wait_ctrl(20);
-    expect_equal("inject pulses after a write of 0", inject_pulses, previous + 2);
+    expect_equal("inject answers after a write of 0", inject_pulses, previous + 2);
+
+    $display("injection: a refusal by the core is answered with status 0x02");
+    inject_refuse = 1'b1;
+    write_register(16'h030C, 32'h1, 8'h02);
+    expect_equal("inject answers", inject_pulses, previous + 3);
+    inject_refuse = 1'b0;
+    inject_delay = 40;
+    write_register(16'h030C, 32'h1);
+    expect_equal("inject answers", inject_pulses, previous + 4);
   endtask
 
   // core-domain events

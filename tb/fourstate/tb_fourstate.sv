@@ -81,7 +81,7 @@ module tb_fourstate #(
     `WATCH(response_valid) `WATCH(response_ready) `WATCH(switch_start) `WATCH(rx_locked)
     `WATCH(status_rx_locked) `WATCH(status_tx_locked) `WATCH(core_flush_done) `WATCH(credit_hold)
     `WATCH(core_empty) `WATCH(config_request) `WATCH(config_ack) `WATCH(load_start) `WATCH(load_done)
-    `WATCH(load_hold) `WATCH(write_valid) `WATCH(write_ready) `WATCH(inject_go) `WATCH(store_valid)
+    `WATCH(load_hold) `WATCH(write_valid) `WATCH(write_ready) `WATCH(inject_request) `WATCH(store_valid)
     `WATCH(switch_toggle) `WATCH(switch_done) `WATCH(switch_refused) `WATCH(switch_aborted)
     `WATCH(switch_started) `WATCH(load_busy) `WATCH(upload_busy) `WATCH(event_row) `WATCH(event_key)
     `WATCH(event_lookup) `WATCH(event_corrected) `WATCH(event_uncorrectable)

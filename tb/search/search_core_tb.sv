@@ -32,7 +32,9 @@ module search_core_tb;
   logic [13:0]  write_address = '0;
   logic [127:0] write_data = '0;
   logic [15:0]  scrub_interval = '0;
-  logic         inject_go = 1'b0;
+  logic         inject_request = 1'b0;
+  logic         inject_answer;
+  logic         inject_refused;
   logic         inject_table = 1'b0;
   logic [13:0]  inject_address = '0;
   logic [7:0]   inject_bit0 = '0;
@@ -269,19 +271,18 @@ module search_core_tb;
 
   // load_done follows the last write at once, as the loader fifo can deliver it; a load that
   // stops at cut_at gets a core reset instead and the rest of its writes and load_done after it
-  // with inject_at set, an INJECT_GO for that entry comes in the cycle before load_start
+  // with inject_at set, an injection request for that entry comes in the cycle before load_start
   task automatic load_image(input logic mapping, input int cut_at = -1, input int inject_at = -1);
     int a;
     block_mapping = mapping;
     @(negedge clk);
     if (inject_at >= 0) begin
-      inject_go      = 1'b1;
+      inject_request = !inject_request;
       inject_table   = 1'b0;
       inject_address = 14'(inject_at);
       inject_bit0    = 8'd9;
       inject_two     = 1'b0;
       @(negedge clk);
-      inject_go = 1'b0;
     end
     load_start   = 1'b1;
     load_mapping = mapping;
@@ -527,17 +528,29 @@ module search_core_tb;
   endtask
 
   // error injection
+  task automatic wait_answer(input string label, input bit refusal);
+    int waited = 0;
+    while (inject_answer != inject_request && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (inject_answer != inject_request)
+      fail($sformatf("%s: injection not answered in %0d cycles", label, waited));
+    else if (inject_refused != refusal)
+      fail($sformatf("%s: injection answered %s", label, inject_refused ? "refused" : "done"));
+  endtask
+
   task automatic inject(input bit to_table, input int address, input int bit0, input int bit1, input bit two);
     @(posedge clk);
-    inject_go      <= 1'b1;
+    inject_request <= !inject_request;
     inject_table   <= to_table;
     inject_address <= 14'(address);
     inject_bit0    <= 8'(bit0);
     inject_bit1    <= 8'(bit1);
     inject_two     <= two;
     @(posedge clk);
-    inject_go <= 1'b0;
-    repeat (64) @(posedge clk);
+    wait_answer($sformatf("injection into entry %0d", address), 1'b0);
+    repeat (8) @(posedge clk);
     if (to_table)
       table_damage[address] = table_damage[address] + (two ? 2'd2 : 2'd1);
     else
@@ -808,15 +821,15 @@ module search_core_tb;
       do @(negedge clk);
       while (!(dut.scrub.state.name() == "WAIT_READ" && dut.scrub.result_valid
                && !dut.scrub.injecting && int'(dut.scrub.internal_address) == target));
-      inject_go      = 1'b1;
+      inject_request = !inject_request;
       inject_table   = 1'b1;
       inject_address = 14'(target);
       inject_bit0    = 8'd100;
       inject_two     = 1'b0;
       @(negedge clk);
-      inject_go = 1'b0;
       scrub_interval <= 16'd0;
-      repeat (64) @(posedge clk);
+      wait_answer("injection against a refresh", 1'b0);
+      repeat (8) @(posedge clk);
       table_damage[target] = 2'd1;
       clear_events();
       queue_through(0, target, 200);
@@ -868,6 +881,7 @@ module search_core_tb;
     if (sizes[0] > 31) begin
       clear_events();
       load_image(case_name == "single_bank", -1, bases[0]);
+      wait_answer("injection against a load", 1'b1);
       queue_through(0, bases[0], 40);
       run_queries("injection against a load");
       check_events("injection against a load");

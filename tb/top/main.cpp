@@ -1783,6 +1783,12 @@ int main(int argc, char** argv) {
   } else if (scenario == "polling_10" || scenario == "polling_20") {
     up = polling(bench, first, rtt, scenario == "polling_10" ? 0.10 : 0.20, limit_us);
 
+  } else if (scenario == "inject_frames") {
+    up = inject_frames(bench, first, rtt);
+  } else if (scenario == "inject_toggles") {
+    up = inject_toggles(bench, first, rtt, atof(plusarg(argc, argv, "go_gap_us", "-1").c_str()));
+  } else if (scenario == "inject_ctrl_reset") {
+    up = inject_ctrl_reset(bench, first, rtt);
   } else if (scenario == "schema_ctrl_reset") {
     up = schema_ctrl_reset(bench, first, rtt);
   } else if (scenario == "address_decode") {

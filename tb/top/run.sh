@@ -195,6 +195,12 @@ scenario_args() {
     status_loss) set0=$(vectors status_loss uniform 600 12) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
     slow_host_burst) set0=$(vectors slow_host_burst uniform 3000 13) &&
       echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
+    inject_frames|inject_toggles|inject_ctrl_reset)
+      folder=$BUILD/vectors/$1
+      { [ -f "$folder/keys.hex" ] ||
+        PYTHONPATH=$ROOT/model python3 "$ROOT/tb/top/inject_vectors.py" --out "$folder" --seed 31 \
+          --$(echo "$1" | sed 's/^inject_//; s/^ctrl_//') >/dev/null; } &&
+        echo "+vectors0=$folder +image0=$folder/image.hex" ;;
     schema_ctrl_reset|address_decode|flash_timing) set0=$(vectors smoke uniform 300 1) &&
       echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
     *) return 1 ;;
@@ -275,7 +281,7 @@ ALL="smoke crc_errors resets rx_reset_after_ack status_loss credits_rate slow_ho
      load_resets errors scrub reboot schema_switch switch_key_edge switch_sdram_reset dropped_count credit_wrap
      polling_10 polling_20 full_rate_scrub one_bank_12_reads_1200ns one_bank_12_reads_950ns batched_host
      batched_host_8_reads batched_host_two_banks batched_host_mixed batched_host_mixed_8_rows
-     schema_ctrl_reset address_decode flash_timing"
+     inject_frames inject_toggles inject_ctrl_reset schema_ctrl_reset address_decode flash_timing"
 SCENARIOS=${*:-smoke}
 [ "$SCENARIOS" = all ] && SCENARIOS=$ALL
 
