@@ -459,6 +459,8 @@ static bool polling(Bench& bench, const VectorSet& set, uint32_t rtt, double sha
   return up;
 }
 
+#include "control.h"
+
 int main(int argc, char** argv) {
   setvbuf(stdout, nullptr, _IOLBF, 0);
   Settings settings;
@@ -1780,6 +1782,19 @@ int main(int argc, char** argv) {
 
   } else if (scenario == "polling_10" || scenario == "polling_20") {
     up = polling(bench, first, rtt, scenario == "polling_10" ? 0.10 : 0.20, limit_us);
+
+  } else if (scenario == "inject_frames") {
+    up = inject_frames(bench, first, rtt);
+  } else if (scenario == "inject_toggles") {
+    up = inject_toggles(bench, first, rtt, atof(plusarg(argc, argv, "go_gap_us", "-1").c_str()));
+  } else if (scenario == "inject_ctrl_reset") {
+    up = inject_ctrl_reset(bench, first, rtt);
+  } else if (scenario == "schema_ctrl_reset") {
+    up = schema_ctrl_reset(bench, first, rtt);
+  } else if (scenario == "address_decode") {
+    up = address_decode(bench);
+  } else if (scenario == "flash_timing") {
+    up = flash_timing(bench);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());
