@@ -318,13 +318,16 @@ at which the first good card frame whose ack field covers that frame has ended. 
 a card frame the host found damaged, training words from the card or a status frame reporting
 unlocked is counted apart and not held to the bound, and so is an ack that ends before the last
 resend of its frame, which the first transmission earned. The run fails on any other delay over
-the bound and when no delay was measured, and prints the worst and the least. With the bound cut
+the bound and when no delay was measured, and prints the worst and the least. Every scenario also
+fails when a status frame starts more than 64 transmit words after the one before, measured at the
+pins from header to header. Spacing is measured again from the first status frame after a tx
+reset, since the reset and its 1,024 training words carry none. The largest spacing is printed. With the bound cut
 to 30 words in a copy of the testbench, ``polling_20`` failed with 20 delays over it. The SDRAM pins reach the SDRAM models
 4.0 ns after their clock edge and the read data returns 0.5 ns later, the slow corner of the
 external timing budgets.
 
-``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
-thirty-five below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
+``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs every
+scenario below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
 ``build/top/plant_NAME``, and fails if the script leaves its file unchanged.
 Four of the plants check assertions that hold registered decisions equal to the rule in logic.
@@ -632,6 +635,46 @@ column.
        reported.
      - fails at 12faa77 (188 s): at the first wrap the resume row starts to follow the keys
        (65,462 against 0), seven protocol errors are counted and no row after 65,496 is keyed.
+   * - ``epoch_at_header``
+     - Rounds of a ``SCHEMA_COMMIT`` and an ``IMAGE_SWITCH`` write in one request frame, with rows
+       of the "uniform" case at the link's full rate in frames of one row, so that a header starts
+       every 6 words. Once the core has started the switch's epoch, a ``SOFT_RESET`` write of the
+       sdram bit aborts the switch before its load. The host holds back its acknowledgements from
+       the switch write to the reset, so that keys wait in the card and the load cannot start.
+       The rounds go on until a new epoch has reached the receiver three times in the cycle of a
+       row frame's header that passes its checks against the old epoch and is taken in sequence
+       (probe in ``tb_top``), or for 150 rounds.
+     - Every key matches the model and no protocol error is counted, so the rows of such a frame
+       are dropped with the old epoch and resent from the resume row. The store stays valid in
+       every round, and the case must be met at least once.
+     - fails on the RTL of 7bada7a (19 s). In round 11 of 50 the new epoch met the header of
+       the one-row frame of row 604, and the key sent as row 604 carries the data of a later row.
+       The case was met in rounds 11, 13 and 50.
+   * - ``ctrl_reset_queue``
+     - A ``SOFT_RESET`` write of the ctrl bit followed by a read of ``ID``, a write of
+       ``SCRUB_INTERVAL`` or both, in the same request frame or in a frame started 2 to 24 words
+       (23 to 280 ns) after it. Rows are held back during the 49 trials.
+     - Every request behind the reset write is answered with status ok and ``ID`` reads
+       0x534B4E31. Each ``SCRUB_INTERVAL`` write reads back its value. Every trial pulses the ctrl
+       reset, every row is keyed afterwards and no port transfers in reset.
+     - fails on the RTL of 7bada7a (32 s). No request in the reset's frame or in a frame up
+       to 152 ns behind it is answered (27 of 49 trials), and those 163 ns or more behind are.
+   * - ``status_spacing``
+     - 6,000 uniform rows in bursts of 1 to 30 rows, each in frames of 1 to 8 rows, 0.3 to 2.8 us
+       apart, with a read of ``ID`` after every fourth burst, so that key frames of 1 to 8 records
+       and register responses start at any point between status frames.
+     - The status frames start at most 64 words apart (checked in every scenario), every key
+       matches and the counters are clean.
+     - fails on the RTL of 7bada7a (30 s) with five status frames 65 or 67 words after the one
+       before.
+   * - ``relock_count``
+     - The forwarded clock stopped for 2, 11 and 5 us, each an rx PLL unlock, then the receive
+       lanes corrupted for 2 us with the clock running, so that four bad frames end the lock,
+       with rows flowing before and after each.
+     - Counter 0x424 advances by exactly one for each loss of lock, and traffic resumes after
+       each relock.
+     - fails on the RTL of 7bada7a (14 s). Counter 0x424 advances by 0 for each stopped
+       clock and by 1 for the corrupted lanes.
 
 These checks are not yet written at the top level:
 

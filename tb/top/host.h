@@ -126,6 +126,7 @@ struct Settings {
   double row_rate = 0.0;
   double upload_mbytes = 350.0;
   bool random_frame_size = false;
+  int frame_rows = 8;
   double stall_every_us = 0.0;
   double stall_max_us = 0.0;
   int request_window = 16;
@@ -509,7 +510,7 @@ struct Host {
     }
     if (window && !paused && next_row < row_limit && credits() > 0 && epoch >= 0 && now() >= stall_until &&
         now() >= uint64_t(rate_next_ps)) {
-      uint64_t count = std::min<uint64_t>({8, credits(), row_limit - next_row});
+      uint64_t count = std::min<uint64_t>({uint64_t(settings.frame_rows), credits(), row_limit - next_row});
       if (settings.random_frame_size)
         count = 1 + random() % count;
       Bytes payload;
@@ -664,6 +665,21 @@ struct Host {
     on_tx_word(word);
   }
 
+  // Status frames start at most 64 transmit words apart. A tx reset and the training after it
+  // send none, so the spacing is measured again from the first status frame after the reset.
+  std::function<bool()> tx_resetting;
+  uint64_t status_word_last = UINT64_MAX, status_gap_worst = 0, status_gaps_over = 0;
+
+  void status_started() {
+    if (status_word_last != UINT64_MAX) {
+      uint64_t gap = tx_words - status_word_last;
+      status_gap_worst = std::max(status_gap_worst, gap);
+      if (gap > 64 && status_gaps_over++ < 5)
+        fail("status frame " + std::to_string(gap) + " transmit words after the one before");
+    }
+    status_word_last = tx_words;
+  }
+
   bool pattern_word(const uint8_t* word, uint8_t pattern) {
     uint8_t expected[7];
     lane_pattern(expected, 7, pattern);
@@ -671,6 +687,8 @@ struct Host {
   }
 
   void on_tx_word(const uint8_t* word) {
+    if (tx_resetting && tx_resetting())
+      status_word_last = UINT64_MAX;
     if (frame_words_left == 0) {
       int type = word[0] >> 4, count = word[0] & 15;
       int payload = -1;
@@ -691,6 +709,8 @@ struct Host {
         return;
       }
       frame_words_left = (12 + payload + 6) / 7;
+      if (type == 10)
+        status_started();
       tx_type_words[type] += frame_words_left;
       frame_in.clear();
       frame_start_ps = now();
@@ -1060,6 +1080,8 @@ struct Host {
       printf("keys differing from the model %lu, rows %lu to %lu, %lu of them flagged store invalid\n",
              (unsigned long)key_mismatches, (unsigned long)first_mismatch, (unsigned long)last_mismatch,
              (unsigned long)invalid_store_keys);
+    printf("status frames at most %lu transmit words apart, %lu over 64\n", (unsigned long)status_gap_worst,
+           (unsigned long)status_gaps_over);
     printf("register requests answered %lu, lost %lu, open %lu\n", (unsigned long)requests_answered,
            (unsigned long)requests_lost, (unsigned long)(requests_open.size() + request_queue.size()));
   }

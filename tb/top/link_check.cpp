@@ -74,6 +74,7 @@ int main(int argc, char** argv) {
   top.soft_reset_request = 0;
   top.core_stall = 0;
   host.start(&top, &context);
+  host.tx_resetting = [&] { return bool(top.rst_tx_out); };
   host.trace_from = uint64_t(atof(plusarg(argc, argv, "trace_from", "0").c_str()) * PS_PER_US);
   host.trace_to = uint64_t(atof(plusarg(argc, argv, "trace_to", "0").c_str()) * PS_PER_US);
 

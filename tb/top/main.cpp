@@ -459,6 +459,8 @@ static bool polling(Bench& bench, const VectorSet& set, uint32_t rtt, double sha
   return up;
 }
 
+#include "link_faults.h"
+
 int main(int argc, char** argv) {
   setvbuf(stdout, nullptr, _IOLBF, 0);
   Settings settings;
@@ -521,6 +523,7 @@ int main(int argc, char** argv) {
   if (plant == "key")
     host.keys[host.keys.size() / 2][3] ^= 0x40;
   host.start(&top, &bench.context);
+  host.tx_resetting = [&] { return bool((top.domain_reset >> 1) & 1); };
 
   // registers in core cycles follow the core clock of the build, which must be the one asked for
   double core_mhz = bench.core_mhz();
@@ -1780,6 +1783,15 @@ int main(int argc, char** argv) {
 
   } else if (scenario == "polling_10" || scenario == "polling_20") {
     up = polling(bench, first, rtt, scenario == "polling_10" ? 0.10 : 0.20, limit_us);
+
+  } else if (scenario == "epoch_at_header") {
+    up = epoch_at_header(bench, first, rtt, limit_us);
+  } else if (scenario == "ctrl_reset_queue") {
+    up = ctrl_reset_queue(bench, first, rtt, limit_us);
+  } else if (scenario == "status_spacing") {
+    up = status_spacing(bench, first, rtt, limit_us);
+  } else if (scenario == "relock_count") {
+    up = relock_count(bench, first, rtt, limit_us);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());

@@ -36,7 +36,9 @@ module tb_top #(
   output logic [7:0]  first_grant_carried,
   output logic [31:0] window_cycles,
   output logic [31:0] copy_cycle,
-  output logic [31:0] old_key_grants
+  output logic [31:0] old_key_grants,
+  output logic [31:0] epoch_header_meets,
+  output logic [31:0] epoch_row_updates
 );
 
   wire  [31:0] sdram_dq;
@@ -312,6 +314,34 @@ module tb_top #(
         first_grant_carried <= dut.core.carried_none ? 8'd0 : dut.core.carried;
       end
     end
+  end
+`endif
+
+  // Row frames whose header reaches the receiver in the cycle of a new epoch, and which pass their
+  // epoch, sequence and row checks against the epoch that ends and are then taken in sequence. The
+  // second count is of new epochs that arrive while a row frame starts or is being received.
+`ifdef NETLIST
+  assign {epoch_header_meets, epoch_row_updates} = '0;
+`else
+  wire new_epoch = dut.receiver.epoch_update && dut.receiver.epoch_view[19:16] != dut.receiver.current_epoch;
+  wire row_header = dut.receiver.starts && dut.receiver.word_header.kind == link_pkg::TYPE_ROWS;
+  logic meet_started = 1'b0, meet_written = 1'b0;
+
+  initial begin
+    epoch_header_meets = '0;
+    epoch_row_updates = '0;
+  end
+
+  always @(posedge dut.rx_clk) begin
+    meet_started <= row_header && new_epoch && dut.receiver.header_epoch_ok;
+    if (meet_started)
+      meet_written <= dut.receiver.frame_write_now;
+    else if (dut.receiver.end_valid || dut.rst_rx)
+      meet_written <= 1'b0;
+    if (meet_written && dut.receiver.end_valid && dut.receiver.accept_seq)
+      epoch_header_meets <= epoch_header_meets + 1;
+    if (new_epoch && (row_header || (dut.receiver.in_frame && dut.receiver.header.kind == link_pkg::TYPE_ROWS)))
+      epoch_row_updates <= epoch_row_updates + 1;
   end
 `endif
 
