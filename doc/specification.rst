@@ -107,6 +107,11 @@ status frames take at most 16.7% of the words and the key frames of 2.2 records 
 would only delay credits further, by up to G words (0.14 us at G = 12), which the credit loop must
 cover (section "Credit loop").
 
+A status frame is also chosen once 41 words have passed since the start of the last one
+(``STATUS_INTERVAL`` less 23), whatever its news. A key frame of 8 records (23 words) chosen a word
+earlier then still ends in time for the next status frame to start within 64 words. An idle link
+carries a status frame every 42 words.
+
 A change of the epoch or the locked flag, a retransmit request, a repeated ack after a duplicate
 frame and the first credit of an epoch are sent at once. The transmitter takes the reported values
 with a status frame's header, after the sender has already chosen the unit that follows, so a

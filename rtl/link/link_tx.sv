@@ -590,6 +590,11 @@ module link_tx #(
 
   wire training = !startup_done || !locked_synced;
 
+  // A status frame is chosen from word STATUS_DUE after the last one began, because a unit chosen
+  // a word earlier can be a key frame of 8 records (23 words), and the status frame behind it must
+  // still start within STATUS_INTERVAL words.
+  localparam int STATUS_DUE = STATUS_INTERVAL - 23;
+
   // error and duplicate counts not yet reported, flops set below
   logic retransmit_pending = 1'b0;
   logic duplicates_pending = 1'b0;
@@ -861,7 +866,7 @@ module link_tx #(
       startup_done <= 11'd0 == 11'(STARTUP_WORDS);
       since_status <= '0;
       status_spaced <= 7'd0 >= 7'(STATUS_GAP - 1);
-      status_interval <= 7'd0 >= 7'(STATUS_INTERVAL - 4);
+      status_interval <= 7'd0 >= 7'(STATUS_DUE);
       training_gap <= 7'd0 < 7'(STATUS_INTERVAL - 10);
     end else begin
       if (startup != 11'(STARTUP_WORDS))
@@ -870,12 +875,12 @@ module link_tx #(
       if (status_first) begin
         since_status <= 7'd1;
         status_spaced <= 7'd1 >= 7'(STATUS_GAP - 1);
-        status_interval <= 7'd1 >= 7'(STATUS_INTERVAL - 4);
+        status_interval <= 7'd1 >= 7'(STATUS_DUE);
         training_gap <= 7'd1 < 7'(STATUS_INTERVAL - 10);
       end else begin
         since_status <= since_counted;
         status_spaced <= since_counted >= 7'(STATUS_GAP - 1);
-        status_interval <= since_counted >= 7'(STATUS_INTERVAL - 4);
+        status_interval <= since_counted >= 7'(STATUS_DUE);
         training_gap <= since_counted < 7'(STATUS_INTERVAL - 10);
       end
 
@@ -921,7 +926,7 @@ module link_tx #(
   always_ff @(posedge tx_clk)
     if (!rst_tx && !status_first &&
         (since_status != reference_since || status_spaced != (reference_since >= 7'(STATUS_GAP - 1)) ||
-         status_interval != (reference_since >= 7'(STATUS_INTERVAL - 4)) || training_gap != reference_gap))
+         status_interval != (reference_since >= 7'(STATUS_DUE)) || training_gap != reference_gap))
       $error("words since the status frame differ from the count cleared at its decision");
 `endif
 
