@@ -460,7 +460,8 @@ module link_rx #(
         start_rows <= header_rows;
         start_epoch_ok <= header_epoch_ok;
         frame_refused <= !header_space_ok;
-        epoch_changed <= 1'b0;
+        // an epoch arriving with the header ends the one the header was checked against
+        epoch_changed <= epoch_update;
       end else if (in_frame) begin
         resolving <= 1'b0;
         frame_write <= frame_write_now;
@@ -697,7 +698,7 @@ module link_rx #(
   skn_async_fifo #(.WIDTH(144), .ADDRESS_BITS(9), .COMMIT(1'b1), .EARLY_READY(1'b1),
                   .READ_STAGES(2)) row_fifo (
     .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(row_write), .write_ready(row_ready_w), .write_stopped(row_stopped),
-    .write_data({unit_first_word, 3'b0, current_epoch, unit_data}), .write_commit(row_commit), .write_rewind(row_rewind), .write_free(row_free),
+    .write_data({unit_first_word, 3'b0, header.epoch, unit_data}), .write_commit(row_commit), .write_rewind(row_rewind), .write_free(row_free),
     .read_clk(core_clk), .read_reset(rst_core), .read_valid(row_valid), .read_ready(row_ready),
     .read_data(row_data), .read_data_next(row_data_next), .read_count()
   );
