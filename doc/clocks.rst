@@ -153,7 +153,8 @@ rst_ctrl   tx PLL unlock,              Register file to its reset values, flash 
            ``SOFT_RESET`` bit 4        shifter, pending responses                contents, counters kept in other domains,
                                                                                  the switch command with its cap and
                                                                                  LINK_RTT, the configuration copy and
-                                                                                 its request
+                                                                                 its request, register requests not
+                                                                                 yet taken by ctrl
 =========  ==========================  ========================================  ========================================
 
 A tx reset also resets the core, because the keys the core would produce have nowhere to go. The

@@ -987,4 +987,7 @@ Where requests meet
    * - A ``SOFT_RESET`` write against its own response
      - The response is queued before the reset takes effect. A ctrl reset clears the responses
        still waiting in ctrl, so the response to a write of bit 4 can be lost, and the host
-       confirms that reset by reading a register.
+       confirms that reset by reading a register. After a write of bit 4 no further request is
+       taken until the reset, and the requests received behind it are carried out after the
+       reset, in order. A request frame that arrives during the reset is discarded unacknowledged
+       and resent by the host.

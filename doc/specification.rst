@@ -1474,7 +1474,8 @@ while in reset". At the interface a reset of one domain alone does this:
        store is kept and no epoch starts.
    * - ctrl
      - Registers return to their reset values, counters kept in ctrl clear, a request in progress
-       gets no response. The core copies are kept and traffic goes on. A configuration copy owed to
+       gets no response. Requests waiting in the request FIFO are kept and carried out after the
+       reset. The core copies are kept and traffic goes on. A configuration copy owed to
        an accepted commit or switch is kept and reaches the core once it is empty, with the schema,
        cap and ``LINK_RTT`` taken before the reset.
 

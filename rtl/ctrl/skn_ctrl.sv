@@ -137,8 +137,10 @@ module skn_ctrl
   logic [7:0]  response_status;
   logic [31:0] response_value;
   logic [4:0]  reset_pending;
+  logic        ctrl_reset_owed;
 
-  assign request_ready = state == IDLE && !rst_ctrl;
+  // a request taken between the response to a ctrl reset write and the reset itself would be lost
+  assign request_ready = state == IDLE && !ctrl_reset_owed && !rst_ctrl;
   assign response_valid = state == RESPOND;
   assign response_data = {response_status, tag, address, response_value};
 
@@ -319,6 +321,7 @@ module skn_ctrl
       response_status        <= '0;
       response_value         <= '0;
       reset_pending          <= '0;
+      ctrl_reset_owed        <= 1'b0;
       soft_reset             <= '0;
       mapping                <= 1'b0;
       admission_cap          <= 7'(CREDIT_CAP);
@@ -347,7 +350,7 @@ module skn_ctrl
 
       case (state)
         IDLE:
-          if (request_valid) begin
+          if (request_valid && !ctrl_reset_owed) begin
             {op, tag, address, data} <= request_data;
             state <= DECODE;
           end
@@ -481,6 +484,7 @@ module skn_ctrl
             state         <= IDLE;
             soft_reset    <= reset_pending;
             reset_pending <= '0;
+            ctrl_reset_owed <= reset_pending[4];
           end
 
         default:

@@ -703,10 +703,13 @@ module link_rx #(
     .read_data(row_data), .read_data_next(row_data_next), .read_count()
   );
 
-  logic         request_pair_valid, request_pair_ready, request_second;
+  // A ctrl reset keeps the requests already committed, which are carried out after it in order.
+  // The pair pointer is kept with them, so that the first request of a pair is never run twice.
+  logic         request_pair_valid, request_pair_ready;
+  logic         request_second = 1'b0;
   logic [128:0] request_pair;
 
-  skn_async_fifo #(.WIDTH(129), .ADDRESS_BITS(4), .COMMIT(1'b1), .EARLY_READY(1'b1)) request_fifo (
+  skn_async_fifo #(.WIDTH(129), .ADDRESS_BITS(4), .COMMIT(1'b1), .FLUSH(1'b0), .EARLY_READY(1'b1)) request_fifo (
     .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(request_write), .write_ready(request_ready_w), .write_stopped(request_stopped),
     .write_data({unit_two_requests, unit_data[127:0]}), .write_commit(request_commit), .write_rewind(request_rewind), .write_free(request_free),
     .read_clk(ctrl_clk), .read_reset(rst_ctrl), .read_valid(request_pair_valid), .read_ready(request_pair_ready),
@@ -714,10 +717,8 @@ module link_rx #(
   );
 
   // requests leave one at a time
-  always_ff @(posedge ctrl_clk or posedge rst_ctrl)
-    if (rst_ctrl)
-      request_second <= 1'b0;
-    else if (request_valid && request_ready)
+  always_ff @(posedge ctrl_clk)
+    if (request_valid && request_ready)
       request_second <= request_pair[128] && !request_second;
 
   assign request_valid = request_pair_valid;
