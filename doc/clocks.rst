@@ -169,9 +169,10 @@ cycles and misses no refresh (one is due every 7.8 us). An sdram PLL unlock stop
 long as the PLL is out of lock, and the SDRAM contents are then only as good as the device's
 retention.
 
-Loss of link lock (repeated CRC failures, lost word alignment, or rx PLL unlock) resets the rx
-domain through the rx link state machine. Status frames keep running on the tx clock and report
-"unlocked", and the card sends training blocks until its rx is locked again.
+Repeated CRC failures and lost word alignment reset the rx domain through the rx link state
+machine, and an rx PLL unlock resets it directly. Either is a loss of link lock. Status frames keep
+running on the tx clock and report "unlocked", and the card sends training blocks until its rx is
+locked again.
 
 Ports while in reset
 ~~~~~~~~~~~~~~~~~~~~

@@ -807,12 +807,20 @@ module link_rx #(
   // they reach ctrl through a handshake, which carries any count whole and needs no decode
   logic [31:0] crc_errors = '0, relocks = '0, protocol_errors = '0;
 
+  // Each loss of the locked state counts once, whatever its cause. An rx PLL unlock resets rx
+  // without a relock request and stops rx_clk, so it is counted at the first edge after the clock
+  // returns.
+  logic locked_before = 1'b0;
+
+  always_ff @(posedge rx_clk)
+    locked_before <= rx_locked;
+
   // a frame that was decided against the rows of an epoch that has since ended is dropped with
   // them, not counted
   always_ff @(posedge rx_clk) begin
     if (crc_error_seen)
       crc_errors <= crc_errors + 1'b1;
-    if (relock_request)
+    if (locked_before && !rx_locked)
       relocks <= relocks + 1'b1;
     if (protocol_error_seen)
       protocol_errors <= protocol_errors + 1'b1;
