@@ -1002,7 +1002,8 @@ struct Host {
       double horizon = double(now()) + (settings.skew_bits + 3) * 1700.0 + settings.skew_fraction_ps;
       while (bit_time < horizon)
         schedule_bit();
-      uint64_t next = events.top().time;
+      // with the forwarded clock stopped and the lanes at rest the queue can run empty
+      uint64_t next = events.empty() ? UINT64_MAX : events.top().time;
       uint64_t osc_at = uint64_t(std::llround(osc_next));
       next = std::min(next, osc_at);
       if (top->eventsPending())
