@@ -321,8 +321,9 @@ resend of its frame, which the first transmission earned. The run fails on any o
 the bound and when no delay was measured, and prints the worst and the least. Every scenario also
 fails when a status frame starts more than 64 transmit words after the one before, measured at the
 pins from header to header. Spacing is measured again from the first status frame after a tx
-reset, since the reset and its 1,024 training words carry none. The largest spacing is printed. With the bound cut
-to 30 words in a copy of the testbench, ``polling_20`` failed with 20 delays over it. The SDRAM pins reach the SDRAM models
+reset, since the reset and its 1,024 training words carry none. The largest spacing is printed.
+With the acknowledgement bound cut to 30 words in a copy of the testbench, ``polling_20`` failed
+with 20 delays over it. The SDRAM pins reach the SDRAM models
 4.0 ns after their clock edge and the read data returns 0.5 ns later, the slow corner of the
 external timing budgets.
 
@@ -647,9 +648,9 @@ column.
      - Every key matches the model and no protocol error is counted, so the rows of such a frame
        are dropped with the old epoch and resent from the resume row. The store stays valid in
        every round, and the case must be met at least once.
-     - passes on the RTL of 4726e4e at 90 and 70 MHz (18 s), the case met 3 times in 32 and 38 rounds. On
-       the RTL of 7bada7a it fails (19 s). In round 11 of 50 the new epoch met the header of the
-       one-row frame of row 604, and the key sent as row 604 carries the data of a later row.
+     - passes on the RTL of 4726e4e at 90 and 70 MHz (18 s), the case met 3 times in 32 and 38
+       rounds. On the RTL of 7bada7a it fails (19 s). In round 11 of 50 the new epoch met the header
+       of the one-row frame of row 604, and the key sent as row 604 carries the data of a later row.
        The case was met in rounds 11, 13 and 50.
    * - ``ctrl_reset_queue``
      - A ``SOFT_RESET`` write of the ctrl bit followed by a read of ``ID``, a write of
@@ -658,9 +659,9 @@ column.
      - Every request behind the reset write is answered with status ok and ``ID`` reads
        0x534B4E31. Each ``SCRUB_INTERVAL`` write reads back its value. Every trial pulses the ctrl
        reset, every row is keyed afterwards and no port transfers in reset.
-     - passes on the RTL of 4726e4e at 90 and 70 MHz (11 s), every request answered and every write read
-       back. On the RTL of 7bada7a it fails (32 s). No request in the reset's frame or in a frame
-       up to 152 ns behind it is answered (27 of 49 trials), and those 163 ns or more behind
+     - passes on the RTL of 4726e4e at 90 and 70 MHz (11 s), every request answered and every write
+       read back. On the RTL of 7bada7a it fails (32 s). No request in the reset's frame or in a
+       frame up to 152 ns behind it is answered (27 of 49 trials), and those 163 ns or more behind
        are.
    * - ``status_spacing``
      - 6,000 uniform rows in bursts of 1 to 30 rows, each in frames of 1 to 8 rows, 0.3 to 2.8 us
@@ -668,8 +669,8 @@ column.
        and register responses start at any point between status frames.
      - The status frames start at most 64 words apart (checked in every scenario), every key
        matches and the counters are clean.
-     - passes on the RTL of 4726e4e at 90 and 70 MHz (20 s), status frames at most 49 and 47 words apart.
-       On the RTL of 7bada7a it fails (30 s) with five status frames 65 or 67 words after the
+     - passes on the RTL of 4726e4e at 90 and 70 MHz (20 s), status frames at most 49 and 47 words
+       apart. On the RTL of 7bada7a it fails (30 s) with five status frames 65 or 67 words after the
        one before. Over the whole regression on that RTL the largest spacing was 64 words
        (``switch_key_edge``).
    * - ``relock_count``
@@ -678,8 +679,8 @@ column.
        with rows flowing before and after each.
      - Counter 0x424 advances by exactly one for each loss of lock, and traffic resumes after
        each relock.
-     - passes on the RTL of 4726e4e at 90 and 70 MHz (14 s), with an advance of 1 for each of the four.
-       On the RTL of 7bada7a it fails at both clocks (14 s). Counter 0x424 advances by 0 for
+     - passes on the RTL of 4726e4e at 90 and 70 MHz (14 s), with an advance of 1 for each of the
+       four. On the RTL of 7bada7a it fails at both clocks (14 s). Counter 0x424 advances by 0 for
        each stopped clock and by 1 for the corrupted lanes.
 
 These checks are not yet written at the top level:
