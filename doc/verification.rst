@@ -638,20 +638,26 @@ column.
        (65,462 against 0), seven protocol errors are counted and no row after 65,496 is keyed.
    * - ``epoch_at_header``
      - Rounds of a ``SCHEMA_COMMIT`` and an ``IMAGE_SWITCH`` write in one request frame, with rows
-       of the "uniform" case at the link's full rate in frames of one row, so that a header starts
-       every 6 words. Once the core has started the switch's epoch, a ``SOFT_RESET`` write of the
-       sdram bit aborts the switch before its load. The host holds back its acknowledgements from
-       the switch write to the reset, so that keys wait in the card and the load cannot start.
-       The rounds go on until a new epoch has reached the receiver three times in the cycle of a
-       row frame's header that passes its checks against the old epoch and is taken in sequence
-       (probe in ``tb_top``), or for 150 rounds.
-     - Every key matches the model and no protocol error is counted, so the rows of such a frame
-       are dropped with the old epoch and resent from the resume row. The store stays valid in
-       every round, and the case must be met at least once.
-     - passes on the RTL of 4726e4e at 90 and 70 MHz (18 s), the case met 3 times in 32 and 38
-       rounds. On the RTL of 7bada7a it fails (19 s). In round 11 of 50 the new epoch met the header
-       of the one-row frame of row 604, and the key sent as row 604 carries the data of a later row.
-       The case was met in rounds 11, 13 and 50.
+       of the "uniform" case in frames of one row at 11M rows/s, so that a header starts every 7
+       or 8 words, mostly after an idle word. Once the core has started the switch's epoch, a
+       ``SOFT_RESET`` write of the sdram bit aborts the switch before its load. The switch is
+       written only with 16 rows or more in flight, and the host holds back its acknowledgements
+       from the write to the reset, so that the card stays busy and the load cannot start. The
+       rounds go on until a new epoch has reached the receiver three times in the cycle of a row
+       frame's header that passes its checks against the old epoch and is taken in sequence
+       (probes in ``tb_top``), or for 150 rounds. A header that follows the frame before with no
+       gap arrives in that frame's deciding cycle, where the new epoch drops the frame before, so
+       the header fails its row check on any RTL and is not counted.
+     - Every key matches the model, no protocol error is counted and no row of a met frame
+       reaches the row FIFO, so the rows of such a frame are dropped with the old epoch and
+       resent from the resume row. The store stays valid in every round, and the case must be
+       met at least once.
+     - passes at 90 and 70 MHz (14 and 16 s), the case met 3 times in 32 and 53 rounds, and on
+       seeds 2 and 3 at 90 MHz in 9 and 15 rounds. On the RTL of 7bada7a it fails on seeds 1, 2
+       and 3, every met frame committed (3 of 3 each), with the keys of rows 385 and 701 (seed 2)
+       and 643 (seed 3) carrying the data of another row. On seed 1 the met frames held the resume
+       row, so their keys came out right and only the probe saw them. At 70 MHz it fails in the
+       same way, 3 of 3 met frames committed in 57 rounds.
    * - ``ctrl_reset_queue``
      - A ``SOFT_RESET`` write of the ctrl bit followed by a read of ``ID``, a write of
        ``SCRUB_INTERVAL`` or both, in the same request frame or in a frame started 2 to 24 words

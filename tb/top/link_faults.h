@@ -1,25 +1,32 @@
 #pragma once
 
 // Rounds of a schema commit and an image switch written in one request frame, with rows in frames
-// of one row at the link's full rate, so that a header starts every 6 words. Each switch is aborted
-// by an sdram reset once the core has started its epoch. The host holds back its acknowledgements
-// from the write to the reset, so that keys wait in the card and the load cannot start before the
-// reset. The store then stays valid and the rounds are short. The new epoch reaches the receiver at
-// a random point of the row stream, and the rounds go on until it has met the header of a row frame
-// taken in sequence three times (probe in tb_top), or 150 rounds.
+// of one row at 11M rows/s. A header then starts every 7 or 8 words, mostly with an idle word
+// before it. In a stream with no gap every header arrives in the deciding cycle of the frame
+// before, and a new epoch there drops that frame, so the next one fails its row check in any case.
+// Each switch is aborted by an sdram reset once the core has started its epoch. The switch is
+// written only with 16 rows or more sent and not keyed, and the host holds back its
+// acknowledgements from the write to the reset, so that the card is still busy and the load cannot
+// start before the reset. The store then stays valid and the rounds are short. The rounds go on
+// until a new epoch has met the header of a row frame taken in sequence three times (probes in
+// tb_top), or 150 rounds. No row of such a frame may reach the row fifo.
 static bool epoch_at_header(Bench& bench, const VectorSet& set, uint32_t rtt, double limit_us) {
   Host<Vtb_top>& host = bench.host;
   Vtb_top& top = bench.top;
   host.settings.frame_rows = 1;
+  host.settings.row_rate = 11e6;
   bool up = bench.bring_up(set, 0, 112, rtt, 64);
   host.check_first_credit = true;
   host.row_limit = host.rows.size();
   uint32_t meets_before = top.epoch_header_meets, updates_before = top.epoch_row_updates;
+  uint32_t commits_before = top.epoch_header_commits;
   int rounds = 0, aborted = 0;
   while (up && rounds < 150 && top.epoch_header_meets - meets_before < 3) {
     if (!bench.wait([&] { return !host.awaiting_first_credit; }, limit_us, "rows before a switch"))
       break;
     bench.idle(3 + 5 * host.uniform());
+    if (!bench.wait([&] { return host.next_row >= host.key_row + 16; }, 50, "16 rows in flight"))
+      break;
     if (host.next_row + 500 > host.row_limit)
       break;
 
@@ -54,11 +61,13 @@ static bool epoch_at_header(Bench& bench, const VectorSet& set, uint32_t rtt, do
   host.row_limit = std::min<uint64_t>(host.rows.size(), std::max(host.high_row, host.next_row) + 200);
   bench.finish(limit_us);
   uint32_t meets = top.epoch_header_meets - meets_before, updates = top.epoch_row_updates - updates_before;
+  uint32_t commits = top.epoch_header_commits - commits_before;
   uint32_t protocol = bench.read_now(REG_PROTOCOL_ERRORS);
-  printf("%d rounds, %d switches aborted, new epochs during row frames %u, at a row frame header %u, protocol "
-         "errors %u\n",
-         rounds, aborted, updates, meets, protocol);
+  printf("%d rounds, %d switches aborted, new epochs during row frames %u, at a row frame header %u, rows of "
+         "those frames committed %u times, protocol errors %u\n",
+         rounds, aborted, updates, meets, commits, protocol);
   need(meets > 0, bench, "no new epoch met a row frame header");
+  need(commits == 0, bench, "rows of a frame whose header met a new epoch were committed");
   need(protocol == 0, bench, "protocol errors counted");
   bench.counters(false);
   return up;

@@ -38,6 +38,7 @@ module tb_top #(
   output logic [31:0] copy_cycle,
   output logic [31:0] old_key_grants,
   output logic [31:0] epoch_header_meets,
+  output logic [31:0] epoch_header_commits,
   output logic [31:0] epoch_row_updates
 );
 
@@ -318,10 +319,11 @@ module tb_top #(
 `endif
 
   // Row frames whose header reaches the receiver in the cycle of a new epoch, and which pass their
-  // epoch, sequence and row checks against the epoch that ends and are then taken in sequence. The
-  // second count is of new epochs that arrive while a row frame starts or is being received.
+  // epoch, sequence and row checks against the epoch that ends and are then taken in sequence, and
+  // those of them whose rows are committed to the row fifo. The last count is of new epochs that
+  // arrive while a row frame starts or is being received.
 `ifdef NETLIST
-  assign {epoch_header_meets, epoch_row_updates} = '0;
+  assign {epoch_header_meets, epoch_header_commits, epoch_row_updates} = '0;
 `else
   wire new_epoch = dut.receiver.epoch_update && dut.receiver.epoch_view[19:16] != dut.receiver.current_epoch;
   wire row_header = dut.receiver.starts && dut.receiver.word_header.kind == link_pkg::TYPE_ROWS;
@@ -329,6 +331,7 @@ module tb_top #(
 
   initial begin
     epoch_header_meets = '0;
+    epoch_header_commits = '0;
     epoch_row_updates = '0;
   end
 
@@ -340,6 +343,8 @@ module tb_top #(
       meet_written <= 1'b0;
     if (meet_written && dut.receiver.end_valid && dut.receiver.accept_seq)
       epoch_header_meets <= epoch_header_meets + 1;
+    if (meet_written && dut.receiver.end_valid && dut.receiver.row_commit)
+      epoch_header_commits <= epoch_header_commits + 1;
     if (new_epoch && (row_header || (dut.receiver.in_frame && dut.receiver.header.kind == link_pkg::TYPE_ROWS)))
       epoch_row_updates <= epoch_row_updates + 1;
   end
