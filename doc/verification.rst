@@ -652,12 +652,12 @@ column.
        reaches the row FIFO, so the rows of such a frame are dropped with the old epoch and
        resent from the resume row. The store stays valid in every round, and the case must be
        met at least once.
-     - passes at 90 and 70 MHz (14 and 16 s), the case met 3 times in 32 and 53 rounds, and on
-       seeds 2 and 3 at 90 MHz in 9 and 15 rounds. On the RTL of 7bada7a it fails on seeds 1, 2
-       and 3, every met frame committed (3 of 3 each), with the keys of rows 385 and 701 (seed 2)
+     - passes at 433094e at 90 and 70 MHz (14 and 16 s), the case met 3 times in 32 and 53 rounds,
+       and on seeds 2 and 3 at 90 MHz in 9 and 15 rounds. On the RTL of 7bada7a it fails on seeds 1,
+       2 and 3, every met frame committed (3 of 3 each), with the keys of rows 385 and 701 (seed 2)
        and 643 (seed 3) carrying the data of another row. On seed 1 the met frames held the resume
-       row, so their keys came out right and only the probe saw them. At 70 MHz it fails in the
-       same way, 3 of 3 met frames committed in 57 rounds.
+       row, so their keys came out right and only the probe saw them. At 70 MHz it fails in the same
+       way, 3 of 3 met frames committed in 57 rounds.
    * - ``ctrl_reset_queue``
      - A ``SOFT_RESET`` write of the ctrl bit followed by a read of ``ID``, a write of
        ``SCRUB_INTERVAL`` or both, in the same request frame or in a frame started 2 to 24 words
@@ -665,19 +665,18 @@ column.
      - Every request behind the reset write is answered with status ok and ``ID`` reads
        0x534B4E31. Each ``SCRUB_INTERVAL`` write reads back its value. Every trial pulses the ctrl
        reset, every row is keyed afterwards and no port transfers in reset.
-     - passes on the RTL of 4726e4e at 90 and 70 MHz (11 s), every request answered and every write
-       read back. On the RTL of 7bada7a it fails (32 s). No request in the reset's frame or in a
-       frame up to 152 ns behind it is answered (27 of 49 trials), and those 163 ns or more behind
-       are.
+     - passes at 433094e at 90 and 70 MHz (11 s), every request answered and every write read back.
+       On the RTL of 7bada7a it fails (32 s). No request in the reset's frame or in a frame up to
+       152 ns behind it is answered (27 of 49 trials), and those 163 ns or more behind are.
    * - ``status_spacing``
      - 6,000 uniform rows in bursts of 1 to 30 rows, each in frames of 1 to 8 rows, 0.3 to 2.8 us
        apart, with a read of ``ID`` after every fourth burst, so that key frames of 1 to 8 records
        and register responses start at any point between status frames.
      - The status frames start at most 64 words apart (checked in every scenario), every key
        matches and the counters are clean.
-     - passes on the RTL of 4726e4e at 90 and 70 MHz (20 s), status frames at most 49 and 47 words
-       apart. On the RTL of 7bada7a it fails (30 s) with five status frames 65 or 67 words after the
-       one before. Over the whole regression on that RTL the largest spacing was 64 words
+     - passes at 433094e at 90 and 70 MHz (20 s), status frames at most 49 and 47 words apart. On
+       the RTL of 7bada7a it fails (30 s) with five status frames 65 or 67 words after the one
+       before. In the whole regression at 433094e the largest spacing was 64 words
        (``switch_key_edge``).
    * - ``relock_count``
      - The forwarded clock stopped for 2, 11 and 5 us, each an rx PLL unlock, then the receive
@@ -685,9 +684,9 @@ column.
        with rows flowing before and after each.
      - Counter 0x424 advances by exactly one for each loss of lock, and traffic resumes after
        each relock.
-     - passes on the RTL of 4726e4e at 90 and 70 MHz (14 s), with an advance of 1 for each of the
-       four. On the RTL of 7bada7a it fails at both clocks (14 s). Counter 0x424 advances by 0 for
-       each stopped clock and by 1 for the corrupted lanes.
+     - passes at 433094e at 90 and 70 MHz (14 s), with an advance of 1 for each of the four. On the
+       RTL of 7bada7a it fails at both clocks (14 s). Counter 0x424 advances by 0 for each stopped
+       clock and by 1 for the corrupted lanes.
 
 These checks are not yet written at the top level:
 
