@@ -153,7 +153,8 @@ rst_ctrl   tx PLL unlock,              Register file to its reset values, flash 
            ``SOFT_RESET`` bit 4        shifter, pending responses                contents, the counters,
                                                                                  the switch command with its cap and
                                                                                  LINK_RTT, the configuration copy and
-                                                                                 its request
+                                                                                 its request, register requests not
+                                                                                 yet taken by ctrl
 =========  ==========================  ========================================  ========================================
 
 A tx reset also resets the core, because the keys the core would produce have nowhere to go. The
@@ -168,9 +169,10 @@ cycles and misses no refresh (one is due every 7.8 us). An sdram PLL unlock stop
 long as the PLL is out of lock, and the SDRAM contents are then only as good as the device's
 retention.
 
-Loss of link lock (repeated CRC failures, lost word alignment, or rx PLL unlock) resets the rx
-domain through the rx link state machine. Status frames keep running on the tx clock and report
-"unlocked", and the card sends training blocks until its rx is locked again.
+Repeated CRC failures and lost word alignment reset the rx domain through the rx link state
+machine, and an rx PLL unlock resets it directly. Either is a loss of link lock. Status frames keep
+running on the tx clock and report "unlocked", and the card sends training blocks until its rx is
+locked again.
 
 Ports while in reset
 ~~~~~~~~~~~~~~~~~~~~

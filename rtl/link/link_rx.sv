@@ -460,7 +460,8 @@ module link_rx #(
         start_rows <= header_rows;
         start_epoch_ok <= header_epoch_ok;
         frame_refused <= !header_space_ok;
-        epoch_changed <= 1'b0;
+        // an epoch arriving with the header ends the one the header was checked against
+        epoch_changed <= epoch_update;
       end else if (in_frame) begin
         resolving <= 1'b0;
         frame_write <= frame_write_now;
@@ -697,15 +698,18 @@ module link_rx #(
   skn_async_fifo #(.WIDTH(144), .ADDRESS_BITS(9), .COMMIT(1'b1), .EARLY_READY(1'b1),
                   .READ_STAGES(2)) row_fifo (
     .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(row_write), .write_ready(row_ready_w), .write_stopped(row_stopped),
-    .write_data({unit_first_word, 3'b0, current_epoch, unit_data}), .write_commit(row_commit), .write_rewind(row_rewind), .write_free(row_free),
+    .write_data({unit_first_word, 3'b0, header.epoch, unit_data}), .write_commit(row_commit), .write_rewind(row_rewind), .write_free(row_free),
     .read_clk(core_clk), .read_reset(rst_core), .read_valid(row_valid), .read_ready(row_ready),
     .read_data(row_data), .read_data_next(row_data_next), .read_count()
   );
 
-  logic         request_pair_valid, request_pair_ready, request_second;
+  // A ctrl reset keeps the requests already committed, which are carried out after it in order.
+  // The pair pointer is kept with them, so that the first request of a pair is never run twice.
+  logic         request_pair_valid, request_pair_ready;
+  logic         request_second = 1'b0;
   logic [128:0] request_pair;
 
-  skn_async_fifo #(.WIDTH(129), .ADDRESS_BITS(4), .COMMIT(1'b1), .EARLY_READY(1'b1)) request_fifo (
+  skn_async_fifo #(.WIDTH(129), .ADDRESS_BITS(4), .COMMIT(1'b1), .FLUSH(1'b0), .EARLY_READY(1'b1)) request_fifo (
     .write_clk(rx_clk), .write_reset(rst_rx), .write_valid(request_write), .write_ready(request_ready_w), .write_stopped(request_stopped),
     .write_data({unit_two_requests, unit_data[127:0]}), .write_commit(request_commit), .write_rewind(request_rewind), .write_free(request_free),
     .read_clk(ctrl_clk), .read_reset(rst_ctrl), .read_valid(request_pair_valid), .read_ready(request_pair_ready),
@@ -713,10 +717,8 @@ module link_rx #(
   );
 
   // requests leave one at a time
-  always_ff @(posedge ctrl_clk or posedge rst_ctrl)
-    if (rst_ctrl)
-      request_second <= 1'b0;
-    else if (request_valid && request_ready)
+  always_ff @(posedge ctrl_clk)
+    if (request_valid && request_ready)
       request_second <= request_pair[128] && !request_second;
 
   assign request_valid = request_pair_valid;
@@ -805,12 +807,20 @@ module link_rx #(
   // they reach ctrl through a handshake, which carries any count whole and needs no decode
   logic [31:0] crc_errors = '0, relocks = '0, protocol_errors = '0;
 
+  // Each loss of the locked state counts once, whatever its cause. An rx PLL unlock resets rx
+  // without a relock request and stops rx_clk, so it is counted at the first edge after the clock
+  // returns.
+  logic locked_before = 1'b0;
+
+  always_ff @(posedge rx_clk)
+    locked_before <= rx_locked;
+
   // a frame that was decided against the rows of an epoch that has since ended is dropped with
   // them, not counted
   always_ff @(posedge rx_clk) begin
     if (crc_error_seen)
       crc_errors <= crc_errors + 1'b1;
-    if (relock_request)
+    if (locked_before && !rx_locked)
       relocks <= relocks + 1'b1;
     if (protocol_error_seen)
       protocol_errors <= protocol_errors + 1'b1;

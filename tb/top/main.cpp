@@ -460,6 +460,7 @@ static bool polling(Bench& bench, const VectorSet& set, uint32_t rtt, double sha
 }
 
 #include "control.h"
+#include "link_faults.h"
 
 int main(int argc, char** argv) {
   setvbuf(stdout, nullptr, _IOLBF, 0);
@@ -523,6 +524,7 @@ int main(int argc, char** argv) {
   if (plant == "key")
     host.keys[host.keys.size() / 2][3] ^= 0x40;
   host.start(&top, &bench.context);
+  host.tx_resetting = [&] { return bool((top.domain_reset >> 1) & 1); };
 
   // registers in core cycles follow the core clock of the build, which must be the one asked for
   double core_mhz = bench.core_mhz();
@@ -1795,6 +1797,14 @@ int main(int argc, char** argv) {
     up = address_decode(bench);
   } else if (scenario == "flash_timing") {
     up = flash_timing(bench);
+  } else if (scenario == "epoch_at_header") {
+    up = epoch_at_header(bench, first, rtt, limit_us);
+  } else if (scenario == "ctrl_reset_queue") {
+    up = ctrl_reset_queue(bench, first, rtt, limit_us);
+  } else if (scenario == "status_spacing") {
+    up = status_spacing(bench, first, rtt, limit_us);
+  } else if (scenario == "relock_count") {
+    up = relock_count(bench, first, rtt, limit_us);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());

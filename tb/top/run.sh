@@ -203,6 +203,10 @@ scenario_args() {
         echo "+vectors0=$folder +image0=$folder/image.hex" ;;
     schema_ctrl_reset|address_decode|flash_timing) set0=$(vectors smoke uniform 300 1) &&
       echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
+    epoch_at_header) set0=$(vectors full_rate uniform 36000 11) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
+    ctrl_reset_queue) set0=$(vectors smoke uniform 300 1) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
+    status_spacing) set0=$(vectors status_bursts uniform 6000 24) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
+    relock_count) set0=$(vectors relock_count uniform 3000 25) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
     *) return 1 ;;
   esac
 }
@@ -281,7 +285,8 @@ ALL="smoke crc_errors resets rx_reset_after_ack status_loss credits_rate slow_ho
      load_resets errors scrub reboot schema_switch switch_key_edge switch_sdram_reset dropped_count credit_wrap
      polling_10 polling_20 full_rate_scrub one_bank_12_reads_1200ns one_bank_12_reads_950ns batched_host
      batched_host_8_reads batched_host_two_banks batched_host_mixed batched_host_mixed_8_rows
-     inject_frames inject_toggles inject_ctrl_reset schema_ctrl_reset address_decode flash_timing"
+     inject_frames inject_toggles inject_ctrl_reset schema_ctrl_reset address_decode flash_timing
+     epoch_at_header ctrl_reset_queue status_spacing relock_count"
 SCENARIOS=${*:-smoke}
 [ "$SCENARIOS" = all ] && SCENARIOS=$ALL
 

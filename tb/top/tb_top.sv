@@ -40,7 +40,10 @@ module tb_top #(
   output logic [31:0] flash_half_min_ps,
   output logic [31:0] flash_mosi_min_ps,
   output logic [7:0]  flash_byte_seen,
-  output logic [31:0] flash_bits_seen
+  output logic [31:0] flash_bits_seen,
+  output logic [31:0] epoch_header_meets,
+  output logic [31:0] epoch_header_commits,
+  output logic [31:0] epoch_row_updates
 );
 
   wire  [31:0] sdram_dq;
@@ -401,6 +404,38 @@ module tb_top #(
         flash_mosi_min_ps = 32'($rtoi(($realtime - flash_mosi_change) / 1ps));
       flash_mosi_change = $realtime;
     end
+
+  // Row frames whose header reaches the receiver in the cycle of a new epoch, and which pass their
+  // epoch, sequence and row checks against the epoch that ends and are then taken in sequence, and
+  // those of them whose rows are committed to the row fifo. The last count is of new epochs that
+  // arrive while a row frame starts or is being received.
+`ifdef NETLIST
+  assign {epoch_header_meets, epoch_header_commits, epoch_row_updates} = '0;
+`else
+  wire new_epoch = dut.receiver.epoch_update && dut.receiver.epoch_view[19:16] != dut.receiver.current_epoch;
+  wire row_header = dut.receiver.starts && dut.receiver.word_header.kind == link_pkg::TYPE_ROWS;
+  logic meet_started = 1'b0, meet_written = 1'b0;
+
+  initial begin
+    epoch_header_meets = '0;
+    epoch_header_commits = '0;
+    epoch_row_updates = '0;
+  end
+
+  always @(posedge dut.rx_clk) begin
+    meet_started <= row_header && new_epoch && dut.receiver.header_epoch_ok;
+    if (meet_started)
+      meet_written <= dut.receiver.frame_write_now;
+    else if (dut.receiver.end_valid || dut.rst_rx)
+      meet_written <= 1'b0;
+    if (meet_written && dut.receiver.end_valid && dut.receiver.accept_seq)
+      epoch_header_meets <= epoch_header_meets + 1;
+    if (meet_written && dut.receiver.end_valid && dut.receiver.row_commit)
+      epoch_header_commits <= epoch_header_commits + 1;
+    if (new_epoch && (row_header || (dut.receiver.in_frame && dut.receiver.header.kind == link_pkg::TYPE_ROWS)))
+      epoch_row_updates <= epoch_row_updates + 1;
+  end
+`endif
 
   // backdoor image preload, +image<k>=FILE with one 32-digit entry a line
   // byte address 4j of an image holds bytes 4j..4j+3 with byte 4j on dq[31:24], and the address
