@@ -901,11 +901,8 @@ see their events. No reset clears them, only the configuration of the FPGA, so t
 difference between two reads. The largest row latency is the exception, since a core reset clears it.
 
 The relocks counter counts each loss of receive lock from an event of section "Link words" (rx PLL
-unlock, four bad frames, partial training). It also counts each rx reset by which the receiver
-abandons a lock attempt. That reset comes the eighth time since the last rx reset that M fails to
-reach every lane within 3 words of its first lane. After the lanes are deskewed, while M is
-awaited on all lanes in one word, the reset also comes at a word that carries neither T nor M on
-every lane, or at the 16th word in a row without M. A ``SOFT_RESET`` of rx is not counted.
+unlock, four bad frames, partial training), once. A lock attempt that fails before the link is
+locked and a ``SOFT_RESET`` of rx are not counted.
 
 Reads of ``COLUMN``, ``STRING_MAX``, ``MAPPING``, ``ADMISSION_CAP`` and ``LINK_RTT`` return the staged
 values. After a ctrl reset they read their reset values while the core keeps the copies it had.

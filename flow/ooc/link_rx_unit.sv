@@ -4,6 +4,7 @@ module link_rx_unit (
   input  logic         rst_rx,
   input  logic [15:0]  link_rx_data,
   output logic         rx_relock,
+  input  logic         rx_soft_reset,
 
   input  logic         core_clk,
   input  logic         rst_core,
@@ -61,7 +62,7 @@ module link_rx_unit (
     rx_outputs <= {rx_locked, rx_expected_seq, rx_errors, rx_duplicates, host_ack, host_retransmits};
 
   link_rx receiver (
-    .rx_eclk, .rx_clk, .rst_rx, .link_rx_data, .rx_relock,
+    .rx_eclk, .rx_clk, .rst_rx, .link_rx_data, .rx_relock, .rx_soft_reset,
     .core_clk, .rst_core, .row_valid, .row_ready, .row_data,
     .ctrl_clk, .rst_ctrl, .request_valid, .request_ready, .request_data,
     .sdram_clk, .rst_sdram, .upload_valid, .upload_ready, .upload_data,

@@ -7,6 +7,7 @@ module link_rx #(
   input  logic         rst_rx,
   input  logic [15:0]  link_rx_data,
   output logic         rx_relock,
+  input  logic         rx_soft_reset,
 
   // row fifo, core side
   input  logic         core_clk,
@@ -807,20 +808,24 @@ module link_rx #(
   // they reach ctrl through a handshake, which carries any count whole and needs no decode
   logic [31:0] crc_errors = '0, relocks = '0, protocol_errors = '0;
 
-  // Each loss of the locked state counts once, whatever its cause. An rx PLL unlock resets rx
-  // without a relock request and stops rx_clk, so it is counted at the first edge after the clock
-  // returns.
+  // Each loss of the locked state counts once, except one made by a SOFT_RESET of rx. An rx PLL
+  // unlock resets rx without a relock request and stops rx_clk, so it is counted at the first edge
+  // after the clock returns. The soft reset pulse comes in the cycle its reset takes the lock, or
+  // is kept until the lock falls.
   logic locked_before = 1'b0;
+  logic soft_reset_seen = 1'b0;
 
-  always_ff @(posedge rx_clk)
-    locked_before <= rx_locked;
+  always_ff @(posedge rx_clk) begin
+    locked_before   <= rx_locked;
+    soft_reset_seen <= rx_soft_reset || (soft_reset_seen && rx_locked);
+  end
 
   // a frame that was decided against the rows of an epoch that has since ended is dropped with
   // them, not counted
   always_ff @(posedge rx_clk) begin
     if (crc_error_seen)
       crc_errors <= crc_errors + 1'b1;
-    if (locked_before && !rx_locked)
+    if (locked_before && !rx_locked && !rx_soft_reset && !soft_reset_seen)
       relocks <= relocks + 1'b1;
     if (protocol_error_seen)
       protocol_errors <= protocol_errors + 1'b1;

@@ -19,6 +19,7 @@ module skn_clocks #(
   input  logic       rx_relock,
 
   output logic       rst_rx,
+  output logic       rx_soft_reset,
   output logic       rst_tx,
   output logic       rst_core,
   output logic       rst_sdram,
@@ -139,6 +140,7 @@ module skn_clocks #(
                                   .destination_clk(sdram_clk), .destination_pulse(soft_sdram_pulse));
 
   always_ff @(posedge rx_clk) soft_rx <= soft_rx_pulse;
+  assign rx_soft_reset = soft_rx;
   always_ff @(posedge tx_clk) soft_tx <= soft_tx_pulse;
   always_ff @(posedge core_clk) soft_core <= soft_core_pulse;
   always_ff @(posedge sdram_clk) soft_sdram <= soft_sdram_pulse;

@@ -42,7 +42,7 @@ module skn_top
   logic rst_rx, rst_tx, rst_core, rst_sdram, rst_ctrl;
   logic rx_pll_locked, tx_pll_locked;
   logic [4:0] soft_reset;
-  logic rx_relock;
+  logic rx_relock, rx_soft_reset;
 
   skn_clocks #(
     .CORE_CLKI_DIV(CORE_CLKI_DIV), .CORE_CLKFB_DIV(CORE_CLKFB_DIV), .CORE_CLKOP_DIV(CORE_CLKOP_DIV)
@@ -51,7 +51,7 @@ module skn_top
     .rx_eclk, .rx_clk, .tx_eclk, .tx_clk, .ctrl_clk,
     .sdram_clk(sdram_clock), .sdram_clk_shifted(sdram_clock_shifted), .core_clk,
     .soft_reset, .rx_relock,
-    .rst_rx, .rst_tx, .rst_core, .rst_sdram, .rst_ctrl,
+    .rst_rx, .rx_soft_reset, .rst_tx, .rst_core, .rst_sdram, .rst_ctrl,
     .rx_pll_locked, .tx_pll_locked
   );
 
@@ -83,7 +83,7 @@ module skn_top
   logic         status_rx_locked;
 
   link_rx receiver (
-    .rx_eclk, .rx_clk, .rst_rx, .link_rx_data, .rx_relock,
+    .rx_eclk, .rx_clk, .rst_rx, .link_rx_data, .rx_relock, .rx_soft_reset,
     .core_clk, .rst_core(rst_core_receiver), .row_valid, .row_ready, .row_data, .row_data_next,
     .ctrl_clk, .rst_ctrl, .request_valid, .request_ready, .request_data,
     .sdram_clk(sdram_clock), .rst_sdram, .upload_valid, .upload_ready, .upload_data,

@@ -7,13 +7,13 @@ module link_pnr_check (
 );
 
   logic rx_eclk, rx_clk, tx_eclk, tx_clk, ctrl_clk, sdram_clk, sdram_clk_shifted, core_clk;
-  logic rst_rx, rst_tx, rst_core, rst_sdram, rst_ctrl, rx_pll_locked, tx_pll_locked, rx_relock;
+  logic rst_rx, rst_tx, rst_core, rst_sdram, rst_ctrl, rx_pll_locked, tx_pll_locked, rx_relock, rx_soft_reset;
 
   skn_clocks clocks (
     .osc_clk, .link_rx_clk,
     .rx_eclk, .rx_clk, .tx_eclk, .tx_clk, .ctrl_clk, .sdram_clk, .sdram_clk_shifted, .core_clk,
     .soft_reset(5'b0), .rx_relock,
-    .rst_rx, .rst_tx, .rst_core, .rst_sdram, .rst_ctrl, .rx_pll_locked, .tx_pll_locked
+    .rst_rx, .rx_soft_reset, .rst_tx, .rst_core, .rst_sdram, .rst_ctrl, .rx_pll_locked, .tx_pll_locked
   );
 
   logic         row_valid, row_ready, request_valid, request_ready, upload_valid;
@@ -26,7 +26,7 @@ module link_pnr_check (
   logic [7:0]   rx_errors, rx_duplicates, host_retransmits;
 
   link_rx receiver (
-    .rx_eclk, .rx_clk, .rst_rx, .link_rx_data, .rx_relock,
+    .rx_eclk, .rx_clk, .rst_rx, .link_rx_data, .rx_relock, .rx_soft_reset,
     .core_clk, .rst_core, .row_valid, .row_ready, .row_data,
     .ctrl_clk, .rst_ctrl, .request_valid, .request_ready, .request_data,
     .sdram_clk, .rst_sdram, .upload_valid, .upload_ready(1'b1), .upload_data,

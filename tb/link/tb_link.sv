@@ -44,14 +44,14 @@ module tb_link #(
 
   logic rx_eclk, rx_clk, tx_eclk, tx_clk, ctrl_clk, sdram_clk, sdram_clk_shifted, core_clk;
   logic rst_rx, rst_tx, rst_core, rst_sdram, rst_ctrl;
-  logic rx_relock, rx_pll_locked, tx_pll_locked;
+  logic rx_relock, rx_soft_reset, rx_pll_locked, tx_pll_locked;
   logic [4:0] soft_reset;
 
   skn_clocks clocks (
     .osc_clk, .link_rx_clk,
     .rx_eclk, .rx_clk, .tx_eclk, .tx_clk, .ctrl_clk, .sdram_clk, .sdram_clk_shifted, .core_clk,
     .soft_reset, .rx_relock,
-    .rst_rx, .rst_tx, .rst_core, .rst_sdram, .rst_ctrl, .rx_pll_locked, .tx_pll_locked
+    .rst_rx, .rx_soft_reset, .rst_tx, .rst_core, .rst_sdram, .rst_ctrl, .rx_pll_locked, .tx_pll_locked
   );
 
   assign rst_rx_out = rst_rx;
@@ -236,7 +236,7 @@ module tb_link #(
   logic         status_rx_locked;
 
   link_rx #(.DELAY_TAPS('0)) receiver (
-    .rx_eclk, .rx_clk, .rst_rx, .link_rx_data, .rx_relock,
+    .rx_eclk, .rx_clk, .rst_rx, .link_rx_data, .rx_relock, .rx_soft_reset,
     .core_clk, .rst_core, .row_valid, .row_ready, .row_data,
     .ctrl_clk, .rst_ctrl, .request_valid, .request_ready, .request_data,
     .sdram_clk, .rst_sdram, .upload_valid, .upload_ready, .upload_data,

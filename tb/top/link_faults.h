@@ -201,21 +201,27 @@ static bool relock_count(Bench& bench, const VectorSet& set, uint32_t rtt, doubl
   Host<Vtb_top>& host = bench.host;
   bool up = bench.bring_up(set, 0, 112, rtt, 64);
   host.row_limit = host.rows.size();
+  // a SOFT_RESET of rx also ends the lock but is no loss of lock, so it counts nothing
+  enum Kind { CLOCK_STOP, NOISE, SOFT_RESET_RX };
   struct Event {
-    bool clock;
+    Kind kind;
     double us;
   };
-  static const Event events[4] = {{true, 2}, {true, 11}, {true, 5}, {false, 2}};
-  for (int e = 0; e < 4 && up; e++) {
-    if (!bench.wait([&] { return host.key_row >= host.row_limit * (e + 1) / 6; }, 3000, "traffic before a loss of lock"))
+  static const Event events[5] = {{CLOCK_STOP, 2}, {CLOCK_STOP, 11}, {CLOCK_STOP, 5}, {NOISE, 2}, {SOFT_RESET_RX, 0}};
+  static const char* names[3] = {"forwarded clock stopped", "lanes corrupted with the clock running",
+                                 "SOFT_RESET of rx"};
+  for (int e = 0; e < 5 && up; e++) {
+    if (!bench.wait([&] { return host.key_row >= host.row_limit * (e + 1) / 7; }, 3000, "traffic before a loss of lock"))
       break;
     uint32_t before = bench.read_now(REG_RELOCKS);
     bool relocked = false;
     host.locked_hook = [&] { relocked = true; };
-    if (events[e].clock)
+    if (events[e].kind == CLOCK_STOP)
       host.clock_stopped = true;
-    else
+    else if (events[e].kind == NOISE)
       host.noise = true;
+    else
+      bench.soft_reset(0);
     bench.idle(events[e].us);
     host.clock_stopped = false;
     host.noise = false;
@@ -223,11 +229,12 @@ static bool relock_count(Bench& bench, const VectorSet& set, uint32_t rtt, doubl
     bool resumed = bench.wait([&] { return relocked && host.key_row > keyed + 50; }, 300, "traffic after the relock");
     host.locked_hook = nullptr;
     uint32_t after = bench.read_now(REG_RELOCKS);
-    printf("%s for %.0f us: relocked %s, counter 0x424 %u before and %u after\n",
-           events[e].clock ? "forwarded clock stopped" : "lanes corrupted with the clock running", events[e].us,
-           relocked ? "yes" : "no", before, after);
-    if (resumed && after - before != 1)
-      host.fail("counter 0x424 advanced by " + std::to_string(after - before) + " for one loss of lock");
+    uint32_t expected = events[e].kind == SOFT_RESET_RX ? 0 : 1;
+    printf("%s for %.0f us: relocked %s, counter 0x424 %u before and %u after\n", names[events[e].kind],
+           events[e].us, relocked ? "yes" : "no", before, after);
+    if (resumed && after - before != expected)
+      host.fail("counter 0x424 advanced by " + std::to_string(after - before) + " for " + names[events[e].kind] +
+                ", expected " + std::to_string(expected));
   }
   bench.finish(limit_us);
   bench.counters(false);
