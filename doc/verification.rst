@@ -632,6 +632,18 @@ column.
        reported.
      - fails at 12faa77 (188 s): at the first wrap the resume row starts to follow the keys
        (65,462 against 0), seven protocol errors are counted and no row after 65,496 is keyed.
+   * - ``schema_copy_race``
+     - On an empty card whose host holds credits, 111 commits alternate between the "uniform"
+       schema and its columns reversed (dictionary strings, some over 16 bytes, and absent
+       values). One single-row frame follows each commit's frame after 580 to 760 ns in 5 ns
+       steps, three passes of the sweep, so that some rows reach the row FIFO's output in the
+       cycles around the core's copy.
+     - Every key, flags included, is the row's key under the schema before the commit or under
+       the one after it, and the sweep sees both.
+     - fails at 7bada7a with 9 rows at 90 MHz and 2 at 70 MHz keyed under neither, every string
+       field 0 and no miss or long flag under the new layout (word 0 taken in the cycle after the
+       copy). Passes at 90 and 70 MHz with the layout's ready cleared in the copy cycle, 37 and
+       42 rows under the old schema and 74 and 69 under the new one.
 
 These checks are not yet written at the top level:
 

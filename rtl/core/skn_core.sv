@@ -109,8 +109,8 @@ module skn_core
   // The copy is a flop set from the idle flag, which is itself a cycle old. While a request
   // waits and the core looks idle, the parser's ready is cleared in the next cycle. The copy
   // needs the idle flag and that hold in the cycle before, so no word is taken from the cycle the
-  // flag was sampled up to the copy, and the layout rebuild then holds the parser until the new
-  // layout is ready. Rows admitted before the request still drain, because the hold lasts only
+  // flag was sampled up to the copy. The layout's ready falls in the copy cycle itself and holds the
+  // parser until the new layout is ready. Rows admitted before the request still drain, because the hold lasts only
   // while the core looks idle.
   // three copies of the enable, for the schema, the limits and the layout
   (* keep *) logic [2:0] config_copy = '0;

@@ -459,6 +459,8 @@ static bool polling(Bench& bench, const VectorSet& set, uint32_t rtt, double sha
   return up;
 }
 
+#include "schema_race.h"
+
 int main(int argc, char** argv) {
   setvbuf(stdout, nullptr, _IOLBF, 0);
   Settings settings;
@@ -1780,6 +1782,9 @@ int main(int argc, char** argv) {
 
   } else if (scenario == "polling_10" || scenario == "polling_20") {
     up = polling(bench, first, rtt, scenario == "polling_10" ? 0.10 : 0.20, limit_us);
+
+  } else if (scenario == "schema_copy_race") {
+    up = schema_copy_race(bench, first, plusarg(argc, argv, "reversed", ""), rtt, 3, 580, 760, 5);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());
