@@ -1289,10 +1289,11 @@ per device and 2 KB for the pair, and the 64 MB hold 256 images of 256 KB. An im
 and its consecutive pages rotate over the four internal banks (interface document, section
 "Image"), so the next page's activate overlaps the current page's reads.
 
-A load reads whole pages in image order, descriptor first, so each page opens once. It encodes
-SECDED in the loader, fills the descriptor registers and the top table, and writes the banks through
-the loader FIFO into the core at up to one entry per core cycle, more than twice the 31M entries a
-second that the SDRAM delivers. The entries and the load start, done and abort markers leave the
+A load reads whole pages in image order, descriptor first, so each page opens once in the load
+(page 0 also opens for the descriptor check before it). It encodes SECDED in the loader, fills the
+descriptor registers and the top table, and writes the banks through the loader FIFO into the
+core at up to one entry per core cycle, more than twice the 31M entries a second that the SDRAM
+delivers. The entries and the load start, done and abort markers leave the
 FIFO through one register stage with a spare, in the core clock, so each reaches the core from a
 flop one cycle later than before and in the same order, and the first write can still follow the
 load start in the next cycle. A marker word carries its kind and, for the load start, the mapping
@@ -1308,6 +1309,15 @@ about 70 ns each, assumed part figures) takes under 1% of the time, and each pag
 issued to its bank while the previous page is still being read. A load is therefore expected to
 run at 95% of the peak or better.
 
+A refresh waits while the current page's row is open, from its activate, early or not, to its last
+burst, because the precharge that opens the refresh would close the row before it is read and the
+page would open a second time. The next page is not opened early while a refresh is owed or within
+528 cycles (a page at full speed) of the refresh timer's tick, so a refresh normally waits only for
+the rest of the current page, and a page that stalls past the tick delays it by one more page at
+most. The timer owes one refresh every 950 cycles (7.6 us) whatever the delays, so they do not add
+up and the part's 8,192 refreshes in 64 ms are kept. Only a page that stalls until
+``REFRESH_URGENT`` (4) refreshes are owed is closed early and opened again.
+
 =============================================  ===========
 Load of a 256 KB image                         Time
 =============================================  ===========
@@ -1319,9 +1329,10 @@ Switch limit                                   1 ms
 ``LOAD_CYCLES`` reports each load in sdram cycles. The requirement is met at 93,750 cycles or fewer
 (0.75 ms) and the design expects about 69,000. The precharge that opens a refresh waits for a
 registered copy of the timers' settled flag, which costs about one cycle a refresh, 70 cycles a
-load. The SDRAM testbench reads 67,232 cycles (537.9 us) for a load at 4f5edc6, against 67,162
-before that change, and the top-level ``switch`` run reads 67,232 and 67,256 cycles and switches
-to the uploaded image in 539.7 us from the write to not busy (539.8 us at 1e68881).
+load. A page that ends near a refresh tick has its successor opened only after it, which costs a
+few cycles for each of the 70 refreshes of a load. The SDRAM testbench reads 67,022 cycles
+(536.2 us) for a load, and the top-level ``switch`` run reads 67,022 cycles and switches to the
+uploaded image in 539.7 us from the write to not busy.
 
 An upload writes whole pages from an upload buffer of two pages, so that one page fills while the
 other is written. The buffer is two block RAMs of 1,024 x 18 that are instantiated by hand, because

@@ -323,6 +323,17 @@ to 30 words in a copy of the testbench, ``polling_20`` failed with 20 delays ove
 4.0 ns after their clock edge and the read data returns 0.5 ns later, the slow corner of the
 external timing budgets.
 
+Every load in every scenario is also checked at the SDRAM devices' pins. While the loader is busy,
+``tb_top`` counts each ACTIVE to a page of the image being loaded, and the run fails if a page
+opens more than once (page 0 twice, for the descriptor check and for the load). The activates, the
+refreshes and the longest gap between two refreshes are printed for each load. On the RTL of
+7bada7a ``smoke`` fails with 70 of the 128 pages opened twice at 90 MHz (199 activates) and 71 at
+70 MHz, because a refresh that fell due in a page closed the next page, opened early, before it
+was read. With a refresh held while the current page's row is open, every complete load of
+``all`` makes 129 activates over its 128 pages. The longest gap between refreshes is 8.36 us in a
+load that streams and 10.9 us in ``switch_key_edge`` and ``dropped_count``, whose loads wait for
+the core.
+
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
 thirty-five below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in

@@ -54,6 +54,7 @@ module sdram_controller #(
 );
 
   localparam int BURST = 8;
+  localparam int PAGE_CYCLES = 64 * BURST + 16;  // a whole page at full speed, with its activate
   localparam logic [12:0] MODE = {3'b000, 1'b0, 2'b00, 3'(CAS_LATENCY), 1'b0, 3'b011};
 
   // {cs_n, ras_n, cas_n, we_n}
@@ -112,7 +113,7 @@ module sdram_controller #(
   logic        current_valid, current_write;
   logic [14:0] current_page;
   logic [5:0]  current_burst, current_last;
-  logic        last_burst, mid_page;
+  logic        last_burst, page_open;
   logic        next_valid, next_write;
   logic [14:0] next_page;
   logic [5:0]  next_last;
@@ -127,6 +128,7 @@ module sdram_controller #(
 
   // refresh timer
   logic [9:0] refresh_timer;
+  logic       refresh_near;
   logic [3:0] owed_ahead;
   logic       owed_any_ahead, urgent_ahead;
   logic       refresh_owed_any, refresh_urgent;
@@ -148,6 +150,11 @@ module sdram_controller #(
   // An open bank always holds the row of the current page or of the next one, because every page
   // closes its row with its last burst and only the next page's own bank opens early. The open
   // flag of the current bank therefore says that its row is open.
+  // A refresh waits while the current page's row is open, even before its first burst or when it
+  // was opened early, because its precharge would close the row unread. No row opens early while
+  // a refresh is owed or within a page's time of the refresh tick, so a refresh seldom waits for
+  // more than the rest of the page, and never for more than one more page unless a stalled page
+  // lets refreshes pile up to REFRESH_URGENT.
   logic take_refresh, take_burst, take_activate_current, take_activate_next;
 
   wire take_activate = take_activate_current || take_activate_next;
@@ -165,20 +172,22 @@ module sdram_controller #(
   wire next_closed      = bank_closed_soon[next_bank] && !take_activate_next;
 
   // The decision is worked out for both outcomes of the page move-up, each from flops, and the
-  // move-up only selects between them. If the current page stays, its bank, write flag and place
-  // in the page decide; if the next page moves up, it has no page queued behind it, and it is
-  // never mid-page, so refresh needs only a refresh owed.
+  // move-up only selects between them. If the current page stays, its bank, write flag and open
+  // row decide; if the next page moves up, it has no page queued behind it, and its row is open
+  // only if it was opened early.
   wire stay_valid    = current_valid && !closing;
   wire stay_ready    = take_activate_current ? opened_ready : bank_ready_soon[current_bank];
   wire stay_closed   = bank_closed_soon[current_bank] && !take_activate_current;
-  wire stay_mid      = take_burst ? !last_burst : mid_page;
-  wire stay_refresh  = owed_any_ahead && (!stay_mid || urgent_ahead);
+  wire stay_open     = take_activate_current || (take_burst ? !last_burst : page_open);
+  wire stay_refresh  = owed_any_ahead && (!stay_open || urgent_ahead);
   wire stay_burst    = stay_valid && stay_ready && burst_done_ahead &&
                        (current_write ? turn_done_ahead : read_allow);
   wire stay_current  = stay_valid && stay_closed && rrd_done_ahead;
   wire stay_next     = next_valid && stay_valid && !same_bank && next_closed && rrd_done_ahead &&
-                       !owed_any_ahead;
+                       !owed_any_ahead && !refresh_near;
 
+  wire move_open     = bank_open[next_bank] && !closing_same;
+  wire move_refresh  = owed_any_ahead && (!move_open || urgent_ahead);
   wire move_ready    = take_activate_next ? opened_ready : bank_ready_soon[next_bank] && !closing_same;
   wire move_closed   = next_closed && !closing_same;
   wire move_burst    = move_ready && burst_done_ahead && (next_write ? turn_done_ahead : read_allow);
@@ -191,9 +200,9 @@ module sdram_controller #(
       take_activate_current <= 1'b0;
       take_activate_next    <= 1'b0;
     end else if (move_up) begin
-      take_refresh          <= running_ahead && owed_any_ahead;
-      take_burst            <= running_ahead && !owed_any_ahead && move_burst;
-      take_activate_current <= running_ahead && !owed_any_ahead && !move_burst && move_current;
+      take_refresh          <= running_ahead && move_refresh;
+      take_burst            <= running_ahead && !move_refresh && move_burst;
+      take_activate_current <= running_ahead && !move_refresh && !move_burst && move_current;
       take_activate_next    <= 1'b0;
     end else begin
       take_refresh          <= running_ahead && stay_refresh;
@@ -278,7 +287,7 @@ module sdram_controller #(
       current_burst   <= '0;
       current_last    <= '0;
       last_burst      <= 1'b0;
-      mid_page        <= 1'b0;
+      page_open       <= 1'b0;
       next_valid      <= 1'b0;
       next_write      <= 1'b0;
       next_page       <= '0;
@@ -431,8 +440,9 @@ module sdram_controller #(
 
       // commands
       if (take_refresh) begin
-        state   <= REFRESH_CLOSE;
-        running <= 1'b0;
+        state     <= REFRESH_CLOSE;
+        running   <= 1'b0;
+        page_open <= 1'b0;
       end
 
       if (take_burst) begin
@@ -463,10 +473,10 @@ module sdram_controller #(
           bank_wait_done[current_bank]   <= 1'b0;
           page_done     <= 1'b1;
           current_valid <= 1'b0;
+          page_open     <= 1'b0;
         end
         current_burst <= current_burst + 1'b1;
         last_burst    <= 6'(current_burst + 1'b1) == current_last;
-        mid_page      <= !last_burst;
       end
 
       if (take_activate) begin
@@ -474,6 +484,8 @@ module sdram_controller #(
         rrd_wait <= 2'(T_RRD - 1);
         rrd_done <= 2'(T_RRD - 1) == 0;
         rrd_soon <= T_RRD - 1 <= 1;
+        if (take_activate_current)
+          page_open <= 1'b1;
         for (int b = 0; b < 4; b++)
           if (take_activate_current ? current_bank == 2'(b) : next_bank == 2'(b)) begin
             bank_open[b]        <= 1'b1;
@@ -498,7 +510,7 @@ module sdram_controller #(
         current_burst <= '0;
         current_last  <= next_last;
         last_burst    <= next_last == 0;
-        mid_page      <= 1'b0;
+        page_open     <= bank_open[next_bank] && !closing_same;
         next_valid    <= 1'b0;
       end
     end
@@ -529,19 +541,20 @@ module sdram_controller #(
 
 `ifndef SYNTHESIS
   // the registered decision against the same decision taken from this cycle's flags
-  logic credit_seen, next_fresh;
+  logic credit_seen, near_seen, next_fresh;
 
   always_ff @(posedge clk) begin
     credit_seen <= read_allow;
+    near_seen   <= refresh_near;
     next_fresh  <= page_valid && page_ready;
   end
 
-  wire refresh_due      = refresh_owed_any && (!mid_page || refresh_urgent);
+  wire refresh_due      = refresh_owed_any && (!page_open || refresh_urgent);
   wire burst_legal      = current_valid && bank_ready[current_bank] && burst_done &&
                           (current_write ? turn_done : credit_seen);
   wire activate_current = current_valid && bank_closed[current_bank] && rrd_done;
   wire activate_next    = next_valid && !next_fresh && current_valid && next_bank != current_bank &&
-                          bank_closed[next_bank] && rrd_done && !refresh_owed_any;
+                          bank_closed[next_bank] && rrd_done && !refresh_owed_any && !near_seen;
 
   always_ff @(posedge clk)
     if (!rst && {take_refresh, take_burst, take_activate_current, take_activate_next} !=
@@ -568,6 +581,7 @@ module sdram_controller #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       refresh_timer    <= 10'(REFRESH_INTERVAL - 1);
+      refresh_near     <= 1'b0;
       timer_one        <= 1'b0;
       owed_ahead       <= '0;
       owed_any_ahead   <= 1'b0;
@@ -582,6 +596,7 @@ module sdram_controller #(
       else
         refresh_timer <= refresh_timer - 1'b1;
       timer_one <= initialized && refresh_timer == 2;
+      refresh_near <= initialized && refresh_timer < 10'(PAGE_CYCLES);
       owed_ahead       <= owed_next;
       owed_any_ahead   <= owed_next != 0;
       urgent_ahead     <= owed_next >= 4'(REFRESH_URGENT);
@@ -590,6 +605,10 @@ module sdram_controller #(
     end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && running && page_open != (current_valid && bank_open[current_bank]))
+      $error("ERROR: page open flag %b differs from the current bank at %0t", page_open, $time);
+
   always_ff @(posedge clk)
     if (!rst && fetch_copy != write_active)
       $error("ERROR: fetch copy %b differs at %0t", fetch_copy, $time);

@@ -167,7 +167,68 @@ module tb_top #(
       pin_phase_errors++;
     end
 
-  assign sdram_errors = device[0].memory.errors + device[1].memory.errors + pin_phase_errors;
+  // page openings of each load at the devices
+  // Every ACTIVE to a page of the image being loaded is counted while the loader is busy. Each page
+  // may open once, and page 0 once more for the descriptor check before the load. The gap between
+  // refresh commands in the load is reported beside them.
+  int page_open_errors = 0;
+
+`ifdef NETLIST
+  initial $display("netlist: page openings of a load not checked");
+`else
+  logic [3:0]  device_command;
+  logic [6:0]  device_page;
+  int          page_opens [128];
+  bit          load_seen = 1'b0;
+  int          load_activates, load_refreshes;
+  realtime     load_refresh_last, load_refresh_gap;
+
+  assign device_command = {device_cs_n, device_ras_n, device_cas_n, device_we_n};
+  assign device_page = {device_a[4:0], device_ba};
+
+  always @(posedge device_clock[0]) begin
+    if (dut.memory.loader.load_busy && !load_seen) begin
+      foreach (page_opens[p])
+        page_opens[p] = 0;
+      load_activates = 0;
+      load_refreshes = 0;
+      load_refresh_last = $realtime;
+      load_refresh_gap = 0;
+    end
+
+    if (dut.memory.loader.load_busy) begin
+      if (device_command == 4'b0011 && device_a[12:5] == dut.memory.loader.image) begin
+        page_opens[device_page]++;
+        load_activates++;
+      end
+      if (device_command == 4'b0001) begin
+        load_refreshes++;
+        if (load_refreshes > 1 && $realtime - load_refresh_last > load_refresh_gap)
+          load_refresh_gap = $realtime - load_refresh_last;
+        load_refresh_last = $realtime;
+      end
+    end
+
+    if (!dut.memory.loader.load_busy && load_seen) begin
+      automatic int opened = 0, twice = 0;
+      foreach (page_opens[p]) begin
+        opened += page_opens[p] != 0;
+        twice += page_opens[p] > (p == 0 ? 2 : 1);
+      end
+      $display("load of image %0d: %0d activates over %0d pages, %0d pages opened more than allowed",
+               dut.memory.loader.image, load_activates, opened, twice);
+      $display("load of image %0d: %0d refreshes, longest gap between them %0.3f us", dut.memory.loader.image,
+               load_refreshes, load_refresh_gap / 1us);
+      if (twice) begin
+        $display("ERROR: %0d pages of image %0d opened more than once in a load", twice, dut.memory.loader.image);
+        page_open_errors += twice;
+      end
+    end
+    load_seen <= dut.memory.loader.load_busy;
+  end
+`endif
+
+  assign sdram_errors = device[0].memory.errors + device[1].memory.errors + pin_phase_errors + page_open_errors;
 
   // transfers at the port behind each domain: rx row fifo write, core row read, core key write
   // toward tx, sdram upload read, ctrl request read and the tx reads of its key and response fifos
