@@ -653,8 +653,9 @@ column.
        the one after it, and the sweep sees both.
      - fails at 7bada7a with 9 rows at 90 MHz and 2 at 70 MHz keyed under neither, every string
        field 0 and no miss or long flag under the new layout (word 0 taken in the cycle after the
-       copy). Passes at 90 and 70 MHz with the layout's ready cleared in the copy cycle, 37 and
-       42 rows under the old schema and 74 and 69 under the new one.
+       copy). Passes at 4b924c3 at 90 and 70 MHz, with 38 and 46 rows under the old schema and
+       73 and 65 under the new one. ``RTL_PLANT=layout_ready`` (the load taken out of the layout's
+       ready) fails it with 7 rows at 90 MHz and 8 at 70 MHz keyed under neither.
 
 These checks are not yet written at the top level:
 

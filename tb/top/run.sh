@@ -230,7 +230,8 @@ if [ -n "${RTL_PLANT:-}" ]; then
     pointer_grant) file=rtl/search/search_store.sv script='s/granted_group\[1\]\[p\*SHARE + k\]\[g\]$/granted_group[0][p*SHARE + k][g]/' ;;
     hot_gate) file=rtl/core/admission.sv script='s/hot_bound <= quotient_least < 7.(CREDIT_FLOOR - 1) ? 8.(CREDIT_FLOOR) : 8.(quotient_least) + 8.d1;$/hot_bound <= 8'"'"'d128;/' ;;
     hot_one_period) file=rtl/core/admission.sv script='s/quotient_least    = quotient_last < quotient_prev ? quotient_last : quotient_prev;$/quotient_least    = quotient_last;/' ;;
-    *) echo "FAIL unknown RTL_PLANT $RTL_PLANT (keys_hold, drain_wait, row_lookahead, ready_lookahead, load_hold, pointer_grant, hot_gate or hot_one_period)"; exit 2 ;;
+    layout_ready) file=rtl/core/key_layout.sv script='s/assign ready = !load \&\& /assign ready = /' ;;
+    *) echo "FAIL unknown RTL_PLANT $RTL_PLANT (keys_hold, drain_wait, row_lookahead, ready_lookahead, load_hold, pointer_grant, hot_gate, hot_one_period or layout_ready)"; exit 2 ;;
   esac
   tree=$BUILD/plant_$RTL_PLANT/tree
   mkdir -p "$tree" && cp -ru rtl sim tb "$tree/" || exit 2
