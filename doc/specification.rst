@@ -1424,9 +1424,10 @@ cycle. The copy enable is itself a flop, set when the flag and that hold were bo
 before, so no word is taken between the cycle that the flag describes and the copy. The layout's
 ready flag is cleared in the copy cycle itself, because the copy clears the layout's string columns
 at once and the parser registers its ready from that flag, and it holds the parser until the new
-layout is ready. The rebuild takes a cycle a column and three more, because the widths, the place of each field in the key and the write of its fields are
-registered in turn. The hold lasts only while the flag is set, so rows admitted before the request
-still drain. The copy comes 2 cycles after the core empties, against the same cycle before.
+layout is ready. The rebuild takes a cycle a column and three more, because the widths, the place
+of each field in the key and the write of its fields are registered in turn. The hold lasts only
+while the flag is set, so rows admitted before the request still drain. The copy comes 2 cycles
+after the core empties, against the same cycle before.
 
 Flash and reboot
 ~~~~~~~~~~~~~~~~

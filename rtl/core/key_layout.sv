@@ -64,8 +64,9 @@ module key_layout
   logic        placed_nulls_first;
   logic [2:0]  strings = '0;
 
-  // Ready falls in the cycle of the load itself. The load clears the string slots at once, and the
-  // parser registers its ready from this flag, so a word taken in the next cycle would count no lookup.
+  // Ready falls in the cycle of the load itself. The load clears the string slots at once, and
+  // the parser registers its ready from this flag, so a word taken in the next cycle would count
+  // no lookup.
   assign ready = !load && !fetching && !fetched && !walking && !placing;
 
   // columns are read two cycles ahead, first from the schema and then with their value widths
