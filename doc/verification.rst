@@ -330,9 +330,9 @@ refreshes and the longest gap between two refreshes are printed for each load. O
 7bada7a ``smoke`` fails with 70 of the 128 pages opened twice at 90 MHz (199 activates) and 71 at
 70 MHz, because a refresh that fell due in a page closed the next page, opened early, before it
 was read. With a refresh held while the current page's row is open, every complete load of
-``all`` makes 129 activates over its 128 pages. The longest gap between refreshes is 8.36 us in a
-load that streams and 10.9 us in ``switch_key_edge`` and ``dropped_count``, whose loads wait for
-the core.
+``all`` makes 129 activates over its 128 pages, at 90 and at 70 MHz. The longest gap between
+refreshes is 8.36 us in a load that streams, and at most 10.9 us (``dropped_count`` at 90 MHz)
+and 11.0 us (``switch_key_edge`` at 70 MHz) in loads that wait for the core.
 
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
 thirty-five below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
