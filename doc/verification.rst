@@ -335,7 +335,7 @@ refreshes is 8.36 us in a load that streams, and at most 10.9 us (``dropped_coun
 and 11.0 us (``switch_key_edge`` at 70 MHz) in loads that wait for the core.
 
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
-thirty-five below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
+thirty-six below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
 ``build/top/plant_NAME``, and fails if the script leaves its file unchanged.
 Four of the plants check assertions that hold registered decisions equal to the rule in logic.
