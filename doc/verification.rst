@@ -327,6 +327,17 @@ with 20 delays over it. The SDRAM pins reach the SDRAM models
 4.0 ns after their clock edge and the read data returns 0.5 ns later, the slow corner of the
 external timing budgets.
 
+Every load in every scenario is also checked at the SDRAM devices' pins. While the loader is busy,
+``tb_top`` counts each ACTIVE to a page of the image being loaded, and the run fails if a page
+opens more than once (page 0 twice, for the descriptor check and for the load). The activates, the
+refreshes and the longest gap between two refreshes are printed for each load. On the RTL of
+7bada7a ``smoke`` fails with 70 of the 128 pages opened twice at 90 MHz (199 activates) and 71 at
+70 MHz, because a refresh that fell due in a page closed the next page, opened early, before it
+was read. With a refresh held while the current page's row is open, every complete load of
+``all`` makes 129 activates over its 128 pages, at 90 and at 70 MHz. The longest gap between
+refreshes is 8.36 us in a load that streams, and at most 10.9 us (``dropped_count`` at 90 MHz)
+and 11.0 us (``switch_key_edge`` at 70 MHz) in loads that wait for the core.
+
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs every
 scenario below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
@@ -726,13 +737,27 @@ column.
        (``switch_key_edge``).
    * - ``relock_count``
      - The forwarded clock stopped for 2, 11 and 5 us, each an rx PLL unlock, then the receive
-       lanes corrupted for 2 us with the clock running, so that four bad frames end the lock,
-       with rows flowing before and after each.
-     - Counter 0x424 advances by exactly one for each loss of lock, and traffic resumes after
-       each relock.
+       lanes corrupted for 2 us with the clock running, so that four bad frames end the lock, then
+       a ``SOFT_RESET`` write of the rx bit, with rows flowing before and after each.
+     - Counter 0x424 advances by exactly one for each loss of lock and not for the soft reset, and
+       traffic resumes after each relock.
      - passes at 433094e at 90 and 70 MHz (14 s), with an advance of 1 for each of the four. On the
        RTL of 7bada7a it fails at both clocks (14 s). Counter 0x424 advances by 0 for each stopped
-       clock and by 1 for the corrupted lanes.
+       clock and by 1 for the corrupted lanes. With the soft reset added, the RTL of 2e6f200,
+       which counted every fall of the lock, advances it by 1 for the soft reset and fails.
+   * - ``schema_copy_race``
+     - On an empty card whose host holds credits, 111 commits alternate between the "uniform"
+       schema and its columns reversed (dictionary strings, some over 16 bytes, and absent
+       values). One single-row frame follows each commit's frame after 580 to 760 ns in 5 ns
+       steps, three passes of the sweep, so that some rows reach the row FIFO's output in the
+       cycles around the core's copy.
+     - Every key, flags included, is the row's key under the schema before the commit or under
+       the one after it, and the sweep sees both.
+     - fails at 7bada7a with 9 rows at 90 MHz and 2 at 70 MHz keyed under neither, every string
+       field 0 and no miss or long flag under the new layout (word 0 taken in the cycle after the
+       copy). Passes at 4b924c3 at 90 and 70 MHz, with 38 and 46 rows under the old schema and
+       73 and 65 under the new one. ``RTL_PLANT=layout_ready`` (the load taken out of the layout's
+       ready) fails it with 7 rows at 90 MHz and 8 at 70 MHz keyed under neither.
 
 These checks are not yet written at the top level:
 

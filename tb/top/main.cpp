@@ -461,6 +461,7 @@ static bool polling(Bench& bench, const VectorSet& set, uint32_t rtt, double sha
 
 #include "control.h"
 #include "link_faults.h"
+#include "schema_race.h"
 
 int main(int argc, char** argv) {
   setvbuf(stdout, nullptr, _IOLBF, 0);
@@ -1805,6 +1806,8 @@ int main(int argc, char** argv) {
     up = status_spacing(bench, first, rtt, limit_us);
   } else if (scenario == "relock_count") {
     up = relock_count(bench, first, rtt, limit_us);
+  } else if (scenario == "schema_copy_race") {
+    up = schema_copy_race(bench, first, plusarg(argc, argv, "reversed", ""), rtt, 3, 580, 760, 5);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());

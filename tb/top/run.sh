@@ -207,6 +207,10 @@ scenario_args() {
     ctrl_reset_queue) set0=$(vectors smoke uniform 300 1) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
     status_spacing) set0=$(vectors status_bursts uniform 6000 24) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
     relock_count) set0=$(vectors relock_count uniform 3000 25) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
+    schema_copy_race)
+      set0=$(vectors schema_copy_race uniform 200 24) &&
+        reversed=$(rekey schema_copy_race/reversed "$set0" --image-seed 24 --reversed) &&
+        echo "+vectors0=$set0 +reversed=$reversed +image0=$set0/image.hex" ;;
     *) return 1 ;;
   esac
 }
@@ -238,7 +242,8 @@ if [ -n "${RTL_PLANT:-}" ]; then
     pointer_grant) file=rtl/search/search_store.sv script='s/granted_group\[1\]\[p\*SHARE + k\]\[g\]$/granted_group[0][p*SHARE + k][g]/' ;;
     hot_gate) file=rtl/core/admission.sv script='s/hot_bound <= quotient_least < 7.(CREDIT_FLOOR - 1) ? 8.(CREDIT_FLOOR) : 8.(quotient_least) + 8.d1;$/hot_bound <= 8'"'"'d128;/' ;;
     hot_one_period) file=rtl/core/admission.sv script='s/quotient_least    = quotient_last < quotient_prev ? quotient_last : quotient_prev;$/quotient_least    = quotient_last;/' ;;
-    *) echo "FAIL unknown RTL_PLANT $RTL_PLANT (keys_hold, drain_wait, row_lookahead, ready_lookahead, load_hold, pointer_grant, hot_gate or hot_one_period)"; exit 2 ;;
+    layout_ready) file=rtl/core/key_layout.sv script='s/assign ready = !load \&\& /assign ready = /' ;;
+    *) echo "FAIL unknown RTL_PLANT $RTL_PLANT (keys_hold, drain_wait, row_lookahead, ready_lookahead, load_hold, pointer_grant, hot_gate, hot_one_period or layout_ready)"; exit 2 ;;
   esac
   tree=$BUILD/plant_$RTL_PLANT/tree
   mkdir -p "$tree" && cp -ru rtl sim tb "$tree/" || exit 2
@@ -286,7 +291,8 @@ ALL="smoke crc_errors resets rx_reset_after_ack status_loss credits_rate slow_ho
      polling_10 polling_20 full_rate_scrub one_bank_12_reads_1200ns one_bank_12_reads_950ns batched_host
      batched_host_8_reads batched_host_two_banks batched_host_mixed batched_host_mixed_8_rows
      inject_frames inject_toggles inject_ctrl_reset schema_ctrl_reset address_decode flash_timing
-     epoch_at_header ctrl_reset_queue status_spacing relock_count"
+     epoch_at_header ctrl_reset_queue status_spacing relock_count
+     schema_copy_race"
 SCENARIOS=${*:-smoke}
 [ "$SCENARIOS" = all ] && SCENARIOS=$ALL
 
