@@ -459,6 +459,8 @@ static bool polling(Bench& bench, const VectorSet& set, uint32_t rtt, double sha
   return up;
 }
 
+#include "first_cycle.h"
+
 int main(int argc, char** argv) {
   setvbuf(stdout, nullptr, _IOLBF, 0);
   Settings settings;
@@ -1781,6 +1783,9 @@ int main(int argc, char** argv) {
   } else if (scenario == "polling_10" || scenario == "polling_20") {
     up = polling(bench, first, rtt, scenario == "polling_10" ? 0.10 : 0.20, limit_us);
 
+  } else if (scenario == "first_cycle") {
+    up = first_cycle(bench, first, rtt, plusarg(argc, argv, "domains", "01234rl"), limit_us);
+
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());
     return 1;
@@ -1788,7 +1793,8 @@ int main(int argc, char** argv) {
 
   if (!up)
     host.fail("card did not come up");
-  bool clean_tx = settings.tx_error_rate == 0 && scenario != "status_loss" && scenario != "resets";
+  bool clean_tx = settings.tx_error_rate == 0 && scenario != "status_loss" && scenario != "resets" &&
+                  scenario != "first_cycle";
   if (clean_tx && (host.odd_words || host.host_crc_errors))
     host.fail("damaged frames or stray words from the card on a clean link (" + std::to_string(host.odd_words) +
               " words, " + std::to_string(host.host_crc_errors) + " crc errors)");

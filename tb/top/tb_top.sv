@@ -36,7 +36,13 @@ module tb_top #(
   output logic [7:0]  first_grant_carried,
   output logic [31:0] window_cycles,
   output logic [31:0] copy_cycle,
-  output logic [31:0] old_key_grants
+  output logic [31:0] old_key_grants,
+  output logic [31:0] access_releases [12],
+  output logic [31:0] access_ready_first [12],
+  output logic [31:0] access_offered [12],
+  output logic [31:0] access_taken [12],
+  output logic [31:0] access_in_reset [12],
+  output logic [31:0] access_late_most [12]
 );
 
   wire  [31:0] sdram_dq;
@@ -314,6 +320,101 @@ module tb_top #(
     end
   end
 `endif
+
+  // first-cycle access at every crossing port
+  // A port is in reset while any logic on either side of its handshake is, through the design's own
+  // copies of the reset: the core's registered copies, the sdram unit's, and for a fifo's write side
+  // the read side's reset as its synchronizer delivers it. At each release the ready and valid of
+  // the first cycle out of reset are sampled, and every transfer made in reset is counted.
+  logic [11:0] access_clock, access_reset, access_valid, access_ready;
+
+`ifdef NETLIST
+  assign {access_clock, access_reset, access_valid, access_ready} = '0;
+`else
+  wire key_write_stopped = dut.transmitter.key_fifo[0].part.write_stopped ||
+                           dut.transmitter.key_fifo[1].part.write_stopped ||
+                           dut.transmitter.key_fifo[2].part.write_stopped ||
+                           dut.transmitter.key_fifo[3].part.write_stopped;
+
+  assign access_clock = {dut.tx_clk, dut.tx_clk, dut.ctrl_clk, dut.ctrl_clk, dut.sdram_clock, dut.sdram_clock,
+                         dut.core_clk, dut.core_clk, dut.core_clk, dut.rx_clk, dut.rx_clk, dut.rx_clk};
+
+  assign access_reset = {dut.rst_tx || dut.transmitter.key_flush[3],
+                         dut.rst_tx,
+                         dut.transmitter.response_fifo.write_stopped,
+                         dut.rst_ctrl,
+                         dut.memory.rst_entries || dut.memory.entry_fifo.read_side_reset,
+                         dut.rst_sdram || dut.memory.rst_upload,
+                         dut.rst_core || dut.core.rst_search,
+                         key_write_stopped || dut.rst_core,
+                         dut.rst_core || dut.core.rst_parser,
+                         dut.receiver.upload_stopped,
+                         dut.receiver.request_stopped,
+                         dut.receiver.row_stopped};
+
+  assign access_valid = {dut.transmitter.key_waiting, dut.transmitter.response_arrived, dut.response_valid,
+                         dut.request_valid, dut.memory.fifo_valid, dut.upload_valid, dut.write_valid,
+                         dut.key_valid, dut.row_valid, dut.receiver.upload_write, dut.receiver.request_write,
+                         dut.receiver.row_write};
+
+  // the transmitter takes keys only into a key frame, so its pop stands for its ready
+  assign access_ready = {dut.transmitter.key_pop[3], !dut.transmitter.held_full, dut.response_ready,
+                         dut.request_ready, dut.memory.fifo_ready, dut.upload_ready, dut.write_ready,
+                         dut.key_ready, dut.row_ready, dut.receiver.upload_ready_w, dut.receiver.request_ready_w,
+                         dut.receiver.row_ready_w};
+`endif
+
+  // +plant=access_late hides each ready in the first cycle, and +plant=access_stretch holds each
+  // reset a cycle longer at the probe, so that a first-cycle transfer counts as one made in reset
+  bit access_late_plant, access_stretch_plant;
+  initial begin
+    access_late_plant = $test$plusargs("plant=access_late");
+    access_stretch_plant = $test$plusargs("plant=access_stretch");
+  end
+
+  // Each port keeps its counts in its own block, because updates of one output array from
+  // several processes on one clock edge overwrite each other in Verilator.
+  for (genvar p = 0; p < 12; p++) begin : access
+    logic        reset_was = 1'b1, stretched = 1'b0, late = 1'b0;
+    logic [31:0] late_cycles = '0;
+    logic [31:0] releases = '0, ready_first = '0, offered = '0, taken = '0, in_reset_count = '0;
+    logic [31:0] late_most = '0;
+    wire         in_reset = access_reset[p] || (access_stretch_plant && stretched);
+    wire         first = !in_reset && reset_was;
+    wire         ready = access_ready[p] && !(access_late_plant && first);
+
+    assign access_releases[p] = releases;
+    assign access_ready_first[p] = ready_first;
+    assign access_offered[p] = offered;
+    assign access_taken[p] = taken;
+    assign access_in_reset[p] = in_reset_count;
+    assign access_late_most[p] = late_most;
+
+    always @(posedge access_clock[p]) begin
+      stretched <= access_reset[p];
+      reset_was <= in_reset;
+
+      if (in_reset) begin
+        late <= 1'b0;
+        if (access_valid[p] && access_ready[p])
+          in_reset_count <= in_reset_count + 1;
+      end else if (first) begin
+        releases <= releases + 1;
+        ready_first <= ready_first + 32'(ready);
+        offered <= offered + 32'(access_valid[p]);
+        taken <= taken + 32'(access_valid[p] && ready);
+        late <= !ready;
+        late_cycles <= 32'd1;
+      end else if (late) begin
+        if (ready) begin
+          late <= 1'b0;
+          if (late_cycles > late_most)
+            late_most <= late_cycles;
+        end else
+          late_cycles <= late_cycles + 1;
+      end
+    end
+  end
 
   // backdoor image preload, +image<k>=FILE with one 32-digit entry a line
   // byte address 4j of an image holds bytes 4j..4j+3 with byte 4j on dq[31:24], and the address
