@@ -85,7 +85,7 @@ module row_parser_unit
   logic [1:0]   lookup_dict;
 
   row_parser parser (
-    .clk(core_clk), .rst(rst_core), .now,
+    .clk(core_clk), .rst(rst_core), .rst_ahead(rst_core), .now,
     .schema, .layout_ready, .column_active, .column_string, .column_fits, .value_width,
     .field_shift, .string_active, .string_column,
     .row_valid, .row_ready, .row_data,

@@ -3,6 +3,7 @@ module row_parser
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_ahead,
   input  logic [15:0]        now,
 
   // schema copy and its layout
@@ -146,10 +147,13 @@ module row_parser
   // parse stage. It is used at word 3 only, so the cycle before saw no start, and the room and the
   // space can then only have grown and the parse stage only have moved on. A row starts only with
   // room for four lookups, which keeps a compare off the start path.
+  // The ready is reset by the reset a cycle ahead of the parser's own, so that it is worked out in
+  // the last cycle of the reset from state that still holds its reset values, and the port can take
+  // a word in its first cycle out of reset.
   assign start_ok = allocate_ready && lookup_space >= 5'd4 && (!parse_valid || group[1]);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge rst_ahead)
+    if (rst_ahead)
       row_ready <= 1'b0;
     else
       row_ready <= !hold && layout_ready && (word_count_next != 2'd3 || start_ok);

@@ -271,7 +271,7 @@ module skn_core
   logic         parser_busy, parser_dropped, row_started;
 
   row_parser parser (
-    .clk, .rst(rst_parser), .now,
+    .clk, .rst(rst_parser), .rst_ahead(rst), .now,
     .schema, .layout_ready, .column_active, .column_string, .column_fits, .value_width,
     .field_shift, .string_active, .string_column, .hold(rows_held),
     .row_valid(parser_valid), .row_ready(parser_ready), .row_data,
