@@ -36,6 +36,7 @@ module sdram_upload #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_ahead,
 
   // entries from the link, {image, entry address, entry}
   input  logic         upload_valid,
@@ -112,7 +113,6 @@ module sdram_upload #(
       incoming_valid <= 1'b0;
       waiting        <= '0;
       held_valid     <= 1'b0;
-      ready          <= 1'b0;
       word           <= '0;
       word_idle      <= 1'b1;
       accept         <= 1'b0;
@@ -120,7 +120,6 @@ module sdram_upload #(
       incoming_valid <= upload_valid && ready;
       waiting        <= waiting_next;
       held_valid     <= waiting_next != 0;
-      ready          <= 3'(waiting_next) + 3'(ready) <= 3'd1;
       // the accept is the last word, which always follows the one before it
       accept         <= word == 2'd2;
       // word_idle is set exactly when word is zero, apart from the word's own fan-out
@@ -129,6 +128,14 @@ module sdram_upload #(
         word_idle <= word == 2'd3;
       end
     end
+
+  // The ready is reset by the reset a cycle ahead of this unit's own, so that it is set in the last
+  // cycle of the reset and the port can take an entry in its first cycle out of reset.
+  always_ff @(posedge clk or posedge rst_ahead)
+    if (rst_ahead)
+      ready <= 1'b0;
+    else
+      ready <= 3'(waiting_next) + 3'(ready) <= 3'd1;
 
   // An empty held register or spare takes the input register every cycle, whatever it holds,
   // which keeps their enables down to a few flops. The enables and the held register's select are

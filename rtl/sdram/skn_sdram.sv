@@ -156,7 +156,7 @@ module skn_sdram #(
   logic [7:0]  upload_image_local;
 
   sdram_upload upload (
-    .clk, .rst(rst_upload), .upload_valid, .upload_ready, .upload_data,
+    .clk, .rst(rst_upload), .rst_ahead(rst), .upload_valid, .upload_ready, .upload_data,
     .page_valid(upload_page_valid), .page_ready(page_ready && upload_writing),
     .page_address(upload_page_address), .page_done, .write_fetch,
     .write_data(write_word), .write_mask, .switch_hold, .switch_flush, .settled(upload_settled),
