@@ -324,7 +324,7 @@ to 30 words in a copy of the testbench, ``polling_20`` failed with 20 delays ove
 external timing budgets.
 
 ``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
-thirty-five below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
+thirty-six below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
 ``build/top/plant_NAME``, and fails if the script leaves its file unchanged.
 Four of the plants check assertions that hold registered decisions equal to the rule in logic.
@@ -632,6 +632,79 @@ column.
        reported.
      - fails at 12faa77 (188 s): at the first wrap the resume row starts to follow the keys
        (65,462 against 0), seven protocol errors are counted and no row after 65,496 is keyed.
+   * - ``first_cycle``
+     - 3,200 uniform rows with register reads kept in flight. A soft reset of each domain alone in
+       mid-traffic (an upload runs across the sdram reset, and twelve reads follow the tx reset's
+       write), an rx PLL unlock from a 3 us stop of the forwarded clock, an rx relock from lanes
+       corrupted for 10 us, then a core and an sdram reset 150 us into a load. ``+domains``
+       selects the resets (``0`` to ``4``, ``r`` for the two rx cases, ``l`` for the loads).
+     - At every probed port, section "First-cycle access" below: no transfer in reset, ready in
+       the first cycle after every release, every offer in that cycle taken, every reset seen at
+       each port behind it, and an offer taken at the ctrl response write and the sdram entry
+       write. All rows keyed (duplicates after a tx reset allowed) and each load reads aborted.
+     - passes at 833730e at 90 and 70 MHz (20 s at 90 MHz). At 9698a82 it failed 5 checks: the
+       core row read and the sdram upload read were ready a cycle late after each of their
+       releases. ``+plant=access_late`` fails 40 checks and ``+plant=access_stretch`` 7.
+
+First-cycle access
+~~~~~~~~~~~~~~~~~~
+
+``tb_top`` probes the handshake of every port at a clock crossing. A port counts as in reset
+while any logic on either side of its handshake is, as that logic receives the reset: through the
+core's and the sdram unit's registered copies, and at a FIFO's write side through the
+synchronizer that carries its read side's reset (clock and reset plan, section "Clock
+crossings", row 35). The first cycle is the first clock of the port with none of these asserted.
+In it the probe samples the ready and the valid, and in every cycle of the reset it counts
+transfers. Most ports cannot be offered a transfer in their first cycle from the pins, because
+the reset that releases them has flushed the FIFO behind them, and at those ports only the ready
+is checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Port
+     - Released by
+     - Offer in the first cycle
+   * - rx row, request and upload FIFO writes
+     - rx reset, and the core, ctrl or sdram reset of the read side
+     - None after an rx reset, because the partial frame is rewound and the link trains again.
+       At 90 MHz row words after a core reset and upload words after an sdram reset were offered
+       and taken.
+   * - Core row read
+     - core reset (also from a tx reset)
+     - None. The core reset flushes the row FIFO, and its write side takes no word until the
+       reset has passed the synchronizer and the 2-cycle hold.
+   * - Core key write
+     - core reset, tx reset or key flush at the read side
+     - None, because the core holds no key after its reset.
+   * - Core entry read
+     - core reset
+     - None. The loader's output stage is reset with the core.
+   * - sdram upload read
+     - sdram reset
+     - None, for the reason given for the core row read.
+   * - sdram entry write
+     - sdram reset, and the core reset of the read side
+     - Offered and taken at both resets during a load.
+   * - ctrl request read
+     - ctrl reset
+     - None, for the reason given for the core row read.
+   * - ctrl response write
+     - ctrl reset, and the tx reset of the read side
+     - Offered and taken after the tx reset, a response having waited out the reset.
+   * - tx response read
+     - tx reset
+     - Possible, because the response FIFO keeps its words through a tx reset, but a response
+       must reach it in the two or three ctrl cycles before the write side sees the reset, and
+       none did in the runs.
+   * - tx key read
+     - tx reset or key flush
+     - None. Keys are popped only into key frames, which follow 1,024 training words, so the
+       ready is not checked, only transfers in reset.
+
+The tx, core and sdram PLLs all run from ``osc_clk``, so the testbench cannot unlock one of them
+alone. Their unlocks reach the same reset synchronizers as the soft resets and are not run.
 
 These checks are not yet written at the top level:
 
@@ -641,10 +714,6 @@ These checks are not yet written at the top level:
 
    * - Check
      - What it must show
-   * - First-cycle access
-     - A transfer offered to every port in the first cycle after each domain's reset ends is
-       taken in that cycle and none before. ``resets`` reports the first transfer but does not
-       offer one in that cycle.
    * - Protocol cases
      - Every link case of ``tests/cases/protocol`` replayed at the pins. ``status_loss`` and
        ``switch_in_flight`` follow two of them.
