@@ -655,7 +655,9 @@ core's and the sdram unit's registered copies, and at a FIFO's write side throug
 synchronizer that carries its read side's reset (clock and reset plan, section "Clock
 crossings", row 35). The first cycle is the first clock of the port with none of these asserted.
 In it the probe samples the ready and the valid, and in every cycle of the reset it counts
-transfers. Most ports cannot be offered a transfer in their first cycle from the pins, because
+transfers. A release at a port without room (a full FIFO, or the transmitter's store of 16
+responses full) is counted apart and not checked, since the port could not take a word then for
+a reason other than the reset. None occurred in the runs. Most ports cannot be offered a transfer in their first cycle from the pins, because
 the reset that releases them has flushed the FIFO behind them, and at those ports only the ready
 is checked.
 
@@ -695,9 +697,10 @@ is checked.
      - Offered and taken after the tx reset, a response having waited out the reset.
    * - tx response read
      - tx reset
-     - Possible, because the response FIFO keeps its words through a tx reset, but a response
-       must reach it in the two or three ctrl cycles before the write side sees the reset, and
-       none did in the runs.
+     - None. The FIFO keeps its words through a tx reset, but the reset stops its write side at
+       once, and the response to the ``SOFT_RESET`` write that causes it reaches the read side
+       about a tx cycle before the reset (moved 38 ns after its write, 12 ns before the reset,
+       at 90 MHz). Every later response waits at the write side.
    * - tx key read
      - tx reset or key flush
      - None. Keys are popped only into key frames, which follow 1,024 training words, so the

@@ -24,7 +24,7 @@ static const unsigned PORTS_CTRL = PORT_REQUEST_WRITE | PORT_REQUEST_READ | PORT
 
 struct AccessCounts {
   uint32_t releases[ACCESS_PORTS], ready_first[ACCESS_PORTS], offered[ACCESS_PORTS], taken[ACCESS_PORTS];
-  uint32_t in_reset[ACCESS_PORTS];
+  uint32_t in_reset[ACCESS_PORTS], full[ACCESS_PORTS];
 };
 
 static AccessCounts access_counts(Vtb_top& top) {
@@ -35,6 +35,7 @@ static AccessCounts access_counts(Vtb_top& top) {
     counts.offered[p] = top.access_offered[p];
     counts.taken[p] = top.access_taken[p];
     counts.in_reset[p] = top.access_in_reset[p];
+    counts.full[p] = top.access_full[p];
   }
   return counts;
 }
@@ -61,22 +62,25 @@ struct FirstCycle {
       uint32_t offered = after.offered[p] - before.offered[p];
       uint32_t taken = after.taken[p] - before.taken[p];
       uint32_t in_reset = after.in_reset[p] - before.in_reset[p];
+      uint32_t full = after.full[p] - before.full[p];
       total.releases[p] += releases;
       total.ready_first[p] += ready;
       total.offered[p] += offered;
       total.taken[p] += taken;
       total.in_reset[p] += in_reset;
+      total.full[p] += full;
       if (!releases && !in_reset && !((expected >> p) & 1))
         continue;
-      printf("  %-22s releases %u, ready in the first cycle %u, offered %u, taken %u, transfers in reset %u\n",
-             ACCESS_NAMES[p], releases, ready, offered, taken, in_reset);
+      printf("  %-22s releases %u, without room %u, ready in the first cycle %u, offered %u, taken %u, "
+             "transfers in reset %u\n",
+             ACCESS_NAMES[p], releases, full, ready, offered, taken, in_reset);
       std::string where = std::string(" at the ") + ACCESS_NAMES[p] + " (" + label + ")";
       if (((expected >> p) & 1) && !releases)
         host.fail("reset not seen" + where);
       if (in_reset)
         host.fail(std::to_string(in_reset) + " transfers in reset" + where);
-      if (p != ACCESS_KEY_READ && ready < releases)
-        host.fail("not ready in the first cycle after " + std::to_string(releases - ready) + " of " +
+      if (p != ACCESS_KEY_READ && ready + full < releases)
+        host.fail("not ready in the first cycle after " + std::to_string(releases - full - ready) + " of " +
                   std::to_string(releases) + " releases" + where);
       if (taken < offered)
         host.fail(std::to_string(offered - taken) + " transfers offered in the first cycle and not taken" + where);
@@ -86,10 +90,10 @@ struct FirstCycle {
   void report(unsigned must_offer) {
     printf("first-cycle access over %d resets:\n", steps);
     for (int p = 0; p < ACCESS_PORTS; p++) {
-      printf("  %-22s releases %u, ready in the first cycle %u, offered %u, taken %u, transfers in reset %u, "
-             "latest ready %u cycles after a release\n",
-             ACCESS_NAMES[p], total.releases[p], total.ready_first[p], total.offered[p], total.taken[p],
-             total.in_reset[p], bench.top.access_late_most[p]);
+      printf("  %-22s releases %u, without room %u, ready in the first cycle %u, offered %u, taken %u, "
+             "transfers in reset %u, latest ready %u cycles after a release\n",
+             ACCESS_NAMES[p], total.releases[p], total.full[p], total.ready_first[p], total.offered[p],
+             total.taken[p], total.in_reset[p], bench.top.access_late_most[p]);
       if (((must_offer >> p) & 1) && !total.offered[p])
         host.fail(std::string("no transfer offered in a first cycle at the ") + ACCESS_NAMES[p]);
     }

@@ -42,7 +42,8 @@ module tb_top #(
   output logic [31:0] access_offered [12],
   output logic [31:0] access_taken [12],
   output logic [31:0] access_in_reset [12],
-  output logic [31:0] access_late_most [12]
+  output logic [31:0] access_late_most [12],
+  output logic [31:0] access_full [12]
 );
 
   wire  [31:0] sdram_dq;
@@ -326,10 +327,12 @@ module tb_top #(
   // copies of the reset: the core's registered copies, the sdram unit's, and for a fifo's write side
   // the read side's reset as its synchronizer delivers it. At each release the ready and valid of
   // the first cycle out of reset are sampled, and every transfer made in reset is counted.
-  logic [11:0] access_clock, access_reset, access_valid, access_ready;
+  // A release at a port without room, a full fifo or the transmitter's full response store, is
+  // counted apart, since the port could not take a word then whatever the reset did.
+  logic [11:0] access_clock, access_reset, access_valid, access_ready, access_room;
 
 `ifdef NETLIST
-  assign {access_clock, access_reset, access_valid, access_ready} = '0;
+  assign {access_clock, access_reset, access_valid, access_ready, access_room} = '0;
 `else
   wire key_write_stopped = dut.transmitter.key_fifo[0].part.write_stopped ||
                            dut.transmitter.key_fifo[1].part.write_stopped ||
@@ -357,6 +360,13 @@ module tb_top #(
                          dut.key_valid, dut.row_valid, dut.receiver.upload_write, dut.receiver.request_write,
                          dut.receiver.row_write};
 
+  assign access_room = {1'b1, !dut.transmitter.held_full, dut.transmitter.response_fifo.space_left, 1'b1,
+                        dut.memory.entry_fifo.room, 3'b111,
+                        dut.transmitter.key_fifo[0].part.space_left && dut.transmitter.key_fifo[1].part.space_left &&
+                        dut.transmitter.key_fifo[2].part.space_left && dut.transmitter.key_fifo[3].part.space_left,
+                        1'b1, dut.receiver.upload_fifo.space_left, dut.receiver.request_fifo.space_left,
+                        dut.receiver.row_fifo.space_left};
+
   // the transmitter takes keys only into a key frame, so its pop stands for its ready
   assign access_ready = {dut.transmitter.key_pop[3], !dut.transmitter.held_full, dut.response_ready,
                          dut.request_ready, dut.memory.fifo_ready, dut.upload_ready, dut.write_ready,
@@ -377,7 +387,7 @@ module tb_top #(
   for (genvar p = 0; p < 12; p++) begin : access
     logic        reset_was = 1'b1, stretched = 1'b0, late = 1'b0;
     logic [31:0] late_cycles = '0;
-    logic [31:0] releases = '0, ready_first = '0, offered = '0, taken = '0, in_reset_count = '0;
+    logic [31:0] releases = '0, ready_first = '0, offered = '0, taken = '0, in_reset_count = '0, full = '0;
     logic [31:0] late_most = '0;
     wire         in_reset = access_reset[p] || (access_stretch_plant && stretched);
     wire         first = !in_reset && reset_was;
@@ -389,6 +399,7 @@ module tb_top #(
     assign access_taken[p] = taken;
     assign access_in_reset[p] = in_reset_count;
     assign access_late_most[p] = late_most;
+    assign access_full[p] = full;
 
     always @(posedge access_clock[p]) begin
       stretched <= access_reset[p];
@@ -398,6 +409,9 @@ module tb_top #(
         late <= 1'b0;
         if (access_valid[p] && access_ready[p])
           in_reset_count <= in_reset_count + 1;
+      end else if (first && !access_room[p]) begin
+        releases <= releases + 1;
+        full <= full + 1;
       end else if (first) begin
         releases <= releases + 1;
         ready_first <= ready_first + 32'(ready);
