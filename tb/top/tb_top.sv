@@ -201,37 +201,38 @@ module tb_top #(
   bit stretch;
   initial stretch = $test$plusargs("plant=probe");
 
+  // the counts are kept in each port's block, since Verilator loses updates of one output array
+  // made from several processes
   for (genvar p = 0; p < 6; p++) begin : port
     logic        was_reset = 1'b0, waiting = 1'b0;
     logic [31:0] cycles = '0;
     logic [8:0]  late = '0;
+    logic [31:0] fires = '0, first_fire = '0, released = '0;
     wire         in_reset = port_reset[p] || late != 0;
+
+    assign fires_in_reset[p] = fires;
+    assign first_fire_cycles[p] = first_fire;
+    assign releases[p] = released;
 
     always @(posedge port_clock[p])
       late <= port_reset[p] && stretch ? 9'd300 : late != 0 ? late - 1'b1 : 9'd0;
-
-    initial begin
-      fires_in_reset[p] = '0;
-      first_fire_cycles[p] = '0;
-      releases[p] = '0;
-    end
 
     always @(posedge port_clock[p]) begin
       was_reset <= in_reset;
       if (in_reset) begin
         if (port_fire[p])
-          fires_in_reset[p] <= fires_in_reset[p] + 1;
+          fires <= fires + 1;
       end else begin
         if (was_reset) begin
-          releases[p] <= releases[p] + 1;
+          released <= released + 1;
           waiting <= 1'b1;
           cycles <= '0;
-          first_fire_cycles[p] <= '1;
+          first_fire <= '1;
         end else if (waiting)
           cycles <= cycles + 1;
         if ((was_reset || waiting) && port_fire[p]) begin
           waiting <= 1'b0;
-          first_fire_cycles[p] <= was_reset ? 32'd0 : cycles + 1;
+          first_fire <= was_reset ? 32'd0 : cycles + 1;
         end
       end
     end
