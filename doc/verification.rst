@@ -642,14 +642,16 @@ column.
        the first cycle after every release, every offer in that cycle taken, every reset seen at
        each port behind it, and an offer taken at the ctrl response write and the sdram entry
        write. All rows keyed (duplicates after a tx reset allowed) and each load reads aborted.
-     - passes at 833730e at 90 and 70 MHz (20 s at 90 MHz). At 9698a82 it failed 5 checks: the
-       core row read and the sdram upload read were ready a cycle late after each of their
-       releases. ``+plant=access_late`` fails 40 checks and ``+plant=access_stretch`` 7.
+     - passes at 13fc968 at 90 and 70 MHz (20 s each). Built from the RTL of 9698a82 it fails 5
+       checks, the core row read and the sdram upload read each ready a cycle late after every
+       release. ``+plant=access_late`` fails 40 checks and ``+plant=access_stretch`` 7.
 
 First-cycle access
 ~~~~~~~~~~~~~~~~~~
 
-``tb_top`` probes the handshake of every port at a clock crossing. A port counts as in reset
+``tb_top`` probes the handshake at each side of every crossing FIFO (for the loader FIFO, at
+the output stage in front of the store). The handshake and pulse crossings carry no transfer that
+a port takes and are not probed. A port counts as in reset
 while any logic on either side of its handshake is, as that logic receives the reset: through the
 core's and the sdram unit's registered copies, and at a FIFO's write side through the
 synchronizer that carries its read side's reset (clock and reset plan, section "Clock
@@ -657,9 +659,9 @@ crossings", row 35). The first cycle is the first clock of the port with none of
 In it the probe samples the ready and the valid, and in every cycle of the reset it counts
 transfers. A release at a port without room (a full FIFO, or the transmitter's store of 16
 responses full) is counted apart and not checked, since the port could not take a word then for
-a reason other than the reset. None occurred in the runs. Most ports cannot be offered a transfer in their first cycle from the pins, because
-the reset that releases them has flushed the FIFO behind them, and at those ports only the ready
-is checked.
+a reason other than the reset. None occurred in the runs. Most ports cannot be offered a
+transfer in their first cycle from the pins, because the reset that releases them has flushed the
+FIFO behind them, and at those ports only the ready is checked.
 
 .. list-table::
    :header-rows: 1
