@@ -462,6 +462,7 @@ static bool polling(Bench& bench, const VectorSet& set, uint32_t rtt, double sha
 #include "control.h"
 #include "link_faults.h"
 #include "schema_race.h"
+#include "first_cycle.h"
 
 int main(int argc, char** argv) {
   setvbuf(stdout, nullptr, _IOLBF, 0);
@@ -1808,6 +1809,8 @@ int main(int argc, char** argv) {
     up = relock_count(bench, first, rtt, limit_us);
   } else if (scenario == "schema_copy_race") {
     up = schema_copy_race(bench, first, plusarg(argc, argv, "reversed", ""), rtt, 3, 580, 760, 5);
+  } else if (scenario == "first_cycle") {
+    up = first_cycle(bench, first, rtt, plusarg(argc, argv, "domains", "01234rl"), limit_us);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());
@@ -1816,7 +1819,8 @@ int main(int argc, char** argv) {
 
   if (!up)
     host.fail("card did not come up");
-  bool clean_tx = settings.tx_error_rate == 0 && scenario != "status_loss" && scenario != "resets";
+  bool clean_tx = settings.tx_error_rate == 0 && scenario != "status_loss" && scenario != "resets" &&
+                  scenario != "first_cycle";
   if (clean_tx && (host.odd_words || host.host_crc_errors))
     host.fail("damaged frames or stray words from the card on a clean link (" + std::to_string(host.odd_words) +
               " words, " + std::to_string(host.host_crc_errors) + " crc errors)");

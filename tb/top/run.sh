@@ -193,6 +193,8 @@ scenario_args() {
         echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
     full_rate|full_rate_scrub) set0=$(vectors full_rate uniform 36000 11) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
     status_loss) set0=$(vectors status_loss uniform 600 12) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
+    first_cycle) set0=$(vectors first_cycle uniform 3200 24) && set1=$(vectors switch_b uniform 600 9) &&
+      echo "+vectors0=$set0 +image0=$set0/image.hex +image1=$set1/image.hex" ;;
     slow_host_burst) set0=$(vectors slow_host_burst uniform 3000 13) &&
       echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
     inject_frames|inject_toggles|inject_ctrl_reset)
@@ -292,7 +294,8 @@ ALL="smoke crc_errors resets rx_reset_after_ack status_loss credits_rate slow_ho
      batched_host_8_reads batched_host_two_banks batched_host_mixed batched_host_mixed_8_rows
      inject_frames inject_toggles inject_ctrl_reset schema_ctrl_reset address_decode flash_timing
      epoch_at_header ctrl_reset_queue status_spacing relock_count
-     schema_copy_race"
+     schema_copy_race
+     first_cycle"
 SCENARIOS=${*:-smoke}
 [ "$SCENARIOS" = all ] && SCENARIOS=$ALL
 
