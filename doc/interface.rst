@@ -447,7 +447,7 @@ same order. A request that is not carried out gets a status other than ok and ch
            write of ``FLASH_CONTROL`` while the flash is busy, a write of ``REBOOT`` with any value
            other than 0x52424F54, an ``INJECT_GO`` write whose injection is not made, and a counter
            read or ``INJECT_GO`` write that the core domain does not answer in time (its clock
-           stopped). The data field of a refused read is 0.
+           stopped). The data field of a refused read, and of a request with another op, is 0.
    ======  =====================================================================================
 
 A write of ``SCHEMA_COMMIT`` is always answered with status ok, also when the schema is refused. The

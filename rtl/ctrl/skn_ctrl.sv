@@ -398,9 +398,10 @@ module skn_ctrl
           response_value  <= is_write ? data : read_value;
           state           <= RESPOND;
 
-          if (!is_read && !is_write)
+          if (!is_read && !is_write) begin
             response_status <= STATUS_REFUSED;
-          else if (address_bad) begin
+            response_value  <= '0;
+          end else if (address_bad) begin
             response_status <= STATUS_ADDRESS;
             response_value  <= '0;
           end else if (counter_read) begin

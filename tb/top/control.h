@@ -198,8 +198,19 @@ static bool address_decode(Bench& bench) {
       });
     }
   }
+  // an op other than read or write is refused with data 0, at a register that reads non-zero too
+  for (int op : {0x00, 0x03, 0xFF}) {
+    host.request(op, 0x0000, 0x1234, [&, op](int status, uint32_t data) {
+      char text[96];
+      snprintf(text, sizeof text, "op 0x%02x at 0x0000: status %d data 0x%x", op, status, data);
+      printf("%s\n", text);
+      if (status != 2 || data != 0)
+        host.fail(std::string(text) + ", not status 2 with data 0");
+      checked++;
+    });
+  }
   bench.wait([&] { return host.idle_requests(); }, 200, "the register requests");
-  need(checked == 18, bench, "responses to the register requests");
+  need(checked == 21, bench, "responses to the register requests");
   return up;
 }
 
