@@ -573,11 +573,11 @@ aborted, and the load starts only once the card is empty. Rows already parsed ar
 sent, and their releases are charged to the old epoch. Until the first credit of the new epoch is
 reported, the resume row follows the last key record placed in a key frame. The card grants that
 credit only after the last key of the old epoch has been released, and reports it only once the
-key FIFO is empty and no key frame is being built. Every key of the old epoch is therefore placed
-in a key frame before the status frame that carries the first credit, whatever the load time, and
-the resume row carried with the first credit is the first row that was not parsed. The host must
-take the resume row from that status frame. The key frames of the old epoch can still arrive after
-the status frames of the new epoch, that one included.
+key FIFO is empty, no key frame is being built and every frame built has started. Every key of the
+old epoch is therefore sent before the status frame that carries the first credit, whatever the
+load time, and the resume row carried with the first credit is the first row that was not parsed.
+The host must take the resume row from that status frame. Only a key frame of the old epoch that is
+resent after it, by go-back-N, can arrive later.
 
 The card acknowledges a row frame with a good CRC and the expected seq in any case, but drops its
 rows when the frame's epoch is not the current one, or when its first row is not the next expected

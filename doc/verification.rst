@@ -559,7 +559,10 @@ column.
        ``refused_epoch``, ``refused_resume``, ``refused_count``, ``refusals``, ``switch_value``,
        ``first_credit`` and ``old_key`` each fail their check. That credits stop while a refused switch is busy is
        not checked, because it reads busy for about 1 us, less than the margins a check at the
-       pins needs.
+       pins needs. With the RTL of b85bbcb, whose first credit waited only for the key FIFO and
+       the key frame being built, trial 9 failed: the status frame with the first credit left
+       ahead of a key frame already built, and the key of row 3372 arrived 0.082 us after it. With
+       the first credit held until every built frame has started, it passes.
    * - ``switch_sdram_reset``
      - Seven switches to the short image, each written 2 us into a block of rows that load one
        bank. Once the core has started the new epoch, a ``SOFT_RESET`` write pulses the sdram

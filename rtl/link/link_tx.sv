@@ -656,8 +656,16 @@ module link_tx #(
 `endif
 
   // the part's waiting flag is a nonzero count from flops, without the pointer subtraction
+  // The first credit of an epoch also waits until every frame built before it has started, so
+  // that no key of the old epoch leaves behind the status frame that carries the credit. The flop
+  // covers the cycle after a build, before the window count shows the new frame.
   wire keys_left = key_waiting || build_state == BUILD_KEYS;
-  wire credit_load = !credit_frozen && credit_settle == 3'd4 && !(resume_open && keys_left);
+  logic frames_left = 1'b0;
+
+  always_ff @(posedge tx_clk)
+    frames_left <= keys_left || send_ahead < window_used;
+
+  wire credit_load = !credit_frozen && credit_settle == 3'd4 && !(resume_open && (keys_left || frames_left));
   wire [15:0] credit_arriving = from_gray16(credit_synced_gray);
 
 `ifndef SYNTHESIS
