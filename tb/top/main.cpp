@@ -459,6 +459,8 @@ static bool polling(Bench& bench, const VectorSet& set, uint32_t rtt, double sha
   return up;
 }
 
+#include "load_reset_sweep.h"
+
 int main(int argc, char** argv) {
   setvbuf(stdout, nullptr, _IOLBF, 0);
   Settings settings;
@@ -1780,6 +1782,12 @@ int main(int argc, char** argv) {
 
   } else if (scenario == "polling_10" || scenario == "polling_20") {
     up = polling(bench, first, rtt, scenario == "polling_10" ? 0.10 : 0.20, limit_us);
+
+  } else if (scenario == "load_reset_sweep") {
+    up = load_reset_sweep(bench, first, read_hex(plusarg(argc, argv, "second", "") + "/keys.hex", 18),
+                          read_hex(plusarg(argc, argv, "invalid", "") + "/keys.hex", 18), rtt, limit_us);
+    bench.finish(limit_us);
+    bench.counters(false);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());

@@ -36,7 +36,13 @@ module tb_top #(
   output logic [7:0]  first_grant_carried,
   output logic [31:0] window_cycles,
   output logic [31:0] copy_cycle,
-  output logic [31:0] old_key_grants
+  output logic [31:0] old_key_grants,
+  input  logic        sweep_arm,
+  input  logic [7:0]  sweep_delay,
+  output logic        sweep_fired,
+  output logic [63:0] sweep_reference_ps,
+  output logic [63:0] sweep_mark_ps,
+  output logic [63:0] sweep_reset_ps
 );
 
   wire  [31:0] sdram_dq;
@@ -335,5 +341,52 @@ module tb_top #(
         $display("image %0d preloaded from %s", k, file);
       end
   end
+
+  // core reset timed from the loader
+  // Once armed, the loader's wait for an empty core is taken as the reference when 16 sdram cycles
+  // of it are left, and sweep_delay core cycles later the core's soft reset flop is forced high, as
+  // a write of SOFT_RESET bit 2 would set it. The reference, the first load start marker written
+  // into the loader FIFO and the rise of rst_core are stamped in ps.
+`ifdef NETLIST
+  assign sweep_fired = 1'b0;
+  assign {sweep_reference_ps, sweep_mark_ps, sweep_reset_ps} = '0;
+`else
+  localparam int SWEEP_REFERENCE = 16;
+  localparam logic [3:0] LOADER_EMPTY_WAIT = 4'd5, LOADER_START = 4'd6;
+
+  logic sweep_waiting = 1'b0;
+
+  initial begin
+    sweep_fired = 1'b0;
+    {sweep_reference_ps, sweep_mark_ps, sweep_reset_ps} = '0;
+    forever begin
+      @(posedge sweep_arm);
+      sweep_fired = 1'b0;
+      {sweep_reference_ps, sweep_mark_ps, sweep_reset_ps} = '0;
+      sweep_waiting = 1'b1;
+      do
+        @(posedge dut.sdram_clock);
+      while (!(dut.memory.loader.state == LOADER_EMPTY_WAIT && dut.memory.loader.core_empty &&
+               dut.memory.loader.wait_count == 14'(SWEEP_REFERENCE)));
+      sweep_reference_ps = 64'($time);
+      repeat (sweep_delay) @(posedge dut.core_clk);
+      force dut.clocks.soft_core = 1'b1;
+      @(posedge dut.core_clk);
+      release dut.clocks.soft_core;
+      @(negedge dut.rst_core);
+      sweep_fired = 1'b1;
+      sweep_waiting = 1'b0;
+    end
+  end
+
+  always @(posedge dut.sdram_clock)
+    if (sweep_arm && sweep_mark_ps == 0 && dut.memory.loader.state == LOADER_START &&
+        dut.memory.loader.fifo_ready && !dut.memory.loader.core_reset)
+      sweep_mark_ps <= 64'($time);
+
+  always @(posedge dut.rst_core)
+    if (sweep_waiting && sweep_reset_ps == 0)
+      sweep_reset_ps = 64'($time);
+`endif
 
 endmodule
