@@ -1,148 +1,219 @@
-// core resets swept across the load start marker, one switch to the other image at each delay
-static bool load_reset_sweep(Bench& bench, const VectorSet& first, const std::vector<Bytes>& second,
-                             const std::vector<Bytes>& invalid, uint32_t rtt, double limit_us) {
-  Host<Vtb_top>& host = bench.host;
-  Vtb_top& top = bench.top;
-  const int FIRST_DELAY = 0, LAST_DELAY = 26;
-  const double BEFORE_CYCLES = 6, AFTER_CYCLES = 8;
-  if (second.size() != host.rows.size() || invalid.size() != host.rows.size()) {
-    host.fail("keys under image 1 or of an invalid store missing");
-    return false;
-  }
-  if (!bench.bring_up(first, 0, 112, rtt, 64))
-    return false;
+// core resets swept across the load start or done marker, one switch to the other image a trial
+struct ResetSweep {
+  Bench& bench;
+  Host<Vtb_top>& host;
+  Vtb_top& top;
+  const std::vector<Bytes>* image_keys[2];
+  const std::vector<Bytes>& invalid;
+  double limit_us;
+  double period_ps;
+  size_t block = 0, row = 0;
 
-  const std::vector<Bytes>* image_keys[2] = {&first.keys, &second};
-  const double period_ps = 1e6 / host.settings.core_mhz;
-  const size_t block = host.rows.size() / (2 * (LAST_DELAY - FIRST_DELAY + 1) + 1);
-  int active = 0;
-  size_t row = 0;
+  // the image and store state that IMAGE_SWITCH and STATUS last reported
+  int image = 0;
+  bool valid = true;
+
+  struct Trial {
+    bool at_done, sdram;
+    int delay, again;
+    uint64_t reference, mark, reset;
+  };
+  std::vector<Trial> trials;
+
+  ResetSweep(Bench& b, const std::vector<Bytes>& first, const std::vector<Bytes>& second,
+             const std::vector<Bytes>& flagged, double limit)
+      : bench(b), host(b.host), top(b.top), image_keys{&first, &second}, invalid(flagged), limit_us(limit),
+        period_ps(1e6 / b.host.settings.core_mhz) {}
 
   // keys of the next block of rows, under an image or flagged invalid
-  auto keyed_block = [&](const std::vector<Bytes>& expected) {
+  bool keyed_block(const std::vector<Bytes>& expected) {
+    if (row + block > host.rows.size()) {
+      host.fail("no rows left for the keys of a trial");
+      return false;
+    }
     for (size_t r = row; r < row + block; r++)
       host.keys[r] = expected[r];
     row += block;
     host.row_limit = row;
     return bench.wait([&] { return bench.drained(); }, limit_us, "keys of a trial");
-  };
-
-  auto busy_wait = [&](uint32_t* value) {
-    uint64_t start = host.now();
-    *value = bench.read_now(REG_IMAGE_SWITCH);
-    while ((*value & 0x100) && !bench.read_lost && host.now() - start < 3000 * PS_PER_US) {
-      bench.idle(5);
-      *value = bench.read_now(REG_IMAGE_SWITCH);
-    }
-    return !(*value & 0x100) && !bench.read_lost;
-  };
-
-  if (!keyed_block(*image_keys[0]))
-    return false;
-
-  struct Trial {
-    int delay;
-    uint64_t reference, mark, reset;
-    uint32_t value, status;
-  };
-  std::vector<Trial> trials;
-  for (int delay = FIRST_DELAY; delay <= LAST_DELAY; delay++) {
-    int target = 1 - active;
-    top.sweep_delay = uint8_t(delay);
-    top.sweep_arm = 1;
-    host.write(REG_IMAGE_SWITCH, uint32_t(target));
-    if (!bench.wait([&] { return bool(top.sweep_fired); }, 1500, "the timed core reset"))
-      return false;
-    host.flush_announced = true;
-    uint32_t value = 0;
-    bool ended = busy_wait(&value);
-    top.sweep_arm = 0;
-    uint32_t status = bench.read_now(REG_STATUS);
-    if (!ended) {
-      host.fail("switch still busy after a core reset at delay " + std::to_string(delay));
-      return false;
-    }
-    trials.push_back({delay, top.sweep_reference_ps, top.sweep_mark_ps, top.sweep_reset_ps, value, status});
-    const Trial& trial = trials.back();
-
-    // the three outcomes that the interface document allows
-    int image = value & 0xFF, status_image = (status >> 8) & 0xFF;
-    bool aborted = value & 0x400, refused = value & 0x200, valid = status & 2;
-    bool marked_before = trial.mark && trial.mark < trial.reset;
-    const char* outcome;
-    const std::vector<Bytes>* expected;
-    if (refused || status_image != image) {
-      outcome = "inconsistent";
-      expected = nullptr;
-    } else if (!aborted && image == target && valid && trial.mark > trial.reset) {
-      outcome = "switched after the reset";
-      expected = image_keys[target];
-    } else if (aborted && image == active && valid && !trial.mark) {
-      outcome = "aborted before its load started";
-      expected = image_keys[active];
-    } else if (aborted && image == target && !valid && marked_before) {
-      outcome = "aborted after its load started";
-      expected = &invalid;
-    } else {
-      outcome = "inconsistent";
-      expected = nullptr;
-    }
-    char marker[48] = "no marker";
-    if (trial.mark)
-      snprintf(marker, sizeof marker, "marker at %.1f ns", (double(trial.mark) - double(trial.reference)) / 1e3);
-    printf("delay %2d: reset at %.1f ns, %s, IMAGE_SWITCH 0x%08x, STATUS 0x%08x, %s\n", delay,
-           (double(trial.reset) - double(trial.reference)) / 1e3, marker, value, status, outcome);
-    if (!expected) {
-      host.fail("switch to image " + std::to_string(target) + " with a core reset at delay " + std::to_string(delay) +
-                " ends in IMAGE_SWITCH " + std::to_string(value) + ", STATUS " + std::to_string(status) +
-                (trial.mark ? (marked_before ? ", marker written before the reset" : ", marker written after the reset")
-                            : ", no marker written"));
-      expected = valid ? image_keys[image & 1] : &invalid;
-    }
-    if (!keyed_block(*expected))
-      return false;
-
-    // a valid store again for the next trial
-    if (!aborted)
-      active = target;
-    else if (!valid || image != active) {
-      double took = 0;
-      if (!bench.switch_image(active, false, &took))
-        return false;
-      if (!keyed_block(*image_keys[active]))
-        return false;
-    }
   }
 
-  // The marker's place after the reference, from the trials that wrote it before the reset, and the
-  // reset times around it. The reference is an sdram edge and the resets fall on core edges, so the
-  // offsets step by a core cycle give or take an sdram cycle.
-  const double sdram_ps = 8000;
-  int64_t mark_after = -1;
-  bool steady = true;
-  for (const Trial& trial : trials)
-    if (trial.mark && trial.mark < trial.reset) {
-      int64_t after = int64_t(trial.mark - trial.reference);
-      if (mark_after >= 0 && std::llabs(after - mark_after) > 1000)
-        steady = false;
-      mark_after = after;
+  const std::vector<Bytes>& keys_of(int number, bool store_valid) {
+    return store_valid ? *image_keys[number & 1] : invalid;
+  }
+
+  // A switch with a timed reset. Its outcome must be one that the interface document allows: a
+  // complete switch, a switch aborted before its load starts with the store and the active image
+  // as they were, or an aborted load with IMAGE_SWITCH and STATUS on the new image and the store
+  // invalid. At the start marker the outcome also follows the marker's place against the first
+  // reset, and at the done marker the load has always started. With restore set, a store that is
+  // not valid on the old image afterwards is loaded again.
+  bool trial(bool at_done, bool sdram, int delay, int again, bool restore) {
+    int target = 1 - image;
+    top.sweep_at_done = at_done;
+    top.sweep_sdram = sdram;
+    top.sweep_delay = uint8_t(delay);
+    top.sweep_again = uint8_t(again);
+    top.sweep_arm = 1;
+    host.write(REG_IMAGE_SWITCH, uint32_t(target));
+    if (!bench.wait([&] { return bool(top.sweep_fired); }, 1500, "the timed reset"))
+      return false;
+    host.flush_announced = true;
+    uint64_t start = host.now();
+    uint32_t value = bench.read_now(REG_IMAGE_SWITCH);
+    while ((value & 0x100) && !bench.read_lost && host.now() - start < 3000 * PS_PER_US) {
+      bench.idle(5);
+      value = bench.read_now(REG_IMAGE_SWITCH);
     }
-  std::vector<double> offsets;
-  for (const Trial& trial : trials)
-    offsets.push_back((double(trial.reset) - double(trial.reference) - double(mark_after)) / period_ps);
-  std::sort(offsets.begin(), offsets.end());
-  double widest_gap = 0;
-  for (size_t t = 1; t < offsets.size(); t++)
-    if (offsets[t] > -BEFORE_CYCLES && offsets[t - 1] < AFTER_CYCLES)
-      widest_gap = std::max(widest_gap, offsets[t] - offsets[t - 1]);
-  printf("load start marker %.1f ns after the reference, resets from %.2f to %.2f core cycles after it, widest gap "
-         "%.2f cycles between %.0f and %.0f\n",
-         mark_after / 1e3, offsets.front(), offsets.back(), widest_gap, -BEFORE_CYCLES, AFTER_CYCLES);
-  if (mark_after < 0 || !steady)
-    host.fail("no steady place of the load start marker after the reference");
-  else if (offsets.front() > -BEFORE_CYCLES || offsets.back() < AFTER_CYCLES ||
-           widest_gap > 1.0 + sdram_ps / period_ps)
-    host.fail("the resets do not sweep the marker in core-cycle steps");
-  host.row_limit = row;
+    top.sweep_arm = 0;
+    uint32_t status = bench.read_now(REG_STATUS);
+    if ((value & 0x100) || bench.read_lost) {
+      host.fail("switch still busy after a timed reset at delay " + std::to_string(delay));
+      return false;
+    }
+    trials.push_back({at_done, sdram, delay, again, top.sweep_reference_ps, top.sweep_mark_ps, top.sweep_reset_ps});
+    const Trial& t = trials.back();
+
+    int reported = value & 0xFF;
+    bool aborted = value & 0x400, refused = value & 0x200, now_valid = status & 2;
+    bool marked_before = t.mark && t.mark < t.reset, marked_after = t.mark && t.mark > t.reset;
+    const char* outcome = "inconsistent";
+    if (refused || int((status >> 8) & 0xFF) != reported)
+      ;
+    else if (!aborted && reported == target && now_valid && (at_done ? t.mark != 0 : marked_after))
+      outcome = "switched";
+    else if (aborted && reported == image && now_valid == valid && !at_done && !t.mark)
+      outcome = "aborted before its load started";
+    else if (aborted && reported == target && !now_valid && (at_done || marked_before))
+      outcome = "aborted after its load started";
+
+    char marker[48] = "no marker";
+    if (t.mark)
+      snprintf(marker, sizeof marker, "%s marker at %.1f ns", at_done ? "done" : "start",
+               (double(t.mark) - double(t.reference)) / 1e3);
+    char second[40] = "";
+    if (again)
+      snprintf(second, sizeof second, ", again %d cycles later", again);
+    printf("%s%sdelay %2d: reset at %.1f ns%s, %s, IMAGE_SWITCH 0x%08x, STATUS 0x%08x, %s\n",
+           at_done ? "done, " : "", sdram ? "sdram and core, " : "", delay,
+           (double(t.reset) - double(t.reference)) / 1e3, second, marker, value, status, outcome);
+    if (!strcmp(outcome, "inconsistent"))
+      host.fail(std::string(at_done ? "done" : "start") + " sweep, delay " + std::to_string(delay) +
+                (sdram ? " with an sdram reset" : "") + (again ? ", again after " + std::to_string(again) : "") +
+                ": switch to image " + std::to_string(target) + " ends in IMAGE_SWITCH " + std::to_string(value) +
+                ", STATUS " + std::to_string(status) +
+                (marked_before ? ", marker before the reset" : marked_after ? ", marker after the reset" : ", no marker"));
+    image = reported;
+    valid = now_valid;
+    if (!keyed_block(keys_of(image, valid)))
+      return false;
+
+    if (restore && !(valid && !refused && (reported == target) == !aborted)) {
+      double took = 0;
+      if (!bench.switch_image(reported, false, &took))
+        return false;
+      image = reported;
+      valid = true;
+      if (!keyed_block(keys_of(image, valid)))
+        return false;
+    }
+    return true;
+  }
+
+  // the marker's place after the reference, the same in every trial that wrote it before the reset
+  int64_t marker_after(bool at_done) {
+    int64_t after = -1;
+    for (const Trial& t : trials)
+      if (t.at_done == at_done && !t.sdram && !t.again && t.mark && t.mark < t.reset) {
+        int64_t place = int64_t(t.mark - t.reference);
+        if (after >= 0 && std::llabs(place - after) > 1000) {
+          host.fail("the marker moves against the reference, " + std::to_string(place) + " against " +
+                    std::to_string(after) + " ps");
+          return -1;
+        }
+        after = place;
+      }
+    return after;
+  }
+
+  // The reset times against the marker, which must cover before to after it with no gap wider than
+  // a core cycle and an sdram cycle, because the reference is an sdram edge and the resets fall on
+  // core edges.
+  void check_span(bool at_done, bool sdram, double before, double after) {
+    int64_t place = marker_after(at_done);
+    if (place < 0) {
+      host.fail("no trial wrote its marker before the reset");
+      return;
+    }
+    std::vector<double> offsets;
+    for (const Trial& t : trials)
+      if (t.at_done == at_done && t.sdram == sdram && !t.again)
+        offsets.push_back((double(t.reset) - double(t.reference) - double(place)) / period_ps);
+    std::sort(offsets.begin(), offsets.end());
+    double widest = 0;
+    for (size_t k = 1; k < offsets.size(); k++)
+      if (offsets[k] > -before && offsets[k - 1] < after)
+        widest = std::max(widest, offsets[k] - offsets[k - 1]);
+    printf("%s marker %.1f ns after the reference, %sresets from %.2f to %.2f core cycles after it, widest gap "
+           "%.2f cycles between %.0f and %.0f\n",
+           at_done ? "done" : "start", place / 1e3, sdram ? "sdram and core " : "",
+           offsets.empty() ? 0.0 : offsets.front(), offsets.empty() ? 0.0 : offsets.back(), widest, -before, after);
+    if (offsets.empty() || offsets.front() > -before || offsets.back() < after || widest > 1.0 + 8000 / period_ps)
+      host.fail("the resets do not sweep the marker in core-cycle steps");
+  }
+};
+
+// Core resets across the start marker, then sdram and core resets together across it, then a core
+// reset that flushes the start marker followed by a second one swept across the abort that the first
+// leaves owed.
+static bool load_reset_sweep(Bench& bench, const VectorSet& first, const std::vector<Bytes>& second,
+                             const std::vector<Bytes>& invalid, uint32_t rtt, double limit_us) {
+  if (second.size() != bench.host.rows.size() || invalid.size() != bench.host.rows.size()) {
+    bench.host.fail("keys under image 1 or of an invalid store missing");
+    return false;
+  }
+  ResetSweep sweep(bench, first.keys, second, invalid, limit_us);
+  const int CORE_DELAYS = 27, BOTH_FIRST = 4, BOTH_DELAYS = 17, AGAIN_DELAYS = 16;
+  sweep.block = bench.host.rows.size() / (2 * (CORE_DELAYS + BOTH_DELAYS + AGAIN_DELAYS) + 1);
+  if (!bench.bring_up(first, 0, 112, rtt, 64) || !sweep.keyed_block(first.keys))
+    return false;
+
+  for (int delay = 0; delay < CORE_DELAYS; delay++)
+    if (!sweep.trial(false, false, delay, 0, true))
+      return false;
+  sweep.check_span(false, false, 6, 8);
+
+  for (int delay = BOTH_FIRST; delay < BOTH_FIRST + BOTH_DELAYS; delay++)
+    if (!sweep.trial(false, true, delay, 0, true))
+      return false;
+  sweep.check_span(false, true, 2, 4);
+
+  // the first reset two core cycles after the start marker
+  int64_t place = sweep.marker_after(false);
+  if (place < 0)
+    return false;
+  int lost = int(std::ceil(place / sweep.period_ps)) + 2;
+  for (int again = 1; again <= AGAIN_DELAYS; again++)
+    if (!sweep.trial(false, false, lost, again, true))
+      return false;
+  return true;
+}
+
+// core resets across the done marker, from before it to after the store turns valid
+static bool load_reset_done(Bench& bench, const VectorSet& first, const std::vector<Bytes>& second,
+                            const std::vector<Bytes>& invalid, uint32_t rtt, double limit_us) {
+  if (second.size() != bench.host.rows.size() || invalid.size() != bench.host.rows.size()) {
+    bench.host.fail("keys under image 1 or of an invalid store missing");
+    return false;
+  }
+  ResetSweep sweep(bench, first.keys, second, invalid, limit_us);
+  const int DELAYS = 31;
+  sweep.block = bench.host.rows.size() / (DELAYS + 1);
+  if (!bench.bring_up(first, 0, 112, rtt, 64) || !sweep.keyed_block(first.keys))
+    return false;
+  for (int delay = 0; delay < DELAYS; delay++)
+    if (!sweep.trial(true, false, delay, 0, false))
+      return false;
+  sweep.check_span(true, false, 3, 20);
   return true;
 }

@@ -1783,9 +1783,11 @@ int main(int argc, char** argv) {
   } else if (scenario == "polling_10" || scenario == "polling_20") {
     up = polling(bench, first, rtt, scenario == "polling_10" ? 0.10 : 0.20, limit_us);
 
-  } else if (scenario == "load_reset_sweep") {
-    up = load_reset_sweep(bench, first, read_hex(plusarg(argc, argv, "second", "") + "/keys.hex", 18),
-                          read_hex(plusarg(argc, argv, "invalid", "") + "/keys.hex", 18), rtt, limit_us);
+  } else if (scenario == "load_reset_sweep" || scenario == "load_reset_done") {
+    std::vector<Bytes> second = read_hex(plusarg(argc, argv, "second", "") + "/keys.hex", 18);
+    std::vector<Bytes> invalid = read_hex(plusarg(argc, argv, "invalid", "") + "/keys.hex", 18);
+    up = scenario == "load_reset_sweep" ? load_reset_sweep(bench, first, second, invalid, rtt, limit_us)
+                                        : load_reset_done(bench, first, second, invalid, rtt, limit_us);
     bench.finish(limit_us);
     bench.counters(false);
 

@@ -195,8 +195,8 @@ scenario_args() {
     status_loss) set0=$(vectors status_loss uniform 600 12) && echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
     slow_host_burst) set0=$(vectors slow_host_burst uniform 3000 13) &&
       echo "+vectors0=$set0 +image0=$set0/image.hex" ;;
-    load_reset_sweep)
-      set0=$(vectors load_reset_sweep uniform 2200 24) && set1=$(vectors switch_b uniform 600 9) &&
+    load_reset_sweep|load_reset_done)
+      set0=$(vectors load_reset_sweep uniform 4000 24) && set1=$(vectors switch_b uniform 600 9) &&
         second=$(rekey load_reset_sweep/second "$set0" --image-seed 9) &&
         invalid=$(rekey load_reset_sweep/invalid "$set0" --image-seed 9 --invalid) &&
         echo "+vectors0=$set0 +second=$second +invalid=$invalid +image0=$set0/image.hex +image1=$set1/image.hex" ;;
@@ -278,7 +278,7 @@ ALL="smoke crc_errors resets rx_reset_after_ack status_loss credits_rate slow_ho
      load_resets errors scrub reboot schema_switch switch_key_edge switch_sdram_reset dropped_count credit_wrap
      polling_10 polling_20 full_rate_scrub one_bank_12_reads_1200ns one_bank_12_reads_950ns batched_host
      batched_host_8_reads batched_host_two_banks batched_host_mixed batched_host_mixed_8_rows
-     load_reset_sweep"
+     load_reset_sweep load_reset_done"
 SCENARIOS=${*:-smoke}
 [ "$SCENARIOS" = all ] && SCENARIOS=$ALL
 

@@ -38,7 +38,10 @@ module tb_top #(
   output logic [31:0] copy_cycle,
   output logic [31:0] old_key_grants,
   input  logic        sweep_arm,
+  input  logic        sweep_at_done,
+  input  logic        sweep_sdram,
   input  logic [7:0]  sweep_delay,
+  input  logic [7:0]  sweep_again,
   output logic        sweep_fired,
   output logic [63:0] sweep_reference_ps,
   output logic [63:0] sweep_mark_ps,
@@ -343,18 +346,30 @@ module tb_top #(
   end
 
   // core reset timed from the loader
-  // Once armed, the loader's wait for an empty core is taken as the reference when 16 sdram cycles
-  // of it are left, and sweep_delay core cycles later the core's soft reset flop is forced high, as
-  // a write of SOFT_RESET bit 2 would set it. The reference, the first load start marker written
-  // into the loader FIFO and the rise of rst_core are stamped in ps.
+  // Once armed, the reference is taken when the loader's wait for an empty core has 16 sdram cycles
+  // left, or with sweep_at_done when its second to last entry is ready. sweep_delay core
+  // cycles later the core's soft reset flop is forced high, as a write of SOFT_RESET bit 2 would set
+  // it, and with sweep_sdram the sdram one as well. A nonzero sweep_again forces a second core reset
+  // that many core cycles after the first has ended. The reference, the first load start or done
+  // marker written into the loader FIFO and the rise of rst_core are stamped in ps.
 `ifdef NETLIST
   assign sweep_fired = 1'b0;
   assign {sweep_reference_ps, sweep_mark_ps, sweep_reset_ps} = '0;
 `else
   localparam int SWEEP_REFERENCE = 16;
-  localparam logic [3:0] LOADER_EMPTY_WAIT = 4'd5, LOADER_START = 4'd6;
+  localparam logic [3:0] LOADER_EMPTY_WAIT = 4'd5, LOADER_START = 4'd6, LOADER_LOAD = 4'd7, LOADER_FINISH = 4'd8;
 
   logic sweep_waiting = 1'b0;
+
+  task automatic sweep_pulse(input bit sdram);
+    force dut.clocks.soft_core = 1'b1;
+    if (sdram)
+      force dut.clocks.soft_sdram = 1'b1;
+    @(posedge dut.core_clk);
+    release dut.clocks.soft_core;
+    if (sdram)
+      release dut.clocks.soft_sdram;
+  endtask
 
   initial begin
     sweep_fired = 1'b0;
@@ -366,22 +381,27 @@ module tb_top #(
       sweep_waiting = 1'b1;
       do
         @(posedge dut.sdram_clock);
-      while (!(dut.memory.loader.state == LOADER_EMPTY_WAIT && dut.memory.loader.core_empty &&
-               dut.memory.loader.wait_count == 14'(SWEEP_REFERENCE)));
+      while (sweep_at_done ? !(dut.memory.loader.state == LOADER_LOAD && dut.memory.loader.entry_ready &&
+                                dut.memory.loader.entries_sent == 15'd16382)
+                           : !(dut.memory.loader.state == LOADER_EMPTY_WAIT && dut.memory.loader.core_empty &&
+                               dut.memory.loader.wait_count == 14'(SWEEP_REFERENCE)));
       sweep_reference_ps = 64'($time);
       repeat (sweep_delay) @(posedge dut.core_clk);
-      force dut.clocks.soft_core = 1'b1;
-      @(posedge dut.core_clk);
-      release dut.clocks.soft_core;
+      sweep_pulse(sweep_sdram);
       @(negedge dut.rst_core);
+      if (sweep_again != 0) begin
+        repeat (sweep_again) @(posedge dut.core_clk);
+        sweep_pulse(1'b0);
+        @(negedge dut.rst_core);
+      end
       sweep_fired = 1'b1;
       sweep_waiting = 1'b0;
     end
   end
 
   always @(posedge dut.sdram_clock)
-    if (sweep_arm && sweep_mark_ps == 0 && dut.memory.loader.state == LOADER_START &&
-        dut.memory.loader.fifo_ready && !dut.memory.loader.core_reset)
+    if (sweep_arm && sweep_mark_ps == 0 && dut.memory.loader.fifo_ready && !dut.memory.loader.core_reset &&
+        dut.memory.loader.state == (sweep_at_done ? LOADER_FINISH : LOADER_START))
       sweep_mark_ps <= 64'($time);
 
   always @(posedge dut.rst_core)
