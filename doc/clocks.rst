@@ -274,7 +274,8 @@ at grade 8 from the periods of the two domains (rx 11.667 ns, tx 11.667 ns, core
 22   sdram      ctrl           Busy flags, load cycles, active image,       handshake      H 20 ns
                                dictionary sizes, refused and aborted,
                                switch start and done toggles
-23   core       sdram          Core in reset (aborts a load), core empty    two-flop       D 8.0 ns
+23   core       sdram          Core in reset (aborts a load), core empty,   two-flop       D 8.0 ns
+                               store valid (ends a load)
 24   core       sdram          Credit epoch (4 bits)                        handshake      H 8.0 ns
 25   rx         ctrl           Locked                                       two-flop       D 20 ns
 26   tx         ctrl           Epoch (4 bits, gray-coded, steps by one)     gray counter   G 11.7 ns

@@ -1002,7 +1002,11 @@ Where requests meet
        descriptor check has passed, but before its load starts, has still started its epoch and
        reads aborted. It leaves the store and the active image as they were, so the rows of its
        epoch are keyed with the old image. Only a load that has started leaves the store
-       invalid.
+       invalid. A load has started once its start marker has entered the loader FIFO, and it is
+       complete only when the core has marked the store valid, about 150 ns after its last entry
+       at 90 MHz. A core reset anywhere in between aborts it, also one that meets the start
+       marker before it has reached the store, and ``IMAGE_SWITCH`` and ``STATUS`` then show the
+       switch's image with the store invalid.
    * - Key and response frames against a tx reset
      - The replay buffer and the sequence numbers survive the reset, so every unacknowledged frame
        is sent again after the training. A response frame cut off by the reset is built again,

@@ -1363,7 +1363,8 @@ A write of ``IMAGE_SWITCH`` runs these steps:
    epoch still in the row FIFO, or arriving later, are dropped by the parser on the epoch in their
    first FIFO word. The switch waits until the core holds no rows (at most 4 us).
 #. The store is marked invalid, the staged mapping takes effect and the load runs. The store
-   becomes valid and credits resume when the last entry has been written.
+   becomes valid when the last entry has been written, and credits resume once the loader has
+   seen it valid.
 
 The resume row in the status frames follows the last key placed in a key frame until the first
 credit of the new epoch is reported, and is then fixed for the epoch, also when the credit total
@@ -1385,13 +1386,23 @@ A switch therefore finishes in about 0.56 ms after its write, and an upload wait
 precharge, refresh, mode register), which the SDRAM contents survive if the reset is shorter than
 the 64 ms refresh period (an assumed part figure).
 
-A load cut short by an sdram reset, or by a core reset, is aborted. The loader sends a load abort
-marker through the loader FIFO, in order with its entries, which reaches the core as
-``load_abort``. The core then leaves its loading state, so credits resume, and the store stays
-invalid. The core's credit hold takes its loading state from a flop in the sdram unit's core-clock
-output stage, which holds the state that the start, done and abort flags of that stage give for
-the next cycle. Keys carry the store-invalid flag until the next complete load, and ``IMAGE_SWITCH``
-reads aborted. An sdram reset with no load in progress starts no epoch.
+A load cut short by an sdram reset, or by a core reset, is aborted. The loader then sends a second
+start marker and a load abort marker through the loader FIFO, in order with its entries, and they
+reach the core as ``load_start`` and ``load_abort``. A core reset flushes whatever the FIFO's read
+side and the output stage hold, so the load's first start marker may never have reached the store.
+The second one marks the store invalid in either case, and the abort marker ends the core's loading
+state, so credits resume. The pair is written only after the core reset has ended, so that reset
+cannot flush it. A load is open from its start marker until the core's store valid flag,
+synchronized into the sdram domain, reads 1, and every core reset that the loader sees while a load
+is open owes a new pair, because a later reset can flush the pair as well. The loader withholds
+credits until the pair is written. A row on a credit granted after that needs a link round trip to
+arrive, while the pair reaches the store about ten core cycles after its write. A load is complete,
+and ``IMAGE_SWITCH`` stops reading busy, only once the store reads valid, about 150 ns after the
+done marker at 90 MHz, and a core reset before that aborts it. The core's credit hold takes its
+loading state from a flop in the sdram unit's core-clock output stage, which holds the state that
+the start, done and abort flags of that stage give for the next cycle. Keys carry the store-invalid
+flag until the next complete load, and ``IMAGE_SWITCH`` reads aborted. An sdram reset with no load
+in progress starts no epoch.
 
 Control
 -------
@@ -1465,7 +1476,8 @@ while in reset". At the interface a reset of one domain alone does this:
      - A new epoch when it ends, whose resume row follows the last key placed in a key frame.
        The key FIFO is flushed and rows still in the row FIFO are dropped. The store, the
        descriptor, the mapping, the top table with its marks and the core copies are kept. A load
-       in progress is aborted and leaves the store invalid.
+       in progress, from its start marker until the store reads valid, is aborted and leaves the
+       store invalid.
    * - sdram
      - A load in progress is aborted, the store is left invalid and credits resume. An upload
        page not yet written is lost. The SDRAM contents are kept. With no load in progress the

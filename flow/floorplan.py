@@ -207,7 +207,8 @@ print(f"floorplan: {placed} EBRs bound, the banks and lanes by slice in rows {ro
 # whole die and their paths crossed it three times a cycle. FLOORPLAN_REGIONS=none leaves them free
 # only the sdram units themselves: the crossings' other sides stay with their own domains
 regions = {"memory": (("memory.controller", "memory.loader", "memory.upload", "memory.rst_",
-                       "memory.reset_sync", "memory.empty_sync"), 40, 1, 121, 21),
+                       "memory.reset_sync", "memory.empty_sync",
+                       "memory.valid_sync"), 40, 1, 121, 21),
            "fanout": (None, 54, 32, 70, 48)}
 chosen = os.environ.get("FLOORPLAN_REGIONS", "none" if unit_store is not None else "memory,fanout")
 fabric = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}

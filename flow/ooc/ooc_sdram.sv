@@ -49,6 +49,7 @@ module ooc_sdram (
   output logic [127:0] write_data,
   input  logic         core_empty,
   input  logic [3:0]   core_epoch,
+  input  logic         store_valid,
   output logic         credit_hold
 );
 
@@ -63,7 +64,7 @@ module ooc_sdram (
     .load_busy, .upload_busy, .upload_image, .load_cycles,
     .core_clk, .rst_core, .load_start, .load_mapping, .load_done, .load_abort, .load_flags_copy,
     .load_hold,
-    .write_valid, .write_ready, .write_address, .write_data, .core_empty, .core_epoch, .credit_hold
+    .write_valid, .write_ready, .write_address, .write_data, .core_empty, .core_epoch, .store_valid, .credit_hold
   );
 
 endmodule

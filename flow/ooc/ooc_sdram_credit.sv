@@ -47,6 +47,7 @@ module ooc_sdram_credit (
   output logic [127:0] write_data,
   input  logic         core_empty,
   input  logic [3:0]   core_epoch,
+  input  logic         store_valid,
   output logic         hold_synced
 );
 
@@ -63,7 +64,7 @@ module ooc_sdram_credit (
     .switch_done, .switch_refused, .switch_aborted, .switch_started, .active_image, .active_sizes,
     .load_busy, .upload_busy, .upload_image, .load_cycles,
     .core_clk, .rst_core, .load_start, .load_mapping, .load_done, .load_abort,
-    .write_valid, .write_ready, .write_address, .write_data, .core_empty, .core_epoch, .credit_hold
+    .write_valid, .write_ready, .write_address, .write_data, .core_empty, .core_epoch, .store_valid, .credit_hold
   );
 
   skn_sync #(.WIDTH(1)) credit_hold_sync (.clk(core_clk), .d(credit_hold), .q(hold_synced));

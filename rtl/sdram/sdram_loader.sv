@@ -27,6 +27,7 @@ module sdram_loader #(
   // core state, synchronized
   input  logic         core_reset_synced,
   input  logic         core_empty_synced,
+  input  logic         core_valid_synced,
   input  logic [3:0]   core_epoch,
 
   // uploads
@@ -55,10 +56,12 @@ module sdram_loader #(
   // core flags, registered beside their loads
   logic core_reset = 1'b0;
   logic core_empty = 1'b0;
+  logic core_valid = 1'b0;
 
   always_ff @(posedge clk) begin
     core_reset <= core_reset_synced;
     core_empty <= core_empty_synced;
+    core_valid <= core_valid_synced;
   end
 
   // The epoch compare is registered and cleared outside EPOCH_WAIT, so the wait reads a flop and
@@ -71,7 +74,7 @@ module sdram_loader #(
   localparam logic [1:0] KIND_ABORT = 2'd3;
 
   typedef enum logic [3:0] {
-    IDLE, UPLOAD_WAIT, DESCRIPTOR, CHECK, EPOCH_WAIT, EMPTY_WAIT, START, LOAD, FINISH, DRAIN
+    IDLE, UPLOAD_WAIT, DESCRIPTOR, CHECK, EPOCH_WAIT, EMPTY_WAIT, START, LOAD, FINISH, DRAIN, SETTLE
   } state_t;
 
   state_t      state;
@@ -98,7 +101,12 @@ module sdram_loader #(
   logic [127:0] descriptor = '0;
   logic        refuse;
   logic        start_sent;
+  logic        restarted;
+  logic        load_open;
+  logic        active_mapping;
+  logic        restart_taken;
   logic        abort_taken;
+  logic        drain_done;
 
   // descriptor check against the declared sizes
   // The sizes are copied beside the compare, compared per size and gathered, each step in a
@@ -122,20 +130,32 @@ module sdram_loader #(
   // running when the reset came is reported as aborted. This block reads the reset as data, so it
   // takes a copy of its own.
   // The start toggle survives too, since ctrl reads any change of it as a new epoch. A start
-  // marker already in the loader fifo is owed an abort marker after the reset, or the core would
-  // wait for the end of that load for ever.
+  // marker already in the loader fifo is owed an abort after the reset, or the core would wait for
+  // the end of that load for ever.
+  // An abort is a second start marker followed by the abort marker. A core reset flushes whatever
+  // the fifo's read side and output stage hold, so the first start marker may never have reached
+  // the store, and the second one marks it invalid in any case. A load stays open from its start
+  // marker until the core reports the store valid. Every core reset seen while it is open owes a
+  // new pair, written once the reset has ended, because a later reset can flush the pair too.
   initial begin
     done_toggle    = 1'b0;
     refused        = 1'b0;
     aborted        = 1'b0;
     active_image   = '0;
+    active_mapping = 1'b0;
     active_sizes   = '0;
     load_cycles    = '0;
     started_toggle = 1'b0;
     start_sent     = 1'b0;
+    restarted      = 1'b0;
+    load_open      = 1'b0;
   end
 
-  assign abort_taken = (state == IDLE || state == DRAIN) && start_sent && fifo_ready && !core_reset;
+  wire pair_taken = (state == IDLE || state == DRAIN) && start_sent && fifo_ready && !core_reset;
+
+  assign restart_taken = pair_taken && !restarted;
+  assign abort_taken   = pair_taken && restarted;
+  assign drain_done    = drained && !start_sent;
 
   // The status of a taken start or done marker follows a cycle later, which keeps the FIFO's ready
   // off the enables of the wide status registers. It is written through an sdram reset in that
@@ -184,6 +204,11 @@ module sdram_loader #(
     end
 
   always_ff @(posedge clk) begin
+    if (core_reset && load_open) begin
+      start_sent <= 1'b1;
+      restarted  <= 1'b0;
+    end
+
     if (rst_status) begin
       if (done_toggle != command_toggle) begin
         aborted     <= 1'b1;
@@ -191,8 +216,12 @@ module sdram_loader #(
         done_toggle <= command_toggle;
       end
     end else begin
-      if (abort_taken)
+      if (restart_taken)
+        restarted <= 1'b1;
+      if (abort_taken) begin
         start_sent <= 1'b0;
+        restarted  <= 1'b0;
+      end
 
       case (state)
         IDLE:
@@ -209,19 +238,22 @@ module sdram_loader #(
           end else
             started_toggle <= !started_toggle;
         START:
-          if (fifo_ready && !core_reset)
+          if (fifo_ready && !core_reset) begin
             start_sent <= 1'b1;
+            load_open  <= 1'b1;
+          end
         LOAD:
           load_cycles <= load_cycles + 1'b1;
-        FINISH:
-          if (fifo_ready && !core_reset) begin
+        SETTLE:
+          if (core_valid) begin
             refused     <= 1'b0;
             aborted     <= 1'b0;
             done_toggle <= command_toggle;
             start_sent  <= 1'b0;
+            load_open   <= 1'b0;
           end
         DRAIN:
-          if (drained) begin
+          if (drain_done) begin
             refused     <= 1'b0;
             aborted     <= 1'b1;
             done_toggle <= command_toggle;
@@ -232,8 +264,9 @@ module sdram_loader #(
 
     // the first cycle of the load is counted here
     if (start_taken) begin
-      active_image <= image;
-      load_cycles  <= 32'(state == LOAD);
+      active_image   <= image;
+      active_mapping <= mapping;
+      load_cycles    <= 32'(state == LOAD);
     end
     if (sizes_taken)
       for (int d = 0; d < 4; d++)
@@ -297,6 +330,7 @@ module sdram_loader #(
 
       case (state)
         // credits stop as soon as a command is seen, even while the sdram initializes
+        // and while an abort is owed
         IDLE:
           if (command_toggle != done_toggle) begin
             credit_hold <= 1'b1;
@@ -308,7 +342,8 @@ module sdram_loader #(
               load_busy    <= 1'b1;
               state        <= UPLOAD_WAIT;
             end
-          end
+          end else
+            credit_hold <= start_sent;
 
         UPLOAD_WAIT:
           if (upload_settled && !switch_flush) begin
@@ -398,18 +433,24 @@ module sdram_loader #(
         FINISH:
           if (core_reset)
             state <= DRAIN;
-          else if (fifo_ready) begin
+          else if (fifo_ready)
+            state <= SETTLE;
+
+        // the load is done only once the core has marked the store valid, which a core reset keeps
+        SETTLE:
+          if (core_valid) begin
             credit_hold <= 1'b0;
             switch_hold <= 1'b0;
             load_busy   <= 1'b0;
             state       <= IDLE;
-          end
+          end else if (core_reset)
+            state <= DRAIN;
 
         // an aborted load lets the pages it asked for run out, and the store stays invalid
         DRAIN: begin
           pages_wanted <= pages_requested;
           more_pages   <= 1'b0;
-          if (drained) begin
+          if (drain_done) begin
             credit_hold <= 1'b0;
             switch_hold <= 1'b0;
             load_busy   <= 1'b0;
@@ -454,7 +495,8 @@ module sdram_loader #(
     case (state)
       IDLE, DRAIN: begin
         fifo_valid         = start_sent && !core_reset;
-        fifo_data[143:142] = KIND_ABORT;
+        fifo_data[143:142] = restarted ? KIND_ABORT : KIND_START;
+        fifo_data[0]       = active_mapping;
       end
       START: begin
         fifo_valid         = !core_reset;

@@ -57,6 +57,7 @@ module skn_sdram #(
   output logic [127:0] write_data,
   input  logic         core_empty,
   input  logic [3:0]   core_epoch,
+  input  logic         store_valid,
   output logic         credit_hold
 );
 
@@ -115,13 +116,17 @@ module skn_sdram #(
 
   // core state
   logic core_empty_held = 1'b0;
-  logic core_empty_synced, core_reset_synced;
+  logic core_valid_held = 1'b0;
+  logic core_empty_synced, core_reset_synced, core_valid_synced;
   logic [3:0] core_epoch_synced;
 
-  always_ff @(posedge core_clk)
+  always_ff @(posedge core_clk) begin
     core_empty_held <= core_empty && !rst_core;
+    core_valid_held <= store_valid;
+  end
 
   skn_sync #(.WIDTH(1)) empty_sync (.clk, .d(core_empty_held), .q(core_empty_synced));
+  skn_sync #(.WIDTH(1)) valid_sync (.clk, .d(core_valid_held), .q(core_valid_synced));
   skn_sync #(.WIDTH(1)) reset_sync (.clk, .d(rst_core), .q(core_reset_synced));
 
   skn_handshake #(.WIDTH(4)) epoch_copy (
@@ -181,7 +186,7 @@ module skn_sdram #(
     .command_limit(command[55:0]),
     .done_toggle, .refused, .aborted, .active_image(image), .load_busy(busy), .load_cycles(cycles),
     .started_toggle, .credit_hold, .active_sizes(sizes),
-    .core_reset_synced, .core_empty_synced, .core_epoch(core_epoch_synced),
+    .core_reset_synced, .core_empty_synced, .core_valid_synced, .core_epoch(core_epoch_synced),
     .switch_hold, .switch_flush, .upload_settled,
     .page_valid(loader_page_valid), .page_ready(page_ready && !upload_writing),
     .page_address(loader_page_address), .page_last(loader_page_last), .page_done,

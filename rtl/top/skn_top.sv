@@ -254,7 +254,7 @@ module skn_top
     .core_clk, .rst_core(rst_core_memory), .load_start, .load_mapping, .load_done, .load_abort(),
     .load_flags_copy, .load_hold,
     .write_valid, .write_ready, .write_address, .write_data,
-    .core_empty, .core_epoch(credit_epoch), .credit_hold
+    .core_empty, .core_epoch(credit_epoch), .store_valid, .credit_hold
   );
 
   assign sdram_dq    = sdram_dq_oe ? sdram_dq_out : 'z;
