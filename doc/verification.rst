@@ -323,8 +323,8 @@ to 30 words in a copy of the testbench, ``polling_20`` failed with 20 delays ove
 4.0 ns after their clock edge and the read data returns 0.5 ns later, the slow corner of the
 external timing budgets.
 
-``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs the
-thirty-five below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
+``tb/top/run.sh SCENARIO ...`` runs the named scenarios, ``tb/top/run.sh all`` runs
+every scenario below, and ``RTL_FROM=COMMIT`` builds from the RTL and simulation models of a commit.
 ``RTL_PLANT=NAME`` builds from a copy of the RTL with one fault planted by a sed script, in
 ``build/top/plant_NAME``, and fails if the script leaves its file unchanged.
 Four of the plants check assertions that hold registered decisions equal to the rule in logic.
@@ -498,6 +498,36 @@ column.
      - ``IMAGE_SWITCH`` reads aborted and ``STATUS`` store invalid after each abort, keys between
        them match the model's invalid-store keys, and the complete load succeeds.
      - pass
+   * - ``load_reset_sweep``
+     - Switches to the other of two images, each with a core reset forced at the core's soft
+       reset flop a set number of core cycles after the loader's wait for an empty core has 16
+       sdram cycles left, 136 ns before the load start marker is written. 27 resets from 12 core
+       cycles before the marker to 13 after it, 17 with the sdram reset in the same cycle, and 16
+       in which a reset 2 core cycles after the marker is followed by a second one 1 to 16 core
+       cycles after the first ends. A store left invalid or on another image is loaded again
+       before the next trial.
+     - Each switch ends complete, aborted before its load starts with the store and the active
+       image as they were, or aborted on the new image with ``STATUS`` store invalid, as the
+       marker was written after the reset, never, or before it. The keys of a block of rows after
+       each trial follow the outcome. The resets reach from 6 core cycles before the marker to 8
+       after it with no gap over a core cycle and an sdram cycle.
+     - fails at 937d240 (1,020 failed checks, 400 s): resets 8.4 to 75.1 ns after the marker
+       (0.8 to 6.8 core cycles), 7 of the combined resets and all 16 second resets leave the
+       store valid on the old image with ``IMAGE_SWITCH`` and ``STATUS`` on the new one, and the
+       keys carry no store-invalid flag. Passes at 7fb97b0 at 90 MHz (418 s: a reset 2.7 ns
+       before the marker aborts the switch before its load starts, one 8.4 ns after it leaves the
+       store invalid) and at 70 MHz (378 s). A copy of 7fb97b0 without the pair owed after every
+       core reset fails 8 of the 16 second resets (4 to 11 core cycles after the first ends).
+   * - ``load_reset_done``
+     - 31 switches, each with a core reset from 4 core cycles before the load done marker to 25
+       after it, timed from the loader's second to last entry. No store is loaded again between
+       trials.
+     - Each switch ends complete on the new image, or aborted on it with the store invalid, and
+       the keys after it follow.
+     - fails at 937d240 (13 failed checks, 271 s): resets 7.6 to 140.9 ns after the marker leave
+       ``IMAGE_SWITCH`` reading done on the new image with ``STATUS`` store invalid. Passes at
+       7fb97b0 at 90 MHz (290 s, resets up to 140.9 ns after the marker abort the load and later
+       ones find it complete) and at 70 MHz (238 s, 180.9 ns).
    * - ``errors``
      - Single and double injections into bank words and top-table copies on probe paths, scrub
        off.

@@ -136,9 +136,7 @@ struct ResetSweep {
     return after;
   }
 
-  // The reset times against the marker, which must cover before to after it with no gap wider than
-  // a core cycle and an sdram cycle, because the reference is an sdram edge and the resets fall on
-  // core edges.
+  // the reset times against the marker, which must cover before to after it in core-cycle steps
   void check_span(bool at_done, bool sdram, double before, double after) {
     int64_t place = marker_after(at_done);
     if (place < 0) {
@@ -158,7 +156,7 @@ struct ResetSweep {
            "%.2f cycles between %.0f and %.0f\n",
            at_done ? "done" : "start", place / 1e3, sdram ? "sdram and core " : "",
            offsets.empty() ? 0.0 : offsets.front(), offsets.empty() ? 0.0 : offsets.back(), widest, -before, after);
-    if (offsets.empty() || offsets.front() > -before || offsets.back() < after || widest > 1.0 + 8000 / period_ps)
+    if (offsets.empty() || offsets.front() > -before || offsets.back() < after || widest > 1.01)
       host.fail("the resets do not sweep the marker in core-cycle steps");
   }
 };

@@ -347,16 +347,19 @@ module tb_top #(
 
   // core reset timed from the loader
   // Once armed, the reference is taken when the loader's wait for an empty core has 16 sdram cycles
-  // left, or with sweep_at_done when its second to last entry is ready. sweep_delay core
-  // cycles later the core's soft reset flop is forced high, as a write of SOFT_RESET bit 2 would set
-  // it, and with sweep_sdram the sdram one as well. A nonzero sweep_again forces a second core reset
-  // that many core cycles after the first has ended. The reference, the first load start or done
-  // marker written into the loader FIFO and the rise of rst_core are stamped in ps.
+  // left, or with sweep_at_done when its second to last entry is ready. sweep_delay core periods
+  // later the core's soft reset flop is forced high, and with sweep_sdram the sdram one as well.
+  // The force falls between core edges, as a PLL unlock would, so that the resets step by exactly
+  // one core period against the marker, which the sdram clock places. A nonzero sweep_again forces
+  // a second core reset that many core cycles after the first has ended. The reference, the first
+  // load start or done marker written into the loader FIFO and the rise of rst_core are stamped in
+  // ps.
 `ifdef NETLIST
   assign sweep_fired = 1'b0;
   assign {sweep_reference_ps, sweep_mark_ps, sweep_reset_ps} = '0;
 `else
   localparam int SWEEP_REFERENCE = 16;
+  localparam realtime CORE_PERIOD = 40.0ns * CORE_CLKI_DIV / CORE_CLKFB_DIV;
   localparam logic [3:0] LOADER_EMPTY_WAIT = 4'd5, LOADER_START = 4'd6, LOADER_LOAD = 4'd7, LOADER_FINISH = 4'd8;
 
   logic sweep_waiting = 1'b0;
@@ -386,7 +389,7 @@ module tb_top #(
                            : !(dut.memory.loader.state == LOADER_EMPTY_WAIT && dut.memory.loader.core_empty &&
                                dut.memory.loader.wait_count == 14'(SWEEP_REFERENCE)));
       sweep_reference_ps = 64'($time);
-      repeat (sweep_delay) @(posedge dut.core_clk);
+      #(CORE_PERIOD * sweep_delay);
       sweep_pulse(sweep_sdram);
       @(negedge dut.rst_core);
       if (sweep_again != 0) begin
