@@ -463,6 +463,7 @@ static bool polling(Bench& bench, const VectorSet& set, uint32_t rtt, double sha
 #include "link_faults.h"
 #include "schema_race.h"
 #include "first_cycle.h"
+#include "load_reset_sweep.h"
 
 int main(int argc, char** argv) {
   setvbuf(stdout, nullptr, _IOLBF, 0);
@@ -1811,6 +1812,13 @@ int main(int argc, char** argv) {
     up = schema_copy_race(bench, first, plusarg(argc, argv, "reversed", ""), rtt, 3, 580, 760, 5);
   } else if (scenario == "first_cycle") {
     up = first_cycle(bench, first, rtt, plusarg(argc, argv, "domains", "01234rl"), limit_us);
+  } else if (scenario == "load_reset_sweep" || scenario == "load_reset_done") {
+    std::vector<Bytes> second = read_hex(plusarg(argc, argv, "second", "") + "/keys.hex", 18);
+    std::vector<Bytes> invalid = read_hex(plusarg(argc, argv, "invalid", "") + "/keys.hex", 18);
+    up = scenario == "load_reset_sweep" ? load_reset_sweep(bench, first, second, invalid, rtt, limit_us)
+                                        : load_reset_done(bench, first, second, invalid, rtt, limit_us);
+    bench.finish(limit_us);
+    bench.counters(false);
 
   } else {
     printf("FAIL %s: unknown scenario\n", scenario.c_str());

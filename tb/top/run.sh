@@ -213,6 +213,11 @@ scenario_args() {
       set0=$(vectors schema_copy_race uniform 200 24) &&
         reversed=$(rekey schema_copy_race/reversed "$set0" --image-seed 24 --reversed) &&
         echo "+vectors0=$set0 +reversed=$reversed +image0=$set0/image.hex" ;;
+    load_reset_sweep|load_reset_done)
+      set0=$(vectors load_reset_sweep uniform 4000 24) && set1=$(vectors switch_b uniform 600 9) &&
+        second=$(rekey load_reset_sweep/second "$set0" --image-seed 9) &&
+        invalid=$(rekey load_reset_sweep/invalid "$set0" --image-seed 9 --invalid) &&
+        echo "+vectors0=$set0 +second=$second +invalid=$invalid +image0=$set0/image.hex +image1=$set1/image.hex" ;;
     *) return 1 ;;
   esac
 }
@@ -295,7 +300,8 @@ ALL="smoke crc_errors resets rx_reset_after_ack status_loss credits_rate slow_ho
      inject_frames inject_toggles inject_ctrl_reset schema_ctrl_reset address_decode flash_timing
      epoch_at_header ctrl_reset_queue status_spacing relock_count
      schema_copy_race
-     first_cycle"
+     first_cycle
+     load_reset_sweep load_reset_done"
 SCENARIOS=${*:-smoke}
 [ "$SCENARIOS" = all ] && SCENARIOS=$ALL
 

@@ -50,7 +50,16 @@ module tb_top #(
   output logic [31:0] access_taken [12],
   output logic [31:0] access_in_reset [12],
   output logic [31:0] access_late_most [12],
-  output logic [31:0] access_full [12]
+  output logic [31:0] access_full [12],
+  input  logic        sweep_arm,
+  input  logic        sweep_at_done,
+  input  logic        sweep_sdram,
+  input  logic [7:0]  sweep_delay,
+  input  logic [7:0]  sweep_again,
+  output logic        sweep_fired,
+  output logic [63:0] sweep_reference_ps,
+  output logic [63:0] sweep_mark_ps,
+  output logic [63:0] sweep_reset_ps
 );
 
   wire  [31:0] sdram_dq;
@@ -634,5 +643,72 @@ module tb_top #(
         $display("image %0d preloaded from %s", k, file);
       end
   end
+
+  // core reset timed from the loader
+  // Once armed, the reference is taken when the loader's wait for an empty core has 16 sdram cycles
+  // left, or with sweep_at_done when its second to last entry is ready. sweep_delay core periods
+  // later the core's soft reset flop is forced high, and with sweep_sdram the sdram one as well.
+  // The force falls between core edges, as a PLL unlock would, so that the resets step by exactly
+  // one core period against the marker, which the sdram clock places. A nonzero sweep_again forces
+  // a second core reset that many core cycles after the first has ended. The reference, the first
+  // load start or done marker written into the loader FIFO and the rise of rst_core are stamped in
+  // ps.
+`ifdef NETLIST
+  assign sweep_fired = 1'b0;
+  assign {sweep_reference_ps, sweep_mark_ps, sweep_reset_ps} = '0;
+`else
+  localparam int SWEEP_REFERENCE = 16;
+  localparam realtime CORE_PERIOD = 40.0ns * CORE_CLKI_DIV / CORE_CLKFB_DIV;
+  localparam logic [3:0] LOADER_EMPTY_WAIT = 4'd5, LOADER_START = 4'd6, LOADER_LOAD = 4'd7, LOADER_FINISH = 4'd8;
+
+  logic sweep_waiting = 1'b0;
+
+  task automatic sweep_pulse(input bit sdram);
+    force dut.clocks.soft_core = 1'b1;
+    if (sdram)
+      force dut.clocks.soft_sdram = 1'b1;
+    @(posedge dut.core_clk);
+    release dut.clocks.soft_core;
+    if (sdram)
+      release dut.clocks.soft_sdram;
+  endtask
+
+  initial begin
+    sweep_fired = 1'b0;
+    {sweep_reference_ps, sweep_mark_ps, sweep_reset_ps} = '0;
+    forever begin
+      @(posedge sweep_arm);
+      sweep_fired = 1'b0;
+      {sweep_reference_ps, sweep_mark_ps, sweep_reset_ps} = '0;
+      sweep_waiting = 1'b1;
+      do
+        @(posedge dut.sdram_clock);
+      while (sweep_at_done ? !(dut.memory.loader.state == LOADER_LOAD && dut.memory.loader.entry_ready &&
+                                dut.memory.loader.entries_sent == 15'd16382)
+                           : !(dut.memory.loader.state == LOADER_EMPTY_WAIT && dut.memory.loader.core_empty &&
+                               dut.memory.loader.wait_count == 14'(SWEEP_REFERENCE)));
+      sweep_reference_ps = 64'($time);
+      #(CORE_PERIOD * sweep_delay);
+      sweep_pulse(sweep_sdram);
+      @(negedge dut.rst_core);
+      if (sweep_again != 0) begin
+        repeat (sweep_again) @(posedge dut.core_clk);
+        sweep_pulse(1'b0);
+        @(negedge dut.rst_core);
+      end
+      sweep_fired = 1'b1;
+      sweep_waiting = 1'b0;
+    end
+  end
+
+  always @(posedge dut.sdram_clock)
+    if (sweep_arm && sweep_mark_ps == 0 && dut.memory.loader.fifo_ready && !dut.memory.loader.core_reset &&
+        dut.memory.loader.state == (sweep_at_done ? LOADER_FINISH : LOADER_START))
+      sweep_mark_ps <= 64'($time);
+
+  always @(posedge dut.rst_core)
+    if (sweep_waiting && sweep_reset_ps == 0)
+      sweep_reset_ps = 64'($time);
+`endif
 
 endmodule
