@@ -64,7 +64,7 @@ else
   step netlist-smoke 4 3h synth "" "make netlist-smoke JSON=build/synth/skn_top.json" "^PASS smoke" \
     "^(PASS|FAIL) |Elapsed|Maximum resident"
   # the grade-7 core clock, with the host's LINK_RTT and cap for it
-  step tb-top-70mhz 4 3h "" "" "CORE_MHZ=70 RUNS=4 sh tb/top/run.sh full_rate credits_rate single_bank bank_change one_bank_change smoke switch full_rate_scrub polling_10 polling_20 one_bank_12_reads_1200ns one_bank_12_reads_950ns batched_host batched_host_8_reads batched_host_two_banks batched_host_mixed batched_host_mixed_8_rows" \
+  step tb-top-70mhz 4 3h "" "" "CORE_MHZ=70 RUNS=4 sh tb/top/run.sh full_rate credits_rate single_bank bank_change one_bank_change smoke switch full_rate_scrub polling_10 polling_20 one_bank_12_reads_1200ns one_bank_12_reads_950ns batched_host batched_host_8_reads batched_host_two_banks batched_host_mixed batched_host_mixed_8_rows inject_frames inject_toggles inject_ctrl_reset schema_ctrl_reset address_decode flash_timing epoch_at_header ctrl_reset_queue status_spacing relock_count schema_copy_race first_cycle load_reset_sweep load_reset_done switch_key_edge" \
     "^PASS " "^(PASS|FAIL) |rows/s|worst latency" "build/top_70mhz/*.log"
   step netlist-routed 4 3h "" pnr-seed1 "make netlist-routed ROUTED=build/pnr/grade$grade-seed1/routed.json" \
     "^PASS smoke" "^(PASS|FAIL) |Elapsed|Maximum resident|No rule"
