@@ -418,8 +418,9 @@ column.
        ``LINK_RTT`` set from it.
      - 8 credits granted to the empty card, 16M rows/s or more at every point, every latency
        within 4 us. The time to reach 16M rows/s and the largest C are reported.
-     - pass (17.04M rows/s or more, worst 3.828 us at 471799b; 17.07M and 3.570 us at 8a9221f;
-       16.76M and 3.728 us at b35ce98)
+     - pass at 90 MHz (17.13M rows/s or more at dddb781; 17.04M rows/s or more, worst 3.828 us at
+       471799b). At 70 MHz dddb781 fails the 1.2 us point with 15.86M rows/s, its 0.7 and
+       0.95 us points at 16.83M and 16.92M (runs/2026-12-25-credits-rate-70mhz.md).
    * - ``slow_host_burst``
      - A host at 10M rows/s for 50 us, then a burst at the link's full rate.
      - C never exceeds 112 and every latency is within 4 us.
@@ -979,7 +980,10 @@ far include the out-of-context runs, the routed seeds and the admission runs. ``
 full-length run from a clean checkout, the 70 MHz core's scenarios among them. At the 70 MHz core
 it runs ``full_rate``, ``credits_rate``, ``single_bank``, ``bank_change``, ``one_bank_change``,
 ``smoke``, ``switch``, ``full_rate_scrub``, ``polling_10``, ``polling_20``, the two 12-read
-scenarios and the five batched-host scenarios.
+scenarios, the five batched-host scenarios, ``switch_key_edge``, ``first_cycle``, the three
+injection scenarios, ``schema_ctrl_reset``, ``address_decode``, ``flash_timing``,
+``epoch_at_header``, ``ctrl_reset_queue``, ``status_spacing``, ``relock_count``,
+``schema_copy_race``, ``load_reset_sweep`` and ``load_reset_done``.
 
 Release checks
 --------------
