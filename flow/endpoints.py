@@ -20,7 +20,9 @@ TO_CARRY = 0.355
 CARRY = 0.056
 CARRY_TO_SUM = 0.328
 EBR_CLOCK_TO_DATA = 4.26
+EBR_OUTREG_CLOCK_TO_DATA = 0.72
 EBR_SETUP = 0.2
+IO_SETUP = 0.10
 RAM_SETUP = 0.2
 FLOP_SETUP = {"DI": 0.0, "M": 0.0, "CE": 0.0, "LSR": 0.287}
 
@@ -80,7 +82,9 @@ def output_arrival(cell_name, port):
     if kind == "TRELLIS_FF":
         arrival[key] = CLOCK_TO_Q if clocked(cell, "CLK") else None
     elif kind == "DP16KD":
-        arrival[key] = EBR_CLOCK_TO_DATA if clocked(cell, "CLKB" if port.startswith("DOB") else "CLKA") else None
+        side = "B" if port.startswith("DOB") else "A"
+        delay = EBR_OUTREG_CLOCK_TO_DATA if cell["parameters"].get("REGMODE_" + side) == "OUTREG" else EBR_CLOCK_TO_DATA
+        arrival[key] = delay if clocked(cell, "CLK" + side) else None
     elif kind == "TRELLIS_COMB":
         best = None
         for p, direction in cell["port_directions"].items():
@@ -143,6 +147,9 @@ def report():
             checks = [(p, EBR_SETUP) for p, d in cell["port_directions"].items()
                       if d == "input" and not p.startswith("CLK")
                       and clocked(cell, "CLKB" if re.match(r"(AD|CE|OCE|WE|CS|RST|DI)B", p) else "CLKA")]
+        elif kind in ("IOLOGIC", "SIOLOGIC") and clocked(cell, "CLK"):
+            checks = [(p, IO_SETUP) for p, d in cell["port_directions"].items()
+                      if d == "input" and p.startswith("TXDATA") and cell["connections"].get(p)]
         elif kind == "TRELLIS_RAMW" and clocked(cell, "WCK"):
             checks = [(p, RAM_SETUP) for p, d in cell["port_directions"].items() if d == "input" and p != "WCK"]
         else:

@@ -78,8 +78,8 @@ module DP16KD #(
   if (DATA_WIDTH_A != DATA_WIDTH_B || LOW == 0 && WIDTH != 1) begin : unknown_width
     $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
   end
-  if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG") begin : output_registers
-    $fatal(1, "DP16KD %m: output registers are not modelled");
+  if (WIDTH == 36 && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")) begin : output_registers
+    $fatal(1, "DP16KD %m: output registers in 36-bit mode are not modelled");
   end
   if (CONTENTS != 0) begin : initial_contents
     $fatal(1, "DP16KD %m: initial contents are not modelled");
@@ -91,6 +91,7 @@ module DP16KD #(
 
   wire clock_a = `DP16KD_PIN(CLKA), enable_a = `DP16KD_PIN(CEA), write_a = `DP16KD_PIN(WEA), reset_a = `DP16KD_PIN(RSTA);
   wire clock_b = `DP16KD_PIN(CLKB), enable_b = `DP16KD_PIN(CEB), write_b = `DP16KD_PIN(WEB), reset_b = `DP16KD_PIN(RSTB);
+  wire output_enable_a = `DP16KD_PIN(OCEA), output_enable_b = `DP16KD_PIN(OCEB);
   wire [2:0] select_pins_a = {`DP16KD_PIN(CSA2), `DP16KD_PIN(CSA1), `DP16KD_PIN(CSA0)};
   wire [2:0] select_pins_b = {`DP16KD_PIN(CSB2), `DP16KD_PIN(CSB1), `DP16KD_PIN(CSB0)};
   wire [35:0] data = {`DP16KD_PIN(DIB17), `DP16KD_PIN(DIB16), `DP16KD_PIN(DIB15), `DP16KD_PIN(DIB14),
@@ -185,8 +186,25 @@ module DP16KD #(
           out <= port_data[WIDTH-1:0];
     end
 
-    assign out_a = port[0].out;
-    assign out_b = port[1].out;
+    // OUTREG adds a register behind the read, with its own enable OCE, reset by RST as well
+    wire       held_reset_a = RESETMODE == "ASYNC" && reset_a;
+    wire       held_reset_b = RESETMODE == "ASYNC" && reset_b;
+    reg [17:0] held_a = '0, held_b = '0;
+
+    always @(posedge clock_a or posedge held_reset_a)
+      if (reset_a)
+        held_a <= '0;
+      else if (output_enable_a)
+        held_a <= port[0].out;
+
+    always @(posedge clock_b or posedge held_reset_b)
+      if (reset_b)
+        held_b <= '0;
+      else if (output_enable_b)
+        held_b <= port[1].out;
+
+    assign out_a = REGMODE_A == "OUTREG" ? held_a : port[0].out;
+    assign out_b = REGMODE_B == "OUTREG" ? held_b : port[1].out;
   end
 
 endmodule
