@@ -398,7 +398,10 @@ check names as FIFO memory from d0e1e4a on; seeds 3 and 4, where every clock mee
 with 82 crossings (``runs/2026-12-23-full-pnr-11.md``). The check passes with 82 crossings on
 all four seeds of d6ee027 and 48bdfff, on seeds 2 to 4 of 146a988 and on every routed seed of
 e868d8b and 1e68881, each of which meets every clock. On seed 1 of 146a988, whose core clock reaches
-88.08 MHz, it shows every bound but M of the key FIFO.
+88.08 MHz, it shows every bound but M of the key FIFO. At dddb781, with the injection answer and
+the store-valid flag into the sdram unit added, it passes with 86 crossings on seeds 2 to 4, and on
+seed 1, whose core clock reaches 89.17 MHz, it shows every bound but M of the key FIFOs
+(``runs/2026-12-25-results-dddb781.md``).
 
 Relock
 ------

@@ -36,6 +36,8 @@ if [ -n "${STEP_TABLE:-}" ]; then
   . "$STEP_TABLE"
 else
   grade=8
+  # the seed whose bitstream is delivered, chosen from the four for its margin on the core clock
+  release_seed=3
   # synth.sh itself, since make prints nothing when the netlist is newer than its sources
   step synth 1 2h "" "" "sh flow/synth.sh" "^total " "^unit |^total "
   for seed in 1 2 3 4; do
@@ -58,15 +60,15 @@ else
   step fourstate 1 1h "" "" "make fourstate" "^PASS fourstate" "^PASS fourstate|samples from|flash_cs_n is x$"
   step pack 1 1h synth "" "make pack" "Total LUT4s:" "Total (LUT4s|DFFs):"
   step model-tests 1 1h "" "" "make model-tests" "[0-9]+ passed" "[0-9]+ (passed|failed)"
-  step unit-resources 1 30m "" pnr-seed1 \
-    "python3 flow/unit_resources.py build/pnr/grade$grade-seed1/routed.json --rst $results/resources.rst --text $results/resources.txt" \
+  step unit-resources 1 30m "" pnr-seed$release_seed \
+    "python3 flow/unit_resources.py build/pnr/grade$grade-seed$release_seed/routed.json --rst $results/resources.rst --text $results/resources.txt" \
     "^PASS unit resources" "^(PASS|FAIL) unit resources"
   step netlist-smoke 4 3h synth "" "make netlist-smoke JSON=build/synth/skn_top.json" "^PASS smoke" \
     "^(PASS|FAIL) |Elapsed|Maximum resident"
   # the grade-7 core clock, with the host's LINK_RTT and cap for it
   step tb-top-70mhz 4 3h "" "" "CORE_MHZ=70 RUNS=4 sh tb/top/run.sh full_rate credits_rate single_bank bank_change one_bank_change smoke switch full_rate_scrub polling_10 polling_20 one_bank_12_reads_1200ns one_bank_12_reads_950ns batched_host batched_host_8_reads batched_host_two_banks batched_host_mixed batched_host_mixed_8_rows inject_frames inject_toggles inject_ctrl_reset schema_ctrl_reset address_decode flash_timing epoch_at_header ctrl_reset_queue status_spacing relock_count schema_copy_race first_cycle load_reset_sweep load_reset_done switch_key_edge" \
     "^PASS " "^(PASS|FAIL) |rows/s|worst latency" "build/top_70mhz/*.log"
-  step netlist-routed 4 3h "" pnr-seed1 "make netlist-routed ROUTED=build/pnr/grade$grade-seed1/routed.json" \
+  step netlist-routed 4 3h "" pnr-seed$release_seed "make netlist-routed ROUTED=build/pnr/grade$grade-seed$release_seed/routed.json" \
     "^PASS smoke" "^(PASS|FAIL) |Elapsed|Maximum resident|No rule"
   # last, since it takes most of the machine and would hold back every step below it
   step ooc-all 10 8h "" "" "make ooc-all" "^\| Unit \|" "^\| [a-z_]+ \|"

@@ -62,8 +62,9 @@ Verilator, Icarus Verilog, Python 3.11 with pytest, and rumur for `make model`. 
 
 `make results` rebuilds every release result from committed files, and a release takes it from a
 clean checkout with an empty build folder, after `bash scripts/install_tools.sh`. `flow/results.sh` runs synthesis, `make pnr` on seeds 1
-to 4 at grade 8, the resource table per unit of seed 1 (`flow/unit_resources.py`), the smoke run
-on seed 1's routed netlist (`make netlist-routed`) and on the synthesized netlist (`make
+to 4 at grade 8, the resource table per unit of the committed seed, seed 3
+(`flow/unit_resources.py`), the smoke run on that seed's routed netlist (`make netlist-routed`) and
+on the synthesized netlist (`make
 netlist-smoke`), every top-level scenario (`make tb-top-all` with six runs side by side), the
 grade-7 core clock's scenarios at 70 MHz, line coverage from `smoke` against 90%, `make mutants`,
 `make tb-units`, `make pins`, `make model`, `make fourstate`, `make pack`, `make model-tests` and,
@@ -79,39 +80,87 @@ records.
 ## Status
 
 Figures below name the commit or run record they come from. The design is built, simulated end to
-end at full size, placed and routed on the device with a bitstream, and release 1.1 was rebuilt by
-`make results` from a clean checkout at 1f7d721 with every step passing (section "Release 1.1").
-Grade 8 is closed: all four seeds of 1f7d721 meet every clock, hold and the crossing check, and none
-stalled in routing. Every top-level scenario passes, uniform traffic runs at 17M rows/s with every
-row within 2.9 us, and every steady row of the skewed, batched and polled streams stays within 4 us.
-The commits after 1f7d721 change the busiest-bank budget at the 70 MHz core only, where the 90 MHz
-netlist is unchanged (its synthesis statistics are identical), and rework the sdram unit for its
-grade-7 clock out of context (4f5edc6, loads 70 cycles longer), which has not been placed and routed
-in the whole design. Grade 7 is not closed
-(known issue 10).
+end at full size, placed and routed on the device with a bitstream. Release 1.1 (1f7d721) closed
+grade 8 on all four seeds (section "Release 1.1"). After it, faults found by running the top level
+from the pins were mended, each with a scenario that failed before its repair (section "Repairs
+after release 1.1"), and `make results` rebuilt dddb781, which holds every repair, from a clean
+clone (section "Results of dddb781"). There, the committed seed (3) and seeds 2 and 4 meet every
+clock, hold and the crossing check at grade 8, and seed 1 misses the core clock by 0.10 ns on one
+endpoint. Every top-level scenario passes at 90 MHz, uniform traffic runs at 17M rows/s with every
+row within 2.9 us, and every steady row of the skewed, batched and polled streams stays within
+4 us. At the 70 MHz core one point of `credits_rate` falls under 16M rows/s (known issue 40).
+Grade 7 is not closed (known issue 10).
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface document, pin and bank plan, clock and reset plan, crossings, I/O timing budgets, floorplan, design review table | written | `doc/`; the design review gives every row's state from the release run of 1f7d721 |
-| Bit-exact model and its tests | met | `make model-tests`: 348 passed and 8 expected failures of the admission model, each with its figure (release 1.1); 353 passed and 8 expected failures at 71fc868 |
-| Protocol models | met, outside CI | `make model`: 8 link and pipeline runs pass and 12 planted variants fail as expected (release 1.1). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
-| Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grades 8 and 7 with its 55 output and 32 input SDRAM registers in their I/O cells and the SDRAM pin clocks on CLKOS at 3.25 ns (release 1.1) |
-| Continuous integration | passes | `.ci/run` on a clean clone of ac29b55 with an empty environment: 2,173 s while two place and route runs and a simulation shared the machine (2,032 s at 854b4d3, 1,567 s at 41a0f20 before the core testbench with the search RTL and the grade-7 pin check joined it). The later commits change documents and move one repeated check of the top-level testbench into a function, whose scenarios gave unchanged output |
-| Top-level testbench | every scenario passes | `make tb-top-all` 35 of 35 and the 70 MHz set 17 of 17 (release 1.1); the 70 MHz set again 17 of 17 at 71fc868 (runs/2026-12-24-grade7-admission.md); `tb-top-all` 35 of 35 at ac29b55, with the reworked sdram unit |
-| 16M rows/s with uniform keys | met in simulation | `full_rate` 17.06M rows/s at 90 MHz and 16.69M at 70 MHz, `credits_rate` 17.12M to 17.15M and 16.82M to 16.88M rows/s at 0.7 to 1.2 us turnaround (release 1.1). With register reads at 10% or 20% of the transmit words the uniform rows fall to 15.53M to 16.56M rows/s (known issue 22) |
-| 4 us bound | met in simulation for steady traffic; the transient after a fall in service exceeds it | 0 steady rows over 4 us in every scenario at 90 and 70 MHz, worst 3.950 us (`batched_host_two_banks` at 70 MHz, release 1.1); hosts that send batches of more than 8 rows and leave the card empty are outside the bound in the model (known issue 34) |
-| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy (`switch`, release 1.1); 539.7 us with `LOAD_CYCLES` 67,232 at 4f5edc6, whose loads take 70 cycles more |
-| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.856 us and first resent row keyed 3.161 us after the link returns (`link_drop`, release 1.1) |
-| Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies (`errors`, `scrub`, tb/search, release 1.1) |
-| Fit in the LFE5U-85F | met after routing | 70,935 LUT4 (84%) and 48,038 flops after packing, 205 of 208 EBRs, with `-nowidelut`; 73,697 LUT4 placed on seed 1 (release 1.1); per unit in the specification, section "Resources" |
-| Timing of the whole design, grade 8 | met on all four seeds | core 96.48, 93.24, 94.29 and 98.02 MHz, tx 119.12 to 143.62 MHz, every clock met, routing 5,529 to 6,713 s (release 1.1). Earlier: all four seeds of 48bdfff and d6ee027, seeds 1 to 3 of 1e68881 (runs/2026-12-24-full-pnr-17.md, -18.md) |
-| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every seed of release 1.1 (`flow/hold_check.py`; known issue 13) |
-| Clock crossings in the routed design | met | 82 crossings within their bounds on every seed of release 1.1 (`doc/clocks.rst`) |
-| Units at a third above their clocks, out of context | met at grade 8 on seeds 1 to 4 by every unit | `make ooc-all` (release 1.1): least lane 120.39 and store 120.11 MHz against 120. The link units at grade 7 miss on some seeds (known issue 2) |
-| 90% line coverage | met from `smoke` | 95.9% of 2,185 RTL lines (release 1.1) |
-| Netlist smoke runs | met | `smoke` on the synthesized netlist and on seed 1's routed netlist (release 1.1) |
-| Four-state run | met | no unknown control output after the release, its planted fault caught (release 1.1) |
+| Bit-exact model and its tests | met | `make model-tests`: 353 passed and 8 expected failures of the admission model, each with its figure (runs/2026-12-25-results-dddb781.md) |
+| Protocol models | met, outside CI | `make model`: 8 link and pipeline runs pass and 12 planted variants fail as expected (dddb781). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
+| Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grades 8 and 7 with its 55 output and 32 input SDRAM registers in their I/O cells and the SDRAM pin clocks on CLKOS at 3.25 ns (dddb781) |
+| Continuous integration | passes | `.ci/run` on a clean clone of dddb781 with an empty environment: 1,735 s while `make results` shared the machine (2,173 s at ac29b55) |
+| Top-level testbench | every scenario passes at 90 MHz; one fails at 70 MHz | `make tb-top-all` 49 of 49 and the 70 MHz set 31 of 32, `credits_rate` failing (dddb781, known issue 40). The 14 scenarios added with the repairs after release 1.1 each failed on the RTL before their repair (verification plan) |
+| 16M rows/s with uniform keys | met in simulation at 90 MHz; missed at one point at 70 MHz | `full_rate` 17.06M rows/s at 90 MHz and 16.52M at 70 MHz, `credits_rate` 17.13M to 17.16M at 90 MHz and 16.83M, 16.92M and 15.86M rows/s at 0.7, 0.95 and 1.2 us turnaround at 70 MHz (dddb781, known issue 40). With register reads at 10% or 20% of the transmit words the uniform rows fall to 15.83M to 16.53M rows/s (known issue 22) |
+| 4 us bound | met in simulation for steady traffic; the transient after a fall in service exceeds it | 0 steady rows over 4 us in every scenario at 90 and 70 MHz, worst 3.983 us (`full_rate` at 70 MHz) and 3.700 us at 90 MHz (`batched_host_two_banks`, dddb781); hosts that send batches of more than 8 rows and leave the card empty are outside the bound in the model (known issue 34) |
+| Dictionary switch within 1 ms | met in simulation | 539.8 us from the write to not busy, `LOAD_CYCLES` 67,022 (`switch`, dddb781) |
+| Relock within 100 us with the forwarded clock running | met in simulation | relocked 0.880 us and first resent row keyed 3.241 us after the link returns (`link_drop`, dddb781) |
+| Single and double RAM errors | corrected and flagged in simulation | banks and top-table copies, injected one request at a time (`errors`, `scrub`, `inject_frames`, `inject_toggles`, tb/search, dddb781) |
+| Fit in the LFE5U-85F | met after routing | 71,032 LUT4 (84%) and 48,151 flops after packing, 205 of 208 EBRs, with `-nowidelut`; 73,846 LUT4 placed (dddb781); per unit of release 1.1 in the specification, section "Resources" |
+| Timing of the whole design, grade 8 | met on the committed seed (3) and seeds 2 and 4; seed 1 misses by 0.10 ns | core 97.67 (seed 3), 93.08, 91.63 and 89.17 MHz (seed 1, one endpoint of the probe loop at 11.21 ns), every other clock met on all four, routing 3,537 to 4,872 s (runs/2026-12-25-results-dddb781.md). Release 1.1 met on all four seeds |
+| Hold | met on every routed seed, as far as nextpnr models it | 0 violations on every seed of dddb781 (`flow/hold_check.py`; known issue 13) |
+| Clock crossings in the routed design | met on every seed that meets its clocks | 86 crossings within their bounds on seeds 2 to 4 of dddb781; on seed 1 bound M of the key FIFOs cannot be shown, since their write clock misses (known issue 3) |
+| Units at a third above their clocks, out of context | met at grade 8 on seeds 1 to 4 by every unit but the sdram unit | `make ooc-all` (dddb781): least lane 120.39 and store 120.11 MHz against 120; the sdram unit misses 166.7 MHz on seed 4 (135.70 MHz) and the link receiver at grade 7 on seed 4 (known issue 2) |
+| 90% line coverage | met from `smoke` | 95.8% of 2,355 RTL lines (dddb781) |
+| Netlist smoke runs | met | `smoke` on the synthesized netlist (dddb781) and on the routed netlists of seeds 1 and 3 with the routed EBR model of 82cd91a (runs/2026-12-25-results-dddb781.md) |
+| Four-state run | met | no unknown control output after the release, its planted fault caught (dddb781) |
 | Grade 7 release | not reached | the 70 MHz simulations pass and the admission values for it are derived (runs/2026-12-24-grade7-admission.md); the SDRAM I/O timing keeps 0.5 ns at grade 7 on assumed figures (known issue 8); the release 1.1 netlist routed at grade 7 meets every clock but the core, which reaches 79.67 and 80.33 MHz against the 90 MHz it was built for (runs/2026-12-24-grade7-probe.md, known issue 10) |
+
+## Repairs after release 1.1
+
+Faults found by running the top level from the pins were mended in the RTL, each with a top-level
+scenario that fails on the RTL before its repair (the verification plan gives each failing run).
+All of them are in dddb781, which `make results` rebuilt from a clean clone (section "Results of
+dddb781").
+
+| Fault | Repair | Scenario |
+|---|---|---|
+| A row frame whose header arrived with a new epoch was taken into that epoch, so keys carried other rows' data | the frame is dropped with the old epoch and its rows are written with their header's epoch | `epoch_at_header` |
+| A row taken in the cycle after a schema copy got no lookups or long flags | the layout's ready falls in the copy cycle | `schema_copy_race` |
+| Requests queued behind a `SOFT_RESET` write of the ctrl bit were acknowledged and never answered | the request FIFO keeps its requests through a ctrl reset, the pair pointer too, and ctrl takes none between that write's response and the reset | `ctrl_reset_queue` |
+| `INJECT_GO` writes merged, moved to the next entry, cancelled in pairs, and a ctrl reset made one | one request at a time with its own entry and bits, answered by the core, untouched by resets | `inject_frames`, `inject_toggles`, `inject_ctrl_reset` |
+| A load opened most SDRAM pages twice | a refresh waits while the current page's row is open, and no page opens early near the refresh tick | page count at the SDRAM pins in every load |
+| Status frames up to 68 words apart | a status frame is due from word 41 | spacing checked in every scenario, `status_spacing` |
+| The flash clock ran at 25 MHz and MISO was taken on the falling clock | four ctrl cycles a bit, MISO taken with the rising clock | `flash_timing` |
+| Counter 0x424 missed a relock after an rx PLL unlock | it counts each fall of the lock, except one made by a `SOFT_RESET` of rx | `relock_count` |
+| `STATUS` bit 4 read 0 after a ctrl reset | the flag is kept, as the core's schema is | `schema_ctrl_reset` |
+| 0x0130 to 0x013C answered ok, and a request with an unknown op returned read data | status 0x01 at the holes, and data 0 for any other op | `address_decode` |
+| A core reset meeting a load's start or done marker left the old image in the store marked valid, or the store invalid with the switch reported done | an abort is a second start marker and the abort marker, a load ends only when the core reports the store valid, and each core reset during an open load owes a new pair | `load_reset_sweep`, `load_reset_done` |
+| The row port and the sdram upload port were ready a cycle late after their resets | their ready flops take the reset a cycle ahead | `first_cycle` |
+| The status frame with an epoch's first credit could leave ahead of a key frame of the old epoch already built | the first credit also waits until every built frame has started | `switch_key_edge` |
+
+## Results of dddb781
+
+`make results` rebuilt dddb781 on 2026-12-25 from a clean clone with an empty build folder
+(`SLOTS=15`), 19 steps in 1.8 hours, 14 passed; the record is `runs/2026-12-25-results-dddb781.md`
+and the committed seed's placement picture `runs/2026-12-25-results-dddb781-placement.png`. Two of
+the failed steps failed in the flow's own checking, the endpoint script on seeds 2 and 3 and the
+routed-netlist EBR model, and both pass with 82cd91a, which changes no RTL.
+
+| Target | Figure in the run | Result |
+|---|---|---|
+| Core clock 90 MHz, grade 8, committed seed and one other | 97.67 (seed 3, committed), 93.08, 91.63, 89.17 MHz (seed 1) | met on seeds 2 to 4; seed 1 misses by 0.10 ns |
+| sdram 125 MHz, rx and tx 85.73 MHz, ctrl 50 MHz | sdram 135.72 to 155.93, rx 97.29 to 105.84, tx 127.47 to 134.37, ctrl 89.25 to 90.67 MHz | met on all four |
+| Hold | 0 violations on every seed | met |
+| Crossing check | 86 synchronized crossings within their bounds on seeds 2 to 4 | met on the seeds that meet their clocks |
+| Routing time | 3,537 to 4,872 s a seed, none stalled | met |
+| 16M rows/s, uniform keys, 0.7 to 1.2 us turnaround, 90 and 70 MHz | `full_rate` 17.06M and 16.52M; `credits_rate` 17.13M to 17.16M at 90 MHz, and 16.83M, 16.92M and 15.86M at 70 MHz | met at 90 MHz; missed at 1.2 us at 70 MHz (known issue 40) |
+| Every row within 4 us | 0 steady rows over 4 us in all 49 scenarios at 90 MHz and 32 at 70 MHz | met for steady traffic |
+| Host's acknowledgement delay | worst 490.3 ns in every scenario against the 595 ns given to the host | met |
+| Switch within 1 ms, relock within 100 us | 539.8 us; 0.880 us | met |
+| 90% line coverage | 95.8% of 2,355 lines | met |
+| Netlist smoke runs (synthesized, routed) | the synthesized netlist passes; the routed ones of seeds 1 and 3 pass with the EBR model of 82cd91a | met after 82cd91a |
+| Four-state run, protocol models, model tests | pass; 8 runs and 12 planted variants; 353 passed, 8 expected failures | met |
+| Units out of context a third above their clocks, grade 8 | every unit on seeds 1 to 4 but the sdram unit on seed 4 (135.70 against 166.7 MHz) | missed by the sdram unit on one seed (known issue 2) |
+| Unit resources | 73,846 LUT4, 48,064 flops, 205 EBRs | 149 LUT4 more than release 1.1 |
 
 ## Release 1.1
 
@@ -119,8 +168,8 @@ Release 1.1 is commit 1f7d721, built on 2026-12-24 by `make results` from a clea
 empty build folder after `bash scripts/install_tools.sh` (`SLOTS=15`), 19 steps in 2.8 hours, every one
 passed; the record is `runs/2026-12-24-release-1.1.md` and seed 1's placement picture
 `runs/2026-12-24-release-1.1-placement.png`. It closes grade 8 on all four seeds. Commits after it
-change the gate's budget at the 70 MHz core only (the 90 MHz netlist is unchanged) and rework the
-sdram unit for grade 7 (section "Status").
+change the gate's budget at the 70 MHz core, rework the sdram unit for grade 7 and mend the faults
+of section "Repairs after release 1.1".
 
 | Target | Figure in the release run | Result |
 |---|---|---|
@@ -179,14 +228,18 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
 
 ## Known issues
 
-1. Grade 8 is met in the whole design with 3.6 to 8.9% to spare on the core clock (release 1.1:
-   96.48, 93.24, 94.29 and 98.02 MHz, worst endpoints 10.20 to 10.72 ns against 11.11). Seed 1 of
-   146a988 missed at 88.08 MHz on the load hold through the credit decision
-   (runs/2026-12-24-full-pnr-15.md), and since 48bdfff the hold enters each grant decision in its
-   last LUT. The paths nearest the period are the probe loop between the store and the lanes and
-   between lanes, then the busiest-bank count. The transmit word clock, which fell to 94.41 to
-   99.57 MHz at 1e68881 on the wire from the expected-sequence synchronizer beside the receiver to
-   the transmitter's ack decode, reaches 119.12 to 143.62 MHz with the register stage of cd26123.
+1. Grade 8 is met in the whole design with 3.6 to 8.9% to spare on the core clock in release 1.1
+   (96.48, 93.24, 94.29 and 98.02 MHz), and at dddb781 on the committed seed (3, 97.67 MHz) and
+   seeds 2 and 4 (93.08 and 91.63 MHz), while seed 1 of dddb781 misses by 0.10 ns at one endpoint
+   (89.17 MHz). That endpoint, like the worst paths of every seed, is in the probe loop between
+   the store and the lanes, here with two wires to a slice of lane 1 at row 87 and back (4.20 and
+   2.90 ns of 9.74 ns routing); the lanes and the store did not change after release 1.1, so the
+   loop's margin varies from seed to seed by about 9%. Seed 1 of 146a988 missed at 88.08 MHz on
+   the load hold through the credit decision (runs/2026-12-24-full-pnr-15.md), and since 48bdfff
+   the hold enters each grant decision in its last LUT. The transmit word clock, which fell to
+   94.41 to 99.57 MHz at 1e68881 on the wire from the expected-sequence synchronizer beside the
+   receiver to the transmitter's ack decode, reaches 119.12 to 143.62 MHz with the register stage
+   of cd26123.
 2. Out of context (`make ooc-all`, release 1.1) every unit meets a third above its clock at grade 8
    on seeds 1 to 4; the lane and the store have the least to spare (120.39 and 120.11 MHz against
    120). The store with its EBRs placed freely meets on no seed, because its EBR output has no
@@ -199,8 +252,12 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
    since 4f5edc6, after the release, it meets 166.7 MHz at grade 7 on seeds 1 to 4 (sdram clock
    177.21 to 190.44 MHz, core clock 186.95 to 204.37 MHz), with the upload buffer read through its
    EBRs' output register and the control, page, credit and output-stage paths registered or given
-   flop copies (runs/2026-12-24-ooc-sdram-grade7.md). At grade 8 that netlist meets on seeds 1 and
-   2, seed 2 with 1.6% to spare (169.29 MHz). It has not been placed and routed in the whole design.
+   flop copies (runs/2026-12-24-ooc-sdram-grade7.md). In `make ooc-all` of dddb781 the unit meets
+   166.7 MHz at grade 8 on seeds 1 to 3 (192.34 to 199.24 MHz) and misses on seed 4 (135.70 MHz),
+   on the clear of the upload buffer's received flags (the `touching` flag to the reset input of
+   a flag register, 6.51 ns of routing), and the receiver at grade 7 misses 114.3 MHz on seed 4
+   (113.38 MHz). In the whole design the unit is placed and routed since dddb781, where the sdram
+   clock meets at 135.72 to 155.93 MHz on all four seeds (runs/2026-12-25-results-dddb781.md).
 3. The crossing check cannot show bound M of a FIFO whose write clock misses, so it fails on the
    seeds that miss a clock (seed 3 of 116442a, seed 2 of f66b5c9).
 4. The four-state run failed at the release commit (see the status table); fixed in d4b3cd9.
@@ -349,3 +406,40 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
     leave the card empty still exceed 4 us at 70 MHz (42 and 24 of 432,000 rows, worst 4.146 us)
     and at 90 MHz (8 of 3,000, 4.182 us), so the interface document's limit of 8-row batches for
     such a host stays.
+35. Error injection is one request at a time, answered by the core. The path where the core does
+    not answer within 250 us (its clock stopped) answers the `INJECT_GO` write refused but still
+    makes the injection later, as the interface document states; no scenario reaches it. The
+    response bound of 8,300 core cycles in the specification is worked out by hand, not measured
+    (the slowest response seen was 4.3 us at 70 MHz in `inject_toggles`), and an injection met by
+    a core reset in its read or write is served again after the reset by design, which no
+    scenario checks. The read of a top-table copy by an injection is counted in no counter.
+36. A refresh waits while the current page's row is open, so a load opens each page once (129
+    activates over 128 pages in every complete load of `tb-top-all`). The longest gap between
+    refreshes grew to 10.9 us at 90 MHz and 11.0 us at 70 MHz in loads that wait for the core,
+    within the 8 postponed refreshes that the SDRAM allows. A page that stalls until 4 refreshes
+    are owed is still closed and opened again; no scenario reaches it.
+37. First-cycle access (`first_cycle`): most crossing ports can be checked only for being ready in
+    their first cycle out of reset, not for taking a word offered then, because the reset that
+    releases them also flushes the FIFO behind them and its write side refuses writes until the
+    reset has passed its synchronizer (verification plan, section "First-cycle access"). The tx
+    response read cannot be offered a word in that cycle, the tx key read is checked only for
+    taking nothing in reset, and the tx, core and sdram PLL unlocks are not run alone, since the
+    three PLLs share `osc_clk` in the testbench.
+38. A core reset that meets a load's start or done marker now always leaves the store invalid with
+    both registers on the new image (`load_reset_sweep`, `load_reset_done`). The testbench forces
+    the core's soft reset flop between clock edges rather than writing `SOFT_RESET`. Credits can
+    be released about three core cycles before the second start marker of an abort reaches the
+    core; a row sent on such a credit needs a link round trip to arrive, which is what keeps it
+    out of the old store, and no logic enforces it. A core reset in the 150 ns between the done
+    marker and the loader seeing the store valid aborts a load whose entries were all written.
+39. `epoch_at_header` sends rows at 11M rows/s in single-row frames, because with frames back to
+    back a header arrives in the deciding cycle of the frame before, which the new epoch drops,
+    so the header fails its row check on any RTL. `schema_copy_race` meets the copy cycle by a
+    sweep and saw 2 to 9 wrong rows a run on the RTL before the repair.
+40. `credits_rate` at the 70 MHz core misses 16M rows/s at 1.2 us turnaround in the results run of
+    dddb781 (15.86M, with 16.83M and 16.92M at 0.7 and 0.95 us). The rows it measures still hold the
+    end of the climb after the switch that sets `LINK_RTT` (about 35 us at 70 MHz) and a stretch in
+    which the admission holds rows back; the refresh change of the sdram controller, which acts
+    only during loads, moved the figure from 16.43M to 15.86M by shifting the phase of what follows
+    (runs/2026-12-25-credits-rate-70mhz.md). At 90 MHz the same scenario runs at 17.13M. Why the
+    climb after a switch takes that long at 70 MHz was not traced.
