@@ -443,3 +443,10 @@ and the crossing check, and seeds 1 and 2 miss the core clock by one and two end
     only during loads, moved the figure from 16.43M to 15.86M by shifting the phase of what follows
     (runs/2026-12-25-credits-rate-70mhz.md). At 90 MHz the same scenario runs at 17.13M. Why the
     climb after a switch takes that long at 70 MHz was not traced.
+41. Checks that the verification plan lists as not yet written at the top level: the link cases of
+    `tests/cases/protocol` replayed at the pins (`status_loss` and `switch_in_flight` follow two of
+    them), a whole flash identification sequence at the pins (it runs in `tb/ctrl`, and
+    `flash_timing` exchanges one byte at the pins), and the bank port races of the interface
+    document's table replayed on the RTL (the store's write port race is checked in `tb/search`).
+    They have not been built; the four-state run covers the design as Yosys elaborates it, because
+    Icarus 13 does not read the RTL (item 11).
