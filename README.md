@@ -84,7 +84,8 @@ end at full size, placed and routed on the device with a bitstream. Release 1.1 
 grade 8 on all four seeds (section "Release 1.1"). After it, faults found by running the top level
 from the pins were mended, each with a scenario that failed before its repair (section "Repairs
 after release 1.1"), and `make results` rebuilt dddb781, which holds every repair, from a clean
-clone (section "Results of dddb781"). There, the committed seed (3) and seeds 2 and 4 meet every
+clone (section "Results of dddb781"), and again 852c29f, with the same RTL, on a new machine with
+every figure the same. There, the committed seed (3) and seeds 2 and 4 meet every
 clock, hold and the crossing check at grade 8, and seed 1 misses the core clock by 0.10 ns on one
 endpoint. Every top-level scenario passes at 90 MHz, uniform traffic runs at 17M rows/s with every
 row within 2.9 us, and every steady row of the skewed, batched and polled streams stays within
@@ -97,7 +98,7 @@ Grade 7 is not closed (known issue 10).
 | Bit-exact model and its tests | met | `make model-tests`: 353 passed and 8 expected failures of the admission model, each with its figure (runs/2026-12-25-results-dddb781.md) |
 | Protocol models | met, outside CI | `make model`: 8 link and pipeline runs pass and 12 planted variants fail as expected (dddb781). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grades 8 and 7 with its 55 output and 32 input SDRAM registers in their I/O cells and the SDRAM pin clocks on CLKOS at 3.25 ns (dddb781) |
-| Continuous integration | passes | `.ci/run` on a clean clone of dddb781 with an empty environment: 1,735 s while `make results` shared the machine (2,173 s at ac29b55) |
+| Continuous integration | passes | `.ci/run` on a clean clone of 852c29f with an empty environment: 2,339 s while `make results` shared the machine (1,735 s at dddb781) |
 | Top-level testbench | every scenario passes at 90 MHz; one fails at 70 MHz | `make tb-top-all` 49 of 49 and the 70 MHz set 31 of 32, `credits_rate` failing (dddb781, known issue 40). The 14 scenarios added with the repairs after release 1.1 each failed on the RTL before their repair (verification plan) |
 | 16M rows/s with uniform keys | met in simulation at 90 MHz; missed at one point at 70 MHz | `full_rate` 17.06M rows/s at 90 MHz and 16.52M at 70 MHz, `credits_rate` 17.13M to 17.16M at 90 MHz and 16.83M, 16.92M and 15.86M rows/s at 0.7, 0.95 and 1.2 us turnaround at 70 MHz (dddb781, known issue 40). With register reads at 10% or 20% of the transmit words the uniform rows fall to 15.83M to 16.53M rows/s (known issue 22) |
 | 4 us bound | met in simulation for steady traffic; the transient after a fall in service exceeds it | 0 steady rows over 4 us in every scenario at 90 and 70 MHz, worst 3.983 us (`full_rate` at 70 MHz) and 3.700 us at 90 MHz (`batched_host_two_banks`, dddb781); hosts that send batches of more than 8 rows and leave the card empty are outside the bound in the model (known issue 34) |
@@ -143,7 +144,10 @@ dddb781").
 (`SLOTS=15`), 19 steps in 1.8 hours, 14 passed; the record is `runs/2026-12-25-results-dddb781.md`
 and the committed seed's placement picture `runs/2026-12-25-results-dddb781-placement.png`. Two of
 the failed steps failed in the flow's own checking, the endpoint script on seeds 2 and 3 and the
-routed-netlist EBR model, and both pass with 82cd91a, which changes no RTL.
+routed-netlist EBR model, and both pass with 82cd91a, which changes no RTL. `make results` on
+852c29f, which has the same RTL, passed 17 of 19 steps on a new machine, from an empty build
+folder, with every figure in the table below the same; its two failures are seed 1's core clock
+and `credits_rate` at 70 MHz (runs/2026-12-25-results-852c29f.md).
 
 | Target | Figure in the run | Result |
 |---|---|---|
