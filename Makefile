@@ -11,8 +11,11 @@ GRADE ?= 8
 .PHONY: ci lint model-tests tables pins tb-units tb-link tb-ctrl tb-sdram tb-core tb-core-rtl tb-search tb-search-cells tb-top-smoke ooc ooc-all ooc-lane ooc-store ooc-search \
         synth pack mutants model pnr tb-top-all results results-check hold-check
 
-# continuous integration
-ci: lint model-tests pins tb-units tb-top-smoke pack mutants results-check
+# continuous integration: three parts side by side, each a make that runs its targets in order
+CI_PARTS = units:"tb-units" pack:"pack" checks:"lint model-tests pins tb-top-smoke mutants results-check"
+
+ci:
+	BUILD=$(BUILD) sh scripts/ci.sh $(CI_PARTS)
 
 lint:
 	verilator --lint-only --timing --top-module skn_top flow/lint.vlt $(SOURCES) sim/ecp5/*.sv

@@ -30,7 +30,10 @@ the protocol models and the design review table. The test plan is `doc/verificat
 On a fresh machine of the project's image (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator,
 Icarus Verilog and Python 3.11), `bash scripts/install_tools.sh`, run as root, installs every other
 package that the checks and `make results` use (rumur, a C compiler, pytest) and fails if a tool is
-still missing. `.ci/run` calls it and then the test command, `make ci`, which runs, in order:
+still missing. `.ci/run` calls it and then the test command, `make ci`, which runs three parts side
+by side (`scripts/ci.sh`): `make tb-units`, `make pack`, and the other targets below in order. Each
+part's log is printed when every part has ended, and the target fails if any part fails or leaves
+no exit status.
 
 | Target | What it does |
 |---|---|
