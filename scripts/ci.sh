@@ -7,8 +7,6 @@ set -u
 cd "$(dirname "$0")/.." || exit 2
 logs=${BUILD:-build}/ci
 mkdir -p "$logs" || exit 2
-# each part is a sequential make, whatever flags the caller's make had
-unset MAKEFLAGS MFLAGS
 pids=""
 names=""
 for part in "$@"; do
@@ -17,8 +15,10 @@ for part in "$@"; do
   [ -n "$name" ] && [ -n "$targets" ] && [ "$name" != "$part" ] || { echo "ci: bad part '$part'"; exit 2; }
   rm -f "$logs/$name.rc" "$logs/$name.log"
   echo "ci: part $name: make $targets"
+  # -j1: each part runs its targets in order whatever -j the caller gave; the caller's other flags
+  # and command-line variables still apply
   ( start=$(date +%s)
-    make $targets >"$logs/$name.log" 2>&1
+    make -j1 $targets >"$logs/$name.log" 2>&1
     echo $? >"$logs/$name.rc"
     echo "ci: part $name ended after $(( $(date +%s) - start )) s" >>"$logs/$name.log" ) &
   pids="$pids $!"
@@ -27,15 +27,16 @@ done
 [ -n "$names" ] || { echo "ci: no parts"; exit 2; }
 for pid in $pids; do wait "$pid"; done
 status=0
+summary=""
 for name in $names; do
   echo "==== ci part $name"
   cat "$logs/$name.log" 2>/dev/null || echo "ci: part $name left no log"
   rc=$(cat "$logs/$name.rc" 2>/dev/null || echo none)
   echo "==== ci part $name: exit $rc"
+  summary="${summary}ci: part $name exit $rc
+"
   [ "$rc" = 0 ] || status=1
 done
-for name in $names; do
-  echo "ci: part $name exit $(cat "$logs/$name.rc" 2>/dev/null || echo none)"
-done
+printf %s "$summary"
 [ $status = 0 ] && echo "PASS ci" || echo "FAIL ci"
 exit $status
