@@ -853,7 +853,10 @@ FIFO behind them, and at those ports only the ready is checked.
      - Offered and taken at both resets during a load.
    * - ctrl request read
      - ctrl reset
-     - None, for the reason given for the core row read.
+     - Requests waiting behind a ``SOFT_RESET`` write of bit 4, which the request FIFO keeps
+       through the ctrl reset. In the ctrl step of ``first_cycle`` a status read waited so and was
+       offered and taken (1 release, offered 1, taken 1, at 90 and 70 MHz, ``tb/top/run.sh
+       first_cycle`` at c208eba). The scenario does not require this offer.
    * - ctrl response write
      - ctrl reset, and the tx reset of the read side
      - Offered and taken after the tx reset, a response having waited out the reset.
