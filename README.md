@@ -101,7 +101,7 @@ Grade 7 is not closed (known issue 10).
 | Bit-exact model and its tests | met | `make model-tests`: 353 passed and 8 expected failures of the admission model, each with its figure (runs/2026-12-25-results-dddb781.md) |
 | Protocol models | met, outside CI | `make model`: 8 link and pipeline runs pass and 12 planted variants fail as expected (dddb781). The pipeline model does not include the search's result slot, and the transmit status pacing was not modelled |
 | Pins | met | all 89 port bits on their balls, the pin-check design meets every clock at grades 8 and 7 with its 55 output and 32 input SDRAM registers in their I/O cells and the SDRAM pin clocks on CLKOS at 3.25 ns (dddb781) |
-| Continuous integration | passes | `.ci/run` on a clean clone of d6de912 with an empty environment: 1,541 s with its three parts side by side, the unit testbenches the longest at 1,534 s (2,622 s at 54a3968 with every target in one sequence) |
+| Continuous integration | passes | `.ci/run` on a clean clone of 2df92af with an empty environment: 1,249 s with its three parts side by side, the unit testbenches the longest at 1,243 s (2,622 s at 54a3968 with every target in one sequence) |
 | Top-level testbench | every scenario passes at 90 MHz; one fails at 70 MHz | `make tb-top-all` 49 of 49 and the 70 MHz set 31 of 32, `credits_rate` failing (dddb781, known issue 40). The 14 scenarios added with the repairs after release 1.1 each failed on the RTL before their repair (verification plan) |
 | 16M rows/s with uniform keys | met in simulation at 90 MHz; missed at one point at 70 MHz | `full_rate` 17.06M rows/s at 90 MHz and 16.52M at 70 MHz, `credits_rate` 17.13M to 17.16M at 90 MHz and 16.83M, 16.92M and 15.86M rows/s at 0.7, 0.95 and 1.2 us turnaround at 70 MHz (dddb781, known issue 40). With register reads at 10% or 20% of the transmit words the uniform rows fall to 15.83M to 16.53M rows/s (known issue 22) |
 | 4 us bound | met in simulation for steady traffic; the transient after a fall in service exceeds it | 0 steady rows over 4 us in every scenario at 90 and 70 MHz, worst 3.983 us (`full_rate` at 70 MHz) and 3.700 us at 90 MHz (`batched_host_two_banks`, dddb781); hosts that send batches of more than 8 rows and leave the card empty are outside the bound in the model (known issue 34) |
